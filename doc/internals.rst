@@ -1,0 +1,244 @@
+isonzo internals
+================
+
+This page fixes the interfaces between the package's modules, so that each can be built and tested on its own.
+Units inside the package are microns, nanoseconds, picofarads and ohms everywhere, whatever a file uses.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - content
+   * - ``isonzo/model.py``
+     - shared dataclasses (below); no logic beyond small helpers
+   * - ``isonzo/config.py``
+     - ``load_config(path) -> RunConfig``; raises ``InputError``
+   * - ``isonzo/liberty.py``
+     - a small Liberty reader: cells, pins, limits, first table indices, areas, buffer and inverter functions,
+       and ``cell_model(library, master, corner) -> CellModel`` fitted from the delay and slew tables
+   * - ``isonzo/validate.py``
+     - ``validate(config, session) -> list[Finding]``; the checks of the specification's input table
+   * - ``isonzo/server.py``
+     - ``ViewServer`` and ``ViewPool`` (OpenROAD processes over pipes)
+   * - ``isonzo/tcl/server.tcl``
+     - the server loop: read a line, ``eval`` it under ``catch``, print one ``@@isonzo`` JSON line
+   * - ``isonzo/tcl/eco.tcl``
+     - the change-list procedures of the specification (``isonzo::insert_cell`` and the rest); the same file is
+       sourced by view servers, the routing session and replay
+   * - ``isonzo/tcl/query.tcl``
+     - timing and database queries that return JSON
+   * - ``isonzo/changes.py``
+     - ``ChangeList`` writer and reader, start checksum
+   * - ``isonzo/route.py``
+     - writes and runs the ECO routing session of one round
+   * - ``isonzo/extract.py``
+     - extraction with the configured rules, one SPEF per corner by capacitance scale
+   * - ``isonzo/spef.py``
+     - SPEF index by net, fragment writer for estimated nets and for restoring saved nets
+   * - ``isonzo/room.py``
+     - ``Floor`` (sites, occupancy, obstacles, crowded areas, congestion map) and ``ObstacleGrid``
+   * - ``isonzo/steiner.py``
+     - rectilinear Steiner trees, on the open plane and on an obstacle grid
+   * - ``isonzo/tree.py``
+     - bounded-load buffer trees for non-critical sinks, polarity program for inverters
+   * - ``isonzo/buffering.py``
+     - delay-driven buffering of critical sinks (van Ginneken) and repeaters on long nets
+   * - ``isonzo/criticality.py``
+     - the per-sink split into critical and non-critical
+   * - ``isonzo/hold.py``
+     - hold insertion points and their acceptance
+   * - ``isonzo/setup.py``
+     - setup moves
+   * - ``isonzo/coordinator.py``
+     - rounds, repair order, transactions, acceptance, budget, best-round choice
+   * - ``isonzo/report.py``
+     - ``report.json`` and ``report.txt``
+   * - ``isonzo/cli.py``
+     - the commands; ``python -m isonzo`` and the ``isonzo`` script call ``cli.main``
+
+Shared types
+------------
+
+These live in ``isonzo/model.py``. Corners are keyed by the corner name from the configuration.
+
+.. code-block:: python
+
+   @dataclass
+   class Rect:
+       x0: float; y0: float; x1: float; y1: float
+
+   @dataclass
+   class Sink:
+       name: str                      # "inst/pin" or a port name
+       x: float
+       y: float
+       cap: dict[str, float]          # pin capacitance per corner, pF
+       max_slew: dict[str, float]     # the pin's own limit per corner, ns (library default where the pin has none)
+       slack: float | None = None     # worst setup or recovery slack over the slow views, ns
+       required: float | None = None  # latest allowed arrival at the pin over the slow views, ns
+       polarity: int = 0              # 0: same as the driver's output, 1: inverted
+       dont_touch: bool = False
+
+   @dataclass
+   class CellModel:                   # one buffer, inverter or delay master at one corner
+       name: str
+       inverting: bool
+       area: float                    # um2
+       width: float                   # um
+       input_cap: float               # pF
+       max_cap: float                 # pF, after the guard band
+       max_fanout: int
+       delay: tuple[float, float]     # d0 (ns), r (ns/pF): delay = d0 + r * load, at the reference input slew
+       slew: tuple[float, float]      # s0 (ns), k (ns/pF): output slew = s0 + k * load
+
+   @dataclass
+   class WireModel:
+       r_per_um: dict[str, float]     # ohm/um per corner
+       c_per_um: dict[str, float]     # pF/um per corner
+
+   @dataclass
+   class Bounds:
+       max_fanout: int = 8
+       max_slew_fraction: float = 0.9 # target slew = fraction x each sink's own limit
+       max_cap_fraction: float = 0.9  # target load = fraction x the cell's max_capacitance
+       max_depth: int | None = None   # buffer levels between the driver and any sink
+
+   @dataclass
+   class PlannedCell:
+       name: str
+       master: str
+       x: float                       # lower-left corner on a legal site
+       y: float
+       orient: str
+       input_net: str
+       output_net: str
+       loads: list[str]               # sink names and names of other planned cells' input pins ("name/A")
+
+   @dataclass
+   class TreePlan:
+       net: str
+       cells: list[PlannedCell]       # in top-down order
+       depth: int
+       lower_bound: int
+       estimates: dict[str, "NetEstimate"]  # net name -> estimated parasitics, every net of the plan
+       sink_slew: dict[str, float]    # estimated worst-corner slew at each sink, ns
+       sink_delay: dict[str, float]   # estimated slow-corner delay from the driver to each sink, ns
+
+   @dataclass
+   class NetEstimate:
+       net: str
+       driver: str                    # "inst/pin" or port
+       nodes: list[tuple[str, float, float]]        # (name, x, y); pins carry their pin names
+       edges: list[tuple[int, int, float]]          # (node index, node index, length um)
+
+The tree builders take the driver as a ``Sink``-like record with its cell's ``CellModel`` per corner, the sinks,
+the candidate ``CellModel`` lists, a ``WireModel``, ``Bounds``, a ``Floor`` and an ``ObstacleGrid``, and return a
+``TreePlan`` or raise ``NoRoom`` or ``Unbuildable`` with a reason from the specification's list.
+
+View server
+-----------
+
+.. code-block:: python
+
+   class ViewServer:
+       def __init__(self, name, mode, corner, config, db, spef, workdir): ...
+       def start(self) -> None
+       def call(self, tcl: str, timeout: float = 600) -> object   # raises ServerError
+       def stop(self) -> None
+
+   class ViewPool:
+       def __init__(self, servers: list[ViewServer]): ...
+       def call_all(self, tcl: str) -> dict[str, object]          # in parallel, by view name
+       def begin(self) -> None; def commit(self) -> None; def rollback(self, nets: list[str]) -> None
+
+The queries in ``query.tcl`` return plain JSON objects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - result
+   * - ``isonzo::summary``
+     - counts and WNS/TNS as in the report's view fields
+   * - ``isonzo::electrical``
+     - ``[{kind, pin, net, value, limit}]`` for every slew, capacitance and fanout violation
+   * - ``isonzo::hold_endpoints LIMIT``
+     - ``[{pin, slack}]`` for every endpoint with hold slack below LIMIT
+   * - ``isonzo::setup_endpoints LIMIT``
+     - the same for setup
+   * - ``isonzo::net NAME``
+     - driver, driver master, sinks with location, pin capacitance and pin limits, wire capacitance, dont_touch,
+       clock flag
+   * - ``isonzo::pin_slack PIN``
+     - worst setup and hold slack through the pin
+   * - ``isonzo::floor``
+     - rows, sites, instances with boxes and a fill flag, macros, halos, blockages
+
+Planning functions
+------------------
+
+These are pure Python, take the shared types and touch no OpenROAD process, so that the unit tests can drive
+them with small hand-made cases.
+
+.. code-block:: python
+
+   # criticality.py
+   def split(sinks: list[Sink], margin: float) -> tuple[list[Sink], list[Sink]]
+       # (critical, non_critical); a sink is critical when its slack is below margin; a sink with no slack
+       # (untimed) is non-critical
+   def margin(period: float, tree_delay: float) -> float
+       # the specification's criticality margin
+
+   # steiner.py
+   def rsmt(points: list[tuple[float, float]]) -> list[tuple[int, int]]
+       # rectilinear Steiner tree over the points; Steiner points appended after the inputs; returns the
+       # points list (inputs first) and edges as index pairs
+   class ObstacleGrid:
+       def __init__(self, die: Rect, pitch: float, obstacles: list[Rect]): ...
+       def blocked(self, x: float, y: float) -> bool
+       def path(self, a, b) -> list[tuple[float, float]]    # shortest rectilinear path around obstacles
+       def tree(self, root, points) -> tuple[list[tuple[float, float]], list[tuple[int, int, float]]]
+           # obstacle-avoiding tree: nodes (root first, then points, then Steiner and bend points) and
+           # edges with routed length
+
+   # room.py
+   class Floor:
+       def __init__(self, rows: list[dict], placed: list[dict], obstacles: list[Rect], crowded: list[Rect]): ...
+           # rows: {name, x, y, site_width, site_height, count, orient}; placed: {name, master, box: Rect, fill}
+       def find_site(self, x, y, width, radius) -> tuple[float, float, str] | None
+           # nearest free run of sites (fill is free) whose box lies outside obstacles, or None
+       def in_crowded(self, x, y) -> bool
+       def reserve(self, name, x, y, width) -> None
+       def release(self, name) -> None
+
+   # tree.py
+   def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int
+       # max(ceil(total sink load / bound_cap), ceil(len(sinks) / (max_fanout - 1)))
+   def build_tree(driver: Sink, driver_model: dict[str, CellModel], sinks: list[Sink],
+                  buffers: list[dict[str, CellModel]], wire: WireModel, bounds: Bounds,
+                  floor: Floor | None = None, grid: ObstacleGrid | None = None,
+                  inverters: list[dict[str, CellModel]] | None = None,
+                  prefix: str = "isonzo_1") -> TreePlan
+       # every buffer and the driver within load, fanout and each sink's slew bound in every corner,
+       # depth within bounds.max_depth, polarity kept when inverters are given
+
+   # buffering.py
+   def van_ginneken(driver: Sink, driver_model, sinks: list[Sink], candidates, wire, bounds,
+                    floor=None, grid=None, prefix="isonzo_1") -> TreePlan
+       # maximises the worst required-time slack at the driver under the same bounds
+   def repeaters(driver: Sink, driver_model, sink: Sink, route: list[tuple[float, float]], candidates,
+                 wire, bounds, floor=None, prefix="isonzo_1") -> TreePlan
+
+   # hold.py
+   @dataclass
+   class PathPin:
+       pin: str                       # a pin on the failing hold path, endpoint last
+       setup_room: dict[str, float]   # worst setup slack through the pin, per slow view
+       hold_gain_per_cell: float      # fast-corner delay that one delay cell adds here
+       setup_cost_per_cell: float     # slow-corner delay that one delay cell adds here
+   def choose_point(path: list[PathPin], need: float, margin: float) -> tuple[str, int] | None
+       # the pin nearest the endpoint where every setup path through it keeps margin after the added
+       # slow-corner delay, and the number of cells that covers need; None is a hold_setup_conflict

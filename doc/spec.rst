@@ -1,0 +1,263 @@
+isonzo specification
+====================
+
+isonzo repairs a routed IHP SG13G2 block after extraction. It reads the routed OpenROAD database, the
+Verilog netlist, one Liberty set per corner, one SDC per mode and one SPEF per corner. It fixes max-slew,
+max-capacitance, max-fanout and hold violations in every view, cuts slow-corner setup TNS, and writes a
+replayable change list, the edited design and a report that gives a reason for every violation left.
+
+A *view* is one mode timed at one corner. Our blocks have two modes and two corners, so four views, but the
+tool takes any number of each and knows no block by name.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``isonzo run CONFIG --out DIR``
+     - validates the inputs, runs repair rounds and writes every output to ``DIR``
+   * - ``isonzo time CONFIG --out DIR``
+     - validates the inputs and times every view once, writing ``report.json`` and ``report.txt`` with no edit
+   * - ``isonzo replay CHANGES --config CONFIG --out DIR``
+     - applies a change list to a clean copy of the start database named by ``CONFIG`` and writes the same
+       outputs as ``run``, without a report of repairs
+   * - ``isonzo validate CONFIG``
+     - the input checks alone
+
+Every command exits 0 on success, 1 when the run finished but a step failed (a router marker left, a crash in a
+view server), and 2 on bad or unsupported input. Input errors are found before any edit, and the input files are
+never written: the tool copies the start database into ``DIR`` and works on the copy.
+
+Run configuration
+-----------------
+
+The run configuration is a TOML file. Relative paths are taken from the file's own folder, and ``$PDK_ROOT``,
+``$FLOW_HOME`` and other environment variables are expanded. An unknown key is an error.
+
+.. code-block:: toml
+
+   [design]
+   db = "build/pktbuf/full/base/6_final.odb"     # routed, filled start
+   netlist = "build/pktbuf/full/base/6_final.v"
+   top = "pktbuf"
+
+   [[corner]]
+   name = "slow"                                  # view names are MODE_CORNER
+   role = "slow"                                  # slow: setup and electrical; fast: hold and electrical
+   liberty = ["$PDK_ROOT/.../sg13g2_stdcell_slow_1p08V_125C.lib", "..."]
+   spef = "build/pktbuf/full/base/slow.spef"      # optional; extracted by the tool if absent
+   capacitance_scale = 1.12                       # applied to the extracted capacitance (sign-off's RC corner)
+
+   [[corner]]
+   name = "fast"
+   role = "fast"
+   liberty = ["..."]
+   capacitance_scale = 0.88
+
+   [[mode]]
+   name = "func"
+   sdc = "blocks/pktbuf/flow/pktbuf_func.sdc"
+
+   [[mode]]
+   name = "div"
+   sdc = "blocks/pktbuf/flow/pktbuf_div.sdc"
+
+   [extraction]
+   rules = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+
+   [dont_touch]
+   nets = []                                      # glob patterns
+   cells = []
+
+   [macro_pin]                                    # pins whose Liberty limit no cell can meet
+   pins = []                                      # held to the SDC's limit, reported as macro_pin
+
+   [cells]
+   buffers = ["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+   inverters = ["sg13g2_inv_1", "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_inv_8", "sg13g2_inv_16"]
+   delays = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
+   fill = ["sg13g2_fill_1", "sg13g2_fill_2"]
+   dont_use = []
+
+   [budget]
+   area_pct = 3.0                                 # cell area growth over the start
+   reserve_fraction = 0.2                         # kept for the last round's electrical and hold repairs
+   rounds = 2
+   minutes = 60
+
+   [guard]                                        # see Guard bands
+   slew_fraction = 0.90
+   capacitance_fraction = 0.90
+   hold_ns = 0.02
+   setup_noise_ns = 0.005
+
+   [room]
+   search_radius_um = 40
+   crowded_channel_um = 60
+   congestion_limit = 0.90
+
+   [route]
+   min_layer = "Metal2"
+   max_layer = "Metal5"
+   layer_adjustments = { Metal2 = 0.65, Metal3 = 0.5, Metal4 = 0.15, Metal5 = 0.15 }
+   antenna_cell = "sg13g2_antennanp"
+   threads = 12
+
+Inputs and their checks
+-----------------------
+
+The checks run in one OpenROAD session before any edit. Each failure prints one line that names the file and
+the object, and the run exits with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - files
+     - a named file is missing or unreadable
+   * - Liberty coverage
+     - a master used in the database has no Liberty cell in some corner (physical-only masters such as fill, tap,
+       decap and antenna cells are exempt)
+   * - SDC
+     - reading an SDC raises an error, or a command in it matches no object
+   * - SPEF names
+     - a ``*D_NET`` of a corner's SPEF names a net that the database lacks, or a routed signal net of the
+       database has no ``*D_NET``
+   * - netlist
+     - the Verilog netlist and the database differ in instances, masters or connections
+   * - Liberty limits
+     - a pin's ``max_capacitance`` lies below the first index of its own output tables, or a ``max_transition``
+       below the first slew index; the pin is reported once as ``macro_pin`` unless ``[macro_pin]`` lists it,
+       in which case it is held to the limit that the SDC sets
+   * - configuration
+     - an unknown key, a missing corner role, a cell list naming a master that the libraries lack
+
+Views and rounds
+----------------
+
+The tool works in rounds. Each round times every view from a fresh extraction, plans and applies edits, then
+places, reroutes and extracts again. Nothing from an earlier round's timing is trusted in the next, because the
+router moves nets that nobody edited.
+
+Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
+done. At the end the tool returns the best kept round against the bars (fewest electrical and hold violations,
+then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.
+
+The run stops when no view has a fixable electrical or hold violation and the last round gained less than
+1% of the start's slow TNS, or when the round or time limit is reached. The last round repairs only electrical
+and hold violations, with the guard bands widened by the gap that the previous round showed between its estimates
+and the extraction.
+
+Process structure
+-----------------
+
+A Python coordinator drives one view server per view. A view server is an OpenROAD process with the database,
+one mode's SDC, one corner's Liberty and that corner's SPEF. The coordinator writes one Tcl command per line to
+the server's standard input and reads one reply line that starts with ``@@isonzo`` and carries a JSON object:
+
+.. code-block:: text
+
+   @@isonzo {"ok": true, "result": ...}
+   @@isonzo {"ok": false, "error": "message"}
+
+Each fix is applied to every server as one transaction (odb's ECO journal). A fix is kept only when every view
+accepts it (see Acceptance). A rejected or failed fix is undone on every server, and the parasitics of every net
+that the fix disturbed are read again from the round's SPEF, so that each driver's load after the undo equals its
+load before the fix.
+
+Edited nets lose their extracted parasitics. The coordinator estimates each edited net from its planned tree
+(Steiner length, with resistance and capacitance per micron fitted to the round's extraction) and annotates the
+estimate in every server as a SPEF fragment. The next extraction replaces every estimate.
+
+Change list
+-----------
+
+The change list (``changes.tcl``) is a Tcl file that OpenROAD sources after ``isonzo/tcl/eco.tcl``. The first
+line is a comment that says the file is generated by isonzo. Every line is one call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``isonzo::start SHA256``
+     - the SHA-256 of the start database file; replay refuses any other start
+   * - ``isonzo::round_begin N`` / ``isonzo::round_end N``
+     - brackets one round's edits; in replay, ``round_end`` runs the ECO route and extraction
+   * - ``isonzo::remove_fill X0 Y0 X1 Y1``
+     - removes fill cells that overlap the box (microns)
+   * - ``isonzo::insert_cell NAME MASTER IN_NET OUT_NET X Y ORIENT {LOADS}``
+     - places a buffer, inverter or delay cell at (X, Y), drives a new net OUT_NET and moves the listed load pins
+       (``inst/pin`` or port names) from IN_NET onto it
+   * - ``isonzo::remove_cell NAME``
+     - removes a buffer or inverter pair's buffer, moving its loads back to its input net
+   * - ``isonzo::resize NAME MASTER``
+     - swaps the master, keeping the origin
+   * - ``isonzo::move_loads NET {LOADS}``
+     - moves load pins onto NET
+   * - ``isonzo::swap_pins NAME PIN_A PIN_B``
+     - exchanges the nets of two commutative input pins
+
+Coordinates are in microns on the database grid, and every name is explicit, so a replay takes the same path as
+the run. New instances are named ``isonzo_R_K`` and new nets ``isonzo_net_R_K`` (round R, edit K).
+
+Report
+------
+
+``report.json`` has these fields. ``report.txt`` gives the same figures as tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``start``
+     - configuration path, start database SHA-256
+   * - ``views``
+     - per view, ``before`` and ``after``: ``max_slew``, ``max_capacitance``, ``max_fanout`` counts, ``hold_wns``,
+       ``hold_tns``, ``hold_count``, ``setup_wns``, ``setup_tns``, ``setup_count`` (ns)
+   * - ``cells``
+     - ``added``, ``resized``, ``removed``, and each by repair kind
+   * - ``area``
+     - ``start_um2``, ``final_um2``, ``growth_pct``, ``budget_um2``, ``reserve_um2``, used by repair kind
+   * - ``rounds``
+     - per round: step times (s), edits, router markers, the returned round
+   * - ``trees``
+     - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil(sinks / 7))``, depth
+   * - ``remaining``
+     - every violation left: view, kind, object, value, limit, reason, detail
+   * - ``runtime_s``
+     - wall time of the run
+
+Reasons
+-------
+
+Every remaining violation carries exactly one reason. A violation without one is a tool error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``dont_touch``
+     - the net or cell is dont_touch, or every fix needs a dont_touch object edited
+   * - ``macro_pin``
+     - a macro pin's Liberty limit lies below its own table's range, so no load meets it
+   * - ``clock_net``
+     - a clock net on which resizing and load splitting were tried and rejected
+   * - ``no_room``
+     - no free site within the search radius takes the planned cell
+   * - ``crowded_channel``
+     - the only sites lie in a channel between macros or a congested region
+   * - ``hold_setup_conflict``
+     - no pin on the failing hold path has setup room for the delay it needs (both figures given)
+   * - ``area_budget``
+     - the area budget is spent
+   * - ``port_constraint``
+     - the violation follows from a port's SDC driver or load
+   * - ``not_converged``
+     - a fix exists but the round or time limit was reached

@@ -1,0 +1,262 @@
+"""report.json and report.txt."""
+
+from __future__ import annotations
+
+import json
+import os
+from collections import defaultdict
+from dataclasses import asdict, dataclass, field
+from pathlib import Path
+
+from .model import REASONS
+
+COUNT_FIELDS = ("max_slew", "max_capacitance", "max_fanout")
+VIEW_FIELDS = COUNT_FIELDS + ("hold_wns", "hold_tns", "hold_count", "setup_wns", "setup_tns", "setup_count")
+CELL_ACTIONS = ("added", "resized", "removed")
+
+
+class ReportError(RuntimeError):
+    """The report cannot be written as the specification asks; a tool error, not an input error."""
+
+
+@dataclass
+class ViewFigures:
+    max_slew: int = 0
+    max_capacitance: int = 0
+    max_fanout: int = 0
+    hold_wns: float = 0.0
+    hold_tns: float = 0.0
+    hold_count: int = 0
+    setup_wns: float = 0.0
+    setup_tns: float = 0.0
+    setup_count: int = 0
+
+
+@dataclass
+class ViewReport:
+    before: ViewFigures | None = None
+    after: ViewFigures | None = None
+
+
+@dataclass
+class CellCounts:
+    added: int = 0
+    resized: int = 0
+    removed: int = 0
+    by_kind: dict[str, dict[str, int]] = field(default_factory=dict)
+
+
+@dataclass
+class AreaFigures:
+    start_um2: float = 0.0
+    final_um2: float = 0.0
+    growth_pct: float = 0.0
+    budget_um2: float = 0.0
+    reserve_um2: float = 0.0
+    used: dict[str, float] = field(default_factory=dict)
+
+
+@dataclass
+class RoundRecord:
+    round: int
+    steps: dict[str, float] = field(default_factory=dict)
+    edits: int = 0
+    router_markers: int = 0
+    returned: bool = False
+
+
+@dataclass
+class TreeRecord:
+    net: str
+    sinks: int
+    buffers: int
+    lower_bound: int
+    depth: int
+
+
+@dataclass
+class Violation:
+    view: str
+    kind: str
+    object: str
+    value: float
+    limit: float
+    reason: str
+    detail: str = ""
+
+
+@dataclass
+class Report:
+    config: str
+    start_sha256: str
+    views: dict[str, ViewReport] = field(default_factory=dict)
+    cells: CellCounts = field(default_factory=CellCounts)
+    area: AreaFigures = field(default_factory=AreaFigures)
+    rounds: list[RoundRecord] = field(default_factory=list)
+    trees: list[TreeRecord] = field(default_factory=list)
+    remaining: list[Violation] = field(default_factory=list)
+    runtime_s: float = 0.0
+
+
+def check(report: Report) -> None:
+    """Raises ReportError for a remaining violation without a reason from the fixed list."""
+    for violation in report.remaining:
+        if violation.reason not in REASONS:
+            raise ReportError(f"remaining {violation.kind} violation on {violation.object} in view {violation.view} "
+                              f"has reason {violation.reason!r}, which is not one of {', '.join(REASONS)}")
+        if violation.reason == "hold_setup_conflict" and not violation.detail:
+            raise ReportError(f"hold_setup_conflict on {violation.object} in view {violation.view} gives no hold "
+                              f"and setup figures")
+        if violation.view not in report.views:
+            raise ReportError(f"remaining violation on {violation.object} names view {violation.view}, which the "
+                              f"report lacks")
+    returned = [record.round for record in report.rounds if record.returned]
+    if len(returned) > 1:
+        raise ReportError(f"rounds {returned} are all marked as returned")
+
+
+def to_dict(report: Report) -> dict:
+    return {
+        "start": {"config": report.config, "sha256": report.start_sha256},
+        "views": {name: {"before": asdict(view.before) if view.before else None,
+                         "after": asdict(view.after) if view.after else None}
+                  for name, view in report.views.items()},
+        "cells": asdict(report.cells),
+        "area": asdict(report.area),
+        "rounds": [asdict(record) for record in report.rounds],
+        "trees": [asdict(record) for record in report.trees],
+        "remaining": [asdict(violation) for violation in report.remaining],
+        "runtime_s": report.runtime_s,
+    }
+
+
+def from_dict(data: dict) -> Report:
+    def figures(item):
+        return ViewFigures(**item) if item else None
+
+    try:
+        return Report(
+            config=data["start"]["config"],
+            start_sha256=data["start"]["sha256"],
+            views={name: ViewReport(figures(view.get("before")), figures(view.get("after")))
+                   for name, view in data["views"].items()},
+            cells=CellCounts(**data["cells"]),
+            area=AreaFigures(**data["area"]),
+            rounds=[RoundRecord(**record) for record in data["rounds"]],
+            trees=[TreeRecord(**record) for record in data["trees"]],
+            remaining=[Violation(**violation) for violation in data["remaining"]],
+            runtime_s=data["runtime_s"],
+        )
+    except (KeyError, TypeError) as error:
+        raise ReportError(f"report data does not have the fields of the specification: {error}") from None
+
+
+def load_report(path) -> Report:
+    return from_dict(json.loads(Path(path).read_text()))
+
+
+def write_report(report: Report, out_dir) -> tuple[Path, Path]:
+    check(report)
+    out_dir = Path(out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    json_path, text_path = out_dir / "report.json", out_dir / "report.txt"
+    _write(json_path, json.dumps(to_dict(report), indent=2) + "\n")
+    _write(text_path, render(report))
+    return json_path, text_path
+
+
+def _write(path: Path, text: str) -> None:
+    partial = path.with_name(path.name + ".part")
+    partial.write_text(text)
+    os.replace(partial, path)
+
+
+# Text
+
+def _table(header: list[str], rows: list[list[str]], indent: str = "  ", left: int = 1) -> list[str]:
+    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    lines = []
+    for row in [header] + rows:
+        cells = []
+        for i, cell in enumerate(row):
+            text = str(cell)
+            cells.append(text.ljust(widths[i]) if i < left or i == len(row) - 1 and left > 1
+                         else text.rjust(widths[i]))
+        lines.append(indent + "  ".join(cells).rstrip())
+    return lines
+
+
+def _figure(name: str, figures: ViewFigures | None) -> str:
+    if figures is None:
+        return "-"
+    value = getattr(figures, name)
+    if name.endswith(("_wns", "_tns")):
+        return f"{value:.3f}"
+    return str(value)
+
+
+def _number(value: float) -> str:
+    return f"{value:.4g}"
+
+
+def render(report: Report) -> str:
+    lines = ["isonzo report", ""]
+    lines += _table(["", ""], [["configuration", report.config], ["start SHA-256", report.start_sha256],
+                               ["run time (s)", f"{report.runtime_s:.0f}"]], indent="", left=2)[1:]
+
+    lines += ["", "Views"]
+    for name, view in report.views.items():
+        lines += ["", f"  {name}"]
+        rows = []
+        for figure in VIEW_FIELDS:
+            label = figure + (" (ns)" if figure.endswith(("_wns", "_tns")) else "")
+            rows.append([label, _figure(figure, view.before), _figure(figure, view.after)])
+        lines += _table(["figure", "before", "after"], rows, indent="    ")
+
+    cells = report.cells
+    lines += ["", "Cells", ""]
+    rows = [["total", str(cells.added), str(cells.resized), str(cells.removed)]]
+    for kind, counts in sorted(cells.by_kind.items()):
+        rows.append([kind] + [str(counts.get(action, 0)) for action in CELL_ACTIONS])
+    lines += _table(["repair kind"] + list(CELL_ACTIONS), rows)
+
+    area = report.area
+    lines += ["", "Area", ""]
+    rows = [["start (um2)", f"{area.start_um2:.1f}"], ["final (um2)", f"{area.final_um2:.1f}"],
+            ["growth (%)", f"{area.growth_pct:.2f}"], ["budget (um2)", f"{area.budget_um2:.1f}"],
+            ["reserve (um2)", f"{area.reserve_um2:.1f}"]]
+    rows += [[f"used by {kind} (um2)", f"{value:.1f}"] for kind, value in sorted(area.used.items())]
+    lines += _table(["figure", "value"], rows)
+
+    if report.rounds:
+        lines += ["", "Rounds", ""]
+        steps = []
+        for record in report.rounds:
+            steps += [step for step in record.steps if step not in steps]
+        rows = []
+        for record in report.rounds:
+            rows.append([str(record.round), str(record.edits), str(record.router_markers),
+                         "yes" if record.returned else ""]
+                        + [f"{record.steps[step]:.0f}" if step in record.steps else "-" for step in steps])
+        lines += _table(["round", "edits", "router markers", "returned"] + [f"{step} (s)" for step in steps], rows)
+
+    if report.trees:
+        lines += ["", "Rebuilt trees", ""]
+        rows = [[tree.net, str(tree.sinks), str(tree.buffers), str(tree.lower_bound), str(tree.depth)]
+                for tree in report.trees]
+        lines += _table(["net", "sinks", "buffers", "lower bound", "depth"], rows)
+
+    lines += ["", f"Remaining violations ({len(report.remaining)})"]
+    groups = defaultdict(list)
+    for violation in report.remaining:
+        groups[violation.reason].append(violation)
+    for reason in REASONS:
+        if reason not in groups:
+            continue
+        lines += ["", f"  {reason} ({len(groups[reason])})"]
+        rows = [[violation.view, violation.kind, violation.object, _number(violation.value),
+                 _number(violation.limit), violation.detail] for violation in groups[reason]]
+        lines += _table(["view", "kind", "object", "value", "limit", "detail"], rows, indent="    ", left=3)
+    if not report.remaining:
+        lines += ["", "  none"]
+    return "\n".join(lines) + "\n"
