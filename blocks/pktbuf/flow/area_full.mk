@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 1460 1200
+export CORE_AREA = 30 30 1430 1170
+export SRAM_PER_ROW = 3
+export SRAM_CHANNEL = 100

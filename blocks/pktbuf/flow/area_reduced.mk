@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 560 540
+export CORE_AREA = 30 30 530 510
+export SRAM_PER_ROW = 1
+export SRAM_CHANNEL = 100

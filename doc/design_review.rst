@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was read by three reviewers who had no part in it and who had only the requirements and the plan. Each
+worked concrete cases through it: one on ordinary operation, one on limits, errors and mode changes, and one on the
+budgets. A second reading of the plan and the requirements added the cases C1 to C6. Every finding below is a case
+that was worked step by step, with the fix now in the plan and the test or run that shows it. All are serious
+unless marked moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A select with 1,500 sinks, 4 of them on -0.3 ns paths, was classed critical as a whole, and the delay-driven
+       moves put the other 1,496 sinks behind one buffer.
+     - serious
+     - Criticality belongs to each sink. Non-critical sinks always go to the bounded-load tree, and the delay-driven
+       program has a fanout bound.
+     - ``tests/unit/test_criticality.py``
+   * - R2
+     - A greedy partition under fanout 8 gave 320 buffers at depth 50 for 2,000 sinks, and 126 deep for 512 sinks
+       along a datapath.
+     - serious
+     - Clustering level by level by location, with depth bounded by the sinks' required times. A rebuild is kept only
+       if setup, recovery and removal hold in every view.
+     - ``tests/unit/test_tree.py`` (2,000-sink die, 512-sink datapath)
+   * - R3
+     - Sinks on both sides of a 784 x 336 um SRAM. Cut points fell inside the macro and the legal site was 168 um away,
+       so the tree failed at the next extraction.
+     - serious
+     - The topology is routed on an obstacle grid, and cut points move to legal sites before loads are summed.
+     - ``tests/unit/test_tree.py`` (macro case)
+   * - R4
+     - A non-critical address bit to 8 SRAMs met the buffer's capacitance bound but broke the SRAM inputs' 0.595 ns
+       slew limit.
+     - serious
+     - The slew at each sink pin is checked against that pin's own limit, with the branch's wire RC.
+     - ``tests/unit/test_tree.py`` (SRAM case)
+   * - R5
+     - The SRAM A_DOUT max_capacitance of 6.4e-14 pF makes about 700 pins fail whatever the tool does.
+     - serious
+     - Validation flags any limit below the first index of the pin's own tables. Such a pin is held to the SDC's
+       limit and reported once as macro_pin. The kit's own views give 0.064 pF and are not flagged; the unit error
+       is in the flow platform's copies of other SRAM sizes.
+     - ``tests/unit/test_liberty_limits.py``
+   * - R6
+     - A mode-1 upsize loaded a driver shared by endpoints that fail only in mode 2, and a pin swap could be traded
+       back and forth between modes.
+     - serious
+     - No other slow view's TNS may drop beyond the noise, and a kept move is never reversed.
+     - not yet covered
+   * - R7
+     - Edits made before ``global_route -start_incremental`` leave new nets without guides.
+     - serious
+     - The routing session starts the incremental route, sources the round's change-list lines, destroys the
+       touched wires and ends it. Replay runs the same session.
+     - ``tests/integration/test_server_route.py``
+   * - R8
+     - An ECO detailed route stops with DRT-1231 on an untouched net, and three rounds with a no-edit rerun each
+       miss the hour.
+     - serious
+     - The listed nets' wires are destroyed and the step runs again. The no-edit reference is made once per block,
+       and a third round starts only if it fits.
+     - not yet covered
+   * - R9
+     - A load moved to a trial repeater's net and back lost its SPEF node, so its wire delay read zero.
+     - serious
+     - Each fix is a transaction. Disturbed nets are annotated again from the saved parasitics, and the driver's load
+       must equal its value before the fix.
+     - ``tests/integration/test_server.py``
+   * - R10
+     - Round 1's setup moves spent the whole area budget, and round 2's hold misses found none left.
+     - serious
+     - A fifth of the budget is kept for the last round's electrical and hold repairs, and antenna diodes are charged.
+     - not yet covered
+   * - R11
+     - If SRAM reads hold most of the TNS, the TNS bar cannot be met.
+     - serious
+     - The block's period keeps SRAM reads at positive slack with derate, and the baseline record gives the share of
+       TNS on macro paths.
+     - ``runs/pktbuf-baseline.md``
+   * - R12
+     - A reset with two dont_touch synchroniser flops among 6,000 loads stopped half applied.
+     - moderate
+     - dont_touch loads stay on the present net, and the transaction rolls back any failure.
+     - ``tests/unit/test_tree.py`` (dont_touch sinks)
+   * - R13
+     - Stock flow, two rounds, replay, signoff and three faults came to 30 to 35 minutes of CI.
+     - moderate
+     - One round in CI, replay and signoff side by side, and faults caught by unit tests, validation or a signoff
+       check.
+     - ``.ci/run``
+   * - C1
+     - An electrical fix that speeds a net opens a small hold miss and is rolled back, so the slew violation stays.
+     - serious
+     - One transaction may hold the electrical fix and the hold cells that it makes necessary, judged together.
+     - not yet covered
+   * - C2
+     - A delay cell at a gate's short-path input would fix a hold miss, but the rule that every endpoint of the pin
+       must miss hold refused it, and the miss was reported as a conflict.
+     - serious
+     - Any pin on the failing hold path qualifies where every setup path through it has room for the delay.
+     - ``tests/unit/test_hold.py``
+   * - C3
+     - Round 1 met every bar, but the last round's wider guard bands and reroute left a new hold miss.
+     - serious
+     - Each extracted round is saved, and the tool returns the best round with the change list cut there.
+     - ``tests/unit/test_changes.py`` (cut after a round)
+   * - C4
+     - A clock leaf buffer over its load bound was excused as clock_net although a larger buffer fits.
+     - serious
+     - Resizing and load splitting are tried on clock nets that are not dont_touch, and clock_net is given only
+       after they fail.
+     - not yet covered
+   * - C5
+     - The egress ports on the divided clock gave the receiver neither that clock nor its phase.
+     - serious
+     - The block has an output ``eg_phase`` on clk_in, and the testbench's receiver uses only clk_in and eg_phase.
+     - testbench run ``test=div``
+   * - C6
+     - Comparing DRC totals lets three new violations pass when two old ones disappear.
+     - serious
+     - Each KLayout marker of the result is matched by rule and place against the start, and any new one fails.
+     - not yet covered

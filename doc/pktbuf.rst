@@ -1,0 +1,604 @@
+pktbuf: packet buffer with output scheduler
+===========================================
+
+pktbuf stores packets that arrive on ``NUM_PORTS`` ingress ports and sends them
+out of ``NUM_PORTS`` egress ports. Every packet names its egress port and its
+traffic class in its first word. The block writes it into a fixed-size slot of
+that egress port's SRAM banks and appends a descriptor to the ring of its class.
+Each egress port has its own scheduler, which picks the next class by strict
+priority or deficit round robin, reads the packet back and pushes it into a
+dual-clock FIFO. The egress side frames the packet, appends a CRC-32 and sends
+it, optionally limited by a token bucket. Configuration and counters are reached
+over a small register bus.
+
+The block is our test case for the ECO tool, so it is written to be realistic
+rather than minimal. It has three clock domains, a divided-clock mode, twelve
+SRAMs at full size and a scheduler whose decoded queue select fans out to every
+per-queue register.
+
+Packets
+-------
+
+A packet is a header word followed by 1 to 31 payload words. The header carries
+``in_sop``, the last payload word carries ``in_eop``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - destination
+     - egress port, taken modulo ``NUM_PORTS``
+   * - 10:8
+     - class
+     - traffic class, taken modulo ``NUM_CLASSES``
+   * - 23:16
+     - length
+     - number of payload words
+   * - 31:24, 15:11, 7:4
+     - free
+     - carried through unchanged (the testbench keeps a packet tag here)
+
+A packet is good when the number of payload words equals the length field and
+the length lies between 1 and ``SLOT_WORDS - 1`` (31). Every other packet is
+dropped at its eop and counted in its queue's drop counter. Words that arrive
+outside a packet, that is without ``in_sop`` while the port waits for a header,
+are taken and discarded.
+
+On egress the port sends the header, the payload and one more word with
+``out_eop``, which holds the CRC-32 of the header and payload words. The CRC is
+the Ethernet one (reflected polynomial 0xEDB88320, start value all ones, result
+inverted), with each word fed least significant bit first. That equals the
+common byte-wise CRC-32 of the words stored little-endian. For example, a
+header 0x00010000 followed by the payload word 0x12345678 ends with the CRC
+word 0x20575402.
+
+Ports
+-----
+
+Vectors are packed, with port ``p`` in bits ``p*32 +: 32`` of the data buses and
+in bit ``p`` of the flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_in``
+     - in
+     - 1
+     -
+     - ingress and core clock
+   * - ``clk_eg``
+     - in
+     - 1
+     -
+     - egress clock in mode 1
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register bus clock
+   * - ``rst_in_n``, ``rst_eg_n``, ``rst_reg_n``
+     - in
+     - 1 each
+     - async
+     - active-low resets of the core, egress and register domains
+   * - ``eg_clk_sel``
+     - in
+     - 1
+     - static
+     - 0 selects ``clk_eg`` for the egress domain, 1 selects ``clk_in`` divided by two
+   * - ``eg_phase``
+     - out
+     - 1
+     - ``clk_in``
+     - high in the ``clk_in`` cycles in which the divided clock is high
+   * - ``in_valid``, ``in_ready``, ``in_sop``, ``in_eop``
+     - in, out, in, in
+     - ``NUM_PORTS`` each
+     - ``clk_in``
+     - ingress handshake and packet delimiters
+   * - ``in_data``
+     - in
+     - ``NUM_PORTS*32``
+     - ``clk_in``
+     - ingress words
+   * - ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``, ``out_err``
+     - out, in, out, out, out
+     - ``NUM_PORTS`` each
+     - egress
+     - egress handshake, delimiters and the error flag
+   * - ``out_data``
+     - out
+     - ``NUM_PORTS*32``
+     - egress
+     - egress words
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - ``clk_reg``
+     - register request and direction
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``clk_reg``
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid with ``reg_ack`` and held until the next one
+
+A word moves on a rising clock edge at which valid and ready are both high.
+``in_ready`` never depends on ``in_valid``.
+
+Clocks and modes
+----------------
+
+The core domain runs on ``clk_in``. It holds the ingress ports, the buffer
+manager, all SRAMs, the descriptor rings, the schedulers and the write side of
+the egress FIFOs. The egress domain holds the read side of the FIFOs, the
+framing with its CRC, the shapers and the egress counters. The register domain
+holds the bus and the configuration registers.
+
+In mode 1 (``eg_clk_sel`` = 0) the egress domain runs on ``clk_eg``. In mode 2
+(``eg_clk_sel`` = 1) it runs on ``clk_in`` divided by two. The divider and the
+clock mux are kit cells placed in the top module, so their flat names are fixed
+for the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Connection
+   * - ``u_eg_div_ff``
+     - ``sg13g2_dfrbp_1``
+     - clocked by ``clk_in``, ``D`` from its own ``Q_N``, so it toggles
+   * - ``u_eg_div_buf``
+     - ``sg13g2_buf_1``
+     - driven by the flop's ``Q``; the divided clock is defined on its output ``X``
+   * - ``u_eg_clk_mux``
+     - ``sg13g2_mux2_1``
+     - ``A0`` = ``clk_eg``, ``A1`` = divided clock, ``S`` = ``eg_clk_sel``, ``X`` = egress clock
+
+``eg_clk_sel`` must be held steady while any domain is out of reset. The
+divider and ``eg_phase`` are reset by ``rst_eg_n`` (through a synchronizer on
+``clk_in``), so a core reset leaves the divided clock running and the egress
+side can still close the packet in flight.
+
+In mode 2 the egress ports are on the divided clock, and ``eg_phase`` tells a
+receiver on ``clk_in`` where that clock's edges are. ``eg_phase`` is a ``clk_in``
+flop that is high exactly in the cycles in which the divided clock is high. The
+egress outputs change just after the ``clk_in`` edges that end a cycle with
+``eg_phase`` low, which are the rising edges of the divided clock. A receiver on
+``clk_in`` therefore acts on the other edges. On each rising edge of ``clk_in``
+at which it samples ``eg_phase`` high, it samples ``out_valid``, ``out_data``
+and the flags, and it sets ``out_ready`` for the next divided-clock edge, one
+``clk_in`` cycle later. The word moves at that edge when ``out_valid`` was high
+and the receiver set ``out_ready``. Both directions then have a full ``clk_in``
+period of setup and hold margin. The testbench's mode-2 receiver uses only
+``clk_in`` and ``eg_phase``.
+
+.. list-table:: Mode 2 timing, one ``clk_in`` cycle a column
+   :header-rows: 1
+
+   * - ``clk_in`` cycle
+     - n
+     - n+1
+     - n+2
+     - n+3
+   * - divided clock
+     - low
+     - high
+     - low
+     - high
+   * - ``eg_phase``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - egress outputs
+     - earlier word
+     - word A
+     - word A
+     - word B
+   * - receiver
+     -
+     - at the end samples A, sets ``out_ready``
+     -
+     - at the end samples B
+   * - transfer
+     -
+     -
+     - A moves at the end of the cycle
+     -
+
+Queues and scheduling
+---------------------
+
+An ingress port holds the header until the destination port grants its write
+channel and a free slot. Each egress port grants one ingress port at a time,
+round robin, and keeps the grant until that packet's eop. While it waits for
+the grant the ingress port holds ``in_ready`` low. Packets to the same egress
+port and class leave in the order in which their eops were accepted.
+
+An egress port takes the next packet only when it is enabled, its FIFO is empty
+and the last packet's CRC word has left the port. At most one packet of each
+egress port is outside its queue at any time. The choice is made as follows.
+
+1. If any non-empty class has its strict bit set, the highest such class wins.
+2. Otherwise a non-empty, non-strict class with a positive deficit is eligible.
+   The first eligible class at or after the class last served by this rule
+   wins. After a core reset that pointer is class 0.
+3. If no class is eligible, every non-empty non-strict class adds its quantum
+   (0 counts as 1) to its deficit, and the choice is made again.
+
+When the descriptor has been read, the winner's deficit drops by the packet's
+word count including the header. A class whose queue is then empty has its
+deficit set to 0. A class can therefore overdraw by up to one packet, which it
+repays in later rounds. Strict classes keep their deficit unchanged.
+
+The testbench checks this order exactly on a backlog built while the port is
+disabled, and checks the order within each class everywhere else.
+
+Registers
+---------
+
+The bus is a request and acknowledge handshake on ``clk_reg``. The master holds
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it sees
+``reg_ack``, which is high for one cycle. It may start the next request in the
+cycle after the acknowledge. Reads of unmapped addresses return 0 and writes to
+them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000 + p
+     - ``PORT_CTRL[p]``
+     - RW
+     - bit 0 egress enable, bit 1 shaper enable, bits 15:8 shaper rate
+     - 0x8001
+   * - 0x040 + 8p + c
+     - ``QUEUE_CFG[p][c]``
+     - RW
+     - bits 5:0 DRR quantum in words, bit 8 strict priority
+     - 0x0020
+   * - 0x100 + 32p + 4c
+     - ``RX_PACKETS[p][c]``
+     - RO
+     - good packets accepted into the queue
+     - 0
+   * - 0x101 + 32p + 4c
+     - ``RX_BYTES[p][c]``
+     - RO
+     - bytes of those packets, 4 per word including the header
+     - 0
+   * - 0x102 + 32p + 4c
+     - ``DROPS[p][c]``
+     - RO
+     - bad packets dropped at ingress
+     - 0
+   * - 0x200 + 4p
+     - ``TX_PACKETS[p]``
+     - RO
+     - packets sent with a CRC word
+     - 0
+   * - 0x201 + 4p
+     - ``TX_ERRORS[p]``
+     - RO
+     - packets ended by an error word
+     - 0
+   * - 0x202 + 4p
+     - ``TX_BYTES[p]``
+     - RO
+     - 4 per word sent, CRC and error words included
+     - 0
+   * - 0x3F0
+     - ``STATUS``
+     - RO
+     - bit 0 core out of reset, bit 1 egress out of reset
+     -
+
+Counters are ``STAT_WIDTH`` bits wide, wrap, and read back zero-extended. The
+queue counters live in the core domain and the port counters in the egress
+domain. A counter read is forwarded there and answered from a held register,
+which takes about two cycles of each clock. While the owning domain is in reset
+the read returns 0 at once.
+
+The configuration registers are copied to the core and egress domains over and
+over. A write is acknowledged only while neither copy is in progress, which
+costs at most one copy (about three cycles of each clock), and it takes effect
+with the next copy. The shaper gives the port ``rate``/256 words per egress
+clock on average, with a bucket of just under four words.
+
+Reset of one domain
+-------------------
+
+Each reset input is asserted asynchronously and released through a two-flop
+synchronizer in every domain that uses it. No port accepts a transfer while the
+logic behind it is in reset. ``in_ready`` is low while the core is in reset,
+``out_valid`` is low while the egress domain is in reset, and ``reg_ack`` stays
+low while the register domain is in reset. Each becomes usable on the second
+edge of its clock after the release.
+
+**Core reset** (``rst_in_n``). Every queue is emptied, every slot is freed and
+the queue counters are cleared. Packets being received are lost, and the rest
+of such a packet is discarded as words outside a packet. Both sides of every
+egress FIFO are emptied at once, from the same reset input. At the egress side,
+a packet whose first word has already been presented (``out_valid`` with
+``out_sop``) and whose CRC word has not yet been loaded ends with one extra word
+with ``out_err`` and ``out_eop`` high and data 0. Its words that were still in
+the FIFO are lost. A packet whose CRC word is already presented completes
+normally. No other packet accepted before the reset leaves the block. The
+egress counters keep counting and count the error word as an error packet. The
+core's copy of the configuration returns to its defaults until the next copy.
+
+**Egress reset** (``rst_eg_n``). The FIFOs, the framing, the shapers and the
+egress counters are reset. The scheduler abandons the packet it has taken, if
+any, and frees its slot, so that packet is lost whether or not some of its
+words had already left. A receiver sees no eop for a packet cut this way, and
+the next word of the port carries ``out_sop``. Every packet still queued stays
+queued and is sent after the reset. The ingress ports keep accepting packets.
+In mode 2 the divided clock stops during the egress reset and restarts two
+``clk_in`` cycles after the release.
+
+**Register reset** (``rst_reg_n``). The configuration registers return to their
+defaults. The copies resume after the release and bring the defaults into the
+core and egress domains within one copy. Until then the datapath runs on the
+configuration it had. No counter is cleared, since none lives in this domain.
+A read that was waiting for another domain when the reset came is abandoned
+and must be repeated.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is synchronized, and no multi-bit value goes through a
+synchronizer bit by bit. The bound is the most delay that the constraints must
+allow on the crossing's data paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+     - Bound
+   * - ``clk_in``
+     - egress
+     - FIFO write pointer, 4 bits a port
+     - Gray code, two-flop synchronizer
+     - one egress period
+   * - egress
+     - ``clk_in``
+     - FIFO read pointer, 4 bits a port
+     - Gray code, two-flop synchronizer
+     - one ``clk_in`` period
+   * - ``clk_in``
+     - egress
+     - FIFO entries, 34 bits a port
+     - written before the pointer that exposes them
+     - one egress period
+   * - ``clk_reg``
+     - ``clk_in``
+     - core configuration
+     - four-phase request and acknowledge, registers held while requested
+     - two ``clk_in`` periods
+   * - ``clk_reg``
+     - egress
+     - egress configuration
+     - as above
+     - two egress periods
+   * - ``clk_reg``
+     - ``clk_in``, egress
+     - counter read request and index
+     - four-phase request and acknowledge, index held
+     - two destination periods
+   * - ``clk_in``, egress
+     - ``clk_reg``
+     - counter read acknowledge and data
+     - data held from before the acknowledge until the next request
+     - two ``clk_reg`` periods
+   * - ``rst_in_n``
+     - ``clk_in``, ``clk_reg``
+     - core reset, core status
+     - asynchronous assertion, two-flop release
+     - not timed
+   * - ``rst_eg_n``
+     - egress, ``clk_in``, ``clk_reg``
+     - egress reset, divider reset, egress status
+     - asynchronous assertion, two-flop release
+     - not timed
+   * - ``rst_in_n`` and ``rst_eg_n``
+     - ``clk_in``, egress
+     - FIFO resets
+     - AND of both inputs, asynchronous assertion, two-flop release
+     - not timed
+   * - ``eg_clk_sel``
+     - all
+     - clock select
+     - static
+     - not timed
+
+In mode 2 the egress ports and ``eg_phase`` are synchronous to ``clk_in``.
+
+SRAMs
+-----
+
+All twelve SRAMs are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` on ``clk_in``, with
+``A_DLY`` tied high and the BIST inputs tied off. Each read output goes straight
+into flops with no logic in between, because the read takes 5.13 ns of the
+period at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (flat)
+     - Use
+   * - ``u_port[p].u_core.u_data_bank[b].u_sram``
+     - packet data of egress port p, bank b
+   * - ``u_port[p].u_core.u_desc_sram``
+     - descriptor rings of egress port p
+
+A port's data banks hold ``DATA_BANKS * 256 / SLOT_WORDS`` slots of 32 words
+(16 slots at full size). Word ``w`` of slot ``s`` is at port address
+``32s + w``, and consecutive words alternate between the banks. A write has
+priority over a read of the same bank, and the read waits a cycle. The
+descriptor SRAM holds one ring per class of ``256 / NUM_CLASSES`` entries. A
+descriptor holds the slot's start address in bits 8:0, the length in bits
+23:16 and the class in bits 26:24. Since a port never has more slots than a ring has
+entries, a ring cannot overflow.
+
+Parameters and size
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Full
+     - Reduced
+   * - ``NUM_PORTS``
+     - 4
+     - 1
+   * - ``NUM_CLASSES``
+     - 8
+     - 2
+   * - ``DATA_BANKS``
+     - 2
+     - 1
+   * - ``STAT_WIDTH``
+     - 16
+     - 12
+   * - ``SLOT_WORDS``
+     - 32
+     - 32
+   * - ``FIFO_DEPTH``
+     - 8
+     - 8
+   * - ``QUANTUM_BITS``
+     - 6
+     - 6
+
+The define ``PKTBUF_REDUCED`` selects the reduced defaults. ``NUM_PORTS``,
+``NUM_CLASSES`` and ``DATA_BANKS`` must be powers of two, with
+``NUM_PORTS`` and ``NUM_CLASSES`` at most 8.
+
+Four ports with two data banks and one descriptor SRAM each give the twelve
+macros, and eight classes are required. The rest was chosen to land the yosys
+count (synthesis on the slow Liberty, flattened) between 25,000 and 28,000
+cells, which leaves room for the buffers and repair cells that the flow adds on
+the way to about 30,000. Our first version had 32-bit counters, 16-entry FIFOs,
+8-bit quanta and a shadow copy of the configuration for the crossings, and came
+to 39,832 cells. We cut the counters to 16 bits, the FIFOs to 8 entries and
+the quanta to 6 bits, and let the configuration registers serve as the held
+bus. Eight entries still cover the FIFO's round trip (two read-pipeline stages,
+two synchronizer stages each way and a cycle of margin), and a 6-bit quantum
+covers two maximum-size packets.
+
+.. list-table:: Cells by unit, full size (hierarchical synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+   * - port core (queues, scheduler, counters, 3 SRAMs)
+     - 4
+     - 13,783
+   * - egress framing, CRC, shaper, counters
+     - 4
+     - 4,432
+   * - egress FIFO
+     - 4
+     - 4,008
+   * - counter read targets
+     - 2
+     - 1,970
+   * - ingress ports
+     - 4
+     - 1,251
+   * - register block
+     - 1
+     - 984
+   * - configuration targets
+     - 2
+     - 614
+   * - synchronizers and top
+     -
+     - 41
+   * - total
+     -
+     - 27,083
+
+The flattened count is 27,143 cells at full size and 3,807 in the reduced
+configuration, both including the SRAMs and the three clock cells.
+
+Verification
+------------
+
+The testbench (``pktbuf_tb``) drives random traffic with gaps on every ingress
+port and random ``out_ready`` stalls, mixes in bad packets of every kind and
+keeps a reference model of the queues and counters. It checks every delivered
+word, the CRC, the order within each class, the exact service order in the
+scheduler cases, and the counters read back over the bus. Its runs are listed
+below. Each domain is reset in mid-traffic, and a transfer is offered in the
+first cycle after each reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``traffic``
+     - all ports, stalls on both sides, bad packets, counters (prints ``FIGURE cycles``)
+   * - ``registers``
+     - defaults, unmapped addresses, read and write, DRR and strict order, port enable, shaper rate, counters
+   * - ``reset_core``, ``reset_egress``, ``reset_register``
+     - three resets of one domain in mid-traffic, with drifting clocks
+   * - ``mode2``, ``mode2_resets``
+     - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, with resets
+   * - ``drift``
+     - ``clk_eg`` and ``clk_reg`` periods sweep between 80% and 120%
+
+After an egress reset the testbench cannot see whether the scheduler had taken
+a packet when the port was idle, so it accepts the loss of at most one packet
+a port, which must have been at the head of its class. Across classes it checks
+order only in the scheduler cases, where the backlog is built before the port
+is enabled.
+
+Floorplan
+---------
+
+The floorplan is derived from the flow run.
+
+Period
+------
+
+The clock periods are derived from the flow run.
+
+Constraints
+-----------
+
+The constraints are derived from the flow run.
