@@ -6,7 +6,7 @@ PYTHON ?= python3
 ROOT := $(abspath .)
 RUN := $(ROOT)/build/$(BLOCK)/$(CONFIG)
 RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
-FLOW_INPUTS := blocks/$(BLOCK)/rtl blocks/$(BLOCK)/flow
+FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/area_*.mk),$(wildcard blocks/$(BLOCK)/flow/*)) blocks/$(BLOCK)/flow/area_$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).toml
 
 .PHONY: test unit integration tb baseline eco judge replay-check rerun faults results clean-block
@@ -57,8 +57,35 @@ replay-check:
 	$(PYTHON) -m isonzo replay $(RUN)/eco/changes.tcl --config blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/replay
 	$(PYTHON) -m isonzo.compare $(RUN)/eco $(RUN)/replay
 
+# Sign-off of a layout, each group in its own folder, and per-view figures from fresh sessions
+LAYOUT ?= $(RUN)/start/6_final
+SYNTH ?= $(RUN)/start/1_2_yosys.v
+JUDGE ?= $(RUN)/judge-start
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -j $(CORES)
+
 judge:
-	signoff run $(SIGNOFF_CONFIG) -D stage=eco --only timing,layout --out $(RUN)/judge-eco
+	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
+	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
+	$(SIGNOFF) --only layout --out $(JUDGE)/layout >$(JUDGE)-layout.out 2>&1; tail -3 $(JUDGE)-layout.out
+	$(SIGNOFF) --only structure --out $(JUDGE)/structure >$(JUDGE)-structure.out 2>&1; tail -3 $(JUDGE)-structure.out
+	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
+
+# The start's detailed routing again on the same placement, with another seed: the DRC noise
+rerun: baseline
+	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun/
+	$(MAKE) -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
+	  WORK_HOME=$(RUN) FLOW_VARIANT=rerun PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) OR_SEED=2 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >$(RUN)/rerun.log 2>&1
+
+# The tool's result through the flow's final report and GDS, for sign-off
+eco-layout:
+	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco
+	cp $(RUN)/eco/final.odb $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(RUN)/start/6_final.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/$$name.sdc; done
+	$(MAKE) -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
+	  WORK_HOME=$(RUN) FLOW_VARIANT=eco PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) \
+	  do-6_final.sdc do-6_report do-gds >$(RUN)/eco-layout.log 2>&1
 
 faults:
 	$(PYTHON) tests/faults/run_faults.py

@@ -173,6 +173,168 @@ Edited nets lose their extracted parasitics. The coordinator estimates each edit
 (Steiner length, with resistance and capacitance per micron fitted to the round's extraction) and annotates the
 estimate in every server as a SPEF fragment. The next extraction replaces every estimate.
 
+Repairs
+-------
+
+Repairs run in a fixed order in each round: electrical, then hold, then setup. A later step must not reopen in any
+view what an earlier one closed.
+
+Criticality
+~~~~~~~~~~~
+
+Criticality belongs to a sink, not to a net. A sink is critical when its worst setup or recovery slack, over the
+slow views of every mode, is below the margin
+
+.. math::
+
+   m = d_{tree} + 0.05 \, T
+
+where :math:`d_{tree}` is the delay that a rebuilt tree adds at that sink (the estimated delay of
+:math:`\lceil \log_8 n \rceil` stages for *n* sinks) and *T* is the period of the sink's clock. The second term
+covers the 5% late derate that sign-off applies and the tool's estimate does not show. A sink with no timing path
+(a tie-off or an unclocked pin) is non-critical.
+
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+Violations from every view are grouped by driver net. Per net:
+
+1. A pin that is dont_touch, or a macro pin listed under ``[macro_pin]``, is given its reason and kept out of the
+   queue. A clock net that is not dont_touch gets a larger driver or split loads first (setup and hold of every
+   flop behind it checked in all views), and ``clock_net`` only when those are rejected.
+2. Where a larger driver of the same footprint family meets every bound at every corner and fits on free sites
+   beside the cell, the driver is resized.
+3. Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. The stock flow's repair
+   buffers on the net are kept and counted as loads. A subtree is cut when any of these runs over:
+
+   * the buffer's ``max_capacitance`` times the capacitance guard, in every corner
+   * fanout 8
+   * the estimated slew at each sink pin against that pin's own ``max_transition`` times the slew guard, with the
+     branch's wire resistance (:math:`s = s_0 + k C + \ln 9 \cdot R_w (C_w/2 + C_{down})`)
+   * the depth that the sinks' required times allow
+
+   Clustering works level by level, and each level's buffers are placed on legal sites before the next level is
+   formed. The topology is routed on a grid that treats macros with their halos, blockages and crowded channels as
+   obstacles. Where inverters are allowed, a dynamic program over the tree keeps each sink's polarity.
+4. Critical sinks keep the driver's net behind the tree's single input load, or get a delay-driven buffering
+   (van Ginneken with the same bounds).
+5. A long net with one or two sinks gets repeaters along its routed path.
+
+The report gives each rebuilt net's buffer count beside the lower bound
+:math:`\max(\lceil C_{load} / C_{bound} \rceil, \lceil n / 7 \rceil)`.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold misses at the fast views are fixed with delay cells or buffers. Any pin on the failing hold path may take the
+cells when every setup path through that pin, at the slow views of every mode, keeps the margin after the added
+slow-corner delay. The pin nearest the endpoint wins, and then the fewest cells. Endpoints that share a driver are
+fixed together. Where no pin qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and
+the best setup room found.
+
+An electrical fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and the
+delay cells that the new miss needs, and both are judged together.
+
+Setup repair
+~~~~~~~~~~~~
+
+On the worst slow-view endpoints the tool tries, in order of cost, driver and gate upsizing, isolation of off-path
+loads behind a buffer, and rebuffering.
+
+Acceptance
+~~~~~~~~~~
+
+A fix is kept only when, in every view:
+
+* no touched or neighbouring pin gains a slew, capacitance or fanout violation
+* no endpoint falls below the hold target (unless the same transaction repairs it)
+* setup WNS is no worse, and setup TNS is no worse than ``setup_noise_ns`` times the number of endpoints touched
+* for a setup move, TNS improves in the view that asked for it
+
+A kept move is never reversed later in the run, so the modes cannot trade a move back and forth.
+
+Guard bands
+-----------
+
+The tool's own extraction and timing are compared with sign-off's on the same start database, view by view (the
+correlation record in ``runs/``). The guard bands cover that spread, so that a fix that passes in the tool also
+passes sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - value
+     - applied as
+   * - slew
+     - 0.90
+     - target = 0.90 x each pin's own limit
+   * - capacitance
+     - 0.90
+     - target = 0.90 x the driver's limit
+   * - hold
+     - 0.02 ns
+     - hold target = 0 + 0.02 ns
+   * - setup noise
+     - 0.005 ns
+     - TNS change treated as no change
+
+The values above are the plan's. They stand until the correlation run on the pktbuf start replaces them with the
+measured spread. The last round widens the slew and capacitance bands by the gap between the previous round's
+estimates and its extraction.
+
+Budgets
+-------
+
+Cell area (fill, tap and decap excluded, antenna diodes included) may grow by ``area_pct`` (3%) over the start.
+Electrical and hold repairs take what they need first, and setup takes the rest less ``reserve_fraction`` (a fifth)
+of the budget, which is kept for the last round's electrical and hold repairs. Removed buffers are credited back.
+
+A round must fit the hour. The step budgets for a 30,000-cell block on 15 cores are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - budget (minutes)
+   * - validate and load four views
+     - 3
+   * - extraction, both corners
+     - 3
+   * - electrical, hold and setup planning and trials
+     - 10
+   * - ECO route (global, detailed, antenna, fill)
+     - 10
+   * - reload and time
+     - 2
+
+Two rounds take about 56 minutes. A third round starts only when the time left covers the first round's measured
+time.
+
+Bars
+----
+
+Every figure that a bar rests on comes from tools in a fresh process, never from isonzo's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - measured by
+   * - zero max-slew, max-capacitance, max-fanout and hold violations in every view, except listed cases shown
+       to be unfixable
+     - signoff's timing group (electrical and slack) on the result
+   * - slow-corner setup TNS at most half the baseline's in each mode, and WNS no worse
+     - a fresh OpenROAD session per view on signoff's extracted SPEF (``scripts/view_figures.py``)
+   * - cell area growth at most 3%
+     - signoff's placement figure ``cell_area_um2`` against the start's
+   * - DRC within the noise of a rerun with no edits, and no marker that the start lacks
+     - signoff's drc check on the start, the rerun and the result, markers matched by rule and place
+   * - logic unchanged
+     - signoff's equiv against the start netlist, and frozen with logic, pins and outline kept
+   * - run time under 60 minutes
+     - the report's wall time
+
 Change list
 -----------
 

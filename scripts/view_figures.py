@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Per-view figures from fresh OpenROAD sessions on sign-off's extracted SPEF."""
+import argparse
+import concurrent.futures
+import json
+import os
+import pathlib
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+CORNERS = {
+    "slow": ("slow_1p08V_125C", ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+                                 f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{SRAM}_slow_1p08V_125C.lib"]),
+    "fast": ("fast_1p32V_m40C", ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
+                                 f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{SRAM}_fast_1p32V_m55C.lib"]),
+}
+FIGURES = ["setup_wns", "setup_tns", "setup_count", "hold_wns", "hold_tns", "hold_count",
+           "max_slew", "max_capacitance", "max_fanout", "setup_tns_macro"]
+
+
+def view(odb, sdc, mode, corner, parasitics):
+    name, libs = CORNERS[corner]
+    spef = pathlib.Path(parasitics) / f"{name}.spef"
+    if not spef.exists():
+        raise SystemExit(f"{spef}: no extracted SPEF; run signoff's timing group first")
+    env = dict(os.environ, VIEW_ODB=str(odb), VIEW_SDC=str(sdc), VIEW_MODE=mode, VIEW_SPEF=str(spef),
+               VIEW_LIBS=" ".join(os.path.expandvars(lib) for lib in libs))
+    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "view_timing.tcl")],
+                         env=env, capture_output=True, text=True, timeout=3600)
+    found = {}
+    for line in run.stdout.splitlines():
+        if line.startswith("FIGURE "):
+            _, key, value = line.split()
+            found[key] = float(value)
+    missing = [key for key in FIGURES if key not in found]
+    if run.returncode or missing:
+        raise SystemExit(f"{mode}_{corner}: session failed (exit {run.returncode}, missing {missing})\n"
+                         + run.stdout[-2000:] + run.stderr[-2000:])
+    return f"{mode}_{corner}", found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb")
+    parser.add_argument("parasitics", help="sign-off's parasitics folder")
+    parser.add_argument("--sdc", default="blocks/pktbuf/flow/pktbuf.sdc")
+    parser.add_argument("--modes", default="func,div")
+    parser.add_argument("--json")
+    args = parser.parse_args()
+
+    jobs = [(mode, corner) for mode in args.modes.split(",") for corner in CORNERS]
+    with concurrent.futures.ThreadPoolExecutor(len(jobs)) as pool:
+        results = dict(pool.map(lambda job: view(args.odb, args.sdc, job[0], job[1], args.parasitics), jobs))
+
+    print("| view | " + " | ".join(FIGURES) + " |")
+    print("|" + "---|" * (len(FIGURES) + 1))
+    for name, figures in sorted(results.items()):
+        print(f"| {name} | " + " | ".join(f"{figures[key]:g}" for key in FIGURES) + " |")
+    if args.json:
+        pathlib.Path(args.json).write_text(json.dumps(results, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

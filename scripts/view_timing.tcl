@@ -1,0 +1,35 @@
+# One view timed in a fresh session: figures on stdout as "FIGURE name value"
+read_db $::env(VIEW_ODB)
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+set pktbuf_mode $::env(VIEW_MODE)
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+set_propagated_clock [all_clocks]
+
+puts "FIGURE setup_wns [sta::format_time [sta::worst_slack_cmd max] 4]"
+puts "FIGURE setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 4]"
+puts "FIGURE hold_wns [sta::format_time [sta::worst_slack_cmd min] 4]"
+puts "FIGURE hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 4]"
+puts "FIGURE setup_count [sta::endpoint_violation_count max]"
+puts "FIGURE hold_count [sta::endpoint_violation_count min]"
+puts "FIGURE max_slew [sta::max_slew_violation_count]"
+puts "FIGURE max_capacitance [sta::max_capacitance_violation_count]"
+puts "FIGURE max_fanout [sta::max_fanout_violation_count]"
+
+# Share of setup TNS on paths that start or end at a macro
+set macro_tns 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property [get_property $path startpoint] full_name]
+  set end [get_property [get_property $path endpoint] full_name]
+  set slack [get_property $path slack]
+  foreach pin [list $start $end] {
+    set inst [file dirname $pin]
+    if {$inst eq "."} continue
+    set cell [get_cells -quiet $inst]
+    if {$cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      set macro_tns [expr {$macro_tns + $slack}]
+      break
+    }
+  }
+}
+puts "FIGURE setup_tns_macro [sta::format_time $macro_tns 4]"
