@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Per-view figures from fresh OpenROAD sessions on sign-off's extracted SPEF."""
+"""Per-view figures from fresh OpenROAD sessions on sign-off's extracted SPEF.
+
+Fanout is left to sign-off's electrical check: sta::max_fanout_violation_count crashes in this OpenROAD.
+"""
 import argparse
 import concurrent.futures
 import json
@@ -17,7 +20,7 @@ CORNERS = {
                                  f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/{SRAM}_fast_1p32V_m55C.lib"]),
 }
 FIGURES = ["setup_wns", "setup_tns", "setup_count", "hold_wns", "hold_tns", "hold_count",
-           "max_slew", "max_capacitance", "max_fanout", "setup_tns_macro"]
+           "max_slew", "max_capacitance", "setup_tns_macro"]
 
 
 def view(odb, sdc, mode, corner, parasitics):

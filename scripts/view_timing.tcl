@@ -1,10 +1,23 @@
 # One view timed in a fresh session: figures on stdout as "FIGURE name value"
-read_db $::env(VIEW_ODB)
+# Loaded as sign-off loads a view: SPEF with its own divider, the SDC sourced once the tree is built,
+# clocks propagated, on-chip variation, recovery and removal checked
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-set pktbuf_mode $::env(VIEW_MODE)
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
-set_propagated_clock [all_clocks]
+read_db $::env(VIEW_ODB)
+proc read_parasitics {} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(VIEW_SPEF)] 1]
+  read_spef $::env(VIEW_SPEF)
+  sta::set_path_divider /
+}
+read_parasitics
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set ::pktbuf_mode $::env(VIEW_MODE)
+source $::env(VIEW_SDC)
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics
 
 puts "FIGURE setup_wns [sta::format_time [sta::worst_slack_cmd max] 4]"
 puts "FIGURE setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 4]"
@@ -14,7 +27,6 @@ puts "FIGURE setup_count [sta::endpoint_violation_count max]"
 puts "FIGURE hold_count [sta::endpoint_violation_count min]"
 puts "FIGURE max_slew [sta::max_slew_violation_count]"
 puts "FIGURE max_capacitance [sta::max_capacitance_violation_count]"
-puts "FIGURE max_fanout [sta::max_fanout_violation_count]"
 
 # Share of setup TNS on paths that start or end at a macro
 set macro_tns 0.0

@@ -76,12 +76,13 @@ set_output_delay {*}$clock_words -min 0.0 $reg_outputs
 
 # Clock domain crossings
 # Every crossing goes through a synchroniser, a Gray-coded FIFO pointer or a held handshake bus, so each
-# path between two clocks is bounded by the faster clock's period and has no hold check.
+# path between two clocks is bounded by the faster clock's period, and never by more than clk_in's, and has
+# no hold check.
 set domains [concat clk_in $egress_clocks clk_reg]
 foreach from $domains {
   foreach to $domains {
     if {$from eq $to || ("$from $to" in {"clk_eg clk_div" "clk_div clk_eg"})} continue
-    set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+    set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period], $clk_period)}]
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
