@@ -591,14 +591,96 @@ is enabled.
 Floorplan
 ---------
 
-The floorplan is derived from the flow run.
+The twelve SRAMs sit in four rows of three, two rows along the top edge of the core and two along the bottom,
+each facing its pins (all on the macro's lower edge, on Metal2) toward the middle band of logic. Rows in the same
+half are 100 um apart, and the macros carry a 20 um halo, so the channel between them holds 60 um of cell rows.
+The reduced configuration has one SRAM at each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full
+     - reduced
+   * - die (um)
+     - 1460 x 1200
+     - 560 x 540
+   * - core (um)
+     - 1400 x 1140, 30 um in from the die edge
+     - 500 x 480
+   * - SRAM area (um2)
+     - 593,862 (12 x 49,489)
+     - 98,977
+   * - top routing layer for signals
+     - TopMetal1
+     - Metal5
+
+The core was sized from the synthesized area. After the flow removes ABC's buffers, the full configuration has
+about 536,000 um2 of cells, and the tree and repair add 10 to 20%. At 62% of the core left after the macros that
+comes to 594,000 + 615,000 / 0.62, or about 1.59 mm2, which the 1400 x 1140 um core gives. The placer then sees
+an effective utilisation near 77%, because the halos and the gaps between macros hold no cells.
+
+The SRAMs block Metal1 to Metal4, and Metal5 runs across, so signals to the outer rows can only cross the inner
+rows in the 37 um gaps between macros. A first run with Metal5 as the top layer overflowed global routing over
+the inner top row, so the full configuration routes signals up to TopMetal1, which runs upright over the
+macros. The power grid's Metal5 straps cross every SRAM and tie its Metal4 supply pins to the TopMetal1 stripes.
 
 Period
 ------
 
-The clock periods are derived from the flow run.
+clk_in runs at 6.4 ns and carries the SRAM reads. A read takes 5.13 ns at the slow corner, 5.38 ns with the 5%
+late derate, and the flop behind it needs 0.21 ns of setup and 0.10 ns of uncertainty, which leaves about 0.7 ns
+for the clock skew between the SRAM and its flop and for the wire. The worst logic path on clk_in is shorter than
+the reads.
+
+clk_eg runs at 5.2 ns, and its CRC update sets the block's WNS. With ideal clocks and no wires that path takes
+5.46 ns. Three copies of the flow with the egress period at 4.8, 5.2 and 5.6 ns left -1.07, -0.40 and -0.28 ns
+after the tree's repair, so 5.2 ns puts the routed WNS near the middle of the 5 to 10% band. clk_reg runs at twice
+clk_in's period, and the divided clock of mode 2 at 12.8 ns. The routed figures are in the baseline record.
 
 Constraints
 -----------
 
-The constraints are derived from the flow run.
+One SDC (``blocks/pktbuf/flow/pktbuf.sdc``) serves the flow and both sign-off modes. The flow sees both inputs of
+the clock mux, with the two egress clocks in logically exclusive groups, so its repair covers both modes. Each
+sign-off mode holds ``eg_clk_sel`` by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - value
+     - reason
+   * - uncertainty
+     - 0.10 ns setup, 0.05 ns hold
+     - jitter and the tree's spread after extraction
+   * - derate
+     - 0.95 early, 1.05 late, cells and nets
+     - on-chip variation
+   * - max transition
+     - 1.0 ns on every net
+     - see below
+   * - max fanout
+     - 8
+     - the kit's Liberty default
+   * - port budgets
+     - 30% of the port's clock period, minimum 0, from the mean clock arrival at the registers
+     - a receiver or sender of the same technology on the other side
+   * - port drivers and loads
+     - sg13g2_buf_4, 10 fF
+     -
+   * - crossings
+     - max delay of the faster clock's period, never more than 6.4 ns, no hold check
+     - every crossing is a synchronizer, a Gray pointer or a held bus
+   * - resets
+     - max delay 6.4 ns from the ports, no hold check
+     - released through two-flop synchronizers
+
+The max transition follows from the cells' tables. The kit characterizes input slews up to 2.5 ns, but at the
+slow corner a sg13g2_nand2_1 driving 39 fF takes 0.29 ns with a 0.17 ns input slew, about 0.61 ns with 1.0 ns and
+0.69 ns with 1.26 ns. A 1.0 ns limit keeps the penalty of one slow edge near 0.3 ns, about 6% of clk_eg's period,
+and keeps the timer away from the tables' last points.
+The SRAM inputs carry their own limit of 0.595 ns in the kit's view, which binds where it is lower. The SRAM
+read outputs allow 0.064 pF in the kit's own view (``libs.ref``), which is a real limit and needs no SDC entry.
+The flow platform's copies of other SRAM sizes give it as 6.4e-14 pF, a value in farads, but this block does not
+use them.
