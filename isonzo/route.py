@@ -1,0 +1,201 @@
+"""The ECO routing session of one round, for a run and for its replay alike."""
+
+import json
+import subprocess
+import time
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from isonzo.changes import tcl_list, tcl_word
+
+TCL = Path(__file__).resolve().parent / "tcl"
+REPLY = "@@isonzo "
+
+# The global router marks only the nets that change after -start_incremental, so
+# the round's edits are sourced inside the incremental window.
+_SESSION = r"""
+source {server}
+source {eco}
+set ::isonzo::fill_masters {fill}
+set began [clock milliseconds]
+set times {{}}
+proc lap {{name}} {{
+    global began times
+    set now [clock milliseconds]
+    lappend times $name [expr {{($now - $began) / 1000.0}}]
+    set began $now
+}}
+
+read_db {start}
+isonzo::mark_dont_touch {dont_touch_nets} {dont_touch_cells}
+set block [ord::get_db_block]
+lap load
+
+# global route settings of the flow
+set_routing_layers -signal {min_layer}-{max_layer}
+foreach {{layer adjustment}} {adjustments} {{ set_global_routing_layer_adjustment $layer $adjustment }}
+global_route -start_incremental
+lap start_incremental
+
+source {changes}
+lap edits
+
+set destroyed 0
+foreach name $::isonzo::touched_nets {{
+    set net [$block findNet $name]
+    if {{$net eq "NULL"}} continue
+    set wire [$net getWire]
+    if {{$wire ne "NULL"}} {{ odb::dbWire_destroy $wire; incr destroyed }}
+}}
+global_route -end_incremental
+lap end_incremental
+
+# A pin without an access point (DRT-1231) can stop the router on a net that
+# nobody edited. Those nets lose their wires too and the router runs again.
+set retries 0
+set retried_nets {{}}
+while 1 {{
+    utl::teeStringBegin
+    set failed [catch {{ detailed_route -output_drc {drc} -verbose 1 }} message]
+    set log [utl::teeStringEnd]
+    if {{!$failed}} break
+    set nets {{}}
+    foreach {{-> pin}} [regexp -all -inline {{DRT-1231\]\s+Pin\s+(\S+)\s+does not have}} $log] {{
+        set term [isonzo::find_pin $pin]
+        if {{[$term getNet] ne "NULL"}} {{ lappend nets [[$term getNet] getName] }}
+    }}
+    set nets [lsort -unique $nets]
+    if {{![llength $nets] || $retries >= {max_retries}}} {{
+        error "detailed_route failed: $message"
+    }}
+    incr retries
+    foreach name $nets {{
+        lappend retried_nets $name
+        set wire [[$block findNet $name] getWire]
+        if {{$wire ne "NULL"}} {{ odb::dbWire_destroy $wire }}
+    }}
+}}
+set markers [drt::detailed_route_num_drvs]
+lap detailed_route
+
+set antenna_nets [check_antennas]
+set antenna_after $antenna_nets
+if {{$antenna_nets > 0}} {{
+    repair_antennas {antenna_cell}
+    detailed_route -output_drc {drc} -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    set antenna_after [check_antennas]
+}}
+lap antennas
+
+filler_placement {fill}
+global_connect
+set routed [design_is_routed -verbose]
+set placement_error ""
+if {{[catch {{ check_placement -verbose }} message]}} {{ set placement_error $message }}
+lap fill
+
+write_db {out_db}
+write_def {out_def}
+set physical {{}}
+foreach lib [[ord::get_db] getLibs] {{
+    foreach master [$lib getMasters] {{
+        set type [$master getType]
+        set signals [llength [isonzo::signal_terms $master INPUT]][llength [isonzo::signal_terms $master OUTPUT]]
+        if {{[regexp {{^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)}} $type]
+            || $signals eq "00"}} {{ lappend physical [$master getName] }}
+    }}
+}}
+write_verilog -remove_cells $physical {out_verilog}
+lap write
+
+isonzo::reply 1 [isonzo::jobject markers $markers retries $retries retried_nets [isonzo::jstrings $retried_nets] \
+    destroyed_wires $destroyed touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
+    antenna_nets $antenna_nets antenna_after $antenna_after routed [isonzo::jbool $routed] placement_error [isonzo::jstr $placement_error] \
+    times [isonzo::jobject {{*}}[concat {{*}}[lmap {{name seconds}} $times {{ list $name [isonzo::jnum $seconds] }}]]]]
+"""
+
+
+class RouteError(RuntimeError):
+    pass
+
+
+@dataclass
+class RouteSettings:
+    min_layer: str = "Metal2"
+    max_layer: str = "Metal5"
+    layer_adjustments: dict = field(default_factory=dict)
+    antenna_cell: str = "sg13g2_antennanp"
+    threads: int = 4
+    fill: list = field(default_factory=list)
+    dont_touch_nets: list = field(default_factory=list)
+    dont_touch_cells: list = field(default_factory=list)
+    max_retries: int = 3
+
+    @classmethod
+    def from_config(cls, config, threads=None):
+        route = config.route
+        return cls(route.min_layer, route.max_layer, dict(route.layer_adjustments or {}), route.antenna_cell,
+                   threads or route.threads, list(config.cells.fill), list(config.dont_touch.nets),
+                   list(config.dont_touch.cells))
+
+
+@dataclass
+class RouteResult:
+    db: Path
+    verilog: Path
+    def_file: Path
+    markers: int
+    retries: int
+    retried_nets: list
+    touched_nets: list
+    antenna_nets: int
+    antenna_after: int
+    routed: bool
+    placement_error: str
+    times: dict
+    seconds: float
+    log: Path
+
+
+def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200):
+    """Load start_db, source the round's change-list lines inside an incremental
+    global route, reroute and refill, and write NAME.odb, NAME.v and NAME.def."""
+    out_dir = Path(out_dir).resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    changes = out_dir / f"{name}.changes.tcl"
+    changes.write_text("\n".join(lines) + "\n")
+    adjustments = " ".join(f"{layer} {value}" for layer, value in settings.layer_adjustments.items())
+    script = out_dir / f"{name}.route.tcl"
+    script.write_text(_SESSION.format(
+        server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),
+        start=tcl_word(Path(start_db).resolve()),
+        dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
+        min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
+        changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
+        max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
+        out_db=tcl_word((out_dir / f"{name}.odb").resolve()), out_def=tcl_word((out_dir / f"{name}.def").resolve()),
+        out_verilog=tcl_word((out_dir / f"{name}.v").resolve())))
+
+    log = out_dir / f"{name}.route.log"
+    began = time.monotonic()
+    with open(log, "w") as stream:
+        try:
+            done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads", str(settings.threads), "-exit",
+                                   str(script)], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                  stdin=subprocess.DEVNULL, timeout=timeout, cwd=out_dir)
+        except subprocess.TimeoutExpired as error:
+            stream.write((error.stdout or b"").decode(errors="replace"))
+            raise RouteError(f"the routing session ran past {timeout} s; see {log}") from None
+        text = done.stdout.decode(errors="replace")
+        stream.write(text)
+    replies = [line[len(REPLY):] for line in text.splitlines() if line.startswith(REPLY)]
+    if done.returncode != 0 or not replies:
+        tail = "".join(text.splitlines(True)[-30:])
+        raise RouteError(f"the routing session failed (exit {done.returncode}); see {log}\n{tail}")
+    reply = json.loads(replies[-1])["result"]
+    return RouteResult(db=out_dir / f"{name}.odb", verilog=out_dir / f"{name}.v", def_file=out_dir / f"{name}.def",
+                       markers=reply["markers"], retries=reply["retries"], retried_nets=reply["retried_nets"],
+                       touched_nets=reply["touched_nets"], antenna_nets=reply["antenna_nets"],
+                       antenna_after=reply["antenna_after"], routed=reply["routed"], placement_error=reply["placement_error"],
+                       times=reply["times"], seconds=time.monotonic() - began, log=log)

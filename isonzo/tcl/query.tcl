@@ -1,0 +1,395 @@
+# isonzo timing and database queries, each returning JSON
+
+proc isonzo::microns {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc isonzo::jbox {box} {
+    jlist [list [jnum [microns [$box xMin]]] [jnum [microns [$box yMin]]] \
+        [jnum [microns [$box xMax]]] [jnum [microns [$box yMax]]]]
+}
+
+# STA reports in the library's units, which need not be ns and pF.
+proc isonzo::ui_ns {value} {
+    if {![string is double -strict $value]} { return null }
+    jnum [expr {[sta::time_ui_sta $value] * 1e9}]
+}
+
+proc isonzo::ui_pf {value} {
+    if {![string is double -strict $value]} { return null }
+    jnum [expr {[sta::capacitance_ui_sta $value] * 1e12}]
+}
+
+proc isonzo::scene {} { sta::cmd_scene }
+
+proc isonzo::sta_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "no pin $name in the timer" }
+    return $pin
+}
+
+proc isonzo::slack_ns {pin min_max} {
+    ui_ns [sta::pin_property $pin slack_$min_max]
+}
+
+# Summary figures of the view
+
+isonzo::json_proc isonzo::summary {} {
+    # The limits are looked up first. This OpenSTA crashed when the fanout count
+    # was the first check that a session asked for.
+    sta::max_slew_check_limit
+    sta::max_capacitance_check_limit
+    sta::max_fanout_check_limit
+    set fields [list \
+        max_slew [sta::max_slew_violation_count] \
+        max_capacitance [sta::max_capacitance_violation_count] \
+        max_fanout [sta::max_fanout_violation_count]]
+    foreach {side min_max} {hold min setup max} {
+        set worst [sta::worst_slack_cmd $min_max]
+        set total [sta::total_negative_slack_cmd $min_max]
+        lappend fields ${side}_wns [ns [expr {$worst < 0 ? $worst : 0.0}]] \
+            ${side}_tns [ns $total] \
+            ${side}_count [sta::endpoint_violation_count $min_max] \
+            ${side}_worst [ns $worst]
+    }
+    jobject {*}$fields
+}
+
+# Electrical violations
+
+proc isonzo::check_report {flags} {
+    sta::redirect_string_begin
+    set failed [catch { report_check_types {*}$flags -violators -digits 6 -no_line_splits } message]
+    set text [sta::redirect_string_end]
+    if {$failed} { error $message }
+    return $text
+}
+
+proc isonzo::pin_net_name {pin} {
+    if {[sta::Pin_is_top_level_port $pin]} {
+        set net [[block] findBTerm [get_full_name $pin]]
+        if {$net ne "NULL"} { set net [$net getNet] }
+        return [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    set net [sta::Pin_net $pin]
+    return [expr {$net eq "NULL" ? "" : [get_full_name $net]}]
+}
+
+isonzo::json_proc isonzo::electrical {} {
+    sta::max_slew_check_limit
+    sta::max_capacitance_check_limit
+    sta::max_fanout_check_limit
+    set found {}
+    foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance max_fanout -max_fanout} {
+        set lines [split [check_report $flag] \n]
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance|fanout)$} $line]
+                || [regexp {^Pin\s+Limit} $line]} continue
+            # the fanout report leaves its slack column empty
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)(?:\s+\S+)?\s+\(VIOLATED\)$} $line -> name limit value]} {
+                error "unparsed line in the $kind report: $line"
+            }
+            set pin [sta::find_pin $name]
+            set net [expr {$pin eq "NULL" ? "" : [pin_net_name $pin]}]
+            switch $kind {
+                max_slew { set limit [ui_ns $limit]; set value [ui_ns $value] }
+                max_capacitance { set limit [ui_pf $limit]; set value [ui_pf $value] }
+                max_fanout { set limit [jnum $limit]; set value [jnum $value] }
+            }
+            lappend found [jobject kind [jstr $kind] pin [jstr $name] net [jstr $net] value $value limit $limit]
+        }
+    }
+    jlist $found
+}
+
+# Endpoints below a slack limit (ns), worst first
+
+proc isonzo::endpoints_below {min_max limit} {
+    set found {}
+    foreach pin [sta::endpoints] {
+        set slack [sta::pin_property $pin slack_$min_max]
+        if {![string is double -strict $slack]} continue
+        set slack_ns [expr {[sta::time_ui_sta $slack] * 1e9}]
+        if {$slack_ns < $limit} { lappend found [list $slack_ns [get_full_name $pin]] }
+    }
+    jlist [lmap item [lsort -real -index 0 $found] {
+        jobject pin [jstr [lindex $item 1]] slack [jnum [lindex $item 0]]
+    }]
+}
+
+isonzo::json_proc isonzo::hold_endpoints {{limit 0.0}} { endpoints_below min $limit }
+
+isonzo::json_proc isonzo::setup_endpoints {{limit 0.0}} { endpoints_below max $limit }
+
+isonzo::json_proc isonzo::pin_slack {name} {
+    set pin [sta_pin $name]
+    jobject setup [slack_ns $pin max] hold [slack_ns $pin min]
+}
+
+# One net: its driver, its sinks and their limits
+
+proc isonzo::iterm_xy {iterm} {
+    set found [$iterm getAvgXY]
+    if {[lindex $found 0]} { return [lrange $found 1 2] }
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc isonzo::bterm_xy {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Limits of every pin on a net, as the checks see them (Liberty and SDC alike).
+proc isonzo::net_limits {net_name} {
+    set limits {}
+    foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance} {
+        sta::redirect_string_begin
+        set failed [catch { report_check_types $flag -net $net_name -max_count 100000 -digits 6 -no_line_splits } message]
+        set text [sta::redirect_string_end]
+        if {$failed} { error $message }
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit]} {
+                dict set limits $name $kind $limit
+            }
+        }
+    }
+    return $limits
+}
+
+isonzo::json_proc isonzo::net {name} {
+    set block [block]
+    set net [find_net $name]
+    set scene [scene]
+    set sta_net [sta::find_net $name]
+    set limits [net_limits $name]
+    set driver ""
+    set driver_master ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin_name [pin_name $iterm]
+        if {[$iterm getIoType] eq "OUTPUT" && $driver eq ""} {
+            set driver $pin_name
+            set driver_master [$master getName]
+            continue
+        }
+        lappend pins [list $pin_name [iterm_xy $iterm] [$master getName] [[$iterm getInst] isDoNotTouch] [$master isBlock]]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver [$bterm getName]
+            set driver_master ""
+            continue
+        }
+        lappend pins [list [$bterm getName] [bterm_xy $bterm] "" 0 0]
+    }
+
+    set sinks {}
+    foreach item $pins {
+        lassign $item pin_name xy master dont_touch macro
+        set pin [sta::find_pin $pin_name]
+        set cap null
+        if {$pin ne "NULL" && ![sta::Pin_is_top_level_port $pin]} {
+            set port [sta::Pin_liberty_port $pin]
+            if {$port ne "NULL"} { set cap [pf [$port capacitance $scene max]] }
+        }
+        set max_slew null
+        if {[dict exists $limits $pin_name max_slew]} { set max_slew [ui_ns [dict get $limits $pin_name max_slew]] }
+        set slack null
+        set hold null
+        if {$pin ne "NULL"} {
+            set slack [slack_ns $pin max]
+            set hold [slack_ns $pin min]
+        }
+        lappend sinks [jobject name [jstr $pin_name] x [jnum [microns [lindex $xy 0]]] y [jnum [microns [lindex $xy 1]]] \
+            master [jstr $master] cap $cap max_slew $max_slew slack $slack hold_slack $hold \
+            dont_touch [jbool $dont_touch] macro [jbool $macro]]
+    }
+
+    set driver_xy {0 0}
+    set driver_limit null
+    set driver_slew_limit null
+    if {$driver ne ""} {
+        set term [find_pin $driver]
+        set driver_xy [expr {[is_port $term] ? [bterm_xy $term] : [iterm_xy $term]}]
+        if {[dict exists $limits $driver max_capacitance]} { set driver_limit [ui_pf [dict get $limits $driver max_capacitance]] }
+        if {[dict exists $limits $driver max_slew]} { set driver_slew_limit [ui_ns [dict get $limits $driver max_slew]] }
+    }
+    set wire null
+    set total null
+    set clock 0
+    if {$sta_net ne "NULL"} {
+        set wire [pf [$sta_net wire_capacitance $scene max]]
+        set total [pf [$sta_net capacitance $scene max]]
+        if {$driver ne ""} {
+            set driver_pin [sta::find_pin $driver]
+            if {$driver_pin ne "NULL"} { set clock [sta::is_clock $driver_pin] }
+        }
+    }
+    set clock [expr {$clock || [$net getSigType] eq "CLOCK"}]
+    jobject name [jstr $name] driver [jstr $driver] driver_master [jstr $driver_master] \
+        driver_x [jnum [microns [lindex $driver_xy 0]]] driver_y [jnum [microns [lindex $driver_xy 1]]] \
+        driver_max_capacitance $driver_limit driver_max_slew $driver_slew_limit \
+        sinks [jlist $sinks] wire_capacitance $wire total_capacitance $total \
+        signal_type [jstr [$net getSigType]] dont_touch [jbool [$net isDoNotTouch]] clock [jbool $clock]
+}
+
+# Timing at every pin of some nets, to compare before and after an edit
+
+isonzo::json_proc isonzo::net_timing {names} {
+    set scene [scene]
+    # vertex slews are read as stored, so bring the whole timing up to date first
+    sta::find_timing_cmd 0
+    set nets {}
+    foreach name $names {
+        set net [sta::find_net $name]
+        if {$net eq "NULL"} continue
+        set pins {}
+        set iterator [$net pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            set values {}
+            foreach vertex [$pin vertices] {
+                if {$vertex eq "NULL"} continue
+                foreach min_max {max min} {
+                    foreach rf {rise fall} {
+                        lappend values [ns [$vertex slew $rf $min_max]]
+                        set path [sta::vertex_worst_arrival_path_rf $vertex $rf $min_max]
+                        lappend values [expr {$path eq "NULL" ? "null" : [ns [$path arrival]]}]
+                    }
+                }
+            }
+            lappend pins [get_full_name $pin] [jlist $values]
+        }
+        $iterator finish
+        lappend nets $name [jobject load [pf [$net capacitance $scene max]] pins [jobject {*}$pins]]
+    }
+    jobject {*}$nets
+}
+
+# The floor for the site search
+
+isonzo::json_proc isonzo::floor {} {
+    variable fill_masters
+    set block [block]
+    set rows {}
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        set origin [$row getOrigin]
+        lappend rows [jobject name [jstr [$row getName]] x [jnum [microns [lindex $origin 0]]] \
+            y [jnum [microns [lindex $origin 1]]] site_width [jnum [microns [$site getWidth]]] \
+            site_height [jnum [microns [$site getHeight]]] count [$row getSiteCount] \
+            orient [jstr [$row getOrient]] spacing [jnum [microns [$row getSpacing]]]]
+    }
+    set placed {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set fill [expr {[$master getType] eq "CORE_SPACER"
+            && (![llength $fill_masters] || [$master getName] in $fill_masters) && ![$inst isDoNotTouch]}]
+        set box [jbox [$inst getBBox]]
+        lappend placed [jobject name [jstr [$inst getName]] master [jstr [$master getName]] box $box \
+            fill [jbool $fill] status [jstr [$inst getPlacementStatus]]]
+        if {[$master isBlock]} {
+            set halo [$inst getHalo]
+            set halo_box null
+            if {$halo ne "NULL"} {
+                set inner [$inst getBBox]
+                set halo_box [jlist [list [jnum [microns [expr {[$inner xMin] - [$halo xMin]}]]] \
+                    [jnum [microns [expr {[$inner yMin] - [$halo yMin]}]]] \
+                    [jnum [microns [expr {[$inner xMax] + [$halo xMax]}]]] \
+                    [jnum [microns [expr {[$inner yMax] + [$halo yMax]}]]]]]
+            }
+            lappend macros [jobject name [jstr [$inst getName]] box $box halo $halo_box]
+        }
+    }
+    set blockages [lmap blockage [$block getBlockages] { jbox [$blockage getBBox] }]
+    jobject die [jbox [$block getDieArea]] core [jbox [$block getCoreArea]] rows [jlist $rows] \
+        placed [jlist $placed] macros [jlist $macros] blockages [jlist $blockages]
+}
+
+# Parasitics
+
+proc isonzo::annotate {path} {
+    read_parasitics $path
+    return $path
+}
+
+# Instances with master and placement, nets with their pins, to compare two
+# databases (a run against its replay, a transaction against its undo)
+
+isonzo::json_proc isonzo::design_state {} {
+    set block [block]
+    set insts {}
+    foreach inst [$block getInsts] {
+        set location [$inst getLocation]
+        lappend insts [jlist [list [jstr [$inst getName]] [jstr [[$inst getMaster] getName]] \
+            [lindex $location 0] [lindex $location 1] [jstr [$inst getOrient]] [jstr [$inst getPlacementStatus]]]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [pin_name $iterm] }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        lappend nets [jlist [list [jstr [$net getName]] [jstr [$net getSigType]] [jstrings [lsort $pins]]]]
+    }
+    jobject insts [jlist $insts] nets [jlist $nets]
+}
+
+isonzo::json_proc isonzo::transaction_nets {} {
+    variable touched_nets
+    variable touched_mark
+    variable in_transaction
+    if {!$in_transaction} { return {[]} }
+    jstrings [lrange $touched_nets $touched_mark end]
+}
+
+# Driver pins whose nets have no parasitics, or lack a node for some pin. A net
+# with an estimate counts as annotated. Every net that an edit touched should be
+# annotated again before the views are read.
+isonzo::json_proc isonzo::unannotated {} {
+    variable estimates
+    sta::redirect_string_begin
+    set failed [catch { report_parasitic_annotation -report_unannotated } message]
+    set text [sta::redirect_string_end]
+    if {$failed} { error $message }
+    set estimated [dict create]
+    dict for {net estimate} $estimates { dict set estimated [lindex $estimate 0] 1 }
+    set found [dict create unannotated {} partial {}]
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section unannotated
+        } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+        } elseif {[regexp {^ (\S+)$} $line -> pin] && $section ne ""} {
+            if {![dict exists $estimated $pin]} { dict lappend found $section $pin }
+        } elseif {![regexp {^(  \S+)?\s*$} $line]} {
+            error "unparsed line in the annotation report: $line"
+        }
+    }
+    jobject unannotated [jstrings [dict get $found unannotated]] partial [jstrings [dict get $found partial]]
+}
+
+# The pi model and Elmore delays that the timer uses for a net's driver, by edge
+# and side: {rise_max: {c2, rpi, c1, elmore: {load: s}}, ...} in F, ohm and s
+isonzo::json_proc isonzo::reduced {name} {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} { error "no net $name in the timer" }
+    sta::find_delays
+    set driver [lindex [net_drivers $net] 0]
+    if {$driver eq ""} { error "$name has no driver" }
+    set fields {}
+    foreach model [reduced_models $driver [net_loads $net]] {
+        lassign $model rf min_max pi elmores
+        lassign $pi c2 rpi c1
+        set delays {}
+        foreach {load value} $elmores { lappend delays $load [jnum $value] }
+        lappend fields ${rf}_$min_max [jobject c2 [jnum $c2] rpi [jnum $rpi] c1 [jnum $c1] elmore [jobject {*}$delays]]
+    }
+    jobject {*}$fields
+}
