@@ -13,19 +13,20 @@ SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).to
 
 # CI
 test:
-	$(MAKE) unit
-	$(MAKE) tb CONFIG=reduced
-	$(MAKE) baseline CONFIG=reduced
-	$(MAKE) integration CONFIG=reduced
+	$(MAKE) -j3 CONFIG=reduced unit tb baseline
 	$(MAKE) eco CONFIG=reduced ROUNDS=1
-	$(MAKE) replay-check CONFIG=reduced
+	$(MAKE) -j3 CONFIG=reduced replay-check judge-eco-timing judge-start-timing
+	$(PYTHON) scripts/compare_views.py $(ROOT)/build/$(BLOCK)/reduced/judge-start/views.json \
+	  $(ROOT)/build/$(BLOCK)/reduced/judge-eco/views.json
+	$(MAKE) integration CONFIG=reduced
 	$(MAKE) faults
 
 unit:
 	$(PYTHON) -m pytest -q -m "not integration" tests
 
 integration:
-	ISONZO_TEST_RUN=$(RUN) $(PYTHON) -m pytest -q -m integration tests
+	ISONZO_TEST_RUN=$(RUN) ISONZO_TEST_CONFIG=blocks/$(BLOCK)/eco_$(CONFIG).toml ISONZO_TEST_REUSE=1 \
+	  $(PYTHON) -m pytest -q -m integration tests
 
 tb:
 	$(MAKE) -f blocks/$(BLOCK)/tb/tb.mk CONFIG=$(CONFIG) run
@@ -69,6 +70,15 @@ judge:
 	$(SIGNOFF) --only layout --out $(JUDGE)/layout >$(JUDGE)-layout.out 2>&1; tail -3 $(JUDGE)-layout.out
 	$(SIGNOFF) --only structure --out $(JUDGE)/structure >$(JUDGE)-structure.out 2>&1; tail -3 $(JUDGE)-structure.out
 	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
+
+# Sign-off's timing group alone, on the start and on the tool's result
+judge-start-timing:
+	$(MAKE) judge-timing LAYOUT=$(RUN)/start/6_final JUDGE=$(RUN)/judge-start
+judge-eco-timing:
+	$(MAKE) judge-timing LAYOUT=$(RUN)/eco/final JUDGE=$(RUN)/judge-eco
+judge-timing:
+	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
+	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
 
 # The start's detailed routing again on the same placement, with another seed: the DRC noise
 rerun: baseline
