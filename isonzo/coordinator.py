@@ -1,0 +1,1084 @@
+"""Repair rounds: timing, planning, transactions and their judgement, the area
+budget, rerouting, extraction and the returned round."""
+
+from __future__ import annotations
+
+import copy
+import json
+import math
+import re
+import shutil
+import subprocess
+import sys
+import time as clock
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import liberty
+from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_word
+from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
+from .estimate import estimate_gap, fit_wire
+from .extract import ExtractionError, extract_config
+from .holdfix import Failure, HoldRepair
+from .model import InputError, PlanError, Rect
+from .report import (AreaFigures, CellCounts, Report, RoundRecord, ViewFigures, ViewReport, Violation,
+                     write_report)
+from .room import Floor, channels_between
+from .route import RouteError, RouteSettings, route_round
+from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
+from .setupfix import SetupRepair
+from .steiner import ObstacleGrid
+from .validate import low_limits
+
+EXIT_OK = 0
+EXIT_STEP_FAILED = 1
+
+# fixes judged together; a rejected batch is split in halves
+BATCH = 8
+ELECTRICAL_PASSES = 2
+HOLD_PASSES = 3
+SETUP_ATTEMPTS = 300
+# the stop rule's setup gain, as a share of the start's slow TNS
+STOP_GAIN = 0.01
+# Before any round has been routed, planning may take this share of the time left, since the routing
+# session's own time is not known yet.
+FIRST_ROUND_SHARE = 0.5
+ROUTE_THREADS = 6
+# least gain that counts as progress (ns)
+IMPROVEMENT_NS = 1e-4
+# physical-only classes that the area budget leaves out; antenna diodes are counted
+UNCOUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "PAD", "COVER", "RING")
+
+_EXPORT = r"""
+source {server}
+source {eco}
+read_db {db}
+write_def {out_def}
+set physical {{}}
+foreach lib [[ord::get_db] getLibs] {{
+    foreach master [$lib getMasters] {{
+        set type [$master getType]
+        set signals [llength [isonzo::signal_terms $master INPUT]][llength [isonzo::signal_terms $master OUTPUT]]
+        if {{[regexp {{^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)}} $type]
+            || $signals eq "00"}} {{ lappend physical [$master getName] }}
+    }}
+}}
+write_verilog -remove_cells $physical {out_verilog}
+isonzo::reply 1 1
+"""
+
+
+def _say(text: str) -> None:
+    print(f"isonzo: {text}", file=sys.stderr, flush=True)
+
+
+# Timing state of a view
+
+@dataclass
+class ViewState:
+    summary: dict
+    electrical: dict          # (kind, pin) -> record
+    hold: dict                # endpoint -> hold slack below zero
+
+    @classmethod
+    def parse(cls, result: dict) -> "ViewState":
+        electrical = {(item["kind"], item["pin"]): item for item in result["electrical"]}
+        hold = {item["pin"]: float(item["slack"]) for item in result["hold"]}
+        return cls(result["summary"], electrical, hold)
+
+    def electrical_violations(self) -> dict:
+        return {key: record for key, record in self.electrical.items() if not record.get("near")}
+
+    def hold_violations(self) -> dict:
+        return {pin: slack for pin, slack in self.hold.items() if slack < 0}
+
+    def figures(self) -> ViewFigures:
+        summary = self.summary
+        return ViewFigures(**{name: (int(summary[name]) if name.endswith(("count", "slew", "capacitance", "fanout"))
+                                     else float(summary[name] or 0.0))
+                              for name in ViewFigures.__dataclass_fields__})
+
+
+def judge(pool: ViewPool, hold_limit: float = 0.0, fraction: float | None = None) -> dict[str, ViewState]:
+    """Every view's figures, electrical violations and the endpoints whose hold
+    slack lies below hold_limit. With fraction, pins above that share of their
+    slew or load limit come too, marked near."""
+    if fraction is None:
+        command = f"isonzo::judge {hold_limit!r}"
+    else:
+        command = f"isonzo::judge_near {hold_limit!r} {fraction!r}"
+    results = pool.call_all(command, timeout=3600)
+    return {name: ViewState.parse(result) for name, result in results.items()}
+
+
+def start_pool(config, db, spefs, folder, openroad) -> ViewPool:
+    pool = ViewPool(view_servers(config, folder, spef=spefs, db=db, openroad=openroad))
+    try:
+        pool.start()
+        pool.call_all(f"source {tcl_word(TCL / 'repair.tcl')}")
+    except BaseException:
+        pool.stop()
+        raise
+    return pool
+
+
+def undo_within_rounding(message: str) -> bool:
+    """True when every load that an undo reports as changed agrees with its value
+    before to a part in a million."""
+    pairs = re.findall(r"\(([-\d.eE+]+) F before, ([-\d.eE+]+) F after\)", message)
+    lines = [line for line in message.splitlines() if line.strip()]
+    if not pairs or any("the undo left other loads" not in line for line in lines):
+        return False
+    return all(abs(float(a) - float(b)) <= 1e-6 * max(abs(float(a)), abs(float(b)), 1e-18) for a, b in pairs)
+
+
+def stop_quietly(pool):
+    if pool is None:
+        return
+    try:
+        pool.stop()
+    except Exception as error:
+        _say(f"stopping the view servers: {error}")
+
+
+def macro_limit_pins(config) -> set[tuple[str, str, str]]:
+    """(master, pin, kind) of macro pins whose Liberty limit lies below their own
+    tables. Validation has already refused such limits on any other cell."""
+    libraries = liberty.load_corners(config)
+    kinds = {"max_capacitance": "max_capacitance", "max_transition": "max_slew"}
+    return {(item.master, item.pin, kinds[item.kind])
+            for item in low_limits(libraries, macro_pins=config.macro_pin.pins) if item.macro}
+
+
+def cell_area(counts: dict, masters: dict) -> float:
+    total = 0.0
+    for name, count in counts.items():
+        info = masters.get(name)
+        if info is None or info.get("block") or str(info.get("type", "")).startswith(UNCOUNTED):
+            continue
+        total += count * float(info["width"]) * float(info["height"])
+    return total
+
+
+def export(db, out_def, out_verilog, openroad, folder):
+    script = Path(folder) / "export.tcl"
+    script.write_text(_EXPORT.format(server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"),
+                                     db=tcl_word(Path(db).resolve()), out_def=tcl_word(Path(out_def).resolve()),
+                                     out_verilog=tcl_word(Path(out_verilog).resolve())))
+    done = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", str(script)], stdout=subprocess.PIPE,
+                          stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=3600)
+    log = Path(folder) / "export.log"
+    log.write_bytes(done.stdout)
+    if done.returncode != 0:
+        raise RouteError(f"writing {out_def} and {out_verilog} failed; see {log}")
+
+
+def finish_round(config, start_db, lines, folder, number, openroad) -> tuple:
+    """The round's ECO routing session and extraction, shared by a run and its replay."""
+    folder = Path(folder)
+    settings = RouteSettings.from_config(config, threads=min(config.route.threads, ROUTE_THREADS))
+    began = clock.monotonic()
+    result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad)
+    routed = clock.monotonic() - began
+    began = clock.monotonic()
+    spefs, _ = extract_config(config, result.db, folder / "spef", openroad=openroad)
+    extracted = clock.monotonic() - began
+    return result, spefs, {"route": routed, "extract": extracted}
+
+
+# Everything a round's planners share
+
+class Context:
+    def __init__(self, run: "Run", pool: ViewPool, number: int, guard):
+        config = run.config
+        self.run = run
+        self.config = config
+        self.pool = pool
+        self.round = number
+        self.library: CellLibrary = run.library
+        self.guard = guard
+        self.corners = [corner.name for corner in config.corners]
+        self.view_corner = {view.name: view.corner.name for view in config.views}
+        self.slow_views = [view.name for view in config.views if view.corner.role == "slow"]
+        self.fast_views = [view.name for view in config.views if view.corner.role == "fast"]
+        self.slow_corner = config.corners_with_role("slow")[0].name
+        self.first_view = config.views[0].name
+        self.next_index = 1
+        self._serial = 0
+        self._dont_touch_instances: dict[str, bool] = {}
+        self._dont_touch_nets: dict[str, bool] = {}
+        server = pool.servers[self.first_view]
+
+        floor = server.query("isonzo::floor", timeout=3600)
+        macros = []
+        obstacles = []
+        for macro in floor["macros"]:
+            box = Rect(*macro["box"])
+            macros.append(box)
+            obstacles.append(Rect(*macro["halo"]) if macro.get("halo") else box)
+        obstacles += [Rect(*box) for box in floor["blockages"]]
+        crowded = channels_between(macros, config.room.crowded_channel_um)
+        self.floor = Floor(floor["rows"], floor["placed"], obstacles, crowded, radius=config.room.search_radius_um)
+        die = Rect(*floor["die"])
+        pitch = max(5.0, max(die.width, die.height) / 200)
+        self.grid = ObstacleGrid(die, pitch, obstacles) if obstacles else None
+
+        self.wire, self.wire_detail = fit_wire(server, run.spefs, {corner: spef_index(path)
+                                                                  for corner, path in run.spefs.items()})
+        periods = [clock_item["period"] for result in pool.call_all("isonzo::clocks").values()
+                   for clock_item in result if not clock_item["virtual"] and clock_item["period"]]
+        self.period = min(periods) if periods else 10.0
+        self.fanout_limit = run.fanout_limit
+        buffers = [name for name in config.cells.buffers if self.library.usable(name)]
+        # An input port's driver is taken as a middle-sized buffer of the list, since the
+        # SDC's driving cell is not read back from the timer.
+        self.port_driver = self.library.model(buffers[len(buffers) // 2]) if buffers else {}
+        self.electrical = ElectricalRepair(self)
+
+    def serial(self) -> int:
+        self._serial += 1
+        return self._serial
+
+    def new_name(self) -> str:
+        name = f"isonzo_{self.round}_{self.next_index}"
+        self.next_index += 1
+        return name
+
+    @staticmethod
+    def new_net_name(name: str) -> str:
+        return "isonzo_net_" + name[len("isonzo_"):]
+
+    def instance(self, name: str) -> dict | None:
+        return self.pool.servers[self.first_view].query("isonzo::insts", [name]).get(name)
+
+    def instance_nets(self, name: str) -> list[str]:
+        return self.pool.servers[self.first_view].query("isonzo::inst_nets", name)
+
+    def is_dont_touch_instance(self, name: str | None) -> bool:
+        if not name:
+            return False
+        if name not in self._dont_touch_instances:
+            info = self.instance(name)
+            self._dont_touch_instances[name] = bool(info is None or info["dont_touch"])
+        return self._dont_touch_instances[name]
+
+    def is_dont_touch_net(self, name: str) -> bool:
+        if name not in self._dont_touch_nets:
+            found = self.pool.servers[self.first_view].query("isonzo::dont_touch_nets", [name])
+            self._dont_touch_nets[name] = bool(found.get(name, True))
+        return self._dont_touch_nets[name]
+
+
+@dataclass
+class RoundResult:
+    number: int
+    db: Path
+    verilog: Path | None
+    def_file: Path | None
+    spefs: dict
+    state: dict               # view -> ViewState
+    markers: int = 0
+    record: RoundRecord | None = None
+    area: float = 0.0
+    fixes: list = field(default_factory=list)
+
+
+class Run:
+    def __init__(self, config, out, findings, openroad="openroad"):
+        self.began = clock.monotonic()
+        self.config = config
+        self.out = Path(out).resolve()
+        self.findings = findings
+        self.openroad = openroad
+        self.deadline = self.began + config.budget.minutes * 60
+        self.out.mkdir(parents=True, exist_ok=True)
+        self.sha = sha256_file(config.design.db)
+        self.start_db = self.out / "start.odb"
+        shutil.copyfile(config.design.db, self.start_db)
+        if sha256_file(self.start_db) != self.sha:
+            raise RuntimeError(f"the copy {self.start_db} differs from {config.design.db}")
+        self.macro_pins = macro_limit_pins(config)
+        self.reasons: dict[tuple[str, str], tuple[str, str]] = {}
+        self.library: CellLibrary | None = None
+        self.spefs: dict = {}
+        self.fanout_limit = None
+        self.failed_step = False
+        # Endpoints this close to a hold miss, and pins above the guard's share of their slew or load limit,
+        # are repaired as well, because a reroute moves them by about as much.
+        self.hold_limit = config.guard.hold_ns / 2
+        self.near = min(config.guard.slew_fraction, config.guard.capacitance_fraction)
+
+    # common steps
+
+    def start_spefs(self) -> tuple[dict, float]:
+        if all(corner.spef is not None for corner in self.config.corners):
+            return {corner.name: corner.spef for corner in self.config.corners}, 0.0
+        began = clock.monotonic()
+        spefs, _ = extract_config(self.config, self.start_db, self.out / "round0" / "spef", openroad=self.openroad)
+        return spefs, clock.monotonic() - began
+
+    def pool(self, db, spefs, number) -> ViewPool:
+        pool = start_pool(self.config, db, spefs, self.out / f"round{number}" / "views", self.openroad)
+        if self.library is None:
+            masters = pool.servers[self.config.views[0].name].query("isonzo::masters")
+            self.library = CellLibrary(self.config, masters, liberty.load_corners(self.config))
+        return pool
+
+    def area(self, pool) -> float:
+        counts = pool.servers[self.config.views[0].name].query("isonzo::master_counts")
+        return cell_area(counts, self.library.masters)
+
+    def is_macro_pin(self, record: dict) -> bool:
+        pin = record["pin"]
+        if "/" not in pin:
+            return False
+        return (record.get("master", ""), pin.rsplit("/", 1)[1], record["kind"]) in self.macro_pins
+
+    def classify(self, state: dict) -> list[Violation]:
+        """Every electrical and hold violation left, with one reason each."""
+        remaining = []
+        for view, figures in state.items():
+            for (kind, pin), record in sorted(figures.electrical_violations().items()):
+                reason, detail = self.reason_for_net(record)
+                remaining.append(Violation(view, kind, pin, float(record["value"] or 0.0),
+                                           float(record["limit"] or 0.0), reason, detail))
+            for pin, slack in sorted(figures.hold_violations().items()):
+                reason, detail = self.reasons.get(("endpoint", pin), ("not_converged", ""))
+                if reason == "hold_setup_conflict" and not detail:
+                    detail = f"hold slack {slack:.3f} ns"
+                remaining.append(Violation(view, "hold", pin, slack, 0.0, reason, detail))
+        return remaining
+
+    def reason_for_net(self, record: dict) -> tuple[str, str]:
+        if self.is_macro_pin(record):
+            return "macro_pin", "the Liberty limit lies below the pin's own table"
+        found = self.reasons.get(("net", record["net"]))
+        if found:
+            return found
+        if "/" not in record["pin"]:
+            return "port_constraint", "the port's SDC driver or load"
+        return "not_converged", ""
+
+    def mark_unreachable(self, pool, state):
+        """Gives violations on dont_touch nets their reason before any repair."""
+        nets = sorted({record["net"] for figures in state.values() for record in figures.electrical.values()
+                       if record["net"]})
+        if not nets:
+            return
+        flags = pool.servers[self.config.views[0].name].query("isonzo::dont_touch_nets", nets)
+        for net, held in flags.items():
+            if held:
+                self.reasons[("net", net)] = ("dont_touch", f"net {net} is dont_touch")
+
+    def fanout(self, pool, state) -> int | None:
+        limits = [float(record["limit"]) for figures in state.values() for record in figures.electrical.values()
+                  if record["kind"] == "max_fanout" and record["limit"] is not None]
+        if limits:
+            return int(min(limits))
+        server = pool.servers[self.config.views[0].name]
+        for name, count in server.query("isonzo::signal_nets")[:200]:
+            if count >= 2:
+                limit = server.query("isonzo::fanout_limit", name)
+                if limit is not None:
+                    return int(limit)
+        return None
+
+
+# The repair run
+
+class RepairRun(Run):
+    def __init__(self, config, out, findings, openroad="openroad"):
+        super().__init__(config, out, findings, openroad)
+        self.changes = ChangeList(self.out / "changes.tcl", self.sha)
+        self.rounds: list[RoundResult] = []
+        self.kept_estimates: dict = {}
+        self.state: dict = {}
+        self.cells_by_round: dict[int, dict] = {}
+        self.used_by_round: dict[int, dict] = {}
+        self.trees_by_round: dict[int, list] = {}
+        self.gap: dict[str, float] = {}
+
+    def execute(self) -> int:
+        config = self.config
+        rounds = config.budget.rounds
+        began = clock.monotonic()
+        self.spefs, extract_seconds = self.start_spefs()
+        pool = self.pool(self.start_db, self.spefs, 0)
+        state = judge(pool, self.hold_limit, self.near)
+        self.mark_unreachable(pool, state)
+        self.fanout_limit = self.fanout(pool, state)
+        start_area = self.area(pool)
+        _say(f"start: {self.summary_line(state)}; cell area {start_area:.1f} um2")
+        zero = RoundResult(0, self.start_db, None, None, dict(self.spefs), state, area=start_area)
+        zero.record = RoundRecord(round=0, steps={"extract": extract_seconds,
+                                                  "time": clock.monotonic() - began - extract_seconds})
+        self.rounds.append(zero)
+        self.start_area = start_area
+        self.budget = config.budget.area_pct / 100 * start_area
+        self.reserve = config.budget.reserve_fraction * self.budget
+        self.start_tns = sum(state[view].summary["setup_tns"] for view in self.slow_view_names())
+
+        previous_round_seconds = None
+        for number in range(1, rounds + 1):
+            left = self.deadline - clock.monotonic()
+            if previous_round_seconds is not None and previous_round_seconds > left:
+                _say(f"round {number} would need about {previous_round_seconds:.0f} s and {left:.0f} s are left, "
+                     f"so it is not started")
+                break
+            if left <= 0:
+                break
+            round_began = clock.monotonic()
+            last = number == rounds and rounds > 1
+            try:
+                result, pool = self.one_round(number, pool, last, previous_round_seconds)
+            except (RouteError, ExtractionError, ServerError) as error:
+                _say(f"round {number} failed: {error}")
+                self.failed_step = True
+                if self.changes.round is not None:
+                    self.changes.round_end(number)
+                stop_quietly(pool)
+                pool = None
+                break
+            if result is None:
+                break
+            previous_round_seconds = clock.monotonic() - round_began
+            self.rounds.append(result)
+            if self.should_stop(result):
+                break
+        stop_quietly(pool)
+        return self.finish()
+
+    def slow_view_names(self) -> list[str]:
+        return [view.name for view in self.config.views if view.corner.role == "slow"]
+
+    def summary_line(self, state) -> str:
+        parts = []
+        for view, figures in state.items():
+            summary = figures.summary
+            parts.append(f"{view} slew {summary['max_slew']} cap {summary['max_capacitance']} fanout "
+                         f"{summary['max_fanout']} hold {summary['hold_count']} setup {summary['setup_wns']:.3f}/"
+                         f"{summary['setup_tns']:.2f}")
+        return "; ".join(parts)
+
+    # one round
+
+    def one_round(self, number, pool, last, previous_round_seconds):
+        config = self.config
+        steps = {}
+        began = clock.monotonic()
+        guard = copy.copy(config.guard)
+        if last and self.gap:
+            # The last round plans with the guard bands widened by the gap that the
+            # round before showed between its estimates and the extraction.
+            worst = max(self.gap.values())
+            if worst > 1.0:
+                guard.slew_fraction = max(0.6, guard.slew_fraction / worst)
+                guard.capacitance_fraction = max(0.6, guard.capacitance_fraction / worst)
+                _say(f"round {number}: guard bands widened by {worst:.2f}")
+        context = Context(self, pool, number, guard)
+        self.context = context
+        self.kept_estimates = {}
+        self.kept_nets = set()
+        self.state = self.rounds[-1].state
+        steps["prepare"] = clock.monotonic() - began
+        _say(f"round {number}: wire fit {context.wire_detail}")
+
+        left = self.deadline - clock.monotonic()
+        if previous_round_seconds is None:
+            planning = FIRST_ROUND_SHARE * left
+        else:
+            planning = max(60.0, left - 1.2 * previous_round_seconds)
+        self.plan_deadline = clock.monotonic() + planning
+        self.round_cells = {}
+        self.round_used = {}
+        self.round_trees = []
+        self.round_fixes = []
+        self.electrical = context.electrical
+        self.hold = HoldRepair(context)
+        self.setup = SetupRepair(context)
+        used_before = sum(self.area_used_total().values())
+        # the whole budget in the last round, less the reserve in the others
+        self.round_limit = self.budget - used_before - (0.0 if last or config.budget.rounds == 1 else self.reserve)
+
+        (self.out / f"round{number}").mkdir(parents=True, exist_ok=True)
+        (self.out / f"round{number}" / "decisions.log").write_text("")
+        self.changes.round_begin(number)
+        repairs = [("electrical", self.electrical_step), ("hold", self.hold_step)]
+        if not last:
+            repairs.append(("setup", self.setup_step))
+        for name, repair in repairs:
+            step = clock.monotonic()
+            try:
+                repair()
+            except CommandError as error:
+                # A refused query leaves the servers healthy, so the round goes on with the next repair.
+                _say(f"round {number}: {name} repair stopped: {str(error).splitlines()[0]}")
+            steps[name] = clock.monotonic() - step
+        self.changes.round_end(number)
+        self.cells_by_round[number] = self.round_cells
+        self.used_by_round[number] = self.round_used
+        self.trees_by_round[number] = self.round_trees
+        lines = read_changes(self.changes.path).rounds[number]
+        edits = sum(fix.added + fix.resized + fix.removed for fix in self.round_fixes)
+        _say(f"round {number}: {len(self.round_fixes)} fixes kept, {len(lines)} change-list lines, "
+             f"{self.summary_line(self.state)}")
+        pool.stop()
+
+        if not lines:
+            _say(f"round {number}: no edit kept, so nothing is rerouted")
+            self.changes.cut_after_round(number - 1)
+            return None, None
+
+        previous = self.rounds[-1]
+        folder = self.out / f"round{number}"
+        route, spefs, times = finish_round(config, previous.db, ["isonzo::round_begin %d" % number] + lines
+                                           + ["isonzo::round_end %d" % number], folder, number, self.openroad)
+        steps.update(times)
+        _say(f"round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
+             f"{times['extract']:.0f} s")
+        if route.markers:
+            self.failed_step = True
+        self.gap = estimate_gap(self.kept_estimates, context.wire, spefs)
+        step = clock.monotonic()
+        self.spefs = spefs
+        pool = self.pool(route.db, spefs, number + 1)
+        try:
+            state = judge(pool, self.hold_limit, self.near)
+            area = self.area(pool)
+        except BaseException:
+            stop_quietly(pool)
+            raise
+        steps["time"] = clock.monotonic() - step
+        steps["total"] = clock.monotonic() - began
+        position = {"round": number, "db": str(route.db), "spefs": {k: str(v) for k, v in spefs.items()},
+                    "changes_rounds": list(self.changes.rounds_closed), "markers": route.markers,
+                    "estimate_gap": self.gap}
+        (folder / "position.json").write_text(json.dumps(position, indent=2) + "\n")
+        record = RoundRecord(round=number, steps={key: round(value, 1) for key, value in steps.items()},
+                             edits=edits, router_markers=route.markers)
+        _say(f"round {number}: after extraction {self.summary_line(state)}; cell area {area:.1f} um2")
+        return RoundResult(number, route.db, route.verilog, route.def_file, spefs, state, route.markers, record,
+                           area, list(self.round_fixes)), pool
+
+    def area_used_total(self) -> dict:
+        total = {}
+        for used in list(self.used_by_round.values()) + [getattr(self, "round_used", {})]:
+            for kind, value in used.items():
+                total[kind] = total.get(kind, 0.0) + value
+        return total
+
+    def room_left(self) -> float:
+        return self.round_limit - sum(self.round_used.values())
+
+    # transactions
+
+    def apply(self, fix: Fix):
+        pool = self.context.pool
+        for line in fix.lines:
+            pool.call_all(line)
+
+    def annotate(self, fixes: list[Fix]):
+        pool = self.context.pool
+        restore = list(dict.fromkeys(name for fix in fixes for name in fix.restore))
+        if restore:
+            for name, server in pool.servers.items():
+                store = pool.stores.get(name)
+                if store is None:
+                    continue
+                for text in store.restore(restore):
+                    server.annotate(text)
+        estimates = {}
+        for fix in fixes:
+            for estimate in fix.estimates:
+                estimates[estimate.net] = estimate
+        if estimates:
+            pool.annotate(list(estimates.values()), self.context.wire)
+
+    def attempt(self, fixes: list[Fix], purpose: str, view: str | None = None) -> tuple[bool, str]:
+        """Applies fixes as one transaction on every server, judges them in every
+        view and keeps or undoes them. An electrical fix that opens hold misses
+        gets the hold cells they need in the same transaction, and is judged with
+        them."""
+        pool = self.context.pool
+        before = self.state
+        companions: list[Fix] = []
+        # pins near their limits matter only to electrical fixes, and cost time to list
+        near = self.near if purpose in ("electrical", "clock") else None
+        pool.begin()
+        try:
+            for fix in fixes:
+                self.apply(fix)
+            self.annotate(fixes)
+            after = judge(pool, self.hold_limit, near)
+            ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
+            if not ok and new_hold and purpose in ("electrical", "clock") \
+                    and all(problem.startswith("hold") for problem in problems):
+                failures = [Failure(pin, min(after[name].hold.get(pin, math.inf) for name in after),
+                                    min(after, key=lambda name: after[name].hold.get(pin, math.inf)), 0.0)
+                            for pin in sorted(new_hold)]
+                for failure in failures:
+                    failure.need = self.context.guard.hold_ns - failure.slack
+                companions, conflicts = self.hold.plan(failures)
+                if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left():
+                    for fix in companions:
+                        self.apply(fix)
+                    self.annotate(companions)
+                    after = judge(pool, self.hold_limit, near)
+                    ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
+                elif conflicts:
+                    problems.append(f"hold cells for the opened misses: {conflicts[0].detail}")
+        except CommandError as error:
+            ok, problems = False, [f"refused: {str(error).splitlines()[0]}"]
+        self.log_decision(fixes, companions, ok, problems)
+        if ok:
+            pool.commit()
+            for fix in fixes + companions:
+                self.changes.add_all(fix.lines)
+                self.keep(fix)
+            self.state = after
+            return True, ""
+        self.undo(fixes + companions)
+        for fix in companions:
+            self.electrical.release(fix)
+        return False, "; ".join(problems[:3])
+
+    def log_decision(self, fixes, companions, ok, problems):
+        with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
+            verdict = "kept" if ok else "undone: " + "; ".join(problems[:4])
+            for fix in fixes:
+                stream.write(f"{fix.kind} {fix.target} {fix.note} ({fix.added} added, {fix.resized} resized, "
+                             f"{fix.area:.1f} um2) {verdict}\n")
+            for fix in companions:
+                stream.write(f"  with hold cells for {fix.target} ({fix.added} added)\n")
+
+    def undo(self, fixes: list[Fix]):
+        pool = self.context.pool
+        touched = set()
+        for result in pool.call_all("isonzo::transaction_nets").values():
+            touched.update(sta_name(name) for name in result)
+        for fix in fixes:
+            touched.update(sta_name(name) for name in fix.nets)
+        try:
+            pool.rollback(sorted(touched))
+        except CommandError as error:
+            # The servers compare each driver's load after the undo with the load
+            # before it, exactly. A difference in the last bits of a double is no
+            # lost parasitic. A net that no kept edit of the round has changed is
+            # read again from the extraction; anything else stops the round.
+            if undo_within_rounding(str(error)):
+                _say(f"undo: loads agree to rounding ({str(error).splitlines()[0][:160]})")
+                return
+            nets = sorted(set(re.findall(r"(\S+) \([-\d.eE+]+ F before", str(error))))
+            if not nets or any(sta_name(net) in self.kept_nets for net in nets):
+                raise
+            pool.reread([sta_name(net) for net in nets])
+            _say(f"undo: {', '.join(nets)} read again from the extraction after {str(error).splitlines()[0][:160]}")
+
+    def keep(self, fix: Fix):
+        counts = self.round_cells.setdefault(fix.kind, {"added": 0, "resized": 0, "removed": 0})
+        counts["added"] += fix.added
+        counts["resized"] += fix.resized
+        counts["removed"] += fix.removed
+        self.round_used[fix.kind] = self.round_used.get(fix.kind, 0.0) + fix.area
+        if fix.tree is not None:
+            self.round_trees.append(fix.tree)
+        for estimate in fix.estimates:
+            self.kept_estimates[estimate.net] = estimate
+        self.kept_nets.update(sta_name(net) for net in fix.nets)
+        self.round_fixes.append(fix)
+
+    def verdict(self, before, after, fixes, purpose, asking_view):
+        noise = self.context.guard.setup_noise_ns
+        problems = []
+        new_hold = set()
+        targets = {key for fix in fixes for key in fix.violations}
+        endpoints = {pin for fix in fixes for pin in fix.endpoints}
+        # Setup moves come after the hold repair, so they may not take an endpoint
+        # below the hold limit that the repair worked to.
+        floor = self.hold_limit if purpose == "setup" else 0.0
+        for name in after:
+            old, new = before[name], after[name]
+            for key, record in new.electrical_violations().items():
+                if key not in old.electrical_violations() and not self.is_macro_pin(record):
+                    problems.append(f"electrical: {name} new {key[0]} at {key[1]}")
+            for pin, slack in new.hold.items():
+                previous = old.hold.get(pin, math.inf)
+                if slack >= floor or pin in endpoints:
+                    continue
+                if previous >= floor or slack < previous - noise:
+                    new_hold.add(pin)
+                    problems.append(f"hold: {name} {pin} at {slack:.3f} ns")
+            if new.summary["setup_wns"] < old.summary["setup_wns"] - noise:
+                problems.append(f"setup: {name} WNS {old.summary['setup_wns']:.3f} to {new.summary['setup_wns']:.3f}")
+            if new.summary["setup_tns"] < old.summary["setup_tns"] - noise:
+                problems.append(f"setup: {name} TNS {old.summary['setup_tns']:.3f} to {new.summary['setup_tns']:.3f}")
+
+        if purpose in ("electrical", "clock") and targets:
+            left_before = sum(key in before[name].electrical for name in before for key in targets)
+            left_after = sum(key in after[name].electrical for name in after for key in targets)
+            if left_after >= left_before:
+                problems.append(f"progress: {left_after} of {left_before} targeted violations remain")
+        if purpose == "hold" and endpoints:
+            for pin in endpoints:
+                old = min(before[name].hold.get(pin, math.inf) for name in before)
+                new = min(after[name].hold.get(pin, math.inf) for name in after)
+                if new <= old + IMPROVEMENT_NS and not math.isinf(old):
+                    problems.append(f"progress: hold at {pin} from {old:.3f} to {new:.3f} ns")
+        if purpose == "setup" and asking_view is not None:
+            old = before[asking_view].summary["setup_tns"]
+            new = after[asking_view].summary["setup_tns"]
+            if new <= old + IMPROVEMENT_NS:
+                problems.append(f"progress: {asking_view} TNS {old:.4f} to {new:.4f}")
+        return not problems, problems, new_hold
+
+    def attempt_many(self, fixes: list[Fix], purpose: str) -> list[tuple[Fix, bool, str]]:
+        """Judges fixes together, and halves a rejected batch until each rejected
+        fix stands alone."""
+        if not fixes:
+            return []
+        ok, why = self.attempt(fixes, purpose)
+        if ok:
+            return [(fix, True, "") for fix in fixes]
+        if len(fixes) == 1:
+            return [(fixes[0], False, why)]
+        middle = len(fixes) // 2
+        return self.attempt_many(fixes[:middle], purpose) + self.attempt_many(fixes[middle:], purpose)
+
+    def remember(self, key, reason, detail=""):
+        self.reasons[key] = (reason, detail)
+
+    # electrical
+
+    def electrical_targets(self) -> dict[str, list[dict]]:
+        nets: dict[str, list[dict]] = {}
+        for figures in self.state.values():
+            for record in figures.electrical.values():
+                if self.is_macro_pin(record) or not record["net"]:
+                    continue
+                nets.setdefault(record["net"], []).append(record)
+        return nets
+
+    def electrical_step(self):
+        settled = set()
+        for _ in range(ELECTRICAL_PASSES):
+            targets = self.electrical_targets()
+            order = sorted((net for net in targets if net not in settled), key=lambda net: (-len(targets[net]), net))
+            if not order:
+                return
+            pending: list[tuple[Fix, list]] = []
+            for net in order:
+                if clock.monotonic() > self.plan_deadline:
+                    _say("electrical repair stopped at the planning deadline")
+                    break
+                settled.add(net)
+                records = targets[net]
+                try:
+                    choices = self.electrical.alternatives(net, records)
+                except PlanError as error:
+                    self.remember(("net", net), error.reason, error.detail)
+                    continue
+                except CommandError as error:
+                    self.remember(("net", net), "not_converged", str(error).splitlines()[0])
+                    continue
+                fix, rest = self.first_fix(net, choices)
+                if fix is None:
+                    continue
+                pending.append((fix, rest))
+                if len(pending) >= BATCH:
+                    self.flush_electrical(pending)
+                    pending = []
+            self.flush_electrical(pending)
+
+    def first_fix(self, net, choices):
+        reason = None
+        for index, choice in enumerate(choices):
+            try:
+                fix = choice()
+            except PlanError as error:
+                reason = (error.reason, error.detail)
+                continue
+            except CommandError as error:
+                reason = ("not_converged", str(error).splitlines()[0])
+                continue
+            if fix.area > self.room_left():
+                self.electrical.release(fix)
+                reason = ("area_budget", f"needs {fix.area:.1f} um2, {self.room_left():.1f} um2 left")
+                continue
+            return fix, choices[index + 1:]
+        if reason is not None:
+            self.remember(("net", net), *reason)
+        return None, []
+
+    def flush_electrical(self, pending):
+        if not pending:
+            return
+        results = self.attempt_many([fix for fix, _ in pending], "electrical")
+        rest_of = {id(fix): rest for fix, rest in pending}
+        for fix, kept, why in results:
+            if kept:
+                self.reasons.pop(("net", fix.target), None)
+                continue
+            self.electrical.release(fix)
+            last = why
+            done = False
+            rest = rest_of[id(fix)]
+            while rest and not done:
+                other, rest = self.first_fix(fix.target, rest)
+                if other is None:
+                    break
+                done, last = self.attempt([other], other.kind)
+                if not done:
+                    self.electrical.release(other)
+            if not done:
+                reason = "clock_net" if fix.kind == "clock" else "not_converged"
+                self.remember(("net", fix.target), reason, f"fix rejected: {last}")
+
+    # hold
+
+    def near_hold(self) -> dict[str, dict[str, float]]:
+        """Hold slack of every endpoint below the run's hold limit, per view."""
+        return {view: dict(figures.hold) for view, figures in self.state.items()}
+
+    def hold_step(self):
+        """Passes over the failing endpoints. An endpoint whose kept cells fell short
+        gets more in the next pass, and one whose fix was undone is planned again
+        without that fix's master."""
+        undone: dict[str, set] = {}
+        final = set()
+        for _ in range(HOLD_PASSES):
+            if clock.monotonic() > self.plan_deadline:
+                _say("hold repair stopped at the planning deadline")
+                return
+            failures = [failure for failure in self.hold.failures(self.near_hold()) if failure.pin not in final]
+            if not failures:
+                return
+            fixes, conflicts = self.hold.plan(failures, undone)
+            for conflict in conflicts:
+                self.remember(("endpoint", conflict.pin), conflict.reason, conflict.detail)
+                final.add(conflict.pin)
+            chosen = []
+            for fix in fixes:
+                if fix.area > self.room_left() - sum(other.area for other in chosen):
+                    self.electrical.release(fix)
+                    for pin in fix.endpoints:
+                        self.remember(("endpoint", pin), "area_budget", f"needs {fix.area:.1f} um2")
+                        final.add(pin)
+                    continue
+                chosen.append(fix)
+            for start in range(0, len(chosen), BATCH):
+                for fix, kept, why in self.attempt_many(chosen[start:start + BATCH], "hold"):
+                    if kept:
+                        for pin in fix.endpoints:
+                            self.reasons.pop(("endpoint", pin), None)
+                        continue
+                    self.electrical.release(fix)
+                    for pin in fix.endpoints:
+                        undone.setdefault(pin, set()).add(fix.note)
+                        self.remember(("endpoint", pin), "not_converged", f"fix rejected: {why}")
+
+    # setup
+
+    def setup_step(self):
+        attempts = 0
+        kept = True
+        # Each pass ranks the paths afresh, because kept moves change them.
+        while kept:
+            kept = False
+            for view in self.slow_view_names():
+                for move in self.setup.moves(view):
+                    if clock.monotonic() > self.plan_deadline or attempts >= SETUP_ATTEMPTS:
+                        return
+                    try:
+                        fix = move()
+                    except (PlanError, CommandError):
+                        continue
+                    if fix.area > self.room_left():
+                        self.electrical.release(fix)
+                        continue
+                    attempts += 1
+                    ok, _ = self.attempt([fix], "setup", view)
+                    if ok:
+                        self.setup.keep(fix)
+                        kept = True
+                    else:
+                        self.electrical.release(fix)
+
+    # stop rule and the returned round
+
+    def unfixed(self, state) -> int:
+        """Electrical and hold violations that still have no final reason."""
+        return sum(1 for violation in self.classify(state) if violation.reason == "not_converged")
+
+    def should_stop(self, result: RoundResult) -> bool:
+        previous = self.rounds[-2].state
+        slow = self.slow_view_names()
+        gain = sum(result.state[view].summary["setup_tns"] - previous[view].summary["setup_tns"] for view in slow)
+        threshold = STOP_GAIN * abs(self.start_tns)
+        if self.unfixed(result.state) == 0 and gain < threshold:
+            _say(f"stop: no fixable electrical or hold violation and a setup gain of {gain:.3f} ns")
+            return True
+        return False
+
+    def violations(self, state) -> int:
+        count = 0
+        for figures in state.values():
+            count += sum(1 for record in figures.electrical_violations().values() if not self.is_macro_pin(record))
+            count += len(figures.hold_violations())
+        return count
+
+    def best(self) -> RoundResult:
+        slow = self.slow_view_names()
+        start = self.rounds[0].state
+        noise = self.config.guard.setup_noise_ns
+
+        def key(result):
+            state = result.state
+            worse = any(state[view].summary["setup_wns"] < start[view].summary["setup_wns"] - noise for view in slow)
+            tns = sum(state[view].summary["setup_tns"] for view in slow)
+            return (self.violations(state), worse, -tns, result.number)
+
+        return min(self.rounds, key=key)
+
+    # outputs
+
+    def finish(self) -> int:
+        best = self.best()
+        _say(f"returning round {best.number}")
+        self.changes.cut_after_round(best.number)
+        self.changes.close()
+        out = self.out
+        if best.number == 0:
+            export(best.db, out / "final.def", out / "final.v", self.openroad, out)
+            shutil.copyfile(best.db, out / "final.odb")
+        else:
+            shutil.copyfile(best.db, out / "final.odb")
+            shutil.copyfile(best.verilog, out / "final.v")
+            shutil.copyfile(best.def_file, out / "final.def")
+        for corner, path in best.spefs.items():
+            shutil.copyfile(path, out / f"final_{corner}.spef")
+
+        report = Report(config=str(self.config.path), start_sha256=self.sha)
+        start = self.rounds[0].state
+        for view in start:
+            report.views[view] = ViewReport(start[view].figures(), best.state[view].figures())
+        counts = CellCounts()
+        used = {}
+        for number in range(1, best.number + 1):
+            for kind, values in self.cells_by_round.get(number, {}).items():
+                mine = counts.by_kind.setdefault(kind, {"added": 0, "resized": 0, "removed": 0})
+                for action, value in values.items():
+                    mine[action] += value
+                    setattr(counts, action, getattr(counts, action) + value)
+            for kind, value in self.used_by_round.get(number, {}).items():
+                used[kind] = used.get(kind, 0.0) + value
+            report.trees += self.trees_by_round.get(number, [])
+        report.cells = counts
+        other = best.area - self.start_area - sum(used.values())
+        if abs(other) > 1e-6:
+            used["routing (antenna diodes)"] = other
+        report.area = AreaFigures(start_um2=round(self.start_area, 3), final_um2=round(best.area, 3),
+                                  growth_pct=round(100 * (best.area - self.start_area) / self.start_area, 4)
+                                  if self.start_area else 0.0,
+                                  budget_um2=round(self.budget, 3), reserve_um2=round(self.reserve, 3),
+                                  used={kind: round(value, 3) for kind, value in used.items()})
+        for result in self.rounds:
+            record = result.record or RoundRecord(round=result.number)
+            record.returned = result.number == best.number and best.number > 0
+            report.rounds.append(record)
+        report.remaining = self.classify(best.state)
+        report.runtime_s = round(clock.monotonic() - self.began, 1)
+        write_report(report, out)
+        _say(f"done in {report.runtime_s:.0f} s: {len(report.remaining)} violations left; report in "
+             f"{out / 'report.txt'}")
+        markers = best.markers
+        return EXIT_STEP_FAILED if self.failed_step or markers else EXIT_OK
+
+
+def run(config, out, findings, openroad="openroad") -> int:
+    return RepairRun(config, out, findings, openroad).execute()
+
+
+# Timing alone
+
+def time(config, out, findings, openroad="openroad") -> int:
+    job = Run(config, out, findings, openroad)
+    began = clock.monotonic()
+    job.spefs, extract_seconds = job.start_spefs()
+    pool = job.pool(job.start_db, job.spefs, 0)
+    try:
+        state = judge(pool)
+        area = job.area(pool)
+        job.mark_unreachable(pool, state)
+    finally:
+        pool.stop()
+    report = Report(config=str(config.path), start_sha256=job.sha)
+    for view, figures in state.items():
+        report.views[view] = ViewReport(figures.figures(), None)
+    report.area = AreaFigures(start_um2=round(area, 3), final_um2=round(area, 3),
+                              budget_um2=round(config.budget.area_pct / 100 * area, 3),
+                              reserve_um2=round(config.budget.reserve_fraction * config.budget.area_pct / 100 * area, 3))
+    report.rounds.append(RoundRecord(round=0, steps={"extract": round(extract_seconds, 1),
+                                                     "time": round(clock.monotonic() - began - extract_seconds, 1)}))
+    report.remaining = job.classify(state)
+    report.runtime_s = round(clock.monotonic() - job.began, 1)
+    write_report(report, out)
+    _say(f"timed {len(state)} views in {report.runtime_s:.0f} s; report in {Path(out) / 'report.txt'}")
+    return EXIT_OK
+
+
+# Replay
+
+def replay(config, changes_path, out, findings, openroad="openroad") -> int:
+    try:
+        changes = read_changes(changes_path)
+        check_start(changes, config.design.db)
+    except ChangeListError as error:
+        raise InputError(str(error)) from None
+    job = Run(config, out, findings, openroad)
+    if Path(changes_path).resolve() != (job.out / "changes.tcl").resolve():
+        shutil.copyfile(changes_path, job.out / "changes.tcl")
+    db = job.start_db
+    verilog = def_file = None
+    job.spefs, _ = job.start_spefs()
+    spefs = job.spefs
+    records = []
+    markers = 0
+    for number in sorted(changes.rounds):
+        lines = changes.rounds[number]
+        if not lines:
+            continue
+        route, spefs, times = finish_round(config, db, changes.round_lines(number), job.out / f"round{number}",
+                                           number, openroad)
+        _say(f"replay round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
+             f"{times['extract']:.0f} s")
+        db, verilog, def_file = route.db, route.verilog, route.def_file
+        markers = route.markers
+        records.append(RoundRecord(round=number, steps={key: round(value, 1) for key, value in times.items()},
+                                   edits=len(lines), router_markers=route.markers))
+    if records:
+        records[-1].returned = True
+    pool = job.pool(db, spefs, len(records) + 1)
+    try:
+        state = judge(pool)
+        area = job.area(pool)
+        job.mark_unreachable(pool, state)
+    finally:
+        pool.stop()
+    if verilog is None:
+        export(db, job.out / "final.def", job.out / "final.v", openroad, job.out)
+    else:
+        shutil.copyfile(verilog, job.out / "final.v")
+        shutil.copyfile(def_file, job.out / "final.def")
+    shutil.copyfile(db, job.out / "final.odb")
+    for corner, path in spefs.items():
+        shutil.copyfile(path, job.out / f"final_{corner}.spef")
+    report = Report(config=str(config.path), start_sha256=job.sha)
+    for view, figures in state.items():
+        report.views[view] = ViewReport(None, figures.figures())
+    report.area = AreaFigures(final_um2=round(area, 3))
+    report.rounds = records
+    report.remaining = job.classify(state)
+    report.runtime_s = round(clock.monotonic() - job.began, 1)
+    write_report(report, job.out)
+    _say(f"replayed {len(records)} rounds in {report.runtime_s:.0f} s")
+    return EXIT_STEP_FAILED if markers else EXIT_OK
