@@ -41,7 +41,7 @@ $(RUN)/start/6_final.odb: FORCE
 	  echo "baseline $(BLOCK) $(CONFIG): inputs unchanged ($$hash), kept"; \
 	else \
 	  rm -rf $(RUN)/start && \
-	  /usr/bin/time -v -o $(RUN)/flow.time $(MAKE) -C $(RUN) -f $(FLOW_HOME)/Makefile \
+	  /usr/bin/time -v -o $(RUN)/flow.time $(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk WORK_HOME=$(RUN) FLOW_VARIANT=base \
 	    PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) finish >$(RUN)/flow.log 2>&1 || { tail -40 $(RUN)/flow.log; exit 1; }; \
 	  mkdir -p $(RUN)/start && \
@@ -87,7 +87,7 @@ judge-drc:
 rerun: baseline
 	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun/
-	$(MAKE) -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
+	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
 	  WORK_HOME=$(RUN) FLOW_VARIANT=rerun PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) OR_SEED=2 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >$(RUN)/rerun.log 2>&1
 
@@ -96,7 +96,7 @@ eco-layout:
 	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco
 	cp $(RUN)/eco/final.odb $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/6_1_fill.odb
 	for name in 5_route 6_1_fill; do cp $(RUN)/start/6_final.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/$$name.sdc; done
-	$(MAKE) -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
+	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
 	  WORK_HOME=$(RUN) FLOW_VARIANT=eco PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) \
 	  do-6_final.sdc do-6_report do-gds >$(RUN)/eco-layout.log 2>&1
 
