@@ -5,7 +5,7 @@ The plan was read by three reviewers who had no part in it and who had only the 
 worked concrete cases through it: one on ordinary operation, one on limits, errors and mode changes, and one on the
 budgets. A second reading of the plan and the requirements added the cases C1 to C6. Every finding below is a case
 that was worked step by step, with the fix now in the plan and the test or run that shows it. All are serious
-unless marked moderate.
+unless marked moderate. Tests named without a folder are in ``tests/integration/``.
 
 .. list-table::
    :header-rows: 1
@@ -48,37 +48,37 @@ unless marked moderate.
      - Validation flags any limit below the first index of the pin's own tables. Such a pin is held to the SDC's
        limit and reported once as macro_pin. The kit's own views give 0.064 pF and are not flagged; the unit error
        is in the flow platform's copies of other SRAM sizes.
-     - ``tests/unit/test_liberty_limits.py``
+     - ``tests/unit/test_liberty_limits.py``, and ``test_flow_logic.py`` (macro-pin limits kept out of the queue)
    * - R6
      - A mode-1 upsize loaded a driver shared by endpoints that fail only in mode 2, and a pin swap could be traded
        back and forth between modes.
      - serious
      - No other slow view's TNS may drop beyond the noise, and a kept move is never reversed.
-     - not yet covered
+     - ``test_flow_logic.py`` (setup loss beyond the noise rejects, the asking view must gain); the two-mode shared-driver case is not yet run
    * - R7
      - Edits made before ``global_route -start_incremental`` leave new nets without guides.
      - serious
      - The routing session starts the incremental route, sources the round's change-list lines, destroys the
        touched wires and ends it. Replay runs the same session.
-     - ``tests/integration/test_server_route.py``
+     - ``tests/integration/test_server_route.py`` (round routes clean, replay gives the same design)
    * - R8
      - An ECO detailed route stops with DRT-1231 on an untouched net, and three rounds with a no-edit rerun each
        miss the hour.
      - serious
      - The listed nets' wires are destroyed and the step runs again. The no-edit reference is made once per block,
        and a third round starts only if it fits.
-     - not yet covered
+     - retry written but never triggered on our blocks; step times in ``runs/pktbuf-eco-1.md``
    * - R9
      - A load moved to a trial repeater's net and back lost its SPEF node, so its wire delay read zero.
      - serious
      - Each fix is a transaction. Disturbed nets are annotated again from the saved parasitics, and the driver's load
        must equal its value before the fix.
-     - ``tests/integration/test_server.py``
+     - ``tests/integration/test_server.py`` (undo restores timing and loads, every edit undoes cleanly)
    * - R10
      - Round 1's setup moves spent the whole area budget, and round 2's hold misses found none left.
      - serious
      - A fifth of the budget is kept for the last round's electrical and hold repairs, and antenna diodes are charged.
-     - not yet covered
+     - ``test_flow_logic.py`` (cell area leaves out fill and macros), ``test_flow.py`` (area stays in budget)
    * - R11
      - If SRAM reads hold most of the TNS, the TNS bar cannot be met.
      - serious
@@ -89,18 +89,18 @@ unless marked moderate.
      - A reset with two dont_touch synchroniser flops among 6,000 loads stopped half applied.
      - moderate
      - dont_touch loads stay on the present net, and the transaction rolls back any failure.
-     - ``tests/unit/test_tree.py`` (dont_touch sinks)
+     - ``tests/unit/test_tree.py`` (dont_touch sinks), ``test_server.py`` (dont_touch and macros refused)
    * - R13
      - Stock flow, two rounds, replay, signoff and three faults came to 30 to 35 minutes of CI.
      - moderate
      - One round in CI, replay and signoff side by side, and faults caught by unit tests, validation or a signoff
        check.
-     - ``.ci/run``
+     - ``.ci/run``, one round on the reduced block; its time is in the README
    * - C1
      - An electrical fix that speeds a net opens a small hold miss and is rolled back, so the slew violation stays.
      - serious
      - One transaction may hold the electrical fix and the hold cells that it makes necessary, judged together.
-     - not yet covered
+     - ``test_flow_logic.py`` (an opened hold miss names the companion cells)
    * - C2
      - A delay cell at a gate's short-path input would fix a hold miss, but the rule that every endpoint of the pin
        must miss hold refused it, and the miss was reported as a conflict.
@@ -111,13 +111,13 @@ unless marked moderate.
      - Round 1 met every bar, but the last round's wider guard bands and reroute left a new hold miss.
      - serious
      - Each extracted round is saved, and the tool returns the best round with the change list cut there.
-     - ``tests/unit/test_changes.py`` (cut after a round)
+     - ``test_flow_logic.py`` (best round), ``tests/unit/test_changes.py`` (cut after a round)
    * - C4
      - A clock leaf buffer over its load bound was excused as clock_net although a larger buffer fits.
      - serious
      - Resizing and load splitting are tried on clock nets that are not dont_touch, and clock_net is given only
        after they fail.
-     - not yet covered
+     - not yet covered: the reduced and full starts have no clock-net violation to try it on
    * - C5
      - The egress ports on the divided clock gave the receiver neither that clock nor its phase.
      - serious
@@ -127,4 +127,4 @@ unless marked moderate.
      - Comparing DRC totals lets three new violations pass when two old ones disappear.
      - serious
      - Each KLayout marker of the result is matched by rule and place against the start, and any new one fails.
-     - not yet covered
+     - ``tests/integration/test_flow_drc.py``
