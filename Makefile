@@ -80,6 +80,13 @@ judge-timing:
 	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
 
+judge-logic:
+	$(SIGNOFF) --only equiv,frozen --out $(JUDGE)/logic >$(JUDGE)-logic.out 2>&1; tail -3 $(JUDGE)-logic.out
+
+# The tool's result through the flow's final report and GDS, then every group against the start netlist
+judge-eco: eco-layout
+	$(MAKE) judge judge-logic LAYOUT=$(RESULTS:/base=/eco)/6_final SYNTH=$(RUN)/start/6_final.v JUDGE=$(RUN)/judge-eco
+
 judge-drc:
 	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
 

@@ -4,11 +4,17 @@ design = "blocks/pktbuf/design_reduced.json"
 [vars]
 layout = "build/pktbuf/reduced/start/6_final"
 synth = "build/pktbuf/reduced/start/1_2_yosys.v"
+start = "build/pktbuf/reduced/start/6_final.odb"
 
 [files]
 synth = "$synth"
 odb = "$layout.odb"
 gds = "$layout.gds"
+
+# An ECO result keeps the start's logic, pins and outline
+[frozen]
+start = "$start"
+keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"
