@@ -36,3 +36,17 @@ The 5.2 ns copy never reached routing, so the routed WNS of the chosen period is
 itself (runs/pktbuf-baseline.md). Sign-off's sdc check on the reduced block also found a crossing bound of 12.8 ns
 in the second mode (clk_div to clk_reg) against the specification's 6.4 ns. The SDC now caps every crossing bound
 at clk_in's period, and both baselines were started again after that change.
+
+## Detailed routing over the SRAMs
+
+The baseline's first detailed route (8 threads) still had 9,801 violations after its first pass, then 2,677,
+787, 538, 475 and 399 after passes 2, 5, 8, 9 and 10, with the passes growing from 3 to 10 minutes. The report
+of pass 5 held 553 shorts, 203 metal-spacing and 31 cut violations, nearly all at y 0 to 400 um, over the bottom
+SRAM rows: signals on Metal4 against the SRAMs' Metal4 supply pins (for example in_data[65] against VSS at
+x 600 um), on Via4 beside the Metal5 straps, and on TopMetal1. The SRAM views obstruct Metal4 only in strips, so
+global routing had sent nets across the macros between the supply pins.
+
+The run was stopped there. Fix: a PRE_DETAIL_ROUTE_TCL hook of the full configuration routes globally again,
+with Metal2 to Metal4 closed over each SRAM except 3 um at its pin edges, before the detailed route starts. That
+global route ended with no overflow (TopMetal1 at 8%, Metal4 at 17%). The stages before it were not run again,
+because the hook changes nothing ahead of detailed routing.
