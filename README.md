@@ -42,4 +42,42 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-Nothing is met yet. This section is rewritten with each landing, with the commit that its figures come from.
+The reduced figures come from the block at commit 5b0bde8 and the tool at commit f5846b3 (two rounds), judged by
+sign-off's timing group in a fresh process (`runs/pktbuf-reduced-eco.md`). CI runs one round of the same tool.
+
+| bar | reduced pktbuf | full pktbuf |
+|---|---|---|
+| zero max-slew and max-capacitance violations in every view | met: 3 slew and 2 capacitance misses to 0 | open: not run |
+| zero hold violations in every view | met: 2 (slow) and 7 (fast) misses to 0 | open: not run |
+| slow-corner setup TNS halved, WNS no worse | open: -14.00 to -10.55 ns (25%), WNS -0.797 to -0.456 ns | open: not run |
+| cell area growth at most 3% | met: 0.21% | open: not run |
+| DRC within the noise of a no-edit rerun | start 0 and rerun 0 KLayout markers; the result was not judged | open: not run |
+| logic unchanged | met on an earlier one-round result (equiv and frozen pass) | open: not run |
+| run time under an hour | met: 15 min for two rounds | open: not run |
+| replay gives the same result | met | open: not run |
+
+The full-size start was still being built when this was written: its first detailed route stalled over the SRAM
+rows (`runs/pktbuf-calibration.md`).
+
+## Known issues
+
+| issue | reason |
+|---|---|
+| Full-size baseline and tool run not finished | the first detailed route of the full block stalled near 400 violations over the SRAMs; its rerun with Metal2 to Metal4 closed over the macros was still running when this landed |
+| Setup TNS bar missed | the tool cuts the reduced block's TNS by 25%. The failing paths are CRC XOR chains and the kit has one XOR size; upsizing, buffer removal, pin swaps and rebuffering are tried, gate cloning is not |
+| One round leaves a fast hold miss of 1 to 2 ps | the reroute moves untouched wires at the SRAM address pins; the second round clears it, and CI runs one round |
+| Setup endpoints left carry no reason in the report | the report lists remaining electrical and hold violations only |
+| A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
+| CI takes about 35 minutes | the reduced flow alone takes 10 to 15 minutes, and the integration tests 9 |
+| `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
+| `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
+| DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
+| No congestion map | the servers have no congestion query; only channels between macros count as crowded |
+| Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
+| `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
+| Clock-net repair (resize, split) untested | neither start has a clock-net violation |
+| Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
+| Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
+| No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
+| Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
+| hdrparse test block not started | second release |
