@@ -44,4 +44,5 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     }
   }
 }
-puts "FIGURE setup_tns_macro [sta::format_time $macro_tns 4]"
+# get_property gives the slack in ns already
+puts "FIGURE setup_tns_macro [format %.4f $macro_tns]"
