@@ -38,3 +38,42 @@ configuration was not tuned to the band, and no TNS lies on macro paths.
 
 Stage times on 4 cores: synthesis 13 s, placement 50 s, tree and repair 99 s, global route and repair 163 s,
 detailed route 513 s, finish 35 s. Sign-off's drc took 296 s.
+
+## Full configuration
+
+Built from commit acf7032 (the block's RTL, SDC and flow as frozen there), 2 h 50 min of stage time: synthesis
+1.5 min, placement 11 min, tree and repair 27 min, global route and repair 70 min, detailed route with the
+global route again, antenna repair and two more detailed routes 57 min, finish 2.5 min. Four ports, eight classes,
+twelve SRAMs. Synthesis gave 33,600 cells once the flow removed ABC's 9,500 buffers; the routed start holds 47,376
+placed cells, about 10,100 of them buffers and delay cells from repair and the tree.
+
+| view | setup WNS (ns) | setup TNS (ns) | setup endpoints | hold WNS (ns) | hold TNS (ns) | hold endpoints | max slew | max cap |
+|---|---|---|---|---|---|---|---|---|
+| func_slow | -1.232 | -235.79 | 633 | -0.061 | -0.185 | 5 | 456 | 46 |
+| func_fast | 1.615 | 0 | 0 | -0.060 | -0.536 | 23 | 29 | 27 |
+| div_slow | -1.232 | -139.29 | 433 | -0.061 | -0.185 | 5 | 456 | 46 |
+| div_fast | 2.468 | 0 | 0 | -0.060 | -0.536 | 23 | 29 | 27 |
+
+Sign-off's electrical check also finds 9 fanout violations per view (the tool's count), and at the typical corner
+87 slew, 39 capacitance and 9 hold misses. Its clocks check fails on 2 clock pins whose slew is 195 ps at the
+typical corner against 150 ps. The worst slews (3.77 ns at _44113_/A2) and loads (559 fF on place20604/X, 126 fF on
+an SRAM A_DOUT against 64 fF) are left by the global route that the detailed-route hook redid, which the stock
+repair never saw, and by the antenna diodes that sign-off counts as load.
+
+The worst setup path is on clk_in, from an ingress header flop to a byte counter of port 3
+(u_ingress[3].u_port.header[19] to u_port[3].u_core.g_stats[4].bytes[15]): -1.232 ns, 19% of the 6.4 ns period.
+The calibration had read the egress CRC paths at the tree, where clk_in's cross-die paths were still met, so the
+WNS band of 5 to 10% is not met by this start. Paths that start or end at an SRAM carry -6.9 ns of the -235.8 ns
+of func_slow TNS (3%), and the SRAM reads themselves keep positive slack.
+
+| figure | value |
+|---|---|
+| cell area (fill, tap and decap excluded) | 708,592 um2 |
+| macro area | 593,862 um2 |
+| core area | 1,592,528 um2 (die 1,752,000 um2) |
+| standard-cell utilisation of the core left after the macros | 71% |
+| router markers | 0 |
+| wire length | 2,096 mm, 31 mm of it on TopMetal1 |
+| layout group (placement, macros, grid, routing, antenna, power, ir) | pass, IR drop 0.35% |
+| structure | pass, with the register bus's unread and constant bits listed |
+| power at the workload | 105 mW |
