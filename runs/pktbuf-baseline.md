@@ -56,15 +56,15 @@ placed cells, about 10,100 of them buffers and delay cells from repair and the t
 
 Sign-off's electrical check also finds 9 fanout violations per view (the tool's count), and at the typical corner
 87 slew, 39 capacitance and 9 hold misses. Its clocks check fails on 2 clock pins whose slew is 195 ps at the
-typical corner against 150 ps. The worst slews (3.77 ns at _44113_/A2) and loads (559 fF on place20604/X, 126 fF on
-an SRAM A_DOUT against 64 fF) are left by the global route that the detailed-route hook redid, which the stock
-repair never saw, and by the antenna diodes that sign-off counts as load.
+typical corner against 150 ps. We did not trace the worst slews (3.77 ns at _44113_/A2) and loads (559 fF on
+place20604/X, 126 fF on an SRAM A_DOUT against 64 fF) to a cause. Two candidates are the global route that the
+detailed-route hook redid after the stock repair, and the antenna diodes, which sign-off counts as load.
 
 The worst setup path is on clk_in, from an ingress header flop to a byte counter of port 3
 (u_ingress[3].u_port.header[19] to u_port[3].u_core.g_stats[4].bytes[15]): -1.232 ns, 19% of the 6.4 ns period.
 The calibration had read the egress CRC paths at the tree, where clk_in's cross-die paths were still met, so the
 WNS band of 5 to 10% is not met by this start. Paths that start or end at an SRAM carry -6.9 ns of the -235.8 ns
-of func_slow TNS (3%), and the SRAM reads themselves keep positive slack.
+of func_slow TNS (3%). Whether every SRAM read itself keeps positive slack was not checked path by path.
 
 | figure | value |
 |---|---|
