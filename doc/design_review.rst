@@ -117,7 +117,7 @@ unless marked moderate. Tests named without a folder are in ``tests/integration/
      - serious
      - Resizing and load splitting are tried on clock nets that are not dont_touch, and clock_net is given only
        after they fail.
-     - not yet covered: the reduced and full starts have no clock-net violation to try it on
+     - the full-size run split clknet_1_0_1_clk_in over two buffers (``runs/pktbuf-eco-1.md``); no test yet
    * - C5
      - The egress ports on the divided clock gave the receiver neither that clock nor its phase.
      - serious

@@ -43,27 +43,32 @@ Full-size runs are make targets outside CI:
 ## Status
 
 The reduced figures come from the block at commit 5b0bde8 and the tool at commit f5846b3 (two rounds), judged by
-sign-off's timing group in a fresh process (`runs/pktbuf-reduced-eco.md`). CI runs one round of the same tool.
+sign-off's timing group in a fresh process (`runs/pktbuf-reduced-eco.md`). CI runs one round of the same tool. The
+full start was built at commit acf7032 and judged by sign-off (`runs/pktbuf-baseline.md`). The tool's first
+full-size run (commit f5846b3, `runs/pktbuf-eco-1.md`) planned its first round but had not finished its reroute
+when this landed, so no full-size bar is judged.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met: 3 slew and 2 capacitance misses to 0 | open: not run |
-| zero hold violations in every view | met: 2 (slow) and 7 (fast) misses to 0 | open: not run |
-| slow-corner setup TNS halved, WNS no worse | open: -14.00 to -10.55 ns (25%), WNS -0.797 to -0.456 ns | open: not run |
-| cell area growth at most 3% | met: 0.21% | open: not run |
-| DRC within the noise of a no-edit rerun | start 0 and rerun 0 KLayout markers; the result was not judged | open: not run |
-| logic unchanged | met on an earlier one-round result (equiv and frozen pass) | open: not run |
-| run time under an hour | met: 15 min for two rounds | open: not run |
+| zero max-slew and max-capacitance violations in every view | met: 3 slew and 2 capacitance misses to 0 | open: start 456 slew, 46 capacitance, 9 fanout at the slow corner; round 1 planned 67 / 11 / 0 before its reroute |
+| zero hold violations in every view | met: 2 (slow) and 7 (fast) misses to 0 | open: start 5 (slow) and 23 (fast); round 1 planned 0 |
+| slow-corner setup TNS halved, WNS no worse | open: -14.00 to -10.55 ns (25%), WNS -0.797 to -0.456 ns | open: start -235.8 / -139.3 ns by mode; round 1 planned -111.7 / -31.1 ns |
+| baseline WNS within 5 to 10% of the period | not a bar for the reduced block (15%) | open: -1.232 ns on clk_in, 19% of 6.4 ns |
+| cell area growth at most 3% | met: 0.21% | open: not judged |
+| DRC within the noise of a no-edit rerun | start 0 and rerun 0 KLayout markers; the result was not judged | open: the start's drc and the rerun did not finish |
+| logic unchanged | met on an earlier one-round result (equiv and frozen pass) | open: not judged |
+| run time under an hour | met: 15 min for two rounds | open: round 1 planned in 24 min, its reroute took over 30 |
 | replay gives the same result | met | open: not run |
-
-The full-size start was still being built when this was written: its first detailed route stalled over the SRAM
-rows (`runs/pktbuf-calibration.md`).
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| Full-size baseline and tool run not finished | the first detailed route of the full block stalled near 400 violations over the SRAMs; its rerun with Metal2 to Metal4 closed over the macros was still running when this landed |
+| Full-size tool run not finished | round 1's ECO reroute ran over half an hour; its incremental global route does not close Metal2 to Metal4 over the SRAMs as the flow's hook does |
+| Electrical fixes refused for their setup cost | 145 trials on the full start were undone because they cost more TNS than the noise; electrical repair should be allowed to spend TNS while WNS holds |
+| Full baseline WNS outside the 5 to 10% band | clk_in's cross-die paths (ingress header to the byte counters) miss by 1.23 ns after routing; the calibration judged the egress CRC paths at the tree. clk_in's period has to be derived again and the start rebuilt |
+| Full start's DRC count and no-edit rerun missing | sign-off's drc of the full start and the rerun did not finish in the session |
+| Full block holds 47,376 placed cells | synthesis gives 33,600 cells without ABC's buffers, and repair and the tree add about 10,100 buffers and delay cells |
 | Setup TNS bar missed | the tool cuts the reduced block's TNS by 25%. The failing paths are CRC XOR chains and the kit has one XOR size; upsizing, buffer removal, pin swaps and rebuffering are tried, gate cloning is not |
 | One round leaves a fast hold miss of 1 to 2 ps | the reroute moves untouched wires at the SRAM address pins; the second round clears it, and CI runs one round |
 | Setup endpoints left carry no reason in the report | the report lists remaining electrical and hold violations only |
@@ -75,9 +80,8 @@ rows (`runs/pktbuf-calibration.md`).
 | No congestion map | the servers have no congestion query; only channels between macros count as crowded |
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
-| Clock-net repair (resize, split) untested | neither start has a clock-net violation |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
-| Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
+| Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially; the full start fails setup in both modes |
 | No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse test block not started | second release |
