@@ -55,7 +55,7 @@ when this landed, so no full-size bar is judged.
 | slow-corner setup TNS halved, WNS no worse | open: -14.00 to -10.55 ns (25%), WNS -0.797 to -0.456 ns | open: start -235.8 / -139.3 ns by mode; round 1 planned -111.7 / -31.1 ns |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block (15%) | open: -1.232 ns on clk_in, 19% of 6.4 ns |
 | cell area growth at most 3% | met: 0.21% | open: not judged |
-| DRC within the noise of a no-edit rerun | start 0 and rerun 0 KLayout markers; the result was not judged | open: the start's drc and the rerun did not finish |
+| DRC within the noise of a no-edit rerun | start 0 and rerun 0 KLayout markers; the result was not judged | open: the start has 399 NW.b1 markers at the SRAM edges; the rerun did not finish |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass) | open: not judged |
 | run time under an hour | met: 15 min for two rounds | open: round 1 planned in 24 min, its reroute took over 30 |
 | replay gives the same result | met | open: not run |
@@ -67,7 +67,8 @@ when this landed, so no full-size bar is judged.
 | Full-size tool run not finished | round 1's ECO reroute ran over half an hour; its incremental global route does not close Metal2 to Metal4 over the SRAMs as the flow's hook does |
 | Electrical fixes refused for their setup cost | 145 trials on the full start were undone because they cost more TNS than the noise; electrical repair should be allowed to spend TNS while WNS holds |
 | Full baseline WNS outside the 5 to 10% band | clk_in's cross-die paths (ingress header to the byte counters) miss by 1.23 ns after routing; the calibration judged the egress CRC paths at the tree. clk_in's period has to be derived again and the start rebuilt |
-| Full start's DRC count and no-edit rerun missing | sign-off's drc of the full start and the rerun did not finish in the session |
+| Full start breaks NW.b1 399 times | cells were placed against the upper edge of the inner SRAM rows; the flow needs a placement blockage around each SRAM |
+| Full block's DRC noise not measured | the no-edit rerun was stopped in its detailed route to free the machine |
 | Full block holds 47,376 placed cells | synthesis gives 33,600 cells without ABC's buffers, and repair and the tree add about 10,100 buffers and delay cells |
 | Setup TNS bar missed | the tool cuts the reduced block's TNS by 25%. The failing paths are CRC XOR chains and the kit has one XOR size; upsizing, buffer removal, pin swaps and rebuffering are tried, gate cloning is not |
 | One round leaves a fast hold miss of 1 to 2 ps | the reroute moves untouched wires at the SRAM address pins; the second round clears it, and CI runs one round |

@@ -73,7 +73,14 @@ of func_slow TNS (3%). Whether every SRAM read itself keeps positive slack was n
 | core area | 1,592,528 um2 (die 1,752,000 um2) |
 | standard-cell utilisation of the core left after the macros | 71% |
 | router markers | 0 |
+| KLayout DRC markers | 399, all NW.b1 (p-well between n-wells of different nets under 1.8 um), at the SRAMs' upper edges (y 365.5 and 947.5 um); density not checked; 46 min |
 | wire length | 2,096 mm, 31 mm of it on TopMetal1 |
 | layout group (placement, macros, grid, routing, antenna, power, ir) | pass, IR drop 0.35% |
 | structure | pass, with the register bus's unread and constant bits listed |
 | power at the workload | 105 mW |
+
+The 399 DRC markers sit where cell rows meet the upper edge of an SRAM in the lower row of each half: the cells'
+n-well comes within 1.8 um of the macro's. The 20 um halo did not keep the placer off those edges with manual
+macro placement. The fix is a placement blockage around each SRAM in the flow, which needs the start rebuilt.
+The no-edit rerun of the full start was stopped in its detailed route to free the machine, so the full block's
+DRC noise is not measured.
