@@ -10,7 +10,7 @@ max_fanout = 8
 
 [[timing.clock]]
 name = "clk_eg"
-period_ns = 5.2
+period_ns = 5.4
 uncertainty_ns = [0.05, 0.10]
 
 [[timing.clock]]

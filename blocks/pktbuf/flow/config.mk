@@ -31,6 +31,7 @@ export CORNERS = slow fast
 include $(BLOCK_DIR)/flow/area_$(PKTBUF_CONFIG).mk
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(BLOCK_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(BLOCK_DIR)/flow/pdn.tcl
 export MAKE_TRACKS = $(BLOCK_DIR)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/flow/fastroute.tcl

@@ -3,7 +3,7 @@
 
 CONFIG    ?= reduced
 PERIOD_NS ?= 6.4
-EG_PERIOD_NS ?= 5.2
+EG_PERIOD_NS ?= 5.4
 REG_PERIOD_NS ?= 12.8
 
 PKTBUF_DIR  := blocks/pktbuf
