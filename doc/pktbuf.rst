@@ -594,6 +594,8 @@ Floorplan
 The twelve SRAMs sit in four rows of three, two rows along the top edge of the core and two along the bottom,
 each facing its pins (all on the macro's lower edge, on Metal2) toward the middle band of logic. Rows in the same
 half are 100 um apart, and the macros carry a 20 um halo, so the channel between them holds 60 um of cell rows.
+The cell rows stop 4 um above and below each SRAM. With the tool's default of 2 um, the n-well of the first row
+above an SRAM's upper edge came 1.8 um from the macro's own and broke NW.b1 (399 markers on the first full start).
 The reduced configuration has one SRAM at each edge.
 
 .. list-table::
@@ -625,6 +627,13 @@ rows in the 37 um gaps between macros. A first run with Metal5 as the top layer 
 the inner top row, so the full configuration routes signals up to TopMetal1, which runs upright over the
 macros. The power grid's Metal5 straps cross every SRAM and tie its Metal4 supply pins to the TopMetal1 stripes.
 
+The SRAM views obstruct Metal4 only in strips between their supply pins, and a global route that used those
+strips left several hundred shorts that the detailed router could not resolve. Global routing therefore has
+Metal2 to Metal4 closed over each SRAM, except 3 um at its pin edge, from the global-routing stage on, so that the
+repair there already sees the detours around the macros. The first full start applied this closure only ahead of
+detailed routing, after repair, and its worst paths were nets that the new route had stretched (0.28 pF on an
+ingress header flop, 1.2 ns of slack lost).
+
 Period
 ------
 
@@ -633,9 +642,12 @@ late derate, and the flop behind it needs 0.21 ns of setup and 0.10 ns of uncert
 for the clock skew between the SRAM and its flop and for the wire. The worst logic path on clk_in is shorter than
 the reads.
 
-clk_eg runs at 5.2 ns, and its CRC update sets the block's WNS. With ideal clocks and no wires that path takes
+clk_eg runs at 5.4 ns, and its CRC update sets the block's WNS. With ideal clocks and no wires that path takes
 5.46 ns. Three copies of the flow with the egress period at 4.8, 5.2 and 5.6 ns left -1.07, -0.40 and -0.28 ns
-after the tree's repair, so 5.2 ns puts the routed WNS near the middle of the 5 to 10% band. clk_reg runs at twice
+after the tree's repair (22%, 7.6% and 4.9% of the period). The first full start at 5.2 ns then lost another
+0.4 ns on the CRC paths between the tree and global routing, and global routing reads setup about 0.6 ns worse
+than the extracted layout, so the routed WNS at 5.2 ns would sit near the band's upper end. At 5.4 ns the
+interpolated figure after the tree is about 6% of the period, which leaves room on both sides of the band. clk_reg runs at twice
 clk_in's period, and the divided clock of mode 2 at 12.8 ns. The routed figures are in the baseline record.
 
 Constraints

@@ -251,6 +251,12 @@ A fix is kept only when, in every view:
 * setup WNS is no worse, and setup TNS is no worse than ``setup_noise_ns`` times the number of endpoints touched
 * for a setup move, TNS improves in the view that asked for it
 
+Electrical, clock-net and hold fixes are needed for sign-off, and setup TNS is a figure to improve, so these
+fixes may spend slow-view setup TNS where setup moves may not: a transaction of N such fixes may lose up to
+N × 1% of the start's slow TNS (summed over the slow views), and one round's fixes together up to 10% of it,
+as long as no view's WNS gets worse. The setup repair that follows in the same round works against that loss.
+Fast views keep the rule above.
+
 A kept move is never reversed later in the run, so the modes cannot trade a move back and forth.
 
 Guard bands

@@ -97,6 +97,10 @@ class Route:
         "Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.15})
     antenna_cell: str = "sg13g2_antennanp"
     threads: int = 12
+    # Layers closed to global routing over each macro, except macro_pin_margin_um at the edges that hold its
+    # signal pins; the flow that built the start should have done the same
+    macro_closed_layers: list[str] = field(default_factory=list)
+    macro_pin_margin_um: float = 3.0
 
 
 @dataclass
@@ -166,7 +170,8 @@ SECTIONS = {
     "room": {"search_radius_um": ("positive", 40), "crowded_channel_um": ("float", 60),
              "congestion_limit": ("fraction", 0.90)},
     "route": {"min_layer": ("str", "Metal2"), "max_layer": ("str", "Metal5"), "layer_adjustments": ("layers", None),
-              "antenna_cell": ("str", "sg13g2_antennanp"), "threads": ("count", 12)},
+              "antenna_cell": ("str", "sg13g2_antennanp"), "threads": ("count", 12),
+              "macro_closed_layers": ("strs", []), "macro_pin_margin_um": ("float", 3.0)},
 }
 ARRAY_SECTIONS = {"corner", "mode"}
 

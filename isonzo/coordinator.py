@@ -26,7 +26,7 @@ from .report import (AreaFigures, CellCounts, Report, RoundRecord, ViewFigures, 
 from .room import Floor, channels_between
 from .route import RouteError, RouteSettings, route_round
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
-from .setupfix import SetupRepair
+from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
 from .steiner import ObstacleGrid
 from .validate import low_limits
 
@@ -44,6 +44,12 @@ STOP_GAIN = 0.01
 # session's own time is not known yet.
 FIRST_ROUND_SHARE = 0.5
 ROUTE_THREADS = 6
+# Electrical, clock and hold fixes may cost slow setup TNS while no view's WNS gets worse: each fix up to this
+# share of the start's slow TNS, and a round's fixes together up to the second share. The setup repair that
+# follows works against the loss.
+TNS_SPEND_PER_FIX = 0.01
+TNS_SPEND_PER_ROUND = 0.10
+SPENDING = ("electrical", "clock", "hold")
 # least gain that counts as progress (ns)
 IMPROVEMENT_NS = 1e-4
 # physical-only classes that the area budget leaves out; antenna diodes are counted
@@ -281,6 +287,17 @@ class RoundResult:
     record: RoundRecord | None = None
     area: float = 0.0
     fixes: list = field(default_factory=list)
+    # slow view -> {endpoint: setup slack} below zero
+    setup: dict = field(default_factory=dict)
+
+
+def setup_endpoints(pool: ViewPool, views: list[str]) -> dict[str, dict[str, float]]:
+    """Every endpoint below zero setup slack in the named views."""
+    found = {}
+    for view in views:
+        found[view] = {item["pin"]: float(item["slack"])
+                       for item in pool.servers[view].query("isonzo::setup_endpoints", 0.0)}
+    return found
 
 
 class Run:
@@ -299,6 +316,9 @@ class Run:
             raise RuntimeError(f"the copy {self.start_db} differs from {config.design.db}")
         self.macro_pins = macro_limit_pins(config)
         self.reasons: dict[tuple[str, str], tuple[str, str]] = {}
+        # setup endpoints whose worst path the setup repair planned moves on, with the rounds
+        self.setup_worked: dict[str, list[int]] = {}
+        self.setup_limits: list[tuple[int, str]] = []
         self.library: CellLibrary | None = None
         self.spefs: dict = {}
         self.fanout_limit = None
@@ -347,6 +367,25 @@ class Run:
                 if reason == "hold_setup_conflict" and not detail:
                     detail = f"hold slack {slack:.3f} ns"
                 remaining.append(Violation(view, "hold", pin, slack, 0.0, reason, detail))
+        return remaining
+
+    def classify_setup(self, setup: dict, last_round: int | None = None) -> list[Violation]:
+        """Every slow-view setup endpoint left below zero, with one reason each. Setup
+        repair is judged on TNS, so an endpoint may stay negative after its path was worked on.
+        Only rounds up to last_round, the returned one, are named."""
+        remaining = []
+        within = (lambda number: True) if last_round is None else (lambda number: number <= last_round)
+        limits = "; ".join(f"round {number}: {text}" for number, text in self.setup_limits if within(number))
+        for view, endpoints in setup.items():
+            for pin, slack in sorted(endpoints.items(), key=lambda item: (item[1], item[0])):
+                rounds = [number for number in self.setup_worked.get(pin, []) if within(number)]
+                if rounds:
+                    detail = (f"setup repair planned moves on its worst path in round {', '.join(map(str, rounds))};"
+                              " no further move passed acceptance")
+                else:
+                    ranked = f"the worst {ENDPOINTS_PER_VIEW} endpoints of each slow view"
+                    detail = f"not reached: setup repair ranks {ranked}" + (f", and stopped at {limits}" if limits else "")
+                remaining.append(Violation(view, "setup", pin, slack, 0.0, "not_converged", detail))
         return remaining
 
     def reason_for_net(self, record: dict) -> tuple[str, str]:
@@ -409,7 +448,8 @@ class RepairRun(Run):
         self.fanout_limit = self.fanout(pool, state)
         start_area = self.area(pool)
         _say(f"start: {self.summary_line(state)}; cell area {start_area:.1f} um2")
-        zero = RoundResult(0, self.start_db, None, None, dict(self.spefs), state, area=start_area)
+        zero = RoundResult(0, self.start_db, None, None, dict(self.spefs), state, area=start_area,
+                           setup=setup_endpoints(pool, self.slow_view_names()))
         zero.record = RoundRecord(round=0, steps={"extract": extract_seconds,
                                                   "time": clock.monotonic() - began - extract_seconds})
         self.rounds.append(zero)
@@ -491,6 +531,7 @@ class RepairRun(Run):
         self.plan_deadline = clock.monotonic() + planning
         self.round_cells = {}
         self.round_used = {}
+        self.round_tns_spent = 0.0
         self.round_trees = []
         self.round_fixes = []
         self.electrical = context.electrical
@@ -514,6 +555,11 @@ class RepairRun(Run):
                 # A refused query leaves the servers healthy, so the round goes on with the next repair.
                 _say(f"round {number}: {name} repair stopped: {str(error).splitlines()[0]}")
             steps[name] = clock.monotonic() - step
+        if not last:
+            for pin in self.setup.worked:
+                self.setup_worked.setdefault(pin, []).append(number)
+            if self.setup.timed_out:
+                self.setup_limits.append((number, "the setup step's time cap"))
         self.changes.round_end(number)
         self.cells_by_round[number] = self.round_cells
         self.used_by_round[number] = self.round_used
@@ -545,6 +591,7 @@ class RepairRun(Run):
         try:
             state = judge(pool, self.hold_limit, self.near)
             area = self.area(pool)
+            setup = setup_endpoints(pool, self.slow_view_names())
         except BaseException:
             stop_quietly(pool)
             raise
@@ -558,7 +605,7 @@ class RepairRun(Run):
                              edits=edits, router_markers=route.markers)
         _say(f"round {number}: after extraction {self.summary_line(state)}; cell area {area:.1f} um2")
         return RoundResult(number, route.db, route.verilog, route.def_file, spefs, state, route.markers, record,
-                           area, list(self.round_fixes)), pool
+                           area, list(self.round_fixes), setup), pool
 
     def area_used_total(self) -> dict:
         total = {}
@@ -632,6 +679,8 @@ class RepairRun(Run):
         self.log_decision(fixes, companions, ok, problems)
         if ok:
             pool.commit()
+            if purpose in SPENDING:
+                self.round_tns_spent += self.tns_spend(before, after)
             for fix in fixes + companions:
                 self.changes.add_all(fix.lines)
                 self.keep(fix)
@@ -700,6 +749,7 @@ class RepairRun(Run):
         # Setup moves come after the hold repair, so they may not take an endpoint
         # below the hold limit that the repair worked to.
         floor = self.hold_limit if purpose == "setup" else 0.0
+        slow = set(self.slow_view_names())
         for name in after:
             old, new = before[name], after[name]
             for key, record in new.electrical_violations().items():
@@ -714,8 +764,14 @@ class RepairRun(Run):
                     problems.append(f"hold: {name} {pin} at {slack:.3f} ns")
             if new.summary["setup_wns"] < old.summary["setup_wns"] - noise:
                 problems.append(f"setup: {name} WNS {old.summary['setup_wns']:.3f} to {new.summary['setup_wns']:.3f}")
-            if new.summary["setup_tns"] < old.summary["setup_tns"] - noise:
+            spending = purpose in SPENDING and name in slow
+            if not spending and new.summary["setup_tns"] < old.summary["setup_tns"] - noise:
                 problems.append(f"setup: {name} TNS {old.summary['setup_tns']:.3f} to {new.summary['setup_tns']:.3f}")
+        if purpose in SPENDING:
+            spend = self.tns_spend(before, after)
+            allowance = self.tns_allowance(len(fixes))
+            if spend > allowance + noise:
+                problems.append(f"setup: slow TNS cost {spend:.3f} ns over the allowance of {allowance:.3f} ns")
 
         if purpose in ("electrical", "clock") and targets:
             left_before = sum(key in before[name].electrical for name in before for key in targets)
@@ -734,6 +790,16 @@ class RepairRun(Run):
             if new <= old + IMPROVEMENT_NS:
                 problems.append(f"progress: {asking_view} TNS {old:.4f} to {new:.4f}")
         return not problems, problems, new_hold
+
+    def tns_spend(self, before, after) -> float:
+        """Slow setup TNS lost between two states, summed over the slow views (ns, positive for a loss)."""
+        return sum(max(0.0, before[name].summary["setup_tns"] - after[name].summary["setup_tns"])
+                   for name in self.slow_view_names())
+
+    def tns_allowance(self, count: int) -> float:
+        start = abs(self.start_tns)
+        left = max(0.0, TNS_SPEND_PER_ROUND * start - self.round_tns_spent)
+        return min(left, TNS_SPEND_PER_FIX * start * count)
 
     def attempt_many(self, fixes: list[Fix], purpose: str) -> list[tuple[Fix, bool, str]]:
         """Judges fixes together, and halves a rejected batch until each rejected
@@ -891,6 +957,9 @@ class RepairRun(Run):
             for view in self.slow_view_names():
                 for move in self.setup.moves(view):
                     if clock.monotonic() > self.plan_deadline or attempts >= SETUP_ATTEMPTS:
+                        self.setup_limits.append((self.context.round,
+                                                  "the round's planning time" if attempts < SETUP_ATTEMPTS
+                                                  else f"{SETUP_ATTEMPTS} attempts"))
                         return
                     try:
                         fix = move()
@@ -989,7 +1058,7 @@ class RepairRun(Run):
             record = result.record or RoundRecord(round=result.number)
             record.returned = result.number == best.number and best.number > 0
             report.rounds.append(record)
-        report.remaining = self.classify(best.state)
+        report.remaining = self.classify(best.state) + self.classify_setup(best.setup, best.number)
         report.runtime_s = round(clock.monotonic() - self.began, 1)
         write_report(report, out)
         _say(f"done in {report.runtime_s:.0f} s: {len(report.remaining)} violations left; report in "

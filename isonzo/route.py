@@ -34,6 +34,8 @@ lap load
 # global route settings of the flow
 set_routing_layers -signal {min_layer}-{max_layer}
 foreach {{layer adjustment}} {adjustments} {{ set_global_routing_layer_adjustment $layer $adjustment }}
+set closed_macros [isonzo::close_macros {closed_layers} {pin_margin}]
+puts "isonzo: $closed_macros macros closed on {closed_layers}"
 global_route -start_incremental
 lap start_incremental
 
@@ -56,7 +58,7 @@ set retries 0
 set retried_nets {{}}
 while 1 {{
     utl::teeStringBegin
-    set failed [catch {{ detailed_route -output_drc {drc} -verbose 1 }} message]
+    set failed [catch {{ detailed_route -output_drc {drc} -drc_report_iter_step 4 -verbose 1 }} message]
     set log [utl::teeStringEnd]
     if {{!$failed}} break
     set nets {{}}
@@ -111,7 +113,7 @@ lap write
 
 isonzo::reply 1 [isonzo::jobject markers $markers retries $retries retried_nets [isonzo::jstrings $retried_nets] \
     destroyed_wires $destroyed touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
-    antenna_nets $antenna_nets antenna_after $antenna_after routed [isonzo::jbool $routed] placement_error [isonzo::jstr $placement_error] \
+    closed_macros $closed_macros antenna_nets $antenna_nets antenna_after $antenna_after routed [isonzo::jbool $routed] placement_error [isonzo::jstr $placement_error] \
     times [isonzo::jobject {{*}}[concat {{*}}[lmap {{name seconds}} $times {{ list $name [isonzo::jnum $seconds] }}]]]]
 """
 
@@ -131,13 +133,16 @@ class RouteSettings:
     dont_touch_nets: list = field(default_factory=list)
     dont_touch_cells: list = field(default_factory=list)
     max_retries: int = 3
+    macro_closed_layers: list = field(default_factory=list)
+    macro_pin_margin_um: float = 3.0
 
     @classmethod
     def from_config(cls, config, threads=None):
         route = config.route
         return cls(route.min_layer, route.max_layer, dict(route.layer_adjustments or {}), route.antenna_cell,
                    threads or route.threads, list(config.cells.fill), list(config.dont_touch.nets),
-                   list(config.dont_touch.cells))
+                   list(config.dont_touch.cells), macro_closed_layers=list(route.macro_closed_layers),
+                   macro_pin_margin_um=route.macro_pin_margin_um)
 
 
 @dataclass
@@ -171,6 +176,7 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),
         start=tcl_word(Path(start_db).resolve()),
         dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
+        closed_layers=tcl_list(settings.macro_closed_layers), pin_margin=settings.macro_pin_margin_um,
         min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
         changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
         max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
@@ -179,16 +185,15 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
 
     log = out_dir / f"{name}.route.log"
     began = time.monotonic()
+    # The log is written as the session runs, so that a stopped session still shows how far it came
     with open(log, "w") as stream:
         try:
             done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads", str(settings.threads), "-exit",
-                                   str(script)], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   str(script)], stdout=stream, stderr=subprocess.STDOUT,
                                   stdin=subprocess.DEVNULL, timeout=timeout, cwd=out_dir)
-        except subprocess.TimeoutExpired as error:
-            stream.write((error.stdout or b"").decode(errors="replace"))
+        except subprocess.TimeoutExpired:
             raise RouteError(f"the routing session ran past {timeout} s; see {log}") from None
-        text = done.stdout.decode(errors="replace")
-        stream.write(text)
+    text = log.read_text(errors="replace")
     replies = [line[len(REPLY):] for line in text.splitlines() if line.startswith(REPLY)]
     if done.returncode != 0 or not replies:
         tail = "".join(text.splitlines(True)[-30:])

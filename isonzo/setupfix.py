@@ -129,6 +129,9 @@ class SetupRepair:
         self.tried: set[tuple] = set()
         self.deadline = None
         self.unsettled = False
+        # endpoints whose worst path this round's repair planned moves on
+        self.worked: set[str] = set()
+        self.timed_out = False
         context.pool.call_all(f"source {tcl_word(TCL / 'setup.tcl')}")
 
     def endpoints(self, view: str) -> list[dict]:
@@ -141,9 +144,11 @@ class SetupRepair:
         many failing endpoints come first, weighted by the endpoints' slack."""
         if self.deadline is None:
             self.deadline = time.monotonic() + SETUP_SECONDS
-        for move in self.ranked_moves(view):
+        for move, endpoints in self.ranked_moves(view):
             if time.monotonic() > self.deadline:
+                self.timed_out = True
                 return
+            self.worked.update(endpoints)
             yield lambda move=move: self.settled(move)
 
     def settled(self, move) -> Fix:
@@ -164,6 +169,8 @@ class SetupRepair:
         cells: dict[str, float] = {}
         nets: dict[str, float] = {}
         where: dict[str, dict] = {}
+        # the failing endpoints whose worst path holds each cell or net
+        reach: dict = {}
         for endpoint in self.endpoints(view):
             path = server.query("isonzo::worst_path", endpoint["pin"], "max")
             if not path:
@@ -174,12 +181,14 @@ class SetupRepair:
                 if item["direction"] != "output" or "/" not in item["pin"] or not item["master"]:
                     continue
                 cells[item["inst"]] = cells.get(item["inst"], 0.0) + weight
+                reach.setdefault(item["inst"], set()).add(endpoint["pin"])
                 entry = pins[index - 1] if index >= 1 and pins[index - 1]["inst"] == item["inst"] else None
                 upstream = pins[index - 2] if entry is not None and index >= 2 else None
                 where[item["inst"]] = dict(item, entry=entry, upstream=upstream)
                 if index + 1 < len(pins) and item["net"]:
                     key = (item["net"], item["pin"], pins[index + 1]["pin"])
                     nets[key] = nets.get(key, 0.0) + weight
+                    reach.setdefault(key, set()).add(endpoint["pin"])
 
         for instance in sorted(cells, key=lambda name: (-cells[name], name)):
             item = where[instance]
@@ -187,28 +196,28 @@ class SetupRepair:
                 continue
             cell = self.library.liberty_cell(item["master"])
             if item.get("entry") is not None and instance not in self.swapped:
-                yield lambda instance=instance, item=item, view=view: self.swap(instance, item, view)
+                yield (lambda instance=instance, item=item, view=view: self.swap(instance, item, view)), reach[instance]
             if cell is not None and cell.unate() == "buffer" and ("remove", instance) not in self.tried:
                 self.tried.add(("remove", instance))
-                yield lambda instance=instance, item=item: self.remove_buffer(instance, item)
-            yield lambda instance=instance, item=item: self.upsize(instance, item)
+                yield (lambda instance=instance, item=item: self.remove_buffer(instance, item)), reach[instance]
+            yield (lambda instance=instance, item=item: self.upsize(instance, item)), reach[instance]
             if item["net"] and ("rebuffer", item["net"]) not in self.tried:
                 self.tried.add(("rebuffer", item["net"]))
                 for rank in range(REBUFFER_CHOICES):
-                    yield lambda item=item, rank=rank: self.rebuffer(item, rank)
+                    yield (lambda item=item, rank=rank: self.rebuffer(item, rank)), reach[instance]
         for key in sorted(nets, key=lambda key: (-nets[key], key)):
             net, driver_pin, on_path = key
             if ("downsize", net) in self.tried:
                 continue
             self.tried.add(("downsize", net))
             for move in self.downsizes(net, on_path):
-                yield move
+                yield move, reach[key]
         for key in sorted(nets, key=lambda key: (-nets[key], key)):
             net, driver_pin, on_path = key
             if ("isolate", net) in self.tried:
                 continue
             self.tried.add(("isolate", net))
-            yield lambda net=net, driver_pin=driver_pin, on_path=on_path: self.isolate(net, driver_pin, on_path)
+            yield (lambda net=net, driver_pin=driver_pin, on_path=on_path: self.isolate(net, driver_pin, on_path)), reach[key]
 
     def upsize(self, instance: str, item: dict) -> Fix:
         context = self.context

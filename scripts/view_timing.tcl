@@ -33,7 +33,8 @@ set macro_tns 0.0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property [get_property $path startpoint] full_name]
   set end [get_property [get_property $path endpoint] full_name]
-  set slack [get_property $path slack]
+  # the path end's own slack is in seconds
+  set slack [$path slack]
   foreach pin [list $start $end] {
     set inst [file dirname $pin]
     if {$inst eq "."} continue
@@ -44,5 +45,4 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     }
   }
 }
-# get_property gives the slack in ns already
-puts "FIGURE setup_tns_macro [format %.4f $macro_tns]"
+puts "FIGURE setup_tns_macro [sta::format_time $macro_tns 4]"

@@ -420,3 +420,39 @@ proc isonzo::mark_dont_touch {net_patterns cell_patterns} {
     }
     return $marked
 }
+
+# Close LAYERS to global routing over every macro, leaving MARGIN microns open at each edge that holds a
+# signal pin, so that incremental global routes keep off the macros as the start's own routes do.
+# Returns the number of macros closed.
+proc isonzo::close_macros {layers margin} {
+    if {![llength $layers]} { return 0 }
+    set block [isonzo::block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($margin * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set open [dict create left 0 bottom 0 right 0 top 0]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - $x0 <= $reach} { dict set open left 1 }
+            if {$x1 - [$pin xMax] <= $reach} { dict set open right 1 }
+            if {[$pin yMin] - $y0 <= $reach} { dict set open bottom 1 }
+            if {$y1 - [$pin yMax] <= $reach} { dict set open top 1 }
+        }
+        if {[dict get $open left]} { incr x0 $reach }
+        if {[dict get $open right]} { incr x1 -$reach }
+        if {[dict get $open bottom]} { incr y0 $reach }
+        if {[dict get $open top]} { incr y1 -$reach }
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        set area [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]
+        foreach layer $layers {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+        }
+        incr count
+    }
+    return $count
+}

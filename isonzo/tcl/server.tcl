@@ -137,25 +137,35 @@ namespace eval isonzo {
     variable estimates_at_begin {}
 }
 
+# A net's pins, top-level ports included: the timer's pin iterator leaves the ports out.
+proc isonzo::net_pins {net} {
+    set pins {}
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} { lappend pins [$iterator next] }
+    $iterator finish
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL"} {
+        foreach bterm [$db_net getBTerms] {
+            set pin [sta::find_pin [$bterm getName]]
+            if {$pin ne "NULL" && $pin ni $pins} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
 proc isonzo::net_drivers {net} {
     set drivers {}
-    set iterator [$net pin_iterator]
-    while {[$iterator has_next]} {
-        set pin [$iterator next]
+    foreach pin [net_pins $net] {
         if {[sta::Pin_is_driver $pin]} { lappend drivers $pin }
     }
-    $iterator finish
     return $drivers
 }
 
 proc isonzo::net_loads {net} {
     set loads {}
-    set iterator [$net pin_iterator]
-    while {[$iterator has_next]} {
-        set pin [$iterator next]
+    foreach pin [net_pins $net] {
         if {[sta::Pin_is_load $pin]} { lappend loads $pin }
     }
-    $iterator finish
     return $loads
 }
 

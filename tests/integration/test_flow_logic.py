@@ -33,6 +33,9 @@ def coordinator():
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
     run.reasons = {}
     run.hold_limit = 0.01
+    # no setup TNS to spend unless a test gives the start some
+    run.start_tns = 0.0
+    run.round_tns_spent = 0.0
     return run
 
 
