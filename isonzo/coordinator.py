@@ -43,7 +43,6 @@ STOP_GAIN = 0.01
 # Before any round has been routed, planning may take this share of the time left, since the routing
 # session's own time is not known yet.
 FIRST_ROUND_SHARE = 0.5
-ROUTE_THREADS = 6
 # Electrical, clock and hold fixes may cost slow setup TNS while no view's WNS gets worse: each fix up to this
 # share of the start's slow TNS, and a round's fixes together up to the second share. The setup repair that
 # follows works against the loss.
@@ -182,7 +181,7 @@ def export(db, out_def, out_verilog, openroad, folder):
 def finish_round(config, start_db, lines, folder, number, openroad) -> tuple:
     """The round's ECO routing session and extraction, shared by a run and its replay."""
     folder = Path(folder)
-    settings = RouteSettings.from_config(config, threads=min(config.route.threads, ROUTE_THREADS))
+    settings = RouteSettings.from_config(config)
     began = clock.monotonic()
     result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad)
     routed = clock.monotonic() - began

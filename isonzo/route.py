@@ -1,6 +1,7 @@
 """The ECO routing session of one round, for a run and for its replay alike."""
 
 import json
+import os
 import subprocess
 import time
 from dataclasses import dataclass, field
@@ -34,7 +35,10 @@ lap load
 # global route settings of the flow
 set_routing_layers -signal {min_layer}-{max_layer}
 foreach {{layer adjustment}} {adjustments} {{ set_global_routing_layer_adjustment $layer $adjustment }}
+# the start's own wires, which the global router does not see
+source {usage}
 set closed_macros [isonzo::close_macros {closed_layers} {pin_margin}]
+set macro_blockages [isonzo::block_macros {closed_layers} {pin_margin}]
 puts "isonzo: $closed_macros macros closed on {closed_layers}"
 global_route -start_incremental
 lap start_incremental
@@ -49,7 +53,8 @@ foreach name $::isonzo::touched_nets {{
     set wire [$net getWire]
     if {{$wire ne "NULL"}} {{ odb::dbWire_destroy $wire; incr destroyed }}
 }}
-global_route -end_incremental
+# Overflow is left to the detailed router, which sees the real tracks.
+global_route -end_incremental -allow_congestion
 lap end_incremental
 
 # A pin without an access point (DRT-1231) can stop the router on a net that
@@ -90,6 +95,7 @@ if {{$antenna_nets > 0}} {{
 }}
 lap antennas
 
+foreach obstruction $macro_blockages {{ odb::dbObstruction_destroy $obstruction }}
 filler_placement {fill}
 global_connect
 set routed [design_is_routed -verbose]
@@ -161,6 +167,25 @@ class RouteResult:
     times: dict
     seconds: float
     log: Path
+    usage_regions: int = 0
+
+
+def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900) -> int:
+    """Writes the start's use of each global-routing cell as region adjustments; returns their number."""
+    env = dict(os.environ, ISONZO_DB=str(Path(db).resolve()), ISONZO_OUT=str(Path(out_tcl).resolve()),
+               ISONZO_ADJUSTMENTS=json.dumps(settings.layer_adjustments), ISONZO_MIN_LAYER=settings.min_layer,
+               ISONZO_MAX_LAYER=settings.max_layer)
+    try:
+        done = subprocess.run([openroad, "-python", "-no_init", "-no_splash", "-exit",
+                               str(Path(__file__).resolve().parent / "congestion.py")],
+                              env=env, capture_output=True, text=True, timeout=timeout, stdin=subprocess.DEVNULL)
+    except subprocess.TimeoutExpired:
+        raise RouteError(f"measuring the routed wires of {db} ran past {timeout} s") from None
+    replies = [line[len(REPLY):] for line in done.stdout.splitlines() if line.startswith(REPLY)]
+    if done.returncode != 0 or not replies:
+        raise RouteError(f"measuring the routed wires of {db} failed (exit {done.returncode})\n"
+                         + done.stdout[-2000:] + done.stderr[-2000:])
+    return json.loads(replies[-1])["regions"]
 
 
 def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200):
@@ -171,12 +196,15 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
     changes = out_dir / f"{name}.changes.tcl"
     changes.write_text("\n".join(lines) + "\n")
     adjustments = " ".join(f"{layer} {value}" for layer, value in settings.layer_adjustments.items())
+    usage = out_dir / f"{name}.usage.tcl"
+    usage_regions = wire_usage(start_db, usage, settings, openroad)
     script = out_dir / f"{name}.route.tcl"
     script.write_text(_SESSION.format(
         server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),
         start=tcl_word(Path(start_db).resolve()),
         dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
         closed_layers=tcl_list(settings.macro_closed_layers), pin_margin=settings.macro_pin_margin_um,
+        usage=tcl_word(usage.resolve()),
         min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
         changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
         max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
@@ -185,8 +213,10 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
 
     log = out_dir / f"{name}.route.log"
     began = time.monotonic()
-    # The log is written as the session runs, so that a stopped session still shows how far it came
-    with open(log, "w") as stream:
+    # The log is written as the session runs, so that a stopped session still shows how far it came. Every
+    # writer appends, because the session's replies reach the same file by a channel of their own.
+    log.write_text("")
+    with open(log, "a") as stream:
         try:
             done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads", str(settings.threads), "-exit",
                                    str(script)], stdout=stream, stderr=subprocess.STDOUT,
@@ -203,4 +233,4 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
                        markers=reply["markers"], retries=reply["retries"], retried_nets=reply["retried_nets"],
                        touched_nets=reply["touched_nets"], antenna_nets=reply["antenna_nets"],
                        antenna_after=reply["antenna_after"], routed=reply["routed"], placement_error=reply["placement_error"],
-                       times=reply["times"], seconds=time.monotonic() - began, log=log)
+                       times=reply["times"], seconds=time.monotonic() - began, log=log, usage_regions=usage_regions)

@@ -168,6 +168,7 @@ class _Planner:
         self.bounds = bounds
         self.floor = floor
         self.grid = grid
+        self._detours: dict = {}
         self.prefix = prefix
         self.net = net
         self.corners = sorted(wire.r_per_um)
@@ -495,7 +496,8 @@ class _Planner:
         near = np.argpartition(d, take - 1)[:take] if take < len(live) else np.arange(len(live))
         near = near[np.lexsort((live[near], d[near]))]
         candidates = live[near].tolist()
-        key = d[near].tolist()
+        # Sinks on two sides of a macro are as far apart as the way around it, so that a cluster stays on one side.
+        key = [self._apart(items[seed], items[index], value) for index, value in zip(candidates, d[near].tolist())]
         parities = items[seed].allows()
         wire_length = 0.0
         misses = 0
@@ -520,13 +522,29 @@ class _Planner:
             members.append(index)
             wire_length += key[pick]
             parities = allowed
-            px, py = item.x, item.y
             for j, other in enumerate(candidates):
                 if not tried[j]:
-                    step = abs(items[other].x - px) + abs(items[other].y - py)
+                    step = abs(items[other].x - item.x) + abs(items[other].y - item.y)
+                    if step < key[j]:
+                        step = self._apart(item, items[other], step)
                     if step < key[j]:
                         key[j] = step
         return members
+
+    def _apart(self, a: _Item, b: _Item, straight: float) -> float:
+        if self.grid is None:
+            return straight
+        box = Rect(min(a.x, b.x), min(a.y, b.y), max(a.x, b.x), max(a.y, b.y))
+        if not self.grid.any_blocked(box):
+            return straight
+        pair = (a.x, a.y, b.x, b.y)
+        if pair not in self._detours:
+            try:
+                _, edges = self.grid.tree((a.x, a.y), [(b.x, b.y)])
+                self._detours[pair] = max(straight, sum(edge[2] for edge in edges))
+            except NoRoom:
+                self._detours[pair] = straight
+        return self._detours[pair]
 
     # the driver's own net
 

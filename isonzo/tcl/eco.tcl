@@ -421,15 +421,11 @@ proc isonzo::mark_dont_touch {net_patterns cell_patterns} {
     return $marked
 }
 
-# Close LAYERS to global routing over every macro, leaving MARGIN microns open at each edge that holds a
-# signal pin, so that incremental global routes keep off the macros as the start's own routes do.
-# Returns the number of macros closed.
-proc isonzo::close_macros {layers margin} {
-    if {![llength $layers]} { return 0 }
+# Each macro's box in database units, less MARGIN microns at each edge that holds a signal pin
+proc isonzo::macro_regions {margin} {
     set block [isonzo::block]
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($margin * $dbu)}]
-    set count 0
+    set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set regions {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
@@ -447,12 +443,41 @@ proc isonzo::close_macros {layers margin} {
         if {[dict get $open right]} { incr x1 -$reach }
         if {[dict get $open bottom]} { incr y0 $reach }
         if {[dict get $open top]} { incr y1 -$reach }
-        if {$x1 <= $x0 || $y1 <= $y0} continue
-        set area [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]
+        if {$x1 > $x0 && $y1 > $y0} { lappend regions [list $x0 $y0 $x1 $y1] }
+    }
+    return $regions
+}
+
+# Close LAYERS to global routing over every macro, leaving MARGIN microns open at each edge that holds a
+# signal pin, so that incremental global routes keep off the macros as the start's own routes do.
+# Returns the number of macros closed.
+proc isonzo::close_macros {layers margin} {
+    if {![llength $layers]} { return 0 }
+    set dbu [[isonzo::block] getDbUnitsPerMicron]
+    set count 0
+    foreach region [macro_regions $margin] {
+        set area [lmap value $region { expr {$value / double($dbu)} }]
         foreach layer $layers {
             set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
         }
         incr count
     }
     return $count
+}
+
+# Routing obstructions on LAYERS over the same regions, for the detailed router. The macros' views leave
+# tracks between their supply pins open, and tracks off the macros' own grid end in slivers against those
+# pins that the router cannot clear. Returns the obstructions, which are destroyed again before the
+# database is written.
+proc isonzo::block_macros {layers margin} {
+    set block [isonzo::block]
+    set tech [[ord::get_db] getTech]
+    set made {}
+    foreach region [macro_regions $margin] {
+        lassign $region x0 y0 x1 y1
+        foreach name $layers {
+            lappend made [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+        }
+    }
+    return $made
 }

@@ -5,6 +5,8 @@ from pathlib import Path
 
 import pytest
 
+from tcl_snippets import MACROS
+
 from isonzo.changes import tcl_word
 from isonzo.model import NetEstimate
 from isonzo.server import TCL, CommandError
@@ -32,19 +34,7 @@ proc set_global_routing_region_adjustment {{args}} {{
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macros {{}}
-foreach inst [$block getInsts] {{
-    if {{![string match BLOCK* [[$inst getMaster] getType]]}} continue
-    set box [$inst getBBox]
-    set pins {{}}
-    foreach iterm [$inst getITerms] {{
-        if {{[[$iterm getMTerm] getSigType] in {{POWER GROUND}}}} continue
-        set pin [$iterm getBBox]
-        lappend pins [isonzo::jlist [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]
-    }}
-    lappend macros [isonzo::jobject name [isonzo::jstr [$inst getName]] \
-        box [isonzo::jlist [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] pins [isonzo::jlist $pins]]
-}}
+{macro_listing}
 
 set ::recorded {{}}
 set closed [isonzo::close_macros {layers} {margin}]
@@ -64,7 +54,7 @@ def close_macros(db, folder, layers, margin):
     result = Path(folder) / "close.json"
     script.write_text(_CLOSE.format(server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"),
                                     db=tcl_word(Path(db).resolve()), layers="{" + " ".join(layers) + "}",
-                                    margin=margin, result=tcl_word(result.resolve())))
+                                    margin=margin, result=tcl_word(result.resolve()), macro_listing=MACROS))
     done = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True,
                           text=True, timeout=600)
     assert done.returncode == 0 and result.exists(), done.stdout[-3000:] + done.stderr[-3000:]
