@@ -105,6 +105,8 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    layer_adjustments = { Metal2 = 0.65, Metal3 = 0.5, Metal4 = 0.15, Metal5 = 0.15 }
    antenna_cell = "sg13g2_antennanp"
    threads = 12
+   macro_closed_layers = ["Metal2", "Metal3", "Metal4"]
+   macro_pin_margin_um = 3.0
 
 Inputs and their checks
 -----------------------
@@ -142,6 +144,19 @@ Views and rounds
 The tool works in rounds. Each round times every view from a fresh extraction, plans and applies edits, then
 places, reroutes and extracts again. Nothing from an earlier round's timing is trusted in the next, because the
 router moves nets that nobody edited.
+
+The reroute is incremental. Nets whose pins changed or moved lose their wires, the global router routes them
+with the flow's layer adjustments, and the detailed router repairs what is left. The global router skips every
+net that already has wires, so on its own it would see an empty die. Before the session, the routed wires of
+the round's database are measured per global-routing cell (15 pitches of the lowest routing layer on a side)
+and each cell's use is added to its layer's adjustment as a region adjustment, rounded up to 0.05 and never above
+0.9, so that pins stay reachable.
+
+Where the start's flow closed layers over the macros to global routing, ``macro_closed_layers`` repeats that
+closure for the new routes, with ``macro_pin_margin_um`` left open at each edge that holds a signal pin. The same
+areas carry routing obstructions on those layers while the detailed router runs, and the obstructions are removed
+before the database is written. Without them, new routes run over a macro between its own supply pins, on tracks
+that end in slivers against those pins.
 
 Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
 done. At the end the tool returns the best kept round against the bars (fewest electrical and hold violations,
@@ -214,7 +229,8 @@ Violations from every view are grouped by driver net. Per net:
    * the depth that the sinks' required times allow
 
    Clustering works level by level, and each level's buffers are placed on legal sites before the next level is
-   formed. The topology is routed on a grid that treats macros with their halos, blockages and crowded channels as
+   formed. Two sinks with a macro between them are as far apart as the way around it on the obstacle grid, so a
+   cluster stays on one side of an SRAM row and its buffer's net does not cross the macro twice. The topology is routed on a grid that treats macros with their halos, blockages and crowded channels as
    obstacles. Where inverters are allowed, a dynamic program over the tree keeps each sink's polarity.
 4. Critical sinks keep the driver's net behind the tree's single input load, or get a delay-driven buffering
    (van Ginneken with the same bounds).
@@ -400,7 +416,8 @@ Report
    * - ``trees``
      - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil(sinks / 7))``, depth
    * - ``remaining``
-     - every violation left: view, kind, object, value, limit, reason, detail
+     - every violation left: view, kind, object, value, limit, reason, detail. Slow-view setup endpoints below
+       zero are listed too (kind ``setup``), since the setup bar is on TNS and leaves endpoints negative
    * - ``runtime_s``
      - wall time of the run
 
@@ -431,4 +448,5 @@ Every remaining violation carries exactly one reason. A violation without one is
    * - ``port_constraint``
      - the violation follows from a port's SDC driver or load
    * - ``not_converged``
-     - a fix exists but the round or time limit was reached
+     - a fix exists but the round or time limit was reached. For a setup endpoint, the detail says whether the
+       setup repair planned moves on its worst path (and in which round) or did not reach it
