@@ -447,8 +447,9 @@ proc isonzo::apply_estimate {driver nodes resistors} {
 proc isonzo::reply {ok value} {
     variable reply_channel
     if {![info exists reply_channel]} {
-        # appending, since opening for write would empty a log file that stdout goes to
-        set reply_channel [open /dev/stdout a]
+        # Appending, since opening for write would empty a log file that stdout goes to. A pipe cannot
+        # be opened for appending.
+        if {[catch {open /dev/stdout a} reply_channel]} { set reply_channel [open /dev/stdout w] }
         fconfigure $reply_channel -translation lf -encoding utf-8 -buffering full -buffersize 1048576
     }
     flush stdout
