@@ -138,24 +138,22 @@ namespace eval isonzo {
 }
 
 # A net's pins, top-level ports included: the timer's pin iterator leaves the ports out.
-proc isonzo::net_pins {net} {
+proc isonzo::net_members {net} {
     set pins {}
     set iterator [$net pin_iterator]
     while {[$iterator has_next]} { lappend pins [$iterator next] }
     $iterator finish
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net ne "NULL"} {
-        foreach bterm [$db_net getBTerms] {
-            set pin [sta::find_pin [$bterm getName]]
-            if {$pin ne "NULL" && $pin ni $pins} { lappend pins $pin }
-        }
+    if {[catch {sta::sta_to_db_net $net} db_net] || $db_net in {"" NULL}} { return $pins }
+    foreach bterm [$db_net getBTerms] {
+        set pin [sta::find_pin [$bterm getName]]
+        if {[string match *_p_Pin $pin] && $pin ni $pins} { lappend pins $pin }
     }
     return $pins
 }
 
 proc isonzo::net_drivers {net} {
     set drivers {}
-    foreach pin [net_pins $net] {
+    foreach pin [net_members $net] {
         if {[sta::Pin_is_driver $pin]} { lappend drivers $pin }
     }
     return $drivers
@@ -163,7 +161,7 @@ proc isonzo::net_drivers {net} {
 
 proc isonzo::net_loads {net} {
     set loads {}
-    foreach pin [net_pins $net] {
+    foreach pin [net_members $net] {
         if {[sta::Pin_is_load $pin]} { lappend loads $pin }
     }
     return $loads
