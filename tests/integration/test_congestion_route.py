@@ -9,7 +9,7 @@ from pathlib import Path
 
 import pytest
 
-from tcl_snippets import MACROS
+from tcl_snippets import MACROS as MACRO_LISTING
 
 from isonzo import route
 from isonzo.changes import tcl_word
@@ -268,7 +268,7 @@ def test_block_macros_makes_and_drops_obstructions(start, tmp_path):
     run_tcl(_BLOCK.format(server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"),
                           db=tcl_word(start.db), obstructions=_OBSTRUCTIONS, layers="{" + " ".join(CLOSED) + "}",
                           margin=MARGIN, written=tcl_word(written), result=tcl_word(result),
-                          macro_listing=MACROS), tmp_path, "block")
+                          macro_listing=MACRO_LISTING), tmp_path, "block")
     facts = json.loads(result.read_text())
     macros = facts["macros"]
     assert len(macros) == MACROS, [macro["name"] for macro in macros]

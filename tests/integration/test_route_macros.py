@@ -5,7 +5,7 @@ from pathlib import Path
 
 import pytest
 
-from tcl_snippets import MACROS
+from tcl_snippets import MACROS as MACRO_LISTING
 
 from isonzo.changes import tcl_word
 from isonzo.model import NetEstimate
@@ -54,7 +54,7 @@ def close_macros(db, folder, layers, margin):
     result = Path(folder) / "close.json"
     script.write_text(_CLOSE.format(server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"),
                                     db=tcl_word(Path(db).resolve()), layers="{" + " ".join(layers) + "}",
-                                    margin=margin, result=tcl_word(result.resolve()), macro_listing=MACROS))
+                                    margin=margin, result=tcl_word(result.resolve()), macro_listing=MACRO_LISTING))
     done = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], capture_output=True,
                           text=True, timeout=600)
     assert done.returncode == 0 and result.exists(), done.stdout[-3000:] + done.stderr[-3000:]
