@@ -35,6 +35,7 @@ unless marked moderate. Tests named without a folder are in ``tests/integration/
        so the tree failed at the next extraction.
      - serious
      - The topology is routed on an obstacle grid, and cut points move to legal sites before loads are summed.
+       Clustering measures two sinks' distance around the macros, so a cluster stays on one side of a row.
      - ``tests/unit/test_tree.py`` (macro case)
    * - R4
      - A non-critical address bit to 8 SRAMs met the buffer's capacitance bound but broke the SRAM inputs' 0.595 ns
@@ -59,8 +60,13 @@ unless marked moderate. Tests named without a folder are in ``tests/integration/
      - Edits made before ``global_route -start_incremental`` leave new nets without guides.
      - serious
      - The routing session starts the incremental route, sources the round's change-list lines, destroys the
-       touched wires and ends it. Replay runs the same session.
-     - ``tests/integration/test_server_route.py`` (round routes clean, replay gives the same design)
+       touched wires and ends it. Replay runs the same session. The global router skips nets that already have
+       wires, so the start's wire use is measured and given to it as region adjustments, and the macros are
+       closed to it and to the detailed router as the start's flow closed them.
+     - ``tests/integration/test_server_route.py`` (round routes clean, replay gives the same design),
+       ``tests/integration/test_congestion_route.py`` and ``tests/unit/test_congestion.py`` (wire use, obstructions
+       made and removed), ``tests/integration/test_route_macros.py`` (closure regions); the full-size reroute in
+       ``runs/pktbuf-eco-route.md``
    * - R8
      - An ECO detailed route stops with DRT-1231 on an untouched net, and three rounds with a no-edit rerun each
        miss the hour.
