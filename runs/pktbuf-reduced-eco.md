@@ -1,5 +1,41 @@
 # isonzo on the reduced pktbuf
 
+## Current start, one round
+
+Tool at commit 44afd9a, start built from the block of commit 01d3afb (clk_eg at 5.4 ns, 4 um row halo at the
+SRAMs), run configuration `blocks/pktbuf/eco_reduced.toml`, one round (`make eco CONFIG=reduced ROUNDS=1`), 692 s
+wall with three cores shared with a full-size flow. Judged by sign-off's timing group in a fresh process, with each
+view timed again on sign-off's SPEF by `scripts/view_figures.py`. `make replay-check` rerouted the change list on a
+clean copy of the start with no marker, and run and replay agree.
+
+| view | figure | start | after 1 round |
+|---|---|---|---|
+| func_slow | hold endpoints (WNS) | 3 (-0.073 ns) | 0 (+0.085 ns) |
+| func_slow | setup WNS / TNS | -0.357 / -5.06 ns | -0.169 / -1.64 ns |
+| func_slow | setup endpoints | 30 | 23 |
+| func_fast | hold endpoints (WNS) | 8 (-0.081 ns) | 0 (+0.018 ns) |
+| div_slow | setup WNS | +0.441 ns | +0.440 ns |
+| div_fast | hold endpoints (WNS) | 8 (-0.081 ns) | 0 (+0.018 ns) |
+
+This start has no slew or capacitance miss, so the round exercises hold and setup repair only. Setup TNS fell by
+68%, past the bar of half, and WNS improved. Cell area grew 0.45% (481 um2 of a 3,179 um2 budget): hold 290 um2
+for 20 delay cells, setup 185 um2 (10 resizes, 15 stock buffers removed and 15 cells added), antenna diodes 5 um2.
+Sign-off's slack check still fails on the 23 setup endpoints left at func/slow, and the report lists each of them
+with its reason.
+
+| step | seconds |
+|---|---|
+| hold | 4 |
+| setup | 332 |
+| route | 328 |
+| extract and time | 11 |
+
+Before this run, every hold and electrical trial on the reduced block was refused with a TypeError: a new helper
+procedure that lists a net's pins with its ports had the name of an existing repair query. The clash was found
+by this run (0 fixes kept) and fixed by renaming.
+
+## Earlier start, two rounds
+
 Tool at commit f5846b3, start from commit 5b0bde8's block (`runs/pktbuf-baseline.md`), run configuration
 `blocks/pktbuf/eco_reduced.toml`, two rounds (`isonzo run ... --rounds 2`), 890 s wall on a shared machine. The
 result was judged by sign-off's timing group in a fresh process, and each view timed again on sign-off's SPEF by
