@@ -40,7 +40,33 @@ The first reduced start (commit 5b0bde8, clk_eg at 5.2 ns) had 3 slew and 2 capa
 2 and 7 hold misses, and a WNS of -0.797 ns; its figures and the tool's two-round result on it are kept in
 `runs/pktbuf-reduced-eco.md`.
 
-## Full configuration
+## Full configuration, second start (in progress)
+
+The first full start (below) missed the WNS band and broke NW.b1, so the flow was changed and the start rebuilt:
+the SRAM closure of Metal2 to Metal4 now applies from global routing on, so that the repair there sees the
+detours; cell rows stop 4 um from each SRAM; clk_eg runs at 5.4 ns (doc/pktbuf.rst, section Period); and the
+detailed router has Metal2 to Metal4 obstructed over the SRAMs. The stages up to global routing ran from commit
+01d3afb; the detailed-routing obstructions came in at commit 1add0b8, after a first detailed route of this start
+had stalled, and only that stage was run again.
+
+| stage | time | worst setup slack after the stage's repair |
+|---|---|---|
+| synthesis | 1 min 15 s | |
+| floorplan and placement | 9 min 22 s | |
+| tree and repair | 16 min 42 s | -0.233 ns (4.3% of 5.4 ns), TNS -92.5 ns |
+| global route and repair | 48 min 30 s | -0.646 ns at global-route parasitics, TNS -96.4 ns; hold repaired to +0.051 ns |
+
+Global routing ended with no overflow (TopMetal1 at 8.9%, Metal4 at 16.3%). The first detailed route (no
+obstructions) went 10,202, 3,156, 2,992, 1,231, then 615, 554, 516, 408, 368, 325 and 307 violations over 13
+passes; its pass-5 report held 828 markers, 462 of them on Metal4 and 292 naming VSS or VDD, over the lower
+middle SRAMs. The second went 10,076, 3,005, 2,703, 902, 769, 708, 636, 620, 592 and 517 over 10 passes; its
+pass-5 report held 708 markers, 455 on TopMetal1 and 159 on Metal4, in the same place. The obstructions moved the
+trouble from shorts against the SRAMs' supply pins to crowding on TopMetal1, which every net to the outer SRAM
+row's pins must use to cross the inner row.
+
+FULL_SECOND_START_STATE
+
+## Full configuration, first start
 
 Built from commit acf7032 (the block's RTL, SDC and flow as frozen there), 2 h 50 min of stage time: synthesis
 1.5 min, placement 11 min, tree and repair 27 min, global route and repair 70 min, detailed route with the
