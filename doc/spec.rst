@@ -107,6 +107,7 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    threads = 12
    macro_closed_layers = ["Metal2", "Metal3", "Metal4"]
    macro_pin_margin_um = 3.0
+   max_passes = 10
 
 Inputs and their checks
 -----------------------
@@ -156,11 +157,13 @@ Where the start's flow closed layers over the macros to global routing, ``macro_
 closure for the new routes, with ``macro_pin_margin_um`` left open at each edge that holds a signal pin. The same
 areas carry routing obstructions on those layers while the detailed router runs, and the obstructions are removed
 before the database is written. Without them, new routes run over a macro between its own supply pins, on tracks
-that end in slivers against those pins.
+that end in slivers against those pins. ``max_passes`` caps the detailed router's passes of a round. A round left
+with router markers is kept, and the next round's reroute works on them, but the returned round is always a
+clean one where any exists.
 
 Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
-done. At the end the tool returns the best kept round against the bars (fewest electrical and hold violations,
-then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.
+done. At the end the tool returns the best kept round against the bars (no router marker, then fewest
+electrical and hold violations, then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.
 
 The run stops when no view has a fixable electrical or hold violation and the last round gained less than
 1% of the start's slow TNS, or when the round or time limit is reached. The last round repairs only electrical
@@ -229,8 +232,9 @@ Violations from every view are grouped by driver net. Per net:
    * the depth that the sinks' required times allow
 
    Clustering works level by level, and each level's buffers are placed on legal sites before the next level is
-   formed. Two sinks with a macro between them are as far apart as the way around it on the obstacle grid, so a
-   cluster stays on one side of an SRAM row and its buffer's net does not cross the macro twice. The topology is routed on a grid that treats macros with their halos, blockages and crowded channels as
+   formed. Two sinks with a macro between them are as far apart as the way around it on the obstacle grid. A
+   sink whose way around is over 1.5 times the straight distance and over 40 um longer joins another cluster, so
+   a buffer's net does not cross a macro row whose upper layers the start's own routes fill. The topology is routed on a grid that treats macros with their halos, blockages and crowded channels as
    obstacles. Where inverters are allowed, a dynamic program over the tree keeps each sink's polarity.
 4. Critical sinks keep the driver's net behind the tree's single input load, or get a delay-driven buffering
    (van Ginneken with the same bounds).

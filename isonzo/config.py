@@ -101,6 +101,8 @@ class Route:
     # signal pins; the flow that built the start should have done the same
     macro_closed_layers: list[str] = field(default_factory=list)
     macro_pin_margin_um: float = 3.0
+    # detailed-router passes of a round, 0 for the router's own limit
+    max_passes: int = 0
 
 
 @dataclass
@@ -171,7 +173,8 @@ SECTIONS = {
              "congestion_limit": ("fraction", 0.90)},
     "route": {"min_layer": ("str", "Metal2"), "max_layer": ("str", "Metal5"), "layer_adjustments": ("layers", None),
               "antenna_cell": ("str", "sg13g2_antennanp"), "threads": ("count", 12),
-              "macro_closed_layers": ("strs", []), "macro_pin_margin_um": ("float", 3.0)},
+              "macro_closed_layers": ("strs", []), "macro_pin_margin_um": ("float", 3.0),
+              "max_passes": ("count", 0)},
 }
 ARRAY_SECTIONS = {"corner", "mode"}
 

@@ -1007,7 +1007,8 @@ class RepairRun(Run):
             state = result.state
             worse = any(state[view].summary["setup_wns"] < start[view].summary["setup_wns"] - noise for view in slow)
             tns = sum(state[view].summary["setup_tns"] for view in slow)
-            return (self.violations(state), worse, -tns, result.number)
+            # a round that the router left with markers comes after every clean one
+            return (result.markers > 0, self.violations(state), worse, -tns, result.number)
 
         return min(self.rounds, key=key)
 

@@ -63,7 +63,7 @@ set retries 0
 set retried_nets {{}}
 while 1 {{
     utl::teeStringBegin
-    set failed [catch {{ detailed_route -output_drc {drc} -drc_report_iter_step 4 -verbose 1 }} message]
+    set failed [catch {{ detailed_route -output_drc {drc} -drc_report_iter_step 4 {passes} -verbose 1 }} message]
     set log [utl::teeStringEnd]
     if {{!$failed}} break
     set nets {{}}
@@ -89,7 +89,7 @@ set antenna_nets [check_antennas]
 set antenna_after $antenna_nets
 if {{$antenna_nets > 0}} {{
     repair_antennas {antenna_cell}
-    detailed_route -output_drc {drc} -verbose 1
+    detailed_route -output_drc {drc} {passes} -verbose 1
     set markers [drt::detailed_route_num_drvs]
     set antenna_after [check_antennas]
 }}
@@ -141,6 +141,7 @@ class RouteSettings:
     max_retries: int = 3
     macro_closed_layers: list = field(default_factory=list)
     macro_pin_margin_um: float = 3.0
+    max_passes: int = 0
 
     @classmethod
     def from_config(cls, config, threads=None):
@@ -148,7 +149,7 @@ class RouteSettings:
         return cls(route.min_layer, route.max_layer, dict(route.layer_adjustments or {}), route.antenna_cell,
                    threads or route.threads, list(config.cells.fill), list(config.dont_touch.nets),
                    list(config.dont_touch.cells), macro_closed_layers=list(route.macro_closed_layers),
-                   macro_pin_margin_um=route.macro_pin_margin_um)
+                   macro_pin_margin_um=route.macro_pin_margin_um, max_passes=route.max_passes)
 
 
 @dataclass
@@ -205,6 +206,7 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
         closed_layers=tcl_list(settings.macro_closed_layers), pin_margin=settings.macro_pin_margin_um,
         usage=tcl_word(usage.resolve()),
+        passes=f"-droute_end_iter {settings.max_passes}" if settings.max_passes else "",
         min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
         changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
         max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),

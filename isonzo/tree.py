@@ -22,6 +22,11 @@ INNER_SLEW = 0.6
 INF = math.inf
 
 
+# two sinks lie across a macro when the way around it is this much longer than the straight one
+ACROSS_RATIO = 1.5
+ACROSS_DETOUR_UM = 40.0
+
+
 def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int:
     if not sinks:
         return 0
@@ -497,11 +502,15 @@ class _Planner:
         near = near[np.lexsort((live[near], d[near]))]
         candidates = live[near].tolist()
         # Sinks on two sides of a macro are as far apart as the way around it, so that a cluster stays on one side.
-        key = [self._apart(items[seed], items[index], value) for index, value in zip(candidates, d[near].tolist())]
+        straight = d[near].tolist()
+        key = [self._apart(items[seed], items[index], value) for index, value in zip(candidates, straight)]
         parities = items[seed].allows()
         wire_length = 0.0
         misses = 0
-        tried = [False] * len(candidates)
+        # A sink that lies across a macro from the seed is left to another cluster, since the buffer's net
+        # would cross the macro where the start's own routes already fill the layers above it.
+        tried = [far > ACROSS_RATIO * near_length and far - near_length > ACROSS_DETOUR_UM
+                 for far, near_length in zip(key, straight)]
         while len(members) < self.fanout and misses < 4:
             pick = -1
             for j, value in enumerate(key):
