@@ -206,7 +206,7 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
         closed_layers=tcl_list(settings.macro_closed_layers), pin_margin=settings.macro_pin_margin_um,
         usage=tcl_word(usage.resolve()),
-        passes=f"-droute_end_iter {settings.max_passes}" if settings.max_passes else "",
+        passes=f"-droute_end_iter {settings.max_passes}" if settings.max_passes > 0 else "",
         min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
         changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
         max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
