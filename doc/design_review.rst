@@ -73,7 +73,10 @@ unless marked moderate. Tests named without a folder are in ``tests/integration/
      - serious
      - The listed nets' wires are destroyed and the step runs again. The no-edit reference is made once per block,
        and a third round starts only if it fits.
-     - retry written but never triggered on our blocks; step times in ``runs/pktbuf-eco-1.md``
+     - retry written but never triggered on our blocks; step times in ``runs/pktbuf-eco-1.md`` and
+       ``runs/pktbuf-eco-2.md``. The full-size reroute does not yet fit the hour: ``max_passes`` caps it, and
+       ``tests/unit/test_route_passes.py`` and ``tests/unit/test_best_round.py`` cover the cap and the return of a
+       clean round
    * - R9
      - A load moved to a trial repeater's net and back lost its SPEF node, so its wire delay read zero.
      - serious
