@@ -46,20 +46,20 @@ The reduced figures come from the start built from commit 01d3afb and the tool a
 CI), judged by sign-off's timing group in a fresh process (`runs/pktbuf-reduced-eco.md`). The full start was
 rebuilt in this session with the SRAM routing closure moved ahead of the global-route repair, a 4 um row halo at
 the SRAMs, clk_eg at 5.4 ns and detailed-routing obstructions over the SRAMs (`runs/pktbuf-baseline.md`). The
-full-size tool figures come from a trial on the first full start (commit acf7032), timed with today's SDC
-(`runs/pktbuf-eco-2.md`); the first full-size run is in `runs/pktbuf-eco-1.md` and the reroute investigation
+full-size tool figures come from two trials on the first full start (commit acf7032), timed with today's SDC,
+with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`); the first full-size run is in `runs/pktbuf-eco-1.md` and the reroute investigation
 that followed it in `runs/pktbuf-eco-route.md`.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | FULL_SLEW |
-| zero hold violations in every view | met: 3 (slow) and 8 (fast) misses to 0 | FULL_HOLD |
-| slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.64 ns (68%), WNS -0.357 to -0.169 ns | FULL_SETUP |
-| baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | FULL_BAND |
-| cell area growth at most 3% | met: 0.45% | FULL_AREA |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | FULL_DRC |
+| zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | open: the trial on the first start planned 456 to 55 slew, 46 to 2 capacitance and 9 to 0 fanout misses at the slow corner (tool's estimate); its reroute had not finished at landing, so nothing is judged |
+| zero hold violations in every view | met: 3 (slow) and 8 (fast) misses to 0 | open: the trial planned 5 (slow) and 23 (fast) misses to 0 |
+| slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.64 ns (68%), WNS -0.357 to -0.169 ns | open: the trial planned func TNS -201.98 to -75.57 ns and div -139.29 to -25.04 ns, WNS -1.232 to -1.172 ns (clk_eg at 5.4 ns, tool's estimate) |
+| baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | open: the rebuilt start was still in detailed routing at landing (-0.233 ns, 4.3% of 5.4 ns, after the tree's repair); the first start read -1.232 ns, 19% of 6.4 ns |
+| cell area growth at most 3% | met: 0.45% | open: the trial planned 0.66% |
+| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | open: the first start has 399 NW.b1 markers (the row halo of the rebuilt start removes their cause); neither the rebuilt start nor its rerun finished |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged on this one | open: not judged |
-| run time under an hour | met: 692 s for one round | FULL_TIME |
+| run time under an hour | met: 692 s for one round | open: the trial planned round 1 in 24 minutes, then needed over 30 minutes for five router passes and was still routing at landing |
 | replay gives the same result | met: run and replay agree | open: not run at full size |
 
 ## Known issues

@@ -1,4 +1,4 @@
-# isonzo on the full pktbuf: second trial
+# isonzo on the full pktbuf: trials on the first start
 
 The full start was being rebuilt (runs/pktbuf-baseline.md), so this trial ran on the first full start (built at
 commit acf7032), with the tool at commit 44afd9a and today's SDC, in which clk_eg runs at 5.4 ns instead of 5.2.
@@ -48,3 +48,27 @@ pass 4 fell from 462 to 189, but the last passes took about 10 minutes each for 
 
 The start's own routes already fill TopMetal1 over that row, because the outer SRAM row's pins face the inner row
 and every net to them crosses it. The flow's own detailed route of the rebuilt start stalls in the same place.
+
+## Second trial
+
+The first trial was stopped after pass 9, and the tool was changed (commit c8cb227): a sink whose way around a
+macro from its cluster's seed is over 1.5 times the straight distance and over 40 um longer goes to another
+cluster, the detailed router stops after `max_passes` (10 for this block), and a round left with markers is never
+the one returned. The second trial ran one round on the same start. Its plan took 24 minutes and came to the same
+estimates (287 fixes kept, slew 55, capacitance 2, hold 0, TNS -75.57 and -25.04 ns).
+
+| pass | 0 | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| first trial | 4,995 | 911 | 687 | 205 | 189 |
+| second trial | 5,144 | 742 | 558 | 120 | 95 |
+
+After pass 4 the second trial had 95 markers: 37 on TopMetal1, 24 on Metal4 and 23 on Metal5, again over
+`u_port[3].u_core.u_data_bank[1]`, now on fewer and different new nets (`isonzo_net_1_182`, `isonzo_net_1_91`,
+`isonzo_net_1_196`). Pass 5 had not ended after 10 minutes, and the trial was still routing when this record was
+written; no full-size result has been judged by sign-off.
+
+## Not done
+
+No full-size result was extracted, judged by sign-off or replayed. The trials ran on the superseded first start with
+a different clk_eg period from the one it was built for, so their start figures are the tool's own, not the
+baseline's.
