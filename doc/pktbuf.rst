@@ -696,3 +696,31 @@ The SRAM inputs carry their own limit of 0.595 ns in the kit's view, which binds
 read outputs allow 0.064 pF in the kit's own view (``libs.ref``), which is a real limit and needs no SDC entry.
 The flow platform's copies of other SRAM sizes give it as 6.4e-14 pF, a value in farads, but this block does not
 use them.
+
+Frozen start
+------------
+
+A start is frozen by the content of the files that build it: everything under ``blocks/pktbuf/rtl``, every file
+in ``blocks/pktbuf/flow`` except the two area files, and the area file of the configuration. ``make baseline``
+hashes them with ``scripts/inputs_hash.sh``, keeps the result in the start's ``inputs.sha256``, and builds again
+only when the hash changes. The tool is tuned and judged on these starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - built from commit
+     - inputs SHA-256
+   * - full, first start (superseded)
+     - acf7032
+     - ``40f92a880df7e7e0f81a6f01c446a17ec9b67889735df6038632c026fe02a24b``
+   * - full, rebuilt start
+     - 01d3afb, detailed routing from 1add0b8
+     - ``302bfff41d2a621c25a4a42706650d0096a453a094f4a857de89c308b2a05766``
+   * - reduced
+     - 01d3afb
+     - ``0511430fdeda417e46c11c59a5ac52551d3a82272fdb3fdfb9160a10a8d07ac4``
+
+The reduced start's hash predates the two detailed-routing hooks that only the full configuration reads. Adding
+them changed the reduced hash to ``464002cc...`` without changing what the reduced flow runs, so the next
+``make baseline CONFIG=reduced`` rebuilds it once.

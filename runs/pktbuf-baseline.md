@@ -64,7 +64,9 @@ pass-5 report held 708 markers, 455 on TopMetal1 and 159 on Metal4, in the same 
 trouble from shorts against the SRAMs' supply pins to crowding on TopMetal1, which every net to the outer SRAM
 row's pins must use to cross the inner row.
 
-FULL_SECOND_START_STATE
+At landing the second detailed route had reached pass 12 with 292 violations, the last passes taking 10 to 20
+minutes each, so the rebuilt start, its sign-off figures, the no-edit rerun and its DRC count are all open. Its
+inputs' hash is in doc/pktbuf.rst, section Frozen start.
 
 ## Full configuration, first start
 
