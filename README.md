@@ -26,7 +26,8 @@ isonzo replay CHANGES --config CONFIG --out DIR
 
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the unit tests, the
 testbench of the reduced pktbuf, the reduced block through the stock flow, the integration tests, the tool on the
-reduced block for one round, the replay check and the planted faults.
+reduced block for one round, the replay check and the planted faults. A clean-checkout run with an empty HOME
+passed at commit 5a2c184 (the last code change) in 40 minutes on a machine shared with full-size runs.
 
 Full-size runs are make targets outside CI:
 

@@ -56,6 +56,8 @@ had stalled, and only that stage was run again.
 | tree and repair | 16 min 42 s | -0.233 ns (4.3% of 5.4 ns), TNS -92.5 ns |
 | global route and repair | 48 min 30 s | -0.646 ns at global-route parasitics, TNS -96.4 ns; hold repaired to +0.051 ns |
 
+![placement of the rebuilt full start after global routing](pktbuf-full-rebuilt-placement.png)
+
 Global routing ended with no overflow (TopMetal1 at 8.9%, Metal4 at 16.3%). The first detailed route (no
 obstructions) went 10,202, 3,156, 2,992, 1,231, then 615, 554, 516, 408, 368, 325 and 307 violations over 13
 passes; its pass-5 report held 828 markers, 462 of them on Metal4 and 292 naming VSS or VDD, over the lower
