@@ -48,8 +48,8 @@ CI), judged by sign-off's timing group in a fresh process (`runs/pktbuf-reduced-
 rebuilt in this session with the SRAM routing closure moved ahead of the global-route repair, a 4 um row halo at
 the SRAMs, clk_eg at 5.4 ns and detailed-routing obstructions over the SRAMs (`runs/pktbuf-baseline.md`). The
 full-size tool figures come from two trials on the first full start (commit acf7032), timed with today's SDC,
-with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`); the first full-size run is in `runs/pktbuf-eco-1.md` and the reroute investigation
-that followed it in `runs/pktbuf-eco-route.md`.
+with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`). The first full-size run is in
+`runs/pktbuf-eco-1.md`, and the reroute investigation that followed it in `runs/pktbuf-eco-route.md`.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
@@ -58,7 +58,7 @@ that followed it in `runs/pktbuf-eco-route.md`.
 | slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.64 ns (68%), WNS -0.357 to -0.169 ns | open: the trial planned func TNS -201.98 to -75.57 ns and div -139.29 to -25.04 ns, WNS -1.232 to -1.172 ns (clk_eg at 5.4 ns, tool's estimate) |
 | baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | open: the rebuilt start was still in detailed routing at landing (-0.233 ns, 4.3% of 5.4 ns, after the tree's repair); the first start read -1.232 ns, 19% of 6.4 ns |
 | cell area growth at most 3% | met: 0.45% | open: the trial planned 0.66% |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | open: the first start has 399 NW.b1 markers (the row halo of the rebuilt start removes their cause); neither the rebuilt start nor its rerun finished |
+| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | open: the first start has 399 NW.b1 markers; the rebuilt start's 4 um row halo is meant to remove their cause, which no DRC run has checked yet, since neither the rebuilt start nor its rerun finished |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged on this one | open: not judged |
 | run time under an hour | met: 692 s for one round | open: the trial planned round 1 in 24 minutes, then needed over 30 minutes for five router passes and was still routing at landing |
 | replay gives the same result | met: run and replay agree | open: not run at full size |
