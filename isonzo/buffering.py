@@ -8,7 +8,7 @@ from dataclasses import dataclass
 from .model import Bounds, CellModel, NoRoom, PlannedCell, Sink, TreePlan, Unbuildable, WireModel
 from .room import Floor
 from .steiner import ObstacleGrid, manhattan
-from .tree import LN9, RC_NS, INNER_SLEW, derive_net_prefix, elmore, estimate, output_pin
+from .tree import LN9, RC_NS, INNER_SLEW, derive_net_prefix, elmore, estimate, lower_bound, output_pin
 from .tree import route as route_tree
 
 # candidate buffer points along every wire
@@ -426,7 +426,10 @@ class _Buffering:
                                          y=round(y, 4), orient=orient, input_net=nets[owner(v)],
                                          output_net=nets[v], loads=loads))
         sink_depth = max((depth[u] for u in depth if u not in placed and u != 0), default=0)
-        return TreePlan(net=self.net, cells=cells, depth=sink_depth, lower_bound=0, estimates=estimates,
+        movable = [sink for sink in self.sinks if not sink.dont_touch]
+        bound_cap = max(min(model.max_cap for model in models.values()) for models in self.masters)
+        bound = lower_bound(movable, bound_cap * self.bounds.max_cap_fraction, self.bounds.max_fanout)
+        return TreePlan(net=self.net, cells=cells, depth=sink_depth, lower_bound=bound, estimates=estimates,
                         sink_slew=sink_slew, sink_delay=sink_delay)
 
     def _check(self, models, load, delay, loads, index, placed, tree, sites, names):
