@@ -66,8 +66,9 @@ delay cell. The last round repairs only electrical and hold violations.
 
 The electrical misses were the descriptor SRAM's address pins (slew 0.740 ns against 0.595 ns) and two of its
 A_DOUT pins (76 and 70 fF against 64 fF): each got one buffer beside the pin, and the report gives each net's
-buffer count beside the lower bound. For a one-sink net the report's lower bound reads 0 where the specification's
-formula gives 1.
+buffer count beside the lower bound. For a one-sink net the report's lower bound read 0 where the specification's
+formula gives 1, because plans of the delay-driven buffering carried no bound; they carry the formula's since
+commit 3c5fbe2.
 
 ## Earlier runs
 
