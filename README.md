@@ -79,6 +79,7 @@ with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`). The first
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
+| The report's lower bound can exceed a plan's buffer count | the specification's bound ignores what the driver carries itself; with a strong driver a plan may need no buffer under a bound of 2 |
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
