@@ -88,6 +88,8 @@ lap detailed_route
 set antenna_nets [check_antennas]
 set antenna_after $antenna_nets
 if {{$antenna_nets > 0}} {{
+    # The diodes need free sites, and the start's fill holds them.
+    remove_fillers
     repair_antennas {antenna_cell}
     detailed_route -output_drc {drc} {passes} -verbose 1
     set markers [drt::detailed_route_num_drvs]
