@@ -62,10 +62,17 @@ estimates (287 fixes kept, slew 55, capacitance 2, hold 0, TNS -75.57 and -25.04
 | first trial | 4,995 | 911 | 687 | 205 | 189 |
 | second trial | 5,144 | 742 | 558 | 120 | 95 |
 
+| pass | 5 | 6 | 7 | 8 | 9 |
+|---|---|---|---|---|---|
+| second trial | 60 | 52 | 42 | 38 | 38 |
+
 After pass 4 the second trial had 95 markers: 37 on TopMetal1, 24 on Metal4 and 23 on Metal5, again over
 `u_port[3].u_core.u_data_bank[1]`, now on fewer and different new nets (`isonzo_net_1_182`, `isonzo_net_1_91`,
-`isonzo_net_1_196`). Pass 5 had not ended after 10 minutes, and the trial was still routing when this record was
-written; no full-size result has been judged by sign-off.
+`isonzo_net_1_196`). Pass 5 alone took about 30 minutes, and the ten passes 55 minutes in all. The router stopped
+at its limit with 38 markers. The antenna check then found 24 nets over the ratio, and `repair_antennas` could not
+place 19 of its diodes (DPL-0036), because the start's fill still held the free sites. The round failed, and the
+run returned round 0 after 77 minutes. The session now removes the fill before antenna repair; this was not yet
+run at full size.
 
 ## Not done
 
