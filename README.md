@@ -53,14 +53,14 @@ with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`). The first
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | open: the trial on the first start planned 456 to 55 slew, 46 to 2 capacitance and 9 to 0 fanout misses at the slow corner (tool's estimate); its reroute had not finished at landing, so nothing is judged |
+| zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | open: the trial on the first start planned 456 to 55 slew, 46 to 2 capacitance and 9 to 0 fanout misses at the slow corner (tool's estimate); its reroute ended with 38 router markers after 10 passes and failed in antenna repair, so nothing is judged |
 | zero hold violations in every view | met: 3 (slow) and 8 (fast) misses to 0 | open: the trial planned 5 (slow) and 23 (fast) misses to 0 |
 | slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.64 ns (68%), WNS -0.357 to -0.169 ns | open: the trial planned func TNS -201.98 to -75.57 ns and div -139.29 to -25.04 ns, WNS -1.232 to -1.172 ns (clk_eg at 5.4 ns, tool's estimate) |
 | baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | open: the rebuilt start was still in detailed routing at landing (-0.233 ns, 4.3% of 5.4 ns, after the tree's repair); the first start read -1.232 ns, 19% of 6.4 ns |
 | cell area growth at most 3% | met: 0.45% | open: the trial planned 0.66% |
 | DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | open: the first start has 399 NW.b1 markers; the rebuilt start's 4 um row halo is meant to remove their cause, which no DRC run has checked yet, since neither the rebuilt start nor its rerun finished |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged on this one | open: not judged |
-| run time under an hour | met: 692 s for one round | open: the trial planned round 1 in 24 minutes, then needed over 30 minutes for five router passes and was still routing at landing |
+| run time under an hour | met: 692 s for one round | open: the second trial planned round 1 in 24 minutes and spent 55 minutes in ten router passes; the round failed at antenna repair after 77 minutes in all |
 | replay gives the same result | met: run and replay agree | open: not run at full size |
 
 ## Known issues
@@ -68,9 +68,9 @@ with the tool at commits 44afd9a and c8cb227 (`runs/pktbuf-eco-2.md`). The first
 | issue | reason |
 |---|---|
 | Full start's detailed route crawls over the inner SRAM rows | the outer SRAM rows' pins face the inner rows, so every net to them crosses an inner row on TopMetal1, which the power grid already narrows; passes of 5 to 10 minutes at 300 to 600 markers. SRAM rows along all four core edges, each facing the logic, would need no crossing |
-| Full-size ECO reroute does not converge within the hour | new nets cross the same full TopMetal1 columns: a tree with eight sinks or fewer keeps them behind one buffer even across a macro row, and a clock-net split adds a crossing; 151 markers after 9 passes on the trial (`runs/pktbuf-eco-2.md`) |
-| The ECO route session has no pass limit | the detailed router runs to its own limit of 64 passes, so one stuck region can hold a round for hours |
-| No full-size bar is judged | the rebuilt start was still in detailed routing at landing, and the trial on the first start had not finished its first reroute |
+| Full-size ECO reroute does not converge within the hour | new nets cross the same full TopMetal1 columns over the inner SRAM rows; with the fixes of this release the second trial still ended 10 passes (55 minutes) with 38 markers there (`runs/pktbuf-eco-2.md`) |
+| Antenna repair in the ECO session is untested at full size | the second trial's round failed because the diodes found no free site among the start's fill; the session now removes the fill first, and that has not yet run on the full block |
+| No full-size bar is judged | the rebuilt start was still in detailed routing at landing, and the trials on the first start did not produce a clean round |
 | Full block's DRC noise not measured | the no-edit rerun needs the rebuilt start |
 | Full block holds about 47,000 placed cells | synthesis gives 33,600 cells without ABC's buffers, and repair and the tree add about 10,000 buffers and delay cells |
 | Room search ignores the measured wire use | the congestion map feeds the global router only; the placer of new cells still counts only channels between macros as crowded |
