@@ -67,7 +67,7 @@ trouble from shorts against the SRAMs' supply pins to crowding on TopMetal1, whi
 row's pins must use to cross the inner row.
 
 Its later passes went 389, 292, 160, 146, 50, 46, 46 and 65 violations, up to 20 minutes each, and the route
-had not ended at landing (pass 18, over four hours after the stage began), so the rebuilt start, its sign-off
+had not ended at landing (pass 18, two and a half hours into the second attempt), so the rebuilt start, its sign-off
 figures, the no-edit rerun and its DRC count are all open. Its
 inputs' hash is in doc/pktbuf.rst, section Frozen start.
 
