@@ -27,7 +27,8 @@ isonzo replay CHANGES --config CONFIG --out DIR
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the unit tests, the
 testbench of the reduced pktbuf, the reduced block through the stock flow, the integration tests, the tool on the
 reduced block for one round, the replay check and the planted faults. A clean-checkout run with an empty HOME
-passed at commit 5a2c184 (the last code change) in 40 minutes on a machine shared with full-size runs.
+passed at commit 82a1543 in 40 minutes on a machine shared with full-size runs. The one code change after it
+(fill removed before antenna repair in the routing session) acts only when a reroute breaks an antenna rule.
 
 Full-size runs are make targets outside CI:
 

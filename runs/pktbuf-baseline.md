@@ -66,9 +66,10 @@ pass-5 report held 708 markers, 455 on TopMetal1 and 159 on Metal4, in the same 
 trouble from shorts against the SRAMs' supply pins to crowding on TopMetal1, which every net to the outer SRAM
 row's pins must use to cross the inner row.
 
-Its later passes went 389, 292, 160, 146, 50, 46, 46 and 65 violations, up to 20 minutes each, and the route
-had not ended at landing (pass 18, two and a half hours into the second attempt), so the rebuilt start, its sign-off
-figures, the no-edit rerun and its DRC count are all open. Its
+Its later passes went 389, 292, 160, 146, 50, 46, 46 and 65 violations, up to 20 minutes each, then fell to 15
+by pass 21 and to 6 by pass 52 in passes of a minute or two. The route had not ended at landing (pass 53, nearly
+three hours into the second attempt), so the rebuilt start, its sign-off figures, the no-edit rerun and its DRC
+count are all open. Its
 inputs' hash is in doc/pktbuf.rst, section Frozen start.
 
 ## Full configuration, first start
