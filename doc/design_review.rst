@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was read by three reviewers who had no part in it and who had only the requirements and the plan. Each
-worked concrete cases through it: one on ordinary operation, one on limits, errors and mode changes, and one on the
-budgets. A second reading of the plan and the requirements added the cases C1 to C6. Every finding below is a case
-that was worked step by step, with the fix now in the plan and the test or run that shows it. All are serious
-unless marked moderate. Tests named without a folder are in ``tests/integration/``.
+The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors
+and mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan
+against the requirements added the cases C1 to C6. Each row gives the failing case, the fix now in the plan and
+the test or run that shows it. All are serious unless marked moderate. Tests named without a folder are in
+``tests/integration/``.
 
 .. list-table::
    :header-rows: 1

@@ -591,12 +591,16 @@ is enabled.
 Floorplan
 ---------
 
-The twelve SRAMs sit in four rows of three, two rows along the top edge of the core and two along the bottom,
-each facing its pins (all on the macro's lower edge, on Metal2) toward the middle band of logic. Rows in the same
-half are 100 um apart, and the macros carry a 20 um halo, so the channel between them holds 60 um of cell rows.
-The cell rows stop 4 um above and below each SRAM. With the tool's default of 2 um, the n-well of the first row
-above an SRAM's upper edge came 1.8 um from the macro's own and broke NW.b1 (399 markers on the first full start).
-The reduced configuration has one SRAM at each edge.
+The twelve SRAMs sit in four rows of three, and every row faces its pins (all on the macro's lower edge, on
+Metal2) toward a band of logic. One row runs along the top edge of the core (R0, pins down) and one along the
+bottom edge (MX, pins up). The other two rows stand back to back across the middle of the core, 9.7 um apart, the
+upper one pins up and the lower one pins down, so the core holds two logic regions of about 325 um each. Ports 0
+and 1 have their SRAMs around the upper region, ports 2 and 3 around the lower one, so no net to an SRAM pin has
+to cross another SRAM. Only logic nets between the regions cross the middle pair, in the four 62 um gaps between
+the columns or over the macros on TopMetal1. The cell rows stop 4 um above and below each SRAM, so no row fits
+between the middle pair. With the tool's default of 2 um, the n-well of the first row above an SRAM's upper edge
+came 1.8 um from the macro's own and broke NW.b1 (399 markers on the first full start). The reduced configuration
+has one SRAM at each edge.
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +609,10 @@ The reduced configuration has one SRAM at each edge.
      - full
      - reduced
    * - die (um)
-     - 1460 x 1200
+     - 1560 x 1200
      - 560 x 540
    * - core (um)
-     - 1400 x 1140, 30 um in from the die edge
+     - 1500 x 1140, 30 um in from the die edge
      - 500 x 480
    * - SRAM area (um2)
      - 593,862 (12 x 49,489)
@@ -618,21 +622,26 @@ The reduced configuration has one SRAM at each edge.
      - Metal5
 
 The core was sized from the synthesized area. After the flow removes ABC's buffers, the full configuration has
-about 536,000 um2 of cells, and the tree and repair add 10 to 20%. At 62% of the core left after the macros that
-comes to 594,000 + 615,000 / 0.62, or about 1.59 mm2, which the 1400 x 1140 um core gives. The placer then sees
-an effective utilisation near 77%, because the halos and the gaps between macros hold no cells.
+about 536,000 um2 of cells, and the first full start came to 708,600 um2 once routed. The 1500 x 1140 um core
+leaves 1.12 mm2 beside the macros, so the routed cells fill about 63% of it. The core is 100 um wider than the
+first two starts' so that the gaps between the middle pair's columns carry the signals between the two regions.
 
-The SRAMs block Metal1 to Metal4, and Metal5 runs across, so signals to the outer rows can only cross the inner
-rows in the 37 um gaps between macros. A first run with Metal5 as the top layer overflowed global routing over
-the inner top row, so the full configuration routes signals up to TopMetal1, which runs upright over the
-macros. The power grid's Metal5 straps cross every SRAM and tie its Metal4 supply pins to the TopMetal1 stripes.
+The earlier starts stacked two rows along each edge, all facing the middle. Every net to an outer row's pins then
+crossed an inner row, and since the SRAMs block Metal1 to Metal4 and Metal5 runs across, those nets climbed to
+TopMetal1 over the inner rows, where the power grid already narrows the tracks. The second start's detailed route
+stalled there for three hours, and the tool's reroutes on the first start stalled in the same place.
+
+The full configuration routes signals up to TopMetal1, which runs upright over the macros. The power grid's
+Metal5 straps cross every SRAM and tie its Metal4 supply pins to the TopMetal1 stripes.
 
 The SRAM views obstruct Metal4 only in strips between their supply pins, and a global route that used those
 strips left several hundred shorts that the detailed router could not resolve. Global routing therefore has
-Metal2 to Metal4 closed over each SRAM, except 3 um at its pin edge, from the global-routing stage on, so that the
-repair there already sees the detours around the macros. The first full start applied this closure only ahead of
-detailed routing, after repair, and its worst paths were nets that the new route had stretched (0.28 pF on an
-ingress header flop, 1.2 ns of slack lost).
+Metal2 to Metal4 closed over each SRAM, except 3 um at its top and bottom edges, from the global-routing stage
+on, so that the repair there already sees the detours around the macros. The detailed router has the same layers
+obstructed over the SRAMs, and the obstructions are removed once routing and antenna repair are done. The first
+full start applied the closure only ahead of detailed routing, after repair, and its worst paths were nets that
+the new route had stretched (0.28 pF on an ingress header flop, 1.2 ns of slack lost). The detailed router stops
+after 40 passes, so that a stalled route ends with its markers counted.
 
 Period
 ------
