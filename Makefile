@@ -9,7 +9,8 @@ RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
 FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/area_*.mk),$(wildcard blocks/$(BLOCK)/flow/*)) blocks/$(BLOCK)/flow/area_$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).toml
 
-.PHONY: test unit integration tb baseline eco judge replay-check rerun faults results clean-block
+.PHONY: test unit integration tb baseline eco judge replay-check rerun faults results judge-rerun \
+  placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout
 
 # CI
 test:
@@ -109,5 +110,23 @@ eco-layout:
 
 faults:
 	$(PYTHON) tests/faults/run_faults.py
+
+# Every recorded result of a configuration, rebuilt from committed files
+judge-rerun:
+	$(MAKE) judge-drc LAYOUT=$(RESULTS:/base=/rerun)/6_final JUDGE=$(RUN)/judge-rerun
+
+placement-png:
+	$(PYTHON) scripts/placement_png.py $(RESULTS)/3_place.odb $(RUN)/placement.png
+	$(PYTHON) scripts/placement_png.py $(RUN)/eco/final.odb $(RUN)/eco-placement.png
+
+results:
+	$(MAKE) baseline
+	$(MAKE) judge
+	$(MAKE) rerun
+	$(MAKE) judge-rerun
+	$(MAKE) eco
+	$(MAKE) judge-eco
+	$(MAKE) replay-check
+	$(MAKE) placement-png
 
 FORCE:

@@ -55,7 +55,9 @@ the test or run that shows it. All are serious unless marked moderate. Tests nam
        back and forth between modes.
      - serious
      - No other slow view's TNS may drop beyond the noise, and a kept move is never reversed.
-     - ``test_flow_logic.py`` (setup loss beyond the noise rejects, the asking view must gain); the two-mode shared-driver case is not yet run
+     - ``tests/unit/test_modes_shared_driver.py`` (a shared driver between two modes: a loss beyond the noise in
+       the other mode undoes the move, and no later move of the same or a later round reverses a kept one),
+       ``test_flow_logic.py`` (setup loss beyond the noise rejects, the asking view must gain)
    * - R7
      - Edits made before ``global_route -start_incremental`` leave new nets without guides.
      - serious
@@ -126,7 +128,9 @@ the test or run that shows it. All are serious unless marked moderate. Tests nam
      - serious
      - Resizing and load splitting are tried on clock nets that are not dont_touch, and clock_net is given only
        after they fail.
-     - the full-size run split clknet_1_0_1_clk_in over two buffers (``runs/pktbuf-eco-1.md``); no test yet
+     - ``tests/unit/test_clock_leaf.py`` (resizes that meet the bound and a split are tried before clock_net,
+       also through the coordinator); the full-size run split clknet_1_0_1_clk_in over two buffers
+       (``runs/pktbuf-eco-1.md``)
    * - C5
      - The egress ports on the divided clock gave the receiver neither that clock nor its phase.
      - serious

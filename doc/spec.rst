@@ -218,8 +218,9 @@ Electrical repair
 Violations from every view are grouped by driver net. Per net:
 
 1. A pin that is dont_touch, or a macro pin listed under ``[macro_pin]``, is given its reason and kept out of the
-   queue. A clock net that is not dont_touch gets a larger driver or split loads first (setup and hold of every
-   flop behind it checked in all views), and ``clock_net`` only when those are rejected.
+   queue. A clock net that is not dont_touch gets a larger driver (the two smallest sizes that meet the bounds, or the
+   largest where none does) or split loads first, with setup and hold of every flop behind it checked in all
+   views, and ``clock_net`` only when those are rejected.
 2. Where a larger driver of the same footprint family meets every bound at every corner and fits on free sites
    beside the cell, the driver is resized.
 3. Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. The stock flow's repair
@@ -268,7 +269,7 @@ A fix is kept only when, in every view:
 
 * no touched or neighbouring pin gains a slew, capacitance or fanout violation
 * no endpoint falls below the hold target (unless the same transaction repairs it)
-* setup WNS is no worse, and setup TNS is no worse than ``setup_noise_ns`` times the number of endpoints touched
+* setup WNS and setup TNS are each no worse than ``setup_noise_ns``
 * for a setup move, TNS improves in the view that asked for it
 
 Electrical, clock-net and hold fixes are needed for sign-off, and setup TNS is a figure to improve, so these
@@ -277,7 +278,8 @@ N × 1% of the start's slow TNS (summed over the slow views), and one round's fi
 as long as no view's WNS gets worse. The setup repair that follows in the same round works against that loss.
 Fast views keep the rule above.
 
-A kept move is never reversed later in the run, so the modes cannot trade a move back and forth.
+A kept move is never reversed later in the run, in the same round or a later one, so the modes cannot trade a
+move back and forth.
 
 Guard bands
 -----------

@@ -435,6 +435,8 @@ class RepairRun(Run):
         self.used_by_round: dict[int, dict] = {}
         self.trees_by_round: dict[int, list] = {}
         self.gap: dict[str, float] = {}
+        # kept setup moves of every round, which no later round reverses
+        self.setup_record: dict = {}
 
     def execute(self) -> int:
         config = self.config
@@ -535,7 +537,7 @@ class RepairRun(Run):
         self.round_fixes = []
         self.electrical = context.electrical
         self.hold = HoldRepair(context)
-        self.setup = SetupRepair(context)
+        self.setup = SetupRepair(context, self.setup_record)
         used_before = sum(self.area_used_total().values())
         # the whole budget in the last round, less the reserve in the others
         self.round_limit = self.budget - used_before - (0.0 if last or config.budget.rounds == 1 else self.reserve)

@@ -571,11 +571,12 @@ class ElectricalRepair:
         choices = []
         if master and not self.context.is_dont_touch_instance(instance) \
                 and not self.library.masters.get(master, {}).get("block"):
-            variants = self.library.variants(master)
-            if master in variants:
-                for bigger in variants[variants.index(master) + 1:][:2]:
-                    choices.append(lambda bigger=bigger: self.resize_fix(net, instance, master, bigger, targets,
-                                                                         "clock"))
+            # the two smallest sizes that meet the bounds, or the largest where none does
+            larger = self.bigger(master, view, driver.name, sinks, enough=False)
+            fitting = self.bigger(master, view, driver.name, sinks, enough=True)
+            for bigger in fitting[:2] or larger[-1:]:
+                choices.append(lambda bigger=bigger: self.resize_fix(net, instance, master, bigger, targets,
+                                                                     "clock"))
         movable = [sink for sink in sinks if not sink.dont_touch]
         if len(movable) >= 2:
             choices.append(lambda: self.split_fix(net, view, driver, master, movable, targets))

@@ -116,16 +116,19 @@ def swap_gain(slack_on_path: float, slack_other: float, delay_on_path: float, de
 
 
 class SetupRepair:
-    def __init__(self, context):
+    def __init__(self, context, record: dict | None = None):
         self.context = context
         self.config = context.config
         self.library = context.library
-        # instance -> master of every kept move; a kept move is never taken back
-        self.kept: dict[str, str] = {}
-        # instance -> +1 or -1 for a kept upsize or downsize, which no later move turns round
-        self.direction: dict[str, int] = {}
-        self.swapped: set[str] = set()
-        self.rebuffered: set[str] = set()
+        # The kept moves are shared by every round of a run through record, so that a later round cannot take
+        # one back for another mode.
+        record = {} if record is None else record
+        # instance -> master of every kept move
+        self.kept: dict[str, str] = record.setdefault("kept", {})
+        # instance -> +1 or -1 for a kept upsize or downsize
+        self.direction: dict[str, int] = record.setdefault("direction", {})
+        self.swapped: set[str] = record.setdefault("swapped", set())
+        self.rebuffered: set[str] = record.setdefault("rebuffered", set())
         self.tried: set[tuple] = set()
         self.deadline = None
         self.unsettled = False
