@@ -723,13 +723,17 @@ only when the hash changes. The tool is tuned and judged on these starts:
    * - full, first start (superseded)
      - acf7032
      - ``40f92a880df7e7e0f81a6f01c446a17ec9b67889735df6038632c026fe02a24b``
-   * - full, rebuilt start
+   * - full, second start (superseded, its detailed route never ended)
      - 01d3afb, detailed routing from 1add0b8
      - ``302bfff41d2a621c25a4a42706650d0096a453a094f4a857de89c308b2a05766``
+   * - full, third start (middle pair)
+     - 81de130
+     - ``df6928b48845397e8654ed189112094ad728f1808f9e3518e9759e348083566d``
    * - reduced
      - 01d3afb
      - ``0511430fdeda417e46c11c59a5ac52551d3a82272fdb3fdfb9160a10a8d07ac4``
 
-The reduced start's hash predates the two detailed-routing hooks that only the full configuration reads. Adding
-them changed the reduced hash to ``464002cc...`` without changing what the reduced flow runs, so the next
-``make baseline CONFIG=reduced`` rebuilds it once.
+The reduced start's hash predates the detailed-routing hooks and the middle-pair option of the macro placement,
+which only the full configuration uses. Each changed the reduced hash without changing what the reduced flow runs,
+so ``make baseline CONFIG=reduced`` rebuilds it once. The CI run at commit f755bda rebuilt it, and the tool timed
+it exactly as before (func_slow -0.357 ns WNS, -5.06 ns TNS, 3 and 8 hold misses).

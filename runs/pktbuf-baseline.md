@@ -40,7 +40,61 @@ The first reduced start (commit 5b0bde8, clk_eg at 5.2 ns) had 3 slew and 2 capa
 2 and 7 hold misses, and a WNS of -0.797 ns; its figures and the tool's two-round result on it are kept in
 `runs/pktbuf-reduced-eco.md`.
 
-## Full configuration, second start (in progress)
+## Full configuration, third start (SRAM middle pair)
+
+Built from commit 81de130 (`make baseline CONFIG=full CORES=12`), inputs hash `df6928b4...` (doc/pktbuf.rst,
+section Frozen start). The second start's detailed route had stalled over the inner SRAM rows, so the floorplan
+was changed: one SRAM row along each of the top and bottom edges and a back-to-back pair across the middle, every
+row facing a logic region, on a core 100 um wider (doc/pktbuf.rst, section Floorplan). Everything else is as in
+the second start. Synthesis was kept from the second start's build, since the RTL and SDC are unchanged.
+
+| stage | time | worst setup slack after the stage's repair |
+|---|---|---|
+| synthesis (second start's build) | 1 min 15 s | |
+| floorplan and placement | 9 min 52 s | |
+| tree and repair | 11 min 13 s | -0.073 ns, TNS -95.4 ns |
+| global route and repair | 55 min 2 s | -0.630 ns at global-route parasitics, TNS -102.7 ns; hold repaired to +0.050 ns |
+| detailed route and antenna repair | 24 min 28 s | |
+| fill and finish | 2 min 41 s | |
+
+![placement of the third full start](pktbuf-full-placement-middle-pair.png)
+
+Global routing ended with no overflow, TopMetal1 at 3.5% and Metal2 at 52%. The detailed route went 8,133,
+1,916, 1,442, 46 and 26 violations and reached 0, and after the 11 antenna repairs 158, 31, 21 and 0. The second
+start, on the stacked rows, had needed three hours and more than 50 passes to reach 6. The flow's own log
+(`flow.log`) of this build was overwritten halfway by a dry run of the make target; the stage logs are complete.
+
+Sign-off's timing group (`make judge`) and the fresh-session figures (`scripts/view_figures.py`) agree to the
+picosecond:
+
+| view | setup WNS (ns) | setup TNS (ns) | setup endpoints | hold WNS (ns) | hold TNS (ns) | hold endpoints | max slew | max cap |
+|---|---|---|---|---|---|---|---|---|
+| func_slow | -0.285 | -11.75 | 101 | -0.379 | -4.95 | 47 | 77 | 9 |
+| func_fast | 2.193 | 0 | 0 | -0.253 | -5.80 | 94 | 0 | 2 |
+| div_slow | -0.250 | -1.20 | 15 | -0.379 | -4.95 | 47 | 77 | 9 |
+| div_fast | 2.990 | 0 | 0 | -0.253 | -5.80 | 94 | 0 | 2 |
+
+The func WNS is -0.285 ns, 5.3% of clk_eg's 5.4 ns, inside the band of 5 to 10%. Its worst path is the egress
+CRC of port 1 (`u_port[1].u_fifo.read_bin[0]` to `u_port[1].u_egress.crc[5]`). The div mode's worst path is on
+clk_in, from `u_port[0].u_core.owner[0]` to a packet counter (-0.250 ns of 6.4 ns). No setup TNS lies on paths
+that start or end at an SRAM. The hold misses end at SRAM inputs (address and write data), worst at
+`u_port[3].u_core.u_desc_sram/A_ADDR[3]`, although the flow's repair at global routing had left every endpoint at
++0.05 ns or more. The capacitance misses are SRAM read outputs over the view's 64 fF (112 fF worst on
+`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[21]`), and the slew misses are long nets, worst 1.59 ns at
+`_73086_/A1`. Sign-off's typical corner adds 70 hold and 7 capacitance misses.
+
+| figure | value |
+|---|---|
+| placed cells | 46,605 |
+| cell area (fill, tap and decap excluded) | 698,524 um2 |
+| macro area | 593,862 um2 |
+| core area | 1,706,124 um2 (die 1,872,000 um2) |
+| standard-cell utilisation of the core left after the macros | 62.8% |
+| wire length | 1,812 mm, 33 mm of it on TopMetal1 |
+| router markers | 0 |
+| layout group (placement, macros, grid, routing, antenna, power, ir) | pass, IR drop 0.55%, 101.8 mW |
+
+## Full configuration, second start (superseded)
 
 The first full start (below) missed the WNS band and broke NW.b1, so the flow was changed and the start rebuilt:
 the SRAM closure of Metal2 to Metal4 now applies from global routing on, so that the repair there sees the
