@@ -161,6 +161,10 @@ that end in slivers against those pins. ``max_passes`` caps the detailed router'
 with router markers is kept, and the next round's reroute works on them, but the returned round is always a
 clean one where any exists.
 
+Where the reroute breaks an antenna rule, the fill is removed so that diodes find sites, the antenna repair runs
+with congestion allowed as the incremental route does, and the detailed router runs again. Fill and the global
+connections are then restored.
+
 Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
 done. At the end the tool returns the best kept round against the bars (no router marker, then fewest
 electrical and hold violations, then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.

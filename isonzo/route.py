@@ -88,9 +88,11 @@ lap detailed_route
 set antenna_nets [check_antennas]
 set antenna_after $antenna_nets
 if {{$antenna_nets > 0}} {{
-    # The diodes need free sites, and the start's fill holds them.
+    # The diodes need free sites, and the start's fill holds them. The antenna repair's own global route must
+    # allow congestion as the incremental route did, or its guides are marked congested and the detailed
+    # router refuses them (DRT-0352).
     remove_fillers
-    repair_antennas {antenna_cell}
+    repair_antennas {antenna_cell} -allow_congestion
     detailed_route -output_drc {drc} {passes} -verbose 1
     set markers [drt::detailed_route_num_drvs]
     set antenna_after [check_antennas]

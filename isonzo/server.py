@@ -296,6 +296,10 @@ class ViewPool:
         return self._each(work)
 
     def stop(self):
+        # a failed round may stop a pool that the round had already stopped
+        if getattr(self, "stopped", False):
+            return
+        self.stopped = True
         try:
             self._each(lambda server: server.stop())
         finally:
