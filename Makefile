@@ -52,12 +52,14 @@ $(RUN)/start/6_final.odb: FORCE
 
 # Tool runs
 ROUNDS ?= 2
+ECO ?= eco
 eco: baseline
-	$(PYTHON) -m isonzo run blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/eco --rounds $(ROUNDS)
+	$(PYTHON) -m isonzo run blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/$(ECO) --rounds $(ROUNDS)
 
 replay-check:
-	$(PYTHON) -m isonzo replay $(RUN)/eco/changes.tcl --config blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/replay
-	$(PYTHON) -m isonzo.compare $(RUN)/eco $(RUN)/replay
+	$(PYTHON) -m isonzo replay $(RUN)/$(ECO)/changes.tcl --config blocks/$(BLOCK)/eco_$(CONFIG).toml \
+	  --out $(RUN)/replay-$(ECO)
+	$(PYTHON) -m isonzo.compare $(RUN)/$(ECO) $(RUN)/replay-$(ECO)
 
 # Sign-off of a layout, each group in its own folder, and per-view figures from fresh sessions
 LAYOUT ?= $(RUN)/start/6_final
@@ -76,7 +78,7 @@ judge:
 judge-start-timing:
 	$(MAKE) judge-timing LAYOUT=$(RUN)/start/6_final JUDGE=$(RUN)/judge-start
 judge-eco-timing:
-	$(MAKE) judge-timing LAYOUT=$(RUN)/eco/final JUDGE=$(RUN)/judge-eco
+	$(MAKE) judge-timing LAYOUT=$(RUN)/$(ECO)/final JUDGE=$(RUN)/judge-$(ECO)
 judge-timing:
 	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
@@ -86,12 +88,14 @@ judge-logic:
 
 # The tool's result through the flow's final report and GDS, then every group against the start netlist
 judge-eco: eco-layout
-	$(MAKE) judge judge-logic LAYOUT=$(RESULTS:/base=/eco)/6_final SYNTH=$(RUN)/start/6_final.v JUDGE=$(RUN)/judge-eco
+	$(MAKE) judge judge-logic LAYOUT=$(RESULTS:/base=/$(ECO))/6_final SYNTH=$(RUN)/start/6_final.v \
+	  JUDGE=$(RUN)/judge-$(ECO)
 
 judge-drc:
 	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
 
-# The start's detailed routing again on the same placement, with another seed: the DRC noise
+# The start's detailed routing again on the same placement with OR_SEED = 2, for the DRC noise (on the full
+# block the seed left the route unchanged)
 rerun: baseline
 	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun/
@@ -101,12 +105,12 @@ rerun: baseline
 
 # The tool's result through the flow's final report and GDS, for sign-off
 eco-layout:
-	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco
-	cp $(RUN)/eco/final.odb $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/6_1_fill.odb
-	for name in 5_route 6_1_fill; do cp $(RUN)/start/6_final.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/eco/$$name.sdc; done
+	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO) && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)
+	cp $(RUN)/$(ECO)/final.odb $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(RUN)/start/6_final.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)/$$name.sdc; done
 	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk \
-	  WORK_HOME=$(RUN) FLOW_VARIANT=eco PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) \
-	  do-6_final.sdc do-6_report do-gds >$(RUN)/eco-layout.log 2>&1
+	  WORK_HOME=$(RUN) FLOW_VARIANT=$(ECO) PKTBUF_CONFIG=$(CONFIG) NUM_CORES=$(CORES) \
+	  do-6_final.sdc do-6_report do-gds >$(RUN)/$(ECO)-layout.log 2>&1
 
 faults:
 	$(PYTHON) tests/faults/run_faults.py
@@ -117,7 +121,7 @@ judge-rerun:
 
 placement-png:
 	$(PYTHON) scripts/placement_png.py $(RESULTS)/3_place.odb $(RUN)/placement.png
-	$(PYTHON) scripts/placement_png.py $(RUN)/eco/final.odb $(RUN)/eco-placement.png
+	$(PYTHON) scripts/placement_png.py $(RUN)/$(ECO)/final.odb $(RUN)/$(ECO)-placement.png
 
 results:
 	$(MAKE) baseline

@@ -255,7 +255,9 @@ Hold misses at the fast views are fixed with delay cells or buffers. Any pin on 
 cells when every setup path through that pin, at the slow views of every mode, keeps the margin after the added
 slow-corner delay. The pin nearest the endpoint wins, and then the fewest cells. Endpoints that share a driver are
 fixed together. Where no pin qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and
-the best setup room found.
+the best setup room found. A delay cell that finds no free site within ``search_radius_um`` is looked for within
+three times that radius, since the longer wire only adds delay where it is wanted, and the acceptance rule still
+checks the slew at the endpoint.
 
 An electrical fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and the
 delay cells that the new miss needs, and both are judged together.
@@ -448,7 +450,7 @@ Every remaining violation carries exactly one reason. A violation without one is
    * - ``clock_net``
      - a clock net on which resizing and load splitting were tried and rejected
    * - ``no_room``
-     - no free site within the search radius takes the planned cell
+     - no free site within the search radius (three times it for a delay cell) takes the planned cell
    * - ``crowded_channel``
      - the only sites lie in a channel between macros or a congested region
    * - ``hold_setup_conflict``

@@ -377,7 +377,7 @@ class Run:
         limits = "; ".join(f"round {number}: {text}" for number, text in self.setup_limits if within(number))
         for view, endpoints in setup.items():
             for pin, slack in sorted(endpoints.items(), key=lambda item: (item[1], item[0])):
-                rounds = [number for number in self.setup_worked.get(pin, []) if within(number)]
+                rounds = [number for number in self.setup_worked.get(sta_name(pin), []) if within(number)]
                 if rounds:
                     detail = (f"setup repair planned moves on its worst path in round {', '.join(map(str, rounds))};"
                               " no further move passed acceptance")
@@ -557,8 +557,9 @@ class RepairRun(Run):
                 _say(f"round {number}: {name} repair stopped: {str(error).splitlines()[0]}")
             steps[name] = clock.monotonic() - step
         if not last:
+            # the repair names pins as the database does, and the endpoint list as the timer does
             for pin in self.setup.worked:
-                self.setup_worked.setdefault(pin, []).append(number)
+                self.setup_worked.setdefault(sta_name(pin), []).append(number)
             if self.setup.timed_out:
                 self.setup_limits.append((number, "the setup step's time cap"))
         self.changes.round_end(number)
@@ -690,7 +691,22 @@ class RepairRun(Run):
         self.undo(fixes + companions)
         for fix in companions:
             self.electrical.release(fix)
+        if any(problem.startswith("electrical:") for problem in problems):
+            self.refresh_after_undo(before, near)
         return False, "; ".join(problems[:3])
+
+    def refresh_after_undo(self, before, near):
+        """Times every view again after a fix undone for an electrical violation, and makes that the state that
+        the next fix is judged against. On the full pktbuf, a slew miss that the judged state did not hold showed
+        up in such a trial and was then blamed on every later fix of the round, which were all undone."""
+        self.state = judge(self.context.pool, self.hold_limit, near)
+        drift = sorted({f"{name} {key[0]} at {key[1]}" for name in self.state
+                        for key in self.state[name].electrical_violations()
+                        if key not in before[name].electrical_violations()})
+        if drift:
+            with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
+                stream.write(f"  state after the undo holds {len(drift)} electrical violations that the state "
+                             f"before did not: {'; '.join(drift[:4])}\n")
 
     def log_decision(self, fixes, companions, ok, problems):
         with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:

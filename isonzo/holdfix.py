@@ -13,6 +13,7 @@ from .model import PlanError
 # a delay cell in front of a pin drives that pin and a short wire
 PIN_WIRE_PF = 0.004
 MAX_CHAIN = 4
+WIDE_SEARCH = 3.0
 
 
 @dataclass
@@ -217,6 +218,9 @@ class HoldRepair:
         placed = []
         for _ in range(count):
             site = context.floor.find_site(x, y - height / 2, width)
+            if site is None:
+                # rows beside an SRAM's pin edge fill up, and a longer wire only adds delay here
+                site = context.floor.find_site(x, y - height / 2, width, radius=WIDE_SEARCH * context.floor.radius)
             if site is None:
                 for key in fix.reserved:
                     context.floor.release(key)

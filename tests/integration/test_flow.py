@@ -81,7 +81,7 @@ def eco(block):
 
 @pytest.fixture(scope="module")
 def replayed(block, eco):
-    existing = block["run"] / "replay"
+    existing = block["run"] / "replay-eco"
     if eco == block["run"] / "eco" and _reusable(existing, block["start"]):
         return existing
     out = block["folder"] / "replay"
