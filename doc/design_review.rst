@@ -67,18 +67,18 @@ the test or run that shows it. All are serious unless marked moderate. Tests nam
        closed to it and to the detailed router as the start's flow closed them.
      - ``tests/integration/test_server_route.py`` (round routes clean, replay gives the same design),
        ``tests/integration/test_congestion_route.py`` and ``tests/unit/test_congestion.py`` (wire use, obstructions
-       made and removed), ``tests/integration/test_route_macros.py`` (closure regions); the full-size reroute in
-       ``runs/pktbuf-eco-route.md``
+       made and removed), ``tests/integration/test_route_macros.py`` (closure regions); the full-size reroutes in
+       ``runs/pktbuf-eco-3.md`` (converged, and replayed to the same result) and ``runs/pktbuf-eco-route.md``
    * - R8
      - An ECO detailed route stops with DRT-1231 on an untouched net, and three rounds with a no-edit rerun each
        miss the hour.
      - serious
      - The listed nets' wires are destroyed and the step runs again. The no-edit reference is made once per block,
        and a third round starts only if it fits.
-     - retry written but never triggered on our blocks; step times in ``runs/pktbuf-eco-1.md`` and
-       ``runs/pktbuf-eco-2.md``. The full-size reroute does not yet fit the hour: ``max_passes`` caps it, and
-       ``tests/unit/test_route_passes.py`` and ``tests/unit/test_best_round.py`` cover the cap and the return of a
-       clean round
+     - retry written but never triggered on our blocks; step times in ``runs/pktbuf-eco-3.md`` (the full
+       block's round 1 rerouted to zero markers in 17.5 minutes, and the run skipped round 2 to stay within the
+       hour), ``runs/pktbuf-eco-1.md`` and ``runs/pktbuf-eco-2.md``; ``tests/unit/test_route_passes.py`` and
+       ``tests/unit/test_best_round.py`` cover the pass cap and the return of a clean round
    * - R9
      - A load moved to a trial repeater's net and back lost its SPEF node, so its wire delay read zero.
      - serious
@@ -89,7 +89,8 @@ the test or run that shows it. All are serious unless marked moderate. Tests nam
      - Round 1's setup moves spent the whole area budget, and round 2's hold misses found none left.
      - serious
      - A fifth of the budget is kept for the last round's electrical and hold repairs, and antenna diodes are charged.
-     - ``test_flow_logic.py`` (cell area leaves out fill and macros), ``test_flow.py`` (area stays in budget)
+     - ``test_flow_logic.py`` (cell area leaves out fill and macros), ``test_flow.py`` (area stays in budget);
+       area per repair kind, antenna diodes included, in ``runs/pktbuf-eco-3.md``
    * - R11
      - If SRAM reads hold most of the TNS, the TNS bar cannot be met.
      - serious

@@ -93,6 +93,17 @@ that start or end at an SRAM. The hold misses end at SRAM inputs (address and wr
 | wire length | 1,812 mm, 33 mm of it on TopMetal1 |
 | router markers | 0 |
 | layout group (placement, macros, grid, routing, antenna, power, ir) | pass, IR drop 0.55%, 101.8 mW |
+| KLayout DRC markers | 0 (SRAMs as black boxes, density not checked), 53 min on 4 cores |
+| structure | pass, with the register bus's unread and constant bits listed |
+
+The 4 um row halo removed the first start's 399 NW.b1 markers.
+
+The no-edit rerun (`make rerun CONFIG=full CORES=4`, OR_SEED = 2) routed the start's global-route database again
+in 58 minutes on 4 cores. It went through exactly the same passes (8,133 violations down to 0, then 158 to 0
+after antenna repair) and ended with the same wire length to the micron (1,812,274 um), so the seed did not change
+this router's result, and the rerun is the start's layout again. Sign-off's drc found no marker in it either
+(70 min on 4 cores, `make judge-rerun`). The DRC noise of this block is therefore zero, and the tool's
+result must add no marker.
 
 ## Full configuration, second start (superseded)
 

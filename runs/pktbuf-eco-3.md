@@ -1,0 +1,102 @@
+# pktbuf full: the tool on the third start
+
+The third full start (commit 81de130, inputs `df6928b4...`, runs/pktbuf-baseline.md) is the first on which the
+tool's reroute converged. Every figure below is from sign-off in a fresh process on the flow's final report and
+GDS of the result (`make judge-eco CONFIG=full`), and from `scripts/view_figures.py` on sign-off's SPEF. The tool's
+own figures after its extraction agreed with sign-off's to the picosecond in every view.
+
+## First attempt: antenna repair refused its own guides
+
+`make eco CONFIG=full` with the tool at commit f755bda planned round 1 in 11 minutes and routed it to zero markers
+in five passes. The reroute then broke 14 antenna rules, and the antenna repair's own global route marked its
+guides as congested, since the session's incremental route allows congestion. The detailed router refused them:
+
+    [INFO GRT-0012] Found 14 antenna violations.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The tool returned the start after 1,847 s. Fix (commit d170c96): `repair_antennas -allow_congestion`.
+
+## Run A (tool at commit d170c96)
+
+One round in 2,190 s. Round 2 was not started, since round 1 had taken 2,116 s and 1,410 s were left of the hour.
+
+| step of round 1 | time (s) |
+|---|---|
+| timing the start (extraction 18, views 54) | 72 |
+| prepare | 15 |
+| electrical repair | 71 |
+| hold repair | 285 |
+| setup repair (capped at 600 s) | 606 |
+| reroute: 5 passes to 0 markers, 14 antenna repairs, 4 passes to 0 | 1,051 |
+| extraction and timing | 83 |
+
+| view | figure | start | result |
+|---|---|---|---|
+| func_slow | max slew / max capacitance | 77 / 9 | 10 / 1 |
+| func_slow | hold WNS (ns) / TNS (ns) / endpoints | -0.379 / -4.95 / 47 | -0.262 / -0.92 / 9 |
+| func_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.285 / -11.75 / 101 | -0.254 / -9.87 / 99 |
+| func_fast | max slew / max capacitance | 0 / 2 | 0 / 0 |
+| func_fast | hold WNS (ns) / TNS (ns) / endpoints | -0.253 / -5.80 / 94 | -0.195 / -1.02 / 18 |
+| div_slow | max slew / max capacitance | 77 / 9 | 10 / 1 |
+| div_slow | hold WNS (ns) / TNS (ns) / endpoints | -0.379 / -4.95 / 47 | -0.262 / -0.92 / 9 |
+| div_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.250 / -1.20 / 15 | -0.084 / -0.52 / 12 |
+| div_fast | hold WNS (ns) / TNS (ns) / endpoints | -0.253 / -5.80 / 94 | -0.195 / -1.02 / 18 |
+| all | cell area (um2) | 698,524 | 701,159 (+0.38%) |
+| all | router markers | 0 | 0 |
+
+The tool added 174 cells (134 hold delay cells, 35 electrical, 5 setup), resized 22 and removed 5. Sign-off's
+typical corner went from 70 hold misses to 10. Setup TNS fell by 16% in func and 57% in div, WNS improved in both,
+so the TNS bar is met in div only.
+
+![placement of run A, added cells in red](pktbuf-full-eco-3-placement.png)
+
+What was left, with the report's reasons:
+
+- 8 slew misses at four `out_data` ports and their output buffers (1.06 to 1.20 ns): `no_room`, no free site
+  beside the buffer for a larger one.
+- 2 slew misses on long nets and one SRAM read output at 71 fF: `not_converged`.
+- Hold at SRAM inputs. Eight address pins of `u_port[3].u_core.u_desc_sram` and two data pins of
+  `u_port[2].u_core.u_data_bank[1]` found no free site within 40 um (`no_room`). The rest were undone for a "new
+  max_slew" at `u_port[2]` data inputs. The decision log holds 52 such trials on 11 endpoints or endpoint groups,
+  most of them on other SRAMs: once a delay cell on a data net shared by two banks had been tried and undone,
+  every later trial saw the same slew miss, which the state that it was judged against did not hold.
+- Setup: 99 func and 12 div endpoints. The report named every one "not reached", because the repair's list of
+  worked endpoints used database names and the endpoint list the timer's; the egress CRC endpoints at the top were
+  in fact worked on.
+
+Fixes that followed (commit 390ce70): a delay cell that finds no site within the search radius looks within three
+times it; after a fix is undone for an electrical violation, every view is timed again and that state becomes the
+one that the next fix is judged against, with any drift written to the decision log; the setup reasons compare
+timer names.
+
+The change list replayed on a clean copy of the start (`make replay-check CONFIG=full`, 1,866 s on a loaded
+machine) routed through the same passes to zero markers and gave the same instances, placements, nets, router
+markers and view figures: "run and replay agree". Sign-off's layout group passed on the result (placement, macros,
+grid, routing, antenna, power at 101.9 mW, IR drop), and its structure check passed as on the start.
+
+## Run B (tool at commit 390ce70)
+
+The same start and command, `make eco CONFIG=full ECO=eco-b`, with the fixes above. One round in 2,590 s on a
+machine that was also running sign-off, the replay and CI (round 1: hold 361 s, setup 606 s, reroute 1,360 s);
+round 2 was skipped for the hour again. Sign-off's timing group and the fresh-session figures:
+
+| view | figure | start | run A | run B |
+|---|---|---|---|---|
+| func_slow | max slew / max capacitance | 77 / 9 | 10 / 1 | 8 / 1 |
+| func_slow | hold WNS (ns) / TNS (ns) / endpoints | -0.379 / -4.95 / 47 | -0.262 / -0.92 / 9 | -0.149 / -0.51 / 4 |
+| func_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.285 / -11.75 / 101 | -0.254 / -9.87 / 99 | -0.254 / -9.94 / 99 |
+| func_fast | hold WNS (ns) / TNS (ns) / endpoints | -0.253 / -5.80 / 94 | -0.195 / -1.02 / 18 | -0.107 / -0.43 / 10 |
+| div_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.250 / -1.20 / 15 | -0.084 / -0.52 / 12 | -0.082 / -0.54 / 12 |
+| all | cell area (um2) | 698,524 | 701,159 (+0.38%) | 701,344 (+0.40%) |
+
+The wider search placed the delay cells of the `u_port[3]` descriptor SRAM's address pins, and the hold misses
+fell to 4 and 10. The cascade of refused hold fixes was still there: the decision log again names new slew misses
+at `u_port[2]` data inputs for fixes on other SRAMs, and no state after an undo held them, so the miss appears
+only while a trial is timed. The remaining hold misses are the four data pins shared by two banks
+(`u_port[2]` A_DIN[18], [19] and [21], `u_port[3]` A_DIN[30]).
+
+Run B also shows a cost of rerouting a long net. A delay cell went in front of `A_DIN[1]` of
+`u_port[2].u_core.u_data_bank[1]`, on a data net that also runs 540 um to the same pin of bank 0. The driver's net
+(`place17968`) lost its wires and was routed again, the new route broke its antenna rule, and the antenna repair
+put 8 diodes on it, which the tool's timer then counted as a fanout of 10 against 8. Sign-off's electrical check does not count antenna diodes as
+fanout, and passed it. Run B's layout, drc, equiv and frozen checks and its replay were not run before landing.
