@@ -27,7 +27,7 @@ isonzo replay CHANGES --config CONFIG --out DIR
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the unit tests, the
 testbench of the reduced pktbuf, the reduced block through the stock flow, the integration tests, the tool on the
 reduced block for one round, the replay check and the planted faults. A clean-checkout run with an empty HOME
-passed at commit f755bda in 41 minutes on a machine shared with full-size runs.
+passed at commit 390ce70 in 57 minutes on a machine loaded with full-size runs (41 minutes at f755bda).
 
 Full-size runs are make targets outside CI:
 
@@ -45,25 +45,25 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and a
-back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
-(`runs/pktbuf-eco-3.md`): run A with the tool at commit d170c96, judged by sign-off's timing, layout, structure,
-drc, equiv and frozen groups and replayed, and run B at commit 390ce70, judged by sign-off's timing group only.
-All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF, which agreed with them in every view.
-The reduced figures come from the start of commit 01d3afb and the tool at commit 44afd9a (one round, as in CI,
-`runs/pktbuf-reduced-eco.md`). Earlier full-size runs on the superseded starts are in `runs/pktbuf-eco-1.md`,
-`runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`.
+The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and
+a back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
+(`runs/pktbuf-eco-3.md`). Run A, with the tool at commit d170c96, was judged by sign-off's timing, layout,
+structure, drc, equiv and frozen groups and replayed. Run B, at commit 390ce70, was judged by the timing, equiv and
+frozen groups. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF, which agreed with them
+in every view. The reduced figures come from the CI run at commit 390ce70 (one round, sign-off's timing group in a
+fresh process). Earlier full-size runs on the superseded starts are in `runs/pktbuf-eco-1.md`,
+`runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`, and earlier reduced runs in `runs/pktbuf-reduced-eco.md`.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
 | zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | open: slow-corner slew 77 to 10 (A) and 8 (B), capacitance 9 to 1, fast-corner capacitance 2 to 0. Left: four output ports' buffers with no free site beside them, two long nets and one SRAM read output at 71 fF |
 | zero hold violations in every view | met: 3 (slow) and 8 (fast) misses to 0 | open: 47 (slow) and 94 (fast) misses to 9 and 18 (A), 4 and 10 (B), all at SRAM inputs |
-| slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.64 ns (68%), WNS -0.357 to -0.169 ns | open: func -11.75 to -9.87 ns (16%, A) and -9.94 ns (B), WNS -0.285 to -0.254 ns; div met, -1.20 to -0.52 ns (57%), WNS -0.250 to -0.084 ns |
+| slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.62 ns (68%), WNS -0.357 to -0.168 ns | open: func -11.75 to -9.87 ns (16%, A) and -9.94 ns (B), WNS -0.285 to -0.254 ns; div met, -1.20 to -0.52 ns (57%), WNS -0.250 to -0.084 ns |
 | baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.45% | met: 0.38% (A), 0.40% (B) |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC was not judged | start and rerun 0 KLayout markers, 0 router markers (noise zero); run A: see the run record |
-| logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged on this one | run A: see the run record; run B not judged |
-| run time under an hour | met: 692 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
+| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | start and rerun 0 KLayout markers, 0 router markers (noise zero); run A: see the run record |
+| logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged in CI | met: equiv and frozen pass on run A (the flow's final netlist) and run B (the tool's netlist) |
+| run time under an hour | met: 610 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
 | replay gives the same result | met: run and replay agree | met for run A: run and replay agree (1,866 s); run B not replayed |
 
 ## Known issues

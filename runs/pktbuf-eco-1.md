@@ -1,5 +1,8 @@
 # isonzo on the full pktbuf: first run
 
+This run was on the first full start, which has since been superseded. The first full-size runs on the current
+start, judged by sign-off and replayed, are in `runs/pktbuf-eco-3.md`.
+
 Tool at commit f5846b3 from a clean clone, on the full start of `runs/pktbuf-baseline.md`
 (`make eco CONFIG=full ROUNDS=2`, run configuration `blocks/pktbuf/eco_full.toml`), started at 12:05 on a machine
 shared with sign-off's drc of the start and, for the first 30 minutes of routing, a detailed-route rerun.
