@@ -45,13 +45,13 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and
-a back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
+The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and a
+back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
 (`runs/pktbuf-eco-3.md`). Run A, with the tool at commit d170c96, was judged by sign-off's timing, layout,
 structure, drc, equiv and frozen groups and replayed. Run B, at commit 390ce70, was judged by the timing, equiv and
-frozen groups. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF, which agreed with them
-in every view. The reduced figures come from the CI run at commit 390ce70 (one round, sign-off's timing group in a
-fresh process). Earlier full-size runs on the superseded starts are in `runs/pktbuf-eco-1.md`,
+frozen groups and replayed. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF, which
+agreed with them in every view. The reduced figures come from the CI run at commit 390ce70 (one round, sign-off's
+timing group in a fresh process). Earlier full-size runs on the superseded starts are in `runs/pktbuf-eco-1.md`,
 `runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`, and earlier reduced runs in `runs/pktbuf-reduced-eco.md`.
 
 | bar | reduced pktbuf | full pktbuf |
@@ -64,7 +64,7 @@ fresh process). Earlier full-size runs on the superseded starts are in `runs/pkt
 | DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | start and rerun 0 KLayout markers, 0 router markers (noise zero); run A: see the run record |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged in CI | met: equiv and frozen pass on run A (the flow's final netlist) and run B (the tool's netlist) |
 | run time under an hour | met: 610 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
-| replay gives the same result | met: run and replay agree | met for run A: run and replay agree (1,866 s); run B not replayed |
+| replay gives the same result | met: run and replay agree | met: run and replay agree for run A (1,866 s) and run B (1,395 s) |
 
 ## Known issues
 
