@@ -61,7 +61,7 @@ timing group in a fresh process). Earlier full-size runs on the superseded start
 | slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.62 ns (68%), WNS -0.357 to -0.168 ns | open: func -11.75 to -9.87 ns (16%, A) and -9.94 ns (B), WNS -0.285 to -0.254 ns; div met, -1.20 to -0.52 ns (57%), WNS -0.250 to -0.084 ns |
 | baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.45% | met: 0.38% (A), 0.40% (B) |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | start and rerun 0 KLayout markers, 0 router markers (noise zero); run A: see the run record |
+| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | met for run A: 0 KLayout and 0 router markers, as on the start and the no-edit rerun (noise zero); run B: see the run record |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged in CI | met: equiv and frozen pass on run A (the flow's final netlist) and run B (the tool's netlist) |
 | run time under an hour | met: 610 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
 | replay gives the same result | met: run and replay agree | met: run and replay agree for run A (1,866 s) and run B (1,395 s) |

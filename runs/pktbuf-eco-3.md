@@ -72,8 +72,9 @@ timer names.
 The change list replayed on a clean copy of the start (`make replay-check CONFIG=full`, 1,866 s on a loaded
 machine) routed through the same passes to zero markers and gave the same instances, placements, nets, router
 markers and view figures: "run and replay agree". Sign-off's layout group passed on the result (placement, macros,
-grid, routing, antenna, power at 101.9 mW, IR drop), its structure check passed as on the start, and equiv and
-frozen passed against the start's netlist.
+grid, routing, antenna, power at 101.9 mW, IR drop), its structure check passed as on the start, equiv and
+frozen passed against the start's netlist, and its drc found no marker (62 minutes on 4 cores), as on the start
+and the no-edit rerun.
 
 ## Run B (tool at commit 390ce70)
 
