@@ -55,7 +55,7 @@ What was left, with the report's reasons:
 - 8 slew misses at four `out_data` ports and their output buffers (1.06 to 1.20 ns): `no_room`, no free site
   beside the buffer for a larger one.
 - 2 slew misses on long nets and one SRAM read output at 71 fF: `not_converged`.
-- Hold at SRAM inputs. Eight address pins of `u_port[3].u_core.u_desc_sram` and two data pins of
+- Hold at SRAM inputs. Seven address pins of `u_port[3].u_core.u_desc_sram` and two data pins of
   `u_port[2].u_core.u_data_bank[1]` found no free site within 40 um (`no_room`). The rest were undone for a "new
   max_slew" at `u_port[2]` data inputs. The decision log holds 52 such trials on 11 endpoints or endpoint groups,
   most of them on other SRAMs: once a delay cell on a data net shared by two banks had been tried and undone,
@@ -94,12 +94,13 @@ round 2 was skipped for the hour again. Sign-off's timing group and the fresh-se
 The wider search placed the delay cells of the `u_port[3]` descriptor SRAM's address pins, and the hold misses
 fell to 4 and 10. The cascade of refused hold fixes was still there: the decision log again names new slew misses
 at `u_port[2]` data inputs for fixes on other SRAMs, and no state after an undo held them, so the miss appears
-only while a trial is timed. The remaining hold misses are the four data pins shared by two banks
-(`u_port[2]` A_DIN[18], [19] and [21], `u_port[3]` A_DIN[30]).
+only while a trial is timed. The remaining hold misses are on the four data nets shared by two banks
+(`u_port[2]` A_DIN[18], [19] and [21], `u_port[3]` A_DIN[30]), at both banks in the fast views, and two descriptor
+SRAM data pins at under 10 ps.
 
 Run B also shows a cost of rerouting a long net. A delay cell went in front of `A_DIN[1]` of
 `u_port[2].u_core.u_data_bank[1]`, on a data net that also runs 540 um to the same pin of bank 0. The driver's net
 (`place17968`) lost its wires and was routed again, the new route broke its antenna rule, and the antenna repair
-put 8 diodes on it, which the tool's timer then counted as a fanout of 10 against 8. Sign-off's electrical check does not count antenna diodes as
-fanout, and passed it. Equiv and frozen passed on run B's own netlist, and its replay agreed with the run
-(1,395 s).
+put 8 diodes on it, which the tool's timer then counted as a fanout of 10 against 8. Sign-off's electrical check
+does not count antenna diodes as fanout, and passed it. Equiv and frozen passed on run B's own netlist, and its
+replay agreed with the run (1,395 s).
