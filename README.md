@@ -27,7 +27,8 @@ isonzo replay CHANGES --config CONFIG --out DIR
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the unit tests, the
 testbench of the reduced pktbuf, the reduced block through the stock flow, the integration tests, the tool on the
 reduced block for one round, the replay check and the planted faults. A clean-checkout run with an empty HOME
-passed at commit 390ce70 in 57 minutes on a machine loaded with full-size runs (41 minutes at f755bda).
+passed at commit fdce07b in 44 minutes on a machine shared with full-size sign-off runs (57 minutes at 390ce70,
+with more of them).
 
 Full-size runs are make targets outside CI:
 
@@ -48,11 +49,12 @@ Full-size runs are make targets outside CI:
 The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and a
 back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
 (`runs/pktbuf-eco-3.md`). Run A, with the tool at commit d170c96, was judged by sign-off's timing, layout,
-structure, drc, equiv and frozen groups and replayed. Run B, at commit 390ce70, was judged by the timing, equiv and
-frozen groups and replayed. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF, which
-agreed with them in every view. The reduced figures come from the CI run at commit 390ce70 (one round, sign-off's
-timing group in a fresh process). Earlier full-size runs on the superseded starts are in `runs/pktbuf-eco-1.md`,
-`runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`, and earlier reduced runs in `runs/pktbuf-reduced-eco.md`.
+structure, drc, equiv and frozen groups and replayed. Run B, at commit 390ce70, was judged by the timing, drc,
+equiv and frozen groups and replayed. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF,
+which agreed with them in every view. The reduced figures come from the CI run at commit 390ce70 (one round,
+sign-off's timing group in a fresh process). Earlier full-size runs on the superseded starts are in
+`runs/pktbuf-eco-1.md`, `runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`, and earlier reduced runs in
+`runs/pktbuf-reduced-eco.md`.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
@@ -61,7 +63,7 @@ timing group in a fresh process). Earlier full-size runs on the superseded start
 | slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.62 ns (68%), WNS -0.357 to -0.168 ns | open: func -11.75 to -9.87 ns (16%, A) and -9.94 ns (B), WNS -0.285 to -0.254 ns; div met, -1.20 to -0.52 ns (57%), WNS -0.250 to -0.084 ns |
 | baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.45% | met: 0.38% (A), 0.40% (B) |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | met for run A: 0 KLayout and 0 router markers, as on the start and the no-edit rerun (noise zero); run B: see the run record |
+| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | met: 0 KLayout and 0 router markers for runs A and B, as on the start and the no-edit rerun (noise zero) |
 | logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged in CI | met: equiv and frozen pass on run A (the flow's final netlist) and run B (the tool's netlist) |
 | run time under an hour | met: 610 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
 | replay gives the same result | met: run and replay agree | met: run and replay agree for run A (1,866 s) and run B (1,395 s) |
@@ -78,7 +80,7 @@ timing group in a fresh process). Earlier full-size runs on the superseded start
 | Antenna diodes count as fanout in the tool's timer | run B's reroute gave one SRAM data net 8 diodes, which the tool counts as a fanout of 10 against 8 and sign-off does not; the tool neither limits the diodes nor excludes them from the count |
 | Room search ignores the measured wire use | the congestion map feeds the global router only; the placer of new cells still counts only channels between macros as crowded |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
-| CI takes about 40 minutes | the reduced flow alone takes 10 to 18 minutes, and the integration tests 9 to 15 |
+| CI takes 40 to 57 minutes, not about twenty | the reduced flow alone takes 10 to 18 minutes and the integration tests 9 to 15, and both slow down when full-size runs share the machine |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |

@@ -102,5 +102,6 @@ Run B also shows a cost of rerouting a long net. A delay cell went in front of `
 `u_port[2].u_core.u_data_bank[1]`, on a data net that also runs 540 um to the same pin of bank 0. The driver's net
 (`place17968`) lost its wires and was routed again, the new route broke its antenna rule, and the antenna repair
 put 8 diodes on it, which the tool's timer then counted as a fanout of 10 against 8. Sign-off's electrical check
-does not count antenna diodes as fanout, and passed it. Equiv and frozen passed on run B's own netlist, and its
-replay agreed with the run (1,395 s).
+does not count antenna diodes as fanout, and passed it. Equiv and frozen passed on run B's own netlist, its drc
+found no marker (57 minutes on 6 cores), and its replay agreed with the run (1,395 s). Run B's layout and structure
+groups were not run.
