@@ -169,6 +169,15 @@ The queries in ``query.tcl`` return plain JSON objects:
      - ``[{pin, slack}]`` for every endpoint with hold slack below LIMIT
    * - ``isonzo::setup_endpoints LIMIT``
      - the same for setup
+   * - ``isonzo::judge HOLD_LIMIT`` (``repair.tcl``)
+     - ``{summary, electrical, hold}`` for judging a transaction: the electrical list, the endpoints with hold slack
+       below HOLD_LIMIT, and a summary whose counts equal ``isonzo::summary``'s but are taken from that list and
+       one pass over the endpoints. Each of the timer's checks walks every pin (about 0.25 s at 47,000 cells), so
+       the judgement makes each walk once: on the full pktbuf start it took 1.9 s against 4.9 s for
+       ``summary``, ``electrical`` and the hold list asked one by one, with the same figures
+   * - ``isonzo::settle`` (``repair.tcl``)
+     - brings arrivals and required times up to date without the checks; called after every undo and before a
+       setup move is planned
    * - ``isonzo::net NAME``
      - driver, driver master, sinks with location, pin capacitance and pin limits, wire capacitance, dont_touch,
        clock flag

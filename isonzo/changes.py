@@ -82,8 +82,12 @@ def remove_cell_line(name):
     return f"isonzo::remove_cell {tcl_word(name)}"
 
 
-def resize_line(name, master):
-    return f"isonzo::resize {tcl_word(name)} {tcl_word(master)}"
+def resize_line(name, master, place=None):
+    """place is (x, y, orient) of the lower-left corner for a cell that moves as it grows."""
+    if place is None:
+        return f"isonzo::resize {tcl_word(name)} {tcl_word(master)}"
+    x, y, orient = place
+    return f"isonzo::resize {tcl_word(name)} {tcl_word(master)} {microns(x)} {microns(y)} {orient}"
 
 
 def move_loads_line(net, loads):

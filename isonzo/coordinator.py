@@ -741,8 +741,9 @@ class RepairRun(Run):
             _say(f"undo: {', '.join(nets)} read again from the extraction after {str(error).splitlines()[0][:160]}")
         finally:
             # An edit that followed an undo before any timing update was seen timed nanoseconds off in other
-            # views, so every server brings its timing up to date here.
-            pool.call_all("isonzo::summary")
+            # views, so every server brings its timing up to date here (arrivals and required times; the
+            # checks of the next judgement walk the pins anyway).
+            pool.call_all("isonzo::settle")
 
     def keep(self, fix: Fix):
         counts = self.round_cells.setdefault(fix.kind, {"added": 0, "resized": 0, "removed": 0})

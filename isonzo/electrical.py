@@ -402,23 +402,66 @@ class ElectricalRepair:
         if place is None:
             raise PlanError("not_converged", f"no instance {instance}")
         extra = self.library.width(new_master) - self.library.width(master)
+        moved = None
         if extra > 1e-9:
             x0, y0, x1, y1 = place["box"]
-            left = x1 if place["orient"] in ("R0", "MX") else x0 - extra
             key = f"resize:{instance}:{context.serial()}"
-            try:
-                context.floor.reserve(key, left, y0, extra)
-            except ValueError:
-                raise NoRoom("no_room", f"no free sites beside {instance} for {new_master}") from None
-            fix.reserved.append(key)
-            fix.lines.append(remove_fill_line(left, y0, left + extra, y1))
-        fix.lines.append(resize_line(instance, new_master))
+            # The cell grows away from its origin; failing that, towards it, the cell shifted by the extra
+            # width; failing that, it moves whole to the nearest free run of sites within the search radius.
+            # Its nets are routed again in any case.
+            grows_right = place["orient"] in ("R0", "MX")
+            sides = [(x1, None), (x0 - extra, (x0 - extra, y0, place["orient"]))]
+            if not grows_right:
+                sides = [(x0 - extra, None), (x1, (x0, y0, place["orient"]))]
+            for left, where in sides:
+                try:
+                    context.floor.reserve(key, left, y0, extra)
+                except ValueError:
+                    continue
+                moved = where
+                fix.reserved.append(key)
+                fix.lines.append(remove_fill_line(left, y0, left + extra, y1))
+                break
+            else:
+                width = self.library.width(new_master)
+                site = context.floor.find_site((x0 + x1) / 2, y0, width)
+                if site is None:
+                    raise NoRoom("no_room", f"no free sites beside {instance} or near it for {new_master}")
+                sx, sy, orient = site
+                context.floor.reserve(key, sx, sy, width)
+                moved = (sx, sy, orient)
+                fix.reserved.append(key)
+                fix.lines.append(remove_fill_line(sx, sy, sx + width, sy + (y1 - y0)))
+                fix.note += f" moved to ({sx:.2f}, {sy:.2f})"
+        fix.lines.append(resize_line(instance, new_master, moved))
         fix.area = self.library.area(new_master) - self.library.area(master)
         fix.resized = 1
         fix.cells.append((instance, new_master))
         nets = context.instance_nets(instance)
         fix.nets += nets
-        fix.restore += [sta_name(name) for name in nets]
+        if moved is None:
+            fix.restore += [sta_name(name) for name in nets]
+        else:
+            # A moved cell's nets get new estimates, its pins put at the middle of the new place and each
+            # net's detour kept from the extraction.
+            x0, y0, x1, y1 = place["box"]
+            width = self.library.width(new_master)
+            dx = moved[0] + width / 2 - (x0 + x1) / 2
+            dy = moved[1] - y0
+            server = context.pool.servers[context.first_view]
+            found = server.query("isonzo::net_pins", nets)
+            wires = server.query("isonzo::wire_loads", nets)
+            corner = context.view_corner[context.first_view]
+            prefix = f"{instance}/"
+            for name in nets:
+                pins = [(pin, float(x) + (dx if pin.startswith(prefix) else 0.0),
+                         float(y) + (dy if pin.startswith(prefix) else 0.0)) for pin, x, y in (found.get(name) or [])]
+                if len(pins) < 2:
+                    fix.restore.append(sta_name(name))
+                    continue
+                points = [(x, y) for _, x, y in pins]
+                estimate = star_estimate(name, pins[0], pins[1:], context.grid)
+                fix.estimates.append(scaled(estimate, detour(context, {corner: wires.get(name)}, points)))
         return fix
 
     def margin(self, count: int, bounds: Bounds) -> float:

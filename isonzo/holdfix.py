@@ -14,6 +14,15 @@ from .model import PlanError
 PIN_WIRE_PF = 0.004
 MAX_CHAIN = 4
 WIDE_SEARCH = 3.0
+# endpoints on one net share a cell only if none lies further than this from their centre (um)
+GROUP_SPAN_UM = 40.0
+
+
+def group_span(points: list[tuple[float, float]]) -> float:
+    """The largest Manhattan distance from the centre of the points to one of them."""
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    return max(abs(px - x) + abs(py - y) for px, py in points)
 
 
 @dataclass
@@ -93,11 +102,23 @@ class HoldRepair:
         conflicts: list[Conflict] = []
         done = set()
 
-        # endpoints that share a driver are fixed together, in front of all of them
+        # Endpoints that share a driver are fixed together, in front of all of them, when they lie close
+        # together. A cell between loads far apart drives the long wire to each of them: on the full pktbuf,
+        # one delay cell between two SRAM banks 540 um apart broke the slew limit at both pins, in every trial.
+        # Endpoints whose shared fix was undone are planned one by one.
         groups: dict[str, list[Failure]] = {}
         for failure in failures:
             if failure.net and "/" in failure.pin:
                 groups.setdefault(failure.net, []).append(failure)
+        shared = [net for net, members in groups.items() if len(members) >= 2]
+        found = context.pool.servers[context.first_view].query("isonzo::net_pins", shared) if shared else {}
+        for net in shared:
+            where = {name: (float(x), float(y)) for name, x, y in (found.get(net) or [])}
+            points = [where[member.pin] for member in groups[net] if member.pin in where]
+            if len(points) < len(groups[net]) or group_span(points) > GROUP_SPAN_UM:
+                groups[net] = []
+            elif any(avoid.get(member.pin) for member in groups[net]):
+                groups[net] = []
         for net, members in groups.items():
             if len(members) < 2:
                 continue

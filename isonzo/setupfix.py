@@ -160,7 +160,7 @@ class SetupRepair:
         nanoseconds off (reduced pktbuf, after buffer removals and resizes) and good
         moves were refused. An update after the planning queries was not enough."""
         if self.unsettled:
-            self.context.pool.call_all("isonzo::summary")
+            self.context.pool.call_all("isonzo::settle")
             self.unsettled = False
         fix = move()
         self.unsettled = True

@@ -300,7 +300,10 @@ proc isonzo::remove_cell {name} {
     return $dropped
 }
 
-proc isonzo::resize {name master_name} {
+# With X Y ORIENT the cell goes to that lower-left corner and orientation, for a
+# larger cell that has no free sites beside it.
+proc isonzo::resize {name master_name args} {
+    if {[llength $args] ni {0 3}} { error "isonzo::resize NAME MASTER ?X Y ORIENT?" }
     set inst [find_inst $name]
     check_inst $inst
     set master [find_master $master_name]
@@ -314,7 +317,13 @@ proc isonzo::resize {name master_name} {
     }
     notify before $nets
     if {![$inst swapMaster $master]} { error "$master_name cannot replace [[$inst getMaster] getName] on $name" }
-    $inst setOrigin {*}$origin
+    if {[llength $args]} {
+        lassign $args x y orient
+        $inst setOrient $orient
+        $inst setLocation [dbu $x] [dbu $y]
+    } else {
+        $inst setOrigin {*}$origin
+    }
     touch {*}$nets
     return $name
 }

@@ -39,10 +39,59 @@ proc isonzo::failing_endpoints {min_max limit} {
 
 isonzo::json_proc isonzo::failing {min_max {limit 0.0}} { failing_endpoints $min_max $limit }
 
-# Endpoint state in one reply, for judging a transaction
+# Endpoint state in one reply, for judging a transaction. Every check of the
+# timer walks all pins, about a quarter of a second each at 47,000 cells, so
+# each walk is made once: the violation counts are those of the electrical
+# lists, and one pass over the endpoints gives the hold list and both counts.
+
+proc isonzo::endpoint_state {hold_limit} {
+    set found {}
+    set hold_count 0
+    set setup_count 0
+    foreach pin [sta::endpoints] {
+        set slack [sta::pin_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set slack_ns [expr {[sta::time_ui_sta $slack] * 1e9}]
+            if {$slack_ns < $hold_limit} { lappend found [list $slack_ns [db_pin_name $pin]] }
+            if {$slack < 0} { incr hold_count }
+        }
+        set slack [sta::pin_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 0} { incr setup_count }
+    }
+    set hold [jlist [lmap item [lsort -real -index 0 $found] {
+        jobject pin [jstr [lindex $item 1]] slack [jnum [lindex $item 0]]
+    }]]
+    list $hold $hold_count $setup_count
+}
+
+proc isonzo::state_summary {electrical hold_count setup_count} {
+    set fields {}
+    foreach kind {max_slew max_capacitance max_fanout} {
+        lappend fields $kind [regexp -all "\"kind\":\"$kind\"" $electrical]
+    }
+    foreach {side min_max count} [list hold min $hold_count setup max $setup_count] {
+        set worst [sta::worst_slack_cmd $min_max]
+        set total [sta::total_negative_slack_cmd $min_max]
+        lappend fields ${side}_wns [ns [expr {$worst < 0 ? $worst : 0.0}]] \
+            ${side}_tns [ns $total] \
+            ${side}_count $count \
+            ${side}_worst [ns $worst]
+    }
+    jobject {*}$fields
+}
 
 isonzo::json_proc isonzo::judge {{hold_limit 0.0}} {
-    jobject summary [summary] electrical [electrical] hold [failing_endpoints min $hold_limit]
+    set electrical [electrical]
+    lassign [endpoint_state $hold_limit] hold hold_count setup_count
+    jobject summary [state_summary $electrical $hold_count $setup_count] electrical $electrical hold $hold
+}
+
+# Brings the timing up to date without the checks: after an undo, and before a
+# move is planned.
+isonzo::json_proc isonzo::settle {} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    return null
 }
 
 # Setup and hold slack of many pins
@@ -205,10 +254,35 @@ isonzo::json_proc isonzo::drive_nets {names} {
 # Electrical violations, as isonzo::electrical in query.tcl. This OpenSTA prints
 # a fanout slack of -1 as blanks, so the slack column may be missing.
 
+# Loads on a net that the written netlist keeps: every instance input but those of
+# antenna cells, and the net's output ports
+
+proc isonzo::signal_fanout {net_name} {
+    set net [[block] findNet $net_name]
+    if {$net eq "NULL"} { return 0 }
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+}
+
 isonzo::json_proc isonzo::electrical {} {
-    sta::max_slew_check_limit
-    sta::max_capacitance_check_limit
-    sta::max_fanout_check_limit
+    # The limits are looked up once a session, before the first check: this
+    # OpenSTA crashed when the fanout count was the first check that a session
+    # asked for. Each look-up walks every pin.
+    variable limits_read
+    if {![info exists limits_read]} {
+        sta::max_slew_check_limit
+        sta::max_capacitance_check_limit
+        sta::max_fanout_check_limit
+        set limits_read 1
+    }
     set found {}
     foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance max_fanout -max_fanout} {
         foreach line [split [check_report $flag] \n] {
@@ -228,6 +302,12 @@ isonzo::json_proc isonzo::electrical {} {
                     set term [sta::sta_to_db_pin $pin]
                     if {$term ne "NULL"} { set master [[[$term getInst] getMaster] getName] }
                 }
+            }
+            if {$kind eq "max_fanout" && $net ne ""} {
+                # Antenna diodes are physical cells: the written netlist, which sign-off times, leaves them
+                # out, so they are no fanout here either.
+                set value [signal_fanout $net]
+                if {$value <= $limit} continue
             }
             switch $kind {
                 max_slew { set limit [ui_ns $limit]; set value [ui_ns $value] }
@@ -382,9 +462,11 @@ proc isonzo::near_electrical {fraction count} {
 
 isonzo::json_proc isonzo::judge_near {hold_limit fraction {count 1000}} {
     set electrical [electrical]
+    lassign [endpoint_state $hold_limit] hold hold_count setup_count
+    set summary [state_summary $electrical $hold_count $setup_count]
     set near [near_electrical $fraction $count]
     if {[llength $near]} {
         set electrical "[string range $electrical 0 end-1][expr {$electrical eq {[]} ? {} : {,}}][join $near ,]\]"
     }
-    jobject summary [summary] electrical $electrical hold [failing_endpoints min $hold_limit]
+    jobject summary $summary electrical $electrical hold $hold
 }
