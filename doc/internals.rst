@@ -171,7 +171,9 @@ The queries in ``query.tcl`` return plain JSON objects:
      - the same for setup
    * - ``isonzo::judge HOLD_LIMIT`` (``repair.tcl``)
      - ``{summary, electrical, hold}`` for judging a transaction: the electrical list, the endpoints with hold slack
-       below HOLD_LIMIT, and a summary whose counts equal ``isonzo::summary``'s but are taken from that list and
+       below HOLD_LIMIT (named as the database names them, with escaped brackets, where ``isonzo::hold_endpoints`` gives
+       the timer's names), and a summary whose counts equal ``isonzo::summary``'s (but for fanout, where antenna diodes are no load, as in
+       the written netlist) but are taken from that list and
        one pass over the endpoints. Each of the timer's checks walks every pin (about 0.25 s at 47,000 cells), so
        the judgement makes each walk once: on the full pktbuf start it took 1.9 s against 4.9 s for
        ``summary``, ``electrical`` and the hold list asked one by one, with the same figures

@@ -114,9 +114,14 @@ isonzo::json_proc isonzo::pins_slack {names} {
 
 isonzo::json_proc isonzo::worst_path {name min_max} {
     set pin [sta_pin $name]
+    # One path comes back for each path group that reaches the pin, in the groups' order, not by slack: the
+    # worst of them is the endpoint's worst path.
     set ends [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} { return null }
     set end [lindex $ends 0]
+    foreach other [lrange $ends 1 end] {
+        if {[$other slack] < [$end slack]} { set end $other }
+    }
     set path [$end path]
     set pins {}
     foreach item [$path pins] {
