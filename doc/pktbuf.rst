@@ -600,7 +600,10 @@ to cross another SRAM. Only logic nets between the regions cross the middle pair
 the columns or over the macros on TopMetal1. The cell rows stop 4 um above and below each SRAM, so no row fits
 between the middle pair. With the tool's default of 2 um, the n-well of the first row above an SRAM's upper edge
 came 1.8 um from the macro's own and broke NW.b1 (399 markers on the first full start). The reduced configuration
-has one SRAM at each edge.
+has one SRAM at each edge. Its core was 500 x 480 um until commit d759790: the placement then ran at 68.6%
+utilization beside the SRAMs, with 30% of the tiles overflowed in the placer's routability estimate, and the flow took
+15.5 minutes of CI's twenty. At 550 x 530 um the overflowed tiles fell to 10% and the flow took 12.6 minutes on six
+cores of a machine shared with a full-size run of the tool, where it had taken 15.5 minutes on fifteen.
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +613,10 @@ has one SRAM at each edge.
      - reduced
    * - die (um)
      - 1560 x 1200
-     - 560 x 540
+     - 610 x 590
    * - core (um)
      - 1500 x 1140, 30 um in from the die edge
-     - 500 x 480
+     - 550 x 530
    * - SRAM area (um2)
      - 593,862 (12 x 49,489)
      - 98,977
@@ -729,11 +732,16 @@ only when the hash changes. The tool is tuned and judged on these starts:
    * - full, third start (middle pair)
      - 81de130
      - ``df6928b48845397e8654ed189112094ad728f1808f9e3518e9759e348083566d``
-   * - reduced
+   * - reduced, first start (superseded, core 500 x 480 um)
      - 01d3afb
      - ``0511430fdeda417e46c11c59a5ac52551d3a82272fdb3fdfb9160a10a8d07ac4``
+   * - reduced, core 550 x 530 um
+     - the commit after d759790
+     - ``5201e6447217fc14e1649c7097ffcc263fda40aa574b31eb97ec38df9d356d21``
 
 The reduced start's hash predates the detailed-routing hooks and the middle-pair option of the macro placement,
 which only the full configuration uses. Each changed the reduced hash without changing what the reduced flow runs,
 so ``make baseline CONFIG=reduced`` rebuilds it once. The CI run at commit f755bda rebuilt it, and the tool timed
-it exactly as before (func_slow -0.357 ns WNS, -5.06 ns TNS, 3 and 8 hold misses).
+it exactly as before (func_slow -0.357 ns WNS, -5.06 ns TNS, 3 and 8 hold misses). The start on the wider core,
+timed by ``isonzo time``: func_slow -0.157 ns WNS, -1.80 ns TNS over 24 endpoints and 2 capacitance misses, 1 hold
+miss at each slow view and 6 at each fast one, div with no setup miss.

@@ -116,6 +116,23 @@ def judge(pool: ViewPool, hold_limit: float = 0.0, fraction: float | None = None
     return {name: ViewState.parse(result) for name, result in results.items()}
 
 
+def disjoint_batches(fixes: list, size: int) -> list[list]:
+    """Fixes in batches of at most size, in their order, no two of a batch on one net: each fix estimates the nets
+    that it edits as it leaves them, so two cells on one net in one transaction contradict each other (two delay
+    cells in front of two pins of one net, on the full pktbuf)."""
+    batches: list[tuple[list, set]] = []
+    for fix in fixes:
+        nets = set(fix.nets)
+        for batch, used in batches:
+            if len(batch) < size and not nets & used:
+                batch.append(fix)
+                used.update(nets)
+                break
+        else:
+            batches.append(([fix], nets))
+    return [batch for batch, _ in batches]
+
+
 def start_pool(config, db, spefs, folder, openroad) -> ViewPool:
     pool = ViewPool(view_servers(config, folder, spef=spefs, db=db, openroad=openroad))
     try:
@@ -953,8 +970,8 @@ class RepairRun(Run):
                         final.add(pin)
                     continue
                 chosen.append(fix)
-            for start in range(0, len(chosen), BATCH):
-                for fix, kept, why in self.attempt_many(chosen[start:start + BATCH], "hold"):
+            for batch in disjoint_batches(chosen, BATCH):
+                for fix, kept, why in self.attempt_many(batch, "hold"):
                     if kept:
                         for pin in fix.endpoints:
                             self.reasons.pop(("endpoint", pin), None)

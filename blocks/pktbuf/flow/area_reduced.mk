@@ -1,4 +1,4 @@
-export DIE_AREA = 0 0 560 540
-export CORE_AREA = 30 30 530 510
+export DIE_AREA = 0 0 610 590
+export CORE_AREA = 30 30 580 560
 export SRAM_PER_ROW = 1
 export SRAM_CHANNEL = 100
