@@ -225,7 +225,8 @@ Violations from every view are grouped by driver net. Per net:
    queue. A clock net that is not dont_touch gets a larger driver (the two smallest sizes that meet the bounds, or the
    largest where none does) or split loads first, with setup and hold of every flop behind it checked in all
    views, and ``clock_net`` only when those are rejected.
-2. Where a larger driver of the same footprint family meets every bound at every corner, the driver is resized. The
+2. Where a larger driver of the same footprint family meets every bound at every corner, the driver is resized: to
+   the smallest such size, then, each tried when the one before was rejected, the next and the largest. The
    larger cell takes the free sites beside it on the side away from its origin; failing that, the free sites on the
    other side, the cell shifted by the extra width; failing that, it moves whole, in its new size, to the nearest
    free run of sites within ``search_radius_um`` (the change list's ``isonzo::resize`` then names the new place).
@@ -259,7 +260,8 @@ cells when every setup path through that pin, at the slow views of every mode, k
 slow-corner delay. The pin nearest the endpoint wins, and then the fewest cells. Endpoints that share a driver net
 are fixed together, with one cell in front of all of them, only when no endpoint lies more than 40 um (Manhattan)
 from their centre and no fix of any of them has been undone before; otherwise each is planned on its own, so that
-no delay cell drives a long wire to loads far apart. Where no pin qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and
+no delay cell drives a long wire to loads far apart. Hold fixes are judged in batches of up to eight, no two fixes
+of a batch editing the same net, and a rejected batch is halved until each rejected fix stands alone. Where no pin qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and
 the best setup room found. A delay cell that finds no free site within ``search_radius_um`` is looked for within
 three times that radius, since the longer wire only adds delay where it is wanted, and the acceptance rule still
 checks the slew at the endpoint.

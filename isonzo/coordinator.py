@@ -382,6 +382,11 @@ class Run:
                 reason, detail = self.reasons.get(("endpoint", pin), ("not_converged", ""))
                 if reason == "hold_setup_conflict" and not detail:
                     detail = f"hold slack {slack:.3f} ns"
+                elif not detail:
+                    # no repair was refused or left undone on it: the miss showed only at the extraction after
+                    # the last planned round, whose estimates had it met
+                    detail = (f"hold slack {slack:.3f} ns at the extraction after the last round, whose estimates "
+                              f"met it; no round was left to repair it")
                 remaining.append(Violation(view, "hold", pin, slack, 0.0, reason, detail))
         return remaining
 
@@ -412,7 +417,8 @@ class Run:
             return found
         if "/" not in record["pin"]:
             return "port_constraint", "the port's SDC driver or load"
-        return "not_converged", ""
+        return "not_converged", ("shown at the extraction after the last round, whose estimates met it; no round "
+                                 "was left to repair it")
 
     def mark_unreachable(self, pool, state):
         """Gives violations on dont_touch nets their reason before any repair."""
@@ -871,9 +877,11 @@ class RepairRun(Run):
             if not order:
                 return
             pending: list[tuple[Fix, list]] = []
-            for net in order:
+            for position, net in enumerate(order):
                 if clock.monotonic() > self.plan_deadline:
                     _say("electrical repair stopped at the planning deadline")
+                    for other in order[position:]:
+                        self.remember(("net", other), "not_converged", "the round's planning time ran out first")
                     break
                 settled.add(net)
                 records = targets[net]
@@ -953,6 +961,10 @@ class RepairRun(Run):
         for _ in range(HOLD_PASSES):
             if clock.monotonic() > self.plan_deadline:
                 _say("hold repair stopped at the planning deadline")
+                for failure in self.hold.failures(self.near_hold()):
+                    if failure.pin not in final and ("endpoint", failure.pin) not in self.reasons:
+                        self.remember(("endpoint", failure.pin), "not_converged",
+                                      "the round's planning time ran out first")
                 return
             failures = [failure for failure in self.hold.failures(self.near_hold()) if failure.pin not in final]
             if not failures:

@@ -343,7 +343,11 @@ class ElectricalRepair:
         sizable = bool(master) and not macro_driver and not self.context.is_dont_touch_instance(driver_instance)
         enough = self.bigger(master, view, driver.name, sinks, enough=True) if sizable else []
         if enough and kinds <= {"max_slew", "max_capacitance"}:
-            choices.append(lambda: self.resize_fix(net, driver_instance, master, enough[0], targets, "electrical"))
+            # The smallest size that the models show meeting the bounds first, then the next and the largest: on a
+            # long wire the timer can disagree with the models (the full pktbuf's output-port buffers).
+            for name in list(dict.fromkeys(enough[:2] + enough[-1:])):
+                choices.append(lambda name=name: self.resize_fix(net, driver_instance, master, name, targets,
+                                                                 "electrical"))
         movable = [sink for sink in sinks if not sink.dont_touch]
         clonable = sizable and self.library.liberty_cell(master) is not None \
             and self.library.liberty_cell(master).unate() is not None and len(movable) >= 2
