@@ -272,8 +272,11 @@ delay cells that the new miss needs, and both are judged together.
 Setup repair
 ~~~~~~~~~~~~
 
-On the worst slow-view endpoints the tool tries, in order of cost, driver and gate upsizing, isolation of off-path
-loads behind a buffer, and rebuffering.
+On the worst slow-view endpoints the tool tries, in order of cost, commutative pin swaps, removal of path buffers,
+driver and gate upsizing, a faster delay cell in place of a delay cell on the path (most of them placed by the
+flow's own hold repair; the fast views' hold checks of the acceptance rule decide whether the endpoints behind it
+can spare the delay), rebuffering, downsizing of off-path loads and isolation of off-path loads behind a buffer. A
+round's setup repair stops after 1,200 s or 800 trials, and within the round's planning time.
 
 Acceptance
 ~~~~~~~~~~
@@ -468,5 +471,8 @@ Every remaining violation carries exactly one reason. A violation without one is
    * - ``port_constraint``
      - the violation follows from a port's SDC driver or load
    * - ``not_converged``
-     - a fix exists but the round or time limit was reached. For a setup endpoint, the detail says whether the
-       setup repair planned moves on its worst path (and in which round) or did not reach it
+     - a fix exists but the round or time limit was reached. The detail gives the last rejected fix's refusal, or
+       says that the round's planning time ran out before the net or endpoint was reached, or, where no repair was
+       planned on it, that the violation showed only at the extraction after the last round, whose estimates met
+       it. For a setup endpoint, the detail says whether the setup repair planned moves on its worst path (and in
+       which round) or did not reach it

@@ -37,7 +37,7 @@ EXIT_STEP_FAILED = 1
 BATCH = 8
 ELECTRICAL_PASSES = 2
 HOLD_PASSES = 3
-SETUP_ATTEMPTS = 300
+SETUP_ATTEMPTS = 800
 # the stop rule's setup gain, as a share of the start's slow TNS
 STOP_GAIN = 0.01
 # Before any round has been routed, planning may take this share of the time left, since the routing

@@ -37,7 +37,7 @@ REMOVAL_LOSS_NS = 0.02
 # undone left the servers timing other views nanoseconds off (reduced pktbuf), so there is one.
 REBUFFER_CHOICES = 1
 # planning and trying setup moves stops after this long in a round (s)
-SETUP_SECONDS = 600
+SETUP_SECONDS = 1200
 FUNCTION_WORD = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
 
 
@@ -204,6 +204,10 @@ class SetupRepair:
                 self.tried.add(("remove", instance))
                 yield (lambda instance=instance, item=item: self.remove_buffer(instance, item)), reach[instance]
             yield (lambda instance=instance, item=item: self.upsize(instance, item)), reach[instance]
+            if item["master"] in self.config.cells.delays:
+                for faster in self.faster_delays(item):
+                    yield (lambda instance=instance, item=item, faster=faster:
+                           self.swap_delay(instance, item, faster)), reach[instance]
             if item["net"] and ("rebuffer", item["net"]) not in self.tried:
                 self.tried.add(("rebuffer", item["net"]))
                 for rank in range(REBUFFER_CHOICES):
@@ -243,6 +247,42 @@ class SetupRepair:
         self.tried.add((instance, bigger))
         fix = context.electrical.resize_fix(item["net"], instance, master, bigger, [], "setup")
         return fix
+
+    def faster_delays(self, item: dict) -> list[str]:
+        """The configured delay cells that the slow-corner tables show as faster than the path's delay cell at
+        its load, slowest first, so that each trial gives up as little hold slack as it can."""
+        context = self.context
+        corner = context.slow_corner
+        pin = item["pin"].rsplit("/", 1)[1]
+        load = context.pool.servers[context.first_view].query("isonzo::total_loads", [item["net"]]).get(item["net"])
+        if load is None:
+            return []
+        now = self.library.stage_delay(item["master"], pin, float(load), corner)
+        if now is None:
+            return []
+        found = []
+        for name in self.config.cells.delays:
+            if name == item["master"] or not self.library.usable(name):
+                continue
+            delay = self.library.stage_delay(name, pin, float(load), corner)
+            if delay is not None and delay < now - REBUFFER_GAIN_NS:
+                found.append((delay, name))
+        return [name for _, name in sorted(found, reverse=True)]
+
+    def swap_delay(self, instance: str, item: dict, faster: str) -> Fix:
+        """A delay cell on the path, most often one that the flow's hold repair placed, swapped for a faster one.
+        The fast views' hold checks in the acceptance rule decide whether the endpoints behind it can spare the
+        delay."""
+        context = self.context
+        place = context.instance(instance)
+        if place is None:
+            raise PlanError("not_converged", f"no instance {instance}")
+        if instance in self.kept and self.kept[instance] != place["master"]:
+            raise PlanError("not_converged", f"{instance} was changed in a kept move")
+        if (instance, faster) in self.tried:
+            raise PlanError("not_converged", f"{instance} to {faster} was tried")
+        self.tried.add((instance, faster))
+        return context.electrical.resize_fix(item["net"], instance, place["master"], faster, [], "setup")
 
     def remove_buffer(self, instance: str, item: dict) -> Fix:
         """Takes out a buffer of the path, its loads going back onto its input net.
