@@ -105,3 +105,57 @@ put 8 diodes on it, which the tool's timer then counted as a fanout of 10 agains
 does not count antenna diodes as fanout, and passed it. Equiv and frozen passed on run B's own netlist, its drc
 found no marker (57 minutes on 6 cores), and its replay agreed with the run (1,395 s). Run B's layout and structure
 groups were not run.
+
+## Run C (tool at commit d759790)
+
+`make eco CONFIG=full ECO=eco-c` on the same start, after four changes: the judgement of a trial walks the timer's
+checks once (1.9 s against 4.9 s a judgement on this start, the same figures); endpoints on one net share a hold
+cell only within 40 um of their centre; a resized cell with no free sites beside it moves; and `isonzo::worst_path`
+takes the worst of the paths that the timer gives per path group (it had taken the first group's, which for a
+reduced-block CRC endpoint at -0.357 ns was a path at +0.214 ns). A first start of run C, at commit e656e3b without
+the last change, was stopped after 8 minutes and started again. The figures below are the tool's own, after its
+extraction of the routed round; run C was not judged by sign-off (run D, below, is).
+
+One round in 2,356 s; round 2 would have needed about 2,271 s with 1,245 s left, and was not started.
+
+| step of round 1 | run B (s) | run C (s) |
+|---|---|---|
+| electrical repair | 64 | 318 |
+| hold repair | 361 | 59 |
+| setup repair (cap 600 s) | 606 | 603 |
+| reroute (first detailed route 628, antenna repair and second route 531) | 1,360 | 1,193 |
+
+| view | figure | start | run C |
+|---|---|---|---|
+| func_slow | max slew / max capacitance | 77 / 9 | 6 / 0 |
+| func_slow | hold endpoints | 47 | 0 |
+| func_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.285 / -11.75 / 101 | -0.215 / -7.80 / 87 |
+| func_fast | max capacitance / hold endpoints (WNS ns) | 2 / 94 (-0.253) | 0 / 5 (-0.010) |
+| div_slow | setup WNS (ns) / TNS (ns) | -0.250 / -1.20 | -0.082 / -0.50 |
+| all | cell area (um2) | 698,524 | 701,242 (+0.39%) |
+
+Setup repair made 267 trials in its 600 s (2.3 s each, against 9.6 s in run B) and kept 86: 50 pin swaps, 15
+buffer removals, 13 buffers behind weak drivers, 8 upsizes. func TNS fell by 34% (16% in run B); the gain per
+trial was still about 4 ps at the cap.
+
+The cascade of refused hold fixes in runs A and B had a plain cause. Endpoints on one net went into one fix with
+a delay cell at their centre; for the data nets shared by two banks 540 um apart, that cell drove the long wire to
+both pins and broke their slew limit, and each batch that held such a fix was refused and halved until the fix stood
+alone. The "new max_slew" was real in every trial that held the fix; the other fixes of the batch were kept once
+the halving had parted them from it, as the decision logs show. Planned pin by pin, every one of those endpoints
+was fixed in run C. Two fixes in front of two pins of one net then met in one batch, and each one's estimate of
+the net named a pin that the other had moved (`refused: ... which is not on it`); batches now hold no two fixes on
+one net (commit 024e3ff).
+
+What was left:
+
+- 6 slew misses: three `out_data` ports and their output buffers. The buffers' upsize to buf_2 was refused for a
+  fast-corner slew miss at the port; no larger size was tried (commit 820056a tries the next and the largest).
+- 5 fast-corner hold misses of 1 to 10 ps at SRAM data pins that round 1 had fixed with a delay cell: the estimates
+  had them met with the 40 ps guard. The full block's guard is now 60 ps (commit 820056a).
+- 87 func setup endpoints. On 12 of them the worst path holds one of the flow's own hold delay cells
+  (sg13g2_dlygate4sd3_1, about 0.7 ns at the slow corner); setup repair now offers a faster delay cell in its place
+  and has 1,200 s (commit 1869a3d).
+- The electrical step took 318 s, against 64 s in run B: upsizes that raised their input net's slew past its limit
+  were refused in batches of eight and halved.
+- The antenna repair left one antenna violation after its second detailed route (13 before it).

@@ -34,3 +34,14 @@ The rebuilt start's own detailed route showed the same kind of trouble over the 
 after the first pass, 828 after the fifth (527 shorts, 462 of them on Metal4 against the SRAMs' supply pins), and
 passes of 4 to 6 minutes. The flow closes Metal2 to Metal4 to global routing over the SRAMs but gives the
 detailed router no obstruction there.
+
+## Antenna repair before the detailed route (tried, dropped)
+
+Every ECO round so far has broken a few antenna rules in its first detailed route, so the antenna repair and a
+second detailed route, each starting with a full pin-access pass, take 40% of the reroute (531 of 1,193 s in
+run C's round 1). We tried the repair before the first detailed route, on the reduced block's round 1 (commit
+024e3ff's change list, in a copy of its routing session): `check_antennas` found nothing, since the edited nets had
+no wires yet, and the global router's `repair_antennas` found 2 violations on the global routes and placed 3
+diodes. The detailed router then started from 8,226 violations, against 237 without the early repair, and was
+stopped at its fourth pass with 8,223. The diodes' placement had moved cells under the start's wires. The repair
+stays after the detailed route.
