@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors
-and mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan
-against the requirements added the cases C1 to C6. Each row gives the failing case, the fix now in the plan and
-the test or run that shows it. All are serious unless marked moderate. Tests named without a folder are in
-``tests/integration/``.
+The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
+mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C9. Each row
+gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
+moderate. Tests named without a folder are in ``tests/integration/``.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,24 @@ the test or run that shows it. All are serious unless marked moderate. Tests nam
      - serious
      - Each KLayout marker of the result is matched by rule and place against the start, and any new one fails.
      - ``tests/integration/test_flow_drc.py``
+   * - C7
+     - Found in the full-size runs A and B: hold endpoints on one net got one delay cell at their centre, and for two
+       SRAM banks 540 um apart that cell drove the long wire to both pins and broke their slew limit in every trial.
+     - serious
+     - Endpoints share a cell only within 40 um of their centre and when none of their fixes was undone before;
+       batches of hold fixes hold no two fixes on one net.
+     - ``tests/unit/test_hold_groups.py``, ``tests/unit/test_hold_batches.py``; run C in ``runs/pktbuf-eco-3.md``
+       fixed every such endpoint
+   * - C8
+     - Found while writing an integration test from the interface document: the worst path of an endpoint was the first path group's, not the worst, so setup
+       and hold repair could plan on a path with positive slack.
+     - serious
+     - ``isonzo::worst_path`` takes the path of least slack over the groups.
+     - ``tests/integration/test_worst_path.py``
+   * - C9
+     - Found in the full-size run B: judging a trial walked the timer's checks five times (about 5 s at 47,000
+       cells, 9.6 s a setup trial with the undo), so setup repair made 63 trials in its time cap.
+     - moderate
+     - One judgement walks each check once, and undo and planning bring the timing up to date without the checks.
+     - ``tests/integration/test_judge_fast.py`` (the same figures as the separate queries); 267 setup trials in
+       run C

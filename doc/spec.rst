@@ -261,10 +261,10 @@ slow-corner delay. The pin nearest the endpoint wins, and then the fewest cells.
 are fixed together, with one cell in front of all of them, only when no endpoint lies more than 40 um (Manhattan)
 from their centre and no fix of any of them has been undone before; otherwise each is planned on its own, so that
 no delay cell drives a long wire to loads far apart. Hold fixes are judged in batches of up to eight, no two fixes
-of a batch editing the same net, and a rejected batch is halved until each rejected fix stands alone. Where no pin qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and
-the best setup room found. A delay cell that finds no free site within ``search_radius_um`` is looked for within
-three times that radius, since the longer wire only adds delay where it is wanted, and the acceptance rule still
-checks the slew at the endpoint.
+of a batch editing the same net, and a rejected batch is halved until each rejected fix stands alone. Where no pin
+qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and the best setup room found. A
+delay cell that finds no free site within ``search_radius_um`` is looked for within three times that radius, since
+the longer wire only adds delay where it is wanted, and the acceptance rule still checks the slew at the endpoint.
 
 An electrical fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and the
 delay cells that the new miss needs, and both are judged together.
