@@ -600,7 +600,7 @@ to cross another SRAM. Only logic nets between the regions cross the middle pair
 the columns or over the macros on TopMetal1. The cell rows stop 4 um above and below each SRAM, so no row fits
 between the middle pair. With the tool's default of 2 um, the n-well of the first row above an SRAM's upper edge
 came 1.8 um from the macro's own and broke NW.b1 (399 markers on the first full start). The reduced configuration
-has one SRAM at each edge. Its core was 500 x 480 um until commit d759790: the placement then ran at 68.6%
+has one SRAM at each edge. Its core was 500 x 480 um until commit 84ab8cb: the placement then ran at 68.6%
 utilization beside the SRAMs, with 30% of the tiles overflowed in the placer's routability estimate, and the flow took
 15.5 minutes of CI's twenty. At 550 x 530 um the overflowed tiles fell to 10% and the flow took 12.6 minutes on six
 cores of a machine shared with a full-size run of the tool, where it had taken 15.5 minutes on fifteen.
@@ -736,7 +736,7 @@ only when the hash changes. The tool is tuned and judged on these starts:
      - 01d3afb
      - ``0511430fdeda417e46c11c59a5ac52551d3a82272fdb3fdfb9160a10a8d07ac4``
    * - reduced, core 550 x 530 um
-     - the commit after d759790
+     - f63f543
      - ``5201e6447217fc14e1649c7097ffcc263fda40aa574b31eb97ec38df9d356d21``
 
 The reduced start's hash predates the detailed-routing hooks and the middle-pair option of the macro placement,

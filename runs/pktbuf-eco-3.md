@@ -106,7 +106,7 @@ does not count antenna diodes as fanout, and passed it. Equiv and frozen passed 
 found no marker (57 minutes on 6 cores), and its replay agreed with the run (1,395 s). Run B's layout and structure
 groups were not run.
 
-## Run C (tool at commit d759790)
+## Run C (tool at commit 84ab8cb)
 
 `make eco CONFIG=full ECO=eco-c` on the same start, after four changes: the judgement of a trial walks the timer's
 checks once (1.9 s against 4.9 s a judgement on this start, the same figures); endpoints on one net share a hold
@@ -145,17 +145,17 @@ alone. The "new max_slew" was real in every trial that held the fix; the other f
 the halving had parted them from it, as the decision logs show. Planned pin by pin, every one of those endpoints
 was fixed in run C. Two fixes in front of two pins of one net then met in one batch, and each one's estimate of
 the net named a pin that the other had moved (`refused: ... which is not on it`); batches now hold no two fixes on
-one net (commit 024e3ff).
+one net (commit f63f543).
 
 What was left:
 
 - 6 slew misses: three `out_data` ports and their output buffers. The buffers' upsize to buf_2 was refused for a
-  fast-corner slew miss at the port; no larger size was tried (commit 820056a tries the next and the largest).
+  fast-corner slew miss at the port; no larger size was tried (commit 13113da tries the next and the largest).
 - 5 fast-corner hold misses of 1 to 10 ps at SRAM data pins that round 1 had fixed with a delay cell: the estimates
-  had them met with the 40 ps guard. The full block's guard is now 60 ps (commit 820056a).
+  had them met with the 40 ps guard. The full block's guard is now 60 ps (commit 13113da).
 - 87 func setup endpoints. On 12 of them the worst path holds one of the flow's own hold delay cells
   (sg13g2_dlygate4sd3_1, about 0.7 ns at the slow corner); setup repair now offers a faster delay cell in its place
-  and has 1,200 s (commit 1869a3d).
+  and has 1,200 s (commit 95c3e70).
 - The electrical step took 318 s, against 64 s in run B: upsizes that raised their input net's slew past its limit
   were refused in batches of eight and halved.
 - The antenna repair left one antenna violation after its second detailed route (13 before it).

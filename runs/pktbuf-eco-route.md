@@ -40,7 +40,7 @@ detailed router no obstruction there.
 Every ECO round so far has broken a few antenna rules in its first detailed route, so the antenna repair and a
 second detailed route, each starting with a full pin-access pass, take 40% of the reroute (531 of 1,193 s in
 run C's round 1). We tried the repair before the first detailed route, on the reduced block's round 1 (commit
-024e3ff's change list, in a copy of its routing session): `check_antennas` found nothing, since the edited nets had
+f63f543's change list, in a copy of its routing session): `check_antennas` found nothing, since the edited nets had
 no wires yet, and the global router's `repair_antennas` found 2 violations on the global routes and placed 3
 diodes. The detailed router then started from 8,226 violations, against 237 without the early repair, and was
 stopped at its fourth pass with 8,223. The diodes' placement had moved cells under the start's wires. The repair
