@@ -9,14 +9,14 @@ RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
 FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/area_*.mk),$(wildcard blocks/$(BLOCK)/flow/*)) blocks/$(BLOCK)/flow/area_$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).toml
 
-.PHONY: test unit integration integration-start integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
+.PHONY: test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
   placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout
 
 # CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
 # round among them; what needs the tool's result
 test:
 	$(MAKE) -j3 CONFIG=reduced unit tb baseline
-	$(MAKE) -j4 CONFIG=reduced eco-one-round judge-start-timing integration-start faults
+	$(MAKE) -j5 CONFIG=reduced eco-one-round judge-start-timing integration-start integration-route faults
 	$(MAKE) -j3 CONFIG=reduced replay-check judge-eco-timing integration-eco
 	$(PYTHON) scripts/compare_views.py $(ROOT)/build/$(BLOCK)/reduced/judge-start/views.json \
 	  $(ROOT)/build/$(BLOCK)/reduced/judge-eco/views.json
@@ -26,10 +26,13 @@ unit:
 
 INTEGRATION := ISONZO_TEST_RUN=$(RUN) ISONZO_TEST_CONFIG=blocks/$(BLOCK)/eco_$(CONFIG).toml ISONZO_TEST_REUSE=1 \
   $(PYTHON) -m pytest -q -m integration
-integration: integration-start integration-eco
-# every integration test but those of the tool's run, which need it finished
+integration: integration-start integration-route integration-eco
+# every integration test but those of the tool's run, which need it finished, and the routing sessions' (six of
+# the nine minutes), which run beside them
 integration-start:
-	$(INTEGRATION) tests --ignore tests/integration/test_flow.py
+	$(INTEGRATION) tests --ignore tests/integration/test_flow.py --ignore tests/integration/test_server_route.py
+integration-route:
+	$(INTEGRATION) tests/integration/test_server_route.py
 integration-eco:
 	$(INTEGRATION) tests/integration/test_flow.py
 eco-one-round:

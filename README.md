@@ -24,11 +24,14 @@ isonzo replay CHANGES --config CONFIG --out DIR
 
 ## Tests
 
-The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs the unit tests, the
-testbench of the reduced pktbuf, the reduced block through the stock flow, the integration tests, the tool on the
-reduced block for one round, the replay check and the planted faults. A clean-checkout run with an empty HOME
-passed at commit fdce07b in 44 minutes on a machine shared with full-size sign-off runs (57 minutes at 390ce70,
-with more of them).
+The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs in three stages of jobs
+side by side: the unit tests, the testbench of the reduced pktbuf and the reduced block through the stock flow;
+then the tool on the reduced block for one round, sign-off's timing group on the start, the integration tests that
+need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
+the integration tests of the tool's run, with a per-view comparison of the two sign-off runs at the end. A
+clean-checkout run with an empty HOME on a fresh machine passed at commit e99b247 in 21 min 56 s, while the full
+start was being built on the same machine: 7 minutes for the first stage (the reduced flow), 10 for the second
+(the integration tests; the tool's round took 445 s) and 5.5 for the third (the replay, 286 s).
 
 Full-size runs are make targets outside CI:
 
