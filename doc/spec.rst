@@ -259,9 +259,11 @@ Hold misses at the fast views are fixed with delay cells or buffers. Any pin on 
 cells when every setup path through that pin, at the slow views of every mode, keeps the margin after the added
 slow-corner delay. The pin nearest the endpoint wins, and then the fewest cells. Endpoints that share a driver net
 are fixed together, with one cell in front of all of them, only when no endpoint lies more than 40 um (Manhattan)
-from their centre and no fix of any of them has been undone before; otherwise each is planned on its own, so that
-no delay cell drives a long wire to loads far apart. Hold fixes are judged in batches of up to eight, no two fixes
-of a batch editing the same net, and a rejected batch is halved until each rejected fix stands alone. Where no pin
+from their centre and no fix of any of them has been undone before; otherwise each is planned on its own, so that no
+delay cell drives a long wire to loads far apart. Hold fixes are judged in batches of up to eight, no two fixes of a
+batch editing the same net, and a rejected batch is halved until each rejected fix stands alone. A fix planned on a
+net that a fix kept earlier in the same pass has changed is not tried: it waits, unrefused, for the next pass's
+plan, and such a pass does not count against the hold repair's three passes (at most six in all). Where no pin
 qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold slack and the best setup room found. A
 delay cell that finds no free site within ``search_radius_um`` is looked for within three times that radius, since
 the longer wire only adds delay where it is wanted, and the acceptance rule still checks the slew at the endpoint.

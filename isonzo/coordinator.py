@@ -958,7 +958,11 @@ class RepairRun(Run):
         without that fix's master."""
         undone: dict[str, set] = {}
         final = set()
-        for _ in range(HOLD_PASSES):
+        passes = 0
+        # a pass that put fixes off does not count
+        for _ in range(2 * HOLD_PASSES):
+            if passes >= HOLD_PASSES:
+                return
             if clock.monotonic() > self.plan_deadline:
                 _say("hold repair stopped at the planning deadline")
                 for failure in self.hold.failures(self.near_hold()):
@@ -982,9 +986,21 @@ class RepairRun(Run):
                         final.add(pin)
                     continue
                 chosen.append(fix)
+            # A fix planned on a net that a kept fix has since changed estimates pins that left it, and would be
+            # refused for that alone (SRAM data nets shared by two banks). It waits for the next plan.
+            edited: set[str] = set()
+            deferred = 0
             for batch in disjoint_batches(chosen, BATCH):
+                stale = [fix for fix in batch if edited & set(fix.nets)]
+                for fix in stale:
+                    self.electrical.release(fix)
+                deferred += len(stale)
+                batch = [fix for fix in batch if not any(fix is other for other in stale)]
+                if not batch:
+                    continue
                 for fix, kept, why in self.attempt_many(batch, "hold"):
                     if kept:
+                        edited.update(fix.nets)
                         for pin in fix.endpoints:
                             self.reasons.pop(("endpoint", pin), None)
                         continue
@@ -992,6 +1008,10 @@ class RepairRun(Run):
                     for pin in fix.endpoints:
                         undone.setdefault(pin, set()).add(fix.note)
                         self.remember(("endpoint", pin), "not_converged", f"fix rejected: {why}")
+            if deferred:
+                _say(f"hold repair: {deferred} fixes planned on nets that a kept fix changed wait for the next pass")
+            else:
+                passes += 1
 
     # setup
 

@@ -1,15 +1,13 @@
 """Hold fixes judged in batches of up to eight, never two on one net, and a rejected batch halved."""
 
-import math
-from types import SimpleNamespace
-
 import pytest
 
 from isonzo.changes import insert_cell_line
-from isonzo.config import Guard
-from isonzo.coordinator import BATCH, RepairRun, ViewState, disjoint_batches
+from isonzo.coordinator import BATCH, disjoint_batches
 from isonzo.electrical import Fix
 from isonzo.holdfix import Failure
+
+from bare_run import bare_run
 
 VIEWS = ("func_slow", "func_fast", "div_slow", "div_fast")
 FAST = ("func_fast", "div_fast")
@@ -143,27 +141,7 @@ class Planner:
 
 def repair_run(tmp_path, fixes, bad=()):
     pool = Pool(fixes, bad)
-    run = RepairRun.__new__(RepairRun)
-    run.macro_pins = set()
-    run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
-        role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
-    run.reasons = {}
-    run.hold_limit = 0.01
-    run.near = 0.8
-    run.start_tns = -20.0
-    run.round_tns_spent = 0.0
-    run.round_limit = 1e6
-    run.plan_deadline = math.inf
-    run.context = SimpleNamespace(guard=Guard(), pool=pool, round=1)
-    run.out = tmp_path
-    (tmp_path / "round1").mkdir(parents=True, exist_ok=True)
-    run.changes = SimpleNamespace(add_all=lambda lines: None)
-    run.round_cells, run.round_used, run.round_trees, run.round_fixes = {}, {}, [], []
-    run.kept_estimates, run.kept_nets = {}, set()
-    run.electrical = SimpleNamespace(release=lambda fix: None)
-    run.hold = Planner(fixes)
-    run.state = {name: ViewState.parse(result) for name, result in pool.state().items()}
-    return run
+    return bare_run(tmp_path, pool, Planner(fixes))
 
 
 def kept(run):
