@@ -277,8 +277,10 @@ Setup repair
 On the worst slow-view endpoints the tool tries, in order of cost, commutative pin swaps, removal of path buffers,
 driver and gate upsizing, a faster delay cell in place of a delay cell on the path (most of them placed by the
 flow's own hold repair; the fast views' hold checks of the acceptance rule decide whether the endpoints behind it
-can spare the delay), rebuffering, downsizing of off-path loads and isolation of off-path loads behind a buffer. A
-round's setup repair stops after 1,200 s or 800 trials, and within the round's planning time.
+can spare the delay), rebuffering, downsizing of off-path loads and isolation of off-path loads behind a buffer. The
+moves are ranked once a pass, so a move is passed over, untried, when every endpoint whose worst path it lies on
+already meets setup in the view that asked for it. A round's setup repair stops after 1,200 s or 800 trials, and
+within the round's planning time.
 
 Acceptance
 ~~~~~~~~~~

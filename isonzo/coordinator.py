@@ -585,6 +585,9 @@ class RepairRun(Run):
                 self.setup_worked.setdefault(sta_name(pin), []).append(number)
             if self.setup.timed_out:
                 self.setup_limits.append((number, "the setup step's time cap"))
+            if self.setup.passed_over:
+                _say(f"round {number}: setup repair passed over {self.setup.passed_over} moves whose endpoints "
+                     f"already met setup")
         self.changes.round_end(number)
         self.cells_by_round[number] = self.round_cells
         self.used_by_round[number] = self.round_used

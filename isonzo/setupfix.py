@@ -108,6 +108,11 @@ def arc_delay(cell, output: str, related: str, load: float, slew: float = REFERE
     return worst
 
 
+def still_failing(server, endpoints) -> bool:
+    slacks = server.query("isonzo::pins_slack", sorted(endpoints))
+    return any(item is not None and item["setup"] is not None and item["setup"] < 0 for item in slacks.values())
+
+
 def swap_gain(slack_on_path: float, slack_other: float, delay_on_path: float, delay_other: float) -> float:
     """Slack gained on the path when its signal moves to the other pin and the
     other pin's signal takes its place, the cell's load unchanged."""
@@ -135,6 +140,8 @@ class SetupRepair:
         # endpoints whose worst path this round's repair planned moves on
         self.worked: set[str] = set()
         self.timed_out = False
+        # moves not tried since every endpoint behind them already met setup
+        self.passed_over = 0
         context.pool.call_all(f"source {tcl_word(TCL / 'setup.tcl')}")
 
     def endpoints(self, view: str) -> list[dict]:
@@ -147,10 +154,16 @@ class SetupRepair:
         many failing endpoints come first, weighted by the endpoints' slack."""
         if self.deadline is None:
             self.deadline = time.monotonic() + SETUP_SECONDS
+        server = self.context.pool.servers[view]
         for move, endpoints in self.ranked_moves(view):
             if time.monotonic() > self.deadline:
                 self.timed_out = True
                 return
+            # The ranking is a pass old. In run D on the full pktbuf, 159 of 540 trials left TNS exactly as it
+            # was, mostly on paths whose endpoints moves kept earlier in the pass had already met.
+            if not still_failing(server, endpoints):
+                self.passed_over += 1
+                continue
             self.worked.update(endpoints)
             yield lambda move=move: self.settled(move)
 

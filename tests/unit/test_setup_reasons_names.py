@@ -50,7 +50,7 @@ def round_run(tmp_path, monkeypatch, worked):
                         lambda run, pool, number, guard: SimpleNamespace(wire_detail="", electrical=None))
     monkeypatch.setattr(coordinator, "HoldRepair", lambda context: None)
     monkeypatch.setattr(coordinator, "SetupRepair",
-                        lambda context, record: SimpleNamespace(worked=list(worked), timed_out=False))
+                        lambda context, record: SimpleNamespace(worked=list(worked), timed_out=False, passed_over=0))
     return run
 
 
