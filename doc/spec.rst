@@ -162,8 +162,9 @@ with router markers is kept, and the next round's reroute works on them, but the
 clean one where any exists.
 
 Where the reroute breaks an antenna rule, the fill is removed so that diodes find sites, the antenna repair runs
-with congestion allowed as the incremental route does, and the detailed router runs again. Fill and the global
-connections are then restored.
+with congestion allowed as the incremental route does, aiming 10% below each ratio limit, and the detailed router
+runs again. While the antenna check still fails, repair and detailed route run again, three times at most. Fill
+and the global connections are then restored.
 
 Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
 done. At the end the tool returns the best kept round against the bars (no router marker, then fewest

@@ -92,10 +92,16 @@ if {{$antenna_nets > 0}} {{
     # allow congestion as the incremental route did, or its guides are marked congested and the detailed
     # router refuses them (DRT-0352).
     remove_fillers
-    repair_antennas {antenna_cell} -allow_congestion
-    detailed_route -output_drc {drc} {passes} -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-    set antenna_after [check_antennas]
+    # A diode may find no site on the first try (two nets left on the full pktbuf, both at SRAM data pins), so
+    # the repair runs again, with a margin below the limit, while the check still fails.
+    set antenna_passes 0
+    while {{$antenna_after > 0 && $antenna_passes < {antenna_passes}}} {{
+        incr antenna_passes
+        repair_antennas {antenna_cell} -allow_congestion -ratio_margin {antenna_margin}
+        detailed_route -output_drc {drc} {passes} -verbose 1
+        set markers [drt::detailed_route_num_drvs]
+        set antenna_after [check_antennas]
+    }}
 }}
 lap antennas
 
@@ -143,6 +149,9 @@ class RouteSettings:
     dont_touch_nets: list = field(default_factory=list)
     dont_touch_cells: list = field(default_factory=list)
     max_retries: int = 3
+    antenna_passes: int = 3
+    # percent below the antenna ratio limit that the repair aims for
+    antenna_margin: int = 10
     macro_closed_layers: list = field(default_factory=list)
     macro_pin_margin_um: float = 3.0
     max_passes: int = 0
@@ -214,6 +223,7 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
         changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
         max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
+        antenna_passes=settings.antenna_passes, antenna_margin=settings.antenna_margin,
         out_db=tcl_word((out_dir / f"{name}.odb").resolve()), out_def=tcl_word((out_dir / f"{name}.def").resolve()),
         out_verilog=tcl_word((out_dir / f"{name}.v").resolve())))
 
