@@ -3,7 +3,7 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C9. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C12. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -107,7 +107,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - moderate
      - One round in CI, replay and signoff side by side, and faults caught by unit tests, validation or a signoff
        check.
-     - ``.ci/run``, one round on the reduced block; its time is in the README
+     - ``.ci/run``, one round on the reduced block; a clean-checkout run took 22 minutes at commit e99b247
+       (README, Tests)
    * - C1
      - An electrical fix that speeds a net opens a small hold miss and is rolled back, so the slew violation stays.
      - serious
@@ -163,3 +164,23 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - One judgement walks each check once, and undo and planning bring the timing up to date without the checks.
      - ``tests/integration/test_judge_fast.py`` (the same figures as the separate queries); 267 setup trials in
        run C
+   * - C10
+     - Found in the full-size run D: a hold fix planned before another fix on the same SRAM data net was kept
+       still estimated the net with a pin that had left it, and was refused for that alone (72 of 243 hold
+       trials), and the endpoint was then planned again without its best master.
+     - moderate
+     - A fix planned on a net that a fix kept in the same pass changed waits, unrefused, for the next pass's plan.
+     - ``tests/unit/test_hold_stale_plans.py``
+   * - C11
+     - Found in the full-size run D: setup moves are ranked once a pass, and 159 of 540 trials left TNS exactly
+       as it was, mostly on paths whose endpoints moves kept earlier in the pass had already met.
+     - moderate
+     - A move is passed over when every endpoint behind it meets setup in the asking view.
+     - ``tests/unit/test_setup_passed_over.py``
+   * - C12
+     - Found by sign-off's layout group on the full-size run D: one antenna repair after the reroute left two
+       nets above the ratio limit.
+     - serious
+     - The antenna repair and detailed route repeat while the check fails, three times at most, 10% below the
+       limit.
+     - ``tests/unit/test_route_antenna.py``; the next full-size run's layout group

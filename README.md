@@ -49,41 +49,39 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The full figures come from the third full start (commit 81de130, SRAM rows on the core's top and bottom edges and a
-back-to-back pair across the middle, `runs/pktbuf-baseline.md`) and two full-size runs of the tool on it
-(`runs/pktbuf-eco-3.md`). Run A, with the tool at commit d170c96, was judged by sign-off's timing, layout,
-structure, drc, equiv and frozen groups and replayed. Run B, at commit 390ce70, was judged by the timing, drc,
-equiv and frozen groups and replayed. All figures are sign-off's, or a fresh OpenROAD session's on sign-off's SPEF,
-which agreed with them in every view. The reduced figures come from the CI run at commit 390ce70 (one round,
-sign-off's timing group in a fresh process). Earlier full-size runs on the superseded starts are in
-`runs/pktbuf-eco-1.md`, `runs/pktbuf-eco-2.md` and `runs/pktbuf-eco-route.md`, and earlier reduced runs in
-`runs/pktbuf-reduced-eco.md`.
+The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on a new
+machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
+to F on it (`runs/pktbuf-eco-3.md`). Run D (tool at commit 95c3e70) was judged by sign-off's timing, layout,
+structure, drc, equiv and frozen groups and replayed. Runs E (2bd56b1) and F (bfd411e) carry the fixes that run D's
+logs and sign-off called for; their figures are the tool's after its own extraction, which matched sign-off's to
+the picosecond in run D, and neither was judged by sign-off nor replayed before landing. The reduced figures come
+from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met on the earlier start (3 slew and 2 capacitance misses to 0); the current start has none | open: slow-corner slew 77 to 10 (A) and 8 (B), capacitance 9 to 1, fast-corner capacitance 2 to 0. Left: four output ports' buffers with no free site beside them, two long nets and one SRAM read output at 71 fF |
-| zero hold violations in every view | met: 3 (slow) and 8 (fast) misses to 0 | open: 47 (slow) and 94 (fast) misses to 9 and 18 (A), 4 and 10 (B), all at SRAM inputs |
-| slow-corner setup TNS halved, WNS no worse | met: -5.06 to -1.62 ns (68%), WNS -0.357 to -0.168 ns | open: func -11.75 to -9.87 ns (16%, A) and -9.94 ns (B), WNS -0.285 to -0.254 ns; div met, -1.20 to -0.52 ns (57%), WNS -0.250 to -0.084 ns |
-| baseline WNS within 5 to 10% of the period | 6.6% of 5.4 ns (not a bar for the reduced block) | met: -0.285 ns, 5.3% of 5.4 ns |
-| cell area growth at most 3% | met: 0.45% | met: 0.38% (A), 0.40% (B) |
-| DRC within the noise of a no-edit rerun | start 0 KLayout markers; the result's DRC is not judged in CI | met: 0 KLayout and 0 router markers for runs A and B, as on the start and the no-edit rerun (noise zero) |
-| logic unchanged | met on an earlier one-round result (equiv and frozen pass); not judged in CI | met: equiv and frozen pass on run A (the flow's final netlist) and run B (the tool's netlist) |
-| run time under an hour | met: 610 s for one round | met: 2,190 s (A) and 2,590 s (B) for one round; round 2 was skipped to stay within the hour |
-| replay gives the same result | met: run and replay agree | met: run and replay agree for run A (1,866 s) and run B (1,395 s) |
+| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 6, capacitance 9 to 1 (D) and 0 (E, F). Left: three `out_data` port buffers whose upsizes the run's servers refuse (known issues) |
+| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 1 (D, -78 fs), 0 and 0 (E), 0 and 1 (F, -2.6 ps); the last misses show only at the round's extraction |
+| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | func: -11.75 to -6.28 ns (46.5%, D, sign-off), -6.00 (48.9%, E) and -4.88 ns (58.5%, F, tool's figures, not yet judged); WNS -0.285 to -0.207 (D). div: -1.20 to -0.40 (D) and -0.05 ns (F). Met only by run F's unjudged figures |
+| baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
+| cell area growth at most 3% | met: 0.27% | met: 0.43% (D, E), 0.45% (F) |
+| DRC within the noise of a no-edit rerun | not judged in CI | met for run D: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero). Run D failed sign-off's antenna check on 2 nets; run F's reroute left no antenna net by the tool's check, not yet judged by sign-off |
+| logic unchanged | not judged in CI | met: equiv and frozen pass on run D |
+| run time under an hour | met: 445 s for one round | met: 2,828 s (D), 3,006 s (E), 3,179 s (F) for one round on a shared machine; round 2 is skipped to stay within the hour |
+| replay gives the same result | met: run and replay agree | met for run D: run and replay agree |
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| Hold fixes are refused for a slew miss that shows only during trials | on the full block, once a delay cell on an SRAM data net shared by two banks had been tried and undone, later trials on unrelated SRAM pins were undone for a new slew miss at that net (52 trials in run A, and again in run B, `runs/pktbuf-eco-3.md`). Timing every view again after the undo shows no such miss, so the miss appears only while a trial is timed; root cause not found |
-| Output-port slew misses left as no_room | four `out_data` ports and their output buffers (1.06 to 1.20 ns) find no free site beside the buffer for a larger one, and the tool never moves an existing cell |
-| Setup repair cuts little of the full block's TNS | in its 600 s cap it gained 16% of func TNS (egress CRC paths); the acceptance rule refuses most upsizes and buffer removals there, and the last round runs no setup repair |
-| A second round does not fit the hour at full size | round 1 takes about 35 minutes (setup 10, reroute 17.5), so the tool skips round 2 rather than miss the hour |
+| Output-port buffers' upsizes refused at full size | in runs D to F the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) were refused: every size tried left the slow-corner misses in place and showed a new fast-corner slew miss at the port. In a fresh view server on the same start, the same upsize (in place, or moved one row with the tool's estimates of both nets) gives 0.55 ns (slow) and 0.19 ns (fast) at the port and no miss in any view, so the refusal comes from the run's servers; a debug run showed the net's capacitance and reduced models before the trial equal to a fresh server's, and the upsize still took the port from 1.08 to 2.0 ns; root cause not found |
+| A second round does not fit the hour at full size | round 1 takes about 46 minutes (setup repair 20, reroute 17 with the antenna repair's second detailed route), so the tool skips round 2, and misses that show only at the round's extraction (one SRAM read output at 66 fF against 64 fF, one hold endpoint 78 fs short in run D) stay |
+| Antenna repair needed repeats | one antenna repair after the reroute left 2 of 16 nets in run D, which sign-off's layout group failed; the repair now repeats (run F: 0 of 16 left by the tool's check), not yet confirmed by sign-off |
+| Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B) |
+| `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |
+| Estimates of a cell moved by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |
 | The no-edit rerun reproduces the start exactly | with OR_SEED = 2 the detailed router went through the same passes to the same wire length, so the DRC noise measured is zero and the bar allows no new marker |
-| Antenna diodes count as fanout in the tool's timer | run B's reroute gave one SRAM data net 8 diodes, which the tool counts as a fanout of 10 against 8 and sign-off does not; the tool neither limits the diodes nor excludes them from the count |
 | Room search ignores the measured wire use | the congestion map feeds the global router only; the placer of new cells still counts only channels between macros as crowded |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
-| CI takes 40 to 57 minutes, not about twenty | the reduced flow alone takes 10 to 18 minutes and the integration tests 9 to 15, and both slow down when full-size runs share the machine |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
@@ -91,9 +89,9 @@ sign-off's timing group in a fresh process). Earlier full-size runs on the super
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
-| The reduced start has no slew or capacitance miss | at clk_eg 5.4 ns and with the 4 um row halo the stock repair leaves none, so CI's tool round exercises hold and setup repair only; the full-size runs exercise electrical repair |
+| The reduced start has no slew miss | it has 2 capacitance misses at the slow corner and none at the fast one, so CI's tool round exercises little of the electrical repair; the full-size runs exercise it |
+| Setup gains vary with machine load | setup repair stops after 1,200 s, so a shared machine fits fewer trials (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
-| Hold misses at the full start's SRAM inputs | the flow's repair at global routing left every endpoint at +0.05 ns or more, and the routed start misses by up to 0.38 ns at SRAM address and data pins; not traced |
 | No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse test block not started | second release |

@@ -159,3 +159,116 @@ What was left:
 - The electrical step took 318 s, against 64 s in run B: upsizes that raised their input net's slew past its limit
   were refused in batches of eight and halved.
 - The antenna repair left one antenna violation after its second detailed route (13 before it).
+
+## Run D (tool at commit 95c3e70)
+
+The machine was replaced before run D, so the full start was built again from the committed flow (`make baseline
+CONFIG=full CORES=12`, 1 h 26 min). The inputs hash matched (`df6928b4...`), the detailed route went through the
+same passes (8,133 down to 0, then 158, 31, 21 and 0 after the antenna repair), and sign-off's timing group gave
+the recorded figures to the picosecond (func -0.285 / -11.75 ns, 101 endpoints; hold 47 / 94). Run D is
+`make eco CONFIG=full ECO=eco-d` on that start, with the changes since run C: batches hold no two fixes on one
+net, larger resize alternatives, a 60 ps hold guard, the faster-delay-cell swap and 1,200 s of setup repair. It
+was judged by `make judge-eco` (timing, layout, structure, drc, equiv and frozen) and replayed.
+
+One round in 2,828 s. Round 2 would have needed about 2,753 s with 772 s left, and was not started.
+
+| step of round 1 | run C (s) | run D (s) |
+|---|---|---|
+| electrical repair | 318 | 360 |
+| hold repair | 59 | 69 |
+| setup repair (cap) | 603 (600) | 1,203 (1,200) |
+| reroute: detailed route, then antenna repair and a second detailed route | 1,193 | 1,012 (508 + 475) |
+
+| view | figure | start | run D |
+|---|---|---|---|
+| func_slow | max slew / max capacitance | 77 / 9 | 6 / 1 |
+| func_slow | hold endpoints | 47 | 0 |
+| func_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.285 / -11.75 / 101 | -0.207 / -6.28 / 78 |
+| func_fast | max capacitance / hold endpoints (WNS) | 2 / 94 (-0.253 ns) | 0 / 1 (-78 fs) |
+| div_slow | setup WNS (ns) / TNS (ns) / endpoints | -0.250 / -1.20 / 15 | -0.093 / -0.40 / 9 |
+| all | cell area (um2) | 698,524 | 701,520 (+0.43%) |
+| all | router markers | 0 | 0 |
+
+These are sign-off's figures; the tool's own after its extraction were the same. func TNS fell by 46.5%, just
+short of half, and div TNS by 67%; WNS improved in both modes. The tool added 208 cells (174 hold, 16 electrical,
+18 setup), resized 49 and removed 29. Setup repair made 540 trials and kept 147 (86 pin swaps, 29 buffer
+removals, 18 buffers, 13 upsizes); no faster delay cell passed, since each was either refused for hold at the fast
+views or changed nothing.
+
+![placement of run D, added and resized cells in red](pktbuf-full-eco-d-placement.png)
+
+Sign-off groups: timing as above; layout failed on antenna with two nets (`net18687` at the hold cell
+`isonzo_1_99/A`, ratio 241, and `net18686` at `u_port[3].u_core.u_data_bank[0].u_sram/A_DIN[24]`, ratio 368,
+against 200), which the tool's reroute had left after its one antenna repair (16 nets before it, 2 after);
+placement, grid, macros, power, ir and routing passed; structure passed. Replay on a clean copy of the start:
+"run and replay agree".
+
+What was left, and what followed:
+
+- The three `out_data` port buffers of runs A to C (1.06 to 1.18 ns at the slow corner). Every size tried was
+  refused with the slow misses still in place and a new fast-corner miss at the port. A fresh view server on the
+  same start takes the same upsize (in place, or moved one row with the tool's estimates) to 0.55 ns at the slow
+  corner and 0.19 ns at the fast one, with no miss in any view, and so does the same sequence of a refused batch,
+  an undo and the single upsize. The refusal comes from the state of the run's servers after the earlier trials
+  of the round; the cause was not found.
+- One SRAM read output at 65.8 fF against 64 fF and one hold endpoint 78 fs short, both shown only at the
+  extraction after the last round.
+- 159 of the 540 setup trials left func TNS exactly as it was. The ranking is a pass old, and most of those moves
+  lay on paths whose endpoints earlier moves of the pass had already met. Setup repair now passes over a move
+  whose endpoints all meet setup (commit 2bd56b1).
+- 72 of 243 hold trials were refused because a fix planned before another fix on the same SRAM data net was kept
+  named a pin that had left the net. Such a fix now waits for the next pass's plan (commit 541a10a).
+- The two antenna nets: the routing session now repeats the antenna repair and detailed route while the check
+  fails, three times at most, aiming 10% below the limit.
+
+## Run E (tool at commit 2bd56b1)
+
+Run E added the two changes to hold and setup repair that run D's logs called for (fixes on a changed net wait
+for the next pass; setup moves whose endpoints all meet setup are passed over). It ran beside run D's sign-off
+and replay, and was not judged by sign-off or replayed; the figures are the tool's after its extraction, which
+agreed with sign-off's to the picosecond in run D.
+
+| figure | run D | run E |
+|---|---|---|
+| run time (s) | 2,828 | 3,006 |
+| electrical / hold / setup repair (s) | 360 / 69 / 1,203 | 372 / 50 / 1,202 |
+| reroute (s) | 1,012 | 1,193 |
+| hold trials refused for a net a kept fix had changed | 72 | 0 (7 fixes waited a pass) |
+| setup trials / kept / TNS unchanged / passed over | 540 / 147 / 159 / - | 463 / 164 / 66 / 631 |
+| func_slow setup WNS (ns) / TNS (ns) | -0.207 / -6.28 | -0.207 / -6.00 |
+| div_slow setup WNS (ns) / TNS (ns) | -0.093 / -0.40 | -0.095 / -0.43 |
+| max slew / max capacitance (slow) | 6 / 1 | 6 / 0 |
+| hold endpoints (fast) | 1 | 0 |
+| antenna nets after the reroute (before) | 2 (16) | 2 (17) |
+| cell area | +0.43% | +0.43% |
+
+func TNS fell by 48.9%, still short of half. Setup repair made fewer trials than in run D, since each passed-over
+move costs a slack query and the machine was shared, but kept more moves, and the rate of kept moves was as high at
+the time cap as at the start.
+
+## Run F (tool at commit bfd411e)
+
+Run F adds the repeated antenna repair to run E. It ran on a machine shared with run D's drc and a debug run,
+and only sign-off's timing group was started on it before landing (its outcome is not in this record); the
+figures are the tool's after its extraction.
+
+| figure | run E | run F |
+|---|---|---|
+| run time (s) | 3,006 | 3,179 |
+| electrical / hold / setup repair (s) | 372 / 50 / 1,202 | 346 / 48 / 1,202 |
+| reroute (s) | 1,193 | 1,395 |
+| antenna nets after the reroute (before) | 2 (17) | 0 (16) |
+| func_slow setup WNS (ns) / TNS (ns) | -0.207 / -6.00 | -0.211 / -4.88 |
+| div_slow setup WNS (ns) / TNS (ns) | -0.095 / -0.43 | -0.024 / -0.05 |
+| max slew / max capacitance (slow) | 6 / 0 | 6 / 0 |
+| hold endpoints (fast) | 0 | 1 (-2.6 ps, `u_port[2].u_core.u_data_bank[0].u_sram/A_DIN[18]`) |
+| cell area | +0.43% | +0.45% |
+
+func TNS fell by 58% and WNS improved, so the setup bar is met in both modes by the tool's figures. The same
+inputs and the same code up to the reroute gave run E 48.9%; the setup step is capped by time, and the number of
+trials that fit depends on the machine's load, so the figure is not reproducible to the picosecond.
+
+The port-buffer refusals were traced further in a debug run that stopped after the electrical step: before each
+trial the net `out_data[17]` held the same capacitance (171 fF) and reduced models as in a fresh server, yet the
+in-place upsize of `output3008` to buf_2 moved the driver's slew only from 1.08 to 1.01 ns and the port's from
+1.08 to 2.0 ns, where a fresh server gives 0.55 ns at both. The cause is still open.
