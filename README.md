@@ -53,15 +53,15 @@ The full figures come from the third full start (commit 81de130, `runs/pktbuf-ba
 machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
 to F on it (`runs/pktbuf-eco-3.md`). Run D (tool at commit 95c3e70) was judged by sign-off's timing, layout,
 structure, drc, equiv and frozen groups and replayed. Runs E (2bd56b1) and F (bfd411e) carry the fixes that run D's
-logs and sign-off called for; their figures are the tool's after its own extraction, which matched sign-off's to
-the picosecond in run D, and neither was judged by sign-off nor replayed before landing. The reduced figures come
+logs and sign-off called for. Run F was judged by sign-off's timing group only, which agreed with the tool's own
+figures; run E's figures are the tool's. Neither was replayed or judged by the other groups before landing. The reduced figures come
 from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
 | zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 6, capacitance 9 to 1 (D) and 0 (E, F). Left: three `out_data` port buffers whose upsizes the run's servers refuse (known issues) |
 | zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 1 (D, -78 fs), 0 and 0 (E), 0 and 1 (F, -2.6 ps); the last misses show only at the round's extraction |
-| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | func: -11.75 to -6.28 ns (46.5%, D, sign-off), -6.00 (48.9%, E) and -4.88 ns (58.5%, F, tool's figures, not yet judged); WNS -0.285 to -0.207 (D). div: -1.20 to -0.40 (D) and -0.05 ns (F). Met only by run F's unjudged figures |
+| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by run F (sign-off's timing group): func -11.75 to -4.88 ns (58.5%), WNS -0.285 to -0.211 ns; div -1.20 to -0.05 ns (96%), WNS -0.250 to -0.024 ns. Run D missed it (func -6.28 ns, 46.5%), run E too (-6.00 ns, 48.9%, tool's figures). Run F's layout, drc and logic are not yet judged |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.27% | met: 0.43% (D, E), 0.45% (F) |
 | DRC within the noise of a no-edit rerun | not judged in CI | met for run D: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero). Run D failed sign-off's antenna check on 2 nets; run F's reroute left no antenna net by the tool's check, not yet judged by sign-off |
