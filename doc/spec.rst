@@ -193,8 +193,12 @@ that the fix disturbed are read again from the round's SPEF, so that each driver
 load before the fix.
 
 Edited nets lose their extracted parasitics. The coordinator estimates each edited net from its planned tree
-(Steiner length, with resistance and capacitance per micron fitted to the round's extraction) and annotates the
-estimate in every server as a SPEF fragment. The next extraction replaces every estimate.
+(Steiner length, around the obstacle grid's blockages where one lies in the net's box, with resistance and
+capacitance per micron fitted to the round's extraction) and annotates the estimate in every server as a SPEF
+fragment. A net that the extraction already holds keeps its detour: its estimate is stretched by the ratio of its
+extracted wire capacitance to that of the same tree, between 1 and 4. A resized cell that stays in place or shifts
+along its row by the extra width keeps its nets' extracted parasitics, since their routes move by a few microns;
+only a cell moved to another place gets estimates. The next extraction replaces every estimate.
 
 Repairs
 -------

@@ -11,7 +11,6 @@ import numpy as np
 
 from . import buffering, criticality, tree
 from .changes import insert_cell_line, move_loads_line, remove_fill_line, resize_line, tcl_word
-from .estimate import steiner_length
 from .liberty import DELAY_TABLES, REFERENCE_SLEW_NS, TRANSITION_TABLES, _fit, _interpolate, cell_model
 from .model import Bounds, CellModel, NetEstimate, NoRoom, PlanError, Sink, TreePlan, Unbuildable, WireModel
 from .report import TreeRecord
@@ -407,6 +406,7 @@ class ElectricalRepair:
             raise PlanError("not_converged", f"no instance {instance}")
         extra = self.library.width(new_master) - self.library.width(master)
         moved = None
+        far = False
         if extra > 1e-9:
             x0, y0, x1, y1 = place["box"]
             key = f"resize:{instance}:{context.serial()}"
@@ -434,6 +434,7 @@ class ElectricalRepair:
                 sx, sy, orient = site
                 context.floor.reserve(key, sx, sy, width)
                 moved = (sx, sy, orient)
+                far = True
                 fix.reserved.append(key)
                 fix.lines.append(remove_fill_line(sx, sy, sx + width, sy + (y1 - y0)))
                 fix.note += f" moved to ({sx:.2f}, {sy:.2f})"
@@ -443,7 +444,11 @@ class ElectricalRepair:
         fix.cells.append((instance, new_master))
         nets = context.instance_nets(instance)
         fix.nets += nets
-        if moved is None:
+        if not far:
+            # In place, or shifted along its row by the extra width: the routed nets stay within a few microns
+            # of the extraction, whose parasitics are kept. An estimate would take the lower metals'
+            # resistance for a net that the extraction found on the top metals (an output port's buffer
+            # across the SRAM row: 2.6 kilohm estimated against 0.3 extracted).
             fix.restore += [sta_name(name) for name in nets]
         else:
             # A moved cell's nets get new estimates, its pins put at the middle of the new place and each
@@ -685,10 +690,22 @@ class ElectricalRepair:
         fix.reserved = []
 
 
+def routed_length(context, points: list[tuple[float, float]]) -> float:
+    """Length of the tree that the planners and estimates lay over points: around
+    the obstacle grid's blockages where one lies in their box, else the Steiner
+    length. points[0] is the driver."""
+    if len(points) < 2:
+        return 0.0
+    _nodes, edges = tree.route(points[0], list(points[1:]), getattr(context, "grid", None))
+    return sum(edge[2] for edge in edges)
+
+
 def detour(context, wires: dict, points: list[tuple[float, float]]) -> float:
     """Ratio of extracted wire capacitance (per corner) to the round's estimate of
-    a Steiner tree over points, kept between 1 and MAX_DETOUR."""
-    length = steiner_length(points)
+    the tree over points, kept between 1 and MAX_DETOUR. The tree is the one that
+    estimates use, around blockages on the obstacle grid, so that a net already
+    routed around a macro is not stretched twice."""
+    length = routed_length(context, points)
     ratio = 1.0
     if length > 1.0:
         for corner, wire in wires.items():
