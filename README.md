@@ -53,29 +53,28 @@ The full figures come from the third full start (commit 81de130, `runs/pktbuf-ba
 machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
 to F on it (`runs/pktbuf-eco-3.md`). Run D (tool at commit 95c3e70) was judged by sign-off's timing, layout,
 structure, drc, equiv and frozen groups and replayed. Runs E (2bd56b1) and F (bfd411e) carry the fixes that run D's
-logs and sign-off called for. Run F was judged by sign-off's timing group only, which agreed with the tool's own
-figures; run E's figures are the tool's. Neither was replayed or judged by the other groups before landing. The reduced figures come
+logs and sign-off called for. Run F was judged by sign-off's timing, layout, structure, drc, equiv and frozen groups
+and replayed (commit 32ad7ba and after); run E's figures are the tool's own and it was neither judged nor replayed. The reduced figures come
 from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
 | zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 6, capacitance 9 to 1 (D) and 0 (E, F). Left: three `out_data` port buffers whose upsizes the run's servers refuse (known issues) |
 | zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 1 (D, -78 fs), 0 and 0 (E), 0 and 1 (F, -2.6 ps); the last misses show only at the round's extraction |
-| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by run F (sign-off's timing group): func -11.75 to -4.88 ns (58.5%), WNS -0.285 to -0.211 ns; div -1.20 to -0.05 ns (96%), WNS -0.250 to -0.024 ns. Run D missed it (func -6.28 ns, 46.5%), run E too (-6.00 ns, 48.9%, tool's figures). Run F's layout, drc and logic are not yet judged |
+| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by run F (sign-off's timing group): func -11.75 to -4.88 ns (58.5%), WNS -0.285 to -0.211 ns; div -1.20 to -0.05 ns (96%), WNS -0.250 to -0.024 ns. Run D missed it (func -6.28 ns, 46.5%), run E too (-6.00 ns, 48.9%, tool's figures) |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.27% | met: 0.43% (D, E), 0.45% (F) |
-| DRC within the noise of a no-edit rerun | not judged in CI | met for run D: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero). Run D failed sign-off's antenna check on 2 nets; run F's reroute left no antenna net by the tool's check, not yet judged by sign-off |
-| logic unchanged | not judged in CI | met: equiv and frozen pass on run D |
+| DRC within the noise of a no-edit rerun | not judged in CI | met for run F: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero), and the layout group passes, antenna included. Run D had 0 drc markers but failed sign-off's antenna check on 2 nets |
+| logic unchanged | not judged in CI | met: equiv and frozen pass on runs D and F, structure too |
 | run time under an hour | met: 445 s for one round | met: 2,828 s (D), 3,006 s (E), 3,179 s (F) for one round on a shared machine; round 2 is skipped to stay within the hour |
-| replay gives the same result | met: run and replay agree | met for run D: run and replay agree |
+| replay gives the same result | met: run and replay agree | met for runs D and F: run and replay agree |
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| Output-port buffers' upsizes refused at full size | in runs D to F the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) were refused: every size tried left the slow-corner misses in place and showed a new fast-corner slew miss at the port. In a fresh view server on the same start, the same upsize (in place, or moved one row with the tool's estimates of both nets) gives 0.55 ns (slow) and 0.19 ns (fast) at the port and no miss in any view, so the refusal comes from the run's servers; a debug run showed the net's capacitance and reduced models before the trial equal to a fresh server's, and the upsize still took the port from 1.08 to 2.0 ns; root cause not found |
+| Output-port buffers' upsizes refused at full size (runs D to F) | the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) shifted along their row when upsized, and a shifted cell's nets were estimated afresh: around the SRAM row on the obstacle grid and then stretched again by the extraction's detour ratio, 375 fF and 2.6 kilohm against 171 fF and 304 ohm extracted, so every size showed a worse port slew. Commit 82d1d08 keeps the extraction for a cell shifted along its row and measures the detour against the tree the estimate lays; its full-size run is in `runs/pktbuf-eco-3.md` |
 | A second round does not fit the hour at full size | round 1 takes about 46 minutes (setup repair 20, reroute 17 with the antenna repair's second detailed route), so the tool skips round 2, and misses that show only at the round's extraction (one SRAM read output at 66 fF against 64 fF, one hold endpoint 78 fs short in run D) stay |
-| Antenna repair needed repeats | one antenna repair after the reroute left 2 of 16 nets in run D, which sign-off's layout group failed; the repair now repeats (run F: 0 of 16 left by the tool's check), not yet confirmed by sign-off |
 | Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B) |
 | `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |
 | Estimates of a cell moved by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |

@@ -248,9 +248,21 @@ the time cap as at the start.
 
 ## Run F (tool at commit bfd411e)
 
-Run F adds the repeated antenna repair to run E. It ran on a machine shared with run D's drc and a debug run,
-and only sign-off's timing group was run on it before landing. Sign-off's figures equal the tool's after its
-extraction (func -0.211 / -4.877 ns, 58 endpoints; div -0.024 / -0.048 ns; hold 1 at -2.6 ps; slew 6).
+Run F adds the repeated antenna repair to run E. It ran on a machine shared with run D's drc and a debug run.
+Sign-off's timing group gave figures equal to the tool's after its extraction (func -0.211 / -4.877 ns, 58
+endpoints; div -0.024 / -0.048 ns; hold 1 at -2.6 ps; slew 6). After that stop, the result went through the flow's
+final report and GDS (`make eco-layout ECO=eco-f`) and was judged group by group, each in its own folder, then
+replayed:
+
+| check | result |
+|---|---|
+| layout (placement, antenna, grid, routing, macros, power, ir) | all 7 pass (antenna 1 of 1: the repeated repair holds at sign-off) |
+| drc | pass, 0 markers (862 KLayout rules, 2,459 s on 6 cores; density not checked) |
+| structure | pass, 7 of 7 |
+| equiv, frozen (against the start's netlist) | pass, 6 of 6 and 3 of 3 |
+| replay (`make replay-check ECO=eco-f`, tool code of bfd411e) | run and replay agree (replay routed in 1,103 s with 0 markers) |
+
+Placement after the run: `pktbuf-full-eco-f-placement.png`.
 
 | figure | run E | run F |
 |---|---|---|
@@ -271,4 +283,14 @@ trials that fit depends on the machine's load, so the figure is not reproducible
 The port-buffer refusals were traced further in a debug run that stopped after the electrical step: before each
 trial the net `out_data[17]` held the same capacitance (171 fF) and reduced models as in a fresh server, yet the
 in-place upsize of `output3008` to buf_2 moved the driver's slew only from 1.08 to 1.01 ns and the port's from
-1.08 to 2.0 ns, where a fresh server gives 0.55 ns at both. The cause is still open.
+1.08 to 2.0 ns, where a fresh server gives 0.55 ns at both.
+
+Cause, found in a second debug run (stopped at the third trial on `output3008`, querying the slow view inside the
+trial): the upsize did not stay in place. With no free site beside the cell's far side, it shifted left by the
+extra width, and a shifted cell was handled as a moved one, so its nets got fresh estimates. The estimate of
+`out_data[17]` went around the SRAM row on the obstacle grid and was then stretched again by the detour ratio
+(extracted wire capacitance over the straight Steiner length, capped at 4): 375 fF and a pi resistance of
+2.6 kilohm (Elmore 952 ps to the port) against the extraction's 171 fF and 304 ohm (56 ps). The fresh-server probe
+had estimated without the obstacle grid, which is why it saw no miss. The same double stretch applies to every
+estimate made on the grid next to a macro, setup repair's too, and may explain the hold endpoint that missed by
+2.6 ps at an SRAM input beside a kept delay cell. Fixed in commit 82d1d08 (run G).
