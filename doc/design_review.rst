@@ -3,7 +3,7 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C12. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C13. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -184,3 +184,13 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - The antenna repair and detailed route repeat while the check fails, three times at most, 10% below the
        limit.
      - ``tests/unit/test_route_antenna.py``; the next full-size run's layout group
+   * - C13
+     - Found in the full-size runs D to F: output-port buffers that shifted along their row when upsized got
+       fresh estimates of their nets, laid around an SRAM row on the obstacle grid and then stretched again by
+       the extraction's detour ratio, which was measured against the straight Steiner length (375 fF and
+       2.6 kilohm for 171 fF and 304 ohm extracted). Every upsize looked worse than none, and six slow-corner
+       slew misses stayed.
+     - serious
+     - A cell that stays in place or shifts along its row keeps its nets' extracted parasitics; a detour ratio
+       is measured against the same tree that the estimate lays.
+     - ``tests/unit/test_estimate_detour.py``; the next full-size run's slew count
