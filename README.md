@@ -51,33 +51,34 @@ Full-size runs are make targets outside CI:
 
 The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on a new
 machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
-to F on it (`runs/pktbuf-eco-3.md`). Run D (tool at commit 95c3e70) was judged by sign-off's timing, layout,
-structure, drc, equiv and frozen groups and replayed. Runs E (2bd56b1) and F (bfd411e) carry the fixes that run D's
-logs and sign-off called for. Run F was judged by sign-off's timing, layout, structure, drc, equiv and frozen groups
-and replayed (commit 32ad7ba and after); run E's figures are the tool's own and it was neither judged nor replayed. The reduced figures come
-from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
+to G on it (`runs/pktbuf-eco-3.md`). Runs D (tool at commit 95c3e70), F (bfd411e) and G (82d1d08) were judged by
+sign-off's timing, layout, structure, drc, equiv and frozen groups, each in a fresh process, and replayed; run E
+(2bd56b1) has the tool's own figures only. The figures of run G below come from commit 9ee5b97's record. The reduced
+figures come from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 6, capacitance 9 to 1 (D) and 0 (E, F). Left: three `out_data` port buffers whose upsizes the run's servers refuse (known issues) |
-| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 1 (D, -78 fs), 0 and 0 (E), 0 and 1 (F, -2.6 ps); the last misses show only at the round's extraction |
-| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by run F (sign-off's timing group): func -11.75 to -4.88 ns (58.5%), WNS -0.285 to -0.211 ns; div -1.20 to -0.05 ns (96%), WNS -0.250 to -0.024 ns. Run D missed it (func -6.28 ns, 46.5%), run E too (-6.00 ns, 48.9%, tool's figures) |
+| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 1 and capacitance 9 to 1 (run G; run F 6 and 0). Both misses (1.013 ns against 1.0 at a buffer input, 66.3 fF against 64 at an SRAM read output) show only at the extraction after the round, with no time left for a second |
+| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 2 (run G, -9.6 and -3.0 ps; run F 0 and 1). Both are SRAM data inputs whose shared buffer lost load when the bank's other SRAM got delay cells; hold trials accept untargeted endpoints down to 0 ns (known issues). Sign-off's typical corner, which the four views leave out, shows one of them at -7.1 ps |
+| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by runs F and G (sign-off's timing group): func -11.75 to -4.89 ns (58.4%, run G), WNS -0.285 to -0.210 ns; div -1.20 to -0.013 ns, WNS -0.250 to -0.007 ns. Runs D (46.5%) and E (48.9%) missed it |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
-| cell area growth at most 3% | met: 0.27% | met: 0.43% (D, E), 0.45% (F) |
-| DRC within the noise of a no-edit rerun | not judged in CI | met for run F: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero), and the layout group passes, antenna included. Run D had 0 drc markers but failed sign-off's antenna check on 2 nets |
-| logic unchanged | not judged in CI | met: equiv and frozen pass on runs D and F, structure too |
-| run time under an hour | met: 445 s for one round | met: 2,828 s (D), 3,006 s (E), 3,179 s (F) for one round on a shared machine; round 2 is skipped to stay within the hour |
-| replay gives the same result | met: run and replay agree | met for runs D and F: run and replay agree |
+| cell area growth at most 3% | met: 0.27% | met: 0.45% (runs F and G) |
+| DRC within the noise of a no-edit rerun | not judged in CI | met for runs F and G: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero), and the layout group passes, antenna included. Run D had 0 drc markers but failed sign-off's antenna check on 2 nets |
+| logic unchanged | not judged in CI | met: equiv, frozen and structure pass on runs D, F and G |
+| run time under an hour | met: 445 s for one round | met: 2,952 s for one round (run G, idle machine; 3,179 s for run F on a shared one); round 2 is skipped to stay within the hour |
+| replay gives the same result | met: run and replay agree | met for runs D, F and G: run and replay agree |
 
 ## Known issues
 
 | issue | reason |
 |---|---|
 | Output-port buffers' upsizes refused at full size (runs D to F) | the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) shifted along their row when upsized, and a shifted cell's nets were estimated afresh: around the SRAM row on the obstacle grid and then stretched again by the extraction's detour ratio, 375 fF and 2.6 kilohm against 171 fF and 304 ohm extracted, so every size showed a worse port slew. Commit 82d1d08 keeps the extraction for a cell shifted along its row and measures the detour against the tree the estimate lays; its full-size run is in `runs/pktbuf-eco-3.md` |
-| A second round does not fit the hour at full size | round 1 takes about 46 minutes (setup repair 20, reroute 17 with the antenna repair's second detailed route), so the tool skips round 2, and misses that show only at the round's extraction (one SRAM read output at 66 fF against 64 fF, one hold endpoint 78 fs short in run D) stay |
-| Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B) |
+| A second round does not fit the hour at full size | round 1 takes about 48 minutes (setup repair 20, reroute 24 with the antenna repair's repeats), so the tool skips round 2, and misses that show only at the round's extraction stay (run G: one slew, one capacitance and two hold misses, each under 10 ps or 4%) |
+| Hold and electrical trials let untargeted hold endpoints fall to 0 ns | only setup moves keep the 30 ps hold limit. A delay cell at one SRAM's data input unloads the buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time (faster slew); an endpoint that starts between 0 and 30 ps is taken to the edge of the estimates' error and misses at the extraction (runs F and G) |
+| Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; in run G one hold endpoint misses at the typical corner (-7.1 ps) as well as at the fast one |
+| Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B, and 87 s in run G once the port buffers' upsizes stood) |
 | `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |
-| Estimates of a cell moved by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |
+| Estimates of a cell moved whole by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |
 | The no-edit rerun reproduces the start exactly | with OR_SEED = 2 the detailed router went through the same passes to the same wire length, so the DRC noise measured is zero and the bar allows no new marker |
 | Room search ignores the measured wire use | the congestion map feeds the global router only; the placer of new cells still counts only channels between macros as crowded |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |

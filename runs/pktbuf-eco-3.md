@@ -294,3 +294,50 @@ extra width, and a shifted cell was handled as a moved one, so its nets got fres
 had estimated without the obstacle grid, which is why it saw no miss. The same double stretch applies to every
 estimate made on the grid next to a macro, setup repair's too, and may explain the hold endpoint that missed by
 2.6 ps at an SRAM input beside a kept delay cell. Fixed in commit 82d1d08 (run G).
+
+## Run G (tool at commit 82d1d08)
+
+Run G is run F's tool with the estimate fix above: a resized cell that shifts along its row keeps its nets'
+extracted parasitics, and a detour ratio is measured against the tree that the estimate lays. It ran
+(`make eco CONFIG=full ECO=eco-g`) on an otherwise idle machine, then through `make eco-layout` and sign-off's
+timing, layout, structure, drc, equiv and frozen groups, each in its own folder, and the replay check.
+
+| figure | start | run F | run G |
+|---|---|---|---|
+| run time (s) | | 3,179 | 2,952 |
+| electrical / hold / setup repair (s) | | 346 / 48 / 1,202 | 87 / 44 / 1,204 |
+| reroute (s) | | 1,395 | 1,463 |
+| max slew (slow, both modes) | 77 | 6 | 1 (`place18021/A`, 1.013 ns against 1.0) |
+| max capacitance (slow, both modes) | 9 | 0 | 1 (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[19]`, 66.3 fF against 64) |
+| hold endpoints (fast, both modes) | 94 | 1 (-2.6 ps) | 2 (-9.6 and -3.0 ps, SRAM data inputs) |
+| func_slow setup WNS / TNS (ns) | -0.285 / -11.751 | -0.211 / -4.877 | -0.210 / -4.886 (58.4%) |
+| div_slow setup WNS / TNS (ns) | -0.250 / -1.202 | -0.024 / -0.048 | -0.007 / -0.013 |
+| cell area | | +0.45% | +0.45% |
+
+Sign-off's timing group gave the same figures as the tool's extraction after the round. All three port buffers'
+upsizes were kept (two moved whole to free sites with estimates; `output3008` in place or shifted along its row, its nets' extraction kept), and electrical
+repair took 87 s against 346, since failing batches no longer had to be halved down to the port buffers.
+
+| check | result |
+|---|---|
+| layout (placement, antenna, grid, routing, macros, power, ir) | all 7 pass |
+| drc | pass, 0 markers (2,926 s on 6 cores; density not checked) |
+| structure | pass, 7 of 7 |
+| equiv, frozen (against the start's netlist) | pass |
+| replay (`make replay-check ECO=eco-g`) | run and replay agree (replay routed in 1,730 s with 0 markers) |
+| timing | fails: the slew, capacitance and hold misses above; also one hold endpoint at the typical corner (-7.1 ps, the same SRAM input), a corner that the tool's four views do not include |
+
+Every miss left was met by the round's estimates and shows only at the extraction after the round; round 2 would
+have needed about 2,887 s with 649 s left, so it was not started.
+
+The worst hold miss was traced in fresh OpenSTA sessions on the start and on run G at the fast corner
+(`u_port[3].u_core.u_data_bank[0].u_sram/A_DIN[30]`): +9.7 ps at the start and -9.6 ps after the run. Its driver
+`place18694` (buf_4) also drives the same bit of the other SRAM of the bank, which was 65 ps short of hold and got
+two delay cells at its pin. The net then carried 85 fF in place of 107 fF, so the arrival came 9.5 ps earlier and the
+SRAM's hold time, which grows as the input slew falls, 9.4 ps later. Hold and electrical trials accept an
+untargeted endpoint down to 0 ns, while only setup moves keep the 30 ps limit; an endpoint that starts inside the
+estimate's error is left there. Run F's miss had the same form (`place17998`, a bank's two SRAMs on one buffer).
+Not yet fixed: the next step is to hold untargeted endpoints of hold trials to the same limit, with the endpoint
+given a companion fix in the same transaction as electrical trials already do.
+
+Placement after the run: `pktbuf-full-eco-g-placement.png`.
