@@ -273,8 +273,10 @@ qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold sla
 delay cell that finds no free site within ``search_radius_um`` is looked for within three times that radius, since
 the longer wire only adds delay where it is wanted, and the acceptance rule still checks the slew at the endpoint.
 
-An electrical fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and the
-delay cells that the new miss needs, and both are judged together.
+An electrical or hold fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and
+the delay cells that the new miss needs, and both are judged together. A delay cell at one SRAM input unloads the
+buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time
+(its slew is faster), so the two inputs often need cells together.
 
 Setup repair
 ~~~~~~~~~~~~
@@ -293,7 +295,9 @@ Acceptance
 A fix is kept only when, in every view:
 
 * no touched or neighbouring pin gains a slew, capacitance or fanout violation
-* no endpoint falls below the hold target (unless the same transaction repairs it)
+* no endpoint that the transaction does not target falls below half the hold band, or, where it already lies
+  below that, by more than ``setup_noise_ns`` (unless the same transaction repairs it); this holds for electrical,
+  clock-net and hold fixes as for setup moves
 * setup WNS and setup TNS are each no worse than ``setup_noise_ns``
 * for a setup move, TNS improves in the view that asked for it
 

@@ -686,7 +686,7 @@ class RepairRun(Run):
             self.annotate(fixes)
             after = judge(pool, self.hold_limit, near)
             ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
-            if not ok and new_hold and purpose in ("electrical", "clock") \
+            if not ok and new_hold and purpose in ("electrical", "clock", "hold") \
                     and all(problem.startswith("hold") for problem in problems):
                 failures = [Failure(pin, min(after[name].hold.get(pin, math.inf) for name in after),
                                     min(after, key=lambda name: after[name].hold.get(pin, math.inf)), 0.0)
@@ -790,9 +790,11 @@ class RepairRun(Run):
         new_hold = set()
         targets = {key for fix in fixes for key in fix.violations}
         endpoints = {pin for fix in fixes for pin in fix.endpoints}
-        # Setup moves come after the hold repair, so they may not take an endpoint
-        # below the hold limit that the repair worked to.
-        floor = self.hold_limit if purpose == "setup" else 0.0
+        # No trial may take an endpoint that it does not target below the hold limit. With a floor of 0 for
+        # hold and electrical trials, a delay cell at one SRAM input unloaded the buffer shared with the next
+        # SRAM, whose input fell from +10 ps to the edge of the estimates' error and missed at the extraction
+        # (full pktbuf, runs F and G). Hold and electrical trials bring that endpoint's delay cells along.
+        floor = self.hold_limit
         slow = set(self.slow_view_names())
         for name in after:
             old, new = before[name], after[name]
