@@ -3,7 +3,7 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C13. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C14. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -194,3 +194,12 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - A cell that stays in place or shifts along its row keeps its nets' extracted parasitics; a detour ratio
        is measured against the same tree that the estimate lays.
      - ``tests/unit/test_estimate_detour.py``; the next full-size run's slew count
+   * - C14
+     - Found by sign-off's timing group on the full-size runs F and G: hold and electrical trials accepted an
+       untargeted hold endpoint down to 0 ns, against the acceptance rule. A delay cell at one SRAM input
+       unloaded the buffer shared with the bank's other SRAM, whose input (+10 ps at the start) then missed by
+       up to 10 ps at the extraction.
+     - serious
+     - Every trial holds untargeted endpoints above the hold limit; a hold fix that opens such a miss brings
+       its delay cells in the same transaction, as electrical fixes did.
+     - ``tests/unit/test_hold_floor.py``; the next full-size run's hold count
