@@ -195,11 +195,11 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        is measured against the same tree that the estimate lays.
      - ``tests/unit/test_estimate_detour.py``; the next full-size run's slew count
    * - C14
-     - Found by sign-off's timing group on the full-size runs F and G: hold and electrical trials accepted an
-       untargeted hold endpoint down to 0 ns, against the acceptance rule. A delay cell at one SRAM input
-       unloaded the buffer shared with the bank's other SRAM, whose input (+10 ps at the start) then missed by
-       up to 10 ps at the extraction.
-     - serious
+     - Found in reading the code against the acceptance rule while tracing sign-off's hold misses on the
+       full-size runs F and G: hold and electrical trials accepted an untargeted hold endpoint down to 0 ns,
+       below the hold limit.
+     - moderate
      - Every trial holds untargeted endpoints above the hold limit; a hold fix that opens such a miss brings
-       its delay cells in the same transaction, as electrical fixes did.
-     - ``tests/unit/test_hold_floor.py``; the next full-size run's hold count
+       its delay cells in the same transaction, as electrical fixes did. (The misses of runs F and G are not
+       caught by this; they stay open.)
+     - ``tests/unit/test_hold_floor.py``

@@ -790,10 +790,8 @@ class RepairRun(Run):
         new_hold = set()
         targets = {key for fix in fixes for key in fix.violations}
         endpoints = {pin for fix in fixes for pin in fix.endpoints}
-        # No trial may take an endpoint that it does not target below the hold limit. With a floor of 0 for
-        # hold and electrical trials, a delay cell at one SRAM input unloaded the buffer shared with the next
-        # SRAM, whose input fell from +10 ps to the edge of the estimates' error and missed at the extraction
-        # (full pktbuf, runs F and G). Hold and electrical trials bring that endpoint's delay cells along.
+        # No trial may take an endpoint that it does not target below the hold limit, as the acceptance rule
+        # says; hold and electrical trials bring that endpoint's delay cells along in the same transaction.
         floor = self.hold_limit
         slow = set(self.slow_view_names())
         for name in after:

@@ -159,8 +159,12 @@ def test_hold_near_zero_is_watched_but_not_a_violation():
     run = coordinator()
     # the judge lists endpoints below the run's hold limit, which lies above zero
     before = state(hold={"r5/D": 0.015})
-    ok, problems, opened = run.verdict(before, state(hold={"r5/D": 0.005}), [electrical_fix()], "electrical", None)
+    # within the noise below an endpoint that already lies under the limit is no new miss
+    ok, problems, opened = run.verdict(before, state(hold={"r5/D": 0.012}), [electrical_fix()], "electrical", None)
     assert opened == set()
+    # further down it is one: every kind of trial keeps the hold limit (Acceptance)
+    ok, problems, opened = run.verdict(before, state(hold={"r5/D": 0.005}), [electrical_fix()], "electrical", None)
+    assert opened == {"r5/D"}
     ok, problems, opened = run.verdict(before, state(hold={"r5/D": -0.001}), [electrical_fix()], "electrical", None)
     assert opened == {"r5/D"}
     fix = Fix(kind="hold", target="r5/D", endpoints=["r5/D"])
@@ -201,7 +205,7 @@ def test_setup_move_keeps_the_hold_limit():
     # a setup move that takes an endpoint from above 0.02 ns to 0.01 ns of hold slack is undone
     ok, problems, _ = run.verdict(state(), state(tns=-9.0, hold={"r5/D": 0.01}), [fix], "setup", "func_slow")
     assert not ok and any(problem.startswith("hold") for problem in problems)
-    # an electrical fix only may not open a miss, since the hold repair follows it
+    # an electrical fix keeps the same limit (Acceptance), and may bring the delay cells it needs
     _, problems, _ = run.verdict(state([("u1/A", "n1")]), state(hold={"r5/D": 0.01}), [electrical_fix()],
                                  "electrical", None)
-    assert not any(problem.startswith("hold") for problem in problems)
+    assert any(problem.startswith("hold") for problem in problems)

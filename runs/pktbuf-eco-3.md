@@ -334,10 +334,11 @@ The worst hold miss was traced in fresh OpenSTA sessions on the start and on run
 (`u_port[3].u_core.u_data_bank[0].u_sram/A_DIN[30]`): +9.7 ps at the start and -9.6 ps after the run. Its driver
 `place18694` (buf_4) also drives the same bit of the other SRAM of the bank, which was 65 ps short of hold and got
 two delay cells at its pin. The net then carried 85 fF in place of 107 fF, so the arrival came 9.5 ps earlier and the
-SRAM's hold time, which grows as the input slew falls, 9.4 ps later. Hold and electrical trials accept an
-untargeted endpoint down to 0 ns, while only setup moves keep the 30 ps limit; an endpoint that starts inside the
-estimate's error is left there. Run F's miss had the same form (`place17998`, a bank's two SRAMs on one buffer).
-Not yet fixed: the next step is to hold untargeted endpoints of hold trials to the same limit, with the endpoint
-given a companion fix in the same transaction as electrical trials already do.
+SRAM's hold time, which grows as the input slew falls, 9.4 ps later. The input lay within the 30 ps hold limit at
+the start (the tool's own extraction and timing give the same +9.7 ps), so it was a hold target, yet no fix of it
+was tried. The likely reading, not yet checked inside the run's servers: the estimate of the unloaded net keeps
+the old route's detour (99 fF of wire between the two SRAMs), so after the other SRAM's fix the tool saw its slack
+above the limit, and the reroute then laid 79 fF. Run F's miss
+had the same form (`place17998`, a bank's two SRAMs on one buffer). Not yet fixed.
 
 Placement after the run: `pktbuf-full-eco-g-placement.png`.
