@@ -51,9 +51,9 @@ Full-size runs are make targets outside CI:
 
 The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on a new
 machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
-to G on it (`runs/pktbuf-eco-3.md`). Runs D (tool at commit 95c3e70), F (bfd411e) and G (82d1d08) were judged by
-sign-off's timing, layout, structure, drc, equiv and frozen groups, each in a fresh process, and replayed; run E
-(2bd56b1) has the tool's own figures only. The figures of run G below come from commit 9ee5b97's record. The reduced
+to H on it (`runs/pktbuf-eco-3.md`). Runs D (tool at commit 95c3e70), F (bfd411e) and G (82d1d08) were judged by
+sign-off's timing, layout, structure, drc, equiv and frozen groups, each in a fresh process, and replayed; runs E
+(2bd56b1) and H (386bb8e) have the tool's own figures only. The figures of run G below come from commit 9ee5b97's record. The reduced
 figures come from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
@@ -74,7 +74,7 @@ figures come from the CI run at commit e99b247 (one round, sign-off's timing gro
 |---|---|
 | Output-port buffers' upsizes refused at full size (runs D to F) | the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) shifted along their row when upsized, and a shifted cell's nets were estimated afresh: around the SRAM row on the obstacle grid and then stretched again by the extraction's detour ratio, 375 fF and 2.6 kilohm against 171 fF and 304 ohm extracted, so every size showed a worse port slew. Commit 82d1d08 keeps the extraction for a cell shifted along its row and measures the detour against the tree the estimate lays; its full-size run is in `runs/pktbuf-eco-3.md` |
 | A second round does not fit the hour at full size | round 1 takes about 48 minutes (setup repair 20, reroute 24 with the antenna repair's repeats), so the tool skips round 2, and misses that show only at the round's extraction stay (run G: one slew, one capacitance and two hold misses, each under 10 ps or 4%) |
-| Hold misses at SRAM inputs after the extraction (runs F and G) | a delay cell at one SRAM's data input unloads the buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time (faster slew). In run G that input was +9.7 ps at the start, within the hold limit and so a target, and no fix of it was tried; the likely reading (not yet checked inside the run's servers) is that the estimate of the unloaded net, stretched by the old route's detour (99 fF of wire), put it above the limit, and the reroute laid 79 fF: -9.6 ps at the extraction. The estimate of a net whose loads change keeps the old route's detour; not yet fixed. Commit 386bb8e also holds electrical and hold trials to the hold limit, as the acceptance rule says, which does not catch this case |
+| Hold misses at SRAM inputs after the extraction (runs F and G) | a delay cell at one SRAM's data input unloads the buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time (faster slew). In run G that input was +9.7 ps at the start, within the hold limit and so a target, and no fix of it was tried; the likely reading (not yet checked inside the run's servers) is that the estimate of the unloaded net, stretched by the old route's detour (99 fF of wire), put it above the limit, and the reroute laid 79 fF: -9.6 ps at the extraction. The estimate of a net whose loads change keeps the old route's detour; not yet fixed. Commit 386bb8e also holds electrical and hold trials to the hold limit, as the acceptance rule says, which does not catch this case: run H (tool's figures) left the same two inputs at -9.6 and -3.0 ps |
 | Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; in run G one hold endpoint misses at the typical corner (-7.1 ps) as well as at the fast one |
 | Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B, and 87 s in run G once the port buffers' upsizes stood) |
 | `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |

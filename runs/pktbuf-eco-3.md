@@ -342,3 +342,22 @@ above the limit, and the reroute then laid 79 fF. Run F's miss
 had the same form (`place17998`, a bank's two SRAMs on one buffer). Not yet fixed.
 
 Placement after the run: `pktbuf-full-eco-g-placement.png`.
+
+## Run H (tool at commit 386bb8e)
+
+Run H adds to run G the hold limit for every kind of trial (design review C14). It ran while CI ran on the same
+machine, and has the tool's own figures only: it was neither judged by sign-off nor replayed before landing.
+
+| figure | run G | run H |
+|---|---|---|
+| run time (s) | 2,952 | 2,987 |
+| electrical / hold / setup repair (s) | 87 / 44 / 1,204 | 113 / 45 / 1,203 |
+| max slew / max capacitance (slow) | 1 / 1 | 1 / 2 (a second SRAM read output, 68.4 fF against 64) |
+| hold endpoints (fast) | 2 (-9.6, -3.0 ps) | the same 2 (-9.6, -3.0 ps) |
+| func_slow setup WNS / TNS (ns) | -0.210 / -4.886 | -0.210 / -4.81 |
+| div_slow setup WNS / TNS (ns) | -0.007 / -0.013 | -0.029 / -0.07 |
+| cell area | +0.45% | +0.46% |
+
+One electrical fix took a companion delay cell under the new rule. The two SRAM inputs missed hold again, as the
+reading above expected: no trial showed them falling, so the rule had nothing to catch. Every miss left shows only
+at the extraction after the round.
