@@ -29,9 +29,9 @@ side by side: the unit tests, the testbench of the reduced pktbuf and the reduce
 then the tool on the reduced block for one round, sign-off's timing group on the start, the integration tests that
 need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
 the integration tests of the tool's run, with a per-view comparison of the two sign-off runs at the end. A
-clean-checkout run with an empty HOME on a fresh machine passed at commit e99b247 in 21 min 56 s, while the full
-start was being built on the same machine: 7 minutes for the first stage (the reduced flow), 10 for the second
-(the integration tests; the tool's round took 445 s) and 5.5 for the third (the replay, 286 s).
+clean-checkout run with an empty HOME passed at commit 2a97db1 in 19 min 17 s, beside a full-size tool run on the
+same machine (at e99b247, on a fresh machine: 21 min 56 s; 7 minutes for the reduced flow, 10 for the integration
+tests with the tool's round at 445 s, 5.5 for the replay).
 
 Full-size runs are make targets outside CI:
 
@@ -53,7 +53,7 @@ The full figures come from the third full start (commit 81de130, `runs/pktbuf-ba
 machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
 to H on it (`runs/pktbuf-eco-3.md`). Runs D (tool at commit 95c3e70), F (bfd411e) and G (82d1d08) were judged by
 sign-off's timing, layout, structure, drc, equiv and frozen groups, each in a fresh process, and replayed; runs E
-(2bd56b1) and H (386bb8e) have the tool's own figures only. The figures of run G below come from commit 9ee5b97's record. The reduced
+(2bd56b1) and H (386bb8e) have the tool's own figures only. The figures of run G below come from its record, committed in 129dafc. The reduced
 figures come from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
