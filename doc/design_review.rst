@@ -3,7 +3,7 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C14. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C16. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -203,3 +203,21 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        its delay cells in the same transaction, as electrical fixes did. (The misses of runs F and G are not
        caught by this; they stay open.)
      - ``tests/unit/test_hold_floor.py``
+   * - C15
+     - Found in the full-size runs G and H: a slew miss at a buffer input (1.013 ns against 1.0) and load misses
+       at SRAM read outputs (66.3 and 68.4 fF against 64) showed only at the extraction after the round. The
+       acceptance rule asked only for no new violation, so a trial could take a pin on an estimated net to just
+       under its limit, within the estimates' error of it.
+     - serious
+     - No trial may take a pin on a net that it changes above the slew or capacitance guard times its limit, where
+       the pin lay lower before; pins that hold and setup fixes add are held to the same guard.
+     - ``tests/unit/test_loading_guard.py``; the next full-size run's slew and capacitance counts
+   * - C16
+     - Found in the full-size runs F to H: an SRAM data input within the hold band at the start (+9.7 ps), whose
+       buffer also drove the same bit of the bank's other SRAM, was left untried once that SRAM's input got delay
+       cells, and came out at -9.6 ps after the reroute.
+     - serious
+     - An endpoint on a net that a kept fix of the round changed, and not aimed at by a kept hold fix, is worked
+       on while the lowest hold slack that the round has seen of it lies below the hold band, planned from that
+       slack.
+     - ``tests/unit/test_hold_disturbed.py``; the next full-size run's hold count

@@ -273,6 +273,13 @@ qualifies, the endpoint is reported as ``hold_setup_conflict`` with its hold sla
 delay cell that finds no free site within ``search_radius_um`` is looked for within three times that radius, since
 the longer wire only adds delay where it is wanted, and the acceptance rule still checks the slew at the endpoint.
 
+Besides the endpoints below half the hold band, each pass works on the endpoints disturbed by the round: an
+endpoint that is a load of a net that a fix kept earlier in the round has changed, that no kept hold fix of the
+round aimed at, and whose hold slack has lain below the hold band at any time in the round. Such a net is routed
+again after the round, so the estimate that the round times it with may miss the extraction either way. A disturbed
+endpoint is planned at the lowest hold slack that the round has seen of it, at the start of the round or after
+any pass, and not at its present estimate, so that its cells do not depend on that estimate.
+
 An electrical or hold fix that opens a hold miss is not simply dropped: the same transaction may hold the fix and
 the delay cells that the new miss needs, and both are judged together. A delay cell at one SRAM input unloads the
 buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time
@@ -300,6 +307,11 @@ A fix is kept only when, in every view:
   clock-net and hold fixes as for setup moves
 * setup WNS and setup TNS are each no worse than ``setup_noise_ns``
 * for a setup move, TNS improves in the view that asked for it
+* on every net that the transaction changes (whose parasitics are estimates until the reroute, or kept from the
+  extraction for a cell resized in place), no pin ends above the slew or capacitance guard times its limit where
+  it lay lower before; a pin that was already above it may grow by 0.5% at most. Pins that the transaction adds
+  are held to the same guard in hold and setup fixes, and left to the planner's bounds in electrical and
+  clock-net fixes, whose trees are planned within the guard
 
 Electrical, clock-net and hold fixes are needed for sign-off, and setup TNS is a figure to improve, so these
 fixes may spend slow-view setup TNS where setup moves may not: a transaction of N such fixes may lose up to

@@ -15,7 +15,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import liberty
-from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_word
+from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_list, tcl_word
 from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
 from .estimate import estimate_gap, fit_wire
 from .extract import ExtractionError, extract_config
@@ -51,6 +51,8 @@ TNS_SPEND_PER_ROUND = 0.10
 SPENDING = ("electrical", "clock", "hold")
 # least gain that counts as progress (ns)
 IMPROVEMENT_NS = 1e-4
+# A pin on a net that a trial changes may grow by this share of its slew or load without counting as grown.
+GUARD_GROWTH = 0.005
 # physical-only classes that the area budget leaves out; antenna diodes are counted
 UNCOUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "PAD", "COVER", "RING")
 
@@ -453,6 +455,11 @@ class RepairRun(Run):
         self.changes = ChangeList(self.out / "changes.tcl", self.sha)
         self.rounds: list[RoundResult] = []
         self.kept_estimates: dict = {}
+        # a round's changed nets by database name, the endpoints of its kept hold fixes, and the lowest hold
+        # slack that it saw of each endpoint in the guard band, with the view
+        self.kept_db_nets: set[str] = set()
+        self.hold_targeted: set[str] = set()
+        self.hold_low: dict[str, tuple[float, str]] = {}
         self.state: dict = {}
         self.cells_by_round: dict[int, dict] = {}
         self.used_by_round: dict[int, dict] = {}
@@ -543,6 +550,9 @@ class RepairRun(Run):
         self.context = context
         self.kept_estimates = {}
         self.kept_nets = set()
+        self.kept_db_nets = set()
+        self.hold_targeted = set()
+        self.hold_low = {}
         self.state = self.rounds[-1].state
         steps["prepare"] = clock.monotonic() - began
         _say(f"round {number}: wire fit {context.wire_detail}")
@@ -568,6 +578,8 @@ class RepairRun(Run):
         (self.out / f"round{number}").mkdir(parents=True, exist_ok=True)
         (self.out / f"round{number}" / "decisions.log").write_text("")
         self.changes.round_begin(number)
+        # the lowest hold slack of every endpoint in the guard band before any edit of the round
+        self.observe_hold_band()
         repairs = [("electrical", self.electrical_step), ("hold", self.hold_step)]
         if not last:
             repairs.append(("setup", self.setup_step))
@@ -677,8 +689,12 @@ class RepairRun(Run):
         pool = self.context.pool
         before = self.state
         companions: list[Fix] = []
+        companion_nets: list[str] = []
+        companion_before: dict = {}
         # pins near their limits matter only to electrical fixes, and cost time to list
         near = self.near if purpose in ("electrical", "clock") else None
+        watched = list(dict.fromkeys(net for fix in fixes for net in fix.nets))
+        loading_before = self.loading(watched)
         pool.begin()
         try:
             for fix in fixes:
@@ -695,6 +711,9 @@ class RepairRun(Run):
                     failure.need = self.context.guard.hold_ns - failure.slack
                 companions, conflicts = self.hold.plan(failures)
                 if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left():
+                    # the companions' nets as they stand before the companions go in
+                    companion_nets = list(dict.fromkeys(net for fix in companions for net in fix.nets))
+                    companion_before = self.loading([net for net in companion_nets if net not in watched])
                     for fix in companions:
                         self.apply(fix)
                     self.annotate(companions)
@@ -702,6 +721,13 @@ class RepairRun(Run):
                     ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
                 elif conflicts:
                     problems.append(f"hold cells for the opened misses: {conflicts[0].detail}")
+            if ok:
+                problems = self.guard_problems(loading_before, self.loading(watched), purpose)
+                if companions:
+                    # companions are hold fixes, whose own pins keep the guard too
+                    problems += self.guard_problems({**companion_before, **loading_before},
+                                                    self.loading(companion_nets), "hold")
+                ok = not problems
         except CommandError as error:
             ok, problems = False, [f"refused: {str(error).splitlines()[0]}"]
         self.log_decision(fixes, companions, ok, problems)
@@ -782,7 +808,49 @@ class RepairRun(Run):
         for estimate in fix.estimates:
             self.kept_estimates[estimate.net] = estimate
         self.kept_nets.update(sta_name(net) for net in fix.nets)
+        self.kept_db_nets.update(fix.nets)
+        if fix.kind == "hold":
+            self.hold_targeted.update(fix.endpoints)
         self.round_fixes.append(fix)
+
+    def loading(self, nets: list[str]) -> dict[tuple[str, str, str], dict]:
+        """Slew and load of every pin on nets against its limit, keyed (view, kind, pin)."""
+        if not nets:
+            return {}
+        results = self.context.pool.call_all(f"isonzo::nets_loading {tcl_list(nets)}")
+        return {(view, item["kind"], item["pin"]): item for view, items in results.items() for item in items}
+
+    def guard_problems(self, before: dict, after: dict, purpose: str) -> list[str]:
+        """The guard on the nets that a trial changes. Their parasitics are the round's estimates until the
+        reroute, so a pin there may not end above the guard fraction of its slew or load limit where it was
+        below it or lower before. Pins that the trial brings are left to the planner's own bounds in electrical
+        and clock trials; in the others they keep the guard as well. On the full pktbuf, trials that took a
+        pin to within 4% of its limit left a slew miss at a buffer input (1.013 ns against 1.0) and load
+        misses at SRAM read outputs (66.3 and 68.4 fF against 64) at the extraction after the round."""
+        if not after:
+            return []
+        guard = self.context.guard
+        fraction = {"max_slew": guard.slew_fraction, "max_capacitance": guard.capacitance_fraction}
+        problems = []
+        for key in sorted(after):
+            record = after[key]
+            view, kind, pin = key
+            value, limit = record.get("value"), record.get("limit")
+            if value is None or limit is None or float(limit) <= 0 or kind not in fraction \
+                    or self.is_macro_pin(record):
+                continue
+            value, limit = float(value), float(limit)
+            if value <= fraction[kind] * limit:
+                continue
+            old = before.get(key)
+            if old is None or old.get("value") is None:
+                if purpose in ("electrical", "clock"):
+                    continue
+            elif float(old["value"]) > fraction[kind] * limit and value <= float(old["value"]) * (1.0 + GUARD_GROWTH):
+                continue
+            was = "new" if old is None or old.get("value") is None else f"{float(old['value']):.4g}"
+            problems.append(f"guard: {view} {kind} at {pin} {value:.4g} of {limit:.4g} (was {was})")
+        return problems
 
     def verdict(self, before, after, fixes, purpose, asking_view):
         noise = self.context.guard.setup_noise_ns
@@ -955,6 +1023,52 @@ class RepairRun(Run):
         """Hold slack of every endpoint below the run's hold limit, per view."""
         return {view: dict(figures.hold) for view, figures in self.state.items()}
 
+    def observe_hold_band(self) -> None:
+        """Keeps the lowest hold slack seen in the round of every endpoint below the guard band, with its view."""
+        band = self.context.guard.hold_ns
+        results = self.context.pool.call_all(f"isonzo::failing min {band!r}")
+        for view, items in results.items():
+            for item in items:
+                slack = float(item["slack"])
+                if item["pin"] not in self.hold_low or slack < self.hold_low[item["pin"]][0]:
+                    self.hold_low[item["pin"]] = (slack, view)
+
+    def disturbed_hold(self) -> dict[str, dict[str, float]]:
+        """Endpoints below the guard band on nets that kept fixes of the round changed, other than the
+        endpoints that kept hold fixes aimed at, each at the lowest hold slack seen in the round, per view.
+        Such a net is routed again, so its estimate may miss the extraction either way: on the full pktbuf an
+        SRAM input at +9.7 ps, whose buffer also drove the same bit of the bank's other SRAM, came out at
+        -9.6 ps once that SRAM's input got delay cells, and no fix of it was tried."""
+        self.observe_hold_band()
+        nets = sorted(self.kept_db_nets)
+        if not nets:
+            return {}
+        # every server holds the same netlist; asking all of them keeps the step's calls in one form
+        found = next(iter(self.context.pool.call_all(f"isonzo::net_pins {tcl_list(nets)}").values()))
+        loads = {name for items in found.values() for name, _x, _y in (items or [])[1:]}
+        disturbed: dict[str, dict[str, float]] = {}
+        for pin, (slack, view) in self.hold_low.items():
+            if pin in loads and pin not in self.hold_targeted:
+                disturbed.setdefault(view, {})[pin] = slack
+        return disturbed
+
+    def hold_candidates(self) -> dict[str, dict[str, float]]:
+        """The endpoints that the hold step works on: those below the hold limit now, and the disturbed
+        endpoints of disturbed_hold."""
+        merged = {view: dict(pins) for view, pins in self.near_hold().items()}
+        added = []
+        for view, pins in self.disturbed_hold().items():
+            into = merged.setdefault(view, {})
+            for pin, slack in pins.items():
+                if pin not in into:
+                    added.append(f"{pin} {slack:.4f} ({view})")
+                into[pin] = min(slack, into.get(pin, math.inf))
+        if added:
+            with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
+                stream.write(f"hold pass: {len(added)} disturbed endpoints at their lowest slack: "
+                             f"{'; '.join(sorted(added))}\n")
+        return merged
+
     def hold_step(self):
         """Passes over the failing endpoints. An endpoint whose kept cells fell short
         gets more in the next pass, and one whose fix was undone is planned again
@@ -973,7 +1087,7 @@ class RepairRun(Run):
                         self.remember(("endpoint", failure.pin), "not_converged",
                                       "the round's planning time ran out first")
                 return
-            failures = [failure for failure in self.hold.failures(self.near_hold()) if failure.pin not in final]
+            failures = [failure for failure in self.hold.failures(self.hold_candidates()) if failure.pin not in final]
             if not failures:
                 return
             fixes, conflicts = self.hold.plan(failures, undone)

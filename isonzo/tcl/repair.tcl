@@ -277,17 +277,21 @@ proc isonzo::signal_fanout {net_name} {
     return $count
 }
 
-isonzo::json_proc isonzo::electrical {} {
-    # The limits are looked up once a session, before the first check: this
-    # OpenSTA crashed when the fanout count was the first check that a session
-    # asked for. Each look-up walks every pin.
+# The limits are looked up once a session, before the first check: this
+# OpenSTA crashed when the fanout count was the first check that a session
+# asked for. Each look-up walks every pin.
+
+proc isonzo::read_limits {} {
     variable limits_read
-    if {![info exists limits_read]} {
-        sta::max_slew_check_limit
-        sta::max_capacitance_check_limit
-        sta::max_fanout_check_limit
-        set limits_read 1
-    }
+    if {[info exists limits_read]} return
+    sta::max_slew_check_limit
+    sta::max_capacitance_check_limit
+    sta::max_fanout_check_limit
+    set limits_read 1
+}
+
+isonzo::json_proc isonzo::electrical {} {
+    read_limits
     set found {}
     foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance max_fanout -max_fanout} {
         foreach line [split [check_report $flag] \n] {
@@ -428,36 +432,54 @@ isonzo::json_proc isonzo::wire_loads {names} {
     jobject {*}$fields
 }
 
+# Lines of a slew or load check report as {pin limit value}, in the timer's
+# names and units, for the given statuses
+
+proc isonzo::check_lines {flag statuses options} {
+    sta::redirect_string_begin
+    set failed [catch { report_check_types $flag {*}$options -digits 6 -no_line_splits } message]
+    set text [sta::redirect_string_end]
+    if {$failed} { error $message }
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit value slack status]} continue
+        if {$status ni $statuses} continue
+        lappend found [list $name $limit $value]
+    }
+    return $found
+}
+
+# One pin of a check as a JSON object, by database names and in ns or pF
+
+proc isonzo::check_record {kind pin limit value net extra} {
+    set master ""
+    if {![sta::Pin_is_top_level_port $pin]} {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term ne "NULL"} { set master [[[$term getInst] getMaster] getName] }
+    }
+    if {$kind eq "max_slew"} {
+        set limit [ui_ns $limit]
+        set value [ui_ns $value]
+    } else {
+        set limit [ui_pf $limit]
+        set value [ui_pf $value]
+    }
+    jobject kind [jstr $kind] pin [jstr [db_pin_name $pin]] net [jstr $net] master [jstr $master] \
+        value $value limit $limit {*}$extra
+}
+
 # Pins whose slew or load lies above a fraction of its limit without violating
 # it, worst first, within the count worst pins of each check
 
 proc isonzo::near_electrical {fraction count} {
     set found {}
     foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance} {
-        sta::redirect_string_begin
-        set failed [catch { report_check_types $flag -max_count $count -digits 6 -no_line_splits } message]
-        set text [sta::redirect_string_end]
-        if {$failed} { error $message }
-        foreach line [split $text \n] {
-            if {![regexp {^\s*(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+\(MET\)\s*$} $line -> name limit value]} continue
+        foreach item [check_lines $flag MET [list -max_count $count]] {
+            lassign $item name limit value
             if {$value <= $fraction * $limit} continue
             set pin [sta::find_pin $name]
             if {$pin eq "NULL"} continue
-            set net [db_net_name $pin]
-            set master ""
-            if {![sta::Pin_is_top_level_port $pin]} {
-                set term [sta::sta_to_db_pin $pin]
-                if {$term ne "NULL"} { set master [[[$term getInst] getMaster] getName] }
-            }
-            if {$kind eq "max_slew"} {
-                set limit [ui_ns $limit]
-                set value [ui_ns $value]
-            } else {
-                set limit [ui_pf $limit]
-                set value [ui_pf $value]
-            }
-            lappend found [jobject kind [jstr $kind] pin [jstr [db_pin_name $pin]] net [jstr $net] \
-                master [jstr $master] value $value limit $limit near true]
+            lappend found [check_record $kind $pin $limit $value [db_net_name $pin] {near true}]
         }
     }
     return $found
@@ -474,4 +496,26 @@ isonzo::json_proc isonzo::judge_near {hold_limit fraction {count 1000}} {
         set electrical "[string range $electrical 0 end-1][expr {$electrical eq {[]} ? {} : {,}}][join $near ,]\]"
     }
     jobject summary $summary electrical $electrical hold $hold
+}
+
+# Slew and load of every pin on some nets against its limit, by database names,
+# for the guard on the nets that a trial changes. Nets that the database lacks
+# are left out.
+
+isonzo::json_proc isonzo::nets_loading {names} {
+    read_limits
+    set block [block]
+    set found {}
+    foreach name $names {
+        if {[$block findNet $name] eq "NULL"} continue
+        foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance} {
+            foreach item [check_lines $flag {VIOLATED MET} [list -net $name -max_count 100000]] {
+                lassign $item pin_name limit value
+                set pin [sta::find_pin $pin_name]
+                if {$pin eq "NULL"} { error "no pin $pin_name in the timer, from the $kind check of $name" }
+                lappend found [check_record $kind $pin $limit $value $name {}]
+            }
+        }
+    }
+    jlist $found
 }

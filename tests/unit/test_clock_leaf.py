@@ -109,6 +109,11 @@ class ClockLeaf:
         pass
 
     def call_all(self, command, timeout=600):
+        # the guard on changed nets' loading and the hold band: nothing near a limit or disturbed here
+        if command.split()[0] in ("isonzo::nets_loading", "isonzo::failing"):
+            return {view: [] for view in VIEWS}
+        if command.split()[0] == "isonzo::net_pins":
+            return {view: {} for view in VIEWS}
         word = command.split()[0]
         if word in ("isonzo::judge", "isonzo::judge_near"):
             self.judged.append(self.watch())
@@ -337,6 +342,7 @@ def test_a_dont_touch_clock_net_keeps_that_reason():
 
 def repair_run(tmp_path, design):
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path

@@ -144,6 +144,11 @@ class TwoModes:
         pass
 
     def call_all(self, command, timeout=600):
+        # the guard on changed nets' loading and the hold band: nothing near a limit or disturbed here
+        if command.split()[0] in ("isonzo::nets_loading", "isonzo::failing"):
+            return {view: [] for view in VIEWS}
+        if command.split()[0] == "isonzo::net_pins":
+            return {view: {} for view in VIEWS}
         words = command.split()
         if words[0] in ("isonzo::judge", "isonzo::judge_near"):
             return {view: self.figures(view) for view in VIEWS}
@@ -292,6 +297,7 @@ def scripted(plans):
 def setup_run(tmp_path, design, plans, monkeypatch):
     monkeypatch.setattr(SetupRepair, "moves", scripted(plans))
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path
@@ -427,6 +433,7 @@ def rounds_run(tmp_path, design, plans, monkeypatch):
     monkeypatch.setattr(coordinator, "finish_round", rerouted)
     monkeypatch.setattr(coordinator, "estimate_gap", lambda estimates, wire, spefs: {})
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path

@@ -106,6 +106,11 @@ class Pool:
         self.current = []
 
     def call_all(self, command, timeout=600):
+        # the guard on changed nets' loading and the hold band: nothing near a limit or disturbed here
+        if command.split()[0] in ("isonzo::nets_loading", "isonzo::failing"):
+            return {view: [] for view in VIEWS}
+        if command.split()[0] == "isonzo::net_pins":
+            return {view: {} for view in VIEWS}
         if command.startswith("isonzo::net "):
             return self.net()
         if command.startswith("isonzo::judge"):
@@ -189,6 +194,7 @@ def test_port_load_is_never_moved():
 
 def repair_run(tmp_path, electrical):
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role=CORNER[name])) for name in VIEWS])

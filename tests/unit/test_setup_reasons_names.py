@@ -43,7 +43,7 @@ def round_run(tmp_path, monkeypatch, worked):
     run.used_by_round, run.cells_by_round, run.trees_by_round = {}, {}, {}
     run.budget, run.reserve = 100.0, 10.0
     run.changes = ChangeList(tmp_path / "changes.tcl", "0" * 64)
-    for step in ("electrical_step", "hold_step", "setup_step"):
+    for step in ("observe_hold_band", "electrical_step", "hold_step", "setup_step"):
         setattr(run, step, lambda: None)
 
     monkeypatch.setattr(coordinator, "Context",

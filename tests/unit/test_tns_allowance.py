@@ -38,6 +38,7 @@ def state(tns=None, wns=None, slew=(), hold=None):
 
 def coordinator(start_tns=START_TNS, spent=0.0):
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.context = SimpleNamespace(guard=Guard())
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
@@ -202,6 +203,11 @@ class FakePool:
         self.rollbacks += 1
 
     def call_all(self, command, timeout=600):
+        # the guard on changed nets' loading and the hold band: nothing near a limit or disturbed here
+        if command.split()[0] in ("isonzo::nets_loading", "isonzo::failing"):
+            return {view: [] for view in VIEWS}
+        if command.split()[0] == "isonzo::net_pins":
+            return {view: {} for view in VIEWS}
         if command.startswith("isonzo::judge"):
             views = self.states.pop(0)
             return {name: {"summary": view.summary, "electrical": list(view.electrical.values()),

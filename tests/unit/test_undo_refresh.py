@@ -52,6 +52,11 @@ class FakePool:
         self.rollbacks += 1
 
     def call_all(self, command, timeout=600):
+        # the guard on changed nets' loading and the hold band: nothing near a limit or disturbed here
+        if command.split()[0] in ("isonzo::nets_loading", "isonzo::failing"):
+            return {view: [] for view in VIEWS}
+        if command.split()[0] == "isonzo::net_pins":
+            return {view: {} for view in VIEWS}
         if command.startswith("isonzo::judge"):
             assert self.states, "judged more often than expected"
             self.judged += 1
@@ -66,6 +71,7 @@ class FakePool:
 
 def repair_run(tmp_path, start, states):
     run = RepairRun.__new__(RepairRun)
+    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
