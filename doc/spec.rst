@@ -309,9 +309,10 @@ A fix is kept only when, in every view:
 * for a setup move, TNS improves in the view that asked for it
 * on every net that the transaction changes (whose parasitics are estimates until the reroute, or kept from the
   extraction for a cell resized in place), no pin ends above the slew or capacitance guard times its limit where
-  it lay lower before; a pin that was already above it may grow by 0.5% at most. Pins that the transaction adds
-  are held to the same guard in hold and setup fixes, and left to the planner's bounds in electrical and
-  clock-net fixes, whose trees are planned within the guard
+  it lay lower before; a pin that was already above it may end at most 0.5% above the value at which the round
+  first saw it, however many trials touch it. Pins that the transaction adds are held to the same guard in hold
+  and setup fixes, and left to the planner's bounds in electrical and clock-net fixes, whose trees are planned
+  within the guard
 
 Electrical, clock-net and hold fixes are needed for sign-off, and setup TNS is a figure to improve, so these
 fixes may spend slow-view setup TNS where setup moves may not: a transaction of N such fixes may lose up to

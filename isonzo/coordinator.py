@@ -460,6 +460,7 @@ class RepairRun(Run):
         self.kept_db_nets: set[str] = set()
         self.hold_targeted: set[str] = set()
         self.hold_low: dict[str, tuple[float, str]] = {}
+        self.loading_seen: dict = {}
         self.state: dict = {}
         self.cells_by_round: dict[int, dict] = {}
         self.used_by_round: dict[int, dict] = {}
@@ -553,6 +554,7 @@ class RepairRun(Run):
         self.kept_db_nets = set()
         self.hold_targeted = set()
         self.hold_low = {}
+        self.loading_seen = {}
         self.state = self.rounds[-1].state
         steps["prepare"] = clock.monotonic() - began
         _say(f"round {number}: wire fit {context.wire_detail}")
@@ -694,7 +696,7 @@ class RepairRun(Run):
         # pins near their limits matter only to electrical fixes, and cost time to list
         near = self.near if purpose in ("electrical", "clock") else None
         watched = list(dict.fromkeys(net for fix in fixes for net in fix.nets))
-        loading_before = self.loading(watched)
+        loading_before = self.first_seen(self.loading(watched))
         pool.begin()
         try:
             for fix in fixes:
@@ -713,7 +715,9 @@ class RepairRun(Run):
                 if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left():
                     # the companions' nets as they stand before the companions go in
                     companion_nets = list(dict.fromkeys(net for fix in companions for net in fix.nets))
-                    companion_before = self.loading([net for net in companion_nets if net not in watched])
+                    # read inside the transaction, so not recorded as the round's first sight
+                    companion_before = self.first_seen(self.loading([net for net in companion_nets
+                                                                     if net not in watched]), record=False)
                     for fix in companions:
                         self.apply(fix)
                     self.annotate(companions)
@@ -819,6 +823,14 @@ class RepairRun(Run):
             return {}
         results = self.context.pool.call_all(f"isonzo::nets_loading {tcl_list(nets)}")
         return {(view, item["kind"], item["pin"]): item for view, items in results.items() for item in items}
+
+    def first_seen(self, loading: dict, record: bool = True) -> dict:
+        """Each pin's loading as the round first saw it, so that a pin above the guard cannot creep up by the
+        allowance in trial after trial."""
+        if record:
+            for key, item in loading.items():
+                self.loading_seen.setdefault(key, item)
+        return {key: self.loading_seen.get(key, item) for key, item in loading.items()}
 
     def guard_problems(self, before: dict, after: dict, purpose: str) -> list[str]:
         """The guard on the nets that a trial changes. Their parasitics are the round's estimates until the

@@ -11,7 +11,7 @@ VIEWS = ("func_slow", "func_fast", "div_slow", "div_fast")
 
 def bare_run(tmp_path, pool, planner):
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])

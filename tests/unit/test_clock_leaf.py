@@ -342,7 +342,7 @@ def test_a_dont_touch_clock_net_keeps_that_reason():
 
 def repair_run(tmp_path, design):
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path

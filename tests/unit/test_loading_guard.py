@@ -1,12 +1,14 @@
 """Slew and load of the pins on the nets that a transaction changes, held to the guard bands."""
 
+import time
 from dataclasses import dataclass, field
 from types import SimpleNamespace
 
 import pytest
 
-from isonzo.changes import insert_cell_line, tcl_list
-from isonzo.config import Guard
+from isonzo import coordinator
+from isonzo.changes import ChangeList, insert_cell_line, tcl_list
+from isonzo.config import Budget, Guard
 from isonzo.electrical import Fix
 
 from bare_run import bare_run
@@ -39,6 +41,10 @@ CAP_LIMIT = 0.3
 SRAM_READ = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SRAM_OUT = "u_pb.bank_4/A_DOUT[12]"
 SRAM_OUT_LIMIT = 0.064
+
+# the read-data buffer's input net, and a slew miss at another of its loads
+UPSTREAM = "u_pb.rd_d[7]"
+UPSTREAM_MISS = "u_pb.rd_par_7/A"
 
 
 def slew(pin, fraction, net=None, master="sg13g2_mux2_1", limit=SLEW_LIMIT):
@@ -92,14 +98,15 @@ class Edit:
 
 
 class Pool:
-    """Every view's loading of the pins on the nets asked about, a slew miss at MISS_PIN in the slow views and
-    fast hold slacks, all moved by the edits applied so far."""
+    """Every view's loading of the pins on the nets asked about, a slew miss in the slow views (at MISS_PIN
+    unless miss_at says otherwise) and fast hold slacks, all moved by the edits applied so far."""
 
-    def __init__(self, loading, edits, slacks=None, miss=False):
+    def __init__(self, loading, edits, slacks=None, miss=False, miss_at=(MISS_PIN, SHARED)):
         self.base = list(loading)
         self.edits = dict(edits)
         self.slacks = dict(slacks or {})
         self.miss = miss
+        self.miss_pin, self.miss_net = miss_at
         self.kept: list[str] = []
         self.current: list[str] = []
         self.commits: list[list[str]] = []
@@ -140,7 +147,7 @@ class Pool:
         for name in VIEWS:
             listed = [{"pin": pin, "slack": self.slack(pin)} for pin in self.slacks
                       if name in FAST and self.slack(pin) < limit]
-            electrical = [slew(MISS_PIN, 1.2, net=SHARED, master="sg13g2_mux2_1")] if miss and name not in FAST else []
+            electrical = [slew(self.miss_pin, 1.2, net=self.miss_net)] if miss and name not in FAST else []
             tns = (SLOW_TNS + (gain if name == "func_slow" else 0.0)) if name not in FAST else FAST_TNS
             summary = {"setup_wns": WNS, "setup_tns": tns, "max_slew": len(electrical), "max_capacitance": 0,
                        "max_fanout": 0, "hold_wns": min([0.0] + [item["slack"] for item in listed]),
@@ -157,6 +164,8 @@ class Pool:
             return {name: self.loading(name, set(nets)) for name in VIEWS}
         if word in ("isonzo::judge", "isonzo::judge_near"):
             return self.state(float(command.split()[1]))
+        if word == "isonzo::failing":
+            return {name: result["hold"] for name, result in self.state(float(command.split()[2])).items()}
         if word == "isonzo::insert_cell":
             assert command in self.edits, command
             self.current.append(command)
@@ -186,18 +195,19 @@ def net_of(purpose):
     return CLOCK_NET if purpose == "clock" else SHARED
 
 
-def trial_fix(purpose):
+def trial_fix(purpose, number=1):
     """One inserted cell of each kind: a delay cell in front of an SRAM input, an isolation buffer for
     off-path loads, a buffer that splits a net's loads."""
     net = net_of(purpose)
+    cell, output = f"isonzo_1_{number}", f"isonzo_net_1_{number}"
     if purpose == "hold":
         master, loads, endpoints, violations = "sg13g2_dlygate4sd3_1", [TARGET], [TARGET], []
     elif purpose == "setup":
         master, loads, endpoints, violations = "sg13g2_buf_2", [TARGET], [], []
     else:
         master, loads, endpoints, violations = "sg13g2_buf_4", [LOAD], [], [("max_slew", MISS_PIN)]
-    line = insert_cell_line(NEW_CELL, master, net, NEW_NET, 120.0, 37.8, "R0", loads)
-    return Fix(kind=purpose, target=TARGET if purpose == "hold" else net, lines=[line], nets=[net, NEW_NET],
+    line = insert_cell_line(cell, master, net, output, 120.0 + 4.8 * (number - 1), 37.8, "R0", loads)
+    return Fix(kind=purpose, target=TARGET if purpose == "hold" else net, lines=[line], nets=[net, output],
                endpoints=endpoints, violations=violations, note=master, area=3.6, added=1)
 
 
@@ -381,6 +391,154 @@ def test_pin_that_falls_is_not_refused(tmp_path, purpose, start, end):
     case = guarded(tmp_path, purpose, before=before, after=after)
     ok, why = case.attempt()
     assert_kept(case, ok, why)
+
+
+# the value the round first saw
+
+def upstream_fix(number):
+    """A buffer that takes the read-data buffer off its input net, for a slew miss at another load there. The
+    buffer's slower edge raises the slew on SHARED, a net that the fix does not change."""
+    output = f"isonzo_net_1_{number}"
+    line = insert_cell_line(f"isonzo_1_{number}", "sg13g2_buf_4", UPSTREAM, output, 96.0, 37.8, "R0",
+                            ["u_pb.rd_buf_7/A"])
+    return Fix(kind="electrical", target=UPSTREAM, lines=[line], nets=[UPSTREAM, output],
+               violations=[("max_slew", UPSTREAM_MISS)], note="sg13g2_buf_4", area=3.6, added=1)
+
+
+def round_of_trials(tmp_path, before, trials, miss_at=(MISS_PIN, SHARED)):
+    """Servers whose loading on SHARED is before, for trials given as (purpose, fix, records that its edit
+    sets). Each trial does its own work, as in guarded."""
+    edits = {fix.lines[0]: Edit(loading=on_net(records, SHARED), **own_work(purpose))
+             for purpose, fix, records in trials}
+    pool = Pool(on_net(before, SHARED), edits, slacks={TARGET: -0.03}, miss=True, miss_at=miss_at)
+    run = bare_run(tmp_path, pool, None)
+    recorded: list[str] = []
+    run.changes = SimpleNamespace(add_all=recorded.extend)
+    return run, pool
+
+
+def attempt(run, fix, purpose):
+    return run.attempt([fix], purpose, "func_slow" if purpose == "setup" else None)
+
+
+@pytest.mark.parametrize("purpose", ["hold", "setup", "electrical"])
+@pytest.mark.parametrize("make", [slew, load])
+def test_pin_above_the_guard_is_held_to_the_value_at_which_the_round_first_saw_it(tmp_path, purpose, make):
+    """Acceptance: two setup moves take a pin from 0.92 of its limit, as the round first saw it, to 0.9218 and
+    0.9236, within 0.5% of 0.92. A third trial that takes it to 0.925 grows it by 0.15% over where it lies,
+    but ends 0.54% above 0.92, so it is undone."""
+    pin = LOAD if make is slew else DRIVER
+    assert 0.9236 <= 0.92 * 1.005 < 0.925 <= 0.9236 * 1.005
+    first, second, third = trial_fix("setup", 1), trial_fix("setup", 2), trial_fix(purpose, 3)
+    run, pool = round_of_trials(tmp_path, [make(pin, 0.92)], [
+        ("setup", first, [make(pin, 0.9218)]), ("setup", second, [make(pin, 0.9236)]),
+        (purpose, third, [make(pin, 0.925)])])
+
+    for fix in first, second:
+        ok, why = attempt(run, fix, "setup")
+        assert ok, why
+    kept_state = run.state
+
+    ok, why = attempt(run, third, purpose)
+    assert not ok and "guard" in why and pin in why, why
+    assert pool.kept == first.lines + second.lines
+    assert pool.rollbacks == [third.lines]
+    assert run.round_fixes == [first, second]
+    assert run.state is kept_state
+
+
+@pytest.mark.parametrize("purpose", ["hold", "setup"])
+@pytest.mark.parametrize("end", [0.95, 0.952])
+def test_pin_first_seen_below_the_guard_is_judged_against_that_value(tmp_path, purpose, end):
+    """Acceptance: a setup move on SHARED first sees the mux input at 0.85 of its slew limit. A kept electrical
+    fix upstream, which SHARED is not watched for, leaves it at 0.95. A later trial on SHARED is judged
+    against 0.85, so it may not leave the pin above the guard, even where it grows it by nothing or by less
+    than 0.5%."""
+    first, upstream, last = trial_fix("setup", 1), upstream_fix(2), trial_fix(purpose, 3)
+    run, pool = round_of_trials(tmp_path, [slew(LOAD, 0.85)], [
+        ("setup", first, []), ("electrical", upstream, [slew(LOAD, 0.95)]), (purpose, last, [slew(LOAD, end)])],
+        miss_at=(UPSTREAM_MISS, UPSTREAM))
+
+    ok, why = attempt(run, first, "setup")
+    assert ok, why
+    ok, why = attempt(run, upstream, "electrical")
+    assert ok, why
+    assert pool.loading("func_slow", {SHARED}) == on_net([slew(LOAD, 0.95)], SHARED)
+
+    ok, why = attempt(run, last, purpose)
+    assert not ok and "guard" in why and LOAD in why, why
+    assert pool.kept == first.lines + upstream.lines
+    assert pool.rollbacks == [last.lines]
+
+
+@pytest.mark.parametrize("purpose", ["hold", "setup"])
+@pytest.mark.parametrize("end", [0.95, 0.952])
+def test_pin_that_the_round_first_sees_above_the_guard_starts_there(tmp_path, purpose, end):
+    """Acceptance: the same, with no trial on SHARED before the electrical fix. The round first sees the pin
+    at 0.95, and 0.952 is within 0.5% of that."""
+    upstream, last = upstream_fix(2), trial_fix(purpose, 3)
+    run, pool = round_of_trials(tmp_path, [slew(LOAD, 0.85)], [
+        ("electrical", upstream, [slew(LOAD, 0.95)]), (purpose, last, [slew(LOAD, end)])],
+        miss_at=(UPSTREAM_MISS, UPSTREAM))
+
+    ok, why = attempt(run, upstream, "electrical")
+    assert ok, why
+    ok, why = attempt(run, last, purpose)
+    assert ok, why
+    assert pool.kept == upstream.lines + last.lines
+
+
+def test_next_round_forgets_the_values_that_the_round_before_saw(tmp_path, monkeypatch):
+    """Acceptance: the first value is the round's own. A move refused in round 1 for taking the pin from
+    0.92, where round 1 first saw it, to 0.925 is kept in round 2, which first sees the pin at 0.9236, where
+    round 1's kept move left it."""
+    kept, retried = trial_fix("setup", 1), trial_fix("setup", 2)
+    run, pool = round_of_trials(tmp_path, [slew(LOAD, 0.92)], [
+        ("setup", kept, [slew(LOAD, 0.9236)]), ("setup", retried, [slew(LOAD, 0.925)])])
+    pool.stop = lambda: None
+
+    # every round of the change list stays empty, so no round goes on to the reroute
+    empty = ChangeList(tmp_path / "changes.tcl", "0" * 64)
+    for number in 1, 2:
+        empty.round_begin(number)
+        empty.round_end(number)
+    empty.close()
+    recorded: list[str] = []
+    run.changes = SimpleNamespace(path=empty.path, round_begin=lambda number: None,
+                                  round_end=lambda number: None, cut_after_round=lambda number: None,
+                                  add_all=recorded.extend)
+
+    run.config.budget = Budget(rounds=3)
+    run.deadline = time.monotonic() + 3600
+    run.rounds = [SimpleNamespace(state=run.state)]
+    run.gap = {}
+    run.setup_record, run.setup_worked, run.setup_limits = {}, {}, []
+    run.used_by_round, run.cells_by_round, run.trees_by_round = {}, {}, {}
+    run.budget, run.reserve = 100.0, 10.0
+
+    planned = {1: [kept, retried], 2: [retried]}
+    outcomes = {}
+
+    def setup_step():
+        number = run.context.round
+        outcomes[number] = [attempt(run, fix, "setup")[0] for fix in planned[number]]
+
+    run.electrical_step = lambda: None
+    run.hold_step = lambda: None
+    run.setup_step = setup_step
+    monkeypatch.setattr(coordinator, "Context", lambda run, pool, number, guard: SimpleNamespace(
+        wire_detail="", electrical=None, guard=guard, pool=pool, round=number))
+    monkeypatch.setattr(coordinator, "HoldRepair", lambda context: None)
+    monkeypatch.setattr(coordinator, "SetupRepair",
+                        lambda context, record: SimpleNamespace(worked=[], timed_out=False, passed_over=0))
+
+    assert run.one_round(1, pool, False, None) == (None, None)
+    assert outcomes[1] == [True, False]
+    run.rounds.append(SimpleNamespace(state=run.state))
+    assert run.one_round(2, pool, False, None) == (None, None)
+    assert outcomes[2] == [True]
+    assert pool.kept == kept.lines + retried.lines
+    assert recorded == kept.lines + retried.lines
 
 
 # pins that the transaction adds

@@ -297,7 +297,7 @@ def scripted(plans):
 def setup_run(tmp_path, design, plans, monkeypatch):
     monkeypatch.setattr(SetupRepair, "moves", scripted(plans))
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path
@@ -433,7 +433,7 @@ def rounds_run(tmp_path, design, plans, monkeypatch):
     monkeypatch.setattr(coordinator, "finish_round", rerouted)
     monkeypatch.setattr(coordinator, "estimate_gap", lambda estimates, wire, spefs: {})
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.setup_record = {}
     run.config = CONFIG
     run.out = tmp_path

@@ -77,7 +77,7 @@ class Electrical:
 def repair_run(monkeypatch, clock, start=None):
     monkeypatch.setattr(coordinator, "clock", clock)
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])

@@ -194,7 +194,7 @@ def test_port_load_is_never_moved():
 
 def repair_run(tmp_path, electrical):
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role=CORNER[name])) for name in VIEWS])

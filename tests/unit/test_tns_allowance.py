@@ -38,7 +38,7 @@ def state(tns=None, wns=None, slew=(), hold=None):
 
 def coordinator(start_tns=START_TNS, spent=0.0):
     run = RepairRun.__new__(RepairRun)
-    run.kept_db_nets, run.hold_targeted, run.hold_low = set(), set(), {}
+    run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.context = SimpleNamespace(guard=Guard())
     run.macro_pins = set()
     run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
