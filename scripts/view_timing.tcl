@@ -25,8 +25,16 @@ puts "FIGURE hold_wns [sta::format_time [sta::worst_slack_cmd min] 4]"
 puts "FIGURE hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 4]"
 puts "FIGURE setup_count [sta::endpoint_violation_count max]"
 puts "FIGURE hold_count [sta::endpoint_violation_count min]"
-puts "FIGURE max_slew [sta::max_slew_violation_count]"
-puts "FIGURE max_capacitance [sta::max_capacitance_violation_count]"
+# The timer's violation counts take a load slack within 1 fF of zero as met, where sign-off counts it, so the
+# pins are counted from the full report
+proc count_violated {flag} {
+  sta::redirect_string_begin
+  report_check_types $flag -max_count 1000000 -digits 6 -no_line_splits
+  set text [sta::redirect_string_end]
+  regexp -all {\(VIOLATED\)} $text
+}
+puts "FIGURE max_slew [count_violated -max_slew]"
+puts "FIGURE max_capacitance [count_violated -max_capacitance]"
 
 # Share of setup TNS on paths that start or end at a macro
 set macro_tns 0.0

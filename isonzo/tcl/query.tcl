@@ -41,8 +41,8 @@ isonzo::json_proc isonzo::summary {} {
     sta::max_capacitance_check_limit
     sta::max_fanout_check_limit
     set fields [list \
-        max_slew [sta::max_slew_violation_count] \
-        max_capacitance [sta::max_capacitance_violation_count] \
+        max_slew [llength [violations max_slew -max_slew]] \
+        max_capacitance [llength [violations max_capacitance -max_capacitance]] \
         max_fanout [sta::max_fanout_violation_count]]
     foreach {side min_max} {hold min setup max} {
         set worst [sta::worst_slack_cmd $min_max]
@@ -65,6 +65,53 @@ proc isonzo::check_report {flags} {
     return $text
 }
 
+# Lines of a slew or load check report as {pin limit value status}, in the
+# timer's names and units, for the given statuses
+
+proc isonzo::check_lines {flag statuses options} {
+    sta::redirect_string_begin
+    set failed [catch { report_check_types $flag {*}$options -digits 6 -no_line_splits } message]
+    set text [sta::redirect_string_end]
+    if {$failed} { error $message }
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit value slack status]} continue
+        if {$status ni $statuses} continue
+        lappend found [list $name $limit $value $status]
+    }
+    return $found
+}
+
+# Pins over a limit as {pin limit value}. The timer's violator list and counts
+# take a load slack within 1 fF of zero as met (a fuzzy compare in farads),
+# where sign-off counts it: a 64.69 fF SRAM output against 64 was missed so. Slew
+# and load are read from the worst pins until a met one shows.
+
+proc isonzo::violations {kind flag} {
+    if {$kind eq "max_fanout"} {
+        set found {}
+        foreach line [split [check_report $flag] \n] {
+            set line [string trim $line]
+            if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance|fanout)$} $line]
+                || [regexp {^Pin\s+Limit} $line]} continue
+            # the fanout report leaves its slack column empty
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(?:(\S+)\s+)?\(VIOLATED\)$} $line -> name limit value]} {
+                error "unparsed line in the $kind report: $line"
+            }
+            lappend found [list $name $limit $value]
+        }
+        return $found
+    }
+    for {set count 256} {1} {set count [expr {$count * 8}]} {
+        set lines [check_lines $flag {VIOLATED MET} [list -max_count $count]]
+        set found {}
+        foreach item $lines {
+            if {[lindex $item 3] eq "VIOLATED"} { lappend found [lrange $item 0 2] }
+        }
+        if {[llength $found] < [llength $lines] || [llength $lines] < $count} { return $found }
+    }
+}
+
 proc isonzo::pin_net_name {pin} {
     if {[sta::Pin_is_top_level_port $pin]} {
         set net [[block] findBTerm [get_full_name $pin]]
@@ -81,15 +128,8 @@ isonzo::json_proc isonzo::electrical {} {
     sta::max_fanout_check_limit
     set found {}
     foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance max_fanout -max_fanout} {
-        set lines [split [check_report $flag] \n]
-        foreach line $lines {
-            set line [string trim $line]
-            if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance|fanout)$} $line]
-                || [regexp {^Pin\s+Limit} $line]} continue
-            # the fanout report leaves its slack column empty
-            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)(?:\s+\S+)?\s+\(VIOLATED\)$} $line -> name limit value]} {
-                error "unparsed line in the $kind report: $line"
-            }
+        foreach item [violations $kind $flag] {
+            lassign $item name limit value
             set pin [sta::find_pin $name]
             set net [expr {$pin eq "NULL" ? "" : [pin_net_name $pin]}]
             switch $kind {

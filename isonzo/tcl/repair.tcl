@@ -294,13 +294,8 @@ isonzo::json_proc isonzo::electrical {} {
     read_limits
     set found {}
     foreach {kind flag} {max_slew -max_slew max_capacitance -max_capacitance max_fanout -max_fanout} {
-        foreach line [split [check_report $flag] \n] {
-            set line [string trim $line]
-            if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance|fanout)$} $line]
-                || [regexp {^Pin\s+Limit} $line]} continue
-            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(?:(\S+)\s+)?\(VIOLATED\)$} $line -> name limit value]} {
-                error "unparsed line in the $kind report: $line"
-            }
+        foreach item [violations $kind $flag] {
+            lassign $item name limit value
             set pin [sta::find_pin $name]
             set net ""
             set master ""
@@ -430,23 +425,6 @@ isonzo::json_proc isonzo::wire_loads {names} {
         lappend fields $name [expr {$net eq "NULL" ? "null" : [pf [$net wire_capacitance $scene max]]}]
     }
     jobject {*}$fields
-}
-
-# Lines of a slew or load check report as {pin limit value}, in the timer's
-# names and units, for the given statuses
-
-proc isonzo::check_lines {flag statuses options} {
-    sta::redirect_string_begin
-    set failed [catch { report_check_types $flag {*}$options -digits 6 -no_line_splits } message]
-    set text [sta::redirect_string_end]
-    if {$failed} { error $message }
-    set found {}
-    foreach line [split $text \n] {
-        if {![regexp {^\s*(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit value slack status]} continue
-        if {$status ni $statuses} continue
-        lappend found [list $name $limit $value]
-    }
-    return $found
 }
 
 # One pin of a check as a JSON object, by database names and in ns or pF
