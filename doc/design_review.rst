@@ -3,7 +3,7 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C16. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C17. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -221,3 +221,12 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        on while the lowest hold slack that the round has seen of it lies below the hold band, planned from that
        slack.
      - ``tests/unit/test_hold_disturbed.py``; the next full-size run's hold count
+   * - C17
+     - Found by sign-off's timing group on the full-size run I: an SRAM read output at 64.69 fF against 64 failed
+       sign-off while the tool's electrical list and summary, and the fresh-session view figures, counted no
+       violation. OpenSTA's violator list and counts compare a capacitance slack fuzzily in farads and take
+       anything within 1 fF of zero as met.
+     - serious
+     - Slew and load violations are read from the timer's worst-pin report until a met pin shows; the view
+       figures count its VIOLATED lines.
+     - ``test_fuzzy_capacitance.py``; the next full-size run's capacitance count at sign-off

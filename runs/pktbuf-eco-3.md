@@ -361,3 +361,67 @@ machine, and has the tool's own figures only: it was neither judged by sign-off 
 One electrical fix took a companion delay cell under the new rule. The two SRAM inputs missed hold again, as the
 reading above expected: no trial showed them falling, so the rule had nothing to catch. Every miss left shows only
 at the extraction after the round.
+
+## Run I (tool at commit 5171e8d)
+
+Run I adds two rules to run H's tool (design review C15 and C16). A trial may not take a pin on a net that it
+changes above the guard fraction (0.9) of its slew or load limit where the pin lay lower before. Hold repair also
+works on endpoints that sit on a net changed by a kept fix of the round, from the lowest hold slack that the round
+has seen of them. The start was rebuilt on a new machine first (`make baseline CONFIG=full CORES=12`, 41 minutes
+on an idle machine, inputs hash `df6928b4...` as before). `make eco CONFIG=full ECO=eco-i` ran on the otherwise
+idle machine; its result went through `make eco-layout` and sign-off's groups, each in its own folder, and the
+replay check.
+
+Both rounds fit the hour for the first time: 1,908 s in all.
+
+| step | round 1 (s) | round 2 (s) |
+|---|---|---|
+| prepare | 8 | 8 |
+| electrical / hold / setup repair | 70 / 34 / 869 | 4 / 3 / - |
+| reroute (detailed route 162 s, antenna repair of 18 nets and second route 313 s in round 1) | 492 | 314 |
+| extraction / timing | 9 / 24 | 9 / 24 |
+| round total | 1,508 | 365 |
+
+Setup repair stopped at its cap of 800 trials (250 kept) after 869 s, before the 1,200 s time cap, so on an idle
+machine the trial count and not the clock now bounds it. The reroute was three times faster than in run G (1,463 s),
+with one antenna repair where run G needed the repeats.
+
+The hold step's first counted pass found 18 disturbed endpoints, all SRAM data inputs of a bank whose other SRAM
+had just got delay cells on the shared net. Among them was run G's miss (`u_port[3]` bank 0 `A_DIN[30]`, +9.7 ps
+at the start), and three inputs of `u_port[2]` bank 0 that were below zero at the start (-13.1, -5.5 and -3.0 ps)
+and that the estimate after the sibling's fix put above the 30 ps limit. All 18 got their own delay cells. The
+estimate of a net that loses a far load is thus off by 35 ps or more at the remaining SRAM input, which is what
+left runs F to H short. The loading guard refused 3 of 84 electrical trials, all upsizes that took
+`u_port[1]` bank 1 `A_DIN[23]` from 0.529 to 0.577 ns against 0.595 ns.
+
+The extraction after round 1 left two SRAM read outputs of `u_port[3]` bank 1 over their load limit
+(`A_DOUT[19]` 68.2 fF, `A_DOUT[24]` 67.8 fF, against 64) and one hold endpoint 0.1 ps short
+(`u_port[3].u_core.u_desc_sram/A_DIN[19]`). Round 2 planned with the guard bands widened by the gap, and cleared
+all three with 7 electrical and 23 hold fixes. The round-1 estimate of those output nets, after a load was put
+behind a buffer, was at least 15% light.
+
+| figure | start | run G | run I (tool) | run I (sign-off) |
+|---|---|---|---|---|
+| max slew, slow views | 77 | 1 | 0 | 0 |
+| max capacitance, slow views | 9 | 1 | 0 | 1 (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[16]`, 64.69 fF against 64) |
+| hold endpoints, fast views (typical corner) | 94 (70) | 2 (1) | 0 | 0 (0); worst hold slack +23 ps |
+| func_slow setup WNS / TNS (ns) | -0.285 / -11.751 | -0.210 / -4.886 | -0.210 / -4.232 | -0.2096 / -4.2318 (64.0%) |
+| div_slow setup WNS / TNS (ns) | -0.250 / -1.202 | -0.007 / -0.013 | -0.041 / -0.141 | -0.0407 / -0.1412 |
+| cell area | 698,524 um2 | +0.45% | +0.57% (702,472 um2) | |
+| cells added / resized / removed | | | 265 / 79 / 33 (216 hold, 20 electrical, 29 setup added) | |
+
+Sign-off failed one load check that the tool had passed: `A_DOUT[16]` at 64.69 fF. A fresh OpenSTA session on
+sign-off's SPEF lists that pin as VIOLATED in `report_check_types`, yet `sta::max_capacitance_violation_count` and
+the `-violators` list leave it out. OpenSTA compares a capacitance slack with zero fuzzily, in farads, so any pin
+less than 1 fF over its limit counts as met. The tool read its violations from that list, and
+`scripts/view_timing.tcl` counted with that function. Commit 631b104 reads the worst-pin report instead, in the
+tool and in the view figures. With it, the tool's start shows 10 load misses at the slow views where the view
+figures had 9.
+
+| check | result |
+|---|---|
+| timing | fails setup only in slack (func -0.2096 ns, 63 endpoints; div -0.0407 ns, 7); hold passes in every mode and corner, the typical one included; electrical fails on `A_DOUT[16]` above |
+| layout (placement, antenna, grid, routing, macros, power, ir) | all 7 pass |
+| structure | pass, 7 of 7 |
+| equiv, frozen (against the start's netlist) | pass |
+| replay (`make replay-check ECO=eco-i`, routed round 1 in 875 s and round 2 in 397 s, 0 markers) | instances, placement, nets, markers and every timing figure agree except the load count: run 0, replay 1 in both slow views. The replay's last timing servers started after commit 631b104 was in the working tree and counted `A_DOUT[16]`; the run's had not |
