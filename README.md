@@ -29,9 +29,8 @@ side by side: the unit tests, the testbench of the reduced pktbuf and the reduce
 then the tool on the reduced block for one round, sign-off's timing group on the start, the integration tests that
 need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
 the integration tests of the tool's run, with a per-view comparison of the two sign-off runs at the end. A
-clean-checkout run with an empty HOME passed at commit 2a97db1 in 19 min 17 s, beside a full-size tool run on the
-same machine (at e99b247, on a fresh machine: 21 min 56 s; 7 minutes for the reduced flow, 10 for the integration
-tests with the tool's round at 445 s, 5.5 for the replay).
+clean-checkout run with an empty HOME passed at commit f8af900 in 14 min 31 s, beside sign-off's groups and the
+replay of a full-size run on the same machine (the tool's round on the reduced block took 235 s).
 
 Full-size runs are make targets outside CI:
 
@@ -49,33 +48,38 @@ Full-size runs are make targets outside CI:
 
 ## Status
 
-The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on a new
-machine from the committed flow with the same inputs hash and the same sign-off figures, and from the tool's runs D
-to H on it (`runs/pktbuf-eco-3.md`). Runs D (tool at commit 95c3e70), F (bfd411e) and G (82d1d08) were judged by
-sign-off's timing, layout, structure, drc, equiv and frozen groups, each in a fresh process, and replayed; runs E
-(2bd56b1) and H (386bb8e) have the tool's own figures only. The figures of run G below come from its record, committed in 129dafc. The reduced
-figures come from the CI run at commit e99b247 (one round, sign-off's timing group in a fresh process).
+The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on this
+machine from the committed flow with the same inputs hash (`df6928b4...`), and from the tool's run J on it (tool at
+commit 631b104, `runs/pktbuf-eco-3.md`), judged by sign-off's timing, layout, structure, drc, equiv and frozen
+groups, each in a fresh process, by per-view figures from fresh OpenROAD sessions on sign-off's SPEF, and replayed.
+The reduced figures come from the CI run at commit f8af900 (one round, sign-off's timing group in a fresh process).
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | open: slow-corner slew 77 to 1 and capacitance 9 to 1 (run G; run F 6 and 0). Both misses (1.013 ns against 1.0 at a buffer input, 66.3 fF against 64 at an SRAM read output) show only at the extraction after the round, with no time left for a second |
-| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | open: 47 (slow) and 94 (fast) to 0 and 2 (run G, -9.6 and -3.0 ps; run F 0 and 1). Both are SRAM data inputs whose shared buffer lost load when the bank's other SRAM got delay cells; hold trials accept untargeted endpoints down to 0 ns (known issues). Sign-off's typical corner, which the four views leave out, shows one of them at -7.1 ps |
-| slow-corner setup TNS halved, WNS no worse | met: -1.80 to -0.004 ns, WNS -0.157 to -0.004 ns | met by runs F and G (sign-off's timing group): func -11.75 to -4.89 ns (58.4%, run G), WNS -0.285 to -0.210 ns; div -1.20 to -0.013 ns, WNS -0.250 to -0.007 ns. Runs D (46.5%) and E (48.9%) missed it |
+| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | met: slew 77 to 0 and capacitance 10 to 0 at the slow views, 2 to 0 at the fast ones; sign-off's electrical check passes in every mode and corner, the typical one included |
+| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | met: 47 (slow) and 94 (fast) to 0, worst hold slack +22 ps; sign-off's typical corner also 70 to 0 |
+| slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.024 ns, WNS -0.157 to -0.012 ns | met: func -11.75 to -4.23 ns (64.0%), WNS -0.285 to -0.207 ns; div -1.20 to -0.156 ns (87.0%), WNS -0.250 to -0.042 ns |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
-| cell area growth at most 3% | met: 0.27% | met: 0.45% (runs F and G) |
-| DRC within the noise of a no-edit rerun | not judged in CI | met for runs F and G: drc passes with 0 markers, as on the start and the no-edit rerun (noise zero), and the layout group passes, antenna included. Run D had 0 drc markers but failed sign-off's antenna check on 2 nets |
-| logic unchanged | not judged in CI | met: equiv, frozen and structure pass on runs D, F and G |
-| run time under an hour | met: 445 s for one round | met: 2,952 s for one round (run G, idle machine; 3,179 s for run F on a shared one); round 2 is skipped to stay within the hour |
-| replay gives the same result | met: run and replay agree | met for runs D, F and G: run and replay agree |
+| cell area growth at most 3% | met: 0.32% | met: 0.57% (262 cells added, 78 resized, 33 removed) |
+| DRC within the noise of a no-edit rerun | not judged in CI | met: sign-off's drc passes with 0 markers (1,554 s on 6 cores), as on the start and the no-edit rerun (noise zero, runs/pktbuf-baseline.md); the layout group passes, antenna included |
+| logic unchanged | not judged in CI | met: equiv, frozen and structure pass |
+| run time under an hour | met: 235 s for one round | met: 1,768 s for two rounds on an idle machine |
+| replay gives the same result | met: run and replay agree | met: the change list replayed on a clean copy of the start (1,048 s, both rounds routed with 0 markers) gives the same instances, placement, nets, router markers and view figures |
+
+Run I (tool at 5171e8d) met every bar but one load check: an SRAM read output 0.69 fF over its 64 fF limit, which
+OpenSTA's violator count, and with it the tool, took as met (design review C17). Runs D to H, earlier on the same
+start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold misses.
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| Output-port buffers' upsizes refused at full size (runs D to F) | the port buffers of `out_data[7]`, `[13]` and `[17]` (1.06 to 1.18 ns at the slow corner, each 200 to 350 um from its port across the top SRAM row) shifted along their row when upsized, and a shifted cell's nets were estimated afresh: around the SRAM row on the obstacle grid and then stretched again by the extraction's detour ratio, 375 fF and 2.6 kilohm against 171 fF and 304 ohm extracted, so every size showed a worse port slew. Commit 82d1d08 keeps the extraction for a cell shifted along its row and measures the detour against the tree the estimate lays; its full-size run is in `runs/pktbuf-eco-3.md` |
-| A second round does not fit the hour at full size | round 1 takes about 48 minutes (setup repair 20, reroute 24 with the antenna repair's repeats), so the tool skips round 2, and misses that show only at the round's extraction stay (run G: one slew, one capacitance and two hold misses, each under 10 ps or 4%) |
-| Hold misses at SRAM inputs after the extraction (runs F and G) | a delay cell at one SRAM's data input unloads the buffer that it shares with the bank's other SRAM, whose input then arrives earlier and meets a longer hold time (faster slew). In run G that input was +9.7 ps at the start, within the hold limit and so a target, and no fix of it was tried; the likely reading (not yet checked inside the run's servers) is that the estimate of the unloaded net, stretched by the old route's detour (99 fF of wire), put it above the limit, and the reroute laid 79 fF: -9.6 ps at the extraction. The estimate of a net whose loads change keeps the old route's detour; not yet fixed. Commit 386bb8e also holds electrical and hold trials to the hold limit, as the acceptance rule says, which does not catch this case: run H (tool's figures) left the same two inputs at -9.6 and -3.0 ps |
-| Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; in run G one hold endpoint misses at the typical corner (-7.1 ps) as well as at the fast one |
+| The estimate of a net that loses a far load is far off at the remaining load | when a delay cell goes in front of one of two SRAM inputs 540 um apart on one buffer, the estimate of the buffer's net put the other input's hold slack 35 ps or more above what the reroute gave (run I: three inputs of `u_port[2]` bank 0 from -13 to -3 ps at the start to above the 30 ps limit). The hold step now plans such disturbed endpoints from the lowest slack the round saw (design review C16), which costs delay cells where the estimate was right; the estimate itself is not fixed |
+| Sign-off's load count misses pins less than 1 fF over their limit | sign-off counts load violations with OpenSTA's violator list, which compares a capacitance slack fuzzily in farads: on the start it reports 9 misses per slow view where its own report shows a tenth pin VIOLATED (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[11]`, 64.095 fF against 64). The tool and `scripts/view_timing.tcl` read the report itself (design review C17), and the full-size figures above are theirs |
+| Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; run J passes sign-off's typical corner too, with no margin kept for it |
+| Round-1 estimates of SRAM read-output nets are light | after a load was put behind a buffer, two SRAM outputs estimated within the guard came out at 68 fF against 64 at round 1's extraction (run I); round 2, planned with the guard bands widened by the gap, cleared them. A run that stops after one round would keep such misses |
+| A pin first seen below the loading guard stays held for the round | if a kept fix on another net raises a pin above the guard, every later trial on that pin's net is refused while the pin ends above the guard, even where it does not grow |
+| Disturbed hold endpoints are seen at fixed points | the lowest hold slack of each endpoint is read at the start of the round and before each hold pass, so a dip in the middle of the electrical step that recovers before the hold step is not seen |
 | Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B, and 87 s in run G once the port buffers' upsizes stood) |
 | `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |
 | Estimates of a cell moved whole by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |
@@ -90,7 +94,7 @@ figures come from the CI run at commit e99b247 (one round, sign-off's timing gro
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
 | The reduced start has no slew miss | it has 2 capacitance misses at the slow corner and none at the fast one, so CI's tool round exercises little of the electrical repair; the full-size runs exercise it |
-| Setup gains vary with machine load | setup repair stops after 1,200 s, so a shared machine fits fewer trials (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
+| Setup gains vary with machine load | setup repair stops after 800 trials or 1,200 s, whichever comes first; runs I and J reached the 800 trials in 869 and 901 s on an idle machine, but a loaded one reaches the time cap first (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
 | No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |

@@ -57,7 +57,7 @@ the second start. Synthesis was kept from the second start's build, since the RT
 | detailed route and antenna repair | 24 min 28 s | |
 | fill and finish | 2 min 41 s | |
 
-![placement of the third full start](pktbuf-full-placement-middle-pair.png)
+![placement of the third full start](pktbuf-full-placement.png)
 
 Global routing ended with no overflow, TopMetal1 at 3.5% and Metal2 at 52%. The detailed route went 8,133,
 1,916, 1,442, 46 and 26 violations and reached 0, and after the 11 antenna repairs 158, 31, 21 and 0. The second
@@ -73,6 +73,10 @@ picosecond:
 | func_fast | 2.193 | 0 | 0 | -0.253 | -5.80 | 94 | 0 | 2 |
 | div_slow | -0.250 | -1.20 | 15 | -0.379 | -4.95 | 47 | 77 | 9 |
 | div_fast | 2.990 | 0 | 0 | -0.253 | -5.80 | 94 | 0 | 2 |
+
+The max-cap column counts with OpenSTA's violator count, which takes a load within 1 fF over its limit as met.
+Read from the report itself, each slow view has 10 (the tenth is `u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[11]`
+at 64.095 fF), as `make judge-start-timing` at commit 631b104 gives.
 
 The func WNS is -0.285 ns, 5.3% of clk_eg's 5.4 ns, inside the band of 5 to 10%. Its worst path is the egress
 CRC of port 1 (`u_port[1].u_fifo.read_bin[0]` to `u_port[1].u_egress.crc[5]`). The div mode's worst path is on
@@ -120,8 +124,6 @@ had stalled, and only that stage was run again.
 | floorplan and placement | 9 min 22 s | |
 | tree and repair | 16 min 42 s | -0.233 ns (4.3% of 5.4 ns), TNS -92.5 ns |
 | global route and repair | 48 min 30 s | -0.646 ns at global-route parasitics, TNS -96.4 ns; hold repaired to +0.051 ns |
-
-![placement of the rebuilt full start after global routing](pktbuf-full-rebuilt-placement.png)
 
 Global routing ended with no overflow (TopMetal1 at 8.9%, Metal4 at 16.3%). The first detailed route (no
 obstructions) went 10,202, 3,156, 2,992, 1,231, then 615, 554, 516, 408, 368, 325 and 307 violations over 13

@@ -48,8 +48,6 @@ The tool added 174 cells (134 hold delay cells, 35 electrical, 5 setup), resized
 typical corner went from 70 hold misses to 10. Setup TNS fell by 16% in func and 57% in div, WNS improved in both,
 so the TNS bar is met in div only.
 
-![placement of run A, added cells in red](pktbuf-full-eco-3-placement.png)
-
 What was left, with the report's reasons:
 
 - 8 slew misses at four `out_data` ports and their output buffers (1.06 to 1.20 ns): `no_room`, no free site
@@ -195,8 +193,6 @@ short of half, and div TNS by 67%; WNS improved in both modes. The tool added 20
 removals, 18 buffers, 13 upsizes); no faster delay cell passed, since each was either refused for hold at the fast
 views or changed nothing.
 
-![placement of run D, added and resized cells in red](pktbuf-full-eco-d-placement.png)
-
 Sign-off groups: timing as above; layout failed on antenna with two nets (`net18687` at the hold cell
 `isonzo_1_99/A`, ratio 241, and `net18686` at `u_port[3].u_core.u_data_bank[0].u_sram/A_DIN[24]`, ratio 368,
 against 200), which the tool's reroute had left after its one antenna repair (16 nets before it, 2 after);
@@ -261,8 +257,6 @@ replayed:
 | structure | pass, 7 of 7 |
 | equiv, frozen (against the start's netlist) | pass, 6 of 6 and 3 of 3 |
 | replay (`make replay-check ECO=eco-f`, tool code of bfd411e) | run and replay agree (replay routed in 1,103 s with 0 markers) |
-
-Placement after the run: `pktbuf-full-eco-f-placement.png`.
 
 | figure | run E | run F |
 |---|---|---|
@@ -340,8 +334,6 @@ was tried. The likely reading, not yet checked inside the run's servers: the est
 the old route's detour (99 fF of wire between the two SRAMs), so after the other SRAM's fix the tool saw its slack
 above the limit, and the reroute then laid 79 fF. Run F's miss
 had the same form (`place17998`, a bank's two SRAMs on one buffer). Not yet fixed.
-
-Placement after the run: `pktbuf-full-eco-g-placement.png`.
 
 ## Run H (tool at commit 386bb8e)
 
@@ -422,6 +414,56 @@ figures had 9.
 |---|---|
 | timing | fails setup only in slack (func -0.2096 ns, 63 endpoints; div -0.0407 ns, 7); hold passes in every mode and corner, the typical one included; electrical fails on `A_DOUT[16]` above |
 | layout (placement, antenna, grid, routing, macros, power, ir) | all 7 pass |
+| drc | pass, 3 of 3 items (1,673 s on 6 cores; density not checked) |
 | structure | pass, 7 of 7 |
 | equiv, frozen (against the start's netlist) | pass |
 | replay (`make replay-check ECO=eco-i`, routed round 1 in 875 s and round 2 in 397 s, 0 markers) | instances, placement, nets, markers and every timing figure agree except the load count: run 0, replay 1 in both slow views. The replay's last timing servers started after commit 631b104 was in the working tree and counted `A_DOUT[16]`; the run's had not |
+
+Sign-off's own count has the same blind spot. On the start it reports 9 load misses per slow view, while its
+report lists a tenth pin as VIOLATED in a fresh session (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[11]`,
+64.095 fF against 64). It caught run I's pin only because that was the one worst pin, which the check names
+outright. The view figures now count every VIOLATED line (`judge-start/views.json`: 10 per slow view).
+
+## Run J (tool at commit 631b104)
+
+Run J is run I's tool with the load violations read from the worst-pin report. It ran on an otherwise idle
+machine, while run I's drc and replay were still going, then through `make eco-layout` and sign-off's groups,
+each in its own folder, and the replay check.
+
+| step | round 1 (s) | round 2 (s) |
+|---|---|---|
+| prepare | 9 | 8 |
+| electrical / hold / setup repair | 72 / 36 / 901 | 4 / 3 / - |
+| reroute (detailed route 155 s, antenna repair of 19 nets and second route 307 s in round 1) | 478 | 146 |
+| extraction / timing | 11 / 26 | 10 / 24 |
+| round total | 1,535 | 198 |
+
+The tool's start now shows 10 load misses at each slow view. Round 1 went as in run I with one more kept
+electrical fix (56 against 55): 18 disturbed endpoints, 3 electrical trials refused by the loading guard, 800
+setup trials with 250 kept. Its extraction left one load miss, which round 2 cleared along with one more disturbed
+endpoint. The run
+ended after 1,768 s because no fixable electrical or hold violation was left and round 2 gained under 1% of TNS.
+
+| figure | start | run J (tool) | run J (sign-off and view figures) |
+|---|---|---|---|
+| max slew, slow views | 77 | 0 | 0 |
+| max capacitance, slow views (fast) | 10 (2) | 0 (0) | 0 (0); sign-off's electrical check passes in every mode and corner, the typical one included |
+| hold endpoints, slow / fast views | 47 / 94 | 0 / 0 | 0 / 0; typical corner 0; worst hold slack +22 ps |
+| func_slow setup WNS / TNS (ns) | -0.285 / -11.751 | -0.207 / -4.23 | -0.2075 / -4.2325 (64.0% cut) |
+| div_slow setup WNS / TNS (ns) | -0.250 / -1.202 | -0.042 / -0.16 | -0.0416 / -0.1558 (87.0% cut) |
+| cell area | 698,524 um2 | 702,492 um2 (+0.57%) | |
+| cells added / resized / removed | | 262 / 78 / 33 (215 hold, 18 electrical, 29 setup added) | |
+
+Every electrical and hold check of the four views and of sign-off's typical corner passes; setup is the only
+failing slack check, as expected, with TNS cut by 64% in func and 87% in div and WNS better in both.
+
+![placement of run J, added and resized cells in red](pktbuf-full-eco-placement.png)
+
+| check | result |
+|---|---|
+| timing | fails only setup in slack (func -0.2075 ns, 63 endpoints; div -0.0416 ns, 7); electrical and hold pass in every mode and corner |
+| layout (placement, antenna, grid, routing, macros, power, ir) | all 7 pass |
+| drc | pass, 0 markers (1,554 s on 6 cores; density not checked) |
+| structure | pass, 7 of 7 |
+| equiv, frozen (against the start's netlist) | pass |
+| replay (`make replay-check ECO=eco-j`, tool code of 631b104) | run and replay agree (1,048 s; round 1 routed in 789 s, round 2 in 192 s, 0 markers) |
