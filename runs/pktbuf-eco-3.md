@@ -457,6 +457,28 @@ ended after 1,768 s because no fixable electrical or hold violation was left and
 Every electrical and hold check of the four views and of sign-off's typical corner passes; setup is the only
 failing slack check, as expected, with TNS cut by 64% in func and 87% in div and WNS better in both.
 
+The report's view table and the head of its list of what is left (`build/pktbuf/full/eco-j/report.txt`):
+
+```
+  func_slow
+    figure            before   after
+    max_slew              77       0
+    max_capacitance       10       0
+    hold_count            47       0
+    setup_wns (ns)    -0.285  -0.207
+    setup_tns (ns)   -11.751  -4.232
+    setup_count          101      63
+
+Remaining violations (70)
+  not_converged (70)
+    view       kind   object                                      value  detail
+    func_slow  setup  u_port[1].u_egress.crc[18]$_DFFE_PN0P_/D  -0.2075  setup repair planned moves on its worst path in round 1; no further move passed acceptance
+    func_slow  setup  u_port[1].u_egress.crc[5]$_DFFE_PN0P_/D   -0.1912  setup repair planned moves on its worst path in round 1; no further move passed acceptance
+```
+
+All 70 left are setup endpoints (63 func, 7 div), most of them on the egress CRC chains; the report gives each
+one's reason. Router markers were 0 after both rounds.
+
 ![placement of run J, added and resized cells in red](pktbuf-full-eco-placement.png)
 
 | check | result |
