@@ -3,7 +3,11 @@
 The third full start (commit 81de130, inputs `df6928b4...`, runs/pktbuf-baseline.md) is the first on which the
 tool's reroute converged. Every figure below is from sign-off in a fresh process on the flow's final report and
 GDS of the result (`make judge-eco CONFIG=full`), and from `scripts/view_figures.py` on sign-off's SPEF. The tool's
-own figures after its extraction agreed with sign-off's to the picosecond in every view.
+own figures after its extraction agreed with sign-off's to the picosecond in every view, except where a section
+says otherwise (runs C, E and H have the tool's figures only).
+
+Run J, the last section, is the first to meet every bar: no slew, load or hold miss in any view or at sign-off's
+typical corner, func TNS cut by 64% with WNS better, +0.57% area, drc clean, in 1,768 s, and its replay agrees.
 
 ## First attempt: antenna repair refused its own guides
 
