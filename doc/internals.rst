@@ -44,6 +44,10 @@ Modules
      - rectilinear Steiner trees, on the open plane and on an obstacle grid
    * - ``isonzo/tree.py``
      - bounded-load buffer trees for non-critical sinks, polarity program for inverters
+   * - ``isonzo/forest.py``
+     - buffer trees read from the netlist (tree cells, leaves, polarity, depth), subtree choice and pricing
+   * - ``isonzo/wiremap.py``
+     - the measured wire use per routing-grid cell and layer, and the room test of an edit's wires
    * - ``isonzo/buffering.py``
      - delay-driven buffering of critical sinks (van Ginneken) and repeaters on long nets
    * - ``isonzo/criticality.py``
@@ -227,7 +231,7 @@ them with small hand-made cases.
 
    # tree.py
    def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int
-       # max(ceil(total sink load / bound_cap), ceil(len(sinks) / (max_fanout - 1)))
+       # max(ceil(total sink load / bound_cap), ceil((len(sinks) - F) / (F - 1))), F = max_fanout, never below 0
    def build_tree(driver: Sink, driver_model: dict[str, CellModel], sinks: list[Sink],
                   buffers: list[dict[str, CellModel]], wire: WireModel, bounds: Bounds,
                   floor: Floor | None = None, grid: ObstacleGrid | None = None,
@@ -235,6 +239,61 @@ them with small hand-made cases.
                   prefix: str = "isonzo_1") -> TreePlan
        # every buffer and the driver within load, fanout and each sink's slew bound in every corner,
        # depth within bounds.max_depth, polarity kept when inverters are given
+
+   # forest.py
+   @dataclass
+   class GraphCell:                   # one instance with a single input and a single output signal pin
+       name: str; master: str
+       input_pin: str; output_pin: str    # "inst/pin"
+       input_net: str; output_net: str
+       x: float; y: float
+       dont_touch: bool = False
+   @dataclass
+   class GraphNet:
+       name: str
+       driver: str | None             # "inst/pin" or port, None when undriven
+       loads: list[str]               # "inst/pin" or port names
+       clock: bool = False
+       dont_touch: bool = False
+   def tree_cell_kinds(cells: list[GraphCell], nets: dict[str, GraphNet], library, config) -> dict[str, str]
+       # instance -> "buffer" or "inverter" for every tree cell under the specification's rules
+   def read_trees(cells: list[GraphCell], nets: dict[str, GraphNet], kinds: dict[str, str]) -> dict[str, BufferTree]
+       # every buffer tree, keyed by root net; a net with no tree cell below it is a tree of its own
+   @dataclass
+   class BufferTree:
+       root_net: str
+       root_driver: str | None
+       cells: dict[str, GraphCell]    # tree cells by instance
+       inverting: dict[str, bool]
+       driven_by: dict[str, str]      # tree net -> tree cell that drives it (the root net has none)
+       below: dict[str, list[str]]    # tree net -> tree cells that it feeds
+       leaves: dict[str, list[str]]   # tree net -> leaf pins on it
+       def nets(self) -> list[str]                 # root first, then top-down
+       def leaf_count(self, net: str | None = None) -> int
+       def depth(self, net: str | None = None) -> int
+       def polarity(self, leaf: str) -> int        # parity of the inverters from the root net
+       def parent_net(self, net: str) -> str | None
+       def subtree(self, net: str) -> "BufferTree"  # the net with everything below it, net as its root
+   def removable(tree: BufferTree, critical: set[str]) -> list[str]
+       # tree cells that lie only on paths to non-critical leaves, bottom-up
+   @dataclass
+   class Price:
+       rerouted: int                  # nets whose pins change, new nets included, removed nets not
+       cells: int                     # added less removed, companions included
+   def cheaper(rebuild: Price, local: Price) -> bool   # strictly cheaper; a tie goes to the local fixes
+   def rebuild_reroutes(tree: BufferTree, removed: list[str], new_nets: int) -> int
+
+   # wiremap.py
+   class WireMap:
+       def __init__(self, cell_um: float, columns: int, rows: int, layers: dict[str, str],
+                    usage: dict[str, np.ndarray], capacity: dict[str, np.ndarray], limit: float): ...
+           # layers: name -> "H" or "V"; usage and capacity in tracks, [row, column] per layer
+       def route_use(self, nets: dict[str, list[tuple[float, float, float, float]]]) -> None
+           # the routed segments of each net (x0, y0, x1, y1 um), kept so that a destroyed net can be taken off
+       def check(self, destroyed: list[str], planned: list[tuple[float, float, float, float]]) -> list[tuple[int, int, str]]
+           # grid cells (row, column, direction) that the change takes above the limit; empty when it fits
+       def commit(self, destroyed: list[str], planned, key: str) -> None
+       def undo(self, key: str) -> None
 
    # buffering.py
    def van_ginneken(driver: Sink, driver_model, sinks: list[Sink], candidates, wire, bounds,

@@ -26,6 +26,10 @@ Commands
        outputs as ``run``, without a report of repairs
    * - ``isonzo validate CONFIG``
      - the input checks alone
+   * - ``isonzo plan CONFIG [--tree PIN] --out DIR``
+     - validates the inputs, times every view and plans the whole rebuild of the buffer tree whose root driver
+       is ``PIN`` (a driver pin, ``inst/pin``, or an input port), or of every tree with at least ``min_leaves``
+       leaves, without any edit; writes ``plan.json`` and ``plan.txt`` (see Buffer trees)
 
 Every command exits 0 on success, 1 when the run finished but a step failed (a router marker left, a crash in a
 view server), and 2 on bad or unsupported input. Input errors are found before any edit, and the input files are
@@ -85,8 +89,13 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    [budget]
    area_pct = 3.0                                 # cell area growth over the start
    reserve_fraction = 0.2                         # kept for the last round's electrical and hold repairs
-   rounds = 2
-   minutes = 60
+   rounds = 2                                     # round limit
+   setup_trials = 800                             # setup trials per round
+   minutes = 120                                  # runaway guard only, see Budgets
+
+   [trees]
+   min_leaves = 64                                # a smaller tree is repaired net by net
+   reroute_cap = 200                              # nets that tree rebuilds may reroute in one round
 
    [guard]                                        # see Guard bands
    slew_fraction = 0.90
@@ -171,7 +180,8 @@ done. At the end the tool returns the best kept round against the bars (no route
 electrical and hold violations, then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.
 
 The run stops when no view has a fixable electrical or hold violation and the last round gained less than
-1% of the start's slow TNS, or when the round or time limit is reached. The last round repairs only electrical
+1% of the start's slow TNS, or when the round limit is reached. A round after the second starts only when the
+round limit allows it and fixable electrical or hold misses are left, never on the time elapsed. The last round repairs only electrical
 and hold violations, with the guard bands widened by the gap that the previous round showed between its estimates
 and the extraction.
 
@@ -217,7 +227,9 @@ slow views of every mode, is below the margin
    m = d_{tree} + 0.05 \, T
 
 where :math:`d_{tree}` is the delay that a rebuilt tree adds at that sink (the estimated delay of
-:math:`\lceil \log_8 n \rceil` stages for *n* sinks) and *T* is the period of the sink's clock. The second term
+:math:`\lceil \log_8 n \rceil` stages for *n* sinks) and *T* is the period of the sink's own clock: in each mode
+the period of the clock that captures the sink's worst setup or recovery path, and the shortest of these over the
+modes. A sink whose paths end at no clock takes the shortest period of the mode. The second term
 covers the 5% late derate that sign-off applies and the tool's estimate does not show. A sink with no timing path
 (a tie-off or an unclocked pin) is non-critical.
 
@@ -236,12 +248,14 @@ Violations from every view are grouped by driver net. Per net:
    other side, the cell shifted by the extra width; failing that, it moves whole, in its new size, to the nearest
    free run of sites within ``search_radius_um`` (the change list's ``isonzo::resize`` then names the new place).
    Only where none of these is free is the driver left as ``no_room``. Setup repair's upsizes follow the same rule.
-3. Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. The stock flow's repair
-   buffers on the net are kept and counted as loads. A subtree is cut when any of these runs over:
+3. Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. Where the net belongs to a
+   buffer tree of at least ``min_leaves`` leaves, the tree's stock buffers are removed first, as the section on
+   buffer trees gives; on any other net the buffers already there are loads like any sink. A subtree is cut when
+   any of these runs over:
 
    * the buffer's ``max_capacitance`` times the capacitance guard, in every corner
    * fanout 8
-   * the estimated slew at each sink pin against that pin's own ``max_transition`` times the slew guard, with the
+   * the estimated slew at each sink pin against the timer's limit for that pin times the slew guard, with the
      branch's wire resistance (:math:`s = s_0 + k C + \ln 9 \cdot R_w (C_w/2 + C_{down})`)
    * the depth that the sinks' required times allow
 
@@ -254,8 +268,78 @@ Violations from every view are grouped by driver net. Per net:
    (van Ginneken with the same bounds).
 5. A long net with one or two sinks gets repeaters along its routed path.
 
+The timer's limit for a pin is the smallest of its Liberty ``max_transition``, the library default and the
+``set_max_transition`` of every mode's SDC, per corner. The planner reads it from the view servers (``isonzo::net``
+gives it per sink), so that planner and acceptance use one table. On our blocks the SDC's 1.0 ns binds every cell
+input and the Liberty's 0.595 ns every SRAM input.
+
 The report gives each rebuilt net's buffer count beside the lower bound
-:math:`\max(\lceil C_{load} / C_{bound} \rceil, \lceil n / 7 \rceil)`.
+
+.. math::
+
+   \max\left(\lceil C_{load} / C_{bound} \rceil,\ \lceil (n - F) / (F - 1) \rceil\right)
+
+for *n* sinks and fanout limit *F*: a root that drives *F* loads reaches *F* sinks with no buffer, and each buffer
+adds *F* - 1 more. 64 sinks need at least 8 buffers, 2,000 need 285.
+
+Buffer trees
+~~~~~~~~~~~~
+
+The stock flow hands its high-fanout nets over already buffered, each net driving at most eight loads, so a net
+seen alone never has hundreds of sinks. The electrical repair therefore reads *buffer trees*. A *tree cell* is an
+instance with one input and one output whose Liberty function is the input or its complement (a buffer or an
+inverter, by function, never by name), that drives no clock net and is none of these:
+
+* dont_touch (in the database, an SDC or the run configuration)
+* a delay cell: a master listed under ``[cells] delays``, or one whose slow-corner delay at the reference input
+  slew into its own input capacitance is more than twice that of the smallest buffer of ``[cells] buffers``
+* a cell that the tool inserted in an earlier round (named ``isonzo_*``)
+* a cell whose output net is dont_touch
+
+A tree grows from a *root net*, driven by anything but a tree cell (a port, a flop, a gate, a macro), down through
+tree cells. Every other load on a tree net is a *leaf*, a cell that stops the walk among them. A leaf's
+*polarity* is the parity of the inverters on its path from the root net. The tree's *depth* is the largest number
+of tree cells on such a path, and its *stock cells* are its tree cells.
+
+A tree with at least ``min_leaves`` leaves (eight times the fanout limit, 64 on our blocks) and a slew,
+capacitance or fanout violation on any of its nets is a rebuild candidate. For each violating net the planner
+walks up from that net, one tree level at a time, to the root net, and takes the first *subtree* (a tree net with
+everything below it) whose rebuild meets the bounds and is cheaper than its local fixes:
+
+* The *rebuild* of a subtree removes every tree cell in it that lies only on paths to non-critical leaves, and
+  plans those leaves from the subtree's net with the bounded-load method of step 3, its four bounds, the obstacle
+  grid and the polarity program (each leaf keeps its polarity). Tree cells on a path to a critical leaf stay, and
+  the inputs of the topmost of them become fixed loads of the plan. Leaves that are dont_touch stay where they are.
+* The *local fixes* of a subtree are the first alternative of steps 1, 2, 4 and 5 for every violating net in it.
+
+The price of each alternative is the nets that it reroutes (nets whose pins change, new nets included, removed
+nets not), then its net cells (added less removed, with the hold cells that its trial takes as companions). The
+cheaper wins, and a local fix wins a tie. A rebuild of the whole tree happens in the first round only, and the
+rebuilds of one round reroute at most ``reroute_cap`` nets in all. The cap comes from the reroute rate that run J
+measured on the full pktbuf (651 nets in 478 s in round 1, 0.73 s a net): 200 more nets cost about 150 s, which
+keeps round 1's reroute near the ten minutes of the step budget. A rebuild that the cap would exceed is not
+planned, and its nets get local fixes. The rebuild is one transaction with the hold cells that it needs, judged
+in every view as any fix is, and an undo restores every removed cell, connection and parasitic.
+
+``isonzo plan`` plans the rebuild of a whole tree (the root net's subtree) without editing. ``plan.json`` holds one
+entry per tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``root``
+     - root driver pin and root net
+   * - ``leaves``, ``stock_cells``, ``depth``
+     - the tree as read from the database
+   * - ``worst_slew``, ``worst_capacitance``
+     - the slow-corner worst slew and load in the tree against its limit, from the timer
+   * - ``violating_nets``
+     - the tree's nets with a violation in any view
+   * - ``plan``
+     - ``cells``, ``depth``, ``lower_bound``, ``worst_estimated_slew`` (ns), ``rerouted_nets``, or ``error`` with the
+       planner's reason
 
 Hold repair
 ~~~~~~~~~~~
@@ -293,8 +377,7 @@ driver and gate upsizing, a faster delay cell in place of a delay cell on the pa
 flow's own hold repair; the fast views' hold checks of the acceptance rule decide whether the endpoints behind it
 can spare the delay), rebuffering, downsizing of off-path loads and isolation of off-path loads behind a buffer. The
 moves are ranked once a pass, so a move is passed over, untried, when every endpoint whose worst path it lies on
-already meets setup in the view that asked for it. A round's setup repair stops after 1,200 s or 800 trials, and
-within the round's planning time.
+already meets setup in the view that asked for it. A round's setup repair stops after ``setup_trials`` trials.
 
 Acceptance
 ~~~~~~~~~~
@@ -363,7 +446,14 @@ Cell area (fill, tap and decap excluded, antenna diodes included) may grow by ``
 Electrical and hold repairs take what they need first, and setup takes the rest less ``reserve_fraction`` (a fifth)
 of the budget, which is kept for the last round's electrical and hold repairs. Removed buffers are credited back.
 
-A round must fit the hour. The step budgets for a 30,000-cell block on 15 cores are:
+Every step budget and the number of rounds is a count, so that the same inputs give the same change list on any
+machine: the round limit, two electrical passes, three hold passes (six with the passes that only wait for a
+changed net) and ``setup_trials`` setup trials a round, batches of eight, and the rebuilds' ``reroute_cap``. Nothing
+the tool decides depends on the time a step took. ``minutes`` is a guard against a runaway run only: when the
+run's wall time passes it, the step under way stops where it stands, no further round starts, and the report says
+so and marks the result as not reproducible (``reproducible: false`` with the step that the guard cut).
+
+A round should fit the hour. The times expected for a 30,000-cell block on 15 cores are:
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +471,31 @@ A round must fit the hour. The step budgets for a 30,000-cell block on 15 cores 
    * - reload and time
      - 2
 
-Two rounds take about 56 minutes. A third round starts only when the time left covers the first round's measured
-time.
+Two rounds take about 56 minutes. These times are what the counts above were sized for; the tool measures them
+and reports them, but never decides on them.
+
+Room
+----
+
+New cells go on free sites (fill counts as free) within ``search_radius_um`` of the planned point, never on or
+under a macro, its halo or a placement blockage, and never by moving an existing cell. Besides sites, an edit
+needs routing tracks for its new wires, and these are judged on the measured wire use.
+
+At the start of a round, the routed wires of the round's database are measured on the global-routing grid (cells
+of 15 pitches of the lowest routing layer on a side): each cell's use of every routing layer between ``min_layer``
+and ``max_layer``, in tracks, against its capacity (the layer's tracks across the cell, less the layer's
+``layer_adjustments`` share). An edit is judged by the change that it makes. The wires of every net that it
+destroys (every net whose pins it changes) are taken off the map, and its planned wires (the estimate trees of
+its nets, each edge laid as an L over the grid) are put on. A horizontal edge needs the horizontal layers of the
+range and a vertical edge the vertical ones. The edit is refused only where a grid cell on its new wires then lies
+above ``congestion_limit`` of the capacity of the layers that they need, taken together, and lay lower before or
+rose. The refusal names the cell, and the planner tries the edit once more with that cell treated as an
+obstacle. The map is brought up to date as edits are kept, so that two edits cannot spend the same spare track,
+and goes back when an edit is undone.
+
+Channels between macros narrower than ``crowded_channel_um`` are obstacles to the obstacle grid, except that the
+grid enters a channel to reach a load that lies inside it. A violation that no edit can fix is reported as
+``crowded_channel`` where the wires were refused and as ``no_room`` where no free site was found.
 
 Bars
 ----
@@ -463,7 +576,11 @@ Report
    * - ``rounds``
      - per round: step times (s), edits, router markers, the returned round
    * - ``trees``
-     - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil(sinks / 7))``, depth
+     - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil((sinks - F) / (F - 1)))``, depth;
+       per touched buffer tree also the root, leaves, stock cells and depth before, cells and depth after, the
+       rerouted nets, whether the rebuild or the local fixes were kept, and the round
+   * - ``reproducible``
+     - false when the runaway guard stopped a step, with the step in ``guard``
    * - ``remaining``
      - every violation left: view, kind, object, value, limit, reason, detail. Slow-view setup endpoints below
        zero are listed too (kind ``setup``), since the setup bar is on TNS and leaves endpoints negative
@@ -489,7 +606,7 @@ Every remaining violation carries exactly one reason. A violation without one is
    * - ``no_room``
      - no free site within the search radius (three times it for a delay cell) takes the planned cell
    * - ``crowded_channel``
-     - the only sites lie in a channel between macros or a congested region
+     - free sites exist, but the new wires would take a routing-grid cell above ``congestion_limit``
    * - ``hold_setup_conflict``
      - no pin on the failing hold path has setup room for the delay it needs (both figures given)
    * - ``area_budget``
@@ -497,8 +614,9 @@ Every remaining violation carries exactly one reason. A violation without one is
    * - ``port_constraint``
      - the violation follows from a port's SDC driver or load
    * - ``not_converged``
-     - a fix exists but the round or time limit was reached. The detail gives the last rejected fix's refusal, or
-       says that the round's planning time ran out before the net or endpoint was reached, or, where no repair was
+     - a fix exists but the round limit was reached, or the runaway guard stopped the step. The detail gives the
+       last rejected fix's refusal, or says that the guard stopped the step before the net or endpoint was
+       reached, or, where no repair was
        planned on it, that the violation showed only at the extraction after the last round, whose estimates met
        it. For a setup endpoint, the detail says whether the setup repair planned moves on its worst path (and in
        which round) or did not reach it

@@ -71,7 +71,15 @@ class Budget:
     area_pct: float = 3.0
     reserve_fraction: float = 0.2
     rounds: int = 2
-    minutes: float = 60
+    setup_trials: int = 800
+    # runaway guard only; no decision of the run depends on the time taken
+    minutes: float = 120
+
+
+@dataclass
+class Trees:
+    min_leaves: int = 64
+    reroute_cap: int = 200
 
 
 @dataclass
@@ -123,6 +131,7 @@ class RunConfig:
     macro_pin: MacroPin = field(default_factory=MacroPin)
     cells: Cells = field(default_factory=Cells)
     budget: Budget = field(default_factory=Budget)
+    trees: Trees = field(default_factory=Trees)
     guard: Guard = field(default_factory=Guard)
     room: Room = field(default_factory=Room)
     route: Route = field(default_factory=Route)
@@ -166,7 +175,8 @@ SECTIONS = {
     "cells": {"buffers": ("strs", None), "inverters": ("strs", None), "delays": ("strs", None),
               "fill": ("strs", None), "dont_use": ("globs", [])},
     "budget": {"area_pct": ("positive", 3.0), "reserve_fraction": ("fraction", 0.2), "rounds": ("count", 2),
-               "minutes": ("positive", 60)},
+               "setup_trials": ("count", 800), "minutes": ("positive", 120)},
+    "trees": {"min_leaves": ("count", 64), "reroute_cap": ("count", 200)},
     "guard": {"slew_fraction": ("fraction", 0.90), "capacitance_fraction": ("fraction", 0.90),
               "hold_ns": ("float", 0.02), "setup_noise_ns": ("float", 0.005)},
     "room": {"search_radius_um": ("positive", 40), "crowded_channel_um": ("float", 60),
@@ -229,7 +239,7 @@ def load_config(path) -> RunConfig:
     _unique(path, "mode", [mode.name for mode in modes])
 
     sections = {}
-    for key in ("extraction", "dont_touch", "macro_pin", "cells", "budget", "guard", "room", "route"):
+    for key in ("extraction", "dont_touch", "macro_pin", "cells", "budget", "trees", "guard", "room", "route"):
         values = reader.section(key, data.get(key, {}))
         sections[key] = {name: value for name, value in values.items() if value is not None}
 
@@ -243,6 +253,7 @@ def load_config(path) -> RunConfig:
         macro_pin=MacroPin(**sections["macro_pin"]),
         cells=Cells(**sections["cells"]),
         budget=Budget(**sections["budget"]),
+        trees=Trees(**sections["trees"]),
         guard=Guard(**sections["guard"]),
         room=Room(**sections["room"]),
         route=Route(**sections["route"]),
