@@ -275,13 +275,28 @@ them with small hand-made cases.
        def parent_net(self, net: str) -> str | None
        def subtree(self, net: str) -> "BufferTree"  # the net with everything below it, net as its root
    def removable(tree: BufferTree, critical: set[str]) -> list[str]
-       # tree cells that lie only on paths to non-critical leaves, bottom-up
+       # tree cells that lie only on paths to non-critical leaves (critical: leaf pins), bottom-up
    @dataclass
    class Price:
        rerouted: int                  # nets whose pins change, new nets included, removed nets not
        cells: int                     # added less removed, companions included
    def cheaper(rebuild: Price, local: Price) -> bool   # strictly cheaper; a tie goes to the local fixes
    def rebuild_reroutes(tree: BufferTree, removed: list[str], new_nets: int) -> int
+       # the subtree's net, every net left with changed pins (nets of kept cells that lose loads), new nets
+   @dataclass
+   class Rebuild:
+       subtree: BufferTree
+       removed: list[str]             # tree cells removed, bottom-up
+       kept: list[str]                # tree cells kept for critical leaves
+       leaves: list[str]              # leaf pins planned again, each with its polarity from tree.polarity
+       plan: TreePlan
+       price: Price
+   def choose(tree: BufferTree, violating: list[str], rebuild: Callable[[str], Rebuild | None],
+              local: Callable[[list[str]], Price], cap: int, whole_tree: bool) -> Rebuild | None
+       # walks up from each violating net one level at a time; rebuild(net) plans that subtree or returns None
+       # where the bounds cannot be met; local(nets) prices the local fixes of the violating nets in it; returns
+       # the first (smallest) subtree whose rebuild is strictly cheaper, reroutes at most cap nets and is not the
+       # root net's subtree unless whole_tree; None means local fixes
 
    # wiremap.py
    class WireMap:
