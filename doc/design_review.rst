@@ -3,7 +3,9 @@ Design review
 
 The plan had three independent reads against the requirements, one on ordinary operation, one on limits, errors and
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
-requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C17. Each row
+requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C17. The
+additions for release 1.0 (buffer trees, room on the wire use, count budgets) had one more independent read, which
+gave R14 to R18, and a reading of run J's result as a block owner would read it gave C18 to C24. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -230,3 +232,87 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - Slew and load violations are read from the timer's worst-pin report until a met pin shows; the view
        figures count its VIOLATED lines.
      - ``test_fuzzy_capacitance.py``; the next full-size run's capacitance count at sign-off
+   * - R14
+     - A 2,000-flop reset tree has 286 stock buffers and its rebuild needs at least 285, so priced in cells it
+       ties a local repeater and wins, rerouting 287 nets (about 7.6 minutes at 300 nets in 8 minutes); in round 2
+       the tool's own tree is a candidate again. The bound sinks/7 was also too high (64 leaves need 8, not 10).
+     - serious
+     - Price by rerouted nets, then net cells, a local fix winning a tie; the smallest subtree that meets the
+       bounds; whole-tree rebuilds in round 1 only; a per-round cap of 200 rerouted nets from run J's measured
+       rate; bound ceil((n - F) / (F - 1)).
+     - ``tests/unit/test_forest_spec.py``, ``tests/unit/test_tree_bound_spec.py``; the full-size record's tree
+       table and reroute time
+   * - R15
+     - The plan quoted 2.5 ns for cell inputs where the SDC sets 1.0 ns; a cluster at 0.2 pF on buf_1 slews about
+       1.7 ns, passes a 2.5 ns bound, and is refused by the servers or failed by sign-off.
+     - moderate
+     - Every bound is the timer's limit for the pin (smallest of Liberty, library default and every mode's SDC);
+       planner and servers read one table.
+     - TIMER_LIMIT_TEST
+   * - R16
+     - A buffer at the mouth of an SRAM channel whose gcells are at 90% against an 85% threshold was refused although
+       its segment follows the existing route; a static map lets two edits spend the same last track.
+     - serious
+     - Judge the change in use (destroyed wires off, planned wires on), update the map as edits are kept, let the
+       grid enter a channel to reach a load inside it.
+     - ``tests/unit/test_wiremap_spec.py``, ``test_room_wires.py``
+   * - R17
+     - Delay cells have a buffer function, so a round-2 rebuild removed three delay cells that round 1 had put in
+       for removal misses; a reset leaf net listed dont_touch lost its stock driver.
+     - moderate
+     - The walk stops at delay cells, at dont_touch nets (their drivers become fixed leaves) and at the tool's own
+       cells; hold cells that a rebuild needs count as added cells.
+     - ``tests/unit/test_forest_spec.py``
+   * - R18
+     - Rounds 1 and 2 ended at 46 minutes on one host and 50 on another, so a 12-minute third round ran on one and
+       not the other, and a release run need not reproduce the recorded change list.
+     - moderate
+     - Rounds and step budgets are counts; the wall clock only guards against a runaway run and, when it binds,
+       the result is marked not reproducible.
+     - REPRO_RUN
+   * - C18
+     - Run J: the stock flow hands every high-fanout net over as a tree of nets of at most eight loads, so the
+       tool never met a net of more than eight sinks and no run rebuilt a tree; the specification kept the stock
+       buffers as loads.
+     - serious
+     - The buffer-tree view and subtree rebuilds of R14 and R17.
+     - ``tests/unit/test_forest_spec.py``; ``isonzo plan`` on every tree of the full start (run record)
+   * - C19
+     - No run record showed a hold conflict between corners, although release 1 must show them.
+     - serious
+     - The decision log records the hold planner's choices and refusals per mode, and
+       ``scripts/hold_conflicts.py`` tabulates them.
+     - HOLD_CONFLICT_TEST; the full-size record's hold-conflict table
+   * - C20
+     - The block had no dont_touch object, and the only dont_touch test was expected to fail because it looked an
+       instance up by its timer name.
+     - serious
+     - Both run configurations list the synchronisers, reset synchronisers and the egress clock divider and mux
+       with their nets; ``scripts/dont_touch_check.py`` compares them between start and result.
+     - DONT_TOUCH_TEST; the full-size record's dont_touch check
+   * - C21
+     - The placer of new cells counted only channels between macros as crowded, so new wires could go through
+       gcells that the routed wires fill.
+     - serious
+     - Room on the measured wire use, as R16.
+     - ``test_room_wires.py``
+   * - C22
+     - Runs E and F differ by 1.1 ns of func TNS on the same plan, because setup repair stopped at 1,200 s on a
+       loaded machine and at 800 trials on an idle one; the criticality margin used the fastest clock's period for
+       every sink.
+     - serious
+     - Count budgets (R18); the margin uses the period of the sink's own clock.
+     - ``tests/unit/test_criticality_clocks.py``; REPRO_RUN
+   * - C23
+     - CI passed as long as no figure got worse, so a tool that fixed nothing passed, and the judge targets dropped
+       sign-off's exit status, so a crashed group passed. The reduced start has no slew miss and no div setup miss.
+     - serious
+     - Judge targets fail on a failed or unrun group; CI fails unless the reduced result meets the bars; CI's tool
+       run uses test SDCs that tighten slew and the div clock.
+     - CI_TESTS
+   * - C24
+     - Records that no longer held: a fault listed open that a test covers, a baseline record of an older reduced
+       start, a reduced column read as a bar, and no crossing listed for sign-off.
+     - moderate
+     - Records corrected; every crossing listed and the crossings check run on the full start.
+     - ``runs/pktbuf-baseline.md``, ``runs/pktbuf-crossings.md``
