@@ -230,8 +230,9 @@ them with small hand-made cases.
        def release(self, name) -> None
 
    # tree.py
-   def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int
-       # max(ceil(total sink load / bound_cap), ceil((len(sinks) - F) / (F - 1))), F = max_fanout, never below 0
+   def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8, root_cap: float | None = None) -> int
+       # max(0, ceil((total sink load - root_cap) / bound_cap), ceil((len(sinks) - F) / (F - 1))), F = max_fanout,
+       # root_cap the root's own load limit (bound_cap when None)
    def build_tree(driver: Sink, driver_model: dict[str, CellModel], sinks: list[Sink],
                   buffers: list[dict[str, CellModel]], wire: WireModel, bounds: Bounds,
                   floor: Floor | None = None, grid: ObstacleGrid | None = None,
@@ -296,7 +297,10 @@ them with small hand-made cases.
        # walks up from each violating net one level at a time; rebuild(net) plans that subtree or returns None
        # where the bounds cannot be met; local(nets) prices the local fixes of the violating nets in it; returns
        # the first (smallest) subtree whose rebuild is strictly cheaper, reroutes at most cap nets and is not the
-       # root net's subtree unless whole_tree; None means local fixes
+       # root net's subtree unless whole_tree; None means local fixes. rebuild(net) returns None for a subtree whose
+       # rebuild would change no pin's net.
+   # Sink (model.py) gains period: float | None, the sink's own clock period (ns); criticality.split(sinks, margin_of)
+   # takes a float margin or a callable of the sink.
 
    # wiremap.py
    class WireMap:

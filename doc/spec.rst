@@ -277,10 +277,12 @@ The report gives each rebuilt net's buffer count beside the lower bound
 
 .. math::
 
-   \max\left(\lceil C_{load} / C_{bound} \rceil,\ \lceil (n - F) / (F - 1) \rceil\right)
+   \max\left(0,\ \lceil (C_{load} - C_{root}) / C_{bound} \rceil,\ \lceil (n - F) / (F - 1) \rceil\right)
 
-for *n* sinks and fanout limit *F*: a root that drives *F* loads reaches *F* sinks with no buffer, and each buffer
-adds *F* - 1 more. 64 sinks need at least 8 buffers, 2,000 need 285.
+for *n* sinks of total pin load :math:`C_{load}`, fanout limit *F*, the root's own load limit :math:`C_{root}` and
+the largest buffer's :math:`C_{bound}`: a root that drives *F* loads reaches *F* sinks with no buffer and carries
+:math:`C_{root}` itself, and each buffer adds *F* - 1 sinks and :math:`C_{bound}` more. 64 sinks need at least 8
+buffers, 2,000 need 285.
 
 Buffer trees
 ~~~~~~~~~~~~
@@ -312,8 +314,9 @@ everything below it) whose rebuild meets the bounds and is cheaper than its loca
   the inputs of the topmost of them become fixed loads of the plan. Leaves that are dont_touch stay where they are.
 * The *local fixes* of a subtree are the first alternative of steps 1, 2, 4 and 5 for every violating net in it.
 
-The price of each alternative is the nets that it reroutes (nets whose pins change, new nets included, removed
-nets not), then its net cells (added less removed, with the hold cells that its trial takes as companions). The
+A subtree whose rebuild would leave every pin on the net it is on is no rebuild and is passed over. The price of
+each alternative is the nets that it reroutes (nets whose pins change, new nets included, removed nets not), then
+its net cells (added less removed, with the hold cells that its trial takes as companions). The
 cheaper wins, and a local fix wins a tie. A rebuild of the whole tree happens in the first round only, and the
 rebuilds of one round reroute at most ``reroute_cap`` nets in all. The cap comes from the reroute rate that run J
 measured on the full pktbuf (651 nets in 478 s in round 1, 0.73 s a net): 200 more nets cost about 150 s, which
@@ -576,7 +579,7 @@ Report
    * - ``rounds``
      - per round: step times (s), edits, router markers, the returned round
    * - ``trees``
-     - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil((sinks - F) / (F - 1)))``, depth;
+     - per rebuilt net: sinks, buffers, the lower bound above, depth;
        per touched buffer tree also the root, leaves, stock cells and depth before, cells and depth after, the
        rerouted nets, whether the rebuild or the local fixes were kept, and the round
    * - ``reproducible``
