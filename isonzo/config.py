@@ -14,6 +14,7 @@ from .model import InputError
 ROLES = ("slow", "fast")
 NAME_PATTERN = re.compile(r"^[A-Za-z][A-Za-z0-9]*$")
 DEFAULT_RULES = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+DEFAULT_TECH_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 
 
 @dataclass
@@ -41,6 +42,8 @@ class Mode:
 @dataclass
 class Extraction:
     rules: Path
+    # via resistances per cut layer are read from the technology LEF
+    tech_lef: Path | None = None
 
 
 @dataclass
@@ -169,7 +172,7 @@ SECTIONS = {
     "corner": {"name": ("name", REQUIRED), "role": ("str", REQUIRED), "liberty": ("paths", REQUIRED),
                "spef": ("path", None), "capacitance_scale": ("positive", 1.0)},
     "mode": {"name": ("name", REQUIRED), "sdc": ("path", REQUIRED)},
-    "extraction": {"rules": ("path", DEFAULT_RULES)},
+    "extraction": {"rules": ("path", DEFAULT_RULES), "tech_lef": ("path", DEFAULT_TECH_LEF)},
     "dont_touch": {"nets": ("globs", []), "cells": ("globs", [])},
     "macro_pin": {"pins": ("globs", [])},
     "cells": {"buffers": ("strs", None), "inverters": ("strs", None), "delays": ("strs", None),
@@ -278,6 +281,7 @@ def named_files(config: RunConfig) -> list[tuple[str, Path]]:
     files += [(f"mode {mode.name} sdc", mode.sdc) for mode in config.modes]
     if any(corner.spef is None for corner in config.corners):
         files.append(("extraction.rules", config.extraction.rules))
+        files.append(("extraction.tech_lef", config.extraction.tech_lef))
     return files
 
 
