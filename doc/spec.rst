@@ -71,6 +71,7 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
 
    [extraction]
    rules = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+   tech_lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"   # via resistance per cut
 
    [dont_touch]
    nets = []                                      # glob patterns
