@@ -17,8 +17,10 @@ STEP = 0.05
 HIGHEST = 0.9
 
 
-def measure(block, layers, odb):
-    """Wire length per layer and global-routing cell, in tracks: {layer: (cell_um, columns, rows, grid)}."""
+def measure(block, layers, odb, wires=None):
+    """Wire length per layer and global-routing cell, in tracks: {layer: (cell_um, columns, rows, grid)}. Where
+    wires is a dict, it takes each net's centre lines (x0, y0, x1, y1 um, layer index), from which the same use
+    is spread again."""
     tech = block.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
     first = tech.findLayer(layers[0])
@@ -27,6 +29,7 @@ def measure(block, layers, odb):
     columns = math.ceil(die.xMax() / cell)
     rows = math.ceil(die.yMax() / cell)
     grids = {name: [[0.0] * columns for _ in range(rows)] for name in layers}
+    index = {name: number for number, name in enumerate(layers)}
 
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
@@ -34,6 +37,7 @@ def measure(block, layers, odb):
         wire = net.getWire()
         if wire is None:
             continue
+        lines = [] if wires is not None else None
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -46,27 +50,43 @@ def measure(block, layers, odb):
                 name = shape.getTechLayer().getName()
                 if name not in grids:
                     continue
-                _spread(grids[name], shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), cell, columns, rows)
+                line = centre_line(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                grid = grids[name]
+                for row, column, span in crossings(*line, cell, columns, rows):
+                    grid[row][column] += span
+                if lines is not None:
+                    lines.append([round(value / dbu, 4) for value in line] + [index[name]])
+        if lines:
+            wires[net.getName()] = lines
     return {name: (cell / dbu, columns, rows, grid) for name, grid in grids.items()}, \
         {name: tech.findLayer(name).getPitch() / dbu for name in layers}, (die.xMax() / dbu, die.yMax() / dbu)
 
 
-def _spread(grid, x0, y0, x1, y1, cell, columns, rows):
-    # a wire's centre line along its longer side, shared among the cells it crosses, in cell widths
+def centre_line(x0, y0, x1, y1):
+    # a wire counts along its longer side, less half its width at each end
+    if (x1 - x0) >= (y1 - y0):
+        half = (y1 - y0) / 2
+        return x0 + half, (y0 + y1) / 2, x1 - half, (y0 + y1) / 2
+    half = (x1 - x0) / 2
+    return (x0 + x1) / 2, y0 + half, (x0 + x1) / 2, y1 - half
+
+
+def crossings(x0, y0, x1, y1, cell, columns, rows):
+    """(row, column, share) of every cell that a centre line crosses, the share in cell widths."""
     horizontal = (x1 - x0) >= (y1 - y0)
     if horizontal:
-        half = (y1 - y0) / 2
-        low, high, middle, count, across = x0 + half, x1 - half, (y0 + y1) / 2, columns, rows
+        low, high, middle, count, across = min(x0, x1), max(x0, x1), (y0 + y1) / 2, columns, rows
     else:
-        half = (x1 - x0) / 2
-        low, high, middle, count, across = y0 + half, y1 - half, (x0 + x1) / 2, rows, columns
+        low, high, middle, count, across = min(y0, y1), max(y0, y1), (x0 + x1) / 2, rows, columns
     fixed = min(across - 1, max(0, int(middle // cell)))
     for index in range(max(0, int(low // cell)), min(count - 1, int(high // cell)) + 1):
         span = max(0, min(high, (index + 1) * cell) - max(low, index * cell)) / cell
-        if horizontal:
-            grid[fixed][index] += span
-        else:
-            grid[index][fixed] += span
+        yield (fixed, index, span) if horizontal else (index, fixed, span)
+
+
+def _spread(grid, x0, y0, x1, y1, cell, columns, rows):
+    for row, column, span in crossings(*centre_line(x0, y0, x1, y1), cell, columns, rows):
+        grid[row][column] += span
 
 
 def adjustments(usage, pitches, base, die):
@@ -113,18 +133,36 @@ def main():
 
     db_path, out = os.environ["ISONZO_DB"], os.environ["ISONZO_OUT"]
     base = json.loads(os.environ["ISONZO_ADJUSTMENTS"])
+    wires_path = os.environ.get("ISONZO_WIRES")
     # the Tech object must outlive the design, or reading the database crashes
     tech = Tech()
     design = Design(tech)
     design.readDb(db_path)
     block = design.getBlock()
     layers = routing_layers(block.getDb().getTech(), os.environ["ISONZO_MIN_LAYER"], os.environ["ISONZO_MAX_LAYER"])
-    usage, pitches, die = measure(block, layers, odb)
+    wires = {} if wires_path else None
+    usage, pitches, die = measure(block, layers, odb, wires)
     regions = adjustments(usage, pitches, base, die)
     with open(out, "w") as stream:
         stream.write("\n".join(tcl_lines(regions)) + "\n")
+    if wires_path:
+        write_wires(wires_path, block.getDb().getTech(), layers, usage, pitches, die, wires)
     summary = {name: round(sum(map(sum, grid)) * cell, 1) for name, (cell, _, _, grid) in usage.items()}
     print("@@isonzo " + json.dumps({"regions": len(regions), "length_um": summary}))
+
+
+def write_wires(path, tech, layers, usage, pitches, die, wires):
+    """The measured use with each layer's pitch and direction, and every net's centre lines, for the wire map."""
+    cell, columns, rows, _ = usage[layers[0]]
+    directions = {}
+    for name in layers:
+        direction = tech.findLayer(name).getDirection()
+        directions[name] = "H" if direction == "HORIZONTAL" else "V" if direction == "VERTICAL" else ""
+    data = {"cell_um": cell, "columns": columns, "rows": rows, "die": list(die),
+            "layers": [{"name": name, "direction": directions[name], "pitch": pitches[name]} for name in layers],
+            "usage": {name: usage[name][3] for name in layers}, "nets": wires}
+    with open(path, "w") as stream:
+        json.dump(data, stream, separators=(",", ":"))
 
 
 if __name__ == "__main__":

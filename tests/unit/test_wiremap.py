@@ -1,0 +1,161 @@
+import json
+
+import numpy as np
+import pytest
+
+from isonzo import wiremap
+from isonzo.model import NetEstimate
+from isonzo.wiremap import WireMap
+
+# 10 um cells, 4 x 4; one horizontal and one vertical layer of 10 tracks each
+CELL = 10.0
+SIZE = 4
+TRACKS = 10.0
+
+
+def flat(value=0.0):
+    return np.full((SIZE, SIZE), value)
+
+
+def grid_map(h_use=0.0, v_use=0.0, limit=0.9):
+    return WireMap(CELL, SIZE, SIZE, {"Metal3": "H", "Metal2": "V"}, {"Metal3": flat(h_use), "Metal2": flat(v_use)},
+                   {"Metal3": flat(TRACKS), "Metal2": flat(TRACKS)}, limit)
+
+
+def test_an_edge_in_an_empty_map_fits():
+    wires = grid_map()
+    assert wires.check([], [(1, 5, 39, 5)]) == []
+
+
+def test_a_full_cell_on_the_new_wire_is_named():
+    wires = grid_map()
+    wires.set_use(0, 2, "H", 0.95)
+    assert wires.check([], [(1, 5, 39, 5)]) == [(0, 2, "H")]
+
+
+def test_the_other_direction_does_not_count():
+    wires = grid_map()
+    wires.set_use(0, 2, "V", 0.95)
+    assert wires.check([], [(1, 5, 39, 5)]) == []
+
+
+def test_a_cell_just_below_the_limit_is_taken_over_by_the_new_track():
+    wires = grid_map()
+    wires.set_use(0, 1, "H", 0.85)
+    # a full crossing adds one track: 9.5 of 10 against 9
+    assert wires.check([], [(0, 5, 40, 5)]) == [(0, 1, "H")]
+    # a quarter of the cell adds 0.25 track: 8.75 of 10
+    assert wires.check([], [(10, 5, 12.5, 5)]) == []
+
+
+def test_destroying_the_net_on_the_full_cell_makes_room():
+    wires = grid_map()
+    wires.route_use({"old": [(0, 5, 40, 5, "Metal3")]})
+    wires.set_use(0, 2, "H", 0.95)
+    assert wires.check([], [(0, 5, 40, 5)]) == [(0, 2, "H")]
+    assert wires.check(["old"], [(0, 5, 40, 5)]) == []
+
+
+def test_a_cell_above_the_limit_that_does_not_rise_is_allowed():
+    wires = grid_map()
+    wires.route_use({"old": [(0, 5, 40, 5, "Metal3")]})
+    wires.set_use(0, 2, "H", 0.95)
+    # the new wire uses half a cell where the old one used it whole
+    assert wires.check(["old"], [(20, 5, 25, 5)]) == []
+
+
+def test_an_edge_off_the_axes_takes_the_free_ell():
+    wires = grid_map()
+    # horizontal first from (5, 5) to (35, 5), then up to (35, 35) crosses (0, 3); the other way crosses (3, 0)
+    wires.set_use(0, 3, "V", 0.95)
+    assert wires.check([], [(5, 5, 35, 35)]) == []
+    wires.set_use(3, 0, "H", 0.95)
+    assert len(wires.check([], [(5, 5, 35, 35)])) == 1
+
+
+def test_commit_spends_the_track_and_undo_returns_it():
+    wires = grid_map()
+    wires.set_use(1, 1, "H", 0.75)
+    edge = [(10, 15, 20, 15)]
+    assert wires.check([], edge) == []
+    wires.commit([], edge, "first")
+    assert wires.ratio(1, 1, "H") == pytest.approx(0.85)
+    assert wires.check([], edge) == [(1, 1, "H")]
+    wires.undo("first")
+    assert wires.ratio(1, 1, "H") == pytest.approx(0.75)
+    assert wires.check([], edge) == []
+
+
+def test_commit_takes_destroyed_nets_off_once():
+    wires = grid_map()
+    wires.route_use({"old": [(0, 15, 40, 15, "Metal3")]})
+    wires.set_use(1, 2, "H", 0.95)
+    wires.commit(["old"], [], "removal")
+    assert wires.ratio(1, 2, "H") == pytest.approx(0.85)
+    # a net already taken off frees nothing more
+    assert wires.check(["old"], [(20, 15, 30, 15)]) == [(1, 2, "H")]
+    wires.undo("removal")
+    assert wires.ratio(1, 2, "H") == pytest.approx(0.95)
+    assert wires.check(["old"], [(20, 15, 30, 15)]) == []
+
+
+def test_planned_nets_can_be_destroyed_by_a_later_edit():
+    wires = grid_map()
+    wires.set_use(1, 2, "H", 0.85)
+    wires.commit([], {"new": [(20, 15, 30, 15)]}, "insert")
+    assert wires.check([], [(20, 15, 30, 15)]) == [(1, 2, "H")]
+    assert wires.check(["new"], [(20, 15, 30, 15)]) == []
+    wires.undo("insert")
+    assert "new" not in wires.wires
+
+
+def test_a_key_is_committed_once():
+    wires = grid_map()
+    wires.commit([], [], "same")
+    with pytest.raises(ValueError):
+        wires.commit([], [], "same")
+
+
+def test_a_cell_without_tracks_refuses_any_wire():
+    wires = WireMap(CELL, 2, 1, {"Metal3": "H"}, {"Metal3": np.zeros((1, 2))},
+                    {"Metal3": np.array([[TRACKS, 0.0]])}, 0.9)
+    assert wires.check([], [(1, 5, 19, 5)]) == [(0, 1, "H")]
+
+
+def test_segments_of_an_estimate_are_its_edges_between_nodes():
+    estimate = NetEstimate("n", "u1/X", [("u1/X", 0.0, 0.0), ("u2/A", 10.0, 5.0), ("n:1", 10.0, 0.0)],
+                           [(0, 2, 10.0), (2, 1, 5.0)])
+    assert wiremap.estimate_segments(estimate) == [(0.0, 0.0, 10.0, 0.0), (10.0, 0.0, 10.0, 5.0)]
+
+
+def test_capacity_counts_tracks_less_the_adjustment_and_cuts_the_edge_cells():
+    # a 25 x 15 um die on 10 um cells, 0.5 um pitch
+    horizontal = wiremap.capacity(10.0, 3, 2, (25.0, 15.0), "H", 0.5, 0.5)
+    vertical = wiremap.capacity(10.0, 3, 2, (25.0, 15.0), "V", 0.5, 0.0)
+    assert horizontal.tolist() == [[10.0, 10.0, 10.0], [5.0, 5.0, 5.0]]
+    assert vertical.tolist() == [[20.0, 20.0, 10.0], [20.0, 20.0, 10.0]]
+
+
+def test_load_reads_the_measurement(tmp_path):
+    data = {"cell_um": 10.0, "columns": 2, "rows": 1, "die": [20.0, 10.0],
+            "layers": [{"name": "Metal2", "direction": "V", "pitch": 1.0},
+                       {"name": "Metal3", "direction": "H", "pitch": 1.0}],
+            "usage": {"Metal2": [[0.0, 0.0]], "Metal3": [[9.0, 1.0]]},
+            "nets": {"a": [[0.0, 5.0, 20.0, 5.0, 1]]}}
+    path = tmp_path / "wires.json"
+    path.write_text(json.dumps(data))
+    wires = wiremap.load(path, {"Metal3": 0.0}, 0.9)
+    assert wires.layers == {"Metal2": "V", "Metal3": "H"}
+    assert wires.ratio(0, 0, "H") == pytest.approx(0.9)
+    assert wires.check([], [(0, 5, 5, 5)]) == [(0, 0, "H")]
+    assert wires.check(["a"], [(0, 5, 5, 5)]) == []
+
+
+def test_load_refuses_a_layer_without_direction(tmp_path):
+    data = {"cell_um": 10.0, "columns": 1, "rows": 1, "die": [10.0, 10.0],
+            "layers": [{"name": "Metal2", "direction": "", "pitch": 1.0}],
+            "usage": {"Metal2": [[0.0]]}, "nets": {}}
+    path = tmp_path / "wires.json"
+    path.write_text(json.dumps(data))
+    with pytest.raises(ValueError, match="Metal2"):
+        wiremap.load(path, {}, 0.9)
