@@ -217,9 +217,7 @@ class _Buffering:
         width = self.masters[k][self.corners[0]].width
         key = (point, width)
         if key not in self.room:
-            site = self.floor.find_site(node.x, node.y - self.floor.row_height / 2, width)
-            self.room[key] = site is not None and not self.floor.in_crowded(
-                site[0] + width / 2, site[1] + self.floor.row_height / 2)
+            self.room[key] = self.floor.find_site(node.x, node.y - self.floor.row_height / 2, width) is not None
         return self.room[key]
 
     def _buffered(self, solutions, point: int, node: _Node):
@@ -461,8 +459,6 @@ class _Buffering:
             raise NoRoom("no_room", f"no free site near ({node.x:.1f}, {node.y:.1f})")
         x, y, orient = site
         pin = (x + width / 2, y + height / 2)
-        if self.floor.in_crowded(*pin):
-            raise NoRoom("crowded_channel", f"only crowded sites near ({node.x:.1f}, {node.y:.1f})")
         self.floor.reserve(name, x, y, width)
         return x, y, orient, pin
 

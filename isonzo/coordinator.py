@@ -11,10 +11,11 @@ import shutil
 import subprocess
 import sys
 import time as clock
-from dataclasses import dataclass, field
+from contextlib import contextmanager
+from dataclasses import dataclass, field, fields
 from pathlib import Path
 
-from . import liberty
+from . import liberty, wiremap
 from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_list, tcl_word
 from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
 from .estimate import estimate_gap, fit_wire
@@ -24,7 +25,7 @@ from .model import InputError, PlanError, Rect
 from .report import (AreaFigures, CellCounts, Report, RoundRecord, ViewFigures, ViewReport, Violation,
                      write_report)
 from .room import Floor, channels_between
-from .route import RouteError, RouteSettings, route_round
+from .route import RouteError, RouteSettings, route_round, wire_usage
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
 from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
 from .steiner import ObstacleGrid
@@ -53,6 +54,8 @@ SPENDING = ("electrical", "clock", "hold")
 IMPROVEMENT_NS = 1e-4
 # A pin on a net that a trial changes may grow by this share of its slew or load without counting as grown.
 GUARD_GROWTH = 0.005
+# a trial refused for its wires gives this reason
+CROWDED = "crowded_channel"
 # physical-only classes that the area budget leaves out; antenna diodes are counted
 UNCOUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "PAD", "COVER", "RING")
 
@@ -197,12 +200,23 @@ def export(db, out_def, out_verilog, openroad, folder):
         raise RouteError(f"writing {out_def} and {out_verilog} failed; see {log}")
 
 
-def finish_round(config, start_db, lines, folder, number, openroad) -> tuple:
+def wire_change(fix: Fix) -> tuple[list[str], dict]:
+    """The nets whose wires a fix destroys (every net that it touches but those whose extracted parasitics it
+    keeps) and its planned wires by database net name."""
+    kept = set(fix.restore)
+    destroyed = [net for net in fix.nets if sta_name(net) not in kept]
+    names = {sta_name(net): net for net in fix.nets}
+    planned = {names.get(estimate.net, estimate.net): wiremap.estimate_segments(estimate)
+               for estimate in fix.estimates}
+    return destroyed, planned
+
+
+def finish_round(config, start_db, lines, folder, number, openroad, usage=None) -> tuple:
     """The round's ECO routing session and extraction, shared by a run and its replay."""
     folder = Path(folder)
     settings = RouteSettings.from_config(config)
     began = clock.monotonic()
-    result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad)
+    result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad, usage=usage)
     routed = clock.monotonic() - began
     began = clock.monotonic()
     spefs, _ = extract_config(config, result.db, folder / "spef", openroad=openroad)
@@ -213,6 +227,9 @@ def finish_round(config, start_db, lines, folder, number, openroad) -> tuple:
 # Everything a round's planners share
 
 class Context:
+    wires: wiremap.WireMap | None = None
+    usage: Path | None = None
+
     def __init__(self, run: "Run", pool: ViewPool, number: int, guard):
         config = run.config
         self.run = run
@@ -245,7 +262,19 @@ class Context:
         self.floor = Floor(floor["rows"], floor["placed"], obstacles, crowded, radius=config.room.search_radius_um)
         die = Rect(*floor["die"])
         pitch = max(5.0, max(die.width, die.height) / 200)
-        self.grid = ObstacleGrid(die, pitch, obstacles) if obstacles else None
+        self.die, self.grid_pitch = die, pitch
+        self.grid = ObstacleGrid(die, pitch, obstacles, crowded) if obstacles else None
+
+        # The round's routed wires, measured once: the wire map judges the trials' new wires, and the routing
+        # session after the round takes the same measurement as its region adjustments.
+        folder = run.out / f"round{number}"
+        folder.mkdir(parents=True, exist_ok=True)
+        self.usage = folder / f"round{number}.usage.tcl"
+        wire_usage(run.rounds[-1].db, self.usage, RouteSettings.from_config(config), run.openroad,
+                   wires=folder / "wires.json")
+        self.wires = wiremap.load(folder / "wires.json", config.route.layer_adjustments, config.room.congestion_limit)
+        _say(f"round {number}: wire map with {self.wires.over_limit('H')} horizontal and "
+             f"{self.wires.over_limit('V')} vertical gcells above the limit")
 
         self.wire, self.wire_detail = fit_wire(server, run.spefs, {corner: spef_index(path)
                                                                   for corner, path in run.spefs.items()})
@@ -262,6 +291,17 @@ class Context:
     def serial(self) -> int:
         self._serial += 1
         return self._serial
+
+    @contextmanager
+    def avoiding(self, boxes: list[Rect]):
+        """Plans inside the block treat boxes as obstacles to sites and to routed estimates."""
+        grid = self.grid
+        self.grid = grid.with_obstacles(boxes) if grid is not None else ObstacleGrid(self.die, self.grid_pitch, boxes)
+        try:
+            with self.floor.barring(boxes):
+                yield
+        finally:
+            self.grid = grid
 
     def new_name(self) -> str:
         name = f"isonzo_{self.round}_{self.next_index}"
@@ -620,7 +660,8 @@ class RepairRun(Run):
         previous = self.rounds[-1]
         folder = self.out / f"round{number}"
         route, spefs, times = finish_round(config, previous.db, ["isonzo::round_begin %d" % number] + lines
-                                           + ["isonzo::round_end %d" % number], folder, number, self.openroad)
+                                           + ["isonzo::round_end %d" % number], folder, number, self.openroad,
+                                           usage=context.usage)
         steps.update(times)
         _say(f"round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
              f"{times['extract']:.0f} s")
@@ -695,6 +736,11 @@ class RepairRun(Run):
         companion_before: dict = {}
         # pins near their limits matter only to electrical fixes, and cost time to list
         near = self.near if purpose in ("electrical", "clock") else None
+        keys: list[str] = []
+        crowded = self.wire_room(fixes, keys)
+        if crowded:
+            self.log_decision(fixes, [], False, [crowded])
+            return False, crowded
         watched = list(dict.fromkeys(net for fix in fixes for net in fix.nets))
         loading_before = self.first_seen(self.loading(watched))
         pool.begin()
@@ -712,7 +758,9 @@ class RepairRun(Run):
                 for failure in failures:
                     failure.need = self.context.guard.hold_ns - failure.slack
                 companions, conflicts = self.hold.plan(failures)
-                if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left():
+                crowded = ""
+                if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left() \
+                        and not (crowded := self.wire_room(companions, keys)):
                     # the companions' nets as they stand before the companions go in
                     companion_nets = list(dict.fromkeys(net for fix in companions for net in fix.nets))
                     # read inside the transaction, so not recorded as the round's first sight
@@ -725,6 +773,8 @@ class RepairRun(Run):
                     ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
                 elif conflicts:
                     problems.append(f"hold cells for the opened misses: {conflicts[0].detail}")
+                elif crowded:
+                    problems.append(crowded)
             if ok:
                 problems = self.guard_problems(loading_before, self.loading(watched), purpose)
                 if companions:
@@ -744,12 +794,49 @@ class RepairRun(Run):
                 self.keep(fix)
             self.state = after
             return True, ""
+        for key in reversed(keys):
+            self.context.wires.undo(key)
         self.undo(fixes + companions)
         for fix in companions:
             self.electrical.release(fix)
         if any(problem.startswith("electrical:") for problem in problems):
             self.refresh_after_undo(before, near)
         return False, "; ".join(problems[:3])
+
+    def wire_room(self, fixes: list[Fix], keys: list[str]) -> str:
+        """Lays the fixes' wires on the round's wire map, each under a key added to keys, and returns the first
+        refusal, with every key of this call undone. A fix refused there is planned once more around the
+        refused gcells."""
+        wires = getattr(self.context, "wires", None)
+        if wires is None:
+            return ""
+        laid = []
+        for fix in fixes:
+            destroyed, planned = wire_change(fix)
+            refused = wires.check(destroyed, planned)
+            if refused and fix.replan is not None:
+                replan, fix.replan = fix.replan, None
+                self.electrical.release(fix)
+                try:
+                    with self.context.avoiding([wires.box(row, column) for row, column, _ in refused]):
+                        again = replan()
+                except (PlanError, CommandError):
+                    again = None
+                if again is not None:
+                    for item in fields(Fix):
+                        setattr(fix, item.name, getattr(again, item.name))
+                    fix.replan = None
+                    destroyed, planned = wire_change(fix)
+                    refused = wires.check(destroyed, planned)
+            if refused:
+                for key in reversed(laid):
+                    wires.undo(key)
+                return f"{CROWDED}: new wires of {fix.target} through {wires.describe(*refused[0])}"
+            key = f"{self.context.round}:{self.context.serial()}"
+            wires.commit(destroyed, planned, key)
+            laid.append(key)
+        keys += laid
+        return ""
 
     def refresh_after_undo(self, before, near):
         """Times every view again after a fix undone for an electrical violation, and makes that the state that
@@ -990,6 +1077,7 @@ class RepairRun(Run):
         for index, choice in enumerate(choices):
             try:
                 fix = choice()
+                fix.replan = choice
             except PlanError as error:
                 reason = (error.reason, error.detail)
                 continue
@@ -1026,7 +1114,8 @@ class RepairRun(Run):
                 if not done:
                     self.electrical.release(other)
             if not done:
-                reason = "clock_net" if fix.kind == "clock" else "not_converged"
+                reason = CROWDED if last.startswith(CROWDED) else "clock_net" if fix.kind == "clock" \
+                    else "not_converged"
                 self.remember(("net", fix.target), reason, f"fix rejected: {last}")
 
     # hold
@@ -1136,7 +1225,8 @@ class RepairRun(Run):
                     self.electrical.release(fix)
                     for pin in fix.endpoints:
                         undone.setdefault(pin, set()).add(fix.note)
-                        self.remember(("endpoint", pin), "not_converged", f"fix rejected: {why}")
+                        self.remember(("endpoint", pin), CROWDED if why.startswith(CROWDED) else "not_converged",
+                                      f"fix rejected: {why}")
             if deferred:
                 _say(f"hold repair: {deferred} fixes planned on nets that a kept fix changed wait for the next pass")
             else:
@@ -1159,6 +1249,7 @@ class RepairRun(Run):
                         return
                     try:
                         fix = move()
+                        fix.replan = move
                     except (PlanError, CommandError):
                         continue
                     if fix.area > self.room_left():

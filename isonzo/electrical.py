@@ -5,6 +5,7 @@ from __future__ import annotations
 import fnmatch
 import math
 import re
+from collections.abc import Callable
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -202,6 +203,7 @@ class Fix:
     tree: TreeRecord | None = None
     note: str = ""
     cells: list[tuple[str, str]] = field(default_factory=list)  # (instance, master) added or resized
+    replan: Callable[[], "Fix"] | None = field(default=None, repr=False, compare=False)  # plans it again
 
 
 def plan_cells(fix: Fix, plan: TreePlan, net: str, library: CellLibrary) -> Fix:

@@ -234,7 +234,8 @@ class HoldRepair:
             raise PlanError("not_converged", f"loads of {net} not found")
         x = sum(point[0] for point in target) / len(target)
         y = sum(point[1] for point in target) / len(target)
-        fix = Fix(kind="hold", target=",".join(endpoints), endpoints=list(endpoints), note=master)
+        fix = Fix(kind="hold", target=",".join(endpoints), endpoints=list(endpoints), note=master,
+                  replan=lambda: self.chain(net, loads, master, count, endpoints))
         current = list(loads)
         placed = []
         for _ in range(count):

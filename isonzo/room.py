@@ -4,6 +4,7 @@ from __future__ import annotations
 
 import bisect
 import math
+from contextlib import contextmanager
 
 import numpy as np
 
@@ -88,6 +89,20 @@ class Floor:
             first, last = row.span(box.x0, box.x1)
             if first < last:
                 getattr(row, field)[first:last] = True
+
+    @contextmanager
+    def barring(self, boxes: list[Rect]):
+        """Sites under boxes are taken as obstacles until the block ends."""
+        saved = {}
+        for box in boxes:
+            for index, row in self._rows_over(box):
+                saved.setdefault(index, row.barred.copy())
+            self._mark(box, "barred")
+        try:
+            yield
+        finally:
+            for index, barred in saved.items():
+                self.rows[index].barred = barred
 
     # queries
 

@@ -184,11 +184,14 @@ class RouteResult:
     usage_regions: int = 0
 
 
-def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900) -> int:
-    """Writes the start's use of each global-routing cell as region adjustments; returns their number."""
+def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900, wires=None) -> int:
+    """Writes the start's use of each global-routing cell as region adjustments, and with wires the measurement
+    that the wire map reads; returns the number of regions."""
     env = dict(os.environ, ISONZO_DB=str(Path(db).resolve()), ISONZO_OUT=str(Path(out_tcl).resolve()),
                ISONZO_ADJUSTMENTS=json.dumps(settings.layer_adjustments), ISONZO_MIN_LAYER=settings.min_layer,
                ISONZO_MAX_LAYER=settings.max_layer)
+    if wires is not None:
+        env["ISONZO_WIRES"] = str(Path(wires).resolve())
     try:
         done = subprocess.run([openroad, "-python", "-no_init", "-no_splash", "-exit",
                                str(Path(__file__).resolve().parent / "congestion.py")],
@@ -202,16 +205,21 @@ def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900) -> int:
     return json.loads(replies[-1])["regions"]
 
 
-def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200):
+def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200, usage=None):
     """Load start_db, source the round's change-list lines inside an incremental
-    global route, reroute and refill, and write NAME.odb, NAME.v and NAME.def."""
+    global route, reroute and refill, and write NAME.odb, NAME.v and NAME.def.
+    usage names region adjustments that wire_usage already wrote for start_db."""
     out_dir = Path(out_dir).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     changes = out_dir / f"{name}.changes.tcl"
     changes.write_text("\n".join(lines) + "\n")
     adjustments = " ".join(f"{layer} {value}" for layer, value in settings.layer_adjustments.items())
-    usage = out_dir / f"{name}.usage.tcl"
-    usage_regions = wire_usage(start_db, usage, settings, openroad)
+    if usage is None:
+        usage = out_dir / f"{name}.usage.tcl"
+        usage_regions = wire_usage(start_db, usage, settings, openroad)
+    else:
+        usage = Path(usage)
+        usage_regions = sum(1 for line in usage.read_text().splitlines() if line.strip())
     script = out_dir / f"{name}.route.tcl"
     script.write_text(_SESSION.format(
         server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),

@@ -316,16 +316,24 @@ def steinerized_mst(points: list[Point], passes: int = 4):
 
 # obstacle grid
 
+def _summed(grid):
+    summed = np.zeros((grid.shape[0] + 1, grid.shape[1] + 1), dtype=np.int64)
+    summed[1:, 1:] = np.cumsum(np.cumsum(grid, axis=0), axis=1)
+    return summed
+
+
 _STEPS = ((0, 1), (0, -1), (1, 0), (-1, 0))
 
 
 class ObstacleGrid:
-    def __init__(self, die: Rect, pitch: float, obstacles: list[Rect]):
+    def __init__(self, die: Rect, pitch: float, obstacles: list[Rect], channels: list[Rect] = ()):
         if pitch <= 0:
             raise ValueError("grid pitch must be positive")
         self.die = die
         self.pitch = float(pitch)
         self.obstacles = list(obstacles)
+        # channels block like obstacles, but a tree opens every channel that holds one of its points
+        self.channels = list(channels)
         self.cols = max(1, math.ceil((die.x1 - die.x0) / pitch - 1e-9))
         self.rows = max(1, math.ceil((die.y1 - die.y0) / pitch - 1e-9))
         grid = np.zeros((self.rows, self.cols), dtype=bool)
@@ -334,11 +342,31 @@ class ObstacleGrid:
             if span is not None:
                 r0, r1, c0, c1 = span
                 grid[r0:r1 + 1, c0:c1 + 1] = True
+        self._hard = grid.copy()
+        for box in self.channels:
+            span = self._cell_span(box)
+            if span is not None:
+                r0, r1, c0, c1 = span
+                grid[r0:r1 + 1, c0:c1 + 1] = True
         self._grid = grid
         self._flat = grid.ravel().tolist()
-        summed = np.zeros((self.rows + 1, self.cols + 1), dtype=np.int64)
-        summed[1:, 1:] = np.cumsum(np.cumsum(grid, axis=0), axis=1)
-        self._summed = summed
+        self._summed = _summed(grid)
+
+    def with_obstacles(self, boxes: list[Rect]) -> "ObstacleGrid":
+        return ObstacleGrid(self.die, self.pitch, self.obstacles + list(boxes), self.channels)
+
+    def _opened(self, points: list[Point]):
+        # the grid and its summed table with the channels that hold a point opened
+        opened = [box for box in self.channels if any(box.contains(x, y) for x, y in points)]
+        if not opened:
+            return self._grid, self._summed
+        grid = self._grid.copy()
+        for box in opened:
+            span = self._cell_span(box)
+            if span is not None:
+                r0, r1, c0, c1 = span
+                grid[r0:r1 + 1, c0:c1 + 1] = self._hard[r0:r1 + 1, c0:c1 + 1]
+        return grid, _summed(grid)
 
     # cells
 
@@ -442,9 +470,10 @@ class ObstacleGrid:
         c1 = max(c[1] for c in cells)
         margin = max(3, (max(r1 - r0, c1 - c0) + 1) // 4)
         window = self._settle_window(r0 - margin, r1 + margin, c0 - margin, c1 + margin)
-        result = self._grow(root, points, window)
+        blocked = self._opened([root] + points)
+        result = self._grow(root, points, window, blocked)
         if result is None and window != (0, self.rows - 1, 0, self.cols - 1):
-            result = self._grow(root, points, (0, self.rows - 1, 0, self.cols - 1))
+            result = self._grow(root, points, (0, self.rows - 1, 0, self.cols - 1), blocked)
         if result is None:
             raise NoRoom("no_room", "a point cannot be reached around the obstacles")
         return result
@@ -455,7 +484,7 @@ class ObstacleGrid:
         c0, c1 = max(0, c0), min(self.cols - 1, c1)
         while True:
             grown = (r0, r1, c0, c1)
-            for box in self.obstacles:
+            for box in self.obstacles + self.channels:
                 span = self._cell_span(box)
                 if span is None:
                     continue
@@ -468,13 +497,13 @@ class ObstacleGrid:
             if (r0, r1, c0, c1) == grown:
                 return grown
 
-    def _grow(self, root: Point, points: list[Point], window):
+    def _grow(self, root: Point, points: list[Point], window, blocked):
+        grid, summed = blocked
         r0, r1, c0, c1 = window
         width = c1 - c0 + 1
         height = r1 - r0 + 1
         size = width * height
-        free = (~self._grid[r0:r1 + 1, c0:c1 + 1]).ravel().tolist()
-        summed = self._summed
+        free = (~grid[r0:r1 + 1, c0:c1 + 1]).ravel().tolist()
 
         def local_cell(x, y):
             r, c = self.cell(x, y)

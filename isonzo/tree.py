@@ -275,9 +275,9 @@ class _Planner:
     # placement
 
     def _place(self, members: list[_Item], width: float):
+        # A site in a channel between macros is taken where no other lies near, since the wire map judges the
+        # tracks that its wires need.
         median = _median(members)
-        crowded = False
-
         for px, py in self._sites_to_try(members, median):
             if self.floor is None:
                 if self.grid is not None and self.grid.blocked(px, py):
@@ -290,14 +290,8 @@ class _Planner:
                     continue
                 x, y, orient = site
                 pin = (x + width / 2, y + height / 2)
-                if self.floor.in_crowded(*pin):
-                    crowded = True
-                    continue
             return x, y, orient, pin
-        where = f"near ({median[0]:.1f}, {median[1]:.1f})"
-        if crowded:
-            raise NoRoom("crowded_channel", f"only crowded sites {where}")
-        raise NoRoom("no_room", f"no free site {where}")
+        raise NoRoom("no_room", f"no free site near ({median[0]:.1f}, {median[1]:.1f})")
 
     def _sites_to_try(self, members, median):
         spacing = self.floor.radius if self.floor is not None else 40.0

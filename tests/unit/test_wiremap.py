@@ -1,10 +1,14 @@
 import json
+from types import SimpleNamespace
 
 import numpy as np
 import pytest
 
-from isonzo import wiremap
-from isonzo.model import NetEstimate
+from isonzo import coordinator, wiremap
+from isonzo.electrical import Fix, star_estimate
+from isonzo.model import NetEstimate, Rect
+from isonzo.room import Floor
+from isonzo.steiner import ObstacleGrid
 from isonzo.wiremap import WireMap
 
 # 10 um cells, 4 x 4; one horizontal and one vertical layer of 10 tracks each
@@ -159,3 +163,142 @@ def test_load_refuses_a_layer_without_direction(tmp_path):
     path.write_text(json.dumps(data))
     with pytest.raises(ValueError, match="Metal2"):
         wiremap.load(path, {}, 0.9)
+
+
+# Channels on the obstacle grid
+
+def channel_grid():
+    # two macros 100 um tall with a 20 um channel between them, on a 200 x 200 um die
+    macros = [Rect(40, 50, 90, 150), Rect(110, 50, 160, 150)]
+    return ObstacleGrid(Rect(0, 0, 200, 200), 5.0, macros, [Rect(90, 50, 110, 150)])
+
+
+def through(nodes, edges, box):
+    """Whether any edge runs inside the box."""
+    for a, b, _length in edges:
+        (ax, ay), (bx, by) = nodes[a], nodes[b]
+        steps = 20
+        for k in range(1, steps):
+            x, y = ax + (bx - ax) * k / steps, ay + (by - ay) * k / steps
+            if box.x0 + 1e-6 < x < box.x1 - 1e-6 and box.y0 + 1e-6 < y < box.y1 - 1e-6:
+                return True
+    return False
+
+
+def test_a_channel_blocks_a_tree_that_has_no_point_inside_it():
+    grid = channel_grid()
+    assert grid.blocked(100, 100)
+    nodes, edges = grid.tree((100, 20), [(100, 180)])
+    assert not through(nodes, edges, Rect(90, 50, 110, 150))
+    assert sum(length for _a, _b, length in edges) > 160 + 40
+
+
+def test_a_tree_enters_a_channel_to_reach_a_load_inside_it():
+    grid = channel_grid()
+    nodes, edges = grid.tree((100, 20), [(100, 100)])
+    assert through(nodes, edges, Rect(90, 50, 110, 150))
+    assert sum(length for _a, _b, length in edges) == pytest.approx(80, abs=10)
+
+
+def test_with_obstacles_adds_to_the_grid():
+    grid = channel_grid()
+    around = grid.with_obstacles([Rect(0, 160, 200, 165)])
+    assert around.blocked(20, 162) and not grid.blocked(20, 162)
+    assert around.blocked(100, 100)
+
+
+# Sites barred while a plan avoids a cell
+
+def test_barring_takes_the_sites_away_until_the_block_ends():
+    rows = [{"name": "ROW_0", "x": 0.0, "y": 0.0, "site_width": 0.48, "site_height": 3.78, "count": 100,
+             "orient": "R0"}]
+    floor = Floor(rows, [], [], [])
+    assert floor.find_site(5.0, 0.0, 0.96, 3.0) is not None
+    with floor.barring([Rect(0, 0, 10, 3.78)]):
+        assert floor.find_site(5.0, 0.0, 0.96, 3.0) is None
+    assert floor.find_site(5.0, 0.0, 0.96, 3.0) is not None
+
+
+# The trial's wire check
+
+def trial(wires):
+    run = coordinator.RepairRun.__new__(coordinator.RepairRun)
+    context = coordinator.Context.__new__(coordinator.Context)
+    context.round = 1
+    context._serial = 0
+    context.die = Rect(0, 0, 40, 40)
+    context.grid_pitch = 2.0
+    context.grid = None
+    context.floor = Floor([], [], [], [])
+    context.wires = wires
+    run.context = context
+    run.electrical = SimpleNamespace(release=lambda fix: None)
+    return run, context
+
+
+def straight_fix(context, name="n1"):
+    """A new net from (5, 15) to (35, 15), routed around whatever the context's grid blocks."""
+    estimate = star_estimate(name, ("u1/X", 5.0, 15.0), [("u2/A", 35.0, 15.0)], context.grid)
+    return Fix(kind="electrical", target="t", nets=[name], estimates=[estimate], note="straight")
+
+
+def test_a_refused_fix_is_planned_once_more_around_the_cell():
+    wires = grid_map()
+    wires.set_use(1, 2, "H", 0.95)
+    run, context = trial(wires)
+    fix = straight_fix(context)
+    calls = []
+
+    def replan():
+        calls.append(context.grid)
+        return straight_fix(context)
+
+    fix.replan = replan
+    keys = []
+    assert run.wire_room([fix], keys) == ""
+    assert len(calls) == 1 and calls[0] is not None and calls[0].blocked(25, 15)
+    assert context.grid is None
+    assert len(keys) == 1 and fix.replan is None
+    # the new plan goes round the full cell, whose use is unchanged
+    assert wires.ratio(1, 2, "H") == pytest.approx(0.95)
+    assert "n1" in wires.wires
+
+
+def test_a_fix_without_a_second_plan_is_refused_as_crowded_channel():
+    wires = grid_map()
+    wires.set_use(1, 2, "H", 0.95)
+    run, context = trial(wires)
+    keys = []
+    why = run.wire_room([straight_fix(context)], keys)
+    assert why.startswith("crowded_channel: ") and "gcell (20.0, 10.0)-(30.0, 20.0) H" in why
+    assert keys == []
+
+
+def test_a_fix_that_destroys_the_net_on_the_cell_is_allowed():
+    wires = grid_map()
+    wires.route_use({"old": [(0.0, 15.0, 40.0, 15.0, "Metal3")]})
+    wires.set_use(1, 2, "H", 0.95)
+    run, context = trial(wires)
+    fix = straight_fix(context)
+    fix.nets.append("old")
+    keys = []
+    assert run.wire_room([fix], keys) == ""
+    assert "old" not in wires.wires
+    wires.undo(keys[0])
+    assert "old" in wires.wires and wires.ratio(1, 2, "H") == pytest.approx(0.95)
+
+
+def test_two_fixes_of_a_batch_cannot_spend_the_same_track():
+    wires = grid_map()
+    wires.set_use(1, 2, "H", 0.8)
+    run, context = trial(wires)
+    keys = []
+    why = run.wire_room([straight_fix(context, "n1"), straight_fix(context, "n2")], keys)
+    assert why.startswith("crowded_channel")
+    assert keys == [] and wires.ratio(1, 2, "H") == pytest.approx(0.8)
+
+
+def test_nets_whose_parasitics_are_kept_are_not_destroyed():
+    fix = Fix(kind="electrical", target="t", nets=["a\\[1\\]", "b"], restore=["a[1]"])
+    destroyed, planned = coordinator.wire_change(fix)
+    assert destroyed == ["b"] and planned == {}
