@@ -212,7 +212,9 @@ them with small hand-made cases.
        # rectilinear Steiner tree over the points; Steiner points appended after the inputs; returns the
        # points list (inputs first) and edges as index pairs
    class ObstacleGrid:
-       def __init__(self, die: Rect, pitch: float, obstacles: list[Rect]): ...
+       def __init__(self, die: Rect, pitch: float, obstacles: list[Rect], channels: list[Rect] = ()): ...
+           # channels block as obstacles do, but tree() opens every channel that holds its root or a point
+       def with_obstacles(self, boxes: list[Rect]) -> "ObstacleGrid"
        def blocked(self, x: float, y: float) -> bool
        def path(self, a, b) -> list[tuple[float, float]]    # shortest rectilinear path around obstacles
        def tree(self, root, points) -> tuple[list[tuple[float, float]], list[tuple[int, int, float]]]
@@ -228,6 +230,7 @@ them with small hand-made cases.
        def in_crowded(self, x, y) -> bool
        def reserve(self, name, x, y, width) -> None
        def release(self, name) -> None
+       def barring(self, boxes: list[Rect])       # context manager: sites under boxes are obstacles inside it
 
    # tree.py
    def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int
@@ -304,11 +307,22 @@ them with small hand-made cases.
                     usage: dict[str, np.ndarray], capacity: dict[str, np.ndarray], limit: float): ...
            # layers: name -> "H" or "V"; usage and capacity in tracks, [row, column] per layer
        def route_use(self, nets: dict[str, list[tuple[float, float, float, float]]]) -> None
-           # the routed segments of each net (x0, y0, x1, y1 um), kept so that a destroyed net can be taken off
+           # the routed segments of each net (x0, y0, x1, y1 um, optionally the layer name as a fifth item),
+           # kept so that a destroyed net can be taken off; the usage given to __init__ already holds them
        def check(self, destroyed: list[str], planned: list[tuple[float, float, float, float]]) -> list[tuple[int, int, str]]
-           # grid cells (row, column, direction) that the change takes above the limit; empty when it fits
+           # grid cells (row, column, direction) that the change takes above the limit; empty when it fits;
+           # planned may also be a dict of such lists by net name
        def commit(self, destroyed: list[str], planned, key: str) -> None
+           # the wires of nets named in a planned dict can be destroyed by a later edit
        def undo(self, key: str) -> None
+       def box(self, row: int, column: int) -> Rect
+       def ratio(self, row: int, column: int, direction: str) -> float
+       def describe(self, row: int, column: int, direction: str) -> str
+       def set_use(self, row: int, column: int, direction: str, ratio: float) -> None   # for tests
+   def load(path, adjustments: dict[str, float], limit: float) -> WireMap
+       # the measurement that congestion.py writes with ISONZO_WIRES set: use per layer, pitches, directions and
+       # every net's centre lines
+   def estimate_segments(estimate: NetEstimate) -> list[tuple[float, float, float, float]]
 
    # buffering.py
    def van_ginneken(driver: Sink, driver_model, sinks: list[Sink], candidates, wire, bounds,

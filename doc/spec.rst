@@ -486,15 +486,17 @@ of 15 pitches of the lowest routing layer on a side): each cell's use of every r
 and ``max_layer``, in tracks, against its capacity (the layer's tracks across the cell, less the layer's
 ``layer_adjustments`` share). An edit is judged by the change that it makes. The wires of every net that it
 destroys (every net whose pins it changes) are taken off the map, and its planned wires (the estimate trees of
-its nets, each edge laid as an L over the grid) are put on. A horizontal edge needs the horizontal layers of the
-range and a vertical edge the vertical ones. The edit is refused only where a grid cell on its new wires then lies
-above ``congestion_limit`` of the capacity of the layers that they need, taken together, and lay lower before or
-rose. The refusal names the cell, and the planner tries the edit once more with that cell treated as an
-obstacle. The map is brought up to date as edits are kept, so that two edits cannot spend the same spare track,
-and goes back when an edit is undone.
+its nets, each edge laid as an L over the grid) are put on. Of an edge's two Ls, the one that takes fewer cells
+above the limit is laid, and on a tie the one that leaves its fullest cell lower. A horizontal edge needs the
+horizontal layers of the range and a vertical edge the vertical ones. The edit is refused only where a grid cell
+on its new wires then lies above ``congestion_limit`` of the capacity of the layers that they need, taken
+together, and lay lower before or rose. The refusal names the cell, and the planner tries the edit once more with
+that cell treated as an obstacle. The map is brought up to date as edits are kept, so that two edits cannot spend
+the same spare track, and goes back when an edit is undone.
 
 Channels between macros narrower than ``crowded_channel_um`` are obstacles to the obstacle grid, except that the
-grid enters a channel to reach a load that lies inside it. A violation that no edit can fix is reported as
+grid enters a channel to reach a load that lies inside it. A new cell may still take a site in a channel where
+none lies nearer outside it, since the map judges its wires. A violation that no edit can fix is reported as
 ``crowded_channel`` where the wires were refused and as ``no_room`` where no free site was found.
 
 Bars

@@ -302,3 +302,17 @@ def test_nets_whose_parasitics_are_kept_are_not_destroyed():
     fix = Fix(kind="electrical", target="t", nets=["a\\[1\\]", "b"], restore=["a[1]"])
     destroyed, planned = coordinator.wire_change(fix)
     assert destroyed == ["b"] and planned == {}
+
+
+def test_a_trial_refused_for_its_wires_touches_no_server(tmp_path):
+    wires = grid_map()
+    wires.set_use(1, 2, "H", 0.95)
+    run, context = trial(wires)
+    run.out = tmp_path
+    (tmp_path / "round1").mkdir()
+    run.state = {}
+    run.near = 0.9
+    context.pool = SimpleNamespace(begin=lambda: pytest.fail("the trial reached the servers"))
+    ok, why = run.attempt([straight_fix(context)], "electrical")
+    assert not ok and why.startswith("crowded_channel: ")
+    assert "undone: crowded_channel" in (tmp_path / "round1" / "decisions.log").read_text()
