@@ -1223,10 +1223,14 @@ class RepairRun(Run):
                             self.reasons.pop(("endpoint", pin), None)
                         continue
                     self.electrical.release(fix)
+                    crowded = why.startswith(CROWDED)
                     for pin in fix.endpoints:
                         undone.setdefault(pin, set()).add(fix.note)
-                        self.remember(("endpoint", pin), CROWDED if why.startswith(CROWDED) else "not_converged",
+                        self.remember(("endpoint", pin), CROWDED if crowded else "not_converged",
                                       f"fix rejected: {why}")
+                        # its second plan, around the refused gcell, has been tried already
+                        if crowded:
+                            final.add(pin)
             if deferred:
                 _say(f"hold repair: {deferred} fixes planned on nets that a kept fix changed wait for the next pass")
             else:

@@ -316,3 +316,32 @@ def test_a_trial_refused_for_its_wires_touches_no_server(tmp_path):
     ok, why = run.attempt([straight_fix(context)], "electrical")
     assert not ok and why.startswith("crowded_channel: ")
     assert "undone: crowded_channel" in (tmp_path / "round1" / "decisions.log").read_text()
+
+
+def test_a_hold_endpoint_refused_for_its_wires_is_reported_as_crowded_channel(tmp_path):
+    from bare_run import bare_run
+    from test_hold_stale_plans import Planner, Pool, endpoint, own_net
+
+    class Wired(Planner):
+        # another master would be planned at the same place, so the undone masters are not held back
+        def plan(self, failures, undone=None):
+            return super().plan(failures, {})
+
+        def delay_cell(self, pin):
+            fix = super().delay_cell(pin)
+            fix.estimates = [NetEstimate(fix.nets[1], "cell/X", [("cell/X", 5.0, 15.0), (pin, 35.0, 15.0)],
+                                         [(0, 1, 30.0)])]
+            return fix
+
+    drivers = {endpoint(0): own_net(0)}
+    pool = Pool(drivers)
+    planner = Wired(pool)
+    run = bare_run(tmp_path, pool, planner)
+    run.context.wires = grid_map()
+    run.context.wires.set_use(1, 2, "H", 0.95)
+    run.hold_step()
+    reason, detail = run.reasons[("endpoint", endpoint(0))]
+    assert reason == "crowded_channel" and "gcell (20.0, 10.0)-(30.0, 20.0) H" in detail
+    # planned once, refused before any server saw it, and not planned again
+    assert sum(endpoint(0) in fix.endpoints for plan in planner.plans for fix in plan) == 1
+    assert pool.transactions == []
