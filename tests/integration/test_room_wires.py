@@ -10,6 +10,7 @@ import pytest
 from isonzo.congestion import crossings
 from isonzo.coordinator import Context, RepairRun, RoundResult, judge, wire_change
 from isonzo.holdfix import HoldRepair
+from isonzo.model import PlanError
 from isonzo.wiremap import estimate_segments
 
 pytestmark = pytest.mark.integration
@@ -89,7 +90,7 @@ def hold_edits(planning, master):
         load = found[-1][0]
         try:
             fix = planning.hold.chain(net, [load], master, 1, [load])
-        except Exception:
+        except PlanError:
             continue
         yield net, load, fix
         planning.run.electrical.release(fix)
