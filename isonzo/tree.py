@@ -35,8 +35,9 @@ def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int
         corners.update(sink.cap)
     load = max((sum(s.cap.get(c, 0.0) for s in sinks) for c in corners), default=0.0)
     by_load = math.ceil(load / bound_cap - 1e-9) if bound_cap > 0 else 0
-    by_count = math.ceil(len(sinks) / max(1, max_fanout - 1))
-    return max(by_load, by_count)
+    # The driver takes max_fanout loads itself, and every buffer adds max_fanout - 1 more.
+    by_count = math.ceil((len(sinks) - max_fanout) / max(1, max_fanout - 1))
+    return max(by_load, by_count, 0)
 
 
 # shared with buffering.py

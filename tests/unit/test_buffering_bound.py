@@ -17,8 +17,8 @@ def expected_bound(sinks, candidates, bounds):
     load = max(sum(sink.cap.get(corner, 0.0) for sink in movable) for corner in corners)
     strongest = max(min(model.max_cap for model in models.values()) for models in candidates)
     by_load = math.ceil(load / (strongest * bounds.max_cap_fraction))
-    by_count = math.ceil(len(movable) / (bounds.max_fanout - 1))
-    return max(by_load, by_count)
+    by_count = math.ceil((len(movable) - bounds.max_fanout) / (bounds.max_fanout - 1))
+    return max(by_load, by_count, 0)
 
 
 def heavy_pin(slow, fast):
@@ -83,12 +83,12 @@ def test_van_ginneken_counts_movable_sinks_only():
     candidates = kit.buffers()
     plan = van_ginneken(driver, kit.per_corner("buf_4"), sinks, candidates, kit.WIRE, BOUNDS, net="n_kept")
 
-    # ceil(6 / 7), where all eight pins would give 2
+    # the load of the six alone
     assert expected_bound(sinks, candidates, BOUNDS) == 1
     assert plan.lower_bound == 1
 
 
-# Eight sinks, where the fanout term decides
+# Eight sinks, which the driver could take alone, so the fanout term is zero and the load term decides
 
 def test_van_ginneken_fanout_term():
     driver = make_driver(0.0, 0.0)
@@ -96,5 +96,5 @@ def test_van_ginneken_fanout_term():
     candidates = kit.buffers()
     plan = van_ginneken(driver, kit.per_corner("buf_4"), sinks, candidates, kit.WIRE, BOUNDS, net="n_eight")
 
-    assert expected_bound(sinks, candidates, BOUNDS) == 2
-    assert plan.lower_bound == 2
+    assert expected_bound(sinks, candidates, BOUNDS) == 1
+    assert plan.lower_bound == 1

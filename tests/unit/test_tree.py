@@ -23,10 +23,12 @@ def analyse(plan, driver, driver_model, sinks):
 
 def test_lower_bound_takes_the_larger_term():
     heavy = make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(14)], ("D", {c: (0.01, 2.5) for c in kit.CORNERS}))
-    assert lower_bound(heavy, 0.05) == 3                  # ceil(0.14 / 0.05) against ceil(14 / 7) = 2
+    assert lower_bound(heavy, 0.05) == 3                  # ceil(0.14 / 0.05) against ceil((14 - 8) / 7) = 1
     light = make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(15)], DATA)
-    assert lower_bound(light, 4.32) == 3                  # ceil(15 / 7)
-    assert lower_bound(light, 4.32, max_fanout=5) == 4    # ceil(15 / 4)
+    assert lower_bound(light, 4.32) == 1                  # ceil((15 - 8) / 7)
+    assert lower_bound(light, 4.32, max_fanout=5) == 3    # ceil((15 - 5) / 4)
+    assert lower_bound(light[:8], 4.32) == 1              # the load term alone: the driver takes all eight
+    assert lower_bound(make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(64)], DATA), 4.32) == 8
 
 
 # 2,000 sinks over the die
@@ -50,9 +52,9 @@ def test_die_2000_every_bound_met(die_case):
 def test_die_2000_buffer_count_near_lower_bound(die_case):
     plan, _, _, sinks, _, _ = die_case
     bound = lower_bound(sinks, strongest_bound())
-    assert bound == math.ceil(2000 / 7)
+    assert bound == math.ceil((2000 - 8) / 7) == 285
     assert len(plan.cells) <= 1.3 * bound, f"{len(plan.cells)} buffers against a lower bound of {bound}"
-    assert plan.lower_bound >= math.ceil(2000 / 7)
+    assert plan.lower_bound >= 285
 
 
 def test_die_2000_depth(die_case):

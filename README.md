@@ -89,7 +89,7 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
-| The report's lower bound can exceed a plan's buffer count | the specification's bound ignores what the driver carries itself; with a strong driver a plan may need no buffer under a bound of 2 |
+| The report's lower bound can exceed a plan's buffer count by one | the count term now lets the driver take F loads itself, but the load term, ceil(load / bound), still ignores the load that the driver carries; eight heavy sinks on a strong driver may need no buffer under a bound of 1 |
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
