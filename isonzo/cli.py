@@ -1,4 +1,4 @@
-"""Command line: isonzo run | time | replay | validate."""
+"""Command line: isonzo run | time | replay | validate | plan."""
 
 from __future__ import annotations
 
@@ -36,6 +36,11 @@ def _parser() -> argparse.ArgumentParser:
     replay.add_argument("changes", type=Path)
     replay.add_argument("--config", type=Path, required=True)
     replay.add_argument("--out", type=Path, required=True)
+
+    plan = commands.add_parser("plan", help="plan the whole rebuild of buffer trees, with no edit")
+    plan.add_argument("config", type=Path)
+    plan.add_argument("--tree", metavar="PIN", help="the root driver pin (inst/pin) or input port of one tree")
+    plan.add_argument("--out", type=Path, required=True)
 
     check = commands.add_parser("validate", help="the input checks alone")
     check.add_argument("config", type=Path)
@@ -135,6 +140,9 @@ def _main(args) -> int:
             result = coordinator.run(config, args.out, findings)
         elif args.command == "time":
             result = coordinator.time(config, args.out, findings)
+        elif args.command == "plan":
+            from .plan import plan_trees
+            result = plan_trees(config, args.out, findings, root=args.tree)
         else:
             result = coordinator.replay(config, args.changes, args.out, findings)
     except InputError as error:

@@ -5,12 +5,13 @@ from __future__ import annotations
 import fnmatch
 import math
 import re
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from . import buffering, criticality, tree
-from .changes import insert_cell_line, move_loads_line, remove_fill_line, resize_line, tcl_word
+from . import buffering, criticality, forest, tree
+from .changes import (insert_cell_line, move_loads_line, remove_cell_line, remove_fill_line, resize_line, tcl_list,
+                      tcl_word)
 from .liberty import DELAY_TABLES, REFERENCE_SLEW_NS, TRANSITION_TABLES, _fit, _interpolate, cell_model
 from .model import Bounds, CellModel, NetEstimate, NoRoom, PlanError, Sink, TreePlan, Unbuildable, WireModel
 from .report import TreeRecord
@@ -681,6 +682,157 @@ class ElectricalRepair:
         fix.nets.append(net)
         return fix
 
+    # buffer trees
+
+    def read_forest(self) -> dict[str, forest.BufferTree]:
+        """Every buffer tree of the design as it stands, from the first view."""
+        server = self.context.pool.servers[self.context.first_view]
+        cells, nets = forest.graph_from_json(server.query("isonzo::buffer_graph", timeout=3600))
+        kinds = forest.tree_cell_kinds(cells, nets, self.library, self.config)
+        self.trees = forest.read_trees(cells, nets, kinds)
+        self.root_of = forest.tree_of(self.trees)
+        return self.trees
+
+    def net_views(self, nets: list[str]) -> dict[str, NetView]:
+        results = self.context.pool.call_all(f"isonzo::nets {tcl_list(nets)}", timeout=3600)
+        return {name: NetView(name, {view: items[index] for view, items in results.items()})
+                for index, name in enumerate(nets)}
+
+    def plan_rebuild(self, tree_: forest.BufferTree, net: str) -> forest.Rebuild:
+        """The rebuild of the subtree at net: tree cells that lie only on paths to non-critical leaves go, and
+        the leaves that they drove are planned again from net, each at its polarity. Leaves that are critical,
+        dont_touch or ports keep their paths. The plan's sites are not held; rebuild_fix takes them. Raises
+        PlanError."""
+        context = self.context
+        part = tree_.subtree(net)
+        views = self.net_views(part.nets())
+        top = views[net]
+        if top.any["dont_touch"]:
+            raise PlanError("dont_touch", f"net {net} is dont_touch")
+        if not top.any["driver"]:
+            raise PlanError("not_converged", f"net {net} has no driver")
+
+        found = {name: {sink.name: sink for sink in self.sinks(view)} for name, view in views.items()}
+        leaves = {}
+        held = set()
+        for name in part.nets():
+            for pin in part.leaves[name]:
+                sink = found[name].get(pin)
+                if sink is None:
+                    raise PlanError("not_converged", f"no timing data for the leaf {pin} of {name}")
+                leaves[pin] = sink
+                if sink.dont_touch:
+                    held.add(pin)
+        bounds = self.bounds(top)
+        movable = [sink for pin, sink in leaves.items() if pin not in held]
+        critical, _ = criticality.split(movable, self.margin(len(movable), bounds))
+        keep = held | {sink.name for sink in critical}
+        removed = forest.removable(part, keep)
+        gone = set(removed)
+        kept = [cell for cell in part.cells if cell not in gone]
+        # Non-critical leaves on the nets of kept cells stay there; those that the removals leave on a kept
+        # net are moved up.
+        replanned = [pin for name in part.nets() if name == net or part.driven_by[name] in gone
+                     for pin in part.leaves[name] if pin not in keep]
+        if not replanned:
+            raise PlanError("not_converged", f"every leaf under {net} is critical, dont_touch or a port")
+        moved = [pin for pin in replanned if _landing(part, part.net_of(pin), gone) != net]
+        fixed = [pin for pin in part.leaves[net] if pin in keep] + \
+            [part.cells[cell].input_pin for cell in part.below[net] if cell not in gone]
+
+        sinks = [replace(leaves[pin], polarity=part.polarity(pin)) for pin in replanned]
+        for pin in fixed:
+            sink = found[net].get(pin)
+            if sink is None:
+                raise PlanError("not_converged", f"no timing data for {pin} on {net}")
+            sinks.append(replace(sink, polarity=0, dont_touch=True))
+        driver, models, _ = self.driver(top)
+        buffers = self.library.models(self.config.cells.buffers)
+        inverters = self.library.models(self.config.cells.inverters)
+        if not buffers:
+            raise PlanError("not_converged", "no usable buffer master")
+        try:
+            plan = tree.build_tree(driver, models, sinks, buffers, context.wire, bounds, context.floor, context.grid,
+                                   inverters=inverters or None, prefix=f"isonzo_{context.round}", net=net,
+                                   first=context.next_index)
+        except ValueError as error:
+            raise PlanError("not_converged", f"rebuild of {net}: {error}") from None
+        self.release_plan(plan)
+        price = forest.Price(forest.rebuild_reroutes(part, removed, len(plan.cells), moved),
+                             len(plan.cells) - len(removed))
+        return forest.Rebuild(part, removed, kept, replanned, plan, price, moved=moved, fixed=fixed, views=views)
+
+    def release_plan(self, plan: TreePlan):
+        for cell in plan.cells:
+            try:
+                self.context.floor.release(cell.name)
+            except KeyError:
+                pass
+
+    def rebuild_fix(self, rebuild: forest.Rebuild, whole: forest.BufferTree, targets) -> Fix:
+        """Change-list lines of a planned rebuild: the removed cells bottom-up, each leaving its loads on its
+        input net, the leaves left on kept nets moved up, then the planned tree on the subtree's net."""
+        context = self.context
+        plan = rebuild.plan
+        part = rebuild.subtree
+        net = part.root_net
+        fix = Fix(kind="electrical", target=net, violations=list(targets),
+                  note=f"rebuild under {net}: {len(rebuild.removed)} tree cells out, {len(plan.cells)} in")
+        for cell in plan.cells:
+            try:
+                context.floor.reserve(cell.name, cell.x, cell.y, self.library.width(cell.master))
+            except ValueError as error:
+                self.release(fix)
+                raise NoRoom("no_room", f"rebuild under {net}: {error}") from None
+            fix.reserved.append(cell.name)
+        numbers = [int(cell.name.rsplit("_", 1)[1]) for cell in plan.cells]
+        context.next_index = max([context.next_index] + [number + 1 for number in numbers])
+
+        for name in rebuild.removed:
+            cell = part.cells[name]
+            fix.lines.append(remove_cell_line(name))
+            fix.area -= self.library.area(cell.master)
+            fix.removed += 1
+            fix.nets.append(cell.output_net)
+        if rebuild.moved:
+            fix.lines.append(move_loads_line(net, rebuild.moved))
+        reserved = list(fix.reserved)
+        plan_cells(fix, plan, net, self.library)
+        fix.reserved = reserved
+
+        # nets of kept cells that lose loads keep their driver and what stays on them
+        gone = set(rebuild.removed) | set(rebuild.moved)
+        losing = {_landing(part, part.cells[name].input_net, set(rebuild.removed)) for name in rebuild.removed}
+        losing |= {_landing(part, part.net_of(pin), set(rebuild.removed)) for pin in rebuild.moved}
+        losing.discard(net)
+        for name in sorted(losing):
+            view = rebuild.views[name]
+            driver, _, _ = self.driver(view)
+            original = self.sinks(view)
+            stay = [sink for sink in original if sink.name not in gone and instance_of(sink.name) not in gone]
+            estimate = star_estimate(name, (driver.name, driver.x, driver.y),
+                                     [(sink.name, sink.x, sink.y) for sink in stay], context.grid)
+            fix.estimates.append(scaled(estimate, self.detour(view, driver, original)))
+            fix.nets.append(name)
+
+        kept_depth = max((1 + part.depth(part.cells[cell].output_net) for cell in part.below[net]
+                          if cell in set(rebuild.kept)), default=0)
+
+        def depth_after(name):
+            if name == net:
+                return max(plan.depth, kept_depth)
+            return max((1 + depth_after(whole.cells[cell].output_net) for cell in whole.below.get(name, [])),
+                       default=0)
+
+        fix.tree = TreeRecord(net=net, sinks=len(rebuild.leaves), buffers=len(plan.cells),
+                              lower_bound=plan.lower_bound, depth=plan.depth, root=whole.root_driver,
+                              root_net=whole.root_net, leaves=whole.leaf_count(), stock_cells=len(whole.cells),
+                              depth_before=whole.depth(), cells_after=len(whole.cells) - fix.removed + fix.added,
+                              depth_after=depth_after(whole.root_net), rerouted_nets=rebuild.price.rerouted,
+                              kept="rebuild",
+                              round=context.round)
+        return fix
+
     def release(self, fix: Fix):
         for key in fix.reserved:
             try:
@@ -688,6 +840,14 @@ class ElectricalRepair:
             except KeyError:
                 pass
         fix.reserved = []
+
+
+def _landing(part: forest.BufferTree, net: str | None, removed: set[str]) -> str | None:
+    """The net that a load of net sits on once the removed cells are gone: each removal leaves its loads on
+    its input net."""
+    while net in part.driven_by and part.driven_by[net] in removed:
+        net = part.cells[part.driven_by[net]].input_net
+    return net
 
 
 def routed_length(context, points: list[tuple[float, float]]) -> float:

@@ -328,6 +328,7 @@ class Rebuild:
     price: Price
     moved: list[str] = field(default_factory=list)   # replanned leaves that sit on a kept net after removal
     fixed: list[str] = field(default_factory=list)   # loads that stay on the subtree's net
+    views: dict = field(default_factory=dict)        # the planner's net data, by net
 
 
 def choose(tree: BufferTree, violating: list[str], rebuild: Callable[[str], Rebuild | None],

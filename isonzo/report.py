@@ -72,6 +72,17 @@ class TreeRecord:
     buffers: int
     lower_bound: int
     depth: int
+    # a touched buffer tree: its root, the tree before, what the rebuild made and which alternative was kept
+    root: str | None = None
+    root_net: str | None = None
+    leaves: int | None = None
+    stock_cells: int | None = None
+    depth_before: int | None = None
+    cells_after: int | None = None
+    depth_after: int | None = None
+    rerouted_nets: int | None = None
+    kept: str | None = None          # "rebuild" or "local"
+    round: int | None = None
 
 
 @dataclass
@@ -245,6 +256,18 @@ def render(report: Report) -> str:
         rows = [[tree.net, str(tree.sinks), str(tree.buffers), str(tree.lower_bound), str(tree.depth)]
                 for tree in report.trees]
         lines += _table(["net", "sinks", "buffers", "lower bound", "depth"], rows)
+    touched = [tree for tree in report.trees if tree.root is not None]
+    if touched:
+        lines += ["", "Buffer trees", ""]
+
+        def shown(value):
+            return "-" if value is None else str(value)
+
+        rows = [[f"{tree.root} ({tree.root_net})", shown(tree.round), shown(tree.leaves), shown(tree.stock_cells),
+                 shown(tree.depth_before), shown(tree.cells_after), shown(tree.depth_after),
+                 shown(tree.rerouted_nets), shown(tree.lower_bound), shown(tree.kept)] for tree in touched]
+        lines += _table(["root", "round", "leaves", "stock cells", "depth before", "cells after", "depth after",
+                         "rerouted nets", "lower bound", "kept"], rows)
 
     lines += ["", f"Remaining violations ({len(report.remaining)})"]
     groups = defaultdict(list)

@@ -433,3 +433,79 @@ isonzo::json_proc isonzo::reduced {name} {
     }
     jobject {*}$fields
 }
+
+# Every instance with exactly one signal input and one signal output, and every
+# signal net with its driver and loads, in one reply, for reading buffer trees.
+# Pins are named as the database names them. Clock nets are the timer's clock
+# network, as isonzo::net flags them.
+
+isonzo::json_proc isonzo::buffer_graph {} {
+    set block [block]
+    set clock_nets [dict create]
+    # this OpenROAD gives the clock network's nets as database nets
+    foreach net [sta::find_all_clk_nets] { dict set clock_nets [$net getName] 1 }
+
+    set shapes [dict create]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![dict exists $shapes $master_name]} {
+            set pins {}
+            if {![$master isBlock]} {
+                set pins [list [signal_terms $master INPUT] [signal_terms $master OUTPUT]]
+            }
+            dict set shapes $master_name $pins
+        }
+        set pins [dict get $shapes $master_name]
+        if {![llength $pins]} continue
+        lassign $pins inputs outputs
+        if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+        set input [$inst findITerm [lindex $inputs 0]]
+        set output [$inst findITerm [lindex $outputs 0]]
+        set input_net [$input getNet]
+        set output_net [$output getNet]
+        if {$input_net eq "NULL" || $output_net eq "NULL"} continue
+        set name [$inst getName]
+        set xy [iterm_xy $input]
+        lappend cells [jobject name [jstr $name] master [jstr $master_name] \
+            input_pin [jstr $name/[lindex $inputs 0]] output_pin [jstr $name/[lindex $outputs 0]] \
+            input_net [jstr [$input_net getName]] output_net [jstr [$output_net getName]] \
+            x [jnum [microns [lindex $xy 0]]] y [jnum [microns [lindex $xy 1]]] \
+            dont_touch [jbool [$inst isDoNotTouch]]]
+    }
+
+    set nets {}
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type in {POWER GROUND} || [$net isSpecial]} continue
+        set name [$net getName]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm getIoType] eq "OUTPUT" && $driver eq ""} {
+                set driver $pin
+            } else {
+                lappend loads [jstr $pin]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && $driver eq ""} {
+                set driver [$bterm getName]
+            } else {
+                lappend loads [jstr [$bterm getName]]
+            }
+        }
+        set clock [expr {$type eq "CLOCK" || [dict exists $clock_nets $name]}]
+        lappend nets [jobject name [jstr $name] driver [jstr $driver] loads [jlist $loads] \
+            clock [jbool $clock] dont_touch [jbool [$net isDoNotTouch]]]
+    }
+    jobject cells [jlist $cells] nets [jlist $nets]
+}
+
+# isonzo::net of several nets, in their order
+
+isonzo::json_proc isonzo::nets {names} {
+    jlist [lmap name $names { net $name }]
+}

@@ -1,0 +1,134 @@
+"""isonzo plan: the whole rebuild of buffer trees, planned on the start without any edit."""
+
+from __future__ import annotations
+
+import copy
+import json
+import sys
+import time as clock
+from pathlib import Path
+
+from .coordinator import Context, Run, judge
+from .electrical import sta_name
+from .model import InputError, PlanError
+
+
+def _say(text: str) -> None:
+    print(f"isonzo: {text}", file=sys.stderr, flush=True)
+
+
+def worst_loading(pool, views: list[str], nets: list[str]) -> dict[str, dict | None]:
+    """The pin of the nets with the largest slew and the largest load against its own limit, over views."""
+    worst = {"max_slew": None, "max_capacitance": None}
+    for view in views:
+        for item in pool.servers[view].query("isonzo::nets_loading", nets, timeout=3600):
+            value, limit = item.get("value"), item.get("limit")
+            if value is None or not limit or item["kind"] not in worst:
+                continue
+            ratio = float(value) / float(limit)
+            best = worst[item["kind"]]
+            if best is None or ratio > best["ratio"]:
+                worst[item["kind"]] = {"pin": item["pin"], "value": float(value), "limit": float(limit),
+                                       "ratio": ratio, "view": view}
+    return worst
+
+
+def plan_entry(repair, pool, slow_views, violating_nets, tree) -> dict:
+    nets = tree.nets()
+    loading = worst_loading(pool, slow_views, nets)
+    entry = {
+        "root": {"driver": tree.root_driver, "net": tree.root_net},
+        "leaves": tree.leaf_count(),
+        "stock_cells": len(tree.cells),
+        "depth": tree.depth(),
+        "worst_slew": loading["max_slew"],
+        "worst_capacitance": loading["max_capacitance"],
+        "violating_nets": sorted(net for net in nets if net in violating_nets),
+    }
+    began = clock.monotonic()
+    try:
+        rebuild = repair.plan_rebuild(tree, tree.root_net)
+    except PlanError as error:
+        entry["plan"] = {"error": f"{error.reason}: {error.detail}" if error.detail else error.reason}
+    else:
+        plan = rebuild.plan
+        entry["plan"] = {
+            "cells": len(plan.cells),
+            "depth": plan.depth,
+            "lower_bound": plan.lower_bound,
+            "worst_estimated_slew": round(max(plan.sink_slew.values(), default=0.0), 4),
+            "rerouted_nets": rebuild.price.rerouted,
+            "removed": len(rebuild.removed),
+            "kept": len(rebuild.kept),
+            "replanned_leaves": len(rebuild.leaves),
+        }
+    entry["plan"]["seconds"] = round(clock.monotonic() - began, 1)
+    return entry
+
+
+def _figure(item: dict | None, unit: str) -> str:
+    if item is None:
+        return "-"
+    return f"{item['value']:.3f}/{item['limit']:.3f} {unit}"
+
+
+def render(entries: list[dict]) -> str:
+    header = ["root", "leaves", "stock", "depth", "worst slew", "worst load", "violating nets", "plan"]
+    rows = []
+    for entry in entries:
+        plan = entry["plan"]
+        if "error" in plan:
+            result = f"error: {plan['error']}"
+        else:
+            result = (f"{plan['cells']} cells (bound {plan['lower_bound']}), depth {plan['depth']}, "
+                      f"slew {plan['worst_estimated_slew']:.3f} ns, {plan['rerouted_nets']} rerouted, "
+                      f"{plan['removed']} removed, {plan['kept']} kept")
+        rows.append([f"{entry['root']['driver']} ({entry['root']['net']})", str(entry["leaves"]),
+                     str(entry["stock_cells"]), str(entry["depth"]), _figure(entry["worst_slew"], "ns"),
+                     _figure(entry["worst_capacitance"], "pF"), str(len(entry["violating_nets"])), result])
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    lines = ["isonzo plan: whole rebuilds of buffer trees, slow-view figures from the timer", ""]
+    for row in [header] + rows:
+        cells = [text.ljust(widths[i]) if i in (0, len(row) - 1) else text.rjust(widths[i])
+                 for i, text in enumerate(row)]
+        lines.append("  ".join(cells).rstrip())
+    return "\n".join(lines) + "\n"
+
+
+def plan_trees(config, out, findings, openroad="openroad", root: str | None = None) -> int:
+    job = Run(config, out, findings, openroad)
+    began = clock.monotonic()
+    job.spefs, extract_seconds = job.start_spefs()
+    pool = job.pool(job.start_db, job.spefs, 0)
+    try:
+        state = judge(pool)
+        job.fanout_limit = job.fanout(pool, state)
+        context = Context(job, pool, 1, copy.copy(config.guard))
+        repair = context.electrical
+        trees = repair.read_forest()
+        if root is not None:
+            chosen = [tree for tree in trees.values() if tree.root_driver is not None
+                      and (tree.root_driver == root or sta_name(tree.root_driver) == sta_name(root))]
+            if not chosen:
+                raise InputError(f"{root} drives the root net of no buffer tree")
+        else:
+            chosen = [tree for tree in trees.values() if tree.leaf_count() >= config.trees.min_leaves]
+        chosen.sort(key=lambda tree: (-tree.leaf_count(), tree.root_net))
+        violating = {record["net"] for figures in state.values() for record in figures.electrical_violations().values()}
+        slow = [view.name for view in config.views if view.corner.role == "slow"]
+        entries = []
+        for tree in chosen:
+            entry = plan_entry(repair, pool, slow, violating, tree)
+            entries.append(entry)
+            _say(f"plan: {tree.root_net}: {entry['leaves']} leaves, {entry['stock_cells']} stock cells, "
+                 f"{json.dumps(entry['plan'])}")
+    finally:
+        pool.stop()
+    out = Path(out)
+    result = {"config": str(config.path), "start_sha256": job.sha, "min_leaves": config.trees.min_leaves,
+              "trees": entries, "seconds": {"extract": round(extract_seconds, 1),
+                                            "total": round(clock.monotonic() - began, 1)}}
+    (out / "plan.json").write_text(json.dumps(result, indent=2) + "\n")
+    (out / "plan.txt").write_text(render(entries))
+    _say(f"planned {len(entries)} trees in {clock.monotonic() - began:.0f} s; {out / 'plan.txt'}")
+    return 0
