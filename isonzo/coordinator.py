@@ -28,6 +28,7 @@ from .route import RouteError, RouteSettings, route_round
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
 from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
 from .steiner import ObstacleGrid
+from .treefix import TreeStep
 from .validate import low_limits
 
 EXIT_OK = 0
@@ -809,6 +810,8 @@ class RepairRun(Run):
         self.round_used[fix.kind] = self.round_used.get(fix.kind, 0.0) + fix.area
         if fix.tree is not None:
             self.round_trees.append(fix.tree)
+            if fix.tree.kept == "rebuild":
+                self.tree_reroutes = getattr(self, "tree_reroutes", 0) + (fix.tree.rerouted_nets or 0)
         for estimate in fix.estimates:
             self.kept_estimates[estimate.net] = estimate
         self.kept_nets.update(sta_name(net) for net in fix.nets)
@@ -954,11 +957,13 @@ class RepairRun(Run):
 
     def electrical_step(self):
         settled = set()
+        self.tree_reroutes = 0
         for _ in range(ELECTRICAL_PASSES):
             targets = self.electrical_targets()
             order = sorted((net for net in targets if net not in settled), key=lambda net: (-len(targets[net]), net))
             if not order:
                 return
+            trees = TreeStep(self, targets)
             pending: list[tuple[Fix, list]] = []
             for position, net in enumerate(order):
                 if clock.monotonic() > self.plan_deadline:
@@ -966,6 +971,14 @@ class RepairRun(Run):
                     for other in order[position:]:
                         self.remember(("net", other), "not_converged", "the round's planning time ran out first")
                     break
+                if net in settled:
+                    continue
+                # nets of large buffer trees, priced against a rebuild of their subtree
+                if trees.take(net, settled, pending):
+                    if len(pending) >= BATCH:
+                        self.flush_electrical(pending)
+                        pending = []
+                    continue
                 settled.add(net)
                 records = targets[net]
                 try:

@@ -133,15 +133,13 @@ def tree_cell_kinds(cells: list[GraphCell], nets: dict[str, GraphNet], library, 
     libraries = _library_sets(library)
     functions = _Functions(libraries[_slow_corner(config, libraries)], list(config.cells.buffers))
     delays = set(config.cells.delays)
-    held_nets = config.dont_touch.nets
-    held_cells = config.dont_touch.cells
 
     def held(net: GraphNet | None) -> bool:
-        return net is None or net.dont_touch or _matches(net.name, held_nets)
+        return net is None or net.dont_touch or _matches(net.name, config.dont_touch.nets)
 
     kinds = {}
     for cell in cells:
-        if cell.dont_touch or _matches(cell.name, held_cells) or cell.name.startswith(TOOL_PREFIX):
+        if cell.dont_touch or _matches(cell.name, config.dont_touch.cells) or cell.name.startswith(TOOL_PREFIX):
             continue
         if cell.master in delays:
             continue

@@ -209,6 +209,9 @@ class LeafServer:
             return {name: self.design.instance(name) for name in arguments[0] if name in self.design.masters}
         if procedure == "isonzo::inst_nets":
             return ["clk_root", self.design.drives[arguments[0]]]
+        if procedure == "isonzo::buffer_graph":
+            # the clock buffers drive clock nets, so no buffer tree is read
+            return {"cells": [], "nets": []}
         raise AssertionError(f"unexpected query {procedure}")
 
 

@@ -68,6 +68,11 @@ class Electrical:
 
     def __init__(self):
         self.planned = []
+        self.trees = {}
+        self.root_of = {}
+
+    def read_forest(self):
+        return self.trees
 
     def alternatives(self, net, records):
         self.planned.append(net)
