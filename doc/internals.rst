@@ -48,6 +48,10 @@ Modules
      - buffer trees read from the netlist (tree cells, leaves, polarity, depth), subtree choice and pricing
    * - ``isonzo/wiremap.py``
      - the measured wire use per routing-grid cell and layer, and the room test of an edit's wires
+   * - ``isonzo/treefix.py``
+     - the electrical step's buffer-tree candidates: pricing, the cheaper alternative first, the fallback
+   * - ``isonzo/plan.py``
+     - ``isonzo plan``: whole rebuilds planned on the start, written to ``plan.json`` and ``plan.txt``
    * - ``isonzo/buffering.py``
      - delay-driven buffering of critical sinks (van Ginneken) and repeaters on long nets
    * - ``isonzo/criticality.py``
@@ -189,6 +193,12 @@ The queries in ``query.tcl`` return plain JSON objects:
        clock flag
    * - ``isonzo::pin_slack PIN``
      - worst setup and hold slack through the pin
+   * - ``isonzo::nets NAMES``
+     - ``isonzo::net`` of each net, in one reply
+   * - ``isonzo::buffer_graph``
+     - ``{cells, nets}``: every instance with exactly one signal input and one signal output (name, master, both
+       pins and nets, input pin location, dont_touch) and every signal net (driver, loads, clock flag from the
+       timer's clock network, dont_touch), by database names; 3.2 s on the full pktbuf's 46,522 nets
    * - ``isonzo::floor``
      - rows, sites, instances with boxes and a fill flag, macros, halos, blockages
 
@@ -256,7 +266,9 @@ them with small hand-made cases.
        clock: bool = False
        dont_touch: bool = False
    def tree_cell_kinds(cells: list[GraphCell], nets: dict[str, GraphNet], library, config) -> dict[str, str]
-       # instance -> "buffer" or "inverter" for every tree cell under the specification's rules
+       # instance -> "buffer" or "inverter" for every tree cell under the specification's rules; library is a
+       # CellLibrary or Liberty sets by corner. A cell whose input net is dont_touch is no tree cell either,
+       # since its removal would change that net's pins
    def read_trees(cells: list[GraphCell], nets: dict[str, GraphNet], kinds: dict[str, str]) -> dict[str, BufferTree]
        # every buffer tree, keyed by root net; a net with no tree cell below it is a tree of its own
    @dataclass
@@ -297,6 +309,16 @@ them with small hand-made cases.
        # where the bounds cannot be met; local(nets) prices the local fixes of the violating nets in it; returns
        # the first (smallest) subtree whose rebuild is strictly cheaper, reroutes at most cap nets and is not the
        # root net's subtree unless whole_tree; None means local fixes
+
+   # forest.py, beyond the above
+   def graph_from_json(data: dict) -> tuple[list[GraphCell], dict[str, GraphNet]]   # isonzo::buffer_graph's reply
+   def tree_of(trees) -> dict[str, str]                # root net of every tree net
+   NO_LOCAL_FIX: Price                                  # the local price where no local alternative plans
+   # BufferTree.net_of(leaf), parity(net) from the root, all_leaves(net) below net
+   # rebuild_reroutes(..., moved=()) also counts the kept nets that moved leaves leave
+   # Rebuild.moved: replanned leaves that the removals leave on a kept net; Rebuild.fixed: loads that stay on
+   # the subtree's net (critical, dont_touch and port leaves there, inputs of kept cells); Rebuild.views: the
+   # planner's isonzo::net data by net
 
    # wiremap.py
    class WireMap:

@@ -6,8 +6,11 @@ import pytest
 
 from isonzo.forest import (NO_LOCAL_FIX, BufferTree, GraphCell, GraphNet, Price, Rebuild, cheaper, choose,
                            read_trees, rebuild_reroutes, removable, tree_cell_kinds)
+from isonzo.electrical import Fix
 from isonzo.liberty import read_liberty
-from isonzo.model import TreePlan
+from isonzo.model import PlanError, TreePlan
+from isonzo.report import TreeRecord
+from isonzo.treefix import TreeStep
 
 # One-row tables at the 0.174 ns reference slew, two load points (pF); delay (ns) = d0 + r * load.
 CELLS = {
@@ -288,3 +291,133 @@ def test_a_tree_of_one_net(library):
     _, trees = trees_of(netlist, library)
     tree = trees["rst"]
     assert isinstance(tree, BufferTree) and tree.leaf_count() == 5 and tree.depth() == 0 and tree.cells == {}
+
+
+# The electrical step's choice on a tree
+
+class StepRepair:
+    """Planning on reset_tree: local fixes add one buffer on their net, rebuilds are priced from a table."""
+
+    def __init__(self, trees, prices):
+        self.trees = trees
+        self.root_of = {net: root for root, tree in trees.items() for net in tree.below}
+        self.prices = prices
+        self.planned_rebuilds = []
+        self.released = []
+
+    def read_forest(self):
+        return self.trees
+
+    def fanout_limit(self, view):
+        return 8
+
+    def alternatives(self, net, records):
+        return [lambda: Fix(kind="electrical", target=net, nets=[net, f"{net}_new"], added=1, note="local")]
+
+    def plan_rebuild(self, tree, net):
+        self.planned_rebuilds.append(net)
+        if net not in self.prices:
+            raise PlanError("not_converged", "bounds not met")
+        part = tree.subtree(net)
+        return Rebuild(part, removable(part, set()), [], part.all_leaves(),
+                       TreePlan(net=net, cells=[], depth=0, lower_bound=0), self.prices[net])
+
+    def rebuild_fix(self, rebuild, tree, targets):
+        return Fix(kind="electrical", target=rebuild.subtree.root_net, violations=list(targets),
+                   nets=rebuild.subtree.nets(), note="rebuild",
+                   tree=TreeRecord(net=rebuild.subtree.root_net, sinks=0, buffers=0, lower_bound=0, depth=0,
+                                   kept="rebuild", rerouted_nets=rebuild.price.rerouted))
+
+    def release(self, fix):
+        self.released.append(fix.note)
+
+
+class StepRun:
+    def __init__(self, tmp_path, repair, accept, round_number=1, min_leaves=16):
+        self.electrical = repair
+        self.config = SimpleNamespace(trees=SimpleNamespace(min_leaves=min_leaves, reroute_cap=200))
+        self.context = SimpleNamespace(round=round_number)
+        self.round_fixes, self.kept_db_nets, self.reasons = [], set(), {}
+        self.tree_reroutes = 0
+        self.accept = accept
+        self.attempts = []
+        self.out = tmp_path
+        (tmp_path / f"round{round_number}").mkdir(exist_ok=True)
+
+    def remember(self, key, reason, detail=""):
+        self.reasons[key] = (reason, detail)
+
+    def first_fix(self, net, choices):
+        for index, choice in enumerate(choices):
+            try:
+                return choice(), choices[index + 1:]
+            except PlanError:
+                continue
+        return None, []
+
+    def room_left(self):
+        return 1e9
+
+    def attempt(self, fixes, purpose):
+        self.attempts.append([fix.note for fix in fixes])
+        return self.accept, "" if self.accept else "refused"
+
+
+# the nets of reset_tree
+TOP, LEFT, RIGHT, DEEP = "n_t0", "n_l0", "n_r0", "n_d0"
+
+
+def step_case(tmp_path, library, prices, accept=True, round_number=1, min_leaves=16):
+    netlist, top, left, right, deep = reset_tree()
+    _, trees = trees_of(netlist, library)
+    repair = StepRepair(trees, prices)
+    run = StepRun(tmp_path, repair, accept, round_number, min_leaves)
+    return run, repair, (top, left, right, deep)
+
+
+def records(*nets):
+    return {net: [{"kind": "max_slew", "pin": f"{net}_load/A", "net": net}] for net in nets}
+
+
+def test_a_cheaper_rebuild_is_tried_first_and_alone(tmp_path, library):
+    run, repair, (top, left, right, deep) = step_case(tmp_path, library, {LEFT: Price(2, -1)})
+    step = TreeStep(run, records(deep, right))
+    settled, pending = set(), []
+    assert step.take(deep, settled, pending)
+    assert run.attempts == [["rebuild"]]
+    # right lies outside the rebuilt subtree and keeps its local fix
+    assert [fix.target for fix, _ in pending] == [right]
+    assert settled == {deep, right}
+
+
+def test_a_refused_rebuild_falls_back_to_local_fixes(tmp_path, library):
+    run, repair, (top, left, right, deep) = step_case(tmp_path, library, {LEFT: Price(2, -1)}, accept=False)
+    step = TreeStep(run, records(deep, right))
+    pending = []
+    assert step.take(deep, set(), pending)
+    assert "rebuild" in repair.released
+    assert sorted(fix.target for fix, _ in pending) == sorted([deep, right])
+    assert all(fix.tree.kept == "local" and fix.tree.root_net == "rst" for fix, _ in pending)
+
+
+def test_cheaper_local_fixes_carry_the_rebuild_as_their_fallback(tmp_path, library):
+    run, repair, (top, left, right, deep) = step_case(tmp_path, library, {LEFT: Price(5, 0), TOP: Price(9, 0)})
+    step = TreeStep(run, records(deep))
+    pending = []
+    assert step.take(deep, set(), pending)
+    assert run.attempts == []
+    (fix, rest), = pending
+    assert fix.note == "local"
+    fallback, _ = run.first_fix(deep, rest)
+    assert fallback.note == "rebuild" and fallback.target == left
+
+
+def test_small_trees_and_late_rounds(tmp_path, library):
+    run, repair, (top, left, right, deep) = step_case(tmp_path, library, {"rst": Price(1, 0)}, min_leaves=64)
+    assert not TreeStep(run, records(top)).take(top, set(), [])
+    run, repair, (top, left, right, deep) = step_case(tmp_path, library, {"rst": Price(1, 0)}, round_number=2)
+    pending = []
+    assert TreeStep(run, records(top)).take(top, set(), pending)
+    # the root's subtree is the whole tree, which only the first round rebuilds
+    assert "rst" not in repair.planned_rebuilds and run.attempts == []
+    assert [fix.note for fix, _ in pending] == ["local"]
