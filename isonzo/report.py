@@ -251,10 +251,12 @@ def render(report: Report) -> str:
                         + [f"{record.steps[step]:.0f}" if step in record.steps else "-" for step in steps])
         lines += _table(["round", "edits", "router markers", "returned"] + [f"{step} (s)" for step in steps], rows)
 
-    if report.trees:
+    # a local fix of a buffer tree that plans no tree (a resize) has no rebuilt net
+    rebuilt = [tree for tree in report.trees if tree.kept != "local" or tree.buffers]
+    if rebuilt:
         lines += ["", "Rebuilt trees", ""]
         rows = [[tree.net, str(tree.sinks), str(tree.buffers), str(tree.lower_bound), str(tree.depth)]
-                for tree in report.trees]
+                for tree in rebuilt]
         lines += _table(["net", "sinks", "buffers", "lower bound", "depth"], rows)
     touched = [tree for tree in report.trees if tree.root is not None]
     if touched:

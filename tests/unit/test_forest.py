@@ -421,3 +421,22 @@ def test_small_trees_and_late_rounds(tmp_path, library):
     # the root's subtree is the whole tree, which only the first round rebuilds
     assert "rst" not in repair.planned_rebuilds and run.attempts == []
     assert [fix.note for fix, _ in pending] == ["local"]
+
+
+# Report
+
+def test_tree_records_in_the_report(tmp_path):
+    from isonzo.report import Report, load_report, render, write_report
+    rebuilt = TreeRecord(net="n_l0", sinks=11, buffers=2, lower_bound=1, depth=1, root="u_sync/Q", root_net="rst",
+                         leaves=21, stock_cells=4, depth_before=3, cells_after=4, depth_after=2, rerouted_nets=3,
+                         kept="rebuild", round=1)
+    resized = TreeRecord(net="n_r0", sinks=0, buffers=0, lower_bound=0, depth=0, root="u_sync/Q", root_net="rst",
+                         leaves=21, stock_cells=4, depth_before=3, cells_after=4, rerouted_nets=2, kept="local",
+                         round=1)
+    report = Report(config="eco.toml", start_sha256="0" * 64, trees=[rebuilt, resized])
+    write_report(report, tmp_path)
+    assert load_report(tmp_path / "report.json").trees == [rebuilt, resized]
+    text = render(report)
+    rebuilt_table = text.split("Rebuilt trees")[1].split("Buffer trees")[0]
+    assert "n_l0" in rebuilt_table and "n_r0" not in rebuilt_table
+    assert "u_sync/Q (rst)" in text.split("Buffer trees")[1]
