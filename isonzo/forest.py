@@ -329,6 +329,14 @@ class Rebuild:
     views: dict = field(default_factory=dict)        # the planner's net data, by net
 
 
+def left_violating(rebuild: Rebuild, violating) -> list[str]:
+    """Violating nets of the subtree that the rebuild leaves as they are: nets of kept cells."""
+    part = rebuild.subtree
+    gone = set(rebuild.removed)
+    return [net for net in part.nets() if net in set(violating) and net != part.root_net
+            and part.driven_by[net] not in gone]
+
+
 def choose(tree: BufferTree, violating: list[str], rebuild: Callable[[str], Rebuild | None],
            local: Callable[[list[str]], Price], cap: int, whole_tree: bool) -> Rebuild | None:
     planned: dict[str, Rebuild | None] = {}

@@ -93,6 +93,14 @@ class TreeStep:
             except (PlanError, CommandError) as error:
                 refusals[name] = str(error).splitlines()[0]
                 return None
+            # A rebuild meets the bounds only where it replans: a violating net of a kept cell stays as it is.
+            left = forest.left_violating(planned, self.violating)
+            if left:
+                refusals[name] = f"leaves the violating net {left[0]} of a kept cell"
+                return None
+            if not planned.removed and not planned.plan.cells and not planned.moved:
+                refusals[name] = "the plan changes nothing"
+                return None
             feasible.append(planned)
             return planned
 

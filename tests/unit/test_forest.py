@@ -440,3 +440,29 @@ def test_tree_records_in_the_report(tmp_path):
     rebuilt_table = text.split("Rebuilt trees")[1].split("Buffer trees")[0]
     assert "n_l0" in rebuilt_table and "n_r0" not in rebuilt_table
     assert "u_sync/Q (rst)" in text.split("Buffer trees")[1]
+
+
+def test_a_rebuild_that_keeps_a_violating_net_is_no_candidate(tmp_path, library):
+    run, repair, _ = step_case(tmp_path, library, {LEFT: Price(1, -1), TOP: Price(2, -1)})
+    original = repair.plan_rebuild
+
+    def keeping_deep(tree, net):
+        # d0 stays for a critical leaf, so deep's violation would stay too
+        rebuild = original(tree, net)
+        rebuild.removed = [cell for cell in rebuild.removed if cell not in ("d0", "l0")]
+        return rebuild
+
+    repair.plan_rebuild = keeping_deep
+    pending = []
+    assert TreeStep(run, records(DEEP)).take(DEEP, set(), pending)
+    assert run.attempts == [] and [fix.note for fix, _ in pending] == ["local"]
+
+
+def test_left_violating_names_the_kept_nets(library):
+    netlist, top, left, right, deep = reset_tree()
+    _, trees = trees_of(netlist, library)
+    part = trees["rst"].subtree(top)
+    rebuild = Rebuild(part, ["d0", "r0"], ["l0"], [], TreePlan(net=top, cells=[], depth=0, lower_bound=0),
+                      Price(1, 0))
+    from isonzo.forest import left_violating
+    assert left_violating(rebuild, [top, left, right, deep]) == [left]
