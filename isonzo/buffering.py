@@ -426,7 +426,9 @@ class _Buffering:
         sink_depth = max((depth[u] for u in depth if u not in placed and u != 0), default=0)
         movable = [sink for sink in self.sinks if not sink.dont_touch]
         bound_cap = max(min(model.max_cap for model in models.values()) for models in self.masters)
-        bound = lower_bound(movable, bound_cap * self.bounds.max_cap_fraction, self.bounds.max_fanout)
+        root_cap = min(m.max_cap for m in self.driver_model.values()) * self.bounds.max_cap_fraction \
+            if self.driver_model else None
+        bound = lower_bound(movable, bound_cap * self.bounds.max_cap_fraction, self.bounds.max_fanout, root_cap)
         return TreePlan(net=self.net, cells=cells, depth=sink_depth, lower_bound=bound, estimates=estimates,
                         sink_slew=sink_slew, sink_delay=sink_delay)
 

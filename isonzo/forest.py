@@ -351,10 +351,7 @@ def choose(tree: BufferTree, violating: list[str], rebuild: Callable[[str], Rebu
             if net not in planned:
                 planned[net] = rebuild(net)
             candidate = planned[net]
-            if candidate is not None:
-                if candidate.price.rerouted > cap:
-                    # a larger subtree reroutes at least as many nets
-                    break
+            if candidate is not None and candidate.price.rerouted <= cap:
                 if net not in members:
                     members[net] = set(tree.subtree(net).nets())
                 inside = [name for name in order if name in members[net]]

@@ -27,14 +27,16 @@ ACROSS_RATIO = 1.5
 ACROSS_DETOUR_UM = 40.0
 
 
-def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8) -> int:
+def lower_bound(sinks: list[Sink], bound_cap: float, max_fanout: int = 8, root_cap: float | None = None) -> int:
     if not sinks:
         return 0
     corners = set()
     for sink in sinks:
         corners.update(sink.cap)
     load = max((sum(s.cap.get(c, 0.0) for s in sinks) for c in corners), default=0.0)
-    by_load = math.ceil(load / bound_cap - 1e-9) if bound_cap > 0 else 0
+    # the root carries its own limit, and every buffer one bound more
+    carried = bound_cap if root_cap is None else root_cap
+    by_load = math.ceil((load - carried) / bound_cap - 1e-9) if bound_cap > 0 else 0
     # The driver takes max_fanout loads itself, and every buffer adds max_fanout - 1 more.
     by_count = math.ceil((len(sinks) - max_fanout) / max(1, max_fanout - 1))
     return max(by_load, by_count, 0)
@@ -727,7 +729,9 @@ class _Planner:
 
         movable = [s for s in self.sinks if not s.dont_touch]
         bound_cap = max(min(m.max_cap for m in master.models.values()) for master in self.masters)
-        bound = lower_bound(movable, bound_cap * self.bounds.max_cap_fraction, self.bounds.max_fanout)
+        root_cap = min(m.max_cap for m in self.driver_model.values()) * self.bounds.max_cap_fraction \
+            if self.driver_model else None
+        bound = lower_bound(movable, bound_cap * self.bounds.max_cap_fraction, self.bounds.max_fanout, root_cap)
         return TreePlan(net=plan_net, cells=cells, depth=depth, lower_bound=bound, estimates=estimates,
                         sink_slew=sink_slew, sink_delay=sink_delay)
 

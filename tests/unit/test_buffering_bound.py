@@ -8,15 +8,16 @@ import sg13g2_cells as kit
 from tree_cases import BOUNDS, DATA, make_driver, make_sinks
 
 
-def expected_bound(sinks, candidates, bounds):
-    # the specification's formula, written out apart from isonzo.tree
+def expected_bound(sinks, candidates, bounds, root):
+    # the specification's formula, written out apart from isonzo.tree; the root carries its own limit
     movable = [sink for sink in sinks if not sink.dont_touch]
     if not movable:
         return 0
     corners = {corner for sink in movable for corner in sink.cap}
     load = max(sum(sink.cap.get(corner, 0.0) for sink in movable) for corner in corners)
     strongest = max(min(model.max_cap for model in models.values()) for models in candidates)
-    by_load = math.ceil(load / (strongest * bounds.max_cap_fraction))
+    carried = min(model.max_cap for model in root.values()) * bounds.max_cap_fraction
+    by_load = math.ceil((load - carried) / (strongest * bounds.max_cap_fraction))
     by_count = math.ceil((len(movable) - bounds.max_fanout) / (bounds.max_fanout - 1))
     return max(by_load, by_count, 0)
 
@@ -35,9 +36,9 @@ def test_repeaters_one_far_sink():
                      net="n_far")
 
     assert plan.cells, "a 3 mm route should need repeaters"
-    assert expected_bound([sink], candidates, BOUNDS) == 1
-    assert plan.lower_bound == 1
-    assert plan.lower_bound == lower_bound([sink], 4.8 * kit.GUARD * BOUNDS.max_cap_fraction)
+    # the driver carries the one pin itself, so the bound is zero and the repeaters are for the wire
+    assert expected_bound([sink], candidates, BOUNDS, kit.per_corner("buf_4")) == 0
+    assert plan.lower_bound == 0
 
 
 # Two sinks, both far from the driver
@@ -51,8 +52,8 @@ def test_van_ginneken_two_sinks():
     plan = van_ginneken(driver, kit.per_corner("buf_4"), sinks, candidates, kit.WIRE, BOUNDS, net="n_two")
 
     assert plan.cells
-    assert expected_bound(sinks, candidates, BOUNDS) == 1
-    assert plan.lower_bound == 1
+    assert expected_bound(sinks, candidates, BOUNDS, kit.per_corner("buf_4")) == 0
+    assert plan.lower_bound == 0
 
 
 # Load that one candidate buffer cannot carry
@@ -67,11 +68,11 @@ def test_van_ginneken_load_over_one_buffer():
     sinks = make_sinks([(f"u_{i}", 200.0, 20.0 * i) for i in range(5)], ("A", heavy_pin(0.1, 0.07)))
     plan = van_ginneken(driver, kit.per_corner("buf_1"), sinks, candidates, kit.WIRE, BOUNDS, net="n_heavy")
 
-    # slow load 0.5 pF over 0.54 x 0.9 = 0.486 pF, against ceil(5 / 7)
-    assert expected_bound(sinks, candidates, BOUNDS) == 2
-    assert plan.lower_bound == 2
+    # slow load 0.5 pF less the driver's 0.27 x 0.9, over 0.54 x 0.9 = 0.486 pF, against ceil((5 - 8) / 7)
+    assert expected_bound(sinks, candidates, BOUNDS, kit.per_corner("buf_1")) == 1
+    assert plan.lower_bound == 1
     assert len(plan.cells) >= plan.lower_bound
-    assert plan.lower_bound == lower_bound(sinks, 0.54 * BOUNDS.max_cap_fraction)
+    assert plan.lower_bound == lower_bound(sinks, 0.54 * BOUNDS.max_cap_fraction, root_cap=0.27 * BOUNDS.max_cap_fraction)
 
 
 # dont_touch sinks stay on the driver's net
@@ -83,12 +84,12 @@ def test_van_ginneken_counts_movable_sinks_only():
     candidates = kit.buffers()
     plan = van_ginneken(driver, kit.per_corner("buf_4"), sinks, candidates, kit.WIRE, BOUNDS, net="n_kept")
 
-    # the load of the six alone
-    assert expected_bound(sinks, candidates, BOUNDS) == 1
-    assert plan.lower_bound == 1
+    # the load of the six alone, which the driver carries
+    assert expected_bound(sinks, candidates, BOUNDS, kit.per_corner("buf_4")) == 0
+    assert plan.lower_bound == 0
 
 
-# Eight sinks, which the driver could take alone, so the fanout term is zero and the load term decides
+# Eight sinks, which the driver takes alone: neither term asks for a buffer
 
 def test_van_ginneken_fanout_term():
     driver = make_driver(0.0, 0.0)
@@ -96,5 +97,5 @@ def test_van_ginneken_fanout_term():
     candidates = kit.buffers()
     plan = van_ginneken(driver, kit.per_corner("buf_4"), sinks, candidates, kit.WIRE, BOUNDS, net="n_eight")
 
-    assert expected_bound(sinks, candidates, BOUNDS) == 1
-    assert plan.lower_bound == 1
+    assert expected_bound(sinks, candidates, BOUNDS, kit.per_corner("buf_4")) == 0
+    assert plan.lower_bound == 0

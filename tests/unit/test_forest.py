@@ -266,8 +266,10 @@ def test_choose_leaves_ties_and_capped_rebuilds_to_local_fixes(library):
     tree = trees["rst"]
     tie = {deep: Price(3, 0), left: Price(3, 0), top: Price(3, 0), "rst": Price(3, 0)}
     assert choose(tree, [deep], rebuild_of(tree, tie), lambda nets: Price(3, 0), 200, True) is None
+    # a subtree over the cap is passed over, and the walk goes on up to one within it
     capped = {deep: Price(250, 0), left: Price(1, 0)}
-    assert choose(tree, [deep], rebuild_of(tree, capped), lambda nets: Price(300, 0), 200, True) is None
+    assert choose(tree, [deep], rebuild_of(tree, capped), lambda nets: Price(300, 0), 200, True).subtree.root_net == left
+    assert choose(tree, [deep], rebuild_of(tree, {deep: Price(250, 0)}), lambda nets: Price(300, 0), 200, True) is None
 
 
 def test_choose_prices_every_violating_net_inside_the_subtree(library):

@@ -23,11 +23,11 @@ def analyse(plan, driver, driver_model, sinks):
 
 def test_lower_bound_takes_the_larger_term():
     heavy = make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(14)], ("D", {c: (0.01, 2.5) for c in kit.CORNERS}))
-    assert lower_bound(heavy, 0.05) == 3                  # ceil(0.14 / 0.05) against ceil((14 - 8) / 7) = 1
+    assert lower_bound(heavy, 0.05) == 2                  # ceil((0.14 - 0.05) / 0.05) against ceil((14 - 8) / 7) = 1
     light = make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(15)], DATA)
     assert lower_bound(light, 4.32) == 1                  # ceil((15 - 8) / 7)
     assert lower_bound(light, 4.32, max_fanout=5) == 3    # ceil((15 - 5) / 4)
-    assert lower_bound(light[:8], 4.32) == 1              # the load term alone: the driver takes all eight
+    assert lower_bound(light[:8], 4.32) == 0              # the driver takes all eight
     assert lower_bound(make_sinks([(f"u_{i}", 0.0, 0.0) for i in range(64)], DATA), 4.32) == 8
 
 
