@@ -90,7 +90,6 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
-| The report's lower bound can exceed a plan's buffer count by one | the count term now lets the driver take F loads itself, but the load term, ceil(load / bound), still ignores the load that the driver carries; eight heavy sinks on a strong driver may need no buffer under a bound of 1 |
 | Tree rebuilds not yet run at full size | a rebuild of a buffer tree of at least `min_leaves` leaves removes the stock cells on paths to non-critical leaves before it plans them again, and a net of a smaller tree keeps the buffers on it as loads. Only one-round runs on the reduced start under throwaway constraints have kept rebuilds (five subtrees with a fanout limit of 6, replayed to the same result; `runs/pktbuf-trees.md`). On the full start `isonzo plan` finds 56 trees of 64 leaves or more, two of them with a slew miss, and the whole rebuild of the largest (2,983 leaves) would reroute 398 nets, so only its subtrees fit the round's cap of 200 |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
 | Electrical batches can overrun the area budget | each fix of a batch is checked alone against the area left, so a batch of eight may pass it together; the reduced run with a fanout limit of 6 ended at 3.36% growth |
