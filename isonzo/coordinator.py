@@ -37,12 +37,11 @@ EXIT_STEP_FAILED = 1
 BATCH = 8
 ELECTRICAL_PASSES = 2
 HOLD_PASSES = 3
-SETUP_ATTEMPTS = 800
 # the stop rule's setup gain, as a share of the start's slow TNS
 STOP_GAIN = 0.01
-# Before any round has been routed, planning may take this share of the time left, since the routing
-# session's own time is not known yet.
-FIRST_ROUND_SHARE = 0.5
+# a round after this one starts only while fixable electrical or hold misses are left
+FREE_ROUNDS = 2
+GUARD_DETAIL = "the runaway guard stopped the step before it was reached"
 # Electrical, clock and hold fixes may cost slow setup TNS while no view's WNS gets worse: each fix up to this
 # share of the start's slow TNS, and a round's fixes together up to the second share. The setup repair that
 # follows works against the loss.
@@ -325,7 +324,9 @@ class Run:
         self.out = Path(out).resolve()
         self.findings = findings
         self.openroad = openroad
+        # wall time past which the runaway guard stops the step under way and starts no further round
         self.deadline = self.began + config.budget.minutes * 60
+        self.guard_cut: str | None = None
         self.out.mkdir(parents=True, exist_ok=True)
         self.sha = sha256_file(config.design.db)
         self.start_db = self.out / "start.odb"
@@ -490,19 +491,15 @@ class RepairRun(Run):
         self.reserve = config.budget.reserve_fraction * self.budget
         self.start_tns = sum(state[view].summary["setup_tns"] for view in self.slow_view_names())
 
-        previous_round_seconds = None
         for number in range(1, rounds + 1):
-            left = self.deadline - clock.monotonic()
-            if previous_round_seconds is not None and previous_round_seconds > left:
-                _say(f"round {number} would need about {previous_round_seconds:.0f} s and {left:.0f} s are left, "
-                     f"so it is not started")
+            if number > FREE_ROUNDS and self.unfixed(self.rounds[-1].state) == 0:
+                _say(f"round {number} is not started: no fixable electrical or hold violation is left")
                 break
-            if left <= 0:
+            if self.guard_stops(f"round {number}"):
                 break
-            round_began = clock.monotonic()
             last = number == rounds and rounds > 1
             try:
-                result, pool = self.one_round(number, pool, last, previous_round_seconds)
+                result, pool = self.one_round(number, pool, last)
             except (RouteError, ExtractionError, ServerError) as error:
                 _say(f"round {number} failed: {error}")
                 self.failed_step = True
@@ -513,15 +510,23 @@ class RepairRun(Run):
                 break
             if result is None:
                 break
-            previous_round_seconds = clock.monotonic() - round_began
             self.rounds.append(result)
-            if self.should_stop(result):
+            if self.guard_cut is not None or self.should_stop(result):
                 break
         stop_quietly(pool)
         return self.finish()
 
     def slow_view_names(self) -> list[str]:
         return [view.name for view in self.config.views if view.corner.role == "slow"]
+
+    def guard_stops(self, step: str) -> bool:
+        """True once the run's wall time has passed the runaway guard. The first step that the guard finds
+        under way is kept for the report, and every later step stops as well."""
+        if self.guard_cut is None and clock.monotonic() > self.deadline:
+            self.guard_cut = step
+            _say(f"runaway guard: the run passed {self.config.budget.minutes:g} minutes in {step}, which stops "
+                 f"there; the result is not reproducible")
+        return self.guard_cut is not None
 
     def summary_line(self, state) -> str:
         parts = []
@@ -534,7 +539,7 @@ class RepairRun(Run):
 
     # one round
 
-    def one_round(self, number, pool, last, previous_round_seconds):
+    def one_round(self, number, pool, last):
         config = self.config
         steps = {}
         began = clock.monotonic()
@@ -559,12 +564,6 @@ class RepairRun(Run):
         steps["prepare"] = clock.monotonic() - began
         _say(f"round {number}: wire fit {context.wire_detail}")
 
-        left = self.deadline - clock.monotonic()
-        if previous_round_seconds is None:
-            planning = FIRST_ROUND_SHARE * left
-        else:
-            planning = max(60.0, left - 1.2 * previous_round_seconds)
-        self.plan_deadline = clock.monotonic() + planning
         self.round_cells = {}
         self.round_used = {}
         self.round_tns_spent = 0.0
@@ -597,8 +596,6 @@ class RepairRun(Run):
             # the repair names pins as the database does, and the endpoint list as the timer does
             for pin in self.setup.worked:
                 self.setup_worked.setdefault(sta_name(pin), []).append(number)
-            if self.setup.timed_out:
-                self.setup_limits.append((number, "the setup step's time cap"))
             if self.setup.passed_over:
                 _say(f"round {number}: setup repair passed over {self.setup.passed_over} moves whose endpoints "
                      f"already met setup")
@@ -961,10 +958,9 @@ class RepairRun(Run):
                 return
             pending: list[tuple[Fix, list]] = []
             for position, net in enumerate(order):
-                if clock.monotonic() > self.plan_deadline:
-                    _say("electrical repair stopped at the planning deadline")
+                if self.guard_stops(f"round {self.context.round} electrical"):
                     for other in order[position:]:
-                        self.remember(("net", other), "not_converged", "the round's planning time ran out first")
+                        self.remember(("net", other), "not_converged", GUARD_DETAIL)
                     break
                 settled.add(net)
                 records = targets[net]
@@ -1092,12 +1088,10 @@ class RepairRun(Run):
         for _ in range(2 * HOLD_PASSES):
             if passes >= HOLD_PASSES:
                 return
-            if clock.monotonic() > self.plan_deadline:
-                _say("hold repair stopped at the planning deadline")
+            if self.guard_stops(f"round {self.context.round} hold"):
                 for failure in self.hold.failures(self.near_hold()):
                     if failure.pin not in final and ("endpoint", failure.pin) not in self.reasons:
-                        self.remember(("endpoint", failure.pin), "not_converged",
-                                      "the round's planning time ran out first")
+                        self.remember(("endpoint", failure.pin), "not_converged", GUARD_DETAIL)
                 return
             failures = [failure for failure in self.hold.failures(self.hold_candidates()) if failure.pin not in final]
             if not failures:
@@ -1119,7 +1113,15 @@ class RepairRun(Run):
             # refused for that alone (SRAM data nets shared by two banks). It waits for the next plan.
             edited: set[str] = set()
             deferred = 0
-            for batch in disjoint_batches(chosen, BATCH):
+            batches = disjoint_batches(chosen, BATCH)
+            for position, batch in enumerate(batches):
+                if self.guard_stops(f"round {self.context.round} hold"):
+                    for fix in (fix for later in batches[position:] for fix in later):
+                        self.electrical.release(fix)
+                        for pin in fix.endpoints:
+                            if ("endpoint", pin) not in self.reasons:
+                                self.remember(("endpoint", pin), "not_converged", GUARD_DETAIL)
+                    return
                 stale = [fix for fix in batch if edited & set(fix.nets)]
                 for fix in stale:
                     self.electrical.release(fix)
@@ -1145,6 +1147,7 @@ class RepairRun(Run):
     # setup
 
     def setup_step(self):
+        trials = self.config.budget.setup_trials
         attempts = 0
         kept = True
         # Each pass ranks the paths afresh, because kept moves change them.
@@ -1152,10 +1155,11 @@ class RepairRun(Run):
             kept = False
             for view in self.slow_view_names():
                 for move in self.setup.moves(view):
-                    if clock.monotonic() > self.plan_deadline or attempts >= SETUP_ATTEMPTS:
-                        self.setup_limits.append((self.context.round,
-                                                  "the round's planning time" if attempts < SETUP_ATTEMPTS
-                                                  else f"{SETUP_ATTEMPTS} attempts"))
+                    if attempts >= trials:
+                        self.setup_limits.append((self.context.round, f"{trials} trials"))
+                        return
+                    if self.guard_stops(f"round {self.context.round} setup"):
+                        self.setup_limits.append((self.context.round, "the runaway guard"))
                         return
                     try:
                         fix = move()
@@ -1256,6 +1260,8 @@ class RepairRun(Run):
             record.returned = result.number == best.number and best.number > 0
             report.rounds.append(record)
         report.remaining = self.classify(best.state) + self.classify_setup(best.setup, best.number)
+        report.reproducible = self.guard_cut is None
+        report.guard = self.guard_cut
         report.runtime_s = round(clock.monotonic() - self.began, 1)
         write_report(report, out)
         _say(f"done in {report.runtime_s:.0f} s: {len(report.remaining)} violations left; report in "

@@ -96,6 +96,9 @@ class Report:
     trees: list[TreeRecord] = field(default_factory=list)
     remaining: list[Violation] = field(default_factory=list)
     runtime_s: float = 0.0
+    reproducible: bool = True
+    # the step that the runaway guard stopped, such as "round 2 setup"
+    guard: str | None = None
 
 
 def check(report: Report) -> None:
@@ -110,6 +113,9 @@ def check(report: Report) -> None:
         if violation.view not in report.views:
             raise ReportError(f"remaining violation on {violation.object} names view {violation.view}, which the "
                               f"report lacks")
+    if report.reproducible != (report.guard is None):
+        raise ReportError(f"reproducible is {report.reproducible} with guard {report.guard!r}: a result is not "
+                          f"reproducible exactly when the runaway guard stopped a step")
     returned = [record.round for record in report.rounds if record.returned]
     if len(returned) > 1:
         raise ReportError(f"rounds {returned} are all marked as returned")
@@ -126,6 +132,8 @@ def to_dict(report: Report) -> dict:
         "rounds": [asdict(record) for record in report.rounds],
         "trees": [asdict(record) for record in report.trees],
         "remaining": [asdict(violation) for violation in report.remaining],
+        "reproducible": report.reproducible,
+        "guard": report.guard,
         "runtime_s": report.runtime_s,
     }
 
@@ -146,6 +154,8 @@ def from_dict(data: dict) -> Report:
             trees=[TreeRecord(**record) for record in data["trees"]],
             remaining=[Violation(**violation) for violation in data["remaining"]],
             runtime_s=data["runtime_s"],
+            reproducible=data["reproducible"],
+            guard=data["guard"],
         )
     except (KeyError, TypeError) as error:
         raise ReportError(f"report data does not have the fields of the specification: {error}") from None
@@ -201,8 +211,10 @@ def _number(value: float) -> str:
 
 def render(report: Report) -> str:
     lines = ["isonzo report", ""]
+    reproducible = "yes" if report.reproducible else f"no: the runaway guard stopped {report.guard}"
     lines += _table(["", ""], [["configuration", report.config], ["start SHA-256", report.start_sha256],
-                               ["run time (s)", f"{report.runtime_s:.0f}"]], indent="", left=2)[1:]
+                               ["run time (s)", f"{report.runtime_s:.0f}"], ["reproducible", reproducible]],
+                    indent="", left=2)[1:]
 
     lines += ["", "Views"]
     for name, view in report.views.items():

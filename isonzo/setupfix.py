@@ -5,7 +5,6 @@ from __future__ import annotations
 
 import itertools
 import re
-import time
 
 import numpy as np
 
@@ -36,8 +35,6 @@ REMOVAL_LOSS_NS = 0.02
 # Buffers tried behind one driver, best promise first. A second trial on a net whose first was
 # undone left the servers timing other views nanoseconds off (reduced pktbuf), so there is one.
 REBUFFER_CHOICES = 1
-# planning and trying setup moves stops after this long in a round (s)
-SETUP_SECONDS = 1200
 FUNCTION_WORD = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
 
 
@@ -135,11 +132,9 @@ class SetupRepair:
         self.swapped: set[str] = record.setdefault("swapped", set())
         self.rebuffered: set[str] = record.setdefault("rebuffered", set())
         self.tried: set[tuple] = set()
-        self.deadline = None
         self.unsettled = False
         # endpoints whose worst path this round's repair planned moves on
         self.worked: set[str] = set()
-        self.timed_out = False
         # moves not tried since every endpoint behind them already met setup
         self.passed_over = 0
         context.pool.call_all(f"source {tcl_word(TCL / 'setup.tcl')}")
@@ -152,13 +147,8 @@ class SetupRepair:
         """Candidate moves for the worst endpoints of a view, planned lazily so that
         each sees the moves kept before it. Cells and nets that lie on the paths of
         many failing endpoints come first, weighted by the endpoints' slack."""
-        if self.deadline is None:
-            self.deadline = time.monotonic() + SETUP_SECONDS
         server = self.context.pool.servers[view]
         for move, endpoints in self.ranked_moves(view):
-            if time.monotonic() > self.deadline:
-                self.timed_out = True
-                return
             # The ranking is a pass old. In run D on the full pktbuf, 159 of 540 trials left TNS exactly as it
             # was, mostly on paths whose endpoints moves kept earlier in the pass had already met.
             if not still_failing(server, endpoints):

@@ -21,7 +21,7 @@ def bare_run(tmp_path, pool, planner):
     run.start_tns = -20.0
     run.round_tns_spent = 0.0
     run.round_limit = 1e6
-    run.plan_deadline = math.inf
+    run.deadline, run.guard_cut = math.inf, None
     run.context = SimpleNamespace(guard=Guard(), pool=pool, round=1)
     run.out = tmp_path
     (tmp_path / "round1").mkdir(parents=True, exist_ok=True)

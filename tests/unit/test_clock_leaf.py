@@ -351,7 +351,7 @@ def repair_run(tmp_path, design):
     run.hold_limit = CONFIG.guard.hold_ns / 2
     run.near = 0.9
     run.round_tns_spent = 0.0
-    run.plan_deadline = time.monotonic() + 600
+    run.deadline, run.guard_cut = time.monotonic() + 600, None
     run.changes = ChangeList(tmp_path / "changes.tcl", "0" * 64)
     run.changes.round_begin(1)
     run.round_cells, run.round_used, run.round_trees, run.round_fixes = {}, {}, [], []

@@ -424,7 +424,7 @@ def test_round_observes_the_band_at_its_start_and_forgets_the_round_before(tmp_p
     run = coordinator.RepairRun.__new__(coordinator.RepairRun)
     run.config = SimpleNamespace(guard=guard, budget=Budget(rounds=3))
     run.out = tmp_path
-    run.deadline = time.monotonic() + 3600
+    run.deadline, run.guard_cut = time.monotonic() + 3600, None
     run.rounds = [SimpleNamespace(state={})]
     run.gap = {}
     run.setup_record = {}
@@ -449,9 +449,9 @@ def test_round_observes_the_band_at_its_start_and_forgets_the_round_before(tmp_p
         wire_detail="", electrical=None, guard=guard, pool=pool))
     monkeypatch.setattr(coordinator, "HoldRepair", lambda context: None)
     monkeypatch.setattr(coordinator, "SetupRepair",
-                        lambda context, record: SimpleNamespace(worked=[], timed_out=False, passed_over=0))
+                        lambda context, record: SimpleNamespace(worked=[], passed_over=0))
 
-    assert run.one_round(1, pool, False, None) == (None, None)
+    assert run.one_round(1, pool, False) == (None, None)
     assert set(seen["low"]) == {SECOND}
     slack, view = seen["low"][SECOND]
     assert slack == pytest.approx(0.0097) and view in FAST

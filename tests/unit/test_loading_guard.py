@@ -509,7 +509,7 @@ def test_next_round_forgets_the_values_that_the_round_before_saw(tmp_path, monke
                                   add_all=recorded.extend)
 
     run.config.budget = Budget(rounds=3)
-    run.deadline = time.monotonic() + 3600
+    run.deadline, run.guard_cut = time.monotonic() + 3600, None
     run.rounds = [SimpleNamespace(state=run.state)]
     run.gap = {}
     run.setup_record, run.setup_worked, run.setup_limits = {}, {}, []
@@ -530,12 +530,12 @@ def test_next_round_forgets_the_values_that_the_round_before_saw(tmp_path, monke
         wire_detail="", electrical=None, guard=guard, pool=pool, round=number))
     monkeypatch.setattr(coordinator, "HoldRepair", lambda context: None)
     monkeypatch.setattr(coordinator, "SetupRepair",
-                        lambda context, record: SimpleNamespace(worked=[], timed_out=False, passed_over=0))
+                        lambda context, record: SimpleNamespace(worked=[], passed_over=0))
 
-    assert run.one_round(1, pool, False, None) == (None, None)
+    assert run.one_round(1, pool, False) == (None, None)
     assert outcomes[1] == [True, False]
     run.rounds.append(SimpleNamespace(state=run.state))
-    assert run.one_round(2, pool, False, None) == (None, None)
+    assert run.one_round(2, pool, False) == (None, None)
     assert outcomes[2] == [True]
     assert pool.kept == kept.lines + retried.lines
     assert recorded == kept.lines + retried.lines

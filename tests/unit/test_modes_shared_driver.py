@@ -307,7 +307,7 @@ def setup_run(tmp_path, design, plans, monkeypatch):
     run.near = 0.9
     run.round_tns_spent = 0.0
     run.setup_limits = []
-    run.plan_deadline = time.monotonic() + 600
+    run.deadline, run.guard_cut = time.monotonic() + 600, None
     run.changes = ChangeList(tmp_path / "changes.tcl", "0" * 64)
     run.changes.round_begin(1)
     run.round_cells, run.round_used, run.round_trees, run.round_fixes = {}, {}, [], []
@@ -438,7 +438,7 @@ def rounds_run(tmp_path, design, plans, monkeypatch):
     run.config = CONFIG
     run.out = tmp_path
     run.openroad = "openroad"
-    run.deadline = time.monotonic() + 3600
+    run.deadline, run.guard_cut = time.monotonic() + 3600, None
     run.reasons = {}
     run.macro_pins = set()
     run.hold_limit = CONFIG.guard.hold_ns / 2
@@ -463,10 +463,10 @@ def two_rounds(tmp_path, monkeypatch):
     plans = {1: {"func_slow": [upsize_u_sel, swap_u_and("func")]},
              2: {"div_slow": [unload_shared, swap_u_and("div")]}}
     run = rounds_run(tmp_path, design, plans, monkeypatch)
-    first, pool = run.one_round(1, design, False, None)
+    first, pool = run.one_round(1, design, False)
     run.rounds.append(first)
     sent = len(design.sent)
-    second, _ = run.one_round(2, pool, False, 60.0)
+    second, _ = run.one_round(2, pool, False)
     run.rounds.append(second)
     return run, design, design.sent[sent:]
 

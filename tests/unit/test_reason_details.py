@@ -1,10 +1,10 @@
-"""Details of not_converged: a miss seen only at the last extraction, and one that the round's planning time
-never reached."""
+"""Details of not_converged: a miss seen only at the last extraction, and one that the runaway guard stopped
+the step before reaching."""
 
 from types import SimpleNamespace
 
 from isonzo import coordinator
-from isonzo.config import Guard
+from isonzo.config import Budget, Guard
 from isonzo.coordinator import RepairRun, ViewState
 from isonzo.holdfix import Failure
 from isonzo.model import PlanError
@@ -19,11 +19,11 @@ NETS = {"u_sched.sel_bcast": ["u_sched.u_q0._51_/A", "u_sched.u_q1._51_/A", "u_s
 ENDPOINTS = {"u_eg.rd_q[2]$_DFF_PN0_/D": -0.031, "u_eg.rd_q[3]$_DFF_PN0_/D": -0.018,
              "u_ing.hdr_q[7]$_DFF_PN0_/D": -0.006}
 LAST_EXTRACTION = "extraction after the last round"
-PLANNING = "planning time ran out"
+GUARDED = "runaway guard stopped the step"
 
 
 class Clock:
-    """A monotonic clock that reads before the deadline the first early times, then after it."""
+    """A monotonic clock that reads before the guard's deadline the first early times, then after it."""
 
     def __init__(self, early=0):
         self.early = early
@@ -60,7 +60,7 @@ class Planner:
                       key=lambda failure: failure.slack)
 
     def plan(self, failures, undone=None):
-        raise AssertionError("planned after the deadline")
+        raise AssertionError("planned after the runaway guard stopped the step")
 
 
 class Electrical:
@@ -79,11 +79,11 @@ def repair_run(monkeypatch, clock, start=None):
     run = RepairRun.__new__(RepairRun)
     run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.macro_pins = set()
-    run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
+    run.config = SimpleNamespace(guard=Guard(), budget=Budget(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
     run.reasons = {}
     run.hold_limit = 0.01
-    run.plan_deadline = DEADLINE
+    run.deadline, run.guard_cut = DEADLINE, None
     run.round_limit = 1e6
     run.round_used = {}
     run.context = SimpleNamespace(guard=Guard(), round=2)
@@ -105,7 +105,7 @@ def test_unplanned_electrical_miss_names_the_last_extraction(monkeypatch):
     for net, pins in NETS.items():
         reason, detail = run.reason_for_net({"pin": pins[0], "net": net, "kind": "max_slew", "master": ""})
         assert reason == "not_converged"
-        assert LAST_EXTRACTION in detail and PLANNING not in detail
+        assert LAST_EXTRACTION in detail and GUARDED not in detail
 
 
 def test_unplanned_hold_miss_names_the_last_extraction(monkeypatch):
@@ -114,24 +114,25 @@ def test_unplanned_hold_miss_names_the_last_extraction(monkeypatch):
     assert set(found) == set(ENDPOINTS)
     for pin, (reason, detail) in found.items():
         assert reason == "not_converged"
-        assert LAST_EXTRACTION in detail and PLANNING not in detail
+        assert LAST_EXTRACTION in detail and GUARDED not in detail
         assert f"{ENDPOINTS[pin]:.3f}" in detail
 
 
-# the round's planning time ran out first
+# the runaway guard stopped the step first
 
-def test_electrical_step_past_the_deadline(monkeypatch):
+def test_electrical_step_past_the_runaway_guard(monkeypatch):
     run = repair_run(monkeypatch, Clock())
     run.electrical_step()
     assert run.electrical.planned == []
+    assert run.guard_cut == "round 2 electrical"
     found = details(run.classify(run.state), "max_slew")
     assert set(found) == {pin for pins in NETS.values() for pin in pins}
     for reason, detail in found.values():
         assert reason == "not_converged"
-        assert PLANNING in detail and LAST_EXTRACTION not in detail
+        assert GUARDED in detail and LAST_EXTRACTION not in detail
 
 
-def test_electrical_step_reaching_the_deadline_after_one_net(monkeypatch):
+def test_electrical_step_reaching_the_runaway_guard_after_one_net(monkeypatch):
     run = repair_run(monkeypatch, Clock(early=1))
     run.electrical_step()
     first, *others = NETS
@@ -142,20 +143,21 @@ def test_electrical_step_reaching_the_deadline_after_one_net(monkeypatch):
     for net in others:
         for pin in NETS[net]:
             reason, detail = found[pin]
-            assert reason == "not_converged" and PLANNING in detail
+            assert reason == "not_converged" and GUARDED in detail
 
 
-def test_hold_step_past_the_deadline(monkeypatch):
+def test_hold_step_past_the_runaway_guard(monkeypatch):
     run = repair_run(monkeypatch, Clock())
     run.hold_step()
+    assert run.guard_cut == "round 2 hold"
     found = details(run.classify(run.state), "hold")
     assert set(found) == set(ENDPOINTS)
     for reason, detail in found.values():
         assert reason == "not_converged"
-        assert PLANNING in detail and LAST_EXTRACTION not in detail
+        assert GUARDED in detail and LAST_EXTRACTION not in detail
 
 
-def test_hold_step_past_the_deadline_keeps_an_earlier_reason(monkeypatch):
+def test_hold_step_past_the_runaway_guard_keeps_an_earlier_reason(monkeypatch):
     run = repair_run(monkeypatch, Clock())
     conflict = "u_ing.hdr_q[7]$_DFF_PN0_/D"
     run.remember(("endpoint", conflict), "hold_setup_conflict", "hold slack -0.006 ns, setup room 0.002 ns")
@@ -163,15 +165,17 @@ def test_hold_step_past_the_deadline_keeps_an_earlier_reason(monkeypatch):
     found = details(run.classify(run.state), "hold")
     assert found[conflict] == ("hold_setup_conflict", "hold slack -0.006 ns, setup room 0.002 ns")
     for pin in set(ENDPOINTS) - {conflict}:
-        assert PLANNING in found[pin][1]
+        assert GUARDED in found[pin][1]
 
 
 def test_both_details_in_one_report(monkeypatch):
-    """Misses that planning never reached keep that detail, and a miss that appears after the round gets the
-    extraction's."""
+    """Misses that the guard kept the steps from reaching keep that detail, and a miss that appears after the
+    round gets the extraction's."""
     run = repair_run(monkeypatch, Clock())
     run.electrical_step()
     run.hold_step()
+    # the first step cut is the one reported
+    assert run.guard_cut == "round 2 electrical"
     later = state(nets={**NETS, "u_eg.tx_valid": ["u_eg._77_/A"]},
                   endpoints={**ENDPOINTS, "u_eg.tx_q[0]$_DFF_PN0_/D": -0.012})
     remaining = run.classify(later)
@@ -179,5 +183,11 @@ def test_both_details_in_one_report(monkeypatch):
     holds = details(remaining, "hold")
     assert LAST_EXTRACTION in slews["u_eg._77_/A"][1]
     assert LAST_EXTRACTION in holds["u_eg.tx_q[0]$_DFF_PN0_/D"][1]
-    assert all(PLANNING in detail for pin, (_, detail) in slews.items() if pin != "u_eg._77_/A")
-    assert all(PLANNING in detail for pin, (_, detail) in holds.items() if pin != "u_eg.tx_q[0]$_DFF_PN0_/D")
+    assert all(GUARDED in detail for pin, (_, detail) in slews.items() if pin != "u_eg._77_/A")
+    assert all(GUARDED in detail for pin, (_, detail) in holds.items() if pin != "u_eg.tx_q[0]$_DFF_PN0_/D")
+
+
+def test_steps_before_the_guard_leave_the_run_reproducible(monkeypatch):
+    run = repair_run(monkeypatch, Clock(early=100))
+    assert not run.guard_stops("round 2 electrical")
+    assert run.guard_cut is None

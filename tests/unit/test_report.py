@@ -1,9 +1,11 @@
 import json
+import re
 
 import pytest
 
 from isonzo.model import REASONS
-from isonzo.report import Report, ReportError, TreeRecord, ViewFigures, ViewReport, Violation, write_report
+from isonzo.report import (Report, ReportError, TreeRecord, ViewFigures, ViewReport, Violation, load_report,
+                           write_report)
 
 # The fixed list of the specification's Reasons table
 SPECIFIED_REASONS = ["dont_touch", "macro_pin", "clock_net", "no_room", "crowded_channel", "hold_setup_conflict",
@@ -55,3 +57,28 @@ def test_report_fields(tmp_path):
     violation = data["remaining"][0]
     for name in ("view", "kind", "object", "value", "limit", "reason", "detail"):
         assert name in violation
+
+
+def test_reproducible_run_says_so(tmp_path):
+    json_path, text_path = write_report(make_report("no_room"), tmp_path)
+    data = json.loads(json_path.read_text())
+    assert data["reproducible"] is True and data["guard"] is None
+    assert re.search(r"^reproducible +yes$", text_path.read_text(), re.M)
+
+
+def test_guarded_run_names_the_step_cut(tmp_path):
+    report = make_report("not_converged")
+    report.reproducible, report.guard = False, "round 2 setup"
+    json_path, text_path = write_report(report, tmp_path)
+    data = json.loads(json_path.read_text())
+    assert data["reproducible"] is False and data["guard"] == "round 2 setup"
+    assert "no: the runaway guard stopped round 2 setup" in text_path.read_text()
+    assert load_report(json_path).guard == "round 2 setup"
+
+
+@pytest.mark.parametrize("reproducible, guard", [(False, None), (True, "round 1 hold")])
+def test_guard_and_reproducible_must_agree(tmp_path, reproducible, guard):
+    report = make_report("no_room")
+    report.reproducible, report.guard = reproducible, guard
+    with pytest.raises(ReportError):
+        write_report(report, tmp_path)

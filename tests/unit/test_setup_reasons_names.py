@@ -34,7 +34,7 @@ def round_run(tmp_path, monkeypatch, worked):
     run = RepairRun.__new__(RepairRun)
     run.config = SimpleNamespace(guard=Guard(), budget=Budget(rounds=3))
     run.out = tmp_path
-    run.deadline = time.monotonic() + 3600
+    run.deadline, run.guard_cut = time.monotonic() + 3600, None
     run.rounds = [SimpleNamespace(state={})]
     run.gap = {}
     run.setup_record = {}
@@ -50,7 +50,7 @@ def round_run(tmp_path, monkeypatch, worked):
                         lambda run, pool, number, guard: SimpleNamespace(wire_detail="", electrical=None))
     monkeypatch.setattr(coordinator, "HoldRepair", lambda context: None)
     monkeypatch.setattr(coordinator, "SetupRepair",
-                        lambda context, record: SimpleNamespace(worked=list(worked), timed_out=False, passed_over=0))
+                        lambda context, record: SimpleNamespace(worked=list(worked), passed_over=0))
     return run
 
 
@@ -65,13 +65,13 @@ def test_database_name_of_a_worked_endpoint_is_recognised():
 def test_worked_names_are_kept_as_the_timer_spells_them(tmp_path, monkeypatch):
     run = round_run(tmp_path, monkeypatch, [DATABASE])
     pool = SimpleNamespace(stop=lambda: None)
-    assert run.one_round(1, pool, False, None) == (None, None)
+    assert run.one_round(1, pool, False) == (None, None)
     assert run.setup_worked == {TIMER: [1]}
 
 
 def test_mixed_naming_gives_the_worked_reason(tmp_path, monkeypatch):
     run = round_run(tmp_path, monkeypatch, [DATABASE])
-    run.one_round(1, SimpleNamespace(stop=lambda: None), False, None)
+    run.one_round(1, SimpleNamespace(stop=lambda: None), False)
 
     found = by_place(run.classify_setup(SETUP))
     assert len(found) == 3
@@ -92,7 +92,7 @@ def test_endpoint_list_in_database_spelling_is_recognised_too():
 
 def test_last_round_records_no_setup_work(tmp_path, monkeypatch):
     run = round_run(tmp_path, monkeypatch, [DATABASE])
-    run.one_round(1, SimpleNamespace(stop=lambda: None), True, None)
+    run.one_round(1, SimpleNamespace(stop=lambda: None), True)
     assert run.setup_worked == {}
     assert "not reached" in by_place(run.classify_setup(SETUP))[("func_slow", TIMER)].detail
 
