@@ -3,6 +3,7 @@
 from __future__ import annotations
 
 import math
+from collections.abc import Callable
 
 from .model import Sink
 
@@ -12,11 +13,17 @@ from .model import Sink
 PERIOD_FRACTION = 0.05
 
 
-def split(sinks: list[Sink], margin: float) -> tuple[list[Sink], list[Sink]]:
+def split(sinks: list[Sink], margin_of: float | Callable[[Sink], float]) -> tuple[list[Sink], list[Sink]]:
+    """(critical, non_critical): a sink is critical when its slack lies below its margin, which margin_of
+    gives either for every sink at once or per sink. An untimed sink is non-critical."""
     critical = []
     non_critical = []
     for sink in sinks:
-        if sink.slack is not None and sink.slack < margin:
+        if sink.slack is None:
+            non_critical.append(sink)
+            continue
+        margin = margin_of(sink) if callable(margin_of) else margin_of
+        if sink.slack < margin:
             critical.append(sink)
         else:
             non_critical.append(sink)

@@ -267,8 +267,11 @@ class ElectricalRepair:
 
     # net data
 
-    def net_view(self, net: str) -> NetView:
-        return NetView(net, self.context.pool.call_all(f"isonzo::net {tcl_word(net)}"))
+    def net_view(self, net: str, periods: bool = True) -> NetView:
+        """The net in every view. Each sink's clock period costs the timer a path search, so callers that do
+        not split sinks by criticality leave periods out."""
+        command = f"isonzo::net {tcl_word(net)}" + ("" if periods else " 0")
+        return NetView(net, self.context.pool.call_all(command))
 
     def sinks(self, view: NetView) -> list[Sink]:
         context = self.context
@@ -291,6 +294,9 @@ class ElectricalRepair:
                 if slow and item.get("slack") is not None:
                     slack = float(item["slack"])
                     sink.slack = slack if sink.slack is None else min(sink.slack, slack)
+                if slow and item.get("period") is not None:
+                    period = float(item["period"])
+                    sink.period = period if sink.period is None else min(sink.period, period)
         return list(by_name.values())
 
     def driver(self, view: NetView) -> tuple[Sink, dict[str, CellModel], str]:
@@ -473,10 +479,13 @@ class ElectricalRepair:
                 fix.estimates.append(scaled(estimate, detour(context, {corner: wires.get(name)}, points)))
         return fix
 
-    def margin(self, count: int, bounds: Bounds) -> float:
+    def margin(self, count: int, bounds: Bounds):
+        """Each sink's margin, from the delay of a tree over count sinks and the period of the sink's own
+        clock. A timed sink without a period (a port) takes the run's fastest clock."""
         buffers = self.library.models(self.config.cells.buffers)
         stage = buffers[min(2, len(buffers) - 1)][self.context.slow_corner].delay_at(0.05) if buffers else 0.2
-        return criticality.margin(self.context.period, criticality.tree_delay(count, stage, bounds.max_fanout))
+        delay = criticality.tree_delay(count, stage, bounds.max_fanout)
+        return lambda sink: criticality.margin(sink.period or self.context.period, delay)
 
     def critical(self, view: NetView, sinks: list[Sink]) -> list[Sink]:
         return criticality.split(sinks, self.margin(len(sinks), self.bounds(view)))[0]
@@ -606,7 +615,7 @@ class ElectricalRepair:
                                    prefix=prefix, net=net, first=first)
         keep = {sink.name for sink in critical}
         isolated = [Sink(s.name, s.x, s.y, s.cap, s.max_slew, s.slack, s.required, s.polarity,
-                         s.dont_touch or s.name in keep) for s in sinks]
+                         s.dont_touch or s.name in keep, s.period) for s in sinks]
         try:
             return tree.build_tree(driver, models, isolated, buffers, wire, bounds, context.floor, context.grid,
                                    prefix=prefix, net=net, first=first)

@@ -84,6 +84,9 @@ class Sink:
     required: float | None = None
     polarity: int = 0
     dont_touch: bool = False
+    # period of the clock that captures the sink's worst setup or recovery path, the shortest over the
+    # slow views (ns); None when the sink is untimed
+    period: float | None = None
 
 
 @dataclass

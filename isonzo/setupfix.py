@@ -397,7 +397,7 @@ class SetupRepair:
         """A buffer in front of the loads that are off the critical path and have
         slack to spare, so that the path sees less load."""
         context = self.context
-        view = context.electrical.net_view(net)
+        view = context.electrical.net_view(net, periods=False)
         info = view.any
         if info["dont_touch"] or info["clock"]:
             raise PlanError("dont_touch", f"{net} is dont_touch or a clock net")
@@ -499,7 +499,7 @@ class SetupRepair:
         if net in self.rebuffered:
             raise PlanError("not_converged", f"{net} was buffered in a kept move")
         corner = context.slow_corner
-        view = context.electrical.net_view(net)
+        view = context.electrical.net_view(net, periods=False)
         info = view.any
         if info["dont_touch"] or info["clock"] or not info["driver_master"]:
             raise PlanError("dont_touch", f"{net} is dont_touch, a clock net or driven by a port")
@@ -580,7 +580,7 @@ class SetupRepair:
         spare, largest saving first. Each is a move of its own."""
         context = self.context
         try:
-            view = context.electrical.net_view(net)
+            view = context.electrical.net_view(net, periods=False)
         except CommandError:
             return
         info = view.any

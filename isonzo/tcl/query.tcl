@@ -198,7 +198,47 @@ proc isonzo::net_limits {net_name} {
     return $limits
 }
 
-isonzo::json_proc isonzo::net {name} {
+# Period of the clock that captures the worst setup or recovery path at a pin, in ns, or null for a pin
+# with no constrained path. A path that ends at no clock takes the mode's shortest period. The path ends
+# are read before anything else asks the timer, since a later search frees them (this OpenSTA crashed on
+# a path end held across a slack query).
+
+proc isonzo::capture_period {pin} {
+    set slack [sta::pin_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) >= 1e29} { return null }
+    set slack [sta::time_ui_sta $slack]
+    set worst {}
+    foreach how {-to -through} {
+        foreach end [find_timing_paths $how $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+            set clock [$end target_clk]
+            set period [expr {$clock eq "NULL" ? "" : [$clock period]}]
+            set item [list [$end slack] $period]
+            if {$worst eq "" || [lindex $item 0] < [lindex $worst 0]
+                || ([lindex $item 0] == [lindex $worst 0] && $period ne "" && ([lindex $worst 1] eq ""
+                    || $period < [lindex $worst 1]))} {
+                set worst $item
+            }
+        }
+        # an endpoint's own check is its worst path unless a path through it is worse
+        if {$worst ne "" && [lindex $worst 0] <= $slack + 1e-15} break
+    }
+    if {$worst eq ""} { return null }
+    set period [lindex $worst 1]
+    if {$period eq "" || $period <= 0} { set period [shortest_period] }
+    return [ns $period]
+}
+
+proc isonzo::shortest_period {} {
+    set shortest ""
+    foreach clock [all_clocks] {
+        set period [$clock period]
+        if {[$clock is_virtual] || $period <= 0} continue
+        if {$shortest eq "" || $period < $shortest} { set shortest $period }
+    }
+    return $shortest
+}
+
+isonzo::json_proc isonzo::net {name {periods 1}} {
     set block [block]
     set net [find_net $name]
     set scene [scene]
@@ -241,12 +281,14 @@ isonzo::json_proc isonzo::net {name} {
         if {[dict exists $limits $pin_name max_slew]} { set max_slew [ui_ns [dict get $limits $pin_name max_slew]] }
         set slack null
         set hold null
+        set period null
         if {$pin ne "NULL"} {
             set slack [slack_ns $pin max]
             set hold [slack_ns $pin min]
+            if {$periods} { set period [capture_period $pin] }
         }
         lappend sinks [jobject name [jstr $pin_name] x [jnum [microns [lindex $xy 0]]] y [jnum [microns [lindex $xy 1]]] \
-            master [jstr $master] cap $cap max_slew $max_slew slack $slack hold_slack $hold \
+            master [jstr $master] cap $cap max_slew $max_slew slack $slack hold_slack $hold period $period \
             dont_touch [jbool $dont_touch] macro [jbool $macro]]
     }
 

@@ -1,7 +1,10 @@
+from types import SimpleNamespace
+
 import pytest
 
 from isonzo.criticality import margin, split
-from isonzo.model import Sink
+from isonzo.electrical import ElectricalRepair, NetView
+from isonzo.model import CellModel, Sink
 from isonzo.tree import build_tree
 
 import plan_checks
@@ -67,3 +70,97 @@ def test_margin_covers_the_tree_delay(period):
         assert margin(period, tree_delay) >= tree_delay
     values = [margin(period, d) for d in (0.0, 0.2, 0.4, 0.8)]
     assert values == sorted(values)
+
+
+# per-sink clock periods
+
+def timed(name, slack, period):
+    return Sink(name=name, x=0.0, y=0.0, cap={}, max_slew={}, slack=slack, period=period)
+
+
+def by_period(tree_delay):
+    return lambda sink: margin(sink.period, tree_delay)
+
+
+def test_a_slower_clock_keeps_more_of_its_period():
+    # margin 0.1 + 0.27 ns on the egress clock (5.4 ns), 0.1 + 0.64 ns on the register clock (12.8 ns)
+    sinks = [timed("u_eg.q_reg/D", 0.5, 5.4), timed("u_regs.cfg_reg/D", 0.5, 12.8),
+             timed("u_eg.p_reg/D", 0.3, 5.4), timed("u_regs.ack_reg/D", 0.8, 12.8)]
+    critical, non_critical = split(sinks, by_period(0.1))
+    assert [s.name for s in critical] == ["u_regs.cfg_reg/D", "u_eg.p_reg/D"]
+    assert [s.name for s in non_critical] == ["u_eg.q_reg/D", "u_regs.ack_reg/D"]
+
+
+def test_one_margin_for_every_sink_is_still_taken():
+    sinks = [timed("a/D", 0.5, 5.4), timed("b/D", 0.5, 12.8)]
+    assert split(sinks, 0.6) == (sinks, [])
+    assert split(sinks, 0.4) == ([], sinks)
+
+
+def test_untimed_sinks_ask_for_no_margin():
+    asked = []
+
+    def margin_of(sink):
+        asked.append(sink.name)
+        return 1.0
+
+    sinks = [timed("tie/A", None, None), timed("a/D", 0.5, 5.4)]
+    critical, non_critical = split(sinks, margin_of)
+    assert asked == ["a/D"]
+    assert [s.name for s in critical] == ["a/D"] and [s.name for s in non_critical] == ["tie/A"]
+
+
+def test_sink_period_defaults_to_untimed():
+    assert Sink(name="a/D", x=0.0, y=0.0, cap={}, max_slew={}).period is None
+
+
+class Library:
+    """One buffer whose slow-corner stage delay is 0.1 ns at any load."""
+
+    def models(self, names):
+        flat = lambda: CellModel("buf", False, 1.0, 1.0, 0.002, 0.3, 8, (0.1, 0.0), (0.05, 0.0))
+        return [{"slow": flat(), "fast": flat()} for _ in names]
+
+
+def electrical(period=5.4):
+    views = {"func_slow": "slow", "func_fast": "fast", "div_slow": "slow", "div_fast": "fast"}
+    context = SimpleNamespace(view_corner=views, slow_views=["func_slow", "div_slow"], slow_corner="slow",
+                              period=period)
+    repair = ElectricalRepair.__new__(ElectricalRepair)
+    repair.context = context
+    repair.config = SimpleNamespace(cells=SimpleNamespace(buffers=["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4"]))
+    repair.library = Library()
+    return repair
+
+
+def net_view(periods):
+    """One sink seen in every view, with its slack and period per view."""
+    infos = {}
+    for view, (slack, period) in periods.items():
+        infos[view] = {"sinks": [{"name": "u_div.cnt_reg/D", "x": 10.0, "y": 20.0, "cap": 0.002, "max_slew": 1.0,
+                                  "slack": slack, "period": period, "dont_touch": False}]}
+    return NetView("u_div.cnt_next", infos)
+
+
+def test_sink_takes_the_shortest_period_of_the_slow_views():
+    view = net_view({"func_slow": (0.9, 12.8), "func_fast": (0.2, 2.0), "div_slow": (0.7, 25.6),
+                     "div_fast": (0.1, 1.0)})
+    sink, = electrical().sinks(view)
+    assert sink.slack == pytest.approx(0.7)
+    assert sink.period == pytest.approx(12.8)
+
+
+def test_untimed_sink_has_no_period():
+    view = net_view({name: (None, None) for name in ("func_slow", "func_fast", "div_slow", "div_fast")})
+    sink, = electrical().sinks(view)
+    assert sink.slack is None and sink.period is None
+
+
+def test_electrical_margin_follows_each_sink_clock():
+    repair = electrical(period=5.4)
+    margin_of = repair.margin(64, BOUNDS)
+    # two levels of fanout 8 over 64 sinks at 0.1 ns each
+    assert margin_of(timed("a/D", 0.5, 12.8)) == pytest.approx(0.2 + 0.05 * 12.8)
+    assert margin_of(timed("b/D", 0.5, 6.4)) == pytest.approx(0.2 + 0.05 * 6.4)
+    # a timed sink whose clock the timer did not name takes the fastest clock of the run
+    assert margin_of(timed("out_valid", 0.5, None)) == pytest.approx(0.2 + 0.05 * 5.4)
