@@ -900,7 +900,7 @@ class RepairRun(Run):
             if left_after >= left_before:
                 problems.append(f"progress: {left_after} of {left_before} targeted violations remain")
         if purpose == "hold" and endpoints:
-            for pin in endpoints:
+            for pin in sorted(endpoints):
                 old = min(before[name].hold.get(pin, math.inf) for name in before)
                 new = min(after[name].hold.get(pin, math.inf) for name in after)
                 if new <= old + IMPROVEMENT_NS and not math.isinf(old):

@@ -60,7 +60,7 @@ class HoldRepair:
                     worst[pin] = (slack, view)
         margin = self.context.guard.hold_ns
         found = [Failure(pin, slack, view, margin - slack) for pin, (slack, view) in worst.items()]
-        return sorted(found, key=lambda failure: failure.slack)
+        return sorted(found, key=lambda failure: (failure.slack, failure.pin))
 
     def masters(self) -> list[str]:
         names = list(self.config.cells.delays) + list(self.config.cells.buffers[:2])
