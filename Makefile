@@ -65,6 +65,12 @@ ECO ?= eco
 eco: baseline
 	$(PYTHON) -m isonzo run blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/$(ECO) --rounds $(ROUNDS)
 
+# Two runs side by side must give the same change list (outside CI)
+REPRO ?= $(RUN)/repro
+.PHONY: repro
+repro: baseline
+	PYTHON=$(PYTHON) scripts/repro_pair.sh blocks/$(BLOCK)/eco_$(CONFIG).toml $(REPRO) $(ROUNDS)
+
 replay-check:
 	$(PYTHON) -m isonzo replay $(RUN)/$(ECO)/changes.tcl --config blocks/$(BLOCK)/eco_$(CONFIG).toml \
 	  --out $(RUN)/replay-$(ECO)
