@@ -41,7 +41,7 @@ HOLD_PASSES = 3
 STOP_GAIN = 0.01
 # a round after this one starts only while fixable electrical or hold misses are left
 FREE_ROUNDS = 2
-GUARD_DETAIL = "the runaway guard stopped the step before it was reached"
+GUARD_DETAIL = "the runaway guard stopped the step before the {} was reached"
 # Electrical, clock and hold fixes may cost slow setup TNS while no view's WNS gets worse: each fix up to this
 # share of the start's slow TNS, and a round's fixes together up to the second share. The setup repair that
 # follows works against the loss.
@@ -960,7 +960,7 @@ class RepairRun(Run):
             for position, net in enumerate(order):
                 if self.guard_stops(f"round {self.context.round} electrical"):
                     for other in order[position:]:
-                        self.remember(("net", other), "not_converged", GUARD_DETAIL)
+                        self.remember(("net", other), "not_converged", GUARD_DETAIL.format("net"))
                     break
                 settled.add(net)
                 records = targets[net]
@@ -1091,7 +1091,7 @@ class RepairRun(Run):
             if self.guard_stops(f"round {self.context.round} hold"):
                 for failure in self.hold.failures(self.near_hold()):
                     if failure.pin not in final and ("endpoint", failure.pin) not in self.reasons:
-                        self.remember(("endpoint", failure.pin), "not_converged", GUARD_DETAIL)
+                        self.remember(("endpoint", failure.pin), "not_converged", GUARD_DETAIL.format("endpoint"))
                 return
             failures = [failure for failure in self.hold.failures(self.hold_candidates()) if failure.pin not in final]
             if not failures:
@@ -1120,7 +1120,7 @@ class RepairRun(Run):
                         self.electrical.release(fix)
                         for pin in fix.endpoints:
                             if ("endpoint", pin) not in self.reasons:
-                                self.remember(("endpoint", pin), "not_converged", GUARD_DETAIL)
+                                self.remember(("endpoint", pin), "not_converged", GUARD_DETAIL.format("endpoint"))
                     return
                 stale = [fix for fix in batch if edited & set(fix.nets)]
                 for fix in stale:
