@@ -85,6 +85,8 @@ These live in ``isonzo/model.py``. Corners are keyed by the corner name from the
        required: float | None = None  # latest allowed arrival at the pin over the slow views, ns
        polarity: int = 0              # 0: same as the driver's output, 1: inverted
        dont_touch: bool = False
+       period: float | None = None    # period of the clock that captures the worst setup or recovery path,
+                                      # the shortest over the slow views, ns; None when untimed
 
    @dataclass
    class CellModel:                   # one buffer, inverter or delay master at one corner
@@ -184,9 +186,12 @@ The queries in ``query.tcl`` return plain JSON objects:
    * - ``isonzo::settle`` (``repair.tcl``)
      - brings arrivals and required times up to date without the checks; called after every undo and before a
        setup move is planned
-   * - ``isonzo::net NAME``
-     - driver, driver master, sinks with location, pin capacitance and pin limits, wire capacitance, dont_touch,
-       clock flag
+   * - ``isonzo::net NAME [PERIODS]``
+     - driver, driver master, sinks with location, pin capacitance, pin limits, setup and hold slack and the
+       period of the clock that captures the sink's worst setup or recovery path (the mode's shortest period where
+       no clock captures it), wire capacitance, dont_touch, clock flag. With PERIODS 0 the periods are left out:
+       each costs a path search (30 to 50 ms a sink that is not an endpoint on the full pktbuf, 4 ms on the
+       reduced one)
    * - ``isonzo::pin_slack PIN``
      - worst setup and hold slack through the pin
    * - ``isonzo::floor``
@@ -201,9 +206,9 @@ them with small hand-made cases.
 .. code-block:: python
 
    # criticality.py
-   def split(sinks: list[Sink], margin: float) -> tuple[list[Sink], list[Sink]]
-       # (critical, non_critical); a sink is critical when its slack is below margin; a sink with no slack
-       # (untimed) is non-critical
+   def split(sinks: list[Sink], margin_of: float | Callable[[Sink], float]) -> tuple[list[Sink], list[Sink]]
+       # (critical, non_critical); a sink is critical when its slack is below its margin, one float for every
+       # sink or margin_of(sink) for each; a sink with no slack (untimed) is non-critical
    def margin(period: float, tree_delay: float) -> float
        # the specification's criticality margin
 

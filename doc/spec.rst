@@ -579,8 +579,9 @@ Report
      - per rebuilt net: sinks, buffers, lower bound ``max(ceil(load / bound), ceil((sinks - F) / (F - 1)))``, depth;
        per touched buffer tree also the root, leaves, stock cells and depth before, cells and depth after, the
        rerouted nets, whether the rebuild or the local fixes were kept, and the round
-   * - ``reproducible``
-     - false when the runaway guard stopped a step, with the step in ``guard``
+   * - ``reproducible``, ``guard``
+     - ``reproducible`` is false when the runaway guard stopped a step, and ``guard`` then names the step (such as
+       ``round 2 setup``, or ``round 3`` for a round that it kept from starting); otherwise true and null
    * - ``remaining``
      - every violation left: view, kind, object, value, limit, reason, detail. Slow-view setup endpoints below
        zero are listed too (kind ``setup``), since the setup bar is on TNS and leaves endpoints negative
