@@ -42,6 +42,7 @@ Full-size runs are make targets outside CI:
 | `make eco CONFIG=full` | the tool on the start |
 | `make judge-eco CONFIG=full` | the tool's result through the flow's final report and GDS, judged the same way, with equiv and frozen |
 | `make replay-check CONFIG=full` | the change list replayed on a clean copy of the start, compared with the run |
+| `make repro CONFIG=reduced` | two runs side by side, each with its own hash seed, and their change lists compared byte for byte |
 | `make results CONFIG=full` | all of the above in order, with the rerun's DRC and the placement pictures |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs changes.
@@ -92,9 +93,9 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | The report's lower bound can exceed a plan's buffer count | the specification's bound ignores what the driver carries itself; with a strong driver a plan may need no buffer under a bound of 2 |
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
-| Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
+| Per-clock criticality margins are not yet seen in a full-size run | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start (4 ms on the reduced one). On the full start, the 56 nets that run J's first round repaired for slew and load (101 sinks) took 3.5 s in all with periods, and five of them now hold one more sink as critical, each captured by the 6.4 ns clock, which the fastest clock's 5.4 ns had left non-critical. The reduced start's electrical repair gave the same change list as before. No full-size run has been made with the per-sink margins |
 | The reduced start has no slew miss | it has 2 capacitance misses at the slow corner and none at the fast one, so CI's tool round exercises little of the electrical repair; the full-size runs exercise it |
-| Setup gains vary with machine load | setup repair stops after 800 trials or 1,200 s, whichever comes first; runs I and J reached the 800 trials in 869 and 901 s on an idle machine, but a loaded one reaches the time cap first (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
+| Run time varies with machine load | setup repair stops after `setup_trials` (800) trials and a round after the second starts only for fixable electrical or hold misses, so the change list no longer follows the load (`make repro`). The time still does: runs I and J spent 869 and 901 s on the 800 trials on an idle machine, so a loaded machine can take a run past the hour, and past `minutes` (120) the runaway guard stops it and the report marks it as not reproducible |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
 | No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
