@@ -959,9 +959,12 @@ class RepairRun(Run):
             pending: list[tuple[Fix, list]] = []
             for position, net in enumerate(order):
                 if self.guard_stops(f"round {self.context.round} electrical"):
-                    for other in order[position:]:
+                    # fixes planned but not yet judged are dropped with the nets not reached
+                    for fix, _ in pending:
+                        self.electrical.release(fix)
+                    for other in [fix.target for fix, _ in pending] + order[position:]:
                         self.remember(("net", other), "not_converged", GUARD_DETAIL.format("net"))
-                    break
+                    return
                 settled.add(net)
                 records = targets[net]
                 try:

@@ -187,3 +187,42 @@ def test_setup_stops_where_the_guard_finds_it(tmp_path, monkeypatch):
     assert 0 < len(run.tried) < 800
     assert run.setup_limits == [(1, "the runaway guard")]
     assert run.guard_cut == "round 1 setup"
+
+
+# electrical fixes that the guard finds planned but not judged
+
+class Planned:
+    """Electrical planning that gives every net a fix, and remembers what it releases."""
+
+    def __init__(self):
+        self.released = []
+
+    def alternatives(self, net, records):
+        return [lambda: SimpleNamespace(target=net, area=0.0, kind="electrical")]
+
+    def release(self, fix):
+        self.released.append(fix.target)
+
+
+def test_guard_drops_planned_electrical_fixes_untried(tmp_path, monkeypatch):
+    nets = ["u_sched.sel_bcast", "u_eg.rd_addr[4]", "u_ing.wr_en"]
+    figures = state(-2.0)
+    for name in VIEWS:
+        figures[name].electrical = {("max_slew", f"{net}_load/A"): {"kind": "max_slew", "pin": f"{net}_load/A",
+                                                                   "net": net, "value": 0.7, "limit": 0.6}
+                                    for net in nets}
+    clock = SlowClock(1.0)
+    run = counting_run(tmp_path, monkeypatch, {0: figures}, clock=clock)
+    # the guard passes after two nets, planned in the order of their names, have their fixes
+    run.deadline = clock.now + 2.5
+    run.state = figures
+    run.context = SimpleNamespace(round=1)
+    run.electrical = Planned()
+    run.round_limit, run.round_used = 1e6, {}
+    run.attempt_many = lambda fixes, purpose: pytest.fail("a fix was judged after the guard had passed")
+    run.electrical_step()
+    assert run.guard_cut == "round 1 electrical"
+    assert run.electrical.released == sorted(nets)[:2]
+    for net in nets:
+        reason, detail = run.reasons[("net", net)]
+        assert reason == "not_converged" and "runaway guard stopped the step" in detail
