@@ -14,10 +14,11 @@ configuration), so that no set of names is walked in the same order by chance.
 | b1, b2 | 556b041 (time caps) | as committed | 469 s, 476 s | identical, 138 lines |
 | r1, r2 | 36761d0 (counts) | as committed | 395 s, 392 s | identical, 138 lines, and equal to b1's |
 | t100 r1, r2 | 36761d0 | `setup_trials = 100` | 401 s, 393 s | identical, 75 lines |
+| final r1, r2 | 345c4bd | as committed | 431 s, 433 s | identical, 138 lines, and equal to r1's |
 
 Beyond the change lists, each pair's decision logs of both rounds and its `report.json` (step times and run time
-aside) are equal byte for byte. Both runs of a pair returned the same round: round 1 in the first two pairs and
-round 2 in the t100 pair.
+aside) are equal byte for byte. Both runs of a pair returned the same round: round 2 in the t100 pair and round 1 in
+the others.
 
 On this start the first round's setup repair runs out of moves after 245 trials, well below the 800 of the run
 configuration and long before the old 1,200 s cap, so neither limit binds in the r pair. The t100 pair makes the
