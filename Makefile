@@ -1,5 +1,6 @@
 # isonzo: tests, test blocks and full-size runs
 BLOCK ?= pktbuf
+comma := ,
 CONFIG ?= full
 CORES ?= $(shell nproc)
 PYTHON ?= python3
@@ -10,21 +11,29 @@ FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).toml
 
 .PHONY: test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
-  placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout
+  placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
 
 # CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
-# round among them; what needs the tool's result
+# round among them; what needs the tool's result. The tool runs on CI's own constraints, which add slew and
+# setup misses to the reduced start; sign-off judges its result on the block's.
+CI_CONFIG := tests/cases/ci/eco_reduced.toml
 test:
 	$(MAKE) -j3 CONFIG=reduced unit tb baseline
-	$(MAKE) -j5 CONFIG=reduced eco-one-round judge-start-timing integration-start integration-route faults
-	$(MAKE) -j3 CONFIG=reduced replay-check judge-eco-timing integration-eco
-	$(PYTHON) scripts/compare_views.py $(ROOT)/build/$(BLOCK)/reduced/judge-start/views.json \
-	  $(ROOT)/build/$(BLOCK)/reduced/judge-eco/views.json
+	$(MAKE) -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco-one-round judge-start-timing integration-start \
+	  integration-route faults
+	$(MAKE) -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco
+	$(MAKE) CONFIG=reduced bars
+
+# Timing bars of the tool's result against its start
+bars:
+	$(PYTHON) scripts/check_bars.py $(START_JUDGE)/views.json $(ECO_JUDGE)/views.json \
+	  --signoff $(ECO_JUDGE)/timing/report.json
 
 unit:
 	$(PYTHON) -m pytest -q -m "not integration" tests
 
-INTEGRATION := ISONZO_TEST_RUN=$(RUN) ISONZO_TEST_CONFIG=blocks/$(BLOCK)/eco_$(CONFIG).toml ISONZO_TEST_REUSE=1 \
+ECO_CONFIG ?= blocks/$(BLOCK)/eco_$(CONFIG).toml
+INTEGRATION := ISONZO_TEST_RUN=$(RUN) ISONZO_TEST_CONFIG=$(ECO_CONFIG) ISONZO_TEST_REUSE=1 \
   $(PYTHON) -m pytest -q -m integration
 integration: integration-start integration-route integration-eco
 # every integration test but those of the tool's run, which need it finished, and the routing sessions' (six of
@@ -63,45 +72,61 @@ $(RUN)/start/6_final.odb: FORCE
 ROUNDS ?= 2
 ECO ?= eco
 eco: baseline
-	$(PYTHON) -m isonzo run blocks/$(BLOCK)/eco_$(CONFIG).toml --out $(RUN)/$(ECO) --rounds $(ROUNDS)
+	$(PYTHON) -m isonzo run $(ECO_CONFIG) --out $(RUN)/$(ECO) --rounds $(ROUNDS)
 
 replay-check:
-	$(PYTHON) -m isonzo replay $(RUN)/$(ECO)/changes.tcl --config blocks/$(BLOCK)/eco_$(CONFIG).toml \
-	  --out $(RUN)/replay-$(ECO)
+	$(PYTHON) -m isonzo replay $(RUN)/$(ECO)/changes.tcl --config $(ECO_CONFIG) --out $(RUN)/replay-$(ECO)
 	$(PYTHON) -m isonzo.compare $(RUN)/$(ECO) $(RUN)/replay-$(ECO)
 
-# Sign-off of a layout, each group in its own folder, and per-view figures from fresh sessions
+# Sign-off of a layout, each group in its own folder, and per-view figures from fresh sessions. Sign-off exits 1
+# on a failed check, which a start has by design, so each group is judged from its report.json by
+# scripts/signoff_verdict.py: a start may miss only slack and electrical items, a result only setup items, and a
+# group that did not run or left no report fails.
 LAYOUT ?= $(RUN)/start/6_final
 SYNTH ?= $(RUN)/start/1_2_yosys.v
 JUDGE ?= $(RUN)/judge-start
+JUDGE_ROLE ?= start
+START_JUDGE ?= $(if $(filter command line,$(origin JUDGE)),$(JUDGE),$(RUN)/judge-start)
+ECO_JUDGE ?= $(RUN)/judge-$(ECO)
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -j $(CORES)
+TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+LAYOUT_CHECKS := placement,macros,grid,routing,antenna
+
+# $(call signoff_group,FOLDER,GROUPS,CHECKS)
+define signoff_group
+	@mkdir -p $(JUDGE)
+	rm -rf $(JUDGE)/$(1)
+	status=0; $(SIGNOFF) --only $(2) --out $(JUDGE)/$(1) >$(JUDGE)-$(1).out 2>&1 || status=$$?; \
+	tail -3 $(JUDGE)-$(1).out; \
+	$(PYTHON) scripts/signoff_verdict.py $(JUDGE)/$(1)/report.json --checks $(3) --role $(JUDGE_ROLE) --exit $$status
+endef
 
 judge:
-	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
+	$(call signoff_group,timing,timing,$(TIMING_CHECKS))
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
-	$(SIGNOFF) --only layout --out $(JUDGE)/layout >$(JUDGE)-layout.out 2>&1; tail -3 $(JUDGE)-layout.out
-	$(SIGNOFF) --only structure --out $(JUDGE)/structure >$(JUDGE)-structure.out 2>&1; tail -3 $(JUDGE)-structure.out
-	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
+	$(call signoff_group,layout,layout,$(LAYOUT_CHECKS))
+	$(call signoff_group,structure,structure,structure)
+	$(call signoff_group,drc,drc,drc)
 
 # Sign-off's timing group alone, on the start and on the tool's result
 judge-start-timing:
-	$(MAKE) judge-timing LAYOUT=$(RUN)/start/6_final JUDGE=$(RUN)/judge-start
+	$(MAKE) judge-timing LAYOUT=$(RUN)/start/6_final JUDGE=$(START_JUDGE) JUDGE_ROLE=start
 judge-eco-timing:
-	$(MAKE) judge-timing LAYOUT=$(RUN)/$(ECO)/final JUDGE=$(RUN)/judge-$(ECO)
+	$(MAKE) judge-timing LAYOUT=$(RUN)/$(ECO)/final JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result
 judge-timing:
-	$(SIGNOFF) --only timing --out $(JUDGE)/timing >$(JUDGE)-timing.out 2>&1; tail -3 $(JUDGE)-timing.out
+	$(call signoff_group,timing,timing,$(TIMING_CHECKS))
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
 
 judge-logic:
-	$(SIGNOFF) --only equiv,frozen --out $(JUDGE)/logic >$(JUDGE)-logic.out 2>&1; tail -3 $(JUDGE)-logic.out
+	$(call signoff_group,logic,equiv$(comma)frozen,equiv$(comma)frozen)
 
 # The tool's result through the flow's final report and GDS, then every group against the start netlist
 judge-eco: eco-layout
 	$(MAKE) judge judge-logic LAYOUT=$(RESULTS:/base=/$(ECO))/6_final SYNTH=$(RUN)/start/6_final.v \
-	  JUDGE=$(RUN)/judge-$(ECO)
+	  JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result
 
 judge-drc:
-	$(SIGNOFF) --only drc --out $(JUDGE)/drc >$(JUDGE)-drc.out 2>&1; tail -3 $(JUDGE)-drc.out
+	$(call signoff_group,drc,drc,drc)
 
 # The start's detailed routing again on the same placement with OR_SEED = 2, for the DRC noise (on the full
 # block the seed left the route unchanged)

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""The timing bars on a result against its start, from view_figures.py's JSON of both and sign-off's timing
+report.json of the result: exit 0 only if every bar is met."""
+import argparse
+import json
+import math
+import pathlib
+import sys
+
+FIGURES = ["setup_wns", "setup_tns", "hold_count", "max_slew", "max_capacitance"]
+COUNTS = ["max_slew", "max_capacitance", "hold_count"]
+# sign-off's items that must pass in each view, by kind
+ITEMS = {"electrical": ["slew", "capacitance", "fanout"], "slack": ["hold", "output_hold"]}
+# WNS within a picosecond counts as no worse
+WNS_NOISE_NS = 0.001
+
+
+def split_view(name):
+    mode, _, corner = name.rpartition("_")
+    return mode, corner
+
+
+def read_views(views, label):
+    faults = []
+    if not isinstance(views, dict) or not views:
+        return [f"{label}: no views"]
+    for name, figures in views.items():
+        mode, corner = split_view(name)
+        if not mode or corner not in ("slow", "fast"):
+            faults.append(f"{label}: view {name} is not MODE_slow or MODE_fast")
+        for key in FIGURES:
+            value = figures.get(key) if isinstance(figures, dict) else None
+            if not isinstance(value, (int, float)) or math.isnan(value):
+                faults.append(f"{label}: {name} has no {key}")
+    return faults
+
+
+def signoff_items(report, name):
+    """Sign-off's items of one check by name, or None when the check is missing."""
+    checks = report.get("checks") if isinstance(report, dict) else None
+    check = checks.get(name) if isinstance(checks, dict) else None
+    if not isinstance(check, dict) or not isinstance(check.get("items"), list):
+        return None
+    return {item.get("name"): item for item in check["items"] if isinstance(item, dict)}
+
+
+def bars(start, result, report):
+    """Returns the list of missed or unjudged bars; empty means every bar is met."""
+    faults = read_views(start, "start") + read_views(result, "result")
+    if faults:
+        return faults
+    if set(start) != set(result):
+        return [f"views differ: {sorted(start)} against {sorted(result)}"]
+
+    for view in sorted(result):
+        for key in COUNTS:
+            if result[view][key] != 0:
+                faults.append(f"{view}: {key} {result[view][key]:g} (start {start[view][key]:g})")
+
+    modes = sorted({split_view(view)[0] for view in result})
+    for mode in modes:
+        slow = f"{mode}_slow"
+        if slow not in result:
+            faults.append(f"{mode}: no slow view")
+            continue
+        before, after = start[slow], result[slow]
+        if before["setup_tns"] < 0 and after["setup_tns"] < 0.5 * before["setup_tns"]:
+            faults.append(f"{slow}: setup TNS {before['setup_tns']:g} to {after['setup_tns']:g} ns, "
+                          f"not cut by half")
+        if min(after["setup_wns"], 0) < min(before["setup_wns"], 0) - WNS_NOISE_NS:
+            faults.append(f"{slow}: setup WNS {before['setup_wns']:g} to {after['setup_wns']:g} ns, worse")
+
+    for check, kinds in ITEMS.items():
+        items = signoff_items(report, check)
+        if items is None:
+            faults.append(f"sign-off: no {check} check in the report")
+            continue
+        for view in sorted(result):
+            mode, corner = split_view(view)
+            for kind in kinds:
+                found = [item for name, item in items.items()
+                         if isinstance(name, str) and name.startswith(f"{kind}/{mode}/{corner}_")]
+                if len(found) != 1:
+                    faults.append(f"sign-off: {len(found)} items {kind}/{mode}/{corner}_*")
+                elif found[0].get("status") != "pass":
+                    faults.append(f"sign-off: {found[0]['name']} {found[0].get('status')}: "
+                                  f"{str(found[0].get('text', ''))[:160]}")
+    return faults
+
+
+def table(start, result):
+    lines = ["| view | figure | start | result |", "|---|---|---|---|"]
+    for view in sorted(set(start) & set(result)):
+        for key in FIGURES:
+            before, after = start[view].get(key), result[view].get(key)
+            lines.append(f"| {view} | {key} | {before} | {after} |")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start", help="views.json of the start")
+    parser.add_argument("result", help="views.json of the result")
+    parser.add_argument("--signoff", required=True, help="report.json of sign-off's timing group on the result")
+    args = parser.parse_args()
+
+    loaded = []
+    for path in (args.start, args.result, args.signoff):
+        try:
+            loaded.append(json.loads(pathlib.Path(path).read_text()))
+        except (OSError, ValueError) as error:
+            print(f"FAIL {path}: {error}")
+            return 1
+    start, result, report = loaded
+    faults = bars(start, result, report)
+    if isinstance(start, dict) and isinstance(result, dict) and not read_views(start, "") + read_views(result, ""):
+        print(table(start, result))
+    for fault in faults:
+        print("missed:", fault)
+    print(f"{'FAIL' if faults else 'PASS'}: {len(faults)} bars missed or not judged")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
