@@ -53,8 +53,8 @@ a failure.
 
 ## Open misses
 
-F001 (`>=` turned into `>` in the loop of `_sites_to_try` in `isonzo/tree.py` that spaces the candidate sites of a lone
-load toward its driver) is not caught by the unit tests. It is not equivalent: for a lone load 80 um from its
-driver, with the default 40 um spacing and a long reach, the present code offers sites at 80 um and 40 um along the
-route, and the fault offers only the first, so a load whose first site is taken gets no_room instead of a cell.
-The row stays active, and `make faults` fails until a unit test covers that case.
+None at present. F001 (`>=` turned into `>` in the loop of `_sites_to_try` in `isonzo/tree.py` that spaces the
+candidate sites of a lone load toward its driver) was listed here until
+`test_taken_first_site_leaves_a_second_one_radius_nearer_the_load` in `tests/unit/test_tree_sites.py` covered a
+load whose first site is taken. `run_faults.py --only F001` now reports it caught by that test (1 failed, 623
+passed).
