@@ -14,15 +14,17 @@ SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).to
   placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
 
 # CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
-# round among them; what needs the tool's result. The tool runs on CI's own constraints, which add slew and
+# round among them; what needs the tool's result. Every stage runs, so that one report shows every miss. The tool runs on CI's own constraints, which add slew and
 # setup misses to the reduced start; sign-off judges its result on the block's.
 CI_CONFIG := tests/cases/ci/eco_reduced.toml
 test:
-	$(MAKE) -j3 CONFIG=reduced unit tb baseline
-	$(MAKE) -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco-one-round judge-start-timing integration-start \
-	  integration-route faults
-	$(MAKE) -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco
-	$(MAKE) CONFIG=reduced bars
+	status=0; \
+	$(MAKE) -k -j3 CONFIG=reduced unit tb baseline || status=1; \
+	$(MAKE) -k -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco-one-round judge-start-timing integration-start \
+	  integration-route faults || status=1; \
+	$(MAKE) -k -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco || status=1; \
+	$(MAKE) CONFIG=reduced bars || status=1; \
+	exit $$status
 
 # Timing bars of the tool's result against its start
 bars:
@@ -92,33 +94,44 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -
 TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
-# $(call signoff_group,FOLDER,GROUPS,CHECKS)
-define signoff_group
+# $(call signoff_run,FOLDER,GROUPS) keeps sign-off's exit status beside its report for
+# $(call signoff_verdict,FOLDER,CHECKS)
+define signoff_run
 	@mkdir -p $(JUDGE)
-	rm -rf $(JUDGE)/$(1)
+	rm -rf $(JUDGE)/$(1) $(JUDGE)/$(1).status
 	status=0; $(SIGNOFF) --only $(2) --out $(JUDGE)/$(1) >$(JUDGE)-$(1).out 2>&1 || status=$$?; \
-	tail -3 $(JUDGE)-$(1).out; \
-	$(PYTHON) scripts/signoff_verdict.py $(JUDGE)/$(1)/report.json --checks $(3) --role $(JUDGE_ROLE) --exit $$status
+	echo $$status >$(JUDGE)/$(1).status; tail -3 $(JUDGE)-$(1).out
+endef
+define signoff_verdict
+	$(PYTHON) scripts/signoff_verdict.py $(JUDGE)/$(1)/report.json --checks $(2) --role $(JUDGE_ROLE) \
+	  --exit "$$(cat $(JUDGE)/$(1).status)"
 endef
 
 judge:
-	$(call signoff_group,timing,timing,$(TIMING_CHECKS))
+	$(call signoff_run,timing,timing)
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
-	$(call signoff_group,layout,layout,$(LAYOUT_CHECKS))
-	$(call signoff_group,structure,structure,structure)
-	$(call signoff_group,drc,drc,drc)
+	$(call signoff_verdict,timing,$(TIMING_CHECKS))
+	$(call signoff_run,layout,layout)
+	$(call signoff_verdict,layout,$(LAYOUT_CHECKS))
+	$(call signoff_run,structure,structure)
+	$(call signoff_verdict,structure,structure)
+	$(call signoff_run,drc,drc)
+	$(call signoff_verdict,drc,drc)
 
 # Sign-off's timing group alone, on the start and on the tool's result
 judge-start-timing:
 	$(MAKE) judge-timing LAYOUT=$(RUN)/start/6_final JUDGE=$(START_JUDGE) JUDGE_ROLE=start
 judge-eco-timing:
 	$(MAKE) judge-timing LAYOUT=$(RUN)/$(ECO)/final JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result
+# The per-view figures are taken before the verdict, so that the bars can still be judged
 judge-timing:
-	$(call signoff_group,timing,timing,$(TIMING_CHECKS))
+	$(call signoff_run,timing,timing)
 	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
+	$(call signoff_verdict,timing,$(TIMING_CHECKS))
 
 judge-logic:
-	$(call signoff_group,logic,equiv$(comma)frozen,equiv$(comma)frozen)
+	$(call signoff_run,logic,equiv$(comma)frozen)
+	$(call signoff_verdict,logic,equiv$(comma)frozen)
 
 # The tool's result through the flow's final report and GDS, then every group against the start netlist
 judge-eco: eco-layout
@@ -126,7 +139,8 @@ judge-eco: eco-layout
 	  JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result
 
 judge-drc:
-	$(call signoff_group,drc,drc,drc)
+	$(call signoff_run,drc,drc)
+	$(call signoff_verdict,drc,drc)
 
 # The start's detailed routing again on the same placement with OR_SEED = 2, for the DRC noise (on the full
 # block the seed left the route unchanged)

@@ -9,6 +9,7 @@ checked instead of running the tool again.
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -24,16 +25,17 @@ from isonzo.report import check, load_report
 pytestmark = pytest.mark.integration
 
 ROOT = Path(__file__).resolve().parents[2]
-CONFIG = ROOT / "blocks" / "pktbuf" / "eco_reduced.toml"
+CONFIG = Path(os.environ.get("ISONZO_TEST_CONFIG") or ROOT / "blocks" / "pktbuf" / "eco_reduced.toml").resolve()
 RUN_TIMEOUT = 3600
 
 
 def _config_for(run: Path, folder: Path) -> Path:
-    """eco_reduced.toml with its start taken from run and every other path made absolute."""
+    """The run configuration (ISONZO_TEST_CONFIG, or eco_reduced.toml) with its start taken from run and every
+    other relative path made absolute."""
     text = CONFIG.read_text()
-    text = text.replace('"../../build/pktbuf/reduced/', f'"{run.resolve()}/')
-    text = text.replace('"flow/', f'"{CONFIG.parent.resolve()}/flow/')
-    path = folder / "eco_reduced.toml"
+    text = re.sub(r'"(\.\./)+build/pktbuf/reduced/', f'"{run.resolve()}/', text)
+    text = re.sub(r'^(sdc\s*=\s*")(?![/$])', rf"\g<1>{CONFIG.parent}/", text, flags=re.M)
+    path = folder / CONFIG.name
     path.write_text(text)
     return path
 
