@@ -8,33 +8,44 @@ sign-off's extracted SPEF. The block's sources and flow settings are frozen at t
 
 ## Reduced configuration (CI)
 
-Built from the block of commit 01d3afb (`make baseline CONFIG=reduced CORES=3`, 17 min 36 s wall on a machine
-shared with the full flow, 1.06 GB peak). The reduced configuration reads none of the full configuration's routing
-hooks, so its start stands for later commits too, until the RTL, SDC or shared flow files change. One port, two
-classes, two SRAMs.
+This is the start that CI builds. Its flow inputs were last changed at commit f63f543 (the reduced core of
+550 x 530 um) and hash to `5201e644...`, the same at ba3a5f1, where it was judged with
+`make judge-start-timing CONFIG=reduced` and sign-off's layout group. The build took 4 min 27 s wall with
+NUM_CORES = 4 (1.05 GB peak). The reduced configuration reads none of the full configuration's routing hooks, so
+its start stands for later commits too, until the RTL, SDC or shared flow files change. It has one port, two
+classes and two SRAMs.
 
 | view | setup WNS (ns) | setup TNS (ns) | setup endpoints | hold WNS (ns) | hold TNS (ns) | hold endpoints | max slew | max cap |
 |---|---|---|---|---|---|---|---|---|
-| func_slow | -0.357 | -5.06 | 30 | -0.073 | -0.114 | 3 | 0 | 0 |
-| func_fast | 2.328 | 0 | 0 | -0.081 | -0.282 | 8 | 0 | 0 |
-| div_slow | 0.441 | 0 | 0 | -0.073 | -0.114 | 3 | 0 | 0 |
-| div_fast | 3.224 | 0 | 0 | -0.081 | -0.282 | 8 | 0 | 0 |
+| func_slow | -0.157 | -1.80 | 24 | -0.072 | -0.072 | 1 | 0 | 2 |
+| func_fast | 2.404 | 0 | 0 | -0.079 | -0.224 | 6 | 0 | 0 |
+| div_slow | 0.394 | 0 | 0 | -0.072 | -0.072 | 1 | 0 | 2 |
+| div_fast | 3.430 | 0 | 0 | -0.079 | -0.224 | 6 | 0 | 0 |
 
-The setup misses are the egress CRC update on clk_eg (5.4 ns), 6.6% of the period. The hold misses end at the
-SRAMs' address and data inputs. No TNS lies on macro paths.
+The setup misses are the egress CRC update on clk_eg (5.4 ns), for example
+`u_port[0].u_fifo.read_bin[0]` to `u_port[0].u_egress.crc[14]`, 2.9% of the period. Div mode has none, since
+its egress runs at 12.8 ns. The hold misses end at the SRAMs' address inputs, and the two load misses are
+descriptor SRAM read outputs (`u_desc_sram/A_DOUT[20]` at 77.9 fF and `A_DOUT[21]` at 71.9 fF against 64 fF).
+No TNS lies on macro paths. Sign-off's timing group fails only in its slack and electrical checks, as a start
+may:
+
+    fail setup/func/slow_1p08V_125C -0.1571 ns (at least 0), ... 24 of 895 endpoints miss, by 1.801 ns in all
+    fail hold/func/fast_1p32V_m40C -0.078597 ns (at least 0), ... 6 of 879 endpoints miss, by 0.2238 ns in all
+    fail capacitance/func/slow_1p08V_125C 2 pins over; worst u_port[0].u_core.u_desc_sram/A_DOUT[20] 77.88 fF (at most 64)
 
 | figure | value |
 |---|---|
-| cell area (fill, tap and decap excluded) | 105,957 um2 |
-| core area | 237,988 um2 |
-| wire length | 225 mm |
+| cell area (fill, tap and decap excluded) | 105,021 um2 |
+| core area | 290,848 um2 |
+| wire length | 212 mm |
 | router markers | 0 |
-| KLayout DRC markers | 0 (density not checked), 353 s |
 | layout group (placement, macros, grid, routing, antenna, power, ir) | pass |
-| structure | pass, with the register bus's unread and constant bits listed |
+| KLayout DRC and structure | not run on this start |
 
-Stage times: synthesis 13 s, placement 52 s, tree and repair 157 s, global route and repair 226 s, detailed route
-517 s, finish 31 s.
+The README's reduced column is not a bar. This start comes from a shortened stock repair (TNS_END_PERCENT = 5
+and no last-gasp repair, `blocks/pktbuf/flow/config.mk`), so its TNS is not what the full stock repair would
+leave. The section of the same name at commit 01d3afb described an earlier reduced start (func TNS -5.06 ns),
+which CI no longer builds.
 
 The first reduced start (commit 5b0bde8, clk_eg at 5.2 ns) had 3 slew and 2 capacitance misses at the slow corner,
 2 and 7 hold misses, and a WNS of -0.797 ns; its figures and the tool's two-round result on it are kept in
