@@ -178,6 +178,7 @@ results:
 	$(MAKE) judge-rerun
 	$(MAKE) eco
 	$(MAKE) judge-eco
+	$(MAKE) bars
 	$(MAKE) replay-check
 	$(MAKE) placement-png
 

@@ -28,9 +28,34 @@ The test command is `make test`. `.ci/run` installs what it needs and calls it. 
 side by side: the unit tests, the testbench of the reduced pktbuf and the reduced block through the stock flow;
 then the tool on the reduced block for one round, sign-off's timing group on the start, the integration tests that
 need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
-the integration tests of the tool's run, with a per-view comparison of the two sign-off runs at the end. A
-clean-checkout run with an empty HOME passed at commit f8af900 in 14 min 31 s, beside sign-off's groups and the
-replay of a full-size run on the same machine (the tool's round on the reduced block took 235 s).
+the integration tests of the tool's run. Every stage runs even after a failure in an earlier one, so that one log
+shows every miss, and `make test` fails if any job failed.
+
+The reduced start has too few misses to exercise the repair, so the tool's run in CI, its replay and the
+integration tests use `tests/cases/ci/eco_reduced.toml`. Its SDCs source the block's own and then tighten them:
+
+| mode | added constraint | misses added on the reduced start |
+|---|---|---|
+| func, div | `set_max_transition 0.38` | 403 slew pins on about 60 nets at the slow corner, among them leaf nets of the core reset tree (273 leaves) and of the egress reset tree (143 leaves) |
+| div | setup uncertainty of 6.0 ns within `clk_div` | 32 setup endpoints on `out_ready`'s paths, WNS -0.283 ns, TNS -4.24 ns |
+
+Sign-off judges the result on the block's own constraints (`signoff/pktbuf_reduced.toml`). Every sign-off group
+is judged from its `report.json` by `scripts/signoff_verdict.py`. A group that does not run, crashes or leaves a
+named check out fails. A start may fail only in the slack and electrical items that the tool repairs, and a result
+only in setup items. CI then fails unless `scripts/check_bars.py` finds these bars met on the result:
+
+- no slew, load or hold miss in any view, by the worst-pin report of `scripts/view_figures.py`, and sign-off's
+  slew, capacitance, fanout and hold items passed in every view. The worst-pin report is needed because OpenSTA's
+  violator count takes a load within 1 fF of its limit as met.
+- slow-corner setup TNS at most half the start's in each mode that has any.
+- no mode's slow-corner WNS worse than the start's by more than 1 ps. A positive WNS may shrink but must stay
+  positive.
+
+A clean-checkout run with an empty HOME at commit aeae574 took 22 min 39 s on a machine shared with other
+full-size work (the stock flow alone took 11 min 52 s, against 4 min 27 s with the machine to itself) and failed
+only on the tool's new load miss listed under known issues. Every other job passed: the unit tests, the testbench,
+the three planted faults, 28 integration tests on the start (3 listed xfail), 4 routing tests, the replay check and
+6 of the 7 tests of the tool's run.
 
 Full-size runs are make targets outside CI:
 
@@ -42,7 +67,7 @@ Full-size runs are make targets outside CI:
 | `make eco CONFIG=full` | the tool on the start |
 | `make judge-eco CONFIG=full` | the tool's result through the flow's final report and GDS, judged the same way, with equiv and frozen |
 | `make replay-check CONFIG=full` | the change list replayed on a clean copy of the start, compared with the run |
-| `make results CONFIG=full` | all of the above in order, with the rerun's DRC and the placement pictures |
+| `make results CONFIG=full` | all of the above in order, with the rerun's DRC, the bars (`make bars`) and the placement pictures |
 
 `build/` may be a link to a folder elsewhere. A stage is redone only when the content of its inputs changes.
 
@@ -52,18 +77,22 @@ The full figures come from the third full start (commit 81de130, `runs/pktbuf-ba
 machine from the committed flow with the same inputs hash (`df6928b4...`), and from the tool's run J on it (tool at
 commit 631b104, `runs/pktbuf-eco-3.md`), judged by sign-off's timing, layout, structure, drc, equiv and frozen
 groups, each in a fresh process, by per-view figures from fresh OpenROAD sessions on sign-off's SPEF, and replayed.
-The reduced figures come from the CI run at commit f8af900 (one round, sign-off's timing group in a fresh process).
+The reduced figures come from the clean-checkout CI run at commit aeae574 (one round on CI's constraints,
+`tests/cases/ci`, judged by sign-off's timing group on the block's constraints in a fresh process). The reduced
+column checks the tool in CI and is not a bar, since the reduced start is built with a shortened stock repair
+(TNS_END_PERCENT = 5 and no last-gasp repair, `blocks/pktbuf/flow/config.mk`), not the best that the stock flow
+gives.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | met: 2 capacitance misses (slow) to 0 | met: slew 77 to 0 and capacitance 10 to 0 at the slow views, 2 to 0 at the fast ones; sign-off's electrical check passes in every mode and corner, the typical one included |
-| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0 | met: 47 (slow) and 94 (fast) to 0, worst hold slack +22 ps; sign-off's typical corner also 70 to 0 |
-| slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.024 ns, WNS -0.157 to -0.012 ns | met: func -11.75 to -4.23 ns (64.0%), WNS -0.285 to -0.207 ns; div -1.20 to -0.156 ns (87.0%), WNS -0.250 to -0.042 ns |
+| zero max-slew and max-capacitance violations in every view | missed: slew 0 to 0 under the block's 1.0 ns (on CI's 0.38 ns the tool's count fell from 403 to 22 slow pins); load 2 to 1 at the slow views and 0 to 1 at the fast ones, a new miss at `u_desc_sram/A_DOUT[18]` (109.3 fF against 64) | met: slew 77 to 0 and capacitance 10 to 0 at the slow views, 2 to 0 at the fast ones; sign-off's electrical check passes in every mode and corner, the typical one included |
+| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0, worst hold slack +26 ps | met: 47 (slow) and 94 (fast) to 0, worst hold slack +22 ps; sign-off's typical corner also 70 to 0 |
+| slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.081 ns (95.5%), WNS -0.157 to -0.056 ns; div has no miss on the block's constraints (on CI's, -4.24 to 0 ns) | met: func -11.75 to -4.23 ns (64.0%), WNS -0.285 to -0.207 ns; div -1.20 to -0.156 ns (87.0%), WNS -0.250 to -0.042 ns |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
-| cell area growth at most 3% | met: 0.32% | met: 0.57% (262 cells added, 78 resized, 33 removed) |
+| cell area growth at most 3% | met: 0.75% | met: 0.57% (262 cells added, 78 resized, 33 removed) |
 | DRC within the noise of a no-edit rerun | not judged in CI | met: sign-off's drc passes with 0 markers (1,554 s on 6 cores), as on the start and the no-edit rerun (noise zero, runs/pktbuf-baseline.md); the layout group passes, antenna included |
 | logic unchanged | not judged in CI | met: equiv, frozen and structure pass |
-| run time under an hour | met: 235 s for one round | met: 1,768 s for two rounds on an idle machine |
+| run time under an hour | met: 371 s for one round on a loaded machine | met: 1,768 s for two rounds on an idle machine |
 | replay gives the same result | met: run and replay agree | met: the change list replayed on a clean copy of the start (1,048 s, both rounds routed with 0 markers) gives the same instances, placement, nets, router markers and view figures |
 
 Run I (tool at 5171e8d) met every bar but one load check: an SRAM read output 0.69 fF over its 64 fF limit, which
@@ -93,9 +122,9 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
-| The reduced start has no slew miss | it has 2 capacitance misses at the slow corner and none at the fast one, so CI's tool round exercises little of the electrical repair; the full-size runs exercise it |
+| `make test` fails on the tool's result | on CI's constraints round 1 put a buffer (`isonzo_1_48`) behind the descriptor SRAM output `u_desc_sram/A_DOUT[18]` for a slew miss at its flop. The estimate met the load limit, but the extraction gave 109.3 fF against 64 at the slow corner and 86.7 fF at the fast one, and a one-round run has no round left to repair it (the round-1 estimate issue above). Sign-off's timing group on the result, `scripts/check_bars.py` and `test_electrical_violations_do_not_grow` fail on it, and on nothing else |
+| No tree rebuild in CI's tool round | the tool does not rebuild stock buffer trees yet. On CI's constraints it repairs the slow leaf nets of the core reset tree (273 leaves) and the egress reset tree (143 leaves) one net at a time, by upsizes and one buffer on `egress_rst_n` |
 | Setup gains vary with machine load | setup repair stops after 800 trials or 1,200 s, whichever comes first; runs I and J reached the 800 trials in 869 and 901 s on an idle machine, but a loaded one reaches the time cap first (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
-| Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially |
-| No `[[crossing]]` entries, crossings check not run | the crossings were not listed for sign-off yet |
+| Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse test block not started | second release |
