@@ -9,9 +9,10 @@ sign-off's extracted SPEF. The block's sources and flow settings are frozen at t
 ## Reduced configuration (CI)
 
 This is the start that CI builds. Its flow inputs were last changed at commit f63f543 (the reduced core of
-550 x 530 um) and hash to `5201e644...`, the same at ba3a5f1, where it was judged with
+550 x 530 um) and hash to `5201e644...`, the same at 8826a94, where it was judged with
 `make judge-start-timing CONFIG=reduced` and sign-off's layout group. The build took 4 min 27 s wall with
-NUM_CORES = 4 (1.05 GB peak). The reduced configuration reads none of the full configuration's routing hooks, so
+NUM_CORES = 4 (1.05 GB peak). CI's clean-checkout run at aeae574 built it again in 11 min 52 s on a shared
+machine, and its figures were the same. The reduced configuration reads none of the full configuration's routing hooks, so
 its start stands for later commits too, until the RTL, SDC or shared flow files change. It has one port, two
 classes and two SRAMs.
 
