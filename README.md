@@ -122,7 +122,7 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Criticality margin uses the fastest clock's period | per-clock periods are not yet looked up |
-| `make test` fails on the tool's result | on CI's constraints round 1 put a buffer (`isonzo_1_48`) behind the descriptor SRAM output `u_desc_sram/A_DOUT[18]` for a slew miss at its flop. The estimate met the load limit, but the extraction gave 109.3 fF against 64 at the slow corner and 86.7 fF at the fast one, and a one-round run has no round left to repair it (the round-1 estimate issue above). Sign-off's timing group on the result, `scripts/check_bars.py` and `test_electrical_violations_do_not_grow` fail on it, and on nothing else |
+| `make test` fails on the tool's result | on CI's constraints round 1 put a buffer (`isonzo_1_48`) behind the descriptor SRAM output `u_desc_sram/A_DOUT[18]` for a slew miss at its flop. The estimate met the load limit, but the extraction gave 109.3 fF against 64 at the slow corner and 86.7 fF at the fast one, and a one-round run has no round left to repair it (the round-1 estimate issue above). A two-round run outside CI refused round 2's fix for its setup cost on the SRAM read path and kept the miss (`runs/pktbuf-reduced-ci.md`). Sign-off's timing group on the result, `scripts/check_bars.py` and `test_electrical_violations_do_not_grow` fail on it, and on nothing else |
 | No tree rebuild in CI's tool round | the tool does not rebuild stock buffer trees yet. On CI's constraints it repairs the slow leaf nets of the core reset tree (273 leaves) and the egress reset tree (143 leaves) one net at a time, by upsizes and one buffer on `egress_rst_n` |
 | Setup gains vary with machine load | setup repair stops after 800 trials or 1,200 s, whichever comes first; runs I and J reached the 800 trials in 869 and 901 s on an idle machine, but a loaded one reaches the time cap first (runs E and F differ by 1.1 ns of func TNS on the same plan up to setup) |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |

@@ -39,6 +39,15 @@ round in CI nothing is left to repair it, so `make test` fails at sign-off's tim
 `scripts/check_bars.py` and at `test_electrical_violations_do_not_grow`. No fix has been made. The constraints were
 not eased to avoid the miss.
 
+A second round would not clear it either. The same inputs with `--rounds 2` (434 s, outside CI) kept the miss,
+because round 2's buffer in front of the SRAM output cost setup on the SRAM read path and was refused:
+
+    func_slow  max_capacitance  u_port\[0\].u_core.u_desc_sram/A_DOUT[18]  0.1093  0.064  fix rejected: setup: div_slow WNS 0.000 to -0.039; setup: slow TNS cost 0.078 ns over the allowance of 0.060 ns
+    func_fast  hold             u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[4]  -0.007268  0  hold slack -0.007 ns at the extraction after the last round, whose estimates met it; no round was left to repair it
+
+Round 2 also left a new fast-corner hold miss of 7 ps at an SRAM address input. Neither round considered taking
+out its own buffer `isonzo_1_48`, which caused the load.
+
 ## What was not checked
 
 No stock buffer tree was rebuilt, since the tool has no rebuild yet: the leaf nets of the core and egress reset
