@@ -249,7 +249,13 @@ Violations from every view are grouped by driver net. Per net:
    other side, the cell shifted by the extra width; failing that, it moves whole, in its new size, to the nearest
    free run of sites within ``search_radius_um`` (the change list's ``isonzo::resize`` then names the new place).
    Only where none of these is free is the driver left as ``no_room``. Setup repair's upsizes follow the same rule.
-3. Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. Where the net belongs to a
+3. Where the driver is a macro's output pin, one buffer goes first on the free site nearest the pin and takes
+   every movable load, the smallest of ``[cells] buffers`` that drives the net's load within the bounds, so that
+   the pin drives a stub. A longer net of the pin may be rerouted around the macro, which its load limit cannot
+   take (on CI's reduced run, a buffer beside the far flop left an SRAM read output at 109 fF against 64). The
+   alternatives below follow where that buffer is refused.
+
+   Otherwise the non-critical sinks are rebuilt into a bounded-load tree by location. Where the net belongs to a
    buffer tree of at least ``min_leaves`` leaves, the tree's stock buffers are removed first, as the section on
    buffer trees gives; on any other net the buffers already there are loads like any sink. A subtree is cut when
    any of these runs over:

@@ -357,6 +357,8 @@ class ElectricalRepair:
                 choices.append(lambda name=name: self.resize_fix(net, driver_instance, master, name, targets,
                                                                  "electrical"))
         movable = [sink for sink in sinks if not sink.dont_touch]
+        if macro_driver and movable and kinds <= {"max_slew", "max_capacitance"}:
+            choices.append(lambda: self.stub_fix(net, view, driver, movable, targets))
         clonable = sizable and self.library.liberty_cell(master) is not None \
             and self.library.liberty_cell(master).unate() is not None and len(movable) >= 2
         if clonable and self.critical(view, movable):
@@ -480,6 +482,57 @@ class ElectricalRepair:
                 points = [(x, y) for _, x, y in pins]
                 estimate = star_estimate(name, pins[0], pins[1:], context.grid)
                 fix.estimates.append(scaled(estimate, detour(context, {corner: wires.get(name)}, points)))
+        return fix
+
+    def stub_fix(self, net, view, driver, movable, targets) -> Fix:
+        """One buffer beside a macro's output pin that takes every movable load, so that the pin drives a
+        stub. A reroute of a longer net of the pin may go around the macro: on CI's reduced run a buffer placed
+        beside the far flop left the descriptor SRAM's read output on a net routed round the SRAM, 109 fF
+        against its 64 fF limit."""
+        context = self.context
+        guard = context.guard
+        loads = {context.view_corner[name]: float(info.get("total_capacitance") or 0.0)
+                 for name, info in view.infos.items()}
+        chosen = None
+        for models in self.library.models(self.config.cells.buffers):
+            fits = True
+            for corner, model in models.items():
+                limits = [sink.max_slew[corner] for sink in movable if corner in sink.max_slew]
+                load = loads.get(corner, 0.0)
+                if load > model.max_cap * guard.capacitance_fraction \
+                        or (limits and model.slew_at(load) > min(limits) * guard.slew_fraction):
+                    fits = False
+                    break
+            if fits:
+                chosen = next(iter(models.values())).name
+                break
+        if chosen is None:
+            raise PlanError("not_converged", f"no buffer drives the loads of {net} within the bounds")
+        width = self.library.width(chosen)
+        height = self.library.height(chosen)
+        site = context.floor.find_site(driver.x, driver.y - height / 2, width)
+        if site is None:
+            raise NoRoom("no_room", f"no free site beside {driver.name} for a buffer")
+        x, y, orient = site
+        name = context.new_name()
+        output = context.new_net_name(name)
+        context.floor.reserve(name, x, y, width)
+        fix = Fix(kind="electrical", target=net, violations=list(targets), note=f"{chosen} beside {driver.name}")
+        fix.reserved.append(name)
+        fix.lines.append(remove_fill_line(x, y, x + width, y + height))
+        fix.lines.append(insert_cell_line(name, chosen, net, output, x, y, orient, [sink.name for sink in movable]))
+        fix.area += self.library.area(chosen)
+        fix.added += 1
+        fix.cells.append((name, chosen))
+        centre = (x + width / 2, y + height / 2)
+        ratio = self.detour(view, driver, movable)
+        fix.estimates.append(scaled(star_estimate(output, (f"{name}/X", *centre),
+                                                  [(sink.name, sink.x, sink.y) for sink in movable], context.grid),
+                                    ratio))
+        kept = [(sink.name, sink.x, sink.y) for sink in self.sinks(view) if sink.dont_touch]
+        fix.estimates.append(star_estimate(net, (driver.name, driver.x, driver.y), [(f"{name}/A", *centre)] + kept,
+                                           context.grid))
+        fix.nets += [output, net]
         return fix
 
     def margin(self, count: int, bounds: Bounds):
