@@ -73,7 +73,7 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    rules = "$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
    [dont_touch]
-   nets = []                                      # glob patterns
+   nets = []                                      # netlist names, * and ? the only wildcards
    cells = []
 
    [macro_pin]                                    # pins whose Liberty limit no cell can meet
@@ -117,6 +117,10 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    macro_closed_layers = ["Metal2", "Metal3", "Metal4"]
    macro_pin_margin_um = 3.0
    max_passes = 10
+
+The ``[dont_touch]`` patterns are matched against names as the netlist and the timer spell them
+(``u_port[0].u_fifo.read_gray_meta[1]$_DFF_PN0_``), with ``*`` and ``?`` the only wildcards, so brackets stand
+for themselves. Validation warns of a pattern that matches nothing.
 
 Inputs and their checks
 -----------------------

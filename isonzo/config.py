@@ -49,6 +49,13 @@ class DontTouch:
     cells: list[str] = field(default_factory=list)
 
 
+def name_pattern(pattern: str) -> re.Pattern:
+    """A [dont_touch] glob as a regular expression on the name as the netlist and the timer spell it. Only *
+    and ? are wildcards, so that u_port[0].* stands for itself."""
+    wild = {"*": ".*", "?": "."}
+    return re.compile("".join(wild.get(char, re.escape(char)) for char in pattern) + r"\Z", re.S)
+
+
 @dataclass
 class MacroPin:
     pins: list[str] = field(default_factory=list)

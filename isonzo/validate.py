@@ -15,7 +15,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from . import liberty as liberty_reader
-from .config import named_files
+from .config import name_pattern, named_files
 
 CHECKS = ("files", "configuration", "liberty_coverage", "liberty_limits", "sdc", "spef_names", "netlist",
           "session")
@@ -266,7 +266,8 @@ def check_configuration(config, libraries, design: dict | None = None) -> list[F
     net_names = [normalize(net[0]) for net in design["nets"]]
     for key, names in (("nets", net_names), ("cells", instance_names)):
         for pattern in getattr(config.dont_touch, key):
-            if not any(fnmatch.fnmatchcase(name, pattern) for name in names):
+            matcher = name_pattern(pattern)
+            if not any(matcher.match(name) for name in names):
                 add(pattern, f"[dont_touch] {key} pattern {pattern!r} matches nothing in the database", "warning")
     return findings
 

@@ -47,10 +47,15 @@ proc isonzo::find_inst {name} {
     return $inst
 }
 
-proc isonzo::find_net {name} {
+proc isonzo::lookup_net {name} {
     set block [block]
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [db_name $name]] }
+    return $net
+}
+
+proc isonzo::find_net {name} {
+    set net [lookup_net $name]
     if {$net eq "NULL"} { error "no net $name" }
     return $net
 }
@@ -413,21 +418,35 @@ proc isonzo::rollback {} {
 }
 
 # Marks the configured dont_touch patterns in the database, so that every
-# session refuses the same edits.
+# session refuses the same edits. A pattern is matched against the name as the
+# netlist and the timer spell it (u_port[0].u_fifo), with * and ? the only
+# wildcards, while the database keeps the brackets escaped.
 proc isonzo::mark_dont_touch {net_patterns cell_patterns} {
     set block [block]
     set marked 0
+    set net_globs [lmap pattern $net_patterns { literal_glob $pattern }]
+    set cell_globs [lmap pattern $cell_patterns { literal_glob $pattern }]
     foreach net [$block getNets] {
-        foreach pattern $net_patterns {
-            if {[string match $pattern [$net getName]]} { $net setDoNotTouch 1; incr marked; break }
+        set name [plain_name [$net getName]]
+        foreach glob $net_globs {
+            if {[string match $glob $name]} { $net setDoNotTouch 1; incr marked; break }
         }
     }
     foreach inst [$block getInsts] {
-        foreach pattern $cell_patterns {
-            if {[string match $pattern [$inst getName]]} { $inst setDoNotTouch 1; incr marked; break }
+        set name [plain_name [$inst getName]]
+        foreach glob $cell_globs {
+            if {[string match $glob $name]} { $inst setDoNotTouch 1; incr marked; break }
         }
     }
     return $marked
+}
+
+proc isonzo::plain_name {name} {
+    regsub -all {\\(.)} $name {\1}
+}
+
+proc isonzo::literal_glob {pattern} {
+    string map [list \\ \\\\ \[ \\\[ \] \\\]] $pattern
 }
 
 # Each macro's box in database units, less MARGIN microns at each edge that holds a signal pin

@@ -144,10 +144,9 @@ isonzo::json_proc isonzo::worst_path {name min_max} {
 # Placement of instances
 
 isonzo::json_proc isonzo::insts {names} {
-    set block [block]
     set fields {}
     foreach name $names {
-        set inst [$block findInst $name]
+        set inst [lookup_inst $name]
         if {$inst eq "NULL"} {
             lappend fields $name null
             continue
@@ -357,10 +356,9 @@ isonzo::json_proc isonzo::fanout_limit {net_name} {
 # dont_touch flags of nets
 
 isonzo::json_proc isonzo::dont_touch_nets {names} {
-    set block [block]
     set fields {}
     foreach name $names {
-        set net [$block findNet $name]
+        set net [lookup_net $name]
         lappend fields $name [jbool [expr {$net ne "NULL" && [$net isDoNotTouch]}]]
     }
     jobject {*}$fields
