@@ -14,7 +14,7 @@ import time as clock
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from . import liberty
+from . import decisions, liberty
 from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_list, tcl_word
 from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
 from .estimate import estimate_gap, fit_wire
@@ -578,7 +578,8 @@ class RepairRun(Run):
         self.round_limit = self.budget - used_before - (0.0 if last or config.budget.rounds == 1 else self.reserve)
 
         (self.out / f"round{number}").mkdir(parents=True, exist_ok=True)
-        (self.out / f"round{number}" / "decisions.log").write_text("")
+        (self.out / f"round{number}" / "decisions.log").write_text(
+            decisions.line("views", decisions.views_record(getattr(config, "views", []))))
         self.changes.round_begin(number)
         # the lowest hold slack of every endpoint in the guard band before any edit of the round
         self.observe_hold_band()
@@ -693,6 +694,7 @@ class RepairRun(Run):
         companions: list[Fix] = []
         companion_nets: list[str] = []
         companion_before: dict = {}
+        opened: list[str] = []
         # pins near their limits matter only to electrical fixes, and cost time to list
         near = self.near if purpose in ("electrical", "clock") else None
         watched = list(dict.fromkeys(net for fix in fixes for net in fix.nets))
@@ -711,6 +713,7 @@ class RepairRun(Run):
                             for pin in sorted(new_hold)]
                 for failure in failures:
                     failure.need = self.context.guard.hold_ns - failure.slack
+                opened = [problem for problem in problems if problem.startswith("hold")]
                 companions, conflicts = self.hold.plan(failures)
                 if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left():
                     # the companions' nets as they stand before the companions go in
@@ -734,7 +737,7 @@ class RepairRun(Run):
                 ok = not problems
         except CommandError as error:
             ok, problems = False, [f"refused: {str(error).splitlines()[0]}"]
-        self.log_decision(fixes, companions, ok, problems)
+        self.log_decision(fixes, companions, ok, problems, purpose, opened)
         if ok:
             pool.commit()
             if purpose in SPENDING:
@@ -764,7 +767,7 @@ class RepairRun(Run):
                 stream.write(f"  state after the undo holds {len(drift)} electrical violations that the state "
                              f"before did not: {'; '.join(drift[:4])}\n")
 
-    def log_decision(self, fixes, companions, ok, problems):
+    def log_decision(self, fixes, companions, ok, problems, purpose=None, opened=()):
         with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
             verdict = "kept" if ok else "undone: " + "; ".join(problems[:4])
             for fix in fixes:
@@ -772,6 +775,13 @@ class RepairRun(Run):
                              f"{fix.area:.1f} um2) {verdict}\n")
             for fix in companions:
                 stream.write(f"  with hold cells for {fix.target} ({fix.added} added)\n")
+            record = decisions.trial_record(purpose or (fixes[0].kind if fixes else ""), fixes, companions, ok,
+                                            problems, list(opened))
+            stream.write(decisions.line("trial", record))
+
+    def write_decision(self, tag, record):
+        with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
+            stream.write(decisions.line(tag, record))
 
     def undo(self, fixes: list[Fix]):
         pool = self.context.pool
@@ -895,7 +905,10 @@ class RepairRun(Run):
             spend = self.tns_spend(before, after)
             allowance = self.tns_allowance(len(fixes))
             if spend > allowance + noise:
-                problems.append(f"setup: slow TNS cost {spend:.3f} ns over the allowance of {allowance:.3f} ns")
+                losses = ", ".join(f"{name} {before[name].summary['setup_tns'] - after[name].summary['setup_tns']:.3f}"
+                                   for name in self.slow_view_names())
+                problems.append(f"setup: slow TNS cost {spend:.3f} ns over the allowance of {allowance:.3f} ns "
+                                f"({losses})")
 
         if purpose in ("electrical", "clock") and targets:
             left_before = sum(key in before[name].electrical for name in before for key in targets)

@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 
 from .changes import insert_cell_line, remove_fill_line, tcl_list
 from .electrical import Fix, instance_of, star_estimate
-from .hold import PathPin, choose_point
+from .hold import PathPin, cells_for, choose_point
 from .model import PlanError
 
 # a delay cell in front of a pin drives that pin and a short wire
@@ -48,6 +48,8 @@ class HoldRepair:
         self.context = context
         self.config = context.config
         self.library = context.library
+        # takes (tag, record) for the round's decisions log
+        self.log = getattr(getattr(context, "run", None), "write_decision", None)
 
     def failures(self, slacks: dict[str, dict[str, float]], skip=()) -> list[Failure]:
         """Endpoints by their worst hold slack over the views, from {view: {pin: slack}}."""
@@ -138,6 +140,9 @@ class HoldRepair:
             except PlanError:
                 continue
             done.update(member.pin for member in members)
+            for member in members:
+                self.record(member, [], None, {"pin": f"{net}:group", "stage": 0, "master": master,
+                                                "cells": count, "shared": len(members)}, "planned")
 
         for failure in failures:
             if failure.pin in done:
@@ -152,12 +157,14 @@ class HoldRepair:
                 else:
                     conflicts.append(Conflict(failure.pin, f"hold slack {failure.slack:.3f} ns; the timer gives no "
                                                            f"data path", "not_converged"))
+                self.record(failure, points, None, None, conflicts[-1].reason)
                 continue
             chosen = self.choose(points, failure.need, avoid.get(failure.pin, set()))
             if chosen is None and avoid.get(failure.pin):
                 conflicts.append(Conflict(failure.pin, f"hold slack {failure.slack:.3f} ns; the fixes with "
                                                        f"{', '.join(sorted(avoid[failure.pin]))} were undone",
                                           "not_converged"))
+                self.record(failure, points, None, None, "not_converged")
                 continue
             if chosen is None:
                 best = max(points, key=lambda item: min(item["setup"].values(), default=-math.inf))
@@ -168,15 +175,73 @@ class HoldRepair:
                                           f" room {best_room:.3f} ns at {best['pin']}, where a"
                                           f" {self.masters()[0]} adds {gain:.3f} ns at fast and {cost:.3f} ns at"
                                           f" slow"))
+                self.record(failure, points, None, None, "hold_setup_conflict")
                 continue
             point, master, count = chosen
+            placed = {"pin": point["pin"], "stage": self.stages(failure).get(point["pin"]), "master": master,
+                      "cells": count}
             try:
                 fixes.append(self.chain(point["net"], [point["pin"]], master, count, [failure.pin]))
             except PlanError as error:
                 conflicts.append(Conflict(failure.pin, error.detail, error.reason))
+                self.record(failure, points, master, placed, error.reason)
                 continue
             done.add(failure.pin)
+            self.record(failure, points, master, placed, "planned")
         return fixes, conflicts
+
+    # decisions log
+
+    def stages(self, failure: Failure) -> dict[str, int]:
+        """Each input pin of the failing path by the cells between it and the endpoint (the endpoint is 0)."""
+        inputs = [item["pin"] for item in failure.path if item["direction"] == "input" and "/" in item["pin"]]
+        return {pin: stage for stage, pin in enumerate(reversed(inputs))}
+
+    def passed(self, failure: Failure, points: list[dict], master: str | None, chosen: dict | None) -> list[dict]:
+        """The pins nearer the endpoint than the chosen one, or every pin where none was chosen, with why each
+        was passed over: dont_touch, or the slow views that lack setup room for the cells it would need."""
+        stages = self.stages(failure)
+        limit = stages.get(chosen["pin"], 0) if chosen else math.inf
+        master = master or (self.masters() or [None])[0]
+        gain, cost = self.gain_and_cost(master, PIN_WIRE_PF) if master else (0.0, 0.0)
+        margin = self.context.guard.hold_ns
+        found = []
+        for item in failure.path:
+            stage = stages.get(item["pin"])
+            if stage is None or stage >= limit:
+                continue
+            if self.held(item):
+                found.append({"pin": item["pin"], "stage": stage, "reason": "dont_touch"})
+                continue
+            point = next((other for other in points if other["pin"] == item["pin"]), None)
+            if point is None or gain <= 0:
+                found.append({"pin": item["pin"], "stage": stage, "reason": "no_cell"})
+                continue
+            count = cells_for(failure.need, gain)
+            short = [(view, room) for view, room in sorted(point["setup"].items())
+                     if room - count * cost < margin - 1e-12]
+            for view, room in short:
+                found.append({"pin": item["pin"], "stage": stage, "reason": "setup", "view": view,
+                              "mode": self.mode_of(view), "room": round(room, 4),
+                              "needs": round(count * cost + margin, 4)})
+            if not short:
+                found.append({"pin": item["pin"], "stage": stage, "reason": "chain" if count > MAX_CHAIN
+                              else "other"})
+        return sorted(found, key=lambda entry: entry["stage"])
+
+    def mode_of(self, view: str) -> str | None:
+        for item in getattr(self.config, "views", []):
+            if item.name == view:
+                return getattr(getattr(item, "mode", None), "name", None)
+        return None
+
+    def record(self, failure: Failure, points: list[dict], master: str | None, chosen: dict | None, outcome: str):
+        if self.log is None:
+            return
+        passed = self.passed(failure, points, master, chosen)
+        self.log("hold-plan", {"endpoint": failure.pin, "view": failure.view, "slack": round(failure.slack, 4),
+                               "need": round(failure.need, 4), "path": [item["pin"] for item in failure.path],
+                               "passed": passed, "chosen": chosen, "outcome": outcome})
 
     def points(self, failure: Failure) -> list[dict]:
         """Input pins of the failing path that may take a cell in front of them,

@@ -6,7 +6,7 @@ from types import SimpleNamespace
 
 import pytest
 
-from isonzo import coordinator
+from isonzo import coordinator, decisions
 from isonzo.changes import ChangeList, insert_cell_line, tcl_list
 from isonzo.config import Budget, Guard
 from isonzo.electrical import Fix
@@ -315,8 +315,11 @@ def test_pin_taken_from_085_to_095_of_its_load_limit_is_undone(tmp_path, purpose
 def test_refusal_is_written_to_the_decisions_log(tmp_path):
     case = guarded(tmp_path, "setup", before=[slew(LOAD, 0.85)], after=[slew(LOAD, 0.95)])
     case.attempt()
-    (line,) = (tmp_path / "round1" / "decisions.log").read_text().splitlines()
+    (line, trial) = (tmp_path / "round1" / "decisions.log").read_text().splitlines()
     assert line.startswith(f"setup {SHARED}") and "undone" in line and "guard" in line and LOAD in line
+    tag, record = decisions.parse(trial)
+    assert tag == "trial" and record["verdict"] == "undone"
+    assert {(item["kind"], item["pin"]) for item in record["refusals"]} == {("guard", LOAD)}
 
 
 def test_sram_read_output_taken_past_the_guard_is_undone(tmp_path):
