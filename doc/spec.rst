@@ -591,6 +591,41 @@ Report
    * - ``runtime_s``
      - wall time of the run
 
+Decisions log
+-------------
+
+Each round writes ``roundN/decisions.log`` in the run folder. Every trial gets one plain line per fix (kind, target,
+note, cells, area, and ``kept`` or ``undone:`` with its first four problems), followed by a line per companion
+hold fix. Beside these, structured lines give the record in full: a tag, one space and a JSON object on the rest of
+the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tag
+     - fields
+   * - ``views``
+     - per view name, its ``mode``, ``corner`` and corner ``role``; the first line of the log
+   * - ``hold-plan``
+     - one planned hold endpoint: ``endpoint``, the fast ``view`` that sees it, ``slack``, ``need``, the failing
+       ``path`` (pins from the launch point to the endpoint), ``passed`` (the pins nearer the endpoint than the
+       chosen one, or every pin where none was chosen, each with its ``stage`` and a ``reason``: ``dont_touch``,
+       or ``setup`` with the slow ``view``, its ``mode``, the setup ``room`` and what the cells ``needs``),
+       ``chosen`` (``pin``, ``stage``, ``master``, ``cells``, or null) and the ``outcome`` (``planned`` or the
+       endpoint's reason)
+   * - ``trial``
+     - one transaction: ``purpose``, ``verdict``, the ``fixes`` and ``companions`` with their targets and
+       endpoints, the hold misses ``opened`` that called for the companions, and the ``refusals`` of an undone
+       trial, each with its ``kind`` (hold, setup, electrical, guard, progress, refused, companion, other),
+       ``view`` and ``pin``
+
+A stage counts the cells between a pin and the endpoint, so the endpoint is stage 0 and the input of the gate
+that drives it is stage 1. A slow-TNS allowance refusal gives one record per slow view with the ``loss`` of that
+view. ``scripts/hold_conflicts.py RUN`` reads the logs and ``report.json`` and tabulates, per mode, the hold
+trials undone for slow-corner setup, the hold pins passed over for setup room, the hold fixes kept upstream of
+them, the electrical fixes kept with companion delay cells, the setup moves undone for opening hold, and the
+``hold_setup_conflict`` endpoints left. It fails on any line that it cannot read.
+
 Reasons
 -------
 
