@@ -3,7 +3,7 @@ import time
 
 import pytest
 
-from isonzo.changes import insert_cell_line, move_loads_line, remove_cell_line, resize_line, swap_pins_line
+from isonzo.changes import insert_cell_line, move_loads_line, remove_cell_line, resize_line, swap_pins_line, tcl_list, tcl_word
 from isonzo.server import CommandError, ServerError, ViewServer, spef_index
 
 pytestmark = pytest.mark.integration
@@ -263,8 +263,6 @@ def test_every_edit_undoes_cleanly(pool, probe):
         assert server.query("isonzo::design_state") == state, line
 
 
-@pytest.mark.xfail(strict=True, reason="findInst is given the timer's name of a load whose instance name has "
-                   "escaped brackets, and returns NULL; listed in the README")
 def test_dont_touch_and_macros_are_refused(pool, probe):
     server = next(iter(pool.servers.values()))
     info = probe.plain_net(server, loads=3)
@@ -273,8 +271,9 @@ def test_dont_touch_and_macros_are_refused(pool, probe):
     nets = probe.signal_nets(server)
     state = server.query("isonzo::design_state")
     before = probe.snapshot(pool, nets)
-    mark = "foreach name {%s} { [[ord::get_db_block] findInst $name] setDoNotTouch %d }"
-    pool.call_all(mark % (" ".join(held), 1))
+    # The names keep the database's escaped brackets, which a bare Tcl list would strip.
+    mark = "foreach name %s { [isonzo::find_inst $name] setDoNotTouch %d }"
+    pool.call_all(mark % (tcl_list(held), 1))
     try:
         # a rebuild that keeps the dont_touch loads where they are goes through, one that moves them is refused
         pool.begin()
@@ -287,7 +286,7 @@ def test_dont_touch_and_macros_are_refused(pool, probe):
             pool.call_all(move_loads_line("isonzo_9_5_net", [sinks[1]]))
         pool.rollback()
     finally:
-        pool.call_all(mark % (" ".join(held), 0))
+        pool.call_all(mark % (tcl_list(held), 0))
     assert server.query("isonzo::design_state") == state
     after = probe.snapshot(pool, nets)
     for view in pool.servers:
@@ -326,3 +325,23 @@ def test_configured_dont_touch_patterns(pool, probe):
             server.call(_trial(probe, server, info, info["sinks"][0]["name"], "isonzo_9_8"))
     finally:
         server.call(f"[[ord::get_db_block] findNet {{{info['name']}}}] setDoNotTouch 0")
+
+
+def test_configured_patterns_take_brackets_as_the_netlist_spells_them(pool, probe):
+    server = next(iter(pool.servers.values()))
+    name = json.loads(server.call(
+        "set found {}\n"
+        "foreach inst [[ord::get_db_block] getInsts] {\n"
+        "    if {[string first {\\[} [$inst getName]] >= 0 && ![$inst isDoNotTouch]} { set found [$inst getName]; break }\n"
+        "}\n"
+        "isonzo::jstr $found"))
+    if not name:
+        pytest.fail("the design has no instance with brackets in its name")
+    spelled = name.replace("\\", "")
+    assert server.call(f"isonzo::mark_dont_touch {{}} {tcl_list([spelled])}") == "1"
+    try:
+        for spelling in (name, spelled):
+            assert server.call(f"[isonzo::find_inst {tcl_word(spelling)}] isDoNotTouch") == "1", spelling
+    finally:
+        server.call(f"[isonzo::find_inst {tcl_word(name)}] setDoNotTouch 0")
+    assert server.call(f"[isonzo::find_inst {tcl_word(name)}] isDoNotTouch") == "0"
