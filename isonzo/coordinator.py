@@ -12,10 +12,12 @@ import subprocess
 import sys
 import time as clock
 from dataclasses import dataclass, field
+from functools import cached_property
 from pathlib import Path
 
 from . import decisions, liberty
 from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_list, tcl_word
+from .config import name_pattern
 from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
 from .estimate import estimate_gap, fit_wire
 from .extract import ExtractionError, extract_config
@@ -377,11 +379,12 @@ class Run:
         remaining = []
         for view, figures in state.items():
             for (kind, pin), record in sorted(figures.electrical_violations().items()):
-                reason, detail = self.reason_for_net(record)
+                reason, detail = self.listed_dont_touch(pin, record["net"]) or self.reason_for_net(record)
                 remaining.append(Violation(view, kind, pin, float(record["value"] or 0.0),
                                            float(record["limit"] or 0.0), reason, detail))
             for pin, slack in sorted(figures.hold_violations().items()):
-                reason, detail = self.reasons.get(("endpoint", pin), ("not_converged", ""))
+                reason, detail = self.listed_dont_touch(pin) or self.reasons.get(("endpoint", pin),
+                                                                                 ("not_converged", ""))
                 if reason == "hold_setup_conflict" and not detail:
                     detail = f"hold slack {slack:.3f} ns"
                 elif not detail:
@@ -408,8 +411,29 @@ class Run:
                 else:
                     ranked = f"the worst {ENDPOINTS_PER_VIEW} endpoints of each slow view"
                     detail = f"not reached: setup repair ranks {ranked}" + (f", and stopped at {limits}" if limits else "")
-                remaining.append(Violation(view, "setup", pin, slack, 0.0, "not_converged", detail))
+                reason, detail = self.listed_dont_touch(pin) or ("not_converged", detail)
+                remaining.append(Violation(view, "setup", pin, slack, 0.0, reason, detail))
         return remaining
+
+    @cached_property
+    def dont_touch_patterns(self):
+        settings = getattr(getattr(self, "config", None), "dont_touch", None)
+        return ([name_pattern(text) for text in getattr(settings, "cells", [])],
+                [name_pattern(text) for text in getattr(settings, "nets", [])])
+
+    def listed_dont_touch(self, pin: str, net: str | None = None) -> tuple[str, str] | None:
+        """The dont_touch reason of a pin whose cell or net the run configuration lists."""
+        cells, nets = self.dont_touch_patterns
+        plain = re.sub(r"\\(.)", r"\1", pin)
+        if "/" in plain:
+            cell = plain.rsplit("/", 1)[0]
+            if any(pattern.match(cell) for pattern in cells):
+                return "dont_touch", f"cell {cell} is dont_touch in the run configuration"
+        if net:
+            plain_net = re.sub(r"\\(.)", r"\1", net)
+            if any(pattern.match(plain_net) for pattern in nets):
+                return "dont_touch", f"net {plain_net} is dont_touch in the run configuration"
+        return None
 
     def reason_for_net(self, record: dict) -> tuple[str, str]:
         if self.is_macro_pin(record):
