@@ -18,6 +18,10 @@ isonzo run CONFIG --out DIR              # repair rounds
 isonzo replay CHANGES --config CONFIG --out DIR
 ```
 
+Two scripts judge a run from outside the tool. `scripts/dont_touch_check.py CONFIG START RESULT` shows that every
+object listed under `[dont_touch]` keeps its master, placement, connections and wires, and `scripts/hold_conflicts.py
+RUN` tabulates the hold and setup conflicts between corners per mode from the run's decisions logs.
+
 `doc/spec.rst` gives the run configuration, the change-list format, the report and the reasons.
 `doc/internals.rst` fixes the module interfaces. `doc/pktbuf.rst` specifies the test block and
 `doc/design_review.rst` keeps the review of the plan.
@@ -87,7 +91,8 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | Room search ignores the measured wire use | the congestion map feeds the global router only; the placer of new cells still counts only channels between macros as crowded |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
-| `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
+| The dont_touch lists name a few cells and nets by generated names | the stock hold repair put delay cells between the flops of four synchronisers of the full start (`hold21922` and three more, with their output nets), and the clock mux's select comes through an input buffer (`net2792`, on the reduced start `net576`); a new start renames them, which validation warns of and `scripts/dont_touch_check.py` fails on |
+| Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | The report's lower bound can exceed a plan's buffer count | the specification's bound ignores what the driver carries itself; with a strong driver a plan may need no buffer under a bound of 2 |
 | Stock repair buffers are kept on rebuilt nets | a rebuild builds on top of them instead of removing them first |
