@@ -154,3 +154,20 @@ def test_compare_sees_a_changed_figure(eco, replayed, tmp_path):
     print(done.stdout[-2000:])
     assert done.returncode == 1
     assert "setup_tns" in done.stdout
+
+
+def test_dont_touch_objects_are_unchanged(block, eco):
+    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "dont_touch_check.py"), str(block["config"]),
+                           str(block["start"]), str(eco / "final.odb")], cwd=ROOT, capture_output=True, text=True,
+                          timeout=600)
+    print(done.stdout[-4000:], done.stderr[-2000:])
+    assert done.returncode == 0
+    assert "dont_touch check passed" in done.stdout
+
+
+def test_hold_conflicts_are_read_from_the_run(eco):
+    done = subprocess.run([sys.executable, str(ROOT / "scripts" / "hold_conflicts.py"), str(eco)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=600)
+    print(done.stdout[-4000:], done.stderr[-2000:])
+    assert done.returncode == 0
+    assert "(structured log)" in done.stdout and "plain log" not in done.stdout
