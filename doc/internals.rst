@@ -15,7 +15,9 @@ Modules
    * - ``isonzo/model.py``
      - shared dataclasses (below); no logic beyond small helpers
    * - ``isonzo/config.py``
-     - ``load_config(path) -> RunConfig``; raises ``InputError``
+     - ``load_config(path) -> RunConfig``; raises ``InputError``. ``name_pattern(glob)`` gives the regular
+       expression of a ``[dont_touch]`` pattern, which validation, the report and ``scripts/dont_touch_check.py``
+       share with ``isonzo::mark_dont_touch``
    * - ``isonzo/liberty.py``
      - a small Liberty reader: cells, pins, limits, first table indices, areas, buffer and inverter functions,
        and ``cell_model(library, master, corner) -> CellModel`` fitted from the delay and slew tables
@@ -60,6 +62,9 @@ Modules
      - rounds, repair order, transactions, acceptance, budget, best-round choice
    * - ``isonzo/report.py``
      - ``report.json`` and ``report.txt``
+   * - ``isonzo/decisions.py``
+     - the structured lines of a round's decisions log (``line``, ``trial_record``, ``problem``) and the reader of a
+       whole log (``read``), which raises ``LogError`` on a line that it does not know
    * - ``isonzo/cli.py``
      - the commands; ``python -m isonzo`` and the ``isonzo`` script call ``cli.main``
 
