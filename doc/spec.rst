@@ -610,7 +610,8 @@ the line.
      - one planned hold endpoint: ``endpoint``, the fast ``view`` that sees it, ``slack``, ``need``, the failing
        ``path`` (pins from the launch point to the endpoint), ``passed`` (the pins nearer the endpoint than the
        chosen one, or every pin where none was chosen, each with its ``stage`` and a ``reason``: ``dont_touch``,
-       or ``setup`` with the slow ``view``, its ``mode``, the setup ``room`` and what the cells ``needs``),
+       ``setup`` with the slow ``view``, its ``mode``, the setup ``room`` and what the cells ``needs``, ``chain``
+       where more than four cells would be needed, or ``no_cell`` where the pin takes none),
        ``chosen`` (``pin``, ``stage``, ``master``, ``cells``, or null) and the ``outcome`` (``planned`` or the
        endpoint's reason)
    * - ``trial``
