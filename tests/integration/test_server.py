@@ -3,7 +3,8 @@ import time
 
 import pytest
 
-from isonzo.changes import insert_cell_line, move_loads_line, remove_cell_line, resize_line, swap_pins_line, tcl_list, tcl_word
+from isonzo.changes import (insert_cell_line, move_loads_line, remove_cell_line, resize_line, swap_pins_line,
+                            tcl_list, tcl_word)
 from isonzo.server import CommandError, ServerError, ViewServer, spef_index
 
 pytestmark = pytest.mark.integration
@@ -332,7 +333,9 @@ def test_configured_patterns_take_brackets_as_the_netlist_spells_them(pool, prob
     name = json.loads(server.call(
         "set found {}\n"
         "foreach inst [[ord::get_db_block] getInsts] {\n"
-        "    if {[string first {\\[} [$inst getName]] >= 0 && ![$inst isDoNotTouch]} { set found [$inst getName]; break }\n"
+        "    if {[string first {\\[} [$inst getName]] < 0 || [$inst isDoNotTouch]} continue\n"
+        "    set found [$inst getName]\n"
+        "    break\n"
         "}\n"
         "isonzo::jstr $found"))
     if not name:
