@@ -63,6 +63,10 @@ def split_view(view):
     return view.split("_", 1)[0] if view else None
 
 
+def stages(count):
+    return "at the endpoint" if count == 0 else f"{count} stage{'s' if count != 1 else ''} up"
+
+
 def path_text(plan):
     if not plan:
         return "path not logged"
@@ -85,7 +89,7 @@ def tally_new(number, entries, views, tally):
             if passed:
                 first = passed[0]
                 tally.add("hold_passed_for_setup", [item["mode"] or mode_of(item["view"]) for item in passed],
-                          f"{where}: endpoint {record['endpoint']}, {first['pin']} ({first['stage']} stages up) "
+                          f"{where}: endpoint {record['endpoint']}, {first['pin']} ({stages(first['stage'])}) "
                           f"passed over at {first['view']} with {first['room']:.3f} ns of setup room against "
                           f"{first['needs']:.3f} ns needed; path {path_text(record)}")
             continue
@@ -117,7 +121,7 @@ def tally_new(number, entries, views, tally):
                     tally.add("hold_upstream", [item["mode"] or mode_of(item["view"]) for item in passed],
                               f"{where}: endpoint {endpoint} took {plan['chosen']['cells']} "
                               f"{plan['chosen']['master']} at {plan['chosen']['pin']}, "
-                              f"{plan['chosen']['stage']} stages up, past {skipped}; path {path_text(plan)}")
+                              f"{stages(plan['chosen']['stage'])}, past {skipped}; path {path_text(plan)}")
         if purpose in ("electrical", "clock") and kept and record["companions"]:
             opened = [item for item in record["opened"] if item["kind"] == "hold"]
             first = record["companions"][0]
