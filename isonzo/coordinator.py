@@ -13,10 +13,12 @@ import sys
 import time as clock
 from contextlib import contextmanager
 from dataclasses import dataclass, field, fields
+from functools import cached_property
 from pathlib import Path
 
-from . import liberty, wiremap
+from . import decisions, liberty, wiremap
 from .changes import ChangeList, ChangeListError, check_start, read_changes, sha256_file, tcl_list, tcl_word
+from .config import name_pattern
 from .electrical import CellLibrary, ElectricalRepair, Fix, sta_name
 from .estimate import estimate_gap, fit_wire
 from .extract import ExtractionError, extract_config
@@ -419,11 +421,12 @@ class Run:
         remaining = []
         for view, figures in state.items():
             for (kind, pin), record in sorted(figures.electrical_violations().items()):
-                reason, detail = self.reason_for_net(record)
+                reason, detail = self.listed_dont_touch(pin, record["net"]) or self.reason_for_net(record)
                 remaining.append(Violation(view, kind, pin, float(record["value"] or 0.0),
                                            float(record["limit"] or 0.0), reason, detail))
             for pin, slack in sorted(figures.hold_violations().items()):
-                reason, detail = self.reasons.get(("endpoint", pin), ("not_converged", ""))
+                reason, detail = self.listed_dont_touch(pin) or self.reasons.get(("endpoint", pin),
+                                                                                 ("not_converged", ""))
                 if reason == "hold_setup_conflict" and not detail:
                     detail = f"hold slack {slack:.3f} ns"
                 elif not detail:
@@ -450,8 +453,29 @@ class Run:
                 else:
                     ranked = f"the worst {ENDPOINTS_PER_VIEW} endpoints of each slow view"
                     detail = f"not reached: setup repair ranks {ranked}" + (f", and stopped at {limits}" if limits else "")
-                remaining.append(Violation(view, "setup", pin, slack, 0.0, "not_converged", detail))
+                reason, detail = self.listed_dont_touch(pin) or ("not_converged", detail)
+                remaining.append(Violation(view, "setup", pin, slack, 0.0, reason, detail))
         return remaining
+
+    @cached_property
+    def dont_touch_patterns(self):
+        settings = getattr(getattr(self, "config", None), "dont_touch", None)
+        return ([name_pattern(text) for text in getattr(settings, "cells", [])],
+                [name_pattern(text) for text in getattr(settings, "nets", [])])
+
+    def listed_dont_touch(self, pin: str, net: str | None = None) -> tuple[str, str] | None:
+        """The dont_touch reason of a pin whose cell or net the run configuration lists."""
+        cells, nets = self.dont_touch_patterns
+        plain = re.sub(r"\\(.)", r"\1", pin)
+        if "/" in plain:
+            cell = plain.rsplit("/", 1)[0]
+            if any(pattern.match(cell) for pattern in cells):
+                return "dont_touch", f"cell {cell} is dont_touch in the run configuration"
+        if net:
+            plain_net = re.sub(r"\\(.)", r"\1", net)
+            if any(pattern.match(plain_net) for pattern in nets):
+                return "dont_touch", f"net {plain_net} is dont_touch in the run configuration"
+        return None
 
     def reason_for_net(self, record: dict) -> tuple[str, str]:
         if self.is_macro_pin(record):
@@ -618,7 +642,8 @@ class RepairRun(Run):
         self.round_limit = self.budget - used_before - (0.0 if last or config.budget.rounds == 1 else self.reserve)
 
         (self.out / f"round{number}").mkdir(parents=True, exist_ok=True)
-        (self.out / f"round{number}" / "decisions.log").write_text("")
+        (self.out / f"round{number}" / "decisions.log").write_text(
+            decisions.line("views", decisions.views_record(getattr(config, "views", []))))
         self.changes.round_begin(number)
         # the lowest hold slack of every endpoint in the guard band before any edit of the round
         self.observe_hold_band()
@@ -732,6 +757,7 @@ class RepairRun(Run):
         companions: list[Fix] = []
         companion_nets: list[str] = []
         companion_before: dict = {}
+        opened: list[str] = []
         # pins near their limits matter only to electrical fixes, and cost time to list
         near = self.near if purpose in ("electrical", "clock") else None
         keys: list[str] = []
@@ -755,6 +781,7 @@ class RepairRun(Run):
                             for pin in sorted(new_hold)]
                 for failure in failures:
                     failure.need = self.context.guard.hold_ns - failure.slack
+                opened = [problem for problem in problems if problem.startswith("hold")]
                 companions, conflicts = self.hold.plan(failures)
                 crowded = ""
                 if companions and not conflicts and sum(fix.area for fix in companions) <= self.room_left() \
@@ -782,7 +809,7 @@ class RepairRun(Run):
                 ok = not problems
         except CommandError as error:
             ok, problems = False, [f"refused: {str(error).splitlines()[0]}"]
-        self.log_decision(fixes, companions, ok, problems)
+        self.log_decision(fixes, companions, ok, problems, purpose, opened)
         if ok:
             pool.commit()
             if purpose in SPENDING:
@@ -849,7 +876,7 @@ class RepairRun(Run):
                 stream.write(f"  state after the undo holds {len(drift)} electrical violations that the state "
                              f"before did not: {'; '.join(drift[:4])}\n")
 
-    def log_decision(self, fixes, companions, ok, problems):
+    def log_decision(self, fixes, companions, ok, problems, purpose=None, opened=()):
         with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
             verdict = "kept" if ok else "undone: " + "; ".join(problems[:4])
             for fix in fixes:
@@ -857,6 +884,13 @@ class RepairRun(Run):
                              f"{fix.area:.1f} um2) {verdict}\n")
             for fix in companions:
                 stream.write(f"  with hold cells for {fix.target} ({fix.added} added)\n")
+            record = decisions.trial_record(purpose or (fixes[0].kind if fixes else ""), fixes, companions, ok,
+                                            problems, list(opened))
+            stream.write(decisions.line("trial", record))
+
+    def write_decision(self, tag, record):
+        with open(self.out / f"round{self.context.round}" / "decisions.log", "a") as stream:
+            stream.write(decisions.line(tag, record))
 
     def undo(self, fixes: list[Fix]):
         pool = self.context.pool
@@ -982,7 +1016,10 @@ class RepairRun(Run):
             spend = self.tns_spend(before, after)
             allowance = self.tns_allowance(len(fixes))
             if spend > allowance + noise:
-                problems.append(f"setup: slow TNS cost {spend:.3f} ns over the allowance of {allowance:.3f} ns")
+                losses = ", ".join(f"{name} {before[name].summary['setup_tns'] - after[name].summary['setup_tns']:.3f}"
+                                   for name in self.slow_view_names())
+                problems.append(f"setup: slow TNS cost {spend:.3f} ns over the allowance of {allowance:.3f} ns "
+                                f"({losses})")
 
         if purpose in ("electrical", "clock") and targets:
             left_before = sum(key in before[name].electrical for name in before for key in targets)

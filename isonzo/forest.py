@@ -2,7 +2,6 @@
 
 from __future__ import annotations
 
-import fnmatch
 import sys
 from collections.abc import Mapping
 from dataclasses import dataclass, field
@@ -10,8 +9,10 @@ from typing import Callable
 
 import numpy as np
 
+from .config import name_pattern
 from .liberty import DELAY_TABLES, REFERENCE_SLEW_NS, Library, LibrarySet, _interpolate
 from .model import TreePlan
+from .spef import unescape
 
 # A cell slower than this many times the smallest buffer, each into its own input, is a delay cell.
 DELAY_RATIO = 2.0
@@ -79,7 +80,9 @@ def _slow_corner(config, libraries: dict):
 
 
 def _matches(name: str, patterns) -> bool:
-    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns or ())
+    # the run configuration's patterns spell names as the netlist does
+    plain = unescape(name)
+    return any(name_pattern(pattern).match(plain) for pattern in patterns or ())
 
 
 class _Functions:

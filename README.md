@@ -19,6 +19,10 @@ isonzo replay CHANGES --config CONFIG --out DIR
 isonzo plan CONFIG [--tree PIN] --out DIR   # plan whole buffer-tree rebuilds, no edit
 ```
 
+Two scripts judge a run from outside the tool. `scripts/dont_touch_check.py CONFIG START RESULT` shows that every
+object listed under `[dont_touch]` keeps its master, placement, connections and wires, and `scripts/hold_conflicts.py
+RUN` tabulates the hold and setup conflicts between corners per mode from the run's decisions logs.
+
 `doc/spec.rst` gives the run configuration, the change-list format, the report and the reasons.
 `doc/internals.rst` fixes the module interfaces. `doc/pktbuf.rst` specifies the test block and
 `doc/design_review.rst` keeps the review of the plan.
@@ -118,7 +122,8 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted, so a gcell over or beside a macro shows more room than the router has; the map has refused nothing on the reduced start (no gcell near the limit) and no full-size run has used it yet |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
-| `test_dont_touch_and_macros_are_refused` fails (listed xfail) | the test looks up an instance with escaped brackets by its timer name |
+| The dont_touch lists name a few cells and nets by generated names | the stock hold repair put delay cells between the flops of four synchronisers of the full start (`hold21922` and three more, with their output nets), and the clock mux's select comes through an input buffer (`net2792`, on the reduced start `net576`); a new start renames them, which validation warns of and `scripts/dont_touch_check.py` fails on |
+| Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | Tree rebuilds not yet run at full size | a rebuild of a buffer tree of at least `min_leaves` leaves removes the stock cells on paths to non-critical leaves before it plans them again, and a net of a smaller tree keeps the buffers on it as loads. Only one-round runs on the reduced start under throwaway constraints have kept rebuilds (five subtrees with a fanout limit of 6, replayed to the same result; `runs/pktbuf-trees.md`). On the full start `isonzo plan` finds 56 trees of 64 leaves or more, two of them with a slew miss, and the whole rebuild of the largest (2,983 leaves) would reroute 398 nets, so only its subtrees fit the round's cap of 200 |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
