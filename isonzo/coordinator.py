@@ -721,7 +721,9 @@ class RepairRun(Run):
         return total
 
     def room_left(self) -> float:
-        return self.round_limit - sum(self.round_used.values())
+        # fixes planned into the batch not yet judged hold their area too, so that a batch cannot overrun it
+        waiting = sum(fix.area for fix, _ in getattr(self, "planned", []))
+        return self.round_limit - sum(self.round_used.values()) - waiting
 
     # transactions
 
@@ -1077,6 +1079,12 @@ class RepairRun(Run):
         return nets
 
     def electrical_step(self):
+        try:
+            self.electrical_passes()
+        finally:
+            self.planned = []
+
+    def electrical_passes(self):
         settled = set()
         self.tree_reroutes = 0
         for _ in range(ELECTRICAL_PASSES):
@@ -1086,6 +1094,7 @@ class RepairRun(Run):
                 return
             trees = TreeStep(self, targets)
             pending: list[tuple[Fix, list]] = []
+            self.planned = pending
             for position, net in enumerate(order):
                 if self.guard_stops(f"round {self.context.round} electrical"):
                     # fixes planned but not yet judged are dropped with the nets not reached
@@ -1101,6 +1110,7 @@ class RepairRun(Run):
                     if len(pending) >= BATCH:
                         self.flush_electrical(pending)
                         pending = []
+                        self.planned = pending
                     continue
                 settled.add(net)
                 records = targets[net]
@@ -1119,6 +1129,7 @@ class RepairRun(Run):
                 if len(pending) >= BATCH:
                     self.flush_electrical(pending)
                     pending = []
+                    self.planned = pending
             self.flush_electrical(pending)
 
     def first_fix(self, net, choices):
@@ -1143,6 +1154,8 @@ class RepairRun(Run):
         return None, []
 
     def flush_electrical(self, pending):
+        # the batch is judged now, so its area is counted as used or released from here on
+        self.planned = []
         if not pending:
             return
         results = self.attempt_many([fix for fix, _ in pending], "electrical")
