@@ -459,6 +459,8 @@ Budgets
 Cell area (fill, tap and decap excluded, antenna diodes included) may grow by ``area_pct`` (3%) over the start.
 Electrical and hold repairs take what they need first, and setup takes the rest less ``reserve_fraction`` (a fifth)
 of the budget, which is kept for the last round's electrical and hold repairs. Removed buffers are credited back.
+A fix is planned only within the area left after the fixes already planned into its batch, so that the fixes of
+one batch cannot overrun the budget together.
 
 Every step budget and the number of rounds is a count, so that the same inputs give the same change list on any
 machine: the round limit, two electrical passes, three hold passes (six with the passes that only wait for a
