@@ -248,7 +248,7 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - moderate
      - Every bound is the timer's limit for the pin (smallest of Liberty, library default and every mode's SDC);
        planner and servers read one table.
-     - TIMER_LIMIT_TEST
+     - ``test_pin_limits.py``
    * - R16
      - A buffer at the mouth of an SRAM channel whose gcells are at 90% against an 85% threshold was refused although
        its segment follows the existing route; a static map lets two edits spend the same last track.
@@ -269,7 +269,7 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - moderate
      - Rounds and step budgets are counts; the wall clock only guards against a runaway run and, when it binds,
        the result is marked not reproducible.
-     - REPRO_RUN
+     - ``tests/unit/test_counts.py``; ``make repro`` (``runs/pktbuf-repro.md``)
    * - C18
      - Run J: the stock flow hands every high-fanout net over as a tree of nets of at most eight loads, so the
        tool never met a net of more than eight sinks and no run rebuilt a tree; the specification kept the stock
@@ -282,14 +282,14 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - serious
      - The decision log records the hold planner's choices and refusals per mode, and
        ``scripts/hold_conflicts.py`` tabulates them.
-     - HOLD_CONFLICT_TEST; the full-size record's hold-conflict table
+     - ``tests/unit/test_hold_decisions.py``, ``tests/unit/test_hold_conflicts.py``; the full-size record's hold-conflict table
    * - C20
      - The block had no dont_touch object, and the only dont_touch test was expected to fail because it looked an
        instance up by its timer name.
      - serious
      - Both run configurations list the synchronisers, reset synchronisers and the egress clock divider and mux
        with their nets; ``scripts/dont_touch_check.py`` compares them between start and result.
-     - DONT_TOUCH_TEST; the full-size record's dont_touch check
+     - ``test_dont_touch_check.py``, ``tests/unit/test_dont_touch_reasons.py``; the full-size record's dont_touch check
    * - C21
      - The placer of new cells counted only channels between macros as crowded, so new wires could go through
        gcells that the routed wires fill.
@@ -302,14 +302,14 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        every sink.
      - serious
      - Count budgets (R18); the margin uses the period of the sink's own clock.
-     - ``tests/unit/test_criticality_clocks.py``; REPRO_RUN
+     - ``tests/unit/test_criticality_clocks.py``, ``test_capture_period.py``; ``make repro``
    * - C23
      - CI passed as long as no figure got worse, so a tool that fixed nothing passed, and the judge targets dropped
        sign-off's exit status, so a crashed group passed. The reduced start has no slew miss and no div setup miss.
      - serious
      - Judge targets fail on a failed or unrun group; CI fails unless the reduced result meets the bars; CI's tool
        run uses test SDCs that tighten slew and the div clock.
-     - CI_TESTS
+     - ``tests/unit/test_signoff_verdict.py``, ``tests/unit/test_check_bars.py``; CI's own run (``runs/pktbuf-reduced-ci.md``)
    * - C24
      - Records that no longer held: a fault listed open that a test covers, a baseline record of an older reduced
        start, a reduced column read as a bar, and no crossing listed for sign-off.
