@@ -253,9 +253,10 @@ Violations from every view are grouped by driver net. Per net:
    other side, the cell shifted by the extra width; failing that, it moves whole, in its new size, to the nearest
    free run of sites within ``search_radius_um`` (the change list's ``isonzo::resize`` then names the new place).
    Only where none of these is free is the driver left as ``no_room``. Setup repair's upsizes follow the same rule.
-3. Where the driver is a macro's output pin, one buffer goes first on the free site nearest the pin and takes
-   every movable load, the smallest of ``[cells] buffers`` that drives the net's load within the bounds, so that
-   the pin drives a stub. A longer net of the pin may be rerouted around the macro, which its load limit cannot
+3. Where the driver is a macro's output pin with a slew or load miss on its net and at most the fanout limit of
+   movable loads, one buffer goes first on the free site nearest the pin within ``search_radius_um`` (by the
+   cell's centre) and takes every movable load. It is the smallest of ``[cells] buffers`` whose load limit and
+   output slew at the net's present load meet the guards at every corner, so that the pin drives a stub. A longer net of the pin may be rerouted around the macro, which its load limit cannot
    take (on CI's reduced run, a buffer beside the far flop left an SRAM read output at 109 fF against 64). The
    alternatives below follow where that buffer is refused.
 

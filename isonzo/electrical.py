@@ -357,7 +357,7 @@ class ElectricalRepair:
                 choices.append(lambda name=name: self.resize_fix(net, driver_instance, master, name, targets,
                                                                  "electrical"))
         movable = [sink for sink in sinks if not sink.dont_touch]
-        if macro_driver and movable and kinds <= {"max_slew", "max_capacitance"}:
+        if macro_driver and 0 < len(movable) <= self.fanout_limit(view) and kinds <= {"max_slew", "max_capacitance"}:
             choices.append(lambda: self.stub_fix(net, view, driver, movable, targets))
         clonable = sizable and self.library.liberty_cell(master) is not None \
             and self.library.liberty_cell(master).unate() is not None and len(movable) >= 2
