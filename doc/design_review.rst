@@ -5,7 +5,8 @@ The plan had three independent reads against the requirements, one on ordinary o
 mode changes, and one on the budgets, which gave the findings R1 to R13. A further reading of the plan against the
 requirements added the cases C1 to C6, and the full-size runs and the tests written since added C7 to C17. The
 additions for release 1.0 (buffer trees, room on the wire use, count budgets) had one more independent read, which
-gave R14 to R18, and a reading of run J's result as a block owner would read it gave C18 to C24. Each row
+gave R14 to R18, and a reading of run J's result as a block owner would read it gave C18 to C24. CI's first run on
+tightened constraints and a reading of the electrical batches added C25 and C26. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -316,3 +317,17 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - moderate
      - Records corrected; every crossing listed and the crossings check run on the full start.
      - ``runs/pktbuf-baseline.md``, ``runs/pktbuf-crossings.md``
+   * - C25
+     - Found by CI's first round on tightened constraints: a buffer placed beside a flop 260 um from the descriptor
+       SRAM's read output left the output on a net that the reroute took round the whole SRAM, 109 fF against its
+       64 fF limit; the estimate had met the guard, and a second round refused the repair for its setup cost.
+     - serious
+     - A macro output pin's net with a slew or load miss and at most the fanout limit of movable loads gets one
+       buffer beside the pin first, so that the pin drives a stub.
+     - ``tests/unit/test_macro_stub_spec.py``, ``test_macro_stub.py``; CI's tool round
+   * - C26
+     - Found in reading the electrical step: each fix of a batch was checked alone against the area left, so a
+       batch of eight could overrun the budget together (a reduced run with a fanout limit of 6 ended at 3.36%).
+     - moderate
+     - The fixes already planned into a batch hold their area until it is judged.
+     - ``tests/unit/test_batch_area_spec.py``
