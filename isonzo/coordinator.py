@@ -272,8 +272,10 @@ class Context:
         folder = run.out / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
         self.usage = folder / f"round{number}.usage.tcl"
-        wire_usage(run.rounds[-1].db, self.usage, RouteSettings.from_config(config), run.openroad,
-                   wires=folder / "wires.json")
+        # isonzo plan works on the start and keeps no rounds
+        rounds = getattr(run, "rounds", None)
+        measured = rounds[-1].db if rounds else run.start_db
+        wire_usage(measured, self.usage, RouteSettings.from_config(config), run.openroad, wires=folder / "wires.json")
         self.wires = wiremap.load(folder / "wires.json", config.route.layer_adjustments, config.room.congestion_limit)
         _say(f"round {number}: wire map with {self.wires.over_limit('H')} horizontal and "
              f"{self.wires.over_limit('V')} vertical gcells above the limit")
