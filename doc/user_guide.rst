@@ -9,9 +9,15 @@ timed at one corner, so our blocks with two modes and two corners have four.
 The tool works in rounds. A round times every view from a fresh extraction, plans fixes, and keeps a fix only when
 all the views accept it. It then places the new cells, reroutes the nets whose pins changed and extracts again.
 Nothing from an earlier round's timing is trusted in the next, because the router also moves nets that nobody
-edited. At the end the tool returns the best round, a change list that replays on a clean copy of the start, and
-a report that gives a reason for every violation it leaves. The rules behind each step are in the *isonzo
-specification*. This guide shows how to run the tool on a block and how to read what it gives back.
+edited. At the start of each round the routed wires are measured on the routing grid, so that a fix is refused
+where its new wires would need tracks that are not there. High-fanout nets reach the tool already buffered by the
+stock flow, so the tool reads them as buffer trees and can rebuild part of a tree where that is cheaper than
+fixing its nets one at a time. At the end the tool returns the best round, a change list that replays on a clean
+copy of the start, and a report that gives a reason for every violation it leaves. The rules behind each step are
+in the *isonzo specification*. This guide shows how to run the tool on a block and how to read what it gives back.
+
+Every example below is real output on the reduced pktbuf start, with absolute paths shortened. Each names the
+commit of the tool that produced it.
 
 What it changes
 ---------------
@@ -21,7 +27,8 @@ Every edit is one line of the change list, and there are five kinds:
 * a buffer, inverter or delay cell placed on free sites near the planned point (fill counts as free), driving some
   of the loads of a net
 * a cell resized to another master of its footprint family
-* a buffer removed, with its loads moved back to its input net
+* a buffer or inverter removed, with its loads moved back to its input net (setup repair removes path buffers, and
+  a tree rebuild removes stock tree cells)
 * load pins moved from one net to another
 * two commutative input pins of a cell swapped
 
@@ -48,7 +55,7 @@ numpy. The tests also need pytest. From a checkout,
 
 installs the ``isonzo`` command. ``python3 -m isonzo`` runs the same code from the checkout without installing,
 and the Makefile uses that form. The examples below use it too, run from the top of the checkout, with ``$OUT`` a
-scratch folder outside it in place of the absolute path that the tool prints.
+scratch folder outside it.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +65,9 @@ scratch folder outside it in place of the absolute path that the tool prints.
    * - ``openroad`` on ``PATH`` (or ``isonzo --openroad EXE COMMAND ...``)
      - the validation session, one view server per view, extraction with OpenRCX, the ECO route and the replay
    * - ``FLOW_HOME``
-     - the ORFS ``flow`` folder. The extraction reads the via resistances from
-       ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef`` in every round, so ``time``, ``run`` and ``replay``
-       fail without it. The pktbuf configurations also take the standard-cell Liberty files from there
+     - the ORFS ``flow`` folder. The default of ``[extraction] tech_lef`` lies under it, so every command,
+       ``validate`` included, stops with an input error when it is unset and the key is not given. The pktbuf
+       configurations also take the standard-cell Liberty files from there
    * - ``PDK_ROOT``
      - the ihp-sg13g2 kit, for the SRAM Liberty files and the OpenRCX rules (the default of ``[extraction] rules``)
    * - ``signoff``, ``klayout``, ``yosys``
@@ -68,7 +75,8 @@ scratch folder outside it in place of the absolute path that the tool prints.
 
 Any ``$NAME`` or ``${NAME}`` in a path of the run configuration is expanded from the environment, and an unset
 variable is an input error. The view servers are single-threaded OpenROAD processes, one per view, and the routing
-session uses ``[route] threads``. On our 15-core machine one round on the reduced pktbuf takes about four minutes.
+session uses ``[route] threads``. One round on the reduced pktbuf took 436 s on our 15-core machine while it was
+shared with other runs (load average 18 to 41), of which the reroute took 321 s.
 
 Preparing the inputs
 --------------------
@@ -87,7 +95,8 @@ Run configuration
 The run configuration is a TOML file. Relative paths are taken from the file's own folder, and an unknown section
 or key is an error, so a misspelt key is caught rather than ignored. The quickest start is a copy of
 ``blocks/pktbuf/eco_reduced.toml`` with the paths changed. Every key, with its default, follows. The defaults are
-those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has none.
+those of ``isonzo/config.py`` at commit 86248ed, and a key marked *required* has none. A count must be a whole
+number of at least 1, a fraction must lie in (0, 1], and a key marked positive must be above zero.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +117,7 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
    * -
      - ``role``
      - required
-     - ``slow`` (setup and electrical) or ``fast`` (hold and electrical); each role needs at least one corner
+     - ``slow`` (setup and electrical) or ``fast`` (hold and electrical). Each role needs at least one corner
    * -
      - ``liberty``
      - required
@@ -116,10 +125,10 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
    * -
      - ``spef``
      - none
-     - the start's SPEF of this corner; the tool extracts the start where it is missing
+     - the start's SPEF of this corner. The tool extracts the start where it is missing
    * -
      - ``capacitance_scale``
-     - 1.0
+     - 1.0 (positive)
      - factor on the extracted capacitance, to match sign-off's RC corner (1.12 slow and 0.88 fast for pktbuf)
    * - ``[[mode]]``
      - ``name``, ``sdc``
@@ -129,14 +138,18 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
      - ``rules``
      - ``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
      - OpenRCX rules
+   * -
+     - ``tech_lef``
+     - ``$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef``
+     - technology LEF from which the via resistance of each cut layer is read
    * - ``[dont_touch]``
      - ``nets``, ``cells``
      - empty
-     - glob patterns on database names, see below
+     - name patterns, see below
    * - ``[macro_pin]``
      - ``pins``
      - empty
-     - ``MASTER/PIN`` glob patterns for macro pins whose Liberty limit no load can meet, see below
+     - ``MASTER/PIN`` patterns for macro pins whose Liberty limit no load can meet, see below
    * - ``[cells]``
      - ``buffers``
      - ``sg13g2_buf_1`` to ``sg13g2_buf_16`` (sizes 1, 2, 4, 8, 16)
@@ -148,7 +161,7 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
    * -
      - ``delays``
      - ``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``
-     - delay cells for hold
+     - delay cells for hold. They are never tree cells
    * -
      - ``fill``
      - ``sg13g2_fill_1``, ``sg13g2_fill_2``
@@ -156,38 +169,38 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
    * -
      - ``dont_use``
      - empty
-     - glob patterns on masters that the tool must not use, besides those with Liberty ``dont_use``
+     - shell-style patterns on masters that the tool must not use, besides those with Liberty ``dont_use``
    * - ``[budget]``
      - ``area_pct``
-     - 3.0
+     - 3.0 (positive)
      - cell area growth allowed over the start, in percent
    * -
      - ``reserve_fraction``
-     - 0.2
+     - 0.2 (fraction)
      - share of the area budget kept for the last round's electrical and hold repairs
    * -
      - ``rounds``
-     - 2
+     - 2 (count)
      - round limit (``--rounds`` overrides it)
    * -
      - ``setup_trials``
-     - 800
-     - setup trials per round (not read at commit 556b041, see Budgets and round limits)
+     - 800 (count)
+     - setup trials per round
    * -
      - ``minutes``
-     - 120
-     - wall-time guard, see Budgets and round limits
+     - 120 (positive)
+     - runaway guard on the run's wall time, see Budgets and round limits
    * - ``[trees]``
      - ``min_leaves``
-     - 64
-     - smallest buffer tree that is rebuilt as a tree (not read at commit 556b041, see Buffer trees)
+     - 64 (count)
+     - smallest buffer tree that is priced for a rebuild
    * -
      - ``reroute_cap``
-     - 200
-     - nets that tree rebuilds may reroute in one round (not read at commit 556b041)
+     - 200 (count)
+     - nets that tree rebuilds may reroute in one round
    * - ``[guard]``
      - ``slew_fraction``, ``capacitance_fraction``
-     - 0.90, 0.90
+     - 0.90, 0.90 (fractions)
      - share of each pin's limit that a fix aims at
    * -
      - ``hold_ns``
@@ -199,31 +212,31 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
      - WNS and TNS changes below this count as no change
    * - ``[room]``
      - ``search_radius_um``
-     - 40
+     - 40 (positive)
      - how far from the planned point a new cell may go (three times this for a delay cell)
    * -
      - ``crowded_channel_um``
      - 60
-     - channels between macros narrower than this count as crowded, and new cells and planned wires keep out
+     - channels between macros narrower than this are obstacles to planned trees, see Room
    * -
      - ``congestion_limit``
-     - 0.90
-     - share of a routing-grid cell's capacity that an edit's new wires may fill (not read at commit 556b041)
+     - 0.90 (fraction)
+     - share of a routing-grid cell's track capacity that an edit's new wires may take it to
    * - ``[route]``
      - ``min_layer``, ``max_layer``
      - ``Metal2``, ``Metal5``
-     - layer range of the ECO route
+     - layer range of the ECO route and of the wire map
    * -
      - ``layer_adjustments``
      - Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15
-     - the flow's global-routing layer adjustments, repeated for the reroute
+     - the flow's global-routing layer adjustments, repeated for the reroute and taken off the wire map's capacity
    * -
      - ``antenna_cell``
      - ``sg13g2_antennanp``
      - diode master for the antenna repair
    * -
      - ``threads``
-     - 12
+     - 12 (count)
      - threads of the routing session
    * -
      - ``macro_closed_layers``
@@ -235,70 +248,100 @@ those of ``isonzo/config.py`` at commit 556b041, and a key marked *required* has
      - width left open at each macro edge that holds a signal pin
    * -
      - ``max_passes``
-     - the router's own limit
-     - detailed-router passes per round (must be 1 or more when given)
+     - the router's own limit (count when given)
+     - detailed-router passes per round. Leave the key out for the router's own limit, since 0 is refused
 
-The specification's example configuration names the same keys. Where the code at commit 556b041 does not yet
-act on a key as the specification says, the sections below say so.
+The rules and the technology LEF are checked for existence only when some corner has no ``spef``. Note that the
+tool extracts again after every round whether or not the start came with SPEF files, so a wrong path under
+``[extraction]`` then passes validation and fails the first round. This follows from the code, and we have not run
+such a case.
 
 dont_touch
 ~~~~~~~~~~
 
 A net or cell is dont_touch when the database marks it, when an SDC sets ``set_dont_touch`` on it, or when a
-pattern under ``[dont_touch]`` matches its name. Typical entries are synchronizer flops and the nets between them,
-reset synchronizers and hand-built clock dividers and muxes. A violation on such an object is not repaired and is
-reported with reason ``dont_touch``.
+pattern under ``[dont_touch]`` matches its name. A violation on such an object is not repaired and is reported
+with reason ``dont_touch``. A buffer tree stops at a dont_touch cell or net, so a rebuild never removes one.
 
-The patterns are Tcl globs (``*``, ``?`` and ``[...]``), matched against the names as the database spells them.
-Bus and array brackets are escaped there (``u_port\[0\].u_core.descriptor_out\[20\]``), and a bracket in a pattern
-opens a character class. Cover brackets with ``*`` instead:
+The patterns are matched against whole names as the netlist and the timer spell them, such as
+``u_port[0].u_fifo.read_gray_meta[1]$_DFF_PN0_``. Only ``*`` and ``?`` are wildcards, and brackets stand for
+themselves. Validation, the view servers, the report and ``scripts/dont_touch_check.py`` all use this one rule
+(``name_pattern`` in ``isonzo/config.py``). Both pktbuf configurations list what a block owner would protect: the
+reset synchronizers, the request and Gray pointer synchronizers with the nets between their flops, and the egress
+clock divider, its phase flop and the clock mux with their nets. On the reduced start they cover 44 cells and 27
+nets.
 
-.. code-block:: toml
-
-   [dont_touch]
-   nets = ["u_port*0*.u_core.descriptor_out*2[01]*"]
-
-``validate`` warns about a pattern that matches nothing:
+Some of these objects have names that the flow generated. The clock mux's select reaches the mux through an input
+buffer, so its net is ``net576`` on the reduced start and ``net2792`` on the full one. A new start renames such
+objects, and ``validate`` then warns of the pattern that matches nothing. At commit 86248ed, with a pattern that
+names no net added to the nets list of a copy of ``eco_reduced.toml``:
 
 .. code-block:: text
 
-   warning: configuration: .../dont_touch.toml: [dont_touch] cells pattern 'u_port[0].u_core.u_desc_sram' matches nothing in the database
+   warning: configuration: .../t10.toml: [dont_touch] nets pattern 'u_port[0].u_core.u_desc_srams' matches nothing in the database
 
-Note that ``validate`` matches against the names with the escapes removed, while the view servers match the
-escaped names. A ``?`` in place of a bracket therefore passes ``validate`` and marks nothing: with
-``nets = ["u_port?0?.u_core.descriptor_out?20?"]`` the reduced pktbuf validates cleanly, yet its
-``A_DOUT[20]`` load miss is still reported as ``not_converged`` and not as ``dont_touch``. Check the reasons in
-the report of a ``time`` run after adding patterns.
+A warning does not stop the run. Check the reasons in the report of a ``time`` run after adding patterns. With
+``u_port[0].u_core.descriptor_out[20]`` added to the nets of ``eco_reduced.toml``, ``time`` at commit 86248ed
+gives the start's load miss on that net in both slow views as:
 
-Macro-pin limits
-~~~~~~~~~~~~~~~~
+.. code-block:: text
+
+     dont_touch (2)
+       view       kind             object                                       value  limit  detail
+       func_slow  max_capacitance  u_port\[0\].u_core.u_desc_sram/A_DOUT[20]  0.07788  0.064  net u_port[0].u_core.descriptor_out[20] is dont_touch in the run configuration
+       div_slow   max_capacitance  u_port\[0\].u_core.u_desc_sram/A_DOUT[20]  0.07788  0.064  net u_port[0].u_core.descriptor_out[20] is dont_touch in the run configuration
+
+After a run, ``scripts/dont_touch_check.py`` shows that every listed object kept its master, placement, connections
+and wires (see Judging a result).
+
+Macro pins
+~~~~~~~~~~
 
 Some macro views give a pin a ``max_capacitance`` below the first load index of its own tables, or a
 ``max_transition`` below the first slew index, so no load can ever meet it. ``validate`` flags every such limit.
 On a standard cell it is an error, since the tool could not meet it on a cell that it sizes. On a macro it is a
-warning, and the pin's violations are reported as ``macro_pin`` and kept out of the repair queue. A violation at a
-macro pin whose limit is sound is repaired on the net side, like any other.
+warning, and the pin's violations are reported as ``macro_pin`` and kept out of the repair queue. The SRAM that
+pktbuf uses has no such pin, so ``validate`` prints no warning on either pktbuf configuration.
 
-``[macro_pin] pins`` takes ``MASTER/PIN`` patterns (``RM_IHPSG13_1P_*/A_DOUT*``). The specification holds a listed
-pin to the limit that the SDC sets for it, and ``validate`` then prints a note in place of the warning. At commit
-556b041 the tool does not do so yet, and every flagged macro pin is reported as ``macro_pin`` whether it is listed
-or not. The SRAM that pktbuf uses has no such pin, so ``validate`` prints no warning on either pktbuf configuration.
+``[macro_pin] pins`` takes ``MASTER/PIN`` patterns (``RM_IHPSG13_1P_*/A_DOUT*``). Unlike ``[dont_touch]``, these
+and ``[cells] dont_use`` are shell-style patterns, in which ``[...]`` is a character class. The specification
+holds a listed pin to the limit that the SDC sets for it, and ``validate`` then prints a note that says so in
+place of the warning. The tool does not do so yet. Every flagged macro pin is reported as ``macro_pin``, listed or
+not.
+
+A violation at a macro pin whose limit is sound is repaired on the net side. For a macro output pin, the first
+fix tried is one buffer on the free site nearest the pin that takes every movable load, so that the pin drives a
+short stub that no reroute can take round the macro. The other fixes of an electrical violation follow only where
+that buffer is refused. In the example run below, the descriptor SRAM's read outputs ``A_DOUT[18]`` and
+``A_DOUT[21]`` kept such a buffer, and ``A_DOUT[20]``, whose stub buffer was refused for its setup cost, got a
+one-buffer tree instead.
 
 Guard bands
 ~~~~~~~~~~~
 
 Fixes are planned against targets inside the limits, so that a fix that passes in the tool also passes sign-off
 after the next extraction. A new tree keeps every sink's slew below ``slew_fraction`` of the pin's own limit and
-every driver's load below ``capacitance_fraction`` of its ``max_capacitance``. Hold is fixed to ``hold_ns``
-above zero, and endpoints below half of it are repair targets. A trial may not take an endpoint that it does not
-target below that half.
+every driver's load below ``capacitance_fraction`` of its ``max_capacitance``. The pin's limit is the timer's,
+the smallest of the Liberty pin limit, the library default and every mode's SDC. On pktbuf the SDC's 1.0 ns binds
+every cell input and the Liberty's 0.595 ns every SRAM input. Hold is fixed to ``hold_ns`` above zero, and
+endpoints below half of it are repair targets. A trial may not take an endpoint that it does not target below that
+half.
 
 On the unedited reduced pktbuf the tool's extraction and timing equal sign-off's to the printed digit, so the bands
 only have to cover the estimates of edited nets against the next extraction. Those estimates missed by up to about
-30 ps of hold at SRAM inputs, so ``eco_reduced.toml`` sets ``hold_ns = 0.04`` and ``eco_full.toml`` sets 0.06 ns.
-Raise ``hold_ns`` if hold misses show up only at the extraction after a round. The last round widens the slew and
-capacitance bands by the gap that the round before showed between its estimates and its extraction, down to no
-less than 0.6.
+30 ps of hold at SRAM inputs, so both pktbuf configurations set ``hold_ns = 0.04``. Raise ``hold_ns`` if hold misses
+show up only at the extraction after a round. The last round widens the slew and capacitance bands by the gap that
+the round before showed between its estimates and its extraction, down to no less than 0.6.
+
+Critical sinks
+~~~~~~~~~~~~~~
+
+Criticality belongs to a sink, not to a net. A sink is critical when its worst setup or recovery slack over the
+slow views lies below a margin of the delay that a rebuilt tree would add there plus 5% of its clock period. The
+period is that of the clock that captures the sink's worst path in each mode, and the shortest over the modes, so on
+the full pktbuf a sink captured by the 6.4 ns clock is judged against 6.4 ns and not against the fastest clock's
+5.4 ns. A rebuild or a bounded-load tree takes only the non-critical sinks. Critical sinks stay on the driver's net
+beside the tree's single input, or get delay-driven buffering.
 
 Budgets and round limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,36 +351,63 @@ Electrical and hold repairs take what they need first, setup takes the rest less
 budget, and removed buffers are credited back. When a fix does not fit, its violation is reported as
 ``area_budget``.
 
-``rounds`` limits the rounds. The run stops earlier when no view has a fixable electrical or hold violation and
-the last round gained less than 1% of the start's slow-view TNS. With two rounds or more, the last round repairs
-only electrical and hold violations. The first round usually does most of the work, and the second clears what
-showed up only at the first round's extraction.
+Every step budget is a count, so that the same inputs give the same change list on any machine. The counts are the
+round limit, two electrical passes, three hold passes (six with the passes that only wait for a changed net),
+``setup_trials`` setup trials a round, batches of eight fixes and the rebuilds' ``reroute_cap``. ``rounds`` limits
+the rounds. The run stops earlier when no view has a fixable electrical or hold violation and the last round gained
+less than 1% of the start's slow-view TNS, and a third round starts only when fixable electrical or hold misses are
+left. With two rounds or more, the last round repairs only electrical and hold violations. The first round usually
+does most of the work, and the second clears what showed up only at the first round's extraction.
 
-The specification makes every step budget a count, so that the same inputs give the same change list on any
-machine, with ``minutes`` as a guard against a runaway run only. The code at commit 556b041 is not there yet:
-
-* setup repair stops after 800 trials, a constant in the code, and ``setup_trials`` has no effect
-* setup repair also stops after 1,200 s in a round
-* ``minutes`` sets a planning deadline for each round (half of the time left in round 1), and a round is not
-  started when the round before took longer than the time left
-
-On a loaded machine the time limits bind first and the result depends on the load. Runs I and J of the full pktbuf
-reached the 800 trials in 869 and 901 s on an idle machine.
+``minutes`` guards against a runaway run and decides nothing else. When the run's wall time passes it, the step
+under way stops where it stands, no further round starts, and the report marks the result as not reproducible and
+names the step. A result with ``reproducible: false`` depends on the machine's load and should not be taken as a
+release result. ``make repro`` checks the counts by running the tool twice side by side and comparing the change
+lists byte for byte.
 
 Buffer trees
 ~~~~~~~~~~~~
 
-The stock flow hands over its high-fanout nets already buffered, so no single net has hundreds of sinks. The
-specification therefore reads buffer trees: from a root driver down through buffers and inverters (by Liberty
-function) to the leaves. A tree with at least ``min_leaves`` leaves and a slew, capacitance or fanout violation
-on one of its nets is a rebuild candidate. The planner walks up from the violating net and rebuilds the smallest
-subtree whose rebuild meets the bounds and reroutes fewer nets than the local fixes would, with cells as the second measure and a tie
-going to the local fixes. Whole-tree rebuilds happen in round 1 only, and the rebuilds of one round reroute at most
-``reroute_cap`` nets in all. The cap of 200 comes from the reroute rate of run J on the full pktbuf (0.73 s a net),
-which keeps round 1's reroute near ten minutes.
+The stock flow hands over its high-fanout nets already buffered, with at most eight loads on a net, so no single
+net has hundreds of sinks. The tool therefore reads buffer trees, from a root driver down through tree cells to the
+leaves. A tree cell is a single-input buffer or inverter, by its Liberty function and never by its name, that
+drives no clock net and is neither dont_touch, nor a delay cell, nor one of the tool's own cells (``isonzo_*``),
+nor a cell whose output net is dont_touch. Every other load is a leaf.
 
-The ``[trees]`` keys are accepted at commit 556b041 but nothing reads them yet, since the tree rebuild is being
-added. Until then every violating net is repaired on its own, and stock buffers on a rebuilt net stay as loads.
+A tree with at least ``min_leaves`` leaves and a slew, capacitance or fanout violation on one of its nets is a
+rebuild candidate. For each violating net the planner walks up one tree level at a time and takes the smallest
+subtree whose rebuild meets the bounds and is cheaper than the local fixes of the violating nets in it. A rebuild
+removes the tree cells that lead only to non-critical leaves and plans those leaves again as a bounded-load tree,
+each leaf with its polarity. The price is the number of rerouted nets first and the net number of cells second, and
+a tie goes to the local fixes. Whole-tree rebuilds happen in round 1 only, and the rebuilds of one round reroute at
+most ``reroute_cap`` nets in all. The cap of 200 comes from the reroute rate of run J on the full pktbuf (0.73 s a
+net), which keeps round 1's reroute near ten minutes. A tree with fewer leaves is repaired net by net, and the
+stock buffers on a repaired net stay as loads.
+
+``isonzo plan`` shows what a whole rebuild of each tree would cost before a run decides (see plan below).
+
+Room
+~~~~
+
+New cells go on free sites within ``search_radius_um`` of the planned point, never on or under a macro, its halo
+or a placement blockage. Sites are not enough, since the new wires also need tracks. At the start of each round the
+routed wires are measured on the global-routing grid (cells of 15 pitches of the lowest routing layer on a side),
+and each cell's use of every layer from ``min_layer`` to ``max_layer`` is set against its capacity less the layer's
+``layer_adjustments`` share. An edit is judged by the change that it makes. The wires of every net that it
+destroys are taken off the map and its planned wires are added, and the edit is refused only where a grid cell on
+its new wires then lies above ``congestion_limit`` of the capacity of the layers that they need and lay lower
+before or rose. The planner then tries once more with that grid cell treated as an obstacle. The map is updated as
+edits are kept, so that two edits cannot spend the same spare track.
+
+Channels between macros narrower than ``crowded_channel_um`` are obstacles to the planned trees, except where a
+load lies inside the channel. A new cell may still take a site in a channel where none lies nearer outside it,
+since the map judges its wires. A violation that no edit can fix is reported as ``crowded_channel`` where the wires
+were refused and as ``no_room`` where no free site was found. The run log gives the map's state at the start of
+each round. On the reduced start no grid cell lies above the limit:
+
+.. code-block:: text
+
+   isonzo: round 1: wire map with 0 horizontal and 0 vertical gcells above the limit
 
 Running the tool
 ----------------
@@ -361,12 +431,12 @@ validate
 ~~~~~~~~
 
 ``validate`` runs the input checks alone in one OpenROAD session and takes a few seconds. On the reduced pktbuf
-at commit 556b041:
+at commit 86248ed:
 
 .. code-block:: text
 
    $ python3 -m isonzo validate blocks/pktbuf/eco_reduced.toml
-   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.4 s, session 1.3 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 2.0 s)
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.3 s, session 1.2 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 1.8 s)
 
 Each finding is one line to standard error, ``SEVERITY: CHECK: message``, and the message names the file and the
 object. ``--json FILE`` also writes the findings as JSON, and ``--workdir DIR`` keeps the session's files and log.
@@ -382,8 +452,8 @@ is the quickest way to see what a run will face, and to check dont_touch pattern
 .. code-block:: text
 
    $ python3 -m isonzo time blocks/pktbuf/eco_reduced.toml --out $OUT/time
-   isonzo validate: 0 errors, 0 warnings and notes (...)
-   isonzo: timed 4 views in 4 s; report in $OUT/time/report.txt
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 1.3 s, session 5.1 s, checks 0.0 s, spef 0.0 s, netlist 1.3 s; total 7.8 s)
+   isonzo: timed 4 views in 14 s; report in $OUT/time/report.txt
 
 Its report has the ``before`` column only. Every violation in it carries ``not_converged`` with the detail that a
 run gives to a miss found at its last extraction, which here just means "not repaired yet". Slow-view setup
@@ -393,23 +463,27 @@ run
 ~~~
 
 ``run`` validates, times the start, runs the rounds and writes every output. ``--rounds N`` overrides
-``[budget] rounds``, and CI runs one round on the reduced block:
+``[budget] rounds``, and CI runs one round:
 
 .. code-block:: text
 
    $ python3 -m isonzo run blocks/pktbuf/eco_reduced.toml --out $OUT/run --rounds 1
-   isonzo validate: 0 errors, 0 warnings and notes (...)
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.3 s, session 1.3 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 1.9 s)
    isonzo: start: func_slow slew 0 cap 2 fanout 0 hold 1 setup -0.157/-1.80; func_fast slew 0 cap 0 fanout 0 hold 6 setup 0.000/0.00; ...
+   isonzo: round 1: wire map with 0 horizontal and 0 vertical gcells above the limit
+   isonzo: round 1: wire fit {'slow': {'nets': 351, 'length_um': 13723.3, 'c_per_um': 0.00018520460779516526, 'r_per_um': 3.16235336143288}, ...}
    isonzo: round 1: setup repair passed over 694 moves whose endpoints already met setup
    isonzo: round 1: 84 fixes kept, 134 change-list lines, func_slow slew 0 cap 0 fanout 0 hold 0 setup -0.020/-0.02; ...
-   isonzo: round 1: routed in 137 s with 0 markers, extracted in 4 s
-   isonzo: round 1: after extraction func_slow slew 0 cap 0 fanout 0 hold 0 setup -0.012/-0.02; ...; cell area 105356.8 um2
+   isonzo: round 1: routed in 321 s with 0 markers, extracted in 4 s
+   isonzo: round 1: after extraction func_slow slew 0 cap 0 fanout 0 hold 0 setup 0.000/0.00; ...; cell area 105356.8 um2
    isonzo: returning round 1
-   isonzo: done in 236 s: 2 violations left; report in $OUT/run/report.txt
+   isonzo: done in 436 s: 0 violations left; report in $OUT/run/report.txt
 
-This run, at commit 556b041 on a machine shared with other runs, is the example of the sections that follow. The
-line after the trials gives the round's own estimate, and the line after the extraction the figures that count.
-Where the two differ, the estimates of edited nets were off, which is what the guard bands are for.
+This run, at commit 86248ed on a machine shared with other runs, is the example of the sections that follow. The
+wire fit is the resistance and capacitance per micron that the round's estimates use, fitted to the extraction.
+The line after the trials gives the round's own estimate, and the line after the extraction the figures that count.
+Where the two differ, the estimates of edited nets were off, which is what the guard bands are for. Here the
+extraction came out better than the estimate, with no setup endpoint left below zero.
 
 .. list-table::
    :header-rows: 1
@@ -427,18 +501,32 @@ Where the two differ, the estimates of edited nets were off, which is what the g
    * - ``start.odb``
      - the copy of the start that the run worked on
    * - ``roundN/``
-     - per round: ``decisions.log`` (every trial, kept or undone, with the refusal), the round's change-list lines,
-       the routing script and log, the SPEF and the view servers' files
+     - per round: ``decisions.log``, the round's change-list lines, the wire measurement, the routing script and
+       log, the SPEF and the view servers' files
    * - ``validate/``
      - the validation session's files and log
 
-``decisions.log`` is where to look when a fix was expected and not kept. Each line gives the repair kind, the
-object, the edit and its outcome:
+``decisions.log`` is where to look when a fix was expected and not kept. Each trial gets one plain line per fix
+with the repair kind, the target, the edit, its cells and area, and ``kept`` or ``undone:`` with the first four
+refusals. In the example, the stub buffers of the SRAM read outputs were refused twice for their setup cost on
+the div mode before the third try kept them:
 
 .. code-block:: text
 
+   electrical u_port\[0\].u_core.descriptor_out\[18\] sg13g2_buf_1 beside u_port\[0\].u_core.u_desc_sram/A_DOUT[18] (1 added, 0 resized, 7.3 um2) undone: setup: div_slow WNS 0.000 to -0.035; setup: slow TNS cost 0.071 ns over the allowance of 0.054 ns (func_slow 0.035, div_slow 0.035)
+   ...
+   electrical u_port\[0\].u_core.descriptor_out\[18\] sg13g2_buf_1 beside u_port\[0\].u_core.u_desc_sram/A_DOUT[18] (1 added, 0 resized, 7.3 um2) kept
    hold u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[0] sg13g2_dlygate4sd1_1 (1 added, 0 resized, 14.5 um2) kept
-   setup net3318 rebuffer3319 (sg13g2_buf_8) removed (0 added, 0 resized, -23.6 um2) undone: setup: func_slow WNS -0.146 to -0.328; ...
+   setup net3318 rebuffer3319 (sg13g2_buf_8) removed (0 added, 0 resized, -23.6 um2) undone: setup: func_slow WNS -0.146 to -0.328; setup: func_slow TNS -1.324 to -6.012; progress: func_slow TNS -1.3236 to -6.0122
+
+Beside the plain lines, structured lines hold the full record as a tag and a JSON object: ``views`` first, then a
+``hold-plan`` line for each planned hold endpoint and a ``trial`` line for each transaction. The specification's
+decisions-log section gives their fields. ``scripts/hold_conflicts.py`` reads them (see Judging a result). Buffer
+trees add a plain line per candidate tree that says which alternative is tried first:
+
+.. code-block:: text
+
+   tree egress_rst_n (143 leaves, 22 stock cells): local fixes first for 3 violating nets; rebuild under net2801 as the fallback
 
 plan
 ~~~~
@@ -447,11 +535,27 @@ plan
 whole buffer tree without any edit. ``PIN`` names the tree's root driver (``inst/pin``) or input port. Without
 ``--tree`` every tree of at least ``min_leaves`` leaves is planned. ``plan.json`` and ``plan.txt`` hold one entry
 per tree: the root driver and net, the leaves, stock cells and depth as read from the database, the slow-corner
-worst slew and load against their limits, the nets with a violation in any view, and the plan (cells, depth, lower
-bound, worst estimated slew in ns, rerouted nets) or the planner's reason for giving up. It is the way to see what a
-rebuild would cost before a run decides.
+worst slew and load against their limits, the nets with a violation in any view, and the plan (cells, lower bound,
+depth, worst estimated slew in ns, rerouted nets, stock cells removed and kept) or the planner's reason for giving
+up. The command crashed at commit 86248ed (``AttributeError: 'Run' object has no attribute 'rounds'``). With the
+fix of commit dbe3df6 it gives on the reduced start, among its 20 trees:
 
-The ``plan`` command is not part of commit 556b041. Its example will be filled from the release run.
+.. code-block:: text
+
+   $ python3 -m isonzo plan blocks/pktbuf/eco_reduced.toml --out $OUT/plan
+   ...
+   isonzo: planned 20 trees in 75 s; $OUT/plan/plan.txt
+
+   root                                                                               leaves  stock  depth      worst slew      worst load  violating nets  plan
+   u_core_reset.rst_n$_DFF_PN0_/Q (core_rst_n)                                           273     45      7  0.395/1.000 ns  0.063/0.300 pF               0  37 cells (bound 34), depth 3, slew 0.542 ns, 42 rerouted, 38 removed, 7 kept
+   u_egress_reset.rst_n$_DFF_PN0_/Q (egress_rst_n)                                       143     22      4  0.565/1.000 ns  0.090/0.300 pF               0  23 cells (bound 19), depth 4, slew 0.470 ns, 24 rerouted, 22 removed, 0 kept
+   ...
+   _6011_/Y (_2275_)                                                                      65     12      3  0.331/1.000 ns  0.051/0.300 pF               0  error: not_converged: every leaf under _2275_ is critical, dont_touch or a port
+
+No tree of this start carries a violation on the block's own constraints. The whole rebuild of the core reset tree
+would keep 7 of its 45 stock cells for critical leaves and reroute 42 nets, well inside the cap of 200. A tree
+whose leaves are all critical has nothing to rebuild. The run log names ``round 1`` for the wire map, although the
+plan edits nothing.
 
 replay
 ~~~~~~
@@ -463,7 +567,19 @@ Reading the report
 
 ``report.txt`` gives the same figures as ``report.json``, as tables. The figures in it are the tool's own, from
 its last extraction. They are good for following a run, but the bars are judged by other tools in a fresh process
-(see Judging a result).
+(see Judging a result). The report begins with the configuration, the start's SHA-256, the run time and whether
+the result is reproducible:
+
+.. code-block:: text
+
+   configuration  .../blocks/pktbuf/eco_reduced.toml
+   start SHA-256  e68fb66805afd9331ac4bb4d6e54e7e990a19ef23d445c21f1fbac59b4d97b46
+   run time (s)   436
+   reproducible   yes
+
+``reproducible`` is ``no`` only when the runaway guard stopped a step, and the line then names the step (such as
+``round 2 setup``, or ``round 3`` for a round that it kept from starting). In ``report.json`` the same is given by
+``reproducible`` (true or false) and ``guard`` (null or the step).
 
 Views
 ~~~~~
@@ -474,61 +590,98 @@ endpoints in violation, and WNS and TNS are in ns. Two of the four views of the 
 .. code-block:: text
 
      func_slow
-       figure           before   after
-       max_slew              0       0
-       max_capacitance       2       0
-       max_fanout            0       0
-       hold_wns (ns)    -0.072   0.000
-       hold_tns (ns)    -0.072   0.000
-       hold_count            1       0
-       setup_wns (ns)   -0.157  -0.012
-       setup_tns (ns)   -1.801  -0.024
-       setup_count          24       2
+       figure           before  after
+       max_slew              0      0
+       max_capacitance       2      0
+       max_fanout            0      0
+       hold_wns (ns)    -0.072  0.000
+       hold_tns (ns)    -0.072  0.000
+       hold_count            1      0
+       setup_wns (ns)   -0.157  0.000
+       setup_tns (ns)   -1.801  0.000
+       setup_count          24      0
 
      func_fast
        figure           before  after
-       max_capacitance       0      0
+       ...
        hold_wns (ns)    -0.079  0.000
        hold_tns (ns)    -0.224  0.000
        hold_count            6      0
-       ...
 
 The two load misses were read outputs of the descriptor SRAM (78 and 72 fF against 64 fF), and the hold misses were
-six SRAM address and data inputs, one of which also missed at the slow corner. Setup TNS at func_slow fell from
--1.801 to -0.024 ns. The div views had no setup miss to start with, since the egress runs at 12.8 ns in that mode on
-the reduced block.
+six SRAM address and data inputs, one of which also missed at the slow corner. The div views had no setup miss to
+start with, since the egress runs at 12.8 ns in that mode on the reduced block.
 
 The tables that follow give the cells added, resized and removed per repair kind, the area used per kind against
 the budget and the reserve, and one row per round with its edits, router markers and the seconds of each step. In
 the example, 23 cells were added, 27 resized and 5 removed, and the area grew 0.32% (335.7 um2, of which 16.3 um2
-are antenna diodes of the reroute). Setup repair took 81 s and the reroute 137 s of the 230 s round.
+are antenna diodes of the reroute). Setup repair took 94 s and the reroute 321 s of the 431 s round.
 
-Rebuilt trees
-~~~~~~~~~~~~~
+Rebuilt trees and buffer trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every net that the electrical repair rebuilt gets a row with its sinks, the buffers planned, the lower bound and
-the depth. The lower bound is
-:math:`\max(\lceil C_{load} / C_{bound} \rceil, \lceil (n - F) / (F - 1) \rceil)` for *n* sinks and fanout limit
-*F*, and a count well above it points at a plan worth a look. In the example three SRAM read outputs each got
-one buffer in front of one of their loads:
+Two tables cover the trees. *Rebuilt trees* has a row for every net on which the electrical repair planned a
+bounded-load or delay-driven tree, with its sinks, the buffers planned, the lower bound and the depth. The lower
+bound is :math:`\max(0, \lceil (C_{load} - C_{root}) / C_{bound} \rceil, \lceil (n - F) / (F - 1) \rceil)` for
+*n* sinks, fanout limit *F*, the root's own load limit :math:`C_{root}` and the largest buffer's
+:math:`C_{bound}`, so a net of eight light sinks has a bound of 0. A count well above the bound points at a plan
+worth a look. In the example run one read output of the SRAM is listed:
 
 .. code-block:: text
 
    net                                      sinks  buffers  lower bound  depth
-   u_port\[0\].u_core.descriptor_out\[20\]      1        1            1      1
-   u_port\[0\].u_core.descriptor_out\[18\]      1        1            1      1
-   u_port\[0\].u_core.descriptor_out\[21\]      1        1            1      1
+   u_port\[0\].u_core.descriptor_out\[20\]      1        1            0      1
 
-The specification adds, per touched buffer tree, the root, the leaves, stock cells and depth before, the cells and
-depth after, the rerouted nets, whether the rebuild or the local fixes were kept, and the round. These come with
-the buffer-tree rebuild, and the example will be filled from the release run.
+The stub buffers of ``A_DOUT[18]`` and ``A_DOUT[21]`` are not listed, although each is one buffer in front of
+one sink as well.
+
+*Buffer trees* has a row for every fix that touched a tree of at least ``min_leaves`` leaves: the root driver and
+net, the round, the leaves, stock cells and depth before, the cells and depth after, the rerouted nets, the lower
+bound and whether the rebuild or a local fix was kept. The example run has none, since no tree of the reduced start
+misses on the block's constraints. CI's configuration (``tests/cases/ci/eco_reduced.toml``), whose slew limit of
+0.38 ns puts misses on the leaf nets of several trees, gives one at commit 86248ed:
+
+.. code-block:: text
+
+   $ python3 -m isonzo run tests/cases/ci/eco_reduced.toml --out $OUT/ci-run --rounds 1
+   ...
+   isonzo: done in 495 s: 52 violations left; report in $OUT/ci-run/report.txt
+
+   root                                                                               round  leaves  stock cells  depth before  cells after  depth after  rerouted nets  lower bound     kept
+   u_egress_reset.rst_n$_DFF_PN0_/Q (egress_rst_n)                                        1     143           22             4           23            -              2            0    local
+   u_egress_reset.rst_n$_DFF_PN0_/Q (egress_rst_n)                                        1     143           22             4           22            -              2            0    local
+   ...
+   isonzo_1_6/X (isonzo_net_1_6)                                                          1      66           10             4           10            3             10            8  rebuild
+   u_core_reset.rst_n$_DFF_PN0_/Q (core_rst_n)                                            1     273           45             7           45            -              2            0    local
+   ...
+   u_ingress\[0\].u_port.state\[1\]$_DFF_PN0_/Q (u_ingress\[0\].u_port.state\[1\])        1      79           12             4           14            3             15           11  rebuild
+
+Of 18 rows, two are rebuilds. The whole tree of ``u_ingress[0].u_port.state[1]`` was rebuilt in round 1, with its
+12 stock cells replaced by 14 at depth 3 against a bound of 11, for 15 rerouted nets. The other rebuild replanned
+the subtree under ``net2865`` (9 stock cells out, 9 in). Its row names ``isonzo_1_6/X`` as the root, because an
+earlier fix in the same round had put the tool's own buffer ``isonzo_1_6`` on the tree's root net ``_3755_``, and
+the tool's cells end the walk. A tree gets one row per local fix, so the egress and core reset trees, each with
+three violating leaf nets, appear three times, each time fixed by a resize or one buffer for two rerouted nets.
+The depth after is not computed for a local fix. The decisions log gives the choice for each tree:
+
+.. code-block:: text
+
+   tree _3755_ (66 leaves, 10 stock cells): local fixes first for 2 violating nets; rebuild under net2865 as the fallback
+   electrical net2865 rebuild under net2865: 9 tree cells out, 9 in (9 added, 0 resized, -7.3 um2) kept
+   tree u_ingress\[0\].u_port.state\[1\] (79 leaves, 12 stock cells): local fixes first for 1 violating nets; rebuild under u_ingress\[0\].u_port.state\[1\] as the fallback
+   electrical u_ingress\[0\].u_port.state\[1\] rebuild under u_ingress\[0\].u_port.state\[1\]: 12 tree cells out, 14 in (14 added, 0 resized, 10.9 um2) kept
+
+Both rebuilds were the fallback, tried after the local resize of the violating net was refused. Of the 52
+violations that the round left, 50 are slew misses under the 0.38 ns limit that appeared only at its extraction,
+which one round cannot repair, and two are setup endpoints.
 
 Remaining violations and their reasons
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every violation left is listed once per view with its kind, object, value, limit, reason and a detail. Slow-view
 setup endpoints below zero are listed as well, since the setup bar is on TNS and leaves some endpoints negative.
-Each carries exactly one reason:
+Each carries exactly one reason. The examples are from runs at commit 86248ed with one key of ``eco_reduced.toml``
+changed as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -536,35 +689,32 @@ Each carries exactly one reason:
 
    * - reason
      - meaning
-     - example on the reduced pktbuf (commit 556b041)
+     - example on the reduced pktbuf
    * - ``not_converged``
-     - a fix exists but was not found or not kept within the rounds; the detail gives the last refusal, or says that
-       the miss appeared only at the extraction after the last round
-     - ``func_slow setup u_port[0].u_egress.crc[22]$_DFFE_PN0P_/D -0.012``: "setup repair planned moves on its
-       worst path in round 1; no further move passed acceptance"
+     - a fix exists but was not found or not kept within the rounds, or the runaway guard stopped the step. The
+       detail gives the last refusal, says that the guard stopped the step first, or says that the miss appeared
+       only at the extraction after the last round
+     - with ``search_radius_um = 0.5``, ``func_slow setup u_port[0].u_egress.crc[9]$_DFFE_PN0P_/D -0.05581``:
+       "setup repair planned moves on its worst path in round 1; no further move passed acceptance"
    * - ``dont_touch``
      - the net or cell is dont_touch, or every fix needs a dont_touch object edited
-     - with the nets pattern above, ``time`` gives ``func_slow max_capacitance
-       u_port\[0\].u_core.u_desc_sram/A_DOUT[20] 0.07788 0.064``: "net
-       u_port\[0\].u_core.descriptor_out\[20\] is dont_touch"
+     - see dont_touch above
    * - ``area_budget``
      - the area budget is spent
-     - with ``area_pct = 0.01`` (a 10.5 um2 budget), ``run`` gives ``func_fast hold
-       u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[1] -0.02685 0``: "needs 14.5 um2"
+     - with ``area_pct = 0.01`` (a 10.5 um2 budget), ``func_fast hold
+       u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[1] -0.02686 0``: "needs 14.5 um2"
    * - ``no_room``
      - no free site within the search radius (three times it for a delay cell)
-     - with ``search_radius_um = 0.5``, ``run`` gives ``func_fast hold
-       u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[1] -0.02698 0``: "no free site near (301.5, 438.6) for
-       sg13g2_dlygate4sd1_1"
+     - with ``search_radius_um = 0.5``, ``func_fast hold u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[1]
+       -0.02698 0``: "no free site near (301.5, 438.6) for sg13g2_dlygate4sd1_1"
+   * - ``crowded_channel``
+     - free sites exist, but the new wires would take a routing-grid cell above ``congestion_limit``
+     - none seen
    * - ``macro_pin``
      - a macro pin's Liberty limit lies below its own table, so no load meets it
      - none, the pktbuf SRAM has no such pin
    * - ``clock_net``
      - a clock net on which a larger driver and load splitting were tried and refused
-     - none seen
-   * - ``crowded_channel``
-     - the only free sites near the planned point lie in a channel between macros narrower than
-       ``crowded_channel_um``
      - none seen
    * - ``hold_setup_conflict``
      - no pin on the failing hold path has setup room for the delay it needs; the detail gives both figures
@@ -574,9 +724,9 @@ Each carries exactly one reason:
      - none seen
 
 Two things are worth knowing when reading the list. A ``not_converged`` hold or load miss "shown at the extraction
-after the last round, whose estimates met it" is one that the round's estimates had met and the reroute did not, and
-another round usually clears it. A setup endpoint "not reached" was below the 100 worst endpoints of its view that
-setup repair ranks, or the repair stopped at its limit first, and the detail says which.
+after the last round, whose estimates met it" is one that the round's estimates had met and the reroute did not,
+and another round usually clears it. A setup endpoint "not reached" was below the 100 worst endpoints of its view
+that setup repair ranks, or the repair stopped at ``setup_trials`` first, and the detail says which.
 
 Replaying the change list
 -------------------------
@@ -589,9 +739,8 @@ start database and brackets each round's edits:
    # Change list generated by isonzo. Source isonzo/tcl/eco.tcl first; replay with 'isonzo replay'.
    isonzo::start e68fb66805afd9331ac4bb4d6e54e7e990a19ef23d445c21f1fbac59b4d97b46
    isonzo::round_begin 1
-   isonzo::remove_fill 207.36 154.98 209.28 158.76
-   isonzo::insert_cell isonzo_1_1 sg13g2_buf_1 {u_port\[0\].u_core.descriptor_out\[20\]} isonzo_net_1_1 207.36 154.98 MX {{u_port\[0\].u_core.descriptor\[20\]$_DFF_P_/D}}
-   isonzo::insert_cell isonzo_1_4 sg13g2_dlygate4sd1_1 net2917 isonzo_net_1_4 300 423.36 R0 {{u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[0]}}
+   isonzo::remove_fill 356.16 154.98 358.08 158.76
+   isonzo::insert_cell isonzo_1_2 sg13g2_buf_1 {u_port\[0\].u_core.descriptor_out\[18\]} isonzo_net_1_2 356.16 154.98 MX {{u_port\[0\].u_core.descriptor\[18\]$_DFF_P_/D}}
    ...
 
 Every name and coordinate is explicit, and new cells are named ``isonzo_R_K`` and new nets ``isonzo_net_R_K``
@@ -600,11 +749,10 @@ extraction at each ``round_end`` as the run did. It refuses a start whose SHA-25
 
 .. code-block:: text
 
-   $ python3 -m isonzo replay $OUT/run/changes.tcl --config blocks/pktbuf/eco_reduced.toml \
-       --out $OUT/replay
-   isonzo validate: 0 errors, 0 warnings and notes (...)
-   isonzo: replay round 1: routed in 300 s with 0 markers, extracted in 2 s
-   isonzo: replayed 1 rounds in 309 s
+   $ python3 -m isonzo replay $OUT/run/changes.tcl --config blocks/pktbuf/eco_reduced.toml --out $OUT/replay
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.4 s, session 1.3 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 2.0 s)
+   isonzo: replay round 1: routed in 121 s with 0 markers, extracted in 1 s
+   isonzo: replayed 1 rounds in 127 s
 
 The replay writes the same outputs as a run, with a report that has the ``after`` column only. To check that run
 and replay agree, compare the two folders in fresh OpenROAD sessions:
@@ -615,15 +763,15 @@ and replay agree, compare the two folders in fresh OpenROAD sessions:
    run and replay agree
 
 The comparison covers instances with their masters and placement, nets with their pins, router markers and the
-figures of every view (slacks to 1 ps), and it lists what differs otherwise. The replay above ran on a busier
-machine and routed the same edits in 300 s where the run took 137 s, with the same result. ``make replay-check``
-does both steps on a block's start.
+figures of every view (slacks to 1 ps), and it lists what differs otherwise. The replay above, at commit 86248ed,
+routed the same edits in 121 s where the run took 321 s, since the route time follows the machine's load.
+``make replay-check`` does both steps on a block's start.
 
 Judging a result
 ----------------
 
-The report is the tool's own view. A result is judged by other tools in a fresh process, on the flow's final
-report and GDS of the result, against the bars of the specification:
+The report is the tool's own view. A result is judged by other tools in a fresh process against the bars of the
+specification:
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +780,8 @@ report and GDS of the result, against the bars of the specification:
      - measured by
    * - zero max-slew, max-capacitance, max-fanout and hold violations in every view, except listed cases shown to
        be unfixable
-     - sign-off's timing group (electrical and slack checks)
+     - sign-off's timing group (electrical and slack checks), and the worst-pin counts of
+       ``scripts/view_figures.py``
    * - slow-corner setup TNS at most half the start's in each mode, WNS no worse
      - ``scripts/view_figures.py``, a fresh OpenROAD session per view on sign-off's extracted SPEF
    * - cell area growth at most 3%
@@ -643,6 +792,15 @@ report and GDS of the result, against the bars of the specification:
      - sign-off's equiv against the start netlist, and frozen with logic, pins and outline kept
    * - run time under 60 minutes
      - the report's run time
+
+Sign-off exits 1 on any failed check, which a start has by design, so each group is judged from its
+``report.json`` by ``scripts/signoff_verdict.py``. A group that did not run, crashed or left a named check out
+fails. A start may fail only in the slack and electrical items that the tool repairs, and a result only in setup
+items. ``scripts/check_bars.py START/views.json RESULT/views.json --signoff RESULT/timing/report.json`` then judges
+the timing bars. It requires zero slew, load and hold misses in every view by the worst-pin counts, sign-off's
+slew, capacitance, fanout and hold items passed in every view, slow-corner TNS at most half the start's in each
+mode that has any, and no mode's slow-corner WNS worse than the start's by more than 1 ps. The worst-pin counts
+are needed because OpenSTA's violator count takes a load within 1 fF of its limit as met.
 
 The Makefile holds these steps for a block under ``blocks/BLOCK/`` with its sign-off configuration under
 ``signoff/``. ``CONFIG`` picks ``reduced`` or ``full`` (the default), ``ECO`` names the run's folder under
@@ -657,68 +815,116 @@ The Makefile holds these steps for a block under ``blocks/BLOCK/`` with its sign
      - the block through the stock flow to routing, fill and extraction, into ``start/``; redone only when the
        flow's inputs change
    * - ``make judge``
-     - sign-off's timing, layout, structure and drc groups on the start, each in its own folder, and the per-view
-       figures
+     - sign-off's timing, layout, structure and drc groups on the start, each in its own folder and judged by
+       ``signoff_verdict.py``, and the per-view figures
    * - ``make rerun``, ``make judge-rerun``
      - the start's detailed route again with another seed, and its drc, for the DRC noise
    * - ``make eco``
      - the tool on the start
    * - ``make judge-eco``
      - the result through the flow's final report and GDS, then every group of ``judge`` and equiv and frozen
-   * - ``make judge-start-timing``, ``make judge-eco-timing``
-     - sign-off's timing group and the per-view figures alone, on the start or the result
+   * - ``make judge-timing``, ``make judge-start-timing``, ``make judge-eco-timing``
+     - sign-off's timing group, its verdict and the per-view figures alone, on ``LAYOUT`` into ``JUDGE`` with role
+       ``JUDGE_ROLE``, or on the start or the result
+   * - ``make bars``
+     - ``check_bars.py`` on the per-view figures of the start and the result and the result's timing report
    * - ``make replay-check``
      - the change list replayed on a clean copy of the start and compared with the run
+   * - ``make repro``
+     - two runs side by side, each with its own hash seed, and their change lists compared byte for byte
    * - ``make results``
-     - all of the above in order, with the placement pictures
+     - ``baseline``, ``judge``, ``rerun``, ``judge-rerun``, ``eco``, ``judge-eco``, ``bars`` and ``replay-check``
+       in order, with the placement pictures
    * - ``make test``
-     - CI: unit tests, the reduced block through the flow, one round of the tool, replay check, sign-off's timing
-       on start and result, integration tests and planted faults
+     - CI: unit tests, the reduced block through the flow, one round of the tool on CI's configuration, replay
+       check, sign-off's timing on start and result, integration tests, planted faults and ``make bars``
 
-``scripts/compare_views.py START.json RESULT.json`` sets the per-view figures of the start and the result side by
-side and fails when any count, WNS or TNS got worse. ``python3 -m isonzo.compare drc START.lyrdb RESULT.lyrdb``
-matches the DRC markers of two results by rule and place. ``scripts/view_figures.py`` carries the pktbuf SRAM's
-Liberty files, SDC and modes as its defaults, so another block needs its own corner list there.
+``python3 -m isonzo.compare drc START.lyrdb RESULT.lyrdb`` matches the DRC markers of two results by rule and place.
+``scripts/view_figures.py`` carries the pktbuf SRAM's Liberty files, SDC and modes as its defaults, so another block
+needs its own corner list there.
 
-A result passes when sign-off's electrical and hold checks pass in every mode and corner, the TNS cut holds in
-each slow view with WNS no worse, the area is within budget, the drc shows no new marker, and the layout, equiv,
-frozen and structure groups pass. Sign-off's slack check still fails on the setup endpoints that are left, which
-is expected.
-
-For the example run we pointed the steps of ``make judge-start-timing`` and ``make judge-eco-timing`` at our own
-folders:
+For the example run we pointed ``make judge-timing`` at our own folders, once on the start and once on the
+result, at commit 86248ed:
 
 .. code-block:: text
 
    $ make judge-timing CONFIG=reduced JUDGE=$OUT/judge-start
-   $ make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run
+   $ make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
 
-On the start, sign-off's electrical check fails on the two SRAM outputs (77.88 and 71.86 fF against 64 fF) and
-its slack check on setup and hold. On the result it reads:
-
-.. code-block:: text
-
-   PASS  electrical   19 of 19 items passed, 40 s
-   PASS  parasitics   3 of 3 items passed, 40 s
-   PASS  corners      12 of 12 items passed, 41 s
-   FAIL  slack        41 of 42 items passed, 41 s
-           fail setup/func/slow_1p08V_125C: -0.012003 ns (at least 0), u_port[0].u_fifo.read_bin[1]$_DFFE_PN0P_/Q to u_port[0].u_egress.crc[22]$_DFFE_PN0P_/D; 2 of 895 endpoints miss, by 0.02391 ns in all
-
-Hold passes at the slow, typical and fast corners of both modes, which includes sign-off's typical corner that the
-tool does not time. ``scripts/compare_views.py`` on the two ``views.json`` files then gives, among its rows:
+On the start, sign-off's electrical check fails on the two SRAM outputs (77.88 and 71.86 fF against 64 fF) and its
+slack check on setup and hold, which the start's role allows:
 
 .. code-block:: text
 
-   | func_fast | hold_count | 6 | 0 |
-   | func_fast | hold_wns | -0.0786 | 0.02 |
-   | func_slow | max_capacitance | 2 | 0 |
-   | func_slow | setup_wns | -0.1571 | -0.012 |
-   | func_slow | setup_tns | -1.8006 | -0.0239 |
-   PASS: 0 figures worse than the start
+   PASS .../judge-start/timing/report.json as a start: corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
 
-The sign-off figures equal the tool's own to the printed digit. func TNS fell by 98.7% with WNS better, and the
-area grew 0.32%, so the result meets the bars that these checks cover. The drc, layout, equiv, frozen and
-structure groups were not run on this example.
+On the result every check of the timing group passes:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 12 s
+   PASS  electrical   19 of 19 items passed, 12 s
+   PASS  corners      12 of 12 items passed, 12 s
+   PASS  slack        42 of 42 items passed, 12 s
+   PASS  clocks       22 of 22 items passed, 30 s
+   PASS  constrained  19 of 19 items passed, 30 s
+   PASS  exceptions   3 of 3 items passed, 30 s
+   PASS  sdc          24 of 24 items passed, 30 s
+   figures: period_ns=6.4 setup_slack_ns=0.005095 hold_slack_ns=0.019995 timed_endpoints=2950 exceptions=6 excepted_endpoints=708 max_delays_ns=11.8
+
+Hold and electrical pass at the slow, typical and fast corners of both modes, which includes sign-off's typical
+corner that the tool does not time. The bars, among the rows of ``check_bars.py``:
+
+.. code-block:: text
+
+   $ python3 scripts/check_bars.py $OUT/judge-start/views.json $OUT/judge-run/views.json \
+       --signoff $OUT/judge-run/timing/report.json
+   | view | figure | start | result |
+   |---|---|---|---|
+   | div_slow | setup_wns | 0.3944 | 0.1899 |
+   | div_slow | max_capacitance | 2.0 | 0.0 |
+   | func_fast | hold_count | 6.0 | 0.0 |
+   | func_slow | setup_wns | -0.1571 | 0.0051 |
+   | func_slow | setup_tns | -1.8006 | 0.0 |
+   PASS: 0 bars missed or not judged
+
+The sign-off figures agree with the tool's own. func TNS went from -1.80 ns to zero, div WNS shrank but stayed
+positive, which the bar allows, and the area grew 0.32%, so the result meets the timing bars. The drc, layout,
+equiv, frozen and structure groups were not run on this example.
+
+Two scripts check what the bars do not cover. ``scripts/dont_touch_check.py CONFIG START RESULT`` compares every
+object that ``[dont_touch]`` lists between the two databases and fails on any change or on a pattern that matches
+nothing:
+
+.. code-block:: text
+
+   $ python3 scripts/dont_touch_check.py blocks/pktbuf/eco_reduced.toml build/pktbuf/reduced/start/6_final.odb $OUT/run/final.odb
+   kind   pattern                                          objects changed
+   cells  u_*_reset.stage$_DFF_PN0_                              6       0
+   ...
+   nets   net576                                                 1       0
+   dont_touch check passed: 44 cells and 27 nets listed, 0 differences or empty patterns (...)
+
+``scripts/hold_conflicts.py RUN`` reads the decisions logs and the report and tabulates per mode the conflicts
+between the fast corner's hold and the slow corner's setup. It fails on a line that it cannot read:
+
+.. code-block:: text
+
+   $ python3 scripts/hold_conflicts.py $OUT/run
+   Hold conflicts between corners in $OUT/run
+   rounds: 1 (structured log)
+
+   kind                                                         div        func
+   hold trials undone for slow-corner setup                       0           0
+   hold pins passed over for slow-corner setup room               0           0
+   hold fixes kept upstream of a pin without setup room           0           0
+   electrical fixes kept with companion delay cells               0           0
+   setup moves undone for opening hold                            0           0
+   hold_setup_conflict left in the report                         0           0
+
+On the reduced start every hold fix went in at its endpoint. On the full start three fixes went upstream of SRAM
+address pins that had no setup room for the cells (``runs/pktbuf-dont-touch.md``). Logs written before the
+structured lines give only part of the table, and the script says which rows it cannot tell.
 
 Known limits
 ------------
@@ -726,23 +932,26 @@ Known limits
 The README's known-issues list is the full and current one. The limits that a block owner meets most are these:
 
 * The estimate of a net that loses a far load can be tens of picoseconds off at the remaining load, so a hold miss
-  may show up only after the reroute. In the full-size runs I and J a second round cleared such misses.
+  may show up only after the reroute. A run that stops after one round can keep misses that its extraction showed,
+  since only a later round repairs them. CI's one round on its tightened constraints leaves such slew misses.
 * Sign-off counts load violations with OpenSTA's violator list, which takes a pin less than 1 fF over its limit as
   met. The tool and ``scripts/view_figures.py`` read the worst-pin report instead.
 * Sign-off's typical corner is not one of the tool's views, so no margin is kept for it.
-* A run that stops after one round can keep misses that its extraction showed, since only a later round repairs
-  them.
-* Setup gains depend on the machine's load, because setup repair also stops on time.
-* The room search ignores the measured wire use, ``[macro_pin]`` pins are not held to an SDC limit, and the
-  criticality margin uses the fastest clock's period.
-* The buffer-tree rebuild, the ``plan`` command and the ``[trees]`` keys are not in the tool yet.
+* The change list no longer follows the machine's load, but the run time does. On a loaded machine a full-size
+  run can pass the hour, and past ``minutes`` the guard stops it and marks it as not reproducible.
+* Tree rebuilds have been kept only in one-round runs on the reduced start. A rebuild's price leaves out the hold
+  cells that its trial takes, and no full-size run has rebuilt a tree yet.
+* The wire map counts wire centre lines only, not vias, pin access or the layers closed over macros, so a grid cell
+  near a macro shows more room than the router has. It has refused nothing on the reduced start.
+* ``[macro_pin]`` pins are not held to an SDC limit, and the per-sink clock periods have not yet been used in a
+  full-size run.
 
 Troubleshooting
 ---------------
 
 Input errors are printed one per line, ``error: CHECK: message``, and the run exits with status 2 before any edit.
-The messages below are real output on broken copies of ``eco_reduced.toml`` at commit 556b041, or the message text
-from ``isonzo/config.py``, ``isonzo/validate.py`` and ``isonzo/cli.py`` with its fields in capitals.
+The messages below are real output at commit 86248ed on broken copies of ``eco_reduced.toml``, except the SPEF and
+Liberty-limit lines, which are the message text of ``isonzo/validate.py`` with its fields in capitals.
 
 .. list-table::
    :header-rows: 1
@@ -750,43 +959,49 @@ from ``isonzo/config.py``, ``isonzo/validate.py`` and ``isonzo/cli.py`` with its
 
    * - message
      - what to do
-   * - ``PATH: [guard] unknown key 'hold'``
-     - fix the spelling; every section and key is listed under Run configuration
-   * - ``PATH: [SECTION] missing key 'KEY'``, ``PATH: missing section [design]``, ``PATH: no [[corner]] given``
-     - add the key or section; ``[[corner]]`` and ``[[mode]]`` are arrays of tables, written with double brackets
-   * - ``PATH: no corner has role 'fast'``
+   * - ``configuration: PATH: [guard] unknown key 'hold'``
+     - fix the spelling. Every section and key is listed under Run configuration
+   * - ``configuration: PATH: [design] missing key 'top'``, ``PATH: missing section [design]``, ``PATH: no
+       [[corner]] given``
+     - add the key or section. ``[[corner]]`` and ``[[mode]]`` are arrays of tables, written with double brackets
+   * - ``configuration: PATH: no corner has role 'fast'``
      - give one corner ``role = "fast"`` and one ``role = "slow"``
-   * - ``PATH: [SECTION] KEY: must be a whole number of at least 1`` (and the other kind messages)
-     - a count must be an integer of 1 or more, a fraction lie in (0, 1], a limit be above zero; note that
+   * - ``configuration: PATH: [budget] rounds: must be a whole number of at least 1``
+     - a count must be an integer of 1 or more, a fraction lie in (0, 1], a positive key be above zero. Note that
        ``max_passes = 0`` is refused, so leave the key out for the router's own limit
-   * - ``PATH: [corner 1] liberty: environment variable $PDK_ROOT is not set (in '...')``
+   * - ``configuration: PATH: [corner 1] liberty: environment variable $PDK_ROOT is not set (in '...')``
      - set ``PDK_ROOT`` and ``FLOW_HOME`` as under Installing
-   * - ``PATH: design.netlist names .../6_final.vv, which does not exist``
-     - fix the path; relative paths are taken from the configuration's folder
-   * - ``files: FILE: file is empty (corner fast liberty)``, ``not a regular file``, ``file not readable``
-     - point the key at the real file
-   * - ``files: FILE: OpenROAD cannot read this Liberty file (corner fast): [ERROR STA-0164] ... syntax error``
-     - the file is not Liberty or is damaged; every check that needs its cells (coverage, cell lists) fails after it
-   * - ``liberty_coverage: master sg13g2_a21o_1 (43 instances, e.g. _4505_) has no Liberty cell in corner fast (...)``
+   * - ``configuration: PATH: [extraction] tech_lef: environment variable $FLOW_HOME is not set (in
+       '$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef')``
+     - set ``FLOW_HOME``, or give ``tech_lef`` a path. This comes even when every other path is absolute
+   * - ``configuration: PATH: design.netlist names .../6_final.vv, which does not exist``
+     - fix the path. Relative paths are taken from the configuration's folder
+   * - ``files: FILE: file is empty (corner fast liberty)``, then ``files: FILE: OpenROAD cannot read this Liberty
+       file (corner fast): [ERROR STA-0164] ... syntax error``
+     - point the key at the real file. Every check that needs the corner's cells fails after it, so one empty file
+       gives a long list of ``[cells]`` and ``liberty_coverage`` errors
+   * - ``liberty_coverage: master sg13g2_a21o_1 (43 instances, e.g. _4505_) has no Liberty cell in corner fast
+       (...)``
      - add the Liberty file that holds the master to that corner's list
    * - ``configuration: PATH: [cells] buffers names sg13g2_buf_32, which no Liberty file of corner slow has``
      - name only masters of the kit in ``[cells]``, and only one-input buffers, inverters and delay cells
    * - ``configuration: PATH: [route] max_layer Metal7 is not a routing layer of the technology``
      - use the technology's layer names (``Metal1`` to ``Metal5``, ``TopMetal1``, ``TopMetal2``)
-   * - ``configuration: PATH: design.top is TOP but the database block is BLOCK``
+   * - ``configuration: PATH: design.top is pktbuf_top but the database block is pktbuf``, with ``netlist: FILE: no
+       module pktbuf_top``
      - set ``top`` to the database's block name
-   * - ``sdc: FILE:3: port 'in_vld' not found. (STA-0366, in 'set_false_path -from [get_ports in_vld]', mode func)``
-     - an SDC command matches nothing; fix the name, since a constraint that silently drops would change the timing
-   * - ``spef_names: FILE: routed net _0001_ has no *D_NET (corner slow)``, ``*D_NET NET names a net that the
-       database lacks``
-     - the SPEF was extracted from another database; extract it again or leave ``spef`` out
-   * - ``netlist: FILE: instance place2264 is sg13g2_buf_2 in the netlist and sg13g2_buf_4 in the database``
-     - the netlist was not written from this database; write it again with ``write_verilog``
+   * - ``sdc: FILE:2: port 'in_vld' not found. (STA-0366, in 'set_false_path -from [get_ports in_vld]', mode
+       func)``
+     - an SDC command matches nothing. Fix the name, since a constraint that silently drops would change the timing
+   * - ``spef_names: FILE: routed net NET has no *D_NET``, ``FILE: *D_NET NET names a net that the database lacks``
+     - the SPEF was extracted from another database. Extract it again or leave ``spef`` out
+   * - ``netlist: FILE: instance place2210 is sg13g2_buf_4 in the netlist and sg13g2_buf_2 in the database``
+     - the netlist was not written from this database. Write it again with ``write_verilog``
    * - ``netlist: FILE: unexpected character '*'``
-     - the netlist is not structural (here the synthesis netlist, with attributes); use the flow's ``6_final.v``
+     - the netlist is not structural (here the synthesis netlist, with attributes). Use the flow's ``6_final.v``
    * - ``liberty_limits: FILE: MASTER/PIN: max_capacitance ... lies below the first load index ... of its own tables
        (corner C); no load can meet it on a cell the tool may use or size``
-     - a standard cell that the design or a cell list uses has a broken limit; use a corrected Liberty file, or take
+     - a standard cell that the design or a cell list uses has a broken limit. Use a corrected Liberty file, or take
        the master out of the cell lists when the design does not use it
    * - ``files: DB (design.db) lies inside the output folder OUT; choose another folder so that no input is
        written``
@@ -795,18 +1010,22 @@ from ``isonzo/config.py``, ``isonzo/validate.py`` and ``isonzo/cli.py`` with its
      - give at least one round
    * - ``files: CHANGES: change list not found``, ``CHANGES was made on another start database: it names SHA, and
        DB is SHA``
-     - replay with the change list's own start; the SHA-256 is on its second line
+     - replay with the change list's own start. Its SHA-256 is on the second line
+   * - ``_4828_/A drives the root net of no buffer tree`` (``plan --tree`` at commit dbe3df6)
+     - ``--tree`` takes the root driver pin (``inst/pin``, here ``_4828_/Y``) or input port of a tree. Each row of
+       ``plan.txt`` names it before the root net
 
-Some failures are not input errors and exit with status 1:
+A ``validate`` warning does not stop the run. Some failures are not input errors and exit with status 1:
 
 * ``session: DB: the SDC, SPEF, netlist and coverage checks did not run: /nonexistent/openroad: OpenROAD
   executable not found on PATH``. Put ``openroad`` on ``PATH`` or pass ``--openroad``. A session that crashes or
   times out gives the same line with the last lines of its log, which ``--workdir`` keeps.
 * ``round N failed: ...``. A routing, extraction or view-server step failed. The run returns the best round so
-  far, and ``roundN/`` holds the logs.
+  far, and ``roundN/`` holds the logs. A wrong ``[extraction]`` path with SPEF files given for every corner shows
+  up here.
 * A round left with router markers is kept, and the next round's reroute works on them. The returned round is a
   clean one where any exists. If the returned round still has markers, the run exits with 1, and the route log
   in ``roundN/`` names them.
-* ``isonzo: tool error: ExtractionError: no technology LEF for the via resistances (None)``, after a clean
-  ``validate``. ``FLOW_HOME`` is not set, and no path of the configuration needed it. Set it as under Installing.
+* ``runaway guard: the run passed M minutes in STEP, which stops there; the result is not reproducible``. The run
+  finishes with what it has, and the report says so. Rerun on a quieter machine, or raise ``minutes``.
 * ``isonzo: tool error: ...`` with a traceback. Anything else is a tool error, and the traceback is worth keeping.
