@@ -307,7 +307,7 @@ inverter, by function, never by name), that drives no clock net and is none of t
 * dont_touch (in the database, an SDC or the run configuration)
 * a delay cell: a master listed under ``[cells] delays``, or one whose slow-corner delay at the reference input
   slew into its own input capacitance is more than twice that of the smallest buffer of ``[cells] buffers``
-* a cell that the tool inserted in an earlier round (named ``isonzo_*``)
+* a cell that the tool inserted (named ``isonzo_*``), in an earlier round or earlier in the same one
 * a cell whose output net is dont_touch
 
 A tree grows from a *root net*, driven by anything but a tree cell (a port, a flop, a gate, a macro), down through

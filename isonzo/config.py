@@ -286,9 +286,9 @@ def named_files(config: RunConfig) -> list[tuple[str, Path]]:
         if corner.spef is not None:
             files.append((f"corner {corner.name} spef", corner.spef))
     files += [(f"mode {mode.name} sdc", mode.sdc) for mode in config.modes]
-    if any(corner.spef is None for corner in config.corners):
-        files.append(("extraction.rules", config.extraction.rules))
-        files.append(("extraction.tech_lef", config.extraction.tech_lef))
+    # every round extracts again, whether or not the start's SPEF is given
+    files.append(("extraction.rules", config.extraction.rules))
+    files.append(("extraction.tech_lef", config.extraction.tech_lef))
     return files
 
 
