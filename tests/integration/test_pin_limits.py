@@ -2,10 +2,13 @@
 
 import json
 import re
+from pathlib import Path
 
 import pytest
 
 from isonzo.changes import tcl_word
+from isonzo.config import load_config
+from isonzo.extract import extract_config
 from isonzo.server import TCL, ViewPool, view_servers
 
 pytestmark = pytest.mark.integration
@@ -17,6 +20,7 @@ SRAM_LIMIT = 0.5952
 TOLERANCE = 1e-4
 SRAM_INPUT = re.compile(r"/A_(ADDR|DIN)\[\d+\]$")
 NETS_TO_READ = 4
+BLOCK_CONFIG = Path(__file__).resolve().parents[2] / "blocks" / "pktbuf" / "eco_reduced.toml"
 
 # nets that reach an address or data input of a macro, and nets whose loads are standard-cell inputs only
 NETS = r"""
@@ -48,8 +52,19 @@ isonzo::jobject sram [isonzo::jlist [lmap n $sram { isonzo::jstr $n }]] \
 
 
 @pytest.fixture(scope="module")
-def slow_views(design, tmp_path_factory):
-    servers = [server for server in view_servers(design.config, tmp_path_factory.mktemp("limits"), spef=design.spef)
+def block_design(tmp_path_factory):
+    # the block's own constraints, whatever configuration the other tests run on (CI's tightens the slew limit)
+    config = load_config(BLOCK_CONFIG)
+    if not config.design.db.exists():
+        pytest.fail(f"{BLOCK_CONFIG} names {config.design.db}, which does not exist; build the reduced start first")
+    spef, _seconds = extract_config(config, config.design.db, tmp_path_factory.mktemp("limits-spef"))
+    return config, spef
+
+
+@pytest.fixture(scope="module")
+def slow_views(block_design, tmp_path_factory):
+    config, spef = block_design
+    servers = [server for server in view_servers(config, tmp_path_factory.mktemp("limits"), spef=spef)
                if server.corner.role == "slow"]
     assert servers, "the run configuration has no slow corner"
     pool = ViewPool(servers)
