@@ -10,7 +10,7 @@ RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
 FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/area_*.mk),$(wildcard blocks/$(BLOCK)/flow/*)) blocks/$(BLOCK)/flow/area_$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter reduced,$(CONFIG)),_reduced,).toml
 
-.PHONY: test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
+.PHONY: judge-layout judge-structure test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
   placement-png judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
 
 # CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
@@ -96,6 +96,8 @@ JUDGE ?= $(RUN)/judge-start
 JUDGE_ROLE ?= start
 START_JUDGE ?= $(if $(filter command line,$(origin JUDGE)),$(JUDGE),$(RUN)/judge-start)
 ECO_JUDGE ?= $(RUN)/judge-$(ECO)
+# cores of each sign-off group when judge-eco runs five side by side
+JUDGE_CORES ?= $(shell echo $$(( $(CORES) / 3 > 1 ? $(CORES) / 3 : 1 )))
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -j $(CORES)
 TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 LAYOUT_CHECKS := placement,macros,grid,routing,antenna
@@ -113,16 +115,16 @@ define signoff_verdict
 	  --exit "$$(cat $(JUDGE)/$(1).status)"
 endef
 
-judge:
-	$(call signoff_run,timing,timing)
-	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
-	$(call signoff_verdict,timing,$(TIMING_CHECKS))
+# Each group in its own folder, so that `make -j4 judge` runs them side by side
+judge: judge-timing judge-layout judge-structure judge-drc
+
+judge-layout:
 	$(call signoff_run,layout,layout)
 	$(call signoff_verdict,layout,$(LAYOUT_CHECKS))
+
+judge-structure:
 	$(call signoff_run,structure,structure)
 	$(call signoff_verdict,structure,structure)
-	$(call signoff_run,drc,drc)
-	$(call signoff_verdict,drc,drc)
 
 # Sign-off's timing group alone, on the start and on the tool's result
 judge-start-timing:
@@ -141,8 +143,8 @@ judge-logic:
 
 # The tool's result through the flow's final report and GDS, then every group against the start netlist
 judge-eco: eco-layout
-	$(MAKE) judge judge-logic LAYOUT=$(RESULTS:/base=/$(ECO))/6_final SYNTH=$(RUN)/start/6_final.v \
-	  JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result
+	$(MAKE) -j5 judge judge-logic LAYOUT=$(RESULTS:/base=/$(ECO))/6_final SYNTH=$(RUN)/start/6_final.v \
+	  JUDGE=$(ECO_JUDGE) JUDGE_ROLE=result CORES=$(JUDGE_CORES)
 
 judge-drc:
 	$(call signoff_run,drc,drc)
@@ -179,7 +181,7 @@ placement-png:
 
 results:
 	$(MAKE) baseline
-	$(MAKE) judge
+	$(MAKE) -j4 judge CORES=$(JUDGE_CORES)
 	$(MAKE) rerun
 	$(MAKE) judge-rerun
 	$(MAKE) eco
