@@ -449,8 +449,9 @@ passes sign-off:
 
 On the unedited reduced pktbuf start the tool's extraction and timing equal sign-off's to the printed digit in every
 view, once both read the same Liberty (the flow platform's copies), so the bands only cover the estimates of
-edited nets against the next extraction. Those estimates missed the extraction by up to about 30 ps of hold at the
-SRAM inputs, so the pktbuf run configurations set the hold band to 0.04 ns. The slew and capacitance bands stay at
+edited nets against the next extraction. Those estimates missed the extraction by up to 45 ps of hold at the
+SRAM inputs (a delay cell planned to +40 ps came out at -5 ps in CI's round), so the pktbuf run configurations set
+the hold band to 0.06 ns. The slew and capacitance bands stay at
 the plan's 0.90 until a full-size round measures their spread. The last round widens the slew and capacitance
 bands by the gap between the previous round's estimates and its extraction.
 

@@ -39,6 +39,10 @@ def line(tag: str, record: dict) -> str:
     return f"{tag} {json.dumps(record, separators=(', ', ': '))}\n"
 
 
+# the buffer-tree step's lines (treefix.py)
+_TREE = re.compile(r"tree (?P<root>\S+) \((?P<leaves>\d+) leaves, (?P<stock>\d+) stock cells\): (?P<text>.*)$")
+
+
 def views_record(views) -> dict:
     def name(item):
         return getattr(item, "name", None)
@@ -79,7 +83,7 @@ def trial_record(purpose: str, fixes, companions, ok: bool, problems: list[str],
 
 def parse(text: str) -> tuple[str, dict]:
     """One line of a decisions log as (tag, fields). Plain lines come back under the tags fix, companion,
-    drift and disturbed. Any other line raises LogError."""
+    drift, disturbed and tree. Any other line raises LogError."""
     head, _, rest = text.partition(" ")
     if head in TAGS:
         try:
@@ -96,7 +100,7 @@ def parse(text: str) -> tuple[str, dict]:
         return "fix", {"kind": fields["kind"], "target": fields["target"], "note": fields["note"].strip(),
                        "added": int(fields["added"]), "verdict": "kept" if fields["verdict"] == "kept" else "undone",
                        "refusals": [record for item in problems for record in problem(item)]}
-    for tag, pattern in (("companion", _COMPANION), ("drift", _DRIFT), ("disturbed", _DISTURBED)):
+    for tag, pattern in (("companion", _COMPANION), ("drift", _DRIFT), ("disturbed", _DISTURBED), ("tree", _TREE)):
         match = pattern.match(text)
         if match:
             return tag, match.groupdict()
