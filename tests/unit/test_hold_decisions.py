@@ -1,6 +1,8 @@
 """The hold planner writes each endpoint's choice to the decisions log: the pins it passed over and why, and
 where the cells went."""
 
+import pytest
+
 from types import SimpleNamespace
 
 from isonzo import decisions
@@ -148,3 +150,14 @@ def test_every_pin_held_is_a_dont_touch_conflict():
     assert [conflict.reason for conflict in conflicts] == ["dont_touch"]
     assert record["outcome"] == "dont_touch"
     assert {item["reason"] for item in record["passed"]} == {"dont_touch"} and len(record["passed"]) == 3
+
+
+# log lines of the buffer-tree step
+
+def test_tree_lines_are_read_and_a_broken_one_is_not():
+    tag, fields = decisions.parse("tree egress_rst_n (143 leaves, 22 stock cells): local fixes first for 3 violating "
+                                  "nets; rebuild under net2801 as the fallback")
+    assert tag == "tree"
+    assert fields["root"] == "egress_rst_n" and fields["leaves"] == "143" and fields["stock"] == "22"
+    with pytest.raises(decisions.LogError):
+        decisions.parse("tree egress_rst_n: local fixes first")
