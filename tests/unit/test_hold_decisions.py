@@ -1,9 +1,9 @@
 """The hold planner writes each endpoint's choice to the decisions log: the pins it passed over and why, and
 where the cells went."""
 
-import pytest
-
 from types import SimpleNamespace
+
+import pytest
 
 from isonzo import decisions
 from isonzo.holdfix import Failure, HoldRepair
