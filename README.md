@@ -112,27 +112,24 @@ start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold 
 | The estimate of a net that loses a far load is far off at the remaining load | when a delay cell goes in front of one of two SRAM inputs 540 um apart on one buffer, the estimate of the buffer's net put the other input's hold slack 35 ps or more above what the reroute gave (run I: three inputs of `u_port[2]` bank 0 from -13 to -3 ps at the start to above the 30 ps limit). The hold step now plans such disturbed endpoints from the lowest slack the round saw (design review C16), which costs delay cells where the estimate was right; the estimate itself is not fixed |
 | Sign-off's load count misses pins less than 1 fF over their limit | sign-off counts load violations with OpenSTA's violator list, which compares a capacitance slack fuzzily in farads: on the start it reports 9 misses per slow view where its own report shows a tenth pin VIOLATED (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[11]`, 64.095 fF against 64). The tool and `scripts/view_timing.tcl` read the report itself (design review C17), and the full-size figures above are theirs |
 | Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; run J passes sign-off's typical corner too, with no margin kept for it |
-| Round-1 estimates of SRAM read-output nets are light | after a load was put behind a buffer, two SRAM outputs estimated within the guard came out at 68 fF against 64 at round 1's extraction (run I); round 2, planned with the guard bands widened by the gap, cleared them. A run that stops after one round would keep such misses |
+| Round-1 estimates of SRAM read-output nets are light | after a load was put behind a buffer, two SRAM outputs estimated within the guard came out at 68 fF against 64 at round 1's extraction (run I); round 2, planned with the guard bands widened by the gap, cleared them. Where the buffer went beside a far load, the reroute could take the output's net round the whole SRAM (CI's round: 109 fF against 64), so a macro output now gets its buffer beside the pin first (design review C25). A run that stops after one round would keep a miss of the first kind |
 | A pin first seen below the loading guard stays held for the round | if a kept fix on another net raises a pin above the guard, every later trial on that pin's net is refused while the pin ends above the guard, even where it does not grow |
 | Disturbed hold endpoints are seen at fixed points | the lowest hold slack of each endpoint is read at the start of the round and before each hold pass, so a dip in the middle of the electrical step that recovers before the hold step is not seen |
 | Electrical upsizes cost time in batches | an upsize that raises its input net's slew past the limit fails its batch of eight, which is halved until it stands alone (electrical repair took 360 s in run D against 64 s in run B, and 87 s in run G once the port buffers' upsizes stood) |
 | `test_judge_hold_list_is_spelled_as_hold_endpoints` fails (listed xfail) | `isonzo::judge` gives hold endpoints by their database names and `isonzo::hold_endpoints` by the timer's; the repair compares them after unescaping |
 | Estimates of a cell moved whole by a resize are approximate | the moved cell's nets are estimated from the Steiner length with the round's fitted resistance per micron, which is the lower metals'; on nets that cross an SRAM on the top metals the extraction shows a fifth of that resistance |
 | The no-edit rerun reproduces the start exactly | with OR_SEED = 2 the detailed router went through the same passes to the same wire length, so the DRC noise measured is zero and the bar allows no new marker |
-| The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted, so a gcell over or beside a macro shows more room than the router has; the map has refused nothing on the reduced start (no gcell near the limit) and no full-size run has used it yet |
+| The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted. The capacity is the global router's, with the flow's layer adjustments taken off, which the start's own routes exceed by up to 9% with no marker; at the default limit of 0.90 run K refused three repairs that run J had routed, so the pktbuf configurations set the limit to 1.0 and the map refused nothing in run L. The limit is set from one start's routes and not measured against the router's markers |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | The dont_touch lists name a few cells and nets by generated names | the stock hold repair put delay cells between the flops of four synchronisers of the full start (`hold21922` and three more, with their output nets), and the clock mux's select comes through an input buffer (`net2792`, on the reduced start `net576`); a new start renames them, which validation warns of and `scripts/dont_touch_check.py` fails on |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
-| Tree rebuilds not yet run at full size | a rebuild of a buffer tree of at least `min_leaves` leaves removes the stock cells on paths to non-critical leaves before it plans them again, and a net of a smaller tree keeps the buffers on it as loads. Only one-round runs on the reduced start under throwaway constraints have kept rebuilds (five subtrees with a fanout limit of 6, replayed to the same result; `runs/pktbuf-trees.md`). On the full start `isonzo plan` finds 56 trees of 64 leaves or more, two of them with a slew miss, and the whole rebuild of the largest (2,983 leaves) would reroute 398 nets, so only its subtrees fit the round's cap of 200 |
+| No tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). Rebuilds are kept in CI's round on the reduced start (a subtree of 66 leaves and a whole tree of 79) and planned for every tree of the full start without editing |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
-| Electrical batches can overrun the area budget | each fix of a batch is checked alone against the area left, so a batch of eight may pass it together; the reduced run with a fanout limit of 6 ended at 3.36% growth |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
-| Per-clock criticality margins are not yet seen in a full-size run | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start (4 ms on the reduced one). On the full start, the 56 nets that run J's first round repaired for slew and load (101 sinks) took 3.5 s in all with periods, and five of them now hold one more sink as critical, each captured by the 6.4 ns clock, which the fastest clock's 5.4 ns had left non-critical. The reduced start's electrical repair gave the same change list as before. No full-size run has been made with the per-sink margins |
+| Per-sink clock periods cost timer time | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start; run L's electrical step took 91 s in round 1 |
 | Run time varies with machine load | setup repair stops after `setup_trials` (800) trials and a round after the second starts only for fixable electrical or hold misses, so the change list no longer follows the load (`make repro`). The time still does: runs I and J spent 869 and 901 s on the 800 trials on an idle machine, so a loaded machine can take a run past the hour, and past `minutes` (120) the runaway guard stops it and the report marks it as not reproducible |
-| `make test` fails on the tool's result | on CI's constraints round 1 put a buffer (`isonzo_1_48`) behind the descriptor SRAM output `u_desc_sram/A_DOUT[18]` for a slew miss at its flop. The estimate met the load limit, but the extraction gave 109.3 fF against 64 at the slow corner and 86.7 fF at the fast one, and a one-round run has no round left to repair it (the round-1 estimate issue above). A two-round run outside CI refused round 2's fix for its setup cost on the SRAM read path and kept the miss (`runs/pktbuf-reduced-ci.md`). Sign-off's timing group on the result, `scripts/check_bars.py` and `test_electrical_violations_do_not_grow` fail on it, and on nothing else |
-| No tree rebuild in CI's tool round | the tool does not rebuild stock buffer trees yet. On CI's constraints it repairs the slow leaf nets of the core reset tree (273 leaves) and the egress reset tree (143 leaves) one net at a time, by upsizes and one buffer on `egress_rst_n` |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
-| hdrparse test block not started | second release |
+| hdrparse test block not built | second release: its RTL, bench and flow are not in the repository yet |

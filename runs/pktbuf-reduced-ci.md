@@ -48,8 +48,45 @@ because round 2's buffer in front of the SRAM output cost setup on the SRAM read
 Round 2 also left a new fast-corner hold miss of 7 ps at an SRAM address input. Neither round considered taking
 out its own buffer `isonzo_1_48`, which caused the load.
 
+## Fix: a buffer beside the SRAM pin (commit 9bf2a17)
+
+The detailed route of round 1 shows the cause. The new net of `A_DOUT[18]` (pin at 357, 149 on the SRAM's top
+edge, buffer at 145, 170) ran east past the SRAM's right edge, down below its bottom edge on Metal3, west past its
+left edge and back up, about 990 um against 233 um straight, because the global router found the gcells along
+the SRAM's pin edge full. A net driven by a macro output with a slew or load miss and at most eight movable loads
+now gets one buffer on the free site nearest the pin first, so that the pin drives a stub and the buffer drives the
+long wire (design review C25). A one-round run on CI's inputs with that fix met every bar by sign-off.
+
+## CI at 23b3fab: a hold miss at an SRAM data input
+
+The next clean-checkout CI run (20 min 23 s, loaded machine) failed the bars on one hold endpoint:
+
+    missed: sign-off: hold/func/fast_1p32V_m40C fail: -0.005422 ns (at least 0), u_ingress[0].u_port.header[8]$_DFFE_PN0P_/Q to u_port[0].u_core.u_desc_sram/A_DIN[24]
+
+An upsize on the path had opened hold there, and its trial took a delay cell planned to +40 ps, the reduced
+configuration's hold band; the extraction gave -5 ps, a 45 ps miss of the estimate. The full configuration's band
+is 60 ps for the same reason (runs/pktbuf-eco-3.md). Fix (3ec57ef): the reduced and CI configurations use 0.06 ns
+too. The same run's hold-conflict test failed on the buffer-tree step's log lines, which the decision-log reader
+did not know; it reads them now, with a unit case.
+
+## CI at 3ec57ef: passed
+
+Clean checkout, empty HOME, 18 min 19 s on a machine shared with a full-size tool run. The tool's round took 411 s
+and kept two tree rebuilds: a subtree of 66 leaves under `net2865` (10 stock cells replaced, 10 nets rerouted) and
+the whole `u_ingress[0].u_port.state[1]` tree (79 leaves, 12 stock cells to 14 cells, depth 4 to 3, 15 nets
+rerouted). Sign-off on the block's constraints, with the per-view figures from fresh sessions:
+
+| view | figure | start | result |
+|---|---|---|---|
+| func_slow, div_slow | load misses | 2 | 0 |
+| func_slow, div_slow | hold misses, worst slack (ns) | 1, -0.072 | 0, +0.126 |
+| func_fast, div_fast | hold misses, worst slack (ns) | 6, -0.079 | 0, +0.036 |
+| func_slow | setup WNS / TNS (ns) | -0.157 / -1.80 | -0.027 / -0.048 |
+| all | cell area | | +0.85% (92 added, 102 resized, 28 removed) |
+
+Run and replay agree, and `scripts/check_bars.py` passes.
+
 ## What was not checked
 
-No stock buffer tree was rebuilt, since the tool has no rebuild yet: the leaf nets of the core and egress reset
-trees were repaired net by net. The 22 slew pins left at 0.38 ns are not a bar, because the block's limit is
-1.0 ns, where none is left. DRC, layout and logic groups are not run in CI.
+The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
+layout and logic groups are not run in CI.
