@@ -23,7 +23,8 @@ Two scripts judge a run from outside the tool. `scripts/dont_touch_check.py CONF
 object listed under `[dont_touch]` keeps its master, placement, connections and wires, and `scripts/hold_conflicts.py
 RUN` tabulates the hold and setup conflicts between corners per mode from the run's decisions logs.
 
-`doc/spec.rst` gives the run configuration, the change-list format, the report and the reasons.
+`doc/user_guide.rst` takes a block owner through a first run. `doc/spec.rst` gives the run configuration, the
+change-list format, the report and the reasons.
 `doc/internals.rst` fixes the module interfaces. `doc/pktbuf.rst` specifies the test block and
 `doc/design_review.rst` keeps the review of the plan.
 
@@ -56,11 +57,9 @@ only in setup items. CI then fails unless `scripts/check_bars.py` finds these ba
 - no mode's slow-corner WNS worse than the start's by more than 1 ps. A positive WNS may shrink but must stay
   positive.
 
-A clean-checkout run with an empty HOME at commit aeae574 took 22 min 39 s on a machine shared with other
-full-size work (the stock flow alone took 11 min 52 s, against 4 min 27 s with the machine to itself) and failed
-only on the tool's new load miss listed under known issues. Every other job passed: the unit tests, the testbench,
-the three planted faults, 28 integration tests on the start (3 listed xfail), 4 routing tests, the replay check and
-6 of the 7 tests of the tool's run.
+A clean-checkout run with an empty HOME passed at commit 3ec57ef in 18 min 19 s, on a machine shared with a
+full-size tool run (the tool's round took 411 s and kept two tree rebuilds). The runs before it, and why they
+failed, are in `runs/pktbuf-reduced-ci.md`.
 
 Full-size runs are make targets outside CI:
 
@@ -80,30 +79,32 @@ Full-size runs are make targets outside CI:
 ## Status
 
 The full figures come from the third full start (commit 81de130, `runs/pktbuf-baseline.md`), rebuilt on this
-machine from the committed flow with the same inputs hash (`df6928b4...`), and from the tool's run J on it (tool at
-commit 631b104, `runs/pktbuf-eco-3.md`), judged by sign-off's timing, layout, structure, drc, equiv and frozen
-groups, each in a fresh process, by per-view figures from fresh OpenROAD sessions on sign-off's SPEF, and replayed.
-The reduced figures come from the clean-checkout CI run at commit aeae574 (one round on CI's constraints,
-`tests/cases/ci`, judged by sign-off's timing group on the block's constraints in a fresh process). The reduced
-column checks the tool in CI and is not a bar, since the reduced start is built with a shortened stock repair
-(TNS_END_PERCENT = 5 and no last-gasp repair, `blocks/pktbuf/flow/config.mk`), not the best that the stock flow
-gives.
+machine from the committed flow with the same inputs hash (`df6928b4...`), and from the tool's run L on it (tool at
+commit 3ec57ef, `runs/pktbuf-eco-4.md`), judged by sign-off's timing, layout, structure, drc, equiv and frozen
+groups, each in a fresh process, by per-view figures from fresh OpenROAD sessions on sign-off's SPEF
+(`make judge-eco bars CONFIG=full ECO=eco-l`), and replayed. The reduced figures come from the clean-checkout CI
+run at commit 3ec57ef (one round on CI's constraints, `tests/cases/ci`, judged by sign-off's timing group on the
+block's constraints in a fresh process, `runs/pktbuf-reduced-ci.md`). The reduced column checks the tool in CI and
+is not a bar, since the reduced start is built with a shortened stock repair (TNS_END_PERCENT = 5 and no last-gasp
+repair, `blocks/pktbuf/flow/config.mk`), not the best that the stock flow gives.
 
 | bar | reduced pktbuf | full pktbuf |
 |---|---|---|
-| zero max-slew and max-capacitance violations in every view | missed: slew 0 to 0 under the block's 1.0 ns (on CI's 0.38 ns the tool's count fell from 403 to 22 slow pins); load 2 to 1 at the slow views and 0 to 1 at the fast ones, a new miss at `u_desc_sram/A_DOUT[18]` (109.3 fF against 64) | met: slew 77 to 0 and capacitance 10 to 0 at the slow views, 2 to 0 at the fast ones; sign-off's electrical check passes in every mode and corner, the typical one included |
-| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0, worst hold slack +26 ps | met: 47 (slow) and 94 (fast) to 0, worst hold slack +22 ps; sign-off's typical corner also 70 to 0 |
-| slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.081 ns (95.5%), WNS -0.157 to -0.056 ns; div has no miss on the block's constraints (on CI's, -4.24 to 0 ns) | met: func -11.75 to -4.23 ns (64.0%), WNS -0.285 to -0.207 ns; div -1.20 to -0.156 ns (87.0%), WNS -0.250 to -0.042 ns |
+| zero max-slew and max-capacitance violations in every view | met: load 2 to 0 at the slow views; no slew miss under the block's 1.0 ns before or after | met: slew 77 to 0 and capacitance 10 to 0 at the slow views, 2 to 0 at the fast ones; sign-off's electrical check passes in every mode and corner, the typical one included |
+| zero hold violations in every view | met: 1 (slow) and 6 (fast) misses to 0, worst hold slack +36 ps | met: 47 (slow) and 94 (fast) to 0, worst hold slack +26 ps; sign-off's typical corner passes too |
+| slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.048 ns (97%), WNS -0.157 to -0.027 ns; div has no miss on the block's constraints | met: func -11.75 to -4.52 ns (61.5%), WNS -0.285 to -0.205 ns; div -1.20 to -0.068 ns (94.4%), WNS -0.250 to -0.026 ns |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
-| cell area growth at most 3% | met: 0.75% | met: 0.57% (262 cells added, 78 resized, 33 removed) |
-| DRC within the noise of a no-edit rerun | not judged in CI | met: sign-off's drc passes with 0 markers (1,554 s on 6 cores), as on the start and the no-edit rerun (noise zero, runs/pktbuf-baseline.md); the layout group passes, antenna included |
+| cell area growth at most 3% | met: 0.85% | met: 0.56% (261 cells added, 78 resized, 33 removed) |
+| DRC within the noise of a no-edit rerun | not judged in CI | DRC_CELL |
 | logic unchanged | not judged in CI | met: equiv, frozen and structure pass |
-| run time under an hour | met: 371 s for one round on a loaded machine | met: 1,768 s for two rounds on an idle machine |
-| replay gives the same result | met: run and replay agree | met: the change list replayed on a clean copy of the start (1,048 s, both rounds routed with 0 markers) gives the same instances, placement, nets, router markers and view figures |
+| dont_touch objects unchanged | met: the dont_touch check of CI's result passes | met: 96 cells and 55 nets unchanged (`scripts/dont_touch_check.py`) |
+| run time under an hour | met: 411 s for one round on a loaded machine | met: 1,896 s for two rounds on a machine shared with CI |
+| replay gives the same result | met: run and replay agree | met: the change list replayed on a clean copy of the start (1,015 s, both rounds routed with 0 markers) gives the same instances, placement, nets, router markers and view figures |
 
-Run I (tool at 5171e8d) met every bar but one load check: an SRAM read output 0.69 fF over its 64 fF limit, which
-OpenSTA's violator count, and with it the tool, took as met (design review C17). Runs D to H, earlier on the same
-start with one round in the hour, left 1 to 6 slew, 0 to 2 load and 0 to 2 hold misses.
+Run J (tool at 631b104, `runs/pktbuf-eco-3.md`) met every bar before the buffer trees, the room test on the wire use
+and the count budgets went in. Run K (f0e6bc9) left 2 slew and 3 hold misses because the room test refused their
+repairs at 0.90 to 0.92 of the router's capacity, which the start's own routes exceed; the pktbuf configurations now
+set the limit to 1.0.
 
 ## Known issues
 
