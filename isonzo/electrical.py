@@ -508,23 +508,9 @@ class ElectricalRepair:
                 break
         if chosen is None:
             raise PlanError("not_converged", f"no buffer drives the loads of {net} within the bounds")
-        width = self.library.width(chosen)
-        height = self.library.height(chosen)
-        site = context.floor.find_site(driver.x, driver.y - height / 2, width)
-        if site is None:
-            raise NoRoom("no_room", f"no free site beside {driver.name} for a buffer")
-        x, y, orient = site
-        name = context.new_name()
-        output = context.new_net_name(name)
-        context.floor.reserve(name, x, y, width)
         fix = Fix(kind="electrical", target=net, violations=list(targets), note=f"{chosen} beside {driver.name}")
-        fix.reserved.append(name)
-        fix.lines.append(remove_fill_line(x, y, x + width, y + height))
-        fix.lines.append(insert_cell_line(name, chosen, net, output, x, y, orient, [sink.name for sink in movable]))
-        fix.area += self.library.area(chosen)
-        fix.added += 1
-        fix.cells.append((name, chosen))
-        centre = (x + width / 2, y + height / 2)
+        name, output, centre = self.place_buffer(fix, chosen, net, [sink.name for sink in movable], driver.x, driver.y,
+                                                 f"beside {driver.name} for a buffer")
         ratio = self.detour(view, driver, movable)
         fix.estimates.append(scaled(star_estimate(output, (f"{name}/X", *centre),
                                                   [(sink.name, sink.x, sink.y) for sink in movable], context.grid),
@@ -532,8 +518,31 @@ class ElectricalRepair:
         kept = [(sink.name, sink.x, sink.y) for sink in self.sinks(view) if sink.dont_touch]
         fix.estimates.append(star_estimate(net, (driver.name, driver.x, driver.y), [(f"{name}/A", *centre)] + kept,
                                            context.grid))
-        fix.nets += [output, net]
+        fix.nets.append(net)
         return fix
+
+    def place_buffer(self, fix: Fix, master: str, net: str, loads: list[str], x: float, y: float, where: str):
+        """One cell on the free site nearest (x, y) that takes loads from net onto a new net, added to fix.
+        Returns its name, its output net and its centre."""
+        context = self.context
+        width = self.library.width(master)
+        height = self.library.height(master)
+        site = context.floor.find_site(x, y - height / 2, width)
+        if site is None:
+            self.release(fix)
+            raise NoRoom("no_room", f"no free site {where}")
+        x, y, orient = site
+        name = context.new_name()
+        output = context.new_net_name(name)
+        context.floor.reserve(name, x, y, width)
+        fix.reserved.append(name)
+        fix.lines.append(remove_fill_line(x, y, x + width, y + height))
+        fix.lines.append(insert_cell_line(name, master, net, output, x, y, orient, loads))
+        fix.area += self.library.area(master)
+        fix.added += 1
+        fix.cells.append((name, master))
+        fix.nets.append(output)
+        return name, output, (x + width / 2, y + height / 2)
 
     def margin(self, count: int, bounds: Bounds):
         """Each sink's margin, from the delay of a tree over count sinks and the period of the sink's own
@@ -716,30 +725,14 @@ class ElectricalRepair:
         ordered = sorted(sinks, key=lambda sink: (sink.x, sink.y) if axis == 0 else (sink.y, sink.x))
         halves = [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
         fix = Fix(kind="clock", target=net, violations=list(targets), note=f"split over two {chosen}")
-        width = self.library.width(chosen)
-        height = self.library.height(chosen)
         top_loads = []
         for half in halves:
             mx = float(np.median([sink.x for sink in half]))
             my = float(np.median([sink.y for sink in half]))
-            site = context.floor.find_site(mx, my - height / 2, width)
-            if site is None:
-                self.release(fix)
-                raise NoRoom("no_room", f"no free site near ({mx:.1f}, {my:.1f}) for a clock buffer")
-            x, y, orient = site
-            name = context.new_name()
-            output = context.new_net_name(name)
-            context.floor.reserve(name, x, y, width)
-            fix.reserved.append(name)
-            fix.lines.append(remove_fill_line(x, y, x + width, y + height))
-            fix.lines.append(insert_cell_line(name, chosen, net, output, x, y, orient, [sink.name for sink in half]))
-            fix.area += self.library.area(chosen)
-            fix.added += 1
-            fix.cells.append((name, chosen))
-            fix.nets.append(output)
-            pin = (name + "/A", x + width / 2, y + height / 2)
-            top_loads.append(pin)
-            fix.estimates.append(star_estimate(output, (f"{name}/X", x + width / 2, y + height / 2),
+            name, output, centre = self.place_buffer(fix, chosen, net, [sink.name for sink in half], mx, my,
+                                                     f"near ({mx:.1f}, {my:.1f}) for a clock buffer")
+            top_loads.append((name + "/A", *centre))
+            fix.estimates.append(star_estimate(output, (f"{name}/X", *centre),
                                                [(sink.name, sink.x, sink.y) for sink in half], context.grid))
         fixed = [(sink.name, sink.x, sink.y) for sink in self.sinks(view) if sink.dont_touch]
         fix.estimates.append(star_estimate(net, (driver.name, driver.x, driver.y), top_loads + fixed, context.grid))
