@@ -95,7 +95,7 @@ repair, `blocks/pktbuf/flow/config.mk`), not the best that the stock flow gives.
 | slow-corner setup TNS halved, WNS no worse | met: func -1.80 to -0.048 ns (97%), WNS -0.157 to -0.027 ns; div has no miss on the block's constraints | met: func -11.75 to -4.52 ns (61.5%), WNS -0.285 to -0.205 ns; div -1.20 to -0.068 ns (94.4%), WNS -0.250 to -0.026 ns |
 | baseline WNS within 5 to 10% of the period | not a bar for the reduced block | met: -0.285 ns, 5.3% of 5.4 ns |
 | cell area growth at most 3% | met: 0.85% | met: 0.56% (261 cells added, 78 resized, 33 removed) |
-| DRC within the noise of a no-edit rerun | not judged in CI | DRC_CELL |
+| DRC within the noise of a no-edit rerun | not judged in CI | met: sign-off's drc passes with 0 markers (1,449 s on 5 cores), as on the start and the no-edit rerun (noise zero, runs/pktbuf-baseline.md); the layout group passes, antenna included |
 | logic unchanged | not judged in CI | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: the dont_touch check of CI's result passes | met: 96 cells and 55 nets unchanged (`scripts/dont_touch_check.py`) |
 | run time under an hour | met: 411 s for one round on a loaded machine | met: 1,896 s for two rounds on a machine shared with CI |

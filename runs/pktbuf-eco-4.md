@@ -38,7 +38,30 @@ Two rounds in 1,896 s, reproducible (no guard cut). Figures of the tool's own ex
 
 261 cells were added (17 electrical, 215 hold, 29 setup), 78 resized and 33 removed.
 
-SIGNOFF_TABLE
+Sign-off judged the result in fresh processes, each group in its own folder, five side by side in 26 minutes
+(`make judge-eco bars CONFIG=full ECO=eco-l`). Every group passes as a result: timing (its slack check fails on the
+setup items only), layout (placement, macros, grid, routing, antenna), structure, drc (0 markers, 1,449 s on 5
+cores), equiv and frozen. `scripts/check_bars.py` on the per-view figures from fresh sessions on sign-off's SPEF:
+
+| view | figure | start | run L |
+|---|---|---|---|
+| func_slow, div_slow | slew / capacitance misses | 77 / 10 | 0 / 0 |
+| func_fast, div_fast | slew / capacitance misses | 0 / 2 | 0 / 0 |
+| func_slow, div_slow | hold misses | 47 | 0 |
+| func_fast, div_fast | hold misses | 94 | 0 |
+| func_slow | setup WNS / TNS (ns) | -0.285 / -11.75 | -0.205 / -4.52 (61.5% cut) |
+| div_slow | setup WNS / TNS (ns) | -0.250 / -1.20 | -0.026 / -0.068 (94.4% cut) |
+| all | cell area, sign-off (um2) | 698,524 | 702,400 (+0.56%) |
+
+Sign-off's own lines:
+
+    hold/func/fast_1p32V_m40C pass 0.025698 ns (at least 0), u_ingress[0].u_port.header[9]$_DFFE_PN0P_/Q to u_port[3].u_core.u_desc_sram/A_DIN[25]
+    hold/func/typ_1p20V_25C pass 0.05184 ns (at least 0), u_ingress[1].u_port.write_data[7]$_DFFE_PN0P_/Q to u_port[1].u_core.u_data_bank[1].u_sram/A_DIN[7]
+    setup/func/slow_1p08V_125C fail -0.20488 ns (at least 0), ... 63 of 5816 endpoints miss, by 4.523 ns in all
+    PASS  drc          3 of 3 items passed, 1449 s
+    PASS: 0 bars missed or not judged
+
+The electrical check passes all 19 of its items, the typical corner included, and every hold item passes.
 
 ### Time and reroute per round
 
@@ -117,7 +140,11 @@ connections unchanged, and every listed net's wires the same shapes (not reroute
 the result lies on a listed object, so the report gives no `dont_touch` reason here; CI's round, under its tighter
 slew limit, reports the synchroniser and reset-synchroniser pins as `dont_touch`.
 
-REPLAY_SECTION
+### Replay
+
+`make replay-check CONFIG=full ECO=eco-l` replayed the change list on a clean copy of the start in 1,015 s (round 1
+routed with 0 markers, round 2 in 327 s with 0 markers). `isonzo.compare` reports that run and replay agree:
+instances, placement, nets, router markers and every view figure.
 
 ## What was not checked
 
