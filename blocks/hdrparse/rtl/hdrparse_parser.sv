@@ -99,7 +99,6 @@ module hdrparse_parser
   logic [3:0]              l4_select;
   logic [16:0]             stated_length;
   logic [12:0]             fragment_offset;
-  logic [20:0]             sum;
   logic [ADDRESS_BITS-1:0] src_addr, dst_addr;
   logic [127:0]            v6_src, v6_dst;
 
@@ -123,16 +122,19 @@ module hdrparse_parser
   assign stated_length = s1_ipv4 ? {1'b0, word16(r[2], r[3])}
                        : 17'd40 + 17'(word16(r[4], r[5]));
 
-  // IPv4 header checksum: the words of the header's stated length, added as a balanced tree
-  logic [20:0] partial [32];
+  // IPv4 header checksum, first half: the header's 2 x IHL words summed in four
+  // groups of eight, each a single sum so that synthesis builds a carry-save tree
+  logic [15:0] sum_word [32];
+  logic [18:0] group_sum [4];
 
-  always_comb begin
-    for (int i = 0; i < 32; i++)
-      partial[i] = i < SUM_WORDS && i < 2 * int'(ihl) ? 21'(word16(r[2*i], r[2*i + 1])) : 21'd0;
-    for (int step = 1; step < 32; step = 2 * step)
-      for (int i = 0; i < 32; i = i + 2 * step)
-        partial[i] = partial[i] + partial[i + step];
-    sum = partial[0];
+  for (genvar i = 0; i < 32; i++) begin : g_sum_word
+    assign sum_word[i] = i < SUM_WORDS && i < 2 * int'(ihl) ? word16(r[2*i], r[2*i + 1]) : 16'd0;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_group_sum
+    assign group_sum[g] = 19'(sum_word[8*g]) + 19'(sum_word[8*g + 1]) + 19'(sum_word[8*g + 2])
+                        + 19'(sum_word[8*g + 3]) + 19'(sum_word[8*g + 4]) + 19'(sum_word[8*g + 5])
+                        + 19'(sum_word[8*g + 6]) + 19'(sum_word[8*g + 7]);
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_v6_address
@@ -158,7 +160,7 @@ module hdrparse_parser
   logic [5:0]              s2_header_length;
   logic [16:0]             s2_stated_length;
   logic [7:0]              s2_protocol;
-  logic [20:0]             s2_sum;
+  logic [18:0]             s2_group_sum [4];
   logic [ADDRESS_BITS-1:0] s2_src_addr, s2_dst_addr;
   logic [7:0]              s2_l4 [L4_BYTES];
 
@@ -177,7 +179,7 @@ module hdrparse_parser
       s2_protocol       <= s1_ipv4 ? r[9] : s1_ipv6 ? r[6] : 8'd0;
       s2_fragment       <= s1_ipv4 && (r[6][5] || fragment_offset != '0);
       s2_later_fragment <= s1_ipv4 && fragment_offset != '0;
-      s2_sum            <= sum;
+      s2_group_sum      <= group_sum;
       s2_src_addr       <= src_addr;
       s2_dst_addr       <= dst_addr;
       for (int j = 0; j < L4_BYTES; j++)
@@ -187,7 +189,8 @@ module hdrparse_parser
   // stage 3: TCP or UDP header, length checks and the metadata word
   meta_fields_t fields;
   logic [7:0]   l3_offset, l4_offset, l4_length;
-  logic [16:0]  checksum_fold, checksum;
+  logic [20:0]  checksum_sum;
+  logic         checksum_good;
   logic         ip, l3_complete, parse_l4, tcp, udp, tcp_error;
   logic [3:0]   data_offset;
 
@@ -195,8 +198,15 @@ module hdrparse_parser
   assign l3_offset     = 8'd14 + {4'd0, s2_vlan_count, 2'b00};
   assign l4_offset     = l3_offset + {2'b00, s2_header_length};
   assign l3_complete   = s2_length >= 16'(l4_offset);
-  assign checksum_fold = {1'b0, s2_sum[15:0]} + 17'(s2_sum[20:16]);
-  assign checksum      = 17'(checksum_fold[15:0]) + 17'(checksum_fold[16]);
+  // Checksum, second half. The folded ones' complement sum is 0xFFFF exactly
+  // when the plain sum is a non-zero multiple of 0xFFFF, which takes 30
+  // comparisons instead of two carry chains.
+  always_comb begin
+    checksum_sum  = 21'(s2_group_sum[0]) + 21'(s2_group_sum[1]) + 21'(s2_group_sum[2]) + 21'(s2_group_sum[3]);
+    checksum_good = 1'b0;
+    for (int k = 1; k <= SUM_WORDS; k++)
+      if (checksum_sum == 21'(k * 32'hFFFF)) checksum_good = 1'b1;
+  end
   assign parse_l4      = ip && !s2_header_error && l3_complete && !s2_later_fragment;
   assign tcp           = parse_l4 && s2_protocol == 8'd6;
   assign udp           = parse_l4 && s2_protocol == 8'd17;
@@ -228,7 +238,7 @@ module hdrparse_parser
     fields.tcp            = tcp;
     fields.udp            = udp;
     fields.fragment       = s2_fragment;
-    fields.checksum_error = s2_ipv4 && !s2_header_error && l3_complete && checksum[15:0] != 16'hFFFF;
+    fields.checksum_error = s2_ipv4 && !s2_header_error && l3_complete && !checksum_good;
     fields.header_error   = s2_header_error || tcp_error;
     fields.truncated      = s2_length < 16'(l3_offset)
                             || (ip && !l3_complete)

@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 1005 1005
+export CORE_AREA = 20 20 985 985

@@ -1,0 +1,3 @@
+# hdrparse, func mode
+set hdrparse_mode func
+source [file join [file dirname [file normalize [info script]]] hdrparse.sdc]

@@ -1,0 +1,26 @@
+# hdrparse limits from doc/hdrparse.rst
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 22000
+
+[timing]
+max_delay_ns = 4.5
+max_slew_ns = 1.0
+max_fanout = 8
+
+[[timing.clock]]
+name = "clk_div"
+period_ns = 9
+uncertainty_ns = [0.05, 0.10]
+
+[[timing.clock]]
+name = "*"
+period_ns = 4.5
+uncertainty_ns = [0.05, 0.10]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,46 @@
+include = "signoff/hdrparse.limits.toml"
+design = "blocks/hdrparse/design.json"
+
+[vars]
+layout = "build/hdrparse/full/start/6_final"
+synth = "build/hdrparse/full/start/1_2_yosys.v"
+start = "build/hdrparse/full/start/6_final.odb"
+
+[files]
+synth = "$synth"
+odb = "$layout.odb"
+gds = "$layout.gds"
+
+# An ECO result keeps the start's logic, pins and outline
+[frozen]
+start = "$start"
+keep = ["logic", "pins", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["blocks/hdrparse/flow/hdrparse_func.sdc"]
+
+[[mode]]
+name = "div"
+sdc = ["blocks/hdrparse/flow/hdrparse_div.sdc"]
+
+# Clock-domain crossings, as in the specification's table
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+reason = "FIFO entries, written before the write pointer that exposes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_out_n"]
+reason = "asynchronous resets, released through two-flop synchronisers in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["out_clk_sel"]
+reason = "clock select, held steady while either domain is out of reset"
