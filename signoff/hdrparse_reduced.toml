@@ -44,3 +44,8 @@ reason = "asynchronous resets, released through two-flop synchronisers in each d
 scheme = "static"
 from = ["out_clk_sel"]
 reason = "clock select, held steady while either domain is out of reset"
+
+[[allow]]
+what = "constant_output"
+names = ["out_rule[1]", "out_rule[2]", "out_rule[3]"]
+reason = "out_rule is four bits wide for up to 16 rules, and the rule numbers of this configuration need fewer"

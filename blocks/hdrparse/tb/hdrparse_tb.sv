@@ -243,13 +243,17 @@ module hdrparse_tb;
     return -1;
   endfunction
 
-  // expected words, in order; a reset makes every outstanding one optional
+  // Expected words, in order. A reset makes every outstanding one optional.
+  // Words can be identical (short frames that are not IP, say), so a word that
+  // follows a reset may match an optional entry or a later one. Every position
+  // that stays possible is kept in candidates, as offsets into the queue.
   typedef struct packed {
     logic                 optional;
     logic [META_BITS-1:0] meta;
   } expected_t;
 
   expected_t expected [$];
+  int        candidates [$] = '{0};
   int        model_packets = 0, model_errors = 0;
   int        model_hits [NUM_RULES];
   int        received = 0, lost_to_reset = 0, rule_hits = 0, sent_frames = 0;
@@ -258,6 +262,14 @@ module hdrparse_tb;
 
   function automatic void make_optional();
     foreach (expected[i]) expected[i].optional = 1'b1;
+  endfunction
+
+  // whether some position has every word after it optional
+  function automatic bit all_delivered();
+    int furthest = candidates[candidates.size() - 1];
+    for (int i = furthest; i < expected.size(); i++)
+      if (!expected[i].optional) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic string describe(logic [META_BITS-1:0] meta);
@@ -272,14 +284,26 @@ module hdrparse_tb;
   task automatic receive_word();
     int rule;
     meta_fields_t m = meta_fields_t'(out_meta[FIELD_BITS-1:0]);
-    while (expected.size() > 0 && expected[0].optional && expected[0].meta != out_meta) begin
-      void'(expected.pop_front());
-      lost_to_reset++;
+    begin
+      int next [$];
+      foreach (candidates[c])
+        for (int j = candidates[c]; j < expected.size(); j++) begin
+          if (expected[j].meta == out_meta && !(j + 1 inside {next})) next.push_back(j + 1);
+          if (!expected[j].optional) break;
+        end
+      if (next.size() == 0) begin
+        if (verbose)
+          foreach (expected[i]) if (i < 8) $display("  queue %0d optional %b %s", i, expected[i].optional,
+                                                    describe(expected[i].meta));
+        if (expected.size() == 0) fail({"unexpected word: ", describe(out_meta)});
+        fail({"metadata\n  got      ", describe(out_meta), "\n  expected ", describe(expected[candidates[0]].meta)});
+      end
+      next.sort();
+      lost_to_reset += next[0] - 1;
+      repeat (next[0]) void'(expected.pop_front());
+      candidates.delete();
+      foreach (next[i]) candidates.push_back(next[i] - next[0]);
     end
-    if (expected.size() == 0) fail({"unexpected word: ", describe(out_meta)});
-    if (expected[0].meta != out_meta)
-      fail({"metadata\n  got      ", describe(out_meta), "\n  expected ", describe(expected[0].meta)});
-    void'(expected.pop_front());
 
     rule = match_rule(out_meta);
     if (out_hit !== (rule >= 0) || int'(out_rule) != (rule >= 0 ? rule : 0)
@@ -595,12 +619,12 @@ module hdrparse_tb;
     stall_percent = 20;
     while (idle_cycles < 400) begin
       @(posedge clk_rx);
-      idle_cycles = expected.size() == 0 || (expected.size() > 0 && expected[0].optional && !out_valid)
-                    ? idle_cycles + 1 : 0;
+      idle_cycles = all_delivered() && !out_valid ? idle_cycles + 1 : 0;
     end
-    foreach (expected[i]) if (!expected[i].optional) fail({"word never delivered: ", describe(expected[i].meta)});
-    lost_to_reset += expected.size();
+    if (!all_delivered()) fail({"word never delivered: ", describe(expected[candidates[candidates.size() - 1]].meta)});
+    lost_to_reset += expected.size() - candidates[0];
     expected.delete();
+    candidates = '{0};
   endtask
 
   // Rules built from the traffic pools, with random masks over the key words
@@ -750,6 +774,7 @@ module hdrparse_tb;
           reg_write_word(unmapped[i], 32'hFFFF_FFFF);
           reg_check(unmapped[i], 32'h0, "unmapped");
         end
+        check_defaults();
         reg_write_word(8'h00, 32'h0);
         reg_write_word(8'h02, 32'h5);
         reg_check(8'h00, 32'h1, "status after write");
