@@ -71,8 +71,11 @@ module hdrparse_parser
   assign tag1      = type0 == 16'h8100 || type0 == 16'h88A8;
   assign tag2      = tag1 && type1 == 16'h8100;
   assign ethertype = tag2 ? type2 : tag1 ? type1 : type0;
+  assign l3_first  = tag2 ? w[22] : tag1 ? w[18] : w[14];
 
+  logic [7:0]  l3_first;
   logic [15:0] s1_length;
+  logic [SUM_WORDS-1:0] s1_sum_enable;
   logic [1:0]  s1_vlan_count;
   logic [11:0] s1_vlan_outer, s1_vlan_inner;
   logic        s1_multicast, s1_ipv4, s1_ipv6;
@@ -87,6 +90,9 @@ module hdrparse_parser
       s1_multicast  <= w[0][0];
       s1_ipv4       <= ethertype == 16'h0800;
       s1_ipv6       <= ethertype == 16'h86DD;
+      // the IPv4 header words that the checksum covers, decoded a stage early
+      for (int i = 0; i < SUM_WORDS; i++)
+        s1_sum_enable[i] <= i < 2 * int'(l3_first[3:0]);
       for (int i = 0; i < REGION_BYTES; i++)
         s1_region[i] <= tag2 ? w[22 + i] : tag1 ? w[18 + i] : w[14 + i];
     end
@@ -122,19 +128,36 @@ module hdrparse_parser
   assign stated_length = s1_ipv4 ? {1'b0, word16(r[2], r[3])}
                        : 17'd40 + 17'(word16(r[4], r[5]));
 
-  // IPv4 header checksum, first half: the header's 2 x IHL words summed in four
-  // groups of eight, each a single sum so that synthesis builds a carry-save tree
-  logic [15:0] sum_word [32];
-  logic [18:0] group_sum [4];
+  // IPv4 header checksum, first half: the header words are reduced to two rows
+  // by carry-save adders. Written as plain logic, because synthesis turns a
+  // sum of many terms into a chain of adders.
+  logic [20:0] sum_rows [2];
 
-  for (genvar i = 0; i < 32; i++) begin : g_sum_word
-    assign sum_word[i] = i < SUM_WORDS && i < 2 * int'(ihl) ? word16(r[2*i], r[2*i + 1]) : 16'd0;
-  end
-
-  for (genvar g = 0; g < 4; g++) begin : g_group_sum
-    assign group_sum[g] = 19'(sum_word[8*g]) + 19'(sum_word[8*g + 1]) + 19'(sum_word[8*g + 2])
-                        + 19'(sum_word[8*g + 3]) + 19'(sum_word[8*g + 4]) + 19'(sum_word[8*g + 5])
-                        + 19'(sum_word[8*g + 6]) + 19'(sum_word[8*g + 7]);
+  always_comb begin
+    logic [20:0] rows [SUM_WORDS];
+    int          count, next;
+    for (int i = 0; i < SUM_WORDS; i++)
+      rows[i] = s1_sum_enable[i] ? 21'(word16(r[2*i], r[2*i + 1])) : 21'd0;
+    count = SUM_WORDS;
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i = i + 3) begin
+        logic [20:0] a, b, c;
+        a = rows[i];
+        b = rows[i + 1];
+        c = rows[i + 2];
+        rows[next]     = a ^ b ^ c;
+        rows[next + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next = next + 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        rows[next] = rows[i];
+        next = next + 1;
+      end
+      count = next;
+    end
+    sum_rows[0] = rows[0];
+    sum_rows[1] = rows[1];
   end
 
   for (genvar i = 0; i < 16; i++) begin : g_v6_address
@@ -160,7 +183,7 @@ module hdrparse_parser
   logic [5:0]              s2_header_length;
   logic [16:0]             s2_stated_length;
   logic [7:0]              s2_protocol;
-  logic [18:0]             s2_group_sum [4];
+  logic [20:0]             s2_sum_rows [2];
   logic [ADDRESS_BITS-1:0] s2_src_addr, s2_dst_addr;
   logic [7:0]              s2_l4 [L4_BYTES];
 
@@ -179,7 +202,7 @@ module hdrparse_parser
       s2_protocol       <= s1_ipv4 ? r[9] : s1_ipv6 ? r[6] : 8'd0;
       s2_fragment       <= s1_ipv4 && (r[6][5] || fragment_offset != '0);
       s2_later_fragment <= s1_ipv4 && fragment_offset != '0;
-      s2_group_sum      <= group_sum;
+      s2_sum_rows       <= sum_rows;
       s2_src_addr       <= src_addr;
       s2_dst_addr       <= dst_addr;
       for (int j = 0; j < L4_BYTES; j++)
@@ -202,7 +225,7 @@ module hdrparse_parser
   // when the plain sum is a non-zero multiple of 0xFFFF, which takes 30
   // comparisons instead of two carry chains.
   always_comb begin
-    checksum_sum  = 21'(s2_group_sum[0]) + 21'(s2_group_sum[1]) + 21'(s2_group_sum[2]) + 21'(s2_group_sum[3]);
+    checksum_sum  = s2_sum_rows[0] + s2_sum_rows[1];
     checksum_good = 1'b0;
     for (int k = 1; k <= SUM_WORDS; k++)
       if (checksum_sum == 21'(k * 32'hFFFF)) checksum_good = 1'b1;
