@@ -49,3 +49,8 @@ reason = "clock select, held steady while either domain is out of reset"
 what = "constant_output"
 names = ["out_rule[1]", "out_rule[2]", "out_rule[3]"]
 reason = "out_rule is four bits wide for up to 16 rules, and the rule numbers of this configuration need fewer"
+
+[[allow]]
+what = "constant_output"
+names = ["out_meta[16]", "out_meta[17]", "out_meta[21]", "out_meta[22]", "out_meta[23]", "out_meta[24]", "out_meta[25]", "out_meta[31]", "out_meta[32]", "out_meta[33]"]
+reason = "the offsets are 8-bit fields, but the L3 offset is 14, 18 or 22 and every header length is a multiple of 4, so the offsets are even with bit 1 set, the L3 offset stays below 32 and the L4 offset below 128"

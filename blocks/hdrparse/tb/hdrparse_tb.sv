@@ -382,6 +382,10 @@ module hdrparse_tb;
     if (out_clk_sel) @(negedge clk_rx);
     else             @(negedge clk_out);
     reg_req = 1'b0;
+
+    // read data stays until the next read
+    bus_sample();
+    if (reg_rdata !== result) fail($sformatf("read data %h not held after register %h", result, address));
   endtask
 
   task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
@@ -491,6 +495,10 @@ module hdrparse_tb;
 
     if (kind == 4) begin
       int ihl = $urandom_range(99) < 30 ? 5 + $urandom_range(10) : 5;
+      int fill = $urandom_range(3);
+      // options of all zeros or all ones now and then, for checksums far from the middle
+      if (fill < 2)
+        for (int i = l3 + 20; i < l3 + 60; i++) put(i, fill == 0 ? 8'h00 : 8'hFF);
       if (bad_header && $urandom_range(1)) ihl = $urandom_range(4);
       header_length = ihl < 5 ? 20 : 4 * ihl;
       put(l3, {bad_header && ihl >= 5 ? 4'($urandom_range(15)) : 4'd4, 4'(ihl)});
@@ -780,14 +788,24 @@ module hdrparse_tb;
         reg_check(8'h00, 32'h1, "status after write");
         reg_check(8'h02, 32'h0, "packets after write");
 
-        // every rule word reads back what was written, less the unused bits
-        for (int n = 0; n < NUM_RULES; n++)
-          for (int slot = 0; slot < 7; slot++) begin
-            logic [31:0] value = $urandom;
-            reg_write_word(rule_address(n, slot), value);
-            reg_check(rule_address(n, slot), value & (slot == 6 ? 32'h8000_00FF : slot == 2 || slot == 5 ? 32'h0FFF_FFFF
-                                                      : 32'hFFFF_FFFF), "rule word");
+        // Every rule word reads back what was written, less the unused bits. The
+        // words are written in random order and read back twice after all writes,
+        // so that a write reaching the wrong word shows.
+        begin
+          logic [31:0] written [NUM_RULES * 7];
+          int          order [NUM_RULES * 7];
+          for (int i = 0; i < NUM_RULES * 7; i++) order[i] = i;
+          order.shuffle();
+          foreach (order[i]) begin
+            int slot;
+            slot = order[i] % 7;
+            written[order[i]] = $urandom;
+            reg_write_word(rule_address(order[i] / 7, slot), written[order[i]]);
+            written[order[i]] &= slot == 6 ? 32'h8000_00FF : slot == 2 || slot == 5 ? 32'h0FFF_FFFF : 32'hFFFF_FFFF;
           end
+          repeat (2)
+            for (int i = 0; i < NUM_RULES * 7; i++) reg_check(rule_address(i / 7, i % 7), written[i], "rule word");
+        end
         for (int n = 0; n < NUM_RULES; n++) reg_write_word(rule_address(n, 6), 32'h0);
 
         // one table after another, each against fresh traffic
