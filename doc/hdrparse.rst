@@ -511,7 +511,7 @@ be a power of two that divides 96, ``NUM_RULES`` lies between 1 and 16, and
 
 The plan gave the block about 22,000 cells. We wrote the parser for its function
 and counted afterwards. A plain synthesis (Yosys with ABC on the typical Liberty,
-hierarchy kept) gives 24,283 cells at full size:
+hierarchy kept) gives 24,242 cells at full size:
 
 .. list-table:: Cells by unit, full size
    :header-rows: 1
@@ -520,8 +520,8 @@ hierarchy kept) gives 24,283 cells at full size:
      - Cells (plain synthesis)
      - Flops (flow's synthesis)
    * - parser (three stages)
-     - 9,750
-     - 1,363
+     - 9,704
+     - 1,396
    * - register bus, match table and counters
      - 5,370
      - 1,745
@@ -529,7 +529,7 @@ hierarchy kept) gives 24,283 cells at full size:
      - 3,473
      - 1,498
    * - capture window
-     - 3,158
+     - 3,163
      - 651
    * - classification and output register
      - 2,512
@@ -538,14 +538,15 @@ hierarchy kept) gives 24,283 cells at full size:
      - 20
      - 14
    * - total
-     - 24,283
-     - 5,653
+     - 24,242
+     - 5,686
 
 The window keeps only the bytes that the parser reads, so 651 of its 787 flops
 remain (the MAC addresses are dropped but for the multicast bit).
 The flow's own synthesis (``ABC_AREA`` = 1, whose script maps for delay) gives
-33,474 cells once its 10,370 buffers are taken out, and 21,350 in the reduced
-configuration. The reduced configuration is not much smaller, because the parser
+32,401 cells once its 10,318 buffers are taken out, and 20,180 in the reduced
+configuration. That is 1.47 times the planned 22,000, just inside sign-off's size
+limit of 1.5 times (33,000). The reduced configuration is not much smaller, because the parser
 itself, which no parameter shrinks, is most of the block. Every flop without a
 reset gets a tie cell in the flow (3,855 at full size), and the tree and the
 repairs add buffers on top. The placed counts are in the baseline record.
@@ -594,11 +595,13 @@ Floorplan
 ---------
 
 The block has no macros, so the core is a square sized from the synthesized area.
-Without ABC's buffers the full configuration has 525,760 um2 of cells and the
-reduced one 310,241 um2. We expect the ties, the tree and the repairs to add about
-15% (pktbuf grew by 32% from this figure to its routed start, mostly in the
-buffers of its SRAM-bound nets, which hdrparse does not have). For 65% of the core
-that makes 931,000 um2 and 549,000 um2.
+Without ABC's buffers the full configuration has 513,783 um2 of cells and the
+reduced one 297,149 um2. The first full run (calibration trial E, 965 um core)
+grew from that to 683,463 um2 once routed, by 33%: 3,896 ties for the flops
+without reset, and 8,735 buffers from the fanout limit of 8, the tree and the
+repairs. pktbuf grew by 32% in the same way. At 65% the full core needs
+683,463 / 0.65 = 1,051,000 um2, and the reduced one 297,149 x 1.33 / 0.65 =
+608,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -607,11 +610,11 @@ that makes 931,000 um2 and 549,000 um2.
      - full
      - reduced
    * - die (um)
-     - 1005 x 1005
-     - 781 x 781
+     - 1065 x 1065
+     - 820 x 820
    * - core (um)
-     - 965 x 965, 20 um in from the die edge
-     - 741 x 741
+     - 1025 x 1025, 20 um in from the die edge
+     - 780 x 780
    * - top routing layer for signals
      - Metal5
      - Metal5

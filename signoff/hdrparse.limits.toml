@@ -4,18 +4,18 @@ kit = "ihp-sg13g2"
 cells = 22000
 
 [timing]
-max_delay_ns = 6
+max_delay_ns = 5.7
 max_slew_ns = 1.0
 max_fanout = 8
 
 [[timing.clock]]
 name = "clk_div"
-period_ns = 12
+period_ns = 11.4
 uncertainty_ns = [0.05, 0.10]
 
 [[timing.clock]]
 name = "*"
-period_ns = 6
+period_ns = 5.7
 uncertainty_ns = [0.05, 0.10]
 
 [[timing.port]]

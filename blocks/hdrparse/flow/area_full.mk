@@ -1,2 +1,2 @@
-export DIE_AREA = 0 0 1005 1005
-export CORE_AREA = 20 20 985 985
+export DIE_AREA = 0 0 1065 1065
+export CORE_AREA = 20 20 1045 1045

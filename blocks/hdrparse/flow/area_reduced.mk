@@ -1,2 +1,2 @@
-export DIE_AREA = 0 0 781 781
-export CORE_AREA = 20 20 761 761
+export DIE_AREA = 0 0 820 820
+export CORE_AREA = 20 20 800 800

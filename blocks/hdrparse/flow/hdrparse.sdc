@@ -1,6 +1,6 @@
 # hdrparse constraints; hdrparse_mode is flow (both mux inputs), func or div
-set clk_period 6.0
-set out_period 6.0
+set clk_period 5.7
+set out_period 5.7
 # OpenSTA gives a generated clock's period as 0 until the timer has run, so the SDC keeps its own table.
 set periods [dict create clk_rx $clk_period clk_out $out_period clk_div [expr {2 * $clk_period}]]
 if {![info exists hdrparse_mode]} {

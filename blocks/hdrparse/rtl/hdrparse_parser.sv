@@ -58,6 +58,7 @@ module hdrparse_parser
 
   // stage 1: Ethernet header and VLAN tags
   logic [7:0]  w [WINDOW_BYTES];
+  logic [7:0]  l3_first;
   logic [15:0] type0, type1, type2, ethertype;
   logic        tag1, tag2;
 
@@ -73,7 +74,6 @@ module hdrparse_parser
   assign ethertype = tag2 ? type2 : tag1 ? type1 : type0;
   assign l3_first  = tag2 ? w[22] : tag1 ? w[18] : w[14];
 
-  logic [7:0]  l3_first;
   logic [15:0] s1_length;
   logic [SUM_WORDS-1:0] s1_sum_enable;
   logic [1:0]  s1_vlan_count;

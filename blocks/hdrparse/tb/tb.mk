@@ -2,8 +2,8 @@
 #   make -f blocks/hdrparse/tb/tb.mk run CONFIG=reduced|full
 
 CONFIG        ?= reduced
-PERIOD_NS     ?= 6
-OUT_PERIOD_NS ?= 6
+PERIOD_NS     ?= 5.7
+OUT_PERIOD_NS ?= 5.7
 
 HDRPARSE_DIR := blocks/hdrparse
 HDRPARSE_OBJ := build/hdrparse-tb/$(CONFIG)
