@@ -9,14 +9,16 @@ tree step and of global routing (estimated parasitics), unless marked as sign-of
 
 ## Trials
 
-| trial | RTL | period | after the tree | after global routing | routed |
+| trial | RTL, core | period | after the tree | after global routing | routed, by sign-off (func_slow) |
 |---|---|---|---|---|---|
-| A, reduced | first version | 4.0 ns | stopped in placement | | |
-| B, reduced | checksum in four 8-word sums (c66ffdd) | 4.5 ns | -2.265 ns | -2.907 ns | -0.850 ns by sign-off, timed at 6.0 ns |
-| C, full | as B | 4.5 ns | stopped in the tree step | | |
-| D, full | as B | 5.4 ns | stopped at -1.37 ns, still repairing | | |
-| E, full | carry-save checksum (946ffaf) | 6.0 ns | -0.010 ns | -0.115 ns (1.9%) | |
-| F, full | as E | 5.4 ns | | | |
+| A, reduced | first version, 741 um | 4.0 ns | stopped in placement | | |
+| B, reduced | checksum in four 8-word sums (c66ffdd), 741 um | 4.5 ns | -2.265 ns | -2.907 ns | -0.850 ns, timed at 6.0 ns |
+| C, full | as B, 965 um | 4.5 ns | stopped in the tree step | | |
+| D, full | as B, 965 um | 5.4 ns | stopped at -1.37 ns, still repairing | | |
+| E, full | carry-save checksum (946ffaf), 965 um | 6.0 ns | -0.010 ns | -0.115 ns | -0.282 ns (4.7%), TNS -0.70 ns, 6 endpoints |
+| F, full | as E, 965 um | 5.4 ns | -0.385 ns | -0.640 ns | -0.528 ns (9.8%), TNS -17.5 ns, 97 endpoints |
+| G, full | cf2c605, 1025 um | 5.7 ns | -0.350 ns | | |
+| R, reduced | cf2c605, 780 um | 5.7 ns | | | -0.182 ns (3.2%), TNS -0.35 ns, 3 endpoints |
 
 **A.** The SDC read the divided clock's period with `get_property`, which OpenSTA gives as 0 for a generated
 clock until the timer has run. The crossing bounds to and from clk_div were therefore 0 ns and the port budgets
@@ -47,5 +49,18 @@ took the output path of D (6.79 ns placed), assumed the repair would gain about 
 The repair did much better than that. After the tree only one endpoint missed, by 10 ps, and after global routing
 19 missed, worst -0.115 ns on `u_output.out_class[7]`.
 
+E routed in 46 min 35 s (2.48 GB) with 45,441 cells at 73.8% of the core, so its floorplan was too small for
+the 65% that the plan asks. Sign-off timed it at -0.282 ns in the func mode (`reg_addr[0]` to
+`u_regs.reg_rdata[11]`, the register read multiplexer behind a port budget) and -0.070 ns in div, with two slew
+misses of 1.18 ns at the slow corner and no hold miss. Note that the estimate after global routing (-0.115 ns)
+was better than the routed figure here, the reverse of pktbuf.
+
 **F.** With the repair closing everything above about 5.9 ns, a 10% shorter period should leave it about 6% short,
-so F runs at 5.4 ns beside E.
+so F ran at 5.4 ns beside E, from the same commit. Routed, sign-off found -0.528 ns in func
+(`u_fifo.read_bin[0]` to `u_output.out_class[5]`, 9.8%, 97 endpoints) and -0.397 ns in div (`in_valid` to
+`u_capture.length[0]`), with no electrical miss. F lies at the band's upper edge and E below its lower edge.
+
+**G.** Between E (4.7% at 6.0 ns) and F (9.8% at 5.4 ns) the share grows by 0.85 points per 0.1 ns, so 5.7 ns
+should give about 7.2%. G also has the larger core (1025 um, from E's routed area over 0.65), whose longer wires we
+expect to cost a few tenths of a point more. The reduced start R was built at the same period on its larger core
+(780 um); it is not held to the band, and its three misses are on the L4 alignment in the parser's second stage.
