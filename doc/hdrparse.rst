@@ -549,7 +549,7 @@ configuration. That is 1.47 times the planned 22,000, just inside sign-off's siz
 limit of 1.5 times (33,000). The reduced configuration is not much smaller, because the parser
 itself, which no parameter shrinks, is most of the block. Every flop without a
 reset gets a tie cell in the flow (3,855 at full size), and the tree and the
-repairs add buffers on top. The placed counts are in the baseline record.
+repairs add buffers on top. The routed counts are in the calibration record.
 
 Verification
 ------------
@@ -623,6 +623,25 @@ The 20 um margin holds the platform's power ring, 4.5 um from the core with two
 5 um rings 2 um apart. Signals route on Metal2 to Metal5 with the global-routing
 adjustments of pktbuf (0.65 on Metal2, 0.5 on Metal3, 0.15 above), and the tracks
 follow the cells' pitches.
+
+Period
+------
+
+Both clocks run at 5.7 ns, and the divided clock of mode 2 at 11.4 ns. hdrparse has
+no SRAM, so the period only has to sit where the stock repair runs out, with a
+routed slow-corner WNS of 5 to 10% of it. The two clocks share one period because
+the FIFO entries feed the output domain's classification through a crossing
+bounded by the faster clock, so a faster ``clk_out`` would gain the output logic
+nothing. The worst paths are the output domain's match, from the FIFO read pointer
+through the 4-entry read multiplexer, the eight rule comparisons and the priority
+to ``out_class``, the register read multiplexer behind ``reg_addr``, and the frame
+length counter behind ``in_empty`` and ``in_valid``.
+
+Two full runs from the same RTL fixed the figure. At 6.0 ns the routed WNS was
+-0.282 ns (4.7%), at 5.4 ns -0.528 ns (9.8%). The share grows by about 0.85
+points per 0.1 ns, so 5.7 ns should give about 7.2%, and the full start built at
+5.7 ns on the final core came to -0.437 ns (7.7%). The trials, and the checksum
+that had to be rewritten on the way, are described in the calibration record.
 
 Constraints
 -----------

@@ -17,7 +17,7 @@ tree step and of global routing (estimated parasitics), unless marked as sign-of
 | D, full | as B, 965 um | 5.4 ns | stopped at -1.37 ns, still repairing | | |
 | E, full | carry-save checksum (946ffaf), 965 um | 6.0 ns | -0.010 ns | -0.115 ns | -0.282 ns (4.7%), TNS -0.70 ns, 6 endpoints |
 | F, full | as E, 965 um | 5.4 ns | -0.385 ns | -0.640 ns | -0.528 ns (9.8%), TNS -17.5 ns, 97 endpoints |
-| G, full | cf2c605, 1025 um | 5.7 ns | -0.350 ns | | |
+| G, full | cf2c605, 1025 um | 5.7 ns | -0.350 ns | -0.428 ns | -0.437 ns (7.7%), TNS -3.07 ns, 29 endpoints |
 | R, reduced | cf2c605, 780 um | 5.7 ns | | | -0.182 ns (3.2%), TNS -0.35 ns, 3 endpoints |
 
 **A.** The SDC read the divided clock's period with `get_property`, which OpenSTA gives as 0 for a generated
@@ -64,3 +64,39 @@ so F ran at 5.4 ns beside E, from the same commit. Routed, sign-off found -0.528
 should give about 7.2%. G also has the larger core (1025 um, from E's routed area over 0.65), whose longer wires we
 expect to cost a few tenths of a point more. The reduced start R was built at the same period on its larger core
 (780 um); it is not held to the band, and its three misses are on the L4 alignment in the parser's second stage.
+
+## Result
+
+G lands inside the band, at 7.7% of the period. It routed in 55 min 47 s (2.52 GB peak) with 46,065 cells, 9,378
+of them buffers and 3,896 ties, and 694,848 um2 of cells in a 1,045,911 um2 core (66.4%). Sign-off's timing group
+(`signoff run signoff/hdrparse.toml --only timing`) and fresh sessions on its SPEF (`scripts/view_figures.py` with
+each mode's SDC) agree:
+
+| view | setup WNS (ns) | setup TNS (ns) | setup endpoints | hold WNS (ns) | hold endpoints | max slew | max cap |
+|---|---|---|---|---|---|---|---|
+| func_slow | -0.437 | -3.07 | 29 | 0.220 | 0 | 9 | 0 |
+| func_fast | 2.263 | 0 | 0 | 0.042 | 0 | 0 | 0 |
+| div_slow | -0.066 | -0.53 | 16 | 0.221 | 0 | 9 | 0 |
+| div_fast | 2.269 | 0 | 0 | 0.042 | 0 | 0 | 0 |
+
+    fail setup/func/slow_1p08V_125C: -0.43651 ns (at least 0), reg_addr[3] to u_regs.reg_rdata[1]$_DFFE_PN0P_/D; 29 of 5680 endpoints miss, by 3.068 ns in all
+    fail setup/div/slow_1p08V_125C: -0.066492 ns (at least 0), in_valid to u_capture.length[1]$_DFFE_PN0P_/D; 16 of 5680 endpoints miss, by 0.5267 ns in all
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst place20619/A 1.015 ns (at most 1), place20613/A 1.015 ns (at most 1)
+
+The func misses end at `out_class` (9), the frame length counter (5), the register read data and the rule
+registers behind `reg_wdata`. The div mode misses less because its output logic runs on the 11.4 ns divided
+clock, and only the length counter and the crossings are left at 5.7 ns. Sign-off's clocks, sdc, constrained,
+exceptions, crossings, structure and size checks pass on G; the layout group, DRC, equivalence and gate-level
+simulation were not run on it here.
+
+The reduced start R routed in 12 min 39 s with 26,805 cells at 61.9% of its core. Its three func and div misses
+(-0.182 ns worst, TNS -0.35 ns, `u_parser.s1_ipv4` to `u_parser.s2_l4[2][1]`) leave it at 3.2%, below the band,
+which the reduced configuration does not have to meet. Sign-off's timing group found no electrical or hold miss
+in it, and its crossings, structure, size and gate-level simulation pass.
+
+| start | built from | inputs SHA-256 (`scripts/inputs_hash.sh`) |
+|---|---|---|
+| full, G | cf2c605 | `4df49997e3d0422f5d2e57a69c573de3bdbd109d945b085def272a9d4291efaf` |
+| reduced, R | cf2c605 | `d62f30c1e45c8755bcbcb352159261a7f6a936c96e9d61379f85e8994a1fe583` |
+
+Neither is frozen yet, and the baseline record is still to be written from them.
