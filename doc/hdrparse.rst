@@ -591,6 +591,13 @@ output reset and must complete with the reset value once the reset ends.
 Separate monitors fail the run if ``in_ready``, ``out_valid`` or ``reg_ack`` is high
 during its domain's reset.
 
+Every run passes in both configurations, and at the periods of the calibration
+trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds). Sign-off's
+function checks pass on the full configuration with 100% of the RTL's lines and
+145 of its 146 branches, and with 28 of 30 drawn mutants and 20 of 20 control
+mutants caught. The branch left over is the saturation of the frame length at
+65,535 bytes, which the bench's frames (at most 256 bytes) never reach. The reduced configuration passes the same checks.
+
 Floorplan
 ---------
 
