@@ -86,8 +86,9 @@ each mode's SDC) agree:
 The func misses end at `out_class` (9), the frame length counter (5), the register read data and the rule
 registers behind `reg_wdata`. The div mode misses less because its output logic runs on the 11.4 ns divided
 clock, and only the length counter and the crossings are left at 5.7 ns. Sign-off's clocks, sdc, constrained,
-exceptions, crossings, structure and size checks pass on G; the layout group, DRC, equivalence and gate-level
-simulation were not run on it here.
+exceptions, crossings, structure and size checks pass on G, and so does its layout group (placement, antenna,
+grid, routing, power at 112 mW, IR drop; 1,913 mm of wire) and gate-level simulation of every bench run on both
+netlists. DRC, LVS and equivalence were not run on it here.
 
 The reduced start R routed in 12 min 39 s with 26,805 cells at 61.9% of its core. Its three func and div misses
 (-0.182 ns worst, TNS -0.35 ns, `u_parser.s1_ipv4` to `u_parser.s2_l4[2][1]`) leave it at 3.2%, below the band,
