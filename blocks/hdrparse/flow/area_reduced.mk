@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 820 820
+export CORE_AREA = 20 20 800 800

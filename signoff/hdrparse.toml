@@ -1,0 +1,56 @@
+include = "signoff/hdrparse.limits.toml"
+design = "blocks/hdrparse/design.json"
+
+[vars]
+layout = "build/hdrparse/full/start/6_final"
+synth = "build/hdrparse/full/start/1_2_yosys.v"
+start = "build/hdrparse/full/start/6_final.odb"
+
+[files]
+synth = "$synth"
+odb = "$layout.odb"
+gds = "$layout.gds"
+
+# An ECO result keeps the start's logic, pins and outline
+[frozen]
+start = "$start"
+keep = ["logic", "pins", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["blocks/hdrparse/flow/hdrparse_func.sdc"]
+
+[[mode]]
+name = "div"
+sdc = ["blocks/hdrparse/flow/hdrparse_div.sdc"]
+
+# Clock-domain crossings, as in the specification's table
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.write_bin", "u_fifo.read_bin"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchroniser; the Gray code's top bit equals the binary count's, and synthesis may keep one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+reason = "FIFO entries, written before the write pointer that exposes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n", "rst_out_n"]
+reason = "asynchronous resets, released through two-flop synchronisers in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["out_clk_sel"]
+reason = "clock select, held steady while either domain is out of reset"
+
+[[allow]]
+what = "constant_output"
+names = ["out_rule[3]"]
+reason = "out_rule is four bits wide for up to 16 rules, and the rule numbers of this configuration need fewer"
+
+[[allow]]
+what = "constant_output"
+names = ["out_meta[16]", "out_meta[17]", "out_meta[21]", "out_meta[22]", "out_meta[23]", "out_meta[24]", "out_meta[25]", "out_meta[31]", "out_meta[32]", "out_meta[33]"]
+reason = "the offsets are 8-bit fields, but the L3 offset is 14, 18 or 22 and every header length is a multiple of 4, so the offsets are even with bit 1 set, the L3 offset stays below 32 and the L4 offset below 128"
