@@ -133,4 +133,5 @@ set the limit to 1.0.
 | Run time varies with machine load | setup repair stops after `setup_trials` (800) trials and a round after the second starts only for fixable electrical or hold misses, so the change list no longer follows the load (`make repro`). The time still does: runs I and J spent 869 and 901 s on the 800 trials on an idle machine, so a loaded machine can take a run past the hour, and past `minutes` (120) the runaway guard stops it and the report marks it as not reproducible |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
-| hdrparse test block not built | second release: its RTL, bench and flow are not in the repository yet |
+| hdrparse has no baseline record or tool configuration yet | its RTL, testbench, specification, flow and sign-off configurations are in `blocks/hdrparse/`, and both starts were routed at 5.7 ns (`runs/hdrparse-calibration.md`: full func WNS -0.437 ns, 7.7% of the period). The baseline record, the freeze, the no-edit rerun, sign-off's drc and equiv on the start and `blocks/hdrparse/eco_*.toml` are not done, and `make judge` still times it with pktbuf's view script. It places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI |
+| pktbuf's egress port budgets on the divided clock may be zero | `pktbuf.sdc` takes each egress clock's port budget from `get_property ... period`, which OpenSTA gives as 0 for a generated clock before the timer runs, as hdrparse's SDC showed; not checked on pktbuf, whose start is frozen |
