@@ -594,7 +594,8 @@ Report
    * - ``area``
      - ``start_um2``, ``final_um2``, ``growth_pct``, ``budget_um2``, ``reserve_um2``, used by repair kind
    * - ``rounds``
-     - per round: step times (s), edits, router markers, the returned round
+     - per round: step times (s), edits, router markers, the returned round and, for it, the reason it was
+       chosen over the last round in the terms of the best-round rule
    * - ``trees``
      - per rebuilt net: sinks, buffers, the lower bound above, depth;
        per touched buffer tree also the root, leaves, stock cells and depth before, cells and depth after, the

@@ -1376,11 +1376,33 @@ class RepairRun(Run):
 
         return min(self.rounds, key=key)
 
+    def best_reason(self, best: RoundResult) -> str:
+        """Why best was chosen over the last round, in the terms of the best-round rule."""
+        last = self.rounds[-1]
+        if best is last:
+            return "the last round is the best"
+        slow = self.slow_view_names()
+        if last.markers > 0 and best.markers == 0:
+            return f"round {last.number} has {last.markers} router markers"
+        ours, theirs = self.violations(best.state), self.violations(last.state)
+        if ours != theirs:
+            return f"{ours} electrical and hold violations against {theirs} in round {last.number}"
+        start = self.rounds[0].state
+        noise = self.config.guard.setup_noise_ns
+        if any(last.state[view].summary["setup_wns"] < start[view].summary["setup_wns"] - noise for view in slow):
+            return f"round {last.number} has a slow-view WNS worse than the start's"
+        ours = sum(best.state[view].summary["setup_tns"] for view in slow)
+        theirs = sum(last.state[view].summary["setup_tns"] for view in slow)
+        if abs(ours - theirs) > 1e-9:
+            return f"slow setup TNS {ours:.3f} ns against {theirs:.3f} ns in round {last.number}, with as many violations"
+        return f"equal to round {last.number} on every figure, and earlier"
+
     # outputs
 
     def finish(self) -> int:
         best = self.best()
-        _say(f"returning round {best.number}")
+        reason = self.best_reason(best)
+        _say(f"returning round {best.number}: {reason}")
         self.changes.cut_after_round(best.number)
         self.changes.close()
         out = self.out
@@ -1421,6 +1443,8 @@ class RepairRun(Run):
         for result in self.rounds:
             record = result.record or RoundRecord(round=result.number)
             record.returned = result.number == best.number and best.number > 0
+            if record.returned:
+                record.reason = reason
             report.rounds.append(record)
         report.remaining = self.classify(best.state) + self.classify_setup(best.setup, best.number)
         report.reproducible = self.guard_cut is None

@@ -63,6 +63,8 @@ class RoundRecord:
     edits: int = 0
     router_markers: int = 0
     returned: bool = False
+    # why the returned round was chosen over the others
+    reason: str = ""
 
 
 @dataclass
@@ -262,6 +264,8 @@ def render(report: Report) -> str:
                          "yes" if record.returned else ""]
                         + [f"{record.steps[step]:.0f}" if step in record.steps else "-" for step in steps])
         lines += _table(["round", "edits", "router markers", "returned"] + [f"{step} (s)" for step in steps], rows)
+        lines += [f"returned round {record.round}: {record.reason}" for record in report.rounds
+                  if record.returned and record.reason]
 
     # a local fix of a buffer tree that plans no tree (a resize) has no rebuilt net
     rebuilt = [tree for tree in report.trees if tree.kept != "local" or tree.buffers]
