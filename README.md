@@ -132,6 +132,9 @@ set the limit to 1.0.
 | Per-sink clock periods cost timer time | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start; run L's electrical step took 91 s in round 1 |
 | Run time varies with machine load | setup repair stops after `setup_trials` (800) trials and a round after the second starts only for fixable electrical or hold misses, so the change list no longer follows the load (`make repro`). The time still does: runs I and J spent 869 and 901 s on the 800 trials on an idle machine, so a loaded machine can take a run past the hour, and past `minutes` (120) the runaway guard stops it and the report marks it as not reproducible |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
+| The tool's routing threads do not follow CORES | `[route] threads` (12 in the pktbuf configurations) is read from the run configuration only, so `make eco`, `replay-check` and `repro` route on 12 threads whatever `CORES` is; a user who must use fewer copies the configuration (the new-user trial of the guide did) |
+| DRC marker databases of a start and a result may not pair | `isonzo.compare drc` pairs sign-off's marker files by name, and on the reduced block the start gave `extra0` to `extra5.lyrdb` where the result gave one `extra.lyrdb`, so that deck could not be compared by it (sign-off's own drc check passed on both) |
+| The area bar is read from the layout group only | `scripts/check_bars.py` does not print or judge cell area; the figure is sign-off's `cell_area_um2` in the layout group's report |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse has no baseline record or tool configuration yet | its RTL, testbench, specification, flow and sign-off configurations are in `blocks/hdrparse/`, and both starts were routed at 5.7 ns (`runs/hdrparse-calibration.md`: full func WNS -0.437 ns, 7.7% of the period). The baseline record, the freeze, the no-edit rerun, sign-off's drc and equiv on the start and `blocks/hdrparse/eco_*.toml` are not done, and `make judge` still times it with pktbuf's view script. It places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI |
 | pktbuf's egress port budgets on the divided clock may be zero | `pktbuf.sdc` takes each egress clock's port budget from `get_property ... period`, which OpenSTA gives as 0 for a generated clock before the timer runs, as hdrparse's SDC showed; not checked on pktbuf, whose start is frozen |
