@@ -17,7 +17,10 @@ copy of the start, and a report that gives a reason for every violation it leave
 in the *isonzo specification*. This guide shows how to run the tool on a block and how to read what it gives back.
 
 Every example below is real output on the reduced pktbuf start, with absolute paths shortened. Each names the
-commit of the tool that produced it.
+commit of the tool that produced it. Figures from the full pktbuf come from the team's recorded runs, which are
+lettered in the order they were made and kept in ``runs/``. Runs A to J are in the record *pktbuf full: the tool on
+the third start*, and runs K and L in *pktbuf full: buffer trees, room on the wire use, count budgets and
+dont_touch*. Run J was the first to meet every bar, and run L is the latest judged in full.
 
 What it changes
 ---------------
@@ -47,15 +50,16 @@ Installing
 ----------
 
 isonzo is a Python package with a small Tcl library that OpenROAD sources. It needs Python 3.11 or later and
-numpy. The tests also need pytest. From a checkout,
+numpy. The tests also need pytest. Nothing has to be installed. ``python3 -m isonzo`` runs the package from the top
+of the checkout, and the Makefile and every example below use that form, with ``$OUT`` a scratch folder outside the
+checkout. To run it from another folder, set ``PYTHONPATH`` to the checkout:
 
 .. code-block:: sh
 
-   python3 -m pip install -e .
+   export PYTHONPATH=/path/to/isonzo
 
-installs the ``isonzo`` command. ``python3 -m isonzo`` runs the same code from the checkout without installing,
-and the Makefile uses that form. The examples below use it too, run from the top of the checkout, with ``$OUT`` a
-scratch folder outside it.
+Avoid ``pip install -e .`` on a shared interpreter, since it points every user of that interpreter at your
+checkout. In a virtual environment of your own it is harmless and gives an ``isonzo`` command.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +78,69 @@ scratch folder outside it.
      - only for the make targets that build a start and judge a result, not for the tool itself
 
 Any ``$NAME`` or ``${NAME}`` in a path of the run configuration is expanded from the environment, and an unset
-variable is an input error. The view servers are single-threaded OpenROAD processes, one per view, and the routing
-session uses ``[route] threads``. One round on the reduced pktbuf took 436 s on our 15-core machine while it was
-shared with other runs (load average 18 to 41), of which the reroute took 321 s.
+variable is an input error.
+
+Cores and threads
+~~~~~~~~~~~~~~~~~
+
+The tool itself runs one single-threaded OpenROAD view server per view and one extraction per corner, side by side,
+and its routing session uses ``[route] threads`` of the run configuration (12 in every pktbuf configuration). The
+Makefile's ``CORES`` (the machine's ``nproc`` by default) does not reach the tool. It sets the cores of the flow and
+of sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - targets
+     - cores used
+   * - ``baseline``, ``rerun``, ``eco-layout``
+     - the flow with ``NUM_CORES`` = ``CORES``
+   * - ``eco``, ``eco-one-round``, ``replay-check``, ``repro``
+     - the tool, with ``[route] threads`` for the reroute whatever ``CORES`` is (``repro`` runs two tools at once)
+   * - ``judge-timing``, ``judge-start-timing``, ``judge-eco-timing``, ``judge-layout``, ``judge-structure``,
+       ``judge-drc``, ``judge-logic``, ``judge-rerun``
+     - sign-off with ``-j CORES``
+   * - ``judge``
+     - four groups, each with ``-j CORES``, one after another unless make is given ``-j4``
+   * - ``judge-eco``
+     - ``eco-layout``, then five groups side by side, each with a third of ``CORES`` (``JUDGE_CORES``, at least 1)
+   * - ``results``
+     - ``judge`` as four groups side by side with ``JUDGE_CORES`` each, the other steps as above
+
+``[route] threads`` cannot be set on the command line. To change it, copy the run configuration and edit the key.
+Relative paths in a configuration are taken from its own folder, so a copy kept outside ``blocks/pktbuf/`` needs
+its ``db``, ``netlist`` and ``sdc`` paths made absolute. Every example below used the committed configuration with
+12 threads.
+
+Quick start
+-----------
+
+The reduced pktbuf (a few thousand cells and two SRAMs) is the block to learn on. From the top of a clean
+checkout, with ``FLOW_HOME`` and ``PDK_ROOT`` set, the start is built first:
+
+.. code-block:: sh
+
+   make baseline CONFIG=reduced
+
+This takes the block through the stock flow to routing, fill and extraction, in about 5 minutes with ``CORES=6``
+(the default is every core of the machine). It prints nothing until it is done. The flow writes its log to
+``build/pktbuf/reduced/flow.log``, and on a failure the last 40 lines of it are printed. The start goes to
+``build/pktbuf/reduced/start/`` (``6_final.odb``, ``6_final.v``, ``6_final.gds``, ``6_final.sdc``, the synthesis
+netlist ``1_2_yosys.v`` and the hash of the flow's inputs). A second call rebuilds nothing while those inputs are
+unchanged. The examples of this guide were made on a start whose SHA-256 begins with ``e68fb668`` (``sha256sum
+build/pktbuf/reduced/start/6_final.odb``), and ``blocks/pktbuf/eco_reduced.toml`` reads it from that folder.
+
+The tool is then run on it for one round (about 4 minutes) and the result is judged:
+
+.. code-block:: sh
+
+   python3 -m isonzo validate blocks/pktbuf/eco_reduced.toml
+   python3 -m isonzo run blocks/pktbuf/eco_reduced.toml --out $OUT/run --rounds 1
+   make judge-timing CONFIG=reduced JUDGE=$OUT/judge-start
+   make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+
+The sections below explain each step and its output.
 
 Preparing the inputs
 --------------------
@@ -95,7 +159,7 @@ Run configuration
 The run configuration is a TOML file. Relative paths are taken from the file's own folder, and an unknown section
 or key is an error, so a misspelt key is caught rather than ignored. The quickest start is a copy of
 ``blocks/pktbuf/eco_reduced.toml`` with the paths changed. Every key, with its default, follows. The defaults are
-those of ``isonzo/config.py`` at commit 86248ed, and a key marked *required* has none. A count must be a whole
+those of ``isonzo/config.py`` at commit 1686dfd, and a key marked *required* has none. A count must be a whole
 number of at least 1, a fraction must lie in (0, 1], and a key marked positive must be above zero.
 
 .. list-table::
@@ -251,10 +315,8 @@ number of at least 1, a fraction must lie in (0, 1], and a key marked positive m
      - the router's own limit (count when given)
      - detailed-router passes per round. Leave the key out for the router's own limit, since 0 is refused
 
-The rules and the technology LEF are checked for existence only when some corner has no ``spef``. Note that the
-tool extracts again after every round whether or not the start came with SPEF files, so a wrong path under
-``[extraction]`` then passes validation and fails the first round. This follows from the code, and we have not run
-such a case.
+The rules and the technology LEF are always checked for existence, even when every corner has a ``spef``, because
+the tool extracts again after every round.
 
 dont_touch
 ~~~~~~~~~~
@@ -328,9 +390,11 @@ endpoints below half of it are repair targets. A trial may not take an endpoint 
 half.
 
 On the unedited reduced pktbuf the tool's extraction and timing equal sign-off's to the printed digit, so the bands
-only have to cover the estimates of edited nets against the next extraction. Those estimates missed by up to about
-30 ps of hold at SRAM inputs, so both pktbuf configurations set ``hold_ns = 0.04``. Raise ``hold_ns`` if hold misses
-show up only at the extraction after a round. The last round widens the slew and capacitance bands by the gap that
+only have to cover the estimates of edited nets against the next extraction. Both pktbuf configurations set
+``hold_ns = 0.06``. On the full block a band of 0.04 ns left five SRAM data pins that round 1 had fixed 1 to 10 ps
+short after its extraction, and on the reduced block CI's round put a delay cell at a descriptor SRAM data input
+that was planned to +40 ps and came out at -5 ps. Raise ``hold_ns`` if hold misses show up only at the extraction
+after a round. The last round widens the slew and capacitance bands by the gap that
 the round before showed between its estimates and its extraction, down to no less than 0.6.
 
 Critical sinks
@@ -358,6 +422,23 @@ the rounds. The run stops earlier when no view has a fixable electrical or hold 
 less than 1% of the start's slow-view TNS, and a third round starts only when fixable electrical or hold misses are
 left. With two rounds or more, the last round repairs only electrical and hold violations. The first round usually
 does most of the work, and the second clears what showed up only at the first round's extraction.
+
+Every round is kept, and at the end the run returns the best one, the start (round 0) included, with the change
+list cut at its end. The rounds are compared in this order:
+
+#. a round with no router marker before one with markers
+#. fewer electrical and hold violations in all views together (``macro_pin`` pins not counted)
+#. a round in which no slow view's WNS fell below the start's by more than ``setup_noise_ns`` before one in which
+   some did
+#. the larger cut in slow-corner TNS, summed over the slow views
+#. the earlier round
+
+Only violations count, so a round whose hold slacks all lie above zero but inside the ``hold_ns`` band ties with one
+that cleared the band. In our two-round run on the reduced start, round 2 kept two delay cells for such endpoints
+and came out equal to round 1 on every count, so round 1 was returned with the smaller change list, and a fast
+hold slack of 0.020 ns, below half of ``hold_ns``, stayed in the result. At commit 1686dfd the run log names the
+returned round (``returning round 1``) and the *Rounds* table marks it, but neither says which of the rules above
+decided, so compare the rounds' lines ``after extraction`` in the log to see it.
 
 ``minutes`` guards against a runaway run and decides nothing else. When the run's wall time passes it, the step
 under way stops where it stands, no further round starts, and the report marks the result as not reproducible and
@@ -399,6 +480,11 @@ its new wires then lies above ``congestion_limit`` of the capacity of the layers
 before or rose. The planner then tries once more with that grid cell treated as an obstacle. The map is updated as
 edits are kept, so that two edits cannot spend the same spare track.
 
+Both pktbuf configurations set ``congestion_limit = 1.0``, so a new wire is refused only where it takes a grid cell
+past the global router's capacity. The starts' own routes fill grid cells up to 1.09 of that capacity with no
+router marker, and at the default of 0.90 run K refused three repairs (gcells at 0.90 to 0.92) that run J had
+routed cleanly.
+
 Channels between macros narrower than ``crowded_channel_um`` are obstacles to the planned trees, except where a
 load lies inside the channel. A new cell may still take a site in a channel where none lies nearer outside it,
 since the map judges its wires. A violation that no edit can fix is reported as ``crowded_channel`` where the wires
@@ -431,12 +517,12 @@ validate
 ~~~~~~~~
 
 ``validate`` runs the input checks alone in one OpenROAD session and takes a few seconds. On the reduced pktbuf
-at commit 86248ed:
+at commit 1686dfd:
 
 .. code-block:: text
 
    $ python3 -m isonzo validate blocks/pktbuf/eco_reduced.toml
-   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.3 s, session 1.2 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 1.8 s)
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.6 s, session 2.1 s, checks 0.1 s, spef 0.0 s, netlist 0.6 s; total 3.2 s)
 
 Each finding is one line to standard error, ``SEVERITY: CHECK: message``, and the message names the file and the
 object. ``--json FILE`` also writes the findings as JSON, and ``--workdir DIR`` keeps the session's files and log.
@@ -452,12 +538,19 @@ is the quickest way to see what a run will face, and to check dont_touch pattern
 .. code-block:: text
 
    $ python3 -m isonzo time blocks/pktbuf/eco_reduced.toml --out $OUT/time
-   isonzo validate: 0 errors, 0 warnings and notes (liberty 1.3 s, session 5.1 s, checks 0.0 s, spef 0.0 s, netlist 1.3 s; total 7.8 s)
-   isonzo: timed 4 views in 14 s; report in $OUT/time/report.txt
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.5 s, session 2.1 s, checks 0.1 s, spef 0.0 s, netlist 0.6 s; total 3.4 s)
+   isonzo: timed 4 views in 7 s; report in $OUT/time/report.txt
 
-Its report has the ``before`` column only. Every violation in it carries ``not_converged`` with the detail that a
-run gives to a miss found at its last extraction, which here just means "not repaired yet". Slow-view setup
-endpoints are not listed.
+Its report has the ``before`` column only, and slow-view setup endpoints are not listed. Every violation in it
+carries ``not_converged`` with the detail that a run gives to a miss found at its last extraction:
+
+.. code-block:: text
+
+   func_fast  hold  u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[0]  -0.0786  0  hold slack -0.079 ns at the extraction after the last round, whose estimates met it; no round was left to repair it
+
+No round ran and nothing was estimated, so in a ``time`` report this text only means that the violation has not
+been repaired yet. The reduced start has 18 such lines, the load misses of two SRAM read outputs in each slow view
+and 14 hold misses over the four views.
 
 run
 ~~~
@@ -468,18 +561,19 @@ run
 .. code-block:: text
 
    $ python3 -m isonzo run blocks/pktbuf/eco_reduced.toml --out $OUT/run --rounds 1
-   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.3 s, session 1.3 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 1.9 s)
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.5 s, session 1.8 s, checks 0.1 s, spef 0.0 s, netlist 0.6 s; total 3.0 s)
    isonzo: start: func_slow slew 0 cap 2 fanout 0 hold 1 setup -0.157/-1.80; func_fast slew 0 cap 0 fanout 0 hold 6 setup 0.000/0.00; ...
    isonzo: round 1: wire map with 0 horizontal and 0 vertical gcells above the limit
    isonzo: round 1: wire fit {'slow': {'nets': 351, 'length_um': 13723.3, 'c_per_um': 0.00018520460779516526, 'r_per_um': 3.16235336143288}, ...}
    isonzo: round 1: setup repair passed over 694 moves whose endpoints already met setup
-   isonzo: round 1: 84 fixes kept, 134 change-list lines, func_slow slew 0 cap 0 fanout 0 hold 0 setup -0.020/-0.02; ...
-   isonzo: round 1: routed in 321 s with 0 markers, extracted in 4 s
-   isonzo: round 1: after extraction func_slow slew 0 cap 0 fanout 0 hold 0 setup 0.000/0.00; ...; cell area 105356.8 um2
+   isonzo: round 1: 88 fixes kept, 142 change-list lines, func_slow slew 0 cap 0 fanout 0 hold 0 setup -0.020/-0.02; ...
+   isonzo: round 1: routed in 109 s with 0 markers, extracted in 2 s
+   isonzo: round 1: after extraction func_slow slew 0 cap 0 fanout 0 hold 0 setup 0.000/0.00; ...; cell area 105431.2 um2
    isonzo: returning round 1
-   isonzo: done in 436 s: 0 violations left; report in $OUT/run/report.txt
+   isonzo: done in 234 s: 0 violations left; report in $OUT/run/report.txt
 
-This run, at commit 86248ed on a machine shared with other runs, is the example of the sections that follow. The
+This run, at commit 1686dfd with the committed 12 route threads on our 15-core machine while it was shared with
+other runs (load average 7 to 9), is the example of the sections that follow. The
 wire fit is the resistance and capacitance per micron that the round's estimates use, fitted to the extraction.
 The line after the trials gives the round's own estimate, and the line after the extraction the figures that count.
 Where the two differ, the estimates of edited nets were off, which is what the guard bands are for. Here the
@@ -500,16 +594,22 @@ extraction came out better than the estimate, with no setup endpoint left below 
      - the report
    * - ``start.odb``
      - the copy of the start that the run worked on
+   * - ``round0/``
+     - the start's extraction (``spef/``) and the view servers' files of its timing (``views/``)
    * - ``roundN/``
      - per round: ``decisions.log``, the round's change-list lines, the wire measurement, the routing script and
        log, the SPEF and the view servers' files
    * - ``validate/``
      - the validation session's files and log
 
+The view servers of a round are started in the folder of the next round, so the last round always leaves one more
+folder that holds only ``views/``. A one-round run therefore has ``round0/``, ``round1/`` and a ``round2/`` with
+nothing but ``views/`` in it, and ``time`` and ``plan`` write a ``round0/`` of their own.
+
 ``decisions.log`` is where to look when a fix was expected and not kept. Each trial gets one plain line per fix
 with the repair kind, the target, the edit, its cells and area, and ``kept`` or ``undone:`` with the first four
-refusals. In the example, the stub buffers of the SRAM read outputs were refused twice for their setup cost on
-the div mode before the third try kept them:
+refusals. In the example, the stub buffers of the SRAM read outputs were refused once for their setup cost on the
+div mode before the second try kept them:
 
 .. code-block:: text
 
@@ -522,7 +622,8 @@ the div mode before the third try kept them:
 Beside the plain lines, structured lines hold the full record as a tag and a JSON object: ``views`` first, then a
 ``hold-plan`` line for each planned hold endpoint and a ``trial`` line for each transaction. The specification's
 decisions-log section gives their fields. ``scripts/hold_conflicts.py`` reads them (see Judging a result). Buffer
-trees add a plain line per candidate tree that says which alternative is tried first:
+trees add a plain line per candidate tree that says which alternative is tried first (here from CI's run under
+Rebuilt trees and buffer trees):
 
 .. code-block:: text
 
@@ -537,14 +638,13 @@ whole buffer tree without any edit. ``PIN`` names the tree's root driver (``inst
 per tree: the root driver and net, the leaves, stock cells and depth as read from the database, the slow-corner
 worst slew and load against their limits, the nets with a violation in any view, and the plan (cells, lower bound,
 depth, worst estimated slew in ns, rerouted nets, stock cells removed and kept) or the planner's reason for giving
-up. The command crashed at commit 86248ed (``AttributeError: 'Run' object has no attribute 'rounds'``). With the
-fix of commit dbe3df6 it gives on the reduced start, among its 20 trees:
+up. At commit 1686dfd it gives on the reduced start, among its 20 trees:
 
 .. code-block:: text
 
    $ python3 -m isonzo plan blocks/pktbuf/eco_reduced.toml --out $OUT/plan
    ...
-   isonzo: planned 20 trees in 75 s; $OUT/plan/plan.txt
+   isonzo: planned 20 trees in 94 s; $OUT/plan/plan.txt
 
    root                                                                               leaves  stock  depth      worst slew      worst load  violating nets  plan
    u_core_reset.rst_n$_DFF_PN0_/Q (core_rst_n)                                           273     45      7  0.395/1.000 ns  0.063/0.300 pF               0  37 cells (bound 34), depth 3, slew 0.542 ns, 42 rerouted, 38 removed, 7 kept
@@ -574,7 +674,7 @@ the result is reproducible:
 
    configuration  .../blocks/pktbuf/eco_reduced.toml
    start SHA-256  e68fb66805afd9331ac4bb4d6e54e7e990a19ef23d445c21f1fbac59b4d97b46
-   run time (s)   436
+   run time (s)   234
    reproducible   yes
 
 ``reproducible`` is ``no`` only when the runaway guard stopped a step, and the line then names the step (such as
@@ -613,9 +713,44 @@ six SRAM address and data inputs, one of which also missed at the slow corner. T
 start with, since the egress runs at 12.8 ns in that mode on the reduced block.
 
 The tables that follow give the cells added, resized and removed per repair kind, the area used per kind against
-the budget and the reserve, and one row per round with its edits, router markers and the seconds of each step. In
-the example, 23 cells were added, 27 resized and 5 removed, and the area grew 0.32% (335.7 um2, of which 16.3 um2
-are antenna diodes of the reroute). Setup repair took 94 s and the reroute 321 s of the 431 s round.
+the budget and the reserve, and the rounds. In the example, 27 cells were added, 27 resized and 5 removed, and the
+area grew 0.39% (410.1 um2, of which 32.7 um2 are antenna diodes of the reroute).
+
+The *Rounds* table has one row per round, with round 0 for the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``edits``
+     - cells added, resized and removed in the round
+   * - ``router markers``
+     - markers that the round's detailed route left
+   * - ``returned``
+     - ``yes`` on the round whose design and change list the run returned (blank everywhere when the start is
+       returned)
+   * - ``extract (s)``
+     - the extraction after the round's reroute (for round 0, the start's extraction, 0 when every corner has a SPEF
+       file)
+   * - ``time (s)``
+     - starting the view servers on that extraction and timing every view
+   * - ``prepare (s)``
+     - the wire measurement and the round's set-up
+   * - ``electrical (s)``, ``hold (s)``, ``setup (s)``
+     - the three repair steps, ``-`` where a step did not run (setup in the last round of a run of two or more)
+   * - ``route (s)``
+     - the ECO route, with antenna repair
+   * - ``total (s)``
+     - the round's wall time from its set-up to the end of its timing, which is the sum of the columns before it
+
+In the example, setup repair and the reroute took most of the round:
+
+.. code-block:: text
+
+     round  edits  router markers  returned  extract (s)  time (s)  prepare (s)  electrical (s)  hold (s)  setup (s)  route (s)  total (s)
+     0          0               0                      1         6            -               -         -          -          -          -
+     1         59               0       yes            2         6            5               4         1         98        109        226
 
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,9 +885,9 @@ extraction at each ``round_end`` as the run did. It refuses a start whose SHA-25
 .. code-block:: text
 
    $ python3 -m isonzo replay $OUT/run/changes.tcl --config blocks/pktbuf/eco_reduced.toml --out $OUT/replay
-   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.4 s, session 1.3 s, checks 0.0 s, spef 0.0 s, netlist 0.3 s; total 2.0 s)
-   isonzo: replay round 1: routed in 121 s with 0 markers, extracted in 1 s
-   isonzo: replayed 1 rounds in 127 s
+   isonzo validate: 0 errors, 0 warnings and notes (liberty 0.6 s, session 2.2 s, checks 0.1 s, spef 0.0 s, netlist 0.6 s; total 3.5 s)
+   isonzo: replay round 1: routed in 90 s with 0 markers, extracted in 1 s
+   isonzo: replayed 1 rounds in 98 s
 
 The replay writes the same outputs as a run, with a report that has the ``after`` column only. To check that run
 and replay agree, compare the two folders in fresh OpenROAD sessions:
@@ -763,8 +898,8 @@ and replay agree, compare the two folders in fresh OpenROAD sessions:
    run and replay agree
 
 The comparison covers instances with their masters and placement, nets with their pins, router markers and the
-figures of every view (slacks to 1 ps), and it lists what differs otherwise. The replay above, at commit 86248ed,
-routed the same edits in 121 s where the run took 321 s, since the route time follows the machine's load.
+figures of every view (slacks to 1 ps), and it lists what differs otherwise. The replay above, at commit 1686dfd,
+routed the same edits in 90 s where the run took 109 s, since the route time follows the machine's load.
 ``make replay-check`` does both steps on a block's start.
 
 Judging a result
@@ -796,15 +931,39 @@ specification:
 Sign-off exits 1 on any failed check, which a start has by design, so each group is judged from its
 ``report.json`` by ``scripts/signoff_verdict.py``. A group that did not run, crashed or left a named check out
 fails. A start may fail only in the slack and electrical items that the tool repairs, and a result only in setup
-items. ``scripts/check_bars.py START/views.json RESULT/views.json --signoff RESULT/timing/report.json`` then judges
-the timing bars. It requires zero slew, load and hold misses in every view by the worst-pin counts, sign-off's
-slew, capacitance, fanout and hold items passed in every view, slow-corner TNS at most half the start's in each
-mode that has any, and no mode's slow-corner WNS worse than the start's by more than 1 ps. The worst-pin counts
-are needed because OpenSTA's violator count takes a load within 1 fF of its limit as met.
+items. The frozen check of the logic group compares the result with the start's netlist and requires that the
+logic, the pins and the outline are kept.
+
+The timing bars are judged by ``scripts/check_bars.py START/views.json RESULT/views.json --signoff
+RESULT/timing/report.json``. It requires the following:
+
+* zero slew, load and hold misses in every view by the worst-pin counts of ``views.json``, which are needed because
+  OpenSTA's violator count takes a load within 1 fF of its limit as met
+* sign-off's slew, capacitance, fanout and hold items passed in every view
+* in each mode whose slow-corner TNS at the start is negative, a result TNS of at most half of it
+* in each mode, a slow-corner WNS no lower than the start's WNS, or than zero where the start's is positive, less
+  1 ps of noise
+
+A mode with positive slack at the start may therefore lose slack, as long as it stays positive (div_slow below went
+from 0.394 to 0.203 ns and passes), while a mode that starts negative may not get worse. The area bar is not judged
+by ``check_bars.py``. It is read from sign-off's layout group, whose ``report.json`` holds
+``checks.placement.figures.cell_area_um2`` for the start and for the result:
+
+.. code-block:: sh
+
+   python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["placement"]["figures"]["cell_area_um2"]["value"])' JUDGE/layout/report.json
+
+This gives 105021.1 um2 on the reduced start and 105431.2 um2 on the example's result (+0.39%), the same as the
+tool's own report. The layout group runs under ``make judge`` and ``make judge-eco``, not under ``make
+judge-timing``.
+
+Makefile targets
+~~~~~~~~~~~~~~~~
 
 The Makefile holds these steps for a block under ``blocks/BLOCK/`` with its sign-off configuration under
 ``signoff/``. ``CONFIG`` picks ``reduced`` or ``full`` (the default), ``ECO`` names the run's folder under
-``build/BLOCK/CONFIG/`` (``eco`` by default) and ``ROUNDS`` the round limit (2).
+``build/BLOCK/CONFIG/`` (``eco`` by default) and ``ROUNDS`` the round limit (2). The cores that each target uses
+are given under Installing.
 
 .. list-table::
    :header-rows: 1
@@ -827,7 +986,7 @@ The Makefile holds these steps for a block under ``blocks/BLOCK/`` with its sign
      - sign-off's timing group, its verdict and the per-view figures alone, on ``LAYOUT`` into ``JUDGE`` with role
        ``JUDGE_ROLE``, or on the start or the result
    * - ``make bars``
-     - ``check_bars.py`` on the per-view figures of the start and the result and the result's timing report
+     - ``check_bars.py`` on ``START_JUDGE`` and ``ECO_JUDGE``
    * - ``make replay-check``
      - the change list replayed on a clean copy of the start and compared with the run
    * - ``make repro``
@@ -839,12 +998,56 @@ The Makefile holds these steps for a block under ``blocks/BLOCK/`` with its sign
      - CI: unit tests, the reduced block through the flow, one round of the tool on CI's configuration, replay
        check, sign-off's timing on start and result, integration tests, planted faults and ``make bars``
 
-``python3 -m isonzo.compare drc START.lyrdb RESULT.lyrdb`` matches the DRC markers of two results by rule and place.
-``scripts/view_figures.py`` carries the pktbuf SRAM's Liberty files, SDC and modes as its defaults, so another block
-needs its own corner list there.
+The judge folders default to ``build/BLOCK/CONFIG/judge-start`` for the start and ``build/BLOCK/CONFIG/judge-ECO``
+for the result, and ``make bars`` reads ``START_JUDGE`` and ``ECO_JUDGE``, which default to those two. A result made
+elsewhere, such as ``$OUT/run``, is judged by ``make judge-timing`` with ``LAYOUT`` and ``JUDGE`` and then by ``make
+bars`` with both folders named:
+
+.. code-block:: sh
+
+   make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+
+``judge-eco-timing``, ``eco-layout`` and ``judge-eco`` take the run from ``build/BLOCK/CONFIG/ECO/`` only, so for
+them the run must be made there (``make eco ECO=NAME``) or linked there.
+
+``make judge-eco`` is the expensive step. On the reduced block with ``CORES=3`` it took 8 minutes, most of it in
+the drc group, and ``make judge`` on the start 5.5 minutes.
+
+Sign-off's output
+~~~~~~~~~~~~~~~~~
+
+Each group writes its report to ``JUDGE/GROUP/report.json`` and its exit status to ``JUDGE/GROUP.status``. Its
+printed output goes to ``JUDGE-GROUP.out`` beside the ``JUDGE`` folder (``$OUT/judge-run-timing.out`` for the
+timing group of ``$OUT/judge-run``), and make shows only its last three lines. The last of them is sign-off's own
+summary over all of its groups, not the verdict. It reads ``SIGNOFF FAIL`` on a start, whose slack and electrical
+checks fail by design, and ``SIGNOFF PARTIAL`` on a result when one group ran, since the others are listed as not
+run. Both are expected. The verdict is the line of ``signoff_verdict.py`` that follows.
+
+The sdc check adds a note that ``flow.sdc names blocks/pktbuf/flow/pktbuf.sdc, which the main [[mode]] does not
+list``. The flow placed and routed the block with ``pktbuf.sdc``, the one SDC that covers both inputs of the clock
+mux, while sign-off times each mode with its own SDC, so the note is expected and the check passes.
+
+Sign-off's DRC markers are KLayout report databases in ``JUDGE/drc/drc/``: ``front.lyrdb`` and ``back.lyrdb`` of
+the main deck, and the extra deck's markers. On one or two cores the extra deck writes ``extra.lyrdb``, and on
+three or more sign-off splits it into ``extra0.lyrdb`` to ``extra5.lyrdb``. ``make judge`` gives each group all of
+``CORES`` and ``make judge-eco`` a third, so the two folders can hold different sets. Compare databases of the same
+name, one pair at a time:
+
+.. code-block:: sh
+
+   python3 -m isonzo.compare drc START_JUDGE/drc/drc/front.lyrdb ECO_JUDGE/drc/drc/front.lyrdb
+
+This matches the markers by rule and place and fails on any marker of the result that the start lacks. It exits 2
+when a file is missing, as ``extra.lyrdb`` is in a folder that holds the split parts. To pair the extra deck, run
+``make judge-drc`` again on one side, so that both ran on fewer than three cores or both on three or more. The
+marker count of each side is the ``drc_violations`` figure of ``JUDGE/drc/report.json``.
+
+Example
+~~~~~~~
 
 For the example run we pointed ``make judge-timing`` at our own folders, once on the start and once on the
-result, at commit 86248ed:
+result, at commit 1686dfd:
 
 .. code-block:: text
 
@@ -856,21 +1059,24 @@ slack check on setup and hold, which the start's role allows:
 
 .. code-block:: text
 
+   SIGNOFF FAIL pktbuf_reduced (not signed off): 6 passed; failed: slack, electrical; not run: lock, design, ...
+   ...
    PASS .../judge-start/timing/report.json as a start: corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
 
-On the result every check of the timing group passes:
+On the result every check of the timing group passes. From ``$OUT/judge-run-timing.out``:
 
 .. code-block:: text
 
    PASS  parasitics   3 of 3 items passed, 12 s
-   PASS  electrical   19 of 19 items passed, 12 s
    PASS  corners      12 of 12 items passed, 12 s
+   PASS  electrical   19 of 19 items passed, 12 s
    PASS  slack        42 of 42 items passed, 12 s
-   PASS  clocks       22 of 22 items passed, 30 s
-   PASS  constrained  19 of 19 items passed, 30 s
-   PASS  exceptions   3 of 3 items passed, 30 s
-   PASS  sdc          24 of 24 items passed, 30 s
-   figures: period_ns=6.4 setup_slack_ns=0.005095 hold_slack_ns=0.019995 timed_endpoints=2950 exceptions=6 excepted_endpoints=708 max_delays_ns=11.8
+   PASS  constrained  19 of 19 items passed, 23 s
+   PASS  clocks       22 of 22 items passed, 23 s
+   PASS  exceptions   3 of 3 items passed, 23 s
+   PASS  sdc          24 of 24 items passed, 23 s
+   figures: period_ns=6.4 setup_slack_ns=0.006608 hold_slack_ns=0.019949 timed_endpoints=2950 exceptions=6 excepted_endpoints=708 max_delays_ns=11.8
+   SIGNOFF PARTIAL pktbuf_reduced (not signed off): 8 passed; not run: lock, design, ...
 
 Hold and electrical pass at the slow, typical and fast corners of both modes, which includes sign-off's typical
 corner that the tool does not time. The bars, among the rows of ``check_bars.py``:
@@ -881,24 +1087,29 @@ corner that the tool does not time. The bars, among the rows of ``check_bars.py`
        --signoff $OUT/judge-run/timing/report.json
    | view | figure | start | result |
    |---|---|---|---|
-   | div_slow | setup_wns | 0.3944 | 0.1899 |
+   | div_slow | setup_wns | 0.3944 | 0.2027 |
    | div_slow | max_capacitance | 2.0 | 0.0 |
    | func_fast | hold_count | 6.0 | 0.0 |
-   | func_slow | setup_wns | -0.1571 | 0.0051 |
+   | func_slow | setup_wns | -0.1571 | 0.0066 |
    | func_slow | setup_tns | -1.8006 | 0.0 |
    PASS: 0 bars missed or not judged
 
-The sign-off figures agree with the tool's own. func TNS went from -1.80 ns to zero, div WNS shrank but stayed
-positive, which the bar allows, and the area grew 0.32%, so the result meets the timing bars. The drc, layout,
-equiv, frozen and structure groups were not run on this example.
+The sign-off figures agree with the tool's own. func TNS went from -1.80 ns to zero, and div WNS shrank but stayed
+positive. With the area growth of 0.39% from the tool's report, the result meets the timing and area bars. The drc,
+layout, equiv, frozen and structure groups were not run on this example.
+
+Other checks
+~~~~~~~~~~~~
 
 Two scripts check what the bars do not cover. ``scripts/dont_touch_check.py CONFIG START RESULT`` compares every
 object that ``[dont_touch]`` lists between the two databases and fails on any change or on a pattern that matches
-nothing:
+nothing. It starts with a warning from OpenROAD's Python mode (``[WARNING ORD-0039] .openroad ignored with
+-python``), which can be ignored:
 
 .. code-block:: text
 
    $ python3 scripts/dont_touch_check.py blocks/pktbuf/eco_reduced.toml build/pktbuf/reduced/start/6_final.odb $OUT/run/final.odb
+   [WARNING ORD-0039] .openroad ignored with -python
    kind   pattern                                          objects changed
    cells  u_*_reset.stage$_DFF_PN0_                              6       0
    ...
@@ -906,7 +1117,8 @@ nothing:
    dont_touch check passed: 44 cells and 27 nets listed, 0 differences or empty patterns (...)
 
 ``scripts/hold_conflicts.py RUN`` reads the decisions logs and the report and tabulates per mode the conflicts
-between the fast corner's hold and the slow corner's setup. It fails on a line that it cannot read:
+between the fast corner's hold and the slow corner's setup. Each row is then named once more, with its count and
+an example or ``did not occur``. It fails on a line that it cannot read:
 
 .. code-block:: text
 
@@ -922,9 +1134,14 @@ between the fast corner's hold and the slow corner's setup. It fails on a line t
    setup moves undone for opening hold                            0           0
    hold_setup_conflict left in the report                         0           0
 
+   hold trials undone for slow-corner setup: did not occur
+   ...
+   hold_setup_conflict left in the report: did not occur
+
 On the reduced start every hold fix went in at its endpoint. On the full start three fixes went upstream of SRAM
-address pins that had no setup room for the cells (``runs/pktbuf-dont-touch.md``). Logs written before the
-structured lines give only part of the table, and the script says which rows it cannot tell.
+address pins that had no setup room for the cells (record *pktbuf: dont_touch lists and the hold record between
+corners*). Logs written before the structured lines give only part of the table, and the script says which rows it
+cannot tell.
 
 Known limits
 ------------
@@ -1018,11 +1235,12 @@ Liberty-limit lines, which are the message text of ``isonzo/validate.py`` with i
 A ``validate`` warning does not stop the run. Some failures are not input errors and exit with status 1:
 
 * ``session: DB: the SDC, SPEF, netlist and coverage checks did not run: /nonexistent/openroad: OpenROAD
-  executable not found on PATH``. Put ``openroad`` on ``PATH`` or pass ``--openroad``. A session that crashes or
-  times out gives the same line with the last lines of its log, which ``--workdir`` keeps.
+  executable not found on PATH``. Put ``openroad`` on ``PATH`` or pass ``--openroad`` before the command. The
+  message names ``PATH`` also when the executable given with ``--openroad`` does not exist, so check that path
+  first. A session that crashes or times out gives the same line with the last lines of its log, which
+  ``--workdir`` keeps.
 * ``round N failed: ...``. A routing, extraction or view-server step failed. The run returns the best round so
-  far, and ``roundN/`` holds the logs. A wrong ``[extraction]`` path with SPEF files given for every corner shows
-  up here.
+  far, and ``roundN/`` holds the logs.
 * A round left with router markers is kept, and the next round's reroute works on them. The returned round is a
   clean one where any exists. If the returned round still has markers, the run exits with 1, and the route log
   in ``roundN/`` names them.
