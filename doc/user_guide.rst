@@ -436,9 +436,11 @@ list cut at its end. The rounds are compared in this order:
 Only violations count, so a round whose hold slacks all lie above zero but inside the ``hold_ns`` band ties with one
 that cleared the band. In our two-round run on the reduced start, round 2 kept two delay cells for such endpoints
 and came out equal to round 1 on every count, so round 1 was returned with the smaller change list, and a fast
-hold slack of 0.020 ns, below half of ``hold_ns``, stayed in the result. At commit 1686dfd the run log names the
-returned round (``returning round 1``) and the *Rounds* table marks it, but neither says which of the rules above
-decided, so compare the rounds' lines ``after extraction`` in the log to see it.
+hold slack of 0.020 ns, below half of ``hold_ns``, stayed in the result. The run's output names the returned round
+and the rule that decided against the last round (for example ``returning round 1: slow setup TNS ... in round 2,
+with as many violations``), and so do the *Rounds* table of ``report.txt`` and the ``reason`` of the returned
+round's entry in ``report.json``. Runs made before that line was added, as the example below at 1686dfd, print
+only ``returning round 1``.
 
 ``minutes`` guards against a runaway run and decides nothing else. When the run's wall time passes it, the step
 under way stops where it stands, no further round starts, and the report marks the result as not reproducible and
