@@ -112,7 +112,7 @@ set the limit to 1.0.
 |---|---|
 | The estimate of a net that loses a far load is far off at the remaining load | when a delay cell goes in front of one of two SRAM inputs 540 um apart on one buffer, the estimate of the buffer's net put the other input's hold slack 35 ps or more above what the reroute gave (run I: three inputs of `u_port[2]` bank 0 from -13 to -3 ps at the start to above the 30 ps limit). The hold step now plans such disturbed endpoints from the lowest slack the round saw (design review C16), which costs delay cells where the estimate was right; the estimate itself is not fixed |
 | Sign-off's load count misses pins less than 1 fF over their limit | sign-off counts load violations with OpenSTA's violator list, which compares a capacitance slack fuzzily in farads: on the start it reports 9 misses per slow view where its own report shows a tenth pin VIOLATED (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[11]`, 64.095 fF against 64). The tool and `scripts/view_timing.tcl` read the report itself (design review C17), and the full-size figures above are theirs |
-| Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; run J passes sign-off's typical corner too, with no margin kept for it |
+| Sign-off's typical corner is not one of the tool's views | the four views are the slow and fast corners of both modes; runs J and L pass sign-off's typical corner too, with no margin kept for it |
 | Round-1 estimates of SRAM read-output nets are light | after a load was put behind a buffer, two SRAM outputs estimated within the guard came out at 68 fF against 64 at round 1's extraction (run I); round 2, planned with the guard bands widened by the gap, cleared them. Where the buffer went beside a far load, the reroute could take the output's net round the whole SRAM (CI's round: 109 fF against 64), so a macro output now gets its buffer beside the pin first (design review C25). A run that stops after one round would keep a miss of the first kind |
 | A pin first seen below the loading guard stays held for the round | if a kept fix on another net raises a pin above the guard, every later trial on that pin's net is refused while the pin ends above the guard, even where it does not grow |
 | Disturbed hold endpoints are seen at fixed points | the lowest hold slack of each endpoint is read at the start of the round and before each hold pass, so a dip in the middle of the electrical step that recovers before the hold step is not seen |
@@ -135,6 +135,8 @@ set the limit to 1.0.
 | The tool's routing threads do not follow CORES | `[route] threads` (12 in the pktbuf configurations) is read from the run configuration only, so `make eco`, `replay-check` and `repro` route on 12 threads whatever `CORES` is; a user who must use fewer copies the configuration (the new-user trial of the guide did) |
 | DRC marker databases of a start and a result may not pair | `isonzo.compare drc` pairs sign-off's marker files by name, and on the reduced block the start gave `extra0` to `extra5.lyrdb` where the result gave one `extra.lyrdb`, so that deck could not be compared by it (sign-off's own drc check passed on both) |
 | The area bar is read from the layout group only | `scripts/check_bars.py` does not print or judge cell area; the figure is sign-off's `cell_area_um2` in the layout group's report |
+| The best round counts violations only | a round whose hold slacks lie above zero but inside the hold band ties with one that cleared the band, and the earlier round wins the tie; on the reduced start a two-round run returned round 1 with a fast hold slack of 0.020 ns, below half of `hold_ns` |
+| Release 1.0 not declared | the release run (`make results CONFIG=full` from a clean checkout with an empty build folder, about 3.5 hours) has not been made; run L is the latest full-size result |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse has no baseline record or tool configuration yet | its RTL, testbench, specification, flow and sign-off configurations are in `blocks/hdrparse/`, and both starts were routed at 5.7 ns (`runs/hdrparse-calibration.md`: full func WNS -0.437 ns, 7.7% of the period). The baseline record, the freeze, the no-edit rerun, sign-off's drc and equiv on the start and `blocks/hdrparse/eco_*.toml` are not done, and `make judge` still times it with pktbuf's view script. It places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI |
 | pktbuf's egress port budgets on the divided clock may be zero | `pktbuf.sdc` takes each egress clock's port budget from `get_property ... period`, which OpenSTA gives as 0 for a generated clock before the timer runs, as hdrparse's SDC showed; not checked on pktbuf, whose start is frozen |
