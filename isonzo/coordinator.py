@@ -363,6 +363,10 @@ def setup_endpoints(pool: ViewPool, views: list[str]) -> dict[str, dict[str, flo
 
 
 class Run:
+    # isonzo time runs no repair, so a violation left has no refusal and no later extraction to name
+    repairs = False
+    TIMED_ONLY = "timed only: isonzo time makes no repair"
+
     def __init__(self, config, out, findings, openroad="openroad"):
         self.began = clock.monotonic()
         self.config = config
@@ -431,6 +435,8 @@ class Run:
                                                                                  ("not_converged", ""))
                 if reason == "hold_setup_conflict" and not detail:
                     detail = f"hold slack {slack:.3f} ns"
+                elif not detail and not self.repairs:
+                    detail = f"hold slack {slack:.3f} ns; {self.TIMED_ONLY}"
                 elif not detail:
                     # no repair was refused or left undone on it: the miss showed only at the extraction after
                     # the last planned round, whose estimates had it met
@@ -487,6 +493,8 @@ class Run:
             return found
         if "/" not in record["pin"]:
             return "port_constraint", "the port's SDC driver or load"
+        if not self.repairs:
+            return "not_converged", self.TIMED_ONLY
         return "not_converged", ("shown at the extraction after the last round, whose estimates met it; no round "
                                  "was left to repair it")
 
@@ -518,6 +526,8 @@ class Run:
 # The repair run
 
 class RepairRun(Run):
+    repairs = True
+
     def __init__(self, config, out, findings, openroad="openroad"):
         super().__init__(config, out, findings, openroad)
         self.changes = ChangeList(self.out / "changes.tcl", self.sha)

@@ -870,7 +870,8 @@ class OpenroadSession:
 
     def run(self, config, workdir: Path) -> dict:
         if shutil.which(self.executable) is None:
-            raise SessionError(f"{self.executable}: OpenROAD executable not found on PATH")
+            where = "not found" if os.sep in self.executable else "not found on PATH"
+            raise SessionError(f"{self.executable}: OpenROAD executable {where}")
         workdir = Path(workdir).absolute()
         workdir.mkdir(parents=True, exist_ok=True)
         out = workdir / "design.json"
