@@ -544,15 +544,16 @@ is the quickest way to see what a run will face, and to check dont_touch pattern
    isonzo: timed 4 views in 7 s; report in $OUT/time/report.txt
 
 Its report has the ``before`` column only, and slow-view setup endpoints are not listed. Every violation in it
-carries ``not_converged`` with the detail that a run gives to a miss found at its last extraction:
+carries ``not_converged`` with a detail that says it was only timed. At commit 1686dfd the detail still read as a
+run's miss found at its last extraction:
 
 .. code-block:: text
 
    func_fast  hold  u_port\[0\].u_core.u_data_bank\[0\].u_sram/A_ADDR[0]  -0.0786  0  hold slack -0.079 ns at the extraction after the last round, whose estimates met it; no round was left to repair it
 
-No round ran and nothing was estimated, so in a ``time`` report this text only means that the violation has not
-been repaired yet. The reduced start has 18 such lines, the load misses of two SRAM read outputs in each slow view
-and 14 hold misses over the four views.
+Since the next change of the tool it reads ``hold slack -0.079 ns; timed only: isonzo time makes no repair``. The
+reduced start has 18 such lines, the load misses of two SRAM read outputs in each slow view and 14 hold misses over
+the four views.
 
 run
 ~~~
@@ -1237,9 +1238,8 @@ Liberty-limit lines, which are the message text of ``isonzo/validate.py`` with i
 A ``validate`` warning does not stop the run. Some failures are not input errors and exit with status 1:
 
 * ``session: DB: the SDC, SPEF, netlist and coverage checks did not run: /nonexistent/openroad: OpenROAD
-  executable not found on PATH``. Put ``openroad`` on ``PATH`` or pass ``--openroad`` before the command. The
-  message names ``PATH`` also when the executable given with ``--openroad`` does not exist, so check that path
-  first. A session that crashes or times out gives the same line with the last lines of its log, which
+  executable not found on PATH`` (or ``... not found`` for a path given with ``--openroad``). Put ``openroad`` on
+  ``PATH`` or pass ``--openroad`` before the command. A session that crashes or times out gives the same line with the last lines of its log, which
   ``--workdir`` keeps.
 * ``round N failed: ...``. A routing, extraction or view-server step failed. The run returns the best round so
   far, and ``roundN/`` holds the logs.

@@ -27,8 +27,8 @@ and 27 nets unchanged) and the hold-conflict table (all zero), four troubleshoot
 | run names J, K and L, the round folders, the Rounds columns | explained |
 
 Left as known issues in the README: the routing threads do not follow `CORES`, DRC marker files of a start and a
-result judged on different core counts do not pair in `isonzo.compare drc`, `check_bars.py` does not judge area,
-and the OpenROAD message names PATH even for a bad `--openroad`.
+result judged on different core counts do not pair in `isonzo.compare drc` and `check_bars.py` does not judge area. The `time` report's
+detail and the OpenROAD message for a bad `--openroad` were fixed in the tool.
 
 ## What was not followed
 
