@@ -136,7 +136,8 @@ judge-eco-timing:
 # The per-view figures are taken before the verdict, so that the bars can still be judged
 judge-timing:
 	$(call signoff_run,timing,timing)
-	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --json $(JUDGE)/views.json
+	$(PYTHON) scripts/view_figures.py $(LAYOUT).odb $(JUDGE)/timing/parasitics --signoff $(SIGNOFF_CONFIG) \
+	  --json $(JUDGE)/views.json
 	$(call signoff_verdict,timing,$(TIMING_CHECKS))
 
 judge-logic:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Per-view figures from fresh OpenROAD sessions on sign-off's extracted SPEF.
+"""Per-view figures from fresh OpenROAD sessions on sign-off's extracted SPEF, for every mode of a sign-off
+configuration with that mode's own SDC files.
 
 Fanout is left to sign-off's electrical check: sta::max_fanout_violation_count crashes in this OpenROAD.
 """
@@ -10,6 +11,7 @@ import os
 import pathlib
 import subprocess
 import sys
+import tomllib
 
 HERE = pathlib.Path(__file__).resolve().parent
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -23,12 +25,29 @@ FIGURES = ["setup_wns", "setup_tns", "setup_count", "hold_wns", "hold_tns", "hol
            "max_slew", "max_capacitance", "setup_tns_macro"]
 
 
+def modes(config):
+    data = tomllib.loads(pathlib.Path(config).read_text())
+    found = {}
+    for mode in data.get("mode", []):
+        files = mode.get("sdc")
+        files = [files] if isinstance(files, str) else files
+        if not files:
+            raise SystemExit(f"{config}: mode {mode['name']} has no SDC")
+        for sdc in files:
+            if not pathlib.Path(sdc).is_file():
+                raise SystemExit(f"{config}: mode {mode['name']}: {sdc} not found")
+        found[mode["name"]] = files
+    if not found:
+        raise SystemExit(f"{config}: no [[mode]]")
+    return found
+
+
 def view(odb, sdc, mode, corner, parasitics):
     name, libs = CORNERS[corner]
     spef = pathlib.Path(parasitics) / f"{name}.spef"
     if not spef.exists():
         raise SystemExit(f"{spef}: no extracted SPEF; run signoff's timing group first")
-    env = dict(os.environ, VIEW_ODB=str(odb), VIEW_SDC=str(sdc), VIEW_MODE=mode, VIEW_SPEF=str(spef),
+    env = dict(os.environ, VIEW_ODB=str(odb), VIEW_SDC=" ".join(sdc), VIEW_SPEF=str(spef),
                VIEW_LIBS=" ".join(os.path.expandvars(lib) for lib in libs))
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "view_timing.tcl")],
                          env=env, capture_output=True, text=True, timeout=3600)
@@ -48,14 +67,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("parasitics", help="sign-off's parasitics folder")
-    parser.add_argument("--sdc", default="blocks/pktbuf/flow/pktbuf.sdc")
-    parser.add_argument("--modes", default="func,div")
+    parser.add_argument("--signoff", required=True, help="sign-off configuration, whose modes are timed")
     parser.add_argument("--json")
     args = parser.parse_args()
 
-    jobs = [(mode, corner) for mode in args.modes.split(",") for corner in CORNERS]
+    sdcs = modes(args.signoff)
+    jobs = [(mode, corner) for mode in sdcs for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(len(jobs)) as pool:
-        results = dict(pool.map(lambda job: view(args.odb, args.sdc, job[0], job[1], args.parasitics), jobs))
+        results = dict(pool.map(lambda job: view(args.odb, sdcs[job[0]], job[0], job[1], args.parasitics), jobs))
 
     print("| view | " + " | ".join(FIGURES) + " |")
     print("|" + "---|" * (len(FIGURES) + 1))

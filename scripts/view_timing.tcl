@@ -1,5 +1,5 @@
 # One view timed in a fresh session: figures on stdout as "FIGURE name value"
-# Loaded as sign-off loads a view: SPEF with its own divider, the SDC sourced once the tree is built,
+# Loaded as sign-off loads a view: SPEF with its own divider, the mode's SDC files sourced once the tree is built,
 # clocks propagated, on-chip variation, recovery and removal checked
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_ODB)
@@ -11,8 +11,7 @@ proc read_parasitics {} {
 read_parasitics
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set ::pktbuf_mode $::env(VIEW_MODE)
-source $::env(VIEW_SDC)
+foreach sdc $::env(VIEW_SDC) { source $sdc }
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
