@@ -102,7 +102,9 @@ ECO_JUDGE ?= $(RUN)/judge-$(ECO)
 JUDGE_CORES ?= $(shell echo $$(( $(CORES) / 3 > 1 ? $(CORES) / 3 : 1 )))
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -j $(CORES)
 TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-LAYOUT_CHECKS := placement,macros,grid,routing,antenna
+# Sign-off reports the macros check as not applicable on a block without macros (hdrparse), so it is judged only
+# where the configuration lists one
+LAYOUT_CHECKS := placement,$(if $(shell grep -l '^\[\[macro\]\]' $(SIGNOFF_CONFIG)),macros$(comma),)grid,routing,antenna
 
 # $(call signoff_run,FOLDER,GROUPS) keeps sign-off's exit status beside its report for
 # $(call signoff_verdict,FOLDER,CHECKS)
