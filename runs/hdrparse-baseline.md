@@ -5,7 +5,8 @@ setup and hold with a 0.05 ns hold margin), routed, filled and extracted, at 5.7
 1025 um core. It is run G of the period calibration (hdrparse: finding the period, section Result). Every figure
 below comes from sign-off in a fresh process (`make judge BLOCK=hdrparse CONFIG=full`) and from
 `scripts/view_figures.py`, which times each view in a fresh OpenROAD session on sign-off's extracted SPEF with the
-mode's own SDC from `signoff/hdrparse.toml`. hdrparse has no macro.
+mode's own SDC from `signoff/hdrparse.toml`. hdrparse has no macro. The four groups of `make judge` ran as
+separate targets side by side with 3 cores each, beside the no-edit rerun on 4.
 
 ## Frozen start
 
@@ -80,18 +81,26 @@ clocks, sdc, constrained and exceptions checks pass.
 
 Sign-off's drc group also found the GDS and the database to agree (no missing shape, no differing cell). Its
 layout group took 4 min 53 s on 3 cores, the timing group with the view figures 3 min 42 s, and the structure
-group 9 s. Every group passes `scripts/signoff_verdict.py` as a start.
+group 9 s. Every group passes `scripts/signoff_verdict.py` as a start. The layout group's verdict first failed
+because it asked for the macros check, which sign-off reports as not applicable here; since commit d2a4cf3 that
+check is judged only for a block whose sign-off configuration lists a macro, and the same report then passes.
 
 ## DRC noise
 
 The no-edit rerun (`make rerun BLOCK=hdrparse CONFIG=full CORES=4`, OR_SEED = 2) routed the start's
-global-route database again in 19 min 35 s. It went through exactly the same passes (8,450 violations down to 0,
-2 diodes, then 13 to 0) and wrote the same DEF and netlist as the start, byte for byte, and the same SPEF but for
-its date line. As on pktbuf, the seed did not change this router's result, so the rerun is the start's layout
-again.
+global-route database again in 21 min on 4 cores, 19 min 35 s of it in the detailed route. It went through
+exactly the same passes (8,450 violations down to 0, 2 diodes, then 13 to 0) and wrote the same DEF and netlist
+as the start, byte for byte, and the same SPEF but for its date line. As on pktbuf, the seed did not change this
+router's result, so the rerun is the start's layout again.
 
-Sign-off's drc on the rerun (`make judge-rerun BLOCK=hdrparse CONFIG=full CORES=4`) had not finished when this
-section was written, so the DRC noise of this block is not yet measured.
+Sign-off's drc found no marker in the rerun either (862 KLayout rules, density not checked, 13 min on 4 cores,
+`make judge-rerun BLOCK=hdrparse CONFIG=full CORES=4`). The DRC noise of this block is therefore zero, and the
+tool's result must add no marker.
+
+| layout | KLayout DRC markers | router markers | wire length |
+|---|---|---|---|
+| start | 0 | 0 | 1,913,196 um |
+| no-edit rerun | 0 | 0 | 1,913,196 um |
 
 ## Not run
 
