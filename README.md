@@ -137,6 +137,7 @@ set the limit to 1.0.
 | The area bar is read from the layout group only | `scripts/check_bars.py` does not print or judge cell area; the figure is sign-off's `cell_area_um2` in the layout group's report |
 | The best round counts violations only | a round whose hold slacks lie above zero but inside the hold band ties with one that cleared the band, and the earlier round wins the tie; on the reduced start a two-round run returned round 1 with a fast hold slack of 0.020 ns, below half of `hold_ns` |
 | Release 1.0 not declared | the release run (`make results CONFIG=full` from a clean checkout with an empty build folder, about 3.5 hours) has not been made; run L is the latest full-size result |
+| The macros check is judged only where the sign-off configuration lists a macro | sign-off reports it as not applicable on hdrparse, which has none, and the verdict took that as a fault; a block with macros that its configuration left out would have the check go unjudged |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse has no tool configuration yet | its RTL, testbench, specification, flow and sign-off configurations are in `blocks/hdrparse/`, and both starts were routed at 5.7 ns. The full start is frozen and judged in `runs/hdrparse-baseline.md` (func WNS -0.437 ns, 7.7% of the period; DRC noise zero). Equivalence on the start and `blocks/hdrparse/eco_*.toml` are not done. It places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI |
 | pktbuf's egress port budgets on the divided clock may be zero | `pktbuf.sdc` takes each egress clock's port budget from `get_property ... period`, which OpenSTA gives as 0 for a generated clock before the timer runs, as hdrparse's SDC showed; not checked on pktbuf, whose start is frozen |
