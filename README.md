@@ -57,7 +57,7 @@ only in setup items. CI then fails unless `scripts/check_bars.py` finds these ba
 - no mode's slow-corner WNS worse than the start's by more than 1 ps. A positive WNS may shrink but must stay
   positive.
 
-A clean-checkout run with an empty HOME passed at commit fde656a in 13 min 57 s, and at 3ec57ef in 18 min 19 s on a
+A clean-checkout run with an empty HOME passed at commit 3cb3b7f in 11 min 15 s, and at 3ec57ef in 18 min 19 s on a
 machine shared with a full-size tool run (the tool's round took 411 s and kept two tree rebuilds). The runs before it, and why they
 failed, are in `runs/pktbuf-reduced-ci.md`.
 
