@@ -118,6 +118,8 @@ The run configuration is a TOML file. Relative paths are taken from the file's o
    macro_closed_layers = ["Metal2", "Metal3", "Metal4"]
    macro_pin_margin_um = 3.0
    max_passes = 10
+   detour_ratio = 3.0
+   detour_min_um = 200
 
 The ``[dont_touch]`` patterns are matched against names as the netlist and the timer spell them
 (``u_port[0].u_fifo.read_gray_meta[1]$_DFF_PN0_``), with ``*`` and ``?`` the only wildcards, so brackets stand
@@ -218,6 +220,33 @@ The run stops when no view has a fixable electrical or hold violation and the la
 round limit allows it and fixable electrical or hold misses are left, never on the time elapsed. The last round repairs only electrical
 and hold violations, with the guard bands widened by the gap that the previous round showed between its estimates
 and the extraction.
+
+Detour check
+~~~~~~~~~~~~
+
+The region adjustments keep part of each crowded cell's tracks for the round, so the global router can send a
+rerouted net far round a dense core. After the global route of each round's session, and before the detailed
+router runs, every rerouted net (one whose wires were destroyed for the round) is measured:
+
+* its guide length: over the net's global-routing guides, the sum of each guide box's longer side less one
+  global-routing cell, never below zero, in microns;
+* its pin spread: the half-perimeter of the bounding box of the centres of its pins' boxes (instance pins and
+  ports), in microns.
+
+A net is a detour when its guide length exceeds ``detour_ratio`` (``[route]``, default 3.0, above 1) times its pin
+spread and also exceeds the pin spread by at least ``detour_min_um`` (default 200, zero or more). A net with
+fewer than two pins, or with no guide, is not measured and is no detour.
+``isonzo.route.find_detours(lengths, ratio, min_um)`` takes the measured nets as a dict of net name to
+``(guide_um, spread_um)`` and returns the detours as ``Detour(net, guide_um, spread_um)`` records, the longest
+excess (guide less spread) first and equal excesses by net name. The session's result carries the measured lengths
+(``RouteResult.lengths``), and a replay's session measures the same way.
+
+The check changes no route: a detour is routed as the global router gave it, and the next round, if any, sees what
+the extraction makes of it. Each round writes one ``detour`` line in its decisions log for every detour (``net``,
+``guide_um``, ``spread_um``), and its record in the report lists them under ``detours``. A violation left on a
+detoured net of the returned round, with no other reason recorded, keeps the reason ``not_converged`` and its
+detail names the detour with both lengths. A session that cannot read the guides fails the round, as any other
+failure of the routing session does.
 
 Process structure
 -----------------
@@ -625,7 +654,8 @@ Report
    * - ``area``
      - ``start_um2``, ``final_um2``, ``growth_pct``, ``budget_um2``, ``reserve_um2``, used by repair kind
    * - ``rounds``
-     - per round: step times (s), edits, router markers, the returned round and, for it, the reason it was
+     - per round: step times (s), edits, router markers, the detours of its global route (``net``,
+       ``guide_um``, ``spread_um``, see Detour check), the returned round and, for it, the reason it was
        chosen over the last round in the terms of the best-round rule
    * - ``trees``
      - per rebuilt net: sinks, buffers, the lower bound above, depth;
@@ -666,6 +696,8 @@ the line.
        where more than four cells would be needed, or ``no_cell`` where the pin takes none),
        ``chosen`` (``pin``, ``stage``, ``master``, ``cells``, or null) and the ``outcome`` (``planned`` or the
        endpoint's reason)
+   * - ``detour``
+     - one net of the round's global route that the detour check found: ``net``, ``guide_um``, ``spread_um``
    * - ``trial``
      - one transaction: ``purpose``, ``verdict``, the ``fixes`` and ``companions`` with their targets and
        endpoints, the hold misses ``opened`` that called for the companions, and the ``refusals`` of an undone
@@ -713,5 +745,6 @@ Every remaining violation carries exactly one reason. A violation without one is
        last rejected fix's refusal, or says that the guard stopped the step before the net or endpoint was
        reached, or, where no repair was
        planned on it, that the violation showed only at the extraction after the last round, whose estimates met
-       it. For a setup endpoint, the detail says whether the setup repair planned moves on its worst path (and in
+       it, and, where the returned round's global route detoured the violation's net, the detour's guide length
+       and pin spread. For a setup endpoint, the detail says whether the setup repair planned moves on its worst path (and in
        which round) or did not reach it

@@ -950,8 +950,9 @@ fails. A start may fail only in the slack and electrical items that the tool rep
 items. The frozen check of the logic group compares the result with the start's netlist and requires that the
 logic, the pins and the outline are kept.
 
-The timing bars are judged by ``scripts/check_bars.py START/views.json RESULT/views.json --signoff
-RESULT/timing/report.json``. It requires the following:
+The timing and area bars are judged by ``scripts/check_bars.py START/views.json RESULT/views.json --signoff
+RESULT/timing/report.json`` with either ``--area START/layout/report.json RESULT/layout/report.json`` or
+``--no-area REASON``, one of the two and never both. It requires the following:
 
 * zero slew, load and hold misses in every view by the worst-pin counts of ``views.json``, which are needed because
   OpenSTA's violator count takes a load within 1 fF of its limit as met
@@ -959,11 +960,17 @@ RESULT/timing/report.json``. It requires the following:
 * in each mode whose slow-corner TNS at the start is negative, a result TNS of at most half of it
 * in each mode, a slow-corner WNS no lower than the start's WNS, or than zero where the start's is positive, less
   1 ps of noise
+* with ``--area``, a cell area growth of at most 3.0% from the start's to the result's sign-off figure
+  ``checks.placement.figures.cell_area_um2.value`` in the layout group's ``report.json``; a report that cannot be
+  read, or that lacks the figure or has a start area that is not above zero, is a missed bar
 
 A mode with positive slack at the start may therefore lose slack, as long as it stays positive (div_slow below went
-from 0.394 to 0.203 ns and passes), while a mode that starts negative may not get worse. The area bar is not judged
-by ``check_bars.py``. It is read from sign-off's layout group, whose ``report.json`` holds
-``checks.placement.figures.cell_area_um2`` for the start and for the result:
+from 0.394 to 0.203 ns and passes), while a mode that starts negative may not get worse. The script prints the
+growth as ``area: START um2 to RESULT um2 (+G%)``. With ``--no-area`` it prints ``skipped: cell area (REASON)``,
+judges the rest, and its last line ends with ``; cell area skipped`` whatever the verdict, so that a pass without
+the area bar never reads as a full one. ``make bars`` passes ``--area`` with the layout reports of ``START_JUDGE``
+and ``ECO_JUDGE``; CI judges only the timing group, so its ``make bars`` passes ``--no-area``. The figure can also be
+read by hand:
 
 .. code-block:: sh
 
