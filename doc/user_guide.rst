@@ -159,8 +159,9 @@ Run configuration
 The run configuration is a TOML file. Relative paths are taken from the file's own folder, and an unknown section
 or key is an error, so a misspelt key is caught rather than ignored. The quickest start is a copy of
 ``blocks/pktbuf/eco_reduced.toml`` with the paths changed. Every key, with its default, follows. The defaults are
-those of ``isonzo/config.py`` at commit 1686dfd, and a key marked *required* has none. A count must be a whole
-number of at least 1, a fraction must lie in (0, 1], and a key marked positive must be above zero.
+those of ``isonzo/config.py`` at commit 1686dfd, with the two detour keys of ``[route]`` added later, and a key
+marked *required* has none. A count must be a whole number of at least 1, a fraction must lie in (0, 1], and a key
+marked positive must be above zero.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +315,14 @@ number of at least 1, a fraction must lie in (0, 1], and a key marked positive m
      - ``max_passes``
      - the router's own limit (count when given)
      - detailed-router passes per round. Leave the key out for the router's own limit, since 0 is refused
+   * -
+     - ``detour_ratio``
+     - 3.0 (above 1)
+     - a rerouted net whose guides are longer than this many times its pin spread is a detour
+   * -
+     - ``detour_min_um``
+     - 200 (zero or more)
+     - a detour's guides must also exceed its pin spread by this many microns
 
 The rules and the technology LEF are always checked for existence, even when every corner has a ``spef``, because
 the tool extracts again after every round.
@@ -636,7 +645,8 @@ div mode before the second try kept them:
    setup net3318 rebuffer3319 (sg13g2_buf_8) removed (0 added, 0 resized, -23.6 um2) undone: setup: func_slow WNS -0.146 to -0.328; setup: func_slow TNS -1.324 to -6.012; progress: func_slow TNS -1.3236 to -6.0122
 
 Beside the plain lines, structured lines hold the full record as a tag and a JSON object: ``views`` first, then a
-``hold-plan`` line for each planned hold endpoint and a ``trial`` line for each transaction. The specification's
+``hold-plan`` line for each planned hold endpoint, a ``trial`` line for each transaction and a ``detour`` line
+for each detour of the round's global route. The specification's
 decisions-log section gives their fields. ``scripts/hold_conflicts.py`` reads them (see Judging a result). Buffer
 trees add a plain line per candidate tree that says which alternative is tried first (here from CI's run under
 Rebuilt trees and buffer trees):
@@ -768,6 +778,13 @@ In the example, setup repair and the reroute took most of the round:
      0          0               0                      1         6            -               -         -          -          -          -
      1         59               0       yes            2         6            5               4         1         98        109        226
 
+A *Detours* table follows when the global route of a round sent a rerouted net far round its pins. Each row gives
+the net, the round, the length of its global-routing guides and its pin spread, as the specification's section
+Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` set the threshold. The tool leaves such a
+route as the global router gave it, and the next round, if any, times what the extraction makes of it. Measured
+on the global route of round 1 of a CI run on the reduced pktbuf, 300 rerouted nets gave 23 detours, the longest
+``_0843_`` with 2008.8 um of guides against a pin spread of 216.3 um (its detailed route came to 1968.3 um).
+
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -844,7 +861,8 @@ changed as the table says.
    * - ``not_converged``
      - a fix exists but was not found or not kept within the rounds, or the runaway guard stopped the step. The
        detail gives the last refusal, says that the guard stopped the step first, or says that the miss appeared
-       only at the extraction after the last round
+       only at the extraction after the last round, with the net's detour where the returned round's global route
+       made one
      - with ``search_radius_um = 0.5``, ``func_slow setup u_port[0].u_egress.crc[9]$_DFFE_PN0P_/D -0.05581``:
        "setup repair planned moves on its worst path in round 1; no further move passed acceptance"
    * - ``dont_touch``

@@ -127,6 +127,8 @@ class Route:
     macro_pin_margin_um: float = 3.0
     # detailed-router passes of a round, 0 for the router's own limit
     max_passes: int = 0
+    detour_ratio: float = 3.0
+    detour_min_um: float = 200.0
 
 
 @dataclass
@@ -200,7 +202,8 @@ SECTIONS = {
     "route": {"min_layer": ("str", "Metal2"), "max_layer": ("str", "Metal5"), "layer_adjustments": ("layers", None),
               "antenna_cell": ("str", "sg13g2_antennanp"), "threads": ("count", 12),
               "macro_closed_layers": ("strs", []), "macro_pin_margin_um": ("float", 3.0),
-              "max_passes": ("count", 0)},
+              "max_passes": ("count", 0), "detour_ratio": ("above_one", 3.0),
+              "detour_min_um": ("nonnegative", 200.0)},
 }
 ARRAY_SECTIONS = {"corner", "mode"}
 
@@ -358,12 +361,16 @@ class _Reader:
             if not isinstance(value, list) or not all(isinstance(item, str) and item for item in value):
                 self.fail(where, key, "must be a list of strings")
             return list(value)
-        if kind in ("float", "positive", "fraction"):
+        if kind in ("float", "positive", "nonnegative", "above_one", "fraction"):
             if isinstance(value, bool) or not isinstance(value, (int, float)):
                 self.fail(where, key, "must be a number")
             value = float(value)
             if kind == "positive" and value <= 0:
                 self.fail(where, key, "must be above zero")
+            if kind == "nonnegative" and not value >= 0:
+                self.fail(where, key, "must be zero or more")
+            if kind == "above_one" and not value > 1:
+                self.fail(where, key, "must be above 1")
             if kind == "fraction" and not 0 < value <= 1:
                 self.fail(where, key, "must lie in (0, 1]")
             return value

@@ -27,7 +27,7 @@ from .model import InputError, PlanError, Rect
 from .report import (AreaFigures, CellCounts, DontTouchRecord, Report, RoundRecord, ViewFigures, ViewReport,
                      Violation, write_report)
 from .room import Floor, channels_between
-from .route import RouteError, RouteSettings, route_round, wire_usage
+from .route import RouteError, RouteSettings, find_detours, route_round, wire_usage
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
 from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
 from .steiner import ObstacleGrid
@@ -149,6 +149,16 @@ def start_pool(config, db, spefs, folder, openroad) -> ViewPool:
         pool.stop()
         raise
     return pool
+
+
+def plain_name(name: str) -> str:
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def round_detours(config, route) -> list[dict]:
+    """The detours of a routing session's global route, as the decisions log and the report give them."""
+    return [{"net": detour.net, "guide_um": round(detour.guide_um, 3), "spread_um": round(detour.spread_um, 3)}
+            for detour in find_detours(route.lengths, config.route.detour_ratio, config.route.detour_min_um)]
 
 
 def undo_within_rounding(message: str) -> bool:
@@ -367,6 +377,10 @@ class Run:
     repairs = False
     TIMED_ONLY = "timed only: isonzo time makes no repair"
 
+    # the returned round and the detours of its global route by unescaped net name, set when the run finishes
+    returned_round = 0
+    returned_detours: dict = {}
+
     def __init__(self, config, out, findings, openroad="openroad"):
         self.began = clock.monotonic()
         self.config = config
@@ -501,8 +515,12 @@ class Run:
             return "port_constraint", "the port's SDC driver or load"
         if not self.repairs:
             return "not_converged", self.TIMED_ONLY
-        return "not_converged", ("shown at the extraction after the last round, whose estimates met it; no round "
-                                 "was left to repair it")
+        detail = "shown at the extraction after the last round, whose estimates met it; no round was left to repair it"
+        detour = self.returned_detours.get(plain_name(record["net"] or ""))
+        if detour:
+            detail += (f"; round {self.returned_round}'s global route gave the net a guide of {detour['guide_um']:.0f} "
+                       f"um against a pin spread of {detour['spread_um']:.0f} um")
+        return "not_converged", detail
 
     def mark_unreachable(self, pool, state):
         """Gives violations on dont_touch nets their reason before any repair."""
@@ -706,6 +724,12 @@ class RepairRun(Run):
         steps.update(times)
         _say(f"round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
              f"{times['extract']:.0f} s")
+        detours = round_detours(config, route)
+        for detour in detours:
+            self.write_decision("detour", detour)
+        worst = (f", the worst {detours[0]['net']} with a guide of {detours[0]['guide_um']:.0f} um against a pin "
+                 f"spread of {detours[0]['spread_um']:.0f} um" if detours else "")
+        _say(f"round {number}: {len(detours)} detours among {len(route.lengths)} rerouted nets{worst}")
         if route.markers:
             self.failed_step = True
         self.gap = estimate_gap(self.kept_estimates, context.wire, spefs)
@@ -726,7 +750,7 @@ class RepairRun(Run):
                     "estimate_gap": self.gap}
         (folder / "position.json").write_text(json.dumps(position, indent=2) + "\n")
         record = RoundRecord(round=number, steps={key: round(value, 1) for key, value in steps.items()},
-                             edits=edits, router_markers=route.markers)
+                             edits=edits, router_markers=route.markers, detours=detours)
         _say(f"round {number}: after extraction {self.summary_line(state)}; cell area {area:.1f} um2")
         return RoundResult(number, route.db, route.verilog, route.def_file, spefs, state, route.markers, record,
                            area, list(self.round_fixes), setup), pool
@@ -1471,6 +1495,9 @@ class RepairRun(Run):
             if record.returned:
                 record.reason = reason
             report.rounds.append(record)
+        self.returned_round = best.number
+        self.returned_detours = {plain_name(detour["net"]): detour for detour in best.record.detours} \
+            if best.record else {}
         report.remaining = self.classify(best.state) + self.classify_setup(best.setup, best.number)
         report.reproducible = self.guard_cut is None
         report.guard = self.guard_cut
@@ -1543,7 +1570,8 @@ def replay(config, changes_path, out, findings, openroad="openroad") -> int:
         db, verilog, def_file = route.db, route.verilog, route.def_file
         markers = route.markers
         records.append(RoundRecord(round=number, steps={key: round(value, 1) for key, value in times.items()},
-                                   edits=len(lines), router_markers=route.markers))
+                                   edits=len(lines), router_markers=route.markers,
+                                   detours=round_detours(config, route)))
     if records:
         records[-1].returned = True
     pool = job.pool(db, spefs, len(records) + 1)

@@ -62,6 +62,8 @@ class RoundRecord:
     steps: dict[str, float] = field(default_factory=dict)
     edits: int = 0
     router_markers: int = 0
+    # detours of the round's global route: net, guide_um, spread_um
+    detours: list[dict] = field(default_factory=list)
     returned: bool = False
     # why the returned round was chosen over the others
     reason: str = ""
@@ -283,6 +285,13 @@ def render(report: Report) -> str:
         lines += _table(["round", "edits", "router markers", "returned"] + [f"{step} (s)" for step in steps], rows)
         lines += [f"returned round {record.round}: {record.reason}" for record in report.rounds
                   if record.returned and record.reason]
+
+    detours = [(record.round, detour) for record in report.rounds for detour in record.detours]
+    if detours:
+        lines += ["", "Detours", ""]
+        rows = [[detour["net"], str(number), f"{detour['guide_um']:.1f}", f"{detour['spread_um']:.1f}"]
+                for number, detour in detours]
+        lines += _table(["net", "round", "guide (um)", "pin spread (um)"], rows)
 
     # a local fix of a buffer tree that plans no tree (a resize) has no rebuilt net
     rebuilt = [tree for tree in report.trees if tree.kept != "local" or tree.buffers]

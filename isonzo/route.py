@@ -57,6 +57,40 @@ foreach name $::isonzo::touched_nets {{
 global_route -end_incremental -allow_congestion
 lap end_incremental
 
+# guide length and pin spread of the rerouted nets
+set dbu [$block getDbUnitsPerMicron]
+set grid [$block getGCellGrid]
+if {{$grid eq "NULL" || [llength [$grid getGridX]] < 2}} {{
+    error "the detour check finds no global-routing grid in the block"
+}}
+set gcell [expr {{[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}}]
+set lengths {{}}
+foreach name $::isonzo::touched_nets {{
+    set net [$block findNet $name]
+    if {{$net eq "NULL"}} continue
+    set guides [$net getGuides]
+    set centres_x {{}}
+    set centres_y {{}}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {{
+        set box [$term getBBox]
+        lappend centres_x [expr {{([$box xMin] + [$box xMax]) / 2.0}}]
+        lappend centres_y [expr {{([$box yMin] + [$box yMax]) / 2.0}}]
+    }}
+    if {{[llength $centres_x] < 2 || ![llength $guides]}} continue
+    # Each guide counts one gcell less than its longer side, so the one-gcell guides of pin access and layer
+    # changes add nothing.
+    set guide_length 0
+    foreach guide $guides {{
+        set box [$guide getBox]
+        incr guide_length [expr {{max(0, max([$box dx], [$box dy]) - $gcell)}}]
+    }}
+    set spread [expr {{[tcl::mathfunc::max {{*}}$centres_x] - [tcl::mathfunc::min {{*}}$centres_x]
+                      + [tcl::mathfunc::max {{*}}$centres_y] - [tcl::mathfunc::min {{*}}$centres_y]}}]
+    dict set lengths $name [isonzo::jlist [list [isonzo::jnum [expr {{double($guide_length) / $dbu}}]] \
+        [isonzo::jnum [expr {{$spread / $dbu}}]]]]
+}}
+lap detour_check
+
 # A pin without an access point (DRT-1231) can stop the router on a net that
 # nobody edited. Those nets lose their wires too and the router runs again.
 set retries 0
@@ -129,6 +163,7 @@ lap write
 
 isonzo::reply 1 [isonzo::jobject markers $markers retries $retries retried_nets [isonzo::jstrings $retried_nets] \
     destroyed_wires $destroyed touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
+    lengths [isonzo::jobject {{*}}$lengths] \
     closed_macros $closed_macros antenna_nets $antenna_nets antenna_after $antenna_after routed [isonzo::jbool $routed] placement_error [isonzo::jstr $placement_error] \
     times [isonzo::jobject {{*}}[concat {{*}}[lmap {{name seconds}} $times {{ list $name [isonzo::jnum $seconds] }}]]]]
 """
@@ -169,6 +204,21 @@ class RouteSettings:
 
 
 @dataclass
+class Detour:
+    net: str
+    guide_um: float
+    spread_um: float
+
+
+def find_detours(lengths: dict[str, tuple[float, float]], ratio: float, min_um: float) -> list[Detour]:
+    """The measured nets whose guide length exceeds ratio times their pin spread and the spread by at least
+    min_um, the largest excess first and equal excesses by net name."""
+    found = [Detour(net, guide, spread) for net, (guide, spread) in lengths.items()
+             if guide > ratio * spread and guide - spread >= min_um]
+    return sorted(found, key=lambda detour: (-(detour.guide_um - detour.spread_um), detour.net))
+
+
+@dataclass
 class RouteResult:
     db: Path
     verilog: Path
@@ -185,6 +235,8 @@ class RouteResult:
     seconds: float
     log: Path
     usage_regions: int = 0
+    # database net name -> (guide length, pin spread) in um, of every rerouted net that the session measured
+    lengths: dict[str, tuple[float, float]] = field(default_factory=dict)
 
 
 def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900, wires=None) -> int:
@@ -257,8 +309,10 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         tail = "".join(text.splitlines(True)[-30:])
         raise RouteError(f"the routing session failed (exit {done.returncode}); see {log}\n{tail}")
     reply = json.loads(replies[-1])["result"]
+    lengths = {net: (float(guide), float(spread)) for net, (guide, spread) in reply["lengths"].items()}
     return RouteResult(db=out_dir / f"{name}.odb", verilog=out_dir / f"{name}.v", def_file=out_dir / f"{name}.def",
                        markers=reply["markers"], retries=reply["retries"], retried_nets=reply["retried_nets"],
                        touched_nets=reply["touched_nets"], antenna_nets=reply["antenna_nets"],
                        antenna_after=reply["antenna_after"], routed=reply["routed"], placement_error=reply["placement_error"],
-                       times=reply["times"], seconds=time.monotonic() - began, log=log, usage_regions=usage_regions)
+                       times=reply["times"], seconds=time.monotonic() - began, log=log, usage_regions=usage_regions,
+                       lengths=lengths)

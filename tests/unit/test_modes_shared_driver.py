@@ -9,7 +9,7 @@ import pytest
 
 from isonzo import coordinator
 from isonzo.changes import ChangeList, read_changes
-from isonzo.config import Budget, Cells, Guard
+from isonzo.config import Budget, Cells, Guard, Route
 from isonzo.coordinator import Context, RepairRun, RoundResult, judge
 from isonzo.electrical import CellLibrary, ElectricalRepair
 from isonzo.liberty import Cell, Library, LibrarySet, Pin, Table
@@ -82,7 +82,7 @@ LIBRARIES = {corner: LibrarySet([Library("sg13g2_stdcell", Path("sg13g2_stdcell_
                                          cells={name: nand2(name) for name in NAND2})])
              for corner in ("slow", "fast")}
 CONFIG = SimpleNamespace(
-    guard=Guard(), budget=Budget(rounds=3), cells=Cells(buffers=[], inverters=[], delays=[]),
+    guard=Guard(), budget=Budget(rounds=3), cells=Cells(buffers=[], inverters=[], delays=[]), route=Route(),
     corners=[SimpleNamespace(name=corner, role=corner) for corner in ("slow", "fast")],
     views=[SimpleNamespace(name=view, corner=SimpleNamespace(name=view.split("_")[1], role=view.split("_")[1]))
            for view in VIEWS])
@@ -421,7 +421,8 @@ def test_without_a_kept_move_div_plans_both(tmp_path, monkeypatch):
 # Over rounds
 
 def rerouted(config, start_db, lines, folder, number, openroad, usage=None):
-    route = SimpleNamespace(db=Path(folder) / f"round{number}.odb", verilog=None, def_file=None, markers=0)
+    route = SimpleNamespace(db=Path(folder) / f"round{number}.odb", verilog=None, def_file=None, markers=0,
+                            lengths={})
     return route, {"slow": "slow.spef", "fast": "fast.spef"}, {"route": 0.0, "extract": 0.0}
 
 

@@ -15,7 +15,7 @@ def write_session(tmp_path, monkeypatch, settings):
     """route_round up to its script, with the wire measurement and the session itself replaced."""
     def session(command, stdout=None, **options):
         result = {"markers": 0, "retries": 0, "retried_nets": [], "touched_nets": [], "antenna_nets": 0,
-                  "antenna_after": 0, "routed": True, "placement_error": "", "times": {}}
+                  "antenna_after": 0, "routed": True, "placement_error": "", "times": {}, "lengths": {}}
         stdout.write(route.REPLY + json.dumps({"result": result}) + "\n")
         return subprocess.CompletedProcess(command, 0)
 
