@@ -27,13 +27,14 @@ test:
 	$(MAKE) -k -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco judge-start-timing integration-start \
 	  integration-route faults || status=1; \
 	$(MAKE) -k -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco || status=1; \
-	$(MAKE) CONFIG=reduced bars || status=1; \
+	$(MAKE) CONFIG=reduced bars BARS_AREA="--no-area 'CI runs the timing group of sign-off only'" || status=1; \
 	exit $$status
 
-# Timing bars of the tool's result against its start
+# Timing and area bars of the tool's result against its start
+BARS_AREA ?= --area $(START_JUDGE)/layout/report.json $(ECO_JUDGE)/layout/report.json
 bars:
 	$(PYTHON) scripts/check_bars.py $(START_JUDGE)/views.json $(ECO_JUDGE)/views.json \
-	  --signoff $(ECO_JUDGE)/timing/report.json
+	  --signoff $(ECO_JUDGE)/timing/report.json $(BARS_AREA)
 
 unit:
 	$(PYTHON) -m pytest -q -m "not integration" tests

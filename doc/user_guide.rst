@@ -138,7 +138,8 @@ The tool is then run on it for one round (about 4 minutes) and the result is jud
    python3 -m isonzo run blocks/pktbuf/eco_reduced.toml --out $OUT/run --rounds 1
    make judge-timing CONFIG=reduced JUDGE=$OUT/judge-start
    make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
-   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run \
+     BARS_AREA="--no-area 'layout group not run'"
 
 The sections below explain each step and its output.
 
@@ -1009,7 +1010,8 @@ are given under Installing.
      - sign-off's timing group, its verdict and the per-view figures alone, on ``LAYOUT`` into ``JUDGE`` with role
        ``JUDGE_ROLE``, or on the start or the result
    * - ``make bars``
-     - ``check_bars.py`` on ``START_JUDGE`` and ``ECO_JUDGE``
+     - ``check_bars.py`` on ``START_JUDGE`` and ``ECO_JUDGE``, the area bar from their layout groups
+       (``BARS_AREA="--no-area REASON"`` leaves it out and says so)
    * - ``make replay-check``
      - the change list replayed on a clean copy of the start and compared with the run
    * - ``make repro``
@@ -1024,12 +1026,13 @@ are given under Installing.
 The judge folders default to ``build/BLOCK/CONFIG/judge-start`` for the start and ``build/BLOCK/CONFIG/judge-ECO``
 for the result, and ``make bars`` reads ``START_JUDGE`` and ``ECO_JUDGE``, which default to those two. A result made
 elsewhere, such as ``$OUT/run``, is judged by ``make judge-timing`` with ``LAYOUT`` and ``JUDGE`` and then by ``make
-bars`` with both folders named:
+bars`` with both folders named. Neither folder then holds a layout group, so the area bar is left out by name:
 
 .. code-block:: sh
 
    make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
-   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run \
+     BARS_AREA="--no-area 'layout group not run'"
 
 ``judge-eco-timing``, ``eco-layout`` and ``judge-eco`` take the run from ``build/BLOCK/CONFIG/ECO/`` only, so for
 them the run must be made there (``make eco ECO=NAME``) or linked there.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The timing bars on a result against its start, from view_figures.py's JSON of both and sign-off's timing
-report.json of the result: exit 0 only if every bar is met."""
+"""The timing and area bars on a result against its start, from view_figures.py's JSON of both and sign-off's
+timing and layout report.json files: exit 0 only if every judged bar is met."""
 import argparse
 import json
 import math
@@ -13,6 +13,7 @@ COUNTS = ["max_slew", "max_capacitance", "hold_count"]
 ITEMS = {"electrical": ["slew", "capacitance", "fanout"], "slack": ["hold", "output_hold"]}
 # WNS within a picosecond counts as no worse
 WNS_NOISE_NS = 0.001
+AREA_GROWTH_PCT = 3.0
 
 
 def split_view(name):
@@ -88,6 +89,33 @@ def bars(start, result, report):
     return faults
 
 
+def cell_area(path):
+    """Sign-off's cell area from a layout group's report.json, or the reason it cannot be read."""
+    try:
+        report = json.loads(pathlib.Path(path).read_text())
+        value = report["checks"]["placement"]["figures"]["cell_area_um2"]["value"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return None, f"{path}: no cell area ({type(error).__name__}: {error})"
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or math.isnan(value):
+        return None, f"{path}: cell area {value!r} is not a number"
+    return float(value), ""
+
+
+def area_bar(start_path, result_path):
+    """(line, faults) for the cell area growth from the start's layout report to the result's."""
+    (before, why_start), (after, why_result) = cell_area(start_path), cell_area(result_path)
+    faults = [why for why in (why_start, why_result) if why]
+    if faults:
+        return None, [f"area: {fault}" for fault in faults]
+    if before <= 0:
+        return None, [f"area: start cell area {before:g} um2 is not above zero"]
+    growth = 100 * (after - before) / before
+    line = f"area: {before:.1f} um2 to {after:.1f} um2 ({growth:+.2f}%)"
+    if growth > AREA_GROWTH_PCT:
+        return line, [f"area: growth {growth:.2f}% above {AREA_GROWTH_PCT:g}%"]
+    return line, []
+
+
 def table(start, result):
     lines = ["| view | figure | start | result |", "|---|---|---|---|"]
     for view in sorted(set(start) & set(result)):
@@ -102,7 +130,13 @@ def main():
     parser.add_argument("start", help="views.json of the start")
     parser.add_argument("result", help="views.json of the result")
     parser.add_argument("--signoff", required=True, help="report.json of sign-off's timing group on the result")
+    area = parser.add_mutually_exclusive_group(required=True)
+    area.add_argument("--area", nargs=2, metavar=("START_LAYOUT", "RESULT_LAYOUT"),
+                      help="report.json of sign-off's layout group on the start and on the result")
+    area.add_argument("--no-area", metavar="REASON", help="leave the area bar out, for the reason given")
     args = parser.parse_args()
+    if args.no_area is not None and not args.no_area.strip():
+        parser.error("--no-area needs a reason")
 
     loaded = []
     for path in (args.start, args.result, args.signoff):
@@ -115,9 +149,19 @@ def main():
     faults = bars(start, result, report)
     if isinstance(start, dict) and isinstance(result, dict) and not read_views(start, "") + read_views(result, ""):
         print(table(start, result))
+
+    skipped = ""
+    if args.area:
+        line, area_faults = area_bar(*args.area)
+        if line:
+            print(line)
+        faults += area_faults
+    else:
+        print(f"skipped: cell area ({args.no_area})")
+        skipped = "; cell area skipped"
     for fault in faults:
         print("missed:", fault)
-    print(f"{'FAIL' if faults else 'PASS'}: {len(faults)} bars missed or not judged")
+    print(f"{'FAIL' if faults else 'PASS'}: {len(faults)} bars missed or not judged{skipped}")
     return 1 if faults else 0
 
 

@@ -108,10 +108,12 @@ def test_missing_figure_or_view_fails():
 
 def test_command_fails_on_the_start_and_on_a_missing_file(tmp_path):
     start = CASES / "reduced_start_views.json"
-    run = subprocess.run([sys.executable, str(SCRIPT), start, start, "--signoff", CASES / "reduced_start_timing.json"],
+    run = subprocess.run([sys.executable, str(SCRIPT), start, start, "--signoff", CASES / "reduced_start_timing.json",
+                          "--no-area", "timing only"],
                          capture_output=True, text=True)
     assert run.returncode == 1 and "not cut by half" in run.stdout
-    run = subprocess.run([sys.executable, str(SCRIPT), start, tmp_path / "none.json", "--signoff", tmp_path / "x"],
+    run = subprocess.run([sys.executable, str(SCRIPT), start, tmp_path / "none.json", "--signoff", tmp_path / "x",
+                          "--no-area", "timing only"],
                          capture_output=True, text=True)
     assert run.returncode == 1
 
@@ -121,5 +123,5 @@ def test_command_passes_a_clean_result(tmp_path):
     (tmp_path / "views.json").write_text(json.dumps(views))
     (tmp_path / "report.json").write_text(json.dumps(report))
     run = subprocess.run([sys.executable, str(SCRIPT), CASES / "reduced_start_views.json", tmp_path / "views.json",
-                          "--signoff", tmp_path / "report.json"], capture_output=True, text=True)
+                          "--signoff", tmp_path / "report.json", "--no-area", "timing only"], capture_output=True, text=True)
     assert run.returncode == 0, run.stdout
