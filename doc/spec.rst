@@ -226,7 +226,7 @@ Detour check
 
 The region adjustments keep part of each crowded cell's tracks for the round, so the global router can send a
 rerouted net far round a dense core. After the global route of each round's session, and before the detailed
-router runs, every rerouted net (one whose wires were destroyed for the round) is measured:
+router runs, every net that the round's edits touched (its wires destroyed for the round, or new) is measured:
 
 * its guide length: over the net's global-routing guides, the sum of each guide box's longer side less one
   global-routing cell, never below zero, in microns;

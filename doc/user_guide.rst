@@ -782,9 +782,11 @@ In the example, setup repair and the reroute took most of the round:
 A *Detours* table follows when the global route of a round sent a rerouted net far round its pins. Each row gives
 the net, the round, the length of its global-routing guides and its pin spread, as the specification's section
 Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` set the threshold. The tool leaves such a
-route as the global router gave it, and the next round, if any, times what the extraction makes of it. Measured
-on the global route of round 1 of a CI run on the reduced pktbuf, 300 rerouted nets gave 23 detours, the longest
-``_0843_`` with 2008.8 um of guides against a pin spread of 216.3 um (its detailed route came to 1968.3 um).
+route as the global router gave it, and the next round, if any, times what the extraction makes of it. On the reduced
+pktbuf, round 1 of CI's run at commit 7512f89, taken again up to its global route with the check added, measured
+300 touched nets and found 23 detours. The longest was ``_0843_``, with 2008.8 um of guides against a pin spread of
+216.3 um, and its detailed route in that run came to 1968.3 um. Most of the others were output-port nets at 520 to
+660 um of guides.
 
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

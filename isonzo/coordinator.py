@@ -518,8 +518,8 @@ class Run:
         detail = "shown at the extraction after the last round, whose estimates met it; no round was left to repair it"
         detour = self.returned_detours.get(plain_name(record["net"] or ""))
         if detour:
-            detail += (f"; round {self.returned_round}'s global route gave the net a guide of {detour['guide_um']:.0f} "
-                       f"um against a pin spread of {detour['spread_um']:.0f} um")
+            detail += (f"; round {self.returned_round}'s global route detoured the net, with a guide of "
+                       f"{detour['guide_um']:.0f} um against a pin spread of {detour['spread_um']:.0f} um")
         return "not_converged", detail
 
     def mark_unreachable(self, pool, state):

@@ -4,6 +4,7 @@ import json
 import re
 import time
 from types import SimpleNamespace
+from dataclasses import asdict
 
 import pytest
 
@@ -202,7 +203,7 @@ def round_result(folder, number, net_names, detours=(), markers=0):
     for suffix in ("odb", "v", "def", "spef"):
         files[suffix] = folder / f"round{number}.{suffix}"
         files[suffix].write_text(f"placeholder of round {number}\n")
-    record = RoundRecord(round=number, router_markers=markers, detours=list(detours))
+    record = RoundRecord(round=number, router_markers=markers, detours=[asdict(detour) for detour in detours])
     return RoundResult(number, files["odb"], files["v"], files["def"], {"slow": files["spef"]},
                        violation_state(net_names), markers, record, area=1000.0 + number, setup={})
 
@@ -241,7 +242,7 @@ def shows(length, text):
     return re.search(rf"(?<![\d.]){length:g}(\.0+)?(?!\d)", text) is not None
 
 
-def test_detour_of_the_returned_round_names_both_lengths_assuming_round_record_detours(tmp_path):
+def test_detour_of_the_returned_round_names_both_lengths(tmp_path):
     start = round_result(tmp_path, 0, [DETOURED, NO_ROOM, PLAIN, "u_eg.tx_last"])
     first = round_result(tmp_path, 1, [DETOURED, NO_ROOM, PLAIN],
                          detours=[Detour(DETOURED, 1234.0, 321.0), Detour(NO_ROOM, 900.0, 150.0)])
@@ -266,7 +267,7 @@ def test_detour_of_the_returned_round_names_both_lengths_assuming_round_record_d
                       {"net": NO_ROOM, "guide_um": 900.0, "spread_um": 150.0}]
 
 
-def test_detour_of_a_round_not_returned_is_not_named_assuming_round_record_detours(tmp_path):
+def test_detour_of_a_round_not_returned_is_not_named(tmp_path):
     start = round_result(tmp_path, 0, [DETOURED, LATER, PLAIN, "u_eg.tx_last"])
     first = round_result(tmp_path, 1, [DETOURED, LATER, PLAIN], detours=[Detour(DETOURED, 1234.0, 321.0)])
     # the last round has more violations, so round 1 is returned
