@@ -364,5 +364,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        misses at 1.2 ns that its estimates had met.
      - moderate
      - Not fixed in the round. CI runs two rounds, as every full run does, and the second round repaired every
-       such miss; a detour check after the global route is open.
-     - CI's two-round run on the reduced start (slew 35 to 0 on CI's constraints); README known issues
+       such miss. Each round now measures its touched nets after the global route and logs and reports the
+       detours (specification, Detour check), and a miss left on a detoured net names its detour; the route
+       itself is left as the router gave it.
+     - CI's two-round run on the reduced start (slew 35 to 0 on CI's constraints); ``tests/unit/test_detours.py``;
+       README known issues

@@ -159,7 +159,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
-| The routing session's global router can send a rerouted net far round | the start's wires go to the global router as region adjustments on top of the flow's layer adjustments, so gcells in a dense core keep 10 to 20% of their tracks for the round's reroute. On the reduced start of the drop's RTL the router gave `_0843_` a 2,009 um guide against 238 um without the adjustments (203 fF against 29 fF at the start), and one round left six slew misses at 1.2 ns that the estimates had met; leaving the rerouted nets' own wires out of the use shortened it only to 828 um. A second round repaired them, so CI now runs two rounds, as every full run does; the round does not yet look for detours itself (design review C29) |
+| The routing session's global router can send a rerouted net far round | the start's wires go to the global router as region adjustments on top of the flow's layer adjustments, so gcells in a dense core keep 10 to 20% of their tracks for the round's reroute. On the reduced start of the drop's RTL the router gave `_0843_` a 2,009 um guide against 238 um without the adjustments (203 fF against 29 fF at the start), and one round left six slew misses at 1.2 ns that the estimates had met; leaving the rerouted nets' own wires out of the use shortened it only to 828 um. A second round repaired them, so CI now runs two rounds, as every full run does. Each round now logs and reports the nets that its global route detoured (guide length above 3 times the pin spread and 200 um beyond it), but leaves their routes as they are (design review C29) |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). Rebuilds are kept in CI's round on the reduced start (a subtree of 66 leaves and a whole tree of 79) and planned for every tree of the full start without editing |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
@@ -169,7 +169,6 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
 | The tool's routing threads do not follow CORES | `[route] threads` (12 in the pktbuf configurations) is read from the run configuration only, so `make eco`, `replay-check` and `repro` route on 12 threads whatever `CORES` is; a user who must use fewer copies the configuration (the new-user trial of the guide did) |
 | DRC marker databases of a start and a result may not pair | `isonzo.compare drc` pairs sign-off's marker files by name, and on the reduced block the start gave `extra0` to `extra5.lyrdb` where the result gave one `extra.lyrdb`, so that deck could not be compared by it (sign-off's own drc check passed on both) |
-| The area bar is read from the layout group only | `scripts/check_bars.py` does not print or judge cell area; the figure is sign-off's `cell_area_um2` in the layout group's report |
 | The best round counts violations only | a round whose hold slacks lie above zero but inside the hold band ties with one that cleared the band, and the earlier round wins the tie; on the reduced start a two-round run returned round 1 with a fast hold slack of 0.020 ns, below half of `hold_ns` |
 | The macros check is judged only where the sign-off configuration lists a macro | sign-off reports it as not applicable on hdrparse, which has none, and the verdict took that as a fault; a block with macros that its configuration left out would have the check go unjudged |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
