@@ -59,6 +59,10 @@ only in setup items. CI then fails unless `scripts/check_bars.py` finds these ba
 - no mode's slow-corner WNS worse than the start's by more than 1 ps. A positive WNS may shrink but must stay
   positive.
 
+CI runs no layout group, so its `make bars` leaves the cell area bar out with `--no-area` and prints that it did.
+`make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
+(at most 3% growth).
+
 A clean-checkout run with an empty HOME passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
 in an earlier run on the same commit at a load average near 30 from full-size runs beside it, whose tool round took
 547 s and kept two tree rebuilds. The runs before them, and why they failed, are in `runs/pktbuf-reduced-ci.md`.
