@@ -138,7 +138,8 @@ The tool is then run on it for one round (about 4 minutes) and the result is jud
    python3 -m isonzo run blocks/pktbuf/eco_reduced.toml --out $OUT/run --rounds 1
    make judge-timing CONFIG=reduced JUDGE=$OUT/judge-start
    make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
-   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run \
+     BARS_AREA="--no-area 'layout group not run'"
 
 The sections below explain each step and its output.
 
@@ -159,8 +160,9 @@ Run configuration
 The run configuration is a TOML file. Relative paths are taken from the file's own folder, and an unknown section
 or key is an error, so a misspelt key is caught rather than ignored. The quickest start is a copy of
 ``blocks/pktbuf/eco_reduced.toml`` with the paths changed. Every key, with its default, follows. The defaults are
-those of ``isonzo/config.py`` at commit 1686dfd, and a key marked *required* has none. A count must be a whole
-number of at least 1, a fraction must lie in (0, 1], and a key marked positive must be above zero.
+those of ``isonzo/config.py`` at commit 1686dfd, with the two detour keys of ``[route]`` added later, and a key
+marked *required* has none. A count must be a whole number of at least 1, a fraction must lie in (0, 1], and a key
+marked positive must be above zero.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +316,14 @@ number of at least 1, a fraction must lie in (0, 1], and a key marked positive m
      - ``max_passes``
      - the router's own limit (count when given)
      - detailed-router passes per round. Leave the key out for the router's own limit, since 0 is refused
+   * -
+     - ``detour_ratio``
+     - 3.0 (above 1)
+     - a rerouted net whose guides are longer than this many times its pin spread is a detour
+   * -
+     - ``detour_min_um``
+     - 200 (zero or more)
+     - a detour's guides must also exceed its pin spread by this many microns
 
 The rules and the technology LEF are always checked for existence, even when every corner has a ``spef``, because
 the tool extracts again after every round.
@@ -636,7 +646,8 @@ div mode before the second try kept them:
    setup net3318 rebuffer3319 (sg13g2_buf_8) removed (0 added, 0 resized, -23.6 um2) undone: setup: func_slow WNS -0.146 to -0.328; setup: func_slow TNS -1.324 to -6.012; progress: func_slow TNS -1.3236 to -6.0122
 
 Beside the plain lines, structured lines hold the full record as a tag and a JSON object: ``views`` first, then a
-``hold-plan`` line for each planned hold endpoint and a ``trial`` line for each transaction. The specification's
+``hold-plan`` line for each planned hold endpoint, a ``trial`` line for each transaction and a ``detour`` line
+for each detour of the round's global route. The specification's
 decisions-log section gives their fields. ``scripts/hold_conflicts.py`` reads them (see Judging a result). Buffer
 trees add a plain line per candidate tree that says which alternative is tried first (here from CI's run under
 Rebuilt trees and buffer trees):
@@ -768,6 +779,15 @@ In the example, setup repair and the reroute took most of the round:
      0          0               0                      1         6            -               -         -          -          -          -
      1         59               0       yes            2         6            5               4         1         98        109        226
 
+A *Detours* table follows when the global route of a round sent a rerouted net far round its pins. Each row gives
+the net, the round, the length of its global-routing guides and its pin spread, as the specification's section
+Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` set the threshold. The tool leaves such a
+route as the global router gave it, and the next round, if any, times what the extraction makes of it. On the reduced
+pktbuf, round 1 of CI's run at commit 7512f89, taken again up to its global route with the check added, measured
+300 touched nets and found 23 detours. The longest was ``_0843_``, with 2008.8 um of guides against a pin spread of
+216.3 um, and its detailed route in that run came to 1968.3 um. Most of the others were output-port nets at 520 to
+660 um of guides.
+
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -844,7 +864,8 @@ changed as the table says.
    * - ``not_converged``
      - a fix exists but was not found or not kept within the rounds, or the runaway guard stopped the step. The
        detail gives the last refusal, says that the guard stopped the step first, or says that the miss appeared
-       only at the extraction after the last round
+       only at the extraction after the last round, with the net's detour where the returned round's global route
+       made one
      - with ``search_radius_um = 0.5``, ``func_slow setup u_port[0].u_egress.crc[9]$_DFFE_PN0P_/D -0.05581``:
        "setup repair planned moves on its worst path in round 1; no further move passed acceptance"
    * - ``dont_touch``
@@ -950,8 +971,9 @@ fails. A start may fail only in the slack and electrical items that the tool rep
 items. The frozen check of the logic group compares the result with the start's netlist and requires that the
 logic, the pins and the outline are kept.
 
-The timing bars are judged by ``scripts/check_bars.py START/views.json RESULT/views.json --signoff
-RESULT/timing/report.json``. It requires the following:
+The timing and area bars are judged by ``scripts/check_bars.py START/views.json RESULT/views.json --signoff
+RESULT/timing/report.json`` with either ``--area START/layout/report.json RESULT/layout/report.json`` or
+``--no-area REASON``, one of the two and never both. It requires the following:
 
 * zero slew, load and hold misses in every view by the worst-pin counts of ``views.json``, which are needed because
   OpenSTA's violator count takes a load within 1 fF of its limit as met
@@ -959,11 +981,17 @@ RESULT/timing/report.json``. It requires the following:
 * in each mode whose slow-corner TNS at the start is negative, a result TNS of at most half of it
 * in each mode, a slow-corner WNS no lower than the start's WNS, or than zero where the start's is positive, less
   1 ps of noise
+* with ``--area``, a cell area growth of at most 3.0% from the start's to the result's sign-off figure
+  ``checks.placement.figures.cell_area_um2.value`` in the layout group's ``report.json``; a report that cannot be
+  read, or that lacks the figure or has a start area that is not above zero, is a missed bar
 
 A mode with positive slack at the start may therefore lose slack, as long as it stays positive (div_slow below went
-from 0.394 to 0.203 ns and passes), while a mode that starts negative may not get worse. The area bar is not judged
-by ``check_bars.py``. It is read from sign-off's layout group, whose ``report.json`` holds
-``checks.placement.figures.cell_area_um2`` for the start and for the result:
+from 0.394 to 0.203 ns and passes), while a mode that starts negative may not get worse. The script prints the
+growth as ``area: START um2 to RESULT um2 (+G%)``. With ``--no-area`` it prints ``skipped: cell area (REASON)``,
+judges the rest, and its last line ends with ``; cell area skipped`` whatever the verdict, so that a pass without
+the area bar never reads as a full one. ``make bars`` passes ``--area`` with the layout reports of ``START_JUDGE``
+and ``ECO_JUDGE``; CI judges only the timing group, so its ``make bars`` passes ``--no-area``. The figure can also be
+read by hand:
 
 .. code-block:: sh
 
@@ -1002,7 +1030,8 @@ are given under Installing.
      - sign-off's timing group, its verdict and the per-view figures alone, on ``LAYOUT`` into ``JUDGE`` with role
        ``JUDGE_ROLE``, or on the start or the result
    * - ``make bars``
-     - ``check_bars.py`` on ``START_JUDGE`` and ``ECO_JUDGE``
+     - ``check_bars.py`` on ``START_JUDGE`` and ``ECO_JUDGE``, the area bar from their layout groups
+       (``BARS_AREA="--no-area REASON"`` leaves it out and says so)
    * - ``make replay-check``
      - the change list replayed on a clean copy of the start and compared with the run
    * - ``make repro``
@@ -1017,12 +1046,13 @@ are given under Installing.
 The judge folders default to ``build/BLOCK/CONFIG/judge-start`` for the start and ``build/BLOCK/CONFIG/judge-ECO``
 for the result, and ``make bars`` reads ``START_JUDGE`` and ``ECO_JUDGE``, which default to those two. A result made
 elsewhere, such as ``$OUT/run``, is judged by ``make judge-timing`` with ``LAYOUT`` and ``JUDGE`` and then by ``make
-bars`` with both folders named:
+bars`` with both folders named. Neither folder then holds a layout group, so the area bar is left out by name:
 
 .. code-block:: sh
 
    make judge-timing CONFIG=reduced LAYOUT=$OUT/run/final JUDGE=$OUT/judge-run JUDGE_ROLE=result
-   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run
+   make bars CONFIG=reduced START_JUDGE=$OUT/judge-start ECO_JUDGE=$OUT/judge-run \
+     BARS_AREA="--no-area 'layout group not run'"
 
 ``judge-eco-timing``, ``eco-layout`` and ``judge-eco`` take the run from ``build/BLOCK/CONFIG/ECO/`` only, so for
 them the run must be made there (``make eco ECO=NAME``) or linked there.
