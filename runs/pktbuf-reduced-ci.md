@@ -133,6 +133,19 @@ result as sign-off judges it on the block's constraints, with the per-view figur
 `scripts/check_bars.py` gives `PASS: 0 bars missed or not judged`, and run and replay agree. The CI time is over the
 twenty-minute aim on this load; an unloaded run of the same commit is listed in the README.
 
+## CI with the detour check (5952d33): passed
+
+Clean checkout of the branch that added the detour check and the area bar, empty HOME, 27 min 12 s at load
+averages of 14 to 21, beside both blocks' flow builds of the second release. Its change list is byte-identical to the runs' at 8e5f15b and 7512f89, and the figures are those
+of the run at 8e5f15b above (func_slow TNS -0.516 to -0.010 ns, hold 2 to 0, round 1 leaving 35 slew pins
+over CI's 0.38 ns and round 2 clearing them). Each round now names the nets that its global route detoured:
+
+    isonzo: round 1: 23 detours among 300 rerouted nets, the worst _0843_ with a guide of 2009 um against a pin spread of 216 um
+    isonzo: round 2: 7 detours among 38 rerouted nets, the worst net2380 with a guide of 1879 um against a pin spread of 481 um
+
+`make bars` now reads `skipped: cell area (CI runs the timing group of sign-off only)` above its
+`PASS: 0 bars missed or not judged; cell area skipped`.
+
 ## What was not checked
 
 The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
