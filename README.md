@@ -63,7 +63,9 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-A clean-checkout run with an empty HOME passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
+A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
+was otherwise idle after its first two minutes, and at 5952d33 (the branch that added the detour check and the
+area bar) in 27 min 12 s beside two full-size flow runs. One passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
 in an earlier run on the same commit at a load average near 30 from full-size runs beside it, whose tool round took
 547 s and kept two tree rebuilds. The runs before them, and why they failed, are in `runs/pktbuf-reduced-ci.md`.
 
@@ -90,13 +92,14 @@ working tree gives the same logic as at REVISION for one configuration.
 | release | commit | record | what it is |
 |---|---|---|---|
 | 1.0 | cf3772e | `runs/pktbuf-release-1.0.md` | every bar met on the full pktbuf by one `make results CONFIG=full` from a clean clone with an empty build folder; CI passed on the same commit from a clean checkout with an empty HOME in 10 min 15 s |
-| 2.0 | 7512f89 | `runs/release-2.md`, `runs/hdrparse-eco.md`, `runs/pktbuf-drop-eco.md` | every bar met on the full hdrparse and the pktbuf drop, each from `make results` in one clean clone with an empty build folder (the clone moved twice between commits with the same flow inputs, and the last steps ran by hand, as the record says); CI passed on the same commit from a clean checkout with an empty HOME in 27 min 15 s on a loaded machine |
+| 2.0 | 2f43c57 | `runs/release-2.md`, `runs/hdrparse-eco.md`, `runs/pktbuf-drop-eco.md` | every bar met on the full hdrparse and the pktbuf drop, each from one uninterrupted `make results` in one clean clone with an empty build folder; the tool is that of 7512f89, where a first, partly hand-run release run gave the same change lists and figures; CI passed on the same commit from a clean checkout with an empty HOME in 22 min 32 s |
 
 ## Status
 
 The pktbuf full and reduced figures are release 1.0's (commit cf3772e), and the hdrparse and drop figures release
-2.0's (commit 7512f89, section Release 2.0 below). Since 8e5f15b CI runs the tool for two rounds on the reduced
-start, which the drop's RTL changed; at 7512f89 it met every bar there (`runs/pktbuf-reduced-ci.md`). The full column comes from its one `make results CONFIG=full` at commit
+2.0's (commit 2f43c57, section Release 2.0 below). Since 8e5f15b CI runs the tool for two rounds on the reduced
+start, which the drop's RTL changed; at 7512f89, 2f43c57 and 5952d33 it met every bar there with the same
+change list (`runs/pktbuf-reduced-ci.md`). The full column comes from its one `make results CONFIG=full` at commit
 cf3772e from a clean clone with an empty build folder (`runs/pktbuf-release-1.0.md`): the start rebuilt from
 committed files (byte-identical to the third full start of `runs/pktbuf-baseline.md`, inputs `df6928b4...`), the
 tool's two rounds, sign-off's timing, layout, structure, drc, equiv and frozen groups each in a fresh process,
@@ -127,7 +130,8 @@ capacity, which the start's own routes exceed, and the pktbuf configurations now
 
 ### Release 2.0
 
-The figures come from release 2.0's run at 7512f89 (`runs/release-2.md`): each start rebuilt from committed files,
+The figures come from release 2.0's run at 2f43c57 (`runs/release-2.md`), one `make results` per block from a
+clean clone, side by side: each start rebuilt from committed files,
 its judge and no-edit rerun, the tool's two rounds, sign-off's timing, layout, structure, drc, equiv and frozen
 groups each in a fresh process, per-view figures from fresh OpenROAD sessions on sign-off's SPEF, and the replay.
 
@@ -141,7 +145,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | DRC within the noise of a no-edit rerun | met: 0 markers, as on the start and its byte-identical rerun | met: 0 markers, as on the start and its byte-identical rerun |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 28 cells and 19 nets listed, 1 and 1 derived | met: 92 cells and 51 nets listed, 5 and 5 derived |
-| run time under an hour | met: 2,156 s on a loaded machine | met: 2,769 s on a loaded machine |
+| run time under an hour | met: 1,410 s, beside the drop's steps | met: 2,539 s, beside hdrparse's steps (2,156 s and 2,769 s at load averages near 20 in the first release run) |
 | replay gives the same result | met: run and replay agree | met: run and replay agree |
 
 ## Known issues

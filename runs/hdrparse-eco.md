@@ -105,6 +105,11 @@ agrees (1,253 s), `scripts/hold_conflicts.py` finds nothing and `scripts/dont_to
     setup/func/slow_1p08V_125C -0.17039 ns (at least 0), u_fifo.read_bin[1]$_DFFE_PN0P_/Q to u_output.out_class[4]$_DFFE_PP_/D; 9 of 5680 endpoints miss, by 0.7894 ns in all
     setup/div/slow_1p08V_125C -0.004639 ns (at least 0), in_valid to u_capture.length[1]$_DFFE_PN0P_/D; 1 of 5680 endpoints miss, by 0.004639 ns in all
 
+The release's uninterrupted `make results BLOCK=hdrparse CONFIG=full` at 2f43c57, whose tool is that of 7512f89,
+rebuilt the same start byte for byte and gave a change list byte-identical to the one above, in 1,410 s beside the
+drop's steps. Its sign-off groups pass as a result again (drc 0 markers in 1,824 s), the replay agrees (1,044 s),
+`make bars` passes and the per-view figures are the same file.
+
 ## What was not checked
 
 The typical corner is not one of the tool's views (sign-off's typical items pass). Density is not in sign-off's DRC.

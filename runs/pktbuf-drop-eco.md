@@ -7,6 +7,11 @@ two rounds. It is the tool's first run on the drop, made after the start's recor
 was made for this block. Every figure below is sign-off's in fresh processes (`make judge-eco`) and
 `scripts/view_figures.py` on sign-off's SPEF, unless it is named as the tool's.
 
+The release's uninterrupted `make results CONFIG=drop` at 2f43c57, whose tool is that of 7512f89, rebuilt the
+same start byte for byte and gave a change list byte-identical to this run's, in 2,539 s beside hdrparse's steps.
+Every sign-off group passes as a result again (drc 0 markers in 2,754 s), the replay agrees (1,792 s), `make bars`
+passes and the per-view figures are the same file, so the tables below hold for both runs.
+
 ## Before and after
 
 | view | figure | start | result |

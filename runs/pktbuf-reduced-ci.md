@@ -133,6 +133,13 @@ result as sign-off judges it on the block's constraints, with the per-view figur
 `scripts/check_bars.py` gives `PASS: 0 bars missed or not judged`, and run and replay agree. The CI time is over the
 twenty-minute aim on this load; an unloaded run of the same commit is listed in the README.
 
+## CI at 2f43c57 (release 2.0): passed
+
+Clean checkout, empty HOME, 22 min 32 s, on a machine that was otherwise idle after its first two minutes. The tool
+took 451 s for its two rounds, and its change list is byte-identical to those of CI at 8e5f15b and 7512f89, so the
+figures are those of the run at 8e5f15b above. `scripts/check_bars.py` gives `PASS: 0 bars missed or not judged`,
+and run and replay agree.
+
 ## CI with the detour check (5952d33): passed
 
 Clean checkout of the branch that added the detour check and the area bar, empty HOME, 27 min 12 s at load

@@ -1,11 +1,55 @@
 # Release 2.0: hdrparse and the pktbuf drop
 
-Release 2.0 is the tool at commit 7512f89 (version 2.0.0), judged on two new starts: the full hdrparse
-(`runs/hdrparse-baseline.md`) and the pktbuf drop (`runs/pktbuf-drop-baseline.md`). Both were built and judged in
-one clean clone of the repository whose `build/` was a link to a new, empty folder, with `make results` for each
-block side by side on the 15-core machine. The tool's runs on both blocks, their judges and replays ran at 7512f89.
+Release 2.0 is commit 2f43c57 (version 2.0.0), judged on two new starts: the full hdrparse
+(`runs/hdrparse-baseline.md`) and the pktbuf drop (`runs/pktbuf-drop-baseline.md`). Its tool, flows, sign-off
+configurations and scripts are those of 7512f89, at which the first release run was made; the commits between change
+only `runs/`, the README and the inputs-hash table of `doc/pktbuf.rst`. From one clean clone at 2f43c57, whose
+`build/` was a link to a new, empty folder, one `make results` for each block ran side by side to its end with no
+step run by hand, and every bar is met on both blocks. It gave the same starts, change lists and figures as the
+first run, which is kept below as it was recorded.
 
-## How the run went
+## The release run at 2f43c57
+
+    make results BLOCK=hdrparse CONFIG=full CORES=7 JUDGE_CORES=4
+    make results CONFIG=drop CORES=7 JUDGE_CORES=4
+
+Both started at 15:30 UTC on the 15-core machine and exited 0, hdrparse after 214 min 31 s and the drop after
+249 min 19 s. `JUDGE_CORES` gave each sign-off group 4 cores in place of the default 2 that `CORES=7` gives. Beside
+them the machine ran one CI run of a later branch (16:06 to 16:33), a few OpenROAD sessions of under a minute each,
+and, from 19:38, CI at 2f43c57. Load averages were 5 to 28. Each step's start and end, from `results.times`:
+
+| step | pktbuf drop | hdrparse full |
+|---|---|---|
+| start through the stock flow (`make baseline`) | 15:30 to 16:37, 1 h 07 min | 15:30 to 17:02, 1 h 31 min |
+| judge of the start beside the no-edit rerun and its drc | 16:37 to 18:09, 1 h 32 min | 17:02 to 18:08, 1 h 06 min |
+| the tool, two rounds (`make eco`) | 18:09 to 18:52, the tool's own 2,539 s | 18:08 to 18:32, 1,410 s |
+| judge of the result beside the replay check | 18:52 to 19:40 | 18:32 to 19:05 |
+
+Each start came out byte-identical to the first run's (`6_final.odb` SHA-256 `d9b7246d...` for the drop and
+`4fa0153f...` for hdrparse, inputs hashes `4d034b70...` and `4df49997...`), and each no-edit rerun byte-identical to
+its start. Sign-off's drc found 0 markers on both starts (2,996 s and 2,173 s), both reruns (2,605 s and 1,786 s) and
+both results (2,754 s and 1,824 s), so the DRC noise is zero and the results add no marker. The tool's change lists
+are byte-identical to those of the first run, and so are the per-view figures of start and result
+(`views.json`), so the table under Before and after holds for this run as well.
+
+| figure | hdrparse full | pktbuf drop |
+|---|---|---|
+| tool's run time | 1,410 s (round 2 kept nothing) | 2,539 s (two rounds) |
+| cells added, resized, removed | 13, 16, 7 | 116, 84, 29 |
+| cell area | 694,848 to 695,100 um2 (+0.04%) | 722,240 to 724,147 um2 (+0.26%) |
+| sign-off groups of the result | timing, layout, structure, drc, equiv and frozen pass as a result | the same |
+| replay | run and replay agree (1,044 s) | run and replay agree (1,792 s) |
+| `make bars` | `PASS: 0 bars missed or not judged` | the same |
+| dont_touch check | passed: 28 cells and 19 nets listed, 1 and 1 derived | passed: 92 cells and 51 nets listed, 5 and 5 derived |
+| hold conflicts (`scripts/hold_conflicts.py`) | none | 2 electrical fixes kept with companion delay cells; none of the other kinds |
+
+`make bars` at 2f43c57 judges the timing bars only. `scripts/check_bars.py` of 3dfbf91, which also judges the area
+bar from the layout groups, was run afterwards on the same judge folders and gives `area: 694848.1 um2 to 695100.3
+um2 (+0.04%)` and `area: 722240.1 um2 to 724147.0 um2 (+0.26%)`, each with `PASS: 0 bars missed or not judged`.
+The dont_touch and hold-conflict scripts are not part of `make results` and were run by hand on its outputs. The
+placement pictures equal the committed ones byte for byte.
+
+## The first run at 7512f89
 
 The clone was made at 116c901, and both `make results` started there at 09:10 UTC. The clone was moved twice while
 the starts were being built and judged, each time to a commit whose flow inputs hash the same, so `make` kept the
@@ -36,7 +80,7 @@ The machine was shared throughout by the two blocks' steps, three CI runs and a 
 start, at load averages of 4 to 25. Sign-off's drc took 7,423 s on the drop's start at 2 cores, against 2,237 s on
 the full pktbuf's start at 5 cores in release 1.0.
 
-## The starts
+### The starts
 
 Both starts came out of the stock flow with the inputs hashes that their records freeze: `4df49997...` for
 hdrparse, whose per-view figures equal the recorded start's to the picosecond, and `4d034b70...` for the drop,
@@ -44,7 +88,7 @@ which was first built in this run and recorded from it before the tool ran on it
 gave a `6_final.odb` byte-identical to its start's, and sign-off's drc found 0 markers on both starts and both
 reruns, so the DRC noise is zero on each block.
 
-## Before and after
+### Before and after
 
 Per-view figures from fresh OpenROAD sessions on sign-off's SPEF, start against result.
 
@@ -66,7 +110,7 @@ The blocks' own records give the sign-off lines, rounds, hold-conflict tables an
 `runs/hdrparse-eco.md` (section Release 2.0) and `runs/pktbuf-drop-eco.md`. Both runs are under the hour (2,156 s
 and 2,769 s) on the shared machine.
 
-## Sign-off groups
+### Sign-off groups
 
 | group | hdrparse result | drop result |
 |---|---|---|
@@ -79,19 +123,22 @@ and 2,769 s) on the shared machine.
 
 ## CI
 
-CI passed on 7512f89 from a clean checkout with an empty HOME in 27 min 15 s, on the machine loaded by the
-release's steps (load average near 20). No run on a lighter load was made at this commit; release 1.0's commit took 10 min 15 s on a
-lightly loaded machine.
+CI passed on 2f43c57 from a clean checkout with an empty HOME in 22 min 32 s, started at 19:38 UTC, two minutes
+before the drop's `make results` ended, with nothing else on the machine after that (load averages of 5 to 9, from
+CI's own jobs). The tool's two rounds took 451 s, and the change list is byte-identical to that of CI at 7512f89,
+which passed in 27 min 15 s on the machine loaded by the first release run (load average near 20). Release 1.0's
+commit took 10 min 15 s; CI has since gained the second round, the routing-session tests beside stage 2 and a
+larger reduced start.
 
 ## What failed or went unchecked
 
-- The run is not one uninterrupted `make results` per block: the clone moved twice, and the drop's and hdrparse's
-  last steps were run by hand, as told above. Every step that made a figure here ran at 7512f89 or, for the flow
-  builds, the no-edit reruns and the drc and structure groups of the starts, at commits whose inputs to those
-  steps are the same files.
-- The hdrparse rerun's drc was started by `make results`, which was stopped before it ended; sign-off wrote its
-  report, but its exit status was lost with the make process, so its verdict was taken from the report with exit 0
-  (`SIGNOFF PARTIAL`, drc pass).
+- The first run at 7512f89 was not one uninterrupted `make results` per block: its clone moved twice, and the last
+  steps of both blocks were run by hand, as told above. Its hdrparse rerun's drc lost its exit status when the make
+  process was stopped, and its verdict was taken from the report. The run at 2f43c57 replaced it as the release
+  run, and gave the same starts, change lists and figures.
+- `make bars` at 2f43c57 does not judge the area bar; the area figures above come from sign-off's layout reports,
+  read by the later `scripts/check_bars.py`.
+- The dont_touch and hold-conflict scripts ran by hand on the outputs of `make results`, which does not call them.
 - Neither block had `isonzo plan` run on it in this release; hdrparse's tree table is in `runs/hdrparse-eco.md`
   from run A.
 - The time of each step includes waiting for cores on a shared machine; the tool's own times are its reports'.
