@@ -65,7 +65,7 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 
 A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
 was otherwise idle after its first two minutes, and at 5952d33 (the branch that added the detour check and the
-area bar) in 27 min 12 s beside two full-size flow runs. One passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
+area bar) in 27 min 12 s beside two full-size flow runs, and at 19db2ea, with both, in 19 min 27 s on an idle machine. One passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
 in an earlier run on the same commit at a load average near 30 from full-size runs beside it, whose tool round took
 547 s and kept two tree rebuilds. The runs before them, and why they failed, are in `runs/pktbuf-reduced-ci.md`.
 

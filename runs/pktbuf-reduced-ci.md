@@ -150,6 +150,8 @@ over CI's 0.38 ns and round 2 clearing them). Each round now names the nets that
     isonzo: round 1: 23 detours among 300 rerouted nets, the worst _0843_ with a guide of 2009 um against a pin spread of 216 um
     isonzo: round 2: 7 detours among 38 rerouted nets, the worst net2380 with a guide of 1879 um against a pin spread of 481 um
 
+CI at 19db2ea, the same tool with later records, passed in 19 min 27 s on an idle machine with the same detour lines.
+
 `make bars` now reads `skipped: cell area (CI runs the timing group of sign-off only)` above its
 `PASS: 0 bars missed or not judged; cell area skipped`.
 
