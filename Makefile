@@ -7,11 +7,15 @@ PYTHON ?= python3
 ROOT := $(abspath .)
 RUN := $(ROOT)/build/$(BLOCK)/$(CONFIG)
 RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
-FLOW_INPUTS := blocks/$(BLOCK)/rtl $(filter-out $(wildcard blocks/$(BLOCK)/flow/area_*.mk),$(wildcard blocks/$(BLOCK)/flow/*)) blocks/$(BLOCK)/flow/area_$(CONFIG).mk
+# A frozen configuration whose block has moved on builds from its own copy of the sources (blocks/frozen.toml)
+SOURCE := $(if $(wildcard blocks/$(BLOCK)/frozen/$(CONFIG)),blocks/$(BLOCK)/frozen/$(CONFIG),blocks/$(BLOCK))
+FLOW_INPUTS := $(SOURCE)/rtl $(filter-out $(wildcard $(SOURCE)/flow/area_*.mk),$(wildcard $(SOURCE)/flow/*)) $(SOURCE)/flow/area_$(CONFIG).mk
+# Placement and routing threads are part of a configuration, never the machine's
+FLOW_THREADS := $(shell $(PYTHON) scripts/frozen.py threads $(BLOCK) $(CONFIG))
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter full,$(CONFIG)),,_$(CONFIG)).toml
 # Each block's config.mk reads its configuration from BLOCK_CONFIG_VAR (PKTBUF_CONFIG, HDRPARSE_CONFIG)
 BLOCK_CONFIG_VAR := $(shell echo $(BLOCK) | tr a-z A-Z)_CONFIG
-FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/blocks/$(BLOCK)/flow/config.mk WORK_HOME=$(RUN) $(BLOCK_CONFIG_VAR)=$(CONFIG)
+FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/$(SOURCE)/flow/config.mk WORK_HOME=$(RUN) $(BLOCK_CONFIG_VAR)=$(CONFIG)
 
 .PHONY: judge-layout judge-structure test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
   placement-png results-judge-start results-rerun judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
@@ -54,25 +58,28 @@ integration-eco:
 eco-one-round:
 	$(MAKE) eco ROUNDS=1
 
+# a frozen copy's bench runs on the copy's RTL
 tb:
-	$(MAKE) -f blocks/$(BLOCK)/tb/tb.mk CONFIG=$(CONFIG) run
+	$(MAKE) -f $(SOURCE)/tb/tb.mk CONFIG=$(CONFIG) $(if $(filter-out blocks/$(BLOCK),$(SOURCE)),$(BLOCK_CONFIG_VAR:_CONFIG=_DIR)=$(SOURCE)) run
 
 # Stock flow to routing, fill and extraction
 baseline: $(RUN)/start/6_final.odb
 
 $(RUN)/start/6_final.odb: FORCE
 	@mkdir -p $(RUN)
-	@hash=$$(scripts/inputs_hash.sh $(FLOW_INPUTS)); \
+	@hash=$$(scripts/inputs_hash.sh --as $(SOURCE) blocks/$(BLOCK) $(FLOW_INPUTS)) && \
+	$(PYTHON) scripts/frozen.py inputs $(BLOCK) $(CONFIG) $$hash && \
 	if [ -f $@ ] && [ "$$(cat $(RUN)/start/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "baseline $(BLOCK) $(CONFIG): inputs unchanged ($$hash), kept"; \
 	else \
 	  rm -rf $(RUN)/start && \
 	  /usr/bin/time -v -o $(RUN)/flow.time $(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile \
-	    $(FLOW_ARGS) FLOW_VARIANT=base NUM_CORES=$(CORES) finish >$(RUN)/flow.log 2>&1 || { tail -40 $(RUN)/flow.log; exit 1; }; \
+	    $(FLOW_ARGS) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) finish >$(RUN)/flow.log 2>&1 || { tail -40 $(RUN)/flow.log; exit 1; }; \
 	  mkdir -p $(RUN)/start && \
 	  for file in 6_final.odb 6_final.v 6_final.gds 6_final.sdc 1_2_yosys.v; do cp $(RESULTS)/$$file $(RUN)/start/; done && \
 	  echo $$hash >$(RUN)/start/inputs.sha256; \
-	fi
+	fi && \
+	$(PYTHON) scripts/frozen.py start $(BLOCK) $(CONFIG) $@
 
 # Tool runs
 ROUNDS ?= 2
@@ -162,7 +169,7 @@ judge-drc:
 rerun: baseline
 	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/rerun/
-	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile $(FLOW_ARGS) FLOW_VARIANT=rerun NUM_CORES=$(CORES) OR_SEED=2 \
+	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile $(FLOW_ARGS) FLOW_VARIANT=rerun NUM_CORES=$(FLOW_THREADS) OR_SEED=2 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds >$(RUN)/rerun.log 2>&1
 
 # The tool's result through the flow's final report and GDS, for sign-off
@@ -170,7 +177,7 @@ eco-layout:
 	rm -rf $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO) && mkdir -p $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)
 	cp $(RUN)/$(ECO)/final.odb $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)/6_1_fill.odb
 	for name in 5_route 6_1_fill; do cp $(RUN)/start/6_final.sdc $(RUN)/results/ihp-sg13g2/$(BLOCK)/$(ECO)/$$name.sdc; done
-	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile $(FLOW_ARGS) FLOW_VARIANT=$(ECO) NUM_CORES=$(CORES) \
+	$(MAKE) -j1 -C $(RUN) -f $(FLOW_HOME)/Makefile $(FLOW_ARGS) FLOW_VARIANT=$(ECO) NUM_CORES=$(FLOW_THREADS) \
 	  do-6_final.sdc do-6_report do-gds >$(RUN)/$(ECO)-layout.log 2>&1
 
 faults:

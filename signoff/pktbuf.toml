@@ -1,5 +1,5 @@
 include = "signoff/pktbuf.limits.toml"
-design = "blocks/pktbuf/design.json"
+design = "blocks/pktbuf/frozen/full/design.json"
 
 [vars]
 layout = "build/pktbuf/full/start/6_final"
@@ -18,11 +18,11 @@ keep = ["logic", "pins", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["blocks/pktbuf/flow/pktbuf_func.sdc"]
+sdc = ["blocks/pktbuf/frozen/full/flow/pktbuf_func.sdc"]
 
 [[mode]]
 name = "div"
-sdc = ["blocks/pktbuf/flow/pktbuf_div.sdc"]
+sdc = ["blocks/pktbuf/frozen/full/flow/pktbuf_div.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

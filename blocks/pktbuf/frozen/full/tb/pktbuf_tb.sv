@@ -1,0 +1,813 @@
+`timescale 1ns/1ps
+// Self-checking testbench for pktbuf, with a reference model of the queues and counters
+
+module pktbuf_tb;
+`ifdef PKTBUF_REDUCED
+  localparam int NUM_PORTS   = 1;
+  localparam int NUM_CLASSES = 2;
+  localparam int DATA_BANKS  = 1;
+  localparam int STAT_WIDTH  = 12;
+`else
+  localparam int NUM_PORTS   = 4;
+  localparam int NUM_CLASSES = 8;
+  localparam int DATA_BANKS  = 2;
+  localparam int STAT_WIDTH  = 16;
+`endif
+  localparam int SLOT_WORDS = 32;
+  localparam int SLOTS      = DATA_BANKS * 256 / SLOT_WORDS;
+  localparam int QUEUES     = NUM_PORTS * NUM_CLASSES;
+
+  // run options
+  string test = "traffic";
+  int    seed = 1;
+  real   period_ns = 8.0;
+  bit    drift = 1'b0;
+  bit    verbose = 1'b0;
+  bit    passed = 1'b0;
+
+  // Clocks. clk_eg and clk_reg start with odd phase offsets, and in drifting
+  // runs their periods sweep slowly between 80% and 120% of the nominal value.
+  logic   clk_in = 1'b0, clk_eg = 1'b0, clk_reg = 1'b0;
+  real    eg_nominal = 8.0, reg_nominal = 20.0, eg_period, reg_period, eg_step, reg_step;
+  longint in_cycles = 0, eg_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_in = ~clk_in;
+  end
+
+  initial begin
+    void'($value$plusargs("eg_period_ns=%f", eg_nominal));
+    eg_period = eg_nominal;
+    eg_step   = eg_nominal / 2000.0;
+    #1.37;
+    forever begin
+      #(eg_period / 2.0) clk_eg = 1'b1;
+      #(eg_period / 2.0) clk_eg = 1'b0;
+      eg_cycles++;
+      if (drift) begin
+        eg_period += eg_step;
+        if (eg_period > 1.2 * eg_nominal || eg_period < 0.8 * eg_nominal) eg_step = -eg_step;
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("reg_period_ns=%f", reg_nominal));
+    reg_period = reg_nominal;
+    reg_step   = reg_nominal / 1500.0;
+    #2.71;
+    forever begin
+      #(reg_period / 2.0) clk_reg = 1'b1;
+      #(reg_period / 2.0) clk_reg = 1'b0;
+      if (drift) begin
+        reg_period += reg_step;
+        if (reg_period > 1.2 * reg_nominal || reg_period < 0.8 * reg_nominal) reg_step = -reg_step;
+      end
+    end
+  end
+
+  always @(posedge clk_in) in_cycles++;
+
+  // design under test
+  logic                    rst_in_n = 1'b1, rst_eg_n = 1'b1, rst_reg_n = 1'b1, eg_clk_sel = 1'b0;
+  logic                    eg_phase;
+  logic [NUM_PORTS-1:0]    in_valid, in_ready, in_sop, in_eop;
+  logic [NUM_PORTS*32-1:0] in_data;
+  logic [NUM_PORTS-1:0]    out_valid, out_ready, out_sop, out_eop, out_err;
+  logic [NUM_PORTS*32-1:0] out_data;
+  logic                    reg_req = 1'b0, reg_write = 1'b0, reg_ack;
+  logic [9:0]              reg_addr = '0;
+  logic [31:0]             reg_wdata = '0, reg_rdata;
+
+  pktbuf dut (.*);
+
+  logic        tx_valid [NUM_PORTS];
+  logic        tx_sop   [NUM_PORTS];
+  logic        tx_eop   [NUM_PORTS];
+  logic [31:0] tx_data  [NUM_PORTS];
+  logic        rx_ready [NUM_PORTS];
+
+  always_comb
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      in_valid[p]         = tx_valid[p];
+      in_sop[p]           = tx_sop[p];
+      in_eop[p]           = tx_eop[p];
+      in_data[p*32 +: 32] = tx_data[p];
+      out_ready[p]        = rx_ready[p];
+    end
+
+  // failure and watchdog
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s (test %s, time %0t)", message, test, $time);
+    $fatal(1, "pktbuf_tb");
+  endtask
+
+  initial begin
+    #(2ms);
+    fail("watchdog expired");
+  end
+
+  // packet format
+  function automatic logic [31:0] make_header(int tag, int dest, int class_index, int length);
+    logic [16:0] t = 17'(tag);
+    return {t[16:9], 8'(length), t[8:4], 3'(class_index), t[3:0], 4'(dest)};
+  endfunction
+
+  function automatic int tag_of(logic [31:0] header);
+    return int'({header[31:24], header[15:11], header[7:4]});
+  endfunction
+
+  function automatic int class_of(logic [31:0] header);
+    return int'(header[10:8]) % NUM_CLASSES;
+  endfunction
+
+  function automatic int dest_of(logic [31:0] header);
+    return int'(header[3:0]) % NUM_PORTS;
+  endfunction
+
+  function automatic int length_of(logic [31:0] header);
+    return int'(header[23:16]);
+  endfunction
+
+  function automatic logic [31:0] payload(int tag, int index);
+    logic [31:0] value = 32'(tag) * 32'h9E3779B1 + 32'(index) * 32'h85EBCA6B;
+    return value ^ (value >> 15);
+  endfunction
+
+  function automatic logic [31:0] crc_word(logic [31:0] crc, logic [31:0] data);
+    for (int i = 0; i < 32; i++)
+      crc = (crc >> 1) ^ ((crc[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+    return crc;
+  endfunction
+
+  // Expected packets are kept in fixed rings indexed by port * NUM_CLASSES +
+  // class. Arrays of queues lost entries under Verilator 5.046, so none are used.
+  localparam int RING = 4096;
+  localparam int ORDER = QUEUES;
+  int          expected_tags [QUEUES + 1][RING];
+  int          expected_head [QUEUES + 1] = '{default: 0};
+  int          expected_tail [QUEUES + 1] = '{default: 0};
+  logic [31:0] sent_header [int];
+  int          next_tag = 1;
+  int          core_epoch = 0;
+  int          model_rx_packets [QUEUES] = '{default: 0};
+  int          model_rx_bytes [QUEUES] = '{default: 0};
+  int          model_drops [QUEUES] = '{default: 0};
+  int          model_sent_packets [NUM_PORTS] = '{default: 0};
+  int          model_error_packets [NUM_PORTS] = '{default: 0};
+  int          model_sent_bytes [NUM_PORTS] = '{default: 0};
+
+  // allowances left by resets
+  int          cut_tag [NUM_PORTS] = '{default: -1};
+  bit          skip_allowed [NUM_PORTS] = '{default: 1'b0};
+  int          skip_candidates [NUM_PORTS][NUM_CLASSES];
+  int          skip_count [NUM_PORTS] = '{default: 0};
+
+  // receiver state
+  bit          rx_in_packet [NUM_PORTS] = '{default: 1'b0};
+  int          rx_tag [NUM_PORTS], rx_index [NUM_PORTS], rx_length [NUM_PORTS];
+  logic [31:0] rx_crc [NUM_PORTS];
+
+  // optional exact service order on port 0
+  bit          order_check = 1'b0;
+
+  function automatic int queue_size(int queue);
+    return expected_tail[queue] - expected_head[queue];
+  endfunction
+
+  function automatic int queue_at(int queue, int index);
+    return expected_tags[queue][(expected_head[queue] + index) % RING];
+  endfunction
+
+  function automatic void queue_push(int queue, int tag);
+    expected_tags[queue][expected_tail[queue] % RING] = tag;
+    expected_tail[queue]++;
+  endfunction
+
+  function automatic void queue_pop(int queue);
+    expected_head[queue]++;
+  endfunction
+
+  // figures
+  int delivered = 0, dropped_sent = 0, lost_to_reset = 0, cut_packets = 0, senders_busy = 0;
+  int delivered_port [NUM_PORTS] = '{default: 0};
+
+  // traffic knobs
+  int gap_percent = 20, stall_percent = 20, bad_percent = 10;
+  bit core_resetting = 1'b0, egress_resetting = 1'b0;
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_valid[p] = 1'b0;
+      tx_sop[p]   = 1'b0;
+      tx_eop[p]   = 1'b0;
+      tx_data[p]  = '0;
+      rx_ready[p] = 1'b0;
+      cut_tag[p]  = -1;
+    end
+  end
+
+  // Inputs change on falling edges only, and a word is taken on the rising
+  // edge at which in_ready is high.
+  realtime last_drive [NUM_PORTS] = '{default: -1.0};
+
+  task automatic drive_word(int port, logic [31:0] data, bit sop, bit eop, output int epoch);
+    if (last_drive[port] != $realtime) @(negedge clk_in);
+    if (!core_resetting)
+      while ($urandom_range(99) < gap_percent) @(negedge clk_in);
+    tx_valid[port] = 1'b1;
+    tx_data[port]  = data;
+    tx_sop[port]   = sop;
+    tx_eop[port]   = eop;
+    do @(posedge clk_in); while (!in_ready[port]);
+    epoch = core_epoch;
+    @(negedge clk_in);
+    tx_valid[port]   = 1'b0;
+    last_drive[port] = $realtime;
+  endtask
+
+  // Sends one packet. A bad packet has a length field that does not match its
+  // payload, a zero length, or more payload words than a slot holds.
+  task automatic send_packet(int port, int dest, int class_index, int length, int kind);
+    int tag = next_tag++;
+    int actual, field, epoch, last_epoch, queue, dest_port, class_number;
+    logic [31:0] header;
+    bit good;
+
+    case (kind)
+      0: begin field = length; actual = length; end
+      1: begin field = length; actual = length + 1 + $urandom_range(2); end
+      2: begin field = length + 1; actual = length; end
+      3: begin field = 0; actual = length; end
+      4: begin field = SLOT_WORDS + $urandom_range(8); actual = field; end
+      default: begin field = length; actual = 0; end
+    endcase
+    good   = kind == 0;
+    header = make_header(tag, dest, class_index, field);
+    sent_header[tag] = header;
+
+    drive_word(port, header, 1'b1, actual == 0, epoch);
+    last_epoch = epoch;
+    for (int i = 0; i < actual; i++)
+      drive_word(port, payload(tag, i), 1'b0, i == actual - 1, last_epoch);
+
+    // A packet cut by a core reset is not counted anywhere. That includes one
+    // whose eop was taken just before the reset, as it is committed a cycle later.
+    if (epoch != last_epoch || last_epoch != core_epoch) return;
+    dest_port    = dest_of(header);
+    class_number = class_of(header);
+    queue        = dest_port * NUM_CLASSES + class_number;
+    if (verbose) $display("%t commit packet %0d kind %0d queue %0d", $time, tag, kind, queue);
+    if (good) begin
+      queue_push(queue, tag);
+      model_rx_packets[queue]++;
+      model_rx_bytes[queue] += 4 * (length + 1);
+    end else begin
+      model_drops[queue]++;
+      dropped_sent++;
+    end
+  endtask
+
+  task automatic send_random(int port, int count, int dest = -1, int class_index = -1);
+    senders_busy++;
+    for (int n = 0; n < count; n++) begin
+      int kind = $urandom_range(99) < bad_percent ? 1 + $urandom_range(4) : 0;
+      send_packet(port, dest < 0 ? $urandom_range(NUM_PORTS - 1) : dest,
+                  class_index < 0 ? $urandom_range(NUM_CLASSES - 1) : class_index,
+                  1 + $urandom_range(SLOT_WORDS - 2), kind);
+    end
+    senders_busy--;
+  endtask
+
+  function automatic bit is_candidate(int port, int tag);
+    for (int i = 0; i < skip_count[port]; i++)
+      if (skip_candidates[port][i] == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // egress receiver model
+  task automatic complete_packet(int port, int tag);
+    int class_index = class_of(sent_header[tag]);
+    int queue = port * NUM_CLASSES + class_index;
+    if (verbose) $display("%t deliver port %0d packet %0d class %0d", $time, port, tag, class_index);
+    if (queue_size(queue) > 0 && queue_at(queue, 0) == tag) begin
+      queue_pop(queue);
+    end else if (cut_tag[port] == tag) begin
+      cut_tag[port] = -1;
+    end else if (skip_allowed[port] && queue_size(queue) > 1 && queue_at(queue, 1) == tag
+                 && is_candidate(port, queue_at(queue, 0))) begin
+      queue_pop(queue);
+      queue_pop(queue);
+      skip_allowed[port] = 1'b0;
+      lost_to_reset++;
+    end else begin
+      fail($sformatf("port %0d delivered packet %0d out of order in class %0d", port, tag, class_index));
+    end
+
+    if (order_check && port == 0) begin
+      if (queue_size(ORDER) == 0 || queue_at(ORDER, 0) != tag)
+        fail($sformatf("service order: got packet %0d, expected %0d", tag,
+                       queue_size(ORDER) ? queue_at(ORDER, 0) : -1));
+      queue_pop(ORDER);
+    end
+    delivered++;
+    delivered_port[port]++;
+  endtask
+
+  task automatic receive_word(int port, logic [31:0] data, bit sop, bit eop, bit err);
+    model_sent_bytes[port] += 4;
+    if (eop && err) model_error_packets[port]++;
+    else if (eop)   model_sent_packets[port]++;
+
+    if (!rx_in_packet[port]) begin
+      int tag = tag_of(data);
+      if (!sop || eop || err) fail($sformatf("port %0d word %h outside a packet", port, data));
+      if (!sent_header.exists(tag) || sent_header[tag] != data)
+        fail($sformatf("port %0d unknown header %h", port, data));
+      if (dest_of(data) != port) fail($sformatf("port %0d got packet %0d for port %0d", port, tag, dest_of(data)));
+      rx_in_packet[port] = 1'b1;
+      rx_tag[port]       = tag;
+      rx_index[port]     = 0;
+      rx_length[port]    = length_of(data);
+      rx_crc[port]       = crc_word(32'hFFFFFFFF, data);
+    end else if (sop) begin
+      fail($sformatf("port %0d sop inside packet %0d", port, rx_tag[port]));
+    end else if (err) begin
+      if (!eop || cut_tag[port] != rx_tag[port])
+        fail($sformatf("port %0d unexpected error word in packet %0d", port, rx_tag[port]));
+      cut_tag[port]      = -1;
+      rx_in_packet[port] = 1'b0;
+      cut_packets++;
+    end else if (rx_index[port] == rx_length[port]) begin
+      if (!eop) fail($sformatf("port %0d packet %0d too long", port, rx_tag[port]));
+      if (data != ~rx_crc[port]) fail($sformatf("port %0d packet %0d bad CRC %h", port, rx_tag[port], data));
+      rx_in_packet[port] = 1'b0;
+      complete_packet(port, rx_tag[port]);
+    end else begin
+      if (eop) fail($sformatf("port %0d packet %0d short", port, rx_tag[port]));
+      if (data != payload(rx_tag[port], rx_index[port]))
+        fail($sformatf("port %0d packet %0d word %0d is %h", port, rx_tag[port], rx_index[port], data));
+      rx_crc[port] = crc_word(rx_crc[port], data);
+      rx_index[port]++;
+    end
+  endtask
+
+  // Receivers. In mode 2 the receiver runs on clk_in alone: on an edge that
+  // ends a cycle with eg_phase high it samples the port and sets out_ready for
+  // the next divided-clock edge, where the transfer then takes place.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_receiver
+    always @(posedge clk_eg)
+      if (!eg_clk_sel && judged) begin
+        if (out_valid[p] && out_ready[p])
+          receive_word(p, out_data[p*32 +: 32], out_sop[p], out_eop[p], out_err[p]);
+        @(negedge clk_eg);
+        rx_ready[p] = egress_resetting || $urandom_range(99) >= stall_percent;
+      end
+
+    always @(posedge clk_in)
+      if (eg_clk_sel && judged && eg_phase) begin
+        bit ready;
+        ready = egress_resetting || $urandom_range(99) >= stall_percent;
+        if (out_valid[p] && ready)
+          receive_word(p, out_data[p*32 +: 32], out_sop[p], out_eop[p], out_err[p]);
+        @(negedge clk_in);
+        rx_ready[p] = ready;
+      end
+  end
+
+  // No port accepts a transfer while the logic behind it is in reset. Outputs
+  // are judged once the power-on reset has acted.
+  bit judged = 1'b0;
+
+  always @(posedge clk_in)
+    if (judged && !rst_in_n && |in_ready) fail("in_ready high during core reset");
+
+  always @(posedge clk_in or posedge clk_eg)
+    if (judged && !rst_eg_n && |out_valid) fail("out_valid high during egress reset");
+
+  always @(posedge clk_reg)
+    if (judged && !rst_reg_n && reg_ack) fail("reg_ack high during register reset");
+
+  // register bus
+  task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data, output logic [31:0] result);
+    int wait_cycles = 0;
+    @(negedge clk_reg);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    do begin
+      @(posedge clk_reg);
+      if (++wait_cycles > 500) fail($sformatf("no ack for register %h", address));
+    end while (!reg_ack);
+    result = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+  endtask
+
+  task automatic reg_write_word(logic [9:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_check(logic [9:0] address, logic [31:0] value, string what);
+    logic [31:0] result;
+    reg_access(1'b0, address, '0, result);
+    if (result !== value) fail($sformatf("%s: register %h read %h, expected %h", what, address, result, value));
+  endtask
+
+  function automatic logic [9:0] port_address(int port);
+    return 10'(port);
+  endfunction
+
+  function automatic logic [9:0] queue_address(int port, int class_index);
+    return 10'h040 + 10'(port * 8 + class_index);
+  endfunction
+
+  function automatic logic [31:0] wrap(int value);
+    return 32'(value) & ((32'd1 << STAT_WIDTH) - 1);
+  endfunction
+
+  task automatic check_counters();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        int q = p * NUM_CLASSES + c;
+        reg_check(10'h100 + 10'(p * 32 + c * 4),     wrap(model_rx_packets[q]), "received packets");
+        reg_check(10'h100 + 10'(p * 32 + c * 4 + 1), wrap(model_rx_bytes[q]),   "received bytes");
+        reg_check(10'h100 + 10'(p * 32 + c * 4 + 2), wrap(model_drops[q]),      "dropped packets");
+      end
+      reg_check(10'h200 + 10'(p * 4),     wrap(model_sent_packets[p]),  "sent packets");
+      reg_check(10'h200 + 10'(p * 4 + 1), wrap(model_error_packets[p]), "error packets");
+      reg_check(10'h200 + 10'(p * 4 + 2), wrap(model_sent_bytes[p]),    "sent bytes");
+    end
+  endtask
+
+  task automatic check_defaults();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_check(port_address(p), 32'h0000_8001, "port default");
+      for (int c = 0; c < NUM_CLASSES; c++) reg_check(queue_address(p, c), 32'h0000_0020, "queue default");
+    end
+  endtask
+
+  // Waits until every expected packet has left, apart from one that an egress
+  // reset may have taken and that had no successor in its queue.
+  function automatic bit drained();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (rx_in_packet[p] || cut_tag[p] >= 0) return 1'b0;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (queue_size(p * NUM_CLASSES + c) > 1
+            || (queue_size(p * NUM_CLASSES + c) == 1
+                && !(skip_allowed[p] && is_candidate(p, queue_at(p * NUM_CLASSES + c, 0)))))
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain();
+    int idle_cycles = 0;
+    wait (senders_busy == 0);
+    while (idle_cycles < 400) begin
+      @(posedge clk_in);
+      idle_cycles = drained() ? idle_cycles + 1 : 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (queue_size(p * NUM_CLASSES + c) == 1) begin
+          queue_pop(p * NUM_CLASSES + c);
+          skip_allowed[p] = 1'b0;
+          lost_to_reset++;
+        end
+  endtask
+
+  // resets of one domain, each asserted mid-traffic
+  task automatic align_reset_edge();
+    @(negedge clk_in);
+    // The mode-2 receiver commits to a transfer one clk_in cycle ahead, so
+    // resets are asserted just after a divided-clock edge.
+    if (eg_clk_sel) while (!eg_phase) @(negedge clk_in);
+  endtask
+
+  task automatic reset_core(int cycles);
+    align_reset_edge();
+    if (verbose) $display("%t core reset", $time);
+    core_resetting = 1'b1;
+    core_epoch++;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (rx_in_packet[p])                  cut_tag[p] = rx_tag[p];
+      else if (out_valid[p] && out_sop[p])  cut_tag[p] = tag_of(out_data[p*32 +: 32]);
+      else                                  cut_tag[p] = -1;
+      skip_allowed[p] = 1'b0;
+      for (int c = 0; c < NUM_CLASSES; c++) expected_head[p * NUM_CLASSES + c] = expected_tail[p * NUM_CLASSES + c];
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      model_rx_packets[q] = 0;
+      model_rx_bytes[q]   = 0;
+      model_drops[q]      = 0;
+    end
+    rst_in_n = 1'b0;
+    repeat (cycles) @(negedge clk_in);
+    rst_in_n = 1'b1;
+
+    // senders hold their next word, so a transfer is offered in the first cycle
+    for (int n = 0; ; n++) begin
+      @(posedge clk_in);
+      if (&in_ready) break;
+      if (n == 2) fail("ingress not ready two cycles after core reset");
+    end
+    if (senders_busy != 0 && !(|(in_valid & in_ready))) fail("no word offered in the first cycle after core reset");
+    core_resetting = 1'b0;
+  endtask
+
+  task automatic reset_egress(int cycles);
+    align_reset_edge();
+    if (verbose) $display("%t egress reset", $time);
+    egress_resetting = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      skip_count[p] = 0;
+      if (rx_in_packet[p]) begin
+        int tag = rx_tag[p];
+        int q   = p * NUM_CLASSES + class_of(sent_header[tag]);
+        if (queue_size(q) == 0 || queue_at(q, 0) != tag)
+          fail($sformatf("port %0d packet %0d in flight at egress reset is not a queue head", p, tag));
+        queue_pop(q);
+        rx_in_packet[p] = 1'b0;
+        skip_allowed[p] = 1'b0;
+        lost_to_reset++;
+      end else begin
+        skip_allowed[p] = 1'b1;
+        for (int c = 0; c < NUM_CLASSES; c++)
+          if (queue_size(p * NUM_CLASSES + c) > 0)
+            skip_candidates[p][skip_count[p]++] = queue_at(p * NUM_CLASSES + c, 0);
+      end
+      model_sent_packets[p]  = 0;
+      model_error_packets[p] = 0;
+      model_sent_bytes[p]    = 0;
+    end
+    rst_eg_n = 1'b0;
+    repeat (cycles) @(negedge clk_in);
+    rst_eg_n = 1'b1;
+
+    // receivers stay ready through the release
+    repeat (12) @(posedge clk_in);
+    egress_resetting = 1'b0;
+  endtask
+
+  task automatic reset_register(int cycles);
+    logic [31:0] result;
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+
+    // a read is offered during the reset and must complete once it ends
+    fork
+      reg_access(1'b0, queue_address(0, 0), '0, result);
+      begin
+        repeat (cycles) @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+      end
+    join
+    if (result !== 32'h20) fail($sformatf("first read after register reset gave %h", result));
+    check_defaults();
+  endtask
+
+  // deficit round robin and strict priority on a backlog, as the scheduler
+  // applies them after a core reset
+  task automatic predict_order(int quantum [NUM_CLASSES], bit strict [NUM_CLASSES]);
+    int position [NUM_CLASSES];
+    int deficit [NUM_CLASSES];
+    int current = 0;
+    bit any;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      position[c] = 0;
+      deficit[c]  = 0;
+    end
+    expected_head[ORDER] = expected_tail[ORDER];
+    forever begin
+      int pick = -1;
+      any = 1'b0;
+      for (int c = 0; c < NUM_CLASSES; c++) any |= position[c] < queue_size(c);
+      if (!any) break;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (strict[c] && position[c] < queue_size(c)) pick = c;
+      if (pick >= 0) begin
+        queue_push(ORDER, queue_at(pick, position[pick]++));
+        continue;
+      end
+      for (int k = NUM_CLASSES - 1; k >= 0; k--) begin
+        int c = (current + k) % NUM_CLASSES;
+        if (position[c] < queue_size(c) && deficit[c] > 0) pick = c;
+      end
+      if (pick >= 0) begin
+        int tag = queue_at(pick, position[pick]++);
+        queue_push(ORDER, tag);
+        current = pick;
+        deficit[pick] = position[pick] == queue_size(pick) ? 0 : deficit[pick] - length_of(sent_header[tag]) - 1;
+      end else begin
+        for (int c = 0; c < NUM_CLASSES; c++)
+          if (position[c] < queue_size(c) && !strict[c]) deficit[c] += quantum[c] == 0 ? 1 : quantum[c];
+      end
+    end
+  endtask
+
+  task automatic scheduler_case(int quantum [NUM_CLASSES], bit strict [NUM_CLASSES], int per_class);
+    int start_delivered;
+    reset_core(4);
+    reg_write_word(port_address(0), 32'h0000_8000);
+    for (int c = 0; c < NUM_CLASSES; c++)
+      reg_write_word(queue_address(0, c), {23'd0, strict[c], 8'(quantum[c])});
+    // let the copy reach the core before traffic
+    repeat (20) @(posedge clk_reg);
+
+    bad_percent = 0;
+    start_delivered = delivered;
+    for (int c = 0; c < NUM_CLASSES; c++) send_random(0, per_class, 0, c);
+    repeat (20) @(posedge clk_in);
+    if (delivered != start_delivered) fail("a disabled port sent packets");
+    predict_order(quantum, strict);
+    order_check = 1'b1;
+    reg_write_word(port_address(0), 32'h0000_8001);
+    drain();
+    if (queue_size(ORDER) != 0) fail("service order: packets missing");
+    order_check = 1'b0;
+  endtask
+
+  // a port disabled and enabled again with no reset in between
+  task automatic enable_case();
+    int start_delivered;
+    reg_write_word(port_address(0), 32'h0000_8000);
+    repeat (20) @(posedge clk_reg);
+    start_delivered = delivered;
+    bad_percent = 0;
+    send_random(0, 4, 0, -1);
+    repeat (200) @(posedge clk_in);
+    if (delivered != start_delivered) fail("port 0 sent packets while disabled");
+    reg_write_word(port_address(0), 32'h0000_8001);
+    drain();
+  endtask
+
+  // shaper: words leave at no more than rate/256 per egress clock
+  task automatic shaper_case();
+    longint start_cycles, start_bytes, words, limit;
+    int rate = 64;
+    reg_write_word(port_address(0), 32'h0000_0003 | 32'(rate) << 8);
+    repeat (20) @(posedge clk_reg);
+    stall_percent = 0;
+    bad_percent   = 0;
+    fork
+      send_random(0, 40, 0, -1);
+    join_none
+    repeat (200) @(posedge clk_eg);
+    start_cycles = eg_cycles;
+    start_bytes  = model_sent_bytes[0];
+    repeat (2000) @(posedge clk_eg);
+    words = (model_sent_bytes[0] - start_bytes) / 4;
+    limit = (eg_cycles - start_cycles) * rate / 256;
+    $display("shaper: %0d words in %0d egress cycles at rate %0d/256", words, eg_cycles - start_cycles, rate);
+    if (words > limit + 4 || words < limit / 2) fail($sformatf("shaper passed %0d words, limit %0d", words, limit));
+    drain();
+    reg_write_word(port_address(0), 32'h0000_8001);
+    stall_percent = 20;
+  endtask
+
+  task automatic traffic(int per_port);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic int port = p;
+      fork
+        send_random(port, per_port);
+      join_none
+    end
+    #1;
+  endtask
+
+  // runs
+  initial begin
+    longint start;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    drift = test == "drift" || test == "reset_core" || test == "reset_egress" || test == "reset_register";
+    eg_clk_sel = test == "mode2" || test == "mode2_resets";
+
+    // a falling edge, so that flops with asynchronous reset see it
+    #1;
+    rst_in_n  = 1'b0;
+    rst_eg_n  = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    judged = 1'b1;
+    repeat (3) @(posedge clk_reg);
+    rst_in_n  = 1'b1;
+    rst_eg_n  = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (10) @(posedge clk_reg);
+    reg_check(10'h3F0, 32'h3, "status");
+    start = in_cycles;
+
+    case (test)
+      "traffic": begin
+        traffic(NUM_PORTS > 1 ? 150 : 300);
+        drain();
+        $display("FIGURE cycles %0d", in_cycles - start);
+        check_counters();
+      end
+
+      "registers": begin
+        int quantum [NUM_CLASSES];
+        bit strict [NUM_CLASSES];
+        logic [31:0] value;
+        logic [9:0] unmapped [$];
+        check_defaults();
+
+        // addresses next to the implemented ones read 0 and ignore writes
+        unmapped.push_back(10'h3FF);
+        unmapped.push_back(10'h3F1);
+        unmapped.push_back(10'h103);
+        unmapped.push_back(10'h203);
+        if (NUM_PORTS < 8) begin
+          unmapped.push_back(port_address(NUM_PORTS));
+          unmapped.push_back(queue_address(NUM_PORTS, 0));
+          unmapped.push_back(10'h100 + 10'(32 * NUM_PORTS));
+          unmapped.push_back(10'h200 + 10'(4 * NUM_PORTS));
+        end
+        if (NUM_CLASSES < 8) begin
+          unmapped.push_back(queue_address(0, NUM_CLASSES));
+          unmapped.push_back(10'h100 + 10'(4 * NUM_CLASSES));
+        end
+        foreach (unmapped[i]) begin
+          reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+          reg_check(unmapped[i], 32'h0, "unmapped");
+        end
+        check_defaults();
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int c = 0; c < NUM_CLASSES; c++) begin
+            value = $urandom;
+            reg_write_word(queue_address(p, c), value);
+            reg_check(queue_address(p, c), value & 32'h13F, "queue config");
+          end
+        value = $urandom;
+        reg_write_word(port_address(NUM_PORTS - 1), value);
+        reg_check(port_address(NUM_PORTS - 1), value & 32'hFF03, "port config");
+        reg_write_word(port_address(NUM_PORTS - 1), 32'h0000_8001);
+
+        for (int c = 0; c < NUM_CLASSES; c++) begin
+          quantum[c] = 8 + 4 * c;
+          strict[c]  = 1'b0;
+        end
+        scheduler_case(quantum, strict, SLOTS / NUM_CLASSES);
+        for (int c = 0; c < NUM_CLASSES; c++) quantum[c] = 1 + $urandom_range(40);
+        scheduler_case(quantum, strict, SLOTS / NUM_CLASSES);
+        strict[NUM_CLASSES - 1] = 1'b1;
+        quantum[0] = 0;
+        scheduler_case(quantum, strict, SLOTS / NUM_CLASSES);
+        for (int c = 0; c < NUM_CLASSES; c++) reg_write_word(queue_address(0, c), 32'h20);
+        enable_case();
+        shaper_case();
+        bad_percent = 10;
+        traffic(60);
+        drain();
+        check_counters();
+      end
+
+      "reset_core", "reset_egress", "reset_register", "mode2_resets": begin
+        traffic(NUM_PORTS > 1 ? 120 : 240);
+        for (int n = 0; n < 3; n++) begin
+          repeat ($urandom_range(800, 2000)) @(posedge clk_in);
+          if (test == "reset_register") begin
+            int held;
+            reg_write_word(port_address(0), 32'h0000_4002);
+            reg_write_word(queue_address(0, 0), 32'h0000_0105);
+            // the packet in flight may still finish, then port 0 must stay quiet
+            repeat (400) @(posedge clk_eg);
+            held = delivered_port[0];
+            repeat (200) @(posedge clk_in);
+            if (delivered_port[0] != held) fail("port 0 sent packets while disabled");
+            reset_register($urandom_range(3, 10));
+          end else if (test == "reset_egress" || (test == "mode2_resets" && n != 1)) begin
+            reset_egress($urandom_range(2, 20));
+          end else begin
+            reset_core($urandom_range(2, 20));
+          end
+        end
+        drain();
+        check_counters();
+      end
+
+      "mode2", "drift": begin
+        traffic(NUM_PORTS > 1 ? 120 : 240);
+        drain();
+        check_counters();
+      end
+
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("delivered %0d, dropped at ingress %0d, lost to egress reset %0d, cut by core reset %0d",
+             delivered, dropped_sent, lost_to_reset, cut_packets);
+    passed = 1'b1;
+    $finish;
+  end
+
+  // printed from a final block so that it stays the last line
+  final if (passed) $display("BENCH PASS");
+endmodule
