@@ -203,8 +203,7 @@ closure for the new routes, with ``macro_pin_margin_um`` left open at each edge 
 areas carry routing obstructions on those layers while the detailed router runs, and the obstructions are removed
 before the database is written. Without them, new routes run over a macro between its own supply pins, on tracks
 that end in slivers against those pins. ``max_passes`` caps the detailed router's passes of a round. A round left
-with router markers is kept, and the next round's reroute works on them, but the returned round is always a
-clean one where any exists.
+with router markers is kept, and the next round's reroute works on them.
 
 Where the reroute breaks an antenna rule, the fill is removed so that diodes find sites, the antenna repair runs
 with congestion allowed as the incremental route does, aiming 10% below each ratio limit, and the detailed router
@@ -212,8 +211,20 @@ runs again. While the antenna check still fails, repair and detailed route run a
 and the global connections are then restored.
 
 Each round keeps the database, the SPEF of every corner and the change-list position when its extraction is
-done. At the end the tool returns the best kept round against the bars (no router marker, then fewest
-electrical and hold violations, then the largest TNS cut with WNS no worse), and the change list is cut at that round's end.
+done. At the end the tool returns the best kept round, and the change list is cut at that round's end. The best
+round is the one that meets the most of these five bars, each counting once:
+
+* no router marker
+* no electrical or hold violation in any view
+* slow-view setup TNS at most half the start's in every mode
+* no slow view's setup WNS worse than the start's by more than ``setup_noise_ns``
+* cell area growth within ``area_pct``
+
+Among rounds that meet as many bars, the one with the fewest electrical and hold violations wins, then the one
+with the largest slow-view setup TNS (summed over the slow views), then the earlier one. Hold slack enters only
+through the violations, so a round's hold margin above the band never ranks it: with a start TNS of -40 ns, a round
+at -18 ns with 8 ps of hold margin beats one at -26 ns with 30 ps, since only the first halves the TNS. The run
+prints the reason for its choice against the last round, naming the bars that the last round misses.
 
 The run stops when no view has a fixable electrical or hold violation and the last round gained less than
 1% of the start's slow TNS, or when the round limit is reached. A round after the second starts only when the

@@ -363,6 +363,18 @@ class RoundResult:
     setup: dict = field(default_factory=dict)
 
 
+def round_bars(state: dict, start: dict, slow_views: list[str], markers: int, violations: int, area: float,
+               start_area: float, noise: float, area_pct: float) -> dict[str, bool]:
+    """The bars that a round meets, as the best-round rule counts them. Hold slack counts only through the
+    violations, so a round's hold margin above the band never ranks it."""
+    half = all(state[view].summary["setup_tns"] >= 0.5 * start[view].summary["setup_tns"] - 1e-9
+               for view in slow_views)
+    wns = all(state[view].summary["setup_wns"] >= start[view].summary["setup_wns"] - noise for view in slow_views)
+    growth = 100.0 * (area - start_area) / start_area if start_area > 0 else 0.0
+    return {"no router marker": markers == 0, "no electrical or hold violation": violations == 0,
+            "slow TNS halved in every mode": half, "no slow WNS worse": wns, f"area within {area_pct:g}%": growth <= area_pct}
+
+
 def setup_endpoints(pool: ViewPool, views: list[str]) -> dict[str, dict[str, float]]:
     """Every endpoint below zero setup slack in the named views."""
     found = {}
@@ -1410,17 +1422,18 @@ class RepairRun(Run):
             count += len(figures.hold_violations())
         return count
 
+    def round_bars(self, result: RoundResult) -> dict[str, bool]:
+        slow = self.slow_view_names()
+        return round_bars(result.state, self.rounds[0].state, slow, result.markers, self.violations(result.state),
+                          result.area, self.start_area, self.config.guard.setup_noise_ns, self.config.budget.area_pct)
+
     def best(self) -> RoundResult:
         slow = self.slow_view_names()
-        start = self.rounds[0].state
-        noise = self.config.guard.setup_noise_ns
 
         def key(result):
-            state = result.state
-            worse = any(state[view].summary["setup_wns"] < start[view].summary["setup_wns"] - noise for view in slow)
-            tns = sum(state[view].summary["setup_tns"] for view in slow)
-            # a round that the router left with markers comes after every clean one
-            return (result.markers > 0, self.violations(state), worse, -tns, result.number)
+            met = sum(self.round_bars(result).values())
+            tns = sum(result.state[view].summary["setup_tns"] for view in slow)
+            return (-met, self.violations(result.state), -tns, result.number)
 
         return min(self.rounds, key=key)
 
@@ -1429,21 +1442,31 @@ class RepairRun(Run):
         last = self.rounds[-1]
         if best is last:
             return "the last round is the best"
-        slow = self.slow_view_names()
-        if last.markers > 0 and best.markers == 0:
-            return f"round {last.number} has {last.markers} router markers"
+        ours, theirs = self.round_bars(best), self.round_bars(last)
+        if sum(ours.values()) != sum(theirs.values()):
+            missed = [name for name, met in theirs.items() if not met and ours[name]]
+            return "; ".join(self.missed_bar(name, best, last) for name in missed)
         ours, theirs = self.violations(best.state), self.violations(last.state)
         if ours != theirs:
             return f"{ours} electrical and hold violations against {theirs} in round {last.number}"
-        start = self.rounds[0].state
-        noise = self.config.guard.setup_noise_ns
-        if any(last.state[view].summary["setup_wns"] < start[view].summary["setup_wns"] - noise for view in slow):
-            return f"round {last.number} has a slow-view WNS worse than the start's"
+        slow = self.slow_view_names()
         ours = sum(best.state[view].summary["setup_tns"] for view in slow)
         theirs = sum(last.state[view].summary["setup_tns"] for view in slow)
         if abs(ours - theirs) > 1e-9:
-            return f"slow setup TNS {ours:.3f} ns against {theirs:.3f} ns in round {last.number}, with as many violations"
+            return f"slow setup TNS {ours:.3f} ns against {theirs:.3f} ns in round {last.number}, with as many bars met"
         return f"equal to round {last.number} on every figure, and earlier"
+
+    def missed_bar(self, name: str, best: RoundResult, last: RoundResult) -> str:
+        if name == "no router marker":
+            return f"round {last.number} has {last.markers} router markers"
+        if name == "no electrical or hold violation":
+            return (f"{self.violations(best.state)} electrical and hold violations against "
+                    f"{self.violations(last.state)} in round {last.number}")
+        if name == "no slow WNS worse":
+            return f"round {last.number} has a slow-view WNS worse than the start's"
+        if name == "slow TNS halved in every mode":
+            return f"round {last.number} does not halve the slow setup TNS in every mode"
+        return f"round {last.number} grows the cell area by more than {self.config.budget.area_pct:g}%"
 
     # outputs
 

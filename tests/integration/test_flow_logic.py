@@ -4,7 +4,7 @@ OpenROAD and run with the unit tests."""
 
 from types import SimpleNamespace
 
-from isonzo.config import Guard
+from isonzo.config import Budget, Guard
 from isonzo.coordinator import RepairRun, RoundResult, ViewState, cell_area
 from isonzo.electrical import Fix, plan_cells, sta_estimate
 from isonzo.model import NetEstimate, PlannedCell, TreePlan
@@ -29,13 +29,14 @@ def coordinator():
     run = RepairRun.__new__(RepairRun)
     run.context = SimpleNamespace(guard=Guard())
     run.macro_pins = {("RM_IHPSG13_1P_256x32_c2_bm_bist", "A_DOUT[0]", "max_capacitance")}
-    run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
+    run.config = SimpleNamespace(guard=Guard(), budget=Budget(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
     run.reasons = {}
     run.hold_limit = 0.01
     # no setup TNS to spend unless a test gives the start some
     run.start_tns = 0.0
     run.round_tns_spent = 0.0
+    run.start_area = 0.0
     return run
 
 
@@ -123,7 +124,7 @@ def test_best_round_has_fewest_violations_then_most_tns():
 def test_best_round_keeps_wns():
     run = coordinator()
     run.rounds = [RoundResult(0, None, None, None, {}, state(tns=-10.0, wns=-0.5)),
-                  RoundResult(1, None, None, None, {}, state(tns=-4.0, wns=-0.6))]
+                  RoundResult(1, None, None, None, {}, state(tns=-8.0, wns=-0.6))]
     assert run.best().number == 0
 
 

@@ -2,7 +2,7 @@
 
 from types import SimpleNamespace
 
-from isonzo.config import Guard
+from isonzo.config import Budget, Guard
 from isonzo.coordinator import RepairRun
 
 VIEWS = ("func_slow", "func_fast")
@@ -15,9 +15,10 @@ def state(wns, tns):
 
 def run_of(rounds, violations):
     run = RepairRun.__new__(RepairRun)
-    run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
+    run.config = SimpleNamespace(guard=Guard(), budget=Budget(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
-    run.rounds = [SimpleNamespace(number=number, markers=markers, state=figures)
+    run.start_area = 100.0
+    run.rounds = [SimpleNamespace(number=number, markers=markers, state=figures, area=100.0)
                   for number, (markers, figures) in enumerate(rounds)]
     run.violations = lambda figures: violations[id(figures)]
     return run
@@ -29,7 +30,7 @@ def test_an_earlier_round_with_a_better_tns_names_both_figures():
     best = run.best()
     assert best.number == 1
     assert run.best_reason(best) == ("slow setup TNS -4.000 ns against -4.200 ns in round 2, "
-                                     "with as many violations")
+                                     "with as many bars met")
 
 
 def test_markers_and_violations_come_first():

@@ -2,7 +2,7 @@
 
 from types import SimpleNamespace
 
-from isonzo.config import Guard
+from isonzo.config import Budget, Guard
 from isonzo.coordinator import RepairRun, RoundResult, ViewState
 
 VIEWS = ("func_slow", "func_fast", "div_slow", "div_fast")
@@ -25,9 +25,10 @@ def run_of(*rounds):
     run = RepairRun.__new__(RepairRun)
     run.kept_db_nets, run.hold_targeted, run.hold_low, run.loading_seen = set(), set(), {}, {}
     run.macro_pins = set()
-    run.config = SimpleNamespace(guard=Guard(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
+    run.config = SimpleNamespace(guard=Guard(), budget=Budget(), views=[SimpleNamespace(name=name, corner=SimpleNamespace(
         role="slow" if name.endswith("slow") else "fast")) for name in VIEWS])
-    run.rounds = [RoundResult(number, None, None, None, {}, figures, markers=markers)
+    run.start_area = 100.0
+    run.rounds = [RoundResult(number, None, None, None, {}, figures, markers=markers, area=100.0)
                   for number, (figures, markers) in enumerate(rounds)]
     return run
 
@@ -36,28 +37,36 @@ SLEW = [("u1/A", "n1")]
 HOLD = {"r1/D": -0.02}
 
 
-# Router markers
+# Bars met come first: no router marker, no electrical or hold violation, slow TNS halved in every mode, no
+# slow WNS worse and area within the budget each count once
 
-def test_clean_start_beats_a_round_with_markers():
+def test_a_round_with_markers_that_meets_more_bars_wins():
+    # the start misses the violation and TNS bars, the round only the marker bar
     run = run_of((state(SLEW, HOLD, tns=-10.0), 0),
                  (state(tns=-3.0), 4))
-    assert run.best().number == 0
+    assert run.best().number == 1
 
 
-def test_round_with_markers_comes_after_every_clean_round():
+def test_a_clean_round_wins_over_markers_with_the_other_bars_equal():
+    run = run_of((state(SLEW, HOLD, tns=-10.0), 0),
+                 (state(tns=-4.0), 0),
+                 (state(tns=-3.0), 2))
+    assert run.best().number == 1
+
+
+def test_rounds_missing_as_many_bars_go_by_violations_then_tns():
     run = run_of((state(SLEW, HOLD, tns=-10.0), 0),
                  (state(tns=-1.0, wns=-0.2), 1),
                  (state(SLEW, tns=-12.0, wns=-0.7), 0),
                  (state(tns=-2.0), 150))
-    assert run.best().number == 2
+    assert run.best().number == 1
 
 
-def test_clean_round_is_returned_whatever_it_lost():
-    # the clean round has more violations, a worse WNS and less TNS than the one with markers
+def test_a_clean_round_missing_more_bars_loses():
     run = run_of((state(tns=-10.0, wns=-0.5), 2),
                  (state(SLEW, HOLD, tns=-11.0, wns=-0.8), 0),
                  (state(tns=-1.0, wns=-0.1), 1))
-    assert run.best().number == 1
+    assert run.best().number == 2
 
 
 def test_with_markers_in_every_round_the_other_rules_decide():
@@ -65,6 +74,14 @@ def test_with_markers_in_every_round_the_other_rules_decide():
                  (state(tns=-8.0), 40),
                  (state(SLEW, tns=-1.0), 3))
     assert run.best().number == 1
+
+
+def test_hold_margin_above_the_band_does_not_rank():
+    # baseline TNS -40 ns: round 1 holds more hold margin but misses the TNS bar, round 2 meets it
+    run = run_of((state(SLEW, tns=-40.0), 0),
+                 (state(hold={"r1/D": 0.030}, tns=-26.0), 0),
+                 (state(hold={"r1/D": 0.008}, tns=-18.0), 0))
+    assert run.best().number == 2
 
 
 # The order among clean rounds
@@ -76,10 +93,17 @@ def test_fewest_violations_first():
     assert run.best().number == 2
 
 
-def test_wns_no_worse_than_the_start_before_tns():
+def test_a_worse_wns_and_an_unhalved_tns_miss_one_bar_each():
     run = run_of((state(tns=-10.0, wns=-0.5), 0),
                  (state(tns=-3.0, wns=-0.6), 0),
                  (state(tns=-7.0, wns=-0.5), 0))
+    assert run.best().number == 1
+
+
+def test_wns_no_worse_than_the_start_wins_with_tns_halved_in_both():
+    run = run_of((state(tns=-10.0, wns=-0.5), 0),
+                 (state(tns=-3.0, wns=-0.6), 0),
+                 (state(tns=-4.5, wns=-0.5), 0))
     assert run.best().number == 2
 
 

@@ -19,8 +19,11 @@ def at_root(monkeypatch):
 def test_block_modes(block, suffix):
     found = modes(f"signoff/{block}{suffix}.toml")
     assert list(found) == ["func", "div"]
-    assert found["func"] == [f"blocks/{block}/flow/{block}_func.sdc"]
-    assert found["div"] == [f"blocks/{block}/flow/{block}_div.sdc"]
+    # the first pktbuf start reads its frozen copy of the block's SDC
+    for mode in ("func", "div"):
+        [sdc] = found[mode]
+        assert sdc.startswith(f"blocks/{block}/") and sdc.endswith(f"/flow/{block}_{mode}.sdc")
+        assert (ROOT / sdc).is_file()
 
 
 def test_no_mode_fails(tmp_path):
