@@ -223,10 +223,10 @@ def wire_change(fix: Fix) -> tuple[list[str], dict]:
     return destroyed, planned
 
 
-def finish_round(config, start_db, lines, folder, number, openroad, usage=None) -> tuple:
+def finish_round(config, start_db, lines, folder, number, openroad, usage=None, threads=None) -> tuple:
     """The round's ECO routing session and extraction, shared by a run and its replay."""
     folder = Path(folder)
-    settings = RouteSettings.from_config(config)
+    settings = RouteSettings.from_config(config, threads)
     began = clock.monotonic()
     result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad, usage=usage)
     routed = clock.monotonic() - began
@@ -566,7 +566,7 @@ class RepairRun(Run):
 
     def __init__(self, config, out, findings, openroad="openroad"):
         super().__init__(config, out, findings, openroad)
-        self.changes = ChangeList(self.out / "changes.tcl", self.sha)
+        self.changes = ChangeList(self.out / "changes.tcl", self.sha, config.route.threads)
         self.rounds: list[RoundResult] = []
         self.kept_estimates: dict = {}
         # a round's changed nets by database name, the endpoints of its kept hold fixes, and the lowest hold
@@ -1574,6 +1574,13 @@ def replay(config, changes_path, out, findings, openroad="openroad") -> int:
     except ChangeListError as error:
         raise InputError(str(error)) from None
     job = Run(config, out, findings, openroad)
+    # the routing sessions run on the thread count that made the list, whatever the configuration says now
+    threads = changes.route_threads
+    if threads is None:
+        threads = config.route.threads
+        _say(f"replay: the change list names no route thread count, so the configuration's {threads} is used")
+    elif threads != config.route.threads:
+        _say(f"replay: routing on the change list's {threads} threads, not the configuration's {config.route.threads}")
     if Path(changes_path).resolve() != (job.out / "changes.tcl").resolve():
         shutil.copyfile(changes_path, job.out / "changes.tcl")
     db = job.start_db
@@ -1587,7 +1594,7 @@ def replay(config, changes_path, out, findings, openroad="openroad") -> int:
         if not lines:
             continue
         route, spefs, times = finish_round(config, db, changes.round_lines(number), job.out / f"round{number}",
-                                           number, openroad)
+                                           number, openroad, threads=threads)
         _say(f"replay round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
              f"{times['extract']:.0f} s")
         db, verilog, def_file = route.db, route.verilog, route.def_file

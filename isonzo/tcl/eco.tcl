@@ -155,6 +155,11 @@ proc isonzo::start {sha256} {
     }
 }
 
+# The routing sessions take their thread count from the command line; the line records it for replay.
+proc isonzo::route_threads {count} {
+    if {![string is integer -strict $count] || $count < 1} { error "route_threads needs a positive count, not $count" }
+}
+
 # The routing session and replay run each round's lines in a session of its own,
 # so the brackets only keep count.
 proc isonzo::round_begin {number} {
