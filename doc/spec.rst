@@ -612,6 +612,53 @@ Every figure that a bar rests on comes from tools in a fresh process, never from
    * - run time under 60 minutes
      - the report's wall time
 
+Frozen starts
+-------------
+
+The bars are measured against a start that must be rebuilt byte for byte from a clean checkout, since a block
+takes hours to build and a machine can be replaced. A frozen start is built by ``make baseline`` from its own
+sources: the block's folder, or a frozen copy under ``blocks/BLOCK/frozen/CONFIG`` once the block's own sources
+have moved on. A later change to a frozen start's RTL, SDC or flow settings comes as a new configuration with a new
+start. ``blocks/frozen.toml`` lists every frozen start, and ``scripts/frozen.py`` checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - sources
+     - inputs hash
+     - ``6_final.odb`` SHA-256
+   * - pktbuf ``full``, the first start of release 1.0
+     - ``blocks/pktbuf/frozen/full``, release 1.0's copy
+     - ``df6928b4...``
+     - ``b3ec088b...``
+   * - pktbuf ``drop``
+     - ``blocks/pktbuf`` with ``PKTBUF_DROP``
+     - ``4d034b70...``
+     - ``d9b7246d...``
+   * - hdrparse ``full``
+     - ``blocks/hdrparse``
+     - ``4df49997...``
+     - ``4fa0153f...``
+
+All three were built with OpenROAD 26Q2 and Yosys 0.69, on the flow scripts, platform and SRAMs whose tools hash
+``blocks/frozen.toml`` gives, and with 4 flow threads.
+
+The *inputs hash* is the SHA-256 of the lines ``SHA256  PATH``, one per input file: every file under the sources'
+``rtl`` folder in byte order of its path, then the ``flow`` files other than the ``area_*.mk`` files, then the
+configuration's ``area_CONFIG.mk``. PATH is the file's path in the repository with a frozen copy's folder written
+as the block's own (``scripts/inputs_hash.sh --as``), so that a copy keeps the hash that the block's folder gave.
+The *tools hash* is the SHA-256 over the version lines of ``openroad -version`` and ``yosys -V``, then one line
+``SHA256  NAME`` per file of the flow's Makefile, its scripts, the ihp-sg13g2 platform and the kit's standard-cell
+and SRAM libraries, sorted by path within each.
+
+``make baseline`` on a frozen start refuses to build, and fails, when either hash differs from the listed one.
+Before anything runs on a start, built or kept, its ``6_final.odb`` is compared with the listed SHA-256, and a
+mismatch fails the target, so ``make eco`` never runs on another database. A configuration that is not listed
+(CI's reduced starts) is built without these checks. The flow's thread count (``NUM_CORES``) is a part of the
+configuration: ``flow_threads`` of a frozen start, or 4 for any other, whatever ``CORES`` the make target is given.
+The no-edit rerun and the layout judge of a result use the same count.
+
 Change list
 -----------
 
