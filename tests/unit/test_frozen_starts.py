@@ -395,3 +395,26 @@ def test_a_malformed_list_stops_make_before_the_flow(sandbox):
                             text=True, env=environment(), timeout=600)
     assert result.returncode != 0
     assert not mark.exists(), mark.read_text()
+
+
+LOOSE_COUNT = pytest.mark.xfail(strict=True, reason="scripts/frozen.py threads takes int() of flow_threads unchecked, so "
+                                "0 and -4 print as counts and 2.5 as 2")
+
+
+@pytest.mark.parametrize("value", [pytest.param("0", marks=LOOSE_COUNT), pytest.param("-4", marks=LOOSE_COUNT),
+                                   '"four"', pytest.param("2.5", marks=LOOSE_COUNT)])
+def test_a_thread_count_that_is_no_positive_integer_fails(sandbox, value):
+    text = (sandbox / "blocks/frozen.toml").read_text()
+    entry = text.index('config = "drop"')
+    cut = text.index("flow_threads = 4", entry)
+    (sandbox / "blocks/frozen.toml").write_text(text[:cut] + f"flow_threads = {value}" + text[cut + 16:])
+    result = frozen(sandbox, "threads", "pktbuf", "drop")
+    assert result.returncode != 0, result.stdout
+
+
+@pytest.mark.xfail(strict=True, reason="scripts/inputs_hash.sh hashes sha256sum's empty answer for a file that is not "
+                   "there, since its 'exit 1' leaves only the loop's subshell, and prints a hash with exit 0")
+def test_inputs_hash_of_a_missing_input_fails():
+    result = subprocess.run(["scripts/inputs_hash.sh", "blocks/pktbuf/rtl", "blocks/pktbuf/flow/area_absent.mk"],
+                            cwd=ROOT, capture_output=True, text=True, timeout=120)
+    assert result.returncode != 0, result.stdout

@@ -205,3 +205,12 @@ def test_replay_refuses_a_list_with_a_bad_count(config, workspace, sessions):
 def test_session_settings_take_the_given_count(config):
     assert RouteSettings.from_config(config).threads == 12
     assert RouteSettings.from_config(config, 3).threads == 3
+
+
+@pytest.mark.parametrize("value", ["0", "-3", "2.5", '"4"'])
+def test_configuration_refuses_a_count_that_no_list_could_carry(workspace, value):
+    text = (workspace / "example.toml").read_text()
+    assert "threads = 12" in text
+    (workspace / "example.toml").write_text(text.replace("threads = 12", f"threads = {value}"))
+    with pytest.raises(InputError):
+        load_config(workspace / "example.toml")
