@@ -11,7 +11,7 @@ RESULTS := $(RUN)/results/ihp-sg13g2/$(BLOCK)/base
 SOURCE := $(if $(wildcard blocks/$(BLOCK)/frozen/$(CONFIG)),blocks/$(BLOCK)/frozen/$(CONFIG),blocks/$(BLOCK))
 FLOW_INPUTS := $(SOURCE)/rtl $(filter-out $(wildcard $(SOURCE)/flow/area_*.mk),$(wildcard $(SOURCE)/flow/*)) $(SOURCE)/flow/area_$(CONFIG).mk
 # Placement and routing threads are part of a configuration, never the machine's
-FLOW_THREADS := $(shell $(PYTHON) scripts/frozen.py threads $(BLOCK) $(CONFIG))
+FLOW_THREADS = $(or $(shell $(PYTHON) scripts/frozen.py threads $(BLOCK) $(CONFIG)),$(error no flow thread count for $(BLOCK)/$(CONFIG)))
 SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter full,$(CONFIG)),,_$(CONFIG)).toml
 # Each block's config.mk reads its configuration from BLOCK_CONFIG_VAR (PKTBUF_CONFIG, HDRPARSE_CONFIG)
 BLOCK_CONFIG_VAR := $(shell echo $(BLOCK) | tr a-z A-Z)_CONFIG

@@ -216,7 +216,7 @@ round is the one that meets the most of these five bars, each counting once:
 
 * no router marker
 * no electrical or hold violation in any view
-* slow-view setup TNS at most half the start's in every mode
+* slow-view setup TNS at most half the start's in every mode (each mode has one slow view)
 * no slow view's setup WNS worse than the start's by more than ``setup_noise_ns``
 * cell area growth within ``area_pct``
 

@@ -109,7 +109,9 @@ class ChangeList:
         self._write(HEADER)
         self._write(f"isonzo::start {start_sha256}")
         if route_threads is not None:
-            self._write(f"isonzo::route_threads {int(route_threads)}")
+            if isinstance(route_threads, bool) or not isinstance(route_threads, int) or route_threads < 1:
+                raise ChangeListError(f"route_threads must be a positive count, not {route_threads!r}")
+            self._write(f"isonzo::route_threads {route_threads}")
 
     def _write(self, line):
         if "\n" in line:

@@ -110,7 +110,12 @@ def check_start(block: str, config: str, odb) -> str:
 
 def threads(block: str, config: str) -> int:
     entry = find(block, config)
-    return int(entry["flow_threads"]) if entry else DEFAULT_THREADS
+    if entry is None:
+        return DEFAULT_THREADS
+    count = entry["flow_threads"]
+    if not isinstance(count, int) or isinstance(count, bool) or count < 1:
+        raise FrozenError(f"{block}/{config}: flow_threads must be a positive whole number, not {count!r}")
+    return count
 
 
 def main(argv=None) -> int:

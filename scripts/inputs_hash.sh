@@ -10,6 +10,12 @@ if [ "$1" = "--as" ]; then
   shift 3
 fi
 for path in "$@"; do
+  if [ ! -e "$path" ]; then
+    echo "inputs_hash.sh: $path does not exist" >&2
+    exit 1
+  fi
+done
+for path in "$@"; do
   if [ -d "$path" ]; then
     find "$path" -type f | LC_ALL=C sort
   else

@@ -378,8 +378,6 @@ def test_unreadable_list_fails(sandbox):
         assert frozen(sandbox, *arguments).returncode != 0, arguments
 
 
-@pytest.mark.xfail(strict=True, reason="the Makefile reads FLOW_THREADS through $(shell scripts/frozen.py threads), "
-                   "so a list that the check refuses gives an empty NUM_CORES and eco-layout still starts the flow")
 def test_a_malformed_list_stops_make_before_the_flow(sandbox):
     drop_key(sandbox, "flow_threads")
     run = sandbox / "build" / "pktbuf" / "full"
@@ -397,12 +395,7 @@ def test_a_malformed_list_stops_make_before_the_flow(sandbox):
     assert not mark.exists(), mark.read_text()
 
 
-LOOSE_COUNT = pytest.mark.xfail(strict=True, reason="scripts/frozen.py threads takes int() of flow_threads unchecked, so "
-                                "0 and -4 print as counts and 2.5 as 2")
-
-
-@pytest.mark.parametrize("value", [pytest.param("0", marks=LOOSE_COUNT), pytest.param("-4", marks=LOOSE_COUNT),
-                                   '"four"', pytest.param("2.5", marks=LOOSE_COUNT)])
+@pytest.mark.parametrize("value", ["0", "-4", '"four"', "2.5"])
 def test_a_thread_count_that_is_no_positive_integer_fails(sandbox, value):
     text = (sandbox / "blocks/frozen.toml").read_text()
     entry = text.index('config = "drop"')
@@ -412,8 +405,6 @@ def test_a_thread_count_that_is_no_positive_integer_fails(sandbox, value):
     assert result.returncode != 0, result.stdout
 
 
-@pytest.mark.xfail(strict=True, reason="scripts/inputs_hash.sh hashes sha256sum's empty answer for a file that is not "
-                   "there, since its 'exit 1' leaves only the loop's subshell, and prints a hash with exit 0")
 def test_inputs_hash_of_a_missing_input_fails():
     result = subprocess.run(["scripts/inputs_hash.sh", "blocks/pktbuf/rtl", "blocks/pktbuf/flow/area_absent.mk"],
                             cwd=ROOT, capture_output=True, text=True, timeout=120)
