@@ -8,7 +8,8 @@ additions for release 1.0 (buffer trees, room on the wire use, count budgets) ha
 gave R14 to R18, and a reading of run J's result as a block owner would read it gave C18 to C24. CI's first run on
 tightened constraints and a reading of the electrical batches added C25 and C26, and a reading of the run
 configurations against a new start of the same RTL added C27. CI on the reduced start of the drop's RTL added
-C28 and C29. Each row
+C28 and C29. The third release's plan (critical trees, detours, frozen starts) had three more independent reads,
+which gave R19 to R32. Each row
 gives the failing case, the fix now in the plan and the test or run that shows it. All are serious unless marked
 moderate. Tests named without a folder are in ``tests/integration/``.
 
@@ -369,3 +370,97 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        itself is left as the router gave it.
      - CI's two-round run on the reduced start (slew 35 to 0 on CI's constraints); ``tests/unit/test_detours.py``;
        README known issues
+   * - R19
+     - The plan's tree figures were misread: ``core_rst_n`` was quoted at 482 stock cells against a bound of 324,
+       while the plan tables give the bound for the replanned leaves only, whose net cells are -19 (348 planned,
+       367 removed), 0 (23 against 23) and +1 (12 against 11), so a cells-first price would rebuild nothing.
+     - serious
+     - The price change is dropped, and the release turns to the critical trees that start the worst path of
+       every result.
+     - The existing bound cases (``tests/unit/test_forest_spec.py``); the release record gives the net cells of
+       every planned rebuild
+   * - R20
+     - The router's region adjustments are built before the change list's destroy lines run, so a rebuilt net is
+       routed through gcells that still count the nets that it replaces, exactly where the wire map said it fits.
+     - serious
+     - COVER_R20
+     - COVER_R20T
+   * - R21
+     - With a start TNS of -40 ns, a round with no violation, hold 30 ps above the band and TNS -26 ns beat one
+       with no violation, hold 8 ps above the band and TNS -18 ns, so the run returned a round that misses the
+       TNS bar.
+     - serious
+     - Rounds rank by the bars met (router markers, violations, TNS halved in every mode, WNS, area), then
+       violations, then slow TNS, and hold slack counts only through the violations (specification, Views and
+       rounds).
+     - ``tests/unit/test_best_round_bars.py``, ``tests/unit/test_best_round.py``
+   * - R22
+     - A detour retry in the same state gives the same route, and a detour that stays has no exit: ``_0843_``
+       would go to detailed routing at 2,009 um, and a retry decided in the session could not be replayed.
+     - serious
+     - COVER_R22
+     - COVER_R22T
+   * - R23
+     - A tree at its bound whose local fix needs one repeater would win a rebuild on cells and spend the shared
+       cap that a tree with no local fix needs.
+     - moderate
+     - No fix: the cells-first price was dropped (R19), and the non-critical price and cap stay as they are.
+     - None needed
+   * - R24
+     - The reroute cap rested on one rate, while round 1 of run L took 467 s for 917 nets and round 2 295 s for
+       54, which fit a fixed 280 s plus 0.2 s a net.
+     - moderate
+     - COVER_R24
+     - COVER_R24T
+   * - R25
+     - A recorded inputs hash did not protect a frozen start: the drop's RTL change altered what the full
+       configuration reads, ``make baseline CONFIG=full`` built 41,984 cells against 43,356, and nothing failed.
+     - moderate
+     - The first start builds from its frozen copy, ``make baseline`` refuses a frozen start whose inputs or tools
+       hash differs from ``blocks/frozen.toml``, and the built start is compared with its listed checksum before
+       anything runs on it (specification, Frozen starts).
+     - ``tests/unit/test_frozen_starts.py`` (one changed byte refused); COVER_R25R
+   * - R26
+     - Routing threads that follow the machine give another round-1 route, so round 2 plans another change list,
+       and replay on the same machine never shows it.
+     - moderate
+     - The routing sessions' thread count is a run configuration key, the change list records it
+       (``isonzo::route_threads``) and replay routes on it.
+     - ``tests/unit/test_route_threads.py``; COVER_R26R
+   * - R27
+     - A detour undo cannot take back a rebuilt tree: its new nets have no start wires, later edits name its
+       cells, and setup moves judged on its early arrival would be left on a slower path.
+     - serious
+     - COVER_R27
+     - COVER_R27T
+   * - R28
+     - At fanout 8 a 141-leaf tree keeps at most five selects on the root net, so a depth-first rebuild puts some
+       of the stock tree's shallowest critical selects one stage deeper and worsens WNS.
+     - serious
+     - COVER_R28
+     - COVER_R28T
+   * - R29
+     - Leaves ranked on required times that the rebuild changes: a select's required time follows the slew on its
+       pin, so two leaves 30 ps apart can swap order.
+     - moderate
+     - COVER_R29
+     - COVER_R29T
+   * - R30
+     - A 500-sink broadcast with a dozen critical leaves in different branches would have about 70 cells
+       replanned to serve twelve leaves.
+     - moderate
+     - COVER_R30
+     - COVER_R30T
+   * - R31
+     - The setup step's upsizes of tree cells come before any rebuild and are never reversed, so either the tree
+       cannot be rebuilt or the rule against trading moves breaks.
+     - moderate
+     - COVER_R31
+     - COVER_R31T
+   * - R32
+     - Flow and routing thread counts that follow the make target's cores would route a frozen start or round 1
+       differently on a larger machine.
+     - moderate
+     - The flow's thread count is fixed per configuration (``flow_threads``, 4 otherwise) whatever ``CORES`` is,
+       and the tool's in its run configuration.
+     - ``tests/unit/test_frozen_starts.py`` (``NUM_CORES`` at ``CORES=13``); COVER_R26R

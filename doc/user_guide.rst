@@ -83,10 +83,12 @@ variable is an input error.
 Cores and threads
 ~~~~~~~~~~~~~~~~~
 
-The tool itself runs one single-threaded OpenROAD view server per view and one extraction per corner, side by side,
-and its routing session uses ``[route] threads`` of the run configuration (12 in every pktbuf configuration). The
-Makefile's ``CORES`` (the machine's ``nproc`` by default) does not reach the tool. It sets the cores of the flow and
-of sign-off:
+Thread counts are part of a configuration, never of the machine, so that a run on a larger machine routes the
+same way. The flow runs on ``flow_threads`` of a frozen start (``blocks/frozen.toml``, 4 for each of ours) and on 4
+threads for any other configuration. The tool runs one single-threaded OpenROAD view server per view and one
+extraction per corner, side by side, and its routing session uses ``[route] threads`` of the run configuration
+(12 in every committed configuration). The change list records that count (``isonzo::route_threads``) and replay
+routes on it. The Makefile's ``CORES`` (the machine's ``nproc`` by default) sets only how sign-off runs:
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +96,10 @@ of sign-off:
    * - targets
      - cores used
    * - ``baseline``, ``rerun``, ``eco-layout``
-     - the flow with ``NUM_CORES`` = ``CORES``
+     - the flow with ``NUM_CORES`` = the configuration's flow threads, whatever ``CORES`` is
    * - ``eco``, ``eco-one-round``, ``replay-check``, ``repro``
-     - the tool, with ``[route] threads`` for the reroute whatever ``CORES`` is (``repro`` runs two tools at once)
+     - the tool, with ``[route] threads`` for the reroute (``repro`` runs two tools at once); replay takes the
+       change list's count
    * - ``judge-timing``, ``judge-start-timing``, ``judge-eco-timing``, ``judge-layout``, ``judge-structure``,
        ``judge-drc``, ``judge-logic``, ``judge-rerun``
      - sign-off with ``-j CORES``
@@ -107,10 +110,14 @@ of sign-off:
    * - ``results``
      - ``judge`` as four groups side by side with ``JUDGE_CORES`` each, the other steps as above
 
-``[route] threads`` cannot be set on the command line. To change it, copy the run configuration and edit the key.
-Relative paths in a configuration are taken from its own folder, so a copy kept outside ``blocks/pktbuf/`` needs
-its ``db``, ``netlist`` and ``sdc`` paths made absolute. Every example below used the committed configuration with
-12 threads.
+``[route] threads`` cannot be set on the command line. A user with fewer cores copies the run configuration and
+lowers the key. Relative paths in a configuration are taken from its own folder, so a copy kept outside
+``blocks/pktbuf/`` needs its ``db``, ``netlist`` and ``sdc`` paths made absolute. What changes with the count is
+the routing session's run time: CI's block routed at 12 and at 4 threads gave byte-identical databases and change
+lists in both rounds, at 290 s and 363 s for the whole run (``runs/thread-counts.md``). One block does not show
+that every block routes alike at every count, which is why the count is recorded, and a change list made at one
+count should be replayed at that count (replay does so by itself). A frozen start's ``flow_threads`` is never
+lowered: a start built at another count need not match its listed checksum, and ``make baseline`` then fails.
 
 Quick start
 -----------

@@ -175,7 +175,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | Per-sink clock periods cost timer time | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start; run L's electrical step took 91 s in round 1 |
 | Run time varies with machine load | setup repair stops after `setup_trials` (800) trials and a round after the second starts only for fixable electrical or hold misses, so the change list no longer follows the load (`make repro`). The time still does: runs I and J spent 869 and 901 s on the 800 trials on an idle machine, so a loaded machine can take a run past the hour, and past `minutes` (120) the runaway guard stops it and the report marks it as not reproducible |
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
-| The tool's routing threads do not follow CORES | `[route] threads` (12 in the pktbuf configurations) is read from the run configuration only, so `make eco`, `replay-check` and `repro` route on 12 threads whatever `CORES` is; a user who must use fewer copies the configuration (the new-user trial of the guide did) |
+| Thread counts are fixed, not taken from the machine | The flow runs on each configuration's flow threads (4) and the tool routes on `[route] threads` (12) whatever `CORES` is; the change list records the route count and replay uses it. CI's block gave byte-identical results at 12 and 4 route threads (`runs/thread-counts.md`, at 0f4fbe7), but that is one block, so a user who lowers the count copies the configuration and may get another route |
 | DRC marker databases of a start and a result may not pair | `isonzo.compare drc` pairs sign-off's marker files by name, and on the reduced block the start gave `extra0` to `extra5.lyrdb` where the result gave one `extra.lyrdb`, so that deck could not be compared by it (sign-off's own drc check passed on both) |
 | The best round counts violations only | a round whose hold slacks lie above zero but inside the hold band ties with one that cleared the band, and the earlier round wins the tie; on the reduced start a two-round run returned round 1 with a fast hold slack of 0.020 ns, below half of `hold_ns` |
 | The macros check is judged only where the sign-off configuration lists a macro | sign-off reports it as not applicable on hdrparse, which has none, and the verdict took that as a fault; a block with macros that its configuration left out would have the check go unjudged |
