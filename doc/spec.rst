@@ -193,10 +193,9 @@ router moves nets that nobody edited.
 
 The reroute is incremental. Nets whose pins changed or moved lose their wires, the global router routes them
 with the flow's layer adjustments, and the detailed router repairs what is left. The global router skips every
-net that already has wires, so on its own it would see an empty die. Before the session, the routed wires of
-the round's database are measured per global-routing cell (15 pitches of the lowest routing layer on a side)
-and each cell's use is added to its layer's adjustment as a region adjustment, rounded up to 0.05 and never above
-0.9, so that pins stay reachable.
+net that already has wires, so on its own it would see an empty die. It therefore gets the round's capacity
+model (below) as region adjustments, before its grid is built, and the wire map that judged the round's edits
+reads the same model.
 
 Where the start's flow closed layers over the macros to global routing, ``macro_closed_layers`` repeats that
 closure for the new routes, with ``macro_pin_margin_um`` left open at each edge that holds a signal pin. The same
@@ -221,32 +220,214 @@ round limit allows it and fixable electrical or hold misses are left, never on t
 and hold violations, with the guard bands widened by the gap that the previous round showed between its estimates
 and the extraction.
 
+Capacity model
+~~~~~~~~~~~~~~
+
+The routed wires of the round's database are measured on the global-routing grid, whose cells are 15 pitches of
+the lowest routing layer on a side (7.2 um on our kit). Each wire counts along its centre line, less half its width
+at each end, and is spread over the cells that it crosses, in tracks of its layer. :math:`U(l, c)` is this use of
+layer *l* in cell *c*, and :math:`W_n(l, c)` the share of net *n*.
+
+The round's *destroyed nets* :math:`D` are every net whose wires its routing step destroys. These are the nets
+that the round's edit lines touch, as the change-list procedures count them (``insert_cell`` its IN_NET and
+OUT_NET, ``remove_cell`` both nets of the cell, ``resize`` every signal net of the instance, ``move_loads`` NET and
+every net that a load leaves, ``swap_pins`` both nets), less those of undone edits, and the nets that the round's
+retries route along. A session that loads the round's database and sources the round's lines, without building a
+routing grid, lists them before any global route starts. The model's use and capacity are
+
+.. math::
+
+   M(l, c) = \max\Bigl(0,\ U(l, c) - \sum_{n \in D} W_n(l, c)\Bigr), \qquad
+   C(l, c) = \lfloor T_l(c) \rfloor \, (1 - a_l)
+
+where :math:`T_l(c)` is the number of the layer's tracks across the cell (cut at the die's edge) and :math:`a_l`
+the layer's ``layer_adjustments`` entry. The global router gets, for every run of cells along a row on one layer,
+the region adjustment
+
+.. math::
+
+   A(l, c) = \min\bigl(0.9,\ 0.05 \, \lceil (a_l + M(l, c) / T_l) / 0.05 \rceil \bigr)
+
+wherever it exceeds :math:`a_l` by at least 0.05. The cap of 0.9 keeps the pins in a cell reachable. Inside the box
+of a retry (see Retries) the adjustment is rounded down to the 0.05 step instead of up.
+
+The wire map (see Room) starts the round from :math:`U`. Each kept edit takes :math:`W_n` off for every net that
+it destroys and lays its planned wires, except that a net whose cell is resized in place keeps its measured wires,
+because the router lays it again through the same cells. At the end of the round's planning the map therefore
+holds :math:`M` plus the planned wires, which is the use that the router starts from plus what it will lay.
+Before this model, the adjustments came from :math:`U`, so a rebuilt net was routed through cells that still
+counted the nets that it replaced (CI's ``_0843_`` at 2,009 um against a pin spread of 216 um).
+
+Routing step
+~~~~~~~~~~~~
+
+A round's routing step runs these OpenROAD sessions, each on the round's database with the round's change-list
+lines and the same thread count:
+
+1. The net list session gives :math:`D` and, for every edit line, the nets that it touches.
+2. The first pass builds the grid with the capacity model, sources the lines inside the incremental global
+   route, destroys the wires of :math:`D` and ends the global route. It then measures the touched nets (see Detour
+   check) and stops.
+3. Where the first pass found detours, each gets one retry line and a second pass runs as the first did, with the
+   retries.
+4. Every detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list
+   session runs again, since the undone edits leave :math:`D`.
+5. The final session runs as the first pass did, measures the touched nets again, and goes on with the detailed
+   route, antenna repair, fill and the written database.
+6. Where the final session ends with router markers on nets whose edits may be undone, those edits are undone
+   and the final session runs once more, its database taking the place of the first one's. A marker left after
+   that stays, and the round is kept as a round with markers.
+
+Steps 3, 4 and 6 are decisions. Their lines go into the round's part of the change list (see Change list) before
+the round's extraction, and a replay runs steps 1 and 5 alone with the lines that the run wrote. The same inputs
+give the same global route, so the replay's step 5 is the run's last final session.
+
 Detour check
 ~~~~~~~~~~~~
 
-The region adjustments keep part of each crowded cell's tracks for the round, so the global router can send a
-rerouted net far round a dense core. After the global route of each round's session, and before the detailed
-router runs, every net that the round's edits touched (its wires destroyed for the round, or new) is measured:
+After each global route of the routing step, every net that the round's edits touched (its wires destroyed for
+the round, or new), and every net that a retry routes along, is measured:
 
 * its guide length: over the net's global-routing guides, the sum of each guide box's longer side less one
   global-routing cell, never below zero, in microns;
 * its pin spread: the half-perimeter of the bounding box of the centres of its pins' boxes (instance pins and
-  ports), in microns.
+  ports), in microns, and that bounding box itself.
 
 A net is a detour when its guide length exceeds ``detour_ratio`` (``[route]``, default 3.0, above 1) times its pin
 spread and also exceeds the pin spread by at least ``detour_min_um`` (default 200, zero or more). A net with
 fewer than two pins, or with no guide, is not measured and is no detour.
 ``isonzo.route.find_detours(lengths, ratio, min_um)`` takes the measured nets as a dict of net name to
 ``(guide_um, spread_um)`` and returns the detours as ``Detour(net, guide_um, spread_um)`` records, the longest
-excess (guide less spread) first and equal excesses by net name. The session's result carries the measured lengths
-(``RouteResult.lengths``), and a replay's session measures the same way.
+excess (guide less spread) first and equal excesses by net name. A session's result carries the measured lengths
+(``RouteResult.lengths``) and pin boxes (``RouteResult.boxes``, net name to ``(x0, y0, x1, y1)`` in microns). A
+session that cannot read the guides fails the round, as any other failure of the routing step does.
 
-The check changes no route: a detour is routed as the global router gave it, and the next round, if any, sees what
-the extraction makes of it. Each round writes one ``detour`` line in its decisions log for every detour (``net``,
-``guide_um``, ``spread_um``), and its record in the report lists them under ``detours``. A violation left on a
-detoured net of the returned round, with no other reason recorded, keeps the reason ``not_converged`` and its
-detail names the detour with both lengths. A session that cannot read the guides fails the round, as any other
-failure of the routing session does.
+Retries
+~~~~~~~
+
+A detour of the first pass is routed again in the second pass with two things changed, both written in its retry
+line:
+
+* Its *box*, the bounding box of its pin centres grown by one global-routing cell on every side and cut to the
+  die, gets its region adjustments rounded down instead of up.
+* The *untouched nets in its forcing cells* are routed with it: their wires are destroyed with the round's, so
+  that their use leaves the capacity model and the global router lays them again.
+
+The *forcing cells* of a detour are the cells of its box, in the directions that it needs, whose ratio on the
+wire map at the end of the round's planning (:math:`M` plus the planned wires, over :math:`C`, both layers of the
+direction taken together) is at least ``congestion_limit``. The net needs the horizontal direction when the two
+sides of its pin box lie in different columns, and the vertical one when its bottom and top lie in different rows.
+The cells come fullest first, then by row, column and direction. The nets routed along are those
+that the round does not destroy, that are not dont_touch and that drive no clock pin, whose measured wires cross a
+forcing cell in the cell's direction. The 16 with the longest run through forcing cells are taken (then by name),
+and none where there is no forcing cell. A net is retried at most once in a round, and all retries of a round run
+together in the one second pass.
+
+Undo
+~~~~
+
+The round's *edits* are its change-list lines other than ``remove_fill``, numbered from 1 in the order of the
+change list. A ``remove_fill`` line belongs to the edit line that follows it. A *transaction* is the set of edits
+that one trial kept together (its fixes and their companions). A transaction that creates two or more new nets
+(two or more ``insert_cell`` lines) is a *rebuild*. A bounded-load or critical tree rebuild always is one, while a
+load move, a resize, a pin swap, a removal and a single buffer on an existing net are not.
+
+A detour of the second pass, or a net that a router marker names among its sources in the
+detailed router's report, may be undone when it is a touched net and the *cascade* of every edit that touches it
+contains no edit of a rebuild. The cascade of an
+edit starts with every edit of its transaction. An edit's *cells* are the instances that its line names (NAME of
+``insert_cell``, ``remove_cell``, ``resize`` and ``swap_pins``, and the instances of the load pins of
+``insert_cell`` and ``move_loads``), and the nets that it *creates* are the OUT_NET of an ``insert_cell``. The
+cascade then takes, until nothing more is added, every edit after the first one whose cells meet the cells of an
+edit already taken, or whose line names (as IN_NET, OUT_NET or NET) a net that an edit already taken creates,
+together with every edit of its transaction. Every edit
+that touches the net is undone with its own cascade. Nothing else of the round is undone, and a rebuild is never
+undone: its detour stays, is reported with its forcing cells, and the next round times it from the extraction.
+
+An undone edit never runs in the routing step's later sessions, so a net that only undone edits touched keeps its
+start wires, and a cell that an undone ``insert_cell`` would have placed is never created. The sites that the
+undone edits would have taken are *reserved* for the rest of the round: the box of an undone ``insert_cell`` (at X,
+Y with its master's size) or of a moving ``resize`` (at X, Y with the new master's size), and, for a ``resize`` in
+place, the box of the new master at the instance's origin. The final session covers them with placement blockages
+while the antenna repair places its diodes and removes the blockages before fill, so only fill goes there in the
+round. The next round starts with a new site map.
+
+Every undone edit leaves the round's kept fixes, its cells and area leave the round's counts, and the violation
+that it was kept for is timed again from the extraction. A violation left in the returned round whose fix was
+undone, with no other reason, gets ``crowded_channel``, and its detail names the undone edit, the net and its
+guide length and pin spread, and the first forcing cell.
+
+Pure functions
+~~~~~~~~~~~~~~
+
+The routing step's decisions are made by these functions, which touch no OpenROAD process:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``isonzo.detour.capacity_use(usage, wires, destroyed, cell_um, columns, rows)``
+     - :math:`M`: ``usage`` (layer to a ``rows`` by ``columns`` list of tracks) less the use of the ``destroyed``
+       nets' centre lines (``wires``: net to ``[x0, y0, x1, y1, layer]`` in microns), each layer never below zero
+   * - ``isonzo.congestion.adjustments(usage, pitches, base, die, eased=())``
+     - the region adjustments :math:`A` as ``(x0, y0, x1, y1, layer, value)``; ``eased`` holds the retry boxes
+       ``(x0, y0, x1, y1)`` in microns, in whose cells the value is rounded down
+   * - ``isonzo.detour.forcing_cells(use, room, cell_um, box, limit)``
+     - the forcing cells of a pin box ``(x0, y0, x1, y1)`` in microns, looked for from one row and column before
+       the box's first to one after its last, within the grid: ``(row, column, direction, ratio)``, with ``use``
+       and ``room`` by direction (``"H"``, ``"V"``) as ``rows`` by ``columns`` arrays of tracks
+   * - ``isonzo.detour.retry_box(box, cell_um, die)``
+     - the pin box grown by one cell and cut to the die ``(width, height)``
+   * - ``isonzo.detour.along(wires, forcing, cell_um, excluded, count=16)``
+     - the nets routed along, longest run through the forcing cells first; ``wires`` as above with each layer's
+       direction in place of its name (``"H"`` or ``"V"``), ``excluded`` the nets that may not be taken
+   * - ``isonzo.detour.round_edits(lines, transactions=None, nets=None)``
+     - the round's ``Edit`` records (``index``, ``line``, ``command``, ``cells``, ``nets`` named in the line,
+       ``creates``, ``transaction``, ``touched``) from its lines, retry and undo lines left out;
+       ``transactions`` gives each edit's transaction number and ``nets`` its touched nets, both by edit number
+       (an edit without a transaction is one of its own)
+   * - ``isonzo.detour.cascade(edits, first)``
+     - the sorted edit numbers that undoing edit ``first`` undoes, or ``None`` where the cascade holds an edit of a
+       rebuild
+   * - ``isonzo.detour.undo_for(edits, net)``
+     - the union of the cascades of every edit that touches ``net``, or ``None`` where the net is touched by no
+       edit or a cascade is ``None``
+   * - ``isonzo.detour.reserved_sites(edits, undone, sizes, origins)``
+     - the reserved boxes ``(x0, y0, x1, y1)`` of the undone edits; ``sizes`` maps a master to its width and height
+       and ``origins`` an instance to its lower-left corner, both in microns
+   * - ``isonzo.detour.reroute_fit(points)`` and ``isonzo.detour.reroute_cap(fixed_s, per_net_s, budget_s)``
+     - the least-squares line through ``(nets, seconds)`` points as ``(fixed_s, per_net_s)``, and the largest whole
+       number of nets that the budget takes, ``floor((budget_s - fixed_s) / per_net_s)``, never below zero
+   * - ``isonzo.changes.retry_line(net, box, nets)``, ``undo_line(edit)``, ``parse_retry(line)``,
+       ``parse_undo(line)``
+     - the change-list lines below and their reading back, ``Retry(net, box, nets)`` and the edit number; a line
+       that does not parse raises ``ChangeListError``
+
+Records
+~~~~~~~
+
+Each round's decisions log gets one ``retry`` line per retry, one ``undo`` line per undone net and one ``detour``
+line per detour of the final session's global route. Its record in the report gives the same under ``retries``,
+``undos`` and ``detours``, and ``rerouted_nets``, the size of :math:`D` in the last final session. A violation
+left on a net that the returned round's final session detoured, with no other reason, keeps ``not_converged``,
+and the detail names the detour with both lengths and its first forcing cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``retry``
+     - ``net``, ``guide_um`` and ``spread_um`` of the first pass, ``box`` (microns), ``forcing`` (the forcing cells,
+       each ``box``, ``direction`` and ``ratio``), ``nets`` (routed along), and ``after_um``, the guide length of the
+       second pass (null where the net has no guide there)
+   * - ``undo``
+     - ``net``, ``cause`` (``detour`` or ``markers``), ``edits`` (the undone edit numbers), ``targets`` (the
+       violations or endpoints that the undone fixes were kept for), ``guide_um`` and ``spread_um`` (null for
+       ``markers``), ``forcing`` and ``reserved`` (site boxes)
+   * - ``detour``
+     - ``net``, ``guide_um``, ``spread_um`` and ``forcing``
 
 Process structure
 -----------------
@@ -552,6 +733,15 @@ A round should fit the hour. The times expected for a 30,000-cell block on 15 co
 Two rounds take about 56 minutes. These times are what the counts above were sized for; the tool measures them
 and reports them, but never decides on them.
 
+The routing step's time is a fixed part and a part per net, not one rate. Round 1 of run L destroyed 917 nets in
+467 s and round 2 54 nets in 295 s, which gives 284 s plus 0.20 s a net. The fit (``isonzo.detour.reroute_fit``) is
+the least-squares line through every round's point :math:`(|D|, t)`, with :math:`t` the round's ``route`` step
+time in the report (every session of the routing step) and :math:`|D|` its ``rerouted_nets``. Any cap on
+rerouted nets comes from the fit and the ten minutes of the ECO route above: :math:`\lfloor (600 - 284) / 0.20
+\rfloor` = 1,580 nets a round in all, of which round 1 of run L used 917. The rebuilds' ``reroute_cap`` of 200
+and the run-time budget of the critical-tree rebuilds lie within what is left, and both are taken again from a
+full run with rebuilds, whose record gives the fit.
+
 Room
 ----
 
@@ -571,6 +761,31 @@ on its new wires then lies above ``congestion_limit`` of the capacity of the lay
 together, and lay lower before or rose. The refusal names the cell, and the planner tries the edit once more with
 that cell treated as an obstacle. The map is brought up to date as edits are kept, so that two edits cannot spend
 the same spare track, and goes back when an edit is undone.
+
+The map and the global router read one capacity model (see Capacity model), so the limit is where the router still
+takes what the map accepts. It is
+
+.. math::
+
+   L = \min\bigl(L_{router},\ u_{start},\ r - 0.05\bigr)
+
+rounded down to 0.01, where:
+
+* :math:`L_{router}` is the capacity that the adjustments' rounding can hide. Each adjustment is rounded up by less
+  than 0.05 of the layer's tracks, so in a direction whose layers have :math:`T_l` tracks per cell it loses at most
+  :math:`\sum 0.05\,T_l` of :math:`\sum \lfloor T_l \rfloor (1 - a_l)`. On our kit the cell is 7.2 um, Metal2
+  and Metal4 (vertical, pitch 0.48 um) have 15 tracks, and Metal3 and Metal5 (horizontal, pitch 0.42 um) have
+  17.14. Vertically the loss is 1.5 of 18.0 tracks (0.083) and horizontally 1.71 of 22.95 (0.075), so
+  :math:`L_{router}` = 1 - 0.083 = 0.917.
+* :math:`u_{start}` is the lowest, over the three frozen starts, of the highest ratio :math:`U / C` that the start's
+  own routes reach in any cell, since those routes closed with no marker. The reduced start reaches 1.09.
+* :math:`r` is the lowest ratio :math:`M + P` over :math:`C` of a forcing cell of a detour that stayed, or of a
+  cell under a router marker, over every round of the three starts' full runs with this model.
+
+:math:`u_{start}` of the three full starts and :math:`r` are not measured yet. The run record that measures them
+fills the formula. Until then :math:`L` is :math:`L_{router}` at most, and ``congestion_limit`` keeps its default
+of 0.90, below it. The reduced start's run configuration keeps 1.0, above :math:`L`, because its three repairs refused between
+0.90 and 0.92 routed with no marker; a detour that this causes is retried or undone as above.
 
 Channels between macros narrower than ``crowded_channel_um`` are obstacles to the obstacle grid, except that the
 grid enters a channel to reach a load that lies inside it. A new cell may still take a site in a channel where
@@ -630,9 +845,22 @@ line is a comment that says the file is generated by isonzo. Every line is one c
      - moves load pins onto NET
    * - ``isonzo::swap_pins NAME PIN_A PIN_B``
      - exchanges the nets of two commutative input pins
+   * - ``isonzo::retry NET X0 Y0 X1 Y1 {NETS}``
+     - a retry of the detour NET: the box (microns) whose region adjustments are rounded down, and the untouched
+       nets routed with it, whose wires the routing session destroys with the round's
+   * - ``isonzo::undo K``
+     - edit K of the round (see Undo) does not run, nor the ``remove_fill`` line before it
 
 Coordinates are in microns on the database grid, and every name is explicit, so a replay takes the same path as
 the run. New instances are named ``isonzo_R_K`` and new nets ``isonzo_net_R_K`` (round R, edit K).
+
+The retry and undo lines are the routing step's decisions (see Routing step). They follow ``isonzo::round_begin``
+and come before the round's first edit line, the retries first in the order in which they were decided and then
+the undo lines by rising K. A view server never receives them. In the routing session an ``isonzo::retry`` line
+records its nets, which lose their wires after the round's edits and are routed again, and an ``isonzo::undo`` line
+makes the edit that it names return without a change. The box of a retry is read from the line before the session
+builds its grid. Replay sources these lines as the run wrote them and decides nothing again, so it routes every
+round exactly as the run's last session of that round did.
 
 Report
 ------
@@ -654,8 +882,9 @@ Report
    * - ``area``
      - ``start_um2``, ``final_um2``, ``growth_pct``, ``budget_um2``, ``reserve_um2``, used by repair kind
    * - ``rounds``
-     - per round: step times (s), edits, router markers, the detours of its global route (``net``,
-       ``guide_um``, ``spread_um``, see Detour check), the returned round and, for it, the reason it was
+     - per round: step times (s, ``route`` for the whole routing step), edits, router markers,
+       ``rerouted_nets``, the ``retries``, ``undos`` and ``detours`` of its routing step (see Records), the
+       returned round and, for it, the reason it was
        chosen over the last round in the terms of the best-round rule
    * - ``trees``
      - per rebuilt net: sinks, buffers, the lower bound above, depth;
@@ -696,8 +925,9 @@ the line.
        where more than four cells would be needed, or ``no_cell`` where the pin takes none),
        ``chosen`` (``pin``, ``stage``, ``master``, ``cells``, or null) and the ``outcome`` (``planned`` or the
        endpoint's reason)
-   * - ``detour``
-     - one net of the round's global route that the detour check found: ``net``, ``guide_um``, ``spread_um``
+   * - ``detour``, ``retry``, ``undo``
+     - the routing step's records (see Records): a detour of the final session's global route, a retry and an
+       undone net
    * - ``trial``
      - one transaction: ``purpose``, ``verdict``, the ``fixes`` and ``companions`` with their targets and
        endpoints, the hold misses ``opened`` that called for the companions, and the ``refusals`` of an undone
@@ -733,7 +963,8 @@ Every remaining violation carries exactly one reason. A violation without one is
      - no free site within the search radius (three times it for a delay cell or a clock split's buffer) takes
        the planned cell
    * - ``crowded_channel``
-     - free sites exist, but the new wires would take a routing-grid cell above ``congestion_limit``
+     - free sites exist, but the new wires would take a routing-grid cell above ``congestion_limit``, or the
+       routing step undid the fix because its net stayed a detour or held a router marker (see Undo)
    * - ``hold_setup_conflict``
      - no pin on the failing hold path has setup room for the delay it needs (both figures given)
    * - ``area_budget``
