@@ -191,11 +191,13 @@ The tool works in rounds. Each round times every view from a fresh extraction, p
 places, reroutes and extracts again. Nothing from an earlier round's timing is trusted in the next, because the
 router moves nets that nobody edited.
 
-The reroute is incremental. Nets whose pins changed or moved lose their wires, the global router routes them
-with the flow's layer adjustments, and the detailed router repairs what is left. The global router skips every
-net that already has wires, so on its own it would see an empty die. It therefore gets the round's capacity
-model (below) as region adjustments, before its grid is built, and the wire map that judged the round's edits
-reads the same model.
+The reroute is incremental. The round's edits are made in the routing session, the nets that they touch lose
+their wires, the global router lays exactly those nets (given by name, with the flow's layer adjustments), and the
+detailed router routes them. The global router does not see the wires of the other nets, so on its own it would
+see an empty die. It therefore gets the round's capacity model (below) as region adjustments, and the wire map that
+judged the round's edits reads the same model. The nets are named because the incremental mode of the global
+router lays only nets whose pins moved to other cells, and a net whose pins stayed (the nets of a resized cell)
+would reach the detailed router with its old guides.
 
 Where the start's flow closed layers over the macros to global routing, ``macro_closed_layers`` repeats that
 closure for the new routes, with ``macro_pin_margin_um`` left open at each edge that holds a signal pin. The same
@@ -248,8 +250,8 @@ the region adjustment
 
    A(l, c) = \min\bigl(0.9,\ 0.05 \, \lceil (a_l + M(l, c) / T_l) / 0.05 \rceil \bigr)
 
-wherever it exceeds :math:`a_l` by at least 0.05. The cap of 0.9 keeps the pins in a cell reachable. Inside the box
-of a retry (see Retries) the adjustment is rounded down to the 0.05 step instead of up.
+wherever it exceeds :math:`a_l` by at least 0.05. The cap of 0.9 keeps the pins in a cell reachable. A cell that
+the box of a retry covers (see Retries) gets no region adjustment, so only :math:`a_l` holds there.
 
 The wire map (see Room) starts the round from :math:`U`. Each kept edit takes :math:`W_n` off for every net that
 it destroys and lays its planned wires, except that a net whose cell is resized in place keeps its measured wires,
@@ -265,9 +267,8 @@ A round's routing step runs these OpenROAD sessions, each on the round's databas
 lines and the same thread count:
 
 1. The net list session gives :math:`D` and, for every edit line, the nets that it touches.
-2. The first pass builds the grid with the capacity model, sources the lines inside the incremental global
-   route, destroys the wires of :math:`D` and ends the global route. It then measures the touched nets (see Detour
-   check) and stops.
+2. The first pass reads the capacity model, sources the lines, destroys the wires of :math:`D` and has the
+   global router lay :math:`D`. It then measures those nets (see Detour check) and stops.
 3. Where the first pass found detours, each gets one retry line and a second pass runs as the first did, with the
    retries.
 4. Every detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list
@@ -296,6 +297,13 @@ the round, or new), and every net that a retry routes along, is measured:
 A net is a detour when its guide length exceeds ``detour_ratio`` (``[route]``, default 3.0, above 1) times its pin
 spread and also exceeds the pin spread by at least ``detour_min_um`` (default 200, zero or more). A net with
 fewer than two pins, or with no guide, is not measured and is no detour.
+
+A detour is *caused* by the round when the net has no wires in the round's database (a new net), or when its guide
+length also exceeds ``detour_ratio`` times its *start length* and the start length by at least ``detour_min_um``.
+The start length is the length of the net's measured centre lines (:math:`W_n`) in microns. Any other detour is
+*inherent*: the start's own route was about as long, as for an output port whose pin lies behind a macro from its
+driver (on CI's block, ``out_data[30]`` at 626 um of guide against a pin spread of 182 um and a start length of
+543 um). Inherent detours are reported, but neither retried nor undone.
 ``isonzo.route.find_detours(lengths, ratio, min_um)`` takes the measured nets as a dict of net name to
 ``(guide_um, spread_um)`` and returns the detours as ``Detour(net, guide_um, spread_um)`` records, the longest
 excess (guide less spread) first and equal excesses by net name. A session's result carries the measured lengths
@@ -305,11 +313,12 @@ session that cannot read the guides fails the round, as any other failure of the
 Retries
 ~~~~~~~
 
-A detour of the first pass is routed again in the second pass with two things changed, both written in its retry
-line:
+A caused detour of the first pass is routed again in the second pass with two things changed, both written in
+its retry line:
 
 * Its *box*, the bounding box of its pin centres grown by one global-routing cell on every side and cut to the
-  die, gets its region adjustments rounded down instead of up.
+  die, loses the region adjustments of the capacity model, so that only the layer adjustments hold there. The
+  detailed router then finds the real tracks.
 * The *untouched nets in its forcing cells* are routed with it: their wires are destroyed with the round's, so
   that their use leaves the capacity model and the global router lays them again.
 
@@ -318,7 +327,8 @@ wire map at the end of the round's planning (:math:`M` plus the planned wires, o
 direction taken together) is at least ``congestion_limit``. The net needs the horizontal direction when the two
 sides of its pin box lie in different columns, and the vertical one when its bottom and top lie in different rows.
 The cells come fullest first, then by row, column and direction. The nets routed along are those
-that the round does not destroy, that are not dont_touch and that drive no clock pin, whose measured wires cross a
+that the round does not destroy, that are not dont_touch and that are no clock nets (signal type CLOCK in the
+database, as clock tree synthesis marks them), whose measured wires cross a
 forcing cell in the cell's direction. The 16 with the longest run through forcing cells are taken (then by name),
 and none where there is no forcing cell. A net is retried at most once in a round, and all retries of a round run
 together in the one second pass.
@@ -332,7 +342,7 @@ that one trial kept together (its fixes and their companions). A transaction tha
 (two or more ``insert_cell`` lines) is a *rebuild*. A bounded-load or critical tree rebuild always is one, while a
 load move, a resize, a pin swap, a removal and a single buffer on an existing net are not.
 
-A detour of the second pass, or a net that a router marker names among its sources in the
+A caused detour of the second pass, or a net that a router marker names among its sources in the
 detailed router's report, may be undone when it is a touched net and the *cascade* of every edit that touches it
 contains no edit of a rebuild. The cascade of an
 edit starts with every edit of its transaction. An edit's *cells* are the instances that its line names (NAME of
@@ -372,7 +382,10 @@ The routing step's decisions are made by these functions, which touch no OpenROA
        nets' centre lines (``wires``: net to ``[x0, y0, x1, y1, layer]`` in microns), each layer never below zero
    * - ``isonzo.congestion.adjustments(usage, pitches, base, die, eased=())``
      - the region adjustments :math:`A` as ``(x0, y0, x1, y1, layer, value)``; ``eased`` holds the retry boxes
-       ``(x0, y0, x1, y1)`` in microns, in whose cells the value is rounded down
+       ``(x0, y0, x1, y1)`` in microns, whose cells get none
+   * - ``isonzo.detour.start_lengths(wires)`` and ``isonzo.detour.caused(detours, start, ratio, min_um)``
+     - each net's start length from its centre lines (``wires`` as for ``capacity_use``), and the caused ones of a
+       list of ``Detour`` records, in the given order, with ``start`` the start lengths by net
    * - ``isonzo.detour.forcing_cells(use, room, cell_um, box, limit)``
      - the forcing cells of a pin box ``(x0, y0, x1, y1)`` in microns, looked for from one row and column before
        the box's first to one after its last, within the grid: ``(row, column, direction, ratio)``, with ``use``
@@ -409,7 +422,10 @@ Records
 
 Each round's decisions log gets one ``retry`` line per retry, one ``undo`` line per undone net and one ``detour``
 line per detour of the final session's global route. Its record in the report gives the same under ``retries``,
-``undos`` and ``detours``, and ``rerouted_nets``, the size of :math:`D` in the last final session. A violation
+``undos`` and ``detours``, and ``rerouted_nets``, the size of :math:`D` in the last final session. The round's
+folder gets ``lengths.json``, which gives every net that the final session measured as ``[guide_um, spread_um,
+start_um, planned_um]``: the start length (null for a new net) and the length of the round's estimate tree of the
+net (the sum of its edges, null where the round planned none). A violation
 left on a net that the returned round's final session detoured, with no other reason, keeps ``not_converged``,
 and the detail names the detour with both lengths and its first forcing cell.
 
@@ -427,7 +443,7 @@ and the detail names the detour with both lengths and its first forcing cell.
        violations or endpoints that the undone fixes were kept for), ``guide_um`` and ``spread_um`` (null for
        ``markers``), ``forcing`` and ``reserved`` (site boxes)
    * - ``detour``
-     - ``net``, ``guide_um``, ``spread_um`` and ``forcing``
+     - ``net``, ``guide_um``, ``spread_um``, ``start_um`` (null for a new net), ``caused`` and ``forcing``
 
 Process structure
 -----------------
@@ -846,8 +862,8 @@ line is a comment that says the file is generated by isonzo. Every line is one c
    * - ``isonzo::swap_pins NAME PIN_A PIN_B``
      - exchanges the nets of two commutative input pins
    * - ``isonzo::retry NET X0 Y0 X1 Y1 {NETS}``
-     - a retry of the detour NET: the box (microns) whose region adjustments are rounded down, and the untouched
-       nets routed with it, whose wires the routing session destroys with the round's
+     - a retry of the detour NET: the box (microns) that loses the capacity model's region adjustments, and the
+       untouched nets routed with it, whose wires the routing session destroys with the round's
    * - ``isonzo::undo K``
      - edit K of the round (see Undo) does not run, nor the ``remove_fill`` line before it
 
