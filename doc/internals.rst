@@ -40,7 +40,11 @@ Modules
    * - ``isonzo/changes.py``
      - ``ChangeList`` writer and reader, start checksum
    * - ``isonzo/route.py``
-     - writes and runs the ECO routing session of one round
+     - writes and runs the sessions of one round's routing step: the net list, the global-route probes and the
+       final session, with the capacity model's region adjustments
+   * - ``isonzo/detour.py``
+     - the routing step's pure decisions: capacity model, caused detours, forcing cells, nets routed along, the
+       undo cascade, reserved sites and the reroute cost fit (signatures in the specification's Pure functions)
    * - ``isonzo/extract.py``
      - extraction with the configured rules, one SPEF per corner by capacitance scale
    * - ``isonzo/spef.py``

@@ -192,12 +192,12 @@ places, reroutes and extracts again. Nothing from an earlier round's timing is t
 router moves nets that nobody edited.
 
 The reroute is incremental. The round's edits are made in the routing session, the nets that they touch lose
-their wires, the global router lays exactly those nets (given by name, with the flow's layer adjustments), and the
-detailed router routes them. The global router does not see the wires of the other nets, so on its own it would
-see an empty die. It therefore gets the round's capacity model (below) as region adjustments, and the wire map that
-judged the round's edits reads the same model. The nets are named because the incremental mode of the global
-router lays only nets whose pins moved to other cells, and a net whose pins stayed (the nets of a resized cell)
-would reach the detailed router with its old guides.
+their wires, the global router lays the nets without wires (exactly those, with the flow's layer adjustments),
+and the detailed router routes them. The global router does not see the wires of the other nets, so on its own it
+would see an empty die. It therefore gets the round's capacity model (below) as region adjustments, and the wire
+map that judged the round's edits reads the same model. The global router runs in its ordinary mode, because its
+incremental mode lays only nets whose pins moved to other cells, and a net whose pins stayed (the nets of a resized
+cell, or a net that a retry routes along) would reach the detailed router with its old guides.
 
 Where the start's flow closed layers over the macros to global routing, ``macro_closed_layers`` repeats that
 closure for the new routes, with ``macro_pin_margin_um`` left open at each edge that holds a signal pin. The same
@@ -268,7 +268,7 @@ lines and the same thread count:
 
 1. The net list session gives :math:`D` and, for every edit line, the nets that it touches.
 2. The first pass reads the capacity model, sources the lines, destroys the wires of :math:`D` and has the
-   global router lay :math:`D`. It then measures those nets (see Detour check) and stops.
+   global router lay them. It then measures those nets (see Detour check) and stops.
 3. Where the first pass found detours, each gets one retry line and a second pass runs as the first did, with the
    retries.
 4. Every detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list

@@ -779,14 +779,15 @@ In the example, setup repair and the reroute took most of the round:
      0          0               0                      1         6            -               -         -          -          -          -
      1         59               0       yes            2         6            5               4         1         98        109        226
 
-A *Detours* table follows when the global route of a round sent a rerouted net far round its pins. Each row gives
-the net, the round, the length of its global-routing guides and its pin spread, as the specification's section
-Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` set the threshold. The tool leaves such a
-route as the global router gave it, and the next round, if any, times what the extraction makes of it. On the reduced
-pktbuf, round 1 of CI's run at commit 7512f89, taken again up to its global route with the check added, measured
-300 touched nets and found 23 detours. The longest was ``_0843_``, with 2008.8 um of guides against a pin spread of
-216.3 um, and its detailed route in that run came to 1968.3 um. Most of the others were output-port nets at 520 to
-660 um of guides.
+A *Detours* table follows when the final global route of a round sent a rerouted net far round its pins. Each
+row gives the net, the round, the length of its global-routing guides and its pin spread, as the specification's
+section Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` set the threshold. Before that final
+route, the routing step has already routed each detour that the round caused once more with its box freed of the
+measured use and the untouched nets of its full cells routed with it (*Retried detours*), and undone the load moves
+and single buffers whose nets still detoured (*Undone in the routing step*), with the edit numbers of the change
+list. A detour on an output port behind a macro is usually inherent: its start route was as long, and it is
+listed but not retried. Each round's folder also holds ``lengths.json`` with the guide, pin spread, start and
+planned length of every net that the final session measured.
 
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -89,19 +89,21 @@ def _spread(grid, x0, y0, x1, y1, cell, columns, rows):
         grid[row][column] += span
 
 
-def adjustments(usage, pitches, base, die):
+def adjustments(usage, pitches, base, die, eased=()):
     """Region adjustments {x0 y0 x1 y1 layer value} for every run of cells whose use raises the layer's
-    own adjustment by a step or more."""
+    own adjustment by a step or more. Cells that an eased box (x0, y0, x1, y1) covers get none, so that only the
+    layer's own adjustment holds there."""
     regions = []
     for name, (cell, columns, rows, grid) in usage.items():
         tracks = cell / pitches[name]
         floor = base.get(name, 0.0)
+        eased_cells = _covered(eased, cell, columns, rows)
         for row in range(rows):
             run_start, run_value = None, None
             for column in range(columns + 1):
                 value = None
                 if column < columns:
-                    used = grid[row][column] / tracks
+                    used = 0.0 if (row, column) in eased_cells else grid[row][column] / tracks
                     wanted = min(HIGHEST, floor + used)
                     wanted = min(HIGHEST, math.ceil(wanted / STEP - 1e-9) * STEP)
                     if wanted >= floor + STEP - 1e-9:
@@ -112,6 +114,15 @@ def adjustments(usage, pitches, base, die):
                                         min((row + 1) * cell, die[1]), name, run_value))
                     run_start, run_value = column, value
     return regions
+
+
+def _covered(boxes, cell, columns, rows):
+    cells = set()
+    for x0, y0, x1, y1 in boxes:
+        for row in range(max(0, int(y0 // cell)), min(rows - 1, int(y1 // cell)) + 1):
+            for column in range(max(0, int(x0 // cell)), min(columns - 1, int(x1 // cell)) + 1):
+                cells.add((row, column))
+    return cells
 
 
 def tcl_lines(regions):

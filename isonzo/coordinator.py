@@ -27,7 +27,10 @@ from .model import InputError, PlanError, Rect
 from .report import (AreaFigures, CellCounts, DontTouchRecord, Report, RoundRecord, ViewFigures, ViewReport,
                      Violation, write_report)
 from .room import Floor, channels_between
-from .route import RouteError, RouteSettings, find_detours, route_round, wire_usage
+from .changes import parse_retry, parse_undo, retry_line, undo_line, with_decisions
+from .detour import along, caused, forcing_cells, reserved_sites, retry_box, round_edits, start_lengths, undo_for
+from .route import (NetList, RouteError, RouteSettings, find_detours, marker_nets, model_usage, net_list, route_round,
+                    wire_usage)
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
 from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
 from .steiner import ObstacleGrid
@@ -155,10 +158,19 @@ def plain_name(name: str) -> str:
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def round_detours(config, route) -> list[dict]:
-    """The detours of a routing session's global route, as the decisions log and the report give them."""
-    return [{"net": detour.net, "guide_um": round(detour.guide_um, 3), "spread_um": round(detour.spread_um, 3)}
-            for detour in find_detours(route.lengths, config.route.detour_ratio, config.route.detour_min_um)]
+def round_detours(config, route, forcing=None) -> list[dict]:
+    """The detours of a routing session's global route, as the decisions log and the report give them. forcing
+    gives a net's forcing cells, where the wire map of the round is at hand."""
+    found = []
+    start = getattr(route, "start", {})
+    for item in find_detours(route.lengths, config.route.detour_ratio, config.route.detour_min_um):
+        length = start.get(item.net)
+        record = {"net": item.net, "guide_um": round(item.guide_um, 3), "spread_um": round(item.spread_um, 3),
+                  "start_um": None if length is None else round(length, 3),
+                  "caused": bool(caused([item], start, config.route.detour_ratio, config.route.detour_min_um))}
+        record["forcing"] = forcing(item.net, route) if forcing is not None else []
+        found.append(record)
+    return found
 
 
 def undo_within_rounding(message: str) -> bool:
@@ -223,17 +235,213 @@ def wire_change(fix: Fix) -> tuple[list[str], dict]:
     return destroyed, planned
 
 
-def finish_round(config, start_db, lines, folder, number, openroad, usage=None) -> tuple:
-    """The round's ECO routing session and extraction, shared by a run and its replay."""
+def finish_round(config, start_db, lines, folder, number, openroad, decide=None) -> tuple:
+    """The round's routing step and extraction, shared by a run and its replay. A run passes decide, the
+    RoutingDecisions that retry and undo; a replay routes with the lines as they stand."""
     folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
     settings = RouteSettings.from_config(config)
     began = clock.monotonic()
-    result = route_round(start_db, lines, folder, settings, name=f"round{number}", openroad=openroad, usage=usage)
+    wires = folder / "wires.json"
+    if not wires.exists():
+        wire_usage(start_db, folder / f"round{number}.measure.tcl", settings, openroad, wires=wires)
+    result = RoutingStep(config, start_db, folder, number, openroad, settings, wires).run(list(lines), decide)
     routed = clock.monotonic() - began
     began = clock.monotonic()
     spefs, _ = extract_config(config, result.db, folder / "spef", openroad=openroad)
     extracted = clock.monotonic() - began
     return result, spefs, {"route": routed, "extract": extracted}
+
+
+class RoutingStep:
+    """The sessions of one round's routing step: the net list, the probes of the run and the final session."""
+
+    def __init__(self, config, start_db, folder, number, openroad, settings, wires):
+        self.config = config
+        self.start_db = start_db
+        self.folder = folder
+        self.name = f"round{number}"
+        self.openroad = openroad
+        self.settings = settings
+        self.wires = wires
+        self.sessions = 0
+        data = json.loads(Path(wires).read_text())
+        names = [layer["name"] for layer in data["layers"]]
+        self.start = start_lengths({net: [(*line[:4], names[line[4]]) for line in lines]
+                                    for net, lines in data["nets"].items()})
+
+    def caused(self, found):
+        return caused(found, self.start, self.config.route.detour_ratio, self.config.route.detour_min_um)
+
+    def nets(self, lines) -> NetList:
+        self.sessions += 1
+        return net_list(self.start_db, lines, self.folder, self.settings, name=f"{self.name}.nets{self.sessions}",
+                        openroad=self.openroad)
+
+    def usage(self, lines, nets: NetList) -> Path:
+        path = self.folder / f"{self.name}.usage{self.sessions}.tcl"
+        eased = [parse_retry(line).box for line in lines if line.startswith("isonzo::retry ")]
+        model_usage(self.wires, nets.destroyed, eased, self.settings, path)
+        return path
+
+    def probe(self, lines, nets, usage, label):
+        return route_round(self.start_db, lines, self.folder, self.settings, name=f"{self.name}.{label}",
+                           openroad=self.openroad, usage=usage, probe=True)
+
+    def final(self, lines, nets, usage):
+        edits = round_edits(lines)
+        undone = [parse_undo(line) for line in lines if line.startswith("isonzo::undo ")]
+        reserved = reserved_sites(edits, undone, nets.masters, nets.origins)
+        return route_round(self.start_db, lines, self.folder, self.settings, name=self.name, openroad=self.openroad,
+                           usage=usage, reserved=reserved)
+
+    def run(self, lines, decide=None):
+        nets = self.nets(lines)
+        usage = self.usage(lines, nets)
+        retry_records, undo_records = [], []
+        if decide is not None:
+            first = self.probe(lines, nets, usage, "pass1")
+            found = find_detours(first.lengths, self.config.route.detour_ratio, self.config.route.detour_min_um)
+            mine = self.caused(found)
+            _say(f"{self.name}: {len(found)} detours in the first global route among {len(first.lengths)} nets, "
+                 f"{len(mine)} of them caused by the round")
+            retries = decide.retries(mine, first, nets, self.wires) if mine else []
+            if retries:
+                lines = decide.record(lines, [line for line, _ in retries])
+                nets = self.nets(lines)
+                usage = self.usage(lines, nets)
+                second = self.probe(lines, nets, usage, "pass2")
+                for _line, record in retries:
+                    after = second.lengths.get(record["net"])
+                    record["after_um"] = round(after[0], 3) if after else None
+                    decide.log("retry", record)
+                retry_records = [record for _, record in retries]
+                again = self.caused(find_detours(second.lengths, self.config.route.detour_ratio,
+                                                 self.config.route.detour_min_um))
+                _say(f"{self.name}: {len(again)} caused detours after {len(retries)} retries")
+                undo_lines, records = decide.undos([(item.net, item) for item in again], lines, nets, "detour",
+                                                   second)
+                if undo_lines:
+                    lines = decide.record(lines, undo_lines)
+                    undo_records += records
+                    nets = self.nets(lines)
+                    usage = self.usage(lines, nets)
+        result = self.final(lines, nets, usage)
+        if decide is not None and result.markers:
+            touched = set(nets.touched)
+            marked = [(net, None) for net in marker_nets(result.drc) if net in touched]
+            undo_lines, records = decide.undos(marked, lines, nets, "markers", None)
+            if undo_lines:
+                _say(f"{self.name}: {result.markers} router markers; {len(records)} nets undone and routed again")
+                lines = decide.record(lines, undo_lines)
+                undo_records += records
+                nets = self.nets(lines)
+                usage = self.usage(lines, nets)
+                result = self.final(lines, nets, usage)
+        result.retry_records = retry_records
+        result.undo_records = undo_records
+        result.rerouted_nets = len(nets.destroyed)
+        result.undone = sorted(parse_undo(line) for line in lines if line.startswith("isonzo::undo "))
+        result.lines = lines
+        result.start = {net: self.start.get(net) for net in result.lengths if net in self.start}
+        return result
+
+
+class RoutingDecisions:
+    """The run's side of the routing step: retries and undone edits, each written to the change list and the
+    decisions log as it is decided."""
+
+    def __init__(self, run: "RepairRun", number: int):
+        self.run = run
+        self.number = number
+        self.config = run.config
+        self.map = getattr(run.context, "wires", None)
+        # every edit of the round by number, with its transaction and fix, in change-list order
+        self.transactions: dict[int, int] = {}
+        self.fixes: dict[int, Fix] = {}
+        index = 0
+        for serial, transaction in enumerate(run.round_transactions, 1):
+            for fix in transaction:
+                for line in fix.lines:
+                    if line.startswith("isonzo::remove_fill "):
+                        continue
+                    index += 1
+                    self.transactions[index] = serial
+                    self.fixes[index] = fix
+
+    def record(self, lines, new):
+        self.run.changes.add_decisions(self.number, new)
+        return with_decisions(lines, new)
+
+    def log(self, tag, record):
+        self.run.write_decision(tag, record)
+
+    def cells(self, net, probe) -> list[tuple]:
+        box = probe.boxes.get(net)
+        if box is None or self.map is None:
+            return []
+        return forcing_cells(self.map.use, self.map.room, self.map.cell, box, self.map.limit)
+
+    def forcing(self, net, probe) -> list[dict]:
+        found = []
+        for row, column, direction, ratio in self.cells(net, probe):
+            box = self.map.box(row, column)
+            found.append({"box": [round(box.x0, 3), round(box.y0, 3), round(box.x1, 3), round(box.y1, 3)],
+                          "direction": direction, "ratio": round(ratio, 3)})
+        return found
+
+    def retries(self, found, probe, nets, wires) -> list[tuple[str, dict]]:
+        data = json.loads(Path(wires).read_text())
+        directions = [layer["direction"] for layer in data["layers"]]
+        by_net = {net: [(*line[:4], directions[line[4]]) for line in lines] for net, lines in data["nets"].items()}
+        excluded = set(nets.fixed) | set(nets.destroyed)
+        made = []
+        for item in found:
+            box = probe.boxes.get(item.net)
+            if box is None:
+                continue
+            taken = along(by_net, self.cells(item.net, probe), data["cell_um"], excluded)
+            area = retry_box(box, data["cell_um"], data["die"])
+            record = {"net": item.net, "guide_um": round(item.guide_um, 3), "spread_um": round(item.spread_um, 3),
+                      "box": [round(value, 3) for value in area], "forcing": self.forcing(item.net, probe),
+                      "nets": taken}
+            made.append((retry_line(item.net, area, taken), record))
+        return made
+
+    def undos(self, candidates, lines, nets, cause, probe) -> tuple[list[str], list[dict]]:
+        edits = round_edits(lines, self.transactions, nets.edit_nets)
+        if any(edit.index not in self.fixes for edit in edits) or len(edits) != len(self.fixes):
+            raise RouteError(f"round {self.number}: the change list holds {len(edits)} edits and the kept fixes "
+                             f"{len(self.fixes)}, so no edit can be undone by number")
+        done = {parse_undo(line) for line in lines if line.startswith("isonzo::undo ")}
+        new_lines, records = [], []
+        for net, item in candidates:
+            taken = undo_for(edits, net)
+            if taken is None:
+                continue
+            fresh = [index for index in taken if index not in done]
+            if not fresh:
+                continue
+            done.update(fresh)
+            targets = list(dict.fromkeys(f"{self.fixes[index].kind} {self.fixes[index].target}" for index in fresh))
+            record = {"net": net, "cause": cause, "edits": fresh, "targets": targets,
+                      "guide_um": round(item.guide_um, 3) if item is not None else None,
+                      "spread_um": round(item.spread_um, 3) if item is not None else None,
+                      "forcing": self.forcing(net, probe) if probe is not None else [],
+                      "reserved": [[round(value, 3) for value in box]
+                                   for box in reserved_sites(edits, fresh, nets.masters, nets.origins)]}
+            self.log("undo", record)
+            records.append(record)
+            new_lines += [undo_line(index) for index in fresh]
+        return new_lines, records
+
+    def undone_fixes(self, edits) -> list[Fix]:
+        fixes = []
+        for index in edits:
+            fix = self.fixes.get(index)
+            if fix is not None and all(fix is not other for other in fixes):
+                fixes.append(fix)
+        return fixes
 
 
 # Everything a round's planners share
@@ -670,6 +878,7 @@ class RepairRun(Run):
         self.round_tns_spent = 0.0
         self.round_trees = []
         self.round_fixes = []
+        self.round_transactions = []
         self.electrical = context.electrical
         self.hold = HoldRepair(context)
         self.setup = SetupRepair(context, self.setup_record)
@@ -718,15 +927,25 @@ class RepairRun(Run):
 
         previous = self.rounds[-1]
         folder = self.out / f"round{number}"
+        decide = RoutingDecisions(self, number)
         route, spefs, times = finish_round(config, previous.db, ["isonzo::round_begin %d" % number] + lines
                                            + ["isonzo::round_end %d" % number], folder, number, self.openroad,
-                                           usage=context.usage)
+                                           decide=decide)
         steps.update(times)
         _say(f"round {number}: routed in {times['route']:.0f} s with {route.markers} markers, extracted in "
              f"{times['extract']:.0f} s")
-        detours = round_detours(config, route)
+        undone = decide.undone_fixes(getattr(route, "undone", []))
+        if undone:
+            self.drop_undone(undone, getattr(route, "undo_records", []))
+            edits = sum(fix.added + fix.resized + fix.removed for fix in self.round_fixes)
+        detours = round_detours(config, route, decide.forcing)
         for detour in detours:
             self.write_decision("detour", detour)
+        planned = {name: sum(edge[2] for edge in estimate.edges) for name, estimate in self.kept_estimates.items()}
+        lengths = {net: [round(guide, 3), round(spread, 3), getattr(route, "start", {}).get(net),
+                         round(planned[sta_name(net)], 3) if sta_name(net) in planned else None]
+                   for net, (guide, spread) in sorted(route.lengths.items())}
+        (folder / "lengths.json").write_text(json.dumps(lengths, indent=0) + "\n")
         worst = (f", the worst {detours[0]['net']} with a guide of {detours[0]['guide_um']:.0f} um against a pin "
                  f"spread of {detours[0]['spread_um']:.0f} um" if detours else "")
         _say(f"round {number}: {len(detours)} detours among {len(route.lengths)} rerouted nets{worst}")
@@ -750,10 +969,47 @@ class RepairRun(Run):
                     "estimate_gap": self.gap}
         (folder / "position.json").write_text(json.dumps(position, indent=2) + "\n")
         record = RoundRecord(round=number, steps={key: round(value, 1) for key, value in steps.items()},
-                             edits=edits, router_markers=route.markers, detours=detours)
+                             edits=edits, router_markers=route.markers, detours=detours,
+                             retries=list(getattr(route, "retry_records", [])),
+                             undos=list(getattr(route, "undo_records", [])),
+                             rerouted_nets=getattr(route, "rerouted_nets", 0))
         _say(f"round {number}: after extraction {self.summary_line(state)}; cell area {area:.1f} um2")
         return RoundResult(number, route.db, route.verilog, route.def_file, spefs, state, route.markers, record,
                            area, list(self.round_fixes), setup), pool
+
+    def drop_undone(self, undone: list[Fix], records: list[dict]) -> None:
+        """Takes the fixes that the routing step undid out of the round's counts, and gives the misses that they
+        were kept for the reason crowded_channel."""
+        gone = {id(fix) for fix in undone}
+        self.round_fixes = [fix for fix in self.round_fixes if id(fix) not in gone]
+        self.round_trees = [tree for tree in self.round_trees if all(tree is not fix.tree for fix in undone)]
+        self.trees_by_round[self.context.round] = self.round_trees
+        for fix in undone:
+            counts = self.round_cells.get(fix.kind)
+            if counts is not None:
+                counts["added"] -= fix.added
+                counts["resized"] -= fix.resized
+                counts["removed"] -= fix.removed
+            self.round_used[fix.kind] = self.round_used.get(fix.kind, 0.0) - fix.area
+            for estimate in fix.estimates:
+                self.kept_estimates.pop(estimate.net, None)
+        for record in records:
+            first = record["forcing"][0] if record["forcing"] else None
+            where = (f", first forcing cell {first['box']} {first['direction']} at {first['ratio']:.2f}" if first
+                     else "")
+            lengths = (f" with a guide of {record['guide_um']:.0f} um against a pin spread of "
+                       f"{record['spread_um']:.0f} um" if record["guide_um"] is not None else " with router markers")
+            detail = (f"round {self.context.round}'s routing step undid edits {record['edits']} because net "
+                      f"{record['net']} stayed a detour{lengths}{where}" if record["cause"] == "detour" else
+                      f"round {self.context.round}'s routing step undid edits {record['edits']} because net "
+                      f"{record['net']} held router markers")
+            for fix in undone:
+                if f"{fix.kind} {fix.target}" not in record["targets"]:
+                    continue
+                for net in [fix.target] + [sta_name(net) for net in fix.nets]:
+                    self.remember(("net", net), "crowded_channel", detail)
+                for endpoint in fix.endpoints:
+                    self.remember(("endpoint", endpoint), "crowded_channel", detail)
 
     def area_used_total(self) -> dict:
         total = {}
@@ -861,6 +1117,7 @@ class RepairRun(Run):
             for fix in fixes + companions:
                 self.changes.add_all(fix.lines)
                 self.keep(fix)
+            self.round_transactions = getattr(self, "round_transactions", []) + [fixes + companions]
             self.state = after
             return True, ""
         for key in reversed(keys):
@@ -1571,7 +1828,7 @@ def replay(config, changes_path, out, findings, openroad="openroad") -> int:
         markers = route.markers
         records.append(RoundRecord(round=number, steps={key: round(value, 1) for key, value in times.items()},
                                    edits=len(lines), router_markers=route.markers,
-                                   detours=round_detours(config, route)))
+                                   detours=round_detours(config, route), rerouted_nets=route.rerouted_nets))
     if records:
         records[-1].returned = True
     pool = job.pool(db, spefs, len(records) + 1)

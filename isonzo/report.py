@@ -62,8 +62,12 @@ class RoundRecord:
     steps: dict[str, float] = field(default_factory=dict)
     edits: int = 0
     router_markers: int = 0
-    # detours of the round's global route: net, guide_um, spread_um
+    # detours of the routing step's final global route: net, guide_um, spread_um, forcing
     detours: list[dict] = field(default_factory=list)
+    # the routing step's retries and undone nets, and the nets that its final session destroyed
+    retries: list[dict] = field(default_factory=list)
+    undos: list[dict] = field(default_factory=list)
+    rerouted_nets: int = 0
     returned: bool = False
     # why the returned round was chosen over the others
     reason: str = ""
@@ -292,6 +296,22 @@ def render(report: Report) -> str:
         rows = [[detour["net"], str(number), f"{detour['guide_um']:.1f}", f"{detour['spread_um']:.1f}"]
                 for number, detour in detours]
         lines += _table(["net", "round", "guide (um)", "pin spread (um)"], rows)
+
+    retries = [(record.round, retry) for record in report.rounds for retry in record.retries]
+    if retries:
+        lines += ["", "Retried detours", ""]
+        rows = [[retry["net"], str(number), f"{retry['guide_um']:.1f}",
+                 "-" if retry.get("after_um") is None else f"{retry['after_um']:.1f}", f"{retry['spread_um']:.1f}",
+                 str(len(retry["nets"]))] for number, retry in retries]
+        lines += _table(["net", "round", "guide (um)", "guide after retry (um)", "pin spread (um)", "nets along"],
+                        rows)
+
+    undos = [(record.round, undo) for record in report.rounds for undo in record.undos]
+    if undos:
+        lines += ["", "Undone in the routing step", ""]
+        rows = [[undo["net"], str(number), undo["cause"], " ".join(map(str, undo["edits"])),
+                 "; ".join(undo["targets"])] for number, undo in undos]
+        lines += _table(["net", "round", "cause", "edits", "fixes for"], rows)
 
     # a local fix of a buffer tree that plans no tree (a resize) has no rebuilt net
     rebuilt = [tree for tree in report.trees if tree.kept != "local" or tree.buffers]

@@ -1,5 +1,6 @@
 """The ECO routing session of one round, for a run and for its replay alike."""
 
+import copy
 import json
 import os
 import subprocess
@@ -7,14 +8,13 @@ import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from isonzo.changes import tcl_list, tcl_word
+from isonzo import congestion, detour
+from isonzo.changes import microns, tcl_list, tcl_split, tcl_word
 
 TCL = Path(__file__).resolve().parent / "tcl"
 REPLY = "@@isonzo "
 
-# The global router marks only the nets that change after -start_incremental, so
-# the round's edits are sourced inside the incremental window.
-_SESSION = r"""
+_HEAD = r"""
 source {server}
 source {eco}
 set ::isonzo::fill_masters {fill}
@@ -31,33 +31,76 @@ read_db {start}
 isonzo::mark_dont_touch {dont_touch_nets} {dont_touch_cells} {derived_nets} {derived_cells}
 set block [ord::get_db_block]
 lap load
+"""
 
+# The net list: what the round's lines touch, edit by edit, with no routing grid built. Edits are sourced
+# as in the routing sessions, so the lists are theirs.
+_NETS = r"""
+set ::isonzo::record_edits 1
+source {changes}
+set fixed {{}}
+foreach net [$block getNets] {{
+    if {{[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"}} {{ lappend fixed [$net getName] }}
+}}
+set masters {{}}
+foreach master_name {masters} {{
+    set master [[ord::get_db] findMaster $master_name]
+    if {{$master eq "NULL"}} continue
+    dict set masters $master_name [isonzo::jlist [list [isonzo::jnum [expr {{[$master getWidth] / double([$block getDbUnitsPerMicron])}}]] \
+        [isonzo::jnum [expr {{[$master getHeight] / double([$block getDbUnitsPerMicron])}}]]]]
+}}
+set origins {{}}
+foreach name {instances} {{
+    set inst [isonzo::lookup_inst $name]
+    if {{$inst eq "NULL"}} continue
+    lassign [$inst getOrigin] x y
+    dict set origins $name [isonzo::jlist [list [isonzo::jnum [expr {{$x / double([$block getDbUnitsPerMicron])}}]] \
+        [isonzo::jnum [expr {{$y / double([$block getDbUnitsPerMicron])}}]]]]
+}}
+set per_edit {{}}
+dict for {{edit nets}} $::isonzo::edit_nets {{ dict set per_edit $edit [isonzo::jstrings [lsort -unique $nets]] }}
+isonzo::reply 1 [isonzo::jobject touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
+    retry_nets [isonzo::jstrings $::isonzo::retry_nets] edit_nets [isonzo::jobject {{*}}$per_edit] \
+    fixed_nets [isonzo::jstrings $fixed] masters [isonzo::jobject {{*}}$masters] origins [isonzo::jobject {{*}}$origins]]
+"""
+
+# The global router runs in its ordinary mode after the edits, and lays every net without wires: exactly those
+# that the session destroys, the nets that the round's lines touched and those that a retry routes along. An
+# incremental global route would lay only nets whose pins moved to other cells, and a net whose pins stayed
+# would go to the detailed router with its old guides.
+_GLOBAL = r"""
 # global route settings of the flow
 set_routing_layers -signal {min_layer}-{max_layer}
 foreach {{layer adjustment}} {adjustments} {{ set_global_routing_layer_adjustment $layer $adjustment }}
-# the start's own wires, which the global router does not see
+# the round's capacity model: the start's wires less the nets that the round destroys
 source {usage}
 set closed_macros [isonzo::close_macros {closed_layers} {pin_margin}]
 set macro_blockages [isonzo::block_macros {closed_layers} {pin_margin}]
 puts "isonzo: $closed_macros macros closed on {closed_layers}"
-global_route -start_incremental
-lap start_incremental
+lap settings
 
 source {changes}
 lap edits
 
 set destroyed 0
-foreach name $::isonzo::touched_nets {{
+set measured $::isonzo::touched_nets
+foreach name $::isonzo::retry_nets {{
+    if {{$name ni $measured}} {{
+        isonzo::check_net [isonzo::find_net $name]
+        lappend measured $name
+    }}
+}}
+foreach name $measured {{
     set net [$block findNet $name]
     if {{$net eq "NULL"}} continue
     set wire [$net getWire]
     if {{$wire ne "NULL"}} {{ odb::dbWire_destroy $wire; incr destroyed }}
 }}
 # Overflow is left to the detailed router, which sees the real tracks.
-global_route -end_incremental -allow_congestion
-lap end_incremental
+global_route -allow_congestion
+lap global_route
 
-# guide length and pin spread of the rerouted nets
+# guide length, pin spread and pin box of the rerouted nets
 set dbu [$block getDbUnitsPerMicron]
 set grid [$block getGCellGrid]
 if {{$grid eq "NULL" || [llength [$grid getGridX]] < 2}} {{
@@ -65,7 +108,8 @@ if {{$grid eq "NULL" || [llength [$grid getGridX]] < 2}} {{
 }}
 set gcell [expr {{[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}}]
 set lengths {{}}
-foreach name $::isonzo::touched_nets {{
+set boxes {{}}
+foreach name $measured {{
     set net [$block findNet $name]
     if {{$net eq "NULL"}} continue
     set guides [$net getGuides]
@@ -84,13 +128,24 @@ foreach name $::isonzo::touched_nets {{
         set box [$guide getBox]
         incr guide_length [expr {{max(0, max([$box dx], [$box dy]) - $gcell)}}]
     }}
-    set spread [expr {{[tcl::mathfunc::max {{*}}$centres_x] - [tcl::mathfunc::min {{*}}$centres_x]
-                      + [tcl::mathfunc::max {{*}}$centres_y] - [tcl::mathfunc::min {{*}}$centres_y]}}]
+    set x0 [tcl::mathfunc::min {{*}}$centres_x]
+    set x1 [tcl::mathfunc::max {{*}}$centres_x]
+    set y0 [tcl::mathfunc::min {{*}}$centres_y]
+    set y1 [tcl::mathfunc::max {{*}}$centres_y]
     dict set lengths $name [isonzo::jlist [list [isonzo::jnum [expr {{double($guide_length) / $dbu}}]] \
-        [isonzo::jnum [expr {{$spread / $dbu}}]]]]
+        [isonzo::jnum [expr {{($x1 - $x0 + $y1 - $y0) / $dbu}}]]]]
+    dict set boxes $name [isonzo::jlist [lmap value [list $x0 $y0 $x1 $y1] {{ isonzo::jnum [expr {{$value / $dbu}}] }}]]
 }}
 lap detour_check
+"""
 
+_PROBE = r"""
+isonzo::reply 1 [isonzo::jobject touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
+    lengths [isonzo::jobject {{*}}$lengths] boxes [isonzo::jobject {{*}}$boxes] \
+    times [isonzo::jobject {{*}}[concat {{*}}[lmap {{name seconds}} $times {{ list $name [isonzo::jnum $seconds] }}]]]]
+"""
+
+_FINAL = r"""
 # A pin without an access point (DRT-1231) can stop the router on a net that
 # nobody edited. Those nets lose their wires too and the router runs again.
 set retries 0
@@ -126,6 +181,12 @@ if {{$antenna_nets > 0}} {{
     # allow congestion as the incremental route did, or its guides are marked congested and the detailed
     # router refuses them (DRT-0352).
     remove_fillers
+    # Sites that undone edits freed stay reserved for the round, so no diode goes there.
+    set reserved {{}}
+    foreach box {reserved} {{
+        lassign [lmap value $box {{ expr {{round($value * $dbu)}} }}] x0 y0 x1 y1
+        lappend reserved [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }}
     # A diode may find no site on the first try (two nets left on the full pktbuf, both at SRAM data pins), so
     # the repair runs again, with a margin below the limit, while the check still fails.
     set antenna_passes 0
@@ -136,6 +197,7 @@ if {{$antenna_nets > 0}} {{
         set markers [drt::detailed_route_num_drvs]
         set antenna_after [check_antennas]
     }}
+    foreach blockage $reserved {{ odb::dbBlockage_destroy $blockage }}
 }}
 lap antennas
 
@@ -163,7 +225,7 @@ lap write
 
 isonzo::reply 1 [isonzo::jobject markers $markers retries $retries retried_nets [isonzo::jstrings $retried_nets] \
     destroyed_wires $destroyed touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
-    lengths [isonzo::jobject {{*}}$lengths] \
+    lengths [isonzo::jobject {{*}}$lengths] boxes [isonzo::jobject {{*}}$boxes] \
     closed_macros $closed_macros antenna_nets $antenna_nets antenna_after $antenna_after routed [isonzo::jbool $routed] placement_error [isonzo::jstr $placement_error] \
     times [isonzo::jobject {{*}}[concat {{*}}[lmap {{name seconds}} $times {{ list $name [isonzo::jnum $seconds] }}]]]]
 """
@@ -220,9 +282,9 @@ def find_detours(lengths: dict[str, tuple[float, float]], ratio: float, min_um: 
 
 @dataclass
 class RouteResult:
-    db: Path
-    verilog: Path
-    def_file: Path
+    db: Path | None
+    verilog: Path | None
+    def_file: Path | None
     markers: int
     retries: int
     retried_nets: list
@@ -237,6 +299,35 @@ class RouteResult:
     usage_regions: int = 0
     # database net name -> (guide length, pin spread) in um, of every rerouted net that the session measured
     lengths: dict[str, tuple[float, float]] = field(default_factory=dict)
+    # database net name -> bounding box of its pin centres (x0, y0, x1, y1) in um
+    boxes: dict[str, tuple[float, float, float, float]] = field(default_factory=dict)
+    drc: Path | None = None
+    # the routing step's decisions and figures, filled by the coordinator's finish_round
+    retry_records: list = field(default_factory=list)
+    undo_records: list = field(default_factory=list)
+    detours: list = field(default_factory=list)
+    rerouted_nets: int = 0
+    undone: list = field(default_factory=list)
+    lines: list = field(default_factory=list)
+    # start length in um of every measured net that had wires in the round's database
+    start: dict = field(default_factory=dict)
+
+
+@dataclass
+class NetList:
+    touched: list
+    retry_nets: list
+    # edit number -> nets that it touched
+    edit_nets: dict
+    # dont_touch and clock nets, which no retry routes along
+    fixed: set
+    masters: dict
+    origins: dict
+    seconds: float = 0.0
+
+    @property
+    def destroyed(self) -> list:
+        return list(dict.fromkeys(self.touched + self.retry_nets))
 
 
 def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900, wires=None) -> int:
@@ -260,10 +351,94 @@ def wire_usage(db, out_tcl, settings, openroad="openroad", timeout=900, wires=No
     return json.loads(replies[-1])["regions"]
 
 
-def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200, usage=None):
+def model_usage(wires_json, destroyed, eased, settings, out_tcl) -> int:
+    """Writes the region adjustments of the capacity model: the measured use less the destroyed nets, rounded
+    down inside the eased boxes. Returns the number of regions."""
+    data = json.loads(Path(wires_json).read_text())
+    cell, columns, rows, die = data["cell_um"], data["columns"], data["rows"], tuple(data["die"])
+    names = [layer["name"] for layer in data["layers"]]
+    wires = {net: [(*line[:4], names[line[4]]) for line in lines] for net, lines in data["nets"].items()}
+    use = detour.capacity_use(data["usage"], wires, destroyed, cell, columns, rows)
+    usage = {name: (cell, columns, rows, use[name].tolist()) for name in names}
+    pitches = {layer["name"]: layer["pitch"] for layer in data["layers"]}
+    regions = congestion.adjustments(usage, pitches, settings.layer_adjustments, die, eased)
+    Path(out_tcl).write_text("\n".join(congestion.tcl_lines(regions)) + "\n")
+    return len(regions)
+
+
+def _settings_words(settings, start_db):
+    return dict(server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),
+                start=tcl_word(Path(start_db).resolve()),
+                dont_touch_nets=tcl_list(settings.dont_touch_nets),
+                dont_touch_cells=tcl_list(settings.dont_touch_cells),
+                derived_nets=tcl_list(settings.derived_nets), derived_cells=tcl_list(settings.derived_cells))
+
+
+def _run_session(script, log, settings, timeout, out_dir, what):
+    """Runs one OpenROAD session script and returns its last reply."""
+    # The log is written as the session runs, so that a stopped session still shows how far it came. Every
+    # writer appends, because the session's replies reach the same file by a channel of their own.
+    log.write_text("")
+    with open(log, "a") as stream:
+        try:
+            done = subprocess.run([settings_openroad(settings), "-no_init", "-no_splash", "-threads",
+                                   str(settings.threads), "-exit", str(script)], stdout=stream,
+                                  stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=timeout, cwd=out_dir)
+        except subprocess.TimeoutExpired:
+            raise RouteError(f"{what} ran past {timeout} s; see {log}") from None
+    text = log.read_text(errors="replace")
+    replies = [line[len(REPLY):] for line in text.splitlines() if line.startswith(REPLY)]
+    if done.returncode != 0 or not replies:
+        tail = "".join(text.splitlines(True)[-30:])
+        raise RouteError(f"{what} failed (exit {done.returncode}); see {log}\n{tail}")
+    return json.loads(replies[-1])["result"]
+
+
+def settings_openroad(settings):
+    return getattr(settings, "openroad", None) or "openroad"
+
+
+def net_list(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=3600) -> NetList:
+    """The nets that the round's lines touch, edit by edit, the retries' nets, the nets that may not be routed
+    along, and the sizes and origins that reserved sites need."""
+    out_dir = Path(out_dir).resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    changes = out_dir / f"{name}.changes.tcl"
+    changes.write_text("\n".join(lines) + "\n")
+    masters, instances = set(), set()
+    for edit in detour.round_edits(lines):
+        words = tcl_split(edit.line)
+        if edit.command == "insert_cell":
+            masters.add(words[2])
+        elif edit.command == "resize":
+            masters.add(words[2])
+            instances.add(words[1])
+    script = out_dir / f"{name}.tcl"
+    script.write_text(_HEAD.format(**_settings_words(settings, start_db)) + _NETS.format(
+        changes=tcl_word(changes), masters=tcl_list(sorted(masters)), instances=tcl_list(sorted(instances))))
+    began = time.monotonic()
+    settings = _with_openroad(settings, openroad)
+    reply = _run_session(script, out_dir / f"{name}.log", settings, timeout, out_dir, "the net list session")
+    return NetList(touched=reply["touched_nets"], retry_nets=reply["retry_nets"],
+                   edit_nets={int(edit): nets for edit, nets in reply["edit_nets"].items()},
+                   fixed=set(reply["fixed_nets"]), masters={key: tuple(value) for key, value in reply["masters"].items()},
+                   origins={key: tuple(value) for key, value in reply["origins"].items()},
+                   seconds=time.monotonic() - began)
+
+
+def _with_openroad(settings, openroad):
+    settings = copy.copy(settings)
+    settings.openroad = openroad
+    return settings
+
+
+def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200, usage=None,
+                probe=False, reserved=()):
     """Load start_db, source the round's change-list lines inside an incremental
     global route, reroute and refill, and write NAME.odb, NAME.v and NAME.def.
-    usage names region adjustments that wire_usage already wrote for start_db."""
+    usage names the region adjustments of the round's capacity model; without it the start's own use is
+    measured. A probe stops after the global route and its detour check. reserved holds the site boxes that no
+    antenna diode may take."""
     out_dir = Path(out_dir).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     changes = out_dir / f"{name}.changes.tcl"
@@ -276,43 +451,62 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
         usage = Path(usage)
         usage_regions = sum(1 for line in usage.read_text().splitlines() if line.strip())
     script = out_dir / f"{name}.route.tcl"
-    script.write_text(_SESSION.format(
-        server=tcl_word(TCL / "server.tcl"), eco=tcl_word(TCL / "eco.tcl"), fill=tcl_list(settings.fill),
-        start=tcl_word(Path(start_db).resolve()),
-        dont_touch_nets=tcl_list(settings.dont_touch_nets), dont_touch_cells=tcl_list(settings.dont_touch_cells),
-        derived_nets=tcl_list(settings.derived_nets), derived_cells=tcl_list(settings.derived_cells),
+    words = _settings_words(settings, start_db)
+    text = _HEAD.format(**words) + _GLOBAL.format(
         closed_layers=tcl_list(settings.macro_closed_layers), pin_margin=settings.macro_pin_margin_um,
-        usage=tcl_word(usage.resolve()),
-        passes=f"-droute_end_iter {settings.max_passes}" if settings.max_passes > 0 else "",
-        min_layer=settings.min_layer, max_layer=settings.max_layer, adjustments="{" + adjustments + "}",
-        changes=tcl_word(changes.resolve()), drc=tcl_word((out_dir / f"{name}.drc.rpt").resolve()),
-        max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
-        antenna_passes=settings.antenna_passes, antenna_margin=settings.antenna_margin,
-        out_db=tcl_word((out_dir / f"{name}.odb").resolve()), out_def=tcl_word((out_dir / f"{name}.def").resolve()),
-        out_verilog=tcl_word((out_dir / f"{name}.v").resolve())))
+        usage=tcl_word(usage.resolve()), min_layer=settings.min_layer, max_layer=settings.max_layer,
+        adjustments="{" + adjustments + "}", changes=tcl_word(changes.resolve()))
+    drc = (out_dir / f"{name}.drc.rpt").resolve()
+    if probe:
+        text += _PROBE.format()
+    else:
+        text += _FINAL.format(
+            fill=tcl_list(settings.fill), drc=tcl_word(drc),
+            passes=f"-droute_end_iter {settings.max_passes}" if settings.max_passes > 0 else "",
+            max_retries=settings.max_retries, antenna_cell=tcl_word(settings.antenna_cell),
+            antenna_passes=settings.antenna_passes, antenna_margin=settings.antenna_margin,
+            reserved="{" + " ".join("{" + " ".join(microns(value) for value in box) + "}" for box in reserved) + "}",
+            out_db=tcl_word((out_dir / f"{name}.odb").resolve()), out_def=tcl_word((out_dir / f"{name}.def").resolve()),
+            out_verilog=tcl_word((out_dir / f"{name}.v").resolve()))
+    script.write_text(text)
 
     log = out_dir / f"{name}.route.log"
     began = time.monotonic()
-    # The log is written as the session runs, so that a stopped session still shows how far it came. Every
-    # writer appends, because the session's replies reach the same file by a channel of their own.
-    log.write_text("")
-    with open(log, "a") as stream:
-        try:
-            done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads", str(settings.threads), "-exit",
-                                   str(script)], stdout=stream, stderr=subprocess.STDOUT,
-                                  stdin=subprocess.DEVNULL, timeout=timeout, cwd=out_dir)
-        except subprocess.TimeoutExpired:
-            raise RouteError(f"the routing session ran past {timeout} s; see {log}") from None
-    text = log.read_text(errors="replace")
-    replies = [line[len(REPLY):] for line in text.splitlines() if line.startswith(REPLY)]
-    if done.returncode != 0 or not replies:
-        tail = "".join(text.splitlines(True)[-30:])
-        raise RouteError(f"the routing session failed (exit {done.returncode}); see {log}\n{tail}")
-    reply = json.loads(replies[-1])["result"]
-    lengths = {net: (float(guide), float(spread)) for net, (guide, spread) in reply["lengths"].items()}
+    what = "the global route probe" if probe else "the routing session"
+    reply = _run_session(script, log, _with_openroad(settings, openroad), timeout, out_dir, what)
+    lengths = {net: (float(guide), float(spread)) for net, (guide, spread) in reply.get("lengths", {}).items()}
+    boxes = {net: tuple(float(value) for value in box) for net, box in reply.get("boxes", {}).items()}
+    if probe:
+        return RouteResult(db=None, verilog=None, def_file=None, markers=0, retries=0, retried_nets=[],
+                           touched_nets=reply["touched_nets"], antenna_nets=0, antenna_after=0, routed=False,
+                           placement_error="", times=reply["times"], seconds=time.monotonic() - began, log=log,
+                           usage_regions=usage_regions, lengths=lengths, boxes=boxes)
     return RouteResult(db=out_dir / f"{name}.odb", verilog=out_dir / f"{name}.v", def_file=out_dir / f"{name}.def",
                        markers=reply["markers"], retries=reply["retries"], retried_nets=reply["retried_nets"],
                        touched_nets=reply["touched_nets"], antenna_nets=reply["antenna_nets"],
                        antenna_after=reply["antenna_after"], routed=reply["routed"], placement_error=reply["placement_error"],
                        times=reply["times"], seconds=time.monotonic() - began, log=log, usage_regions=usage_regions,
-                       lengths=lengths)
+                       lengths=lengths, boxes=boxes, drc=drc)
+
+
+def marker_nets(report) -> list[str]:
+    """The nets that the detailed router's report names among its markers' sources."""
+    found = []
+    path = Path(report)
+    if not path.exists():
+        return found
+    for line in path.read_text(errors="replace").splitlines():
+        line = line.strip()
+        if not line.startswith("srcs:"):
+            continue
+        for word in line[len("srcs:"):].split():
+            # sources are net:NAME, inst:NAME, obs: and the like, or bare net names in older reports
+            if word.startswith("net:"):
+                name = word[len("net:"):]
+            elif ":" in word:
+                continue
+            else:
+                name = word
+            if name and name not in found:
+                found.append(name)
+    return found

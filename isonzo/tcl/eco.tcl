@@ -12,6 +12,13 @@ namespace eval isonzo {
     variable fill_masters {}
     # a command that view servers set to keep the timer's parasitics in step
     variable hook ""
+    # the round's edits by number, for the routing step: the numbers undone, the nets that each edit touched
+    # (kept only where record_edits is set), and the untouched nets that retries route along
+    variable edit_count 0
+    variable undone {}
+    variable record_edits 0
+    variable edit_nets {}
+    variable retry_nets {}
 }
 
 # Lookups
@@ -136,10 +143,22 @@ proc isonzo::notify {event {nets {}}} {
 
 proc isonzo::touch {args} {
     variable touched_nets
+    variable record_edits
+    variable edit_nets
+    variable edit_count
     foreach name $args {
         if {$name ne "" && $name ni $touched_nets} { lappend touched_nets $name }
+        if {$record_edits && $name ne ""} { dict lappend edit_nets $edit_count $name }
     }
     notify after $args
+}
+
+# Counts an edit of the round and tells whether an undo line names it.
+proc isonzo::skip_edit {} {
+    variable edit_count
+    variable undone
+    incr edit_count
+    return [expr {$edit_count in $undone}]
 }
 
 proc isonzo::connect {pin net} {
@@ -159,7 +178,31 @@ proc isonzo::start {sha256} {
 # so the brackets only keep count.
 proc isonzo::round_begin {number} {
     variable round
+    variable edit_count
+    variable undone
+    variable edit_nets
+    variable retry_nets
     set round $number
+    set edit_count 0
+    set undone {}
+    set edit_nets {}
+    set retry_nets {}
+}
+
+# The routing step's decisions. A retry's box is read by the session before its grid is built; here its nets are
+# kept, and the session destroys their wires with the round's.
+proc isonzo::retry {net x0 y0 x1 y1 nets} {
+    variable retry_nets
+    foreach name $nets {
+        if {$name ni $retry_nets} { lappend retry_nets $name }
+    }
+}
+
+proc isonzo::undo {edit} {
+    variable undone
+    variable edit_count
+    if {$edit_count > 0} { error "isonzo::undo $edit comes after the round's first edit" }
+    lappend undone $edit
 }
 
 proc isonzo::round_end {number} {
@@ -185,6 +228,9 @@ proc isonzo::fill_rows {} {
 }
 
 proc isonzo::remove_fill {x0 y0 x1 y1} {
+    variable edit_count
+    variable undone
+    if {($edit_count + 1) in $undone} { return {} }
     set block [block]
     lassign [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] left bottom right top
     set removed {}
@@ -207,6 +253,7 @@ proc isonzo::remove_fill {x0 y0 x1 y1} {
 # other loads move onto OUT_NET. This is how OpenROAD buffers a port, and the
 # written Verilog needs no assign statement.
 proc isonzo::insert_cell {name master_name in_net out_net x y orient loads} {
+    if {[skip_edit]} { return {} }
     set block [block]
     set master [find_master $master_name]
     set input_net [find_net $in_net]
@@ -261,6 +308,7 @@ proc isonzo::insert_cell {name master_name in_net out_net x y orient loads} {
 }
 
 proc isonzo::remove_cell {name} {
+    if {[skip_edit]} { return {} }
     set block [block]
     set inst [find_inst $name]
     check_inst $inst
@@ -308,6 +356,7 @@ proc isonzo::remove_cell {name} {
 # With X Y ORIENT the cell goes to that lower-left corner and orientation, for a
 # larger cell that has no free sites beside it.
 proc isonzo::resize {name master_name args} {
+    if {[skip_edit]} { return {} }
     if {[llength $args] ni {0 3}} { error "isonzo::resize NAME MASTER ?X Y ORIENT?" }
     set inst [find_inst $name]
     check_inst $inst
@@ -334,6 +383,7 @@ proc isonzo::resize {name master_name args} {
 }
 
 proc isonzo::move_loads {net_name loads} {
+    if {[skip_edit]} { return {} }
     set net [find_net $net_name]
     check_net $net
     set pins {}
@@ -360,6 +410,7 @@ proc isonzo::move_loads {net_name loads} {
 }
 
 proc isonzo::swap_pins {name pin_a pin_b} {
+    if {[skip_edit]} { return {} }
     set inst [find_inst $name]
     check_inst $inst
     set first [$inst findITerm $pin_a]

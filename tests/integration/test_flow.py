@@ -173,3 +173,30 @@ def test_hold_conflicts_are_read_from_the_run(eco):
     print(done.stdout[-4000:], done.stderr[-2000:])
     assert done.returncode == 0
     assert "(structured log)" in done.stdout and "plain log" not in done.stdout
+
+
+def test_no_planned_net_is_routed_as_a_detour(block, eco):
+    """Every net that a kept fix planned is laid by the round's final global route within the detour threshold
+    of its planned length."""
+    from isonzo.config import load_config
+
+    route = load_config(block["config"]).route
+    report = load_report(eco / "report.json")
+    rounds = [record.round for record in report.rounds if record.round > 0]
+    assert rounds, "the run routed no round"
+    over = []
+    planned_nets = 0
+    for number in rounds:
+        path = eco / f"round{number}" / "lengths.json"
+        assert path.is_file(), f"round {number} wrote no {path.name}"
+        for net, (guide, spread, start, planned) in json.loads(path.read_text()).items():
+            if planned is None:
+                continue
+            planned_nets += 1
+            if guide > route.detour_ratio * planned and guide - planned >= route.detour_min_um:
+                over.append((number, net, guide, planned))
+    for number, net, guide, planned in over:
+        print(f"round {number}: {net} guide {guide:.0f} um against {planned:.0f} um planned")
+    print(f"{planned_nets} planned nets measured in rounds {rounds}")
+    assert planned_nets > 0
+    assert not over

@@ -420,7 +420,7 @@ def test_without_a_kept_move_div_plans_both(tmp_path, monkeypatch):
 
 # Over rounds
 
-def rerouted(config, start_db, lines, folder, number, openroad, usage=None):
+def rerouted(config, start_db, lines, folder, number, openroad, decide=None):
     route = SimpleNamespace(db=Path(folder) / f"round{number}.odb", verilog=None, def_file=None, markers=0,
                             lengths={})
     return route, {"slow": "slow.spef", "fast": "fast.spef"}, {"route": 0.0, "extract": 0.0}

@@ -53,9 +53,9 @@ def script(tmp_path, monkeypatch):
     return write_session(tmp_path, monkeypatch, RouteSettings(max_passes=10))
 
 
-def test_incremental_route_allows_congestion(script):
+def test_global_route_allows_congestion(script):
     lines = commands(script)
-    assert any(re.fullmatch(r"global_route -end_incremental\b.*-allow_congestion\b.*", line) for line in lines)
+    assert any(re.fullmatch(r"global_route\b.*-allow_congestion\b.*", line) for line in lines)
 
 
 def test_antenna_repair_allows_congestion(script):
