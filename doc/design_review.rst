@@ -363,9 +363,11 @@ moderate. Tests named without a folder are in ``tests/integration/``.
        130 um) got a 2,009 um guide against 238 um without the adjustments, and CI's one round ended with six slew
        misses at 1.2 ns that its estimates had met.
      - moderate
-     - Not fixed in the round. CI runs two rounds, as every full run does, and the second round repaired every
-       such miss. Each round now measures its touched nets after the global route and logs and reports the
-       detours (specification, Detour check), and a miss left on a detoured net names its detour; the route
-       itself is left as the router gave it.
-     - CI's two-round run on the reduced start (slew 35 to 0 on CI's constraints); ``tests/unit/test_detours.py``;
-       README known issues
+     - The adjustments now come from the round's capacity model, the measured use less every net that the
+       round's change list destroys, which the wire map shares. A detour longer than its start route is routed
+       again with its box freed of the measured use, and a load move or single buffer whose net still detours or
+       holds a marker is undone in the session with its cascade; retries and undos are change-list lines that
+       replay repeats (specification, Routing step). A rebuild is never undone.
+     - ``runs/pktbuf-reduced-detours.md`` (round 1: 23 detours to 13 inherent ones, ``_0843_`` 2,009 to 245 um,
+       slew 35 to 13 at the extraction); ``tests/unit/test_detour_impl.py``;
+       ``test_no_planned_net_is_routed_as_a_detour`` and ``test_detour_session.py``; README known issues
