@@ -1,6 +1,8 @@
 """The routing step's decisions: capacity model, forcing cells, retries, undo cascade, reserved sites, change-list
 lines and the reroute fit."""
 
+from pathlib import Path
+
 import numpy as np
 import pytest
 
@@ -185,3 +187,92 @@ def test_fit_of_run_l_and_its_cap():
     assert reroute_cap(700.0, 0.2, 600.0) == 0
     with pytest.raises(ValueError):
         reroute_fit([(10, 1.0)])
+
+
+# the routing step's decisions in a run, with the sessions replaced
+
+def routing_step(tmp_path, monkeypatch, guides, markers=0):
+    """A round of two edits (a buffer on n1 and a resize on n9) through RoutingStep and RoutingDecisions. guides
+    gives the guide length of the buffer's new net in the first probe, the second probe and the final session."""
+    import json
+    from types import SimpleNamespace
+
+    from isonzo import coordinator
+    from isonzo.electrical import Fix
+    from isonzo.route import NetList, RouteResult, RouteSettings
+
+    buffer = "isonzo::insert_cell isonzo_1_1 sg13g2_buf_1 n1 isonzo_net_1_1 10 10 R0 {u1/A}"
+    resize = "isonzo::resize u9 sg13g2_buf_2"
+    changes = ChangeList(tmp_path / "changes.tcl", "0" * 64)
+    changes.round_begin(1)
+    changes.add_all(["isonzo::remove_fill 10 10 12 14", buffer, resize])
+    changes.round_end(1)
+    log = []
+    run = SimpleNamespace(config=SimpleNamespace(route=SimpleNamespace(detour_ratio=3.0, detour_min_um=200.0)),
+                          context=SimpleNamespace(wires=None), changes=changes,
+                          round_transactions=[[Fix("electrical", "n1", lines=["isonzo::remove_fill 10 10 12 14",
+                                                                             buffer])],
+                                              [Fix("setup", "u9", lines=[resize])]],
+                          write_decision=lambda tag, record: log.append((tag, record)))
+    wires = tmp_path / "wires.json"
+    wires.write_text(json.dumps({"cell_um": CELL, "columns": 10, "rows": 10, "die": [72.0, 72.0],
+                                 "layers": [{"name": "Metal2", "direction": "V", "pitch": 0.48}],
+                                 "usage": {"Metal2": [[0.0] * 10] * 10}, "nets": {"n1": [[1, 1, 1, 20, 0]]}}))
+    edits = {1: ["n1", "isonzo_net_1_1"], 2: ["n9"]}
+    sessions = []
+
+    def net_list(start, lines, folder, settings, name, openroad):
+        undone = {parse_undo(line) for line in lines if line.startswith("isonzo::undo ")}
+        running = {index: nets for index, nets in edits.items() if index not in undone}
+        touched = list(dict.fromkeys(net for nets in running.values() for net in nets))
+        return NetList(touched, [], running, set(), {"sg13g2_buf_1": (2.0, 3.78)}, {})
+
+    def route_round(start, lines, folder, settings, name, openroad, usage=None, probe=False, reserved=()):
+        sessions.append((name, list(reserved)))
+        undone = any(line.startswith("isonzo::undo ") for line in lines)
+        guide = guides[min(len(sessions), len(guides)) - 1]
+        lengths = {"n9": (20.0, 18.0)} if undone else {"isonzo_net_1_1": (guide, 100.0), "n9": (20.0, 18.0)}
+        drc = Path(folder) / "drc.rpt"
+        drc.write_text("violation type: Short\n\tsrcs: net:isonzo_net_1_1 net:n9\n" if markers and not undone else "")
+        return RouteResult(None, None, None, 0 if probe or undone else markers, 0, [], [], 0, 0, True, "", {}, 0.0,
+                           Path(folder) / "log", lengths=lengths,
+                           boxes={net: (0.0, 0.0, 50.0, 50.0) for net in lengths}, drc=drc)
+
+    monkeypatch.setattr(coordinator, "net_list", net_list)
+    monkeypatch.setattr(coordinator, "route_round", route_round)
+    monkeypatch.setattr(coordinator, "model_usage", lambda *arguments: 0)
+    step = coordinator.RoutingStep(run.config, "start.odb", tmp_path, 1, "openroad", RouteSettings(), wires)
+    lines = ["isonzo::round_begin 1", "isonzo::remove_fill 10 10 12 14", buffer, resize, "isonzo::round_end 1"]
+    decide = coordinator.RoutingDecisions(run, 1)
+    result = step.run(lines, decide)
+    changes.close()
+    return result, read_changes(tmp_path / "changes.tcl").rounds[1], log, sessions
+
+
+
+def test_a_detour_that_the_retry_fixes_is_not_undone(tmp_path, monkeypatch):
+    result, lines, log, sessions = routing_step(tmp_path, monkeypatch, [900.0, 120.0, 120.0])
+    assert [name for name, _ in sessions] == ["round1.pass1", "round1.pass2", "round1"]
+    assert lines[0].startswith("isonzo::retry isonzo_net_1_1 0 0 57.2 57.2 ")
+    assert not any(line.startswith("isonzo::undo") for line in lines)
+    assert result.retry_records[0]["after_um"] == 120.0 and result.undone == []
+    assert [tag for tag, _ in log] == ["retry"]
+
+
+def test_a_detour_that_stays_undoes_its_buffer_and_reserves_its_sites(tmp_path, monkeypatch):
+    result, lines, log, sessions = routing_step(tmp_path, monkeypatch, [900.0, 900.0])
+    assert lines[1] == "isonzo::undo 1" and lines[2] == "isonzo::remove_fill 10 10 12 14"
+    assert result.undone == [1]
+    assert sessions[-1] == ("round1", [(10.0, 10.0, 12.0, 13.78)])
+    undo = [record for tag, record in log if tag == "undo"][0]
+    assert undo["cause"] == "detour" and undo["edits"] == [1] and undo["targets"] == ["electrical n1"]
+    assert result.lines == ["isonzo::round_begin 1"] + lines + ["isonzo::round_end 1"]
+
+
+def test_router_markers_undo_their_nets_and_route_once_more(tmp_path, monkeypatch):
+    result, lines, log, sessions = routing_step(tmp_path, monkeypatch, [100.0], markers=3)
+    assert [name for name, _ in sessions] == ["round1.pass1", "round1", "round1"]
+    # both marked nets may be undone, each with its own edit
+    assert [line for line in lines if line.startswith("isonzo::undo")] == ["isonzo::undo 1", "isonzo::undo 2"]
+    assert [record["cause"] for tag, record in log if tag == "undo"] == ["markers", "markers"]
+    assert result.markers == 0
