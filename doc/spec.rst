@@ -794,14 +794,17 @@ rounded down to 0.01, where:
   17.14. Vertically the loss is 1.5 of 18.0 tracks (0.083) and horizontally 1.71 of 22.95 (0.075), so
   :math:`L_{router}` = 1 - 0.083 = 0.917.
 * :math:`u_{start}` is the lowest, over the three frozen starts, of the highest ratio :math:`U / C` that the start's
-  own routes reach in any cell, since those routes closed with no marker. The reduced start reaches 1.09.
+  own routes reach in any cell, both directions' layers taken together, since those routes closed with no
+  marker. The first full pktbuf start reaches 1.09 horizontally and 1.07 vertically, and the reduced start of the
+  drop's RTL 0.75 in both.
 * :math:`r` is the lowest ratio :math:`M + P` over :math:`C` of a forcing cell of a detour that stayed, or of a
   cell under a router marker, over every round of the three starts' full runs with this model.
 
-:math:`u_{start}` of the three full starts and :math:`r` are not measured yet. The run record that measures them
-fills the formula. Until then :math:`L` is :math:`L_{router}` at most, and ``congestion_limit`` keeps its default
-of 0.90, below it. The reduced start's run configuration keeps 1.0, above :math:`L`, because its three repairs refused between
-0.90 and 0.92 routed with no marker; a detour that this causes is retried or undone as above.
+:math:`u_{start}` of the drop and of hdrparse, and :math:`r`, are not measured yet. The run record that measures
+them fills the formula. Until then :math:`L` is :math:`L_{router}` at most, and ``congestion_limit`` keeps its
+default of 0.90, below it. The blocks' run configurations keep 1.0, above :math:`L`, because at 0.90 a full run
+refused three repairs at 0.90 to 0.92 that the run before had routed with no marker. A detour that the higher
+limit causes is retried or undone as above.
 
 Channels between macros narrower than ``crowded_channel_um`` are obstacles to the obstacle grid, except that the
 grid enters a channel to reach a load that lies inside it. A new cell may still take a site in a channel where

@@ -167,7 +167,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
-| Inherent detours and the routing step's time | the routing step now gives the global router the round's capacity model (the measured use less every net that the round destroys), retries each detour longer than its start route with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (`runs/pktbuf-reduced-detours.md`). On CI's block `_0843_` fell from 2,009 to 245 um and no planned net is routed beyond the detour threshold, but round 2 is still needed for the output buffers of ports above the SRAM, whose routes go round it as the start's did. Round 1's routing step took 151 s against 78 s, mostly an antenna repair that the new routes needed. The undo ran only in a hand-edited replay, never on a run's own decision; no retry has routed an untouched net along; the placement blockages over reserved sites and the undo on router markers are unexercised; a cascade takes every edit on the pins of one macro together; the room limit's starts and rounds terms are not measured, and the reduced configuration keeps 1.0 above the derived 0.91 |
+| Inherent detours and the routing step's time | the routing step now gives the global router the round's capacity model (the measured use less every net that the round destroys), retries each detour longer than its start route with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (`runs/pktbuf-reduced-detours.md`). On CI's block `_0843_` fell from 2,009 to 245 um and no planned net is routed beyond the detour threshold, but round 2 is still needed for the output buffers of ports above the SRAM, whose routes go round it as the start's did. Round 1's routing step took 151 s against 78 s, mostly an antenna repair that the new routes needed. The undo ran only in a hand-edited replay, never on a run's own decision; no retry has routed an untouched net along; the placement blockages over reserved sites and the undo on router markers are unexercised; a cascade takes every edit on the pins of one macro together; the room limit's terms for the drop, hdrparse and the rounds are not measured, and every block's configuration keeps 1.0 above the derived bound of 0.91 |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). Rebuilds are kept in CI's round on the reduced start (a subtree of 66 leaves and a whole tree of 79) and planned for every tree of the full start without editing |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
