@@ -1,6 +1,5 @@
 """The ECO routing session of one round, for a run and for its replay alike."""
 
-import copy
 import json
 import os
 import subprocess
@@ -42,26 +41,27 @@ set fixed {{}}
 foreach net [$block getNets] {{
     if {{[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"}} {{ lappend fixed [$net getName] }}
 }}
+set dbu [expr {{double([$block getDbUnitsPerMicron])}}]
 set masters {{}}
 foreach master_name {masters} {{
     set master [[ord::get_db] findMaster $master_name]
     if {{$master eq "NULL"}} continue
-    dict set masters $master_name [isonzo::jlist [list [isonzo::jnum [expr {{[$master getWidth] / double([$block getDbUnitsPerMicron])}}]] \
-        [isonzo::jnum [expr {{[$master getHeight] / double([$block getDbUnitsPerMicron])}}]]]]
+    dict set masters $master_name [isonzo::jlist [list [isonzo::jnum [expr {{[$master getWidth] / $dbu}}]] \
+        [isonzo::jnum [expr {{[$master getHeight] / $dbu}}]]]]
 }}
 set origins {{}}
 foreach name {instances} {{
     set inst [isonzo::lookup_inst $name]
     if {{$inst eq "NULL"}} continue
     lassign [$inst getOrigin] x y
-    dict set origins $name [isonzo::jlist [list [isonzo::jnum [expr {{$x / double([$block getDbUnitsPerMicron])}}]] \
-        [isonzo::jnum [expr {{$y / double([$block getDbUnitsPerMicron])}}]]]]
+    dict set origins $name [isonzo::jlist [list [isonzo::jnum [expr {{$x / $dbu}}]] [isonzo::jnum [expr {{$y / $dbu}}]]]]
 }}
 set per_edit {{}}
 dict for {{edit nets}} $::isonzo::edit_nets {{ dict set per_edit $edit [isonzo::jstrings [lsort -unique $nets]] }}
 isonzo::reply 1 [isonzo::jobject touched_nets [isonzo::jstrings $::isonzo::touched_nets] \
     retry_nets [isonzo::jstrings $::isonzo::retry_nets] edit_nets [isonzo::jobject {{*}}$per_edit] \
-    fixed_nets [isonzo::jstrings $fixed] masters [isonzo::jobject {{*}}$masters] origins [isonzo::jobject {{*}}$origins]]
+    fixed_nets [isonzo::jstrings $fixed] masters [isonzo::jobject {{*}}$masters] \
+    origins [isonzo::jobject {{*}}$origins]]
 """
 
 # The global router runs in its ordinary mode after the edits, and lays every net without wires: exactly those
@@ -374,14 +374,14 @@ def _settings_words(settings, start_db):
                 derived_nets=tcl_list(settings.derived_nets), derived_cells=tcl_list(settings.derived_cells))
 
 
-def _run_session(script, log, settings, timeout, out_dir, what):
+def _run_session(script, log, settings, timeout, out_dir, what, openroad):
     """Runs one OpenROAD session script and returns its last reply."""
     # The log is written as the session runs, so that a stopped session still shows how far it came. Every
     # writer appends, because the session's replies reach the same file by a channel of their own.
     log.write_text("")
     with open(log, "a") as stream:
         try:
-            done = subprocess.run([settings_openroad(settings), "-no_init", "-no_splash", "-threads",
+            done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads",
                                    str(settings.threads), "-exit", str(script)], stdout=stream,
                                   stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, timeout=timeout, cwd=out_dir)
         except subprocess.TimeoutExpired:
@@ -392,10 +392,6 @@ def _run_session(script, log, settings, timeout, out_dir, what):
         tail = "".join(text.splitlines(True)[-30:])
         raise RouteError(f"{what} failed (exit {done.returncode}); see {log}\n{tail}")
     return json.loads(replies[-1])["result"]
-
-
-def settings_openroad(settings):
-    return getattr(settings, "openroad", None) or "openroad"
 
 
 def net_list(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=3600) -> NetList:
@@ -417,19 +413,14 @@ def net_list(start_db, lines, out_dir, settings, name="round", openroad="openroa
     script.write_text(_HEAD.format(**_settings_words(settings, start_db)) + _NETS.format(
         changes=tcl_word(changes), masters=tcl_list(sorted(masters)), instances=tcl_list(sorted(instances))))
     began = time.monotonic()
-    settings = _with_openroad(settings, openroad)
-    reply = _run_session(script, out_dir / f"{name}.log", settings, timeout, out_dir, "the net list session")
+    reply = _run_session(script, out_dir / f"{name}.log", settings, timeout, out_dir, "the net list session",
+                         openroad)
     return NetList(touched=reply["touched_nets"], retry_nets=reply["retry_nets"],
                    edit_nets={int(edit): nets for edit, nets in reply["edit_nets"].items()},
-                   fixed=set(reply["fixed_nets"]), masters={key: tuple(value) for key, value in reply["masters"].items()},
+                   fixed=set(reply["fixed_nets"]),
+                   masters={key: tuple(value) for key, value in reply["masters"].items()},
                    origins={key: tuple(value) for key, value in reply["origins"].items()},
                    seconds=time.monotonic() - began)
-
-
-def _with_openroad(settings, openroad):
-    settings = copy.copy(settings)
-    settings.openroad = openroad
-    return settings
 
 
 def route_round(start_db, lines, out_dir, settings, name="round", openroad="openroad", timeout=7200, usage=None,
@@ -473,7 +464,7 @@ def route_round(start_db, lines, out_dir, settings, name="round", openroad="open
     log = out_dir / f"{name}.route.log"
     began = time.monotonic()
     what = "the global route probe" if probe else "the routing session"
-    reply = _run_session(script, log, _with_openroad(settings, openroad), timeout, out_dir, what)
+    reply = _run_session(script, log, settings, timeout, out_dir, what, openroad)
     lengths = {net: (float(guide), float(spread)) for net, (guide, spread) in reply.get("lengths", {}).items()}
     boxes = {net: tuple(float(value) for value in box) for net, box in reply.get("boxes", {}).items()}
     if probe:
