@@ -339,8 +339,7 @@ def test_route_session_writes_no_obstruction_of_its_own(start, usage, tmp_path):
 
     before = obstructions_of(start.db, tmp_path)
     steps = [line.split() for line in record.read_text().splitlines()]
-    assert [step for step, _count in steps] == ["global_route", "global_route", "detailed_route",
-                                                 "filler_placement"], steps
+    assert [step for step, _count in steps] == ["global_route", "detailed_route", "filler_placement"], steps
     counts = {step: int(count) for step, count in steps}
     assert counts["detailed_route"] == len(before) + MACROS * len(CLOSED)
     assert counts["filler_placement"] == len(before)
