@@ -269,9 +269,10 @@ lines and the same thread count:
 1. The net list session gives :math:`D` and, for every edit line, the nets that it touches.
 2. The first pass reads the capacity model, sources the lines, destroys the wires of :math:`D` and has the
    global router lay them. It then measures those nets (see Detour check) and stops.
-3. Where the first pass found detours, each gets one retry line and a second pass runs as the first did, with the
-   retries.
-4. Every detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list
+3. Where the first pass found detours that the round caused (see Detour check), each gets one retry line and a
+   second pass runs as the first did, with the retries, after the net list session has run again to add the
+   nets that they route along to :math:`D`.
+4. Every caused detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list
    session runs again, since the undone edits leave :math:`D`.
 5. The final session runs as the first pass did, measures the touched nets again, and goes on with the detailed
    route, antenna repair, fill and the written database.
