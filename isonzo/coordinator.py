@@ -728,6 +728,9 @@ class Run:
         if detour:
             detail += (f"; round {self.returned_round}'s global route detoured the net, with a guide of "
                        f"{detour['guide_um']:.0f} um against a pin spread of {detour['spread_um']:.0f} um")
+            if detour.get("forcing"):
+                first = detour["forcing"][0]
+                detail += f", first forcing cell {first['box']} {first['direction']} at {first['ratio']:.2f}"
         return "not_converged", detail
 
     def mark_unreachable(self, pool, state):
