@@ -51,7 +51,8 @@ plus 0.35 s a net, which the antenna repair dominates and which is no basis for 
 stays on run L's fit until a full run with rebuilds is measured.
 
 `make replay-check` passed: the replay routed both rounds from the change list with its six retry lines and
-agreed with the run. A replay of round 1 with undo lines added for the delay cell `isonzo_1_40` took the five
+agreed with the run. The run was made again at 296f2a7, after the session's small refactors, and wrote the
+same change list byte for byte (round 1 routed in 142 s, the run 296 s); its replay (204 s) agreed as well. A replay of round 1 with undo lines added for the delay cell `isonzo_1_40` took the five
 other delay cells at the same SRAM's address pins with it (they name the same macro instance), left all six out
 of the netlist (133 delay cells to 127) and left `net2780` out of the destroyed nets, with no router marker. It
 met no antenna violation, so the placement blockages over reserved sites were not exercised, nor was an undo on
