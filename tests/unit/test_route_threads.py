@@ -165,7 +165,13 @@ def sessions(monkeypatch):
     def extract_config(config, db, out_dir, openroad="openroad"):
         return {corner.name: Path(out_dir) / f"{corner.name}.spef" for corner in config.corners}, None
 
+    # the routing step's first session measures the start's wires with the round's settings
+    def wire_usage(db, script, settings, openroad="openroad", wires=None, **options):
+        seen.append((Path(script).parent.name, settings.threads, []))
+        raise Routed(Path(script).parent.name)
+
     monkeypatch.setattr(coordinator, "route_round", route_round)
+    monkeypatch.setattr(coordinator, "wire_usage", wire_usage)
     monkeypatch.setattr(coordinator, "extract_config", extract_config)
     return seen
 
@@ -182,7 +188,6 @@ def replay_first_round(config, workspace, threads):
 def test_replay_routes_on_the_lists_count(config, workspace, sessions, capsys):
     replay_first_round(config, workspace, 3)
     assert [(name, threads) for name, threads, _ in sessions] == [("round1", 3)]
-    assert ROUND_1[0] in sessions[0][2]
 
 
 def test_replay_without_the_line_routes_on_the_configurations_count_and_says_so(config, workspace, sessions,
