@@ -12,9 +12,9 @@ from types import SimpleNamespace
 import numpy as np
 import pytest
 
+from isonzo import coordinator
 from isonzo.changes import (ChangeList, ChangeListError, insert_cell_line, parse_retry, parse_undo, read_changes,
                             retry_line, undo_line)
-from isonzo import coordinator
 from isonzo.config import Room, Route, Trees, load_config
 from isonzo.congestion import adjustments
 from isonzo.detour import (along, capacity_use, cascade, caused, forcing_cells, reroute_cap, reroute_fit,
@@ -111,8 +111,8 @@ def test_nothing_destroyed_or_only_new_nets_leaves_the_measured_use():
 
 
 def crowded_row():
-    # Row 1 holds ten parallel wires of n_old from the middle of column 1 to the middle of column 3, and one track of
-    # another net in column 2
+    # Row 1 holds ten parallel wires of n_old from the middle of column 1 to the middle of column 3, and a track
+    # and a half of other nets in each of those cells
     usage = grid()
     usage[1][1:4] = [6.5, 11.0, 6.5]
     wires = {"n_old": [row_wire(1, 1, 3) for _ in range(10)]}
@@ -235,8 +235,8 @@ def test_retry_box_gets_no_region_adjustment():
         assert overlap == pytest.approx(0.0)
 
 
-@pytest.mark.xfail(strict=True, reason="congestion.adjustments eases every cell that a retry box touches, so a box whose "
-                   "edge lies on a cell edge also frees the next row or column of its region adjustments")
+@pytest.mark.xfail(strict=True, reason="congestion.adjustments eases every cell that a retry box touches, so a box "
+                   "whose edge lies on a cell edge also frees the next row or column of its region adjustments")
 def test_cells_that_a_retry_box_only_touches_keep_their_adjustment():
     # the box covers exactly the cell in row 1, column 1; its edges lie on the next cells' edges
     use = [[5.0] * COLUMNS for _ in range(ROWS)]
