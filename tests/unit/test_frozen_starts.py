@@ -80,8 +80,6 @@ def test_every_start_is_listed_once_with_every_key():
         assert set(KEYS) <= set(entry), entry
 
 
-@pytest.mark.xfail(strict=True, reason="blocks/frozen.toml lists only the first 8 hex digits of the drop's and "
-                   "hdrparse's 6_final.odb SHA-256, so no built start can match its listed checksum")
 def test_every_listed_start_checksum_is_a_whole_sha256():
     for key, entry in listed().items():
         assert re.fullmatch(r"[0-9a-f]{64}", entry["start_sha256"]), key
