@@ -21,8 +21,9 @@ printed:
     pktbuf/full frozen: inputs df6928b4... and tools 0736ef48... as listed
     pktbuf/full start b3ec088b... as listed
 
-The drop and hdrparse were first built at 4 (hdrparse) and 7 or 12 flow threads and here at 5, and the first
-start at 12 and here at 4, with the same bytes, so the stock flow gives the same database at these counts.
+hdrparse was built before at 4 and at 7 flow threads, the drop at the machine's 15 (`make results` without
+`CORES`) and at 7, and the first start at 12. Here they took 5, 5 and 4 and gave the same bytes, so the stock
+flow gives the same database at every count tried.
 `blocks/frozen.toml` now fixes 4 flow threads for each and lists the whole checksums, which `make baseline`
 compares before anything runs on a start (`tests/unit/test_frozen_starts.py` shows the refusal of one changed
 byte in each start's inputs).
