@@ -385,8 +385,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - The router's region adjustments are built before the change list's destroy lines run, so a rebuilt net is
        routed through gcells that still count the nets that it replaces, exactly where the wire map said it fits.
      - serious
-     - COVER_R20
-     - COVER_R20T
+     - The router's adjustments and the wire map share one capacity model, the measured use less the wires of every net that the round's change list destroys, computed before the routing step (specification, Routing step).
+     - ``tests/unit/test_detour_retry.py`` (capacity model); ``test_no_planned_net_is_routed_as_a_detour`` on CI's block (``_0843_`` 2,009 to 245 um, ``runs/pktbuf-reduced-detours.md``)
    * - R21
      - With a start TNS of -40 ns, a round with no violation, hold 30 ps above the band and TNS -26 ns beat one
        with no violation, hold 8 ps above the band and TNS -18 ns, so the run returned a round that misses the
@@ -400,8 +400,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - A detour retry in the same state gives the same route, and a detour that stays has no exit: ``_0843_``
        would go to detailed routing at 2,009 um, and a retry decided in the session could not be replayed.
      - serious
-     - COVER_R22
-     - COVER_R22T
+     - A detour that the round caused is routed again with its box freed of the measured use and up to 16 nets of the forcing gcells routed with it; one that stays on a load move or single buffer is undone with its cascade. Each retry and undo is a change-list line, and replay runs them without deciding.
+     - ``tests/unit/test_detour_retry.py`` (retry and undo lines, their replay in eco.tcl); CI's round 1 record (``runs/pktbuf-reduced-detours.md``)
    * - R23
      - A tree at its bound whose local fix needs one repeater would win a rebuild on cells and spend the shared
        cap that a tree with no local fix needs.
@@ -412,8 +412,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - The reroute cap rested on one rate, while round 1 of run L took 467 s for 917 nets and round 2 295 s for
        54, which fit a fixed 280 s plus 0.2 s a net.
      - moderate
-     - COVER_R24
-     - COVER_R24T
+     - The routing step's time is fitted as a fixed part plus a part per rerouted net (``isonzo.detour.reroute_fit``), and any cap comes from the fit (specification, Budgets); the report gives each round's ``rerouted_nets`` beside its route time.
+     - ``tests/unit/test_detour_retry.py`` (the fit and the cap); the full-run records give each round's reroute time and nets
    * - R25
      - A recorded inputs hash did not protect a frozen start: the drop's RTL change altered what the full
        configuration reads, ``make baseline CONFIG=full`` built 41,984 cells against 43,356, and nothing failed.
@@ -421,20 +421,20 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - The first start builds from its frozen copy, ``make baseline`` refuses a frozen start whose inputs or tools
        hash differs from ``blocks/frozen.toml``, and the built start is compared with its listed checksum before
        anything runs on it (specification, Frozen starts).
-     - ``tests/unit/test_frozen_starts.py`` (one changed byte refused); COVER_R25R
+     - ``tests/unit/test_frozen_starts.py`` (one changed byte refused); the three starts rebuilt from main byte for byte (``runs/frozen-starts.md``)
    * - R26
      - Routing threads that follow the machine give another round-1 route, so round 2 plans another change list,
        and replay on the same machine never shows it.
      - moderate
      - The routing sessions' thread count is a run configuration key, the change list records it
        (``isonzo::route_threads``) and replay routes on it.
-     - ``tests/unit/test_route_threads.py``; COVER_R26R
+     - ``tests/unit/test_route_threads.py``; CI's block at 12 and 4 route threads (``runs/thread-counts.md``, byte-identical)
    * - R27
      - A detour undo cannot take back a rebuilt tree: its new nets have no start wires, later edits name its
        cells, and setup moves judged on its early arrival would be left on a slower path.
      - serious
-     - COVER_R27
-     - COVER_R27T
+     - Only an edit that keeps its start wires (a load move or a single buffer) is undone, with every later edit of the round that names its cells, and the sites that it frees stay reserved for the round. A rebuild, critical ones included, is routed again and otherwise reported.
+     - ``tests/unit/test_detour_retry.py`` and ``test_detour_impl.py`` (cascade, reserved sites, a rebuild never undone); ``test_detour_session.py``. No full run has undone an edit yet
    * - R28
      - At fanout 8 a 141-leaf tree keeps at most five selects on the root net, so a depth-first rebuild puts some
        of the stock tree's shallowest critical selects one stage deeper and worsens WNS.
@@ -465,4 +465,4 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - moderate
      - The flow's thread count is fixed per configuration (``flow_threads``, 4 otherwise) whatever ``CORES`` is,
        and the tool's in its run configuration.
-     - ``tests/unit/test_frozen_starts.py`` (``NUM_CORES`` at ``CORES=13``); COVER_R26R
+     - ``tests/unit/test_frozen_starts.py`` (``NUM_CORES`` at ``CORES=13``); CI's block at 12 and 4 route threads (``runs/thread-counts.md``, byte-identical)
