@@ -29,7 +29,8 @@ Commands
    * - ``isonzo plan CONFIG [--tree PIN] --out DIR``
      - validates the inputs, times every view and plans the whole rebuild of the buffer tree whose root driver
        is ``PIN`` (a driver pin, ``inst/pin``, or an input port), or of every tree with at least ``min_leaves``
-       leaves, without any edit; writes ``plan.json`` and ``plan.txt`` (see Buffer trees)
+       leaves, without any edit, and plans the rebuild of every critical tree; writes ``plan.json`` and
+       ``plan.txt`` (see Buffer trees and Critical trees)
 
 Every command exits 0 on success, 1 when the run finished but a step failed (a router marker left, a crash in a
 view server), and 2 on bad or unsupported input. Input errors are found before any edit, and the input files are
@@ -454,6 +455,229 @@ can spare the delay), rebuffering, downsizing of off-path loads and isolation of
 moves are ranked once a pass, so a move is passed over, untried, when every endpoint whose worst path it lies on
 already meets setup in the view that asked for it. A round's setup repair stops after ``setup_trials`` trials.
 
+Critical trees
+~~~~~~~~~~~~~~
+
+A FIFO read pointer bit that selects a wide mux drives 137 to 141 select pins through a stock buffer tree of 30 to
+40 cells and depth 5 or 6, and on every start so far the worst setup path begins there. Every leaf of such a tree
+is critical, so the rebuild of the section on buffer trees finds nothing to plan, and the setup moves above can
+only resize its cells one at a time. A *critical tree* is rebuilt for delay instead: the tree cells on the paths to
+its critical leaves are replaced by a new tree planned for the worst slack over those leaves, while the rest of
+the tree stays where it is.
+
+**Candidates.** A buffer tree (as the section on buffer trees reads it) is a candidate when it has at least
+``min_leaves`` leaves and its root driver pin lies on one of the worst slow-view setup paths. These paths are the
+ones that the setup repair ranks: in each slow view, the worst path of each of the 100 endpoints with the lowest
+setup slack below zero (``isonzo::failing max 0``, then ``isonzo::worst_path``), read on the state that the step
+starts from. A candidate needs at least one critical leaf that is not held (below). Leaves are critical by the rule
+of the section on criticality, with *n* the tree's leaf count. The *stage delay* :math:`t_s` used below is the
+delay of that rule's stages: the slow-corner delay of the third buffer of ``[cells] buffers`` (the last where there
+are fewer) into 0.05 pF.
+
+**What is rebuilt.** A leaf is *held* when it is dont_touch, a port or a pin of a macro. A tree cell lies on a
+*critical path* when its subtree holds a critical leaf that is not held. Then:
+
+* A tree cell that lies on no critical path and whose input net is the root net or the output net of a removed
+  cell is the top of a *non-critical branch*. The branch keeps all its cells and nets, and its top cell's input pin
+  becomes one load of the new tree.
+* A tree cell on a critical path whose output net holds a held leaf is *pinned*. It stays with its output net, the
+  held leaves and the non-critical loads on that net (leaves and branches), and its input pin becomes one load of
+  the new tree. Its critical loads move to the new tree, so its net is rerouted.
+* Every other tree cell on a critical path is removed.
+* The loads of the new tree are the critical leaves that are not held, the leaves that are not held on the root net
+  or on the output net of a removed cell, and the input pins of the branch tops and pinned cells. Held leaves on
+  the root net stay on it as fixed loads of the root driver.
+
+A tree with no removed cell is no candidate.
+
+**Aim.** The new tree maximises the worst slack over its loads, which on these trees is the worst slack over the
+critical leaves, since a non-critical load starts with more slack than the criticality margin. It does not aim at
+the least depth. Each load carries its slow-corner required time :math:`q_0`, arrival :math:`a_0` and slew
+:math:`s_0` as the stock tree gives them, from the slow view where its setup slack is lowest
+(:math:`q_0 = a_0 + \text{slack}`), and a *slew sensitivity* :math:`k \ge 0`. At a planned slew *s* its required
+time is
+
+.. math::
+
+   q(s) = q_0 - k \, (s - s_0)
+
+For a combinational leaf, *k* is the slope of the worst delay from the pin to the cell's output over the input
+slew, read from the cell's slow-corner Liberty tables at that output's present load, between :math:`s_0/2` and
+:math:`s_0`. A pin with no delay arc (a flop's data input) takes *k* = 0. A select's required time moves with the
+slew on its pin, so every ranking and every slack below uses :math:`q(s)` at the slew that the plan gives the load.
+
+The planner forms the tree from the bottom, one group at a time, so that the loads with the latest required times
+take the extra levels:
+
+1. The items are the loads. While the root driver cannot take the items and its fixed loads within the bounds
+   (fanout, its load limit times the capacitance guard, and each item's slew bound below), one group is formed.
+   With *n* items and fixed loads together, fanout limit *F* and :math:`g = \lceil (n - F) / (F - 1) \rceil`, the
+   group has :math:`n - F - (g - 1)(F - 1) + 1` members, so that later full groups leave the driver exactly *F*
+   items; where :math:`n \le F` it has *F* members, or as many items as there are.
+2. The group's seed is the item with the latest required time (ties by name). Its other members are the items of
+   the seed's polarity nearest to the seed (Manhattan, ties by name) among those whose required time lies within
+   :math:`t_s` of the seed's, and where these are too few, the next items of that polarity in order of required
+   time. Clustering by location thus works within a level of required time.
+3. The group gets a buffer where its members need the driver's polarity, and an inverter where they need the
+   other, so that the group, as an item, needs the driver's polarity. Each master of that kind that meets the
+   bounds is tried at the group's median point (on a legal site where the floor is given). It must keep its load
+   within the capacitance guard of its ``max_capacitance`` and, at every corner, each member's estimated slew
+   (the master's fitted output slew at its load plus :math:`\ln 9` times the Elmore delay of the wire to the
+   member, as in the electrical repair) within the slew guard of the
+   member's limit, within the inner limit of the section on buffer trees for a cell input, and, for a load, within
+   its stock slew :math:`s_0` at the slow corner. Of these masters the group takes the one whose required time at
+   its input, less the delay that its input capacitance adds to the middle buffer of ``[cells] buffers``, is the
+   latest, and the smallest within 5 ps of it. Where no master fits, the member farthest from the median leaves
+   the group and it is tried again.
+4. The group becomes an item at its cell's input pin, with the cell's input capacitance, the inner slew limit and
+   the required time :math:`\min_i (q_i(s_i) - w_i) - d`, where :math:`w_i` is the Elmore wire delay to member *i*
+   and *d* the cell's delay at its load.
+
+The driver is the root flop or gate itself, never a copy of it: flops are not cloned, since that changes the logic
+that the equivalence and frozen checks keep. It may be resized with the tree, since it drives whatever stays on the
+root net. The tree is planned with the present master and with each larger one of its footprint family, and a
+larger master is taken only where it raises the worst slack by more than 5 ps. Its arrival is modelled from a
+*launch* time: the timer's arrival at the driver pin less the model's delay at the stock load of the root net.
+The tree is planned twice, first ranking at the stock slews and then at the slews of the first plan, and the plan
+with the better worst slack is kept (the first on a tie). Inverters keep every leaf's polarity by their parity, as
+in every rebuild. A load that needs the other polarity where no inverter is allowed refuses the plan.
+
+**Acceptance of a plan.** Before any trial the plan is compared with the stock tree, load by load:
+
+* no load whose stock slack lies below :math:`\text{WNS} + t_s` (WNS the lowest setup slack over the slow views)
+  may arrive later than its stock arrival
+* no load's planned slow-corner slew may exceed its stock slew
+* the expected gain, the plan's worst slack over the critical loads at the planned slews less the stock worst
+  slack over them, must be positive
+
+A plan that fails is refused with the rule (``near_wns``, ``slew`` or ``no_gain``) and the first load that broke
+it. The planner also refuses with ``polarity``, ``bounds`` (a lone load that no master reaches) and ``no_room``.
+
+**Order and transaction.** Critical rebuilds are tried only in rounds that have a setup step, so never in the last
+round of a run that has more than one. The critical rebuild is the first setup move tried on its tree's cells: the setup step tries every candidate, worst critical slack first, before it ranks any other
+move. A candidate that also carries a slew, capacitance or fanout violation on one of its nets is planned in the
+electrical step instead, when the buffer-tree step reaches it, and its remaining violations go to the local fixes
+after the trial. The rebuild is one transaction, judged in all four views under the setup acceptance rule: TNS must
+improve in the slow view whose worst path holds the root with the lowest slack, and no view's setup WNS or TNS may
+fall beyond ``setup_noise_ns``. An earlier arrival at a select can open a fast-corner hold or removal miss behind
+it, so the trial takes the delay cells that such a miss needs as companions, as electrical fixes do, or is refused.
+It is priced like any rebuild (rerouted nets: the root net, the nets of pinned cells and every new net), its
+rerouted nets count against ``reroute_cap``, a rebuild that would pass the cap is refused before its trial, and its
+planned wires are judged by the wire map. Its cells are the tool's own, so a rebuilt tree is never a candidate
+again. A kept rebuild is never undone in the routing session: a detour on one of its new nets is routed again and
+otherwise reported.
+
+**Expected gain on a start.** Before a run, the gain on the start's worst path is estimated from its own path
+report. Let the worst path leave the root driver, pass *d* stock tree cells with stage delays
+:math:`t_1 \ldots t_d` (each cell's delay plus the wire to the next pin) and reach a select, and let the tree have
+:math:`n_c` critical leaves. A plan in which every critical leaf is as critical as the worst gives each leaf at
+most :math:`D = \max(0, \lceil \log_F n_c \rceil - 1)` levels, so the worst path gains about
+
+.. math::
+
+   G = \sum_{i=1}^{d} t_i - D \, t_s
+
+with the root driver's own stage taken as unchanged. The WNS expected after the rebuild is
+:math:`\text{WNS} + G`, but no better than the slack of the worst path that starts elsewhere. With 141 critical
+leaves and *F* = 8, *D* = 2, so a stock depth of 6 saves about four stages. The run record sets the measured WNS and
+TNS beside this figure.
+
+**Records.** ``isonzo plan`` lists every candidate on the start in ``plan.json`` under ``critical_trees``, worst
+critical slack first, beside the whole rebuilds of ``trees``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``root``
+     - root driver pin and root net
+   * - ``leaves``, ``critical_leaves``
+     - the tree's leaves, and those that are critical
+   * - ``stock_cells``, ``stock_depth``
+     - the tree as read from the database
+   * - ``plan``
+     - ``cells`` (inserted), ``removed``, ``kept_cells`` (cells of branches and pinned cells), ``depth`` (tree cells
+       on the deepest path from the root net to a leaf after the rebuild), ``driver_master``, ``arrival_before``
+       and ``arrival_after`` (ns, at the critical load with the lowest stock slack: the timer's arrival, and the
+       planner's estimate), ``slack_before`` and ``slack_after`` (the worst slack over the critical loads, ns),
+       ``expected_gain`` (ns), ``rerouted_nets``; or ``error`` with the refusing rule and its detail
+
+Each trial writes a ``critical-tree`` line in the decisions log beside its ``trial`` line: ``step``
+(``electrical`` or ``setup``), ``root``, ``root_net``, ``leaves``, ``critical_leaves``, ``stock_cells``,
+``stock_depth``, ``cells``, ``depth``, ``driver_master``, ``slack_before``, ``slack_after``, ``expected_gain``,
+``rerouted_nets``, the ``outcome`` (``kept``, ``undone`` or ``refused``) and, unless kept, the ``rule`` that
+refused it (a planner rule, ``reroute_cap``, ``area_budget``, ``crowded_channel``, or the kind of the trial's
+first refusal: ``setup``, ``hold``, ``electrical``, ``guard`` or ``progress``), its ``view`` (null for a planner
+rule) and its ``figure`` (the refusal's text). The report's ``critical_trees`` gives the same record for every
+candidate tried, with its round, and ``report.txt`` gives them as a table. A kept rebuild also appears under
+``trees`` with ``kept`` set to ``critical``.
+
+**Planning interface.** The planning functions are pure, in ``isonzo/critical.py``, and take the shared types:
+
+.. code-block:: python
+
+   @dataclass
+   class Leaf(Sink):                  # a load of the new tree; required must be set
+       arrival: float = 0.0           # stock arrival, slow corner, ns
+       slew: float = 0.0              # stock slew, slow corner, ns
+       critical: bool = False
+       sensitivity: float = 0.0       # k, ns of required time per ns of slew
+       # Sink.dont_touch marks a fixed load that stays on the root net; Sink.polarity is the
+       # parity that it needs; Sink.required is q0
+
+   @dataclass
+   class Driver:
+       name: str                      # driver pin or port
+       x: float
+       y: float
+       launch: float                  # ns, as defined above
+       sizes: list[dict[str, CellModel]]   # the present master first, then the larger ones it may take
+
+   @dataclass
+   class Split:
+       removed: list[str]             # tree cells removed, bottom-up
+       branches: list[str]            # top cells of non-critical branches
+       pinned: list[str]              # cells kept for held leaves on their output nets
+       loads: list[str]               # pins of the new tree: leaves, then inputs of branch tops and pinned cells
+       fixed: list[str]               # held leaves on the root net
+       moved: list[str]               # loads taken off the output nets of pinned cells
+
+   @dataclass
+   class CriticalPlan:
+       plan: TreePlan                 # cells top-down, depth in planned cells, estimates, sink_slew, sink_delay
+       driver_master: str
+       arrival: dict[str, float]      # planned arrival per load, slow corner, ns
+       slew: dict[str, float]         # planned slew per load, slow corner, ns
+       required: dict[str, float]     # q(s) at the planned slew
+       depth: dict[str, int]          # planned cells between the root net and each load
+       slack_before: float            # worst stock slack over the critical loads
+       slack_after: float             # worst planned slack over them
+       gain: float                    # slack_after - slack_before
+
+   @dataclass
+   class Refusal:
+       rule: str                      # near_wns, slew, no_gain, polarity, bounds, no_room, no_critical_leaf
+       detail: str
+
+   def candidate(tree: BufferTree, paths: list[list[str]], min_leaves: int) -> bool
+       # paths: pin names of each worst path, startpoint first; names compared in the timer's spelling
+   def split(tree: BufferTree, critical: set[str], held: set[str]) -> Split
+   def required_at(leaf: Leaf, slew: float) -> float
+   def rank(leaves: list[Leaf], slews: dict[str, float] | None = None) -> list[Leaf]
+       # latest required time at the given slews first (the stock slews where a load has none), ties by name
+   def plan_critical(driver: Driver, leaves: list[Leaf], buffers: list[dict[str, CellModel]],
+                     inverters: list[dict[str, CellModel]] | None, wire: WireModel, bounds: Bounds,
+                     stage_delay: float, wns: float, corner: str, floor: Floor | None = None,
+                     grid: ObstacleGrid | None = None, prefix: str = "isonzo_1", net: str | None = None,
+                     first: int = 1) -> CriticalPlan | Refusal
+       # corner: the slow corner, whose figures the leaves carry
+   def check(leaves: list[Leaf], plan: CriticalPlan, stage_delay: float, wns: float) -> list[str]
+       # the acceptance of a plan: one text per broken rule and load, each starting with the rule's name
+   def expected_gain(leaves: list[Leaf], plan: CriticalPlan) -> float
+   def path_gain(stage_delays: list[float], critical_leaves: int, stage_delay: float, fanout: int = 8) -> float
+       # G of the expected gain on a start
+
 Acceptance
 ~~~~~~~~~~
 
@@ -480,6 +704,10 @@ Fast views keep the rule above.
 
 A kept move is never reversed later in the run, in the same round or a later one, so the modes cannot trade a
 move back and forth.
+
+A critical tree's rebuild may replace cells of moves kept earlier in the round, such as an upsized tree buffer that
+it removes. This is no reversal, because the rebuild is judged against the state that holds those moves, and the
+cells that it removes are gone rather than set back.
 
 Guard bands
 -----------
@@ -661,6 +889,9 @@ Report
      - per rebuilt net: sinks, buffers, the lower bound above, depth;
        per touched buffer tree also the root, leaves, stock cells and depth before, cells and depth after, the
        rerouted nets, whether the rebuild or the local fixes were kept, and the round
+   * - ``critical_trees``
+     - per critical tree tried: its round and the fields of its ``critical-tree`` decisions line (see Critical
+       trees)
    * - ``dont_touch``
      - ``listed_cells`` and ``listed_nets``, the number of start objects that the patterns match, and
        ``derived_cells`` and ``derived_nets``, the names of the chain objects kept with them
@@ -698,6 +929,8 @@ the line.
        endpoint's reason)
    * - ``detour``
      - one net of the round's global route that the detour check found: ``net``, ``guide_um``, ``spread_um``
+   * - ``critical-tree``
+     - one critical tree tried, planned or refused (see Critical trees)
    * - ``trial``
      - one transaction: ``purpose``, ``verdict``, the ``fixes`` and ``companions`` with their targets and
        endpoints, the hold misses ``opened`` that called for the companions, and the ``refusals`` of an undone
