@@ -29,7 +29,7 @@ from .report import (AreaFigures, CellCounts, DontTouchRecord, Report, RoundReco
 from .room import Floor, channels_between
 from .route import RouteError, RouteSettings, find_detours, route_round, wire_usage
 from .server import TCL, CommandError, ServerError, ViewPool, spef_index, view_servers
-from .setupfix import ENDPOINTS_PER_VIEW, SetupRepair
+from .setupfix import ENDPOINTS_PER_VIEW, CriticalStep, SetupRepair
 from .steiner import ObstacleGrid
 from .treefix import TreeStep
 from .validate import low_limits
@@ -655,6 +655,7 @@ class RepairRun(Run):
                 _say(f"round {number}: guard bands widened by {worst:.2f}")
         context = Context(self, pool, number, guard)
         self.context = context
+        self.last_round = last
         self.kept_estimates = {}
         self.kept_nets = set()
         self.kept_db_nets = set()
@@ -818,7 +819,8 @@ class RepairRun(Run):
             self.annotate(fixes)
             after = judge(pool, self.hold_limit, near)
             ok, problems, new_hold = self.verdict(before, after, fixes, purpose, view)
-            if not ok and new_hold and purpose in ("electrical", "clock", "hold") \
+            # a critical tree's earlier arrivals may open hold misses behind its selects
+            if not ok and new_hold and purpose in ("electrical", "clock", "hold", "critical") \
                     and all(problem.startswith("hold") for problem in problems):
                 failures = [Failure(pin, min(after[name].hold.get(pin, math.inf) for name in after),
                                     min(after, key=lambda name: after[name].hold.get(pin, math.inf)), 0.0)
@@ -972,7 +974,7 @@ class RepairRun(Run):
         self.round_used[fix.kind] = self.round_used.get(fix.kind, 0.0) + fix.area
         if fix.tree is not None:
             self.round_trees.append(fix.tree)
-            if fix.tree.kept == "rebuild":
+            if fix.tree.kept in ("rebuild", "critical"):
                 self.tree_reroutes = getattr(self, "tree_reroutes", 0) + (fix.tree.rerouted_nets or 0)
         for estimate in fix.estimates:
             self.kept_estimates[estimate.net] = estimate
@@ -1076,7 +1078,7 @@ class RepairRun(Run):
                 new = min(after[name].hold.get(pin, math.inf) for name in after)
                 if new <= old + IMPROVEMENT_NS and not math.isinf(old):
                     problems.append(f"progress: hold at {pin} from {old:.3f} to {new:.3f} ns")
-        if purpose == "setup" and asking_view is not None:
+        if purpose in ("setup", "critical") and asking_view is not None:
             old = before[asking_view].summary["setup_tns"]
             new = after[asking_view].summary["setup_tns"]
             if new <= old + IMPROVEMENT_NS:
@@ -1356,7 +1358,11 @@ class RepairRun(Run):
 
     # setup
 
+    def critical_step(self):
+        CriticalStep(self).setup()
+
     def setup_step(self):
+        self.critical_step()
         trials = self.config.budget.setup_trials
         attempts = 0
         kept = True
@@ -1480,6 +1486,8 @@ class RepairRun(Run):
             for kind, value in self.used_by_round.get(number, {}).items():
                 used[kind] = used.get(kind, 0.0) + value
             report.trees += self.trees_by_round.get(number, [])
+        report.critical_trees = [dict(record.line(), round=record.round)
+                                 for record in getattr(self, "critical_records", [])]
         report.cells = counts
         other = best.area - self.start_area - sum(used.values())
         if abs(other) > 1e-6:

@@ -6,7 +6,7 @@ import json
 import re
 
 # A structured line is its tag, one space and a JSON object on one line.
-TAGS = ("views", "hold-plan", "detour", "trial")
+TAGS = ("views", "hold-plan", "detour", "critical-tree", "trial")
 
 # the plain lines that the coordinator writes beside the structured ones
 _FIX = re.compile(r"^(?P<kind>electrical|clock|hold|setup) (?P<target>\S+) (?P<note>.*)\((?P<added>\d+) added, "

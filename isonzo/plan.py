@@ -8,9 +8,13 @@ import sys
 import time as clock
 from pathlib import Path
 
+from .changes import tcl_word
 from .coordinator import Context, Run, judge
+from .critical import Refusal
 from .electrical import sta_name
 from .model import InputError, PlanError
+from .server import TCL, CommandError
+from .setupfix import CriticalStep
 
 
 def _say(text: str) -> None:
@@ -64,6 +68,55 @@ def plan_entry(repair, pool, slow_views, violating_nets, tree) -> dict:
         }
     entry["plan"]["seconds"] = round(clock.monotonic() - began, 1)
     return entry
+
+
+def critical_entry(step: CriticalStep, tree) -> dict:
+    began = clock.monotonic()
+    entry = {"root": {"driver": tree.root_driver, "net": tree.root_net}, "leaves": tree.leaf_count(),
+             "critical_leaves": None, "stock_cells": len(tree.cells), "stock_depth": tree.depth()}
+    view, _ = step.asking(tree)
+    try:
+        design = step.design(tree, view)
+    except (PlanError, CommandError) as error:
+        entry["plan"] = {"error": str(error).splitlines()[0]}
+    else:
+        record = step.record(design, tree, "plan")
+        entry["critical_leaves"] = record.critical_leaves
+        if isinstance(design.result, Refusal):
+            entry["plan"] = {"error": str(design.result)}
+        else:
+            entry["plan"] = {name: getattr(record, name) for name in (
+                "cells", "removed", "kept_cells", "depth", "driver_master", "arrival_before", "arrival_after",
+                "slack_before", "slack_after", "expected_gain", "rerouted_nets")}
+            entry["plan"]["cells"] = record.cells
+    entry["plan"]["seconds"] = round(clock.monotonic() - began, 1)
+    return entry
+
+
+def render_critical(entries: list[dict]) -> list[str]:
+    header = ["root", "leaves", "critical", "stock cells", "stock depth", "plan"]
+    rows = []
+    for entry in entries:
+        plan = entry["plan"]
+        if "error" in plan:
+            result = f"refused: {plan['error']}"
+        else:
+            result = (f"{plan['cells']} cells in, {plan['removed']} out, {plan['kept_cells']} kept, depth "
+                      f"{plan['depth']}, driver {plan['driver_master']}, worst leaf arrival {plan['arrival_before']:.3f}"
+                      f" to {plan['arrival_after']:.3f} ns, worst slack {plan['slack_before']:.3f} to "
+                      f"{plan['slack_after']:.3f} ns, {plan['rerouted_nets']} rerouted")
+        rows.append([f"{entry['root']['driver']} ({entry['root']['net']})", str(entry["leaves"]),
+                     "-" if entry["critical_leaves"] is None else str(entry["critical_leaves"]),
+                     str(entry["stock_cells"]), str(entry["stock_depth"]), result])
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    lines = ["", "critical trees, rebuilt for delay on the worst slow-view paths", ""]
+    for row in [header] + rows:
+        cells = [text.ljust(widths[i]) if i in (0, len(row) - 1) else text.rjust(widths[i])
+                 for i, text in enumerate(row)]
+        lines.append("  ".join(cells).rstrip())
+    if not entries:
+        lines.append("none")
+    return lines
 
 
 def _figure(item: dict | None, unit: str) -> str:
@@ -122,13 +175,26 @@ def plan_trees(config, out, findings, openroad="openroad", root: str | None = No
             entries.append(entry)
             _say(f"plan: {tree.root_net}: {entry['leaves']} leaves, {entry['stock_cells']} stock cells, "
                  f"{json.dumps(entry['plan'])}")
+
+        # critical trees on the start's worst paths
+        pool.call_all(f"source {tcl_word(TCL / 'setup.tcl')}")
+        job.context, job.state = context, state
+        step = CriticalStep(job)
+        critical_entries = []
+        for tree in step.candidates(repair.read_forest()):
+            if root is not None and tree.root_net not in {item.root_net for item in chosen}:
+                continue
+            entry = critical_entry(step, tree)
+            critical_entries.append(entry)
+            _say(f"plan: critical tree {tree.root_net}: {entry['leaves']} leaves, {entry['critical_leaves']} "
+                 f"critical, {json.dumps(entry['plan'])}")
     finally:
         pool.stop()
     out = Path(out)
     result = {"config": str(config.path), "start_sha256": job.sha, "min_leaves": config.trees.min_leaves,
-              "trees": entries, "seconds": {"extract": round(extract_seconds, 1),
+              "trees": entries, "critical_trees": critical_entries, "seconds": {"extract": round(extract_seconds, 1),
                                             "total": round(clock.monotonic() - began, 1)}}
     (out / "plan.json").write_text(json.dumps(result, indent=2) + "\n")
-    (out / "plan.txt").write_text(render(entries))
+    (out / "plan.txt").write_text(render(entries) + "\n".join(render_critical(critical_entries)) + "\n")
     _say(f"planned {len(entries)} trees in {clock.monotonic() - began:.0f} s; {out / 'plan.txt'}")
     return 0

@@ -122,6 +122,8 @@ class Report:
     area: AreaFigures = field(default_factory=AreaFigures)
     rounds: list[RoundRecord] = field(default_factory=list)
     trees: list[TreeRecord] = field(default_factory=list)
+    # every critical tree tried: the fields of its decisions line and its round
+    critical_trees: list[dict] = field(default_factory=list)
     dont_touch: DontTouchRecord = field(default_factory=DontTouchRecord)
     remaining: list[Violation] = field(default_factory=list)
     runtime_s: float = 0.0
@@ -160,6 +162,7 @@ def to_dict(report: Report) -> dict:
         "area": asdict(report.area),
         "rounds": [asdict(record) for record in report.rounds],
         "trees": [asdict(record) for record in report.trees],
+        "critical_trees": [dict(record) for record in report.critical_trees],
         "dont_touch": asdict(report.dont_touch),
         "remaining": [asdict(violation) for violation in report.remaining],
         "reproducible": report.reproducible,
@@ -182,6 +185,8 @@ def from_dict(data: dict) -> Report:
             area=AreaFigures(**data["area"]),
             rounds=[RoundRecord(**record) for record in data["rounds"]],
             trees=[TreeRecord(**record) for record in data["trees"]],
+            # reports written before critical trees were rebuilt lack the field
+            critical_trees=[dict(record) for record in data.get("critical_trees", [])],
             # reports written before the chains were derived lack the field
             dont_touch=DontTouchRecord(**data.get("dont_touch", {})),
             remaining=[Violation(**violation) for violation in data["remaining"]],
@@ -312,6 +317,24 @@ def render(report: Report) -> str:
                  shown(tree.rerouted_nets), shown(tree.lower_bound), shown(tree.kept)] for tree in touched]
         lines += _table(["root", "round", "leaves", "stock cells", "depth before", "cells after", "depth after",
                          "rerouted nets", "lower bound", "kept"], rows)
+
+    if report.critical_trees:
+        lines += ["", "Critical trees", ""]
+
+        def value(record, name, digits=None):
+            item = record.get(name)
+            if item is None:
+                return "-"
+            return f"{item:.3f}" if digits else str(item)
+
+        rows = [[f"{record.get('root')} ({record.get('root_net')})", value(record, "round"), value(record, "step"),
+                 value(record, "leaves"), value(record, "critical_leaves"), value(record, "stock_cells"),
+                 value(record, "stock_depth"), value(record, "cells"), value(record, "depth"),
+                 value(record, "slack_before", 3), value(record, "slack_after", 3), value(record, "outcome"),
+                 " ".join(str(record[name]) for name in ("rule", "view", "figure") if record.get(name))]
+                for record in report.critical_trees]
+        lines += _table(["root", "round", "step", "leaves", "critical", "stock cells", "stock depth", "cells",
+                         "depth", "slack before (ns)", "slack after (ns)", "outcome", "refused by"], rows)
 
     kept = report.dont_touch
     lines += ["", "dont_touch", ""]

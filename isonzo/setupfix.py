@@ -5,13 +5,17 @@ from __future__ import annotations
 
 import itertools
 import re
+import sys
+from dataclasses import asdict, dataclass
 
 import numpy as np
 
-from .changes import insert_cell_line, remove_cell_line, remove_fill_line, swap_pins_line, tcl_word
-from .electrical import Fix, detour, scaled, sta_name, star_estimate
+from . import critical, criticality, decisions
+from .changes import insert_cell_line, move_loads_line, remove_cell_line, remove_fill_line, swap_pins_line, tcl_word
+from .electrical import Fix, _limited, detour, plan_cells, scaled, sta_name, star_estimate
 from .liberty import DELAY_TABLES, REFERENCE_SLEW_NS, TRANSITION_TABLES, _interpolate
 from .model import NoRoom, PlanError
+from .report import TreeRecord
 from .server import TCL, CommandError
 
 ENDPOINTS_PER_VIEW = 100
@@ -639,3 +643,422 @@ class SetupRepair:
             self.swapped.add(fix.target_instance)
         if getattr(fix, "rebuffered_net", None):
             self.rebuffered.add(fix.rebuffered_net)
+
+
+# Critical trees
+
+def slew_sensitivity(cell, pin: str, loads: dict[str, float], slew: float) -> float:
+    """The slope of the worst delay from pin through the cell over its input slew, between half the stock slew
+    and the stock slew, at each output's load (ns of delay per ns of slew, never below zero)."""
+    if cell is None or slew <= 0:
+        return 0.0
+    worst = 0.0
+    for output in cell.outputs:
+        load = loads.get(output.name)
+        if load is None:
+            continue
+        high = arc_delay(cell, output.name, pin, load, slew)
+        low = arc_delay(cell, output.name, pin, load, slew / 2)
+        if high is not None and low is not None:
+            worst = max(worst, (high - low) / (slew / 2))
+    return worst
+
+
+@dataclass
+class CriticalRecord:
+    step: str
+    root: str | None
+    root_net: str
+    leaves: int
+    critical_leaves: int = 0
+    stock_cells: int = 0
+    stock_depth: int = 0
+    cells: int | None = None
+    depth: int | None = None
+    driver_master: str | None = None
+    slack_before: float | None = None
+    slack_after: float | None = None
+    expected_gain: float | None = None
+    rerouted_nets: int | None = None
+    outcome: str = "refused"
+    rule: str | None = None
+    view: str | None = None
+    figure: str | None = None
+    round: int | None = None
+    # for isonzo plan only
+    removed: int | None = None
+    kept_cells: int | None = None
+    arrival_before: float | None = None
+    arrival_after: float | None = None
+
+    def line(self) -> dict:
+        fields = asdict(self)
+        for name in ("removed", "kept_cells", "arrival_before", "arrival_after", "round"):
+            fields.pop(name)
+        return fields
+
+
+@dataclass
+class CriticalDesign:
+    """One candidate as planned: the tree, its split, the planner's loads and driver, and the plan."""
+    tree: object
+    split: critical.Split
+    leaves: list
+    driver: critical.Driver
+    master: str
+    views: dict
+    view: str
+    result: object
+    stage_delay: float
+    wns: float
+    critical_leaves: int
+
+
+class CriticalStep:
+    """Critical buffer trees rebuilt for delay. The setup step tries every candidate before any other move, and
+    the electrical step a candidate that carries an electrical miss."""
+
+    def __init__(self, run):
+        self.run = run
+        self.context = run.context
+        self.config = run.config
+        self.library = self.context.library
+        self.electrical = self.context.electrical
+        self.paths: list[tuple[str, float, list[str]]] | None = None
+        # the nets that the last kept rebuild removed
+        self.gone: set[str] = set()
+        self.records = getattr(run, "critical_records", None)
+        if self.records is None:
+            self.records = run.critical_records = []
+        # roots tried this round, so that a tree is tried once
+        tried = getattr(run, "critical_tried", None)
+        if tried is None or tried[0] != self.context.round:
+            run.critical_tried = (self.context.round, set())
+        self.tried = run.critical_tried[1]
+
+    # candidates
+
+    def worst_paths(self) -> list[tuple[str, float, list[str]]]:
+        """(view, slack, pins) of the worst path of each of the setup repair's endpoints in every slow view."""
+        if self.paths is None:
+            self.paths = []
+            for view in self.context.slow_views:
+                server = self.context.pool.servers[view]
+                for endpoint in server.query("isonzo::failing", "max", 0.0)[:ENDPOINTS_PER_VIEW]:
+                    path = server.query("isonzo::worst_path", endpoint["pin"], "max")
+                    if path:
+                        self.paths.append((view, float(path["slack"]), [item["pin"] for item in path["pins"]]))
+        return self.paths
+
+    def asking(self, tree) -> tuple[str, float] | None:
+        """The slow view and slack of the worst path that holds the tree's root."""
+        root = sta_name(tree.root_driver or "")
+        found = [(slack, view) for view, slack, pins in self.worst_paths() if root in {sta_name(pin) for pin in pins}]
+        if not found:
+            return None
+        slack, view = min(found)
+        return view, slack
+
+    def candidates(self, trees: dict) -> list:
+        paths = [pins for _, _, pins in self.worst_paths()]
+        found = [tree for tree in trees.values() if tree.root_net not in self.tried
+                 and critical.candidate(tree, paths, self.config.trees.min_leaves)]
+        return sorted(found, key=lambda tree: (self.asking(tree)[1], tree.root_net))
+
+    # planning
+
+    def stage_delay(self) -> float:
+        buffers = self.library.models(self.config.cells.buffers)
+        if not buffers:
+            raise PlanError("not_converged", "no usable buffer master")
+        return buffers[min(2, len(buffers) - 1)][self.context.slow_corner].delay_at(0.05)
+
+    def design(self, tree, asking: str) -> CriticalDesign:
+        """The candidate's loads, driver and plan, or a design whose result is a Refusal. Raises PlanError where
+        the tree cannot be read."""
+        context = self.context
+        electrical = self.electrical
+        corner = context.slow_corner
+        views = electrical.net_views(tree.nets())
+        top = views[tree.root_net]
+        if top.any["dont_touch"]:
+            raise PlanError("dont_touch", f"net {tree.root_net} is dont_touch")
+        sinks = {}
+        macros = set()
+        for name, view in views.items():
+            for sink in electrical.sinks(view):
+                sinks[sink.name] = sink
+            macros.update(item["name"] for info in view.infos.values() for item in info["sinks"] if item.get("macro"))
+        leaves = tree.all_leaves()
+        missing = [pin for pin in leaves if pin not in sinks]
+        if missing:
+            raise PlanError("not_converged", f"no timing data for the leaf {missing[0]}")
+        held = {pin for pin in leaves if sinks[pin].dont_touch or pin in macros}
+        bounds = electrical.bounds(top)
+        critical_pins = {sink.name for sink in criticality.split(
+            [sinks[pin] for pin in leaves], electrical.margin(len(leaves), bounds))[0]}
+        part = critical.split(tree, critical_pins, held)
+        stage = self.stage_delay()
+        wns = min(self.run.state[view].summary["setup_wns"] for view in context.slow_views)
+
+        # each load's figures from the slow view where its slack is lowest, referred to the launch in the
+        # asking view, so that one launch time serves every load
+        driver_sink, models, master = electrical.driver(top)
+        names = list(dict.fromkeys(part.loads + part.fixed))
+        timing = {view: context.pool.servers[view].query("isonzo::pins_timing",
+                                                         [sta_name(name) for name in names + [driver_sink.name]])
+                  for view in context.slow_views}
+        launch = {}
+        for view in context.slow_views:
+            found = timing[view].get(sta_name(driver_sink.name))
+            load = top.infos[view].get("total_capacitance")
+            if found is None or found.get("arrival") is None or load is None or corner not in models:
+                continue
+            launch[view] = float(found["arrival"]) - models[corner].delay_at(float(load))
+        if asking not in launch:
+            raise PlanError("not_converged", f"no arrival at the root driver {driver_sink.name} in {asking}")
+        outputs = self.output_loads([name for name in names if "/" in name])
+        loads = []
+        for name in names:
+            sink = sinks.get(name)
+            if sink is None:
+                raise PlanError("not_converged", f"no net data for the load {name}")
+            figures = [(float(timing[view][sta_name(name)]["slack"]), view) for view in launch
+                       if timing[view].get(sta_name(name)) and timing[view][sta_name(name)].get("slack") is not None
+                       and timing[view][sta_name(name)].get("arrival") is not None]
+            if not figures:
+                raise PlanError("not_converged", f"no setup timing at the load {name}")
+            slack, view = min(figures)
+            item = timing[view][sta_name(name)]
+            arrival = float(item["arrival"]) - launch[view] + launch[asking]
+            slew = float(item["slew"]) if item.get("slew") is not None else 0.0
+            polarity = tree.polarity(name) if tree.net_of(name) is not None else \
+                tree.parity(tree.cells[name.rsplit("/", 1)[0]].input_net)
+            instance, pin = name.rsplit("/", 1) if "/" in name else (None, None)
+            master_name = context.instance(instance)["master"] if instance else None
+            cell = self.library.liberty_cell(master_name, corner) if master_name else None
+            sensitivity = slew_sensitivity(cell, pin, outputs.get(instance, {}), slew) if cell else 0.0
+            loads.append(critical.Leaf(
+                name=name, x=sink.x, y=sink.y, cap=dict(sink.cap), max_slew=dict(sink.max_slew), slack=slack,
+                required=arrival + slack, polarity=polarity, dont_touch=name in part.fixed, period=sink.period,
+                arrival=arrival, slew=slew, critical=name in critical_pins, sensitivity=sensitivity))
+
+        sizes = [models]
+        instance = driver_sink.name.rsplit("/", 1)[0] if "/" in driver_sink.name else None
+        if instance and master and not context.is_dont_touch_instance(instance) \
+                and not self.library.masters.get(master, {}).get("block"):
+            pin = driver_sink.name.rsplit("/", 1)[1]
+            variants = self.library.variants(master)
+            for name in variants[variants.index(master) + 1:] if master in variants else []:
+                found = self.library.driver_model(name, pin)
+                if found:
+                    sizes.append({c: _limited(model, top, c, context) for c, model in found.items()})
+        driver = critical.Driver(driver_sink.name, driver_sink.x, driver_sink.y, launch[asking], sizes)
+        buffers = self.library.models(self.config.cells.buffers)
+        inverters = self.library.models(self.config.cells.inverters)
+        try:
+            result = critical.plan_critical(driver, loads, buffers, inverters or None, context.wire, bounds, stage,
+                                            wns, corner, context.floor, context.grid,
+                                            prefix=f"isonzo_{context.round}", net=tree.root_net,
+                                            first=context.next_index)
+        except ValueError as error:
+            raise PlanError("not_converged", f"critical tree of {tree.root_net}: {error}") from None
+        return CriticalDesign(tree, part, loads, driver, master, views, asking, result, stage, wns,
+                              len(critical_pins - held))
+
+    def output_loads(self, pins: list[str]) -> dict[str, dict[str, float]]:
+        """Instance -> output pin -> load (pF) in the first slow view, for the cells of the given input pins."""
+        context = self.context
+        server = context.pool.servers[context.slow_views[0]]
+        nets = {}
+        for pin in pins:
+            instance = pin.rsplit("/", 1)[0]
+            if instance in nets:
+                continue
+            nets[instance] = {item["pin"].rsplit("/", 1)[1]: item["net"]
+                              for item in server.query("isonzo::inst_pins", instance)
+                              if item["direction"] == "OUTPUT" and item["net"]}
+        names = sorted({net for outputs in nets.values() for net in outputs.values()})
+        totals = server.query("isonzo::total_loads", [sta_name(name) for name in names]) if names else {}
+        return {instance: {pin: float(totals[sta_name(net)]) for pin, net in outputs.items()
+                           if totals.get(sta_name(net)) is not None}
+                for instance, outputs in nets.items()}
+
+    def record(self, design: CriticalDesign | None, tree, step: str) -> CriticalRecord:
+        record = CriticalRecord(step=step, root=tree.root_driver, root_net=tree.root_net, leaves=tree.leaf_count(),
+                                stock_cells=len(tree.cells), stock_depth=tree.depth(), round=self.context.round)
+        if design is None:
+            return record
+        record.critical_leaves = design.critical_leaves
+        record.removed = len(design.split.removed)
+        kept = set(design.split.branches) | set(design.split.pinned)
+        record.kept_cells = sum(1 + len(tree.subtree(tree.cells[cell].output_net).cells)
+                                for cell in design.split.branches) + len(design.split.pinned)
+        result = design.result
+        critical_loads = [leaf for leaf in design.leaves if leaf.critical]
+        if critical_loads:
+            worst = min(critical_loads, key=lambda leaf: (critical.stock_slack(leaf), leaf.name))
+            record.slack_before = round(critical.stock_slack(worst), 4)
+            record.arrival_before = round(worst.arrival, 4)
+        if isinstance(result, critical.Refusal):
+            record.rule, record.figure = result.rule, result.detail
+            return record
+        plan = result.plan
+        record.cells = len(plan.cells)
+        below = {}
+        for cell in kept:
+            below[cell] = 1 + tree.depth(tree.cells[cell].output_net)
+        record.depth = max([result.depth.get(load, 0) + below.get(load.rsplit("/", 1)[0], 0)
+                            for load in result.depth], default=0)
+        record.driver_master = result.driver_master
+        record.slack_after = round(result.slack_after, 4)
+        record.expected_gain = round(result.gain, 4)
+        if critical_loads:
+            record.arrival_after = round(result.arrival[worst.name], 4)
+        record.rerouted_nets = 1 + len({tree.cells[cell].output_net for cell in design.split.pinned}) \
+            + len(plan.cells)
+        return record
+
+    # the transaction
+
+    def fix(self, design: CriticalDesign, targets=()) -> Fix:
+        context = self.context
+        electrical = self.electrical
+        tree = design.tree
+        plan = design.result.plan
+        part = design.split
+        net = tree.root_net
+        fix = Fix(kind="setup", target=net, violations=list(targets),
+                  note=f"critical tree of {net}: {len(part.removed)} tree cells out, {len(plan.cells)} in")
+        for cell in plan.cells:
+            try:
+                context.floor.reserve(cell.name, cell.x, cell.y, self.library.width(cell.master))
+            except ValueError as error:
+                electrical.release(fix)
+                raise NoRoom("no_room", f"critical tree of {net}: {error}") from None
+            fix.reserved.append(cell.name)
+        numbers = [int(cell.name.rsplit("_", 1)[1]) for cell in plan.cells]
+        context.next_index = max([context.next_index] + [number + 1 for number in numbers])
+
+        if design.result.driver_master != design.master:
+            instance = tree.root_driver.rsplit("/", 1)[0]
+            try:
+                grown = electrical.resize_fix(net, instance, design.master, design.result.driver_master, [], "setup")
+            except PlanError:
+                electrical.release(fix)
+                raise
+            fix.lines += grown.lines
+            fix.reserved += grown.reserved
+            fix.area += grown.area
+            fix.resized += grown.resized
+            fix.cells += grown.cells
+            fix.nets += grown.nets
+            fix.restore += grown.restore
+            fix.estimates += [estimate for estimate in grown.estimates if sta_name(estimate.net) != sta_name(net)]
+
+        gone = set(part.removed)
+        for name in part.removed:
+            cell = tree.cells[name]
+            fix.lines.append(remove_cell_line(name))
+            fix.area -= self.library.area(cell.master)
+            fix.removed += 1
+            fix.nets.append(cell.output_net)
+
+        def landing(load):
+            home = tree.net_of(load)
+            if home is None:
+                home = tree.cells[load.rsplit("/", 1)[0]].input_net
+            while home in tree.driven_by and tree.driven_by[home] in gone:
+                home = tree.cells[tree.driven_by[home]].input_net
+            return home
+
+        away = [load for load in part.loads if landing(load) != net]
+        if away:
+            fix.lines.append(move_loads_line(net, away))
+        reserved = list(fix.reserved)
+        plan_cells(fix, plan, net, self.library)
+        fix.reserved = reserved
+
+        # the nets of pinned cells keep their driver and what stays on them
+        taken = set(part.loads) | gone
+        for cell in part.pinned:
+            name = tree.cells[cell].output_net
+            view = design.views[name]
+            driver, _, _ = electrical.driver(view)
+            original = electrical.sinks(view)
+            stay = [sink for sink in original if sink.name not in taken and sink.name.rsplit("/", 1)[0] not in gone]
+            if stay:
+                estimate = star_estimate(name, (driver.name, driver.x, driver.y),
+                                         [(sink.name, sink.x, sink.y) for sink in stay], context.grid)
+                fix.estimates.append(scaled(estimate, electrical.detour(view, driver, original)))
+            fix.nets.append(name)
+
+        record = self.record(design, tree, "")
+        fix.tree = TreeRecord(net=net, sinks=len(part.loads), buffers=len(plan.cells), lower_bound=plan.lower_bound,
+                              depth=plan.depth, root=tree.root_driver, root_net=net, leaves=tree.leaf_count(),
+                              stock_cells=len(tree.cells), depth_before=tree.depth(),
+                              cells_after=len(tree.cells) - fix.removed + fix.added, depth_after=record.depth,
+                              rerouted_nets=record.rerouted_nets, kept="critical", round=context.round)
+        return fix
+
+    def attempt(self, tree, step: str, targets=()) -> bool:
+        """Plans and tries the rebuild of one candidate; True when it was kept."""
+        run = self.run
+        self.tried.add(tree.root_net)
+        found = self.asking(tree)
+        view = found[0] if found else self.context.slow_views[0]
+        design = None
+        try:
+            design = self.design(tree, view)
+        except PlanError as error:
+            record = self.record(None, tree, step)
+            record.rule, record.figure = error.reason, error.detail
+            return self.finish(record, tree)
+        except CommandError as error:
+            record = self.record(None, tree, step)
+            record.rule, record.figure = "not_converged", str(error).splitlines()[0]
+            return self.finish(record, tree)
+        record = self.record(design, tree, step)
+        if isinstance(design.result, critical.Refusal):
+            return self.finish(record, tree)
+        cap = max(0, self.config.trees.reroute_cap - getattr(run, "tree_reroutes", 0))
+        if record.rerouted_nets > cap:
+            record.rule, record.figure = "reroute_cap", f"{record.rerouted_nets} rerouted nets, {cap} left this round"
+            return self.finish(record, tree)
+        try:
+            fix = self.fix(design, targets)
+        except PlanError as error:
+            record.rule, record.figure = error.reason, error.detail
+            return self.finish(record, tree)
+        fix.replan = lambda: self.fix(self.design(tree, view), targets)
+        if fix.area > run.room_left():
+            self.electrical.release(fix)
+            record.rule, record.figure = "area_budget", f"needs {fix.area:.1f} um2, {run.room_left():.1f} um2 left"
+            return self.finish(record, tree)
+        ok, why = run.attempt([fix], "critical", view)
+        if ok:
+            record.outcome = "kept"
+            self.gone = {tree.cells[cell].output_net for cell in design.split.removed}
+        else:
+            self.electrical.release(fix)
+            record.outcome = "undone"
+            first = why.split("; ")[0]
+            found = decisions.problem(first)[0] if first else {"kind": "other", "view": None}
+            record.rule = "crowded_channel" if first.startswith("crowded_channel") else found["kind"]
+            record.view, record.figure = found.get("view"), first
+        return self.finish(record, tree)
+
+    def finish(self, record: CriticalRecord, tree) -> bool:
+        record.step = record.step or "setup"
+        self.records.append(record)
+        self.run.write_decision("critical-tree", record.line())
+        print(f"isonzo: round {self.context.round}: critical tree {tree.root_net}: {record.outcome}"
+             + (f" ({record.rule}: {record.figure})" if record.outcome != "kept" else
+                f", expected gain {record.expected_gain} ns"), file=sys.stderr, flush=True)
+        return record.outcome == "kept"
+
+    def setup(self) -> None:
+        """Every candidate, worst first, before any other setup move of the round."""
+        trees = self.electrical.read_forest()
+        for tree in self.candidates(trees):
+            self.attempt(tree, "setup")

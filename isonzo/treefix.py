@@ -4,11 +4,12 @@ from __future__ import annotations
 
 import math
 
-from . import forest
+from . import critical, forest
 from .electrical import Fix
 from .model import PlanError
 from .report import TreeRecord
 from .server import CommandError
+from .setupfix import CriticalStep
 
 
 class TreeStep:
@@ -22,6 +23,7 @@ class TreeStep:
         self.targets = targets
         self.violating = {net for net, records in targets.items() if any(not record.get("near") for record in records)}
         self.read_at = None
+        self.critical = None
 
     def _fresh(self, net: str):
         """The tree of net, read again where a fix kept since the last reading changed it."""
@@ -58,6 +60,15 @@ class TreeStep:
         tree = self.candidate(net)
         if tree is None:
             return False
+        if self.critical_first(tree):
+            # the removed cells' nets are gone, and what is left of the tree is read again
+            gone = self.critical.gone
+            settled.update(gone)
+            if net in gone:
+                return True
+            tree = self.candidate(net)
+            if tree is None:
+                return False
         run = self.run
         repair = self.repair
         violating = [name for name in tree.nets() if name in self.violating and name not in settled]
@@ -163,6 +174,20 @@ class TreeStep:
                 self.mark_local(fix, tree)
                 pending.append((fix, others))
         return True
+
+    def critical_first(self, tree) -> bool:
+        """Tries a critical tree's rebuild before any electrical fix of its nets; True when it was kept."""
+        run = self.run
+        if getattr(run, "last_round", False) or not hasattr(run, "setup"):
+            return False
+        if self.critical is None:
+            self.critical = CriticalStep(run)
+        paths = [pins for _, _, pins in self.critical.worst_paths()]
+        if tree.root_net in self.critical.tried \
+                or not critical.candidate(tree, paths, self.config.trees.min_leaves):
+            return False
+        targets = [(record["kind"], record["pin"]) for name in tree.nets() for record in self.targets.get(name, [])]
+        return self.critical.attempt(tree, "electrical", targets)
 
     def plan_local(self, net: str):
         """The first local alternative of net that plans, with the others, or None."""

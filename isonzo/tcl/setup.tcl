@@ -74,3 +74,34 @@ proc isonzo::swap_pins {name pin_a pin_b} {
 }
 
 proc isonzo::timer_name {name} { string map [list "\\" ""] $name }
+
+# Arrival, slew and setup slack of pins, for the loads of a critical tree. The arrival and slew are the
+# worse of rise and fall.
+
+isonzo::json_proc isonzo::pins_timing {names} {
+    sta::find_timing_cmd 0
+    set fields {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            lappend fields $name null
+            continue
+        }
+        set arrival ""
+        set slew ""
+        foreach vertex [$pin vertices] {
+            if {$vertex eq "NULL"} continue
+            foreach rf {rise fall} {
+                set value [$vertex slew $rf max]
+                if {$slew eq "" || $value > $slew} { set slew $value }
+                set path [sta::vertex_worst_arrival_path_rf $vertex $rf max]
+                if {$path eq "NULL"} continue
+                set value [$path arrival]
+                if {$arrival eq "" || $value > $arrival} { set arrival $value }
+            }
+        }
+        lappend fields $name [jobject arrival [expr {$arrival eq "" ? "null" : [ns $arrival]}] \
+            slew [expr {$slew eq "" ? "null" : [ns $slew]}] slack [slack_ns $pin max]]
+    }
+    jobject {*}$fields
+}

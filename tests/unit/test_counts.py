@@ -164,6 +164,7 @@ def setup_run(tmp_path, monkeypatch, trials, clock, minutes=120.0):
     run.config.budget.setup_trials = trials
     run.context = SimpleNamespace(round=1)
     run.setup = Moves()
+    run.critical_step = lambda: None
     run.setup_limits = []
     run.round_limit, run.round_used = 1e6, {}
     run.electrical = SimpleNamespace(release=lambda fix: None)

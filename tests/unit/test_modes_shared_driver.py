@@ -317,6 +317,8 @@ def setup_run(tmp_path, design, plans, monkeypatch):
     run.context = round_context(run, design, 1)
     run.electrical = run.context.electrical
     run.setup = SetupRepair(run.context)
+    # these designs hold no buffer tree
+    run.critical_step = lambda: None
     run.state = judge(design, run.hold_limit)
     run.start_tns = sum(run.state[view].summary["setup_tns"] for view in SLOW)
     return run
@@ -450,7 +452,7 @@ def rounds_run(tmp_path, design, plans, monkeypatch):
     run.kept_estimates, run.gap = {}, {}
     run.failed_step = False
     run.budget, run.reserve = 300.0, 60.0
-    run.electrical_step = run.hold_step = lambda: None
+    run.electrical_step = run.hold_step = run.critical_step = lambda: None
     run.pool = lambda db, spefs, number: design
     run.area = lambda pool: 10000.0
     start = judge(design, run.hold_limit, run.near)
