@@ -514,7 +514,8 @@ take the extra levels:
    With *n* items and fixed loads together, fanout limit *F* and :math:`g = \lceil (n - F) / (F - 1) \rceil`, the
    group has :math:`n - F - (g - 1)(F - 1) + 1` members, so that later full groups leave the driver exactly *F*
    items; where :math:`n \le F` it has *F* members, or as many items as there are.
-2. The group's seed is the item with the latest required time (ties by name). Its other members are the items of
+2. The group's seed is the item with the latest required time (ties by name), taken among the items that need
+   the other polarity while any is left, since the driver cannot take those. Its other members are the items of
    the seed's polarity nearest to the seed (Manhattan, ties by name) among those whose required time lies within
    :math:`t_s` of the seed's, and where these are too few, the next items of that polarity in order of required
    time. Clustering by location thus works within a level of required time.
@@ -532,6 +533,10 @@ take the extra levels:
 4. The group becomes an item at its cell's input pin, with the cell's input capacitance, the inner slew limit and
    the required time :math:`\min_i (q_i(s_i) - w_i) - d`, where :math:`w_i` is the Elmore wire delay to member *i*
    and *d* the cell's delay at its load.
+
+Once the tree is formed, each cell, bottom-up, takes the smallest master of its kind that keeps every bound,
+leaves the worst slack within 5 ps of the formed tree's, and makes no load that lies within :math:`t_s` of the
+WNS arrive later than both its stock arrival and its arrival in the formed tree.
 
 The driver is the root flop or gate itself, never a copy of it: flops are not cloned, since that changes the logic
 that the equivalence and frozen checks keep. It may be resized with the tree, since it drives whatever stays on the
@@ -607,8 +612,9 @@ Each trial writes a ``critical-tree`` line in the decisions log beside its ``tri
 (``electrical`` or ``setup``), ``root``, ``root_net``, ``leaves``, ``critical_leaves``, ``stock_cells``,
 ``stock_depth``, ``cells``, ``depth``, ``driver_master``, ``slack_before``, ``slack_after``, ``expected_gain``,
 ``rerouted_nets``, the ``outcome`` (``kept``, ``undone`` or ``refused``) and, unless kept, the ``rule`` that
-refused it (a planner rule, ``reroute_cap``, ``area_budget``, ``crowded_channel``, or the kind of the trial's
-first refusal: ``setup``, ``hold``, ``electrical``, ``guard`` or ``progress``), its ``view`` (null for a planner
+refused it (a planner rule, the reason of a tree that cannot be planned at all, such as ``dont_touch`` for a
+dont_touch root net, ``reroute_cap``, ``area_budget``, ``crowded_channel``, or the kind of the trial's first
+refusal: ``setup``, ``hold``, ``electrical``, ``guard`` or ``progress``), its ``view`` (null for a planner
 rule) and its ``figure`` (the refusal's text). The report's ``critical_trees`` gives the same record for every
 candidate tried, with its round, and ``report.txt`` gives them as a table. A kept rebuild also appears under
 ``trees`` with ``kept`` set to ``critical``.

@@ -187,6 +187,9 @@ class _Group:
     item: _Item | None = None
     arrival: float = 0.0
     level: int = 0
+    # the free run of sites found for the widest master of the group's kind
+    site_x: float = 0.0
+    site_width: float = 0.0
 
 
 class _Planner:
@@ -296,18 +299,25 @@ class _Planner:
                 top = max(score for score, _ in choices)
                 models = min((m for score, m in choices if score >= top - TIE_NS),
                              key=lambda m: (m[self.corner].area, m[self.corner].name))
-                spare = width - models[self.corner].width if width else 0.0
-                if self.floor is not None:
-                    step = self.floor.site_width
-                    x += round(spare / 2 / step) * step
-                else:
-                    x -= models[self.corner].width / 2
-                return _Group(members, models, x, y, orient, pin, nodes, edges, load, delay)
+                group = _Group(members, models, x, y, orient, pin, nodes, edges, load, delay, site_x=x,
+                               site_width=width)
+                self.centre(group)
+                return group
             if len(members) == 1:
                 raise _Refused("bounds", f"no master drives {members[0].name} within its bounds")
             median = _median(members)
             far = max(members, key=lambda it: (manhattan((it.x, it.y), median), it.name))
             members.remove(far)
+
+    def centre(self, group: _Group) -> None:
+        # The site run was found for the widest master, so the chosen one is centred in it to keep its pin
+        # where the wires were estimated.
+        width = group.master[self.corner].width
+        if self.floor is not None:
+            step = self.floor.site_width
+            group.x = group.site_x + round((group.site_width - width) / 2 / step) * step
+        else:
+            group.x = group.pin[0] - width / 2
 
     def _members(self, items: list[_Item], size: int) -> list[_Item]:
         # loads that need the inverted signal are grouped first, since the driver cannot take them
@@ -392,12 +402,13 @@ def plan_critical(driver: Driver, leaves: list[Leaf], buffers: list[dict[str, Ce
         if leaf.required is None:
             raise ValueError(f"load {leaf.name} has no required time")
     net = net if net is not None else driver.name
+    near = [leaf for leaf in leaves if stock_slack(leaf) < wns + stage_delay]
     planner = _Planner(driver, leaves, buffers, inverters, wire, bounds, stage_delay, corner, floor, grid)
 
     def one(models, slews):
         try:
             top_items, top, groups = planner.build(models, slews)
-            return _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first)
+            return _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first, near)
         except _Refused as refused:
             return refused.refusal
         finally:
@@ -423,7 +434,63 @@ def plan_critical(driver: Driver, leaves: list[Leaf], buffers: list[dict[str, Ce
     return best
 
 
-def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first) -> CriticalPlan:
+def _worst(planner, driver, models, top_items, ordered, floor_arrival) -> tuple[float, dict] | None:
+    """The worst planned slack over the critical loads and every load's arrival, or None where a net breaks
+    its bounds or a load of floor_arrival arrives later than the time given there."""
+    corner = planner.corner
+    start = {}
+    arrival = {}
+    worst = math.inf
+    nets = [(models, (driver.x, driver.y), top_items, driver.launch)]
+    nets += [(group.master, group.pin, group.members, None) for group in ordered]
+    for source, pin, members, at_input in nets:
+        if at_input is None:
+            at_input = start[id(members)]
+        _, _, load, delay = planner._net(pin, members)
+        if not planner._fits(source, members, load, delay):
+            return None
+        out = at_input + source[corner].delay_at(load[corner])
+        for i, item in enumerate(members):
+            at = out + delay[corner][i + 1]
+            if item.group is not None:
+                start[id(item.group.members)] = at
+                continue
+            arrival[item.name] = at
+            if at > floor_arrival.get(item.name, math.inf) + EPSILON:
+                return None
+            if item.leaf.critical:
+                slew = source[corner].slew_at(load[corner]) + LN9 * delay[corner][i + 1]
+                worst = min(worst, required_at(item.leaf, slew) - at)
+    return worst, arrival
+
+
+def _recover(planner, driver, models, top_items, ordered, near) -> None:
+    """Each cell, bottom-up, takes the smallest master of its kind that keeps the bounds and the worst slack
+    within TIE_NS of the formed tree's, and delays no load of near beyond its stock arrival or its arrival in the
+    formed tree."""
+    corner = planner.corner
+    found = _worst(planner, driver, models, top_items, ordered, {})
+    if found is None:
+        return
+    best, arrival = found
+    floor_arrival = {leaf.name: max(leaf.arrival, arrival.get(leaf.name, -math.inf)) for leaf in near}
+    for group in reversed(ordered):
+        present = group.master
+        kind = planner.kinds[int(present[corner].inverting)]
+        for smaller in kind:
+            if smaller[corner].area >= present[corner].area:
+                break
+            group.master = smaller
+            group.item.cap = {c: smaller[c].input_cap for c in planner.corners}
+            trial = _worst(planner, driver, models, top_items, ordered, floor_arrival)
+            if trial is not None and trial[0] >= best - TIE_NS:
+                planner.centre(group)
+                break
+            group.master = present
+            group.item.cap = {c: present[c].input_cap for c in planner.corners}
+
+
+def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first, near=()) -> CriticalPlan:
     corner = planner.corner
     corners = planner.corners
     ordered = []
@@ -432,6 +499,7 @@ def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net
         item = queue.pop(0)
         ordered.append(item.group)
         queue += [member for member in item.group.members if member.group is not None]
+    _recover(planner, driver, models, top_items, ordered, near)
     net_prefix = derive_net_prefix(prefix)
     for number, group in enumerate(ordered, start=first):
         group.name = f"{prefix}_{number}"
