@@ -63,6 +63,10 @@ Modules
      - delay-driven buffering of critical sinks (van Ginneken) and repeaters on long nets
    * - ``isonzo/criticality.py``
      - the per-sink split into critical and non-critical
+   * - ``isonzo/critical.py``
+     - critical trees rebuilt for delay: candidates, the split of a tree, ranking at planned slews, the planner,
+       the acceptance of a plan and the expected gain (interface in the specification's section on critical
+       trees); ``setupfix.CriticalStep`` reads the timer and tries the rebuilds
    * - ``isonzo/hold.py``
      - hold insertion points and their acceptance
    * - ``isonzo/setup.py``

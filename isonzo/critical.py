@@ -15,6 +15,9 @@ from .tree import INNER_SLEW, LN9, _median, derive_net_prefix, elmore, estimate,
 # masters and driver sizes within this much of the best count as equal (ns)
 TIE_NS = 0.005
 RULES = ("near_wns", "slew", "no_gain", "polarity", "bounds", "no_room", "no_critical_leaf")
+# A weak root driver is better off with few loads, however many it could take within the bounds, so the tree
+# is planned for each of these limits on the driver's own loads and the best is kept.
+ROOT_LIMITS = (1, 2, 3, 8)
 # planned figures are compared with the timer's to this precision (ns)
 EPSILON = 1e-9
 
@@ -25,6 +28,15 @@ class Leaf(Sink):
     slew: float = 0.0
     critical: bool = False
     sensitivity: float = 0.0
+    # the stock tree timed with the planner's own models, where known
+    model_arrival: float | None = None
+    model_slew: float | None = None
+
+    def offsets(self) -> tuple[float, float]:
+        """What the timer adds to the planner's models at this load: arrival and slew (ns)."""
+        arrival = 0.0 if self.model_arrival is None else self.arrival - self.model_arrival
+        slew = 0.0 if self.model_slew is None else self.slew - self.model_slew
+        return arrival, slew
 
 
 @dataclass
@@ -230,13 +242,18 @@ class _Planner:
             if c not in leaf.cap:
                 raise ValueError(f"load {leaf.name} lacks a capacitance for corner {c}")
             limit[c] = self.bounds.max_slew_fraction * leaf.max_slew.get(c, math.inf)
-        q = required_at(leaf, slews.get(leaf.name, leaf.slew))
+        # The tree is planned in the models' time: each load's timer figures are taken back by its offsets.
+        arrival, slew = leaf.offsets()
+        q = required_at(leaf, slews.get(leaf.name, leaf.slew)) - arrival
         return _Item(leaf.name, leaf.x, leaf.y, dict(leaf.cap), limit, q, leaf.polarity & 1, leaf=leaf,
-                     stock=leaf.slew)
+                     stock=leaf.slew - slew)
 
     @staticmethod
     def _q(item: _Item, slew: float) -> float:
-        return required_at(item.leaf, slew) if item.leaf is not None else item.q
+        if item.leaf is None:
+            return item.q
+        arrival, offset = item.leaf.offsets()
+        return required_at(item.leaf, slew + offset) - arrival
 
     # one net: a driver's models at a pin over its loads
 
@@ -272,15 +289,14 @@ class _Planner:
 
     # groups
 
-    def _place(self, members, kind):
+    def _place(self, members, width):
         median = _median(members)
         if self.floor is None:
-            return median[0], median[1], "R0", median, 0.0
-        width = max(m[self.corner].width for m in self.kinds[kind])
+            return median[0] - width / 2, median[1], "R0", median, width
         height = self.floor.row_height
         site = self.floor.find_site(median[0], median[1] - height / 2, width)
         if site is None:
-            raise _Refused("no_room", f"no free site near ({median[0]:.1f}, {median[1]:.1f})")
+            return None
         x, y, orient = site
         return x, y, orient, (x + width / 2, y + height / 2), width
 
@@ -290,28 +306,40 @@ class _Planner:
             raise _Refused("polarity", f"{members[0].name} needs the inverted signal and no inverter is allowed")
         members = list(members)
         while True:
-            x, y, orient, pin, width = self._place(members, kind)
-            nodes, edges, load, delay = self._net(pin, members)
-            choices = [(self._input_required(m, members, load, delay)
-                        - self.upstream * m[self.corner].input_cap, m)
-                       for m in self.kinds[kind] if self._fits(m, members, load, delay)]
+            # each master on the free run of sites nearest the members that takes it
+            spots = {}
+            choices = []
+            for models in self.kinds[kind]:
+                width = models[self.corner].width
+                if width not in spots:
+                    spot = self._place(members, width)
+                    spots[width] = (spot, self._net(spot[3], members)) if spot is not None else None
+                if spots[width] is None:
+                    continue
+                spot, (nodes, edges, load, delay) = spots[width]
+                if self._fits(models, members, load, delay):
+                    score = self._input_required(models, members, load, delay) \
+                        - self.upstream * models[self.corner].input_cap
+                    choices.append((score, models, spot, (nodes, edges, load, delay)))
             if choices:
-                top = max(score for score, _ in choices)
-                models = min((m for score, m in choices if score >= top - TIE_NS),
-                             key=lambda m: (m[self.corner].area, m[self.corner].name))
-                group = _Group(members, models, x, y, orient, pin, nodes, edges, load, delay, site_x=x,
-                               site_width=width)
+                top = max(choice[0] for choice in choices)
+                _, models, spot, net = min((choice for choice in choices if choice[0] >= top - TIE_NS),
+                                           key=lambda choice: (choice[1][self.corner].area, choice[1][self.corner].name))
+                x, y, orient, pin, width = spot
+                group = _Group(members, models, x, y, orient, pin, *net, site_x=x, site_width=width)
                 self.centre(group)
                 return group
+            median = _median(members)
+            if not any(spots.values()):
+                raise _Refused("no_room", f"no free site near ({median[0]:.1f}, {median[1]:.1f})")
             if len(members) == 1:
                 raise _Refused("bounds", f"no master drives {members[0].name} within its bounds")
-            median = _median(members)
             far = max(members, key=lambda it: (manhattan((it.x, it.y), median), it.name))
             members.remove(far)
 
     def centre(self, group: _Group) -> None:
-        # The site run was found for the widest master, so the chosen one is centred in it to keep its pin
-        # where the wires were estimated.
+        # A smaller master taken later is centred in the site run found for the first, to keep its pin where
+        # the wires were estimated.
         width = group.master[self.corner].width
         if self.floor is not None:
             step = self.floor.site_width
@@ -342,7 +370,7 @@ class _Planner:
             return None
         return nodes, edges, load, delay
 
-    def build(self, models, slews):
+    def build(self, models, slews, root_limit):
         movable = [leaf for leaf in self.leaves if not leaf.dont_touch]
         items = [self._leaf_item(leaf, slews) for leaf in movable]
         fixed = [self._leaf_item(leaf, slews) for leaf in self.leaves if leaf.dont_touch]
@@ -356,11 +384,12 @@ class _Planner:
             if not items or len(groups) > limit:
                 raise _Refused("bounds", f"the driver {self.driver.name} cannot take its loads")
             n = len(items) + len(fixed)
-            if n > fanout:
-                count = math.ceil((n - fanout) / (fanout - 1))
-                size = n - fanout - (count - 1) * (fanout - 1) + 1
+            keep = min(self._capacity(models, items, fixed, fanout), root_limit - 1)
+            if n > keep + 1:
+                count = math.ceil((n - keep - 1) / (fanout - 1))
+                size = n - keep - 1 - (count - 1) * (fanout - 1) + 1
             else:
-                size = fanout
+                size = n - keep
             group = self._group(self._members(items, max(1, min(size, len(items)))))
             self._reserve(group)
             groups.append(group)
@@ -372,6 +401,19 @@ class _Planner:
             items = [it for it in items if id(it) not in chosen] + [group.item]
             top = self._driver_fit(models, items, fixed)
         return items + fixed, top, groups
+
+    def _capacity(self, models, items, fixed, fanout) -> int:
+        """How many of the items with the earliest required times the driver keeps beside one new buffer at the
+        median of the others."""
+        ordered = sorted(items, key=lambda it: (it.q, it.name))
+        smallest = self.kinds[0][0]
+        for keep in range(min(len(ordered) - 1, fanout - 1 - len(fixed)), 0, -1):
+            rest = ordered[keep:]
+            x, y = _median(rest)
+            probe = _Item("probe", x, y, {c: smallest[c].input_cap for c in self.corners}, dict(self.inner), 0.0)
+            if self._driver_fit(models, ordered[:keep] + [probe], fixed) is not None:
+                return keep
+        return 0
 
     def _reserve(self, group: _Group):
         if self.floor is None:
@@ -405,9 +447,9 @@ def plan_critical(driver: Driver, leaves: list[Leaf], buffers: list[dict[str, Ce
     near = [leaf for leaf in leaves if stock_slack(leaf) < wns + stage_delay]
     planner = _Planner(driver, leaves, buffers, inverters, wire, bounds, stage_delay, corner, floor, grid)
 
-    def one(models, slews):
+    def one(models, slews, root_limit):
         try:
-            top_items, top, groups = planner.build(models, slews)
+            top_items, top, groups = planner.build(models, slews, root_limit)
             return _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first, near)
         except _Refused as refused:
             return refused.refusal
@@ -416,11 +458,17 @@ def plan_critical(driver: Driver, leaves: list[Leaf], buffers: list[dict[str, Ce
 
     best = None
     for index, models in enumerate(driver.sizes):
-        found = one(models, {})
-        if isinstance(found, CriticalPlan):
-            again = one(models, dict(found.slew))
-            if isinstance(again, CriticalPlan) and again.slack_after > found.slack_after:
-                found = again
+        found = None
+        for root_limit in ROOT_LIMITS:
+            first_pass = one(models, {}, root_limit)
+            trial = first_pass
+            if isinstance(first_pass, CriticalPlan):
+                again = one(models, dict(first_pass.slew), root_limit)
+                if isinstance(again, CriticalPlan) and again.slack_after > first_pass.slack_after:
+                    trial = again
+            if found is None or isinstance(trial, CriticalPlan) and (
+                    isinstance(found, Refusal) or trial.slack_after > found.slack_after):
+                found = trial
         # a larger driver has to earn its place
         if index == 0 or isinstance(found, CriticalPlan) and (
                 isinstance(best, Refusal) or found.slack_after > best.slack_after + TIE_NS):
@@ -460,7 +508,7 @@ def _worst(planner, driver, models, top_items, ordered, floor_arrival) -> tuple[
                 return None
             if item.leaf.critical:
                 slew = source[corner].slew_at(load[corner]) + LN9 * delay[corner][i + 1]
-                worst = min(worst, required_at(item.leaf, slew) - at)
+                worst = min(worst, planner._q(item, slew) - at)
     return worst, arrival
 
 
@@ -473,7 +521,8 @@ def _recover(planner, driver, models, top_items, ordered, near) -> None:
     if found is None:
         return
     best, arrival = found
-    floor_arrival = {leaf.name: max(leaf.arrival, arrival.get(leaf.name, -math.inf)) for leaf in near}
+    floor_arrival = {leaf.name: max(leaf.arrival - leaf.offsets()[0], arrival.get(leaf.name, -math.inf))
+                     for leaf in near}
     for group in reversed(ordered):
         present = group.master
         kind = planner.kinds[int(present[corner].inverting)]
@@ -522,8 +571,9 @@ def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net
                 item.group.arrival = at
                 item.group.level = level + 1
             else:
-                arrival[item.name] = at
-                slew[item.name] = slews[corner]
+                offsets = item.leaf.offsets()
+                arrival[item.name] = at + offsets[0]
+                slew[item.name] = slews[corner] + offsets[1]
                 worst_slew[item.name] = max(slews.values())
                 delay_of[item.name] = at - driver.launch
                 depth[item.name] = level
@@ -556,6 +606,33 @@ def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net
                     estimates=estimates, sink_slew=worst_slew, sink_delay=delay_of)
     return CriticalPlan(plan=plan, driver_master=models[corner].name, arrival=arrival, slew=slew, required=required,
                         depth=depth, slack_before=before, slack_after=after, gain=after - before)
+
+
+def stock_timing(tree: BufferTree, driver: Driver, cells: dict[str, dict[str, CellModel]], pins: dict[str, Sink],
+                 wire: WireModel, corner: str) -> dict[str, tuple[float, float]]:
+    """Arrival and slow-corner slew (ns) at every load pin of the stock tree, with the planner's models: the
+    driver's present master from its launch time, each tree cell's model at its input pin's place, and every
+    net routed as the planner routes its own. pins gives the place and capacitance of every load pin."""
+    corners = sorted(wire.r_per_um)
+    found = {}
+    start = {tree.root_net: (driver.launch, driver.sizes[0], (driver.x, driver.y))}
+    for net in tree.nets():
+        at_input, models, place = start[net]
+        names = list(tree.leaves.get(net, [])) + [tree.cells[cell].input_pin for cell in tree.below.get(net, [])]
+        names = [name for name in names if name in pins]
+        nodes, edges = route(place, [(pins[name].x, pins[name].y) for name in names], None)
+        caps = {c: [0.0] + [pins[name].cap.get(c, 0.0) for name in names] + [0.0] * (len(nodes) - len(names) - 1)
+                for c in corners}
+        load, delay = elmore(nodes, edges, caps, wire, corners)
+        out = at_input + models[corner].delay_at(load[corner])
+        for index, name in enumerate(names):
+            found[name] = (out + delay[corner][index + 1],
+                           models[corner].slew_at(load[corner]) + LN9 * delay[corner][index + 1])
+        for cell in tree.below.get(net, []):
+            item = tree.cells[cell]
+            if item.input_pin in found and cell in cells:
+                start[item.output_net] = (found[item.input_pin][0], cells[cell], (item.x, item.y))
+    return found
 
 
 def check(leaves: list[Leaf], plan: CriticalPlan, stage_delay: float, wns: float) -> list[str]:

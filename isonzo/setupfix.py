@@ -854,6 +854,12 @@ class CriticalStep:
                 if found:
                     sizes.append({c: _limited(model, top, c, context) for c, model in found.items()})
         driver = critical.Driver(driver_sink.name, driver_sink.x, driver_sink.y, launch[asking], sizes)
+        # the stock tree timed with the planner's models, so that plan and stock tree are compared alike
+        cells = {name: self.library.model(cell.master) for name, cell in tree.cells.items()}
+        stock = critical.stock_timing(tree, driver, cells, sinks, context.wire, corner)
+        for leaf in loads:
+            if leaf.name in stock:
+                leaf.model_arrival, leaf.model_slew = stock[leaf.name]
         buffers = self.library.models(self.config.cells.buffers)
         inverters = self.library.models(self.config.cells.inverters)
         try:
@@ -875,7 +881,7 @@ class CriticalStep:
             instance = pin.rsplit("/", 1)[0]
             if instance in nets:
                 continue
-            nets[instance] = {item["pin"].rsplit("/", 1)[1]: item["net"]
+            nets[instance] = {item["pin"]: item["net"]
                               for item in server.query("isonzo::inst_pins", instance)
                               if item["direction"] == "OUTPUT" and item["net"]}
         names = sorted({net for outputs in nets.values() for net in outputs.values()})
