@@ -511,9 +511,13 @@ take the extra levels:
 
 1. The items are the loads. While the root driver cannot take the items and its fixed loads within the bounds
    (fanout, its load limit times the capacitance guard, and each item's slew bound below), one group is formed.
-   With *n* items and fixed loads together, fanout limit *F* and :math:`g = \lceil (n - F) / (F - 1) \rceil`, the
-   group has :math:`n - F - (g - 1)(F - 1) + 1` members, so that later full groups leave the driver exactly *F*
-   items; where :math:`n \le F` it has *F* members, or as many items as there are.
+   First the driver's *keep* count *r* is found: the largest number, below the root limit *L* (below), of the
+   items with the earliest required times that the driver takes, with its fixed loads, beside one smallest
+   buffer at the median of the other items (zero where it takes none). With *n* items (the fixed loads not
+   counted), fanout limit *F* and :math:`g = \lceil (n - r - 1) / (F - 1) \rceil`, the group then has
+   :math:`n - r - 1 - (g - 1)(F - 1) + 1` members, so that later full groups leave the driver exactly
+   :math:`r + 1` items; where :math:`n \le r + 1` it has :math:`\max(2, n - r)` members. A lone item that the
+   driver cannot take gets a cell placed beside the driver rather than at the item.
 2. The group's seed is the item with the latest required time (ties by name), taken among the items that need
    the other polarity while any is left, since the driver cannot take those. Its other members are the items of
    the seed's polarity nearest to the seed (Manhattan, ties by name) among those whose required time lies within
@@ -521,7 +525,8 @@ take the extra levels:
    time. Clustering by location thus works within a level of required time.
 3. The group gets a buffer where its members need the driver's polarity, and an inverter where they need the
    other, so that the group, as an item, needs the driver's polarity. Each master of that kind that meets the
-   bounds is tried at the group's median point (on a legal site where the floor is given). It must keep its load
+   bounds is tried at the group's median point, on the nearest free run of sites that takes its own width where
+   the floor is given (with no such run for any master, the plan is refused with ``no_room``). It must keep its load
    within the capacitance guard of its ``max_capacitance`` and, at every corner, each member's estimated slew
    (the master's fitted output slew at its load plus :math:`\ln 9` times the Elmore delay of the wire to the
    member, as in the electrical repair) within the slew guard of the
@@ -543,9 +548,19 @@ that the equivalence and frozen checks keep. It may be resized with the tree, si
 root net. The tree is planned with the present master and with each larger one of its footprint family, and a
 larger master is taken only where it raises the worst slack by more than 5 ps. Its arrival is modelled from a
 *launch* time: the timer's arrival at the driver pin less the model's delay at the stock load of the root net.
-The tree is planned twice, first ranking at the stock slews and then at the slews of the first plan, and the plan
-with the better worst slack is kept (the first on a tie). Inverters keep every leaf's polarity by their parity, as
+For each driver master, the tree is planned with the root limits *L* of 1, 2, 3 and *F*, since a weak root flop
+does best with one or two loads however many it could take within the bounds. Each is planned twice, first
+ranking at the stock slews and then at the slews of the first plan. Of all these plans the one with the best worst
+slack is kept, the earliest in this order on a tie. Inverters keep every leaf's polarity by their parity, as
 in every rebuild. A load that needs the other polarity where no inverter is allowed refuses the plan.
+
+The plan is compared with the stock tree in the models' own time, because the fitted linear models and the
+Steiner estimates are not the timer: on CI's reduced start they put the read pointer tree's leaves 0.19 ns later
+than the timer on average. The stock tree is therefore timed with the same models (``stock_timing``: the driver's
+present master from its launch time, each tree cell's model at its input pin, each net routed as the planner routes
+its own), and each load's *offsets* are the timer's arrival and slew less these model figures. Every planned
+arrival and slew above is the model's figure plus the load's offsets, so that a plan equal to the stock tree
+would show the stock figures. A load without model figures has offsets of zero.
 
 **Acceptance of a plan.** Before any trial the plan is compared with the stock tree, load by load:
 
@@ -629,6 +644,9 @@ candidate tried, with its round, and ``report.txt`` gives them as a table. A kep
        slew: float = 0.0              # stock slew, slow corner, ns
        critical: bool = False
        sensitivity: float = 0.0       # k, ns of required time per ns of slew
+       model_arrival: float | None = None   # the stock tree timed with the planner's models
+       model_slew: float | None = None
+       def offsets(self) -> tuple[float, float]   # (arrival - model_arrival, slew - model_slew), 0 where None
        # Sink.dont_touch marks a fixed load that stays on the root net; Sink.polarity is the
        # parity that it needs; Sink.required is q0
 
@@ -678,6 +696,10 @@ candidate tried, with its round, and ``report.txt`` gives them as a table. A kep
                      grid: ObstacleGrid | None = None, prefix: str = "isonzo_1", net: str | None = None,
                      first: int = 1) -> CriticalPlan | Refusal
        # corner: the slow corner, whose figures the leaves carry
+   def stock_timing(tree: BufferTree, driver: Driver, cells: dict[str, dict[str, CellModel]],
+                    pins: dict[str, Sink], wire: WireModel, corner: str) -> dict[str, tuple[float, float]]
+       # model arrival and slow-corner slew at every load pin of the stock tree; cells: tree cell -> models,
+       # pins: every load pin's place and capacitance
    def check(leaves: list[Leaf], plan: CriticalPlan, stage_delay: float, wns: float) -> list[str]
        # the acceptance of a plan: one text per broken rule and load, each starting with the rule's name
    def expected_gain(leaves: list[Leaf], plan: CriticalPlan) -> float

@@ -289,8 +289,8 @@ class _Planner:
 
     # groups
 
-    def _place(self, members, width):
-        median = _median(members)
+    def _place(self, members, width, at=None):
+        median = at or _median(members)
         if self.floor is None:
             return median[0] - width / 2, median[1], "R0", median, width
         height = self.floor.row_height
@@ -300,7 +300,7 @@ class _Planner:
         x, y, orient = site
         return x, y, orient, (x + width / 2, y + height / 2), width
 
-    def _group(self, members: list[_Item]) -> _Group:
+    def _group(self, members: list[_Item], at=None) -> _Group:
         kind = members[0].polarity
         if not self.kinds[kind]:
             raise _Refused("polarity", f"{members[0].name} needs the inverted signal and no inverter is allowed")
@@ -312,7 +312,7 @@ class _Planner:
             for models in self.kinds[kind]:
                 width = models[self.corner].width
                 if width not in spots:
-                    spot = self._place(members, width)
+                    spot = self._place(members, width, at)
                     spots[width] = (spot, self._net(spot[3], members)) if spot is not None else None
                 if spots[width] is None:
                     continue
@@ -383,14 +383,18 @@ class _Planner:
         while top is None:
             if not items or len(groups) > limit:
                 raise _Refused("bounds", f"the driver {self.driver.name} cannot take its loads")
-            n = len(items) + len(fixed)
+            n = len(items)
             keep = min(self._capacity(models, items, fixed, fanout), root_limit - 1)
             if n > keep + 1:
                 count = math.ceil((n - keep - 1) / (fanout - 1))
                 size = n - keep - 1 - (count - 1) * (fanout - 1) + 1
             else:
-                size = n - keep
-            group = self._group(self._members(items, max(1, min(size, len(items)))))
+                size = max(2, n - keep)
+            if n == 1:
+                # a lone item out of the driver's reach gets its cell beside the driver
+                group = self._group(items, at=(self.driver.x, self.driver.y))
+            else:
+                group = self._group(self._members(items, min(size, n)))
             self._reserve(group)
             groups.append(group)
             q = self._input_required(group.master, group.members, group.load, group.delay)

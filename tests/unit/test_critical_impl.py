@@ -173,3 +173,21 @@ def test_a_larger_driver_is_taken_only_for_more_than_five_ps():
         assert both.slack_after > small.slack_after + critical.TIE_NS
     else:
         assert both.slack_after == pytest.approx(small.slack_after)
+
+
+# the stock tree in the planner's models
+
+def test_stock_timing_follows_the_tree_and_sets_the_offsets():
+    trees = tree_of([("b1", "root", "n_b1")], {"root": ("ff/Q", ["b1/A", "r1/S"]), "n_b1": ("b1/X", ["c1/S"])})
+    tree = trees["root"]
+    pins = {name: leaf(name, x, 0.0, 0.0, 0.0) for name, x in (("b1/A", 10.0), ("r1/S", 20.0), ("c1/S", 60.0))}
+    timing = critical.stock_timing(tree, driver(x=0.0, y=0.0), {"b1": kit.per_corner("buf_4")}, pins, kit.WIRE,
+                                   "slow")
+    assert set(timing) == {"b1/A", "r1/S", "c1/S"}
+    # the cell's own delay and wire come after its input's arrival
+    assert timing["c1/S"][0] > timing["b1/A"][0] + kit.cell("buf_4", "slow").delay[0]
+    assert timing["r1/S"][0] > 0.3
+    load = leaf("c1/S", 60.0, 0.0, arrival=1.0, slack=0.0, slew=0.2)
+    assert load.offsets() == (0.0, 0.0)
+    load.model_arrival, load.model_slew = timing["c1/S"]
+    assert load.offsets() == pytest.approx((1.0 - timing["c1/S"][0], 0.2 - timing["c1/S"][1]))
