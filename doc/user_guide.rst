@@ -492,6 +492,20 @@ stock buffers on a repaired net stay as loads.
 
 ``isonzo plan`` shows what a whole rebuild of each tree would cost before a run decides (see plan below).
 
+Critical trees
+~~~~~~~~~~~~~~
+
+A tree whose leaves are nearly all critical, such as a FIFO read pointer bit that drives the selects of a wide
+mux, has nothing for the rebuild above to replan. When such a tree has at least ``min_leaves`` leaves and its root
+driver starts one of the worst setup paths, the tool rebuilds it for delay instead: the tree cells on the paths to
+critical leaves are replaced by a new tree that aims at the worst slack over those leaves, and every non-critical
+branch stays in place as one load of it. The root flop may be resized with it, never copied. The plan must delay
+no leaf near the WNS and worsen no leaf's slew against the stock tree, and must promise a gain, or it is not
+tried. It is tried first in the setup step (or in the electrical step where the tree also has a violation), as one
+transaction under the setup acceptance rule, and its rerouted nets count against ``reroute_cap``. The
+specification's section on critical trees gives the rules, and the report's *Critical trees* table and the
+decisions log's ``critical-tree`` lines say what became of each.
+
 Room
 ~~~~
 
@@ -679,6 +693,22 @@ up. At commit 1686dfd it gives on the reduced start, among its 20 trees:
    ...
    _6011_/Y (_2275_)                                                                      65     12      3  0.331/1.000 ns  0.051/0.300 pF               0  error: not_converged: every leaf under _2275_ is critical, dont_touch or a port
 
+Below the whole rebuilds, ``plan.txt`` lists the critical trees of the start, with the worst critical slack
+before and after as the planner estimates it (``plan.json`` has them under ``critical_trees``). On CI's
+configuration at commit 2e546e3 it gives:
+
+.. code-block:: text
+
+   $ python3 -m isonzo plan tests/cases/ci/eco_reduced.toml --out $OUT/plan-ci
+   ...
+   root                                                                            leaves  critical  stock cells  stock depth  plan
+   _6625_/Y (_2799_)                                                                   67        67           12            3  12 cells in, 12 out, 0 kept, depth 5, driver sg13g2_nor2_2, worst leaf arrival 9.138 to 8.837 ns, worst slack -0.379 to -0.203 ns, 13 rerouted
+   _5801_/Y (_1993_)                                                                   65        65           14            4  12 cells in, 14 out, 0 kept, depth 4, driver sg13g2_nor2_2, worst leaf arrival 9.004 to 8.581 ns, worst slack -0.318 to 0.095 ns, 13 rerouted
+   u_port\[0\].u_fifo.read_bin\[0\]$_DFFE_PN0P_/Q (u_port\[0\].u_fifo.read_bin\[0\])  146       138           31            6  refused: no_gain: worst critical slack -0.1274 ns against -0.1080 ns with the stock tree
+
+The read pointer tree of the reduced start is refused: its stock tree already puts the worst selects one stage
+behind the flop, and the best plan found is 19 ps worse.
+
 No tree of this start carries a violation on the block's own constraints. The whole rebuild of the core reset tree
 would keep 7 of its 45 stock cells for critical leaves and reroute 42 nets, well inside the cap of 200. A tree
 whose leaves are all critical has nothing to rebuild. The run log names ``round 1`` for the wire map, although the
@@ -845,6 +875,17 @@ The depth after is not computed for a local fix. The decisions log gives the cho
 Both rebuilds were the fallback, tried after the local resize of the violating net was refused. Of the 52
 violations that the round left, 50 are slew misses under the 0.38 ns limit that appeared only at its extraction,
 which one round cannot repair, and two are setup endpoints.
+
+The *Critical trees* table has a row for every critical tree tried: its step, the tree as read, the cells and depth
+planned, the planner's estimate of the worst critical slack before and after, and the outcome with the rule, view
+and figure that refused it. CI's configuration at commit 2e546e3, one round:
+
+.. code-block:: text
+
+   root                                                                               round   step  leaves  critical  stock cells  stock depth  cells  depth  slack before (ns)  slack after (ns)  outcome  refused by
+   _6625_/Y (_2799_)                                                                  1      setup      67        67           12            3     11      4             -0.230            -0.024     kept
+   _5801_/Y (_1993_)                                                                  1      setup      65        65           14            4     12      4             -0.176             0.223     kept
+   u_port\[0\].u_fifo.read_bin\[0\]$_DFFE_PN0P_/Q (u_port\[0\].u_fifo.read_bin\[0\])  1      setup     146       138           31            6      -      -             -0.058                 -  refused  no_gain worst critical slack -0.1155 ns against -0.0580 ns with the stock tree
 
 Remaining violations and their reasons
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -334,7 +334,7 @@ def render(report: Report) -> str:
                  " ".join(str(record[name]) for name in ("rule", "view", "figure") if record.get(name))]
                 for record in report.critical_trees]
         lines += _table(["root", "round", "step", "leaves", "critical", "stock cells", "stock depth", "cells",
-                         "depth", "slack before (ns)", "slack after (ns)", "outcome", "refused by"], rows)
+                         "depth", "slack before (ns)", "slack after (ns)", "outcome", "refused by"], rows, left=2)
 
     kept = report.dont_touch
     lines += ["", "dont_touch", ""]

@@ -191,3 +191,40 @@ def test_stock_timing_follows_the_tree_and_sets_the_offsets():
     assert load.offsets() == (0.0, 0.0)
     load.model_arrival, load.model_slew = timing["c1/S"]
     assert load.offsets() == pytest.approx((1.0 - timing["c1/S"][0], 0.2 - timing["c1/S"][1]))
+
+
+# order in the round
+
+def test_the_setup_step_tries_critical_trees_before_any_other_move():
+    from types import SimpleNamespace
+
+    from isonzo.coordinator import RepairRun
+
+    order = []
+    run = RepairRun.__new__(RepairRun)
+    run.config = SimpleNamespace(budget=SimpleNamespace(setup_trials=10))
+    run.critical_step = lambda: order.append("critical")
+    run.slow_view_names = lambda: ["func_slow", "div_slow"]
+    run.setup = SimpleNamespace(moves=lambda view: (order.append(f"moves {view}"), iter(()))[1])
+    run.setup_step()
+    assert order == ["critical", "moves func_slow", "moves div_slow"]
+
+
+def test_candidates_come_worst_path_first_and_once_a_round():
+    from types import SimpleNamespace
+
+    from isonzo.setupfix import CriticalStep
+
+    wide = [f"m{i}/S" for i in range(70)]
+    trees = tree_of([("b1", "net_a", "a1"), ("b2", "net_b", "b1o")],
+                    {"net_a": ("a/Q", ["b1/A"]), "a1": ("b1/X", wide),
+                     "net_b": ("b/Q", ["b2/A"]), "b1o": ("b2/X", [f"n{i}/S" for i in range(70)])})
+    step = CriticalStep.__new__(CriticalStep)
+    step.config = SimpleNamespace(trees=SimpleNamespace(min_leaves=64))
+    step.paths = [("func_slow", -0.2, ["a/Q", "b1/A"]), ("div_slow", -0.5, ["b/Q", "b2/A"]),
+                  ("div_slow", -0.1, ["a/Q"])]
+    step.tried = set()
+    assert [tree.root_net for tree in step.candidates(trees)] == ["net_b", "net_a"]
+    assert step.asking(trees["net_a"]) == ("func_slow", -0.2)
+    step.tried.add("net_b")
+    assert [tree.root_net for tree in step.candidates(trees)] == ["net_a"]
