@@ -488,7 +488,7 @@ are fewer) into 0.05 pF.
   or on the output net of a removed cell, and the input pins of the branch tops and pinned cells. Held leaves on
   the root net stay on it as fixed loads of the root driver.
 
-A tree with no removed cell is no candidate.
+A candidate with no cell to remove is refused before planning, with the reason ``not_converged``.
 
 **Aim.** The new tree maximises the worst slack over its loads, which on these trees is the worst slack over the
 critical leaves, since a non-critical load starts with more slack than the criticality margin. It does not aim at
@@ -574,8 +574,9 @@ A plan that fails is refused with the rule (``near_wns``, ``slew`` or ``no_gain`
 it. The planner also refuses with ``polarity``, ``bounds`` (a lone load that no master reaches) and ``no_room``.
 
 **Order and transaction.** Critical rebuilds are tried only in rounds that have a setup step, so never in the last
-round of a run that has more than one. The critical rebuild is the first setup move tried on its tree's cells: the setup step tries every candidate, worst critical slack first, before it ranks any other
-move. A candidate that also carries a slew, capacitance or fanout violation on one of its nets is planned in the
+round of a run that has more than one. The critical rebuild is the first setup move tried on its tree's cells: the
+setup step tries every candidate, the one whose root lies on the path with the lowest slack first, before it ranks
+any other move. A candidate that also carries a slew, capacitance or fanout violation on one of its nets is planned in the
 electrical step instead, when the buffer-tree step reaches it, and its remaining violations go to the local fixes
 after the trial. The rebuild is one transaction, judged in all four views under the setup acceptance rule: TNS must
 improve in the slow view whose worst path holds the root with the lowest slack, and no view's setup WNS or TNS may
@@ -603,7 +604,7 @@ leaves and *F* = 8, *D* = 2, so a stock depth of 6 saves about four stages. The 
 TNS beside this figure.
 
 **Records.** ``isonzo plan`` lists every candidate on the start in ``plan.json`` under ``critical_trees``, worst
-critical slack first, beside the whole rebuilds of ``trees``:
+path first, beside the whole rebuilds of ``trees``:
 
 .. list-table::
    :header-rows: 1

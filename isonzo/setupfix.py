@@ -798,6 +798,8 @@ class CriticalStep:
         critical_pins = {sink.name for sink in criticality.split(
             [sinks[pin] for pin in leaves], electrical.margin(len(leaves), bounds))[0]}
         part = critical.split(tree, critical_pins, held)
+        if not part.removed:
+            raise PlanError("not_converged", f"the tree of {tree.root_net} has no cell to remove")
         stage = self.stage_delay()
         wns = min(self.run.state[view].summary["setup_wns"] for view in context.slow_views)
 
