@@ -228,3 +228,67 @@ def test_candidates_come_worst_path_first_and_once_a_round():
     assert step.asking(trees["net_a"]) == ("func_slow", -0.2)
     step.tried.add("net_b")
     assert [tree.root_net for tree in step.candidates(trees)] == ["net_a"]
+
+
+# the critical purpose in the transaction
+
+def test_a_critical_trial_is_judged_by_the_setup_rule():
+    from test_tns_allowance import coordinator, state
+
+    run = coordinator()
+    fix = [critical_fix()]
+    # must gain in the view that asked, and may spend no slow TNS elsewhere
+    ok, problems, _ = run.verdict(state(), state(tns={"func_slow": -9.0}), fix, "critical", "func_slow")
+    assert ok, problems
+    ok, problems, _ = run.verdict(state(), state(), fix, "critical", "func_slow")
+    assert not ok and any(problem.startswith("progress") for problem in problems)
+    ok, problems, _ = run.verdict(state(), state(tns={"func_slow": -9.0, "div_slow": -10.1}), fix, "critical",
+                                  "func_slow")
+    assert not ok and any("div_slow TNS" in problem for problem in problems)
+    ok, problems, _ = run.verdict(state(), state(tns={"func_slow": -9.0}, wns={"div_slow": -0.6}), fix, "critical",
+                                  "func_slow")
+    assert not ok and any("div_slow WNS" in problem for problem in problems)
+
+
+def critical_fix():
+    from isonzo.electrical import Fix
+
+    return Fix(kind="setup", target="u_fifo.read_bin[1]", note="critical tree of u_fifo.read_bin[1]")
+
+
+# the electrical step hands a candidate with a violation to the critical step first
+
+def test_the_electrical_tree_step_tries_a_critical_candidate_first(monkeypatch):
+    from types import SimpleNamespace
+
+    from isonzo import treefix
+
+    trees = tree_of([("b1", "root", "n_b1")], {"root": ("ff/Q", ["b1/A"]),
+                                               "n_b1": ("b1/X", [f"m{i}/S" for i in range(70)])})
+    tried = []
+
+    class Step:
+        def __init__(self, run):
+            self.tried, self.gone = set(), {"n_b1"}
+
+        def worst_paths(self):
+            return [("func_slow", -0.3, ["ff/Q", "b1/A"])]
+
+        def attempt(self, tree, step, targets):
+            tried.append((tree.root_net, step, targets))
+            return True
+
+    monkeypatch.setattr(treefix, "CriticalStep", Step)
+    run = SimpleNamespace(last_round=False, setup=object(), electrical=None,
+                          config=SimpleNamespace(trees=SimpleNamespace(min_leaves=64, reroute_cap=200)))
+    step = treefix.TreeStep(run, {"n_b1": [{"kind": "max_slew", "pin": "m3/S"}]})
+    step.candidate = lambda net: trees["root"]
+    settled = set()
+    assert step.take("n_b1", settled, [])
+    assert tried == [("root", "electrical", [("max_slew", "m3/S")])]
+    assert "n_b1" in settled
+    # never in the last round
+    run.last_round = True
+    tried.clear()
+    assert not treefix.TreeStep(run, {}).critical_first(trees["root"])
+    assert tried == []
