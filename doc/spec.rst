@@ -521,8 +521,9 @@ take the extra levels:
 2. The group's seed is the item with the latest required time (ties by name), taken among the items that need
    the other polarity while any is left, since the driver cannot take those. Its other members are the items of
    the seed's polarity nearest to the seed (Manhattan, ties by name) among those whose required time lies within
-   :math:`t_s` of the seed's, and where these are too few, the next items of that polarity in order of required
-   time. Clustering by location thus works within a level of required time.
+   :math:`t_s / 2` of the seed's, and where these are too few, the next items of that polarity in order of required
+   time. Clustering by location thus works within a level of required time. (Half a stage did better than a whole
+   one or a third on the three critical trees of CI's reduced start.)
 3. The group gets a buffer where its members need the driver's polarity, and an inverter where they need the
    other, so that the group, as an item, needs the driver's polarity. Each master of that kind that meets the
    bounds is tried at the group's median point, on the nearest free run of sites that takes its own width where
