@@ -88,7 +88,6 @@ def critical_entry(step: CriticalStep, tree) -> dict:
             entry["plan"] = {name: getattr(record, name) for name in (
                 "cells", "removed", "kept_cells", "depth", "driver_master", "arrival_before", "arrival_after",
                 "slack_before", "slack_after", "expected_gain", "rerouted_nets")}
-            entry["plan"]["cells"] = record.cells
     entry["plan"]["seconds"] = round(clock.monotonic() - began, 1)
     return entry
 

@@ -292,3 +292,19 @@ def test_the_electrical_tree_step_tries_a_critical_candidate_first(monkeypatch):
     tried.clear()
     assert not treefix.TreeStep(run, {}).critical_first(trees["root"])
     assert tried == []
+
+
+def test_plan_txt_lists_planned_and_refused_critical_trees():
+    from isonzo.plan import render_critical
+
+    planned = {"root": {"driver": "_6625_/Y", "net": "_2799_"}, "leaves": 67, "critical_leaves": 67,
+               "stock_cells": 12, "stock_depth": 3,
+               "plan": {"cells": 12, "removed": 12, "kept_cells": 0, "depth": 5, "driver_master": "sg13g2_nor2_2",
+                        "arrival_before": 9.1376, "arrival_after": 8.8373, "slack_before": -0.3785,
+                        "slack_after": -0.2028, "expected_gain": 0.1757, "rerouted_nets": 13, "seconds": 1.7}}
+    refused = {"root": {"driver": "ff/Q", "net": "rb"}, "leaves": 146, "critical_leaves": 138, "stock_cells": 31,
+               "stock_depth": 6, "plan": {"error": "no_gain: worst critical slack -0.1274 ns", "seconds": 1.0}}
+    text = "\n".join(render_critical([planned, refused]))
+    assert "_6625_/Y (_2799_)" in text and "worst slack -0.379 to -0.203 ns" in text
+    assert "refused: no_gain" in text
+    assert render_critical([])[-1] == "none"
