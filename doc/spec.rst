@@ -548,7 +548,9 @@ The driver is the root flop or gate itself, never a copy of it: flops are not cl
 that the equivalence and frozen checks keep. It may be resized with the tree, since it drives whatever stays on the
 root net. The tree is planned with the present master and with each larger one of its footprint family, and a
 larger master is taken only where it raises the worst slack by more than 5 ps. Its arrival is modelled from a
-*launch* time: the timer's arrival at the driver pin less the model's delay at the stock load of the root net.
+*launch* time: the timer's arrival at the driver pin less the model's delay at the stock load of the root net, in
+the view that asked for the rebuild. A load whose figures come from another slow view has its arrival and required
+time moved by the difference between the two views' launch times, so that one launch serves every load.
 For each driver master, the tree is planned with the root limits *L* of 1, 2, 3 and *F*, since a weak root flop
 does best with one or two loads however many it could take within the bounds. Each is planned twice, first
 ranking at the stock slews and then at the slews of the first plan. Of all these plans the one with the best worst

@@ -1,0 +1,65 @@
+# Critical trees on CI's reduced start
+
+The critical-tree rebuild (specification, Critical trees) was tried on the reduced pktbuf start, built in this
+worktree by `make baseline CONFIG=reduced` from the committed sources, with CI's run configuration
+(`tests/cases/ci/eco_reduced.toml`, whose 0.38 ns slew limit and tighter div clock add misses) and with the
+block's own (`blocks/pktbuf/eco_reduced.toml`). Every figure below is from one round (`--rounds 1`). No full run,
+and no run on a full-size start, has used the rebuild yet.
+
+## Plans on the start
+
+`isonzo plan` at commit 665405d lists these candidates:
+
+| configuration | root | leaves (critical) | stock cells, depth | plan |
+|---|---|---|---|---|
+| CI | `_6625_/Y` (`_2799_`, a NOR2) | 67 (67) | 12, 3 | 12 in, 12 out, depth 4, driver to `nor2_2`; worst slack -0.379 to -0.003 ns |
+| CI | `_5801_/Y` (`_1993_`, a NOR2) | 65 (65) | 14, 4 | 12 in, 14 out, depth 4, driver to `nor2_2`; worst slack -0.318 to 0.166 ns |
+| CI | `u_port[0].u_fifo.read_bin[0]` | 146 (138) | 31, 6 | refused, `no_gain`: -0.105 ns against -0.108 (see below) |
+| block | `u_port[0].u_fifo.read_bin[0]` | 146 (138) | 31, 6 | refused, `near_wns`: `_4890_/A` 1.642 ns against 1.627 ns |
+
+Planning the read pointer tree takes about 35 s, nearly all of it in the timer queries for its 146 loads.
+
+## One round with and without the rebuild
+
+The run without rebuilds is the same commit (841a5c3) with the critical step switched off by a wrapper script that
+is not part of the repository. Tool figures are on CI's constraints; sign-off figures are a fresh session on the
+block's own constraints (`make judge-eco-timing`), where only func_slow has setup misses.
+
+| | start | without rebuilds | with rebuilds |
+|---|---|---|---|
+| critical trees kept | | 0 | 2 (`_2799_`, `_1993_`) |
+| tool div_slow WNS / TNS (ns) | -0.407 / -12.573 | -0.136 / -0.494 | -0.045 / -0.045 |
+| tool func_slow WNS / TNS (ns) | -0.108 / -0.516 | -0.007 / -0.008 | -0.020 / -0.067 |
+| tool violations left | | 94 | 53 |
+| cell area growth | | 0.88% | 1.07% |
+| sign-off func_slow WNS / TNS (ns) | -0.108 / -0.516 | -0.007 / -0.008 | -0.020 / -0.067 |
+| sign-off slew misses (slow views) | 0 | 6 | 0 |
+| sign-off timing verdict as a result | | FAIL (electrical) | PASS |
+
+The two NOR-driven trees feed div-mode paths under CI's constraints, and with their rebuilds div_slow ends the
+round at -0.045 ns against -0.136 ns without them. Func_slow came out 13 ps worse in WNS and 59 ps in TNS than without
+them. Each trial met the setup rule on the estimates, so the loss shows only after the reroute, and this record does
+not say which edits it came from. The six slew misses that sign-off finds without the rebuilds are absent with
+them. An earlier run at 2e546e3, with a whole stage as the clustering window, kept the same two trees
+(func_slow -0.027 / -0.137 ns, div_slow 0.000 / 0.000 ns on the tool's figures), and its change list replayed to
+the same result (`make replay-check`).
+
+## Cause and fix along the way
+
+At first the read pointer tree's plan came out 0.32 ns worse than the stock tree. The fitted linear models and
+Steiner estimates put its leaves 0.19 ns later than the timer on average, and the plan was compared with the
+timer's stock figures. The stock tree is now timed with the planner's own models and each load carries the
+difference, so plan and stock are compared alike. With that and with root fanouts of 1, 2, 3 and 8 tried, which
+suits the weak root flop (`dfrbpq_2`, 2.2 ns/pF), the gap fell to 19 ps, and a clustering window of half a stage delay instead of a
+whole one gained 22 to 200 ps on the three CI trees. The two NOR trees were first refused because the grouping
+looped on a lone item that the NOR could not reach; such an item now gets its cell beside the driver.
+
+To see a trial of the read pointer tree, one run at 2e546e3 accepted every plan. The plan promised -0.057 ns on the
+worst critical leaf; the timer gave func_slow WNS -0.062 to -0.174 ns, and the setup rule undid it. The estimate
+missed by about 55 ps on this tree, so the acceptance rules' margin of zero is thin.
+
+## Not checked
+
+The electrical-step path (a candidate that also carries a violation) and a trial that takes hold companions have
+unit tests only: no tree of these runs had both. Nothing was run on the full-size starts, and the expected-gain
+formula of the specification has not been set beside a measured gain.
