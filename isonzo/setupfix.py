@@ -918,7 +918,8 @@ class CriticalStep:
             below[cell] = 1 + tree.depth(tree.cells[cell].output_net)
         record.depth = max([result.depth.get(load, 0) + below.get(load.rsplit("/", 1)[0], 0)
                             for load in result.depth], default=0)
-        record.driver_master = result.driver_master
+        # an input port's driver is a stand-in model, not a master
+        record.driver_master = result.driver_master if design.master else None
         record.slack_after = round(result.slack_after, 4)
         record.expected_gain = round(result.gain, 4)
         if critical_loads:
@@ -948,7 +949,8 @@ class CriticalStep:
         numbers = [int(cell.name.rsplit("_", 1)[1]) for cell in plan.cells]
         context.next_index = max([context.next_index] + [number + 1 for number in numbers])
 
-        if design.result.driver_master != design.master:
+        present = design.driver.sizes[0][context.slow_corner].name
+        if design.result.driver_master != present:
             instance = tree.root_driver.rsplit("/", 1)[0]
             try:
                 grown = electrical.resize_fix(net, instance, design.master, design.result.driver_master, [], "setup")
