@@ -501,6 +501,9 @@ time is
 
    q(s) = q_0 - k \, (s - s_0)
 
+A load that the timer does not time (an antenna diode's pin, say) is planned as a non-critical load with a slack
+of 1,000 ns, its own slew limit as its stock slew and no offsets.
+
 For a combinational leaf, *k* is the slope of the worst delay from the pin to the cell's output over the input
 slew, read from the cell's slow-corner Liberty tables at that output's present load, between :math:`s_0/2` and
 :math:`s_0`. A pin with no delay arc (a flop's data input) takes *k* = 0. A select's required time moves with the

@@ -19,6 +19,8 @@ from .report import TreeRecord
 from .server import TCL, CommandError
 
 ENDPOINTS_PER_VIEW = 100
+# the slack given to a load of a critical tree that the timer does not time (ns)
+UNTIMED_SLACK = 1000.0
 # loads off the path are moved behind a buffer only with this much setup slack to spare (ns)
 ISOLATION_SLACK = 0.3
 # A faster output edge speeds the stages behind it too. The share of the output slew that is counted with
@@ -821,6 +823,7 @@ class CriticalStep:
             raise PlanError("not_converged", f"no arrival at the root driver {driver_sink.name} in {asking}")
         outputs = self.output_loads([name for name in names if "/" in name])
         loads = []
+        untimed = set()
         for name in names:
             sink = sinks.get(name)
             if sink is None:
@@ -828,12 +831,17 @@ class CriticalStep:
             figures = [(float(timing[view][sta_name(name)]["slack"]), view) for view in launch
                        if timing[view].get(sta_name(name)) and timing[view][sta_name(name)].get("slack") is not None
                        and timing[view][sta_name(name)].get("arrival") is not None]
-            if not figures:
-                raise PlanError("not_converged", f"no setup timing at the load {name}")
-            slack, view = min(figures)
-            item = timing[view][sta_name(name)]
-            arrival = float(item["arrival"]) - launch[view] + launch[asking]
-            slew = float(item["slew"]) if item.get("slew") is not None else 0.0
+            if figures:
+                slack, view = min(figures)
+                item = timing[view][sta_name(name)]
+                arrival = float(item["arrival"]) - launch[view] + launch[asking]
+                slew = float(item["slew"]) if item.get("slew") is not None else 0.0
+            else:
+                # An untimed load (an antenna diode, say) goes where it does no harm: it gets no required time to
+                # speak of, and its own limit stands for its stock slew.
+                slack, arrival = UNTIMED_SLACK, launch[asking]
+                slew = sink.max_slew.get(corner, 1.0)
+                untimed.add(name)
             polarity = tree.polarity(name) if tree.net_of(name) is not None else \
                 tree.parity(tree.cells[name.rsplit("/", 1)[0]].input_net)
             instance, pin = name.rsplit("/", 1) if "/" in name else (None, None)
@@ -860,7 +868,7 @@ class CriticalStep:
         cells = {name: self.library.model(cell.master) for name, cell in tree.cells.items()}
         stock = critical.stock_timing(tree, driver, cells, sinks, context.wire, corner)
         for leaf in loads:
-            if leaf.name in stock:
+            if leaf.name in stock and leaf.name not in untimed:
                 leaf.model_arrival, leaf.model_slew = stock[leaf.name]
         buffers = self.library.models(self.config.cells.buffers)
         inverters = self.library.models(self.config.cells.inverters)
