@@ -543,7 +543,10 @@ take the extra levels:
    the required time :math:`\min_i (q_i(s_i) - w_i) - d`, where :math:`w_i` is the Elmore wire delay to member *i*
    and *d* the cell's delay at its load.
 
-Once the tree is formed, each cell, bottom-up, takes the smallest master of its kind that keeps every bound,
+Once the tree is formed, the critical load with the worst slack is moved from its cell's net to the net that feeds
+that cell, as long as the move raises the worst slack, keeps every bound, leaves the cell at least one load and
+delays no load within :math:`t_s` of the WNS beyond both its stock arrival and its arrival before the move, up to
+16 moves. Then each cell, bottom-up, takes the smallest master of its kind that keeps every bound,
 leaves the worst slack within 5 ps of the formed tree's, and makes no load that lies within :math:`t_s` of the
 WNS arrive later than both its stock arrival and its arrival in the formed tree.
 

@@ -22,6 +22,8 @@ ROOT_LIMITS = (1, 2, 3, 8)
 # delay of the seed's. Half a stage did better than a whole one or a third on CI's three critical trees and on
 # the 141-select cases of the unit tests.
 WINDOW = 0.5
+# moves of the worst critical load up one level after the tree is formed
+PROMOTIONS = 16
 # planned figures are compared with the timer's to this precision (ns)
 EPSILON = 1e-9
 
@@ -497,6 +499,7 @@ def _worst(planner, driver, models, top_items, ordered, floor_arrival) -> tuple[
     start = {}
     arrival = {}
     worst = math.inf
+    worst_item = None
     nets = [(models, (driver.x, driver.y), top_items, driver.launch)]
     nets += [(group.master, group.pin, group.members, None) for group in ordered]
     for source, pin, members, at_input in nets:
@@ -516,7 +519,10 @@ def _worst(planner, driver, models, top_items, ordered, floor_arrival) -> tuple[
                 return None
             if item.leaf.critical:
                 slew = source[corner].slew_at(load[corner]) + LN9 * delay[corner][i + 1]
-                worst = min(worst, planner._q(item, slew) - at)
+                slack = planner._q(item, slew) - at
+                if slack < worst:
+                    worst, worst_item = slack, item
+    planner.worst_item = worst_item
     return worst, arrival
 
 
@@ -547,6 +553,42 @@ def _recover(planner, driver, models, top_items, ordered, near) -> None:
             group.item.cap = {c: present[c].input_cap for c in planner.corners}
 
 
+def _promote(planner, driver, models, top_items, ordered, near) -> None:
+    """Moves the critical load with the worst slack up to the net that feeds its cell, while that raises the
+    worst slack, keeps every bound and delays no load of near beyond its stock arrival or its arrival before."""
+    holder = {id(item.group): top_items for item in top_items if item.group is not None}
+    home = {}
+    for group in ordered:
+        for member in group.members:
+            home[id(member)] = group
+            if member.group is not None:
+                holder[id(member.group)] = group.members
+    for _ in range(PROMOTIONS):
+        found = _worst(planner, driver, models, top_items, ordered, {})
+        if found is None:
+            return
+        best, arrival = found
+        item = planner.worst_item
+        group = home.get(id(item)) if item is not None else None
+        if group is None or len(group.members) < 2:
+            return
+        floor_arrival = {leaf.name: max(leaf.arrival - leaf.offsets()[0], arrival.get(leaf.name, -math.inf))
+                         for leaf in near}
+        above = holder[id(group)]
+        group.members.remove(item)
+        above.append(item)
+        trial = _worst(planner, driver, models, top_items, ordered, floor_arrival)
+        if trial is None or trial[0] <= best + EPSILON:
+            above.remove(item)
+            group.members.append(item)
+            return
+        parent = next((other for other in ordered if other.members is above), None)
+        if parent is None:
+            home.pop(id(item), None)
+        else:
+            home[id(item)] = parent
+
+
 def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first, near=()) -> CriticalPlan:
     corner = planner.corner
     corners = planner.corners
@@ -556,6 +598,7 @@ def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net
         item = queue.pop(0)
         ordered.append(item.group)
         queue += [member for member in item.group.members if member.group is not None]
+    _promote(planner, driver, models, top_items, ordered, near)
     _recover(planner, driver, models, top_items, ordered, near)
     net_prefix = derive_net_prefix(prefix)
     for number, group in enumerate(ordered, start=first):

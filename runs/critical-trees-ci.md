@@ -1,10 +1,11 @@
-# Critical trees on CI's reduced start
+# Critical trees on CI's reduced start and the drop's start
 
 The critical-tree rebuild (specification, Critical trees) was tried on the reduced pktbuf start, built in this
 worktree by `make baseline CONFIG=reduced` from the committed sources, with CI's run configuration
 (`tests/cases/ci/eco_reduced.toml`, whose 0.38 ns slew limit and tighter div clock add misses) and with the
-block's own (`blocks/pktbuf/eco_reduced.toml`). Every figure below is from one round (`--rounds 1`). No full run,
-and no run on a full-size start, has used the rebuild yet.
+block's own (`blocks/pktbuf/eco_reduced.toml`). Every run figure below is from one round (`--rounds 1`). On the
+pktbuf drop's full-size start, rebuilt elsewhere from the same sources, only `isonzo plan` was run (its run
+configuration with the start's paths changed). No full run has used the rebuild yet.
 
 ## Plans on the start
 
@@ -18,6 +19,24 @@ and no run on a full-size start, has used the rebuild yet.
 | block | `u_port[0].u_fifo.read_bin[0]` | 146 (138) | 31, 6 | refused, `near_wns`: `_4890_/A` 1.642 ns against 1.627 ns |
 
 Planning the read pointer tree takes about 35 s, nearly all of it in the timer queries for its 146 loads.
+
+On the drop's start (commit bb9e519, 19 minutes for 49 whole rebuilds and 6 candidates) every candidate is
+refused:
+
+| root | leaves (critical) | stock cells, depth | refused |
+|---|---|---|---|
+| `_46597_/Y` (`_12868_`) | 66 (64) | 18, 4 | `near_wns`: `_60468_/A` 3.133 ns against 2.816 ns |
+| `u_port[1].u_fifo.read_bin[1]` | 71 (59) | 17, 5 | `near_wns`: `_46611_/A` 2.541 ns against 2.422 ns |
+| `core_read_index[2]` | 659 (193) | 113, 11 | `no_room` near (609.8, 663.1) |
+| `_46514_/Y` (`_12788_`) | 66 (64) | 20, 6 | `no_gain`: -0.346 ns against -0.180 ns |
+| `u_port[2].u_fifo.read_bin[1]` | 71 (56) | 16, 5 | `bounds`: no master drives `_46514_/A` within its stock slew |
+| `core_read_index[3]` | 1,300 | 219, 12 | an antenna diode's pin had no timing (fixed at 2ed9fef, not run again) |
+
+The drop's worst path starts at `u_port[1].u_fifo.read_bin[1]`, whose tree has 71 leaves here, not the 137 to 141
+of the read pointer trees on earlier starts (the `read_bin[0]` trees of the drop have 134 to 136 and are not on
+the worst paths). On these trees the planner's best plan is slower than the stock tree for the leaves that matter
+most, by 0.12 to 0.32 ns, so the expected gain that the specification derives cannot be set against a measurement
+yet.
 
 ## One round with and without the rebuild
 
