@@ -1,11 +1,12 @@
-# Critical trees on CI's reduced start and the drop's start
+# Critical trees on the reduced start, and their plans on the full-size starts
 
 The critical-tree rebuild (specification, Critical trees) was tried on the reduced pktbuf start, built in this
 worktree by `make baseline CONFIG=reduced` from the committed sources, with CI's run configuration
 (`tests/cases/ci/eco_reduced.toml`, whose 0.38 ns slew limit and tighter div clock add misses) and with the
 block's own (`blocks/pktbuf/eco_reduced.toml`). Every run figure below is from one round (`--rounds 1`). On the
-pktbuf drop's full-size start, rebuilt elsewhere from the same sources, only `isonzo plan` was run (its run
-configuration with the start's paths changed). No full run has used the rebuild yet.
+three full-size starts (the first pktbuf start, the drop and hdrparse), rebuilt elsewhere from the same sources,
+only `isonzo plan` was run, each with its block's run configuration and the start's paths changed. No full run has
+used the rebuild yet.
 
 ## Plans on the start
 
@@ -35,8 +36,35 @@ refused:
 The drop's worst path starts at `u_port[1].u_fifo.read_bin[1]`, whose tree has 71 leaves here, not the 137 to 141
 of the read pointer trees on earlier starts (the `read_bin[0]` trees of the drop have 134 to 136 and are not on
 the worst paths). On these trees the planner's best plan is slower than the stock tree for the leaves that matter
-most, by 0.12 to 0.32 ns, so the expected gain that the specification derives cannot be set against a measurement
-yet.
+most, by 0.12 to 0.32 ns.
+
+On the first pktbuf start and on hdrparse (commit b7a39d9, 23 minutes each) the list is longer. Planned
+figures are the planner's estimates of the worst critical slack, before and after:
+
+| start | root | leaves (critical) | stock cells, depth | plan |
+|---|---|---|---|---|
+| pktbuf | `u_port[1].u_fifo.read_bin[0]` (worst path) | 137 (129) | 30, 5 | refused, `bounds` (`_45216_/A`) |
+| pktbuf | `u_port[0].u_fifo.read_bin[0]` | 138 (128) | 40, 6 | refused, `bounds` (`_60552_/A`) |
+| pktbuf | `u_port[2].u_fifo.read_bin[0]` | 137 (125) | 32, 6 | refused, `near_wns` (0.224 ns later) |
+| pktbuf | `u_port[3].u_fifo.read_bin[0]` | 141 (135) | 37, 6 | 43 in, 37 out, depth 8; -0.099 to -0.057 ns |
+| pktbuf | `u_port[1].u_core.last_owner[0]` | 211 (53) | 35, 6 | 18 in, 15 out; -0.047 to 0.199 ns |
+| pktbuf | `u_port[1].u_core.last_owner[1]` | 112 (30) | 18, 5 | 9 in, 9 out; -0.045 to 0.242 ns |
+| pktbuf | eight others | 64 to 595 | | refused: seven `near_wns` (two of them `read_bin[1]` trees), one `no_room` |
+| hdrparse | `u_fifo.read_bin[1]` (worst path) | 374 (97) | 70, 9 | refused, `near_wns` (0.184 ns later) |
+| hdrparse | `_31647_` | 415 (399) | 74, 5 | 69 in, 74 out; -0.047 to 0.749 ns |
+| hdrparse | `_05992_` | 420 (383) | 85, 7 | 94 in, 83 out; -0.436 to 0.143 ns |
+| hdrparse | `_09698_` | 526 (333) | 97, 6 | 90 in, 85 out; -0.078 to 0.420 ns |
+| hdrparse | `reg_addr[0]` (a port) | 86 (67) | 18, 5 | 18 in, 17 out; -0.150 to 0.100 ns |
+| hdrparse | `_31564_` | 97 (48) | 16, 5 | 16 in, 14 out; -0.047 to 0.059 ns |
+| hdrparse | `_09685_`, `_05694_` | 370, 655 | | refused, `bounds` and `no_gain` |
+
+The worst path of every full-size start begins at a read pointer tree that the planner refuses. One `bounds`
+refusal was looked into, on the drop's `read_bin[1]` of port 2: a select that needs the inverted signal has a stock
+slew of 0.0356 ns in the models' terms, the best inverter (`inv_8`) on its nearest site reaches 0.0357 ns, and
+`inv_16` finds no free site within the search radius. The two on the first pktbuf start were not looked into. Of
+the `near_wns` refusals, the drop's worst-path tree was looked into: its WNS leaf `_46597_/B` gets 76 ps earlier,
+but `_46611_/A`, 26 ps from the WNS, arrives 119 ps later behind a root net of three loads. The expected gain that
+the specification derives has therefore not been set against a measurement on any full-size start.
 
 ## One round with and without the rebuild
 
