@@ -21,7 +21,7 @@ used the rebuild yet.
 
 Planning the read pointer tree takes about 35 s, nearly all of it in the timer queries for its 146 loads.
 
-On the drop's start (commit bb9e519, 19 minutes for 49 whole rebuilds and 6 candidates) every candidate is
+On the drop's start (commit 665405d, 19 minutes for 49 whole rebuilds and 6 candidates) every candidate is
 refused:
 
 | root | leaves (critical) | stock cells, depth | refused |
@@ -97,16 +97,17 @@ At first the read pointer tree's plan came out 0.32 ns worse than the stock tree
 Steiner estimates put its leaves 0.19 ns later than the timer on average, and the plan was compared with the
 timer's stock figures. The stock tree is now timed with the planner's own models and each load carries the
 difference, so plan and stock are compared alike. With that and with root fanouts of 1, 2, 3 and 8 tried, which
-suits the weak root flop (`dfrbpq_2`, 2.2 ns/pF), the gap fell to 19 ps, and a clustering window of half a stage delay instead of a
-whole one gained 22 to 200 ps on the three CI trees. The two NOR trees were first refused because the grouping
+suits the weak root flop (`dfrbpq_2`, 2.2 ns/pF), the gap fell to 19 ps. A clustering window of half a stage
+delay instead of a whole one then gained 22 to 200 ps on the three CI trees. The two NOR trees were first refused because the grouping
 looped on a lone item that the NOR could not reach; such an item now gets its cell beside the driver.
 
-To see a trial of the read pointer tree, one run at 2e546e3 accepted every plan. The plan promised -0.057 ns on the
-worst critical leaf; the timer gave func_slow WNS -0.062 to -0.174 ns, and the setup rule undid it. The estimate
+To see a trial of the read pointer tree, one run at 06be3ec accepted every plan. The plan promised a loss of 57 ps
+on the worst critical leaf (-0.062 to -0.119 ns); the timer gave func_slow WNS -0.062 to -0.174 ns, and the setup
+rule undid it. The estimate
 missed by about 55 ps on this tree, so the acceptance rules' margin of zero is thin.
 
 ## Not checked
 
 The electrical-step path (a candidate that also carries a violation) and a trial that takes hold companions have
-unit tests only: no tree of these runs had both. Nothing was run on the full-size starts, and the expected-gain
+unit tests only: no tree of these runs had both. On the full-size starts only the plans were run, and the expected-gain
 formula of the specification has not been set beside a measured gain.
