@@ -109,5 +109,5 @@ missed by about 55 ps on this tree, so the acceptance rules' margin of zero is t
 ## Not checked
 
 The electrical-step path (a candidate that also carries a violation) and a trial that takes hold companions have
-unit tests only: no tree of these runs had both. On the full-size starts only the plans were run, and the expected-gain
+unit tests only: no candidate of these runs carried a violation, and no trial opened a hold miss. On the full-size starts only the plans were run, and the expected-gain
 formula of the specification has not been set beside a measured gain.
