@@ -1,8 +1,9 @@
-"""Critical trees rebuilt for delay, as the specification's section on critical trees gives them."""
+"""Critical buffer trees rebuilt for delay."""
 
 import dataclasses
 import json
 import math
+from types import SimpleNamespace
 
 import pytest
 
@@ -17,6 +18,7 @@ from isonzo.report import Report, TreeRecord, ViewFigures, ViewReport, load_repo
 from isonzo.tree import build_tree
 
 import sg13g2_cells as kit
+from tree_cases import make_floor, sink_sets
 
 FANOUT = 8
 MIN_LEAVES = 64
@@ -66,7 +68,7 @@ def plan_of(leaves, inverters=None, sizes=DRIVER_SIZES):
 
 
 # 141 mux selects of one read pointer bit. The stock tree keeps five of them on the root net, 0.30 ns after the
-# launch, and these five lie 0.40 ns below zero. The others sit five and six stages down, between 0.50 and
+# launch, and these five lie 0.30 ns below zero. The others sit five and six stages down, between 0.50 and
 # 0.15 ns below zero.
 
 SHALLOW = 5
@@ -112,11 +114,11 @@ def pointer():
     return leaves, plan_of(leaves)
 
 
-# R28: the aim is the worst slack, not the depth
+# the worst slack, not the depth
 
 def test_depth_first_rebuild_puts_shallow_selects_deeper_and_later():
-    """The case bites: the bounded-load tree of the section on buffer trees takes every shallow select a level
-    down, where it arrives later than with the stock tree and drags WNS below the stock one."""
+    """The bounded-load tree of a non-critical rebuild takes the shallow selects a level down, where they
+    arrive later than with the stock tree and drag WNS below the stock one."""
     leaves = pointer_selects()
     sinks = [Sink(name=leaf.name, x=leaf.x, y=leaf.y, cap=leaf.cap, max_slew=leaf.max_slew) for leaf in leaves]
     root = Sink(name=ROOT_PIN, x=0.0, y=20.0, cap={c: 0.0 for c in kit.CORNERS},
@@ -208,7 +210,7 @@ def test_root_flop_is_sized_never_cloned(pointer):
     assert len(tops) <= 1
 
 
-# R29: ranking at the planned slews
+# ranking at the planned slews
 
 def test_required_time_follows_the_slew():
     leaf = select("u_rd_mux.g_0/S", 0.0, 0.0, required=1.00, arrival=0.5, slew=0.30, sensitivity=0.5)
@@ -502,7 +504,7 @@ def test_inverting_stock_tree_leaves_carry_their_parity_into_the_split():
     assert set(part.loads) == {"u_sched.c1/S", "u_sched.c2/S"}
 
 
-# R31: a kept upsize does not keep its cell from the rebuild
+# move order, and cells of kept moves
 
 def test_upsized_tree_buffer_is_still_removed():
     netlist = Netlist("u_sched.sel_bcast", "u_sched.sel_reg/Q")
@@ -621,3 +623,242 @@ def test_report_keeps_every_critical_tree_tried(tmp_path):
     text = text_path.read_text()
     assert ROOT_PIN in text and "dont_touch" in text
 
+
+
+# the step on a read tree: dont_touch roots, macro pins, trees with nothing to remove
+
+class StepNet:
+    def __init__(self, name, pins, driver, dont_touch=False, macros=()):
+        self.name, self.pins, self.driver = name, pins, driver
+        self.any = {"dont_touch": dont_touch}
+        self.infos = {ASKING: {"sinks": [{"name": pin, "macro": pin in macros} for pin in pins],
+                               "total_capacitance": 0.05}}
+
+
+class StepElectrical:
+    """The net data that the step reads, from a hand-made tree and each pin's stock timing."""
+
+    def __init__(self, tree, timing, dont_touch=(), macros=()):
+        self.tree, self.timing = tree, timing
+        self.dont_touch, self.macros = set(dont_touch), set(macros)
+
+    def net_views(self, nets):
+        views = {}
+        for net in nets:
+            cell = self.tree.driven_by.get(net)
+            driver = self.tree.cells[cell].output_pin if cell else self.tree.root_driver
+            pins = list(self.tree.leaves.get(net, [])) + [f"{name}/A" for name in self.tree.below.get(net, [])]
+            views[net] = StepNet(net, pins, driver, net in self.dont_touch, self.macros)
+        return views
+
+    def sinks(self, view):
+        sinks = []
+        for index, pin in enumerate(view.pins):
+            arrival, slack, slew = self.timing.get(pin, (1.0, 1.0, 0.2))
+            sram = pin.startswith("u_sram")
+            figures = kit.SRAM_ADDR if sram else {c: (SELECT_CAP[c], SELECT_SLEW[c]) for c in kit.CORNERS}
+            sinks.append(Sink(name=pin, x=20.0 + 3.0 * (index % 8), y=5.0 + 3.78 * (index // 8),
+                              cap={c: figures[c][0] for c in kit.CORNERS},
+                              max_slew={c: figures[c][1] for c in kit.CORNERS}, slack=slack, period=4.0,
+                              dont_touch=False))
+        return sinks
+
+    def bounds(self, view):
+        return BOUNDS
+
+    def margin(self, count, bounds):
+        return 0.3
+
+    def driver(self, view):
+        return Sink(view.driver, 0.0, 20.0, {}, {}), DRIVER_SIZES[0], "sg13g2_dfrbp_1"
+
+    def detour(self, view, driver, sinks):
+        return 1.0
+
+    def release(self, fix):
+        pass
+
+    def read_forest(self):
+        return {self.tree.root_net: self.tree}
+
+
+class StepServer:
+    def __init__(self, timing, driver):
+        self.timing, self.driver = timing, driver
+
+    def query(self, procedure, *arguments):
+        if procedure == "isonzo::pins_timing":
+            found = {}
+            for pin in arguments[0]:
+                if pin == self.driver:
+                    found[pin] = {"arrival": LAUNCH + DRIVER_SIZES[0]["slow"].delay_at(0.05), "slack": None,
+                                  "slew": 0.1}
+                else:
+                    arrival, slack, slew = self.timing.get(pin, (1.0, 1.0, 0.2))
+                    found[pin] = {"arrival": arrival, "slack": slack, "slew": slew}
+            return found
+        if procedure == "isonzo::inst_pins":
+            return []
+        raise AssertionError(f"unexpected query {procedure}")
+
+
+class StepLibrary:
+    masters = {}
+
+    def models(self, names):
+        return kit.inverters() if any("_inv_" in name for name in names) else kit.buffers()
+
+    def liberty_cell(self, master, corner):
+        return None
+
+    def variants(self, master):
+        return [master]
+
+    def width(self, master):
+        return kit.AREA_WIDTH[master.removeprefix("sg13g2_")][1] if "_buf_" in master or "_inv_" in master else 5.0
+
+    def height(self, master):
+        return kit.ROW_HEIGHT
+
+    def area(self, master):
+        return kit.AREA_WIDTH[master.removeprefix("sg13g2_")][0] if "_buf_" in master or "_inv_" in master else 9.0
+
+
+def step_floor():
+    """Empty rows over the selects and the root flop."""
+    return make_floor(sink_sets.rows(120.0, 60.0), [])
+
+
+def step_run(tree, timing, dont_touch=(), macros=()):
+    from isonzo.setupfix import CriticalStep
+
+    electrical = StepElectrical(tree, timing, dont_touch, macros)
+    context = SimpleNamespace(round=1, slow_views=[ASKING], slow_corner="slow", library=StepLibrary(),
+                              electrical=electrical, pool=SimpleNamespace(servers={ASKING: StepServer(
+                                  timing, tree.root_driver)}),
+                              instance=lambda name: {"master": "sg13g2_mux2_1"},
+                              is_dont_touch_instance=lambda name: False, wire=kit.WIRE, floor=step_floor(),
+                              grid=None, next_index=1)
+    config = SimpleNamespace(trees=SimpleNamespace(min_leaves=MIN_LEAVES, reroute_cap=200),
+                             cells=SimpleNamespace(buffers=["sg13g2_buf_1"], inverters=["sg13g2_inv_1"]))
+    run = SimpleNamespace(context=context, config=config, critical_records=[], decisions=[], tried=[],
+                          state={ASKING: SimpleNamespace(summary={"setup_wns": -0.5})}, room_left=lambda: 1e6)
+    run.write_decision = lambda tag, record: run.decisions.append((tag, record))
+    run.attempt = lambda fixes, purpose, view=None: (run.tried.append((fixes, purpose, view)), (True, ""))[1]
+    step = CriticalStep(run)
+    step.paths = [(ASKING, -0.5, worst_path([tree.root_driver, "u_sched.b0/A", "u_sched.b0/X"]))]
+    return run, step
+
+
+def pointer_tree(sram_on_root=False, sram_under=None, upsized=()):
+    """A read pointer bit: eight buffers of eight critical selects each under the root flop."""
+    netlist = Netlist("u_sched.rd_ptr0", "u_sched.rd_ptr_reg_0/Q")
+    timing = {}
+    for index in range(8):
+        master = "sg13g2_buf_16" if index in upsized else "sg13g2_buf_2"
+        netlist.cell(f"u_sched.b{index}", netlist.root, f"u_sched.n_b{index}", master=master)
+        for leaf in range(8):
+            pin = netlist.leaf(f"u_sched.n_b{index}", f"u_rd_mux.g_{8 * index + leaf}/S")
+            timing[pin] = (1.6, -0.5 + 0.004 * (8 * index + leaf), 0.22)
+    if sram_on_root:
+        netlist.leaf(netlist.root, "u_sram_0/A_ADDR[3]")
+        timing["u_sram_0/A_ADDR[3]"] = (LAUNCH + 0.3, 2.0, 0.2)
+    if sram_under is not None:
+        netlist.leaf(f"u_sched.n_b{sram_under}", "u_sram_1/A_ADDR[3]")
+        timing["u_sram_1/A_ADDR[3]"] = (1.6, 2.0, 0.22)
+    return netlist.tree(), timing
+
+
+def test_step_plans_and_tries_the_pointer_tree():
+    tree, timing = pointer_tree()
+    run, step = step_run(tree, timing)
+    assert [item.root_net for item in step.candidates(step.electrical.read_forest())] == [tree.root_net]
+    assert step.attempt(tree, "setup")
+    ((fixes, purpose, view),) = run.tried
+    assert view == ASKING
+    ((tag, record),) = run.decisions
+    assert tag == "critical-tree"
+    assert record["outcome"] == "kept" and record["leaves"] == 64 and record["critical_leaves"] == 64
+    assert record["stock_cells"] == 8 and record["stock_depth"] == 1
+    assert record["rerouted_nets"] == 1 + record["cells"]
+    for name in ("step", "root", "root_net", "leaves", "critical_leaves", "stock_cells", "stock_depth", "cells",
+                 "depth", "driver_master", "slack_before", "slack_after", "expected_gain", "rerouted_nets",
+                 "outcome", "rule", "view", "figure"):
+        assert name in record
+    assert fixes[0].tree.kept == "critical"
+
+
+def test_rebuild_replaces_a_buffer_that_a_kept_upsize_grew():
+    tree, timing = pointer_tree(upsized={0})
+    run, step = step_run(tree, timing)
+    assert step.attempt(tree, "setup")
+    ((fixes, purpose, view),) = run.tried
+    assert "isonzo::remove_cell u_sched.b0" in [line for fix in fixes for line in fix.lines]
+
+
+def test_dont_touch_root_net_is_refused_before_any_trial():
+    tree, timing = pointer_tree()
+    run, step = step_run(tree, timing, dont_touch={tree.root_net})
+    assert not step.attempt(tree, "setup")
+    assert run.tried == []
+    ((tag, record),) = run.decisions
+    assert record["outcome"] == "refused" and record["rule"] == "dont_touch"
+
+
+def test_macro_pins_stay_where_they_are():
+    tree, timing = pointer_tree(sram_on_root=True, sram_under=3)
+    run, step = step_run(tree, timing, macros={"u_sram_0/A_ADDR[3]", "u_sram_1/A_ADDR[3]"})
+    assert step.attempt(tree, "setup")
+    ((fixes, purpose, view),) = run.tried
+    lines = [line for fix in fixes for line in fix.lines]
+    assert not [line for line in lines if "u_sram_" in line]
+    assert "isonzo::remove_cell u_sched.b3" not in lines
+    removed = {line.split()[1] for line in lines if line.startswith("isonzo::remove_cell")}
+    assert removed == {f"u_sched.b{index}" for index in range(8) if index != 3}
+
+
+@pytest.mark.xfail(strict=True, reason="a tree whose critical leaves all sit on the root net removes no cell, so it "
+                   "is no candidate, yet the setup step plans it and tries a transaction with no edit in it")
+def test_tree_with_nothing_to_remove_is_never_tried():
+    netlist = Netlist("u_sched.rd_ptr0", "u_sched.rd_ptr_reg_0/Q")
+    timing = {}
+    for index in range(4):
+        pin = netlist.leaf(netlist.root, f"u_rd_mux.g_{index}/S")
+        timing[pin] = (LAUNCH + 0.3, -0.5 + 0.01 * index, 0.2)
+        netlist.cell(f"u_sched.b{index}", netlist.root, f"u_sched.n_b{index}")
+        for leaf in range(15):
+            netlist.leaf(f"u_sched.n_b{index}", f"u_rd_mux.h_{15 * index + leaf}/S")
+    tree = netlist.tree()
+    run, step = step_run(tree, timing)
+    assert tree.leaf_count() == 64
+    step.setup()
+    assert run.tried == []
+
+
+def test_plan_json_entry_of_a_critical_tree():
+    from isonzo.plan import critical_entry
+
+    tree, timing = pointer_tree()
+    run, step = step_run(tree, timing)
+    entry = critical_entry(step, tree)
+    assert set(entry["root"].values()) == {tree.root_driver, tree.root_net}
+    assert (entry["leaves"], entry["critical_leaves"], entry["stock_cells"], entry["stock_depth"]) == (64, 64, 8, 1)
+    plan = entry["plan"]
+    assert {"cells", "removed", "kept_cells", "depth", "driver_master", "arrival_before", "arrival_after",
+            "slack_before", "slack_after", "expected_gain", "rerouted_nets"} <= set(plan)
+    assert (plan["removed"], plan["kept_cells"]) == (8, 0)
+    assert plan["rerouted_nets"] == 1 + plan["cells"]
+    assert plan["slack_before"] == pytest.approx(-0.5)
+    assert plan["arrival_before"] == pytest.approx(1.6)
+    assert plan["arrival_after"] < plan["arrival_before"]
+    assert plan["expected_gain"] == pytest.approx(plan["slack_after"] - plan["slack_before"], abs=1e-3)
+    assert run.tried == []
+
+
+def test_plan_json_entry_of_a_refused_tree():
+    from isonzo.plan import critical_entry
+
+    tree, timing = pointer_tree()
+    run, step = step_run(tree, timing, dont_touch={tree.root_net})
+    entry = critical_entry(step, tree)
+    assert "dont_touch" in entry["plan"]["error"]
