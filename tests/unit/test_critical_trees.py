@@ -2,7 +2,6 @@
 
 import dataclasses
 import json
-import math
 from types import SimpleNamespace
 
 import pytest
@@ -174,9 +173,6 @@ def test_pointer_plan_passes_its_acceptance(pointer):
     assert expected_gain(leaves, plan) > 0
 
 
-@pytest.mark.xfail(strict=True, reason="with the shallow selects' stock slew at 0.15 ns the planner sends them a "
-                   "level down and refuses its own plan (near_wns), although the plan that it makes for a "
-                   "0.20 ns stock slew meets every rule of the acceptance at 0.15 ns as well")
 def test_tight_stock_slew_on_the_root_net_still_gets_a_plan():
     loose = pointer_selects(shallow_slew=0.20)
     tight = pointer_selects(shallow_slew=0.15)
@@ -705,6 +701,9 @@ class StepServer:
 class StepLibrary:
     masters = {}
 
+    def model(self, master):
+        return kit.per_corner(master.removeprefix("sg13g2_"))
+
     def models(self, names):
         return kit.inverters() if any("_inv_" in name for name in names) else kit.buffers()
 
@@ -750,22 +749,22 @@ def step_run(tree, timing, dont_touch=(), macros=()):
     return run, step
 
 
-def pointer_tree(sram_on_root=False, sram_under=None, upsized=()):
-    """A read pointer bit: eight buffers of eight critical selects each under the root flop."""
+def pointer_tree(sram_under=None, upsized=()):
+    """A read pointer bit: two buf_1 in a chain under the root flop, then eight buf_1 of eight critical selects
+    each, 1.5 ns after the launch."""
     netlist = Netlist("u_sched.rd_ptr0", "u_sched.rd_ptr_reg_0/Q")
+    netlist.cell("u_sched.c0", netlist.root, "u_sched.n_c0", master="sg13g2_buf_1")
+    netlist.cell("u_sched.c1", "u_sched.n_c0", "u_sched.n_c1", master="sg13g2_buf_1")
     timing = {}
     for index in range(8):
-        master = "sg13g2_buf_16" if index in upsized else "sg13g2_buf_2"
-        netlist.cell(f"u_sched.b{index}", netlist.root, f"u_sched.n_b{index}", master=master)
+        master = "sg13g2_buf_16" if index in upsized else "sg13g2_buf_1"
+        netlist.cell(f"u_sched.b{index}", "u_sched.n_c1", f"u_sched.n_b{index}", master=master)
         for leaf in range(8):
             pin = netlist.leaf(f"u_sched.n_b{index}", f"u_rd_mux.g_{8 * index + leaf}/S")
-            timing[pin] = (1.6, -0.5 + 0.004 * (8 * index + leaf), 0.22)
-    if sram_on_root:
-        netlist.leaf(netlist.root, "u_sram_0/A_ADDR[3]")
-        timing["u_sram_0/A_ADDR[3]"] = (LAUNCH + 0.3, 2.0, 0.2)
+            timing[pin] = (1.5, -0.5 + 0.004 * (8 * index + leaf), 0.35)
     if sram_under is not None:
         netlist.leaf(f"u_sched.n_b{sram_under}", "u_sram_1/A_ADDR[3]")
-        timing["u_sram_1/A_ADDR[3]"] = (1.6, 2.0, 0.22)
+        timing["u_sram_1/A_ADDR[3]"] = (1.5, 2.0, 0.35)
     return netlist.tree(), timing
 
 
@@ -779,7 +778,7 @@ def test_step_plans_and_tries_the_pointer_tree():
     ((tag, record),) = run.decisions
     assert tag == "critical-tree"
     assert record["outcome"] == "kept" and record["leaves"] == 64 and record["critical_leaves"] == 64
-    assert record["stock_cells"] == 8 and record["stock_depth"] == 1
+    assert record["stock_cells"] == 10 and record["stock_depth"] == 3
     assert record["rerouted_nets"] == 1 + record["cells"]
     for name in ("step", "root", "root_net", "leaves", "critical_leaves", "stock_cells", "stock_depth", "cells",
                  "depth", "driver_master", "slack_before", "slack_after", "expected_gain", "rerouted_nets",
@@ -806,20 +805,19 @@ def test_dont_touch_root_net_is_refused_before_any_trial():
 
 
 def test_macro_pins_stay_where_they_are():
-    tree, timing = pointer_tree(sram_on_root=True, sram_under=3)
-    run, step = step_run(tree, timing, macros={"u_sram_0/A_ADDR[3]", "u_sram_1/A_ADDR[3]"})
+    tree, timing = pointer_tree(sram_under=3)
+    run, step = step_run(tree, timing, macros={"u_sram_1/A_ADDR[3]"})
     assert step.attempt(tree, "setup")
     ((fixes, purpose, view),) = run.tried
     lines = [line for fix in fixes for line in fix.lines]
     assert not [line for line in lines if "u_sram_" in line]
     assert "isonzo::remove_cell u_sched.b3" not in lines
     removed = {line.split()[1] for line in lines if line.startswith("isonzo::remove_cell")}
-    assert removed == {f"u_sched.b{index}" for index in range(8) if index != 3}
+    assert removed == {"u_sched.c0", "u_sched.c1"} | {f"u_sched.b{index}" for index in range(8) if index != 3}
 
 
-@pytest.mark.xfail(strict=True, reason="a tree whose critical leaves all sit on the root net removes no cell, so it "
-                   "is no candidate, yet the setup step plans it and tries a transaction with no edit in it")
-def test_tree_with_nothing_to_remove_is_never_tried():
+def root_only_tree():
+    """Four critical selects on the root net, and four buffers of fifteen selects with slack to spare."""
     netlist = Netlist("u_sched.rd_ptr0", "u_sched.rd_ptr_reg_0/Q")
     timing = {}
     for index in range(4):
@@ -828,7 +826,11 @@ def test_tree_with_nothing_to_remove_is_never_tried():
         netlist.cell(f"u_sched.b{index}", netlist.root, f"u_sched.n_b{index}")
         for leaf in range(15):
             netlist.leaf(f"u_sched.n_b{index}", f"u_rd_mux.h_{15 * index + leaf}/S")
-    tree = netlist.tree()
+    return netlist.tree(), timing
+
+
+def test_tree_with_nothing_to_remove_is_never_tried():
+    tree, timing = root_only_tree()
     run, step = step_run(tree, timing)
     assert tree.leaf_count() == 64
     step.setup()
@@ -842,14 +844,15 @@ def test_plan_json_entry_of_a_critical_tree():
     run, step = step_run(tree, timing)
     entry = critical_entry(step, tree)
     assert set(entry["root"].values()) == {tree.root_driver, tree.root_net}
-    assert (entry["leaves"], entry["critical_leaves"], entry["stock_cells"], entry["stock_depth"]) == (64, 64, 8, 1)
+    assert (entry["leaves"], entry["critical_leaves"], entry["stock_cells"], entry["stock_depth"]) == \
+        (64, 64, 10, 3)
     plan = entry["plan"]
     assert {"cells", "removed", "kept_cells", "depth", "driver_master", "arrival_before", "arrival_after",
             "slack_before", "slack_after", "expected_gain", "rerouted_nets"} <= set(plan)
-    assert (plan["removed"], plan["kept_cells"]) == (8, 0)
+    assert (plan["removed"], plan["kept_cells"]) == (10, 0)
     assert plan["rerouted_nets"] == 1 + plan["cells"]
     assert plan["slack_before"] == pytest.approx(-0.5)
-    assert plan["arrival_before"] == pytest.approx(1.6)
+    assert plan["arrival_before"] == pytest.approx(1.5)
     assert plan["arrival_after"] < plan["arrival_before"]
     assert plan["expected_gain"] == pytest.approx(plan["slack_after"] - plan["slack_before"], abs=1e-3)
     assert run.tried == []
@@ -862,3 +865,12 @@ def test_plan_json_entry_of_a_refused_tree():
     run, step = step_run(tree, timing, dont_touch={tree.root_net})
     entry = critical_entry(step, tree)
     assert "dont_touch" in entry["plan"]["error"]
+
+
+@pytest.mark.xfail(strict=True, reason="the setup step plans a tree that removes no cell and writes a critical-tree "
+                   "refusal (no_gain) for it, where such a tree is no candidate at all")
+def test_tree_with_nothing_to_remove_is_no_candidate():
+    run, step = step_run(*root_only_tree())
+    step.setup()
+    assert run.decisions == []
+    assert run.critical_records == []
