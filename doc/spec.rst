@@ -821,6 +821,51 @@ with the root driver's own stage taken as unchanged. The WNS expected after the 
 leaves and *F* = 8, *D* = 2, so a stock depth of 6 saves about four stages. The run record sets the measured WNS and
 TNS beside this figure.
 
+``scripts/tree_gain.py`` fills the formula in from a fresh session on sign-off's SPEF of the start, for every
+critical tree of the start's ``plan.json``, with :math:`t_s` = 0.260 ns (``sg13g2_buf_4`` into 0.05 pF at the slow
+corner). On the three frozen starts, in the func slow view, the trees on the worst path give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (WNS)
+     - tree on the worst path
+     - :math:`n_c`
+     - stages on the path (ns)
+     - *G* (ns)
+   * - pktbuf, first start (-0.285)
+     - ``u_port[1].u_fifo.read_bin[0]``
+     - 129
+     - 0.178
+     - -0.342
+   * -
+     - ``_12009_`` (driven by the NOR ``_45204_`` that the pointer tree feeds)
+     - 62
+     - 0.211, 0.156
+     - 0.107
+   * - pktbuf drop (-0.561)
+     - ``u_port[1].u_fifo.read_bin[1]``
+     - 59
+     - 0.173, 0.035
+     - -0.053
+   * -
+     - ``_12868_`` (driven by the NOR ``_46597_`` behind the pointer tree)
+     - 64
+     - 0.217, 0.207
+     - 0.164
+   * - hdrparse (-0.437)
+     - ``_05992_`` (driven by ``_52922_``)
+     - 383
+     - 0.188, 0.242, 0.198, 0.165, 0.195, 0.191, 0.160
+     - 0.817
+
+The worst paths leave the read pointer trees after one or two stages, not through their full depth of five or
+six, because the pointer bit first reaches a NOR that drives a second tree of 62 to 64 selects. On the pktbuf
+starts the pointer trees therefore have nothing to gain on the worst path (*G* below zero), and the gain, at most
+0.11 and 0.16 ns, lies with the NOR-driven trees behind them. On hdrparse the worst path runs seven stages down a
+383-select tree, where up to 0.82 ns is expected, less wherever the next worst path, which starts at
+``u_fifo.read_bin[1]`` at -0.278 ns, takes over.
+
 **Records.** ``isonzo plan`` lists every candidate on the start in ``plan.json`` under ``critical_trees``, worst
 path first, beside the whole rebuilds of ``trees``:
 

@@ -13,7 +13,9 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(HERE.parent))
 from view_figures import CORNERS, modes  # noqa: E402
+from isonzo.config import load_config  # noqa: E402
 from isonzo.critical import path_gain  # noqa: E402
+from isonzo.liberty import cell_model, load_corners  # noqa: E402
 
 # "  incr  time ^ pin (cell)" lines of report_checks -fields input_pins
 STAGE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$")
@@ -37,7 +39,9 @@ def stages(text: str) -> tuple[list[tuple[float, str, str]], float | None]:
 
 def tree_stages(path, root: str, tree_masters: set[str]) -> list[float]:
     """Stage delays of the tree cells after root on the path: each cell's delay plus the wire to the next pin."""
-    index = next((i for i, (_, pin, _) in enumerate(path) if pin == root), None)
+    # the report spells names without the escapes that the timer's queries need
+    plain = root.replace("\\", "")
+    index = next((i for i, (_, pin, _) in enumerate(path) if pin.replace("\\", "") == plain), None)
     if index is None:
         raise SystemExit(f"{root} is not on its own worst path")
     delays = []
@@ -60,35 +64,44 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--plan", required=True, help="plan.json of 'isonzo plan' on the start")
-    parser.add_argument("--stage-delay", type=float, required=True, help="t_s of the run configuration, ns")
-    parser.add_argument("--roots", nargs="+", required=True, help="root driver pins of the trees")
+    parser.add_argument("--config", required=True, help="the start's run configuration, for t_s")
+    parser.add_argument("--roots", nargs="*", help="root driver pins of the trees (default: every critical tree"
+                        " of the plan)")
     args = parser.parse_args()
 
+    # t_s: the slow-corner delay of the third buffer into 0.05 pF, as the planner takes it
+    config = load_config(args.config, check_files=False)
+    slow = next(corner.name for corner in config.corners if corner.role == "slow")
+    buffers = config.cells.buffers
+    stage_delay = cell_model(load_corners(config)[slow], buffers[min(2, len(buffers) - 1)], slow).delay_at(0.05)
     plan = json.loads(pathlib.Path(args.plan).read_text())
-    trees = {tree["root"]["pin"] if isinstance(tree["root"], dict) else tree["root"][0]: tree
-             for tree in plan.get("critical_trees", [])}
+    trees = {tree["root"]["driver"]: tree for tree in plan.get("critical_trees", [])}
+    args.roots = args.roots or [root for root in trees if "/" in root]
     name, libs = CORNERS["slow"]
     env = dict(os.environ, VIEW_ODB=args.odb, VIEW_SDC=" ".join(modes(args.signoff)[args.mode]),
                VIEW_SPEF=str(pathlib.Path(args.parasitics) / f"{name}.spef"),
-               VIEW_LIBS=" ".join(os.path.expandvars(lib) for lib in libs), PATH_PINS=" ".join(args.roots))
+               VIEW_LIBS=" ".join(os.path.expandvars(lib) for lib in libs), PATH_PINS="\n".join(args.roots))
     run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(HERE / "tree_path.tcl")], env=env,
                          capture_output=True, text=True, timeout=3600)
     if run.returncode:
         raise SystemExit(f"session failed (exit {run.returncode})\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
-    buffers = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+    tree_cells = re.compile(r"^sg13g2_(buf|inv)_\d+$")
     rows = []
-    for root in args.roots:
-        text = run.stdout.split(f"PATH_BEGIN {root}", 1)[1].split(f"PATH_END {root}", 1)[0]
+    for index, root in enumerate(args.roots):
+        if f"PATH_BEGIN {index}\n" not in run.stdout:
+            raise SystemExit(f"{root}: no path in the session's output\n{run.stdout[-2000:]}")
+        text = run.stdout.split(f"PATH_BEGIN {index}\n", 1)[1].split(f"PATH_END {index}", 1)[0]
         path, slack = stages(text)
-        masters = {cell for _, _, cell in path if buffers.match(cell)}
+        masters = {cell for _, _, cell in path if tree_cells.match(cell)}
         delays = tree_stages(path, root, masters)
         tree = trees.get(root)
         if tree is None:
             raise SystemExit(f"{root}: no critical tree in {args.plan}")
         critical = tree["critical_leaves"]
-        gain = path_gain(delays, critical, args.stage_delay)
-        rows.append({"root": root, "slack": slack, "stages": delays, "critical_leaves": critical,
-                     "stage_delay": args.stage_delay, "gain": round(gain, 4)})
+        gain = path_gain(delays, critical, stage_delay) if critical is not None else float("nan")
+        rows.append({"root": root, "slack": slack, "path": [f"{delay:.4f} {pin} ({cell})" for delay, pin, cell in path], "stages": delays, "critical_leaves": critical,
+                     "stage_delay": round(stage_delay, 4), "gain": round(gain, 4),
+                     "plan": tree.get("plan", {}).get("error") or "planned"})
     print(json.dumps(rows, indent=1))
 
 

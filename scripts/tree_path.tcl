@@ -15,10 +15,13 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 read_parasitics
 
-foreach name $::env(PATH_PINS) {
+# one pin name a line, in the timer's spelling
+set index 0
+foreach name [split [string trim $::env(PATH_PINS)] "\n"] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { error "no pin $name" }
-  puts "PATH_BEGIN $name"
+  puts "PATH_BEGIN $index"
   report_checks -through $pin -path_delay max -fields {input_pins} -digits 4 -format full
-  puts "PATH_END $name"
+  puts "PATH_END $index"
+  incr index
 }
