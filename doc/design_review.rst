@@ -439,26 +439,26 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - At fanout 8 a 141-leaf tree keeps at most five selects on the root net, so a depth-first rebuild puts some
        of the stock tree's shallowest critical selects one stage deeper and worsens WNS.
      - serious
-     - COVER_R28
-     - COVER_R28T
+     - The planner maximises the worst slack over the critical loads. No load within one stage delay of the WNS may arrive later than with the stock tree, groups are seeded from the latest required times and clustered by location within half a stage delay, cells are sized for their load, and the root driver may be upsized but never cloned (specification, Critical trees).
+     - ``tests/unit/test_critical_trees.py`` (a 141-select tree whose shallowest selects are critical: no near-WNS select later than stock, worst critical slack no worse); the three starts' plans, where every pointer tree on a worst path is refused by these rules (release 3 record)
    * - R29
      - Leaves ranked on required times that the rebuild changes: a select's required time follows the slew on its
        pin, so two leaves 30 ps apart can swap order.
      - moderate
-     - COVER_R29
-     - COVER_R29T
+     - Each load's required time is taken at its planned slew through a Liberty slew sensitivity, the tree is planned twice (stock slews, then the first plan's), and no load's planned slew may exceed its stock slew.
+     - ``tests/unit/test_critical_trees.py`` (two selects 30 ps apart whose order the planned slews reverse)
    * - R30
      - A 500-sink broadcast with a dozen critical leaves in different branches would have about 70 cells
        replanned to serve twelve leaves.
      - moderate
-     - COVER_R30
-     - COVER_R30T
+     - Only tree cells on paths to critical loads are removed; each non-critical branch stays whole as one load of the new tree, and a cell that holds a dont_touch or macro load is pinned. The rebuild is priced and capped like any other.
+     - ``tests/unit/test_critical_trees.py`` (a mixed tree whose non-critical branches keep their cells)
    * - R31
      - The setup step's upsizes of tree cells come before any rebuild and are never reversed, so either the tree
        cannot be rebuilt or the rule against trading moves breaks.
      - moderate
-     - COVER_R31
-     - COVER_R31T
+     - The critical rebuild is the first setup move on its tree's cells, a tree that carries an electrical miss is planned in the electrical step, and the specification's acceptance rule says that a rebuild may replace cells of kept moves, since it is judged against the state that holds them.
+     - ``tests/unit/test_critical_trees.py`` (the critical step before any ranked move, a buffer grown by a kept upsize still removed)
    * - R32
      - Flow and routing thread counts that follow the make target's cores would route a frozen start or round 1
        differently on a larger machine.
