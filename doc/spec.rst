@@ -312,7 +312,10 @@ spread and also exceeds the pin spread by at least ``detour_min_um`` (default 20
 fewer than two pins, or with no guide, is not measured and is no detour.
 
 A detour is *caused* by the round when the net has no wires in the round's database (a new net), or when its guide
-length also exceeds ``detour_ratio`` times its *start length* and the start length by at least ``detour_min_um``.
+length also exceeds one and a half times its *start length* and the start length by at least ``detour_min_um``.
+On the first pktbuf start a resize of one load sent ``net18053`` to 2,225 um of guide against a start length of
+949 um and 0.29 ns more wire delay on the worst path, which a threshold of ``detour_ratio`` times the start length
+let through as inherent.
 The start length is the length of the net's measured centre lines (:math:`W_n`) in microns. Any other detour is
 *inherent*: the start's own route was about as long, as for an output port whose pin lies behind a macro from its
 driver (on CI's block, ``out_data[30]`` at 626 um of guide against a pin spread of 182 um and a start length of
@@ -396,7 +399,7 @@ The routing step's decisions are made by these functions, which touch no OpenROA
    * - ``isonzo.congestion.adjustments(usage, pitches, base, die, eased=())``
      - the region adjustments :math:`A` as ``(x0, y0, x1, y1, layer, value)``; ``eased`` holds the retry boxes
        ``(x0, y0, x1, y1)`` in microns, whose cells get none
-   * - ``isonzo.detour.start_lengths(wires)`` and ``isonzo.detour.caused(detours, start, ratio, min_um)``
+   * - ``isonzo.detour.start_lengths(wires)`` and ``isonzo.detour.caused(detours, start, min_um, growth=1.5)``
      - each net's start length from its centre lines (``wires`` as for ``capacity_use``), and the caused ones of a
        list of ``Detour`` records, in the given order, with ``start`` the start lengths by net
    * - ``isonzo.detour.forcing_cells(use, room, cell_um, box, limit)``

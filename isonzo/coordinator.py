@@ -272,7 +272,7 @@ class RoutingStep:
                                     for net, lines in data["nets"].items()})
 
     def caused(self, found):
-        return caused(found, self.start, self.config.route.detour_ratio, self.config.route.detour_min_um)
+        return caused(found, self.start, self.config.route.detour_min_um)
 
     def nets(self, lines) -> NetList:
         self.sessions += 1

@@ -236,11 +236,18 @@ def start_lengths(wires: dict) -> dict[str, float]:
             for net, lines in wires.items()}
 
 
-def caused(detours, start: dict, ratio: float, min_um: float) -> list:
-    """The detours of new nets, and of nets whose guide also runs past the threshold over their start length."""
+# A reroute on the same pins lays about its start length (CI's out_data[30]: 626 um of guide against 543 um). One
+# half again as long, and detour_min_um longer, was the round's doing (the first pktbuf start's net18053: 2,225 um
+# against 949 um after a resize of one load, 0.29 ns of wire delay on the worst path).
+CAUSED_GROWTH = 1.5
+
+
+def caused(detours, start: dict, min_um: float, growth: float = CAUSED_GROWTH) -> list:
+    """The detours of new nets, and of nets whose guide runs growth times past their start length and at least
+    min_um beyond it."""
     found = []
     for item in detours:
         length = start.get(item.net)
-        if length is None or (item.guide_um > ratio * length and item.guide_um - length >= min_um):
+        if length is None or (item.guide_um > growth * length and item.guide_um - length >= min_um):
             found.append(item)
     return found

@@ -75,7 +75,7 @@ def test_nets_along_are_the_longest_runs_through_forcing_cells():
 
 def test_caused_detours_are_new_nets_or_longer_than_their_start_route():
     found = [Detour("port", 626.0, 182.0), Detour("moved", 1663.0, 179.0), Detour("new", 655.0, 154.0)]
-    assert [item.net for item in caused(found, {"port": 543.0, "moved": 190.0}, 3.0, 200.0)] == ["moved", "new"]
+    assert [item.net for item in caused(found, {"port": 543.0, "moved": 190.0}, 200.0)] == ["moved", "new"]
     assert start_lengths({"a": [(0, 0, 3, 0, "H"), (3, 0, 3, 4, "V")]}) == {"a": 7}
 
 

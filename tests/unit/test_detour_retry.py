@@ -185,24 +185,27 @@ def test_new_net_and_a_long_reroute_are_caused_but_a_port_behind_a_macro_is_not(
     detours = [Detour("_0843_", 2009.0, 216.0), Detour("out_data[30]", 626.0, 182.0),
                Detour("isonzo_net_1_4", 900.0, 150.0)]
     start = {"_0843_": 230.0, "out_data[30]": 543.0}
-    assert [detour.net for detour in caused(detours, start, RATIO, MIN_UM)] == ["_0843_", "isonzo_net_1_4"]
+    assert [detour.net for detour in caused(detours, start, MIN_UM)] == ["_0843_", "isonzo_net_1_4"]
 
 
 def test_caused_keeps_the_given_order():
     detours = [Detour("n_z", 700.0, 100.0), Detour("n_a", 1500.0, 100.0), Detour("n_m", 900.0, 100.0)]
-    assert [detour.net for detour in caused(detours, {}, RATIO, MIN_UM)] == ["n_z", "n_a", "n_m"]
-    assert caused([], {"n_a": 10.0}, RATIO, MIN_UM) == []
+    assert [detour.net for detour in caused(detours, {}, MIN_UM)] == ["n_z", "n_a", "n_m"]
+    assert caused([], {"n_a": 10.0}, MIN_UM) == []
 
 
 @pytest.mark.parametrize("guide, start, expected", [
-    (450.0, 150.0, False),       # exactly three times the start length
-    (450.001, 150.0, True),
+    (225.0, 10.0, True),
+    (300.0, 200.0, False),       # half again the start, but only 100 um beyond it
+    (600.0, 400.0, False),       # 200 um beyond, but exactly half again
+    (600.001, 400.0, True),
     (210.0, 10.0, True),         # exceeds the start by exactly the minimum
     (209.99, 10.0, False),
-    (2000.0, 1000.0, False),     # far longer, but not three times
+    (2000.0, 1000.0, True),      # twice the start: the first pktbuf start's net18053 after a resize
+    (626.0, 543.0, False),       # CI's out_data[30], about its start length
 ])
-def test_caused_needs_both_the_ratio_and_the_excess_over_the_start(guide, start, expected):
-    found = caused([Detour("u_sched.sel_bcast", guide, 60.0)], {"u_sched.sel_bcast": start}, RATIO, MIN_UM)
+def test_caused_needs_both_the_growth_and_the_excess_over_the_start(guide, start, expected):
+    found = caused([Detour("u_sched.sel_bcast", guide, 60.0)], {"u_sched.sel_bcast": start}, MIN_UM)
     assert bool(found) is expected
 
 
