@@ -572,6 +572,9 @@ def _promote(planner, driver, models, top_items, ordered, near) -> None:
         group = home.get(id(item)) if item is not None else None
         if group is None or len(group.members) < 2:
             return
+        # an inverter's load taken up a level would lose its inversion
+        if group.master[planner.corner].inverting:
+            return
         floor_arrival = {leaf.name: max(leaf.arrival - leaf.offsets()[0], arrival.get(leaf.name, -math.inf))
                          for leaf in near}
         above = holder[id(group)]
@@ -589,6 +592,20 @@ def _promote(planner, driver, models, top_items, ordered, near) -> None:
             home[id(item)] = parent
 
 
+def _check_parity(planner, top_items) -> None:
+    """Refuses a plan in which any load would see another polarity than the one it needs."""
+    pending = [(item, 0) for item in top_items]
+    while pending:
+        item, parity = pending.pop()
+        if item.group is None:
+            if parity != item.polarity:
+                raise _Refused("polarity", f"{item.name} would see the signal with parity {parity}, not "
+                                           f"{item.polarity}")
+            continue
+        below = parity ^ int(item.group.master[planner.corner].inverting)
+        pending += [(member, below) for member in item.group.members]
+
+
 def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net, first, near=()) -> CriticalPlan:
     corner = planner.corner
     corners = planner.corners
@@ -600,6 +617,7 @@ def _finish(planner, driver, models, leaves, top_items, top, groups, prefix, net
         queue += [member for member in item.group.members if member.group is not None]
     _promote(planner, driver, models, top_items, ordered, near)
     _recover(planner, driver, models, top_items, ordered, near)
+    _check_parity(planner, top_items)
     net_prefix = derive_net_prefix(prefix)
     for number, group in enumerate(ordered, start=first):
         group.name = f"{prefix}_{number}"
