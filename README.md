@@ -63,7 +63,11 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
+The tool of 91a605b (critical trees, the routing step's retries and undos) passed a clean-checkout run with an
+empty HOME in 42 min 45 s at load averages of 25 to 50 from three full-size tool runs and sign-off beside it, and
+54c8c7a in 34 min 27 s at a load near 30. Neither was on a quiet machine, and the routing step's extra sessions
+doubled the reduced block's round-1 route time on the detour branch, so whether CI still fits twenty minutes on an
+idle machine is not measured yet. A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
 was otherwise idle after its first two minutes, and at 5952d33 (the branch that added the detour check and the
 area bar) in 27 min 12 s beside two full-size flow runs, and at 19db2ea, with both, in 19 min 27 s on an idle machine. One passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
 in an earlier run on the same commit at a load average near 30 from full-size runs beside it, whose tool round took
@@ -95,6 +99,10 @@ working tree gives the same logic as at REVISION for one configuration.
 | 2.0 | 2f43c57 | `runs/release-2.md`, `runs/hdrparse-eco.md`, `runs/pktbuf-drop-eco.md` | every bar met on the full hdrparse and the pktbuf drop, each from one uninterrupted `make results` in one clean clone with an empty build folder; the tool is that of 7512f89, where a first, partly hand-run release run gave the same change lists and figures; CI passed on the same commit from a clean checkout with an empty HOME in 22 min 32 s |
 
 ## Status
+
+The frozen starts (the first pktbuf start, the drop and hdrparse) now build byte for byte from main at fixed flow
+threads (`runs/frozen-starts.md`), and the tool of the third release has run once on each
+(section Third-release tool below). The tables of releases 1.0 and 2.0 follow first.
 
 The pktbuf full and reduced figures are release 1.0's (commit cf3772e), and the hdrparse and drop figures release
 2.0's (commit 2f43c57, section Release 2.0 below). Since 8e5f15b CI runs the tool for two rounds on the reduced
@@ -148,6 +156,25 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | run time under an hour | met: 1,410 s, beside the drop's steps | met: 2,539 s, beside hdrparse's steps (2,156 s and 2,769 s at load averages near 20 in the first release run) |
 | replay gives the same result | met: run and replay agree | met: run and replay agree |
 
+### Third-release tool at 91a605b (not a release)
+
+The tool with critical trees rebuilt for delay, detours routed again and undone, the bars-first best round and
+recorded thread counts ran once on each frozen start, at load averages of 20 to 44 (`runs/third-release-runs.md`;
+the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged the drop and
+hdrparse in fresh processes; the first start's sign-off, the results' drc and the replays had not finished when
+this was written. Release 3.0 is not declared.
+
+| bar | pktbuf, first start | pktbuf drop | hdrparse |
+|---|---|---|---|
+| zero slew, load and hold misses | missed: 2 slew misses on `_34992_` left as `crowded_channel` after an undo took its fix with its batch (tool figures) | met: slew 65 and load 4 to 0, hold 7 and 29 to 0 | met: slew 9 to 0 |
+| slow setup TNS halved, WNS no worse | met on the tool's figures: func -11.75 to -4.46 ns, WNS -0.285 to -0.200 | met: func -10.80 to -4.37 ns (59.5%), WNS -0.561 to -0.511; div -1.52 to -0.229 | met: func -3.07 to -1.04 ns (66.0%), WNS -0.436 to -0.172; div -0.527 to -0.030 |
+| func WNS better than the last release (goal) | -0.200 against -0.205 (tool) | met: -0.511 against -0.520 | missed by 2 ps: -0.172 against -0.170 |
+| cell area at most 3% | 0.61% (tool) | 0.27% | 0.34% |
+| DRC within the rerun's noise | not finished (starts and reruns: 0 markers, reruns byte-identical) | not finished | not finished |
+| logic unchanged | not finished | equiv, frozen, structure pass | equiv, frozen, structure pass |
+| run time under an hour | 5,126 s at load near 35 | 3,589 s at load near 35 (2,619 s for the same change list at 54c8c7a) | 4,190 s at load near 35 |
+| replay | not finished | not finished (agreed at 15e50ed with the same routing) | not finished |
+
 ## Known issues
 
 | issue | reason |
@@ -167,9 +194,12 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
-| Inherent detours and the routing step's time | the routing step now gives the global router the round's capacity model (the measured use less every net that the round destroys), retries each detour longer than its start route with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (`runs/pktbuf-reduced-detours.md`). On CI's block `_0843_` fell from 2,009 to 245 um and no planned net is routed beyond the detour threshold, but round 2 is still needed for the output buffers of ports above the SRAM, whose routes go round it as the start's did. Round 1's routing step took 151 s against 78 s, mostly an antenna repair that the new routes needed. The undo ran only in a hand-edited replay, never on a run's own decision; no retry has routed an untouched net along; the placement blockages over reserved sites and the undo on router markers are unexercised; a cascade takes every edit on the pins of one macro together; the room limit's terms for the drop, hdrparse and the rounds are not measured, and every block's configuration keeps 1.0 above the derived bound of 0.91 |
+| Detours are retried and undone, but an undo takes its whole batch | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). At full size an undo's cascade takes every fix of the electrical batch that kept the edit, since a batch is recorded as one transaction: three undos on the first pktbuf start took 24 fixes and left 54 slew misses for round 2 to repair (`runs/third-release-trials.md`). Recording each fix of a batch as its own transaction is the fix, not yet made. No retry has yet routed an untouched net along to a result, the undo on router markers has not run at full size, and every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
+| The read-pointer trees on the worst paths are not rebuilt | on every frozen start the planner refuses the pointer tree that the worst path leaves: `near_wns` where a select near the WNS would arrive later than with the stock tree, `bounds` where no master holds a select's slew to its stock slew (one miss by 0.1 ps). The worst paths leave these trees after one or two stages for a NOR-driven tree of 62 to 64 selects, so the gain that the specification derives from the starts' own stage delays is below zero for the pointer trees and at most 0.11 and 0.16 ns for the NOR-driven ones, which are refused too (specification, Critical trees). The rebuilds kept are of other critical trees (`runs/third-release-runs.md`). The planner's estimates missed the timer by about 55 ps in the one forced trial on CI's block, against an acceptance margin of zero |
+| Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts, and the setup step of round 1 took 765 to 2,356 s at load averages near 30 in the trial runs against the 10 minutes of the step budget (`runs/third-release-trials.md`) |
+| The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
-| No tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). Rebuilds are kept in CI's round on the reduced start (a subtree of 66 leaves and a whole tree of 79) and planned for every tree of the full start without editing |
+| No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
 | `[macro_pin]` pins are not held to an SDC limit | every listed pin is given macro_pin; the SRAM used here has no such pin, so the path is unexercised |
 | Per-sink clock periods cost timer time | each sink's period costs the timer a path search, 30 to 50 ms a sink that is not itself an endpoint on the full start; run L's electrical step took 91 s in round 1 |
@@ -177,10 +207,8 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | Second mode has no setup violation on the reduced start | its egress runs at 12.8 ns there, so its TNS bar holds trivially on the block's constraints; CI's constraints give the tool 32 div setup misses to repair, but sign-off judges on the block's |
 | Thread counts are fixed, not taken from the machine | The flow runs on each configuration's flow threads (4) and the tool routes on `[route] threads` (12) whatever `CORES` is; the change list records the route count and replay uses it. CI's block gave byte-identical results at 12 and 4 route threads (`runs/thread-counts.md`, at 0f4fbe7), but that is one block, so a user who lowers the count copies the configuration and may get another route |
 | DRC marker databases of a start and a result may not pair | `isonzo.compare drc` pairs sign-off's marker files by name, and on the reduced block the start gave `extra0` to `extra5.lyrdb` where the result gave one `extra.lyrdb`, so that deck could not be compared by it (sign-off's own drc check passed on both) |
-| The best round counts violations only | a round whose hold slacks lie above zero but inside the hold band ties with one that cleared the band, and the earlier round wins the tie; on the reduced start a two-round run returned round 1 with a fast hold slack of 0.020 ns, below half of `hold_ns` |
 | The macros check is judged only where the sign-off configuration lists a macro | sign-off reports it as not applicable on hdrparse, which has none, and the verdict took that as a fault; a block with macros that its configuration left out would have the check go unjudged |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse is twice its estimated size | the header parser places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI. The reduced start is recorded (hdrparse: reduced start), with three setup misses, no electrical or hold miss and no DRC marker, but the tool has no run configuration for it (`runs/hdrparse-reduced.md`) |
 | pktbuf's SDC bounds crossings to `clk_div` at 0 ns before the clock tree | `pktbuf.sdc` takes `clk_div`'s period from `get_property`, which OpenSTA gives as 0 for a generated clock until the timer has run. Once the tree is built (the flow's post-CTS repair reads the SDC again, and sign-off and the tool source it after timing) the bounds are right: 3.84 ns port budgets and 6.4 ns crossing bounds in the start's `6_final.sdc`. In the flow's floorplan and placement stages the crossing bounds to and from `clk_div` and its port budgets were 0 ns (`3_place.sdc`), so timing-driven placement saw those paths as failing. The starts are frozen, so the SDC is left as it is; hdrparse's SDC keeps its own table of periods |
 | The router's report on the drop's start lists a short that sign-off does not find | the stock flow's detailed route of the drop's start (clk_eg at 5.8 ns) ended its passes with one Metal5 short between `in_data[80]` and VSS over the top row's middle SRAM, where the flow's pin placement put 190 inputs on the die edge above the SRAM; the first build at 5.4 ns had nine there, which sign-off's routing check failed. On the start, sign-off's fresh run of the router's checker and its wire trace find nothing, and `drt::check_drc` over that corner of `6_final.odb` reports nothing (`runs/pktbuf-drop-baseline.md`). The pin placement is the stock flow's and is left as it is |
-| The full configuration's inputs hash changed with the ninth class | the RTL folder is hashed whole, so `make baseline CONFIG=full` in a fresh build folder builds again from the current RTL. Its logic is proven equal to the frozen start's RTL (`scripts/rtl_equiv.sh`), but ABC maps it to 41,984 cells against 43,356, so the netlist is not the frozen start's. Release 1.0's start and results are rebuilt from its own commit (tag `v1.0.0`), where `make results CONFIG=full` gave them byte for byte |
