@@ -161,7 +161,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 The tool with critical trees rebuilt for delay, detours routed again and undone, the bars-first best round and
 recorded thread counts ran once on each frozen start, at load averages of 20 to 44 (`runs/third-release-runs.md`;
 the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged the drop and
-hdrparse in fresh processes; the first start's sign-off, the results' drc and the replays had not finished when
+hdrparse in fresh processes and hdrparse's replay agreed; the first start's sign-off, the results' drc and the other replays had not finished when
 this was written. Release 3.0 is not declared.
 
 | bar | pktbuf, first start | pktbuf drop | hdrparse |
@@ -173,7 +173,7 @@ this was written. Release 3.0 is not declared.
 | DRC within the rerun's noise | not finished (starts and reruns: 0 markers, reruns byte-identical) | not finished | not finished |
 | logic unchanged | not finished | equiv, frozen, structure pass | equiv, frozen, structure pass |
 | run time under an hour | 5,126 s at load near 35 | 3,589 s at load near 35 (2,619 s for the same change list at 54c8c7a) | 4,190 s at load near 35 |
-| replay | not finished | not finished (agreed at 15e50ed with the same routing) | not finished |
+| replay | not finished | not finished (agreed at 15e50ed with the same routing) | run and replay agree |
 
 ## Known issues
 

@@ -5,8 +5,8 @@ The tool at commit 91a605b ran once on each frozen start (`runs/frozen-starts.md
 (`runs/third-release-trials.md` gives those). Each run was `make eco`, then `make judge-eco` (sign-off's timing,
 layout, structure, drc, equiv and frozen groups in fresh processes) beside `make replay-check`, then `make bars`.
 The three tools ran side by side with each other, with sign-off and with CI, at load averages of 20 to 44 on 15
-cores, so the times are loaded ones. Sign-off's drc and the replays of the first start and hdrparse had not
-finished when this record was written, and the session ended them; what each judged is said below.
+cores, so the times are loaded ones. Sign-off's drc on each result and the replays of the first start and the drop had
+not finished when this record was written, and the session ended them; what each judged is said below.
 
 ## Results (sign-off in fresh processes)
 
@@ -21,6 +21,7 @@ finished when this record was written, and the session ended them; what each jud
 | sign-off groups of the result | not finished | timing, layout, structure, equiv, frozen pass | timing, layout, structure, equiv, frozen pass |
 | `make bars` | not run | passes | passes |
 | dont_touch check | passes | passes | passes |
+| replay | not finished | not finished | run and replay agree |
 | tool run time | 5,126 s | 3,589 s | 4,190 s |
 
 The last release's func WNS on these starts was -0.205, -0.520 and -0.170 ns. The drop ends 9 ps better, hdrparse
@@ -85,8 +86,8 @@ a lower load. None was repeated on a quiet machine in this session.
 ## What failed or went unchecked
 
 - The first start's electrical bar, as above.
-- Sign-off's drc on the three results, the replays of the drop and hdrparse, and every sign-off group and the
-  replay of the first start had not finished when the session ended them, so the DRC, area (first start) and replay
+- Sign-off's drc on the three results, the drop's replay, and every sign-off group and the replay of the first
+  start had not finished when the session ended them, so the DRC, area (first start) and replay
   figures of this commit are not recorded here. The trial at 54c8c7a, whose routing code is the same, gave 0 drc
   markers on the drop and an agreeing replay (`runs/third-release-trials.md`).
 - hdrparse's func WNS goal (better than -0.170 ns) is missed by 2 ps.
