@@ -161,7 +161,7 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 The tool with critical trees rebuilt for delay, detours routed again and undone, the bars-first best round and
 recorded thread counts ran once on each frozen start, at load averages of 20 to 44 (`runs/third-release-runs.md`;
 the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged the drop and
-hdrparse in fresh processes and hdrparse's replay agreed; the first start's sign-off, the results' drc and the other replays had not finished when
+hdrparse in fresh processes and both replays agreed; the first start's logic groups passed, and its timing and layout groups and replay and the results' drc had not finished when
 this was written. Release 3.0 is not declared.
 
 | bar | pktbuf, first start | pktbuf drop | hdrparse |
@@ -171,9 +171,9 @@ this was written. Release 3.0 is not declared.
 | func WNS better than the last release (goal) | -0.200 against -0.205 (tool) | met: -0.511 against -0.520 | missed by 2 ps: -0.172 against -0.170 |
 | cell area at most 3% | 0.61% (tool) | 0.27% | 0.34% |
 | DRC within the rerun's noise | not finished (starts and reruns: 0 markers, reruns byte-identical) | not finished | not finished |
-| logic unchanged | not finished | equiv, frozen, structure pass | equiv, frozen, structure pass |
+| logic unchanged | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass |
 | run time under an hour | 5,126 s at load near 35 | 3,589 s at load near 35 (2,619 s for the same change list at 54c8c7a) | 4,190 s at load near 35 |
-| replay | not finished | not finished (agreed at 15e50ed with the same routing) | run and replay agree |
+| replay | not finished | run and replay agree | run and replay agree |
 
 ## Known issues
 

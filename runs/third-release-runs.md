@@ -5,8 +5,8 @@ The tool at commit 91a605b ran once on each frozen start (`runs/frozen-starts.md
 (`runs/third-release-trials.md` gives those). Each run was `make eco`, then `make judge-eco` (sign-off's timing,
 layout, structure, drc, equiv and frozen groups in fresh processes) beside `make replay-check`, then `make bars`.
 The three tools ran side by side with each other, with sign-off and with CI, at load averages of 20 to 44 on 15
-cores, so the times are loaded ones. Sign-off's drc on each result and the replays of the first start and the drop had
-not finished when this record was written, and the session ended them; what each judged is said below.
+cores, so the times are loaded ones. Sign-off's drc on each result, the first start's timing and layout groups and its
+replay had not finished when this record was written, and the session ended them; what each judged is said below.
 
 ## Results (sign-off in fresh processes)
 
@@ -18,10 +18,10 @@ not finished when this record was written, and the session ended them; what each
 | slew / load misses, slow views | 77 / 10 to 2 / 0 (tool): bar missed | 65 / 4 to 0 / 0 | 9 / 0 to 0 / 0 |
 | hold misses, slow and fast | 47 and 94 to 0 | 7 and 29 to 0 | none |
 | cell area growth | 0.61% (tool) | 0.27% | 0.34% |
-| sign-off groups of the result | not finished | timing, layout, structure, equiv, frozen pass | timing, layout, structure, equiv, frozen pass |
+| sign-off groups of the result | structure, equiv, frozen pass; timing and layout not finished | timing, layout, structure, equiv, frozen pass | timing, layout, structure, equiv, frozen pass |
 | `make bars` | not run | passes | passes |
 | dont_touch check | passes | passes | passes |
-| replay | not finished | not finished | run and replay agree |
+| replay | not finished | run and replay agree | run and replay agree |
 | tool run time | 5,126 s | 3,589 s | 4,190 s |
 
 The last release's func WNS on these starts was -0.205, -0.520 and -0.170 ns. The drop ends 9 ps better, hdrparse
@@ -58,8 +58,8 @@ each run lists them). On hdrparse the rebuild of the worst path's tree was expec
 (specification, Critical trees), and func WNS moved from -0.436 to -0.172 ns, where the path that starts at
 `u_fifo.read_bin[1]` (-0.278 ns at the start) and other repairs set it. The drop's worst path passes its pointer tree
 in two stages, for an expected gain below zero, and both trees on it were refused, so its WNS gain of 50 ps comes
-from other setup moves, with a change list byte-identical to the trial at 54c8c7a. The logic of every result that
-finished its equivalence check is unchanged.
+from other setup moves, with a change list byte-identical to the trial at 54c8c7a. The logic of all three results is
+unchanged by sign-off's equiv and frozen groups.
 
 ## Detours and the routing step per round
 
@@ -86,9 +86,9 @@ a lower load. None was repeated on a quiet machine in this session.
 ## What failed or went unchecked
 
 - The first start's electrical bar, as above.
-- Sign-off's drc on the three results, the drop's replay, and every sign-off group and the replay of the first
-  start had not finished when the session ended them, so the DRC, area (first start) and replay
-  figures of this commit are not recorded here. The trial at 54c8c7a, whose routing code is the same, gave 0 drc
+- Sign-off's drc on the three results, and the first start's timing and layout groups and its replay, had not
+  finished when the session ended them, so the DRC figures of this commit, and the first start's sign-off timing,
+  area and replay, are not recorded here. The trial at 54c8c7a, whose routing code is the same, gave 0 drc
   markers on the drop and an agreeing replay (`runs/third-release-trials.md`).
 - hdrparse's func WNS goal (better than -0.170 ns) is missed by 2 ps.
 - No run was on a quiet machine.
