@@ -160,16 +160,16 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 
 The tool with critical trees rebuilt for delay, detours routed again and undone, the bars-first best round and
 recorded thread counts ran once on each frozen start, at load averages of 20 to 44 (`runs/third-release-runs.md`;
-the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged the drop and
-hdrparse in fresh processes and both replays agreed; the first start's logic groups passed, and its timing and layout groups and replay and the results' drc had not finished when
+the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged
+all three in fresh processes, and the drop's and hdrparse's replays agreed; the first start's replay and the results' drc had not finished when
 this was written. Release 3.0 is not declared.
 
 | bar | pktbuf, first start | pktbuf drop | hdrparse |
 |---|---|---|---|
-| zero slew, load and hold misses | missed: 2 slew misses on `_34992_` left as `crowded_channel` after an undo took its fix with its batch (tool figures) | met: slew 65 and load 4 to 0, hold 7 and 29 to 0 | met: slew 9 to 0 |
-| slow setup TNS halved, WNS no worse | met on the tool's figures: func -11.75 to -4.46 ns, WNS -0.285 to -0.200 | met: func -10.80 to -4.37 ns (59.5%), WNS -0.561 to -0.511; div -1.52 to -0.229 | met: func -3.07 to -1.04 ns (66.0%), WNS -0.436 to -0.172; div -0.527 to -0.030 |
-| func WNS better than the last release (goal) | -0.200 against -0.205 (tool) | met: -0.511 against -0.520 | missed by 2 ps: -0.172 against -0.170 |
-| cell area at most 3% | 0.61% (tool) | 0.27% | 0.34% |
+| zero slew, load and hold misses | missed: 2 slew pins (1.37 ns against 1.0) on `_34992_` left as `crowded_channel` after an undo took its fix with its batch; hold 47 and 94 to 0 | met: slew 65 and load 4 to 0, hold 7 and 29 to 0 | met: slew 9 to 0 |
+| slow setup TNS halved, WNS no worse | met: func -11.75 to -4.46 ns (62.0%), WNS -0.285 to -0.200; div -1.20 to -0.012 | met: func -10.80 to -4.37 ns (59.5%), WNS -0.561 to -0.511; div -1.52 to -0.229 | met: func -3.07 to -1.04 ns (66.0%), WNS -0.436 to -0.172; div -0.527 to -0.030 |
+| func WNS better than the last release (goal) | met: -0.200 against -0.205 | met: -0.511 against -0.520 | missed by 2 ps: -0.172 against -0.170 |
+| cell area at most 3% | met: 0.61% | met: 0.27% | met: 0.34% |
 | DRC within the rerun's noise | not finished (starts and reruns: 0 markers, reruns byte-identical) | not finished | not finished |
 | logic unchanged | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass |
 | run time under an hour | 5,126 s at load near 35 | 3,589 s at load near 35 (2,619 s for the same change list at 54c8c7a) | 4,190 s at load near 35 |

@@ -5,27 +5,27 @@ The tool at commit 91a605b ran once on each frozen start (`runs/frozen-starts.md
 (`runs/third-release-trials.md` gives those). Each run was `make eco`, then `make judge-eco` (sign-off's timing,
 layout, structure, drc, equiv and frozen groups in fresh processes) beside `make replay-check`, then `make bars`.
 The three tools ran side by side with each other, with sign-off and with CI, at load averages of 20 to 44 on 15
-cores, so the times are loaded ones. Sign-off's drc on each result, the first start's timing and layout groups and its
-replay had not finished when this record was written, and the session ended them; what each judged is said below.
+cores, so the times are loaded ones. Sign-off's drc on each result and the first start's replay had not finished when
+this record was written, and the session ended them; what each judged is said below.
 
 ## Results (sign-off in fresh processes)
 
 | | pktbuf, first start | pktbuf drop | hdrparse |
 |---|---|---|---|
-| func_slow WNS (ns) | -0.285 to -0.200 (tool) | -0.561 to -0.511 | -0.436 to -0.172 |
-| func_slow TNS (ns) | -11.75 to -4.46 (tool) | -10.80 to -4.37 (59.5%) | -3.07 to -1.04 (66.0%) |
-| div_slow WNS / TNS (ns) | -0.250 / -1.20 to -0.012 / -0.01 (tool) | -0.295 / -1.52 to -0.149 / -0.229 | -0.067 / -0.527 to -0.013 / -0.030 |
-| slew / load misses, slow views | 77 / 10 to 2 / 0 (tool): bar missed | 65 / 4 to 0 / 0 | 9 / 0 to 0 / 0 |
+| func_slow WNS (ns) | -0.285 to -0.200 | -0.561 to -0.511 | -0.436 to -0.172 |
+| func_slow TNS (ns) | -11.75 to -4.46 (62.0%) | -10.80 to -4.37 (59.5%) | -3.07 to -1.04 (66.0%) |
+| div_slow WNS / TNS (ns) | -0.250 / -1.20 to -0.012 / -0.012 | -0.295 / -1.52 to -0.149 / -0.229 | -0.067 / -0.527 to -0.013 / -0.030 |
+| slew / load misses, slow views | 77 / 10 to 2 / 0: bar missed | 65 / 4 to 0 / 0 | 9 / 0 to 0 / 0 |
 | hold misses, slow and fast | 47 and 94 to 0 | 7 and 29 to 0 | none |
-| cell area growth | 0.61% (tool) | 0.27% | 0.34% |
-| sign-off groups of the result | structure, equiv, frozen pass; timing and layout not finished | timing, layout, structure, equiv, frozen pass | timing, layout, structure, equiv, frozen pass |
-| `make bars` | not run | passes | passes |
+| cell area growth | 0.61% | 0.27% | 0.34% |
+| sign-off groups of the result | layout, structure, equiv, frozen pass; timing fails on the 2 slew pins | timing, layout, structure, equiv, frozen pass | timing, layout, structure, equiv, frozen pass |
+| `make bars` | fails: slew in func_slow and div_slow | passes | passes |
 | dont_touch check | passes | passes | passes |
 | replay | not finished | run and replay agree | run and replay agree |
 | tool run time | 5,126 s | 3,589 s | 4,190 s |
 
 The last release's func WNS on these starts was -0.205, -0.520 and -0.170 ns. The drop ends 9 ps better, hdrparse
-2 ps worse, and the first start's tool figure is 5 ps better with its sign-off figure not yet measured.
+2 ps worse, and the first start 5 ps better.
 
 The first start misses the electrical bar. `_34992_` keeps a slew of 1.369 ns against 1.0 on two pins in both slow
 views, with the reason `crowded_channel`: its electrical fix of round 1 was undone in the routing step, not for
@@ -86,9 +86,8 @@ a lower load. None was repeated on a quiet machine in this session.
 ## What failed or went unchecked
 
 - The first start's electrical bar, as above.
-- Sign-off's drc on the three results, and the first start's timing and layout groups and its replay, had not
-  finished when the session ended them, so the DRC figures of this commit, and the first start's sign-off timing,
-  area and replay, are not recorded here. The trial at 54c8c7a, whose routing code is the same, gave 0 drc
+- Sign-off's drc on the three results and the first start's replay had not finished when the session ended them,
+  so the DRC figures of this commit and the first start's replay are not recorded here. The trial at 54c8c7a, whose routing code is the same, gave 0 drc
   markers on the drop and an agreeing replay (`runs/third-release-trials.md`).
 - hdrparse's func WNS goal (better than -0.170 ns) is missed by 2 ps.
 - No run was on a quiet machine.
