@@ -353,10 +353,14 @@ Undo
 ~~~~
 
 The round's *edits* are its change-list lines other than ``remove_fill``, numbered from 1 in the order of the
-change list. A ``remove_fill`` line belongs to the edit line that follows it. A *transaction* is the set of edits
-that one trial kept together (its fixes and their companions). A transaction that creates two or more new nets
-(two or more ``insert_cell`` lines) is a *rebuild*. A bounded-load or critical tree rebuild always is one, while a
-load move, a resize, a pin swap, a removal and a single buffer on an existing net are not.
+change list. A ``remove_fill`` line belongs to the edit line that follows it. A *transaction* is a set of edits
+that stand or fall together. A trial kept without companions gives one transaction per fix, since each fix of a
+batch was planned for its own target and undoing one leaves the others' targets as they were judged. A trial kept
+with companions is one transaction, its fixes and companions together, since the companions' delay cells answer
+hold misses that the trial's fixes opened together. A fix that creates two or more new nets (two or more
+``insert_cell`` lines) is a *rebuild*. A bounded-load or critical tree rebuild always is one, while a load move, a
+resize, a pin swap, a removal and a single buffer on an existing net are not, and neither is a batch of single
+buffers, however many of them one trial kept.
 
 A caused detour of the second pass, or a net that a router marker names among its sources in the
 detailed router's report, may be undone when it is a touched net and the *cascade* of every edit that touches it
@@ -411,11 +415,12 @@ The routing step's decisions are made by these functions, which touch no OpenROA
    * - ``isonzo.detour.along(wires, forcing, cell_um, excluded, count=16)``
      - the nets routed along, longest run through the forcing cells first; ``wires`` as above with each layer's
        direction in place of its name (``"H"`` or ``"V"``), ``excluded`` the nets that may not be taken
-   * - ``isonzo.detour.round_edits(lines, transactions=None, nets=None)``
+   * - ``isonzo.detour.round_edits(lines, transactions=None, nets=None, fixes=None)``
      - the round's ``Edit`` records (``index``, ``line``, ``command``, ``cells``, ``nets`` named in the line,
-       ``creates``, ``transaction``, ``touched``) from its lines, retry and undo lines left out;
-       ``transactions`` gives each edit's transaction number and ``nets`` its touched nets, both by edit number
-       (an edit without a transaction is one of its own)
+       ``creates``, ``transaction``, ``fix``, ``touched``) from its lines, retry and undo lines left out;
+       ``transactions`` gives each edit's transaction number, ``fixes`` its fix number and ``nets`` its touched
+       nets, all by edit number (an edit without a transaction is one of its own, an edit without a fix number in a
+       given ``fixes`` is a fix of its own, and without ``fixes`` each transaction is one fix)
    * - ``isonzo.detour.cascade(edits, first)``
      - the sorted edit numbers that undoing edit ``first`` undoes, or ``None`` where the cascade holds an edit of a
        rebuild

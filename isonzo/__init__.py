@@ -1,3 +1,3 @@
 """Post-route timing ECO for routed IHP SG13G2 blocks."""
 
-__version__ = "2.0.0"
+__version__ = "3.0.0"

@@ -360,15 +360,19 @@ class RoutingDecisions:
         # every edit of the round by number, with its transaction and fix, in change-list order
         self.transactions: dict[int, int] = {}
         self.fixes: dict[int, Fix] = {}
+        self.fix_numbers: dict[int, int] = {}
         index = 0
+        number = 0
         for serial, transaction in enumerate(run.round_transactions, 1):
             for fix in transaction:
+                number += 1
                 for line in fix.lines:
                     if line.startswith("isonzo::remove_fill "):
                         continue
                     index += 1
                     self.transactions[index] = serial
                     self.fixes[index] = fix
+                    self.fix_numbers[index] = number
 
     def record(self, lines, new):
         self.run.changes.add_decisions(self.number, new)
@@ -410,7 +414,7 @@ class RoutingDecisions:
         return made
 
     def undos(self, candidates, lines, nets, cause, probe) -> tuple[list[str], list[dict]]:
-        edits = round_edits(lines, self.transactions, nets.edit_nets)
+        edits = round_edits(lines, self.transactions, nets.edit_nets, self.fix_numbers)
         if any(edit.index not in self.fixes for edit in edits) or len(edits) != len(self.fixes):
             raise RouteError(f"round {self.number}: the change list holds {len(edits)} edits and the kept fixes "
                              f"{len(self.fixes)}, so no edit can be undone by number")
@@ -1135,7 +1139,11 @@ class RepairRun(Run):
             for fix in fixes + companions:
                 self.changes.add_all(fix.lines)
                 self.keep(fix)
-            self.round_transactions = getattr(self, "round_transactions", []) + [fixes + companions]
+            # A trial kept without companions gives one transaction per fix, so that an undo takes one fix and
+            # what names its cells. Companions answer hold misses that the trial's fixes opened together, so a
+            # trial kept with companions stays one transaction.
+            kept = [fixes + companions] if companions else [[fix] for fix in fixes]
+            self.round_transactions = getattr(self, "round_transactions", []) + kept
             self.state = after
             return True, ""
         for key in reversed(keys):

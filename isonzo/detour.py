@@ -94,6 +94,8 @@ class Edit:
     nets: set = field(default_factory=set)
     creates: set = field(default_factory=set)
     transaction: int = 0
+    # the fix that wrote it; a rebuild is a fix with two insert_cell lines or more
+    fix: int = 0
     touched: set = field(default_factory=set)
     # the remove_fill lines that belong to it
     fill: list = field(default_factory=list)
@@ -104,7 +106,8 @@ def _instance(pin: str) -> str | None:
     return pin[:cut] if cut > 0 else None
 
 
-def round_edits(lines, transactions: dict | None = None, nets: dict | None = None) -> list[Edit]:
+def round_edits(lines, transactions: dict | None = None, nets: dict | None = None,
+                fixes: dict | None = None) -> list[Edit]:
     edits = []
     fill = []
     for line in lines:
@@ -132,17 +135,21 @@ def round_edits(lines, transactions: dict | None = None, nets: dict | None = Non
             edit.cells = {cell for cell in map(_instance, tcl_split(arguments[1])) if cell}
             edit.nets = {arguments[0]}
         edit.transaction = (transactions or {}).get(edit.index, -edit.index)
+        # without fix numbers, each transaction is one fix
+        edit.fix = fixes.get(edit.index, -edit.index) if fixes is not None else edit.transaction
         edit.touched = set((nets or {}).get(edit.index, ()))
         edits.append(edit)
     return edits
 
 
 def _rebuilds(edits: list[Edit]) -> set:
+    """The transactions that hold a rebuild: a fix with two insert_cell lines or more."""
     inserts = {}
     for edit in edits:
         if edit.command == "insert_cell":
-            inserts[edit.transaction] = inserts.get(edit.transaction, 0) + 1
-    return {transaction for transaction, count in inserts.items() if count >= 2}
+            inserts[edit.fix] = inserts.get(edit.fix, 0) + 1
+    fixes = {fix for fix, count in inserts.items() if count >= 2}
+    return {edit.transaction for edit in edits if edit.fix in fixes}
 
 
 def cascade(edits: list[Edit], first: int) -> list[int] | None:
