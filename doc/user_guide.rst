@@ -822,7 +822,8 @@ section Detour check defines them, and ``detour_ratio`` and ``detour_min_um`` se
 route, the routing step has already routed each detour that the round caused once more with its box freed of the
 measured use and the untouched nets of its full cells routed with it (*Retried detours*), and undone the load moves
 and single buffers whose nets still detoured (*Undone in the routing step*), with the edit numbers of the change
-list. A detour on an output port behind a macro is usually inherent: its start route was as long, and it is
+list. An undo takes the fix that touched the net and every later edit that names its cells, not the other fixes of
+its batch, unless the batch was kept with hold delay cells, which then go with the whole batch. A detour on an output port behind a macro is usually inherent: its start route was as long, and it is
 listed but not retried. Each round's folder also holds ``lengths.json`` with the guide, pin spread, start and
 planned length of every net that the final session measured.
 
