@@ -239,6 +239,9 @@ class _Planner:
             limits = [leaf.max_slew[c] for leaf in leaves if c in leaf.max_slew]
             self.inner[c] = bounds.max_slew_fraction * min(max(limits, default=math.inf), INNER_SLEW)
         self.reserved: list[str] = []
+        # Every net is timed many times over while groups are formed and sized, and a route around macros costs
+        # tens of milliseconds, so each net's route and delays are kept by its pin, load points and load caps.
+        self.timed: dict = {}
 
     # items
 
@@ -264,11 +267,16 @@ class _Planner:
     # one net: a driver's models at a pin over its loads
 
     def _net(self, pin, members):
-        nodes, edges = route(pin, [(it.x, it.y) for it in members], self.grid)
-        caps = {c: [0.0] + [it.cap[c] for it in members] + [0.0] * (len(nodes) - len(members) - 1)
-                for c in self.corners}
-        load, delay = elmore(nodes, edges, caps, self.wire, self.corners)
-        return nodes, edges, load, delay
+        points = tuple((it.x, it.y) for it in members)
+        key = (tuple(pin), points, tuple(tuple(it.cap[c] for c in self.corners) for it in members))
+        found = self.timed.get(key)
+        if found is None:
+            nodes, edges = route(pin, list(points), self.grid)
+            caps = {c: [0.0] + [it.cap[c] for it in members] + [0.0] * (len(nodes) - len(members) - 1)
+                    for c in self.corners}
+            load, delay = elmore(nodes, edges, caps, self.wire, self.corners)
+            found = self.timed[key] = (nodes, edges, load, delay)
+        return found
 
     def _fits(self, models, members, load, delay) -> bool:
         fanout = min([self.bounds.max_fanout] + [m.max_fanout for m in models.values()])
@@ -370,6 +378,8 @@ class _Planner:
     def _driver_fit(self, models, items, fixed):
         everything = items + fixed
         if any(it.polarity for it in everything):
+            return None
+        if len(everything) > min([self.bounds.max_fanout] + [m.max_fanout for m in models.values()]):
             return None
         nodes, edges, load, delay = self._net((self.driver.x, self.driver.y), everything)
         if not self._fits(models, everything, load, delay):
