@@ -285,7 +285,11 @@ lines and the same thread count:
    second pass runs as the first did, with the retries, after the net list session has run again to add the
    nets that they route along to :math:`D`.
 4. Every caused detour of the second pass whose edits may be undone (see Undo) gets undo lines, and the net list
-   session runs again, since the undone edits leave :math:`D`.
+   session runs again, since the undone edits leave :math:`D`. A *check pass* then runs as the first did. The
+   undone edits change the nets that the global router lays, so a net that its retry had brought back may detour
+   again there, and every caused detour of the check pass whose edits may be undone is undone in the same way,
+   followed by another check pass. There are at most two check passes, so the final session's global route is
+   that of the last check pass, and a caused detour that the last one finds stays and is reported.
 5. The final session runs as the first pass did, measures the touched nets again, and goes on with the detailed
    route, antenna repair, fill and the written database.
 6. Where the final session ends with router markers on nets whose edits may be undone, those edits are undone
@@ -362,7 +366,7 @@ hold misses that the trial's fixes opened together. A fix that creates two or mo
 resize, a pin swap, a removal and a single buffer on an existing net are not, and neither is a batch of single
 buffers, however many of them one trial kept.
 
-A caused detour of the second pass, or a net that a router marker names among its sources in the
+A caused detour of the second pass or of a check pass, or a net that a router marker names among its sources in the
 detailed router's report, may be undone when it is a touched net and the *cascade* of every edit that touches it
 contains no edit of a rebuild. The cascade of an
 edit starts with every edit of its transaction. An edit's *cells* are the instances that its line names (NAME of

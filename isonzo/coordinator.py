@@ -167,7 +167,7 @@ def round_detours(config, route, forcing=None) -> list[dict]:
         length = start.get(item.net)
         record = {"net": item.net, "guide_um": round(item.guide_um, 3), "spread_um": round(item.spread_um, 3),
                   "start_um": None if length is None else round(length, 3),
-                  "caused": bool(caused([item], start, config.route.detour_ratio, config.route.detour_min_um))}
+                  "caused": bool(caused([item], start, config.route.detour_min_um))}
         record["forcing"] = forcing(item.net, route) if forcing is not None else []
         found.append(record)
     return found
@@ -254,6 +254,10 @@ def finish_round(config, start_db, lines, folder, number, openroad, decide=None,
     return result, spefs, {"route": routed, "extract": extracted}
 
 
+# check passes of the global route after the detour undos
+CHECK_PASSES = 2
+
+
 class RoutingStep:
     """The sessions of one round's routing step: the net list, the probes of the run and the final session."""
 
@@ -320,13 +324,23 @@ class RoutingStep:
                 again = self.caused(find_detours(second.lengths, self.config.route.detour_ratio,
                                                  self.config.route.detour_min_um))
                 _say(f"{self.name}: {len(again)} caused detours after {len(retries)} retries")
-                undo_lines, records = decide.undos([(item.net, item) for item in again], lines, nets, "detour",
-                                                   second)
-                if undo_lines:
+                probe = second
+                # An undo changes the set of nets that the global router lays, so a net that the retries had
+                # brought back may detour again. Each undo is followed by a check pass, up to CHECK_PASSES of them,
+                # so that the final session's global route is the last check pass's.
+                for check in range(CHECK_PASSES):
+                    undo_lines, records = decide.undos([(item.net, item) for item in again], lines, nets, "detour",
+                                                       probe)
+                    if not undo_lines:
+                        break
                     lines = decide.record(lines, undo_lines)
                     undo_records += records
                     nets = self.nets(lines)
                     usage = self.usage(lines, nets)
+                    probe = self.probe(lines, nets, usage, f"check{check + 1}")
+                    again = self.caused(find_detours(probe.lengths, self.config.route.detour_ratio,
+                                                     self.config.route.detour_min_um))
+                    _say(f"{self.name}: {len(again)} caused detours after {len(undo_records)} undos")
         result = self.final(lines, nets, usage)
         if decide is not None and result.markers:
             touched = set(nets.touched)

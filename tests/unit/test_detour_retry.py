@@ -1141,7 +1141,9 @@ def test_caused_detour_is_retried_once_with_its_box_and_forcing_nets(tmp_path, m
 
 
 def test_detour_that_stays_undoes_its_edit_and_reserves_its_sites(tmp_path, monkeypatch):
-    result, sessions, (logged, changes) = flow(tmp_path, monkeypatch, [FIRST, STAYS, STAYS])
+    # first pass, second pass, the check pass after the undo and the final session
+    result, sessions, (logged, changes) = flow(tmp_path, monkeypatch, [FIRST, STAYS, STAYS, STAYS])
+    assert [route["probe"] for route in sessions.routes] == [True, True, True, False]
     assert result.undone == [1]
     assert commands(result.lines) == ["round_begin", "retry", "undo", "remove_fill", "insert_cell", "resize",
                                       "round_end"]
@@ -1178,7 +1180,7 @@ def test_markers_on_a_touched_net_undo_its_edit_and_route_once_more(tmp_path, mo
 
 
 def test_replay_routes_with_the_written_lines_and_decides_nothing(tmp_path, monkeypatch):
-    result, sessions, _ = flow(tmp_path, monkeypatch, [FIRST, STAYS, STAYS])
+    result, sessions, _ = flow(tmp_path, monkeypatch, [FIRST, STAYS, STAYS, STAYS])
     run_final = sessions.routes[-1]
 
     replayed, again, _ = flow(tmp_path, monkeypatch, [STAYS], replay_lines=result.lines)
