@@ -827,6 +827,39 @@ its batch, unless the batch was kept with hold delay cells, which then go with t
 listed but not retried. Each round's folder also holds ``lengths.json`` with the guide, pin spread, start and
 planned length of every net that the final session measured.
 
+CI's configuration at commit e9b70b5, two rounds, shows each step. The log gives the routing step's counts:
+
+.. code-block:: text
+
+   isonzo: round1: 19 detours in the first global route among 318 nets, 7 of them caused by the round
+   isonzo: round1: 1 caused detours after 7 retries
+   isonzo: round1: 0 caused detours after 1 undos
+   isonzo: round2: 4 detours in the first global route among 42 nets, 0 of them caused by the round
+
+and the report the nets:
+
+.. code-block:: text
+
+   Retried detours
+
+     net              round  guide (um)  guide after retry (um)  pin spread (um)  nets along
+     net2780              1      1504.8                   180.0            179.3           0
+     net2783              1      1533.6                   208.8            208.2           0
+     ...
+     isonzo_net_1_30      1       496.8                   151.2            153.7           0
+
+   Undone in the routing step
+
+     net     round   cause  edits          fixes for
+     _2943_      1  detour      4  electrical _2943_
+
+Every retried net came back to within a few gcells of its pin spread in the second pass, but the global route of
+that pass sent ``_2943_`` round again, so edit 4, its electrical fix, was undone and a check pass of the global
+route found no caused detour left. The 13 rows of round 1's *Detours* table are output ports and ``in_ready``,
+whose start routes were as long, so none was caused by the round. The change list holds the same decisions ahead of
+round 1's edits (``isonzo::retry net2780 292.8575 240.415 309.13 432.245 {}`` and so on, then ``isonzo::undo 4``),
+and a replay routes with them without deciding again.
+
 Rebuilt trees and buffer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
