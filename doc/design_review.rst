@@ -433,8 +433,8 @@ moderate. Tests named without a folder are in ``tests/integration/``.
      - A detour undo cannot take back a rebuilt tree: its new nets have no start wires, later edits name its
        cells, and setup moves judged on its early arrival would be left on a slower path.
      - serious
-     - Only an edit that keeps its start wires (a load move or a single buffer) is undone, with every later edit of the round that names its cells, and the sites that it frees stay reserved for the round. A rebuild, critical ones included, is routed again and otherwise reported. Each fix of a batch kept without hold delay cells is its own transaction, since at 91a605b an undo on the first pktbuf start took a whole batch of eight electrical fixes and left two slew misses.
-     - ``tests/unit/test_detour_retry.py`` and ``test_detour_impl.py`` (cascade, reserved sites, a rebuild never undone); ``test_undo_transactions.py`` (one fix undone out of a batch of eight, companions taken with their batch, a rebuild as a fix of two buffers or more); ``test_detour_session.py``. Full runs: ``runs/third-release-runs.md`` and ``runs/release-3.md``
+     - Only an edit that keeps its start wires (a load move or a single buffer) is undone, with every later edit of the round that names its cells, and the sites that it frees stay reserved for the round. A rebuild, critical ones included, is routed again and otherwise reported. Each fix of a batch kept without hold delay cells is its own transaction, since at 91a605b an undo on the first pktbuf start took a whole batch of eight electrical fixes and left two slew misses. Each round of undos is followed by a check pass of the global route, at most two, since at 9f4fb72 the final session laid three nets that their retries had brought back at 2.0 to 2.6 times their start lengths once four other fixes were undone.
+     - ``tests/unit/test_detour_retry.py`` and ``test_detour_impl.py`` (cascade, reserved sites, a rebuild never undone); ``test_undo_transactions.py`` (one fix undone out of a batch of eight, companions taken with their batch, a rebuild as a fix of two buffers or more); ``test_detour_session.py``; ``test_check_passes.py`` (a retried net detouring again after another undo, at most two check passes, the caused flag of the records). Full runs: ``runs/third-release-runs.md`` and ``runs/release-3.md``
    * - R28
      - At fanout 8 a 141-leaf tree keeps at most five selects on the root net, so a depth-first rebuild puts some
        of the stock tree's shallowest critical selects one stage deeper and worsens WNS.

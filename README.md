@@ -194,9 +194,9 @@ this was written. Release 3.0 is not declared.
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
-| An undone fix may find its channel crowded in the next round | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). Up to 91a605b an undo's cascade took every fix of the electrical batch that kept the edit: three undos on the first pktbuf start took 24 fixes (`runs/third-release-trials.md`), and at 91a605b one such undo left the first start with 2 slew misses on `_34992_`, whose repair round 2 found refused by the wire map, so that start missed the electrical bar (`runs/third-release-runs.md`). Since 02574ef each fix of a batch kept without hold delay cells is its own transaction (`tests/unit/test_undo_transactions.py`). A fix undone for its own net is still repaired again only where the next round finds room. The undo on router markers has not run at full size, and every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
+| An undone fix may find its channel crowded in the next round | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). Up to 91a605b an undo's cascade took every fix of the electrical batch that kept the edit: three undos on the first pktbuf start took 24 fixes (`runs/third-release-trials.md`), and at 91a605b one such undo left the first start with 2 slew misses on `_34992_`, whose repair round 2 found refused by the wire map, so that start missed the electrical bar (`runs/third-release-runs.md`). Since 02574ef each fix of a batch kept without hold delay cells is its own transaction (`tests/unit/test_undo_transactions.py`). A fix undone for its own net is still repaired again only where the next round finds room. At 9f4fb72 four such undos on the first start put the retried nets back in the final global route, which laid `net18725`, `net18053` and `net18556` at 2.0 to 2.6 times their start lengths and set WNS 9 ps below the start's (`runs/release-3.md`); since e9b70b5 each round of undos is followed by a check pass of the global route, at most two (`tests/unit/test_check_passes.py`). The undo on router markers is followed by no check pass, and a caused detour that gets no retry, for want of a pin box, is not undone. The undo on router markers has not run at full size, and every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
 | The read-pointer trees on the worst paths are not rebuilt | on every frozen start the planner refuses the pointer tree that the worst path leaves: `near_wns` where a select near the WNS would arrive later than with the stock tree, `bounds` where no master holds a select's slew to its stock slew (one miss by 0.1 ps). The worst paths leave these trees after one or two stages for a NOR-driven tree of 62 to 64 selects, so the gain that the specification derives from the starts' own stage delays is below zero for the pointer trees and at most 0.11 and 0.16 ns for the NOR-driven ones, which are refused too (specification, Critical trees). The rebuilds kept are of other critical trees (`runs/third-release-runs.md`). The planner's estimates missed the timer by about 55 ps in the one forced trial on CI's block, against an acceptance margin of zero |
-| Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts, and the setup step of round 1 took 765 to 2,356 s at load averages near 30 in the trial runs against the 10 minutes of the step budget (`runs/third-release-trials.md`) |
+| Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 729 to 1,644 s at load averages up to 47 in the release run at 9f4fb72, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
