@@ -63,11 +63,11 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-The tool of 91a605b (critical trees, the routing step's retries and undos) passed a clean-checkout run with an
-empty HOME in 42 min 45 s at load averages of 25 to 50 from three full-size tool runs and sign-off beside it, and
+Release 3.0's tool, e9b70b5, passed a clean-checkout run with an empty HOME in 16 min 48 s at load averages of 9 to
+25, beside the three release starts' flow builds (`runs/release-3.md`, section CI, which gives 02574ef and 9f4fb72
+too). The tool of 91a605b (critical trees, the routing step's retries and undos) passed one in 42 min 45 s at load averages of 25 to 50 from three full-size tool runs and sign-off beside it, and
 54c8c7a in 34 min 27 s at a load near 30. Neither was on a quiet machine, and the routing step's extra sessions
-doubled the reduced block's round-1 route time on the detour branch, so whether CI still fits twenty minutes on an
-idle machine is not measured yet. A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
+doubled the reduced block's round-1 route time on the detour branch. A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
 was otherwise idle after its first two minutes, and at 5952d33 (the branch that added the detour check and the
 area bar) in 27 min 12 s beside two full-size flow runs, and at 19db2ea, with both, in 19 min 27 s on an idle machine. One passed at release 1.0's commit cf3772e in 10 min 15 s, and in 28 min 44 s
 in an earlier run on the same commit at a load average near 30 from full-size runs beside it, whose tool round took
@@ -97,12 +97,13 @@ working tree gives the same logic as at REVISION for one configuration.
 |---|---|---|---|
 | 1.0 | cf3772e | `runs/pktbuf-release-1.0.md` | every bar met on the full pktbuf by one `make results CONFIG=full` from a clean clone with an empty build folder; CI passed on the same commit from a clean checkout with an empty HOME in 10 min 15 s |
 | 2.0 | 2f43c57 | `runs/release-2.md`, `runs/hdrparse-eco.md`, `runs/pktbuf-drop-eco.md` | every bar met on the full hdrparse and the pktbuf drop, each from one uninterrupted `make results` in one clean clone with an empty build folder; the tool is that of 7512f89, where a first, partly hand-run release run gave the same change lists and figures; CI passed on the same commit from a clean checkout with an empty HOME in 22 min 32 s |
+| 3.0 | e9b70b5 | `runs/release-3.md` | every bar met on the first pktbuf start, the drop and hdrparse, each from one uninterrupted `make results` in one clean clone with an empty build folder, each start rebuilt from committed files and matched against its recorded checksum; the func WNS goal (better than the last release) is met on the drop only; CI passed on the same commit from a clean checkout with an empty HOME in 16 min 48 s |
 
 ## Status
 
-The frozen starts (the first pktbuf start, the drop and hdrparse) now build byte for byte from main at fixed flow
-threads (`runs/frozen-starts.md`), and the tool of the third release has run once on each
-(section Third-release tool below). The tables of releases 1.0 and 2.0 follow first.
+The frozen starts (the first pktbuf start, the drop and hdrparse) build byte for byte from main at fixed flow
+threads (`runs/frozen-starts.md`), and release 3.0 met every bar on all three (section Release 3.0 below). The
+tables of releases 1.0 and 2.0 follow first.
 
 The pktbuf full and reduced figures are release 1.0's (commit cf3772e), and the hdrparse and drop figures release
 2.0's (commit 2f43c57, section Release 2.0 below). Since 8e5f15b CI runs the tool for two rounds on the reduced
@@ -156,24 +157,31 @@ groups each in a fresh process, per-view figures from fresh OpenROAD sessions on
 | run time under an hour | met: 1,410 s, beside the drop's steps | met: 2,539 s, beside hdrparse's steps (2,156 s and 2,769 s at load averages near 20 in the first release run) |
 | replay gives the same result | met: run and replay agree | met: run and replay agree |
 
-### Third-release tool at 91a605b (not a release)
+### Release 3.0
 
-The tool with critical trees rebuilt for delay, detours routed again and undone, the bars-first best round and
-recorded thread counts ran once on each frozen start, at load averages of 20 to 44 (`runs/third-release-runs.md`;
-the trials that found two faults before it are in `runs/third-release-trials.md`). Sign-off judged
-all three in fresh processes, and the drop's and hdrparse's replays agreed; the first start's replay and the results' drc had not finished when
-this was written. Release 3.0 is not declared.
+The figures come from release 3.0's run at e9b70b5 (`runs/release-3.md`), one `make results` per start from a clean
+clone, side by side: each start rebuilt from committed files and matched against its recorded checksum, its judge
+and byte-identical no-edit rerun, the tool's rounds, sign-off's timing, layout, structure, drc, equiv and frozen
+groups each in a fresh process, per-view figures from fresh OpenROAD sessions on sign-off's SPEF, and the replay.
+The run before it, at 9f4fb72, missed the WNS bar on the first start after its detour undos, and the check passes
+of e9b70b5 are its fix (same record).
 
 | bar | pktbuf, first start | pktbuf drop | hdrparse |
 |---|---|---|---|
-| zero slew, load and hold misses | missed: 2 slew pins (1.37 ns against 1.0) on `_34992_` left as `crowded_channel` after an undo took its fix with its batch; hold 47 and 94 to 0 | met: slew 65 and load 4 to 0, hold 7 and 29 to 0 | met: slew 9 to 0 |
-| slow setup TNS halved, WNS no worse | met: func -11.75 to -4.46 ns (62.0%), WNS -0.285 to -0.200; div -1.20 to -0.012 | met: func -10.80 to -4.37 ns (59.5%), WNS -0.561 to -0.511; div -1.52 to -0.229 | met: func -3.07 to -1.04 ns (66.0%), WNS -0.436 to -0.172; div -0.527 to -0.030 |
-| func WNS better than the last release (goal) | met: -0.200 against -0.205 | met: -0.511 against -0.520 | missed by 2 ps: -0.172 against -0.170 |
-| cell area at most 3% | met: 0.61% | met: 0.27% | met: 0.34% |
-| DRC within the rerun's noise | not finished (starts and reruns: 0 markers, reruns byte-identical) | not finished | not finished |
-| logic unchanged | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass | met: equiv, frozen, structure pass |
-| run time under an hour | 5,126 s at load near 35 | 3,589 s at load near 35 (2,619 s for the same change list at 54c8c7a) | 4,190 s at load near 35 |
-| replay | not finished | run and replay agree | run and replay agree |
+| zero max-slew and max-capacitance violations in every view | met: slew 77 and load 10 to 0 at the slow views, load 2 to 0 at the fast ones | met: slew 65 and load 4 to 0 at the slow views, load 1 to 0 at the fast ones | met: slew 9 to 0, no load miss |
+| zero hold violations in every view | met: 47 (slow) and 94 (fast) to 0, worst hold slack +15.7 ps | met: 7 and 29 to 0, worst +6.5 ps | met: none before or after, worst +40.7 ps |
+| slow-corner setup TNS halved, WNS no worse | met: func -11.75 to -4.38 ns (62.7%), WNS -0.285 to -0.207; div -1.20 to -0.017 ns, WNS -0.250 to -0.017 | met: func -10.80 to -3.97 ns (63.2%), WNS -0.561 to -0.509; div -1.52 to -0.036 ns, WNS -0.295 to -0.015 | met: func -3.07 to -1.04 ns (66.0%), WNS -0.437 to -0.172; div -0.527 to -0.030 ns, WNS -0.067 to -0.013 |
+| func WNS better than the last release (goal) | missed by 2 ps: -0.207 against -0.205 | met: -0.509 against -0.520 | missed by 1.5 ps: -0.172 against -0.170 |
+| cell area growth at most 3% | met: 0.59% (277 cells added, 76 resized, 57 removed) | met: 0.27% | met: 0.34% |
+| DRC within the noise of a no-edit rerun | met: 0 markers on start, rerun and result | met: 0, 0, 0 | met: 0, 0, 0 |
+| logic unchanged | met: equiv, frozen and structure pass | met | met |
+| dont_touch objects unchanged | met: 92 cells and 51 nets listed, 5 and 5 derived | met: 92 and 51 listed, 5 and 5 derived | met: 28 and 19 listed, 1 and 1 derived |
+| run time under an hour | met: 2,705 s for two rounds | met: 2,410 s | met: 1,207 s (round 2 kept nothing) |
+| replay gives the same result | met: run and replay agree | met | met |
+
+The three tools ran side by side at load averages of 7 to 36. Critical trees were kept on the first start
+(`last_owner[0]` and `[1]`) and on hdrparse (`_05992_` on the worst path, `reg_addr[0]`, `_31564_`); the read-pointer
+trees on the worst paths were refused, as the known issues say.
 
 ## Known issues
 
@@ -194,10 +202,11 @@ this was written. Release 3.0 is not declared.
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
-| An undone fix may find its channel crowded in the next round | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). Up to 91a605b an undo's cascade took every fix of the electrical batch that kept the edit: three undos on the first pktbuf start took 24 fixes (`runs/third-release-trials.md`), and at 91a605b one such undo left the first start with 2 slew misses on `_34992_`, whose repair round 2 found refused by the wire map, so that start missed the electrical bar (`runs/third-release-runs.md`). Since 02574ef each fix of a batch kept without hold delay cells is its own transaction (`tests/unit/test_undo_transactions.py`). A fix undone for its own net is still repaired again only where the next round finds room. At 9f4fb72 four such undos on the first start put the retried nets back in the final global route, which laid `net18725`, `net18053` and `net18556` at 2.0 to 2.6 times their start lengths and set WNS 9 ps below the start's (`runs/release-3.md`); since e9b70b5 each round of undos is followed by a check pass of the global route, at most two (`tests/unit/test_check_passes.py`). The undo on router markers is followed by no check pass, and a caused detour that gets no retry, for want of a pin box, is not undone. The undo on router markers has not run at full size, and every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
-| The read-pointer trees on the worst paths are not rebuilt | on every frozen start the planner refuses the pointer tree that the worst path leaves: `near_wns` where a select near the WNS would arrive later than with the stock tree, `bounds` where no master holds a select's slew to its stock slew (one miss by 0.1 ps). The worst paths leave these trees after one or two stages for a NOR-driven tree of 62 to 64 selects, so the gain that the specification derives from the starts' own stage delays is below zero for the pointer trees and at most 0.11 and 0.16 ns for the NOR-driven ones, which are refused too (specification, Critical trees). The rebuilds kept are of other critical trees (`runs/third-release-runs.md`). The planner's estimates missed the timer by about 55 ps in the one forced trial on CI's block, against an acceptance margin of zero |
-| Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 729 to 1,644 s at load averages up to 47 in the release run at 9f4fb72, against the 10 minutes of the step budget (`runs/release-3.md`) |
+| An undone fix may find its channel crowded in the next round | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). Up to 91a605b an undo's cascade took every fix of the electrical batch that kept the edit: three undos on the first pktbuf start took 24 fixes (`runs/third-release-trials.md`), and at 91a605b one such undo left the first start with 2 slew misses on `_34992_`, whose repair round 2 found refused by the wire map, so that start missed the electrical bar (`runs/third-release-runs.md`). Since 02574ef each fix of a batch kept without hold delay cells is its own transaction (`tests/unit/test_undo_transactions.py`). A fix undone for its own net is still repaired again only where the next round finds room. At 9f4fb72 four such undos on the first start put the retried nets back in the final global route, which laid `net18725`, `net18053` and `net18556` at 2.0 to 2.6 times their start lengths and set WNS 9 ps below the start's (`runs/release-3.md`); since e9b70b5 each round of undos is followed by a check pass of the global route, at most two (`tests/unit/test_check_passes.py`). In release 3.0's run the check passes undid those three on the first start and its WNS bar was met, while the drop kept one caused detour (`net18702`, 1,325 um against 860 at the start) after its second check pass. The undo on router markers ran at full size once, on the drop's round 2 (four hold fixes undone, 0 markers after), and is followed by no check pass; a caused detour that gets no retry, for want of a pin box, is not undone. Every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
+| The read-pointer trees on the worst paths are not rebuilt, and the func WNS goal is missed on two starts | on every frozen start the planner refuses the pointer tree that the worst path leaves: `near_wns` where a select near the WNS would arrive later than with the stock tree, `bounds` where no master holds a select's slew to its stock slew (one miss by 0.1 ps). The worst paths leave these trees after one or two stages for a NOR-driven tree of 62 to 64 selects, so the gain that the specification derives from the starts' own stage delays is below zero for the pointer trees and at most 0.11 and 0.16 ns for the NOR-driven ones, which are refused too (specification, Critical trees). The rebuilds kept are of other critical trees. In release 3.0 the first start and hdrparse end 2 and 1.5 ps short of the last release's func WNS, on paths from `u_port[1].u_fifo.read_bin[0]` and `u_fifo.read_bin[1]` whose trees were refused (`runs/release-3.md`); no fix of the planner's rules for these trees is made yet. The planner's estimates missed the timer by about 55 ps in the one forced trial on CI's block, against an acceptance margin of zero |
+| Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
+| Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
