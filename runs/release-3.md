@@ -27,7 +27,22 @@ every no-edit rerun was byte-identical to its start. Each step's start and end, 
 
 Load averages, logged each minute, were 2 to 25 during the flow builds (CI at e9b70b5 ran beside them from 10:49
 to 11:06), 7 to 28 during the judges, 7 to 36 while the tools ran and 1 to 34 during the judges of the results.
-Every tool run is under the hour at that load, so none was repeated on a quiet machine.
+Every tool run is under the hour at that load, so none was repeated on a quiet machine. The tool's steps per
+round, in seconds, from each report (round 0 is the start's extraction and timing):
+
+| start | round | edits | prepare | electrical | hold | setup | route | extract and time | total |
+|---|---|---|---|---|---|---|---|---|---|
+| first start | 0 | | | | | | | 7 and 23 | |
+| first start | 1 | 386 | 13 | 97 | 29 | 1,204 | 772 | 11 and 22 | 2,151 |
+| first start | 2 | 24 | 16 | 14 | 4 | | 459 | 7 and 21 | 523 |
+| drop | 0 | | | | | | | 8 and 23 | |
+| drop | 1 | 200 | 13 | 46 | 11 | 426 | 629 | 8 and 24 | 1,159 |
+| drop | 2 | 24 | 20 | 22 | 7 | | 1,137 | 8 and 23 | 1,220 |
+| hdrparse | 0 | | | | | | | 8 and 21 | |
+| hdrparse | 1 | 287 | 13 | 17 | 0 | 564 | 534 | 10 and 23 | 1,164 |
+
+The setup step of the first start's round 1 is the longest (13 critical-tree candidates, then the 800 setup
+trials), and round 2 runs no setup step, since it is the last round of the run.
 
 ### Before and after
 
@@ -81,8 +96,15 @@ The first start had 13 candidates and the drop 5; the rows left out were refused
 by 0.265 ns against the 0.580 ns expected for that tree, because the next path, from `u_fifo.read_bin[1]`
 (-0.278 ns at the start), then set the WNS. The critical-tree outcomes are those of the run at 9f4fb72.
 
-Non-critical trees of 64 leaves or more touched by a fix were repaired locally on every start: `_15725_` (64
-leaves) and `core_read_index[5]` (198) on the first start, `_16551_` (265) on hdrparse, none on the drop.
+Non-critical trees of 64 leaves or more that a fix touched, from each report's *Buffer trees* table:
+
+| start | tree root net | leaves | stock cells, depth | cells after | rerouted nets | kept |
+|---|---|---|---|---|---|---|
+| first start | `_15725_` | 64 | 11, 4 | 11 | 2 | local fix |
+| first start | `core_read_index[5]` | 198 | 33, 6 | 33 | 2 | local fix |
+| hdrparse | `_16551_` | 265 | 46, 5 | 47 | 2 | local fix |
+
+The drop has none.
 
 ### Detours per round
 
@@ -128,10 +150,19 @@ averages of 7 to 36, so the fit prices the load as well as the nets.
 
 ### Hold conflicts
 
-From `scripts/hold_conflicts.py` on each decisions log: on the first start 3 hold pins passed over for slow-corner
-setup room, with 3 hold fixes kept upstream of them, and 1 electrical fix kept with companion delay cells; on the
-drop 2 electrical fixes kept with companion delay cells; none on hdrparse. No setup move was undone for hold and
-no `hold_setup_conflict` is left in any report.
+From `scripts/hold_conflicts.py` on each run's decisions logs:
+
+| kind | first start | drop | hdrparse |
+|---|---|---|---|
+| hold trials undone for slow-corner setup | 0 | 0 | 0 |
+| hold pins passed over for slow-corner setup room | 3 | 0 | 0 |
+| hold fixes kept upstream of a pin without setup room | 3 | 0 | 0 |
+| electrical fixes kept with companion delay cells | 1 | 2 | 0 |
+| setup moves undone for opening hold | 0 | 0 | 0 |
+| `hold_setup_conflict` left in the report | 0 | 0 | 0 |
+
+The first start's three are SRAM address inputs, such as `u_port[1].u_core.u_desc_sram/A_ADDR[2]`, which took two
+`sg13g2_dlygate4sd2_1` one stage up at `_42386_/B`.
 
 The placement pictures of this run's starts and results, made by `scripts/placement_png.py` in `make results`, are
 `runs/pktbuf-full-placement.png`, `runs/pktbuf-drop-placement.png` and `runs/hdrparse-full-placement.png` for the starts
