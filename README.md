@@ -65,7 +65,8 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 
 Release 3.0's tool, e9b70b5, passed a clean-checkout run with an empty HOME in 16 min 48 s at load averages of 9 to
 25, beside the three release starts' flow builds (`runs/release-3.md`, section CI, which gives 02574ef and 9f4fb72
-too). The tool of 91a605b (critical trees, the routing step's retries and undos) passed one in 42 min 45 s at load averages of 25 to 50 from three full-size tool runs and sign-off beside it, and
+too), and 45834ba, the same tool with the check-pass tests and release records added, in 13 min 11 s
+on an otherwise idle machine (load averages of 1 to 14 from CI's own jobs). The tool of 91a605b (critical trees, the routing step's retries and undos) passed one in 42 min 45 s at load averages of 25 to 50 from three full-size tool runs and sign-off beside it, and
 54c8c7a in 34 min 27 s at a load near 30. Neither was on a quiet machine, and the routing step's extra sessions
 doubled the reduced block's round-1 route time on the detour branch. A clean-checkout run with an empty HOME passed at release 2.0's commit 2f43c57 in 22 min 32 s on a machine that
 was otherwise idle after its first two minutes, and at 5952d33 (the branch that added the detour check and the

@@ -284,3 +284,4 @@ of hdrparse's critical step showed 45 minutes spent in the planner's routes arou
 | 02574ef | passed | 20 min 27 s | 13 to 24 |
 | 9f4fb72 | passed | 18 min 59 s | 15 to 23, beside the release flow builds |
 | e9b70b5 | passed | 16 min 48 s | 9 to 25, beside the release flow builds |
+| 45834ba (tests and records after e9b70b5) | passed | 13 min 11 s | 1 to 14, CI alone |
