@@ -84,8 +84,9 @@ $(RUN)/start/6_final.odb: FORCE
 # Tool runs
 ROUNDS ?= 2
 ECO ?= eco
+ECO_RUN = $(PYTHON) -m isonzo run $(ECO_CONFIG) --out $(RUN)/$(ECO) --rounds $(ROUNDS)
 eco: baseline
-	$(PYTHON) -m isonzo run $(ECO_CONFIG) --out $(RUN)/$(ECO) --rounds $(ROUNDS)
+	$(ECO_RUN)
 
 # Two runs side by side must give the same change list (outside CI)
 REPRO ?= $(RUN)/repro
@@ -193,7 +194,13 @@ placement-png:
 
 # The start's judge beside its no-edit rerun; the tool alone, so that its run time is its own; then the result's
 # judge beside the replay. Each step's start and end time goes to $(RUN)/results.times.
+# The steps after the tool run whatever its exit status, on whatever it wrote, so that a run that stops with an
+# error still has figures from sign-off. The last run's outputs go first, since judging them in place of a missing
+# result would pass. Exit statuses go to $(RUN)/$(ECO).status and $(RUN)/$(ECO)-STEP.status, and results fails at
+# the end if any of them is not zero.
 STEP = @echo "$$(date -u +%FT%TZ) $(1)" >>$(RUN)/results.times
+RESULTS_STEPS := judge-eco replay-check bars placement-png
+.PHONY: $(addprefix results-,$(RESULTS_STEPS))
 results:
 	@mkdir -p $(RUN)
 	$(call STEP,baseline start)
@@ -201,17 +208,29 @@ results:
 	$(call STEP,baseline end; judge and rerun start)
 	$(MAKE) -j2 results-judge-start results-rerun
 	$(call STEP,judge and rerun end; eco start)
-	$(MAKE) eco
-	$(call STEP,eco end; judge-eco and replay-check start)
-	$(MAKE) -j2 judge-eco replay-check
+	rm -rf $(RUN)/$(ECO) $(RUN)/replay-$(ECO) $(ECO_JUDGE) $(RUN)/$(ECO)-placement.png $(RUN)/$(ECO).status \
+	  $(foreach step,$(RESULTS_STEPS),$(RUN)/$(ECO)-$(step).status)
+	status=0; $(ECO_RUN) || status=$$?; echo $$status >$(RUN)/$(ECO).status
+	$(call STEP,eco end with exit status $$(cat $(RUN)/$(ECO).status); judge-eco and replay-check start)
+	$(MAKE) -j2 results-judge-eco results-replay-check
 	$(call STEP,judge-eco and replay-check end)
-	$(MAKE) bars
-	$(MAKE) placement-png
-	$(call STEP,results end)
+	$(MAKE) results-bars results-placement-png
+	@tool=$$(cat $(RUN)/$(ECO).status 2>/dev/null || echo unknown); failed=""; \
+	for step in $(RESULTS_STEPS); do \
+	  [ "$$(cat $(RUN)/$(ECO)-$$step.status 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	verdict="results $(BLOCK)/$(CONFIG): tool exit status $$tool, failed steps:$${failed:- none}"; \
+	echo "$$(date -u +%FT%TZ) results end; $$verdict" >>$(RUN)/results.times; \
+	echo "$$verdict"; \
+	[ "$$tool" = 0 ] && [ -z "$$failed" ]
 results-judge-start:
 	$(MAKE) -j4 judge CORES=$(JUDGE_CORES)
 results-rerun:
 	$(MAKE) rerun
 	$(MAKE) judge-rerun CORES=$(JUDGE_CORES)
+# after the tool, each step keeps its status and lets the rest run
+$(addprefix results-,$(RESULTS_STEPS)):
+	status=0; $(MAKE) $(@:results-%=%) || status=$$?; echo $$status >$(RUN)/$(ECO)-$(@:results-%=%).status
+	$(call STEP,$(@:results-%=%) end with exit status $$(cat $(RUN)/$(ECO)-$(@:results-%=%).status))
 
 FORCE:
