@@ -17,7 +17,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK)$(if $(filter full,$(CONFIG)),,_$(CONFIG)).tom
 BLOCK_CONFIG_VAR := $(shell echo $(BLOCK) | tr a-z A-Z)_CONFIG
 FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/$(SOURCE)/flow/config.mk WORK_HOME=$(RUN) $(BLOCK_CONFIG_VAR)=$(CONFIG)
 
-.PHONY: judge-layout judge-structure test unit integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
+.PHONY: judge-layout judge-structure test unit tb-imgfilt integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
   placement-png results-judge-start results-rerun judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
 
 # CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
@@ -27,7 +27,7 @@ FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/$(SOURCE)/flow/config.mk WORK_HOME=$(RUN) $(B
 CI_CONFIG := tests/cases/ci/eco_reduced.toml
 test:
 	status=0; \
-	$(MAKE) -k -j3 CONFIG=reduced unit tb baseline || status=1; \
+	$(MAKE) -k -j4 CONFIG=reduced unit tb baseline tb-imgfilt || status=1; \
 	$(MAKE) -k -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco judge-start-timing integration-start \
 	  integration-route faults || status=1; \
 	$(MAKE) -k -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco || status=1; \
@@ -57,6 +57,10 @@ integration-eco:
 	$(INTEGRATION) tests/integration/test_flow.py
 eco-one-round:
 	$(MAKE) eco ROUNDS=1
+
+# imgfilt's bench at full size; CI runs no imgfilt flow
+tb-imgfilt:
+	$(MAKE) tb BLOCK=imgfilt CONFIG=full
 
 # a frozen copy's bench runs on the copy's RTL
 tb:
