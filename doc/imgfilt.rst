@@ -569,8 +569,37 @@ Verification
 ------------
 
 The testbench (``imgfilt_tb``) drives frames into the block with random gaps
-between words, keeps a reference model of the filter, gain and tone tables,
-and checks every output word and its flags. Its SRAM model checks collisions as
-above, and its assertions check the multicycle path. Each domain is reset in
-mid-traffic, and a transfer is offered in the first cycle after each reset
-ends.
+between words and between frames, keeps a reference model of the filter, the
+gain and the tone tables that follows the formula of section Pixels and
+frames, and checks every output word and its flags at the exact latency. Its
+own models of the two SRAMs fail the run on any cycle in which both ports of a
+macro address the same word and either writes (for a tone table, whose ports
+run on two clocks, on any two accesses less than the slower clock's period
+apart). One checker a lane asserts the multicycle path as section Gain stage
+states it. Each domain is reset in mid-traffic, and a transfer is offered in the
+first cycle after each reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``frames``
+     - random and structured frames (flat, ramps, impulses, checkerboard), lines of 4 to 256 words, 1 to 10 lines a frame, sets committed between frames, values that saturate at both ends (prints ``FIGURE words``)
+   * - ``registers``
+     - reset values, unmapped addresses, refusals, a commit that stays pending while no frame starts, readback of every register class
+   * - ``lanes``
+     - lanes disabled and enabled between frames and in mid-frame, tables loaded through the handshake, quick toggles, ``STATUS``
+   * - ``bypass``
+     - the strap at 1, changed only in pixel resets
+   * - ``reset_px``, ``reset_reg``
+     - each domain reset alone in mid-traffic, an access during each reset and one in the first cycle after it
+   * - ``clocks``
+     - ``clk_reg`` faster and slower than ``clk_px``, its period drifting during the run
+
+The testbench is written in Verilator, which has no X, so the unknown-value
+checks on the SRAM models and on ``out_data`` cannot fire; a word that was
+never written reads as a random value instead, so a leak of such a word shows
+as a data mismatch. Only ``clk_reg`` drifts. Every run passes in both
+configurations (``make tb BLOCK=imgfilt CONFIG=full`` and ``CONFIG=reduced``),
+and CI runs the full one.

@@ -56,6 +56,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # Routing and finish
+# The incremental global route after the repairs can end a gcell or two over by one track, which stops the
+# stock flow (GRT-0116); the detailed router clears such overflow, and its markers are counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/flow/sram_route_regions.tcl

@@ -1,0 +1,57 @@
+# imgfilt: finding the pipeline and the period
+
+The aim is a routed slow-corner WNS of 5 to 10% of clk_px's period on logic, with every SRAM read at positive
+slack, and a deepest single-cycle stage 5 to 10% beyond the macro floor. The floor is set by the line store's
+read into a register (doc/imgfilt.rst, section Period). Every figure below was taken on the commit's working tree
+of the day, in copies of the repository with only the period and the adder grouping changed, on a machine shared
+with up to four other flow builds. Times are UTC on 2026-12-24.
+
+## Stage depths on the synthesized netlist
+
+Slow corner, ideal clocks, no wires, ABC's buffers taken out and `repair_design` run for fanout
+(`openroad` on `1_2_yosys.v` of `make baseline`'s synthesis step), at a 6.4 ns period:
+
+| pipeline | cells without buffers | line-store read to register | multiply | first adder stage | second adder stage | gain (two cycles) |
+|---|---|---|---|---|---|---|
+| one adder stage of 25 products | 75,116 | 5.742 ns | 6.384 ns | 7.198 ns | | 7.500 ns |
+| two adder stages, 13 and 12 products, then 2 | 77,090 | 5.742 ns | 6.376 ns | 6.737 ns | 4.870 ns | 7.013 ns |
+
+Setup (0.21 ns) and uncertainty (0.10 ns) come on top of each arrival.
+
+## Trials
+
+**Stock clock tree, five row sums (16:04 to 16:30).** Two copies at 6.3 and 6.5 ns. After the tree, the
+line-store reads missed by 0.93 ns at 6.3 ns: the stock tree clocked the SRAMs (clustered four to a branch across
+the die) 0.63 ns after the registers that take their data, and synthesis had put the registers' load enable (a
+nand2, a buf_16 and an o21ai, 0.6 ns) between the macro and the register. The window registers also fed the
+write-back port, so hold repair for the macro's 0.8 to 1.0 ns input hold time put a 0.95 ns delay cell on nets
+that the multipliers read. Global-route repair went from -2.13 to -0.93 ns (6.3 ns) and from -1.74 to
+-0.56 ns (6.5 ns) before both were stopped. Fixes: the window and output registers take the macros' data on
+every edge with no enable (the macros keep their read data between reads), and the write-back port and the read
+address have registers of their own.
+
+**CTS with `-balance_levels -macro_clustering_size 1` (16:30 to 16:40).** `-balance_levels` is obsolete in
+this OpenROAD, and the tree builder crashed (SIGSEGV in `TritonCTS::writeClockNetsToDb`) in both copies.
+
+**Clock tree step only, on that placement, 6.4 ns.** With the stock flags the line-store read missed by
+0.39 ns, the tone-table read by 0.93 ns (its output register still had an enable) and a row sum by 3.7 ns behind a
+chain of 25 `rebuffer` cells left by the repair after the tree. With `-macro_clustering_max_diameter 100` each
+SRAM got its own branch: the read missed by 0.29 ns (SRAM clock 2.834 ns, register 2.323 ns) and the tone read by
+0.39 ns. The flow keeps that flag.
+
+**Adder grouping on the reduced configuration, 6.8 ns.** The reduced block (one lane) routes in about 25 minutes,
+so it served to set the adder grouping:
+
+| first adder stage | WNS after global-route repair | routed, by sign-off (func slow) |
+|---|---|---|
+| 2 groups (13 and 12 products) | -1.190 ns | -0.827 ns, `product[0][222]` to `partial_sum[0][41]` |
+| 3 groups (9, 8 and 8) | -0.587 ns | -0.660 ns, a partial sum |
+| 5 groups (one a row) | +0.003 ns | +0.065 ns |
+
+With two groups the reduced block's line-store read had +0.42 ns and its tone-table read +0.71 ns at 6.8 ns
+(OpenSTA on sign-off's slow SPEF). The routed figure came out 0.36 ns better than the global-route estimate with two
+groups and 0.07 ns worse with three, so the estimate only brackets it.
+
+The synthesized netlist with three groups has 78,019 cells without buffers. Its stages, measured as above: the
+line-store read 5.516 ns (no enable in front of the register any more), the multiply stage 6.479 ns, the first
+adder stage 6.310 ns, the second 4.662 ns, and the gain units 6.810 ns in their two cycles.
