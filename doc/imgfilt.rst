@@ -225,11 +225,15 @@ handshakes. The register domain runs on ``clk_reg`` and holds the bus, the
 shadow set, ``LANE_ENABLE`` and port A of every tone table. The two clocks are
 asynchronous, and either may be the faster.
 
-Each lane's multiply and adder registers run on a gated copy of ``clk_px``,
-from its own ``sg13g2_lgcp_1``. The gate is open in a cycle in which a word for
-that lane is in the window stage or in one of the gated stages, so an
+Each lane's multiply and adder registers, and its own copy of the coefficient
+set, run on a gated copy of ``clk_px``, from its own ``sg13g2_lgcp_1``. The gate
+is open in a cycle in which a word for that lane is in the window stage or in
+one of the gated stages, and on the edge that takes a coefficient set, so an
 inactive lane's gated registers do not toggle, and an active lane's stop
-between frames.
+between frames. Every lane keeps its own copy of the coefficients so that the
+coefficient nets stay inside the lane: with one shared set, the first full
+build routed each coefficient bit to all four lanes across the die, and its
+worst path ran from a coefficient register to a multiplier (runs/imgfilt-period.md).
 
 The main mode (func) has ``bypass`` at 0. The bypass mode has ``bypass`` at 1,
 and the gain stage takes the centre pixel instead of the sum. The strap is
@@ -251,7 +255,7 @@ stages. Edge ``n`` is the edge that takes the word.
    * - n + 1
      - line-store read (port B) issued at this edge; the word is delayed beside it
    * - n + 2
-     - window registers take the four stored rows and the new pixels; the coefficient set is taken here for a frame's first word
+     - window registers take the four stored rows and the new pixels; each lane's copy of the coefficient set is taken here for a frame's first word
    * - n + 3
      - 25 products per lane, on the gated clock
    * - n + 4

@@ -56,12 +56,13 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # Routing and finish
-# The incremental global route after the repairs can end a gcell or two over by one track, which stops the
-# stock flow (GRT-0116); the detailed router clears such overflow, and its markers are counted.
+# The global routes may end a gcell or two over by one track, which stops the stock flow (GRT-0116); the
+# detailed router clears such overflow, and its markers are counted. global_route.tcl passes the flag to the
+# incremental routes after the repairs as well.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/flow/sram_route_regions.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/flow/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/flow/sram_route_blockages.tcl
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/flow/sram_route_unblock.tcl
 export DETAILED_ROUTE_END_ITERATION = 40

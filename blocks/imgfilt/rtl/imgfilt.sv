@@ -130,22 +130,15 @@ module imgfilt #(
     .disable_request, .disable_ack, .lane_drained, .word_lanes, .lane_active
   );
 
-  // coefficient set
-  // The set is taken as the first word of a frame enters the window, so that it multiplies with the new
-  // coefficients; the gain follows when that word reaches the gain units.
-  localparam logic [TAPS-1:0][8:0] IDENTITY_COEF = (TAPS*9)'(9'd128) << (9 * (TAPS / 2));
-  localparam logic [15:0]          IDENTITY_GAIN = 16'd512;
-  logic [TAPS-1:0][8:0] coef;
-  logic [15:0]          gain_next, gain;
+  // gain
+  // A coefficient set is taken as the first word of a frame enters the window, into each lane's own copy (see
+  // imgfilt_lane); the gain follows when that word reaches the gain units.
+  localparam logic [15:0] IDENTITY_GAIN = 16'd512;
+  logic [15:0]            gain_next, gain;
 
   always_ff @(posedge clk_px or negedge px_rst_n)
-    if (!px_rst_n) begin
-      coef      <= IDENTITY_COEF;
-      gain_next <= IDENTITY_GAIN;
-    end else if (take) begin
-      coef      <= shadow_coef;
-      gain_next <= shadow_gain;
-    end
+    if (!px_rst_n)  gain_next <= IDENTITY_GAIN;
+    else if (take) gain_next <= shadow_gain;
 
   // window: the new word beside the four stored rows, and the columns of the previous word
   // span[r] holds ROWS history columns then the LANES new ones; row 0 is the oldest line
@@ -231,7 +224,7 @@ module imgfilt #(
 
     imgfilt_lane #(.KERNEL(KERNEL), .ADD_STAGES(ADD_STAGES), .SUM_GROUPS(SUM_GROUPS)) u_lane (
       .clk(clk_px), .rst_n(px_rst_n), .bypass,
-      .word_valid(s2_lane[l]), .window, .coef, .gain,
+      .word_valid(s2_lane[l]), .take, .window, .shadow_coef, .gain,
       .table_men(table_men[l]), .table_wen(table_wen[l]), .table_address, .table_din,
       .table_dout(table_dout[l]), .table_clk(clk_reg),
       .out_valid(lane_out_valid[l]), .out_data(lane_out[l]), .drained(lane_drained[l])

@@ -14,8 +14,9 @@ module imgfilt_lane #(
   input  logic                               rst_n,
   input  logic                               bypass,
   input  logic                               word_valid,
+  input  logic                               take,
   input  logic [KERNEL-1:0][KERNEL-1:0][7:0] window,
-  input  logic [KERNEL*KERNEL-1:0][8:0]      coef,
+  input  logic [KERNEL*KERNEL-1:0][8:0]      shadow_coef,
   input  logic [15:0]                        gain,
 
   input  logic                               table_clk,
@@ -38,10 +39,20 @@ module imgfilt_lane #(
     if (!rst_n) valid <= '0;
     else        valid <= {valid[ADD_STAGES-1:0], word_valid};
 
-  // lane clock gate
+  // lane clock gate, also open on the edge that takes a coefficient set
   logic gated_clk;
 
-  sg13g2_lgcp_1 u_clock_gate (.CLK(clk), .GATE(word_valid || |valid[ADD_STAGES-1:0]), .GCLK(gated_clk));
+  sg13g2_lgcp_1 u_clock_gate (.CLK(clk), .GATE(word_valid || take || |valid[ADD_STAGES-1:0]), .GCLK(gated_clk));
+
+  // coefficient set
+  // Each lane keeps its own copy on its gated clock, so that the coefficient nets stay inside the lane instead
+  // of crossing the die to every lane's multipliers; the clock keeps synthesis from merging the copies.
+  localparam logic [TAPS-1:0][8:0] IDENTITY_COEF = (TAPS*9)'(9'd128) << (9 * (TAPS / 2));
+  logic [TAPS-1:0][8:0] coef;
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)    coef <= IDENTITY_COEF;
+    else if (take) coef <= shadow_coef;
 
   // multiply
   logic signed [16:0] product [TAPS];
