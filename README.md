@@ -8,7 +8,9 @@ violation it leaves.
 
 The repository also holds the test blocks that the tool is judged on, each built by the stock ORFS flow with its own
 repair steps on: `pktbuf`, a packet buffer with its output scheduler, 12 SRAMs and three clocks (with a drop
-configuration that adds a ninth priority class), and `hdrparse`, a header parser with two clocks and no macro.
+configuration that adds a ninth priority class), `hdrparse`, a header parser with two clocks and no macro, and
+`imgfilt`, a streaming 5x5 image filter with eight two-port SRAMs, per-lane clock gates, a multicycle path and an
+asynchronous register bus, which is to be the tool's first block never tuned on (`doc/imgfilt.rst`).
 
 ## Use
 
@@ -33,7 +35,8 @@ change-list format, the report and the reasons.
 ## Tests
 
 The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs in three stages of jobs
-side by side: the unit tests, the testbench of the reduced pktbuf and the reduced block through the stock flow;
+side by side: the unit tests, the testbenches of the reduced pktbuf and of the full imgfilt, and the reduced pktbuf
+through the stock flow;
 then the tool on the reduced block for two rounds, sign-off's timing group on the start, the integration tests that
 need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
 the integration tests of the tool's run. Every stage runs even after a failure in an earlier one, so that one log
@@ -138,6 +141,18 @@ run to meet every bar with the buffer trees, the room test on the wire use and t
 (f0e6bc9) left 2 slew and 3 hold misses because the room test refused their repairs at 0.90 to 0.92 of the router's
 capacity, which the start's own routes exceed, and the pktbuf configurations now set the limit to 1.0.
 
+### imgfilt
+
+At ad4e68c imgfilt has its specification, RTL, testbench, constraints, flow and sign-off
+configurations, and a run configuration written from the user guide alone (`runs/imgfilt-user-guide.md`). Its
+testbench passes all seven runs at full and reduced size and runs in CI. `make results` now judges and replays
+whatever the tool wrote and records its exit status (`runs/results-exit-status.md`).
+
+Its start is not built yet, so nothing is frozen and the tool has not run on it. The full builds so far
+(`runs/imgfilt-period.md`) missed the WNS band by about twice its upper end and failed sign-off's clocks check,
+with the lanes spread over the whole die; the coefficient nets that crossed the die are fixed, the placement is
+not.
+
 ### Release 2.0
 
 The figures come from release 2.0's run at 2f43c57 (`runs/release-2.md`), one `make results` per block from a
@@ -208,6 +223,12 @@ trees on the worst paths were refused, as the known issues say.
 | Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
+| imgfilt has no start yet | the full builds at 7.0 and 6.8 ns ended at -1.30 and -1.39 ns by sign-off (18.6% and 20.5% of the period against the band of 5 to 10%), with 147 to 178 slew misses on long single-load nets and clock-pin slews of 288 to 293 ps at the typical corner, since every lane's cells spread over most of the die across the middle row of tone tables (`runs/imgfilt-period.md`). Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
+| imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
+| imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
+| imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
+| A frame offered in the first cycles after an imgfilt pixel reset comes out as zeros | the lane-disable synchronizer resets to "disabled" so that no lane reads a table that the bus may be using, and a lane becomes active only once it has seen the real enable, within four `clk_px` cycles; the testbench accepts either outcome for such a frame (`doc/imgfilt.rst`, Reset of one domain) |
+| The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |

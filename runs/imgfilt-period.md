@@ -55,3 +55,39 @@ groups and 0.07 ns worse with three, so the estimate only brackets it.
 The synthesized netlist with three groups has 78,019 cells without buffers. Its stages, measured as above: the
 line-store read 5.516 ns (no enable in front of the register any more), the multiply stage 6.479 ns, the first
 adder stage 6.310 ns, the second 4.662 ns, and the gain units 6.810 ns in their two cycles.
+
+## Full builds with the adder grouping and the fixes above
+
+All from the fixed RTL and clock-tree flags, each a `make baseline BLOCK=imgfilt CONFIG=full` in its own copy.
+Routed figures are sign-off's timing group (`make judge-start-timing`), func mode, slow corner.
+
+| copy | adders, period | after the tree | after global-route repair | routed WNS, TNS | slew misses (slow) | build |
+|---|---|---|---|---|---|---|
+| two groups, 7.0 ns | 13 and 12, 7.0 ns | -0.904 ns | stopped at -1.84 ns after 3,240 iterations | not routed | | stopped |
+| two groups, 7.2 ns | 13 and 12, 7.2 ns | | | not routed | | stopped in the tree step |
+| three groups, 6.8 ns | 9, 8, 8, 6.8 ns | -0.235 ns | -0.872 ns, then GRT-0116 on one gcell over by one track | not routed | | stopped |
+| three groups, 7.0 ns | 9, 8, 8, 7.0 ns | -0.160 ns | -0.838 ns | -1.301 ns (18.6%), -12.2 ns, 40 endpoints; `coef[56]` to `g_lane[2].u_lane.product[0][116]` | 178, up to 1.98 ns | 1 h 40 min |
+| five groups, 6.8 ns | 5 each, 6.8 ns | -0.234 ns | -0.869 ns | -1.393 ns (20.5%), -19.1 ns, 58 endpoints; `product[2][1]` to `partial_sum[0][5]` in lane 1 | 147, up to 1.62 ns | 1 h 34 min |
+| three groups, 7.15 ns | 9, 8, 8, 7.15 ns | | GRT-0116 after the repair; continued with the global-route hook and then stopped for the RTL change below | not routed | | stopped |
+
+The two routed builds both missed the band by about twice its upper end, and both failed sign-off's clocks check,
+which a start may not: the clock pins of the coefficient registers (three groups) and of a lane's product
+registers (five groups) saw 288 to 293 ps of slew at the typical corner against 150 ps. Their tone tables' port A
+outputs carried 121 to 154 fF against 64 fF, which is the tool's work, and a few fast-corner hold misses ended at
+a tone table's address pins.
+
+The causes found in the routed layouts:
+
+- **Shared coefficients.** With three groups the worst path ran from a coefficient register across the die to
+  a multiplier of another lane, since every coefficient bit fed all four lanes. Each lane now keeps its own copy
+  on its gated clock, which also keeps synthesis from merging the copies into one (ad4e68c).
+- **Lanes spread over the die.** Counting the named registers of each lane in the five-group build, the middle
+  80% of every lane spans 800 to 1,200 um across and 600 to 700 um up, and a quarter of each lane sits in the
+  band on the other side of the middle tone tables. The slew misses are single-load nets driven by minimum-size
+  cells (`partial_sum[0][106]` to its one load at 1.59 ns), and the gated trees spread with their lanes. This is
+  not fixed yet.
+- **The stock flow stops on a little overflow.** The incremental global routes after the repairs take no
+  arguments from the configuration, so `-allow_congestion` in `GLOBAL_ROUTE_ARGS` did not reach them; the
+  global-route hook now passes it (ad4e68c).
+
+Two copies of ad4e68c, three groups at 7.0 and 7.2 ns, were started at 19:24.
