@@ -477,18 +477,18 @@ fixes at a small size. It is selected by ``IMGFILT_REDUCED``.
 Floorplan
 ---------
 
-The macros sit in four rows, and every row faces its pins (all on the macro's
-lower edge, on Metal2) toward a band of logic. The line-store macros of the
-first half of the lanes run along the top edge of the core (R0, pins down) and
-those of the second half along the bottom edge (MX, pins up). The tone tables
-stand back to back across the middle, 7.56 um apart so that no cell row fits
-between them: the first half of the lanes' tables pins up toward the upper band
-and the rest pins down toward the lower band. Each band thus holds the lanes
-whose tables face it, and the window registers, which every lane reads, lie
-between the bands in the gaps beside the middle pair. The reduced
-configuration has its one line-store macro on the top edge and its tone table
-on the bottom edge. ``blocks/imgfilt/flow/macro_place.tcl`` places them by
-their masters' names, so it serves both configurations.
+The macros sit in two rows, along the top and bottom edges of the core, and
+every row faces its pins (all on the macro's lower edge, on Metal2) toward the
+one band of logic between them. The top row (R0, pins down) holds the first half
+of the lanes' macros and the bottom row (MX, pins up) the rest, each lane's
+line-store macro beside its tone table. Every lane reads the window registers
+that all lanes share, so a row of macros across the middle of the core cuts the
+lanes in two: the first full builds, with the tone tables back to back across
+the middle, spread every lane over both bands, and their worst nets crossed the
+middle row (runs/imgfilt-period.md). The reduced configuration has its one
+line-store macro on the top edge and its tone table on the bottom edge.
+``blocks/imgfilt/flow/macro_place.tcl`` places them by their masters' names, so
+it serves both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -497,10 +497,10 @@ their masters' names, so it serves both configurations.
      - Full
      - Reduced
    * - die (um)
-     - 1560 x 1470
+     - 2460 x 960
      - 860 x 730
    * - core (um)
-     - 1500 x 1410, 30 um in from the die edge
+     - 2400 x 900, 30 um in from the die edge
      - 800 x 670
    * - SRAM area (um2)
      - 615,149 (4 x 96,267 and 4 x 57,521)
@@ -509,11 +509,12 @@ their masters' names, so it serves both configurations.
      - TopMetal1
      - TopMetal1
 
-The core was sized from the synthesized area. Without ABC's buffers the full
-configuration has about 871,000 um2 of cells, and the tree, the repairs and
-the tie cells add 15 to 20%, so about 1.02 mm2 is expected once routed. The core
-leaves about 1.45 mm2 beside the macros and their halos, so the routed cells fill
-about 70% of it, above the 65% of pktbuf and hdrparse, as the plan asks.
+The core was sized from the synthesized area. At the floorplan the full
+configuration has 985,000 um2 of cells without ABC's buffers, and the tree and
+the repairs add several percent more. The core leaves about 1.48 mm2 beside the
+macros and their halos, so the routed cells fill about 70% of it, above the 65%
+of pktbuf and hdrparse, as the plan asks. The row of macros is 2,246 um long, which
+sets the core's width.
 
 The power grid, the cut rows around the macros and the routing closures over
 them are pktbuf's: Metal5 straps across every SRAM tie its Metal4 supply pins to

@@ -1,7 +1,7 @@
-# Line-store macros along the top and bottom core edges, tone tables back to back across the middle
-# Every row faces its pins (all on the macro's lower edge) toward a band of logic. The top row (R0) and the
-# upper middle row (MX) face the upper band, which holds the first half of the lanes; the bottom row (MX) and
-# the lower middle row (R0) face the lower band. The reduced configuration has one macro on each edge.
+# Macros along the top and bottom core edges only, each lane's line-store macro beside its tone table
+# Every row faces its pins (all on the macro's lower edge) toward the one band of logic between the rows: the
+# top row (R0) holds the first half of the lanes' macros and the bottom row (MX) the rest. A row of macros across
+# the middle would cut the lanes in two, since every lane reads the window registers that all lanes share.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,21 +51,19 @@ proc place_row {names y orient} {
   }
 }
 
-set line_height [macro_height [lindex $line_store 0]]
-set tone_height [macro_height [lindex $tone 0]]
 set half [expr {([llength $line_store] + 1) / 2}]
-
-if {[llength $line_store] == 1} {
-  place_row $line_store [expr {$core_y1 - $line_height}] R0
-  place_row $tone $core_y0 MX
-} else {
-  place_row [lrange $line_store 0 [expr {$half - 1}]] [expr {$core_y1 - $line_height}] R0
-  place_row [lrange $line_store $half end] $core_y0 MX
-
-  # the middle pair, SRAM_CHANNEL apart, so that no cell row fits between them
-  set centre [expr {($core_y0 + $core_y1) / 2.0}]
-  set lower [expr {$core_y0 + floor(($centre - $::env(SRAM_CHANNEL) / 2.0 - $tone_height - $core_y0) / $row_height) * $row_height}]
-  set upper [expr {$core_y0 + ceil(($lower + $tone_height + $::env(SRAM_CHANNEL) - $core_y0) / $row_height) * $row_height}]
-  place_row [lrange $tone 0 [expr {$half - 1}]] $upper MX
-  place_row [lrange $tone $half end] $lower R0
+set top {}
+set bottom {}
+for {set lane 0} {$lane < [llength $line_store]} {incr lane} {
+  set pair [list [lindex $line_store $lane] [lindex $tone $lane]]
+  if {[llength $line_store] == 1} {
+    set top [list [lindex $line_store 0]]
+    set bottom [list [lindex $tone 0]]
+  } elseif {$lane < $half} {
+    lappend top {*}$pair
+  } else {
+    lappend bottom {*}$pair
+  }
 }
+place_row $top [expr {$core_y1 - [macro_height [lindex $top 0]]}] R0
+place_row $bottom $core_y0 MX

@@ -144,7 +144,6 @@ module imgfilt #(
   // span[r] holds ROWS history columns then the LANES new ones; row 0 is the oldest line
   logic [KERNEL-1:0][ROWS-1:0][7:0]  history;
   logic [KERNEL-1:0][LANES-1:0][7:0] current;
-  logic [ROWS-1:0]                   row_seen;
   logic                              s2_valid, s2_sof, s2_sol, s2_eof, s2_take;
   logic [LANES-1:0]                  s2_lane;
   logic [7:0]                        s2_column;
@@ -153,13 +152,9 @@ module imgfilt #(
     if (!px_rst_n) begin
       {s2_valid, s2_sof, s2_sol, s2_eof, s2_take} <= '0;
       s2_lane  <= '0;
-      row_seen <= '0;
     end else begin
       {s2_valid, s2_sof, s2_sol, s2_eof, s2_take} <= {s1_valid, s1_sof, s1_sol, s1_eof, take};
       s2_lane <= {LANES{s1_valid}} & word_lanes;
-      // row r of the window is line y-ROWS+r, which exists once the frame has passed that many lines
-      if (s1_valid && s1_sof)      row_seen <= '0;
-      else if (s1_valid && s1_sol) row_seen <= {1'b1, row_seen[ROWS-1:1]};
     end
 
   logic [KERNEL-1:0][SPAN-1:0][7:0] span;
@@ -220,11 +215,11 @@ module imgfilt #(
     always_comb
       for (int r = 0; r < KERNEL; r++)
         for (int c = 0; c < KERNEL; c++)
-          window[r][c] = (r == ROWS || row_seen[r]) ? span[r][l + c] : 8'd0;
+          window[r][c] = span[r][l + c];
 
     imgfilt_lane #(.KERNEL(KERNEL), .ADD_STAGES(ADD_STAGES), .SUM_GROUPS(SUM_GROUPS)) u_lane (
       .clk(clk_px), .rst_n(px_rst_n), .bypass,
-      .word_valid(s2_lane[l]), .take, .window, .shadow_coef, .gain,
+      .word_valid(s2_lane[l]), .word_sof(s2_sof), .word_sol(s2_sol), .take, .window, .shadow_coef, .gain,
       .table_men(table_men[l]), .table_wen(table_wen[l]), .table_address, .table_din,
       .table_dout(table_dout[l]), .table_clk(clk_reg),
       .out_valid(lane_out_valid[l]), .out_data(lane_out[l]), .drained(lane_drained[l])

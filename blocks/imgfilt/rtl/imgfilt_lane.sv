@@ -14,6 +14,8 @@ module imgfilt_lane #(
   input  logic                               rst_n,
   input  logic                               bypass,
   input  logic                               word_valid,
+  input  logic                               word_sof,
+  input  logic                               word_sol,
   input  logic                               take,
   input  logic [KERNEL-1:0][KERNEL-1:0][7:0] window,
   input  logic [KERNEL*KERNEL-1:0][8:0]      shadow_coef,
@@ -54,14 +56,28 @@ module imgfilt_lane #(
     if (!rst_n)    coef <= IDENTITY_COEF;
     else if (take) coef <= shadow_coef;
 
+  // rows above the frame's first line
+  // Row r of the window is line y-(KERNEL-1)+r, which exists once the frame has passed that many lines. Each
+  // lane counts the lines of its own words, so that the mask's nets stay inside the lane; a lane changes state
+  // only at a frame start, whose first word clears the count.
+  localparam int ROWS = KERNEL - 1;
+  logic [ROWS-1:0] lines_seen, row_mask;
+
+  assign row_mask = word_sof ? '0 : word_sol ? {1'b1, lines_seen[ROWS-1:1]} : lines_seen;
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)          lines_seen <= '0;
+    else if (word_valid) lines_seen <= row_mask;
+
   // multiply
   logic signed [16:0] product [TAPS];
   logic [7:0]                   centre;
 
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < TAPS; t++)
-      product[t] <= $signed({1'b0, window[t / KERNEL][t % KERNEL]}) * $signed(coef[t]);
-    centre <= window[KERNEL / 2][KERNEL / 2];
+      product[t] <= $signed({1'b0, (t / KERNEL == ROWS || row_mask[t / KERNEL]) ? window[t / KERNEL][t % KERNEL]
+                                                                               : 8'd0}) * $signed(coef[t]);
+    centre <= row_mask[KERNEL / 2] ? window[KERNEL / 2][KERNEL / 2] : 8'd0;
   end
 
   // adder tree
