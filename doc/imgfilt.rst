@@ -522,6 +522,35 @@ the TopMetal1 stripes, the rows stop 4 um above and below each macro, and
 Metal2 to Metal4 are closed over each SRAM, except 3 um at its pin edges, from
 global routing on (doc/pktbuf.rst, section Floorplan, gives the reasons).
 
+Period
+------
+
+The line-store read sets the lowest period. The ``RM_IHPSG13_2P_256x32``
+reads in 5.25 to 5.57 ns at the slow corner over its Liberty table, 5.57 ns at
+the table's largest clock slew and load. With the 5% late derate, 0.21 ns of
+setup and 0.10 ns of uncertainty, a read into a register needs at least
+5.57 x 1.05 + 0.21 + 0.10 = 6.16 ns, the macro floor. The tone table reads in
+4.96 to 5.39 ns, so it never binds before the line store. The
+``RM_IHPSG13_2P_512x32`` would read in 6.56 to 6.70 ns and need about 7.3 ns,
+which is why the line store uses the 256-word macro and packs a lane's four
+lines into one word.
+
+On the synthesized netlist of the trials' RTL (slow corner, ideal clocks, no wires, fanout
+repaired) the line-store read to the window register takes 5.52 ns, the multiply
+stage 6.48 ns, the first adder stage with three partial sums 6.31 ns, the
+second 4.66 ns and each gain unit 6.81 ns of its two cycles. The deepest
+single-cycle stage, the multiply stage, needs 6.79 ns with setup and
+uncertainty, 10.2% beyond the floor. The stock tree clocks the SRAMs about
+0.5 ns after the registers that take their data (runs/imgfilt-period.md), so the
+routed reads need more than the floor.
+
+``clk_px`` is to be set so that the routed slow-corner WNS lies between 5 and
+10% of its period, on logic, with every SRAM read at positive slack. The trials
+so far, and why none of them is in the band yet, are in
+``runs/imgfilt-period.md``; until one is, the SDC keeps 6.4 ns and
+``clk_reg`` twice that. The testbench runs at these periods too, since its
+checks do not depend on them.
+
 Constraints
 -----------
 
