@@ -110,9 +110,9 @@ Ports
 A word is taken on a rising edge of ``clk_px`` at which ``in_valid`` and
 ``in_ready`` are both high. There is no back-pressure: the output side has no
 ready, and ``out_valid`` is high for exactly one cycle for each word taken,
-``LATENCY`` cycles after it was taken. ``LATENCY`` is ``ADD_STAGES + 8``, so
+``LATENCY`` cycles after it was taken. ``LATENCY`` is ``ADD_STAGES + 9``, so
 with two adder stages (the full and reduced configurations) a word taken on
-edge ``n`` appears on the outputs after edge ``n + 10``. The flags ``out_sof``,
+edge ``n`` appears on the outputs after edge ``n + 11``. The flags ``out_sof``,
 ``out_sol`` and ``out_eof`` are those of the input word (``out_sol`` is also
 set on a word with ``in_sof``), and are 0 when ``out_valid`` is low.
 ``out_data`` is undefined while ``out_valid`` is low.
@@ -225,15 +225,17 @@ handshakes. The register domain runs on ``clk_reg`` and holds the bus, the
 shadow set, ``LANE_ENABLE`` and port A of every tone table. The two clocks are
 asynchronous, and either may be the faster.
 
-Each lane's multiply and adder registers, and its own copy of the coefficient
-set, run on a gated copy of ``clk_px``, from its own ``sg13g2_lgcp_1``. The gate
-is open in a cycle in which a word for that lane is in the window stage or in
-one of the gated stages, and on the edge that takes a coefficient set, so an
-inactive lane's gated registers do not toggle, and an active lane's stop
-between frames. Every lane keeps its own copy of the coefficients so that the
-coefficient nets stay inside the lane: with one shared set, the first full
-build routed each coefficient bit to all four lanes across the die, and its
-worst path ran from a coefficient register to a multiplier (runs/imgfilt-period.md).
+Each lane's multiply and adder registers, and its own copies of its window and
+of the coefficient set, run on a gated copy of ``clk_px``, from its own
+``sg13g2_lgcp_1``. The gate is open in a cycle in which a word for that lane is
+in the window stage or in one of the gated stages, and on the edge that takes a
+coefficient set, so an inactive lane's gated registers do not toggle, and an
+active lane's stop between frames. Every lane keeps its own copies so that the
+nets of its multiply stage stay inside the lane: the first full builds, with the
+window, the coefficients and the row mask shared, routed them to all four lanes
+across the die, and their worst paths ran from those registers to a multiplier
+(runs/imgfilt-period.md). The copies' clock also keeps synthesis from merging
+them into one.
 
 The main mode (func) has ``bypass`` at 0. The bypass mode has ``bypass`` at 1,
 and the gain stage takes the centre pixel instead of the sum. The strap is
@@ -255,20 +257,22 @@ stages. Edge ``n`` is the edge that takes the word.
    * - n + 1
      - line-store read (port B) issued at this edge; the word is delayed beside it
    * - n + 2
-     - window registers take the four stored rows and the new pixels; each lane's copy of the coefficient set is taken here for a frame's first word
+     - window registers take the four stored rows and the new pixels
    * - n + 3
-     - 25 products per lane, on the gated clock
+     - each lane's own copy of its 25 window pixels, with the rows above the frame's first line at 0, on the gated clock
    * - n + 4
-     - two partial sums of 13 and 12 products, on the gated clock
+     - 25 products per lane, on the gated clock; each lane's copy of the coefficient set changes on this edge for a frame's first word
    * - n + 5
-     - sum of the partial sums, on the gated clock; the gain follows the coefficient set here
+     - three partial sums of 9, 8 and 8 products, on the gated clock
    * - n + 6
+     - sum of the partial sums, on the gated clock; the gain follows the coefficient set here
+   * - n + 7
      - gain unit launch register (one of two units per lane)
-   * - n + 8
-     - gain unit result register, two cycles after the launch
    * - n + 9
-     - tone-table read (port B) issued at this edge
+     - gain unit result register, two cycles after the launch
    * - n + 10
+     - tone-table read (port B) issued at this edge
+   * - n + 11
      - output registers take the table's data and the word's flags
 
 The line store writes each word back (port A) at edge ``n + 4``, from write
@@ -299,8 +303,8 @@ data and enable of port A, and the read address of port B, come straight from
 registers, so that the hold buffers that the macros' long hold times call for
 sit on nets that feed nothing else.
 
-Rows of the window above line 0 of the current frame are forced to 0 at the
-multipliers, so the store's contents from an earlier frame or from before a
+Rows of the window above line 0 of the current frame are forced to 0 in each
+lane's copy of its window, so the store's contents from an earlier frame or from before a
 reset are never seen. The columns left of the line's first word are held at 0
 in the window registers.
 
@@ -455,9 +459,9 @@ Parameters and size
      - 2
      - adder-tree stages after the multiply stage (1 or 2)
    * - ``SUM_GROUPS``
-     - 2
-     - 2
-     - partial sums in the first of two adder stages (taps 0 to 12 and 13 to 24)
+     - 3
+     - 3
+     - partial sums in the first of two adder stages (taps 0 to 8, 9 to 16 and 17 to 24)
 
 The plan gave the block about 35,000 cells. The datapath that the plan sets out is
 larger than that, and we kept it as specified rather than cut it to the

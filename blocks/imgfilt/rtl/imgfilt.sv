@@ -227,7 +227,7 @@ module imgfilt #(
   end
 
   // frame flags travel beside the lanes, which all have the same latency
-  localparam int FLAG_DEPTH = ADD_STAGES + 6;
+  localparam int FLAG_DEPTH = ADD_STAGES + 7;
   logic [FLAG_DEPTH-1:0][4:0] flags;
 
   always_ff @(posedge clk_px or negedge px_rst_n)
@@ -237,7 +237,7 @@ module imgfilt #(
   // the gain changes as the frame's first word enters the last adder stage
   always_ff @(posedge clk_px or negedge px_rst_n)
     if (!px_rst_n)                     gain <= IDENTITY_GAIN;
-    else if (flags[ADD_STAGES - 1][0]) gain <= gain_next;
+    else if (flags[ADD_STAGES][0])     gain <= gain_next;
 
   assign {out_valid, out_sof, out_sol, out_eof} = flags[FLAG_DEPTH-1][4:1];
 

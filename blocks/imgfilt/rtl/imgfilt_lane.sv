@@ -34,32 +34,28 @@ module imgfilt_lane #(
 );
   localparam int TAPS = KERNEL * KERNEL;
 
-  // valid bits of the gated stages, on the free clock
-  logic [ADD_STAGES:0] valid;
+  // valid bits of the gated stages, on the free clock: the lane's window copy, the products and the adders
+  logic [ADD_STAGES+1:0] valid;
+  logic                  take_window;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) valid <= '0;
-    else        valid <= {valid[ADD_STAGES-1:0], word_valid};
+    if (!rst_n) begin
+      valid       <= '0;
+      take_window <= 1'b0;
+    end else begin
+      valid       <= {valid[ADD_STAGES:0], word_valid};
+      take_window <= take;
+    end
 
   // lane clock gate, also open on the edge that takes a coefficient set
   logic gated_clk;
 
-  sg13g2_lgcp_1 u_clock_gate (.CLK(clk), .GATE(word_valid || take || |valid[ADD_STAGES-1:0]), .GCLK(gated_clk));
-
-  // coefficient set
-  // Each lane keeps its own copy on its gated clock, so that the coefficient nets stay inside the lane instead
-  // of crossing the die to every lane's multipliers; the clock keeps synthesis from merging the copies.
-  localparam logic [TAPS-1:0][8:0] IDENTITY_COEF = (TAPS*9)'(9'd128) << (9 * (TAPS / 2));
-  logic [TAPS-1:0][8:0] coef;
-
-  always_ff @(posedge gated_clk or negedge rst_n)
-    if (!rst_n)    coef <= IDENTITY_COEF;
-    else if (take) coef <= shadow_coef;
+  sg13g2_lgcp_1 u_clock_gate (.CLK(clk), .GATE(word_valid || take_window || |valid[ADD_STAGES:0]), .GCLK(gated_clk));
 
   // rows above the frame's first line
   // Row r of the window is line y-(KERNEL-1)+r, which exists once the frame has passed that many lines. Each
-  // lane counts the lines of its own words, so that the mask's nets stay inside the lane; a lane changes state
-  // only at a frame start, whose first word clears the count.
+  // lane counts the lines of its own words; a lane changes state only at a frame start, whose first word clears
+  // the count.
   localparam int ROWS = KERNEL - 1;
   logic [ROWS-1:0] lines_seen, row_mask;
 
@@ -69,15 +65,36 @@ module imgfilt_lane #(
     if (!rst_n)          lines_seen <= '0;
     else if (word_valid) lines_seen <= row_mask;
 
+  // the lane's own copy of its window, masked
+  // The shared window registers feed every lane, so each lane takes its 25 pixels into registers of its own
+  // first, and the multiply stage's nets stay inside the lane.
+  logic [KERNEL-1:0][KERNEL-1:0][7:0] lane_window;
+
+  always_ff @(posedge gated_clk)
+    if (word_valid)
+      for (int r = 0; r < KERNEL; r++)
+        for (int c = 0; c < KERNEL; c++)
+          lane_window[r][c] <= (r == ROWS || row_mask[r]) ? window[r][c] : 8'd0;
+
+  // coefficient set
+  // Each lane keeps its own copy on its gated clock, so that the coefficient nets stay inside the lane; the
+  // clock keeps synthesis from merging the copies. A set is taken as the frame's first word leaves the window
+  // copy, so that word is the first one multiplied with it.
+  localparam logic [TAPS-1:0][8:0] IDENTITY_COEF = (TAPS*9)'(9'd128) << (9 * (TAPS / 2));
+  logic [TAPS-1:0][8:0] coef;
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)           coef <= IDENTITY_COEF;
+    else if (take_window) coef <= shadow_coef;
+
   // multiply
   logic signed [16:0] product [TAPS];
-  logic [7:0]                   centre;
+  logic [7:0]         centre;
 
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < TAPS; t++)
-      product[t] <= $signed({1'b0, (t / KERNEL == ROWS || row_mask[t / KERNEL]) ? window[t / KERNEL][t % KERNEL]
-                                                                               : 8'd0}) * $signed(coef[t]);
-    centre <= row_mask[KERNEL / 2] ? window[KERNEL / 2][KERNEL / 2] : 8'd0;
+      product[t] <= $signed({1'b0, lane_window[t / KERNEL][t % KERNEL]}) * $signed(coef[t]);
+    centre <= lane_window[KERNEL / 2][KERNEL / 2];
   end
 
   // adder tree
@@ -150,7 +167,7 @@ module imgfilt_lane #(
       capture_valid <= '0;
     end else begin
       phase <= !phase;
-      launch_valid[phase]  <= valid[ADD_STAGES];
+      launch_valid[phase]  <= valid[ADD_STAGES+1];
       capture_valid[phase] <= launch_valid[phase];
     end
 

@@ -8,7 +8,7 @@ module imgfilt_tb;
   localparam int LANES = 4;
 `endif
   localparam int ADD_STAGES = 2;
-  localparam int LATENCY    = ADD_STAGES + 8;
+  localparam int LATENCY    = ADD_STAGES + 9;
   localparam int LINE_WORDS = 256;
   localparam int COLUMNS    = LANES * LINE_WORDS;
   localparam int TAPS       = 25;

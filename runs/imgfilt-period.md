@@ -68,9 +68,11 @@ Routed figures are sign-off's timing group (`make judge-start-timing`), func mod
 | three groups, 6.8 ns | 9, 8, 8, 6.8 ns | -0.235 ns | -0.872 ns, then GRT-0116 on one gcell over by one track | not routed | | stopped |
 | three groups, 7.0 ns | 9, 8, 8, 7.0 ns | -0.160 ns | -0.838 ns | -1.301 ns (18.6%), -12.2 ns, 40 endpoints; `coef[56]` to `g_lane[2].u_lane.product[0][116]` | 178, up to 1.98 ns | 1 h 40 min |
 | five groups, 6.8 ns | 5 each, 6.8 ns | -0.234 ns | -0.869 ns | -1.393 ns (20.5%), -19.1 ns, 58 endpoints; `product[2][1]` to `partial_sum[0][5]` in lane 1 | 147, up to 1.62 ns | 1 h 34 min |
+| three groups, 7.3 ns | 9, 8, 8, 7.3 ns | -0.090 ns | GRT-0116 after repair_design, then passed when started again with `-allow_congestion` in `GLOBAL_ROUTE_ARGS` | -0.989 ns (13.5%), -8.8 ns, 30 endpoints; `row_seen[1]` to `g_lane[2].u_lane.product[0][116]` | 213, up to 1.80 ns | 21 min to the stop, then 70 min from global routing |
 | three groups, 7.15 ns | 9, 8, 8, 7.15 ns | | GRT-0116 after the repair; continued with the global-route hook and then stopped for the RTL change below | not routed | | stopped |
 
-The two routed builds both missed the band by about twice its upper end, and both failed sign-off's clocks check,
+The three routed builds all missed the band, two of them by about twice its upper end, and all failed sign-off's
+clocks check,
 which a start may not: the clock pins of the coefficient registers (three groups) and of a lane's product
 registers (five groups) saw 288 to 293 ps of slew at the typical corner against 150 ps. Their tone tables' port A
 outputs carried 121 to 154 fF against 64 fF, which is the tool's work, and a few fast-corner hold misses ended at
@@ -81,13 +83,31 @@ The causes found in the routed layouts:
 - **Shared coefficients.** With three groups the worst path ran from a coefficient register across the die to
   a multiplier of another lane, since every coefficient bit fed all four lanes. Each lane now keeps its own copy
   on its gated clock, which also keeps synthesis from merging the copies into one (ad4e68c).
+- **The row mask is shared too.** At 7.3 ns the worst path ran from `row_seen[1]`, the register that blanks the
+  window rows above the frame's first line, to a multiplier of lane 2. It feeds every lane's multipliers as the
+  coefficients did, and is not yet per lane.
 - **Lanes spread over the die.** Counting the named registers of each lane in the five-group build, the middle
   80% of every lane spans 800 to 1,200 um across and 600 to 700 um up, and a quarter of each lane sits in the
-  band on the other side of the middle tone tables. The slew misses are single-load nets driven by minimum-size
-  cells (`partial_sum[0][106]` to its one load at 1.59 ns), and the gated trees spread with their lanes. This is
-  not fixed yet.
+  band on the other side of the middle tone tables. The slew misses are single-load nets that cross the middle
+  row: `partial_sum[0][106]` of lane 1 runs from its register at (1020, 571) to its one load at (959, 881), at
+  1.59 ns of slew, and `centre[7]` of lane 2 from (523, 926) to (542, 552). The gated trees spread with their
+  lanes, which gives the clock-pin slews and, at 7.3 ns, a port skew of 0.80 ns on `out_data`. The middle row of
+  tone tables, which suits pktbuf's separate ports, cuts imgfilt's lanes in two. This is not fixed yet: the
+  floorplan needs the logic in one band (the macros on the core's top and bottom edges only), or each band needs
+  its own copy of what the lanes share.
 - **The stock flow stops on a little overflow.** The incremental global routes after the repairs take no
   arguments from the configuration, so `-allow_congestion` in `GLOBAL_ROUTE_ARGS` did not reach them; the
   global-route hook now passes it (ad4e68c).
 
-Two copies of ad4e68c, three groups at 7.0 and 7.2 ns, were started at 19:24.
+Two copies of ad4e68c (per-lane coefficients, the old floorplan), three groups at 7.0 and 7.2 ns, were started at
+19:24; the one at 7.2 ns was stopped for the floorplan change. At 7.0 ns global-route repair ended at -0.715 ns,
+against -0.838 ns with shared coefficients.
+
+**One band of logic (248b87b).** With the macros on the core's top and bottom edges only and the row mask counted
+in each lane, copies at 6.8 and 7.0 ns were started at 19:39. The lanes no longer cross a row of macros (the
+middle 80% of each lane's registers lies within a 190 to 250 um high strip at placement), but they spread along
+the 2,400 um band, and after the tree the worst path at 6.8 ns ran from `s2_sof`, the shared frame flag that now
+drives each lane's row-mask selects, through a buf_16 to a multiplier of lane 1; global-route repair stood at
+-1.08 ns after 3,060 iterations, a product register of lane 1 its endpoint. Since then each lane takes its 25
+window pixels, already masked, into registers of its own on its gated clock, one cycle before its multipliers, so
+that no shared net reaches the multiply stage; the latency grows to 11 cycles.
