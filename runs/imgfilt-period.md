@@ -105,7 +105,7 @@ against -0.838 ns with shared coefficients.
 
 **One band of logic (248b87b).** With the macros on the core's top and bottom edges only and the row mask counted
 in each lane, copies at 6.8 and 7.0 ns were started at 19:39. The lanes no longer cross a row of macros (the
-middle 80% of each lane's registers lies within a 190 to 250 um high strip at placement), but they spread along
+middle 80% of each lane's registers lies within a strip 185 to 265 um high at placement), but they spread along
 the 2,400 um band, and after the tree the worst path at 6.8 ns ran from `s2_sof`, the shared frame flag that now
 drives each lane's row-mask selects, through a buf_16 to a multiplier of lane 1; global-route repair stood at
 -1.08 ns after 3,060 iterations, a product register of lane 1 its endpoint. Since then each lane takes its 25
