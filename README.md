@@ -66,8 +66,9 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-With imgfilt's testbench added, 72ede51 passed a clean-checkout run with an empty HOME in 12 min 16 s and d2fbf13 in
-17 min 46 s, at load averages of 6 to 21 and 6 to 25 beside two to four imgfilt flow builds.
+With imgfilt's testbench added, 8405736 passed a clean-checkout run with an empty HOME in 13 min 25 s, 72ede51 in
+12 min 16 s and d2fbf13 in 17 min 46 s, at load averages of 6 to 14, 6 to 21 and 6 to 25 beside two to four imgfilt
+flow builds.
 Release 3.0's tool, e9b70b5, passed a clean-checkout run with an empty HOME in 16 min 48 s at load averages of 9 to
 25, beside the three release starts' flow builds (`runs/release-3.md`, section CI, which gives 02574ef and 9f4fb72
 too), and 45834ba, the same tool with the check-pass tests and release records added, in 13 min 11 s

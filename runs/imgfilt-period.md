@@ -111,3 +111,8 @@ drives each lane's row-mask selects, through a buf_16 to a multiplier of lane 1;
 -1.08 ns after 3,060 iterations, a product register of lane 1 its endpoint. Since then each lane takes its 25
 window pixels, already masked, into registers of its own on its gated clock, one cycle before its multipliers, so
 that no shared net reaches the multiply stage; the latency grows to 11 cycles.
+
+**Per-lane window copies (25cb6a8).** Copies at 6.8 and 7.0 ns were started at 20:20. At 7.0 ns the repair after
+the tree ended at -0.086 ns and global-route repair at -0.808 ns, its worst endpoint a partial sum of lane 2, so
+the nine-product adder stage, not the multiply stage, now sets the WNS. At 6.8 ns global-route repair stood at
+-1.00 ns after 1,651 iterations. Neither had finished its detailed route when these figures were taken.
