@@ -228,7 +228,7 @@ trees on the worst paths were refused, as the known issues say.
 | Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
-| imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). The floorplan and the shared window, coefficients and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
+| imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). With per-lane coefficients alone, a build at 7.0 ns came to -0.576 ns (8.2%, inside the band) but still failed the clocks check on two output registers' clock slew (224 ps). The floorplan and the shared window and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |

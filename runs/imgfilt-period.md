@@ -101,7 +101,12 @@ The causes found in the routed layouts:
 
 Two copies of ad4e68c (per-lane coefficients, the old floorplan), three groups at 7.0 and 7.2 ns, were started at
 19:24; the one at 7.2 ns was stopped for the floorplan change. At 7.0 ns global-route repair ended at -0.715 ns,
-against -0.838 ns with shared coefficients.
+against -0.838 ns with shared coefficients, and the routed build (1 h 33 min) came to -0.576 ns by sign-off, 8.2%
+of the period and inside the band, with TNS -4.49 ns on 20 endpoints, the worst a partial sum of lane 2
+(`product[1][87]` to `partial_sum[0][46]`), no SRAM read among the misses, 97 slew and 17 capacitance misses (the
+tone tables' port A nets, up to 1.93 ns and 98 fF) and hold misses of up to 0.13 ns at a tone table's `A_WEN`. It
+still fails sign-off's clocks check, which a start may not: two `out_data` registers of lane 1 see 224 ps of clock
+slew at the typical corner against 150 ps. It is not frozen, since its floorplan and RTL have moved on since.
 
 **One band of logic (248b87b).** With the macros on the core's top and bottom edges only and the row mask counted
 in each lane, copies at 6.8 and 7.0 ns were started at 19:39. The lanes no longer cross a row of macros (the
