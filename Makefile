@@ -118,7 +118,7 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) -D synth=$(SYNTH) -
 TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 # Sign-off reports the macros check as not applicable on a block without macros (hdrparse), so it is judged only
 # where the configuration lists one
-LAYOUT_CHECKS := placement,$(if $(shell grep -l '^\[\[macro\]\]' $(SIGNOFF_CONFIG)),macros$(comma),)grid,routing,antenna
+LAYOUT_CHECKS := placement,$(if $(shell grep -l '^\[\[macro\]\]' $(SIGNOFF_CONFIG)),macros$(comma),)grid,routing,antenna,power,ir
 
 # $(call signoff_run,FOLDER,GROUPS) keeps sign-off's exit status beside its report for
 # $(call signoff_verdict,FOLDER,CHECKS)

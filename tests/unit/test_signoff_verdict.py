@@ -151,3 +151,31 @@ def test_command_fails_on_a_missing_or_broken_report(tmp_path):
     assert run(tmp_path / "report.json", "--checks", "slack").returncode == 1
     (tmp_path / "report.json").write_text('{"checks": {')
     assert run(tmp_path / "report.json", "--checks", "slack").returncode == 1
+
+
+def layout_checks(block):
+    """The checks that `make judge-layout` hands to the verdict for a block's full configuration."""
+    done = subprocess.run(["make", "-s", "-n", "judge-layout", f"BLOCK={block}", "CONFIG=full"], cwd=ROOT,
+                          capture_output=True, text=True, check=True)
+    found = [word for line in done.stdout.splitlines() if "signoff_verdict.py" in line
+             for word in line.split("--checks ")[1:]]
+    assert len(found) == 1, done.stdout
+    return found[0].split()[0].split(",")
+
+
+@pytest.mark.parametrize("block", ["pktbuf", "hdrparse", "imgfilt"])
+def test_layout_verdict_judges_power_and_ir(block):
+    checks = layout_checks(block)
+    assert {"placement", "grid", "routing", "antenna", "power", "ir"} <= set(checks)
+    passing = {"verdict": "PARTIAL", "not_run": [],
+               "checks": {name: {"status": "pass", "items": [{"name": f"{name}/all", "status": "pass"}]}
+                          for name in checks}}
+    assert judge(passing, checks, "result", exit_status=0) == []
+
+    report = copy.deepcopy(passing)
+    report["checks"]["ir"] = {"status": "fail", "items": [{"name": "ir/VDD", "status": "fail",
+                                                           "text": "drop 6.1% over 5%"}]}
+    report["checks"]["power"] = {"status": "error", "items": [{"name": "power/workload", "status": "error"}]}
+    faults = judge(report, checks, "result", exit_status=1)
+    assert any(fault.startswith("ir:") for fault in faults)
+    assert any(fault.startswith("power:") for fault in faults)
