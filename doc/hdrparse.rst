@@ -218,7 +218,8 @@ Ports
 
 A metadata word moves on a rising edge of the output clock at which ``out_valid``
 and ``out_ready`` are both high. Words leave in the order in which their frames
-ended.
+ended. Once ``out_valid`` is high, ``out_meta``, ``out_class``, ``out_hit`` and
+``out_rule`` hold until the word is taken, except across an output reset.
 
 Clocks and modes
 ----------------
@@ -403,9 +404,10 @@ Each reset input is asserted asynchronously and released through a two-flop
 synchronizer in every domain that uses it. No port accepts a transfer while the
 logic behind it is in reset: ``in_ready`` is low while the receive domain is in
 reset, and ``out_valid`` and ``reg_ack`` are low while the output domain is. Each
-port becomes usable at the second edge of its clock after the release. In mode 2
-the output domain's clock restarts two ``clk_rx`` cycles after the release of
-``rst_out_n`` and the second edge is counted from there.
+port is released at the second edge of its clock after the release, so the first
+transfer is on the third. In mode 2 the divided clock's first rising edge comes on
+the third ``clk_rx`` edge after the release of ``rst_out_n``, and the output
+domain's edges are counted from there. A reset may be shorter than a clock cycle.
 
 **Receive reset** (``rst_rx_n``). The window and the parser are emptied. The frame
 being received is lost, and the rest of its beats are discarded as beats outside a
@@ -422,7 +424,8 @@ keeps its words and holds them while the FIFO's write side is in reset. The
 receive port goes on taking frames until the parser is full, and then holds
 ``in_ready`` low. The held words leave after the reset with the table as it is
 then, which is empty until the master writes it again. In mode 2 the divided clock
-stops during the output reset.
+stops during the output reset. A request still held when the output domain leaves
+reset is served as a new one.
 
 Clock-domain crossings
 ----------------------

@@ -176,7 +176,9 @@ the configuration lacks are unmapped.
 **Coefficient set.** ``COEF`` and ``GAIN`` are shadow registers. Writing 1 to
 ``CTRL`` bit 0 raises a commit, and the whole shadow set is taken by the
 ``clk_px`` side together with the first word of the next frame, which is
-filtered with it: every word of a frame is filtered with one set. The commit
+filtered with it: every word of a frame is filtered with one set. A frame
+whose first word is taken two or more ``clk_px`` cycles after ``reg_ack`` rises
+takes the commit. An earlier frame may or may not. The commit
 stays pending (``CTRL`` and ``STATUS`` bit 0) until the handshake has come
 back, and while it is pending a write to ``COEF`` or ``GAIN`` is refused with
 ``reg_err`` and a further commit is ignored. A commit never lapses: if no frame
@@ -199,7 +201,9 @@ A lane is active or inactive on the ``clk_px`` side. The lanes in effect for a
 frame are fixed with its first word: clearing or setting a bit of
 ``LANE_ENABLE`` takes effect on the ``clk_px`` side at the next frame start, or
 at once while no frame is open (after an ``in_eof`` and before the next
-``in_sof``, and after a ``clk_px`` reset). An inactive lane outputs 0 and does
+``in_sof``, and after a ``clk_px`` reset). A frame whose first word is taken at
+least one ``clk_reg`` cycle and three ``clk_px`` cycles after ``reg_ack`` has
+the new lanes. An earlier frame may have either. An inactive lane outputs 0 and does
 not read its table. Once a lane is inactive and its last word has left the
 pipeline, the ``clk_px`` side acknowledges the disable, and the table is open
 to the bus (``STATUS`` bit ``4+l``). A tone-table access is refused with
@@ -333,14 +337,17 @@ Reset of one domain
 Each reset input is asserted asynchronously and released through a two-flop
 synchronizer in its domain. No port accepts a transfer while the logic behind
 it is in reset. ``in_ready`` is low while ``clk_px`` is in reset, and
-``reg_ack`` stays low while the register domain is in reset. Each becomes
-usable on the second edge of its clock after the release.
+``reg_ack`` stays low while the register domain is in reset. Each is released
+on the second edge of its clock after the release, so the first transfer is on
+the third. A reset may be shorter than a clock cycle.
 
 **Pixel reset** (``rst_px_n``). The pipeline is emptied, so words taken before
 the reset never come out, and ``out_valid`` is low from the reset until the
 first word taken after it has passed the pipeline. The frame in progress is
 abandoned: the next frame must begin with ``in_sof``, and words before it are
-processed as if a frame had started. The coefficient set in use returns to the
+processed as if a frame had started. The first such word is column 0 of line 0
+of that frame, whether or not it carries ``in_sol``. These words run with the
+defaults, and a pending commit waits for the next ``in_sof``. The coefficient set in use returns to the
 defaults, and the shadow set is not touched, so software commits again to
 restore its set. A commit that was pending and not yet taken stays pending and
 is taken at the next frame start. Every lane becomes inactive, and the clk_px
@@ -360,7 +367,9 @@ ones) and the handshake requests return to their defaults. The shadow set is
 kept. A commit that had not been taken lapses if the clk_px side sees the
 request fall before a frame starts; otherwise it is taken whole, since the
 shadow set does not change. The set in use is not touched, and the datapath
-carries on. A register access in flight is abandoned and must be repeated; a
+carries on. A register access in flight is abandoned and must be repeated. An
+abandoned access, a write or a commit included, may already have taken effect.
+Only its acknowledge is then lost. A
 tone-table write or read issued to port A on the edge before the reset
 completes inside the macro, but is not acknowledged. After the release every
 lane's enable is set, so the lanes that were disabled become active at the

@@ -50,7 +50,8 @@ the full configuration.
 
 A packet is good when the number of payload words equals the length field and
 the length lies between 1 and ``SLOT_WORDS - 1`` (31). Every other packet is
-dropped at its eop and counted in its queue's drop counter. Words that arrive
+dropped at its eop and counted in its queue's drop counter. A header that
+carries ``in_eop`` is such a packet, with no payload words. Words that arrive
 outside a packet, that is without ``in_sop`` while the port waits for a header,
 are taken and discarded.
 
@@ -153,7 +154,9 @@ in bit ``p`` of the flags.
      - read data, valid with ``reg_ack`` and held until the next one
 
 A word moves on a rising clock edge at which valid and ready are both high.
-``in_ready`` never depends on ``in_valid``.
+``in_ready`` never depends on ``in_valid``. A source may lower ``in_valid``
+before its word is taken. Once ``out_valid`` is high, the word and its flags
+hold until it is taken, except across a reset of the egress domain.
 
 Clocks and modes
 ----------------
@@ -257,13 +260,17 @@ egress port is outside its queue at any time. The choice is made as follows.
 3. If no class is eligible, every non-empty non-strict class adds its quantum
    (0 counts as 1) to its deficit, and the choice is made again.
 
+A disable that takes effect while rule 3 adds quanta ends the choice without a
+packet, and the quanta already added stay.
+
 The round-robin order is circular over the classes that exist, so with nine
 classes class 8 is followed by class 0, and under rule 1 class 8 is the highest.
 
 When the descriptor has been read, the winner's deficit drops by the packet's
 word count including the header. A class whose queue is then empty has its
 deficit set to 0. A class can therefore overdraw by up to one packet, which it
-repays in later rounds. Strict classes keep their deficit unchanged.
+repays in later rounds. Strict classes keep their deficit unchanged, also when
+their queue empties.
 
 The testbench checks this order exactly on a backlog built while the port is
 disabled, and checks the order within each class everywhere else.
@@ -351,6 +358,8 @@ them are ignored.
      - bit 0 core out of reset, bit 1 egress out of reset
      -
 
+Bits that no field names read 0, and writes to them are ignored.
+
 In the ``8p + c`` and ``32p + 4c`` windows the class ``c`` runs from 0 to 7.
 The ninth class of the drop has windows of its own at 0x080 and 0x300, because
 the first two windows have no room left with eight ports of eight classes. A class keeps its
@@ -361,7 +370,9 @@ Counters are ``STAT_WIDTH`` bits wide, wrap, and read back zero-extended. The
 queue counters live in the core domain and the port counters in the egress
 domain. A counter read is forwarded there and answered from a held register,
 which takes about two cycles of each clock. While the owning domain is in reset
-the read returns 0 at once.
+the read returns 0 without being forwarded. Every access waits until the
+previous counter read's handshake is idle again, about three cycles of that
+counter's clock and two of ``clk_reg``.
 
 The configuration registers are copied to the core and egress domains over and
 over. A write is acknowledged only while neither copy is in progress, which
@@ -376,8 +387,9 @@ Each reset input is asserted asynchronously and released through a two-flop
 synchronizer in every domain that uses it. No port accepts a transfer while the
 logic behind it is in reset. ``in_ready`` is low while the core is in reset,
 ``out_valid`` is low while the egress domain is in reset, and ``reg_ack`` stays
-low while the register domain is in reset. Each becomes usable on the second
-edge of its clock after the release.
+low while the register domain is in reset. Each is released on the second edge
+of its clock after the release, so the first transfer is on the third. A reset
+may be shorter than a clock cycle.
 
 **Core reset** (``rst_in_n``). Every queue is emptied, every slot is freed and
 the queue counters are cleared. Packets being received are lost, and the rest
@@ -397,15 +409,17 @@ any, and frees its slot, so that packet is lost whether or not some of its
 words had already left. A receiver sees no eop for a packet cut this way, and
 the next word of the port carries ``out_sop``. Every packet still queued stays
 queued and is sent after the reset. The ingress ports keep accepting packets.
-In mode 2 the divided clock stops during the egress reset and restarts two
-``clk_in`` cycles after the release.
+In mode 2 the divided clock stops during the egress reset. Its first rising
+edge after the release comes on the third ``clk_in`` edge, and ``eg_phase`` is
+high in the cycle after that edge.
 
 **Register reset** (``rst_reg_n``). The configuration registers return to their
 defaults. The copies resume after the release and bring the defaults into the
 core and egress domains within one copy. Until then the datapath runs on the
 configuration it had. No counter is cleared, since none lives in this domain.
 A read that was waiting for another domain when the reset came is abandoned
-and must be repeated.
+and must be repeated. A request still held when the register domain leaves
+reset is served as a new one.
 
 Clock-domain crossings
 ----------------------

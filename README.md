@@ -221,6 +221,8 @@ trees on the worst paths were refused, as the known issues say.
 | The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted. The capacity is the global router's, with the flow's layer adjustments taken off, which the start's own routes exceed by up to 9% with no marker; at the default limit of 0.90 run K refused three repairs that run J had routed, so the pktbuf configurations set the limit to 1.0 and the map refused nothing in run L. The limit is set from one start's routes and not measured against the router's markers |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
+| `test_cells_that_a_retry_box_only_touches_keep_their_adjustment` fails (listed xfail, `tests/unit/test_detour_retry.py`) | congestion.adjustments eases every cell that a retry box touches, so a box whose edge lies on a cell edge also frees the next row or column of its region adjustments |
+| `test_tree_with_nothing_to_remove_is_no_candidate` fails (listed xfail, `tests/unit/test_critical_trees.py`) | the setup step plans a tree that removes no cell and writes a critical-tree refusal (no_gain) for it, where such a tree is no candidate at all |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
 | Decisions logs of runs I and J lack the hold planner's choices | they were written before the structured lines, so `scripts/hold_conflicts.py` can give from them the electrical trials kept with companion cells (without mode), hold trials and setup moves undone for each other (from the first four problems of a trial only) and the conflicts left, but not the pins passed over for setup room or the fixes placed upstream |
 | An undone fix may find its channel crowded in the next round | the routing step gives the global router the round's capacity model, retries each detour that the round caused with its box freed of the measured use, and undoes load moves and single buffers whose nets still detour or hold markers (specification, Routing step). On CI's block `_0843_` fell from 2,009 to 245 um (`runs/pktbuf-reduced-detours.md`). Up to 91a605b an undo's cascade took every fix of the electrical batch that kept the edit: three undos on the first pktbuf start took 24 fixes (`runs/third-release-trials.md`), and at 91a605b one such undo left the first start with 2 slew misses on `_34992_`, whose repair round 2 found refused by the wire map, so that start missed the electrical bar (`runs/third-release-runs.md`). Since 02574ef each fix of a batch kept without hold delay cells is its own transaction (`tests/unit/test_undo_transactions.py`). A fix undone for its own net is still repaired again only where the next round finds room. At 9f4fb72 four such undos on the first start put the retried nets back in the final global route, which laid `net18725`, `net18053` and `net18556` at 2.0 to 2.6 times their start lengths and set WNS 9 ps below the start's (`runs/release-3.md`); since e9b70b5 each round of undos is followed by a check pass of the global route, at most two (`tests/unit/test_check_passes.py`). In release 3.0's run the check passes undid those three on the first start and its WNS bar was met, while the drop kept one caused detour (`net18702`, 1,325 um against 860 at the start) after its second check pass. The undo on router markers ran at full size once, on the drop's round 2 (four hold fixes undone, 0 markers after), and is followed by no check pass; a caused detour that gets no retry, for want of a pin box, is not undone. Every block's `congestion_limit` stays at 1.0 above the derived bound of 0.91 |
