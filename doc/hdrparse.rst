@@ -683,6 +683,10 @@ mode holds ``out_clk_sel`` by case analysis (``hdrparse_func.sdc``,
    * - port budgets
      - 30% of the port's clock period, minimum 0, from the mean clock arrival at the registers
      - a partner of the same technology on the other side
+   * - mode-2 budgets of the metadata port and the register bus
+     - 7.41 ns against ``clk_div`` (11.4 - 0.7 x 5.7), and for outputs the divider's insertion delay on top
+     - the partner on ``clk_rx`` samples an output one ``clk_rx`` period after the divided edge that launched it,
+       and drives an input one period before the divided edge that takes it, each with 30% of ``clk_rx``
    * - port drivers and loads
      - sg13g2_buf_4, 10 fF
      -

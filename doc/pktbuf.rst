@@ -789,6 +789,10 @@ sign-off mode holds ``eg_clk_sel`` by case analysis.
    * - port budgets
      - 30% of the port's clock period, minimum 0, from the mean clock arrival at the registers
      - a receiver or sender of the same technology on the other side
+   * - mode-2 egress port budgets
+     - 8.32 ns against ``clk_div`` (12.8 - 0.7 x 6.4), and for outputs the divider's insertion delay on top
+     - the partner on ``clk_in`` samples an output one ``clk_in`` period after the divided edge that launched it,
+       and drives an input one period before the divided edge that takes it, each with 30% of ``clk_in``
    * - port drivers and loads
      - sg13g2_buf_4, 10 fF
      -

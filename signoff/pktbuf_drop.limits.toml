@@ -28,6 +28,13 @@ name = "*"
 period_ns = 6.4
 uncertainty_ns = [0.05, 0.10]
 
+# In mode 2 the egress ports are timed against clk_div on the clk_in edges of the partner: 12.8 - 0.7 * 6.4 ns
+[[timing.port]]
+name = "out_*"
+modes = ["div"]
+input_ns = [0, 8.32]
+output_ns = [0, 8.32]
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 30]

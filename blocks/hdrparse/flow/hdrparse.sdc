@@ -53,14 +53,36 @@ set_output_delay {*}$clock_words -min 0.0 $rx_outputs
 set out_inputs [get_ports {out_ready reg_req reg_write reg_addr* reg_wdata*}]
 set out_outputs [get_ports {out_valid out_meta* out_class* out_hit out_rule* reg_ack reg_rdata*}]
 set out_clocks [dict get {flow {clk_out clk_div} func {clk_out} div {clk_div}} $hdrparse_mode]
+# In mode 2 the partner is on clk_rx. It samples an output one clk_rx period after the divided edge that
+# launched it, and drives an input one clk_rx period before the divided edge that takes it, each with 30% of
+# clk_rx's period. Against clk_div that is a delay of 11.4 - 0.7 * 5.7 = 7.41 ns. Outputs add the divider's
+# insertion delay (clk_div's mean arrival behind clk_rx's at the worst corner, zero before the tree), because
+# the partner's edge comes that much earlier. Inputs keep 7.41 ns and give up the same amount, which is slack.
+proc divider_insertion {} {
+  set divided [lindex [::clock_arrival::measure clk_div] 2]
+  set source [lindex [::clock_arrival::measure clk_rx] 2]
+  set worst 0.0
+  dict for {corner time} $divided {
+    if {[dict exists $source $corner]} {
+      set worst [expr {max($worst, [sta::time_sta_ui [expr {$time - [dict get $source $corner]}]])}]
+    }
+  }
+  return $worst
+}
 set first 1
 foreach clock $out_clocks {
   set add [expr {$first ? {} : {-add_delay}}]
   set clock_words [at_mean_arrival $clock]
-  set budget [expr {0.30 * [dict get $periods $clock]}]
-  set_input_delay {*}$clock_words -max $budget {*}$add $out_inputs
+  if {$clock eq "clk_div"} {
+    set input_budget [expr {[dict get $periods clk_div] - 0.70 * $clk_period}]
+    set output_budget [expr {$input_budget + [divider_insertion]}]
+  } else {
+    set input_budget [expr {0.30 * [dict get $periods $clock]}]
+    set output_budget $input_budget
+  }
+  set_input_delay {*}$clock_words -max $input_budget {*}$add $out_inputs
   set_input_delay {*}$clock_words -min 0.0 -add_delay $out_inputs
-  set_output_delay {*}$clock_words -max $budget {*}$add $out_outputs
+  set_output_delay {*}$clock_words -max $output_budget {*}$add $out_outputs
   set_output_delay {*}$clock_words -min 0.0 -add_delay $out_outputs
   set first 0
 }

@@ -53,14 +53,36 @@ set_output_delay {*}$clock_words -min 0.0 $ingress_outputs
 set egress_inputs [get_ports {out_ready*}]
 set egress_outputs [get_ports {out_valid* out_sop* out_eop* out_err* out_data*}]
 set egress_clocks [dict get {flow {clk_eg clk_div} func {clk_eg} div {clk_div}} $pktbuf_mode]
+# In mode 2 the partner is on clk_in. It samples an output one clk_in period after the divided edge that
+# launched it, and drives an input one clk_in period before the divided edge that takes it, each with 30% of
+# clk_in's period. Against clk_div that is a delay of 12.8 - 0.7 * 6.4 = 8.32 ns. Outputs add the divider's
+# insertion delay (clk_div's mean arrival behind clk_in's at the worst corner, zero before the tree), because
+# the partner's edge comes that much earlier. Inputs keep 8.32 ns and give up the same amount, which is slack.
+proc divider_insertion {} {
+  set divided [lindex [::clock_arrival::measure clk_div] 2]
+  set source [lindex [::clock_arrival::measure clk_in] 2]
+  set worst 0.0
+  dict for {corner time} $divided {
+    if {[dict exists $source $corner]} {
+      set worst [expr {max($worst, [sta::time_sta_ui [expr {$time - [dict get $source $corner]}]])}]
+    }
+  }
+  return $worst
+}
 set first 1
 foreach clock $egress_clocks {
   set add [expr {$first ? {} : {-add_delay}}]
   set clock_words [at_mean_arrival $clock]
-  set budget [expr {0.30 * [get_property [get_clocks $clock] period]}]
-  set_input_delay {*}$clock_words -max $budget {*}$add $egress_inputs
+  if {$clock eq "clk_div"} {
+    set input_budget [expr {2 * $clk_period - 0.70 * $clk_period}]
+    set output_budget [expr {$input_budget + [divider_insertion]}]
+  } else {
+    set input_budget [expr {0.30 * [get_property [get_clocks $clock] period]}]
+    set output_budget $input_budget
+  }
+  set_input_delay {*}$clock_words -max $input_budget {*}$add $egress_inputs
   set_input_delay {*}$clock_words -min 0.0 -add_delay $egress_inputs
-  set_output_delay {*}$clock_words -max $budget {*}$add $egress_outputs
+  set_output_delay {*}$clock_words -max $output_budget {*}$add $egress_outputs
   set_output_delay {*}$clock_words -min 0.0 -add_delay $egress_outputs
   set first 0
 }

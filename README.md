@@ -248,5 +248,5 @@ trees on the worst paths were refused, as the known issues say.
 | The macros check is judged only where the sign-off configuration lists a macro | sign-off reports it as not applicable on hdrparse, which has none, and the verdict took that as a fault; a block with macros that its configuration left out would have the check go unjudged |
 | Metal density not checked | the flow adds no metal fill, and sign-off's drc runs without density |
 | hdrparse is twice its estimated size | the header parser places 46,065 cells after routing against an estimate of about 22,000 (flow synthesis 32,401), and its reduced configuration (26,805 cells) is too large for CI. The reduced start is recorded (hdrparse: reduced start), with three setup misses, no electrical or hold miss and no DRC marker, but the tool has no run configuration for it (`runs/hdrparse-reduced.md`) |
-| pktbuf's SDC bounds crossings to `clk_div` at 0 ns before the clock tree | `pktbuf.sdc` takes `clk_div`'s period from `get_property`, which OpenSTA gives as 0 for a generated clock until the timer has run. Once the tree is built (the flow's post-CTS repair reads the SDC again, and sign-off and the tool source it after timing) the bounds are right: 3.84 ns port budgets and 6.4 ns crossing bounds in the start's `6_final.sdc`. In the flow's floorplan and placement stages the crossing bounds to and from `clk_div` and its port budgets were 0 ns (`3_place.sdc`), so timing-driven placement saw those paths as failing. The starts are frozen, so the SDC is left as it is; hdrparse's SDC keeps its own table of periods |
+| pktbuf's SDC bounds crossings to `clk_div` at 0 ns before the clock tree | `pktbuf.sdc` takes `clk_div`'s period for its crossing bounds from `get_property`, which OpenSTA gives as 0 for a generated clock until the timer has run. Once the tree is built (the flow's post-CTS repair reads the SDC again, and sign-off and the tool source it after timing) the bounds are right, 6.4 ns. In the flow's floorplan and placement stages the crossing bounds to and from `clk_div` are 0 ns (`3_place.sdc`), so timing-driven placement sees those paths as failing. The mode-2 port budgets are computed from `clk_in`'s period and are right at every stage; hdrparse's SDC keeps its own table of periods |
 | The router's report on the drop's start lists a short that sign-off does not find | the stock flow's detailed route of the drop's start (clk_eg at 5.8 ns) ended its passes with one Metal5 short between `in_data[80]` and VSS over the top row's middle SRAM, where the flow's pin placement put 190 inputs on the die edge above the SRAM; the first build at 5.4 ns had nine there, which sign-off's routing check failed. On the start, sign-off's fresh run of the router's checker and its wire trace find nothing, and `drt::check_drc` over that corner of `6_final.odb` reports nothing (`runs/pktbuf-drop-baseline.md`). The pin placement is the stock flow's and is left as it is |
