@@ -18,6 +18,7 @@ module hdrparse_tb;
   localparam int EMPTY_BITS = $clog2(DATA_BYTES);
   localparam int META_BITS  = FIELD_BITS + 2 * ADDRESS_BITS;
   localparam int MAX_FRAME  = 256;
+  localparam int FIFO_DEPTH = 4;
 
   // run options
   string test = "traffic";
@@ -246,30 +247,60 @@ module hdrparse_tb;
   // Expected words, in order. A reset makes every outstanding one optional.
   // Words can be identical (short frames that are not IP, say), so a word that
   // follows a reset may match an optional entry or a later one. Every position
-  // that stays possible is kept in candidates, as offsets into the queue.
+  // that stays possible is kept in candidates, as offsets into the queue, with
+  // the reset group of the word last received on that path.
+  //
+  // An output reset loses the words in the FIFO and the output register and
+  // keeps the parser's, so its group may lose only a prefix of at most
+  // FIFO_DEPTH + 1 words, and none once one of its words has come out. A
+  // receive reset (group 0) may lose any of them.
   typedef struct packed {
     logic                 optional;
+    logic [15:0]          group;
+    logic [7:0]           index;
     logic [META_BITS-1:0] meta;
   } expected_t;
 
   expected_t expected [$];
   int        candidates [$] = '{0};
+  int        candidate_groups [$] = '{0};
+  int        reset_groups = 0;
   int        model_packets = 0, model_errors = 0;
   int        model_hits [NUM_RULES];
   int        received = 0, lost_to_reset = 0, rule_hits = 0, sent_frames = 0;
   int        rx_epoch = 0;
   bit        judged = 1'b0, rx_resetting = 1'b0, out_resetting = 1'b0;
 
-  function automatic void make_optional();
-    foreach (expected[i]) expected[i].optional = 1'b1;
+  function automatic void make_optional(bit output_reset);
+    int index = 0;
+    reset_groups++;
+    foreach (expected[i])
+      if (!output_reset) begin
+        expected[i].optional = 1'b1;
+        expected[i].group    = '0;
+      end else if (!expected[i].optional || expected[i].group != 0) begin
+        expected[i].optional = 1'b1;
+        expected[i].group    = 16'(reset_groups);
+        expected[i].index    = 8'(index < 255 ? index : 255);
+        index++;
+      end
   endfunction
 
-  // whether some position has every word after it optional
+  function automatic bit may_skip(expected_t entry, int last_group);
+    if (!entry.optional) return 1'b0;
+    if (entry.group == 0) return 1'b1;
+    return int'(entry.group) != last_group && entry.index <= FIFO_DEPTH;
+  endfunction
+
+  // whether some position may skip every word after it
   function automatic bit all_delivered();
-    int furthest = candidates[candidates.size() - 1];
-    for (int i = furthest; i < expected.size(); i++)
-      if (!expected[i].optional) return 1'b0;
-    return 1'b1;
+    foreach (candidates[c]) begin
+      bit done = 1'b1;
+      for (int i = candidates[c]; i < expected.size() && done; i++)
+        if (!may_skip(expected[i], candidate_groups[c])) done = 1'b0;
+      if (done) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic string describe(logic [META_BITS-1:0] meta);
@@ -285,11 +316,16 @@ module hdrparse_tb;
     int rule;
     meta_fields_t m = meta_fields_t'(out_meta[FIELD_BITS-1:0]);
     begin
-      int next [$];
+      int next [$], next_groups [$];
       foreach (candidates[c])
         for (int j = candidates[c]; j < expected.size(); j++) begin
-          if (expected[j].meta == out_meta && !(j + 1 inside {next})) next.push_back(j + 1);
-          if (!expected[j].optional) break;
+          if (expected[j].meta == out_meta && !(j + 1 inside {next})) begin
+            int k = 0;
+            while (k < next.size() && next[k] < j + 1) k++;
+            next.insert(k, j + 1);
+            next_groups.insert(k, int'(expected[j].group));
+          end
+          if (!may_skip(expected[j], candidate_groups[c])) break;
         end
       if (next.size() == 0) begin
         if (verbose)
@@ -298,11 +334,11 @@ module hdrparse_tb;
         if (expected.size() == 0) fail({"unexpected word: ", describe(out_meta)});
         fail({"metadata\n  got      ", describe(out_meta), "\n  expected ", describe(expected[candidates[0]].meta)});
       end
-      next.sort();
       lost_to_reset += next[0] - 1;
       repeat (next[0]) void'(expected.pop_front());
       candidates.delete();
       foreach (next[i]) candidates.push_back(next[i] - next[0]);
+      candidate_groups = next_groups;
     end
 
     rule = match_rule(out_meta);
@@ -603,15 +639,17 @@ module hdrparse_tb;
       if (b == 0) first_epoch = epoch;
     end
     if (beats_to_send < 0 && first_epoch == epoch && epoch == rx_epoch) begin
-      expected.push_back({1'b0, meta});
+      expected.push_back('{optional: 1'b0, group: '0, index: '0, meta: meta});
       sent_frames++;
     end
   endtask
 
+  bit stop_sending = 1'b0;
+
   task automatic send_random(int count);
     int epoch;
     senders_busy++;
-    for (int n = 0; n < count; n++) begin
+    for (int n = 0; n < count && !stop_sending; n++) begin
       // beats outside a frame, and frames abandoned by the next start of frame
       if ($urandom_range(99) < stray_percent) drive_beat({DATA_BYTES{8'($urandom)}}, 1'b0, $urandom_range(1), 0, epoch);
       build_frame();
@@ -629,10 +667,15 @@ module hdrparse_tb;
       @(posedge clk_rx);
       idle_cycles = all_delivered() && !out_valid ? idle_cycles + 1 : 0;
     end
-    if (!all_delivered()) fail({"word never delivered: ", describe(expected[candidates[candidates.size() - 1]].meta)});
+    if (!all_delivered()) begin
+      int last = candidates.size() - 1, missing = candidates[last];
+      while (may_skip(expected[missing], candidate_groups[last])) missing++;
+      fail({"word never delivered: ", describe(expected[missing].meta)});
+    end
     lost_to_reset += expected.size() - candidates[0];
     expected.delete();
     candidates = '{0};
+    candidate_groups = '{0};
   endtask
 
   // Rules built from the traffic pools, with random masks over the key words
@@ -676,12 +719,12 @@ module hdrparse_tb;
 
   // Resets of one domain, each asserted mid-traffic. The sender holds its next
   // beat through a receive reset, so a transfer is offered in the first cycle.
-  task automatic reset_rx(int cycles);
-    @(negedge clk_rx);
+  task automatic reset_rx(int cycles, bit aligned = 1'b0);
+    if (!aligned) @(negedge clk_rx);
     if (verbose) $display("%t receive reset", $time);
     rx_resetting = 1'b1;
     rx_epoch++;
-    make_optional();
+    make_optional(1'b0);
     rst_rx_n = 1'b0;
     repeat (cycles) @(negedge clk_rx);
     rst_rx_n = 1'b1;
@@ -695,14 +738,16 @@ module hdrparse_tb;
   endtask
 
   // A read is offered during an output reset and completes once it ends.
-  task automatic reset_out(int cycles);
+  task automatic reset_out(int cycles, bit aligned = 1'b0);
     logic [31:0] result;
-    @(negedge clk_rx);
     // the mode-2 receiver commits to a transfer one clk_rx cycle ahead
-    if (out_clk_sel) while (!out_phase) @(negedge clk_rx);
+    if (!aligned) begin
+      @(negedge clk_rx);
+      if (out_clk_sel) while (!out_phase) @(negedge clk_rx);
+    end
     if (verbose) $display("%t output reset", $time);
     out_resetting = 1'b1;
-    make_optional();
+    make_optional(1'b1);
     table_reset();
     model_packets = 0;
     model_errors  = 0;
@@ -734,6 +779,41 @@ module hdrparse_tb;
     #1;
   endtask
 
+  // Resets of one domain at the points where the FIFO's status and data cross
+  // into logic that keeps running
+  task automatic wait_for_backlog();
+    int blocked = 0, cycles = 0;
+    stall_percent = 100;
+    while (blocked < 20) begin
+      @(posedge clk_rx);
+      blocked = in_valid && !in_ready ? blocked + 1 : 0;
+      if (++cycles > 20000) fail("receive port never held off before a reset");
+    end
+  endtask
+
+  // output reset in the cycle in which the parser offers a word to a FIFO with room
+  task automatic reset_out_at_push();
+    int cycles = 0;
+    stall_percent = 50;
+    do begin
+      @(negedge clk_rx);
+      if (++cycles > 20000) fail("parser never offered a word to a FIFO with room");
+    end while (!(dut.u_parser.meta_valid && !dut.u_fifo.full && (!out_clk_sel || out_phase)));
+    reset_out($urandom_range(2, 20), 1'b1);
+  endtask
+
+  // receive reset while the output side pops a full FIFO
+  task automatic reset_rx_while_reading();
+    int cycles = 0;
+    wait_for_backlog();
+    stall_percent = 0;
+    do begin
+      @(negedge clk_rx);
+      if (++cycles > 100) fail("FIFO empty before the receive reset");
+    end while (!(out_ready && !dut.u_output.fifo_empty));
+    reset_rx($urandom_range(2, 20), 1'b1);
+  endtask
+
   // runs
   initial begin
     longint start;
@@ -741,8 +821,8 @@ module hdrparse_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     verbose     = $test$plusargs("verbose");
-    drift       = test == "drift" || test == "reset_rx" || test == "reset_out";
-    out_clk_sel = test == "mode2" || test == "mode2_resets";
+    drift       = test == "drift" || test == "reset_rx" || test == "reset_out" || test == "reset_alone";
+    out_clk_sel = test == "mode2" || test == "mode2_resets" || test == "mode2_reset_alone";
     table_reset();
     for (int n = 0; n < NUM_RULES; n++) model_hits[n] = 0;
 
@@ -826,6 +906,28 @@ module hdrparse_tb;
           if (test == "reset_rx" || (test == "mode2_resets" && n % 2 == 0)) reset_rx($urandom_range(2, 20));
           else                                                             reset_out($urandom_range(2, 20));
         end
+        drain();
+        check_counters();
+      end
+
+      "reset_alone", "mode2_reset_alone": begin
+        load_rules();
+        fork
+          send_random(100000);
+        join_none
+        for (int n = 0; n < 6; n++) begin
+          repeat ($urandom_range(200, 600)) @(posedge clk_rx);
+          case (n % 3)
+            0: reset_out_at_push();
+            1: begin
+              wait_for_backlog();
+              reset_out($urandom_range(2, 20));
+            end
+            default: reset_rx_while_reading();
+          endcase
+          stall_percent = 20;
+        end
+        stop_sending = 1'b1;
         drain();
         check_counters();
       end
