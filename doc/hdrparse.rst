@@ -409,18 +409,32 @@ transfer is on the third. In mode 2 the divided clock's first rising edge comes 
 the third ``clk_rx`` edge after the release of ``rst_out_n``, and the output
 domain's edges are counted from there. A reset may be shorter than a clock cycle.
 
+Each side of the FIFO is reset with its own domain, and a reset of either domain
+empties both sides. The side in reset raises a request flag at once. The other
+side sees it through a two-flop synchronizer, empties itself on its own clock and
+returns the flag as an acknowledge. The side in reset lets go only after its
+reset has ended and the acknowledge has come back and gone again, so neither side
+runs while the other still holds old pointers. While a side is held it reports
+``full`` or empty, and every level that the parser or the output stage reads from
+the FIFO changes only on an edge of the reader's own clock. The FIFO carries
+words again within about ten cycles of the slower clock after the reset ends.
+
 **Receive reset** (``rst_rx_n``). The window and the parser are emptied. The frame
 being received is lost, and the rest of its beats are discarded as beats outside a
-frame. Both sides of the FIFO are emptied at once, from the same reset input, so
-every word still in the parser or the FIFO is lost. A word already in the output
-register stays there and leaves normally. The table and the counters are kept.
-``STATUS`` bit 0 reads 0 from the reset until two output-clock edges after its
-release.
+frame. Every word still in the parser is lost. The output side goes on taking
+words from the FIFO until it sees the request, two or three output-clock edges
+after the reset starts, and then empties the FIFO, so those words leave normally
+and the rest are lost. A word already in the output register stays there and
+leaves normally. The table and the counters are kept. ``STATUS`` bit 0 reads 0
+from the reset until two output-clock edges after its release.
 
 **Output reset** (``rst_out_n``). The output register, the match table,
 ``DEFAULT_CLASS`` and the counters are reset, and both sides of the FIFO are
-emptied, so the words in the FIFO and the output register are lost. The parser
-keeps its words and holds them while the FIFO's write side is in reset. The
+emptied, so the words in the FIFO and the output register are lost. The write
+side goes on taking words from the parser until it sees the request, two or three
+``clk_rx`` edges after the reset starts, and those words are lost too. The parser
+keeps the rest and holds them while the write side is held, so the words lost
+are always the oldest ones. The
 receive port goes on taking frames until the parser is full, and then holds
 ``in_ready`` low. The held words leave after the reset with the table as it is
 then, which is empty until the master writes it again. In mode 2 the divided clock
@@ -467,11 +481,16 @@ crossing's data paths.
      - output reset, divider reset
      - asynchronous assertion, two-flop release
      - not timed
-   * - ``rst_rx_n`` and ``rst_out_n``
-     - ``clk_rx``, output
-     - FIFO resets
-     - AND of both inputs, asynchronous assertion, two-flop release
-     - not timed
+   * - ``clk_rx``
+     - output
+     - FIFO flush request of the receive side, and its acknowledge of the output side's request
+     - two-flop synchronizer each
+     - one output period, at most one ``clk_rx`` period
+   * - output
+     - ``clk_rx``
+     - FIFO flush request of the output side, and its acknowledge of the receive side's request
+     - two-flop synchronizer each
+     - one ``clk_rx`` period
    * - ``out_clk_sel``
      - all
      - clock select
@@ -692,7 +711,7 @@ mode holds ``out_clk_sel`` by case analysis (``hdrparse_func.sdc``,
      -
    * - crossings
      - max delay of the faster clock's period, never more than ``clk_rx``'s, no hold check
-     - every crossing is a Gray pointer, a FIFO entry or a reset synchronizer
+     - every crossing is a Gray pointer, a FIFO entry, a flush flag or a reset synchronizer
    * - resets
      - max delay of the ``clk_rx`` period from the ports, no hold check
      - released through two-flop synchronizers

@@ -27,8 +27,14 @@ sdc = ["blocks/hdrparse/flow/hdrparse_div.sdc"]
 # Clock-domain crossings, as in the specification's table
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.write_bin", "u_fifo.read_bin"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchroniser; the Gray code's top bit equals the binary count's, and synthesis may keep one register for both"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+gated_by = ["u_fifo.read_request_seen", "u_fifo.write_ack", "u_fifo.write_request_seen", "u_fifo.read_ack"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchroniser that its side clears on its own clock while the flush flags hold it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_request", "u_fifo.read_request", "u_fifo.write_request_seen", "u_fifo.read_request_seen"]
+reason = "FIFO flush flags: each side's request, and the other side's synchronised copy of it returned as the acknowledge, one flag into each two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -38,7 +44,8 @@ reason = "FIFO entries, written before the write pointer that exposes them"
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx_n", "rst_out_n"]
-reason = "asynchronous resets, released through two-flop synchronisers in each domain"
+to = ["u_rx_reset.*", "u_divider_reset.*", "u_out_reset.*", "u_rx_status.*"]
+reason = "asynchronous resets, each asserted at once and released through a two-flop reset synchroniser; no other register takes a reset port"
 
 [[crossing]]
 scheme = "static"

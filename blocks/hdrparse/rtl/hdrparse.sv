@@ -67,17 +67,12 @@ module hdrparse
     else                out_phase <= out_div_q_n;
 
   // resets
-  logic rx_rst_n, out_rst_n, fifo_write_rst_n, fifo_read_rst_n, rx_alive, fifo_arst_n;
+  logic rx_rst_n, out_rst_n, rx_alive;
 
-  // A reset of either domain empties the FIFO on both sides at once.
-  assign fifo_arst_n = rst_rx_n & rst_out_n;
-
-  hdrparse_reset_sync u_rx_reset         (.clk(clk_rx),    .arst_n(rst_rx_n),    .rst_n(rx_rst_n));
-  hdrparse_reset_sync u_divider_reset    (.clk(clk_rx),    .arst_n(rst_out_n),   .rst_n(divider_rst_n));
-  hdrparse_reset_sync u_fifo_write_reset (.clk(clk_rx),    .arst_n(fifo_arst_n), .rst_n(fifo_write_rst_n));
-  hdrparse_reset_sync u_out_reset        (.clk(out_clock), .arst_n(rst_out_n),   .rst_n(out_rst_n));
-  hdrparse_reset_sync u_fifo_read_reset  (.clk(out_clock), .arst_n(fifo_arst_n), .rst_n(fifo_read_rst_n));
-  hdrparse_reset_sync u_rx_status        (.clk(out_clock), .arst_n(rst_rx_n),    .rst_n(rx_alive));
+  hdrparse_reset_sync u_rx_reset      (.clk(clk_rx),    .arst_n(rst_rx_n),  .rst_n(rx_rst_n));
+  hdrparse_reset_sync u_divider_reset (.clk(clk_rx),    .arst_n(rst_out_n), .rst_n(divider_rst_n));
+  hdrparse_reset_sync u_out_reset     (.clk(out_clock), .arst_n(rst_out_n), .rst_n(out_rst_n));
+  hdrparse_reset_sync u_rx_status     (.clk(out_clock), .arst_n(rst_rx_n),  .rst_n(rx_alive));
 
   // receive domain
   logic                      pending, take, parser_busy, meta_valid, fifo_full, fifo_push;
@@ -104,9 +99,10 @@ module hdrparse
   logic                 fifo_empty, fifo_pop;
   logic [META_BITS-1:0] fifo_data;
 
+  // A reset of either domain empties both sides of the FIFO.
   hdrparse_async_fifo #(.WIDTH(META_BITS), .DEPTH(FIFO_DEPTH)) u_fifo (
-    .write_clk(clk_rx), .write_rst_n(fifo_write_rst_n), .push(fifo_push), .write_data(meta), .full(fifo_full),
-    .read_clk(out_clock), .read_rst_n(fifo_read_rst_n), .pop(fifo_pop), .empty(fifo_empty),
+    .write_clk(clk_rx), .write_rst_n(rx_rst_n), .push(fifo_push), .write_data(meta), .full(fifo_full),
+    .read_clk(out_clock), .read_rst_n(out_rst_n), .pop(fifo_pop), .empty(fifo_empty),
     .read_data(fifo_data)
   );
 

@@ -1,9 +1,12 @@
 // Dual-clock FIFO with Gray-coded pointers
 //
-// Both sides are reset together by the caller whenever either domain enters
-// reset, so the pointers never disagree. The write side reports full while its
-// own reset is held, which stalls the writer instead of losing its word. The
-// read side shows the head entry and pops it separately.
+// Each side is reset by its own domain, and a reset of either side empties
+// both. The reset side raises a request flag, the other side sees it through a
+// synchronizer, empties itself on its own clock and returns the flag as an
+// acknowledge, and only then does the reset side let go. The write side reports
+// full and the read side empty while they are held, which stalls the writer
+// instead of losing its word. The read side shows the head entry and pops it
+// separately.
 
 module hdrparse_async_fifo #(
   parameter int WIDTH = 64,
@@ -38,44 +41,98 @@ module hdrparse_async_fifo #(
     return value;
   endfunction
 
+  // flush handshake
+  logic write_request, read_request_meta, read_request_seen, write_ack_meta, write_ack;
+  logic read_request, write_request_meta, write_request_seen, read_ack_meta, read_ack;
+  logic write_hold, write_clear, read_hold, read_clear;
+
+  always_ff @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) begin
+      write_request     <= 1'b1;
+      read_request_meta <= 1'b0;
+      read_request_seen <= 1'b0;
+      write_ack_meta    <= 1'b0;
+      write_ack         <= 1'b0;
+    end else begin
+      write_request     <= write_request && !write_ack;
+      read_request_meta <= read_request;
+      read_request_seen <= read_request_meta;
+      write_ack_meta    <= write_request_seen;
+      write_ack         <= write_ack_meta;
+    end
+
+  always_ff @(posedge read_clk or negedge read_rst_n)
+    if (!read_rst_n) begin
+      read_request       <= 1'b1;
+      write_request_meta <= 1'b0;
+      write_request_seen <= 1'b0;
+      read_ack_meta      <= 1'b0;
+      read_ack           <= 1'b0;
+    end else begin
+      read_request       <= read_request && !read_ack;
+      write_request_meta <= write_request;
+      write_request_seen <= write_request_meta;
+      read_ack_meta      <= read_request_seen;
+      read_ack           <= read_ack_meta;
+    end
+
+  // Each side is held while its own request or acknowledge is up or the other
+  // side's request is seen. It clears its pointers only while it knows that the
+  // other side is held, so a running side never samples a Gray pointer that
+  // jumps.
+  assign write_hold  = write_request || read_request_seen || write_ack;
+  assign write_clear = read_request_seen || write_ack;
+  assign read_hold   = read_request || read_ack || write_request_seen;
+  assign read_clear  = read_ack || write_request_seen;
+
   // write side
   always_ff @(posedge write_clk)
     if (push) entries[write_bin[ADDR_BITS-1:0]] <= write_data;
 
+  // The pointer that the read side samples has no asynchronous clear, so a
+  // receive reset leaves it still until the read side is held.
+  always_ff @(posedge write_clk)
+    if (write_clear)  write_gray <= '0;
+    else if (push)    write_gray <= to_gray(write_bin + 1'b1);
+
   always_ff @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
       write_bin      <= '0;
-      write_gray     <= '0;
+      read_gray_meta <= '0;
+      read_gray_sync <= '0;
+    end else if (write_clear) begin
+      write_bin      <= '0;
       read_gray_meta <= '0;
       read_gray_sync <= '0;
     end else begin
-      if (push) begin
-        write_bin  <= write_bin + 1'b1;
-        write_gray <= to_gray(write_bin + 1'b1);
-      end
+      if (push) write_bin <= write_bin + 1'b1;
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
     end
 
   assign used = write_bin - to_binary(read_gray_sync);
-  assign full = !write_rst_n || used[ADDR_BITS];
+  assign full = write_hold || used[ADDR_BITS];
 
-  // read side
+  // read side, whose pointer to the write side likewise waits for it
+  always_ff @(posedge read_clk)
+    if (read_clear) read_gray <= '0;
+    else if (pop)   read_gray <= to_gray(read_bin + 1'b1);
+
   always_ff @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n) begin
       read_bin        <= '0;
-      read_gray       <= '0;
+      write_gray_meta <= '0;
+      write_gray_sync <= '0;
+    end else if (read_clear) begin
+      read_bin        <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
     end else begin
-      if (pop) begin
-        read_bin  <= read_bin + 1'b1;
-        read_gray <= to_gray(read_bin + 1'b1);
-      end
+      if (pop) read_bin <= read_bin + 1'b1;
       write_gray_meta <= write_gray;
       write_gray_sync <= write_gray_meta;
     end
 
-  assign empty     = read_gray == write_gray_sync;
+  assign empty     = read_hold || read_gray == write_gray_sync;
   assign read_data = entries[read_bin[ADDR_BITS-1:0]];
 endmodule
