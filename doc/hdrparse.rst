@@ -412,12 +412,13 @@ domain's edges are counted from there. A reset may be shorter than a clock cycle
 Each side of the FIFO is reset with its own domain, and a reset of either domain
 empties both sides. The side in reset raises a request flag at once. The other
 side sees it through a two-flop synchronizer, empties itself on its own clock and
-returns the flag as an acknowledge. The side in reset lets go only after its
-reset has ended and the acknowledge has come back and gone again, so neither side
-runs while the other still holds old pointers. While a side is held it reports
-``full`` or empty, and every level that the parser or the output stage reads from
-the FIFO changes only on an edge of the reader's own clock. The FIFO carries
-words again within about ten cycles of the slower clock after the reset ends.
+returns the flag as an acknowledge. The side in reset lets go only after its reset
+has ended and the acknowledge has come back and gone again, so neither side runs
+while the other still holds old pointers. While a side is held it reports ``full``
+or empty. Both flags change only on an edge of their reader's own clock or in the
+reader's own reset, and the head entry changes on a write edge only while the read
+side sees the FIFO empty. The FIFO carries words again within about ten cycles of
+the slower clock after the reset ends.
 
 **Receive reset** (``rst_rx_n``). The window and the parser are emptied. The frame
 being received is lost, and the rest of its beats are discarded as beats outside a
@@ -426,20 +427,20 @@ words from the FIFO until it sees the request, two or three output-clock edges
 after the reset starts, and then empties the FIFO, so those words leave normally
 and the rest are lost. A word already in the output register stays there and
 leaves normally. The table and the counters are kept. ``STATUS`` bit 0 reads 0
-from the reset until two output-clock edges after its release.
+from two or three output-clock edges after the reset starts until four
+output-clock edges after its release.
 
 **Output reset** (``rst_out_n``). The output register, the match table,
 ``DEFAULT_CLASS`` and the counters are reset, and both sides of the FIFO are
-emptied, so the words in the FIFO and the output register are lost. The write
-side goes on taking words from the parser until it sees the request, two or three
+emptied, so the words in the FIFO and the output register are lost. The write side
+goes on taking words from the parser until it sees the request, two or three
 ``clk_rx`` edges after the reset starts, and those words are lost too. The parser
-keeps the rest and holds them while the write side is held, so the words lost
-are always the oldest ones. The
-receive port goes on taking frames until the parser is full, and then holds
-``in_ready`` low. The held words leave after the reset with the table as it is
-then, which is empty until the master writes it again. In mode 2 the divided clock
-stops during the output reset. A request still held when the output domain leaves
-reset is served as a new one.
+keeps the rest and holds them while the write side is held, so the words lost are
+always the oldest ones. The receive port goes on taking frames until the parser is
+full, and then holds ``in_ready`` low. The held words leave after the reset with
+the table as it is then, which is empty until the master writes it again. In mode
+2 the divided clock stops during the output reset. A request still held when the
+output domain leaves reset is served as a new one.
 
 Clock-domain crossings
 ----------------------
@@ -474,7 +475,7 @@ crossing's data paths.
    * - ``rst_rx_n``
      - ``clk_rx``, output
      - receive reset, ``STATUS`` bit 0
-     - asynchronous assertion, two-flop release
+     - asynchronous assertion, two-flop release, and for ``STATUS`` two more flops
      - not timed
    * - ``rst_out_n``
      - output, ``clk_rx``

@@ -45,7 +45,7 @@ reason = "FIFO entries, written before the write pointer that exposes them"
 scheme = "reset"
 from = ["rst_rx_n", "rst_out_n"]
 to = ["u_rx_reset.*", "u_divider_reset.*", "u_out_reset.*", "u_rx_status.*"]
-reason = "asynchronous resets, each asserted at once and released through a two-flop reset synchroniser; no other register takes a reset port"
+reason = "asynchronous resets, each asserted at once and released through a two-flop reset synchroniser; no other register takes a reset port, and u_rx_status feeds STATUS through two more flops of the output clock"
 
 [[crossing]]
 scheme = "static"

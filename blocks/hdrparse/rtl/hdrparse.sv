@@ -67,12 +67,17 @@ module hdrparse
     else                out_phase <= out_div_q_n;
 
   // resets
-  logic rx_rst_n, out_rst_n, rx_alive;
+  logic rx_rst_n, out_rst_n, rx_reset_seen_n, rx_alive_meta, rx_alive;
 
   hdrparse_reset_sync u_rx_reset      (.clk(clk_rx),    .arst_n(rst_rx_n),  .rst_n(rx_rst_n));
   hdrparse_reset_sync u_divider_reset (.clk(clk_rx),    .arst_n(rst_out_n), .rst_n(divider_rst_n));
   hdrparse_reset_sync u_out_reset     (.clk(out_clock), .arst_n(rst_out_n), .rst_n(out_rst_n));
-  hdrparse_reset_sync u_rx_status     (.clk(out_clock), .arst_n(rst_rx_n),  .rst_n(rx_alive));
+  hdrparse_reset_sync u_rx_status     (.clk(out_clock), .arst_n(rst_rx_n),  .rst_n(rx_reset_seen_n));
+
+  // STATUS takes the receive reset through two more flops, so that the
+  // register read never samples it as it falls.
+  always_ff @(posedge out_clock)
+    {rx_alive, rx_alive_meta} <= {rx_alive_meta, rx_reset_seen_n};
 
   // receive domain
   logic                      pending, take, parser_busy, meta_valid, fifo_full, fifo_push;
