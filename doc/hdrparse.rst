@@ -604,6 +604,10 @@ port is held off.
      - output domain on the divided clock, partner on ``clk_rx`` and ``out_phase``, with both resets
    * - ``drift``
      - ``clk_out`` sweeps between 80% and 120% of its period
+   * - ``reset_alone``, ``mode2_reset_alone``
+     - in mode 1 with a drifting ``clk_out`` and in mode 2, two of each: an output reset in the cycle in which
+       the parser offers a word to a FIFO with room, an output reset over a full backlog, and a receive reset
+       while the output side pops a full FIFO
 
 A reset makes every word that is still expected optional, since the bench cannot
 see whether a word had reached the output register. Words after the reset must
@@ -612,14 +616,20 @@ reset, so a beat is offered in the first cycle after it, and the bench fails if
 ``in_ready`` is not high by the second edge. A register read is offered during each
 output reset and must complete with the reset value once the reset ends.
 Separate monitors fail the run if ``in_ready``, ``out_valid`` or ``reg_ack`` is high
-during its domain's reset.
+during its domain's reset. Across an output reset the words lost must be a prefix of
+the outstanding ones, at most the FIFO's depth plus the output register. Another
+monitor, on in every run, fails when the FIFO's ``full`` or ``empty``, or its head
+entry while the FIFO is not empty, changes other than on an edge of its reader's
+clock while the reader is out of reset, since a level that falls asynchronously
+into running logic is not seen by zero-delay simulation.
 
 Every run passes in both configurations, and at the periods of the calibration
-trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds). Sign-off's
-function checks pass on the full configuration with 100% of the RTL's lines and
+trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds). At edc635c, before
+the FIFO's flush handshake, sign-off's function checks passed on the full configuration with 100% of the RTL's lines and
 145 of its 146 branches, and with 28 of 30 drawn mutants and 20 of 20 control
 mutants caught. The branch left over is the saturation of the frame length at
-65,535 bytes, which the bench's frames (at most 256 bytes) never reach. The reduced configuration passes the same checks.
+65,535 bytes, which the bench's frames (at most 256 bytes) never reach. The reduced configuration passed the same
+checks. They have not been run on the RTL since.
 
 Floorplan
 ---------

@@ -1177,7 +1177,9 @@ The bars are measured against a start that must be rebuilt byte for byte from a 
 takes hours to build and a machine can be replaced. A frozen start is built by ``make baseline`` from its own
 sources: the block's folder, or a frozen copy under ``blocks/BLOCK/frozen/CONFIG`` once the block's own sources
 have moved on. A later change to a frozen start's RTL, SDC or flow settings comes as a new configuration with a new
-start. ``blocks/frozen.toml`` lists every frozen start, and ``scripts/frozen.py`` checks it.
+start, except a mend of a bug in the block, which is built again as a new start of the same configuration and
+listed with its new hashes; the release records name the commits at which the earlier starts build.
+``blocks/frozen.toml`` lists every frozen start, and ``scripts/frozen.py`` checks it.
 
 .. list-table::
    :header-rows: 1
