@@ -88,9 +88,9 @@ foreach clock $out_clocks {
 }
 
 # Clock domain crossings
-# Every crossing is a Gray-coded FIFO pointer, a FIFO entry written before the pointer that exposes it, or a
-# reset synchroniser, so each path between two clocks is bounded by the faster clock's period, never by more
-# than clk_rx's, and has no hold check.
+# Every crossing is a Gray-coded FIFO pointer, a FIFO entry written before the pointer that exposes it, a
+# FIFO flush flag through a two-flop synchroniser or a reset synchroniser, so each path between two clocks is
+# bounded by the faster clock's period, never by more than clk_rx's, and has no hold check.
 set domains [concat clk_rx $out_clocks]
 foreach from $domains {
   foreach to $domains {
