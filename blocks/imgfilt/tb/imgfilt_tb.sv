@@ -31,7 +31,7 @@ module imgfilt_tb;
 
   // mid-frame actions
   localparam int NO_ACTION = 0, ACTION_COMMIT = 1, ACTION_PX_RESET = 2, ACTION_DISABLE = 3, ACTION_ENABLE = 4;
-  localparam int ACTION_COMMIT_RESET = 5;
+  localparam int ACTION_COMMIT_RESET = 5, ACTION_PX_RESET_RESUME = 6;
 
   // run options
   string test = "frames";
@@ -41,9 +41,10 @@ module imgfilt_tb;
   bit    judged = 1'b0;
 
   // Clocks. clk_reg starts with an odd phase offset. In sweeping runs its period moves by a fixed
-  // factor every cycle between reg_low and reg_high and turns round at either end.
+  // factor every cycle between reg_low and reg_high and turns round at either end. A run can shift
+  // clk_reg's phase once by setting reg_slip, which lengthens the next low phase.
   logic clk_px = 1'b0, clk_reg = 1'b0;
-  real  px_period = 6.4, reg_nominal = 12.8, reg_period = 12.8;
+  real  px_period = 6.4, reg_nominal = 12.8, reg_period = 12.8, reg_slip = 0.0;
   real  reg_low = 12.8, reg_high = 12.8, reg_step = 1.0;
   real  reg_seen_low = 1.0e9, reg_seen_high = 0.0;
 
@@ -55,7 +56,8 @@ module imgfilt_tb;
   initial begin
     #2.71;
     forever begin
-      #(reg_period / 2.0) clk_reg = 1'b1;
+      #(reg_period / 2.0 + reg_slip) clk_reg = 1'b1;
+      reg_slip = 0.0;
       #(reg_period / 2.0) clk_reg = 1'b0;
       if (reg_period < reg_seen_low)  reg_seen_low  = reg_period;
       if (reg_period > reg_seen_high) reg_seen_high = reg_period;
@@ -103,7 +105,8 @@ module imgfilt_tb;
   // pixel-side state
   int      px_edges = 0;
   longint  px_cycle = 0, px_release_cycle = -100;
-  bit      frame_open = 1'b0;
+  bit      first_ready = 1'b0;
+  bit      frame_open = 1'b0, after_px_reset = 1'b0, exact_lanes = 1'b0;
   int      frame_line, frame_word, frame_number = 0;
   logic [LANES-1:0] frame_lanes, frame_maybe;
   bit      frame_bypass;
@@ -307,6 +310,9 @@ module imgfilt_tb;
       fail($sformatf("no acknowledge for register %h", reg_addr));
     end
   end
+
+  // a register reset may end before the next clk_reg edge
+  always @(negedge rst_reg_n) reg_edges = 0;
 
   // LANE_ENABLE and CTRL writes and the register reset reach the pixel side through a synchronizer; the
   // frame sender starts no frame while one is in flight or for a settle time after, and none of them
@@ -550,7 +556,12 @@ module imgfilt_tb;
     return (sum * gain + 32768) >>> 16;
   endfunction
 
-  function automatic void start_frame();
+  event frame_started;
+
+  // A word without in_sof after a pixel reset starts a frame as well; it takes no commit
+  function automatic void start_frame(bit sof = 1'b1);
+    if (!sof && commit_state == RAISED)
+      fail("testbench: a commit is pending where a frame goes on after a pixel reset");
     if (commit_state == RAISED) begin
       for (int i = 0; i < TAPS; i++) set_coef[i] = committed_coef[i];
       set_gain     = committed_gain;
@@ -558,7 +569,7 @@ module imgfilt_tb;
       commits_taken++;
     end
     frame_lanes   = lane_enable_model;
-    frame_maybe   = px_cycle - px_release_cycle <= MAYBE_WINDOW ? lane_enable_model : '0;
+    frame_maybe   = !exact_lanes && px_cycle - px_release_cycle <= MAYBE_WINDOW ? lane_enable_model : '0;
     maybe_decided = '0;
     frame_bypass  = bypass;
     frame_open    = 1'b1;
@@ -566,7 +577,8 @@ module imgfilt_tb;
     frame_word    = 0;
     frame_number++;
     frames_started++;
-    if (px_cycle == px_release_cycle) first_cycle_words++;
+    after_px_reset = 1'b0;
+    if (first_ready) first_cycle_words++;
     sof_guard_cycle = px_cycle;
   endfunction
 
@@ -575,6 +587,7 @@ module imgfilt_tb;
     logic [LANES*16-1:0] data = '0;
     int slot = expected_tail % RING;
     if (sof) start_frame();
+    else if (!frame_open && after_px_reset) start_frame(1'b0);
     else if (!frame_open) fail("testbench sent a word outside a frame");
     else if (sol) begin
       frame_line++;
@@ -661,6 +674,10 @@ module imgfilt_tb;
     end
   endfunction
 
+  // in_ready is low while clk_px is in reset, and may stay low for READY_DELAY more edges while the lanes
+  // come out of it. first_ready marks the first edge after a reset at which in_ready is high.
+  localparam int READY_DELAY = 4;
+
   always @(posedge clk_px) begin
     px_cycle++;
     if (!rst_px_n) px_edges = 0;
@@ -668,14 +685,22 @@ module imgfilt_tb;
       px_edges++;
       if (px_edges == 3) begin
         px_release_cycle = px_cycle;
+        first_ready      = 1'b1;
         quiet_since      = $realtime;
       end
     end
     if (judged) begin
+      bit sof = in_sof;
       if (px_edges < 3 && in_ready !== 1'b0) fail("in_ready high while the pixel domain is in reset");
-      if (px_edges >= 3 && in_ready !== 1'b1) fail("in_ready low outside a pixel reset");
+      if (px_edges >= 3 && px_cycle >= px_release_cycle + READY_DELAY && in_ready !== 1'b1)
+        fail($sformatf("in_ready low %0d clk_px edges after rst_px_n rose", px_cycle - px_release_cycle + 3));
+      if (px_edges >= 3 && $isunknown(in_ready)) fail("in_ready unknown");
       check_output();
-      if (in_valid && in_ready) take_word();
+      if (in_valid && in_ready) begin
+        take_word();
+        if (sof) -> frame_started;
+      end
+      if (px_edges >= 3 && in_ready === 1'b1) first_ready = 1'b0;
     end
     if (sof_guard && sof_guard_cycle >= 0 && px_cycle >= sof_guard_cycle + 4) sof_guard = 1'b0;
   end
@@ -683,8 +708,9 @@ module imgfilt_tb;
   // A pixel reset empties the pipeline, abandons the frame and returns the set in use to the defaults
   always @(negedge rst_px_n) begin
     words_dropped += expected_tail - expected_head;
-    expected_head = expected_tail;
-    frame_open    = 1'b0;
+    expected_head  = expected_tail;
+    frame_open     = 1'b0;
+    after_px_reset = 1'b1;
     default_set();
     for (int l = 0; l < LANES; l++)
       if (table_state[l] == OPEN) table_state[l] = UNKNOWN;
@@ -774,7 +800,8 @@ module imgfilt_tb;
       3: return 8'((x + y) * pattern_step);
       4: return (x == pattern_x && y == pattern_y) ? 8'(255 - pattern_background) : 8'(pattern_background);
       5: return (((x / pattern_period) + (y / pattern_period)) % 2) != 0 ? 8'd255 : 8'd0;
-      default: return 8'($urandom);
+      6: return 8'($urandom);
+      default: return 8'(1 + $urandom_range(254));
     endcase
   endfunction
 
@@ -825,17 +852,20 @@ module imgfilt_tb;
   int action_lane = 0;
 
   // Frames are sent by one process, with an optional action after word action_word. A pixel reset there
-  // ends the frame.
+  // ends the frame, or the frame goes on from the start of line resume_line, offered resume_delay clk_px
+  // cycles after the reset ends.
   int frame_posted = 0, frame_served = 0;
-  int job_words, job_lines, job_gap, job_action, job_action_word, job_reset_cycles;
+  int job_words, job_lines, job_gap, job_action, job_action_word, job_reset_cycles, job_resume_line;
+  int job_resume_delay;
   bit job_immediate;
 
   initial forever begin
     int  total;
-    bit  stop;
+    bit  stop, resumed;
     wait (frame_posted != frame_served);
-    total = job_words * job_lines;
-    stop  = 1'b0;
+    total   = job_words * job_lines;
+    stop    = 1'b0;
+    resumed = 1'b0;
     if (verbose) $display("%t frame %0d: %0d words x %0d lines, pattern %0d", $time, frame_number + 1, job_words,
                           job_lines, pattern_kind);
     if (!job_immediate) @(negedge clk_px);
@@ -849,7 +879,8 @@ module imgfilt_tb;
       sof = index == 0;
       for (int l = 0; l < LANES; l++) data[8 * l +: 8] = pattern_pixel(LANES * k + l, y);
       drive_word(data, sof, (k == 0 && y > 0) || (sof && $urandom_range(1)), index == total - 1,
-                 sof ? 0 : job_gap);
+                 sof || resumed ? 0 : job_gap);
+      resumed = 1'b0;
       if (index == job_action_word)
         case (job_action)
           ACTION_COMMIT: new_set();
@@ -865,6 +896,13 @@ module imgfilt_tb;
             reset_pixel(job_reset_cycles);
             stop = 1'b1;
           end
+          ACTION_PX_RESET_RESUME: begin
+            reset_pixel(job_reset_cycles);
+            repeat (job_resume_delay) @(negedge clk_px);
+            last_drive = $realtime;
+            index      = job_resume_line * job_words - 1;
+            resumed    = 1'b1;
+          end
           default: ;
         endcase
     end
@@ -872,7 +910,8 @@ module imgfilt_tb;
   end
 
   task automatic send_frame(int words, int lines, int gap_percent, int action = NO_ACTION, int action_word = -1,
-                            bit immediate = 1'b0, int reset_cycles = 4);
+                            bit immediate = 1'b0, int reset_cycles = 4, int resume_line = 0,
+                            int resume_delay = 0);
     if (frame_posted != frame_served) fail("testbench: two frame senders");
     if (words < 4 || words > LINE_WORDS || lines < 1) fail("testbench: bad frame size");
     job_words        = words;
@@ -882,6 +921,8 @@ module imgfilt_tb;
     job_action_word  = action_word;
     job_immediate    = immediate;
     job_reset_cycles = reset_cycles;
+    job_resume_line  = resume_line;
+    job_resume_delay = resume_delay;
     frame_posted++;
     wait (frame_served == frame_posted);
   endtask
@@ -1426,6 +1467,119 @@ module imgfilt_tb;
     check_register(GAIN, "write held through a register reset: ");
   endtask
 
+  // A pixel reset after a frame's first line and two words of its second, and the rest of the frame from
+  // the start of its third line, without in_sof. Those words start a frame of their own, so their first
+  // two lines must see no row of the line store.
+  task automatic run_reset_px_resume();
+    exact_lanes = 1'b1;
+    init_tables();
+    frame_stream(1);
+    for (int words = 4; words <= 12; words++)
+      for (int delay = 3; delay <= 10; delay++) begin
+        repeat ($urandom_range(20)) @(negedge clk_px);
+        choose_pattern(7, words, 4);
+        send_frame(words, 4, $urandom_range(1) ? 0 : 20, ACTION_PX_RESET_RESUME, words + 1, 1'b0,
+                   1 + $urandom_range(7), 2, delay);
+        drain();
+      end
+    frame_stream(2);
+  endtask
+
+  // A frame waits at the input through a pixel reset, or is offered as it ends, and is taken on the first
+  // edge at which in_ready is high. Every word taken must come out through the lanes' tone tables.
+  task automatic run_reset_px_first();
+    int frames = 24;
+    exact_lanes = 1'b1;
+    init_tables();
+    frame_stream(1);
+    for (int n = 0; n < frames; n++) begin
+      int words = 4 + $urandom_range(12), lines = 2 + $urandom_range(4);
+      int cycles = 1 + $urandom_range(9), waiting = $urandom_range(cycles - 1);
+      choose_pattern(7, words, lines);
+      settle_on_pixel_side();
+      @(negedge clk_px);
+      rst_px_n = 1'b0;
+      px_resets++;
+      repeat (cycles - waiting) @(negedge clk_px);
+      last_drive = $realtime;
+      fork
+        send_frame(words, lines, $urandom_range(1) ? 0 : 20, NO_ACTION, -1, 1'b1);
+        begin
+          repeat (waiting) @(negedge clk_px);
+          rst_px_n = 1'b1;
+        end
+      join
+      drain();
+    end
+    if (first_cycle_words < frames)
+      fail($sformatf("%0d of %0d frames taken on the first edge with in_ready high", first_cycle_words, frames));
+    frame_stream(2);
+  endtask
+
+  // committed set that averages the window, so that no result saturates and any changed tap shows
+  function automatic void average_set(output int coef [TAPS], output int gain);
+    int total = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      coef[i] = i == 12 ? 64 + $urandom_range(64) : $urandom_range(20);
+      total  += coef[i];
+    end
+    gain = 65536 / total;
+  endfunction
+
+  task automatic write_until_taken(logic [10:0] address, logic [31:0] data);
+    for (int tries = 0; ; tries++) begin
+      if (tries > 50) fail($sformatf("write to %h refused %0d times after a register reset", address, tries));
+      write_register(address, data, -1);
+      if (!bus_error) break;
+    end
+  endtask
+
+  // A register reset 1 ps after the first word of a frame that takes a commit, then shadow writes repeated
+  // until they are taken: every COEF from tap 24 down, offered 1 to 4 clk_reg cycles after the release, or
+  // GAIN, offered at once. The frame must run on the committed set whole, and the next commit carries the
+  // new values. Each round moves clk_reg's phase against clk_px by a random fraction of its period.
+  task automatic run_reset_reg_take(bit gain_only, real reset_ns, int rounds);
+    init_tables();
+    frame_stream(1);
+    for (int n = 0; n < rounds; n++) begin
+      int coef [TAPS];
+      int gain, delay;
+      wait_commit_idle();
+      average_set(coef, gain);
+      for (int i = 0; i < TAPS; i++) write_register(COEF_BASE + 11'(i), 32'(coef[i]));
+      write_register(GAIN, 32'(gain));
+      write_register(CTRL, 32'h1);
+      @(posedge clk_reg);
+      reg_slip = reg_period * real'($urandom_range(999)) / 1000.0;
+      delay    = gain_only ? 0 : 1 + $urandom_range(3);
+      choose_pattern(7, 6, 6);
+      fork
+        send_frame(6, 6, $urandom_range(1) ? 0 : 20);
+        begin
+          @(frame_started);
+          #0.001;
+          control_busy++;
+          rst_reg_n = 1'b0;
+          register_reset_model();
+          #(reset_ns);
+          rst_reg_n = 1'b1;
+          repeat (delay) @(negedge clk_reg);
+          bus_free_at = $realtime;
+          if (gain_only) write_until_taken(GAIN, 32'(gain / 2 + $urandom_range(gain / 4)));
+          else for (int t = TAPS - 1; t >= 0; t--) write_until_taken(COEF_BASE + 11'(t), $urandom);
+          control_end();
+        end
+      join
+      drain();
+
+      wait_commit_idle();
+      write_register(CTRL, 32'h1);
+      choose_pattern(7, 6, 6);
+      send_frame(6, 6, 0);
+      drain();
+    end
+  endtask
+
   task automatic run_clocks();
     init_tables();
     fork
@@ -1462,14 +1616,18 @@ module imgfilt_tb;
     check_defaults();
 
     case (test)
-      "frames":    run_frames();
-      "registers": run_registers();
-      "lanes":     run_lanes();
-      "bypass":    run_bypass();
-      "reset_px":  run_reset_px();
-      "reset_reg": run_reset_reg();
-      "clocks":    run_clocks();
-      default:     fail({"unknown test ", test});
+      "frames":          run_frames();
+      "registers":       run_registers();
+      "lanes":           run_lanes();
+      "bypass":          run_bypass();
+      "reset_px":        run_reset_px();
+      "reset_reg":       run_reset_reg();
+      "reset_px_resume": run_reset_px_resume();
+      "reset_px_first":  run_reset_px_first();
+      "reset_reg_coef":  run_reset_reg_take(1'b0, 2.56, 32);
+      "reset_reg_gain":  run_reset_reg_take(1'b1, 0.4, 32);
+      "clocks":          run_clocks();
+      default:           fail({"unknown test ", test});
     endcase
 
     finish_run();

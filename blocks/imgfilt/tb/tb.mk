@@ -11,8 +11,9 @@ IMGFILT_RTL := $(addprefix $(IMGFILT_DIR)/rtl/,imgfilt_sync.sv imgfilt_regs.sv i
                  imgfilt_linestore.sv imgfilt_lane.sv imgfilt.sv)
 IMGFILT_TB  := $(addprefix $(IMGFILT_DIR)/tb/,cells.sv sram_models.sv imgfilt_tb.sv)
 
-# run:seed
-IMGFILT_RUNS := frames:1 registers:2 lanes:3 bypass:4 reset_px:5 reset_reg:6 clocks:7
+# run:seed, or run:seed:clk_px period:clk_reg period (ns) for a run that needs its own clocks
+IMGFILT_RUNS := frames:1 registers:2 lanes:3 bypass:4 reset_px:5 reset_reg:6 clocks:7 \
+                reset_px_resume:8 reset_px_first:9 reset_reg_coef:10:20:12.8 reset_reg_gain:11:6.4:2.0
 
 IMGFILT_DEFINES_reduced := +define+IMGFILT_REDUCED
 IMGFILT_DEFINES_full    :=
@@ -37,9 +38,10 @@ $(IMGFILT_OBJ)/Vimgfilt_tb: $(IMGFILT_RTL) $(IMGFILT_TB) $(IMGFILT_DIR)/tb/tb.mk
 imgfilt-tb: $(IMGFILT_OBJ)/Vimgfilt_tb
 	@failed=0; \
 	for entry in $(IMGFILT_RUNS); do \
-	  run=$${entry%%:*}; seed=$${entry##*:}; start=$$(date +%s%N); \
+	  set -- $$(echo $$entry | tr : ' '); run=$$1; seed=$$2; \
+	  px=$${3:-$(PX_PERIOD_NS)}; reg=$${4:-$(REG_PERIOD_NS)}; start=$$(date +%s%N); \
 	  $(IMGFILT_OBJ)/Vimgfilt_tb +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed \
-	    +test=$$run +seed=$$seed +px_period_ns=$(PX_PERIOD_NS) +reg_period_ns=$(REG_PERIOD_NS) \
+	    +test=$$run +seed=$$seed +px_period_ns=$$px +reg_period_ns=$$reg \
 	    >$(IMGFILT_OBJ)/$$run.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $(IMGFILT_OBJ)/$$run.log); \
 	  verdict=$$(grep -m 1 '^BENCH' $(IMGFILT_OBJ)/$$run.log || echo "$$last"); \
