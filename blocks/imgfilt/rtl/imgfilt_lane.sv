@@ -55,15 +55,22 @@ module imgfilt_lane #(
   // rows above the frame's first line
   // Row r of the window is line y-(KERNEL-1)+r, which exists once the frame has passed that many lines. Each
   // lane counts the lines of its own words; a lane changes state only at a frame start, whose first word clears
-  // the count.
+  // the count. A line start shifts in a row only once the lane has had a word since its reset, so that after a
+  // pixel reset the first word is line 0 even when it carries in_sol alone.
   localparam int ROWS = KERNEL - 1;
   logic [ROWS-1:0] lines_seen, row_mask;
+  logic            started;
 
-  assign row_mask = word_sof ? '0 : word_sol ? {1'b1, lines_seen[ROWS-1:1]} : lines_seen;
+  assign row_mask = word_sof ? '0 : word_sol ? {started, lines_seen[ROWS-1:1]} : lines_seen;
 
   always_ff @(posedge gated_clk or negedge rst_n)
-    if (!rst_n)          lines_seen <= '0;
-    else if (word_valid) lines_seen <= row_mask;
+    if (!rst_n) begin
+      lines_seen <= '0;
+      started    <= 1'b0;
+    end else if (word_valid) begin
+      lines_seen <= row_mask;
+      started    <= 1'b1;
+    end
 
   // the lane's own copy of its window, masked
   // The shared window registers feed every lane, so each lane takes its 25 pixels into registers of its own
