@@ -354,13 +354,13 @@ is taken at the next frame start. Every lane becomes inactive, and the clk_px
 side's disable acknowledges fall, so every table closes to the bus within two
 ``clk_reg`` cycles and stays closed until the clk_px side has come out of
 reset and acknowledged again. A tone-table access that was already issued to
-port A completes normally, since port B is idle during the reset. After the
-release, a lane whose enable is set becomes active once the clk_px side has
-seen the enable through its synchronizer and dropped the acknowledge that the
-synchronizer's reset value called for, within four ``clk_px`` cycles. A frame
-whose first word reaches the window before that, which is possible only for a
-frame offered in the first cycles after the reset, runs with its lanes inactive
-and comes out as zeros.
+port A completes normally, since port B is idle during the reset. The disable
+synchronizers carry the real requests from the fourth ``clk_px`` edge after the
+release, and until then the clk_px side keeps every lane inactive and raises no
+acknowledge. The first word that ``in_ready`` accepts, on the third edge, has
+its lanes fixed on the fifth, so every word taken after the reset runs with the
+lanes that ``LANE_ENABLE`` selects. The acknowledge of a disabled lane rises
+again from the fifth edge on.
 
 **Register reset** (``rst_reg_n``). The bus state, ``LANE_ENABLE`` (to all
 ones) and the handshake requests return to their defaults. The shadow set is
@@ -410,7 +410,8 @@ Clock-domain crossings
 
 The pixel domain's synchronizer of each disable request resets to "disabled",
 so a lane does not start reading its table on the way out of a pixel reset
-before it has seen the real request. The register domain's synchronizers of
+before it has seen the real request, and no acknowledge is raised from that
+reset value. The register domain's synchronizers of
 both acknowledges reset to 1, so that after a register reset no request rises
 on an acknowledge that the pixel side has not yet dropped.
 

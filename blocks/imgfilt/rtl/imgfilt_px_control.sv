@@ -42,12 +42,19 @@ module imgfilt_px_control #(
 
   // lane disables
   // The synchronized request reads as "disabled" until the clk_px reset has passed it, so a lane whose table
-  // the bus may be using never starts reading it on its way out of reset.
+  // the bus may be using never starts reading it on its way out of reset. No acknowledge is raised from that
+  // reset value: it would keep an enabled lane inactive for a frame that starts at once, and the bus could
+  // take it for the answer to a disable that the lane has not yet seen.
   logic [LANES-1:0] disable_seen, lane_target;
+  logic [1:0]       requests_known;
 
   for (genvar l = 0; l < LANES; l++) begin : g_disable_sync
     imgfilt_sync_bit #(.RESET_VALUE(1'b1)) u_sync (.clk, .rst_n, .d(disable_request[l]), .q(disable_seen[l]));
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) requests_known <= '0;
+    else        requests_known <= {requests_known[0], 1'b1};
 
   assign lane_target = ~disable_seen & ~disable_ack;
   assign word_lanes  = switch_lanes ? lane_target : lane_active;
@@ -58,6 +65,6 @@ module imgfilt_px_control #(
       disable_ack <= '0;
     end else begin
       lane_active <= word_lanes;
-      disable_ack <= disable_seen & (disable_ack | (~lane_active & lane_drained));
+      disable_ack <= disable_seen & (disable_ack | ({LANES{requests_known[1]}} & ~lane_active & lane_drained));
     end
 endmodule
