@@ -374,11 +374,24 @@ tone-table write or read issued to port A on the edge before the reset
 completes inside the macro, but is not acknowledged. After the release every
 lane's enable is set, so the lanes that were disabled become active at the
 next frame start or at once while no frame is open. Until the register domain
-has seen the clk_px side's acknowledges fall, it raises no new request and
-treats the commit as pending: for the first two ``clk_reg`` cycles after the
-release ``CTRL`` and ``STATUS`` bit 0 read 1 and writes to ``COEF`` and ``GAIN``
-are refused, so a write offered in the first cycle after the reset must be
-repeated once ``CTRL`` reads 0.
+has seen the clk_px side's disable acknowledges fall, it raises no new disable
+request.
+
+A low commit acknowledge does not show that the clk_px side has seen the commit
+request fall. A request raised just before the reset may still be on its way,
+and a frame can take the set up to two ``clk_px`` edges after the fall, its
+lanes copying the coefficients one edge later. The register domain therefore
+checks with the clk_px side after each reset. The reset raises
+``commit_check``, the clk_px side answers with ``commit_idle`` on an edge at
+which it has seen the check and its synchronized request is low, and the check
+and the answer then fall in turn. The answer rises no earlier than the edge on
+which the lanes copy a set taken at the fall, and no take can follow it. Until
+the check has gone round, about seven ``clk_reg`` and six ``clk_px`` cycles
+after the release, the commit reads as pending (``CTRL`` and ``STATUS`` bit 0
+read 1), no commit is raised and writes to ``COEF`` and ``GAIN`` are refused,
+so a write offered in the first cycle after the reset must be repeated once
+``CTRL`` reads 0. The answer needs the clk_px side out of reset, so while
+``clk_px`` is held in reset after a register reset the commit stays pending.
 
 Clock-domain crossings
 ----------------------
@@ -395,6 +408,9 @@ Clock-domain crossings
    * - ``commit_request``, ``commit_ack``
      - register to pixel, pixel to register
      - two-flop synchronizer each, four-phase handshake
+   * - ``commit_check``, ``commit_idle``
+     - register to pixel, pixel to register
+     - two-flop synchronizer each, four-phase handshake after a register reset
    * - ``disable_request[l]``, ``disable_ack[l]``
      - register to pixel, pixel to register
      - two-flop synchronizer each, four-phase handshake

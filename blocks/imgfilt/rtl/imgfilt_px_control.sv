@@ -12,6 +12,8 @@ module imgfilt_px_control #(
   input  logic             commit_request,
   output logic             commit_ack,
   output logic             take,
+  input  logic             commit_check,
+  output logic             commit_idle,
 
   input  logic [LANES-1:0] disable_request,
   output logic [LANES-1:0] disable_ack,
@@ -29,6 +31,19 @@ module imgfilt_px_control #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) commit_ack <= 1'b0;
     else        commit_ack <= commit_pending && (commit_ack || take);
+
+  // answer to the register domain's check after its reset
+  // The register domain holds the request low from the check's rise until the answer has fallen. commit_idle
+  // rises on an edge at which the synchronizers show the check and a low request, so the request was also low
+  // when sampled on the edge before. No take can follow, and a take on the edge before copies the last of its
+  // set on this edge.
+  logic check_seen;
+
+  imgfilt_sync_bit u_check_sync (.clk, .rst_n, .d(commit_check), .q(check_seen));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) commit_idle <= 1'b0;
+    else        commit_idle <= check_seen && (commit_idle || !commit_pending);
 
   // frame state
   logic frame_open, switch_lanes;

@@ -23,6 +23,8 @@ module imgfilt_regs #(
   output logic [15:0]            shadow_gain,
   output logic                   commit_request,
   input  logic                   commit_ack,
+  output logic                   commit_check,
+  input  logic                   commit_idle,
   output logic [LANES-1:0]       disable_request,
   input  logic [LANES-1:0]       disable_ack,
   input  logic [LANES-1:0]       lane_active,
@@ -45,10 +47,11 @@ module imgfilt_regs #(
   // handshakes from clk_px
   // Until the first acknowledge has been seen low, a reset register domain assumes that clk_px still holds
   // the last one, so that no request rises on a stale acknowledge.
-  logic             commit_seen;
+  logic             commit_seen, idle_seen;
   logic [LANES-1:0] disable_seen, active_seen;
 
   imgfilt_sync_bit #(.RESET_VALUE(1'b1)) u_commit_sync (.clk, .rst_n, .d(commit_ack), .q(commit_seen));
+  imgfilt_sync_bit u_idle_sync (.clk, .rst_n, .d(commit_idle), .q(idle_seen));
   for (genvar l = 0; l < LANES; l++) begin : g_sync
     imgfilt_sync_bit #(.RESET_VALUE(1'b1)) u_disable_sync (.clk, .rst_n, .d(disable_ack[l]), .q(disable_seen[l]));
     imgfilt_sync_bit u_active_sync (.clk, .rst_n, .d(lane_active[l]), .q(active_seen[l]));
@@ -57,7 +60,16 @@ module imgfilt_regs #(
   logic             pending;
   logic [LANES-1:0] lane_enable, table_ready;
 
-  assign pending     = commit_request || commit_seen;
+  // check after a reset
+  // A low acknowledge does not show that the clk_px side has seen the request fall. A request cut short by
+  // the reset may still be on its way, and a frame can take the set up to two clk_px edges after the fall,
+  // its lanes copying it one edge later. So the commit reads as pending, and the shadow set stays closed,
+  // until a check handshake has gone round.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)         commit_check <= 1'b1;
+    else if (idle_seen) commit_check <= 1'b0;
+
+  assign pending     = commit_request || commit_seen || commit_check || idle_seen;
   assign table_ready = disable_request & disable_seen & ~lane_enable;
 
   // command
