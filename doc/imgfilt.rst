@@ -660,6 +660,12 @@ first cycle after each reset ends.
      - each domain reset alone in mid-traffic, an access during each reset and one in the first cycle after it
    * - ``clocks``
      - ``clk_reg`` faster and slower than ``clk_px``, its period drifting during the run
+   * - ``reset_px_resume``
+     - a pixel reset after a frame's first line and two words of its second, and the rest of the frame from the start of its third line without ``in_sof``, 3 to 10 cycles after the release, for lines of 4 to 12 words
+   * - ``reset_px_first``
+     - frames that wait at the input through a pixel reset and are taken on the first edge at which ``in_ready`` is high
+   * - ``reset_reg_coef``, ``reset_reg_gain``
+     - a short register reset just after a frame with a committed set has started, then shadow writes repeated until accepted (``clk_px`` 20 ns with ``clk_reg`` 12.8 ns, and 6.4 ns with 2.0 ns), at phases drawn from the seed
 
 The testbench is written in Verilator, which has no X, so the unknown-value
 checks on the SRAM models and on ``out_data`` cannot fire; a word that was

@@ -106,9 +106,9 @@ module imgfilt_tb;
   int      px_edges = 0;
   longint  px_cycle = 0, px_release_cycle = -100;
   bit      first_ready = 1'b0;
-  bit      frame_open = 1'b0, after_px_reset = 1'b0, exact_lanes = 1'b0;
+  bit      frame_open = 1'b0, after_px_reset = 1'b0;
   int      frame_line, frame_word, frame_number = 0;
-  logic [LANES-1:0] frame_lanes, frame_maybe;
+  logic [LANES-1:0] frame_lanes;
   bit      frame_bypass;
   bit      sof_guard = 1'b0;
   longint  sof_guard_cycle = -1;
@@ -528,16 +528,9 @@ module imgfilt_tb;
   longint  expected_due   [RING];
   logic [2:0] expected_flags [RING];
   logic [LANES*16-1:0] expected_data [RING];
-  logic [LANES-1:0] expected_maybe [RING];
   logic [LANES-1:0] expected_lanes [RING];
   int      expected_frame [RING], expected_line [RING], expected_word [RING];
   int      expected_head = 0, expected_tail = 0;
-
-  // A lane whose enable is set comes out of a pixel reset active once the pixel side has seen the
-  // enable through its synchronizer, which resets to disabled. A frame started within that window may
-  // find such a lane active or not; it must then be one or the other for the whole frame.
-  localparam int MAYBE_WINDOW = 4;
-  logic [LANES-1:0] maybe_decided, maybe_active;
 
   function automatic int pixel_at(int column, int line);
     if (column < 0 || line < 0) return 0;
@@ -569,8 +562,6 @@ module imgfilt_tb;
       commits_taken++;
     end
     frame_lanes   = lane_enable_model;
-    frame_maybe   = !exact_lanes && px_cycle - px_release_cycle <= MAYBE_WINDOW ? lane_enable_model : '0;
-    maybe_decided = '0;
     frame_bypass  = bypass;
     frame_open    = 1'b1;
     frame_line    = 0;
@@ -614,8 +605,7 @@ module imgfilt_tb;
     expected_due[slot]   = px_cycle + LATENCY + 1;
     expected_flags[slot] = {sof, sol, eof};
     expected_data[slot]  = data;
-    expected_maybe[slot] = frame_maybe;
-    expected_lanes[slot] = frame_lanes & ~frame_maybe;
+    expected_lanes[slot] = frame_lanes;
     expected_frame[slot] = frame_number;
     expected_line[slot]  = frame_line;
     expected_word[slot]  = frame_word;
@@ -642,22 +632,7 @@ module imgfilt_tb;
       if ($isunknown(out_data)) fail("unknown out_data while out_valid is high");
       for (int l = 0; l < LANES; l++) begin
         logic [15:0] seen = out_data[16 * l +: 16], wanted = expected_data[slot][16 * l +: 16];
-        bit ok = seen === wanted;
-        if (expected_maybe[slot][l]) begin
-          if (maybe_decided[l]) begin
-            if (!maybe_active[l]) wanted = 16'd0;
-            ok = seen === wanted;
-          end else if (wanted != 0 && (seen === wanted || seen === 16'd0)) begin
-            maybe_decided[l] = 1'b1;
-            maybe_active[l]  = seen === wanted;
-            ok = 1'b1;
-            if (verbose) $display("%t frame %0d after a pixel reset: lane %0d %s", $time, expected_frame[slot], l,
-                                  maybe_active[l] ? "active" : "inactive");
-          end else begin
-            ok = seen === 16'd0 || seen === wanted;
-          end
-        end
-        if (!ok)
+        if (seen !== wanted)
           fail($sformatf("frame %0d line %0d word %0d lane %0d: out_data %h, expected %h", expected_frame[slot],
                          expected_line[slot], expected_word[slot], l, seen, wanted));
         if (seen != 0) lane_words_active++;
@@ -1471,7 +1446,6 @@ module imgfilt_tb;
   // the start of its third line, without in_sof. Those words start a frame of their own, so their first
   // two lines must see no row of the line store.
   task automatic run_reset_px_resume();
-    exact_lanes = 1'b1;
     init_tables();
     frame_stream(1);
     for (int words = 4; words <= 12; words++)
@@ -1489,7 +1463,6 @@ module imgfilt_tb;
   // edge at which in_ready is high. Every word taken must come out through the lanes' tone tables.
   task automatic run_reset_px_first();
     int frames = 24;
-    exact_lanes = 1'b1;
     init_tables();
     frame_stream(1);
     for (int n = 0; n < frames; n++) begin

@@ -234,7 +234,6 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
-| A frame offered in the first cycles after an imgfilt pixel reset comes out as zeros | the lane-disable synchronizer resets to "disabled" so that no lane reads a table that the bus may be using, and a lane becomes active only once it has seen the real enable, within four `clk_px` cycles; the testbench accepts either outcome for such a frame (`doc/imgfilt.rst`, Reset of one domain) |
 | The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
