@@ -358,7 +358,7 @@ module pktbuf_tb;
   // the next divided-clock edge, where the transfer then takes place.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_receiver
     always @(posedge clk_eg)
-      if (!eg_clk_sel && judged) begin
+      if (!eg_clk_sel && judged && !(directed && p == directed_port)) begin
         if (out_valid[p] && out_ready[p])
           receive_word(p, out_data[p*32 +: 32], out_sop[p], out_eop[p], out_err[p]);
         @(negedge clk_eg);
@@ -376,6 +376,25 @@ module pktbuf_tb;
       end
   end
 
+  // Directed receiver (mode 1). It takes ready_limit words of its port, then
+  // holds out_ready low until ready_limit is set to -1.
+  typedef struct packed {
+    logic        sop, eop, err;
+    logic [31:0] data;
+  } egress_word_t;
+
+  bit           directed = 1'b0;
+  int           directed_port = 0, ready_limit = -1;
+  egress_word_t captured [$];
+
+  always @(posedge clk_eg)
+    if (directed && out_valid[directed_port] && out_ready[directed_port])
+      captured.push_back({out_sop[directed_port], out_eop[directed_port], out_err[directed_port],
+                          out_data[directed_port*32 +: 32]});
+
+  always @(negedge clk_eg)
+    if (directed) rx_ready[directed_port] = ready_limit < 0 || captured.size() < ready_limit;
+
   // No port accepts a transfer while the logic behind it is in reset. Outputs
   // are judged once the power-on reset has acted.
   bit judged = 1'b0;
@@ -388,6 +407,9 @@ module pktbuf_tb;
 
   always @(posedge clk_reg)
     if (judged && !rst_reg_n && reg_ack) fail("reg_ack high during register reset");
+
+  always @(posedge clk_reg)
+    if (judged && reg_ack && !reg_req) fail("reg_ack with no request");
 
   // register bus
   task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data, output logic [31:0] result);
@@ -679,6 +701,182 @@ module pktbuf_tb;
     #1;
   endtask
 
+  // directed cases
+  function automatic string describe(egress_word_t word);
+    return $sformatf("data %h sop %0d eop %0d err %0d", word.data, word.sop, word.eop, word.err);
+  endfunction
+
+  // Core reset while the receiver holds payload word held_index of a packet
+  // (mode 1). Out must come that word, the error word and then the packet sent
+  // after the reset, whole.
+  task automatic stalled_core_reset(int held_index);
+    int           port = $urandom_range(NUM_PORTS - 1);
+    int           taken = held_index + 1;
+    int           old_tag, new_tag, new_length, wait_cycles;
+    logic [31:0]  errors_before, errors_after, header, crc;
+    egress_word_t expected [$];
+
+    gap_percent = 0;
+    reg_access(1'b0, 10'h201 + 10'(port * 4), '0, errors_before);
+    captured.delete();
+    directed_port = port;
+    ready_limit   = taken;
+    directed      = 1'b1;
+
+    // the receiver takes the header and held_index payload words
+    old_tag = next_tag;
+    send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1, 0);
+    for (wait_cycles = 0; captured.size() < taken; wait_cycles++) begin
+      if (wait_cycles > 1000) fail("stalled core reset: the first packet did not leave");
+      @(posedge clk_in);
+    end
+    if (captured[0] != {3'b100, sent_header[old_tag]}) fail({"stalled core reset: header ", describe(captured[0])});
+    for (int i = 1; i < taken; i++)
+      if (captured[i] != {3'b000, payload(old_tag, i - 1)})
+        fail($sformatf("stalled core reset: word %0d is %s", i, describe(captured[i])));
+    repeat (4) @(posedge clk_eg);
+    if (!out_valid[port] || out_data[port*32 +: 32] != payload(old_tag, held_index))
+      fail($sformatf("stalled core reset: payload word %0d is not presented", held_index));
+
+    repeat (50) @(posedge clk_in);
+    @(negedge clk_in);
+    rst_in_n = 1'b0;
+    repeat (10) @(negedge clk_in);
+    rst_in_n = 1'b1;
+
+    // a packet for the same port after the release, then the receiver is ready
+    repeat (40) @(posedge clk_in);
+    new_tag    = next_tag;
+    new_length = 1 + $urandom_range(SLOT_WORDS - 2);
+    fork
+      send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), new_length, 0);
+    join_none
+    repeat (100) @(posedge clk_in);
+    ready_limit = -1;
+
+    expected.push_back({3'b000, payload(old_tag, held_index)});
+    expected.push_back({3'b011, 32'd0});
+    header = sent_header[new_tag];
+    crc    = crc_word(32'hFFFFFFFF, header);
+    expected.push_back({3'b100, header});
+    for (int i = 0; i < new_length; i++) begin
+      expected.push_back({3'b000, payload(new_tag, i)});
+      crc = crc_word(crc, payload(new_tag, i));
+    end
+    expected.push_back({3'b010, ~crc});
+
+    // the words after the hold, exactly
+    for (wait_cycles = 0; wait_cycles < 1000 && captured.size() < taken + expected.size(); wait_cycles++)
+      @(posedge clk_in);
+    repeat (100) @(posedge clk_in);
+    foreach (expected[k]) begin
+      if (taken + k >= captured.size())
+        fail($sformatf("stalled core reset: port %0d held payload word %0d; word %0d after the hold is missing, expected %s",
+                       port, held_index, k, describe(expected[k])));
+      if (captured[taken + k] != expected[k])
+        fail($sformatf("stalled core reset: port %0d held payload word %0d; word %0d after the hold is %s, expected %s",
+                       port, held_index, k, describe(captured[taken + k]), describe(expected[k])));
+    end
+    if (captured.size() != taken + expected.size())
+      fail($sformatf("stalled core reset: %0d words after the new packet", captured.size() - taken - expected.size()));
+    directed = 1'b0;
+
+    reg_access(1'b0, 10'h201 + 10'(port * 4), '0, errors_after);
+    if (errors_after != wrap(int'(errors_before) + 1))
+      fail($sformatf("stalled core reset: TX_ERRORS[%0d] went from %0d to %0d", port, errors_before, errors_after));
+    gap_percent = 20;
+  endtask
+
+  int reg_acks = 0;
+  always @(posedge clk_reg) if (reg_ack) reg_acks++;
+
+  // A register reset asserted at a random time, for reset_ns, or for a random
+  // part of one clk_reg cycle when reset_ns is 0.
+  task automatic short_register_reset(real reset_ns);
+    rst_reg_n = 1'b0;
+    reg_req   = 1'b0;
+    #(reset_ns > 0.0 ? reset_ns : reg_period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0));
+    rst_reg_n = 1'b1;
+  endtask
+
+  // A counter read is dropped in a register reset while it waits for the
+  // counter's domain. The next read, of another counter, must return its own.
+  task automatic abandoned_reads(bit core_side, int count, real reset_ns);
+    real   target_ns = core_side ? period_ns : eg_clk_sel ? 2.0 * period_ns : eg_nominal;
+    real   window_ns = 2.0 * reg_nominal + 2.0 * target_ns;
+    int    tried = 0, wrong = 0;
+    string side = core_side ? "core" : "egress";
+    for (int n = 0; n < count; n++) begin
+      int          port = $urandom_range(NUM_PORTS - 1);
+      int          other = (port + 1) % NUM_PORTS;
+      int          acks;
+      logic [9:0]  first, second;
+      logic [31:0] first_value, second_value, result;
+      string       name;
+      if (core_side) begin
+        first        = 10'h100 + 10'(port * 32);
+        second       = 10'h101 + 10'(other * 32);
+        first_value  = wrap(model_rx_packets[port * NUM_CLASSES]);
+        second_value = wrap(model_rx_bytes[other * NUM_CLASSES]);
+        name         = $sformatf("RX_BYTES[%0d][0] after RX_PACKETS[%0d][0]", other, port);
+      end else begin
+        first        = 10'h200 + 10'(port * 4);
+        second       = 10'h202 + 10'(other * 4);
+        first_value  = wrap(model_sent_packets[port]);
+        second_value = wrap(model_sent_bytes[other]);
+        name         = $sformatf("TX_BYTES[%0d] after TX_PACKETS[%0d]", other, port);
+      end
+      if (first_value == second_value) fail({"abandoned read: equal counters for ", name});
+
+      @(negedge clk_reg);
+      acks      = reg_acks;
+      reg_req   = 1'b1;
+      reg_write = 1'b0;
+      reg_addr  = first;
+      #(window_ns * real'($urandom_range(1000)) / 1000.0);
+      short_register_reset(reset_ns);
+      // a read answered before the reset abandons nothing
+      if (reg_acks != acks) continue;
+
+      tried++;
+      reg_access(1'b0, second, '0, result);
+      if (result !== second_value) begin
+        wrong++;
+        $display("abandoned read: %s read %h, expected %h (the abandoned read's counter holds %h)",
+                 name, result, second_value, first_value);
+      end
+      repeat ($urandom_range(4, 20)) @(posedge clk_reg);
+    end
+    $display("abandoned reads on the %s side: %0d of %0d second reads wrong", side, wrong, tried);
+    if (wrong != 0) fail($sformatf("abandoned reads on the %s side: %0d of %0d second reads returned another counter",
+                                   side, wrong, tried));
+    if (tried < count / 2) fail($sformatf("abandoned reads on the %s side: only %0d of %0d reads were abandoned",
+                                          side, tried, count));
+  endtask
+
+  // A configuration write in the first cycle after a short register reset
+  // must take effect: the port stops, and sends again once enabled.
+  task automatic write_after_register_reset(real reset_ns);
+    int          port = $urandom_range(NUM_PORTS - 1);
+    int          held;
+    logic [31:0] value = 32'h0000_1002 | 32'($urandom_range(255)) << 8;
+    #(reg_period * real'($urandom_range(1000)) / 1000.0);
+    short_register_reset(reset_ns);
+    reg_write_word(port_address(port), value);
+    reg_check(port_address(port), value & 32'hFF03, "port config after register reset");
+
+    repeat (20) @(posedge clk_reg);
+    repeat (20) @(posedge clk_in);
+    held = delivered_port[port];
+    bad_percent = 0;
+    send_random($urandom_range(NUM_PORTS - 1), 2, port, -1);
+    repeat (400) @(posedge clk_in);
+    if (delivered_port[port] != held)
+      fail($sformatf("port %0d sent packets after a write that disabled it, issued right after a register reset", port));
+    reg_write_word(port_address(port), 32'h0000_8001);
+    drain();
+  endtask
+
   // runs
   initial begin
     longint start;
@@ -687,7 +885,7 @@ module pktbuf_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     drift = test == "drift" || test == "reset_core" || test == "reset_egress" || test == "reset_register";
-    eg_clk_sel = test == "mode2" || test == "mode2_resets";
+    eg_clk_sel = test == "mode2" || test == "mode2_resets" || test == "read_abandon";
 
     // a falling edge, so that flops with asynchronous reset see it
     #1;
@@ -788,6 +986,54 @@ module pktbuf_tb;
           end else begin
             reset_core($urandom_range(2, 20));
           end
+        end
+        drain();
+        check_counters();
+      end
+
+      "core_reset_stall": begin
+        stalled_core_reset(3);
+        stalled_core_reset(SLOT_WORDS - 2);
+      end
+
+      "read_abandon", "read_abandon_slow": begin
+        real reset_ns;
+        reset_ns    = test == "read_abandon_slow" ? 16.0 * reg_nominal : 0.0;
+        bad_percent = 0;
+        for (int p = 0; p < NUM_PORTS; p++) send_random(p, 2 + p, p, 0);
+        drain();
+        check_counters();
+        abandoned_reads(1'b0, 60, reset_ns);
+        abandoned_reads(1'b1, 60, reset_ns);
+        if (reset_ns > 0.0) abandoned_reads(1'b1, 60, 0.0);
+        for (int n = 0; n < 4; n++) write_after_register_reset(reset_ns);
+        check_counters();
+      end
+
+      // Each egress reset comes while port 0 streams a long packet. A slot
+      // lost in any of them would stop the port after SLOTS of them.
+      "egress_resets": begin
+        int start_delivered, wait_cycles;
+        bad_percent = 0;
+        for (int n = 0; n < 20; n++) begin
+          send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1 - $urandom_range(8), 0);
+          for (wait_cycles = 0; !(rx_in_packet[0] && rx_length[0] >= 20 && rx_index[0] < 6); wait_cycles++) begin
+            if (wait_cycles > 2000) fail("egress resets: port 0 sends no long packet");
+            @(posedge clk_in);
+          end
+          reset_egress($urandom_range(2, 8));
+        end
+        drain();
+        start_delivered = delivered_port[0];
+        fork
+          for (int n = 0; n < SLOTS + 4; n++)
+            send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), 1 + $urandom_range(SLOT_WORDS - 2), 0);
+        join_none
+        for (wait_cycles = 0; delivered_port[0] < start_delivered + SLOTS + 4; wait_cycles++) begin
+          if (wait_cycles > 40000)
+            fail($sformatf("port 0 sent %0d of %0d packets after 20 egress resets", delivered_port[0] - start_delivered,
+                           SLOTS + 4));
+          @(posedge clk_in);
         end
         drain();
         check_counters();

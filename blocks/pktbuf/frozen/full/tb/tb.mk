@@ -14,8 +14,9 @@ PKTBUF_RTL  := $(addprefix $(PKTBUF_DIR)/rtl/,pktbuf_sync.sv pktbuf_async_fifo.s
 PKTBUF_TB   := $(PKTBUF_DIR)/tb/cells.sv $(PKTBUF_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(PKTBUF_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(PKTBUF_DIR)/tb/pktbuf_tb.sv
 
-# run:seed, as in design.json
-PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2:6 mode2_resets:7 drift:8
+# run:seed, or run:seed:egress period:register period for a run with clocks of its own, as in design.json
+PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2:6 mode2_resets:7 drift:8 \
+               core_reset_stall:9 read_abandon:10 read_abandon_slow:11:32:3.2 egress_resets:12
 
 PKTBUF_DEFINES_reduced := +define+PKTBUF_REDUCED
 PKTBUF_DEFINES_full    :=
@@ -35,14 +36,14 @@ $(PKTBUF_OBJ)/Vpktbuf_tb: $(PKTBUF_RTL) $(PKTBUF_TB) $(PKTBUF_DIR)/tb/tb.mk
 	  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN $(PKTBUF_RTL) $(PKTBUF_TB) >$(PKTBUF_OBJ)/build.log 2>&1 \
 	  || { tail -40 $(PKTBUF_OBJ)/build.log; exit 1; }
 
-# Every run must end with BENCH PASS as its last line.
+# Every run must end with BENCH PASS as its last line. All runs go ahead after a failure.
 pktbuf-tb: $(PKTBUF_OBJ)/Vpktbuf_tb
-	@for entry in $(PKTBUF_RUNS); do \
-	  run=$${entry%%:*}; seed=$${entry##*:}; \
+	@failed=0; for entry in $(PKTBUF_RUNS); do \
+	  set -- $$(echo "$$entry" | tr : ' '); run=$$1; seed=$$2; \
 	  $(PKTBUF_OBJ)/Vpktbuf_tb +verilator+quiet +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) \
-	    +eg_period_ns=$(EG_PERIOD_NS) +reg_period_ns=$(REG_PERIOD_NS) \
+	    +eg_period_ns=$${3:-$(EG_PERIOD_NS)} +reg_period_ns=$${4:-$(REG_PERIOD_NS)} \
 	    >$(PKTBUF_OBJ)/$$run.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $(PKTBUF_OBJ)/$$run.log); \
 	  echo "$(CONFIG) $$run: $$last"; \
-	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then tail -5 $(PKTBUF_OBJ)/$$run.log; exit 1; fi; \
-	done
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then tail -5 $(PKTBUF_OBJ)/$$run.log; failed=1; fi; \
+	done; exit $$failed
