@@ -13,6 +13,8 @@ PKTBUF_RTL  := $(addprefix $(PKTBUF_DIR)/rtl/,pktbuf_sync.sv pktbuf_async_fifo.s
                  pktbuf_port.sv pktbuf_egress.sv pktbuf_cdc.sv pktbuf_regs.sv pktbuf.sv)
 PKTBUF_TB   := $(PKTBUF_DIR)/tb/cells.sv $(PKTBUF_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  $(PKTBUF_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(PKTBUF_DIR)/tb/pktbuf_tb.sv
+# bound into the RTL, so kept out of design.json's bench, which signoff also runs on netlists
+PKTBUF_MONITORS := $(PKTBUF_DIR)/tb/pktbuf_monitors.sv
 
 # run:seed, or run:seed:egress period:register period for a run with clocks of its own, as in design.json
 PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2:6 mode2_resets:7 drift:8 \
@@ -28,12 +30,12 @@ run: pktbuf-tb
 pktbuf-tb-build: $(PKTBUF_OBJ)/Vpktbuf_tb
 
 # The kit's SRAM model is functional only with FUNCTIONAL defined.
-$(PKTBUF_OBJ)/Vpktbuf_tb: $(PKTBUF_RTL) $(PKTBUF_TB) $(PKTBUF_DIR)/tb/tb.mk
+$(PKTBUF_OBJ)/Vpktbuf_tb: $(PKTBUF_RTL) $(PKTBUF_TB) $(PKTBUF_MONITORS) $(PKTBUF_DIR)/tb/tb.mk
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(PKTBUF_OBJ)
 	verilator --binary --timing -j 4 --top-module pktbuf_tb -Mdir $(PKTBUF_OBJ) \
 	  +define+FUNCTIONAL $(PKTBUF_DEFINES_$(CONFIG)) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN $(PKTBUF_RTL) $(PKTBUF_TB) >$(PKTBUF_OBJ)/build.log 2>&1 \
+	  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN $(PKTBUF_RTL) $(PKTBUF_TB) $(PKTBUF_MONITORS) >$(PKTBUF_OBJ)/build.log 2>&1 \
 	  || { tail -40 $(PKTBUF_OBJ)/build.log; exit 1; }
 
 # Every run must end with BENCH PASS as its last line. All runs go ahead after a failure.
