@@ -50,7 +50,7 @@ module pktbuf_egress #(
   logic        load_ok, shaper_ok, word_ready, load, spend;
   logic        load_sop, load_eop, load_err;
   logic [31:0] load_data;
-  logic        entry_eop;
+  logic        entry_eop, cut, next_cut;
 
   assign entry_eop  = fifo_data[32];
   assign load_ok    = !out_valid || out_ready;
@@ -60,6 +60,7 @@ module pktbuf_egress #(
   always_comb begin
     next_state = state;
     next_crc   = crc;
+    next_cut   = cut;
     fifo_pop   = 1'b0;
     load       = 1'b0;
     spend      = 1'b0;
@@ -81,14 +82,18 @@ module pktbuf_egress #(
         end
 
       BODY, CRC:
-        // A core reset cuts the packet short with an error word.
-        if (!flush_n) begin
+        // A core reset cuts the packet short with an error word. The cut is
+        // kept while the receiver stalls, because flush_n may rise again first.
+        if (!flush_n || cut) begin
           if (load_ok) begin
             load       = 1'b1;
             load_data  = 32'd0;
             load_eop   = 1'b1;
             load_err   = 1'b1;
+            next_cut   = 1'b0;
             next_state = IDLE;
+          end else begin
+            next_cut   = 1'b1;
           end
         end else if (state == CRC) begin
           if (load_ok && shaper_ok) begin
@@ -122,6 +127,7 @@ module pktbuf_egress #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state     <= IDLE;
+      cut       <= 1'b0;
       crc       <= '0;
       tokens    <= '0;
       out_valid <= 1'b0;
@@ -131,6 +137,7 @@ module pktbuf_egress #(
       out_data  <= '0;
     end else begin
       state <= next_state;
+      cut   <= next_cut;
       crc   <= next_crc;
 
       // token bucket
