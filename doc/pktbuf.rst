@@ -370,9 +370,12 @@ Counters are ``STAT_WIDTH`` bits wide, wrap, and read back zero-extended. The
 queue counters live in the core domain and the port counters in the egress
 domain. A counter read is forwarded there and answered from a held register,
 which takes about two cycles of each clock. While the owning domain is in reset
-the read returns 0 without being forwarded. Every access waits until the
-previous counter read's handshake is idle again, about three cycles of that
-counter's clock and two of ``clk_reg``.
+the read returns 0 without being forwarded. A read of a counter, or a copy,
+starts only once the target's acknowledge of the previous one has been seen
+low, about three cycles of the target's clock and two of ``clk_reg`` after the
+previous one ended. After a reset of the register domain or of the owning
+domain, that takes about five cycles of the owning domain's clock and three of
+``clk_reg`` after the later release, and a read requested meanwhile waits.
 
 The configuration registers are copied to the core and egress domains over and
 over. A write is acknowledged only while neither copy is in progress, which
@@ -384,7 +387,9 @@ Reset of one domain
 -------------------
 
 Each reset input is asserted asynchronously and released through a two-flop
-synchronizer in every domain that uses it. No port accepts a transfer while the
+synchronizer in every domain that uses it. Logic that keeps running sees the
+other domain's reset (the FIFO flush and the status bits) through two flops on
+its own clock, so two or three of its edges after the input falls. No port accepts a transfer while the
 logic behind it is in reset. ``in_ready`` is low while the core is in reset,
 ``out_valid`` is low while the egress domain is in reset, and ``reg_ack`` stays
 low while the register domain is in reset. Each is released on the second edge
@@ -394,10 +399,11 @@ may be shorter than a clock cycle.
 **Core reset** (``rst_in_n``). Every queue is emptied, every slot is freed and
 the queue counters are cleared. Packets being received are lost, and the rest
 of such a packet is discarded as words outside a packet. Both sides of every
-egress FIFO are emptied at once, from the same reset input. At the egress side,
-a packet whose first word has already been presented (``out_valid`` with
-``out_sop``) and whose CRC word has not yet been loaded ends with one extra word
-with ``out_err`` and ``out_eop`` high and data 0. Its words that were still in
+egress FIFO are emptied, the egress side two or three egress edges later. At
+that edge, a packet whose first word has already been presented (``out_valid``
+with ``out_sop``) and whose CRC word has not yet been loaded ends with one extra
+word with ``out_err`` and ``out_eop`` high and data 0. That word is loaded once
+the output register is free, however long the receiver stalls. Its words that were still in
 the FIFO are lost. A packet whose CRC word is already presented completes
 normally. No other packet accepted before the reset leaves the block. The
 egress counters keep counting and count the error word as an error packet. The
@@ -414,8 +420,10 @@ edge after the release comes on the third ``clk_in`` edge, and ``eg_phase`` is
 high in the cycle after that edge.
 
 **Register reset** (``rst_reg_n``). The configuration registers return to their
-defaults. The copies resume after the release and bring the defaults into the
-core and egress domains within one copy. Until then the datapath runs on the
+defaults. The handshake targets in the core and egress domains restart with
+their acknowledges high. The copies resume once each target's acknowledge has
+been seen low (see Registers) and bring the defaults into the core and egress
+domains within one copy. Until then the datapath runs on the
 configuration it had. No counter is cleared, since none lives in this domain.
 A read that was waiting for another domain when the reset came is abandoned
 and must be repeated. A request still held when the register domain leaves
@@ -472,19 +480,29 @@ allow on the crossing's data paths.
      - data held from before the acknowledge until the next request
      - two ``clk_reg`` periods
    * - ``rst_in_n``
-     - ``clk_in``, ``clk_reg``
-     - core reset, core status
+     - ``clk_in``
+     - core reset
      - asynchronous assertion, two-flop release
      - not timed
    * - ``rst_eg_n``
-     - egress, ``clk_in``, ``clk_reg``
-     - egress reset, divider reset, egress status
+     - egress, ``clk_in``
+     - egress reset, divider reset
      - asynchronous assertion, two-flop release
+     - not timed
+   * - ``rst_in_n``, ``rst_eg_n``
+     - ``clk_reg``
+     - core and egress status
+     - two-flop synchronizer, reset by the register domain
      - not timed
    * - ``rst_in_n`` and ``rst_eg_n``
      - ``clk_in``, egress
-     - FIFO resets
-     - AND of both inputs, asynchronous assertion, two-flop release
+     - FIFO flushes
+     - AND of both inputs, captured asynchronously, then two flops on each side's clock that clear at once only with that side's own reset
+     - not timed
+   * - ``rst_reg_n`` with ``rst_in_n`` or ``rst_eg_n``
+     - ``clk_in``, egress
+     - handshake target resets
+     - AND of the two inputs, asynchronous assertion, two-flop release
      - not timed
    * - ``eg_clk_sel``
      - all

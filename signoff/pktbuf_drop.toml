@@ -41,7 +41,8 @@ reason = "register writes carry 16 bits, and bits 6 and 7 lie between a queue's 
 [[crossing]]
 scheme = "reset"
 from = ["rst_in_n", "rst_eg_n", "rst_reg_n"]
-reason = "each reset input is asserted asynchronously and released through a two-flop synchroniser in every domain that uses it; the FIFO resets take the AND of rst_in_n and rst_eg_n"
+to = ["u_core_reset.*", "u_divider_reset.*", "u_egress_reset.*", "u_reg_reset.*", "u_core_handshake_reset.*", "u_egress_handshake_reset.*", "u_fifo_write_reset.capture*", "u_fifo_read_reset.capture*", "u_core_status.stage*", "u_egress_status.stage*"]
+reason = "the raw resets clear only two-flop reset synchronisers and the first flop of each FIFO flush chain, whose next two flops take it on the reader's clock; the status synchronisers sample rst_in_n and rst_eg_n as data through two flops on clk_reg"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -4,7 +4,9 @@
 // and egress domains over four-phase handshakes. The registers themselves form
 // the held bus, so a write waits until neither copy request is raised. Counter
 // reads are forwarded to the domain that owns the counter and answered from its
-// held data register, or with zero while that domain is in reset.
+// held data register, or with zero while that domain is in reset. The
+// acknowledge synchronizers reset high, so after a reset of this domain no
+// handshake starts until its target has shown a low acknowledge.
 
 module pktbuf_regs #(
   parameter int NUM_PORTS   = 4,
@@ -98,12 +100,12 @@ module pktbuf_regs #(
   // request handshakes
   logic core_config_done, egress_config_done, core_read_done, egress_read_done;
 
-  pktbuf_sync_bit u_core_config_ack   (.clk(clk), .rst_n(rst_n), .d(core_config_ack),   .q(core_config_done));
-  pktbuf_sync_bit u_egress_config_ack (.clk(clk), .rst_n(rst_n), .d(egress_config_ack), .q(egress_config_done));
-  pktbuf_sync_bit u_core_read_ack     (.clk(clk), .rst_n(rst_n), .d(core_read_ack),     .q(core_read_done));
-  pktbuf_sync_bit u_egress_read_ack   (.clk(clk), .rst_n(rst_n), .d(egress_read_ack),   .q(egress_read_done));
+  pktbuf_sync_bit #(.RESET(1'b1)) u_core_config_ack   (.clk(clk), .rst_n(rst_n), .d(core_config_ack),   .q(core_config_done));
+  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_config_ack (.clk(clk), .rst_n(rst_n), .d(egress_config_ack), .q(egress_config_done));
+  pktbuf_sync_bit #(.RESET(1'b1)) u_core_read_ack     (.clk(clk), .rst_n(rst_n), .d(core_read_ack),     .q(core_read_done));
+  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_read_ack   (.clk(clk), .rst_n(rst_n), .d(egress_read_ack),   .q(egress_read_done));
 
-  typedef enum logic [1:0] {IDLE, WAIT_CORE, WAIT_EGRESS, WAIT_RELEASE} state_t;
+  typedef enum logic [1:0] {IDLE, WAIT_CORE, WAIT_EGRESS} state_t;
   state_t state;
 
   logic config_write, config_free;
@@ -136,13 +138,18 @@ module pktbuf_regs #(
             end else if (reg_write) begin
               reg_ack <= 1'b1;
             end else if (core_stat_hit && core_alive) begin
-              core_read_request <= 1'b1;
-              core_read_index   <= CORE_INDEX'(queue_number * 4 + int'(kind_field));
-              state             <= WAIT_CORE;
+              // the previous read's acknowledge must have fallen first
+              if (!core_read_done) begin
+                core_read_request <= 1'b1;
+                core_read_index   <= CORE_INDEX'(queue_number * 4 + int'(kind_field));
+                state             <= WAIT_CORE;
+              end
             end else if (egress_stat_hit && egress_alive) begin
-              egress_read_request <= 1'b1;
-              egress_read_index   <= EGRESS_INDEX'((int'(reg_addr[7:2]) & (NUM_PORTS - 1)) * 4 + int'(kind_field));
-              state               <= WAIT_EGRESS;
+              if (!egress_read_done) begin
+                egress_read_request <= 1'b1;
+                egress_read_index   <= EGRESS_INDEX'((int'(reg_addr[7:2]) & (NUM_PORTS - 1)) * 4 + int'(kind_field));
+                state               <= WAIT_EGRESS;
+              end
             end else begin
               reg_rdata <= local_data;
               reg_ack   <= 1'b1;
@@ -154,7 +161,7 @@ module pktbuf_regs #(
             reg_rdata         <= core_read_done ? 32'(core_read_data) : 32'd0;
             reg_ack           <= 1'b1;
             core_read_request <= 1'b0;
-            state             <= WAIT_RELEASE;
+            state             <= IDLE;
           end
 
         WAIT_EGRESS:
@@ -162,11 +169,10 @@ module pktbuf_regs #(
             reg_rdata           <= egress_read_done ? 32'(egress_read_data) : 32'd0;
             reg_ack             <= 1'b1;
             egress_read_request <= 1'b0;
-            state               <= WAIT_RELEASE;
+            state               <= IDLE;
           end
 
-        WAIT_RELEASE:
-          if (!core_read_done && !egress_read_done) state <= IDLE;
+        default: state <= IDLE;
       endcase
     end
 

@@ -78,18 +78,27 @@ module pktbuf #(
   // resets
   logic core_rst_n, egress_rst_n, reg_rst_n, fifo_write_rst_n, fifo_read_rst_n;
   logic core_alive, egress_alive, fifo_arst_n;
+  logic core_handshake_rst_n, egress_handshake_rst_n;
 
-  // A reset of either side empties the FIFOs on both sides at once.
+  // A reset of either side empties the FIFOs on both sides. The side whose
+  // domain keeps running is emptied two edges later, on its own clock.
   assign fifo_arst_n = rst_in_n & rst_eg_n;
 
   pktbuf_reset_sync u_core_reset       (.clk(clk_in),   .arst_n(rst_in_n),    .rst_n(core_rst_n));
   pktbuf_reset_sync u_divider_reset    (.clk(clk_in),   .arst_n(rst_eg_n),    .rst_n(divider_rst_n));
-  pktbuf_reset_sync u_fifo_write_reset (.clk(clk_in),   .arst_n(fifo_arst_n), .rst_n(fifo_write_rst_n));
   pktbuf_reset_sync u_egress_reset     (.clk(eg_clock), .arst_n(rst_eg_n),    .rst_n(egress_rst_n));
-  pktbuf_reset_sync u_fifo_read_reset  (.clk(eg_clock), .arst_n(fifo_arst_n), .rst_n(fifo_read_rst_n));
   pktbuf_reset_sync u_reg_reset        (.clk(clk_reg),  .arst_n(rst_reg_n),   .rst_n(reg_rst_n));
-  pktbuf_reset_sync u_core_status      (.clk(clk_reg),  .arst_n(rst_in_n),    .rst_n(core_alive));
-  pktbuf_reset_sync u_egress_status    (.clk(clk_reg),  .arst_n(rst_eg_n),    .rst_n(egress_alive));
+
+  pktbuf_flush_sync u_fifo_write_reset (.clk(clk_in),   .arst_n(fifo_arst_n), .rst_n(core_rst_n),   .flush_n(fifo_write_rst_n));
+  pktbuf_flush_sync u_fifo_read_reset  (.clk(eg_clock), .arst_n(fifo_arst_n), .rst_n(egress_rst_n), .flush_n(fifo_read_rst_n));
+
+  pktbuf_sync_bit #(.RESET(1'b1)) u_core_status   (.clk(clk_reg), .rst_n(reg_rst_n), .d(rst_in_n), .q(core_alive));
+  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_status (.clk(clk_reg), .rst_n(reg_rst_n), .d(rst_eg_n), .q(egress_alive));
+
+  // The handshake targets restart from "request seen, acknowledged" after a
+  // reset of their own domain or of the register domain.
+  pktbuf_reset_sync u_core_handshake_reset   (.clk(clk_in),   .arst_n(rst_in_n & rst_reg_n), .rst_n(core_handshake_rst_n));
+  pktbuf_reset_sync u_egress_handshake_reset (.clk(eg_clock), .arst_n(rst_eg_n & rst_reg_n), .rst_n(egress_handshake_rst_n));
 
   // register bus and crossings
   logic                    core_config_request, core_config_ack, egress_config_request, egress_config_ack;
@@ -118,12 +127,12 @@ module pktbuf #(
   );
 
   pktbuf_config_target #(.WIDTH(CORE_WIDTH), .DEFAULT(CORE_DEFAULT)) u_core_config (
-    .clk(clk_in), .rst_n(core_rst_n), .request(core_config_request), .bus(core_config_bus),
+    .clk(clk_in), .rst_n(core_rst_n), .handshake_rst_n(core_handshake_rst_n), .request(core_config_request), .bus(core_config_bus),
     .ack(core_config_ack), .config_out(core_config)
   );
 
   pktbuf_config_target #(.WIDTH(EGRESS_WIDTH), .DEFAULT(EGRESS_DEFAULT)) u_egress_config (
-    .clk(eg_clock), .rst_n(egress_rst_n), .request(egress_config_request), .bus(egress_config_bus),
+    .clk(eg_clock), .rst_n(egress_rst_n), .handshake_rst_n(egress_handshake_rst_n), .request(egress_config_request), .bus(egress_config_bus),
     .ack(egress_config_ack), .config_out(egress_config)
   );
 
@@ -218,12 +227,12 @@ module pktbuf #(
 
   // counter reads
   pktbuf_read_target #(.COUNT(QUEUES * 4), .WIDTH(STAT_WIDTH)) u_core_counters (
-    .clk(clk_in), .rst_n(core_rst_n), .request(core_read_request), .index(core_read_index),
+    .clk(clk_in), .rst_n(core_rst_n), .handshake_rst_n(core_handshake_rst_n), .request(core_read_request), .index(core_read_index),
     .counters(queue_counters), .ack(core_read_ack), .data(core_read_data)
   );
 
   pktbuf_read_target #(.COUNT(NUM_PORTS * 4), .WIDTH(STAT_WIDTH)) u_egress_counters (
-    .clk(eg_clock), .rst_n(egress_rst_n), .request(egress_read_request), .index(egress_read_index),
+    .clk(eg_clock), .rst_n(egress_rst_n), .handshake_rst_n(egress_handshake_rst_n), .request(egress_read_request), .index(egress_read_index),
     .counters(port_counters), .ack(egress_read_ack), .data(egress_read_data)
   );
 endmodule

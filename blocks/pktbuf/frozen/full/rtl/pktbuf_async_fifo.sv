@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray-coded pointers
 //
-// Each side is reset on its own, and both resets are asserted together by the
-// caller whenever either domain enters reset, so the pointers never disagree.
+// Each side is reset on its own, and the caller resets both whenever either
+// domain enters reset. A side whose own domain keeps running is reset on an
+// edge of its clock, so its outputs change only on that clock.
 // The read side peeks at the head entry and pops it separately.
 
 module pktbuf_async_fifo #(
