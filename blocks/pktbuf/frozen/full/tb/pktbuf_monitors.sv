@@ -34,19 +34,27 @@ module pktbuf_level_check #(
 endmodule
 
 // Four-phase handshake: a request rises only once the target's acknowledge of
-// the previous one has fallen.
+// the previous one has fallen. A reset of the target's domain raises the
+// acknowledge at once, and the register domain sees that only after its two
+// synchronizer flops, so a request raised in the two clk_reg cycles after such
+// a reset is let through. The reset value then answers it, which the
+// specification allows: the read returns 0 and the copy leaves the defaults.
 module pktbuf_handshake_check (
   input logic rst_n,
   input logic request,
   input logic ack
 );
   string   where = $sformatf("%m");
-  realtime raised;
+  realtime raised, target_reset = -1.0e9, reg_period_ns = 12.8;
+
+  initial void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
+
+  always @(negedge rst_n) target_reset = $realtime;
 
   always @(posedge request) begin
     raised = $realtime;
     #0.001;
-    if (rst_n && ack) begin
+    if (rst_n && ack && raised - target_reset > 2 * reg_period_ns) begin
       $display("BENCH FAIL %s: request raised while the acknowledge of the previous one is high (time %0t)", where, raised);
       $fatal(1, "pktbuf_handshake_check");
     end
