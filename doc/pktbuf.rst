@@ -415,7 +415,8 @@ any, and frees its slot, so that packet is lost whether or not some of its
 words had already left. A receiver sees no eop for a packet cut this way, and
 the next word of the port carries ``out_sop``. Every packet still queued stays
 queued and is sent after the reset. The ingress ports keep accepting packets.
-In mode 2 the divided clock stops during the egress reset. Its first rising
+The egress copy of the configuration returns to its defaults until the next
+copy. In mode 2 the divided clock stops during the egress reset. Its first rising
 edge after the release comes on the third ``clk_in`` edge, and ``eg_phase`` is
 high in the cycle after that edge.
 
@@ -679,6 +680,24 @@ first cycle after each reset ends.
      - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, with resets
    * - ``drift``
      - ``clk_eg`` and ``clk_reg`` periods sweep between 80% and 120%
+   * - ``core_reset_stall``
+     - a core reset while the receiver holds a packet's fourth payload word, and again its last payload word; the
+       words after the hold are checked exactly
+   * - ``read_abandon``, ``read_abandon_slow``
+     - counter reads abandoned by a register reset shorter than a cycle and then a read of another counter, on
+       both sides, in mode 2 and in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at 3.2 ns; port enables written
+       in the first cycle after a short register reset
+   * - ``egress_resets``
+     - 20 egress resets while port 0 streams a long packet, after which the port must still send a full backlog
+
+Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which ``flush_n`` of a port or
+of an egress framer, or ``core_alive`` or ``egress_alive`` of the register block, changes other than on an edge of
+its reader's clock while the reader is out of reset, and in which a handshake target sees its request rise while
+its acknowledge of the previous one is still high. A request raised in the two ``clk_reg`` cycles after a reset of
+the target's own domain is let through, since the register domain cannot have seen that reset yet, and the
+target's reset value answers it: a read returns 0 and a copy leaves the defaults until the next one. Zero-delay simulation does not show a level that falls
+asynchronously into running logic, so these rules stand in for it. Sign-off's own copy of the bench runs without
+them, since it may not reach into the design.
 
 After an egress reset the testbench cannot see whether the scheduler had taken
 a packet when the port was idle, so it accepts the loss of at most one packet
