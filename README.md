@@ -235,6 +235,13 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
 | The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
+| pktbuf's FIFO flush can race one edge on a metastable flop | each FIFO side is cleared by its own domain's reset at once and by the other's through a capture flop and two flops on its own clock. If that chain resolves one edge late, the running side can use a pointer that has just jumped, one edge before its `flush_n` falls: on a core reset a stale word could come before the error word, on an egress reset a second packet could be taken and abandoned. Found by reasoning, not shown by any simulation here; closing it needs a flush handshake as in hdrparse's FIFO, about four flops a FIFO |
+| pktbuf states no least reset width | a core reset much shorter than an egress cycle (under about 20 ns with `clk_eg` at 32 ns) may leave the egress side unflushed when the core pushes its next packet; the benches reset for at least one cycle of the slower clock except the register resets of `read_abandon` |
+| pktbuf: a register reset in a copy's sampling edge | the configuration bus is the registers, which a register reset clears at once, so a copy whose target samples in that instant takes a mixed set until the next copy; a counter read acknowledged as its owner resets can likewise return a mix of the counter and 0 |
+| imgfilt: a lane disable cut short by a register reset | clk_px can still catch the cut request, and its acknowledge could be read as the answer to a new disable while the lane is about to become active again. Found by reasoning; the commit handshake has a check for this case and the disables do not |
+| imgfilt: a lane enabled before the next in_sof after a pixel reset counts lines from its own first word | lanes may switch there, since no frame is open, so such a lane masks rows that exist. No old data passes, but the output differs from the reference model, and the testbench never sends such words |
+| hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
+| `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
 | A rebuild's price leaves out its hold cells | the hold cells that a rebuild's trial takes as companions are known only in the trial, after the rebuild was chosen over the local fixes |
