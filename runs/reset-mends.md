@@ -54,7 +54,10 @@ a register reset on the old RTL.
 Sign-off's crossings check, with the reset entries narrowed to the synchronizers and capture flops that the raw
 resets clear, passes 10 of 10 items on the mended first start's synthesized netlist, and fails the old reduced
 start's with 10 unlisted crossings from `rst_in_n` and `rst_eg_n` to the old FIFO reset synchronizers, and entries
-that match nothing. hdrparse's narrowed entries pass 9 of 9 on both configurations' flow netlists.
+that match nothing. hdrparse's narrowed entries pass 9 of 9 on both configurations' flow netlists. imgfilt's commit check handshake is listed with the other
+handshakes; on the reduced configuration's flow netlist (synthesis and floorplan only, no imgfilt layout was
+built) the crossings check passes 8 of 8 items, and fails with `u_px_control.commit_idle` and `u_regs.commit_check`
+unlisted when the entry leaves them out.
 
 Not checked: a metastable flush flop that resolves one edge late can let pktbuf's other FIFO side use a pointer
 that has just jumped, which no simulation here shows, and nothing states a least reset width for pktbuf, where a
