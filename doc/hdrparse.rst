@@ -617,11 +617,14 @@ reset, so a beat is offered in the first cycle after it, and the bench fails if
 output reset and must complete with the reset value once the reset ends.
 Separate monitors fail the run if ``in_ready``, ``out_valid`` or ``reg_ack`` is high
 during its domain's reset. Across an output reset the words lost must be a prefix of
-the outstanding ones, at most the FIFO's depth plus the output register. Another
-monitor, on in every run, fails when the FIFO's ``full`` or ``empty``, or its head
-entry while the FIFO is not empty, changes other than on an edge of its reader's
-clock while the reader is out of reset, since a level that falls asynchronously
-into running logic is not seen by zero-delay simulation.
+the outstanding ones, at most the FIFO's depth plus the output register. Monitors
+bound into the block (``tb/hdrparse_monitors.sv``, built by ``tb.mk``) fail every
+run in which the FIFO's ``full`` or ``empty``, or its head entry while the FIFO is
+not empty, changes other than on an edge of its reader's clock while the reader is
+out of reset, since a level that falls asynchronously into running logic is not
+seen by zero-delay simulation. The same file copies the FIFO's status out for
+``reset_alone`` and ``mode2_reset_alone``. Sign-off's copy of the bench may not
+reach into the design, so it is built without that file and runs the other seven.
 
 Every run passes in both configurations, and at the periods of the calibration
 trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds). At edc635c, before

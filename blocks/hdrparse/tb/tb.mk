@@ -9,7 +9,7 @@ HDRPARSE_DIR := blocks/hdrparse
 HDRPARSE_OBJ := build/hdrparse-tb/$(CONFIG)
 HDRPARSE_RTL := $(addprefix $(HDRPARSE_DIR)/rtl/,hdrparse_pkg.sv hdrparse_sync.sv hdrparse_async_fifo.sv \
                   hdrparse_capture.sv hdrparse_parser.sv hdrparse_output.sv hdrparse_regs.sv hdrparse.sv)
-HDRPARSE_TB  := $(HDRPARSE_DIR)/tb/cells.sv $(HDRPARSE_DIR)/tb/hdrparse_tb.sv
+HDRPARSE_TB  := $(HDRPARSE_DIR)/tb/cells.sv $(HDRPARSE_DIR)/tb/hdrparse_tb.sv $(HDRPARSE_DIR)/tb/hdrparse_monitors.sv
 
 # run:seed, as in design.json
 HDRPARSE_RUNS := traffic:1 registers:2 reset_rx:3 reset_out:4 mode2:5 mode2_resets:6 drift:7 reset_alone:8 \
