@@ -241,6 +241,7 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt: a lane disable cut short by a register reset | clk_px can still catch the cut request, and its acknowledge could be read as the answer to a new disable while the lane is about to become active again. Found by reasoning; the commit handshake has a check for this case and the disables do not |
 | imgfilt: a lane enabled before the next in_sof after a pixel reset counts lines from its own first word | lanes may switch there, since no frame is open, so such a lane masks rows that exist. No old data passes, but the output differs from the reference model, and the testbench never sends such words |
 | hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
+| imgfilt's bench fails sign-off's design check | the multicycle checker of each lane reads `dut.g_lane[l].u_lane.phase` and the gain stage's launch registers by hierarchical name (`imgfilt_tb.sv`, four places), which sign-off refuses (`bench/inside`) and which a flat netlist lacks, so sign-off's function checks and the power workload cannot run on imgfilt until the checker is bound into the RTL as pktbuf's and hdrparse's monitors are. pktbuf's and hdrparse's benches pass the design check |
 | `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
