@@ -157,14 +157,17 @@ class Probe:
                     return info
         pytest.fail(f"the design has no plain net with {loads} loads")
 
-    def port_net(self, server):
-        """A net from a standard cell to an output port."""
+    def port_net(self, server, master=None):
+        """A net from a standard cell to an output port; with master, one whose first sink has a free site for
+        it nearby (a port under an SRAM at the die edge has none)."""
         for name, count, ports in self.nets(server):
             if ports:
                 info = server.query("isonzo::net", name)
-                if not info["clock"]:
+                if info["clock"]:
+                    continue
+                if master is None or self.free_site(server, info["sinks"][0]["x"], info["sinks"][0]["y"], master):
                     return info
-        pytest.fail("the design has no net that drives an output port")
+        pytest.fail("the design has no net that drives an output port" + (f" with room for {master}" if master else ""))
 
     def signal_nets(self, server):
         return [name for name, _count, _ports in self.nets(server)]
@@ -207,8 +210,9 @@ class Probe:
         corners = [corner.name for corner in self.design.config.corners]
         return WireModel({name: 0.12 for name in corners}, {name: 1.8e-4 for name in corners})
 
-    def site(self, server, x, y, master, taken=()):
-        """A free site near (x, y) for master: its lower-left corner, orientation, width and height."""
+    def free_site(self, server, x, y, master, taken=()):
+        """A free site within 60 um of (x, y) for master: its lower-left corner, orientation, width and height,
+        or None."""
         floor = server.query("isonzo::floor")
         width = float(server.call(f"expr {{[[[ord::get_db] findMaster {master}] getWidth] / "
                                   f"double([[ord::get_db_block] getDbUnitsPerMicron])}}"))
@@ -217,10 +221,17 @@ class Probe:
             rooms.reserve(name, left, bottom, span)
         found = rooms.find_site(x, y, width, 60.0)
         if found is None:
-            pytest.fail(f"no free site for {master} near ({x}, {y})")
+            return None
         left, bottom, orient = found
         height = floor["rows"][0]["site_height"]
         return left, bottom, orient, width, height
+
+    def site(self, server, x, y, master, taken=()):
+        """A free site near (x, y) for master, as free_site gives it; the test fails where there is none."""
+        found = self.free_site(server, x, y, master, taken)
+        if found is None:
+            pytest.fail(f"no free site for {master} near ({x}, {y})")
+        return found
 
     def design_state(self, db, folder):
         """Instances and connections of a database, read in a fresh session."""

@@ -216,12 +216,15 @@ def test_reduced_estimate_matches_the_spef_fragment(pool, probe):
     estimate = probe.estimate(info)
     figures = {}
     models = {}
+    # a failure inside the transaction must not leave it open for the tests after this one
     for exact in (False, True):
         pool.begin()
-        pool.annotate([estimate], probe.wire(), exact=exact)
-        figures[exact] = probe.snapshot(pool, [info["name"]])
-        models[exact] = server.query("isonzo::reduced", info["name"])["rise_max"]
-        pool.rollback()
+        try:
+            pool.annotate([estimate], probe.wire(), exact=exact)
+            figures[exact] = probe.snapshot(pool, [info["name"]])
+            models[exact] = server.query("isonzo::reduced", info["name"])["rise_max"]
+        finally:
+            pool.rollback()
     for key in ("c2", "rpi", "c1"):
         assert models[False][key] == pytest.approx(models[True][key], rel=0.05), key
     for load, delay in models[True]["elmore"].items():

@@ -25,7 +25,7 @@ def round_one(design, probe, tmp_path_factory):
     server.start()
     try:
         plain = probe.plain_net(server)
-        port = probe.port_net(server)
+        port = probe.port_net(server, "sg13g2_buf_2")
         lines = []
         taken = []
         for index, (info, loads) in enumerate([(plain, [sink["name"] for sink in plain["sinks"][:2]]),

@@ -47,8 +47,8 @@ integration tests use `tests/cases/ci/eco_reduced.toml`. Its SDCs source the blo
 
 | mode | added constraint | misses added on the reduced start |
 |---|---|---|
-| func, div | `set_max_transition 0.38` | 403 slew pins on about 60 nets at the slow corner, among them leaf nets of the core reset tree (273 leaves) and of the egress reset tree (143 leaves) |
-| div | setup uncertainty of 6.0 ns within `clk_div` | 32 setup endpoints on `out_ready`'s paths, WNS -0.283 ns, TNS -4.24 ns |
+| func, div | `set_max_transition 0.38` | 323 slew pins at the slow corner |
+| div | setup uncertainty of 1.2 ns within `clk_div` | 16 setup endpoints on `out_ready`'s paths, WNS -0.356 ns, TNS -1.98 ns |
 
 Sign-off judges the result on the block's own constraints (`signoff/pktbuf_reduced.toml`). Every sign-off group
 is judged from its `report.json` by `scripts/signoff_verdict.py`. A group that does not run, crashes or leaves a
