@@ -627,12 +627,14 @@ seen by zero-delay simulation. The same file copies the FIFO's status out for
 reach into the design, so it is built without that file and runs the other seven.
 
 Every run passes in both configurations, and at the periods of the calibration
-trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds). At edc635c, before
-the FIFO's flush handshake, sign-off's function checks passed on the full configuration with 100% of the RTL's lines and
-145 of its 146 branches, and with 28 of 30 drawn mutants and 20 of 20 control
-mutants caught. The branch left over is the saturation of the frame length at
-65,535 bytes, which the bench's frames (at most 256 bytes) never reach. The reduced configuration passed the same
-checks. They have not been run on the RTL since.
+trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds), a sweep last run
+before the FIFO's flush handshake. Sign-off's function checks pass on the full
+configuration at 89f280d with 100% of the RTL's lines and 157 of its 158
+branches, and with 28 of 30 drawn mutants and 20 of 20 control mutants caught.
+The branch left over is the saturation of the frame length at 65,535 bytes,
+which the bench's frames (at most 256 bytes) never reach. The reduced
+configuration passed the same checks before the flush handshake and has not
+been run through them since.
 
 Floorplan
 ---------
