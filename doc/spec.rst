@@ -1189,20 +1189,22 @@ listed with its new hashes; the release records name the commits at which the ea
      - inputs hash
      - ``6_final.odb`` SHA-256
    * - pktbuf ``full``, the first start of release 1.0
-     - ``blocks/pktbuf/frozen/full``, release 1.0's copy
-     - ``df6928b4...``
-     - ``b3ec088b...``
+     - ``blocks/pktbuf/frozen/full``, release 1.0's copy with the reset mends
+     - ``b34c47f3...``
+     - ``501414cd...``
    * - pktbuf ``drop``
      - ``blocks/pktbuf`` with ``PKTBUF_DROP``
-     - ``4d034b70...``
-     - ``d9b7246d...``
+     - ``1dfdd999...``
+     - ``49cb417e...``
    * - hdrparse ``full``
      - ``blocks/hdrparse``
-     - ``4df49997...``
-     - ``4fa0153f...``
+     - ``8ee89d86...``
+     - ``6ba50815...``
 
 All three were built with OpenROAD 26Q2 and Yosys 0.69, on the flow scripts, platform and SRAMs whose tools hash
-``blocks/frozen.toml`` gives, and with 4 flow threads.
+``blocks/frozen.toml`` gives, and with 4 flow threads. These are the starts built again from the reset mends and the
+corrected mode-2 budgets (``runs/mended-starts.md``); release 3.0's starts, with inputs ``df6928b4...``,
+``4d034b70...`` and ``4df49997...``, build from commit e9b70b5.
 
 The *inputs hash* is the SHA-256 of the lines ``SHA256  PATH``, one per input file: every file under the sources'
 ``rtl`` folder in byte order of its path, then the ``flow`` files other than the ``area_*.mk`` files, then the
