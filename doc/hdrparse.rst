@@ -687,6 +687,9 @@ Two full runs from the same RTL fixed the figure. At 6.0 ns the routed WNS was
 points per 0.1 ns, so 5.7 ns should give about 7.2%, and the full start built at
 5.7 ns on the final core came to -0.437 ns (7.7%). The trials, and the checksum
 that had to be rewritten on the way, are described in the calibration record.
+The start built again from the FIFO's flush handshake and the mode-2 budgets came
+to -0.787 ns (13.8%), outside the band, on the output domain's match path named
+above. The period was not derived again for it (``runs/mended-starts.md``).
 
 Constraints
 -----------

@@ -798,6 +798,10 @@ period. The drop's SDC files, testbench runs and sign-off limits set clk_eg to 5
 the full block's periods. The arithmetic and the routed figures are in the drop's baseline record
 (``runs/pktbuf-drop-baseline.md``).
 
+Built again from the reset mends and the mode-2 budgets, the first start came to -0.594 ns on the CRC path behind
+port 1's FIFO read pointer, 11.0% of 5.4 ns and outside the band, and the drop to -0.330 ns, 5.7% of 5.8 ns, inside
+it. Neither period was derived again (``runs/mended-starts.md``).
+
 Constraints
 -----------
 

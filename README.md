@@ -108,9 +108,17 @@ working tree gives the same logic as at REVISION for one configuration.
 
 ## Status
 
-The frozen starts (the first pktbuf start, the drop and hdrparse) build byte for byte from main at fixed flow
-threads (`runs/frozen-starts.md`), and release 3.0 met every bar on all three (section Release 3.0 below). The
-tables of releases 1.0 and 2.0 follow first.
+The three frozen starts (the first pktbuf start, the drop and hdrparse) were built again at 44e11d0 and 2869719
+from RTL with six reset bugs mended and with the mode-2 ports timed on the partner's `clk_in` edges
+(`runs/reset-mends.md`, `runs/mode2-port-budgets.md`, `runs/mended-starts.md`), and sign-off's layout verdict now
+judges its power and ir checks too. `blocks/frozen.toml` lists the new starts. Each was built once, so its
+byte-for-byte rebuild from a clean checkout has not been shown. The drop is inside the WNS band (-0.330 ns, 5.7% of
+5.8 ns); hdrparse (-0.787 ns, 13.8% of 5.7 ns) and the first start (-0.594 ns, 11.0% of 5.4 ns) are not, and the
+first start also fails sign-off's clocks check on one register's clock pin (216.8 ps at the typical corner against
+150). The tool's runs on the new starts are in section Mended starts below.
+
+Release 3.0 met every bar on its three starts (section Release 3.0 below), which build from e9b70b5
+(`runs/frozen-starts.md`). The tables of releases 1.0 and 2.0 follow first.
 
 The pktbuf full and reduced figures are release 1.0's (commit cf3772e), and the hdrparse and drop figures release
 2.0's (commit 2f43c57, section Release 2.0 below). Since 8e5f15b CI runs the tool for two rounds on the reduced
@@ -147,8 +155,9 @@ capacity, which the start's own routes exceed, and the pktbuf configurations now
 ### imgfilt
 
 At 25cb6a8 imgfilt has its specification, RTL, testbench, constraints, flow and sign-off configurations, and a
-run configuration written from the user guide alone (`runs/imgfilt-user-guide.md`). Its testbench passes all
-seven runs at full and reduced size and runs in CI. `make results` now judges and replays whatever the tool wrote
+run configuration written from the user guide alone (`runs/imgfilt-user-guide.md`). Three reset bugs were mended
+since (b5eb072, `runs/reset-mends.md`), and its testbench passes all eleven runs at full and reduced size and runs
+in CI. `make results` now judges and replays whatever the tool wrote
 and records its exit status (`runs/results-exit-status.md`).
 
 Its start is not built yet, so nothing is frozen, its period is not set and the tool has not run on it. The full
@@ -231,6 +240,8 @@ trees on the worst paths were refused, as the known issues say.
 | Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
+| hdrparse's and the first pktbuf start's WNS are outside the band | built again from the mended RTL and the mode-2 budgets, hdrparse came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`, and the first start to -0.594 ns (11.0% of 5.4 ns) on the CRC path behind port 1's FIFO read pointer, where the starts before the mends had -0.437 and -0.285 ns. The drop, from the same pktbuf RTL, is inside the band. The periods were not derived again, which takes another build of each start (`runs/mended-starts.md`) |
+| The first pktbuf start fails sign-off's clocks check | one register's clock pin, `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK`, sees 216.8 ps of slew at the typical corner against 150 ps, in both modes; the stock tree left it, and the tool repairs slew only to the SDC's limit, so the start and its result fail that check |
 | imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). With per-lane coefficients alone, a build at 7.0 ns came to -0.576 ns (8.2%, inside the band) but still failed the clocks check on two output registers' clock slew (224 ps). The floorplan and the shared window and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
