@@ -66,6 +66,9 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
+With the reset mends, the mode-2 budgets and the rebuilt starts' hashes, 94bf881 passed a clean-checkout run with an
+empty HOME in 64 min 23 s, at load averages of 15 to 40 beside three full-size tool runs and sign-off, far over the
+twenty-minute aim; no run of that commit on a quiet machine has been made (`runs/pktbuf-reduced-ci.md`).
 With imgfilt's testbench added, 8405736 passed a clean-checkout run with an empty HOME in 13 min 25 s, 72ede51 in
 12 min 16 s and d2fbf13 in 17 min 46 s, at load averages of 6 to 14, 6 to 21 and 6 to 25 beside two to four imgfilt
 flow builds.

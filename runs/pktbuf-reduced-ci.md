@@ -179,6 +179,13 @@ check failed on `eg_clock`, a dont_touch clock net that round 1's detailed route
 resizes one row away (10,570 to 10,810 database units, 3 of 7 shapes moved), in both runs made on this start. It is
 a listed expected failure in the README's known issues.
 
+CI at 94bf881 then passed from a clean checkout with an empty HOME in 64 min 23 s, at load averages of 15 to 40
+beside the three full-size tool runs on the new starts. On CI's constraints with 1.2 ns of div uncertainty the
+tool's result on the block's constraints has func_slow -0.157 to -0.058 ns of WNS and -1.105 to -0.229 ns of TNS
+(79%), two fast hold misses to none and div with no miss; `make bars` gave `PASS: 0 bars missed or not judged;
+cell area skipped`, the integration tests of the run 9 passed and 1 expected failure (the dont_touch check), and
+the three planted faults were caught.
+
 ## What was not checked
 
 The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
