@@ -155,6 +155,33 @@ run to meet every bar with the buffer trees, the room test on the wire use and t
 (f0e6bc9) left 2 slew and 3 hold misses because the room test refused their repairs at 0.90 to 0.92 of the router's
 capacity, which the start's own routes exceed, and the pktbuf configurations now set the limit to 1.0.
 
+### Mended starts
+
+The tool of e9b70b5 (`isonzo/` has not changed since) ran for two rounds on each new start, from the clean clone
+that built it, three side by side at load averages of 15 to 40 on 15 cores (`runs/mended-starts.md`). Sign-off's
+timing, layout (power and ir included), structure and logic groups judged each result in a fresh process.
+
+| bar | hdrparse | pktbuf drop | pktbuf first start |
+|---|---|---|---|
+| zero slew, load and hold violations in every view | met: none before or after | missed: slew 43 to 0 and hold 2 and 13 to 0, but 3 SRAM read outputs stay over their 64 fF in every view (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[23]` 104.1 fF at the slow corner), each fix refused because it would take div_slow's WNS below zero | missed by the tool's own figures: slew 23 to 0 and hold 82 and 102 to 0, 1 load miss left (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`, 67.1 fF), its fix refused for div_slow's WNS; sign-off's timing of the result had not finished at the commit |
+| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -3.96 to -0.162 ns (95.9%), WNS -0.330 to -0.105 ns; div -0.042 ns to none, WNS -0.030 to +0.013 ns | func missed by the tool's own figures: -20.72 to -11.41 ns (44.9%), WNS -0.594 to -0.446 ns; div -0.424 to -0.097 ns (77.1%), WNS -0.146 to -0.097 ns |
+| baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.330 ns, 5.7% of 5.8 ns | missed: -0.594 ns, 11.0% of 5.4 ns |
+| cell area growth at most 3% | met: 0.34% | met: 0.18% | met: 0.51% by the tool's own figures |
+| DRC within the noise of a no-edit rerun | not judged yet: the start has 0 markers, and sign-off's drc of the rerun and the result had not finished at the commit | not judged yet: sign-off's drc of start, rerun and result had not finished at the commit | not judged yet |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | missed: placement, macros, grid, antenna, power and ir pass, but sign-off's routing check stopped with its router killed (exit -9) on one tile, so the group fails; not run again | not judged yet at the commit; the start passes with power and ir |
+| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
+| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 98 cells and 47 nets listed, 1 and 1 derived, by the configuration at the commit (the run's own listed two net patterns that match nothing) | met: 98 cells and 47 nets listed, 3 and 3 derived, as for the drop |
+| run time under an hour | missed: 4,718 s, of which 2,325 s of setup repair and 2,074 s of routing at load averages near 40 | missed: 7,425 s, of which 3,509 s of round 1's routing at load averages near 40 | missed: 8,027 s, round 1's setup repair 3,053 s and its routing 2,332 s |
+| replay gives the same result | met: run and replay agree | not judged yet | not judged yet |
+
+These runs are not a release. They show what the tool does on the mended starts, which are outside the WNS band
+for hdrparse and the first start. The misses are hdrparse's div TNS, the drop's three SRAM load misses, the first
+start's func TNS and its one load miss, and the run time of all three, at load averages near 40 from the three
+runs, CI and sign-off side by side. In each load miss the fix was refused because it would take div_slow's WNS
+below zero, which the corrected mode-2 budgets tightened. The first start also fails sign-off's clocks check, as
+its start does. The DRC groups, the drop's routing check and the first start's result judge were still running or
+had failed to run when this was committed, and are not judged.
+
 ### imgfilt
 
 At 25cb6a8 imgfilt has its specification, RTL, testbench, constraints, flow and sign-off configurations, and a

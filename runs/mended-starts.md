@@ -1,0 +1,88 @@
+# The frozen starts built again from the mended RTL and the corrected mode-2 constraints
+
+The reset mends (`runs/reset-mends.md`) change the logic of all three frozen starts, and the mode-2 port budgets
+(`runs/mode2-port-budgets.md`) their constraints, so each start was built again by one `make results` in a clean
+clone of its own with an empty build folder (`CORES=5`), the three side by side with CI runs on the same machine
+(load averages 10 to 20 on 15 cores). The stock flow is unchanged. The starts had left `blocks/frozen.toml` for the
+builds; each is listed again with the hashes below. Each was built once, so its byte-for-byte rebuild from a
+clean checkout has not been shown yet.
+
+| start | commit | wall time | peak memory | inputs SHA-256 | `6_final.odb` SHA-256 |
+|---|---|---|---|---|---|
+| hdrparse full | 2869719 | 2 h 32 min | 2.44 GB | `8ee89d86...` | `6ba50815...` |
+| pktbuf drop | 44e11d0 (RTL and flow as at 42c9ebe) | 1 h 50 min | 2.86 GB | `1dfdd999...` | `49cb417e...` |
+| pktbuf full, first start | 44e11d0 (RTL and flow as at 42c9ebe) | 2 h 27 min | 3.01 GB | `b34c47f3...` | `501414cd...` |
+
+## Sign-off on the starts
+
+Sign-off's groups ran on each start in folders of their own (`make judge`, started by `make results`).
+
+| figure (slow corner) | hdrparse | pktbuf drop | pktbuf first start |
+|---|---|---|---|
+| func WNS, share of the period | -0.787 ns, 13.8% of 5.7 ns | -0.330 ns, 5.7% of 5.8 ns | -0.594 ns, 11.0% of 5.4 ns |
+| func TNS, endpoints | -13.63 ns, 52 | -3.96 ns, 37 | -20.72 ns, 112 |
+| div WNS, TNS, endpoints | -0.408 ns, -7.07 ns, 38 | -0.030 ns, -0.042 ns, 5 | -0.146 ns, -0.424 ns, 7 |
+| slew and load misses | 0 and 0 | 43 and 13 (fast 0 and 5) | 23 and 10 (fast 0 and 5) |
+| hold misses, slow and fast | 0 and 0 | 2 and 13 | 82 and 102, worst -0.405 ns |
+| layout group (placement, macros, grid, routing, antenna, power, ir) | pass | pass | pass |
+| structure | pass | pass | pass |
+| drc | pass, 0 markers | not finished at the commit | not finished at the commit |
+| clocks check | pass | pass | fail: 216.8 ps of clock slew at the typical corner on `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK` (at most 150), one pin of 5,383, in both modes |
+
+The earlier starts, which build from e9b70b5 (release 3.0), had func WNS -0.437 ns (hdrparse, 7.7%), -0.561 ns
+(drop, 9.7%) and -0.285 ns (first start, 5.3%).
+
+hdrparse's start is outside the WNS band of 5 to 10% of the period. Its worst path runs from the FIFO's read
+pointer through the match table's compare to `u_output.out_class[1]`, with an `sg13g2_a221oi_1` that the flow's
+repair left driving 40 fF at a 0.85 ns slew (0.83 ns for the gate). The earlier start's worst path was the
+register read `reg_addr[3]` to `u_regs.reg_rdata[1]` at -0.437 ns. The FIFO's read side gained a synchronous
+clear of its pointers, which lies on the pointer's next-state logic, not on the path from the pointer to the
+match table, so the move of the worst path is put down to the flow's placement and repair of a changed netlist;
+the period was not derived again, which takes another build of about 2.5 hours on this machine.
+
+On the corrected div views, hdrparse's register read from `reg_addr[3]` misses by 0.228 ns in mode 2 as well,
+where the old budgets gave it about +3.5 ns.
+
+The first start is outside the band too, and it fails sign-off's clocks check on one register's clock pin, which
+the tool does not repair (its slew repair works to the SDC's 1.0 ns), so that check fails on its result as well.
+Its worst path is the CRC path behind port 1's FIFO read pointer, as on the earlier start (-0.285 ns), and its hold
+misses at the descriptor SRAMs' address pins grew from 47 and 94 to 82 and 102, worst -0.405 ns. The mends add
+ten flops to the full configuration and none to the CRC path's data, so the loss is put down to the flow's
+placement and repair of a changed netlist, which was not shown. The drop, from the same RTL, came out 0.23 ns
+better than its earlier start.
+
+## The tool on the new starts
+
+`make eco` ran in each clone once its start's judge had begun (the `make results` runs were stopped after the
+start's groups were launched, because sign-off's drc ran on one core each and would have held the tool back by
+hours; the start and rerun drc runs went on by themselves). Then `make judge-eco` and `make replay-check` ran
+with `CORES=9`. The tool's own report (`eco/report.txt`) and sign-off's views:
+
+| figure (slow corner) | hdrparse | pktbuf drop | pktbuf first start (tool's figures) |
+|---|---|---|---|
+| func WNS, TNS | -0.787/-13.63 to -0.473/-6.56 ns | -0.330/-3.96 to -0.105/-0.162 ns | -0.594/-20.72 to -0.446/-11.41 ns |
+| div WNS, TNS | -0.408/-7.07 to -0.306/-4.03 ns | -0.030/-0.042 ns to +0.013 ns, none | -0.146/-0.424 to -0.097/-0.097 ns |
+| slew, load, hold (slow) | none before or after | 43, 13, 2 to 0, 3, 0 | 23, 10, 82 to 0, 1, 0 |
+| cell area | +0.34% | +0.18% | +0.51% |
+| run time | 4,718 s | 7,425 s | 8,027 s |
+| rounds kept | 1 (round 2 kept nothing) | 2 | 2 |
+
+    isonzo: done in 4718 s: 44 violations left; report in .../hdrparse/full/eco/report.txt
+    isonzo: done in 7425 s: 15 violations left; report in .../pktbuf/drop/eco/report.txt
+    isonzo: done in 8027 s: 68 violations left; report in .../pktbuf/full/eco/report.txt
+
+The drop's and the first start's load misses are SRAM read outputs (`A_DOUT`) whose fixes were refused as
+`setup: div_slow WNS 0.000 to -0.085` and `-0.093 to -0.131`. hdrparse's result passes sign-off's timing verdict
+for a result, its layout group with power (108.5 mW) and ir, structure, equiv and frozen, and its replay agrees;
+`make bars` fails it on div TNS (`missed: div_slow: setup TNS -7.0741 to -4.0264 ns, not cut by half`). The drop's
+layout group failed because sign-off's routing check lost its router on one tile (`openroad exited with -9`), with
+placement, macros, grid, antenna, power and ir passing. The dont_touch check passes on all three results with the
+configurations as committed; the runs' own configurations still listed two net patterns that match nothing.
+
+Not judged at the commit: the DRC of the drop's and the first start's starts, of all three reruns and results, the
+first start's result groups other than structure and logic, and the drop's and the first start's replays.
+
+Placements of the new starts (`scripts/placement_png.py` on each `3_place.odb`):
+`pktbuf-full-mended-placement.png`, `pktbuf-drop-mended-placement.png` and `hdrparse-full-mended-placement.png`.
+
+![placement of the first start, built again](pktbuf-full-mended-placement.png)
