@@ -163,8 +163,8 @@ timing, layout (power and ir included), structure and logic groups judged each r
 
 | bar | hdrparse | pktbuf drop | pktbuf first start |
 |---|---|---|---|
-| zero slew, load and hold violations in every view | met: none before or after | missed: slew 43 to 0 and hold 2 and 13 to 0, but 3 SRAM read outputs stay over their 64 fF in every view (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[23]` 104.1 fF at the slow corner), each fix refused because it would take div_slow's WNS below zero | missed by the tool's own figures: slew 23 to 0 and hold 82 and 102 to 0, 1 load miss left (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`, 67.1 fF), its fix refused for div_slow's WNS; sign-off's timing of the result had not finished at the commit |
-| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -3.96 to -0.162 ns (95.9%), WNS -0.330 to -0.105 ns; div -0.042 ns to none, WNS -0.030 to +0.013 ns | func missed by the tool's own figures: -20.72 to -11.41 ns (44.9%), WNS -0.594 to -0.446 ns; div -0.424 to -0.097 ns (77.1%), WNS -0.146 to -0.097 ns |
+| zero slew, load and hold violations in every view | met: none before or after | missed: slew 43 to 0 and hold 2 and 13 to 0, but 3 SRAM read outputs stay over their 64 fF in every view (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[23]` 104.1 fF at the slow corner), each fix refused because it would take div_slow's WNS below zero | missed: slew 23 to 0 and hold 82 and 102 to 0, but 1 load miss is left at the slow corner (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`, 67.11 fF), its fix refused for div_slow's WNS |
+| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -3.96 to -0.162 ns (95.9%), WNS -0.330 to -0.105 ns; div -0.042 ns to none, WNS -0.030 to +0.013 ns | func missed: -20.72 to -11.41 ns (44.9%), WNS -0.594 to -0.446 ns; div met: -0.424 to -0.097 ns (77.1%), WNS -0.146 to -0.097 ns; the clocks check fails as on the start (218.3 ps on the same pin) |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.330 ns, 5.7% of 5.8 ns | missed: -0.594 ns, 11.0% of 5.4 ns |
 | cell area growth at most 3% | met: 0.34% | met: 0.18% | met: 0.51% by the tool's own figures |
 | DRC within the noise of a no-edit rerun | not judged yet: the start has 0 markers, and sign-off's drc of the rerun and the result had not finished at the commit | not judged yet: sign-off's drc of start, rerun and result had not finished at the commit | not judged yet |
@@ -179,8 +179,8 @@ for hdrparse and the first start. The misses are hdrparse's div TNS, the drop's 
 start's func TNS and its one load miss, and the run time of all three, at load averages near 40 from the three
 runs, CI and sign-off side by side. In each load miss the fix was refused because it would take div_slow's WNS
 below zero, which the corrected mode-2 budgets tightened. The first start also fails sign-off's clocks check, as
-its start does. The DRC groups, the drop's routing check and the first start's result judge were still running or
-had failed to run when this was committed, and are not judged.
+its start does. The DRC groups, the drop's routing check and the first start's layout group were still running or had failed to
+run when this was committed, and are not judged.
 
 ### imgfilt
 

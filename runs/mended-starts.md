@@ -58,7 +58,7 @@ start's groups were launched, because sign-off's drc ran on one core each and wo
 hours; the start and rerun drc runs went on by themselves). Then `make judge-eco` and `make replay-check` ran
 with `CORES=9`. The tool's own report (`eco/report.txt`) and sign-off's views:
 
-| figure (slow corner) | hdrparse | pktbuf drop | pktbuf first start (tool's figures) |
+| figure (slow corner) | hdrparse | pktbuf drop | pktbuf first start |
 |---|---|---|---|
 | func WNS, TNS | -0.787/-13.63 to -0.473/-6.56 ns | -0.330/-3.96 to -0.105/-0.162 ns | -0.594/-20.72 to -0.446/-11.41 ns |
 | div WNS, TNS | -0.408/-7.07 to -0.306/-4.03 ns | -0.030/-0.042 ns to +0.013 ns, none | -0.146/-0.424 to -0.097/-0.097 ns |
@@ -79,8 +79,12 @@ layout group failed because sign-off's routing check lost its router on one tile
 placement, macros, grid, antenna, power and ir passing. The dont_touch check passes on all three results with the
 configurations as committed; the runs' own configurations still listed two net patterns that match nothing.
 
+The first start's result passes sign-off's structure, equiv and frozen, and its timing group gives the figures
+above with one load miss (67.11 fF on `u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`) and the clocks check
+failed as on the start (218.33 ps on `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK`).
+
 Not judged at the commit: the DRC of the drop's and the first start's starts, of all three reruns and results, the
-first start's result groups other than structure and logic, and the drop's and the first start's replays.
+first start's layout group, and the drop's and the first start's replays.
 
 Placements of the new starts (`scripts/placement_png.py` on each `3_place.odb`):
 `pktbuf-full-mended-placement.png`, `pktbuf-drop-mended-placement.png` and `hdrparse-full-mended-placement.png`.
