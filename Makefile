@@ -20,17 +20,20 @@ FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/$(SOURCE)/flow/config.mk WORK_HOME=$(RUN) $(B
 .PHONY: judge-layout judge-structure test unit tb-imgfilt integration integration-start integration-route integration-eco eco-one-round tb baseline eco judge replay-check rerun faults results judge-rerun \
   placement-png results-judge-start results-rerun judge-eco judge-drc judge-logic judge-timing judge-start-timing judge-eco-timing eco-layout bars
 
-# CI, in three stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
-# two rounds among them; what needs the tool's result. Every stage runs, so that one report shows every miss. The tool runs on CI's own constraints, which add slew and
-# setup misses to the reduced start; sign-off judges its result on the block's. It gets the two rounds of a full run,
-# since the reroute can detour a net far beyond its estimate and only a second round repairs what that leaves.
+# CI, in four stages of jobs side by side: what needs no routed start; what needs the start only, the tool's
+# two rounds among them; what needs the tool's result; the integration tests of the tool's run, which come after
+# the replay check so that they judge its replay instead of routing both rounds a second time beside it. Every
+# stage runs, so that one report shows every miss. The tool runs on CI's own constraints, which add slew and
+# setup misses to the reduced start; sign-off judges its result on the block's. It gets the two rounds of a full
+# run, since the reroute can detour a net far beyond its estimate and only a second round repairs what that leaves.
 CI_CONFIG := tests/cases/ci/eco_reduced.toml
 test:
 	status=0; \
 	$(MAKE) -k -j4 CONFIG=reduced unit tb baseline tb-imgfilt || status=1; \
 	$(MAKE) -k -j5 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) eco judge-start-timing integration-start \
 	  integration-route faults || status=1; \
-	$(MAKE) -k -j3 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing integration-eco || status=1; \
+	$(MAKE) -k -j2 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing || status=1; \
+	$(MAKE) -k CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) integration-eco || status=1; \
 	$(MAKE) CONFIG=reduced bars BARS_AREA="--no-area 'CI runs the timing group of sign-off only'" || status=1; \
 	exit $$status
 

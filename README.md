@@ -34,13 +34,13 @@ change-list format, the report and the reasons.
 
 ## Tests
 
-The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs in three stages of jobs
-side by side: the unit tests, the testbenches of the reduced pktbuf and of the full imgfilt, and the reduced pktbuf
-through the stock flow;
-then the tool on the reduced block for two rounds, sign-off's timing group on the start, the integration tests that
-need only the start and the planted faults; then the replay check, sign-off's timing group on the tool's result and
-the integration tests of the tool's run. Every stage runs even after a failure in an earlier one, so that one log
-shows every miss, and `make test` fails if any job failed.
+The test command is `make test`. `.ci/run` installs what it needs and calls it. It runs in four stages, the jobs
+of each side by side: the unit tests, the testbenches of the reduced pktbuf and of the full imgfilt, and the
+reduced pktbuf through the stock flow; then the tool on the reduced block for two rounds, sign-off's timing group
+on the start, the integration tests that need only the start and the planted faults; then the replay check beside
+sign-off's timing group on the tool's result; and last the integration tests of the tool's run, which judge that
+replay instead of routing the two rounds again. Every stage runs even after a failure in an earlier one, so that
+one log shows every miss, and `make test` fails if any job failed.
 
 The reduced start has too few misses to exercise the repair, so the tool's run in CI, its replay and the
 integration tests use `tests/cases/ci/eco_reduced.toml`. Its SDCs source the block's own and then tighten them:
