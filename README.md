@@ -66,9 +66,11 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-With the reset mends, the mode-2 budgets and the rebuilt starts' hashes, 94bf881 passed a clean-checkout run with an
-empty HOME in 64 min 23 s, at load averages of 15 to 40 beside three full-size tool runs and sign-off, far over the
-twenty-minute aim; no run of that commit on a quiet machine has been made (`runs/pktbuf-reduced-ci.md`).
+On the reduced start built from the mended RTL, c897891, where the integration tests of the tool's run judge the
+replay check's replay instead of replaying again beside it, passed a clean-checkout run with an empty HOME in
+31 min 48 s at load averages of 12 to 19 beside two flow builds, over the twenty-minute aim; its reduced flow took
+13 min 29 s of that and the tool's two rounds 730 s (`runs/pktbuf-reduced-ci.md`). Before that change 1b2e708
+passed in 40 min 29 s, and 94bf881 in 64 min 23 s at load averages of 15 to 40.
 With imgfilt's testbench added, 8405736 passed a clean-checkout run with an empty HOME in 13 min 25 s, 72ede51 in
 12 min 16 s and d2fbf13 in 17 min 46 s, at load averages of 6 to 14, 6 to 21 and 6 to 25 beside two to four imgfilt
 flow builds.
@@ -114,11 +116,13 @@ working tree gives the same logic as at REVISION for one configuration.
 The three frozen starts (the first pktbuf start, the drop and hdrparse) were built again at 44e11d0 and 2869719
 from RTL with six reset bugs mended and with the mode-2 ports timed on the partner's `clk_in` edges
 (`runs/reset-mends.md`, `runs/mode2-port-budgets.md`, `runs/mended-starts.md`), and sign-off's layout verdict now
-judges its power and ir checks too. `blocks/frozen.toml` lists the new starts. Each was built once, so its
-byte-for-byte rebuild from a clean checkout has not been shown. The drop is inside the WNS band (-0.330 ns, 5.7% of
-5.8 ns); hdrparse (-0.787 ns, 13.8% of 5.7 ns) and the first start (-0.594 ns, 11.0% of 5.4 ns) are not, and the
-first start also fails sign-off's clocks check on one register's clock pin (216.8 ps at the typical corner against
-150). The tool's runs on the new starts are in section Mended starts below.
+judges its power and ir checks too. `blocks/frozen.toml` lists the new starts, and at 1b2e708 each was rebuilt
+from a clean checkout byte for byte (`runs/mended-starts.md`, section Rebuilds). The drop is inside the WNS band
+(-0.330 ns, 5.7% of 5.8 ns); hdrparse (-0.787 ns, 13.8% of 5.7 ns) and the first start (-0.594 ns, 11.0% of
+5.4 ns) are not, and the first start also fails sign-off's clocks check on one register's clock pin (216.8 ps at
+the typical corner against 150). Sign-off's drc finds no marker on any of the three starts, their no-edit reruns
+or the tool's results. The tool's runs on the new starts, with the bars that they meet and miss, are in section
+Mended starts below.
 
 Release 3.0 met every bar on its three starts (section Release 3.0 below), which build from e9b70b5
 (`runs/frozen-starts.md`). The tables of releases 1.0 and 2.0 follow first.
@@ -159,28 +163,29 @@ capacity, which the start's own routes exceed, and the pktbuf configurations now
 
 The tool of e9b70b5 (`isonzo/` has not changed since) ran for two rounds on each new start, from the clean clone
 that built it, three side by side at load averages of 15 to 40 on 15 cores (`runs/mended-starts.md`). Sign-off's
-timing, layout (power and ir included), structure and logic groups judged each result in a fresh process.
+timing, layout (power and ir included), structure, logic and drc groups judged each result in a fresh process,
+and drc the start and its no-edit rerun too.
 
 | bar | hdrparse | pktbuf drop | pktbuf first start |
 |---|---|---|---|
 | zero slew, load and hold violations in every view | met: none before or after | missed: slew 43 to 0 and hold 2 and 13 to 0, but 3 SRAM read outputs stay over their 64 fF in every view (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[23]` 104.1 fF at the slow corner), each fix refused because it would take div_slow's WNS below zero | missed: slew 23 to 0 and hold 82 and 102 to 0, but 1 load miss is left at the slow corner (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`, 67.11 fF), its fix refused for div_slow's WNS |
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -3.96 to -0.162 ns (95.9%), WNS -0.330 to -0.105 ns; div -0.042 ns to none, WNS -0.030 to +0.013 ns | func missed: -20.72 to -11.41 ns (44.9%), WNS -0.594 to -0.446 ns; div met: -0.424 to -0.097 ns (77.1%), WNS -0.146 to -0.097 ns; the clocks check fails as on the start (218.3 ps on the same pin) |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.330 ns, 5.7% of 5.8 ns | missed: -0.594 ns, 11.0% of 5.4 ns |
-| cell area growth at most 3% | met: 0.34% | met: 0.18% | met: 0.51% by the tool's own figures |
-| DRC within the noise of a no-edit rerun | not judged yet: the start has 0 markers, and sign-off's drc of the rerun and the result had not finished at the commit | not judged yet: sign-off's drc of start, rerun and result had not finished at the commit | not judged yet |
-| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | missed: placement, macros, grid, antenna, power and ir pass, but sign-off's routing check stopped with its router killed (exit -9) on one tile, so the group fails; not run again | not judged yet at the commit; the start passes with power and ir |
+| cell area growth at most 3% | met: 0.34% | met: 0.18% | met: 0.51% |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: 0 markers on the start, the rerun and the result | met: 0 markers on the start, the rerun and the result |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, antenna, power (101.93 mW) and ir pass; the routing check, whose router the kernel had killed for memory in the group's run, passes in a run of its own | met: placement, macros, grid, routing, antenna, power (103.69 mW) and ir pass |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 98 cells and 47 nets listed, 1 and 1 derived, by the configuration at the commit (the run's own listed two net patterns that match nothing) | met: 98 cells and 47 nets listed, 3 and 3 derived, as for the drop |
 | run time under an hour | missed: 4,718 s, of which 2,325 s of setup repair and 2,074 s of routing at load averages near 40 | missed: 7,425 s, of which 3,509 s of round 1's routing at load averages near 40 | missed: 8,027 s, round 1's setup repair 3,053 s and its routing 2,332 s |
-| replay gives the same result | met: run and replay agree | not judged yet | not judged yet |
+| replay gives the same result | met: run and replay agree | met: run and replay agree | met: run and replay agree |
 
 These runs are not a release. They show what the tool does on the mended starts, which are outside the WNS band
 for hdrparse and the first start. The misses are hdrparse's div TNS, the drop's three SRAM load misses, the first
 start's func TNS and its one load miss, and the run time of all three, at load averages near 40 from the three
 runs, CI and sign-off side by side. In each load miss the fix was refused because it would take div_slow's WNS
 below zero, which the corrected mode-2 budgets tightened. The first start also fails sign-off's clocks check, as
-its start does. The DRC groups, the drop's routing check and the first start's layout group were still running or had failed to
-run when this was committed, and are not judged.
+its start does. The drc runs, the drop's routing check run alone and the replays are in `runs/mended-starts.md`
+(section The rest of sign-off, and the replays).
 
 ### imgfilt
 

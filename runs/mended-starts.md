@@ -4,14 +4,26 @@ The reset mends (`runs/reset-mends.md`) change the logic of all three frozen sta
 (`runs/mode2-port-budgets.md`) their constraints, so each start was built again by one `make results` in a clean
 clone of its own with an empty build folder (`CORES=5`), the three side by side with CI runs on the same machine
 (load averages 10 to 20 on 15 cores). The stock flow is unchanged. The starts had left `blocks/frozen.toml` for the
-builds; each is listed again with the hashes below. Each was built once, so its byte-for-byte rebuild from a
-clean checkout has not been shown yet.
+builds; each is listed again with the hashes below. Each was later rebuilt from main (section Rebuilds below)
+and came out byte for byte the same.
 
 | start | commit | wall time | peak memory | inputs SHA-256 | `6_final.odb` SHA-256 |
 |---|---|---|---|---|---|
 | hdrparse full | 2869719 | 2 h 32 min | 2.44 GB | `8ee89d86...` | `6ba50815...` |
 | pktbuf drop | 44e11d0 (RTL and flow as at 42c9ebe) | 1 h 50 min | 2.86 GB | `1dfdd999...` | `49cb417e...` |
 | pktbuf full, first start | 44e11d0 (RTL and flow as at 42c9ebe) | 2 h 27 min | 3.01 GB | `b34c47f3...` | `501414cd...` |
+
+## Rebuilds
+
+At 1b2e708, `make baseline` rebuilt each start in a clean clone of its own with an empty build folder, the three side
+by side with sign-off's drc runs, one CI run and the replays (load averages of 1 to 30 on 15 cores). Each checked
+the inputs' and tools' hashes against `blocks/frozen.toml` and then the built `6_final.odb`:
+
+| start | wall time | peak memory | printed |
+|---|---|---|---|
+| hdrparse full | 3 h 26 min | 2.42 GB | `hdrparse/full start 6ba50815... as listed` |
+| pktbuf drop | 2 h 50 min | 2.85 GB | `pktbuf/drop start 49cb417e... as listed` |
+| pktbuf full, first start | 3 h 26 min | 3.10 GB | `pktbuf/full start 501414cd... as listed` |
 
 ## Sign-off on the starts
 
@@ -26,7 +38,7 @@ Sign-off's groups ran on each start in folders of their own (`make judge`, start
 | hold misses, slow and fast | 0 and 0 | 2 and 13 | 82 and 102, worst -0.405 ns |
 | layout group (placement, macros, grid, routing, antenna, power, ir) | pass | pass | pass |
 | structure | pass | pass | pass |
-| drc | pass, 0 markers | not finished at the commit | not finished at the commit |
+| drc | pass, 0 markers | pass, 0 markers | pass, 0 markers |
 | clocks check | pass | pass | fail: 216.8 ps of clock slew at the typical corner on `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK` (at most 150), one pin of 5,383, in both modes |
 
 The earlier starts, which build from e9b70b5 (release 3.0), had func WNS -0.437 ns (hdrparse, 7.7%), -0.561 ns
@@ -83,8 +95,51 @@ The first start's result passes sign-off's structure, equiv and frozen, and its 
 above with one load miss (67.11 fF on `u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`) and the clocks check
 failed as on the start (218.33 ps on `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK`).
 
-Not judged at the commit: the DRC of the drop's and the first start's starts, of all three reruns and results, the
-first start's layout group, and the drop's and the first start's replays.
+## The rest of sign-off, and the replays
+
+The groups left open above ran later in the same clones, on the same databases, with nothing else of the tool's
+running (load averages of 13 to 30 on 15 cores, beside the three rebuilds below and one CI run). Each `signoff run`
+had a folder of its own.
+
+Sign-off's drc (the kit's main deck and its extra rules, each GDS held to its database first), with `CORES=4`, so
+that the extra deck runs in six parts side by side; the hdrparse start's ran earlier on one core:
+
+| layout | hdrparse | pktbuf drop | pktbuf first start |
+|---|---|---|---|
+| start | pass, 0 markers (10,091 s) | pass, 0 markers (2,477 s) | pass, 0 markers (2,297 s) |
+| no-edit rerun (`OR_SEED` = 2) | pass, 0 markers (2,317 s) | pass, 0 markers (2,878 s) | pass, 0 markers (2,913 s) |
+| tool's result | pass, 0 markers (2,283 s) | pass, 0 markers (3,227 s) | pass, 0 markers (3,168 s) |
+
+The hdrparse start's drc printed its pass and `SIGNOFF PARTIAL`, whose exit status is 0, but its status file was
+not written before that machine's runs were stopped; `scripts/signoff_verdict.py` judged its `report.json` with
+exit status 0 and passed it. An earlier drc of the first start with `-j 1` ran the extra deck whole on one core and
+had not ended after 3 h 20 min at a load average near 40; it was stopped and is not counted. The results' earlier
+drc runs with `-j 3` were stopped unfinished in the same way.
+
+The drop's result: the layout group's routing check had stopped when the kernel's out-of-memory killer took one
+of its router processes (`openroad.bin`, 4.6 GB resident) while three tool runs and sign-off shared the machine.
+`signoff run --only routing -j 2` passed alone (4 of 4 items, 542 s); the group's other six checks had passed.
+
+The first start's result: the layout group passes (placement, macros, grid, routing, antenna, power 103.69 mW, ir;
+747 s with `-j 3`). Sign-off's cell area is 698,228 um2 on the start and 701,814 um2 on the result (+0.51%), the
+drop's 717,862 to 719,186 um2 (+0.18%).
+
+`make replay-check` replayed each change list on a clean copy of its start: the drop's in 2,556 s (routes of 1,559 s
+and 846 s, 0 markers), the first start's in 1,940 s (965 s and 851 s, 0 markers). `isonzo.compare` printed
+`run and replay agree` for both.
+
+`make bars`, with sign-off's cell areas, on the drop and the first start (the misses are those of the table above):
+
+    area: 717861.9 um2 to 719186.4 um2 (+0.18%)
+    missed: func_slow: max_capacitance 3 (start 13)
+    FAIL: 8 bars missed or not judged
+
+    area: 698228.3 um2 to 701813.5 um2 (+0.51%)
+    missed: func_slow: setup TNS -20.7194 to -11.4145 ns, not cut by half
+    FAIL: 5 bars missed or not judged
+
+The drop's eight misses are its three SRAM load misses in each of four views and in sign-off's four capacitance
+items; the first start's five are its one load miss in two views and two items, and func TNS.
 
 Placements of the new starts (`scripts/placement_png.py` on each `3_place.odb`):
 `pktbuf-full-mended-placement.png`, `pktbuf-drop-mended-placement.png` and `hdrparse-full-mended-placement.png`.

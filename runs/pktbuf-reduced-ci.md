@@ -186,6 +186,16 @@ tool's result on the block's constraints has func_slow -0.157 to -0.058 ns of WN
 cell area skipped`, the integration tests of the run 9 passed and 1 expected failure (the dont_touch check), and
 the three planted faults were caught.
 
+The landing CI of 1b2e708 (the same tree for CI as 94bf881) passed in 2,429 s. Its log was not kept.
+
+The integration tests of the tool's run (`make integration-eco`) ran beside `make replay-check` and found no
+finished replay to judge, so they replayed both rounds themselves (1,534 s beside the check's own 1,490 s in the
+run at 94bf881). At c897891 they run after the replay check and judge its replay. CI at c897891 then passed from a
+clean checkout with an empty HOME in 1,908 s (31 min 48 s) at load averages of 12 to 19, beside two flow builds of
+frozen starts: the reduced flow 13 min 29 s, the tool's two rounds 730 s (routes of 243 and 88 s), the replay
+322 s (191 and 112 s), and the integration tests of the run 20 s, 9 passed and 1 expected failure. `make bars` gave
+`PASS: 0 bars missed or not judged; cell area skipped`.
+
 ## What was not checked
 
 The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
