@@ -648,11 +648,12 @@ configuration, both including the SRAMs and the three clock cells.
 
 The drop's ninth class adds a queue, its three counters and its configuration
 to each port, and widens the counter read mux. The flow's own synthesis (ABC's
-buffers still in) gives 44,413 cells for the drop against 43,356 for the full
-configuration's frozen start, 2.4% more, and 655,158 um2 of standard cells
-against 635,034 um2 (3.2% more), on the same core. The full configuration of
-the current RTL has the same logic as the frozen start's (proven with
-``scripts/rtl_equiv.sh``), but ABC maps it to 41,984 cells.
+buffers still in) gives 44,743 cells for the drop against 43,179 for the full
+configuration's frozen start, 3.6% more, and 661,448 um2 of standard cells
+against 635,248 um2 (4.1% more), on the same core. The full configuration of
+the block's own RTL has the same logic as the frozen start's copy (proven with
+``scripts/rtl_equiv.sh``, ``runs/mended-starts.md``), but ABC maps it
+differently: 41,984 cells against 43,356 before the reset mends.
 
 Verification
 ------------

@@ -835,7 +835,8 @@ TNS beside this figure.
 
 ``scripts/tree_gain.py`` fills the formula in from a fresh session on sign-off's SPEF of the start, for every
 critical tree of the start's ``plan.json``, with :math:`t_s` = 0.260 ns (``sg13g2_buf_4`` into 0.05 pF at the slow
-corner). On the three frozen starts, in the func slow view, the trees on the worst path give:
+corner). On release 3.0's three starts, which build from e9b70b5, in the func slow view, the trees on the worst
+path give:
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1129,7 @@ rounded down to 0.01, where:
   and Metal4 (vertical, pitch 0.48 um) have 15 tracks, and Metal3 and Metal5 (horizontal, pitch 0.42 um) have
   17.14. Vertically the loss is 1.5 of 18.0 tracks (0.083) and horizontally 1.71 of 22.95 (0.075), so
   :math:`L_{router}` = 1 - 0.083 = 0.917.
-* :math:`u_{start}` is the lowest, over the three frozen starts, of the highest ratio :math:`U / C` that the start's
+* :math:`u_{start}` is the lowest, over release 3.0's three starts, of the highest ratio :math:`U / C` that the start's
   own routes reach in any cell, both directions' layers taken together, since those routes closed with no
   marker. The first full pktbuf start reaches 1.09 horizontally and 1.07 vertically, and the reduced start of the
   drop's RTL 0.75 in both.

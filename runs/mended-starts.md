@@ -25,6 +25,12 @@ the inputs' and tools' hashes against `blocks/frozen.toml` and then the built `6
 | pktbuf drop | 2 h 50 min | 2.85 GB | `pktbuf/drop start 49cb417e... as listed` |
 | pktbuf full, first start | 3 h 26 min | 3.10 GB | `pktbuf/full start 501414cd... as listed` |
 
+The full configuration of pktbuf's own RTL and the first start's frozen copy (`blocks/pktbuf/frozen/full/rtl`)
+carry the same mends. In a scratch clone of 1b2e708 the copy was committed in place of `blocks/pktbuf/rtl` and the
+block's own RTL put back in the working tree; `scripts/rtl_equiv.sh pktbuf HEAD OUT` then proved 18,982 of 18,982
+equivalences (1,777 s). The flow's synthesis of the rebuilt starts gives 43,179 cells for the first start and
+44,743 for the drop (ABC's buffers in), or 635,248 and 661,448 um2 of standard cells beside the 12 SRAMs.
+
 ## Sign-off on the starts
 
 Sign-off's groups ran on each start in folders of their own (`make judge`, started by `make results`).
@@ -140,6 +146,19 @@ and 846 s, 0 markers), the first start's in 1,940 s (965 s and 851 s, 0 markers)
 
 The drop's eight misses are its three SRAM load misses in each of four views and in sign-off's four capacitance
 items; the first start's five are its one load miss in two views and two items, and func TNS.
+
+## hdrparse's run again, alone
+
+`make eco ECO=eco-quiet` ran the tool again on hdrparse in its clone at 89f280d, with nothing else running but a
+one-core equivalence proof (load averages of 2 to 12 on 15 cores, the upper figures from the tool's own 12 routing
+threads). It took 2,496 s, against 4,718 s at load averages near 40, and its `changes.tcl` is byte for byte that of
+the first run (`cmp`). Its report's rounds:
+
+      round  edits  router markers  returned  extract (s)  time (s)  prepare (s)  electrical (s)  hold (s)  setup (s)  route (s)  total (s)
+      0          0               0                     15        46            -               -         -          -          -          -
+      1        255               0       yes           25        52           28               9         1       1640        641       2401
+
+## Placements
 
 Placements of the new starts (`scripts/placement_png.py` on each `3_place.odb`):
 `pktbuf-full-mended-placement.png`, `pktbuf-drop-mended-placement.png` and `hdrparse-full-mended-placement.png`.
