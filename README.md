@@ -176,13 +176,14 @@ and drc the start and its no-edit rerun too.
 | layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, antenna, power (101.93 mW) and ir pass; the routing check, whose router the kernel had killed for memory in the group's run, passes in a run of its own | met: placement, macros, grid, routing, antenna, power (103.69 mW) and ir pass |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 98 cells and 47 nets listed, 1 and 1 derived, by the configuration at the commit (the run's own listed two net patterns that match nothing) | met: 98 cells and 47 nets listed, 3 and 3 derived, as for the drop |
-| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 7,425 s, of which 3,509 s of round 1's routing at load averages near 40 | missed: 8,027 s, round 1's setup repair 3,053 s and its routing 2,332 s |
+| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | met when run again alone: 3,268 s (routing 1,065 and 610 s) at load averages of 2 to 11, with a change list byte for byte the same; 7,425 s in the first run at load averages near 40 | missed: 8,027 s, round 1's setup repair 3,053 s and its routing 2,332 s, at load averages near 40; not run again alone |
 | replay gives the same result | met: run and replay agree | met: run and replay agree | met: run and replay agree |
 
 These runs are not a release. They show what the tool does on the mended starts, which are outside the WNS band
 for hdrparse and the first start. The misses are hdrparse's div TNS, the drop's three SRAM load misses, the first
-start's func TNS and its one load miss, and the run time of the two pktbuf runs, at load averages near 40 from the
-three runs, CI and sign-off side by side; hdrparse, run again with the machine to itself, took 2,496 s. In each load miss the fix was refused because it would take div_slow's WNS
+start's func TNS and its one load miss, and the first start's run time, 8,027 s at load averages near 40 from the
+three runs, CI and sign-off side by side; hdrparse and the drop, run again one at a time with the machine to
+themselves, took 2,496 s and 3,268 s with the same change lists, and the first start was not run again. In each load miss the fix was refused because it would take div_slow's WNS
 below zero, which the corrected mode-2 budgets tightened. The first start also fails sign-off's clocks check, as
 its start does. The drc runs, the drop's routing check run alone and the replays are in `runs/mended-starts.md`
 (section The rest of sign-off, and the replays).

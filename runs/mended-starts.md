@@ -147,7 +147,7 @@ and 846 s, 0 markers), the first start's in 1,940 s (965 s and 851 s, 0 markers)
 The drop's eight misses are its three SRAM load misses in each of four views and in sign-off's four capacitance
 items; the first start's five are its one load miss in two views and two items, and func TNS.
 
-## hdrparse's run again, alone
+## hdrparse and the drop run again, alone
 
 `make eco ECO=eco-quiet` ran the tool again on hdrparse in its clone at 89f280d, with nothing else running but a
 one-core equivalence proof (load averages of 2 to 12 on 15 cores, the upper figures from the tool's own 12 routing
@@ -157,6 +157,16 @@ the first run (`cmp`). Its report's rounds:
       round  edits  router markers  returned  extract (s)  time (s)  prepare (s)  electrical (s)  hold (s)  setup (s)  route (s)  total (s)
       0          0               0                     15        46            -               -         -          -          -          -
       1        255               0       yes           25        52           28               9         1       1640        641       2401
+
+Then the drop's, the same way in its clone, with nothing else running (load averages of 2 to 11): 3,268 s, against
+7,425 s at load averages near 40, and its `changes.tcl` again byte for byte that of the first run:
+
+      round  edits  router markers  returned  extract (s)  time (s)  prepare (s)  electrical (s)  hold (s)  setup (s)  route (s)  total (s)
+      0          0               0                     16        81            -               -         -          -          -          -
+      1        135               0                     22        57           31             175        13       1020       1065       2387
+      2         16               0       yes           22        49           32              59         7          -        610        783
+
+The first start was not run again alone; its 8,027 s stand as a miss.
 
 ## Placements
 
