@@ -277,6 +277,11 @@ trees on the worst paths were refused, as the known issues say.
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
 | hdrparse's and the first pktbuf start's WNS are outside the band | built again from the mended RTL and the mode-2 budgets, hdrparse came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`, and the first start to -0.594 ns (11.0% of 5.4 ns) on the CRC path behind port 1's FIFO read pointer, where the starts before the mends had -0.437 and -0.285 ns. The drop, from the same pktbuf RTL, is inside the band. The periods were not derived again, which takes another build of each start (`runs/mended-starts.md`) |
+| The tool cuts hdrparse's div TNS by less than half | the start is outside the WNS band; on the endpoints left, no move after round 1's passed acceptance, and round 2 kept nothing (figures in section Mended starts) |
+| Three SRAM read outputs of the drop stay over their load limit in every view | each fix was refused because it would take div_slow's WNS below zero, which the corrected mode-2 budgets tightened |
+| The tool cuts the first pktbuf start's func TNS by less than half | the start is outside the WNS band; on the endpoints left, no further move passed acceptance or round 1's 800 trials ran out first |
+| One SRAM read output of the first pktbuf start stays over its load limit at the slow corner | the fix was refused because it would take div_slow's WNS below zero |
+| The tool's run on the first pktbuf start took more than an hour | it ran at load averages near 40, beside two other tool runs, CI and sign-off, and was not run again alone; hdrparse and the drop, run again alone, met the hour with the same change lists |
 | The first pktbuf start fails sign-off's clocks check | one register's clock pin, `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK`, sees 216.8 ps of slew at the typical corner against 150 ps, in both modes; the stock tree left it, and the tool repairs slew only to the SDC's limit, so the start and its result fail that check |
 | imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). With per-lane coefficients alone, a build at 7.0 ns came to -0.576 ns (8.2%, inside the band) but still failed the clocks check on two output registers' clock slew (224 ps). The floorplan and the shared window and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
