@@ -157,6 +157,23 @@ module imgfilt #(
       s2_lane <= {LANES{s1_valid}} & word_lanes;
     end
 
+  // rows above the frame's first line
+  // One mask serves every lane and follows every word on the free clock, since a lane can become active
+  // among the words after a pixel reset and must then mask only the rows above their line 0. A line start
+  // shifts in a row only once a word has been seen since the reset, so the first word is line 0 even when
+  // it carries in_sol alone.
+  logic [ROWS-1:0] s2_rows;
+  logic            started;
+
+  always_ff @(posedge clk_px or negedge px_rst_n)
+    if (!px_rst_n) begin
+      s2_rows <= '0;
+      started <= 1'b0;
+    end else if (s1_valid) begin
+      s2_rows <= s1_sof ? '0 : s1_sol ? {started, s2_rows[ROWS-1:1]} : s2_rows;
+      started <= 1'b1;
+    end
+
   logic [KERNEL-1:0][SPAN-1:0][7:0] span;
 
   always_comb
@@ -219,7 +236,7 @@ module imgfilt #(
 
     imgfilt_lane #(.KERNEL(KERNEL), .ADD_STAGES(ADD_STAGES), .SUM_GROUPS(SUM_GROUPS)) u_lane (
       .clk(clk_px), .rst_n(px_rst_n), .bypass,
-      .word_valid(s2_lane[l]), .word_sof(s2_sof), .word_sol(s2_sol), .take, .window, .shadow_coef, .gain,
+      .word_valid(s2_lane[l]), .row_mask(s2_rows), .take, .window, .shadow_coef, .gain,
       .table_men(table_men[l]), .table_wen(table_wen[l]), .table_address, .table_din,
       .table_dout(table_dout[l]), .table_clk(clk_reg),
       .out_valid(lane_out_valid[l]), .out_data(lane_out[l]), .drained(lane_drained[l])

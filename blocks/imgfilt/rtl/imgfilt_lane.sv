@@ -14,8 +14,7 @@ module imgfilt_lane #(
   input  logic                               rst_n,
   input  logic                               bypass,
   input  logic                               word_valid,
-  input  logic                               word_sof,
-  input  logic                               word_sol,
+  input  logic [KERNEL-2:0]                  row_mask,
   input  logic                               take,
   input  logic [KERNEL-1:0][KERNEL-1:0][7:0] window,
   input  logic [KERNEL*KERNEL-1:0][8:0]      shadow_coef,
@@ -52,26 +51,6 @@ module imgfilt_lane #(
 
   sg13g2_lgcp_1 u_clock_gate (.CLK(clk), .GATE(word_valid || take_window || |valid[ADD_STAGES:0]), .GCLK(gated_clk));
 
-  // rows above the frame's first line
-  // Row r of the window is line y-(KERNEL-1)+r, which exists once the frame has passed that many lines. Each
-  // lane counts the lines of its own words; a lane changes state only at a frame start, whose first word clears
-  // the count. A line start shifts in a row only once the lane has had a word since its reset, so that after a
-  // pixel reset the first word is line 0 even when it carries in_sol alone.
-  localparam int ROWS = KERNEL - 1;
-  logic [ROWS-1:0] lines_seen, row_mask;
-  logic            started;
-
-  assign row_mask = word_sof ? '0 : word_sol ? {started, lines_seen[ROWS-1:1]} : lines_seen;
-
-  always_ff @(posedge gated_clk or negedge rst_n)
-    if (!rst_n) begin
-      lines_seen <= '0;
-      started    <= 1'b0;
-    end else if (word_valid) begin
-      lines_seen <= row_mask;
-      started    <= 1'b1;
-    end
-
   // the lane's own copy of its window, masked
   // The shared window registers feed every lane, so each lane takes its 25 pixels into registers of its own
   // first, and the multiply stage's nets stay inside the lane.
@@ -81,7 +60,7 @@ module imgfilt_lane #(
     if (word_valid)
       for (int r = 0; r < KERNEL; r++)
         for (int c = 0; c < KERNEL; c++)
-          lane_window[r][c] <= (r == ROWS || row_mask[r]) ? window[r][c] : 8'd0;
+          lane_window[r][c] <= (r == KERNEL - 1 || row_mask[r]) ? window[r][c] : 8'd0;
 
   // coefficient set
   // Each lane keeps its own copy on its gated clock, so that the coefficient nets stay inside the lane; the
