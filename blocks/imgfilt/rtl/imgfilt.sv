@@ -58,7 +58,7 @@ module imgfilt #(
   // coefficient set, lane control and tone-table port A from the register domain
   logic [TAPS-1:0][8:0]   shadow_coef;
   logic [15:0]            shadow_gain;
-  logic                   commit_request, commit_ack, commit_check, commit_idle;
+  logic                   commit_request, commit_ack, reset_check, requests_idle;
   logic [LANES-1:0]       disable_request, disable_ack, lane_active;
   logic [LANES-1:0]       table_men, table_wen;
   logic [7:0]             table_address;
@@ -68,7 +68,7 @@ module imgfilt #(
   imgfilt_regs #(.LANES(LANES), .TAPS(TAPS)) u_regs (
     .clk(clk_reg), .arst_n(rst_reg_n),
     .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
-    .shadow_coef, .shadow_gain, .commit_request, .commit_ack, .commit_check, .commit_idle,
+    .shadow_coef, .shadow_gain, .commit_request, .commit_ack, .reset_check, .requests_idle,
     .disable_request, .disable_ack, .lane_active,
     .table_men, .table_wen, .table_address, .table_din, .table_dout
   );
@@ -126,7 +126,7 @@ module imgfilt #(
   imgfilt_px_control #(.LANES(LANES)) u_px_control (
     .clk(clk_px), .rst_n(px_rst_n),
     .word_valid(s1_valid), .word_sof(s1_valid && s1_sof), .word_eof(s1_valid && s1_eof),
-    .commit_request, .commit_ack, .take, .commit_check, .commit_idle,
+    .commit_request, .commit_ack, .take, .reset_check, .requests_idle,
     .disable_request, .disable_ack, .lane_drained, .word_lanes, .lane_active
   );
 

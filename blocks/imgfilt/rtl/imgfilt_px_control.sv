@@ -12,8 +12,8 @@ module imgfilt_px_control #(
   input  logic             commit_request,
   output logic             commit_ack,
   output logic             take,
-  input  logic             commit_check,
-  output logic             commit_idle,
+  input  logic             reset_check,
+  output logic             requests_idle,
 
   input  logic [LANES-1:0] disable_request,
   output logic [LANES-1:0] disable_ack,
@@ -33,17 +33,18 @@ module imgfilt_px_control #(
     else        commit_ack <= commit_pending && (commit_ack || take);
 
   // answer to the register domain's check after its reset
-  // The register domain holds the request low from the check's rise until the answer has fallen. commit_idle
-  // rises on an edge at which the synchronizers show the check and a low request, so the request was also low
-  // when sampled on the edge before. No take can follow, and a take on the edge before copies the last of its
-  // set on this edge.
-  logic check_seen;
+  // The register domain holds every request low from the check's rise until the answer has fallen.
+  // requests_idle rises on an edge at which the synchronizers show the check and low commit and disable
+  // requests, so each was also low when sampled on the edge before. No take can follow, a take on the edge
+  // before copies the last of its set on this edge, and every disable acknowledge is low by this edge.
+  logic             check_seen;
+  logic [LANES-1:0] disable_seen;
 
-  imgfilt_sync_bit u_check_sync (.clk, .rst_n, .d(commit_check), .q(check_seen));
+  imgfilt_sync_bit u_check_sync (.clk, .rst_n, .d(reset_check), .q(check_seen));
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) commit_idle <= 1'b0;
-    else        commit_idle <= check_seen && (commit_idle || !commit_pending);
+    if (!rst_n) requests_idle <= 1'b0;
+    else        requests_idle <= check_seen && (requests_idle || (!commit_pending && !(|disable_seen)));
 
   // frame state
   logic frame_open, switch_lanes;
@@ -60,7 +61,7 @@ module imgfilt_px_control #(
   // the bus may be using never starts reading it on its way out of reset. No acknowledge is raised from that
   // reset value: it would keep an enabled lane inactive for a frame that starts at once, and the bus could
   // take it for the answer to a disable that the lane has not yet seen.
-  logic [LANES-1:0] disable_seen, lane_target;
+  logic [LANES-1:0] lane_target;
   logic [1:0]       requests_known;
 
   for (genvar l = 0; l < LANES; l++) begin : g_disable_sync

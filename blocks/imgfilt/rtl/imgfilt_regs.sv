@@ -23,8 +23,8 @@ module imgfilt_regs #(
   output logic [15:0]            shadow_gain,
   output logic                   commit_request,
   input  logic                   commit_ack,
-  output logic                   commit_check,
-  input  logic                   commit_idle,
+  output logic                   reset_check,
+  input  logic                   requests_idle,
   output logic [LANES-1:0]       disable_request,
   input  logic [LANES-1:0]       disable_ack,
   input  logic [LANES-1:0]       lane_active,
@@ -45,31 +45,32 @@ module imgfilt_regs #(
   imgfilt_reset_sync u_reset (.clk, .arst_n, .rst_n);
 
   // handshakes from clk_px
-  // Until the first acknowledge has been seen low, a reset register domain assumes that clk_px still holds
-  // the last one, so that no request rises on a stale acknowledge.
+  // The acknowledges read as held until their synchronizers have filled after a reset. That alone cannot show
+  // an acknowledge still to come, so the check below keeps every request low until clk_px has answered.
   logic             commit_seen, idle_seen;
   logic [LANES-1:0] disable_seen, active_seen;
 
   imgfilt_sync_bit #(.RESET_VALUE(1'b1)) u_commit_sync (.clk, .rst_n, .d(commit_ack), .q(commit_seen));
-  imgfilt_sync_bit u_idle_sync (.clk, .rst_n, .d(commit_idle), .q(idle_seen));
+  imgfilt_sync_bit u_idle_sync (.clk, .rst_n, .d(requests_idle), .q(idle_seen));
   for (genvar l = 0; l < LANES; l++) begin : g_sync
     imgfilt_sync_bit #(.RESET_VALUE(1'b1)) u_disable_sync (.clk, .rst_n, .d(disable_ack[l]), .q(disable_seen[l]));
     imgfilt_sync_bit u_active_sync (.clk, .rst_n, .d(lane_active[l]), .q(active_seen[l]));
   end
 
-  logic             pending;
+  logic             pending, checking;
   logic [LANES-1:0] lane_enable, table_ready;
 
   // check after a reset
   // A low acknowledge does not show that the clk_px side has seen the request fall. A request cut short by
-  // the reset may still be on its way, and a frame can take the set up to two clk_px edges after the fall,
-  // its lanes copying it one edge later. So the commit reads as pending, and the shadow set stays closed,
-  // until a check handshake has gone round.
+  // the reset may still be on its way and be acknowledged late, and a frame can take the set up to two clk_px
+  // edges after the fall, its lanes copying it one edge later. So no request rises, the commit reads as
+  // pending and the shadow set stays closed, until a check handshake has gone round.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)         commit_check <= 1'b1;
-    else if (idle_seen) commit_check <= 1'b0;
+    if (!rst_n)         reset_check <= 1'b1;
+    else if (idle_seen) reset_check <= 1'b0;
 
-  assign pending     = commit_request || commit_seen || commit_check || idle_seen;
+  assign checking    = reset_check || idle_seen;
+  assign pending     = commit_request || commit_seen || checking;
   assign table_ready = disable_request & disable_seen & ~lane_enable;
 
   // command
@@ -112,8 +113,8 @@ module imgfilt_regs #(
       // acknowledge has fallen
       if (commit_seen) commit_request <= 1'b0;
       for (int l = 0; l < LANES; l++)
-        if (lane_enable[l])        disable_request[l] <= 1'b0;
-        else if (!disable_seen[l]) disable_request[l] <= 1'b1;
+        if (lane_enable[l])                    disable_request[l] <= 1'b0;
+        else if (!disable_seen[l] && !checking) disable_request[l] <= 1'b1;
 
       case (state)
         IDLE:
