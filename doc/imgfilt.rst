@@ -239,7 +239,10 @@ nets of its multiply stage stay inside the lane: the first full builds, with the
 window, the coefficients and the row mask shared, routed them to all four lanes
 across the die, and their worst paths ran from those registers to a multiplier
 (runs/imgfilt-period.md). The copies' clock also keeps synthesis from merging
-them into one.
+them into one. The row mask is the exception. It must follow every word, also
+while a lane is inactive, so one set of four registers on the free ``clk_px``
+serves all lanes, and it feeds only the lanes' window copies, a register stage
+ahead of the multipliers.
 
 The main mode (func) has ``bypass`` at 0. The bypass mode has ``bypass`` at 1,
 and the gain stage takes the centre pixel instead of the sum. The strap is
@@ -261,7 +264,7 @@ stages. Edge ``n`` is the edge that takes the word.
    * - n + 1
      - line-store read (port B) issued at this edge; the word is delayed beside it
    * - n + 2
-     - window registers take the four stored rows and the new pixels
+     - window registers take the four stored rows and the new pixels, and the row mask register takes the word's mask
    * - n + 3
      - each lane's own copy of its 25 window pixels, with the rows above the frame's first line at 0, on the gated clock
    * - n + 4
@@ -310,7 +313,12 @@ sit on nets that feed nothing else.
 Rows of the window above line 0 of the current frame are forced to 0 in each
 lane's copy of its window, so the store's contents from an earlier frame or from before a
 reset are never seen. The columns left of the line's first word are held at 0
-in the window registers.
+in the window registers. The mask counts the lines of every word taken since
+the frame start or the pixel reset, whichever lanes the word has, so a lane
+masks the same rows as the others from its first active word on. For example,
+a lane enabled during line 2 of the words after a pixel reset (see Reset of
+one domain), counted from 0 at the first of them, gives ``TONE[l][p(x - 2,
+0)]`` there for ``x`` of 2 or more, not ``TONE[l][0]``.
 
 Gain stage and the multicycle path
 ----------------------------------
@@ -373,25 +381,31 @@ Only its acknowledge is then lost. A
 tone-table write or read issued to port A on the edge before the reset
 completes inside the macro, but is not acknowledged. After the release every
 lane's enable is set, so the lanes that were disabled become active at the
-next frame start or at once while no frame is open. Until the register domain
-has seen the clk_px side's disable acknowledges fall, it raises no new disable
-request.
+next frame start or at once while no frame is open.
 
-A low commit acknowledge does not show that the clk_px side has seen the commit
-request fall. A request raised just before the reset may still be on its way,
-and a frame can take the set up to two ``clk_px`` edges after the fall, its
-lanes copying the coefficients one edge later. The register domain therefore
-checks with the clk_px side after each reset. The reset raises
-``commit_check``, the clk_px side answers with ``commit_idle`` on an edge at
-which it has seen the check and its synchronized request is low, and the check
-and the answer then fall in turn. The answer rises no earlier than the edge on
-which the lanes copy a set taken at the fall, and no take can follow it. Until
-the check has gone round, about seven ``clk_reg`` and six ``clk_px`` cycles
-after the release, the commit reads as pending (``CTRL`` and ``STATUS`` bit 0
-read 1), no commit is raised and writes to ``COEF`` and ``GAIN`` are refused,
-so a write offered in the first cycle after the reset must be repeated once
-``CTRL`` reads 0. The answer needs the clk_px side out of reset, so while
-``clk_px`` is held in reset after a register reset the commit stays pending.
+A low acknowledge does not show that the clk_px side has seen a request fall.
+A commit or disable request raised just before the reset may still be on its
+way and be acknowledged after the register domain has read the acknowledge
+low, and a frame can take the set up to two ``clk_px`` edges after the fall,
+its lanes copying the coefficients one edge later. The register domain
+therefore checks with the clk_px side after each reset. The reset raises
+``reset_check``, the clk_px side answers with ``requests_idle`` on an edge at
+which it has seen the check and its synchronized commit and disable requests
+are all low, and the check and the answer then fall in turn. The answer rises
+no earlier than the edge on which the lanes copy a set taken at the fall, and
+no take can follow it. Every disable acknowledge has fallen by that edge and
+stays low until the next disable request. Until the check has gone round,
+about seven ``clk_reg`` and six ``clk_px`` cycles after the release, the
+commit reads as pending (``CTRL`` and ``STATUS`` bit 0 read 1), no commit or
+disable request is raised and writes to ``COEF`` and ``GAIN`` are refused, so a
+write offered in the first cycle after the reset must be repeated once
+``CTRL`` reads 0. A ``LANE_ENABLE`` write is accepted during the check, but
+the lanes that it clears are disabled, and their tables open, only after the
+check. For those lanes the frame timing of section Lanes and tone tables
+counts from the first ``clk_reg`` cycle in which ``CTRL`` bit 0 reads 0,
+instead of from ``reg_ack``. The answer needs the clk_px side out of reset,
+so while ``clk_px`` is held in reset after a register reset the commit stays
+pending and no table opens.
 
 Clock-domain crossings
 ----------------------
@@ -408,7 +422,7 @@ Clock-domain crossings
    * - ``commit_request``, ``commit_ack``
      - register to pixel, pixel to register
      - two-flop synchronizer each, four-phase handshake
-   * - ``commit_check``, ``commit_idle``
+   * - ``reset_check``, ``requests_idle``
      - register to pixel, pixel to register
      - two-flop synchronizer each, four-phase handshake after a register reset
    * - ``disable_request[l]``, ``disable_ack[l]``
@@ -427,9 +441,9 @@ Clock-domain crossings
 The pixel domain's synchronizer of each disable request resets to "disabled",
 so a lane does not start reading its table on the way out of a pixel reset
 before it has seen the real request, and no acknowledge is raised from that
-reset value. The register domain's synchronizers of
-both acknowledges reset to 1, so that after a register reset no request rises
-on an acknowledge that the pixel side has not yet dropped.
+reset value. The register domain's synchronizers of both acknowledges reset to
+1, but only the check after a register reset shows that no acknowledge of a
+request cut short by that reset is still to come.
 
 SRAMs
 -----
