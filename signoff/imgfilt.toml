@@ -38,9 +38,9 @@ reason = "asynchronous resets, each released through a two-flop synchronizer in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.commit_request", "u_regs.disable_request", "u_regs.commit_check", "u_px_control.commit_ack",
-        "u_px_control.disable_ack", "u_px_control.commit_idle"]
-reason = "four-phase handshakes of the coefficient commit, of its check after a register reset and of each lane's disable, two flops each way"
+from = ["u_regs.commit_request", "u_regs.disable_request", "u_regs.reset_check", "u_px_control.commit_ack",
+        "u_px_control.disable_ack", "u_px_control.requests_idle"]
+reason = "four-phase handshakes of the coefficient commit, of each lane's disable and of the check after a register reset that holds both, two flops each way"
 
 [[crossing]]
 scheme = "synchroniser"
