@@ -1009,10 +1009,19 @@ module imgfilt_tb;
     if (words_checked + words_dropped != words_taken) fail("words taken and checked differ");
   endtask
 
+  // Every flop starts at a random value, and a pixel reset synchronizer that starts low gives the flops on
+  // the lanes' gated clocks no reset edge, so a lane could begin with a random coefficient copy. The pixel
+  // domain is let out of reset for two edges and reset again to avoid that.
   task automatic power_on();
     #0.2;
     rst_px_n  = 1'b0;
     rst_reg_n = 1'b0;
+    repeat (2) @(posedge clk_px);
+    @(negedge clk_px);
+    rst_px_n = 1'b1;
+    repeat (2) @(posedge clk_px);
+    @(negedge clk_px);
+    rst_px_n = 1'b0;
     repeat (3) @(posedge clk_reg);
     judged = 1'b1;
     repeat (2) @(posedge clk_reg);
