@@ -106,7 +106,7 @@ module imgfilt_tb;
   int      px_edges = 0;
   longint  px_cycle = 0, px_release_cycle = -100;
   bit      first_ready = 1'b0;
-  bit      frame_open = 1'b0, after_px_reset = 1'b0;
+  bit      frame_open = 1'b0, after_px_reset = 1'b0, lanes_follow = 1'b0;
   int      frame_line, frame_word, frame_number = 0;
   logic [LANES-1:0] frame_lanes;
   bit      frame_bypass;
@@ -127,6 +127,13 @@ module imgfilt_tb;
   int          table_state [LANES];
   logic [15:0] tone_model [LANES][256];
   bit          tone_known [LANES][256];
+
+  // While no frame is open after a pixel reset, every word takes the lanes in effect when it is taken. A
+  // LANE_ENABLE write holds for words taken one clk_reg cycle and three clk_px cycles after its reg_ack,
+  // which the monitor sees one clk_reg cycle late, and a word taken earlier may have either set of lanes.
+  bit               enable_in_flight = 1'b0;
+  logic [LANES-1:0] enable_before = ALL_LANES, enable_after = ALL_LANES, lanes_turned = '0;
+  realtime          enable_certain_at = -1.0;
 
   // pixel-side set in use and its defaults
   int          set_coef [TAPS];
@@ -198,6 +205,7 @@ module imgfilt_tb;
         else            changes_between_frames++;
       end
       lane_enable_model = enable;
+      enable_certain_at = $realtime + 3.0 * px_period;
     end else if (address == GAIN) begin
       shadow_gain       = int'(data[15:0]);
       shadow_gain_known = 1'b1;
@@ -348,6 +356,12 @@ module imgfilt_tb;
     control = write && (request_address == CTRL || request_address == LANE_ENABLE);
     if (control) control_begin();
     expect_error = request_expect == -2 ? expected_error(write, request_address) : request_expect;
+    if (write && request_address == LANE_ENABLE) begin
+      enable_in_flight = 1'b1;
+      enable_before    = lane_enable_model;
+      enable_after     = request_data[LANES-1:0];
+      lanes_turned     = '0;
+    end
 
     // the master holds the request until the acknowledge and may start the next one in the cycle after it
     if ($realtime != bus_free_at) @(negedge clk_reg);
@@ -375,6 +389,7 @@ module imgfilt_tb;
       fail($sformatf("tone-table access to %h accepted while lane %0d still had words in the pipeline",
                      request_address, tone_lane(request_address)));
     if (write && !error) model_write(request_address, request_data);
+    if (write && request_address == LANE_ENABLE) enable_in_flight = 1'b0;
     if (request_kind == CHECK) begin
       expected_read(request_address, expected, care);
       if (((result ^ expected) & care) != 0)
@@ -527,8 +542,8 @@ module imgfilt_tb;
 
   longint  expected_due   [RING];
   logic [2:0] expected_flags [RING];
-  logic [LANES*16-1:0] expected_data [RING];
-  logic [LANES-1:0] expected_lanes [RING];
+  logic [LANES*16-1:0] expected_data [RING], expected_other [RING];
+  logic [LANES-1:0] expected_lanes [RING], expected_either [RING];
   int      expected_frame [RING], expected_line [RING], expected_word [RING];
   int      expected_head = 0, expected_tail = 0;
 
@@ -564,6 +579,7 @@ module imgfilt_tb;
     frame_lanes   = lane_enable_model;
     frame_bypass  = bypass;
     frame_open    = 1'b1;
+    lanes_follow  = !sof;
     frame_line    = 0;
     frame_word    = 0;
     frame_number++;
@@ -575,7 +591,8 @@ module imgfilt_tb;
 
   function automatic void take_word();
     bit sof = in_sof, sol = in_sol || in_sof, eof = in_eof;
-    logic [LANES*16-1:0] data = '0;
+    logic [LANES*16-1:0] data = '0, other = '0;
+    logic [LANES-1:0] lanes, either = '0;
     int slot = expected_tail % RING;
     if (sof) start_frame();
     else if (!frame_open && after_px_reset) start_frame(1'b0);
@@ -589,23 +606,38 @@ module imgfilt_tb;
     if (frame_word >= LINE_WORDS) fail("testbench sent a line longer than LINE_WORDS");
     for (int l = 0; l < LANES; l++) frame_pixel[frame_line % 5][LANES * frame_word + l] = in_data[8 * l +: 8];
 
+    // lanes of this word, and those that may have either state
+    lanes = frame_lanes;
+    if (lanes_follow) begin
+      lanes = lane_enable_model;
+      if (enable_in_flight) begin
+        either = lanes ^ enable_after;
+      end else if ($realtime < enable_certain_at) begin
+        lanes  = enable_before;
+        either = enable_before ^ lane_enable_model;
+      end
+    end
+
     for (int l = 0; l < LANES; l++) begin
       int x = LANES * frame_word + l;
       longint value = scaled(window_sum(x, frame_line), set_gain);
       int g = clamp(value, 0, 255);
       if (value < 0)   saturated_low++;
       if (value > 255) saturated_high++;
-      if (frame_lanes[l]) begin
+      if (lanes[l] || either[l]) begin
         if (!tone_known[l][g]) fail($sformatf("reference needs entry %0d of lane %0d's table, never loaded", g, l));
-        data[16 * l +: 16] = tone_model[l][g];
+        if (lanes[l]) data[16 * l +: 16]  = tone_model[l][g];
+        else          other[16 * l +: 16] = tone_model[l][g];
       end
     end
 
     if (expected_tail - expected_head >= RING) fail("expected-word ring overflow");
     expected_due[slot]   = px_cycle + LATENCY + 1;
     expected_flags[slot] = {sof, sol, eof};
-    expected_data[slot]  = data;
-    expected_lanes[slot] = frame_lanes;
+    expected_data[slot]   = data;
+    expected_other[slot]  = other;
+    expected_either[slot] = either;
+    expected_lanes[slot]  = lanes | either;
     expected_frame[slot] = frame_number;
     expected_line[slot]  = frame_line;
     expected_word[slot]  = frame_word;
@@ -632,7 +664,19 @@ module imgfilt_tb;
       if ($isunknown(out_data)) fail("unknown out_data while out_valid is high");
       for (int l = 0; l < LANES; l++) begin
         logic [15:0] seen = out_data[16 * l +: 16], wanted = expected_data[slot][16 * l +: 16];
-        if (seen !== wanted)
+        logic [15:0] other = expected_other[slot][16 * l +: 16];
+
+        // a switching lane keeps its new state once it has shown it
+        if (expected_either[slot][l] && wanted != other) begin
+          if (seen === other) lanes_turned[l] = 1'b1;
+          else if (seen === wanted && lanes_turned[l])
+            fail($sformatf("frame %0d line %0d word %0d lane %0d: out_data %h, switched back after %h",
+                           expected_frame[slot], expected_line[slot], expected_word[slot], l, seen, other));
+          else if (seen !== wanted)
+            fail($sformatf("frame %0d line %0d word %0d lane %0d: out_data %h, expected %h or, switched, %h",
+                           expected_frame[slot], expected_line[slot], expected_word[slot], l, seen, wanted,
+                           other));
+        end else if (seen !== wanted)
           fail($sformatf("frame %0d line %0d word %0d lane %0d: out_data %h, expected %h", expected_frame[slot],
                          expected_line[slot], expected_word[slot], l, seen, wanted));
         if (seen != 0) lane_words_active++;
@@ -1562,6 +1606,37 @@ module imgfilt_tb;
     end
   endtask
 
+  // Lane l is off while a frame of 12 lines is cut by a pixel reset in its third line. The rest of the frame
+  // follows from the start of its fourth line without in_sof, one word in about four cycles, and every lane
+  // is enabled after two of those lines. Once lane l is on, every row from the first of those lines exists.
+  task automatic run_reset_px_enable(int rounds);
+    int words_on = 0;
+    init_tables();
+    frame_stream(1);
+    for (int n = 0; n < rounds; n++) begin
+      int lane = n % LANES, words = 6 + $urandom_range(5), taken;
+      write_enables(ALL_LANES & ~(LANES'(1) << lane));
+      choose_pattern(7, words, 12);
+      fork
+        send_frame(words, 12, 75, ACTION_PX_RESET_RESUME, 2 * words + $urandom_range(words - 1), 1'b0,
+                   1 + $urandom_range(7), 3, 3 + $urandom_range(7));
+        begin
+          wait (lanes_follow && frame_line == 2);
+          write_enables(ALL_LANES);
+          while ($realtime < enable_certain_at) @(posedge clk_px);
+          taken = words_taken;
+        end
+      join
+      drain();
+      if (words_taken - taken < 4 * words)
+        fail($sformatf("testbench: lane %0d was on for only %0d of the words after the pixel reset", lane,
+                       words_taken - taken));
+      words_on += words_taken - taken;
+    end
+    $display("FIGURE words after a pixel reset with the enabled lane on %0d in %0d frames", words_on, rounds);
+    frame_stream(1);
+  endtask
+
   task automatic run_clocks();
     init_tables();
     fork
@@ -1608,6 +1683,7 @@ module imgfilt_tb;
       "reset_px_first":  run_reset_px_first();
       "reset_reg_coef":  run_reset_reg_take(1'b0, 2.56, 32);
       "reset_reg_gain":  run_reset_reg_take(1'b1, 0.4, 32);
+      "reset_px_enable": run_reset_px_enable(8 * LANES);
       "clocks":          run_clocks();
       default:           fail({"unknown test ", test});
     endcase
