@@ -276,7 +276,7 @@ module imgfilt_tb;
   // Register bus. The monitor counts cycles from the edge at which a request is first seen with the
   // register domain out of reset, and the access checks its acknowledge latency against that count.
 
-  int      reg_edges = 0;
+  int      reg_edges = 0, acks_seen = 0;
   longint  reg_cycle = 0;
   longint  request_seen = -1;
   bit      ack_before = 1'b0;
@@ -313,6 +313,7 @@ module imgfilt_tb;
       bus_error    = reg_err;
       bus_latency  = int'(reg_cycle - request_seen);
       request_seen = -1;
+      acks_seen++;
       -> bus_acked;
     end else if (request_seen >= 0 && reg_cycle - request_seen > 16) begin
       fail($sformatf("no acknowledge for register %h", reg_addr));
@@ -1637,6 +1638,63 @@ module imgfilt_tb;
     frame_stream(1);
   endtask
 
+  // Lane l is disabled with no frame open and every lane active, and a register reset of 0.4 ns falls at
+  // a time swept over the six clk_px cycles after the write's reg_ack. The write is offered again as the
+  // reset ends, STATUS is read until the table shows open, and from then on every access to the table must
+  // be taken until the lane is enabled again. A frame then checks the lane with its new entries.
+  task automatic run_reset_reg_disable(int steps);
+    init_tables();
+    frame_stream(1);
+    for (int step = 0; step < steps; step++) begin
+      int lane = $urandom_range(LANES - 1);
+      realtime offset = 6.0 * px_period * real'(step) / real'(steps);
+      logic [LANES-1:0] disabled = ALL_LANES & ~(LANES'(1) << lane);
+      int acks;
+      string what;
+      settle();
+      @(posedge clk_reg);
+      reg_slip = reg_period * real'($urandom_range(999)) / 1000.0;
+      acks = acks_seen;
+
+      // a write whose acknowledge the reset cuts is held and served after it, as the same write offered again
+      fork
+        write_enables(disabled);
+        begin
+          @(posedge reg_ack);
+          #(offset);
+          control_busy++;
+          rst_reg_n = 1'b0;
+          register_reset_model();
+          #0.4;
+          rst_reg_n = 1'b1;
+          if (acks_seen != acks) begin
+            wait (!bus_busy);
+            bus_free_at = $realtime;
+            write_enables(disabled);
+          end
+          control_end();
+        end
+      join
+
+      wait_open(lane);
+      what = $sformatf("table open after a register reset %0.2f ns after reg_ack: ", offset);
+      for (int n = 0; n < 12; n++) begin
+        logic [10:0] address = tone_address(lane, n == 0 ? 0 : $urandom_range(255));
+        bus_request(WRITE, address, $urandom, 0, what);
+        if (n % 3 == 2) check_register(address, what);
+      end
+      settle();
+      check_register(STATUS, what);
+
+      write_enables(ALL_LANES);
+      write_register(tone_address(lane, $urandom_range(255)), $urandom, 1);
+      choose_pattern(7, 6, 6);
+      send_frame(6, 6, 0);
+      drain();
+    end
+    frame_stream(1);
+  endtask
+
   task automatic run_clocks();
     init_tables();
     fork
@@ -1684,6 +1742,7 @@ module imgfilt_tb;
       "reset_reg_coef":  run_reset_reg_take(1'b0, 2.56, 32);
       "reset_reg_gain":  run_reset_reg_take(1'b1, 0.4, 32);
       "reset_px_enable": run_reset_px_enable(8 * LANES);
+      "reset_reg_disable", "reset_reg_disable_slow": run_reset_reg_disable(240);
       "clocks":          run_clocks();
       default:           fail({"unknown test ", test});
     endcase

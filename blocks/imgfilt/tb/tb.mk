@@ -14,7 +14,7 @@ IMGFILT_TB  := $(addprefix $(IMGFILT_DIR)/tb/,cells.sv sram_models.sv imgfilt_tb
 # run:seed, or run:seed:clk_px period:clk_reg period (ns) for a run that needs its own clocks
 IMGFILT_RUNS := frames:1 registers:2 lanes:3 bypass:4 reset_px:5 reset_reg:6 clocks:7 \
                 reset_px_resume:8 reset_px_first:9 reset_reg_coef:10:20:12.8 reset_reg_gain:11:6.4:2.0 \
-                reset_px_enable:12
+                reset_px_enable:12 reset_reg_disable:13:6.4:2.0 reset_reg_disable_slow:14:12.8:2.0
 
 IMGFILT_DEFINES_reduced := +define+IMGFILT_REDUCED
 IMGFILT_DEFINES_full    :=
