@@ -666,10 +666,25 @@ first cycle after each reset ends.
      - frames that wait at the input through a pixel reset and are taken on the first edge at which ``in_ready`` is high
    * - ``reset_reg_coef``, ``reset_reg_gain``
      - a short register reset just after a frame with a committed set has started, then shadow writes repeated until accepted (``clk_px`` 20 ns with ``clk_reg`` 12.8 ns, and 6.4 ns with 2.0 ns), at phases drawn from the seed
+   * - ``reset_px_enable``
+     - a frame of 12 lines with one lane disabled, cut by a pixel reset in its third line and continued from its fourth without ``in_sof`` at about one word in four cycles, with every lane enabled after two of those lines; the lane must give ``TONE[l][g]`` from the word at which it is on
+   * - ``reset_reg_disable``, ``reset_reg_disable_slow``
+     - a lane disabled with no frame open, a register reset of 0.4 ns at 240 times spread over the six ``clk_px`` cycles after the write's ``reg_ack``, and the write offered again at the release; from the ``STATUS`` read that shows the table open, every table access must be accepted until the lane is enabled again, and a frame then checks the lane (``clk_px`` 6.4 and 12.8 ns, ``clk_reg`` 2.0 ns)
+
+While no frame is open after a pixel reset, the reference model gives every word
+the lanes in effect when it is taken. A word taken before one ``clk_reg`` cycle
+and three ``clk_px`` cycles have passed since a ``LANE_ENABLE`` write's
+``reg_ack`` may have either set, but a lane that has switched may not switch
+back.
 
 The testbench is written in Verilator, which has no X, so the unknown-value
 checks on the SRAM models and on ``out_data`` cannot fire; a word that was
 never written reads as a random value instead, so a leak of such a word shows
-as a data mismatch. Only ``clk_reg`` drifts. Every run passes in both
-configurations (``make tb BLOCK=imgfilt CONFIG=full`` and ``CONFIG=reduced``),
-and CI runs the full one.
+as a data mismatch. For the same reason the power-on sequence releases the
+pixel reset for two edges and asserts it again, because a reset synchronizer
+that starts low would give the flops on the lanes' gated clocks no reset edge.
+Only ``clk_reg`` drifts. The runs are made with ``make tb BLOCK=imgfilt
+CONFIG=full`` and ``CONFIG=reduced``, and CI runs the full one. On the RTL as
+it stands, ``reset_px_enable``, ``reset_reg_disable`` and
+``reset_reg_disable_slow`` fail in both configurations (``runs/imgfilt-lane-resets.md``)
+and every other run passes.

@@ -192,8 +192,9 @@ its start does. The drc runs, the drop's routing check run alone and the replays
 
 At 25cb6a8 imgfilt has its specification, RTL, testbench, constraints, flow and sign-off configurations, and a
 run configuration written from the user guide alone (`runs/imgfilt-user-guide.md`). Three reset bugs were mended
-since (b5eb072, `runs/reset-mends.md`), and its testbench passes all eleven runs at full and reduced size and runs
-in CI. `make results` now judges and replays whatever the tool wrote
+since (b5eb072, `runs/reset-mends.md`), and its testbench passes those eleven runs at full and reduced size and runs
+in CI. Three runs added since for two more reset cases fail on the RTL as it stands, in both configurations
+(`runs/imgfilt-lane-resets.md`), so CI's imgfilt stage fails until the RTL is mended. `make results` now judges and replays whatever the tool wrote
 and records its exit status (`runs/results-exit-status.md`).
 
 Its start is not built yet, so nothing is frozen, its period is not set and the tool has not run on it. The full
@@ -286,8 +287,8 @@ trees on the worst paths were refused, as the known issues say.
 | pktbuf's FIFO flush can race one edge on a metastable flop | each FIFO side is cleared by its own domain's reset at once and by the other's through a capture flop and two flops on its own clock. If that chain resolves one edge late, the running side can use a pointer that has just jumped, one edge before its `flush_n` falls: on a core reset a stale word could come before the error word, on an egress reset a second packet could be taken and abandoned. Found by reasoning, not shown by any simulation here; closing it needs a flush handshake as in hdrparse's FIFO, about four flops a FIFO |
 | pktbuf states no least reset width | a core reset much shorter than an egress cycle (under about 20 ns with `clk_eg` at 32 ns) may leave the egress side unflushed when the core pushes its next packet; the benches reset for at least one cycle of the slower clock except the register resets of `read_abandon` |
 | pktbuf: a register reset in a copy's sampling edge | the configuration bus is the registers, which a register reset clears at once, so a copy whose target samples in that instant takes a mixed set until the next copy; a counter read acknowledged as its owner resets can likewise return a mix of the counter and 0 |
-| imgfilt: a lane disable cut short by a register reset | clk_px can still catch the cut request, and its acknowledge could be read as the answer to a new disable while the lane is about to become active again. Found by reasoning; the commit handshake has a check for this case and the disables do not |
-| imgfilt: a lane enabled before the next in_sof after a pixel reset counts lines from its own first word | lanes may switch there, since no frame is open, so such a lane masks rows that exist. No old data passes, but the output differs from the reference model, and the testbench never sends such words |
+| imgfilt: a lane disable cut short by a register reset | clk_px can still catch the cut request, and its acknowledge is read as the answer to the repeated disable, so the table opens and then closes under the bus. The commit handshake has a check for this case and the disables do not. `reset_reg_disable` and `reset_reg_disable_slow` fail on it in both configurations, the first with `table open after a register reset 9.12 ns after reg_ack: register write of 400: reg_err 1, expected 0` (full) (`runs/imgfilt-lane-resets.md`) |
+| imgfilt: a lane enabled before the next in_sof after a pixel reset counts lines from its own first word | lanes may switch there, since no frame is open, so such a lane masks rows that exist on the line where it turns on and the next. No old data passes, but the output differs from the reference model. `reset_px_enable` fails on it in both configurations (full: `frame 3 line 2 word 4 lane 0: out_data 4bba, expected 32fe`) |
 | hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
 | imgfilt's bench fails sign-off's design check | the multicycle checker of each lane reads `dut.g_lane[l].u_lane.phase` and the gain stage's launch registers by hierarchical name (`imgfilt_tb.sv`, four places), which sign-off refuses (`bench/inside`) and which a flat netlist lacks, so sign-off's function checks and the power workload cannot run on imgfilt until the checker is bound into the RTL as pktbuf's and hdrparse's monitors are. pktbuf's and hdrparse's benches pass the design check |
 | `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |
