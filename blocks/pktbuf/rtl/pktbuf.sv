@@ -81,29 +81,23 @@ module pktbuf #(
     else                eg_phase <= eg_div_q_n;
 
   // resets
-  logic core_rst_n, egress_rst_n, reg_rst_n, fifo_write_rst_n, fifo_read_rst_n;
-  logic core_alive, egress_alive, fifo_arst_n;
-  logic core_handshake_rst_n, egress_handshake_rst_n;
+  logic core_rst_n, egress_rst_n, reg_rst_n, core_alive, egress_alive;
+  logic core_handshake_rst_n, egress_handshake_rst_n, reg_core_handshake_rst_n, reg_egress_handshake_rst_n;
 
-  // A reset of either side empties the FIFOs on both sides. The side whose
-  // domain keeps running is emptied two edges later, on its own clock.
-  assign fifo_arst_n = rst_in_n & rst_eg_n;
+  pktbuf_reset_sync u_core_reset    (.clk(clk_in),   .arst_n(rst_in_n),  .rst_n(core_rst_n));
+  pktbuf_reset_sync u_divider_reset (.clk(clk_in),   .arst_n(rst_eg_n),  .rst_n(divider_rst_n));
+  pktbuf_reset_sync u_egress_reset  (.clk(eg_clock), .arst_n(rst_eg_n),  .rst_n(egress_rst_n));
+  pktbuf_reset_sync u_reg_reset     (.clk(clk_reg),  .arst_n(rst_reg_n), .rst_n(reg_rst_n));
 
-  pktbuf_reset_sync u_core_reset       (.clk(clk_in),   .arst_n(rst_in_n),    .rst_n(core_rst_n));
-  pktbuf_reset_sync u_divider_reset    (.clk(clk_in),   .arst_n(rst_eg_n),    .rst_n(divider_rst_n));
-  pktbuf_reset_sync u_egress_reset     (.clk(eg_clock), .arst_n(rst_eg_n),    .rst_n(egress_rst_n));
-  pktbuf_reset_sync u_reg_reset        (.clk(clk_reg),  .arst_n(rst_reg_n),   .rst_n(reg_rst_n));
+  pktbuf_sync_level u_core_status   (.clk(clk_reg), .d(rst_in_n), .q(core_alive));
+  pktbuf_sync_level u_egress_status (.clk(clk_reg), .d(rst_eg_n), .q(egress_alive));
 
-  pktbuf_flush_sync u_fifo_write_reset (.clk(clk_in),   .arst_n(fifo_arst_n), .rst_n(core_rst_n),   .flush_n(fifo_write_rst_n));
-  pktbuf_flush_sync u_fifo_read_reset  (.clk(eg_clock), .arst_n(fifo_arst_n), .rst_n(egress_rst_n), .flush_n(fifo_read_rst_n));
-
-  pktbuf_sync_bit #(.RESET(1'b1)) u_core_status   (.clk(clk_reg), .rst_n(reg_rst_n), .d(rst_in_n), .q(core_alive));
-  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_status (.clk(clk_reg), .rst_n(reg_rst_n), .d(rst_eg_n), .q(egress_alive));
-
-  // The handshake targets restart from "request seen, acknowledged" after a
-  // reset of their own domain or of the register domain.
-  pktbuf_reset_sync u_core_handshake_reset   (.clk(clk_in),   .arst_n(rst_in_n & rst_reg_n), .rst_n(core_handshake_rst_n));
-  pktbuf_reset_sync u_egress_handshake_reset (.clk(eg_clock), .arst_n(rst_eg_n & rst_reg_n), .rst_n(egress_handshake_rst_n));
+  // The handshakes between the register domain and a target domain are reset
+  // only while both domains are in reset, on each side's own clock.
+  pktbuf_reset_sync u_core_handshake_reset       (.clk(clk_in),   .arst_n(rst_in_n | rst_reg_n), .rst_n(core_handshake_rst_n));
+  pktbuf_reset_sync u_egress_handshake_reset     (.clk(eg_clock), .arst_n(rst_eg_n | rst_reg_n), .rst_n(egress_handshake_rst_n));
+  pktbuf_reset_sync u_reg_core_handshake_reset   (.clk(clk_reg),  .arst_n(rst_in_n | rst_reg_n), .rst_n(reg_core_handshake_rst_n));
+  pktbuf_reset_sync u_reg_egress_handshake_reset (.clk(clk_reg),  .arst_n(rst_eg_n | rst_reg_n), .rst_n(reg_egress_handshake_rst_n));
 
   // register bus and crossings
   logic                    core_config_request, core_config_ack, egress_config_request, egress_config_ack;
@@ -118,6 +112,7 @@ module pktbuf #(
     .NUM_PORTS(NUM_PORTS), .NUM_CLASSES(NUM_CLASSES), .QUANTUM_BITS(QUANTUM_BITS), .STAT_WIDTH(STAT_WIDTH)
   ) u_regs (
     .clk(clk_reg), .rst_n(reg_rst_n),
+    .core_handshake_rst_n(reg_core_handshake_rst_n), .egress_handshake_rst_n(reg_egress_handshake_rst_n),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata),
     .core_alive(core_alive), .egress_alive(egress_alive),
@@ -178,7 +173,7 @@ module pktbuf #(
   logic [NUM_PORTS*4*STAT_WIDTH-1:0] port_counters;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : u_port
-    logic                  fifo_push, fifo_pop, fifo_empty;
+    logic                  fifo_push, fifo_pop, fifo_empty, fifo_write_flush_n, fifo_read_flush_n, egress_idle;
     logic [33:0]           fifo_write_data, fifo_read_data;
     logic [FIFO_BITS:0]    fifo_used;
     logic [NUM_CLASSES*STAT_WIDTH-1:0] rx_packets, rx_bytes, drops;
@@ -188,7 +183,7 @@ module pktbuf #(
       .NUM_PORTS(NUM_PORTS), .NUM_CLASSES(NUM_CLASSES), .DATA_BANKS(DATA_BANKS),
       .SLOT_WORDS(SLOT_WORDS), .FIFO_DEPTH(FIFO_DEPTH), .QUANTUM_BITS(QUANTUM_BITS), .STAT_WIDTH(STAT_WIDTH)
     ) u_core (
-      .clk(clk_in), .rst_n(core_rst_n), .flush_n(fifo_write_rst_n),
+      .clk(clk_in), .rst_n(core_rst_n), .flush_n(fifo_write_flush_n),
       .request(request[p]), .grant(grant[p]),
       .write_valid(write_valid), .write_offset(write_offset), .write_data(write_data),
       .commit_valid(commit_valid), .commit_good(commit_good),
@@ -201,15 +196,15 @@ module pktbuf #(
     );
 
     pktbuf_async_fifo #(.WIDTH(34), .DEPTH(FIFO_DEPTH)) u_fifo (
-      .write_clk(clk_in), .write_rst_n(fifo_write_rst_n), .push(fifo_push), .write_data(fifo_write_data),
-      .used(fifo_used),
-      .read_clk(eg_clock), .read_rst_n(fifo_read_rst_n), .pop(fifo_pop), .empty(fifo_empty),
-      .read_data(fifo_read_data)
+      .write_clk(clk_in), .write_rst_n(core_rst_n), .push(fifo_push), .write_data(fifo_write_data),
+      .used(fifo_used), .write_flush_n(fifo_write_flush_n),
+      .read_clk(eg_clock), .read_rst_n(egress_rst_n), .pop(fifo_pop), .read_idle(egress_idle),
+      .empty(fifo_empty), .read_data(fifo_read_data), .read_flush_n(fifo_read_flush_n)
     );
 
     pktbuf_egress #(.STAT_WIDTH(STAT_WIDTH)) u_egress (
-      .clk(eg_clock), .rst_n(egress_rst_n), .flush_n(fifo_read_rst_n),
-      .fifo_empty(fifo_empty), .fifo_data(fifo_read_data), .fifo_pop(fifo_pop),
+      .clk(eg_clock), .rst_n(egress_rst_n), .flush_n(fifo_read_flush_n),
+      .fifo_empty(fifo_empty), .fifo_data(fifo_read_data), .fifo_pop(fifo_pop), .idle(egress_idle),
       .shaper_enable(egress_config[NUM_PORTS*8 + p]), .shaper_rate(egress_config[p*8 +: 8]),
       .out_ready(out_ready[p]), .out_valid(out_valid[p]), .out_sop(out_sop[p]), .out_eop(out_eop[p]),
       .out_err(out_err[p]), .out_data(out_data[p*32 +: 32]),

@@ -1,12 +1,10 @@
 // Handshake targets for configuration and counter reads
 
 // Takes a held configuration bus on each request and acknowledges it
-// (four-phase, so either side may be reset mid-transfer).
-//
-// handshake_rst_n is asserted by a reset of either this domain or the register
-// domain. It leaves the request synchronizer and ack high, so ack falls only
-// once the request has been seen low after the reset, and an abandoned request
-// still in the synchronizer is never answered.
+// (four-phase). The handshake is reset only when this domain and the register
+// domain are both in reset, so a reset of either one alone lets a transfer in
+// flight finish and never shows the other side a request or acknowledge that
+// jumps. A copy taken while this domain is in reset is lost in config_out.
 module pktbuf_config_target #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] DEFAULT = '0
@@ -21,12 +19,10 @@ module pktbuf_config_target #(
 );
   logic request_sync;
 
-  pktbuf_sync_bit #(.RESET(1'b1)) u_request_sync (
-    .clk(clk), .rst_n(handshake_rst_n), .d(request), .q(request_sync)
-  );
+  pktbuf_sync_bit u_request_sync (.clk(clk), .rst_n(handshake_rst_n), .d(request), .q(request_sync));
 
   always_ff @(posedge clk or negedge handshake_rst_n)
-    if (!handshake_rst_n)         ack <= 1'b1;
+    if (!handshake_rst_n)          ack <= 1'b0;
     else if (request_sync && !ack) ack <= 1'b1;
     else if (!request_sync)        ack <= 1'b0;
 
@@ -36,7 +32,9 @@ module pktbuf_config_target #(
 endmodule
 
 // Samples one counter, chosen by the held index, into a held data register.
-// Its handshake resets as pktbuf_config_target's.
+// Its handshake resets as pktbuf_config_target's. The data register has no
+// reset, because the register domain may be taking it when this domain's reset
+// comes.
 module pktbuf_read_target #(
   parameter int COUNT = 4,
   parameter int WIDTH = 32,
@@ -51,18 +49,26 @@ module pktbuf_read_target #(
   output logic                   ack,
   output logic [WIDTH-1:0]       data
 );
-  logic request_sync;
+  logic request_sync, sampled;
 
-  pktbuf_sync_bit #(.RESET(1'b1)) u_request_sync (
-    .clk(clk), .rst_n(handshake_rst_n), .d(request), .q(request_sync)
-  );
+  pktbuf_sync_bit u_request_sync (.clk(clk), .rst_n(handshake_rst_n), .d(request), .q(request_sync));
 
+  // A reset of this domain may clear the counters on the very edge that
+  // samples them. The acknowledge therefore follows one edge after the sample,
+  // and a reset seen in between takes the sample again.
   always_ff @(posedge clk or negedge handshake_rst_n)
-    if (!handshake_rst_n)         ack <= 1'b1;
-    else if (request_sync && !ack) ack <= 1'b1;
-    else if (!request_sync)        ack <= 1'b0;
+    if (!handshake_rst_n) begin
+      sampled <= 1'b0;
+      ack     <= 1'b0;
+    end else if (!request_sync) begin
+      sampled <= 1'b0;
+      ack     <= 1'b0;
+    end else if (!ack) begin
+      if (!sampled)   sampled <= 1'b1;
+      else if (!rst_n) sampled <= 1'b0;
+      else            ack     <= 1'b1;
+    end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                    data <= '0;
-    else if (request_sync && !ack) data <= counters[index*WIDTH +: WIDTH];
+  always_ff @(posedge clk)
+    if (request_sync && !ack && !sampled) data <= counters[index*WIDTH +: WIDTH];
 endmodule

@@ -3,7 +3,8 @@
 // Words are taken from the FIFO into the output register, and a CRC-32 of the
 // packet is sent after its last stored word with eop. The last FIFO entry is
 // popped only when that CRC word has been taken, so the core sees the FIFO
-// empty once the packet has fully left. A token bucket can limit the word rate.
+// empty once the packet has fully left, and idle tells the FIFO's flush the
+// same of an error word. A token bucket can limit the word rate.
 
 module pktbuf_egress #(
   parameter int STAT_WIDTH = 32
@@ -15,6 +16,7 @@ module pktbuf_egress #(
   input  logic                  fifo_empty,
   input  logic [33:0]           fifo_data,
   output logic                  fifo_pop,
+  output logic                  idle,
 
   input  logic                  shaper_enable,
   input  logic [7:0]            shaper_rate,
@@ -53,6 +55,7 @@ module pktbuf_egress #(
   logic        entry_eop, cut, next_cut;
 
   assign entry_eop  = fifo_data[32];
+  assign idle       = state == IDLE && !out_valid;
   assign load_ok    = !out_valid || out_ready;
   assign shaper_ok  = !shaper_enable || tokens >= WORD_COST;
   assign word_ready = flush_n && !fifo_empty && load_ok && shaper_ok;

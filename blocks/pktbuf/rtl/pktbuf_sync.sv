@@ -13,25 +13,6 @@ module pktbuf_reset_sync (
     else         {rst_n, stage} <= {stage, 1'b1};
 endmodule
 
-// A level that another reset clears at once, which logic that keeps running
-// reads only after two edges of its own clock. rst_n is the reader's own reset.
-module pktbuf_flush_sync (
-  input  logic clk,
-  input  logic arst_n,
-  input  logic rst_n,
-  output logic flush_n
-);
-  logic capture, stage;
-
-  always_ff @(posedge clk or negedge arst_n)
-    if (!arst_n) capture <= 1'b0;
-    else         capture <= 1'b1;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) {flush_n, stage} <= 2'b00;
-    else        {flush_n, stage} <= {stage, capture};
-endmodule
-
 module pktbuf_sync_bit #(
   parameter logic RESET = 1'b0
 ) (
@@ -45,4 +26,15 @@ module pktbuf_sync_bit #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {q, stage} <= {2{RESET}};
     else        {q, stage} <= {stage, d};
+endmodule
+
+// No reset, so that the level shows through a reset of the reader's domain
+module pktbuf_sync_level (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+  logic stage;
+
+  always_ff @(posedge clk) {q, stage} <= {stage, d};
 endmodule

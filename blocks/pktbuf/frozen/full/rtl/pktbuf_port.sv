@@ -137,8 +137,9 @@ module pktbuf_port #(
         drr_pick = CLASS_BITS'((int'(current) + k) & (NUM_CLASSES - 1));
   end
 
-  // flush_n is the FIFO's write-side reset, used here as a level so that the
-  // scheduler stops while the FIFO is held empty by either domain's reset.
+  // flush_n is low while the FIFO's write side is held by a flush. After a
+  // core reset that lasts until the egress side has sent the error word of a
+  // cut packet, so the scheduler waits for it as it waits for a CRC word.
   assign can_take  = state == IDLE && flush_n && port_enable && !stage1_valid && !stage2_valid
                      && fifo_used == '0 && !enqueue;
   assign take      = can_take && (|strict_ready || |eligible);

@@ -2,11 +2,11 @@
 //
 // Configuration registers live here and are copied continuously to the core
 // and egress domains over four-phase handshakes. The registers themselves form
-// the held bus, so a write waits until neither copy request is raised. Counter
-// reads are forwarded to the domain that owns the counter and answered from its
-// held data register, or with zero while that domain is in reset. The
-// acknowledge synchronizers reset high, so after a reset of this domain no
-// handshake starts until its target has shown a low acknowledge.
+// the held bus, so a write, and the defaults after a reset, wait until neither
+// copy request is raised. Counter reads are forwarded to the domain that owns
+// the counter and answered from its held data register, or with zero while
+// that domain is in reset. A reset of this domain abandons the bus access but
+// not the handshake, which finishes before the next one starts.
 
 module pktbuf_regs #(
   parameter int NUM_PORTS   = 4,
@@ -21,6 +21,8 @@ module pktbuf_regs #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    core_handshake_rst_n,
+  input  logic                    egress_handshake_rst_n,
 
   input  logic                    reg_req,
   input  logic                    reg_write,
@@ -76,65 +78,70 @@ module pktbuf_regs #(
   assign port_number  = int'(reg_addr[5:0]) & (NUM_PORTS - 1);
   assign queue_number = (int'(port_field) & (NUM_PORTS - 1)) * NUM_CLASSES + (int'(class_field) & (NUM_CLASSES - 1));
 
-  assign local_data = port_hit   ? {16'd0, port_config[port_number][9:2], 6'd0, port_config[port_number][1:0]}
-                    : queue_hit  ? {23'd0, queue_config[queue_number][QUANTUM_BITS], (8 - QUANTUM_BITS)'(0),
-                                    queue_config[queue_number][QUANTUM_BITS-1:0]}
+  // Until the defaults have been loaded, the registers read as the defaults.
+  logic                    defaults_pending;
+  logic [9:0]              port_value;
+  logic [QUANTUM_BITS:0]   queue_value;
+
+  assign port_value  = defaults_pending ? PORT_DEFAULT : port_config[port_number];
+  assign queue_value = defaults_pending ? QUEUE_DEFAULT : queue_config[queue_number];
+
+  assign local_data = port_hit   ? {16'd0, port_value[9:2], 6'd0, port_value[1:0]}
+                    : queue_hit  ? {23'd0, queue_value[QUANTUM_BITS], (8 - QUANTUM_BITS)'(0),
+                                    queue_value[QUANTUM_BITS-1:0]}
                     : status_hit ? {30'd0, egress_alive, core_alive}
                     : 32'd0;
 
   // request handshakes
   logic core_config_done, egress_config_done, core_read_done, egress_read_done;
 
-  pktbuf_sync_bit #(.RESET(1'b1)) u_core_config_ack   (.clk(clk), .rst_n(rst_n), .d(core_config_ack),   .q(core_config_done));
-  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_config_ack (.clk(clk), .rst_n(rst_n), .d(egress_config_ack), .q(egress_config_done));
-  pktbuf_sync_bit #(.RESET(1'b1)) u_core_read_ack     (.clk(clk), .rst_n(rst_n), .d(core_read_ack),     .q(core_read_done));
-  pktbuf_sync_bit #(.RESET(1'b1)) u_egress_read_ack   (.clk(clk), .rst_n(rst_n), .d(egress_read_ack),   .q(egress_read_done));
+  pktbuf_sync_bit u_core_config_ack   (.clk(clk), .rst_n(core_handshake_rst_n),   .d(core_config_ack),   .q(core_config_done));
+  pktbuf_sync_bit u_egress_config_ack (.clk(clk), .rst_n(egress_handshake_rst_n), .d(egress_config_ack), .q(egress_config_done));
+  pktbuf_sync_bit u_core_read_ack     (.clk(clk), .rst_n(core_handshake_rst_n),   .d(core_read_ack),     .q(core_read_done));
+  pktbuf_sync_bit u_egress_read_ack   (.clk(clk), .rst_n(egress_handshake_rst_n), .d(egress_read_ack),   .q(egress_read_done));
 
   typedef enum logic [1:0] {IDLE, WAIT_CORE, WAIT_EGRESS} state_t;
   state_t state;
 
-  logic config_write, config_free;
-  assign config_write = state == IDLE && reg_req && !reg_ack && reg_write && (port_hit || queue_hit);
+  logic access, config_write, config_free, write_fire;
+  logic core_read_free, egress_read_free, core_read_start, egress_read_start;
+  logic core_config_start, egress_config_start;
+
+  assign access       = rst_n && state == IDLE && reg_req && !reg_ack;
+  assign config_write = access && reg_write && (port_hit || queue_hit);
   assign config_free  = !core_config_request && !egress_config_request;
+  assign write_fire   = config_write && config_free && !defaults_pending;
+
+  // A read starts only once the previous handshake with its domain has ended.
+  assign core_read_free    = !core_read_request && !core_read_done;
+  assign egress_read_free  = !egress_read_request && !egress_read_done;
+  assign core_read_start   = access && !reg_write && core_stat_hit && core_alive && core_read_free;
+  assign egress_read_start = access && !reg_write && egress_stat_hit && egress_alive && egress_read_free;
+
+  // Copies start only while the target domain is out of reset, and none
+  // starts while a write or the defaults wait, so neither can wait for ever.
+  assign core_config_start   = rst_n && !core_config_done && core_alive && !config_write && !defaults_pending;
+  assign egress_config_start = rst_n && !egress_config_done && egress_alive && !config_write && !defaults_pending;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state               <= IDLE;
-      reg_ack             <= 1'b0;
-      reg_rdata           <= '0;
-      core_read_request   <= 1'b0;
-      core_read_index     <= '0;
-      egress_read_request <= 1'b0;
-      egress_read_index   <= '0;
-      for (int p = 0; p < NUM_PORTS; p++) port_config[p] <= PORT_DEFAULT;
-      for (int q = 0; q < QUEUES; q++) queue_config[q] <= QUEUE_DEFAULT;
+      state     <= IDLE;
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
     end else begin
       reg_ack <= 1'b0;
 
       case (state)
         IDLE:
-          if (reg_req && !reg_ack) begin
+          if (access) begin
             if (config_write) begin
-              if (config_free) begin
-                if (port_hit)  port_config[port_number]   <= {reg_wdata[15:8], reg_wdata[1:0]};
-                if (queue_hit) queue_config[queue_number] <= {reg_wdata[8], reg_wdata[QUANTUM_BITS-1:0]};
-                reg_ack <= 1'b1;
-              end
+              reg_ack <= write_fire;
             end else if (reg_write) begin
               reg_ack <= 1'b1;
             end else if (core_stat_hit && core_alive) begin
-              // the previous read's acknowledge must have fallen first
-              if (!core_read_done) begin
-                core_read_request <= 1'b1;
-                core_read_index   <= CORE_INDEX'(queue_number * 4 + int'(kind_field));
-                state             <= WAIT_CORE;
-              end
+              if (core_read_start) state <= WAIT_CORE;
             end else if (egress_stat_hit && egress_alive) begin
-              if (!egress_read_done) begin
-                egress_read_request <= 1'b1;
-                egress_read_index   <= EGRESS_INDEX'((int'(reg_addr[7:2]) & (NUM_PORTS - 1)) * 4 + int'(kind_field));
-                state               <= WAIT_EGRESS;
-              end
+              if (egress_read_start) state <= WAIT_EGRESS;
             end else begin
               reg_rdata <= local_data;
               reg_ack   <= 1'b1;
@@ -143,22 +150,61 @@ module pktbuf_regs #(
 
         WAIT_CORE:
           if (core_read_done || !core_alive) begin
-            reg_rdata         <= core_read_done ? 32'(core_read_data) : 32'd0;
-            reg_ack           <= 1'b1;
-            core_read_request <= 1'b0;
-            state             <= IDLE;
+            reg_rdata <= core_read_done ? 32'(core_read_data) : 32'd0;
+            reg_ack   <= 1'b1;
+            state     <= IDLE;
           end
 
         WAIT_EGRESS:
           if (egress_read_done || !egress_alive) begin
-            reg_rdata           <= egress_read_done ? 32'(egress_read_data) : 32'd0;
-            reg_ack             <= 1'b1;
-            egress_read_request <= 1'b0;
-            state               <= IDLE;
+            reg_rdata <= egress_read_done ? 32'(egress_read_data) : 32'd0;
+            reg_ack   <= 1'b1;
+            state     <= IDLE;
           end
 
         default: state <= IDLE;
       endcase
+    end
+
+  // Requests, read indices and the configuration registers are what the target
+  // domains sample, so a reset of this domain alone never clears them at once.
+  // A request falls only once its acknowledge is seen, and the registers change
+  // only while no copy is raised.
+  always_ff @(posedge clk or negedge core_handshake_rst_n)
+    if (!core_handshake_rst_n) begin
+      core_read_request   <= 1'b0;
+      core_config_request <= 1'b0;
+    end else begin
+      core_read_request   <= core_read_request ? !core_read_done : core_read_start;
+      core_config_request <= core_config_request ? !core_config_done : core_config_start;
+    end
+
+  always_ff @(posedge clk or negedge egress_handshake_rst_n)
+    if (!egress_handshake_rst_n) begin
+      egress_read_request   <= 1'b0;
+      egress_config_request <= 1'b0;
+    end else begin
+      egress_read_request   <= egress_read_request ? !egress_read_done : egress_read_start;
+      egress_config_request <= egress_config_request ? !egress_config_done : egress_config_start;
+    end
+
+  always_ff @(posedge clk) begin
+    if (core_read_start)   core_read_index   <= CORE_INDEX'(queue_number * 4 + int'(kind_field));
+    if (egress_read_start) egress_read_index <= EGRESS_INDEX'((int'(reg_addr[7:2]) & (NUM_PORTS - 1)) * 4 + int'(kind_field));
+  end
+
+  always_ff @(posedge clk)
+    defaults_pending <= !rst_n || (defaults_pending && !config_free);
+
+  always_ff @(posedge clk)
+    if (defaults_pending) begin
+      if (config_free) begin
+        for (int p = 0; p < NUM_PORTS; p++) port_config[p] <= PORT_DEFAULT;
+        for (int q = 0; q < QUEUES; q++) queue_config[q] <= QUEUE_DEFAULT;
+      end
+    end else if (write_fire) begin
+      if (port_hit)  port_config[port_number]   <= {reg_wdata[15:8], reg_wdata[1:0]};
+      if (queue_hit) queue_config[queue_number] <= {reg_wdata[8], reg_wdata[QUANTUM_BITS-1:0]};
     end
 
   // configuration copies, repeated continuously
@@ -173,22 +219,4 @@ module pktbuf_regs #(
       core_config_bus[NUM_PORTS + QUEUES*QUANTUM_BITS + q]       = queue_config[q][QUANTUM_BITS];
     end
   end
-
-  // A copy is abandoned while its domain is in reset, and none starts while a
-  // write is waiting, so a write cannot wait for ever.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      core_config_request   <= 1'b0;
-      egress_config_request <= 1'b0;
-    end else begin
-      if (!core_config_request)
-        core_config_request <= !core_config_done && core_alive && !config_write;
-      else if (core_config_done || !core_alive)
-        core_config_request <= 1'b0;
-
-      if (!egress_config_request)
-        egress_config_request <= !egress_config_done && egress_alive && !config_write;
-      else if (egress_config_done || !egress_alive)
-        egress_config_request <= 1'b0;
-    end
 endmodule
