@@ -34,31 +34,78 @@ module pktbuf_level_check #(
 endmodule
 
 // Four-phase handshake: a request rises only once the target's acknowledge of
-// the previous one has fallen. A reset of the target's domain raises the
-// acknowledge at once, and the register domain sees that only after its two
-// synchronizer flops, so a request raised in the two clk_reg cycles after such
-// a reset is let through. The reset value then answers it, which the
-// specification allows: the read returns 0 and the copy leaves the defaults.
+// the previous one has fallen. Neither side's reset alone resets the
+// handshake, so this holds across every reset but the one of both domains.
 module pktbuf_handshake_check (
   input logic rst_n,
   input logic request,
   input logic ack
 );
   string   where = $sformatf("%m");
-  realtime raised, target_reset = -1.0e9, reg_period_ns = 12.8;
-
-  initial void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
-
-  always @(negedge rst_n) target_reset = $realtime;
+  realtime raised;
 
   always @(posedge request) begin
     raised = $realtime;
     #0.001;
-    if (rst_n && ack && raised - target_reset > 2 * reg_period_ns) begin
+    if (rst_n && ack) begin
       $display("BENCH FAIL %s: request raised while the acknowledge of the previous one is high (time %0t)", where, raised);
       $fatal(1, "pktbuf_handshake_check");
     end
   end
+endmodule
+
+// A FIFO pointer that the other side samples changes only on an edge of its
+// own clock, and only by one step while the other side runs. A clear or any
+// other jump must wait until the other side is held.
+module pktbuf_pointer_check #(
+  parameter string NAME = "pointer",
+  parameter int    BITS = 4
+) (
+  input logic            clk,
+  input logic            other_running,
+  input logic [BITS-1:0] gray
+);
+  string          where = $sformatf("%m");
+  realtime        clock_rise = -1.0, changed;
+  logic [BITS-1:0] previous = '0;
+
+  function automatic logic [BITS-1:0] to_binary(logic [BITS-1:0] value);
+    logic [BITS-1:0] result;
+    result[BITS-1] = value[BITS-1];
+    for (int i = BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  always @(posedge clk) clock_rise = $realtime;
+
+  always @(gray) begin
+    changed = $realtime;
+    if (changed > 0 && clock_rise != changed) begin
+      $display("BENCH FAIL %s.%s went from %h to %h between edges of its own clock (time %0t)", where, NAME, previous, gray, changed);
+      $fatal(1, "pktbuf_pointer_check");
+    end
+    if (changed > 0 && other_running && to_binary(gray) != to_binary(previous) + 1'b1) begin
+      $display("BENCH FAIL %s.%s jumped from %h to %h while the other side runs (time %0t)", where, NAME, previous, gray, changed);
+      $fatal(1, "pktbuf_pointer_check");
+    end
+    previous = gray;
+  end
+endmodule
+
+// The write side leaves a flush only once the egress framer is idle, so that
+// no word of an earlier packet waits at the port when the next one is taken.
+module pktbuf_release_check (
+  input logic flush_n,
+  input logic read_idle
+);
+  string where = $sformatf("%m");
+
+  always @(posedge flush_n)
+    if ($realtime > 0 && !read_idle) begin
+      $display("BENCH FAIL %s: write side left its flush while the egress still holds a word of an earlier packet (time %0t)",
+               where, $realtime);
+      $fatal(1, "pktbuf_release_check");
+    end
 endmodule
 
 // levels read across domains
@@ -67,6 +114,13 @@ bind pktbuf_egress pktbuf_level_check #(.NAME("flush_n"))      u_flush_check    
 bind pktbuf_regs   pktbuf_level_check #(.NAME("core_alive"))   u_core_alive_check   (.clk(clk), .rst_n(rst_n), .level(core_alive));
 bind pktbuf_regs   pktbuf_level_check #(.NAME("egress_alive")) u_egress_alive_check (.clk(clk), .rst_n(rst_n), .level(egress_alive));
 
+// FIFO pointers and the end of a flush
+bind pktbuf_async_fifo pktbuf_pointer_check #(.NAME("write_gray"), .BITS(ADDR_BITS + 1)) u_write_gray_check (
+  .clk(write_clk), .other_running(read_rst_n && read_flush_n), .gray(write_gray));
+bind pktbuf_async_fifo pktbuf_pointer_check #(.NAME("read_gray"), .BITS(ADDR_BITS + 1)) u_read_gray_check (
+  .clk(read_clk), .other_running(write_rst_n && write_flush_n), .gray(read_gray));
+bind pktbuf_async_fifo pktbuf_release_check u_release_check (.flush_n(write_flush_n), .read_idle(read_idle));
+
 // configuration copies and counter reads
-bind pktbuf_config_target pktbuf_handshake_check u_handshake_check (.rst_n(rst_n), .request(request), .ack(ack));
-bind pktbuf_read_target   pktbuf_handshake_check u_handshake_check (.rst_n(rst_n), .request(request), .ack(ack));
+bind pktbuf_config_target pktbuf_handshake_check u_handshake_check (.rst_n(handshake_rst_n), .request(request), .ack(ack));
+bind pktbuf_read_target   pktbuf_handshake_check u_handshake_check (.rst_n(handshake_rst_n), .request(request), .ack(ack));
