@@ -250,8 +250,9 @@ the grant the ingress port holds ``in_ready`` low. Packets to the same egress
 port and class leave in the order in which their eops were accepted.
 
 An egress port takes the next packet only when it is enabled, its FIFO is empty
-and the last packet's CRC word has left the port. At most one packet of each
-egress port is outside its queue at any time. The choice is made as follows.
+and the last packet's CRC word, or the error word that cut it, has left the
+port. At most one packet of each egress port is outside its queue at any time.
+The choice is made as follows.
 
 1. If any non-empty class has its strict bit set, the highest such class wins.
 2. Otherwise a non-empty, non-strict class with a positive deficit is eligible.
@@ -369,32 +370,44 @@ where there are eight classes or fewer.
 Counters are ``STAT_WIDTH`` bits wide, wrap, and read back zero-extended. The
 queue counters live in the core domain and the port counters in the egress
 domain. A counter read is forwarded there and answered from a held register,
-which takes about two cycles of each clock. While the owning domain is in reset
-the read returns 0 without being forwarded. A read of a counter, or a copy,
-starts only once the target's acknowledge of the previous one has been seen
-low, about three cycles of the target's clock and two of ``clk_reg`` after the
-previous one ended. After a reset of the register domain or of the owning
-domain, that takes about five cycles of the owning domain's clock and three of
-``clk_reg`` after the later release, and a read requested meanwhile waits.
+which takes about three cycles of the owning domain's clock and two of
+``clk_reg``. While the owning domain is in reset the read returns 0 without
+being forwarded. A read already forwarded when the owning domain's reset comes
+returns the counter as it was before the reset or as it is after it, never a
+mix of the two, because the held register is acknowledged one edge after it
+samples the counter and only if no reset came in between. A read of a counter,
+or a copy, starts only once the previous one's request has fallen and the
+target's acknowledge of it has been seen low, about three cycles of the
+target's clock and two of ``clk_reg`` after the previous one ended.
 
 The configuration registers are copied to the core and egress domains over and
 over. A write is acknowledged only while neither copy is in progress, which
 costs at most one copy (about three cycles of each clock), and it takes effect
-with the next copy. The shaper gives the port ``rate``/256 words per egress
-clock on average, with a bucket of just under four words.
+with the next copy. No copy starts while the target domain is in reset. The
+shaper gives the port ``rate``/256 words per egress clock on average, with a
+bucket of just under four words.
+
+``STATUS`` shows ``rst_in_n`` and ``rst_eg_n`` through two flops on ``clk_reg``
+that have no reset, so it is right in the first read after a register reset
+too. A reset of either domain shorter than two ``clk_reg`` cycles may not show
+in it at all.
 
 Reset of one domain
 -------------------
 
 Each reset input is asserted asynchronously and released through a two-flop
-synchronizer in every domain that uses it. Logic that keeps running sees the
-other domain's reset (the FIFO flush and the status bits) through two flops on
-its own clock, so two or three of its edges after the input falls. No port accepts a transfer while the
+synchronizer in every domain that uses it. No port accepts a transfer while the
 logic behind it is in reset. ``in_ready`` is low while the core is in reset,
 ``out_valid`` is low while the egress domain is in reset, and ``reg_ack`` stays
 low while the register domain is in reset. Each is released on the second edge
-of its clock after the release, so the first transfer is on the third. A reset
-may be shorter than a clock cycle.
+of its clock after the release, so the first transfer is on the third.
+
+Logic that keeps running never reads a level that another domain's reset
+clears at once. It learns of the reset through two flops on its own clock, two
+or three of its edges after the input falls, and whatever it samples from the
+reset side is held until it has let go. A reset may be shorter than a clock
+cycle, since each reset synchronizer and each flush request holds the reset
+until it has been seen.
 
 **Core reset** (``rst_in_n``). Every queue is emptied, every slot is freed and
 the queue counters are cleared. Packets being received are lost, and the rest
@@ -403,14 +416,18 @@ egress FIFO are emptied, the egress side two or three egress edges later. At
 that edge, a packet whose first word has already been presented (``out_valid``
 with ``out_sop``) and whose CRC word has not yet been loaded ends with one extra
 word with ``out_err`` and ``out_eop`` high and data 0. That word is loaded once
-the output register is free, however long the receiver stalls. Its words that were still in
-the FIFO are lost. A packet whose CRC word is already presented completes
-normally. No other packet accepted before the reset leaves the block. The
-egress counters keep counting and count the error word as an error packet. The
-core's copy of the configuration returns to its defaults until the next copy.
+the output register is free, however long the receiver stalls. Its words that
+were still in the FIFO are lost. A packet whose CRC word is already presented
+completes normally. The port takes its next packet only once that error word,
+or that CRC word, has been taken, so a packet that arrives meanwhile stays
+queued, and a later reset of either domain finds it there. No other packet
+accepted before the reset leaves the block. The egress counters keep counting
+and count the error word as an error packet. The core's copy of the
+configuration returns to its defaults until the next copy.
 
 **Egress reset** (``rst_eg_n``). The FIFOs, the framing, the shapers and the
-egress counters are reset. The scheduler abandons the packet it has taken, if
+egress counters are reset. Two or three ``clk_in`` edges later the core side of
+every FIFO is emptied, and the scheduler abandons the packet it has taken, if
 any, and frees its slot, so that packet is lost whether or not some of its
 words had already left. A receiver sees no eop for a packet cut this way, and
 the next word of the port carries ``out_sop``. Every packet still queued stays
@@ -421,14 +438,22 @@ edge after the release comes on the third ``clk_in`` edge, and ``eg_phase`` is
 high in the cycle after that edge.
 
 **Register reset** (``rst_reg_n``). The configuration registers return to their
-defaults. The handshake targets in the core and egress domains restart with
-their acknowledges high. The copies resume once each target's acknowledge has
-been seen low (see Registers) and bring the defaults into the core and egress
-domains within one copy. Until then the datapath runs on the
-configuration it had. No counter is cleared, since none lives in this domain.
-A read that was waiting for another domain when the reset came is abandoned
-and must be repeated. A request still held when the register domain leaves
-reset is served as a new one.
+defaults, and no counter is cleared, since none lives in this domain. A read
+that was waiting for another domain when the reset came is abandoned and must
+be repeated, and a request still held when the register domain leaves reset is
+served as a new one. The handshake under an abandoned read or a copy is not cut
+off, though. Its request stays up until the target's acknowledge has been seen,
+and the index and registers that it holds do not change meanwhile, so the next
+read of that domain waits for it to end. The registers take their defaults at
+the first ``clk_reg`` edge with no copy in progress, at most one copy after the
+reset came, and read as the defaults until then. A write waits for that edge. The
+copies then bring the defaults into the core and egress domains, and until they
+arrive the datapath runs on the configuration it had.
+
+The handshakes between the register domain and a target domain are reset only
+while both domains are in reset. In mode 2 a copy or read that meets an egress
+reset therefore waits for the divided clock to run again, and so does a write
+that comes meanwhile.
 
 Clock-domain crossings
 ----------------------
@@ -490,20 +515,20 @@ allow on the crossing's data paths.
      - egress reset, divider reset
      - asynchronous assertion, two-flop release
      - not timed
+   * - ``clk_in``, egress
+     - egress, ``clk_in``
+     - FIFO flush request and acknowledge, each way, a port
+     - request held until its acknowledge is seen, two-flop synchronizer
+     - one destination period
    * - ``rst_in_n``, ``rst_eg_n``
      - ``clk_reg``
      - core and egress status
-     - two-flop synchronizer, reset by the register domain
-     - not timed
-   * - ``rst_in_n`` and ``rst_eg_n``
-     - ``clk_in``, egress
-     - FIFO flushes
-     - AND of both inputs, captured asynchronously, then two flops on each side's clock that clear at once only with that side's own reset
+     - two-flop synchronizer with no reset
      - not timed
    * - ``rst_reg_n`` with ``rst_in_n`` or ``rst_eg_n``
-     - ``clk_in``, egress
-     - handshake target resets
-     - AND of the two inputs, asynchronous assertion, two-flop release
+     - ``clk_reg``, ``clk_in``, egress
+     - handshake resets
+     - asserted while both inputs are low, two-flop release on each side's clock
      - not timed
    * - ``eg_clk_sel``
      - all
@@ -512,6 +537,26 @@ allow on the crossing's data paths.
      - not timed
 
 In mode 2 the egress ports and ``eg_phase`` are synchronous to ``clk_in``.
+
+A reset of either side of an egress FIFO empties both, through a flush
+handshake. The reset side raises its request, which its own reset sets and only
+the returned acknowledge clears. The other side sees the request through two
+flops, clears its pointers on its own clock and returns the request through two
+flops of the reset side's clock, and then the reset side lets go. Each side is
+held, with ``flush_n`` of the scheduler or of the framer low, while its own
+request or acknowledge is up or it sees the other side's request. It clears its
+pointers only while it knows that the other side is held, and the Gray pointer
+that the other side samples has no asynchronous clear. After a core reset the
+egress side returns the request only once its framer is idle (no packet open
+and the output register empty), which is what holds the scheduler until a cut
+packet's error word has left. A flush ends about five egress and four
+``clk_in`` cycles after the request rose, or later while that error word waits.
+
+The configuration and counter read handshakes keep going through a reset of
+either of their domains, for the same reason. A request falls only once its
+acknowledge has been seen, and the configuration registers and read indices
+that it holds change only while no request is up. The targets' held registers
+change only on their own clock, and the counter data register has no reset.
 
 SRAMs
 -----
@@ -648,12 +693,11 @@ configuration, both including the SRAMs and the three clock cells.
 
 The drop's ninth class adds a queue, its three counters and its configuration
 to each port, and widens the counter read mux. The flow's own synthesis (ABC's
-buffers still in) gives 44,743 cells for the drop against 43,179 for the full
-configuration's frozen start, 3.6% more, and 661,448 um2 of standard cells
-against 635,248 um2 (4.1% more), on the same core. The full configuration of
+buffers still in) gives 45,413 cells for the drop against 43,522 for the full
+configuration's frozen start, 4.3% more, and 665,740 um2 of standard cells
+against 638,132 um2 (4.3% more), on the same core. The full configuration of
 the block's own RTL has the same logic as the frozen start's copy (proven with
-``scripts/rtl_equiv.sh``, ``runs/mended-starts.md``), but ABC maps it
-differently: 41,984 cells against 43,356 before the reset mends.
+``scripts/rtl_equiv.sh``, ``runs/pktbuf-flush-handshake.md``).
 
 Verification
 ------------
@@ -691,14 +735,19 @@ first cycle after each reset ends.
    * - ``egress_resets``
      - 20 egress resets while port 0 streams a long packet, after which the port must still send a full backlog
 
-Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which ``flush_n`` of a port or
-of an egress framer, or ``core_alive`` or ``egress_alive`` of the register block, changes other than on an edge of
-its reader's clock while the reader is out of reset, and in which a handshake target sees its request rise while
-its acknowledge of the previous one is still high. A request raised in the two ``clk_reg`` cycles after a reset of
-the target's own domain is let through, since the register domain cannot have seen that reset yet, and the
-target's reset value answers it: a read returns 0 and a copy leaves the defaults until the next one. Zero-delay simulation does not show a level that falls
-asynchronously into running logic, so these rules stand in for it. Sign-off's own copy of the bench runs without
-them, since it may not reach into the design.
+Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which one of these rules
+breaks:
+
+- ``flush_n`` of a port or of an egress framer, or ``core_alive`` or ``egress_alive`` of the register block,
+  changes only on an edge of its reader's clock while the reader is out of reset.
+- A FIFO's ``write_gray`` and ``read_gray`` change only on an edge of their own clock, and only by one step while
+  the other side runs.
+- A FIFO's write side leaves a flush only while the egress framer is idle.
+- A handshake target never sees its request rise while its acknowledge of the previous one is high.
+
+Zero-delay simulation does not show a level that falls asynchronously into running logic, or a pointer that
+jumps under a synchronizer, so these rules stand in for it. Sign-off's own copy of the bench runs without them,
+since it may not reach into the design.
 
 After an egress reset the testbench cannot see whether the scheduler had taken
 a packet when the port was idle, so it accepts the loss of at most one packet
