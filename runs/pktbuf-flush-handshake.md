@@ -2,7 +2,7 @@
 
 Three reset cases broke the pktbuf specification (sections Queues and scheduling, Registers and Reset of one
 domain) after the reset mends in `runs/reset-mends.md`. All three were mended in the block's own RTL and in the
-first start's frozen copy, identically in the shared files, at commit 1a3eca5.
+first start's frozen copy, identically in the files that the two copies have in common, at commit 1a3eca5.
 
 ## Causes and mends
 
