@@ -146,6 +146,7 @@ module pktbuf_tb;
   localparam int RING = 4096;
   localparam int ORDER = QUEUES;
   int          expected_tags [QUEUES + 1][RING];
+  realtime     expected_time [QUEUES + 1][RING];
   int          expected_head [QUEUES + 1] = '{default: 0};
   int          expected_tail [QUEUES + 1] = '{default: 0};
   logic [31:0] sent_header [int];
@@ -158,11 +159,15 @@ module pktbuf_tb;
   int          model_error_packets [NUM_PORTS] = '{default: 0};
   int          model_sent_bytes [NUM_PORTS] = '{default: 0};
 
-  // allowances left by resets
+  // Allowances left by resets. An egress reset that comes between packets at
+  // the receiver may have lost the packet that the scheduler had taken, which
+  // can only be one committed before that reset.
+  localparam int OPEN_RESETS = 256;
   int          cut_tag [NUM_PORTS] = '{default: -1};
-  bit          skip_allowed [NUM_PORTS] = '{default: 1'b0};
-  int          skip_candidates [NUM_PORTS][NUM_CLASSES];
-  int          skip_count [NUM_PORTS] = '{default: 0};
+  bit          flush_lag [NUM_PORTS] = '{default: 1'b0};
+  realtime     open_reset [NUM_PORTS][OPEN_RESETS];
+  int          open_resets [NUM_PORTS] = '{default: 0};
+  bit          reset_used [OPEN_RESETS];
 
   // receiver state
   bit          rx_in_packet [NUM_PORTS] = '{default: 1'b0};
@@ -182,6 +187,7 @@ module pktbuf_tb;
 
   function automatic void queue_push(int queue, int tag);
     expected_tags[queue][expected_tail[queue] % RING] = tag;
+    expected_time[queue][expected_tail[queue] % RING] = $realtime;
     expected_tail[queue]++;
   endfunction
 
@@ -280,11 +286,61 @@ module pktbuf_tb;
     senders_busy--;
   endtask
 
-  function automatic bit is_candidate(int port, int tag);
-    for (int i = 0; i < skip_count[port]; i++)
-      if (skip_candidates[port][i] == tag) return 1'b1;
-    return 1'b0;
+  // Whether the first count entries of a queue can each be the loss of a
+  // different open reset that came after its commit. The newest entry picks
+  // first, since it has the fewest resets to choose from. The resets picked
+  // are marked in reset_used, which the caller clears.
+  function automatic bit losses_explained(int port, int queue, int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      realtime committed = expected_time[queue][(expected_head[queue] + i) % RING];
+      int      pick = -1;
+      for (int r = 0; r < open_resets[port] && pick < 0; r++)
+        if (!reset_used[r] && open_reset[port][r] > committed) pick = r;
+      if (pick < 0) return 1'b0;
+      reset_used[pick] = 1'b1;
+    end
+    return 1'b1;
   endfunction
+
+  // Closes the resets marked in reset_used, and every reset older than all
+  // entries still queued on the port, which cannot have lost any of them.
+  function automatic void close_resets(int port);
+    realtime oldest = -1.0;
+    int      kept = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      int queue = port * NUM_CLASSES + c;
+      if (queue_size(queue) > 0 && (oldest < 0.0 || expected_time[queue][expected_head[queue] % RING] < oldest))
+        oldest = expected_time[queue][expected_head[queue] % RING];
+    end
+    for (int r = 0; r < open_resets[port]; r++)
+      if (!reset_used[r] && oldest >= 0.0 && open_reset[port][r] > oldest) open_reset[port][kept++] = open_reset[port][r];
+    open_resets[port] = kept;
+  endfunction
+
+  function automatic void clear_used();
+    for (int r = 0; r < OPEN_RESETS; r++) reset_used[r] = 1'b0;
+  endfunction
+
+  // A packet starts as the head of its class, as one that a core reset cut,
+  // or behind entries that open egress resets explain as lost.
+  task automatic start_packet(int port, int tag);
+    int queue = port * NUM_CLASSES + class_of(sent_header[tag]);
+    int index = -1;
+    if (cut_tag[port] == tag) return;
+    for (int i = 0; i < queue_size(queue) && index < 0; i++)
+      if (queue_at(queue, i) == tag) index = i;
+    clear_used();
+    if (index > 0 && losses_explained(port, queue, index)) begin
+      repeat (index) queue_pop(queue);
+      lost_to_reset += index;
+      close_resets(port);
+    end else if (index != 0) begin
+      if (!flush_lag[port])
+        fail($sformatf("port %0d started packet %0d, which is not next in class %0d", port, tag, class_of(sent_header[tag])));
+      cut_tag[port] = tag;
+    end
+    flush_lag[port] = 1'b0;
+  endtask
 
   // egress receiver model
   task automatic complete_packet(int port, int tag);
@@ -293,14 +349,10 @@ module pktbuf_tb;
     if (verbose) $display("%t deliver port %0d packet %0d class %0d", $time, port, tag, class_index);
     if (queue_size(queue) > 0 && queue_at(queue, 0) == tag) begin
       queue_pop(queue);
+      clear_used();
+      close_resets(port);
     end else if (cut_tag[port] == tag) begin
       cut_tag[port] = -1;
-    end else if (skip_allowed[port] && queue_size(queue) > 1 && queue_at(queue, 1) == tag
-                 && is_candidate(port, queue_at(queue, 0))) begin
-      queue_pop(queue);
-      queue_pop(queue);
-      skip_allowed[port] = 1'b0;
-      lost_to_reset++;
     end else begin
       fail($sformatf("port %0d delivered packet %0d out of order in class %0d", port, tag, class_index));
     end
@@ -326,6 +378,7 @@ module pktbuf_tb;
       if (!sent_header.exists(tag) || sent_header[tag] != data)
         fail($sformatf("port %0d unknown header %h", port, data));
       if (dest_of(data) != port) fail($sformatf("port %0d got packet %0d for port %0d", port, tag, dest_of(data)));
+      start_packet(port, tag);
       rx_in_packet[port] = 1'b1;
       rx_tag[port]       = tag;
       rx_index[port]     = 0;
@@ -472,16 +525,14 @@ module pktbuf_tb;
     end
   endtask
 
-  // Waits until every expected packet has left, apart from one that an egress
-  // reset may have taken and that had no successor in its queue.
+  // Waits until every expected packet has left, apart from those that open
+  // egress resets explain as lost.
   function automatic bit drained();
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (rx_in_packet[p] || cut_tag[p] >= 0) return 1'b0;
+      clear_used();
       for (int c = 0; c < NUM_CLASSES; c++)
-        if (queue_size(p * NUM_CLASSES + c) > 1
-            || (queue_size(p * NUM_CLASSES + c) == 1
-                && !(skip_allowed[p] && is_candidate(p, queue_at(p * NUM_CLASSES + c, 0)))))
-          return 1'b0;
+        if (!losses_explained(p, p * NUM_CLASSES + c, queue_size(p * NUM_CLASSES + c))) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -493,13 +544,13 @@ module pktbuf_tb;
       @(posedge clk_in);
       idle_cycles = drained() ? idle_cycles + 1 : 0;
     end
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int c = 0; c < NUM_CLASSES; c++)
-        if (queue_size(p * NUM_CLASSES + c) == 1) begin
-          queue_pop(p * NUM_CLASSES + c);
-          skip_allowed[p] = 1'b0;
-          lost_to_reset++;
-        end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        lost_to_reset += queue_size(p * NUM_CLASSES + c);
+        expected_head[p * NUM_CLASSES + c] = expected_tail[p * NUM_CLASSES + c];
+      end
+      open_resets[p] = 0;
+    end
   endtask
 
   // resets of one domain, each asserted mid-traffic
@@ -508,6 +559,21 @@ module pktbuf_tb;
     // The mode-2 receiver commits to a transfer one clk_in cycle ahead, so
     // resets are asserted just after a divided-clock edge.
     if (eg_clk_sel) while (!eg_phase) @(negedge clk_in);
+  endtask
+
+  // The egress side empties its FIFO two or three of its own edges after a
+  // core reset, so a header loaded on the first two of them is cut as well.
+  task automatic close_flush_lag();
+    repeat (2) begin
+      if (eg_clk_sel) do @(posedge clk_in); while (eg_phase);
+      else            @(posedge clk_eg);
+    end
+    #0.01;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (flush_lag[p]) begin
+        if (!rx_in_packet[p] && out_valid[p] && out_sop[p]) cut_tag[p] = tag_of(out_data[p*32 +: 32]);
+        flush_lag[p] = 1'b0;
+      end
   endtask
 
   task automatic reset_core(int cycles);
@@ -519,7 +585,8 @@ module pktbuf_tb;
       if (rx_in_packet[p])                  cut_tag[p] = rx_tag[p];
       else if (out_valid[p] && out_sop[p])  cut_tag[p] = tag_of(out_data[p*32 +: 32]);
       else                                  cut_tag[p] = -1;
-      skip_allowed[p] = 1'b0;
+      flush_lag[p]   = cut_tag[p] < 0;
+      open_resets[p] = 0;
       for (int c = 0; c < NUM_CLASSES; c++) expected_head[p * NUM_CLASSES + c] = expected_tail[p * NUM_CLASSES + c];
     end
     for (int q = 0; q < QUEUES; q++) begin
@@ -527,6 +594,9 @@ module pktbuf_tb;
       model_rx_bytes[q]   = 0;
       model_drops[q]      = 0;
     end
+    fork
+      close_flush_lag();
+    join_none
     rst_in_n = 1'b0;
     repeat (cycles) @(negedge clk_in);
     rst_in_n = 1'b1;
@@ -541,31 +611,36 @@ module pktbuf_tb;
     core_resetting = 1'b0;
   endtask
 
-  task automatic reset_egress(int cycles);
-    align_reset_edge();
+  // model of an egress reset, at its assertion
+  task automatic expect_egress_reset();
     if (verbose) $display("%t egress reset", $time);
     egress_resetting = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      skip_count[p] = 0;
       if (rx_in_packet[p]) begin
         int tag = rx_tag[p];
         int q   = p * NUM_CLASSES + class_of(sent_header[tag]);
-        if (queue_size(q) == 0 || queue_at(q, 0) != tag)
-          fail($sformatf("port %0d packet %0d in flight at egress reset is not a queue head", p, tag));
-        queue_pop(q);
+        if (tag != cut_tag[p]) begin
+          if (queue_size(q) == 0 || queue_at(q, 0) != tag)
+            fail($sformatf("port %0d packet %0d in flight at egress reset is not a queue head", p, tag));
+          queue_pop(q);
+        end
         rx_in_packet[p] = 1'b0;
-        skip_allowed[p] = 1'b0;
         lost_to_reset++;
-      end else begin
-        skip_allowed[p] = 1'b1;
-        for (int c = 0; c < NUM_CLASSES; c++)
-          if (queue_size(p * NUM_CLASSES + c) > 0)
-            skip_candidates[p][skip_count[p]++] = queue_at(p * NUM_CLASSES + c, 0);
+      end else if (cut_tag[p] < 0) begin
+        if (open_resets[p] == OPEN_RESETS) fail($sformatf("port %0d has too many egress resets open", p));
+        open_reset[p][open_resets[p]++] = $realtime;
       end
+      cut_tag[p]             = -1;
+      flush_lag[p]           = 1'b0;
       model_sent_packets[p]  = 0;
       model_error_packets[p] = 0;
       model_sent_bytes[p]    = 0;
     end
+  endtask
+
+  task automatic reset_egress(int cycles);
+    align_reset_edge();
+    expect_egress_reset();
     rst_eg_n = 1'b0;
     repeat (cycles) @(negedge clk_in);
     rst_eg_n = 1'b1;
