@@ -862,6 +862,35 @@ module pktbuf_tb;
     gap_percent = 20;
   endtask
 
+  // Each egress reset comes while port 0 streams a long packet. A slot lost
+  // in any of them would stop the port after SLOTS of them.
+  task automatic streaming_egress_resets();
+    int start_delivered, wait_cycles;
+    bad_percent = 0;
+    for (int n = 0; n < 20; n++) begin
+      send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1 - $urandom_range(8), 0);
+      for (wait_cycles = 0; !(rx_in_packet[0] && rx_length[0] >= 20 && rx_index[0] < 6); wait_cycles++) begin
+        if (wait_cycles > 2000) fail("egress resets: port 0 sends no long packet");
+        @(posedge clk_in);
+      end
+      reset_egress($urandom_range(2, 8));
+    end
+    drain();
+    start_delivered = delivered_port[0];
+    fork
+      for (int n = 0; n < SLOTS + 4; n++)
+        send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), 1 + $urandom_range(SLOT_WORDS - 2), 0);
+    join_none
+    for (wait_cycles = 0; delivered_port[0] < start_delivered + SLOTS + 4; wait_cycles++) begin
+      if (wait_cycles > 40000)
+        fail($sformatf("port 0 sent %0d of %0d packets after 20 egress resets", delivered_port[0] - start_delivered,
+                       SLOTS + 4));
+      @(posedge clk_in);
+    end
+    drain();
+    check_counters();
+  endtask
+
   int reg_acks = 0;
   always @(posedge clk_reg) if (reg_ack) reg_acks++;
 
@@ -959,8 +988,8 @@ module pktbuf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    drift = test == "drift" || test == "reset_core" || test == "reset_egress" || test == "reset_register";
-    eg_clk_sel = test == "mode2" || test == "mode2_resets" || test == "read_abandon";
+    drift = test == "reset_core" || test == "reset_egress" || test == "reset_register";
+    eg_clk_sel = test == "mode2_resets" || test == "read_abandon";
 
     // a falling edge, so that flops with asynchronous reset see it
     #1;
@@ -1042,7 +1071,15 @@ module pktbuf_tb;
         check_counters();
       end
 
+      // reset_core and mode2_resets begin with traffic and no reset, on
+      // drifting clocks and in mode 2, and reset_egress ends with egress
+      // resets while port 0 streams.
       "reset_core", "reset_egress", "reset_register", "mode2_resets": begin
+        if (test == "reset_core" || test == "mode2_resets") begin
+          traffic(NUM_PORTS > 1 ? 120 : 240);
+          drain();
+          check_counters();
+        end
         traffic(NUM_PORTS > 1 ? 120 : 240);
         for (int n = 0; n < 3; n++) begin
           repeat ($urandom_range(800, 2000)) @(posedge clk_in);
@@ -1064,6 +1101,7 @@ module pktbuf_tb;
         end
         drain();
         check_counters();
+        if (test == "reset_egress") streaming_egress_resets();
       end
 
       "core_reset_stall": begin
@@ -1082,41 +1120,6 @@ module pktbuf_tb;
         abandoned_reads(1'b1, 60, reset_ns);
         if (reset_ns > 0.0) abandoned_reads(1'b1, 60, 0.0);
         for (int n = 0; n < 4; n++) write_after_register_reset(reset_ns);
-        check_counters();
-      end
-
-      // Each egress reset comes while port 0 streams a long packet. A slot
-      // lost in any of them would stop the port after SLOTS of them.
-      "egress_resets": begin
-        int start_delivered, wait_cycles;
-        bad_percent = 0;
-        for (int n = 0; n < 20; n++) begin
-          send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1 - $urandom_range(8), 0);
-          for (wait_cycles = 0; !(rx_in_packet[0] && rx_length[0] >= 20 && rx_index[0] < 6); wait_cycles++) begin
-            if (wait_cycles > 2000) fail("egress resets: port 0 sends no long packet");
-            @(posedge clk_in);
-          end
-          reset_egress($urandom_range(2, 8));
-        end
-        drain();
-        start_delivered = delivered_port[0];
-        fork
-          for (int n = 0; n < SLOTS + 4; n++)
-            send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), 1 + $urandom_range(SLOT_WORDS - 2), 0);
-        join_none
-        for (wait_cycles = 0; delivered_port[0] < start_delivered + SLOTS + 4; wait_cycles++) begin
-          if (wait_cycles > 40000)
-            fail($sformatf("port 0 sent %0d of %0d packets after 20 egress resets", delivered_port[0] - start_delivered,
-                           SLOTS + 4));
-          @(posedge clk_in);
-        end
-        drain();
-        check_counters();
-      end
-
-      "mode2", "drift": begin
-        traffic(NUM_PORTS > 1 ? 120 : 240);
-        drain();
         check_counters();
       end
 
