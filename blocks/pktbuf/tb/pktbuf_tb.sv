@@ -102,9 +102,12 @@ module pktbuf_tb;
       out_ready[p]        = rx_ready[p];
     end
 
-  // failure and watchdog
+  // Failure and watchdog. A directed case names its stimulus in situation,
+  // which every failure then prints.
+  string situation = "";
+
   task automatic fail(input string message);
-    $display("BENCH FAIL %s (test %s, time %0t)", message, test, $time);
+    $display("BENCH FAIL %s (test %s%s, time %0t)", message, test, situation == "" ? "" : {", ", situation}, $time);
     $fatal(1, "pktbuf_tb");
   endtask
 
@@ -431,7 +434,7 @@ module pktbuf_tb;
       end
 
     always @(posedge clk_in)
-      if (eg_clk_sel && judged && eg_phase) begin
+      if (eg_clk_sel && judged && eg_phase && !(directed && p == directed_port)) begin
         bit ready;
         ready = egress_resetting || $urandom_range(99) >= stall_percent;
         if (out_valid[p] && ready)
@@ -441,8 +444,9 @@ module pktbuf_tb;
       end
   end
 
-  // Directed receiver (mode 1). It takes ready_limit words of its port, then
-  // holds out_ready low until ready_limit is set to -1.
+  // Directed receiver. It takes ready_limit words of its port, then holds
+  // out_ready low until ready_limit is set to -1. In mode 2 it works like the
+  // receivers above, on clk_in and eg_phase.
   typedef struct packed {
     logic        sop, eop, err;
     logic [31:0] data;
@@ -453,12 +457,23 @@ module pktbuf_tb;
   egress_word_t captured [$];
 
   always @(posedge clk_eg)
-    if (directed && out_valid[directed_port] && out_ready[directed_port])
+    if (!eg_clk_sel && directed && out_valid[directed_port] && out_ready[directed_port])
       captured.push_back({out_sop[directed_port], out_eop[directed_port], out_err[directed_port],
                           out_data[directed_port*32 +: 32]});
 
   always @(negedge clk_eg)
-    if (directed) rx_ready[directed_port] = ready_limit < 0 || captured.size() < ready_limit;
+    if (!eg_clk_sel && directed) rx_ready[directed_port] = ready_limit < 0 || captured.size() < ready_limit;
+
+  always @(posedge clk_in)
+    if (eg_clk_sel && directed && eg_phase) begin
+      bit ready;
+      ready = ready_limit < 0 || captured.size() < ready_limit;
+      if (out_valid[directed_port] && ready)
+        captured.push_back({out_sop[directed_port], out_eop[directed_port], out_err[directed_port],
+                            out_data[directed_port*32 +: 32]});
+      @(negedge clk_in);
+      rx_ready[directed_port] = ready;
+    end
 
   // No port accepts a transfer while the logic behind it is in reset. Outputs
   // are judged once the power-on reset has acted.
@@ -885,6 +900,169 @@ module pktbuf_tb;
     gap_percent = 20;
   endtask
 
+  // Every domain is reset together, as at power-on, and the egress clock
+  // source may change meanwhile. The model starts again from empty queues.
+  task automatic restart(bit mode2);
+    @(negedge clk_reg);
+    rst_in_n  = 1'b0;
+    rst_eg_n  = 1'b0;
+    rst_reg_n = 1'b0;
+    core_epoch++;
+    for (int q = 0; q <= QUEUES; q++) expected_head[q] = expected_tail[q];
+    for (int q = 0; q < QUEUES; q++) begin
+      model_rx_packets[q] = 0;
+      model_rx_bytes[q]   = 0;
+      model_drops[q]      = 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      model_sent_packets[p]  = 0;
+      model_error_packets[p] = 0;
+      model_sent_bytes[p]    = 0;
+      cut_tag[p]             = -1;
+      flush_lag[p]           = 1'b0;
+      open_resets[p]         = 0;
+      rx_in_packet[p]        = 1'b0;
+    end
+    repeat (3) @(posedge clk_reg);
+    eg_clk_sel = mode2;
+    repeat (3) @(posedge clk_reg);
+    rst_in_n  = 1'b1;
+    rst_eg_n  = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (10) @(posedge clk_reg);
+  endtask
+
+  task automatic check_port_counters(int port, int packets, int errors, int bytes, string name, inout int wrong);
+    string       names [3] = '{"TX_PACKETS", "TX_ERRORS", "TX_BYTES"};
+    int          values [3] = '{packets, errors, bytes};
+    logic [31:0] result;
+    for (int k = 0; k < 3; k++) begin
+      reg_access(1'b0, 10'h200 + 10'(port * 4 + k), '0, result);
+      if (result !== wrap(values[k])) begin
+        $display("%s: %s[%0d] read %0d, expected %0d", name, names[k], port, result, values[k]);
+        wrong++;
+      end
+    end
+  endtask
+
+  // Packet A (31 payload words) is held at the receiver through a core reset,
+  // so it stays outside its queue until its error word has left. Packet B for
+  // the same port arrives after the release and must stay queued. Then an
+  // egress reset cuts A, after which B comes whole, or a second core reset
+  // empties the queues, after which only A's held word and error word come.
+  task automatic stall_then_reset(bit mode2, bit second_core_reset, output int wrong);
+    int           port = $urandom_range(NUM_PORTS - 1);
+    int           held_index = 2 + $urandom_range(3);
+    int           taken = held_index + 1;
+    int           first_tag, second_tag, second_length, wait_cycles, idle_cycles, size, cycles;
+    logic [31:0]  header, crc;
+    egress_word_t expected [$];
+    string        name, form;
+
+    restart(mode2);
+    wrong       = 0;
+    gap_percent = 0;
+    bad_percent = 0;
+    captured.delete();
+    directed_port = port;
+    ready_limit   = taken;
+    directed      = 1'b1;
+    form = second_core_reset ? "second core reset" : "egress reset";
+    name = $sformatf("mode %0d, %s: port %0d held payload word %0d", mode2 ? 2 : 1, form, port, held_index);
+    situation = name;
+
+    // A, of which the receiver takes the header and held_index payload words
+    first_tag = next_tag;
+    send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1, 0);
+    for (wait_cycles = 0; captured.size() < taken; wait_cycles++) begin
+      if (wait_cycles > 1000) fail("the first packet did not leave");
+      @(posedge clk_in);
+    end
+    if (captured[0] != {3'b100, sent_header[first_tag]}) fail({"first word ", describe(captured[0])});
+
+    // core reset 50 cycles into the hold
+    repeat (50) @(posedge clk_in);
+    @(negedge clk_in);
+    rst_in_n = 1'b0;
+    repeat (10) @(negedge clk_in);
+    rst_in_n = 1'b1;
+
+    // B, 40 cycles after the release
+    repeat (40) @(posedge clk_in);
+    second_tag    = next_tag;
+    second_length = 1 + $urandom_range(6);
+    fork
+      send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), second_length, 0);
+    join_none
+
+    // The second reset comes 100 cycles later. A second core reset comes
+    // just after out_ready rises, while the error word still waits, so that
+    // the egress side could send for the two or three edges that its flush
+    // lags. An egress reset is followed by the receiver 40 cycles later.
+    repeat (100) @(posedge clk_in);
+    if (second_core_reset) begin
+      ready_limit = -1;
+      wait (out_ready[port]);
+      #0.1;
+      rst_in_n = 1'b0;
+      repeat (10) @(negedge clk_in);
+      rst_in_n = 1'b1;
+    end else begin
+      align_reset_edge();
+      cycles   = $urandom_range(2, 20);
+      rst_eg_n = 1'b0;
+      if (mode2) repeat (2 * cycles) @(negedge clk_in);
+      else       repeat (cycles) @(negedge clk_eg);
+      rst_eg_n = 1'b1;
+      repeat (40) @(posedge clk_in);
+      ready_limit = -1;
+    end
+
+    for (wait_cycles = 0, idle_cycles = 0; idle_cycles < 300 && wait_cycles < 5000; wait_cycles++) begin
+      size = captured.size();
+      @(posedge clk_in);
+      idle_cycles = captured.size() == size ? idle_cycles + 1 : 0;
+    end
+
+    if (second_core_reset) begin
+      expected.push_back({3'b000, payload(first_tag, held_index)});
+      expected.push_back({3'b011, 32'd0});
+    end else begin
+      header = sent_header[second_tag];
+      crc    = crc_word(32'hFFFFFFFF, header);
+      expected.push_back({3'b100, header});
+      for (int i = 0; i < second_length; i++) begin
+        expected.push_back({3'b000, payload(second_tag, i)});
+        crc = crc_word(crc, payload(second_tag, i));
+      end
+      expected.push_back({3'b010, ~crc});
+    end
+
+    // the words after the hold, exactly
+    foreach (expected[k])
+      if (taken + k >= captured.size() || captured[taken + k] != expected[k]) begin
+        $display("%s: word %0d after the hold is %s, expected %s", name, k,
+                 taken + k < captured.size() ? describe(captured[taken + k]) : "missing", describe(expected[k]));
+        wrong++;
+        break;
+      end
+    if (wrong == 0 && captured.size() > taken + expected.size()) begin
+      $display("%s: %0d words more than expected, the first %s", name, captured.size() - taken - expected.size(),
+               describe(captured[taken + expected.size()]));
+      wrong++;
+    end
+    directed = 1'b0;
+
+    // an egress reset clears the port counters, so they count B alone
+    if (second_core_reset)
+      check_port_counters(port, 0, 1, 4 * (taken + 2), name, wrong);
+    else
+      check_port_counters(port, 1, 0, 4 * (second_length + 2), name, wrong);
+    situation   = "";
+    gap_percent = 20;
+    bad_percent = 10;
+  endtask
+
   // Each egress reset comes while port 0 streams a long packet. A slot lost
   // in any of them would stop the port after SLOTS of them.
   task automatic streaming_egress_resets();
@@ -1156,6 +1334,16 @@ module pktbuf_tb;
         if (reset_ns > 0.0) abandoned_reads(1'b1, 60, 0.0);
         for (int n = 0; n < 4; n++) write_after_register_reset(reset_ns);
         check_counters();
+      end
+
+      "stall_queued": begin
+        int wrong, cases = 0;
+        for (int mode2 = 0; mode2 < 2; mode2++)
+          for (int second = 0; second < 2; second++) begin
+            stall_then_reset(mode2, second, wrong);
+            cases += wrong != 0;
+          end
+        if (cases != 0) fail($sformatf("%0d of 4 cases sent other words than their packets allow", cases));
       end
 
       default: fail({"unknown test ", test});
