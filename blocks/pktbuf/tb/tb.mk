@@ -20,7 +20,7 @@ PKTBUF_MONITORS := $(PKTBUF_DIR)/tb/pktbuf_monitors.sv
 # run:seed, or run:seed:egress period:register period for a run with clocks of its own, as in design.json,
 # which sign-off limits to twelve runs
 PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2_resets:7 core_reset_stall:9 \
-               read_abandon:10 read_abandon_slow:11:32:3.2 stall_queued:13
+               read_abandon:10 read_abandon_slow:11:32:3.2 stall_queued:13 status_reads:14
 
 PKTBUF_DEFINES_reduced := +define+PKTBUF_REDUCED
 PKTBUF_DEFINES_full    :=

@@ -1040,6 +1040,81 @@ module pktbuf_tb;
     bad_percent = 10;
   endtask
 
+  // A STATUS read requested at delay_ns from now, held until acknowledged
+  task automatic status_read(real delay_ns, output logic [31:0] result);
+    int wait_cycles = 0;
+    #(delay_ns);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = 10'h3F0;
+    do begin
+      @(posedge clk_reg);
+      if (++wait_cycles > 500) fail("no ack for STATUS");
+    end while (!reg_ack);
+    result = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+  endtask
+
+  // The core or the egress domain is held in reset while a register reset of
+  // part of a cycle, or of one to six cycles, comes and goes. A STATUS read
+  // requested during that reset, or in the first cycle after it, must show the
+  // held domain in reset. The odd divisors keep every event off the clock edges.
+  task automatic status_reads(output int wrong, output int tried);
+    wrong = 0;
+    tried = 0;
+    for (int held = 0; held < 2; held++)
+      for (int cycles = 0; cycles <= 6; cycles++)
+        for (int after = 0; after < 2; after++) begin
+          real         start_ns, width_ns;
+          logic [31:0] expected, result;
+          string       name, domain, moment;
+          expected = held == 0 ? 32'h2 : 32'h1;
+          domain   = held == 0 ? "core" : "egress";
+          moment   = after ? "in the first cycle after it" : "during it";
+          width_ns = cycles == 0 ? reg_period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1013.0)
+                                 : cycles * reg_period;
+          start_ns = reg_period * (0.03 + 0.94 * real'($urandom_range(1000)) / 1009.0);
+          name = $sformatf("mode %0d, %s held in reset, register reset of %0.2f clk_reg cycles, STATUS read requested %s",
+                           eg_clk_sel ? 2 : 1, domain, width_ns / reg_period, moment);
+
+          // the held reset, seen by the register domain
+          align_reset_edge();
+          if (held == 0) rst_in_n = 1'b0;
+          else           rst_eg_n = 1'b0;
+          repeat (6) @(posedge clk_reg);
+          reg_check(10'h3F0, expected, {domain, " held in reset"});
+
+          // register reset, with the read inside it or right after it
+          @(negedge clk_reg);
+          #(start_ns);
+          fork
+            begin
+              rst_reg_n = 1'b0;
+              #(width_ns);
+              rst_reg_n = 1'b1;
+            end
+            if (!after) status_read(width_ns / 2.0, result);
+          join
+          if (after) begin
+            @(negedge clk_reg);
+            status_read(0.0, result);
+          end
+          tried++;
+          if (result !== expected) begin
+            $display("%s: read %h, expected %h", name, result, expected);
+            wrong++;
+          end
+
+          // both domains out of reset again
+          @(negedge clk_in);
+          rst_in_n = 1'b1;
+          rst_eg_n = 1'b1;
+          repeat (10) @(posedge clk_reg);
+          reg_check(10'h3F0, 32'h3, "both domains out of reset");
+        end
+  endtask
+
   // Each egress reset comes while port 0 streams a long packet. A slot lost
   // in any of them would stop the port after SLOTS of them.
   task automatic streaming_egress_resets();
@@ -1309,6 +1384,17 @@ module pktbuf_tb;
             cases += wrong != 0;
           end
         if (cases != 0) fail($sformatf("%0d of 4 cases sent other words than their packets allow", cases));
+      end
+
+      "status_reads": begin
+        int wrong, tried, total_wrong = 0, total_tried = 0;
+        for (int mode2 = 0; mode2 < 2; mode2++) begin
+          restart(mode2);
+          status_reads(wrong, tried);
+          total_wrong += wrong;
+          total_tried += tried;
+        end
+        if (total_wrong != 0) fail($sformatf("%0d of %0d STATUS reads wrong", total_wrong, total_tried));
       end
 
       default: fail({"unknown test ", test});
