@@ -17,10 +17,12 @@ PKTBUF_TB   := $(PKTBUF_DIR)/tb/cells.sv $(PKTBUF_SRAM)/RM_IHPSG13_1P_core_behav
 # bound into the RTL, so kept out of design.json's bench, which signoff also runs on netlists
 PKTBUF_MONITORS := $(PKTBUF_DIR)/tb/pktbuf_monitors.sv
 
-# run:seed, or run:seed:egress period:register period for a run with clocks of its own, as in design.json,
-# which sign-off limits to twelve runs
+# run:seed, or run:seed:egress period:register period[:core period] for a run with clocks of its own, as in
+# design.json, which sign-off limits to twelve runs. There a core period goes ahead of the +period_ns that sign-off
+# appends, since a plusarg given twice is read from its first place.
 PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2_resets:7 core_reset_stall:9 \
-               read_abandon:10 read_abandon_slow:11:32:3.2 stall_queued:13 status_reads:14
+               read_abandon:10 read_abandon_slow:11:32:3.2 stall_queued:13 status_reads:14 \
+               short_egress_resets:15:5.4:12.8:18
 
 PKTBUF_DEFINES_reduced := +define+PKTBUF_REDUCED
 PKTBUF_DEFINES_full    :=
@@ -45,7 +47,7 @@ $(PKTBUF_OBJ)/Vpktbuf_tb: $(PKTBUF_RTL) $(PKTBUF_TB) $(PKTBUF_MONITORS) $(PKTBUF
 pktbuf-tb: $(PKTBUF_OBJ)/Vpktbuf_tb
 	@failed=0; for entry in $(PKTBUF_RUNS); do \
 	  set -- $$(echo "$$entry" | tr : ' '); run=$$1; seed=$$2; \
-	  $(PKTBUF_OBJ)/Vpktbuf_tb +verilator+quiet +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) \
+	  $(PKTBUF_OBJ)/Vpktbuf_tb +verilator+quiet +test=$$run +seed=$$seed +period_ns=$${5:-$(PERIOD_NS)} \
 	    +eg_period_ns=$${3:-$(EG_PERIOD_NS)} +reg_period_ns=$${4:-$(REG_PERIOD_NS)} \
 	    >$(PKTBUF_OBJ)/$$run.log 2>&1; \
 	  status=$$?; last=$$(tail -n 1 $(PKTBUF_OBJ)/$$run.log); \

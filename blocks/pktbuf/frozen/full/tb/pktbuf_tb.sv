@@ -1115,6 +1115,42 @@ module pktbuf_tb;
         end
   endtask
 
+  // Egress resets shorter than an egress cycle, in traffic on every port. The
+  // assertion steps through the clk_in cycle in tenths and the width through
+  // the egress cycle in fifths. The small extra offset keeps every edge of the
+  // reset off the clock edges.
+  bit sweeping = 1'b0;
+
+  task automatic sweep_short_egress_resets();
+    sweeping = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic int port = p;
+      fork
+        while (sweeping) send_random(port, 1);
+      join_none
+    end
+    for (int phase = 0; phase < 10; phase++)
+      for (int part = 0; part < 5; part++) begin
+        real offset_ns = 0.1 * phase * period_ns + 0.013;
+        real width_ns  = (0.1 + 0.2 * part) * eg_period;
+        repeat ($urandom_range(20, 60)) @(posedge clk_in);
+        situation = $sformatf("after an egress reset of %0.2f ns at %0.2f ns past a clk_in edge, clk_in %0.2f ns, clk_eg %0.2f ns",
+                              width_ns, offset_ns, period_ns, eg_period);
+        @(posedge clk_in);
+        #(offset_ns);
+        expect_egress_reset();
+        rst_eg_n = 1'b0;
+        #(width_ns);
+        rst_eg_n = 1'b1;
+        repeat (12) @(posedge clk_in);
+        egress_resetting = 1'b0;
+      end
+    sweeping = 1'b0;
+    drain();
+    check_counters();
+    situation = "";
+  endtask
+
   // Each egress reset comes while port 0 streams a long packet. A slot lost
   // in any of them would stop the port after SLOTS of them.
   task automatic streaming_egress_resets();
@@ -1395,6 +1431,16 @@ module pktbuf_tb;
           total_tried += tried;
         end
         if (total_wrong != 0) fail($sformatf("%0d of %0d STATUS reads wrong", total_wrong, total_tried));
+      end
+
+      // The second sweep scales the egress and core periods to 23/60, which
+      // turns the listed 18 and 5.4 ns into 6.9 and 2.07 ns.
+      "short_egress_resets": begin
+        sweep_short_egress_resets();
+        period_ns  = period_ns * 23.0 / 60.0;
+        eg_nominal = eg_nominal * 23.0 / 60.0;
+        eg_period  = eg_nominal;
+        sweep_short_egress_resets();
       end
 
       default: fail({"unknown test ", test});
