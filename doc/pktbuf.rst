@@ -664,7 +664,9 @@ keeps a reference model of the queues and counters. It checks every delivered
 word, the CRC, the order within each class, the exact service order in the
 scheduler cases, and the counters read back over the bus. Its runs are listed
 below. Each domain is reset in mid-traffic, and a transfer is offered in the
-first cycle after each reset ends.
+first cycle after each reset ends. Sign-off takes at most twelve runs of a
+bench, so related cases share a run, and a run of several directed cases
+prints every wrong case before it fails.
 
 .. list-table::
    :header-rows: 1
@@ -676,11 +678,11 @@ first cycle after each reset ends.
    * - ``registers``
      - defaults, unmapped addresses, read and write, DRR and strict order, port enable, shaper rate, counters
    * - ``reset_core``, ``reset_egress``, ``reset_register``
-     - three resets of one domain in mid-traffic, with drifting clocks
-   * - ``mode2``, ``mode2_resets``
-     - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, with resets
-   * - ``drift``
-     - ``clk_eg`` and ``clk_reg`` periods sweep between 80% and 120%
+     - three resets of one domain in mid-traffic, with the ``clk_eg`` and ``clk_reg`` periods sweeping between 80%
+       and 120%. ``reset_core`` first sends traffic with no reset on these clocks, and ``reset_egress`` ends with 20
+       egress resets while port 0 streams a long packet, after which the port must still send a full backlog
+   * - ``mode2_resets``
+     - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, first with no reset and then with resets
    * - ``core_reset_stall``
      - a core reset while the receiver holds a packet's fourth payload word, and again its last payload word; the
        words after the hold are checked exactly
@@ -688,8 +690,17 @@ first cycle after each reset ends.
      - counter reads abandoned by a register reset shorter than a cycle and then a read of another counter, on
        both sides, in mode 2 and in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at 3.2 ns; port enables written
        in the first cycle after a short register reset
-   * - ``egress_resets``
-     - 20 egress resets while port 0 streams a long packet, after which the port must still send a full backlog
+   * - ``stall_queued``
+     - in both modes, a core reset while the receiver holds packet A, then packet B for the same port, then an
+       egress reset (B must follow whole) or a second core reset just after the receiver is ready again (only A's
+       held word and error word may follow). The port counters are read back
+   * - ``status_reads``
+     - in both modes, a register reset of part of a cycle and of one to six ``clk_reg`` cycles while the core or the
+       egress domain is held in reset, with a STATUS read requested during it or in the first cycle after it
+   * - ``short_egress_resets``
+     - mode 1 with ``clk_in`` at 18 ns and ``clk_eg`` at 5.4 ns, then both at 23/60 of that (6.9 and 2.07 ns),
+       traffic on every port and 50 egress resets in each, shorter than an egress cycle and swept over the
+       ``clk_in`` cycle
 
 Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which ``flush_n`` of a port or
 of an egress framer, or ``core_alive`` or ``egress_alive`` of the register block, changes other than on an edge of
@@ -701,10 +712,15 @@ asynchronously into running logic, so these rules stand in for it. Sign-off's ow
 them, since it may not reach into the design.
 
 After an egress reset the testbench cannot see whether the scheduler had taken
-a packet when the port was idle, so it accepts the loss of at most one packet
-a port, which must have been at the head of its class. Across classes it checks
-order only in the scheduler cases, where the backlog is built before the port
-is enabled.
+a packet when the port was idle, so every egress reset that comes between
+packets at the receiver may account for one lost packet of that port, committed
+before that reset. A packet may start behind older entries of its class only
+where such resets, one for each entry, explain them all, and a reset is closed
+once every packet committed before it has left. A core reset empties the egress
+side two or three egress edges late, so a header loaded on the first two of
+those edges is taken as cut, like one presented at the reset. Across classes
+the testbench checks order only in the scheduler cases, where the backlog is
+built before the port is enabled.
 
 Each scheduler case fills all of port 0's slots. Where the slots do not divide
 evenly between the classes, the highest classes get one packet more, so the
@@ -714,8 +730,11 @@ quanta, and then through strict priority with class 0's quantum at 0. In the
 drop the ninth class's headers carry tag bits in bits 10:8, which must not
 change their class.
 
-Every run must pass in all three configurations (``make tb CONFIG=reduced``,
-``CONFIG=full`` and ``CONFIG=drop``).
+Every run must pass in all three configurations (``make tb CONFIG=reduced``
+and ``CONFIG=drop``, and ``make -f blocks/pktbuf/tb/tb.mk run CONFIG=full``)
+and on the first start's frozen copy (``make tb CONFIG=full``). On the present
+RTL ``stall_queued``, ``status_reads`` and ``short_egress_resets`` fail in all
+four, as the README's known issues say.
 
 Floorplan
 ---------

@@ -284,7 +284,11 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
 | The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
 | pktbuf's FIFO flush can race one edge on a metastable flop | each FIFO side is cleared by its own domain's reset at once and by the other's through a capture flop and two flops on its own clock. If that chain resolves one edge late, the running side can use a pointer that has just jumped, one edge before its `flush_n` falls: on a core reset a stale word could come before the error word, on an egress reset a second packet could be taken and abandoned. Found by reasoning, not shown by any simulation here; closing it needs a flush handshake as in hdrparse's FIFO, about four flops a FIFO |
-| pktbuf states no least reset width | a core reset much shorter than an egress cycle (under about 20 ns with `clk_eg` at 32 ns) may leave the egress side unflushed when the core pushes its next packet; the benches reset for at least one cycle of the slower clock except the register resets of `read_abandon` |
+| pktbuf states no least reset width | a core reset much shorter than an egress cycle (under about 20 ns with `clk_eg` at 32 ns) may leave the egress side unflushed when the core pushes its next packet; the benches reset for at least one cycle of the slower clock except the register resets of `read_abandon` and `status_reads` and the egress resets of `short_egress_resets` |
+| pktbuf's `stall_queued` run fails | after a core reset the scheduler takes the port's next packet once the FIFO is empty, while the cut packet's error word still waits at a stalled receiver. An egress reset then loses that packet, and a second core reset lets its header out after the error word. All four cases fail in every configuration (`runs/pktbuf-reset-cases.md`), and like the next two runs it fails CI's `make tb` until the RTL is mended |
+| pktbuf's `status_reads` run fails | the two STATUS synchronizers are reset to "out of reset" by the register domain, so for two `clk_reg` edges after a register reset a domain held in reset reads as out of reset. All 56 reads fail in every configuration |
+| pktbuf's `short_egress_resets` run fails | an egress reset shorter than an egress cycle clears a FIFO's read side at once and its write side two `clk_in` edges later. With `clk_in` at 18 ns (or 6.9 ns against 2.07) the read side is back first and sends old entries, the first with `out_sop` |
+| pktbuf: a short egress reset puts the egress configuration handshake out of step | an egress reset between two `clk_reg` edges raises the target's acknowledge while `egress_alive` never drops, and the register block then takes each acknowledge for the answer to its next request, so it drops a request before the target has taken it and raises the next while the acknowledge is high. The handshake monitor shows it in `short_egress_resets` started at 6.4 and 5.4 ns on the present RTL, and at 18 ns on a trial copy with the FIFO flush held in order. No listed run isolates it, and no run shows a torn copy at the outputs (`runs/pktbuf-reset-cases.md`) |
 | pktbuf: a register reset in a copy's sampling edge | the configuration bus is the registers, which a register reset clears at once, so a copy whose target samples in that instant takes a mixed set until the next copy; a counter read acknowledged as its owner resets can likewise return a mix of the counter and 0 |
 | imgfilt: a lane disable cut short by a register reset | clk_px can still catch the cut request, and its acknowledge could be read as the answer to a new disable while the lane is about to become active again. Found by reasoning; the commit handshake has a check for this case and the disables do not |
 | imgfilt: a lane enabled before the next in_sof after a pixel reset counts lines from its own first word | lanes may switch there, since no frame is open, so such a lane masks rows that exist. No old data passes, but the output differs from the reference model, and the testbench never sends such words |
