@@ -97,9 +97,12 @@ module pktbuf_tb;
       out_ready[p]        = rx_ready[p];
     end
 
-  // failure and watchdog
+  // Failure and watchdog. A directed case names its stimulus in situation,
+  // which every failure then prints.
+  string situation = "";
+
   task automatic fail(input string message);
-    $display("BENCH FAIL %s (test %s, time %0t)", message, test, $time);
+    $display("BENCH FAIL %s (test %s%s, time %0t)", message, test, situation == "" ? "" : {", ", situation}, $time);
     $fatal(1, "pktbuf_tb");
   endtask
 
@@ -146,6 +149,7 @@ module pktbuf_tb;
   localparam int RING = 4096;
   localparam int ORDER = QUEUES;
   int          expected_tags [QUEUES + 1][RING];
+  realtime     expected_time [QUEUES + 1][RING];
   int          expected_head [QUEUES + 1] = '{default: 0};
   int          expected_tail [QUEUES + 1] = '{default: 0};
   logic [31:0] sent_header [int];
@@ -158,11 +162,15 @@ module pktbuf_tb;
   int          model_error_packets [NUM_PORTS] = '{default: 0};
   int          model_sent_bytes [NUM_PORTS] = '{default: 0};
 
-  // allowances left by resets
+  // Allowances left by resets. An egress reset that comes between packets at
+  // the receiver may have lost the packet that the scheduler had taken, which
+  // can only be one committed before that reset.
+  localparam int OPEN_RESETS = 256;
   int          cut_tag [NUM_PORTS] = '{default: -1};
-  bit          skip_allowed [NUM_PORTS] = '{default: 1'b0};
-  int          skip_candidates [NUM_PORTS][NUM_CLASSES];
-  int          skip_count [NUM_PORTS] = '{default: 0};
+  bit          flush_lag [NUM_PORTS] = '{default: 1'b0};
+  realtime     open_reset [NUM_PORTS][OPEN_RESETS];
+  int          open_resets [NUM_PORTS] = '{default: 0};
+  bit          reset_used [OPEN_RESETS];
 
   // receiver state
   bit          rx_in_packet [NUM_PORTS] = '{default: 1'b0};
@@ -182,6 +190,7 @@ module pktbuf_tb;
 
   function automatic void queue_push(int queue, int tag);
     expected_tags[queue][expected_tail[queue] % RING] = tag;
+    expected_time[queue][expected_tail[queue] % RING] = $realtime;
     expected_tail[queue]++;
   endfunction
 
@@ -280,11 +289,61 @@ module pktbuf_tb;
     senders_busy--;
   endtask
 
-  function automatic bit is_candidate(int port, int tag);
-    for (int i = 0; i < skip_count[port]; i++)
-      if (skip_candidates[port][i] == tag) return 1'b1;
-    return 1'b0;
+  // Whether the first count entries of a queue can each be the loss of a
+  // different open reset that came after its commit. The newest entry picks
+  // first, since it has the fewest resets to choose from. The resets picked
+  // are marked in reset_used, which the caller clears.
+  function automatic bit losses_explained(int port, int queue, int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      realtime committed = expected_time[queue][(expected_head[queue] + i) % RING];
+      int      pick = -1;
+      for (int r = 0; r < open_resets[port] && pick < 0; r++)
+        if (!reset_used[r] && open_reset[port][r] > committed) pick = r;
+      if (pick < 0) return 1'b0;
+      reset_used[pick] = 1'b1;
+    end
+    return 1'b1;
   endfunction
+
+  // Closes the resets marked in reset_used, and every reset older than all
+  // entries still queued on the port, which cannot have lost any of them.
+  function automatic void close_resets(int port);
+    realtime oldest = -1.0;
+    int      kept = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      int queue = port * NUM_CLASSES + c;
+      if (queue_size(queue) > 0 && (oldest < 0.0 || expected_time[queue][expected_head[queue] % RING] < oldest))
+        oldest = expected_time[queue][expected_head[queue] % RING];
+    end
+    for (int r = 0; r < open_resets[port]; r++)
+      if (!reset_used[r] && oldest >= 0.0 && open_reset[port][r] > oldest) open_reset[port][kept++] = open_reset[port][r];
+    open_resets[port] = kept;
+  endfunction
+
+  function automatic void clear_used();
+    for (int r = 0; r < OPEN_RESETS; r++) reset_used[r] = 1'b0;
+  endfunction
+
+  // A packet starts as the head of its class, as one that a core reset cut,
+  // or behind entries that open egress resets explain as lost.
+  task automatic start_packet(int port, int tag);
+    int queue = port * NUM_CLASSES + class_of(sent_header[tag]);
+    int index = -1;
+    if (cut_tag[port] == tag) return;
+    for (int i = 0; i < queue_size(queue) && index < 0; i++)
+      if (queue_at(queue, i) == tag) index = i;
+    clear_used();
+    if (index > 0 && losses_explained(port, queue, index)) begin
+      repeat (index) queue_pop(queue);
+      lost_to_reset += index;
+      close_resets(port);
+    end else if (index != 0) begin
+      if (!flush_lag[port])
+        fail($sformatf("port %0d started packet %0d, which is not next in class %0d", port, tag, class_of(sent_header[tag])));
+      cut_tag[port] = tag;
+    end
+    flush_lag[port] = 1'b0;
+  endtask
 
   // egress receiver model
   task automatic complete_packet(int port, int tag);
@@ -293,14 +352,10 @@ module pktbuf_tb;
     if (verbose) $display("%t deliver port %0d packet %0d class %0d", $time, port, tag, class_index);
     if (queue_size(queue) > 0 && queue_at(queue, 0) == tag) begin
       queue_pop(queue);
+      clear_used();
+      close_resets(port);
     end else if (cut_tag[port] == tag) begin
       cut_tag[port] = -1;
-    end else if (skip_allowed[port] && queue_size(queue) > 1 && queue_at(queue, 1) == tag
-                 && is_candidate(port, queue_at(queue, 0))) begin
-      queue_pop(queue);
-      queue_pop(queue);
-      skip_allowed[port] = 1'b0;
-      lost_to_reset++;
     end else begin
       fail($sformatf("port %0d delivered packet %0d out of order in class %0d", port, tag, class_index));
     end
@@ -326,6 +381,7 @@ module pktbuf_tb;
       if (!sent_header.exists(tag) || sent_header[tag] != data)
         fail($sformatf("port %0d unknown header %h", port, data));
       if (dest_of(data) != port) fail($sformatf("port %0d got packet %0d for port %0d", port, tag, dest_of(data)));
+      start_packet(port, tag);
       rx_in_packet[port] = 1'b1;
       rx_tag[port]       = tag;
       rx_index[port]     = 0;
@@ -366,7 +422,7 @@ module pktbuf_tb;
       end
 
     always @(posedge clk_in)
-      if (eg_clk_sel && judged && eg_phase) begin
+      if (eg_clk_sel && judged && eg_phase && !(directed && p == directed_port)) begin
         bit ready;
         ready = egress_resetting || $urandom_range(99) >= stall_percent;
         if (out_valid[p] && ready)
@@ -376,8 +432,9 @@ module pktbuf_tb;
       end
   end
 
-  // Directed receiver (mode 1). It takes ready_limit words of its port, then
-  // holds out_ready low until ready_limit is set to -1.
+  // Directed receiver. It takes ready_limit words of its port, then holds
+  // out_ready low until ready_limit is set to -1. In mode 2 it works like the
+  // receivers above, on clk_in and eg_phase.
   typedef struct packed {
     logic        sop, eop, err;
     logic [31:0] data;
@@ -388,12 +445,23 @@ module pktbuf_tb;
   egress_word_t captured [$];
 
   always @(posedge clk_eg)
-    if (directed && out_valid[directed_port] && out_ready[directed_port])
+    if (!eg_clk_sel && directed && out_valid[directed_port] && out_ready[directed_port])
       captured.push_back({out_sop[directed_port], out_eop[directed_port], out_err[directed_port],
                           out_data[directed_port*32 +: 32]});
 
   always @(negedge clk_eg)
-    if (directed) rx_ready[directed_port] = ready_limit < 0 || captured.size() < ready_limit;
+    if (!eg_clk_sel && directed) rx_ready[directed_port] = ready_limit < 0 || captured.size() < ready_limit;
+
+  always @(posedge clk_in)
+    if (eg_clk_sel && directed && eg_phase) begin
+      bit ready;
+      ready = ready_limit < 0 || captured.size() < ready_limit;
+      if (out_valid[directed_port] && ready)
+        captured.push_back({out_sop[directed_port], out_eop[directed_port], out_err[directed_port],
+                            out_data[directed_port*32 +: 32]});
+      @(negedge clk_in);
+      rx_ready[directed_port] = ready;
+    end
 
   // No port accepts a transfer while the logic behind it is in reset. Outputs
   // are judged once the power-on reset has acted.
@@ -472,16 +540,14 @@ module pktbuf_tb;
     end
   endtask
 
-  // Waits until every expected packet has left, apart from one that an egress
-  // reset may have taken and that had no successor in its queue.
+  // Waits until every expected packet has left, apart from those that open
+  // egress resets explain as lost.
   function automatic bit drained();
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (rx_in_packet[p] || cut_tag[p] >= 0) return 1'b0;
+      clear_used();
       for (int c = 0; c < NUM_CLASSES; c++)
-        if (queue_size(p * NUM_CLASSES + c) > 1
-            || (queue_size(p * NUM_CLASSES + c) == 1
-                && !(skip_allowed[p] && is_candidate(p, queue_at(p * NUM_CLASSES + c, 0)))))
-          return 1'b0;
+        if (!losses_explained(p, p * NUM_CLASSES + c, queue_size(p * NUM_CLASSES + c))) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -493,13 +559,13 @@ module pktbuf_tb;
       @(posedge clk_in);
       idle_cycles = drained() ? idle_cycles + 1 : 0;
     end
-    for (int p = 0; p < NUM_PORTS; p++)
-      for (int c = 0; c < NUM_CLASSES; c++)
-        if (queue_size(p * NUM_CLASSES + c) == 1) begin
-          queue_pop(p * NUM_CLASSES + c);
-          skip_allowed[p] = 1'b0;
-          lost_to_reset++;
-        end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        lost_to_reset += queue_size(p * NUM_CLASSES + c);
+        expected_head[p * NUM_CLASSES + c] = expected_tail[p * NUM_CLASSES + c];
+      end
+      open_resets[p] = 0;
+    end
   endtask
 
   // resets of one domain, each asserted mid-traffic
@@ -508,6 +574,21 @@ module pktbuf_tb;
     // The mode-2 receiver commits to a transfer one clk_in cycle ahead, so
     // resets are asserted just after a divided-clock edge.
     if (eg_clk_sel) while (!eg_phase) @(negedge clk_in);
+  endtask
+
+  // The egress side empties its FIFO two or three of its own edges after a
+  // core reset, so a header loaded on the first two of them is cut as well.
+  task automatic close_flush_lag();
+    repeat (2) begin
+      if (eg_clk_sel) do @(posedge clk_in); while (eg_phase);
+      else            @(posedge clk_eg);
+    end
+    #0.01;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (flush_lag[p]) begin
+        if (!rx_in_packet[p] && out_valid[p] && out_sop[p]) cut_tag[p] = tag_of(out_data[p*32 +: 32]);
+        flush_lag[p] = 1'b0;
+      end
   endtask
 
   task automatic reset_core(int cycles);
@@ -519,7 +600,8 @@ module pktbuf_tb;
       if (rx_in_packet[p])                  cut_tag[p] = rx_tag[p];
       else if (out_valid[p] && out_sop[p])  cut_tag[p] = tag_of(out_data[p*32 +: 32]);
       else                                  cut_tag[p] = -1;
-      skip_allowed[p] = 1'b0;
+      flush_lag[p]   = cut_tag[p] < 0;
+      open_resets[p] = 0;
       for (int c = 0; c < NUM_CLASSES; c++) expected_head[p * NUM_CLASSES + c] = expected_tail[p * NUM_CLASSES + c];
     end
     for (int q = 0; q < QUEUES; q++) begin
@@ -527,6 +609,9 @@ module pktbuf_tb;
       model_rx_bytes[q]   = 0;
       model_drops[q]      = 0;
     end
+    fork
+      close_flush_lag();
+    join_none
     rst_in_n = 1'b0;
     repeat (cycles) @(negedge clk_in);
     rst_in_n = 1'b1;
@@ -541,31 +626,36 @@ module pktbuf_tb;
     core_resetting = 1'b0;
   endtask
 
-  task automatic reset_egress(int cycles);
-    align_reset_edge();
+  // model of an egress reset, at its assertion
+  task automatic expect_egress_reset();
     if (verbose) $display("%t egress reset", $time);
     egress_resetting = 1'b1;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      skip_count[p] = 0;
       if (rx_in_packet[p]) begin
         int tag = rx_tag[p];
         int q   = p * NUM_CLASSES + class_of(sent_header[tag]);
-        if (queue_size(q) == 0 || queue_at(q, 0) != tag)
-          fail($sformatf("port %0d packet %0d in flight at egress reset is not a queue head", p, tag));
-        queue_pop(q);
+        if (tag != cut_tag[p]) begin
+          if (queue_size(q) == 0 || queue_at(q, 0) != tag)
+            fail($sformatf("port %0d packet %0d in flight at egress reset is not a queue head", p, tag));
+          queue_pop(q);
+        end
         rx_in_packet[p] = 1'b0;
-        skip_allowed[p] = 1'b0;
         lost_to_reset++;
-      end else begin
-        skip_allowed[p] = 1'b1;
-        for (int c = 0; c < NUM_CLASSES; c++)
-          if (queue_size(p * NUM_CLASSES + c) > 0)
-            skip_candidates[p][skip_count[p]++] = queue_at(p * NUM_CLASSES + c, 0);
+      end else if (cut_tag[p] < 0) begin
+        if (open_resets[p] == OPEN_RESETS) fail($sformatf("port %0d has too many egress resets open", p));
+        open_reset[p][open_resets[p]++] = $realtime;
       end
+      cut_tag[p]             = -1;
+      flush_lag[p]           = 1'b0;
       model_sent_packets[p]  = 0;
       model_error_packets[p] = 0;
       model_sent_bytes[p]    = 0;
     end
+  endtask
+
+  task automatic reset_egress(int cycles);
+    align_reset_edge();
+    expect_egress_reset();
     rst_eg_n = 1'b0;
     repeat (cycles) @(negedge clk_in);
     rst_eg_n = 1'b1;
@@ -787,6 +877,309 @@ module pktbuf_tb;
     gap_percent = 20;
   endtask
 
+  // Every domain is reset together, as at power-on, and the egress clock
+  // source may change meanwhile. The model starts again from empty queues.
+  task automatic restart(bit mode2);
+    @(negedge clk_reg);
+    rst_in_n  = 1'b0;
+    rst_eg_n  = 1'b0;
+    rst_reg_n = 1'b0;
+    core_epoch++;
+    for (int q = 0; q <= QUEUES; q++) expected_head[q] = expected_tail[q];
+    for (int q = 0; q < QUEUES; q++) begin
+      model_rx_packets[q] = 0;
+      model_rx_bytes[q]   = 0;
+      model_drops[q]      = 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      model_sent_packets[p]  = 0;
+      model_error_packets[p] = 0;
+      model_sent_bytes[p]    = 0;
+      cut_tag[p]             = -1;
+      flush_lag[p]           = 1'b0;
+      open_resets[p]         = 0;
+      rx_in_packet[p]        = 1'b0;
+    end
+    repeat (3) @(posedge clk_reg);
+    eg_clk_sel = mode2;
+    repeat (3) @(posedge clk_reg);
+    rst_in_n  = 1'b1;
+    rst_eg_n  = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (10) @(posedge clk_reg);
+  endtask
+
+  task automatic check_port_counters(int port, int packets, int errors, int bytes, string name, inout int wrong);
+    string       names [3] = '{"TX_PACKETS", "TX_ERRORS", "TX_BYTES"};
+    int          values [3] = '{packets, errors, bytes};
+    logic [31:0] result;
+    for (int k = 0; k < 3; k++) begin
+      reg_access(1'b0, 10'h200 + 10'(port * 4 + k), '0, result);
+      if (result !== wrap(values[k])) begin
+        $display("%s: %s[%0d] read %0d, expected %0d", name, names[k], port, result, values[k]);
+        wrong++;
+      end
+    end
+  endtask
+
+  // Packet A (31 payload words) is held at the receiver through a core reset,
+  // so it stays outside its queue until its error word has left. Packet B for
+  // the same port arrives after the release and must stay queued. Then an
+  // egress reset cuts A, after which B comes whole, or a second core reset
+  // empties the queues, after which only A's held word and error word come.
+  task automatic stall_then_reset(bit mode2, bit second_core_reset, output int wrong);
+    int           port = $urandom_range(NUM_PORTS - 1);
+    int           held_index = 2 + $urandom_range(3);
+    int           taken = held_index + 1;
+    int           first_tag, second_tag, second_length, wait_cycles, idle_cycles, size, cycles;
+    logic [31:0]  header, crc;
+    egress_word_t expected [$];
+    string        name, form;
+
+    restart(mode2);
+    wrong       = 0;
+    gap_percent = 0;
+    bad_percent = 0;
+    captured.delete();
+    directed_port = port;
+    ready_limit   = taken;
+    directed      = 1'b1;
+    form = second_core_reset ? "second core reset" : "egress reset";
+    name = $sformatf("mode %0d, %s: port %0d held payload word %0d", mode2 ? 2 : 1, form, port, held_index);
+    situation = name;
+
+    // A, of which the receiver takes the header and held_index payload words
+    first_tag = next_tag;
+    send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1, 0);
+    for (wait_cycles = 0; captured.size() < taken; wait_cycles++) begin
+      if (wait_cycles > 1000) fail("the first packet did not leave");
+      @(posedge clk_in);
+    end
+    if (captured[0] != {3'b100, sent_header[first_tag]}) fail({"first word ", describe(captured[0])});
+
+    // core reset 50 cycles into the hold
+    repeat (50) @(posedge clk_in);
+    @(negedge clk_in);
+    rst_in_n = 1'b0;
+    repeat (10) @(negedge clk_in);
+    rst_in_n = 1'b1;
+
+    // B, 40 cycles after the release
+    repeat (40) @(posedge clk_in);
+    second_tag    = next_tag;
+    second_length = 1 + $urandom_range(6);
+    fork
+      send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), second_length, 0);
+    join_none
+
+    // The second reset comes 100 cycles later. A second core reset comes
+    // just after out_ready rises, while the error word still waits, so that
+    // the egress side could send for the two or three edges that its flush
+    // lags. An egress reset is followed by the receiver 40 cycles later.
+    repeat (100) @(posedge clk_in);
+    if (second_core_reset) begin
+      ready_limit = -1;
+      wait (out_ready[port]);
+      #0.1;
+      rst_in_n = 1'b0;
+      repeat (10) @(negedge clk_in);
+      rst_in_n = 1'b1;
+    end else begin
+      align_reset_edge();
+      cycles   = $urandom_range(2, 20);
+      rst_eg_n = 1'b0;
+      if (mode2) repeat (2 * cycles) @(negedge clk_in);
+      else       repeat (cycles) @(negedge clk_eg);
+      rst_eg_n = 1'b1;
+      repeat (40) @(posedge clk_in);
+      ready_limit = -1;
+    end
+
+    for (wait_cycles = 0, idle_cycles = 0; idle_cycles < 300 && wait_cycles < 5000; wait_cycles++) begin
+      size = captured.size();
+      @(posedge clk_in);
+      idle_cycles = captured.size() == size ? idle_cycles + 1 : 0;
+    end
+
+    if (second_core_reset) begin
+      expected.push_back({3'b000, payload(first_tag, held_index)});
+      expected.push_back({3'b011, 32'd0});
+    end else begin
+      header = sent_header[second_tag];
+      crc    = crc_word(32'hFFFFFFFF, header);
+      expected.push_back({3'b100, header});
+      for (int i = 0; i < second_length; i++) begin
+        expected.push_back({3'b000, payload(second_tag, i)});
+        crc = crc_word(crc, payload(second_tag, i));
+      end
+      expected.push_back({3'b010, ~crc});
+    end
+
+    // the words after the hold, exactly
+    foreach (expected[k])
+      if (taken + k >= captured.size() || captured[taken + k] != expected[k]) begin
+        $display("%s: word %0d after the hold is %s, expected %s", name, k,
+                 taken + k < captured.size() ? describe(captured[taken + k]) : "missing", describe(expected[k]));
+        wrong++;
+        break;
+      end
+    if (wrong == 0 && captured.size() > taken + expected.size()) begin
+      $display("%s: %0d words more than expected, the first %s", name, captured.size() - taken - expected.size(),
+               describe(captured[taken + expected.size()]));
+      wrong++;
+    end
+    directed = 1'b0;
+
+    // an egress reset clears the port counters, so they count B alone
+    if (second_core_reset)
+      check_port_counters(port, 0, 1, 4 * (taken + 2), name, wrong);
+    else
+      check_port_counters(port, 1, 0, 4 * (second_length + 2), name, wrong);
+    situation   = "";
+    gap_percent = 20;
+    bad_percent = 10;
+  endtask
+
+  // A STATUS read requested at delay_ns from now, held until acknowledged
+  task automatic status_read(real delay_ns, output logic [31:0] result);
+    int wait_cycles = 0;
+    #(delay_ns);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = 10'h3F0;
+    do begin
+      @(posedge clk_reg);
+      if (++wait_cycles > 500) fail("no ack for STATUS");
+    end while (!reg_ack);
+    result = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+  endtask
+
+  // The core or the egress domain is held in reset while a register reset of
+  // part of a cycle, or of one to six cycles, comes and goes. A STATUS read
+  // requested during that reset, or in the first cycle after it, must show the
+  // held domain in reset. The odd divisors keep every event off the clock edges.
+  task automatic status_reads(output int wrong, output int tried);
+    wrong = 0;
+    tried = 0;
+    for (int held = 0; held < 2; held++)
+      for (int cycles = 0; cycles <= 6; cycles++)
+        for (int after = 0; after < 2; after++) begin
+          real         start_ns, width_ns;
+          logic [31:0] expected, result;
+          string       name, domain, moment;
+          expected = held == 0 ? 32'h2 : 32'h1;
+          domain   = held == 0 ? "core" : "egress";
+          moment   = after ? "in the first cycle after it" : "during it";
+          width_ns = cycles == 0 ? reg_period * (0.05 + 0.9 * real'($urandom_range(1000)) / 1013.0)
+                                 : cycles * reg_period;
+          start_ns = reg_period * (0.03 + 0.94 * real'($urandom_range(1000)) / 1009.0);
+          name = $sformatf("mode %0d, %s held in reset, register reset of %0.2f clk_reg cycles, STATUS read requested %s",
+                           eg_clk_sel ? 2 : 1, domain, width_ns / reg_period, moment);
+
+          // the held reset, seen by the register domain
+          align_reset_edge();
+          if (held == 0) rst_in_n = 1'b0;
+          else           rst_eg_n = 1'b0;
+          repeat (6) @(posedge clk_reg);
+          reg_check(10'h3F0, expected, {domain, " held in reset"});
+
+          // register reset, with the read inside it or right after it
+          @(negedge clk_reg);
+          #(start_ns);
+          fork
+            begin
+              rst_reg_n = 1'b0;
+              #(width_ns);
+              rst_reg_n = 1'b1;
+            end
+            if (!after) status_read(width_ns / 2.0, result);
+          join
+          if (after) begin
+            @(negedge clk_reg);
+            status_read(0.0, result);
+          end
+          tried++;
+          if (result !== expected) begin
+            $display("%s: read %h, expected %h", name, result, expected);
+            wrong++;
+          end
+
+          // both domains out of reset again
+          @(negedge clk_in);
+          rst_in_n = 1'b1;
+          rst_eg_n = 1'b1;
+          repeat (10) @(posedge clk_reg);
+          reg_check(10'h3F0, 32'h3, "both domains out of reset");
+        end
+  endtask
+
+  // Egress resets shorter than an egress cycle, in traffic on every port. The
+  // assertion steps through the clk_in cycle in tenths and the width through
+  // the egress cycle in fifths. The small extra offset keeps every edge of the
+  // reset off the clock edges.
+  bit sweeping = 1'b0;
+
+  task automatic sweep_short_egress_resets();
+    sweeping = 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      automatic int port = p;
+      fork
+        while (sweeping) send_random(port, 1);
+      join_none
+    end
+    for (int phase = 0; phase < 10; phase++)
+      for (int part = 0; part < 5; part++) begin
+        real offset_ns = 0.1 * phase * period_ns + 0.013;
+        real width_ns  = (0.1 + 0.2 * part) * eg_period;
+        repeat ($urandom_range(20, 60)) @(posedge clk_in);
+        situation = $sformatf("after an egress reset of %0.2f ns at %0.2f ns past a clk_in edge, clk_in %0.2f ns, clk_eg %0.2f ns",
+                              width_ns, offset_ns, period_ns, eg_period);
+        @(posedge clk_in);
+        #(offset_ns);
+        expect_egress_reset();
+        rst_eg_n = 1'b0;
+        #(width_ns);
+        rst_eg_n = 1'b1;
+        repeat (12) @(posedge clk_in);
+        egress_resetting = 1'b0;
+      end
+    sweeping = 1'b0;
+    drain();
+    check_counters();
+    situation = "";
+  endtask
+
+  // Each egress reset comes while port 0 streams a long packet. A slot lost
+  // in any of them would stop the port after SLOTS of them.
+  task automatic streaming_egress_resets();
+    int start_delivered, wait_cycles;
+    bad_percent = 0;
+    for (int n = 0; n < 20; n++) begin
+      send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1 - $urandom_range(8), 0);
+      for (wait_cycles = 0; !(rx_in_packet[0] && rx_length[0] >= 20 && rx_index[0] < 6); wait_cycles++) begin
+        if (wait_cycles > 2000) fail("egress resets: port 0 sends no long packet");
+        @(posedge clk_in);
+      end
+      reset_egress($urandom_range(2, 8));
+    end
+    drain();
+    start_delivered = delivered_port[0];
+    fork
+      for (int n = 0; n < SLOTS + 4; n++)
+        send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), 1 + $urandom_range(SLOT_WORDS - 2), 0);
+    join_none
+    for (wait_cycles = 0; delivered_port[0] < start_delivered + SLOTS + 4; wait_cycles++) begin
+      if (wait_cycles > 40000)
+        fail($sformatf("port 0 sent %0d of %0d packets after 20 egress resets", delivered_port[0] - start_delivered,
+                       SLOTS + 4));
+      @(posedge clk_in);
+    end
+    drain();
+    check_counters();
+  endtask
+
   int reg_acks = 0;
   always @(posedge clk_reg) if (reg_ack) reg_acks++;
 
@@ -884,8 +1277,8 @@ module pktbuf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    drift = test == "drift" || test == "reset_core" || test == "reset_egress" || test == "reset_register";
-    eg_clk_sel = test == "mode2" || test == "mode2_resets" || test == "read_abandon";
+    drift = test == "reset_core" || test == "reset_egress" || test == "reset_register";
+    eg_clk_sel = test == "mode2_resets" || test == "read_abandon";
 
     // a falling edge, so that flops with asynchronous reset see it
     #1;
@@ -967,7 +1360,15 @@ module pktbuf_tb;
         check_counters();
       end
 
+      // reset_core and mode2_resets begin with traffic and no reset, on
+      // drifting clocks and in mode 2, and reset_egress ends with egress
+      // resets while port 0 streams.
       "reset_core", "reset_egress", "reset_register", "mode2_resets": begin
+        if (test == "reset_core" || test == "mode2_resets") begin
+          traffic(NUM_PORTS > 1 ? 120 : 240);
+          drain();
+          check_counters();
+        end
         traffic(NUM_PORTS > 1 ? 120 : 240);
         for (int n = 0; n < 3; n++) begin
           repeat ($urandom_range(800, 2000)) @(posedge clk_in);
@@ -989,6 +1390,7 @@ module pktbuf_tb;
         end
         drain();
         check_counters();
+        if (test == "reset_egress") streaming_egress_resets();
       end
 
       "core_reset_stall": begin
@@ -1010,39 +1412,35 @@ module pktbuf_tb;
         check_counters();
       end
 
-      // Each egress reset comes while port 0 streams a long packet. A slot
-      // lost in any of them would stop the port after SLOTS of them.
-      "egress_resets": begin
-        int start_delivered, wait_cycles;
-        bad_percent = 0;
-        for (int n = 0; n < 20; n++) begin
-          send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), SLOT_WORDS - 1 - $urandom_range(8), 0);
-          for (wait_cycles = 0; !(rx_in_packet[0] && rx_length[0] >= 20 && rx_index[0] < 6); wait_cycles++) begin
-            if (wait_cycles > 2000) fail("egress resets: port 0 sends no long packet");
-            @(posedge clk_in);
+      "stall_queued": begin
+        int wrong, cases = 0;
+        for (int mode2 = 0; mode2 < 2; mode2++)
+          for (int second = 0; second < 2; second++) begin
+            stall_then_reset(mode2, second, wrong);
+            cases += wrong != 0;
           end
-          reset_egress($urandom_range(2, 8));
-        end
-        drain();
-        start_delivered = delivered_port[0];
-        fork
-          for (int n = 0; n < SLOTS + 4; n++)
-            send_packet(n % NUM_PORTS, 0, $urandom_range(NUM_CLASSES - 1), 1 + $urandom_range(SLOT_WORDS - 2), 0);
-        join_none
-        for (wait_cycles = 0; delivered_port[0] < start_delivered + SLOTS + 4; wait_cycles++) begin
-          if (wait_cycles > 40000)
-            fail($sformatf("port 0 sent %0d of %0d packets after 20 egress resets", delivered_port[0] - start_delivered,
-                           SLOTS + 4));
-          @(posedge clk_in);
-        end
-        drain();
-        check_counters();
+        if (cases != 0) fail($sformatf("%0d of 4 cases sent other words than their packets allow", cases));
       end
 
-      "mode2", "drift": begin
-        traffic(NUM_PORTS > 1 ? 120 : 240);
-        drain();
-        check_counters();
+      "status_reads": begin
+        int wrong, tried, total_wrong = 0, total_tried = 0;
+        for (int mode2 = 0; mode2 < 2; mode2++) begin
+          restart(mode2);
+          status_reads(wrong, tried);
+          total_wrong += wrong;
+          total_tried += tried;
+        end
+        if (total_wrong != 0) fail($sformatf("%0d of %0d STATUS reads wrong", total_wrong, total_tried));
+      end
+
+      // The second sweep scales the egress and core periods to 23/60, which
+      // turns the listed 18 and 5.4 ns into 6.9 and 2.07 ns.
+      "short_egress_resets": begin
+        sweep_short_egress_resets();
+        period_ns  = period_ns * 23.0 / 60.0;
+        eg_nominal = eg_nominal * 23.0 / 60.0;
+        eg_period  = eg_nominal;
+        sweep_short_egress_resets();
       end
 
       default: fail({"unknown test ", test});
