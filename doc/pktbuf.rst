@@ -697,7 +697,7 @@ buffers still in) gives 45,413 cells for the drop against 43,522 for the full
 configuration's frozen start, 4.3% more, and 665,740 um2 of standard cells
 against 638,132 um2 (4.3% more), on the same core. The full configuration of
 the block's own RTL has the same logic as the frozen start's copy (proven with
-``scripts/rtl_equiv.sh``, ``runs/pktbuf-flush-handshake.md``).
+``scripts/rtl_equiv.sh``, ``runs/pktbuf-reset-cases.md``).
 
 Verification
 ------------
@@ -781,9 +781,7 @@ change their class.
 
 Every run must pass in all three configurations (``make tb CONFIG=reduced``
 and ``CONFIG=drop``, and ``make -f blocks/pktbuf/tb/tb.mk run CONFIG=full``)
-and on the first start's frozen copy (``make tb CONFIG=full``). On the present
-RTL ``stall_queued``, ``status_reads`` and ``short_egress_resets`` fail in all
-four, as the README's known issues say.
+and on the first start's frozen copy (``make tb CONFIG=full``).
 
 Floorplan
 ---------

@@ -113,6 +113,12 @@ working tree gives the same logic as at REVISION for one configuration.
 
 ## Status
 
+Since 1a3eca5 the pktbuf RTL, in both copies, waits for a cut packet's error word before the next packet, shows
+STATUS right through a register reset and empties each egress FIFO through a flush handshake
+(`runs/pktbuf-reset-cases.md`). `blocks/frozen.toml` lists the first start and the drop by the new inputs, and
+both are being built again from them; until those builds are judged, the pktbuf figures below are of the starts
+before these mends, and `make baseline` of either refuses the old start's checksum.
+
 The three frozen starts (the first pktbuf start, the drop and hdrparse) were built again at 44e11d0 and 2869719
 from RTL with six reset bugs mended and with the mode-2 ports timed on the partner's `clk_in` edges
 (`runs/reset-mends.md`, `runs/mode2-port-budgets.md`, `runs/mended-starts.md`), and sign-off's layout verdict now
@@ -290,13 +296,7 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
 | The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
-| pktbuf's FIFO flush can race one edge on a metastable flop | each FIFO side is cleared by its own domain's reset at once and by the other's through a capture flop and two flops on its own clock. If that chain resolves one edge late, the running side can use a pointer that has just jumped, one edge before its `flush_n` falls: on a core reset a stale word could come before the error word, on an egress reset a second packet could be taken and abandoned. Found by reasoning, not shown by any simulation here; closing it needs a flush handshake as in hdrparse's FIFO, about four flops a FIFO |
-| pktbuf states no least reset width | a core reset much shorter than an egress cycle (under about 20 ns with `clk_eg` at 32 ns) may leave the egress side unflushed when the core pushes its next packet; the benches reset for at least one cycle of the slower clock except the register resets of `read_abandon` and `status_reads` and the egress resets of `short_egress_resets` |
-| pktbuf's `stall_queued` run fails | after a core reset the scheduler takes the port's next packet once the FIFO is empty, while the cut packet's error word still waits at a stalled receiver. An egress reset then loses that packet, and a second core reset lets its header out after the error word. All four cases fail in every configuration (`runs/pktbuf-reset-cases.md`), and like the next two runs it fails CI's `make tb` until the RTL is mended |
-| pktbuf's `status_reads` run fails | the two STATUS synchronizers are reset to "out of reset" by the register domain, so for two `clk_reg` edges after a register reset a domain held in reset reads as out of reset. All 56 reads fail in every configuration |
-| pktbuf's `short_egress_resets` run fails | an egress reset shorter than an egress cycle clears a FIFO's read side at once and its write side two `clk_in` edges later. With `clk_in` at 18 ns (or 6.9 ns against 2.07) the read side is back first and sends old entries, the first with `out_sop` |
-| pktbuf: a short egress reset puts the egress configuration handshake out of step | an egress reset between two `clk_reg` edges raises the target's acknowledge while `egress_alive` never drops, and the register block then takes each acknowledge for the answer to its next request, so it drops a request before the target has taken it and raises the next while the acknowledge is high. The handshake monitor shows it in `short_egress_resets` started at 6.4 and 5.4 ns on the present RTL, and at 18 ns on a trial copy with the FIFO flush held in order. No listed run isolates it, and no run shows a torn copy at the outputs (`runs/pktbuf-reset-cases.md`) |
-| pktbuf: a register reset in a copy's sampling edge | the configuration bus is the registers, which a register reset clears at once, so a copy whose target samples in that instant takes a mixed set until the next copy; a counter read acknowledged as its owner resets can likewise return a mix of the counter and 0 |
+| pktbuf has flops with no reset value | the status synchronizers, the configuration registers, the read indices, the counter data registers and the FIFOs' Gray pointers are set only by the flush and register handshakes or after two edges, so all three resets must be asserted together at power-on, as the benches do; no four-state run was made |
 | hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
 | imgfilt's bench fails sign-off's design check | the multicycle checker of each lane reads `dut.g_lane[l].u_lane.phase` and the gain stage's launch registers by hierarchical name (`imgfilt_tb.sv`, four places), which sign-off refuses (`bench/inside`) and which a flat netlist lacks, so sign-off's function checks and the power workload cannot run on imgfilt until the checker is bound into the RTL as pktbuf's and hdrparse's monitors are. pktbuf's and hdrparse's benches pass the design check |
 | `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |
