@@ -958,15 +958,24 @@ only when the hash changes. The tool is tuned and judged on these starts:
    * - reduced, the same logic from the RTL with the ninth class
      - bdcc209
      - ``d56aecdc36ae4752187f32e02d7958e8b03b3085809a488e015be4cfceae52fc``
-   * - full, first start with the reset mends and the corrected mode-2 budgets
+   * - full, first start with the reset mends and the corrected mode-2 budgets (superseded)
      - 44e11d0
      - ``b34c47f3b589dfcc522d82af9333f30a499c1d41b9e6274dd08d92428b12be96``
-   * - drop with the reset mends and the corrected mode-2 budgets
+   * - drop with the reset mends and the corrected mode-2 budgets (superseded)
      - 44e11d0
      - ``1dfdd999e2d4e73db7620734acf0e336788676a0c469f0c3523265da06f37951``
-   * - reduced with the reset mends and the corrected mode-2 budgets
+   * - reduced with the reset mends and the corrected mode-2 budgets (superseded)
      - 42c9ebe
      - ``ea38d9d7c2cbb250d567052fa9e3e796fe3b1bab6936ac04949f4329fd9f27dc``
+   * - full, first start with the FIFO flush handshake
+     - 1a3eca5
+     - ``48f9629863640ca6e90c13a2e14da9984575aa43de816c09aa8a0ee3a1222175``
+   * - drop with the FIFO flush handshake
+     - 1a3eca5
+     - ``d5339e1bfb3c658d640bac4fe66a7c3aeb085bf8933de63339e047d558732b79``
+   * - reduced with the FIFO flush handshake
+     - 1a3eca5
+     - ``9f7e16e3d83a16270ff154d7c8e0bf74672ca2a4147069f193a455e8ed4847ff``
 
 The reduced start's hash predates the detailed-routing hooks and the middle-pair option of the macro placement,
 which only the full configuration uses. Each changed the reduced hash without changing what the reduced flow runs,
