@@ -66,7 +66,10 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 `make bars` after `make judge` and `make judge-eco` judges it from sign-off's `cell_area_um2` of start and result
 (at most 3% growth).
 
-On the reduced start built from the mended RTL, c897891, where the integration tests of the tool's run judge the
+On the reduced start built from the flush-handshake RTL, 6aac7ab passed a clean-checkout run with an empty HOME
+in 34 min 13 s at load averages of 7 to 18 beside the two full-size pktbuf builds, with every bar met on CI's
+block; its reduced flow took 11 min 23 s and the tool's two rounds 1,021 s (`runs/pktbuf-reduced-ci.md`). That is
+over the twenty-minute aim. On the reduced start built from the earlier mended RTL, c897891, where the integration tests of the tool's run judge the
 replay check's replay instead of replaying again beside it, passed a clean-checkout run with an empty HOME in
 31 min 48 s at load averages of 12 to 19 beside two flow builds, over the twenty-minute aim; its reduced flow took
 13 min 29 s of that and the tool's two rounds 730 s (`runs/pktbuf-reduced-ci.md`). Before that change 1b2e708
@@ -115,20 +118,12 @@ working tree gives the same logic as at REVISION for one configuration.
 
 Since 1a3eca5 the pktbuf RTL, in both copies, waits for a cut packet's error word before the next packet, shows
 STATUS right through a register reset and empties each egress FIFO through a flush handshake
-(`runs/pktbuf-reset-cases.md`). `blocks/frozen.toml` lists the first start and the drop by the new inputs, and
-both are being built again from them; until those builds are judged, the pktbuf figures below are of the starts
-before these mends, and `make baseline` of either refuses the old start's checksum.
-
-The three frozen starts (the first pktbuf start, the drop and hdrparse) were built again at 44e11d0 and 2869719
-from RTL with six reset bugs mended and with the mode-2 ports timed on the partner's `clk_in` edges
-(`runs/reset-mends.md`, `runs/mode2-port-budgets.md`, `runs/mended-starts.md`), and sign-off's layout verdict now
-judges its power and ir checks too. `blocks/frozen.toml` lists the new starts, and at 1b2e708 each was rebuilt
-from a clean checkout byte for byte (`runs/mended-starts.md`, section Rebuilds). The drop is inside the WNS band
-(-0.330 ns, 5.7% of 5.8 ns); hdrparse (-0.787 ns, 13.8% of 5.7 ns) and the first start (-0.594 ns, 11.0% of
-5.4 ns) are not, and the first start also fails sign-off's clocks check on one register's clock pin (216.8 ps at
-the typical corner against 150). Sign-off's drc finds no marker on any of the three starts, their no-edit reruns
-or the tool's results. The tool's runs on the new starts, with the bars that they meet and miss, are in section
-Mended starts below.
+(`runs/pktbuf-reset-cases.md`). The first pktbuf start and the drop were built again from it, and
+`blocks/frozen.toml` lists them (`runs/flush-handshake-starts.md`). The first start is inside the WNS band
+(-0.516 ns, 9.6% of 5.4 ns) and now passes sign-off's clocks check. The drop is not (-0.957 ns, 16.5% of 5.8 ns),
+on the core counter read's crossing, and nor is hdrparse (-0.787 ns, 13.8% of 5.7 ns), whose start, built at
+2869719 with the earlier reset mends and the corrected mode-2 budgets (`runs/mended-starts.md`), is unchanged. The
+tool's runs on these starts, with the bars that they meet and miss, are in section Mended starts below.
 
 Release 3.0 met every bar on its three starts (section Release 3.0 below), which build from e9b70b5
 (`runs/frozen-starts.md`). The tables of releases 1.0 and 2.0 follow first.
@@ -167,32 +162,30 @@ capacity, which the start's own routes exceed, and the pktbuf configurations now
 
 ### Mended starts
 
-The tool of e9b70b5 (`isonzo/` has not changed since) ran for two rounds on each new start, from the clean clone
-that built it, three side by side at load averages of 15 to 40 on 15 cores (`runs/mended-starts.md`). Sign-off's
-timing, layout (power and ir included), structure, logic and drc groups judged each result in a fresh process,
-and drc the start and its no-edit rerun too.
+hdrparse's start, built at 2869719, is unchanged, and its figures are from the tool of e9b70b5 (`isonzo/` has not
+changed since), run from the clean clone that built it (`runs/mended-starts.md`). The first pktbuf start and the
+drop were built again from the RTL of 1a3eca5, and the same tool ran on them at 6aac7ab, side by side at load
+averages of 2 to 18 on 15 cores (`runs/flush-handshake-starts.md`). Sign-off's groups judged each result in a fresh
+process.
 
 | bar | hdrparse | pktbuf drop | pktbuf first start |
 |---|---|---|---|
-| zero slew, load and hold violations in every view | met: none before or after | missed: slew 43 to 0 and hold 2 and 13 to 0, but 3 SRAM read outputs stay over their 64 fF in every view (`u_port[1].u_core.u_data_bank[1].u_sram/A_DOUT[23]` 104.1 fF at the slow corner), each fix refused because it would take div_slow's WNS below zero | missed: slew 23 to 0 and hold 82 and 102 to 0, but 1 load miss is left at the slow corner (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[20]`, 67.11 fF), its fix refused for div_slow's WNS |
-| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -3.96 to -0.162 ns (95.9%), WNS -0.330 to -0.105 ns; div -0.042 ns to none, WNS -0.030 to +0.013 ns | func missed: -20.72 to -11.41 ns (44.9%), WNS -0.594 to -0.446 ns; div met: -0.424 to -0.097 ns (77.1%), WNS -0.146 to -0.097 ns; the clocks check fails as on the start (218.3 ps on the same pin) |
-| baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.330 ns, 5.7% of 5.8 ns | missed: -0.594 ns, 11.0% of 5.4 ns |
-| cell area growth at most 3% | met: 0.34% | met: 0.18% | met: 0.51% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: 0 markers on the start, the rerun and the result | met: 0 markers on the start, the rerun and the result |
-| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, antenna, power (101.93 mW) and ir pass; the routing check, whose router the kernel had killed for memory in the group's run, passes in a run of its own | met: placement, macros, grid, routing, antenna, power (103.69 mW) and ir pass |
-| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
-| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 98 cells and 47 nets listed, 1 and 1 derived, by the configuration at the commit (the run's own listed two net patterns that match nothing) | met: 98 cells and 47 nets listed, 3 and 3 derived, as for the drop |
-| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | met when run again alone: 3,268 s (routing 1,065 and 610 s) at load averages of 2 to 11, with a change list byte for byte the same; 7,425 s in the first run at load averages near 40 | missed: 8,027 s, round 1's setup repair 3,053 s and its routing 2,332 s, at load averages near 40; not run again alone |
-| replay gives the same result | met: run and replay agree | met: run and replay agree | met: run and replay agree |
+| zero slew, load and hold violations in every view | met: none before or after | missed: slew 80 to 0 and hold 48 and 54 to 0, but 1 SRAM read output stays over its 64 fF in every view (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[9]`, 102.9 fF at the slow corner), its fix refused because it would take WNS from -0.026 to -0.188 ns | missed: slew 80 to 0 and hold 50 and 90 to 0, but 7 SRAM read outputs stay over their 64 fF at the slow corner and 3 at the fast one (worst `u_port[2].u_core.u_data_bank[1].u_sram/A_DOUT[28]`, 96.93 fF), each fix refused because it would take div_slow's WNS below zero |
+| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -6.67 to -0.032 ns (99.5%), WNS -0.957 to -0.029 ns; div -4.41 to -0.029 ns (99.3%), WNS -0.957 to -0.029 ns | met: func -23.09 to -6.23 ns (73.0%), WNS -0.516 to -0.287 ns; div -1.03 ns to none, WNS -0.411 to +0.012 ns |
+| baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | missed: -0.957 ns, 16.5% of 5.8 ns | met: -0.516 ns, 9.6% of 5.4 ns |
+| cell area growth at most 3% | met: 0.34% | met: 0.51% | met: 0.54% by the tool's count; sign-off's layout group not yet run |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met on the result: sign-off's drc finds 0 markers; the start's and the no-edit rerun's drc not yet run | not yet judged |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (102.95 mW) and ir pass on the result and on the start | not yet run |
+| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | not yet run |
+| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 128 cells and 69 nets listed, 4 and 4 derived | not yet run |
+| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | met: 2,427 s (routing 747 and 618 s) beside the first start's run | missed: 3,948 s (round 1's setup repair 1,873 s, routing 800 and 585 s) beside the drop's run and its sign-off; not run again alone |
+| replay gives the same result | met: run and replay agree | not yet run | not yet run |
 
-These runs are not a release. They show what the tool does on the mended starts, which are outside the WNS band
-for hdrparse and the first start. The misses are hdrparse's div TNS, the drop's three SRAM load misses, the first
-start's func TNS and its one load miss, and the first start's run time, 8,027 s at load averages near 40 from the
-three runs, CI and sign-off side by side; hdrparse and the drop, run again one at a time with the machine to
-themselves, took 2,496 s and 3,268 s with the same change lists, and the first start was not run again. In each load miss the fix was refused because it would take div_slow's WNS
-below zero, which the corrected mode-2 budgets tightened. The first start also fails sign-off's clocks check, as
-its start does. The drc runs, the drop's routing check run alone and the replays are in `runs/mended-starts.md`
-(section The rest of sign-off, and the replays).
+These runs are not a release. hdrparse and the drop are outside the WNS band. The drop's worst path at its start is
+the core counter read's crossing from the register domain's held index to the core's data register, which the
+flow laid across the die (-0.957 ns against its 6.4 ns bound; +0.12 ns on the drop's start before the flush
+handshake). The load misses on both pktbuf starts are SRAM read outputs whose fixes the tool refused for WNS, and
+the first start's run, beside the drop's, took 3,948 s.
 
 ### imgfilt
 
@@ -284,13 +277,10 @@ trees on the worst paths were refused, as the known issues say.
 | Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
-| hdrparse's and the first pktbuf start's WNS are outside the band | built again from the mended RTL and the mode-2 budgets, hdrparse came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`, and the first start to -0.594 ns (11.0% of 5.4 ns) on the CRC path behind port 1's FIFO read pointer, where the starts before the mends had -0.437 and -0.285 ns. The drop, from the same pktbuf RTL, is inside the band. The periods were not derived again, which takes another build of each start (`runs/mended-starts.md`) |
+| hdrparse's and the drop's WNS are outside the band | hdrparse, built from the earlier reset mends and the mode-2 budgets, came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`. The drop, built from the flush-handshake RTL, came to -0.957 ns (16.5% of 5.8 ns) on the core counter read's crossing from `u_regs.core_read_index` to `u_core_counters.data`, which the flow laid across the die and which had +0.12 ns on the drop's start before; the mends do not touch that path. The first start, from the same RTL, is inside the band. The periods were not derived again, which takes another build of each start (`runs/mended-starts.md`, `runs/flush-handshake-starts.md`) |
 | The tool cuts hdrparse's div TNS by less than half | the start is outside the WNS band; on the endpoints left, no move after round 1's passed acceptance, and round 2 kept nothing (figures in section Mended starts) |
-| Three SRAM read outputs of the drop stay over their load limit in every view | each fix was refused because it would take div_slow's WNS below zero, which the corrected mode-2 budgets tightened |
-| The tool cuts the first pktbuf start's func TNS by less than half | the start is outside the WNS band; on the endpoints left, no further move passed acceptance or round 1's 800 trials ran out first |
-| One SRAM read output of the first pktbuf start stays over its load limit at the slow corner | the fix was refused because it would take div_slow's WNS below zero |
-| The tool's run on the first pktbuf start took more than an hour | it ran at load averages near 40, beside two other tool runs, CI and sign-off, and was not run again alone; hdrparse and the drop, run again alone, met the hour with the same change lists |
-| The first pktbuf start fails sign-off's clocks check | one register's clock pin, `u_port[3].u_core.bank_word[16]$_DFF_P_/CLK`, sees 216.8 ps of slew at the typical corner against 150 ps, in both modes; the stock tree left it, and the tool repairs slew only to the SDC's limit, so the start and its result fail that check |
+| SRAM read outputs of both pktbuf starts stay over their load limit | one on the drop in every view and seven on the first start at the slow corner (three at the fast one); each fix was refused because it would take a slow view's WNS below zero, or further below it, which the corrected mode-2 budgets tightened |
+| The tool's run on the first pktbuf start took more than an hour | it took 3,948 s beside the drop's run and its sign-off, at load averages of 3 to 18, with round 1's setup repair at 1,873 s, and was not run again alone; the drop and hdrparse met the hour |
 | imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). With per-lane coefficients alone, a build at 7.0 ns came to -0.576 ns (8.2%, inside the band) but still failed the clocks check on two output registers' clock slew (224 ps). The floorplan and the shared window and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |

@@ -196,6 +196,17 @@ frozen starts: the reduced flow 13 min 29 s, the tool's two rounds 730 s (routes
 322 s (191 and 112 s), and the integration tests of the run 20 s, 9 passed and 1 expected failure. `make bars` gave
 `PASS: 0 bars missed or not judged; cell area skipped`.
 
+## The reduced start from the flush-handshake RTL
+
+The RTL of 1a3eca5 changes the reduced start too, which CI builds afresh. CI at 6aac7ab passed from a clean checkout
+with an empty HOME in 2,053 s (34 min 13 s) at load averages of 7 to 18, beside the builds of the first pktbuf
+start and the drop: the reduced flow 11 min 23 s and the tool's two rounds 1,021 s. On the block's constraints
+sign-off's timing gives the new start func_slow -0.163 ns of WNS and -1.61 ns of TNS, 3 hold misses at each slow
+view and 9 at each fast one and 1 load miss, and the tool's result -0.067 and -0.199 ns (87.6%) with no hold, slew
+or load miss; div has no setup miss before or after. `make bars` gave `PASS: 0 bars missed or not judged; cell area
+skipped`, the integration tests of the run 9 passed and 1 expected failure, and the three planted faults were
+caught.
+
 ## What was not checked
 
 The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
