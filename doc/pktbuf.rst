@@ -865,9 +865,11 @@ period. The drop's SDC files, testbench runs and sign-off limits set clk_eg to 5
 the full block's periods. The arithmetic and the routed figures are in the drop's baseline record
 (``runs/pktbuf-drop-baseline.md``).
 
-Built again from the reset mends and the mode-2 budgets, the first start came to -0.594 ns on the CRC path behind
-port 1's FIFO read pointer, 11.0% of 5.4 ns and outside the band, and the drop to -0.330 ns, 5.7% of 5.8 ns, inside
-it. Neither period was derived again (``runs/mended-starts.md``).
+Built from the RTL with the FIFO flush handshake, the first start came to -0.516 ns on the paths from
+``out_ready[3]`` to port 3's egress counters, 9.6% of 5.4 ns and inside the band, and the drop to -0.957 ns, 16.5%
+of 5.8 ns and outside it, on the core counter read's crossing from the register domain's held index to the core's
+data register, which is bounded at one ``clk_in`` period. Neither period was derived again
+(``runs/flush-handshake-starts.md``).
 
 Constraints
 -----------
