@@ -173,13 +173,13 @@ process.
 | zero slew, load and hold violations in every view | met: none before or after | missed: slew 80 to 0 and hold 48 and 54 to 0, but 1 SRAM read output stays over its 64 fF in every view (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[9]`, 102.9 fF at the slow corner), its fix refused because it would take WNS from -0.026 to -0.188 ns | missed: slew 80 to 0 and hold 50 and 90 to 0, but 7 SRAM read outputs stay over their 64 fF at the slow corner and 3 at the fast one (worst `u_port[2].u_core.u_data_bank[1].u_sram/A_DOUT[28]`, 96.93 fF), each fix refused because it would take div_slow's WNS below zero |
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -6.67 to -0.032 ns (99.5%), WNS -0.957 to -0.029 ns; div -4.41 to -0.029 ns (99.3%), WNS -0.957 to -0.029 ns | met: func -23.09 to -6.23 ns (73.0%), WNS -0.516 to -0.287 ns; div -1.03 ns to none, WNS -0.411 to +0.012 ns |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | missed: -0.957 ns, 16.5% of 5.8 ns | met: -0.516 ns, 9.6% of 5.4 ns |
-| cell area growth at most 3% | met: 0.34% | met: 0.51% | met: 0.54% by the tool's count; sign-off's layout group not yet run |
+| cell area growth at most 3% | met: 0.34% | met: 0.51% | met: 0.54% |
 | DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met on the result: sign-off's drc finds 0 markers; the start's and the no-edit rerun's drc not yet run | not yet judged |
-| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (102.95 mW) and ir pass on the result and on the start | not yet run |
-| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | not yet run |
-| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 128 cells and 69 nets listed, 4 and 4 derived | not yet run |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (102.95 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (102.80 mW) and ir pass on the result and on the start |
+| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
+| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 128 cells and 69 nets listed, 4 and 4 derived | met: 128 cells and 69 nets listed, 2 and 2 derived |
 | run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | met: 2,427 s (routing 747 and 618 s) beside the first start's run | missed: 3,948 s (round 1's setup repair 1,873 s, routing 800 and 585 s) beside the drop's run and its sign-off; not run again alone |
-| replay gives the same result | met: run and replay agree | not yet run | not yet run |
+| replay gives the same result | met: run and replay agree | met: run and replay agree | met: run and replay agree |
 
 These runs are not a release. hdrparse and the drop are outside the WNS band. The drop's worst path at its start is
 the core counter read's crossing from the register domain's held index to the core's data register, which the

@@ -88,3 +88,18 @@ The eight are the one load miss in four views and in sign-off's four capacitance
 sign-off's layout group (placement, macros, grid, routing, antenna, power 102.95 mW, ir) and its logic group
 (equiv, frozen), the start its layout group, and `scripts/dont_touch_check.py` passes the drop's result with 128
 cells and 69 nets listed and 4 and 4 derived.
+
+## The rest of sign-off, and the replays
+
+The drop's result passes sign-off's structure group and its drc (the kit's main deck and its extra rules, 0
+markers in every marker file, 2,409 s with `CORES=4`). `make replay-check` replayed the drop's change list on a
+clean copy of its start in 2,090 s (round 2 routed in 1,157 s with 0 markers), and `isonzo.compare` printed
+`run and replay agree`.
+
+The first start's result passes sign-off's layout group (placement, macros, grid, routing, antenna, power
+102.80 mW, ir) and its logic group (equiv, frozen), and its start the layout group. Sign-off's cell area grows
+from 704,270 to 708,077 um2 (+0.54%). `scripts/dont_touch_check.py` passes the result with 128 cells and 69 nets
+listed and 2 and 2 derived.
+Its result and its start pass sign-off's structure group, as do the drop's start and result. `make replay-check`
+replayed the first start's change list in 2,304 s (round 1 routed in 1,333 s with 1 marker, round 2 in 858 s with
+0), and `isonzo.compare` printed `run and replay agree`.
