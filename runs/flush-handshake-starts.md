@@ -103,3 +103,14 @@ listed and 2 and 2 derived.
 Its result and its start pass sign-off's structure group, as do the drop's start and result. `make replay-check`
 replayed the first start's change list in 2,304 s (round 1 routed in 1,333 s with 1 marker, round 2 in 858 s with
 0), and `isonzo.compare` printed `run and replay agree`.
+
+Sign-off's drc finds 0 markers on the first start (2,932 s) and on its result (2,876 s), and on the drop's start
+(3,459 s, `CORES=3` beside the drop's replay); each group passes.
+
+## Not run or not ended
+
+The no-edit reruns of both starts (`make rerun`, `OR_SEED` = 2) were started after the replays and were still in
+the flow when these records were written, the first start's past its detailed route with 0 violations and the
+drop's in its detailed route's later passes, so their drc has not been judged and the DRC noise of these starts
+is not measured. With 0 markers on each start and result the bar holds for any noise. Neither start was built a
+second time to compare bytes, and the first start's tool run was not made again with the machine to itself.
