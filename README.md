@@ -174,7 +174,7 @@ process.
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -6.67 to -0.032 ns (99.5%), WNS -0.957 to -0.029 ns; div -4.41 to -0.029 ns (99.3%), WNS -0.957 to -0.029 ns | met: func -23.09 to -6.23 ns (73.0%), WNS -0.516 to -0.287 ns; div -1.03 ns to none, WNS -0.411 to +0.012 ns |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | missed: -0.957 ns, 16.5% of 5.8 ns | met: -0.516 ns, 9.6% of 5.4 ns |
 | cell area growth at most 3% | met: 0.34% | met: 0.51% | met: 0.54% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: sign-off's drc finds 0 markers on the start and the result; the no-edit rerun's drc had not ended at this commit | met: 0 markers on the start and the result; the no-edit rerun's drc had not ended at this commit |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: sign-off's drc finds 0 markers on the start and the result; the no-edit rerun's drc had not ended at this commit | met: 0 markers on the start and the result; the no-edit rerun gave a database byte for byte the start's (noise zero), and its own drc had not ended at this commit |
 | layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (102.95 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (102.80 mW) and ir pass on the result and on the start |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 128 cells and 69 nets listed, 4 and 4 derived | met: 128 cells and 69 nets listed, 2 and 2 derived |

@@ -109,8 +109,9 @@ Sign-off's drc finds 0 markers on the first start (2,932 s) and on its result (2
 
 ## Not run or not ended
 
-The no-edit reruns of both starts (`make rerun`, `OR_SEED` = 2) were started after the replays and were still in
-the flow when these records were written, the first start's past its detailed route with 0 violations and the
-drop's in its detailed route's later passes, so their drc has not been judged and the DRC noise of these starts
-is not measured. With 0 markers on each start and result the bar holds for any noise. Neither start was built a
+The no-edit reruns of both starts (`make rerun`, `OR_SEED` = 2) were started after the replays. The first start's
+ended with a `6_final.odb` byte for byte the start's (`58129ea0...`, wire length 1,831,647 um and 279,386 vias in
+both detailed routes), so its DRC noise is zero, but sign-off's drc of the rerun had not ended when these records
+were written. The drop's rerun was still in its detailed route's later passes, so its noise is not measured. With
+0 markers on each start and result the bar holds for any noise. Neither start was built a
 second time to compare bytes, and the first start's tool run was not made again with the machine to itself.
