@@ -41,19 +41,19 @@ reason = "register writes carry 16 bits, and bits 6 and 7 lie between a queue's 
 [[crossing]]
 scheme = "reset"
 from = ["rst_in_n", "rst_eg_n", "rst_reg_n"]
-to = ["u_core_reset.*", "u_divider_reset.*", "u_egress_reset.*", "u_reg_reset.*", "u_core_handshake_reset.*", "u_egress_handshake_reset.*", "u_reg_core_handshake_reset.*", "u_reg_egress_handshake_reset.*", "u_core_status.stage*", "u_egress_status.stage*"]
-reason = "the raw resets clear only two-flop reset synchronisers, among them those of the register handshakes, which a pair of resets clears on each side's clock; the status synchronisers sample rst_in_n and rst_eg_n as data through two flops on clk_reg"
+to = ["u_core_reset.*", "u_divider_reset.*", "u_egress_reset.*", "u_reg_reset.*", "u_core_handshake_reset.*", "u_egress_handshake_reset.*", "u_reg_core_handshake_reset.*", "u_reg_egress_handshake_reset.*", "u_core_flush_handshake_reset.*", "u_egress_flush_handshake_reset.*", "u_core_status.stage*", "u_egress_status.stage*"]
+reason = "the raw resets clear only two-flop reset synchronisers, among them those of the register and FIFO flush handshakes, which a pair of resets clears on each side's clock; the status synchronisers sample rst_in_n and rst_eg_n as data through two flops on clk_reg"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_port[*].u_fifo.write_gray", "u_port[*].u_fifo.read_gray"]
-gated_by = ["u_port[*].u_fifo.read_request_seen", "u_port[*].u_fifo.write_ack", "u_port[*].u_fifo.write_request_seen", "u_port[*].u_fifo.read_ack"]
+gated_by = ["u_port[*].u_fifo.read_notice_seen", "u_port[*].u_fifo.read_request_seen", "u_port[*].u_fifo.write_ack", "u_port[*].u_fifo.write_notice_seen", "u_port[*].u_fifo.write_request_seen", "u_port[*].u_fifo.read_ack"]
 reason = "Gray-coded FIFO pointers, two flops each way, cleared on the reader's clock while its side of a flush is held"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port[*].u_fifo.write_request", "u_port[*].u_fifo.write_request_done", "u_port[*].u_fifo.read_request", "u_port[*].u_fifo.read_request_seen"]
-reason = "flush handshake of each FIFO: each side's request and the other side's acknowledge, two flops each"
+from = ["u_port[*].u_fifo.write_notice", "u_port[*].u_fifo.write_request", "u_port[*].u_fifo.write_request_done", "u_port[*].u_fifo.read_notice", "u_port[*].u_fifo.read_request", "u_port[*].u_fifo.read_request_seen"]
+reason = "flush handshake of each FIFO: each side's reset notice and request and the other side's acknowledge, two flops each"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -99,6 +99,13 @@ module pktbuf #(
   pktbuf_reset_sync u_reg_core_handshake_reset   (.clk(clk_reg),  .arst_n(rst_in_n | rst_reg_n), .rst_n(reg_core_handshake_rst_n));
   pktbuf_reset_sync u_reg_egress_handshake_reset (.clk(clk_reg),  .arst_n(rst_eg_n | rst_reg_n), .rst_n(reg_egress_handshake_rst_n));
 
+  // So are the flush handshakes of the egress FIFOs, between the core and
+  // egress domains.
+  logic core_flush_handshake_rst_n, egress_flush_handshake_rst_n;
+
+  pktbuf_reset_sync u_core_flush_handshake_reset   (.clk(clk_in),   .arst_n(rst_in_n | rst_eg_n), .rst_n(core_flush_handshake_rst_n));
+  pktbuf_reset_sync u_egress_flush_handshake_reset (.clk(eg_clock), .arst_n(rst_in_n | rst_eg_n), .rst_n(egress_flush_handshake_rst_n));
+
   // register bus and crossings
   logic                    core_config_request, core_config_ack, egress_config_request, egress_config_ack;
   logic [CORE_WIDTH-1:0]   core_config_bus, core_config;
@@ -196,9 +203,9 @@ module pktbuf #(
     );
 
     pktbuf_async_fifo #(.WIDTH(34), .DEPTH(FIFO_DEPTH)) u_fifo (
-      .write_clk(clk_in), .write_rst_n(core_rst_n), .push(fifo_push), .write_data(fifo_write_data),
+      .write_clk(clk_in), .write_rst_n(core_rst_n), .write_handshake_rst_n(core_flush_handshake_rst_n), .push(fifo_push), .write_data(fifo_write_data),
       .used(fifo_used), .write_flush_n(fifo_write_flush_n),
-      .read_clk(eg_clock), .read_rst_n(egress_rst_n), .pop(fifo_pop), .read_idle(egress_idle),
+      .read_clk(eg_clock), .read_rst_n(egress_rst_n), .read_handshake_rst_n(egress_flush_handshake_rst_n), .pop(fifo_pop), .read_idle(egress_idle),
       .empty(fifo_empty), .read_data(fifo_read_data), .read_flush_n(fifo_read_flush_n)
     );
 

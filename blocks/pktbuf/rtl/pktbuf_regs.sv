@@ -2,8 +2,10 @@
 //
 // Configuration registers live here and are copied continuously to the core
 // and egress domains over four-phase handshakes. The registers themselves form
-// the held bus, so a write, and the defaults after a reset, wait until neither
-// copy request is raised. Counter reads are forwarded to the domain that owns
+// the core copy's held bus, so a write, and the defaults after a reset, wait
+// until no core copy is raised. The egress copy takes its fields from a held
+// register that is loaded as the copy starts, so that nothing waits for an
+// egress copy, which in mode 2 stops for as long as an egress reset. Counter reads are forwarded to the domain that owns
 // the counter and answered from its held data register, or with zero while
 // that domain is in reset. A reset of this domain abandons the bus access but
 // not the handshake, which finishes before the next one starts.
@@ -124,7 +126,7 @@ module pktbuf_regs #(
 
   assign access       = rst_n && state == IDLE && reg_req && !reg_ack;
   assign config_write = access && reg_write && (port_hit || queue_hit);
-  assign config_free  = !core_config_request && !egress_config_request;
+  assign config_free  = !core_config_request;
   assign write_fire   = config_write && config_free && !defaults_pending;
 
   // A read starts only once the previous handshake with its domain has ended.
@@ -133,10 +135,11 @@ module pktbuf_regs #(
   assign core_read_start   = access && !reg_write && core_stat_hit && core_alive && core_read_free;
   assign egress_read_start = access && !reg_write && egress_stat_hit && egress_alive && egress_read_free;
 
-  // Copies start only while the target domain is out of reset, and none
-  // starts while a write or the defaults wait, so neither can wait for ever.
+  // Copies start only while the target domain is out of reset and the
+  // defaults are loaded, and no core copy starts while a write waits, so a
+  // write never waits for ever.
   assign core_config_start   = rst_n && !core_config_done && core_alive && !config_write && !defaults_pending;
-  assign egress_config_start = rst_n && !egress_config_done && egress_alive && !config_write && !defaults_pending;
+  assign egress_config_start = rst_n && !egress_config_done && egress_alive && !defaults_pending;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,10 +184,11 @@ module pktbuf_regs #(
       endcase
     end
 
-  // Requests, read indices and the configuration registers are what the target
-  // domains sample, so a reset of this domain alone never clears them at once.
-  // A request falls only once its acknowledge is seen, and the registers change
-  // only while no copy is raised.
+  // Requests, read indices, the configuration registers and the egress copy's
+  // held register are what the target domains sample, so a reset of this
+  // domain alone never clears them at once. A request falls only once its
+  // acknowledge is seen, the registers change only while no core copy is
+  // raised, and the egress copy's register only as an egress copy starts.
   always_ff @(posedge clk or negedge core_handshake_rst_n)
     if (!core_handshake_rst_n) begin
       core_read_request   <= 1'b0;
@@ -223,12 +227,16 @@ module pktbuf_regs #(
     end
 
   // configuration copies, repeated continuously
+  always_ff @(posedge clk)
+    if (egress_config_start && !egress_config_request)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        egress_config_bus[p*8 +: 8]        <= port_config[p][9:2];
+        egress_config_bus[NUM_PORTS*8 + p] <= port_config[p][1];
+      end
+
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      core_config_bus[p]                       = port_config[p][0];
-      egress_config_bus[p*8 +: 8]              = port_config[p][9:2];
-      egress_config_bus[NUM_PORTS*8 + p]       = port_config[p][1];
-    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      core_config_bus[p] = port_config[p][0];
     for (int q = 0; q < QUEUES; q++) begin
       core_config_bus[NUM_PORTS + q*QUANTUM_BITS +: QUANTUM_BITS] = queue_config[q][QUANTUM_BITS-1:0];
       core_config_bus[NUM_PORTS + QUEUES*QUANTUM_BITS + q]       = queue_config[q][QUANTUM_BITS];
