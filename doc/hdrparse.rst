@@ -250,6 +250,20 @@ constraints.
      - ``sg13g2_mux2_1``
      - ``A0`` = ``clk_out``, ``A1`` = divided clock, ``S`` = ``out_clk_sel``, ``X`` = output clock
 
+In mode 1 the period of ``clk_out`` must be more than half and less than twice
+that of ``clk_rx``. The FIFO's flush handshake needs this. A second reset of one
+side that comes just after that side has dropped the request of an earlier
+flush raises the request again. The reset side first samples the acknowledge
+two of its edges after the release. If the other side has seen the drop only
+just before the second reset and runs more than twice as slow, its acknowledge
+of the earlier flush is still high at that sample and is taken for the new one.
+The reset side then lets go, and it is emptied a second time when the other
+side sees the new request, which loses a frame that came in between (with
+``clk_out`` at four times the ``clk_rx`` period, the metadata word of a frame
+offered right after the second reset never leaves). Inside the range the earlier
+acknowledge has fallen by the first sample. In mode 2 the divided clock's edges
+lie on ``clk_rx`` edges, which leaves a full ``clk_rx`` period of margin.
+
 ``out_clk_sel`` must be held steady while either domain is out of reset. The
 divider and ``out_phase`` are reset by ``rst_out_n`` through a synchronizer on
 ``clk_rx``, so a receive reset leaves the divided clock running.

@@ -381,9 +381,12 @@ target's acknowledge of it has been seen low, about three cycles of the
 target's clock and two of ``clk_reg`` after the previous one ended.
 
 The configuration registers are copied to the core and egress domains over and
-over. A write is acknowledged only while neither copy is in progress, which
-costs at most one copy (about three cycles of each clock), and it takes effect
-with the next copy. No copy starts while the target domain is in reset. The
+over. The core copy takes the registers themselves, so a write is acknowledged
+only while no core copy is in progress, which costs at most one copy (about
+three ``clk_in`` cycles and two ``clk_reg`` cycles). The egress copy takes its
+fields from a register loaded as the copy starts, so no write waits for it. A
+write takes effect with the next copy to each domain. No copy starts while the
+target domain is in reset. The
 shaper gives the port ``rate``/256 words per egress clock on average, with a
 bucket of just under four words.
 
@@ -445,15 +448,14 @@ served as a new one. The handshake under an abandoned read or a copy is not cut
 off, though. Its request stays up until the target's acknowledge has been seen,
 and the index and registers that it holds do not change meanwhile, so the next
 read of that domain waits for it to end. The registers take their defaults at
-the first ``clk_reg`` edge with no copy in progress, at most one copy after the
+the first ``clk_reg`` edge with no core copy in progress, at most one copy after the
 reset came, and read as the defaults until then. A write waits for that edge. The
 copies then bring the defaults into the core and egress domains, and until they
 arrive the datapath runs on the configuration it had.
 
 The handshakes between the register domain and a target domain are reset only
 while both domains are in reset. In mode 2 a copy or read that meets an egress
-reset therefore waits for the divided clock to run again, and so does a write
-that comes meanwhile.
+reset therefore waits for the divided clock to run again.
 
 Clock-domain crossings
 ----------------------
@@ -517,15 +519,15 @@ allow on the crossing's data paths.
      - not timed
    * - ``clk_in``, egress
      - egress, ``clk_in``
-     - FIFO flush request and acknowledge, each way, a port
-     - request held until its acknowledge is seen, two-flop synchronizer
+     - FIFO reset notice, flush request and acknowledge, each way, a port
+     - four-phase request and acknowledge, notice held until the flush is acknowledged, two-flop synchronizers
      - one destination period
    * - ``rst_in_n``, ``rst_eg_n``
      - ``clk_reg``
      - core and egress status
      - two-flop synchronizer with no reset
      - not timed
-   * - ``rst_reg_n`` with ``rst_in_n`` or ``rst_eg_n``
+   * - ``rst_reg_n`` with ``rst_in_n`` or ``rst_eg_n``, and ``rst_in_n`` with ``rst_eg_n``
      - ``clk_reg``, ``clk_in``, egress
      - handshake resets
      - asserted while both inputs are low, two-flop release on each side's clock
@@ -538,24 +540,31 @@ allow on the crossing's data paths.
 
 In mode 2 the egress ports and ``eg_phase`` are synchronous to ``clk_in``.
 
-A reset of either side of an egress FIFO empties both, through a flush
-handshake. The reset side raises its request, which its own reset sets and only
-the returned acknowledge clears. The other side sees the request through two
-flops, clears its pointers on its own clock and returns the request through two
-flops of the reset side's clock, and then the reset side lets go. Each side is
-held, with ``flush_n`` of the scheduler or of the framer low, while its own
-request or acknowledge is up or it sees the other side's request. It clears its
-pointers only while it knows that the other side is held, and the Gray pointer
-that the other side samples has no asynchronous clear. After a core reset the
-egress side returns the request only once its framer is idle (no packet open
-and the output register empty), which is what holds the scheduler until a cut
-packet's error word has left. A flush ends about five egress and four
-``clk_in`` cycles after the request rose, or later while that error word waits.
+A reset of either side of an egress FIFO empties both, through a notice and a
+flush handshake. The reset raises the side's notice at once, and the other side
+sees it through two flops and holds. Once the reset side is out of reset it
+raises a flush request. The other side sees the request through two flops,
+clears its pointers on its own clock and returns the request through two flops
+of the reset side's clock, and then the reset side drops the request and the
+notice together and lets go. The request handshake is four-phase, and its flops
+are reset only while both domains are in reset. So a reset that comes while an
+earlier flush is still running never makes the reset side take that flush's
+acknowledge for its own. Its request waits until the old acknowledge has
+fallen, and the notice stays up until the new flush is acknowledged. Each side
+is held, with ``flush_n`` of the scheduler or of the framer low, while its own
+notice, request or acknowledge is up or it sees the other side's notice or
+request. It clears its pointers only while it knows that the other side is held,
+and the Gray pointer that the other side samples has no asynchronous clear.
+After a core reset the egress side returns the request only once its framer is
+idle (no packet open and the output register empty), which is what holds the
+scheduler until a cut packet's error word has left. A flush ends about five
+egress and four ``clk_in`` cycles after the request rose, or later while that
+error word waits.
 
 The configuration and counter read handshakes keep going through a reset of
 either of their domains, for the same reason. A request falls only once its
-acknowledge has been seen, and the configuration registers and read indices
-that it holds change only while no request is up. The targets' held registers
+acknowledge has been seen, and the registers and read index that a request
+holds change only while that request is down. The targets' held registers
 change only on their own clock, and the counter data register has no reset.
 
 SRAMs

@@ -67,8 +67,14 @@ reason = "FIFO words, written before the write pointer that exposes them and rea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.core_config_bus", "u_regs.egress_config_bus", "u_regs.core_read_index", "u_regs.egress_read_index"]
+from = ["u_regs.core_config_bus", "u_regs.core_read_index", "u_regs.egress_read_index"]
 reason = "held by the register domain while its request is raised, and taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.egress_config_bus"]
+to = ["u_egress_config.config_out"]
+reason = "the egress copy's own register, loaded only as a copy starts, so held while its request is raised, and taken on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -68,7 +68,13 @@ reason = "FIFO words, written before the write pointer that exposes them and rea
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_config_bus", "u_regs.port_config", "u_regs.core_read_index", "u_regs.egress_read_index"]
-reason = "held by the register domain while its request is raised, and taken on the synchronised request; here synthesis names the port registers behind the egress copy by port_config"
+reason = "held by the register domain while its request is raised, and taken on the synchronised request; here synthesis names the port enable behind the core copy by port_config"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.egress_config_bus"]
+to = ["u_egress_config.config_out"]
+reason = "the egress copy's own register, loaded only as a copy starts, so held while its request is raised, and taken on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
