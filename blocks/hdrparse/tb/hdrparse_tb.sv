@@ -88,6 +88,20 @@ module hdrparse_tb;
     $fatal(1, "hdrparse_tb");
   endtask
 
+  // Mode 1 is supported only with clk_out's period more than half and less than
+  // twice clk_rx's. A drifting clk_out is judged at its extremes, which overshoot
+  // 80% and 120% by up to one step.
+  task automatic check_clocks();
+    real   spread  = drift ? (out_step < 0.0 ? -out_step : out_step) : 0.0;
+    real   low     = drift ? 0.8 * out_nominal - spread : out_nominal;
+    real   high    = drift ? 1.2 * out_nominal + spread : out_nominal;
+    string periods = drift ? $sformatf("%0.3f to %0.3f ns", low, high) : $sformatf("%0.3f ns", low);
+    if (!out_clk_sel && (low <= 0.5 * period_ns || high >= 2.0 * period_ns))
+      fail({$sformatf("clk_out period of %s is outside the range of mode 1 for clk_rx at %0.3f ns: ", periods,
+                      period_ns),
+            $sformatf("it must be more than %0.3f and less than %0.3f ns", 0.5 * period_ns, 2.0 * period_ns)});
+  endtask
+
   initial begin
     #(3ms);
     fail("watchdog expired");
@@ -834,6 +848,7 @@ module hdrparse_tb;
 
     // a falling edge, so that flops with asynchronous reset see it
     #1;
+    check_clocks();
     rst_rx_n  = 1'b0;
     rst_out_n = 1'b0;
     repeat (3) @(posedge clk_rx);
