@@ -332,9 +332,18 @@ module hdrparse_tb;
                      meta[FIELD_BITS +: ADDRESS_BITS], meta[FIELD_BITS + ADDRESS_BITS +: ADDRESS_BITS]);
   endfunction
 
+  // words that leave during a double-reset sweep, judged by the sweep itself
+  bit                   sweeping = 1'b0;
+  logic [META_BITS-1:0] sweep_words [$];
+
   task automatic receive_word();
     int rule;
     meta_fields_t m = meta_fields_t'(out_meta[FIELD_BITS-1:0]);
+    if (sweeping) begin
+      sweep_words.push_back(out_meta);
+      received++;
+      return;
+    end
     begin
       int next [$], next_groups [$];
       foreach (candidates[c])
@@ -834,6 +843,135 @@ module hdrparse_tb;
     reset_rx($urandom_range(2, 20), 1'b1);
   endtask
 
+  // Double resets
+  //
+  // A reset that comes while the other side of the FIFO has not yet seen the
+  // previous flush request fall can take that flush's acknowledge for its own.
+  // Each point gives a first reset of one domain and a second, shorter one whose
+  // start is swept in eighths of a clk_rx cycle, from just after the first ends
+  // to two cycles past the end of its flush, and a frame of two beats. The
+  // frame's word must leave, and nothing else.
+  int sweep_points = 0, sweep_misses = 0;
+
+  function automatic real output_period();
+    return out_clk_sel ? 2.0 * period_ns : out_nominal;
+  endfunction
+
+  function automatic string side_name(bit output_side);
+    if (output_side) return "output";
+    return "receive";
+  endfunction
+
+  function automatic string clock_text();
+    if (out_clk_sel) return $sformatf("mode 2, clk_rx %0.3f ns", period_ns);
+    return $sformatf("mode 1, clk_rx %0.3f ns, clk_out %0.3f ns", period_ns, out_nominal);
+  endfunction
+
+  // Both domains are held in reset while the mode or clk_out changes.
+  task automatic restart(bit mode2, real out_ns);
+    @(negedge clk_rx);
+    rst_rx_n    = 1'b0;
+    rst_out_n   = 1'b0;
+    out_clk_sel = mode2;
+    out_nominal = out_ns;
+    out_period  = out_ns;
+    check_clocks();
+    repeat (4) @(negedge clk_rx);
+    rst_rx_n  = 1'b1;
+    rst_out_n = 1'b1;
+    #(40.0 * (period_ns > output_period() ? period_ns : output_period()));
+  endtask
+
+  function automatic logic [DATA_BYTES*8-1:0] frame_beat(int beat);
+    logic [DATA_BYTES*8-1:0] data;
+    for (int lane = 0; lane < DATA_BYTES; lane++) data[lane*8 +: 8] = frame[beat * DATA_BYTES + lane];
+    return data;
+  endfunction
+
+  task automatic pulse_reset(bit output_side, real width_ns);
+    if (output_side) rst_out_n = 1'b0;
+    else             rst_rx_n = 1'b0;
+    #(width_ns);
+    if (output_side) rst_out_n = 1'b1;
+    else             rst_rx_n = 1'b1;
+  endtask
+
+  task automatic double_reset_point(bit output_side, int eighths);
+    real                  reset_ns = output_side ? output_period() : period_ns;
+    real                  slowest = period_ns > output_period() ? period_ns : output_period();
+    realtime              first_start, deadline;
+    logic [META_BITS-1:0] meta;
+    bit                   second_started = 1'b0;
+    string                outcome;
+
+    build_frame();
+    frame_length = 2 * DATA_BYTES;
+    meta = model_meta();
+    expected.delete();
+    sweep_words.delete();
+
+    // Each point starts at the same phase of both clocks where their periods
+    // allow, so that only the second reset moves from one point to the next. A
+    // first reset of 0.77 cycles keeps every later change off the clk_rx edges,
+    // where it would race the bench's own reset monitors.
+    if (out_clk_sel) begin
+      do @(negedge clk_rx); while (!out_phase);
+    end else begin
+      @(posedge clk_out);
+      @(negedge clk_rx);
+    end
+    first_start = $realtime;
+
+    // After receive resets both beats wait for in_ready. After output resets the
+    // first beat goes at once and the last follows the second reset, so that the
+    // word is made just after the receive side has seen that reset, near the end
+    // of its flush.
+    fork
+      begin
+        pulse_reset(output_side, 0.77 * reset_ns);
+        #(eighths * period_ns / 8.0);
+        second_started = 1'b1;
+        pulse_reset(output_side, 0.5 * reset_ns);
+      end
+      for (int b = 0; b < 2; b++) begin
+        int epoch;
+        if (b == 1 || !output_side) wait (second_started);
+        drive_beat(frame_beat(b), b == 0, b == 1, 0, epoch);
+      end
+    join
+    sent_frames++;
+
+    // the word, then a quiet spell in which a second word would show
+    deadline = $realtime + 60.0 * slowest;
+    while (sweep_words.size() == 0 && $realtime < deadline) @(posedge clk_rx);
+    #(12.0 * slowest);
+
+    sweep_points++;
+    if (sweep_words.size() == 1 && sweep_words[0] == meta) return;
+    outcome = sweep_words.size() == 0 ? "its word never left"
+              : sweep_words.size() > 1 ? $sformatf("%0d words left", sweep_words.size())
+              : "another word left in its place";
+    sweep_misses++;
+    $display("MISS %s resets from %0.3f ns, the second %0d/8 clk_rx cycles after the first ended, %s: %s",
+             side_name(output_side), first_start, eighths, clock_text(), outcome);
+
+    // A miss can leave the two sides of the FIFO out of step, so the next point
+    // starts from a reset of both domains.
+    restart(out_clk_sel, out_nominal);
+  endtask
+
+  // A flush ends within about seven cycles of the reset domain and two of the
+  // other after its reset, so the sweep runs on for two clk_rx cycles past that.
+  task automatic double_reset_sweep(bit output_side);
+    real reset_ns   = output_side ? output_period() : period_ns;
+    real partner_ns = output_side ? period_ns : output_period();
+    int  last = int'($ceil(8.0 * (7.0 * reset_ns + 2.0 * partner_ns + 2.0 * period_ns) / period_ns));
+    int  misses = sweep_misses;
+    for (int eighths = 1; eighths <= last; eighths++) double_reset_point(output_side, eighths);
+    $display("double %s resets, %s: %0d points, %0d missed", side_name(output_side), clock_text(), last,
+             sweep_misses - misses);
+  endtask
+
   // runs
   initial begin
     longint start;
@@ -951,6 +1089,25 @@ module hdrparse_tb;
         stop_sending = 1'b1;
         drain();
         check_counters();
+      end
+
+      // at the run's clocks, near both ends of the range of mode 1, and in mode 2
+      "double_reset": begin
+        real out_periods [3];
+        out_periods   = '{out_nominal, 1.9 * period_ns, 0.55 * period_ns};
+        stall_percent = 0;
+        gap_percent   = 0;
+        sweeping      = 1'b1;
+        foreach (out_periods[i]) begin
+          restart(1'b0, out_periods[i]);
+          double_reset_sweep(1'b0);
+          double_reset_sweep(1'b1);
+        end
+        restart(1'b1, out_periods[0]);
+        double_reset_sweep(1'b0);
+        double_reset_sweep(1'b1);
+        sweeping = 1'b0;
+        if (sweep_misses != 0) fail($sformatf("%0d of %0d double-reset points missed", sweep_misses, sweep_points));
       end
 
       default: fail({"unknown test ", test});

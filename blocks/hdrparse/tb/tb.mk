@@ -13,7 +13,7 @@ HDRPARSE_TB  := $(HDRPARSE_DIR)/tb/cells.sv $(HDRPARSE_DIR)/tb/hdrparse_tb.sv $(
 
 # run:seed, as in design.json
 HDRPARSE_RUNS := traffic:1 registers:2 reset_rx:3 reset_out:4 mode2:5 mode2_resets:6 drift:7 reset_alone:8 \
-                 mode2_reset_alone:9
+                 mode2_reset_alone:9 double_reset:10
 
 HDRPARSE_DEFINES_reduced := +define+HDRPARSE_REDUCED
 HDRPARSE_DEFINES_full    :=
