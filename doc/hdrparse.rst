@@ -622,6 +622,10 @@ port is held off.
      - in mode 1 with a drifting ``clk_out`` and in mode 2, two of each: an output reset in the cycle in which
        the parser offers a word to a FIFO with room, an output reset over a full backlog, and a receive reset
        while the output side pops a full FIFO
+   * - ``double_reset``
+     - a second short reset of either domain, swept in eighths of a ``clk_rx`` cycle through the end of the
+       first reset's flush, then a two-beat frame whose metadata word must leave alone; at 5.7/5.7 ns, with
+       ``clk_out`` at 1.9 and 0.55 times ``clk_rx``'s period, and in mode 2 (811 points)
 
 A reset makes every word that is still expected optional, since the bench cannot
 see whether a word had reached the output register. Words after the reset must
@@ -638,7 +642,9 @@ not empty, changes other than on an edge of its reader's clock while the reader 
 out of reset, since a level that falls asynchronously into running logic is not
 seen by zero-delay simulation. The same file copies the FIFO's status out for
 ``reset_alone`` and ``mode2_reset_alone``. Sign-off's copy of the bench may not
-reach into the design, so it is built without that file and runs the other seven.
+reach into the design, so it is built without that file and runs the other eight.
+Every run fails at its start if its clocks in mode 1, at the ends of the drift,
+lie outside the range given in section Clocks and modes.
 
 Every run passes in both configurations, and at the periods of the calibration
 trials as well (4.0 to 6.1 ns, each clock alone, twelve seeds), a sweep last run

@@ -409,7 +409,7 @@ Logic that keeps running never reads a level that another domain's reset
 clears at once. It learns of the reset through two flops on its own clock, two
 or three of its edges after the input falls, and whatever it samples from the
 reset side is held until it has let go. A reset may be shorter than a clock
-cycle, since each reset synchronizer and each flush request holds the reset
+cycle, since each reset synchronizer and each FIFO's notice holds the reset
 until it has been seen.
 
 **Core reset** (``rst_in_n``). Every queue is emptied, every slot is freed and
