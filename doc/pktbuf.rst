@@ -754,6 +754,9 @@ breaks:
 - A FIFO's ``write_gray`` and ``read_gray`` change only on an edge of their own clock, and only by one step while
   the other side runs.
 - A FIFO's write side leaves a flush only while the egress framer is idle.
+- Once a FIFO side has left its flush (its ``flush_n`` rose), its ``flush_n`` falls again only after a reset of
+  either domain that came after that release, or a reset of the other domain that fell at most three of this
+  side's clock edges before it.
 - A handshake target never sees its request rise while its acknowledge of the previous one is high.
 
 Zero-delay simulation does not show a level that falls asynchronously into running logic, or a pointer that

@@ -108,6 +108,51 @@ module pktbuf_release_check (
     end
 endmodule
 
+// Once a FIFO side has left its flush, it is held again only for a reset of
+// either domain that came after the release. The other side's reset reaches
+// this side through two flops, so one that fell up to three of this side's
+// edges before the release also counts. A side clears its pointers only while
+// held, so a clear shows here as flush_n falling.
+module pktbuf_reflush_check #(
+  parameter string NAME = "side"
+) (
+  input logic clk,
+  input logic own_rst_n,
+  input logic other_rst_n,
+  input logic flush_n
+);
+  string   where = $sformatf("%m");
+  realtime released = -1.0, fell;
+  bit      reset_since = 1'b1;
+  int      edges_since_other = 1000;
+
+  always @(posedge clk) if (edges_since_other < 1000) edges_since_other++;
+
+  always @(negedge own_rst_n) reset_since = 1'b1;
+
+  always @(negedge other_rst_n) begin
+    reset_since       = 1'b1;
+    edges_since_other = 0;
+  end
+
+  always @(posedge flush_n)
+    if ($realtime > 0) begin
+      released    = $realtime;
+      reset_since = edges_since_other <= 3;
+    end
+
+  // 1 ps later, so that a reset in the same time step is seen first
+  always @(negedge flush_n) begin
+    fell = $realtime;
+    #0.001;
+    if (released >= 0.0 && !reset_since) begin
+      $display("BENCH FAIL %s: %s entered a flush again with no reset since it left its flush at %0t (time %0t)",
+               where, NAME, released, fell);
+      $fatal(1, "pktbuf_reflush_check");
+    end
+  end
+endmodule
+
 // levels read across domains
 bind pktbuf_port   pktbuf_level_check #(.NAME("flush_n"))      u_flush_check        (.clk(clk), .rst_n(rst_n), .level(flush_n));
 bind pktbuf_egress pktbuf_level_check #(.NAME("flush_n"))      u_flush_check        (.clk(clk), .rst_n(rst_n), .level(flush_n));
@@ -120,6 +165,10 @@ bind pktbuf_async_fifo pktbuf_pointer_check #(.NAME("write_gray"), .BITS(ADDR_BI
 bind pktbuf_async_fifo pktbuf_pointer_check #(.NAME("read_gray"), .BITS(ADDR_BITS + 1)) u_read_gray_check (
   .clk(read_clk), .other_running(write_rst_n && write_flush_n), .gray(read_gray));
 bind pktbuf_async_fifo pktbuf_release_check u_release_check (.flush_n(write_flush_n), .read_idle(read_idle));
+bind pktbuf_async_fifo pktbuf_reflush_check #(.NAME("write side")) u_write_reflush_check (
+  .clk(write_clk), .own_rst_n(write_rst_n), .other_rst_n(read_rst_n), .flush_n(write_flush_n));
+bind pktbuf_async_fifo pktbuf_reflush_check #(.NAME("read side")) u_read_reflush_check (
+  .clk(read_clk), .own_rst_n(read_rst_n), .other_rst_n(write_rst_n), .flush_n(read_flush_n));
 
 // configuration copies and counter reads
 bind pktbuf_config_target pktbuf_handshake_check u_handshake_check (.rst_n(handshake_rst_n), .request(request), .ack(ack));
