@@ -727,17 +727,16 @@ prints every wrong case before it fails.
        egress resets while port 0 streams a long packet, after which the port must still send a full backlog
    * - ``mode2_resets``
      - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, first with no reset and then with resets
-   * - ``core_reset_stall``
-     - a core reset while the receiver holds a packet's fourth payload word, and again its last payload word; the
-       words after the hold are checked exactly
-   * - ``read_abandon``, ``read_abandon_slow``
+   * - ``read_abandon``
      - counter reads abandoned by a register reset shorter than a cycle and then a read of another counter, on
-       both sides, in mode 2 and in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at 3.2 ns; port enables written
-       in the first cycle after a short register reset
+       both sides, in mode 2 and then in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at a quarter of its listed
+       period (3.2 ns); port enables written in the first cycle after a short register reset
    * - ``stall_queued``
-     - in both modes, a core reset while the receiver holds packet A, then packet B for the same port, then an
-       egress reset (B must follow whole) or a second core reset just after the receiver is ready again (only A's
-       held word and error word may follow). The port counters are read back
+     - in mode 1, a core reset while the receiver holds a packet's fourth payload word, and again its last payload
+       word, with the words after the hold checked exactly. Then in both modes, a core reset while the receiver
+       holds packet A, then packet B for the same port, then an egress reset (B must follow whole) or a second core
+       reset just after the receiver is ready again (only A's held word and error word may follow). The port
+       counters are read back
    * - ``status_reads``
      - in both modes, a register reset of part of a cycle and of one to six ``clk_reg`` cycles while the core or the
        egress domain is held in reset, with a STATUS read requested during it or in the first cycle after it

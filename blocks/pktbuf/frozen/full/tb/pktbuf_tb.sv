@@ -1270,6 +1270,19 @@ module pktbuf_tb;
     drain();
   endtask
 
+  // counter reads abandoned on both sides, then writes after a register reset
+  task automatic read_abandon_case(real reset_ns);
+    bad_percent = 0;
+    for (int p = 0; p < NUM_PORTS; p++) send_random(p, 2 + p, p, 0);
+    drain();
+    check_counters();
+    abandoned_reads(1'b0, 60, reset_ns);
+    abandoned_reads(1'b1, 60, reset_ns);
+    if (reset_ns > 0.0) abandoned_reads(1'b1, 60, 0.0);
+    for (int n = 0; n < 4; n++) write_after_register_reset(reset_ns);
+    check_counters();
+  endtask
+
   // runs
   initial begin
     longint start;
@@ -1393,27 +1406,23 @@ module pktbuf_tb;
         if (test == "reset_egress") streaming_egress_resets();
       end
 
-      "core_reset_stall": begin
-        stalled_core_reset(3);
-        stalled_core_reset(SLOT_WORDS - 2);
+      // Mode 2 at the listed clocks, where clk_eg is not used, then mode 1
+      // with clk_reg at a quarter of its listed period, which turns the listed
+      // 32 and 12.8 ns into clk_eg at 32 ns and clk_reg at 3.2 ns.
+      "read_abandon": begin
+        read_abandon_case(0.0);
+        reg_nominal = reg_nominal / 4.0;
+        reg_period  = reg_nominal;
+        restart(1'b0);
+        read_abandon_case(16.0 * reg_nominal);
       end
 
-      "read_abandon", "read_abandon_slow": begin
-        real reset_ns;
-        reset_ns    = test == "read_abandon_slow" ? 16.0 * reg_nominal : 0.0;
-        bad_percent = 0;
-        for (int p = 0; p < NUM_PORTS; p++) send_random(p, 2 + p, p, 0);
-        drain();
-        check_counters();
-        abandoned_reads(1'b0, 60, reset_ns);
-        abandoned_reads(1'b1, 60, reset_ns);
-        if (reset_ns > 0.0) abandoned_reads(1'b1, 60, 0.0);
-        for (int n = 0; n < 4; n++) write_after_register_reset(reset_ns);
-        check_counters();
-      end
-
+      // core resets while the receiver holds a packet, alone and then with a
+      // queued packet behind it
       "stall_queued": begin
         int wrong, cases = 0;
+        stalled_core_reset(3);
+        stalled_core_reset(SLOT_WORDS - 2);
         for (int mode2 = 0; mode2 < 2; mode2++)
           for (int second = 0; second < 2; second++) begin
             stall_then_reset(mode2, second, wrong);
