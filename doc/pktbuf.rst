@@ -381,11 +381,13 @@ target's acknowledge of it has been seen low, about three cycles of the
 target's clock and two of ``clk_reg`` after the previous one ended.
 
 The configuration registers are copied to the core and egress domains over and
-over. A write is acknowledged only while neither copy is in progress, which
-costs at most one copy (about three cycles of each clock), and it takes effect
-with the next copy. No copy starts while the target domain is in reset. The
-shaper gives the port ``rate``/256 words per egress clock on average, with a
-bucket of just under four words.
+over. A write is acknowledged only while no core copy is in progress, which
+costs at most one copy (about three cycles of ``clk_in`` and of ``clk_reg``),
+and it takes effect with the next copy. The egress copy takes its fields from a
+register that is loaded as the copy starts, so no write waits for it. No copy
+starts while the target domain is in reset. The shaper gives the port
+``rate``/256 words per egress clock on average, with a bucket of just under
+four words.
 
 ``STATUS`` shows ``rst_in_n`` and ``rst_eg_n`` through two flops on ``clk_reg``
 that have no reset, so it is right in the first read after a register reset
@@ -445,15 +447,16 @@ served as a new one. The handshake under an abandoned read or a copy is not cut
 off, though. Its request stays up until the target's acknowledge has been seen,
 and the index and registers that it holds do not change meanwhile, so the next
 read of that domain waits for it to end. The registers take their defaults at
-the first ``clk_reg`` edge with no copy in progress, at most one copy after the
-reset came, and read as the defaults until then. A write waits for that edge. The
+the first ``clk_reg`` edge with no core copy in progress, at most one copy after
+the reset came, and read as the defaults until then. A write waits for that edge. The
 copies then bring the defaults into the core and egress domains, and until they
 arrive the datapath runs on the configuration it had.
 
 The handshakes between the register domain and a target domain are reset only
 while both domains are in reset. In mode 2 a copy or read that meets an egress
-reset therefore waits for the divided clock to run again, and so does a write
-that comes meanwhile.
+reset therefore waits for the divided clock to run again. A write that comes
+meanwhile waits only for a core copy, so it is acknowledged while the egress
+reset is still held.
 
 Clock-domain crossings
 ----------------------
