@@ -747,6 +747,18 @@ prints every wrong case before it fails.
      - mode 1 with ``clk_in`` at 18 ns and ``clk_eg`` at 5.4 ns, then both at 23/60 of that (6.9 and 2.07 ns),
        traffic on every port and 50 egress resets in each, shorter than an egress cycle and swept over the
        ``clk_in`` cycle
+   * - ``second_core_reset``
+     - in mode 2 and then in mode 1 with ``clk_eg`` at 25.6 ns, every receiver ready and nothing queued, a core
+       reset of 3 ns and a second one of 0.9 ns, swept in eighths of a ``clk_in`` cycle from 3.5 egress cycles
+       after the first to one ``clk_in`` cycle past the end of its flush, then a packet for port 2 offered as the
+       second ends. Only that packet may leave, whole. The same with two egress resets, the second swept in
+       eighths of an egress cycle from 6.5 to 8.5 egress cycles after the first. The run fails with the count of
+       wrong points
+   * - ``write_in_egress_reset``
+     - in mode 2 with traffic on every port, an egress reset held for 200 ``clk_reg`` cycles and, 10 to 30 cycles
+       into it, a ``QUEUE_CFG`` and then a ``PORT_CTRL`` write, each of which must be acknowledged within 10
+       ``clk_reg`` cycles while the reset is still held. After the reset both read back, and the shaper rate
+       written to ``PORT_CTRL`` must hold that port to its rate over 128 egress cycles
 
 Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which one of these rules
 breaks:

@@ -414,7 +414,7 @@ module pktbuf_tb;
   // the next divided-clock edge, where the transfer then takes place.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_receiver
     always @(posedge clk_eg)
-      if (!eg_clk_sel && judged && !(directed && p == directed_port)) begin
+      if (!eg_clk_sel && judged && !(directed && (p == directed_port || others_counted))) begin
         if (out_valid[p] && out_ready[p])
           receive_word(p, out_data[p*32 +: 32], out_sop[p], out_eop[p], out_err[p]);
         @(negedge clk_eg);
@@ -422,7 +422,7 @@ module pktbuf_tb;
       end
 
     always @(posedge clk_in)
-      if (eg_clk_sel && judged && eg_phase && !(directed && p == directed_port)) begin
+      if (eg_clk_sel && judged && eg_phase && !(directed && (p == directed_port || others_counted))) begin
         bit ready;
         ready = egress_resetting || $urandom_range(99) >= stall_percent;
         if (out_valid[p] && ready)
@@ -443,6 +443,21 @@ module pktbuf_tb;
   bit           directed = 1'b0;
   int           directed_port = 0, ready_limit = -1;
   egress_word_t captured [$];
+
+  // With others_counted set, the other ports stay ready and their words are
+  // only counted.
+  bit           others_counted = 1'b0;
+  int           other_words = 0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_other_port
+    always @(posedge clk_eg)
+      if (!eg_clk_sel && directed && others_counted && p != directed_port && out_valid[p] && out_ready[p])
+        other_words++;
+
+    always @(posedge clk_in)
+      if (eg_clk_sel && directed && others_counted && p != directed_port && eg_phase && out_valid[p] && out_ready[p])
+        other_words++;
+  end
 
   always @(posedge clk_eg)
     if (!eg_clk_sel && directed && out_valid[directed_port] && out_ready[directed_port])
@@ -480,6 +495,9 @@ module pktbuf_tb;
     if (judged && reg_ack && !reg_req) fail("reg_ack with no request");
 
   // register bus
+  // clk_reg edges from the request to the acknowledge of the last access
+  int access_cycles = 0;
+
   task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data, output logic [31:0] result);
     int wait_cycles = 0;
     @(negedge clk_reg);
@@ -491,7 +509,8 @@ module pktbuf_tb;
       @(posedge clk_reg);
       if (++wait_cycles > 500) fail($sformatf("no ack for register %h", address));
     end while (!reg_ack);
-    result = reg_rdata;
+    result        = reg_rdata;
+    access_cycles = wait_cycles;
     @(negedge clk_reg);
     reg_req = 1'b0;
   endtask
@@ -1270,6 +1289,170 @@ module pktbuf_tb;
     drain();
   endtask
 
+  // A reset of 3 ns and a second one of 0.9 ns, started at one of points
+  // steps from from_ns after the first, then a packet for port 2 with one
+  // payload word, offered as the second ends. Each point begins with a
+  // restart and every receiver ready, and only that packet may leave, whole.
+  // The resets are core or egress resets.
+  task automatic second_reset_sweep(bit mode2, bit egress, real from_ns, real step_ns, int points,
+                                    inout int wrong, inout int tried);
+    int    port = 2 % NUM_PORTS;
+    string domain = egress ? "egress" : "core";
+    for (int point = 0; point < points; point++) begin
+      real          start_ns = from_ns + point * step_ns;
+      int           tag, wait_cycles, idle_cycles, size;
+      logic [31:0]  crc;
+      egress_word_t expected [3];
+      realtime      first;
+      string        name, seen;
+
+      restart(mode2);
+      gap_percent = 0;
+      captured.delete();
+      other_words    = 0;
+      directed_port  = port;
+      ready_limit    = -1;
+      others_counted = 1'b1;
+      directed       = 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) rx_ready[p] = 1'b1;
+      repeat (60) @(posedge clk_in);
+
+      // Both resets start 0.4 ns after a clk_in edge at a fixed phase of the
+      // egress clock, so that no reset edge meets a clock edge.
+      if (mode2) align_reset_edge();
+      else       @(posedge clk_eg);
+      @(posedge clk_in);
+      #0.4;
+      first     = $realtime;
+      name      = $sformatf("mode %0d, second %s reset %0.2f ns after the first", mode2 ? 2 : 1, domain, start_ns);
+      situation = name;
+      if (egress) rst_eg_n = 1'b0;
+      else        rst_in_n = 1'b0;
+      #3.0;
+      rst_in_n = 1'b1;
+      rst_eg_n = 1'b1;
+      #(first + start_ns - $realtime);
+      if (egress) rst_eg_n = 1'b0;
+      else        rst_in_n = 1'b0;
+      #0.9;
+      rst_in_n = 1'b1;
+      rst_eg_n = 1'b1;
+
+      // the packet, offered at once, then 60 clk_in cycles with no word
+      tag = next_tag;
+      send_packet($urandom_range(NUM_PORTS - 1), port, $urandom_range(NUM_CLASSES - 1), 1, 0);
+      for (wait_cycles = 0, idle_cycles = 0; idle_cycles < 60 && wait_cycles < 400; wait_cycles++) begin
+        size = captured.size();
+        @(posedge clk_in);
+        idle_cycles = captured.size() == size && captured.size() >= 3 ? idle_cycles + 1 : 0;
+      end
+
+      crc         = crc_word(crc_word(32'hFFFFFFFF, sent_header[tag]), payload(tag, 0));
+      expected[0] = {3'b100, sent_header[tag]};
+      expected[1] = {3'b000, payload(tag, 0)};
+      expected[2] = {3'b010, ~crc};
+      tried++;
+      if (captured.size() != 3 || captured[0] != expected[0] || captured[1] != expected[1] ||
+          captured[2] != expected[2] || other_words != 0) begin
+        seen = "";
+        foreach (captured[k]) if (k < 4) seen = {seen, k == 0 ? "" : "; ", describe(captured[k])};
+        $display("%s, first reset at %0.1f ns: port %0d sent %0d words (%s) and the other ports %0d, expected %s",
+                 name, first, port, captured.size(), seen, other_words, $sformatf("packet %0d alone", tag));
+        wrong++;
+      end
+      directed       = 1'b0;
+      others_counted = 1'b0;
+    end
+    situation   = "";
+    gap_percent = 20;
+  endtask
+
+  // The egress domain is held in reset for 200 clk_reg cycles, and offset
+  // cycles into it a QUEUE_CFG and then a PORT_CTRL write are offered, while
+  // every port carries traffic. A write may wait for one copy, about three
+  // cycles of clk_in and of clk_reg, and takes its own two clk_reg cycles, so
+  // about seven clk_reg cycles at the listed clocks. We allow ten. After the
+  // reset both registers must read back, and the shaper rate written to
+  // PORT_CTRL must hold the port to that rate.
+  localparam int WRITE_CYCLES = 10;
+  int longest_write = 0;
+
+  function automatic int port_backlog(int port);
+    int count = 0;
+    for (int c = 0; c < NUM_CLASSES; c++) count += queue_size(port * NUM_CLASSES + c);
+    return count;
+  endfunction
+
+  task automatic write_in_egress_reset(int offset, inout int wrong);
+    int          port;
+    int          class_index = $urandom_range(NUM_CLASSES - 1);
+    int          rate = 8 + $urandom_range(16);
+    int          queue_cycles, port_cycles, queued = 0;
+    bit          queue_in_reset, port_in_reset;
+    logic [31:0] queue_value = $urandom;
+    logic [31:0] port_value = 32'h0000_0003 | 32'(rate) << 8;
+    longint      start_cycles, start_bytes, words, limit;
+    string       name;
+
+    align_reset_edge();
+    expect_egress_reset();
+    rst_eg_n = 1'b0;
+    fork
+      begin
+        repeat (200) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_eg_n = 1'b1;
+      end
+      begin
+        // the shaper is tried on the port with the longest backlog
+        repeat (offset) @(posedge clk_reg);
+        port = $urandom_range(NUM_PORTS - 1);
+        for (int p = 0; p < NUM_PORTS; p++) if (port_backlog(p) > port_backlog(port)) port = p;
+        name = $sformatf("mode %0d, writes %0d clk_reg cycles into an egress reset, port %0d", eg_clk_sel ? 2 : 1,
+                         offset, port);
+        situation = name;
+        reg_write_word(queue_address(port, class_index), queue_value);
+        queue_cycles   = access_cycles;
+        queue_in_reset = !rst_eg_n;
+        reg_write_word(port_address(port), port_value);
+        port_cycles   = access_cycles;
+        port_in_reset = !rst_eg_n;
+      end
+    join
+    longest_write = queue_cycles > longest_write ? queue_cycles : longest_write;
+    longest_write = port_cycles > longest_write ? port_cycles : longest_write;
+    if (queue_cycles > WRITE_CYCLES || !queue_in_reset || port_cycles > WRITE_CYCLES || !port_in_reset) begin
+      $display("%s: QUEUE_CFG acknowledged after %0d clk_reg cycles%s, PORT_CTRL after %0d%s (bound %0d)", name,
+               queue_cycles, queue_in_reset ? "" : " with the reset over", port_cycles,
+               port_in_reset ? "" : " with the reset over", WRITE_CYCLES);
+      wrong++;
+    end
+    repeat (12) @(posedge clk_in);
+    egress_resetting = 1'b0;
+
+    reg_check(queue_address(port, class_index), queue_value & 32'h13F, {name, ": QUEUE_CFG"});
+    reg_check(port_address(port), port_value & 32'hFF03, {name, ": PORT_CTRL"});
+
+    // the shaper, once a copy has brought the rate, over 128 egress cycles
+    repeat (10) @(posedge clk_reg);
+    queued       = port_backlog(port);
+    start_cycles = eg_clk_sel ? in_cycles / 2 : eg_cycles;
+    start_bytes  = model_sent_bytes[port];
+    if (eg_clk_sel) repeat (256) @(posedge clk_in);
+    else            repeat (128) @(posedge clk_eg);
+    words = (model_sent_bytes[port] - start_bytes) / 4;
+    limit = ((eg_clk_sel ? in_cycles / 2 : eg_cycles) - start_cycles) * rate / 256 + 4;
+    if (queued < 2 || words > limit) begin
+      $display("%s: %0d words left at rate %0d/256 in 128 egress cycles, at most %0d allowed, %0d packets queued",
+               name, words, rate, limit, queued);
+      wrong++;
+    end
+
+    reg_write_word(queue_address(port, class_index), 32'h20);
+    reg_write_word(port_address(port), 32'h8001);
+    situation = "";
+  endtask
+
   // counter reads abandoned on both sides, then writes after a register reset
   task automatic read_abandon_case(real reset_ns);
     bad_percent = 0;
@@ -1291,7 +1474,7 @@ module pktbuf_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     drift = test == "reset_core" || test == "reset_egress" || test == "reset_register";
-    eg_clk_sel = test == "mode2_resets" || test == "read_abandon";
+    eg_clk_sel = test == "mode2_resets" || test == "read_abandon" || test == "write_in_egress_reset";
 
     // a falling edge, so that flops with asynchronous reset see it
     #1;
@@ -1450,6 +1633,51 @@ module pktbuf_tb;
         eg_nominal = eg_nominal * 23.0 / 60.0;
         eg_period  = eg_nominal;
         sweep_short_egress_resets();
+      end
+
+      // Mode 2 at the listed clk_in, then mode 1 on the listed clk_eg (25.6
+      // ns). A flush ends about five egress and four clk_in cycles after its
+      // reset. The second core reset steps in eighths of a clk_in cycle from
+      // 3.5 egress cycles after the first to one clk_in cycle past that end.
+      // The egress side's flush after an egress reset ends later, by the
+      // egress reset's own synchronizer, and the second egress reset steps in
+      // eighths of an egress cycle from 6.5 to 8.5 egress cycles after the
+      // first.
+      "second_core_reset": begin
+        int  wrong = 0, tried = 0;
+        real egress_ns, from_ns, to_ns;
+        for (int mode2 = 1; mode2 >= 0; mode2--) begin
+          egress_ns = mode2 ? 2.0 * period_ns : eg_nominal;
+          from_ns   = 3.5 * egress_ns;
+          to_ns     = 5.0 * egress_ns + 5.0 * period_ns;
+          second_reset_sweep(mode2, 1'b0, from_ns, period_ns / 8.0, int'((to_ns - from_ns) * 8.0 / period_ns),
+                             wrong, tried);
+          second_reset_sweep(mode2, 1'b1, 6.5 * egress_ns, egress_ns / 8.0, 16, wrong, tried);
+        end
+        $display("second resets: %0d of %0d points wrong", wrong, tried);
+        if (wrong != 0) fail($sformatf("%0d of %0d points lost the packet accepted after the last reset or sent others",
+                                       wrong, tried));
+      end
+
+      "write_in_egress_reset": begin
+        int wrong = 0, tried = 0;
+        sweeping = 1'b1;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          automatic int port = p;
+          fork
+            while (sweeping) send_random(port, 1);
+          join_none
+        end
+        for (int offset = 10; offset <= 30; offset++) begin
+          write_in_egress_reset(offset, wrong);
+          tried++;
+        end
+        sweeping = 1'b0;
+        drain();
+        check_counters();
+        $display("writes in egress resets: %0d of %0d cases wrong, longest acknowledge %0d clk_reg cycles", wrong, tried,
+                 longest_write);
+        if (wrong != 0) fail($sformatf("%0d of %0d cases of writes in an egress reset wrong", wrong, tried));
       end
 
       default: fail({"unknown test ", test});

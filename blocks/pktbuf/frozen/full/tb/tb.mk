@@ -21,7 +21,8 @@ PKTBUF_MONITORS := $(PKTBUF_DIR)/tb/pktbuf_monitors.sv
 # design.json, which sign-off limits to twelve runs. There a core period goes ahead of the +period_ns that sign-off
 # appends, since a plusarg given twice is read from its first place.
 PKTBUF_RUNS := traffic:1 registers:2 reset_core:3 reset_egress:4 reset_register:5 mode2_resets:7 \
-               read_abandon:10:32:12.8 stall_queued:13 status_reads:14 short_egress_resets:15:5.4:12.8:18
+               read_abandon:10:32:12.8 stall_queued:13 status_reads:14 short_egress_resets:15:5.4:12.8:18 \
+               second_core_reset:16:25.6:12.8 write_in_egress_reset:17
 
 PKTBUF_DEFINES_reduced := +define+PKTBUF_REDUCED
 PKTBUF_DEFINES_full    :=
