@@ -381,14 +381,13 @@ target's acknowledge of it has been seen low, about three cycles of the
 target's clock and two of ``clk_reg`` after the previous one ended.
 
 The configuration registers are copied to the core and egress domains over and
-over. The core copy takes the registers themselves, so a write is acknowledged
-only while no core copy is in progress, which costs at most one copy (about
-three ``clk_in`` cycles and two ``clk_reg`` cycles). The egress copy takes its
-fields from a register loaded as the copy starts, so no write waits for it. A
-write takes effect with the next copy to each domain. No copy starts while the
-target domain is in reset. The
-shaper gives the port ``rate``/256 words per egress clock on average, with a
-bucket of just under four words.
+over. A write is acknowledged only while no core copy is in progress, which
+costs at most one copy (about three cycles of ``clk_in`` and of ``clk_reg``),
+and it takes effect with the next copy. The egress copy takes its fields from a
+register that is loaded as the copy starts, so no write waits for it. No copy
+starts while the target domain is in reset. The shaper gives the port
+``rate``/256 words per egress clock on average, with a bucket of just under
+four words.
 
 ``STATUS`` shows ``rst_in_n`` and ``rst_eg_n`` through two flops on ``clk_reg``
 that have no reset, so it is right in the first read after a register reset
@@ -448,8 +447,8 @@ served as a new one. The handshake under an abandoned read or a copy is not cut
 off, though. Its request stays up until the target's acknowledge has been seen,
 and the index and registers that it holds do not change meanwhile, so the next
 read of that domain waits for it to end. The registers take their defaults at
-the first ``clk_reg`` edge with no core copy in progress, at most one copy after the
-reset came, and read as the defaults until then. A write waits for that edge. The
+the first ``clk_reg`` edge with no core copy in progress, at most one copy after
+the reset came, and read as the defaults until then. A write waits for that edge. The
 copies then bring the defaults into the core and egress domains, and until they
 arrive the datapath runs on the configuration it had.
 
@@ -736,17 +735,16 @@ prints every wrong case before it fails.
        egress resets while port 0 streams a long packet, after which the port must still send a full backlog
    * - ``mode2_resets``
      - egress on the divided clock, receiver on ``clk_in`` and ``eg_phase``, first with no reset and then with resets
-   * - ``core_reset_stall``
-     - a core reset while the receiver holds a packet's fourth payload word, and again its last payload word; the
-       words after the hold are checked exactly
-   * - ``read_abandon``, ``read_abandon_slow``
+   * - ``read_abandon``
      - counter reads abandoned by a register reset shorter than a cycle and then a read of another counter, on
-       both sides, in mode 2 and in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at 3.2 ns; port enables written
-       in the first cycle after a short register reset
+       both sides, in mode 2 and then in mode 1 with ``clk_eg`` at 32 ns and ``clk_reg`` at a quarter of its listed
+       period (3.2 ns); port enables written in the first cycle after a short register reset
    * - ``stall_queued``
-     - in both modes, a core reset while the receiver holds packet A, then packet B for the same port, then an
-       egress reset (B must follow whole) or a second core reset just after the receiver is ready again (only A's
-       held word and error word may follow). The port counters are read back
+     - in mode 1, a core reset while the receiver holds a packet's fourth payload word, and again its last payload
+       word, with the words after the hold checked exactly. Then in both modes, a core reset while the receiver
+       holds packet A, then packet B for the same port, then an egress reset (B must follow whole) or a second core
+       reset just after the receiver is ready again (only A's held word and error word may follow). The port
+       counters are read back
    * - ``status_reads``
      - in both modes, a register reset of part of a cycle and of one to six ``clk_reg`` cycles while the core or the
        egress domain is held in reset, with a STATUS read requested during it or in the first cycle after it
@@ -754,6 +752,18 @@ prints every wrong case before it fails.
      - mode 1 with ``clk_in`` at 18 ns and ``clk_eg`` at 5.4 ns, then both at 23/60 of that (6.9 and 2.07 ns),
        traffic on every port and 50 egress resets in each, shorter than an egress cycle and swept over the
        ``clk_in`` cycle
+   * - ``second_core_reset``
+     - in mode 2 and then in mode 1 with ``clk_eg`` at 25.6 ns, every receiver ready and nothing queued, a core
+       reset of 3 ns and a second one of 0.9 ns, swept in eighths of a ``clk_in`` cycle from 3.5 egress cycles
+       after the first to one ``clk_in`` cycle past the end of its flush, then a packet for port 2 offered as the
+       second ends. Only that packet may leave, whole. The same with two egress resets, the second swept in
+       eighths of an egress cycle from 6.5 to 8.5 egress cycles after the first. The run fails with the count of
+       wrong points
+   * - ``write_in_egress_reset``
+     - in mode 2 with traffic on every port, an egress reset held for 200 ``clk_reg`` cycles and, 10 to 30 cycles
+       into it, a ``QUEUE_CFG`` and then a ``PORT_CTRL`` write, each of which must be acknowledged within 10
+       ``clk_reg`` cycles while the reset is still held. After the reset both read back, and the shaper rate
+       written to ``PORT_CTRL`` must hold that port to its rate over 128 egress cycles
 
 Bound monitors (``tb/pktbuf_monitors.sv``, compiled by ``tb.mk``) fail every run in which one of these rules
 breaks:
@@ -763,6 +773,9 @@ breaks:
 - A FIFO's ``write_gray`` and ``read_gray`` change only on an edge of their own clock, and only by one step while
   the other side runs.
 - A FIFO's write side leaves a flush only while the egress framer is idle.
+- Once a FIFO side has left its flush (its ``flush_n`` rose), its ``flush_n`` falls again only after a reset of
+  either domain that came after that release, or a reset of the other domain that fell at most three of this
+  side's clock edges before it.
 - A handshake target never sees its request rise while its acknowledge of the previous one is high.
 
 Zero-delay simulation does not show a level that falls asynchronously into running logic, or a pointer that
