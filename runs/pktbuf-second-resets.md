@@ -10,6 +10,36 @@ drop configurations and on the first start's frozen copy.
 | a second core reset of 0.9 ns in the last cycles of the first one's flush | a packet accepted after the last reset leaves whole | the write side took the first flush's acknowledge for the second's, left its flush, and was cleared again under the packet, which never left |
 | a `QUEUE_CFG` write during a mode-2 egress reset | a write is acknowledged within one copy, about three cycles of `clk_in` and of `clk_reg` | acknowledged only after the egress reset ended, 177 to 197 `clk_reg` cycles after it was offered |
 
+## The mends
+
+In each FIFO, a side's own reset cleared that side's flush handshake and raised its request at once. A reset that
+came while the other side had not yet seen the previous request fall left that side's acknowledge high, and the
+reset side, its acknowledge synchronizer cleared, sampled it again after the release and took it for the new one.
+Now a reset raises a notice at once, which the other side sees through two flops and holds on, and marks a flush
+as wanted. The flush request is raised once the side is out of reset and the previous acknowledge has fallen, and
+the notice falls with the acknowledge of the first request raised after the last reset. The request, acknowledge
+and notice synchronizers are reset only while both domains are in reset (a reset synchronizer of `rst_in_n |
+rst_eg_n` on each side's clock), so a reset of one side never cuts a handshake short. A first version raised the
+request only once the side was out of reset and had no notice; it failed `reset_egress`, `mode2_resets` and
+`short_egress_resets` on the reduced bench (`port 0 started packet 2, which is not next in class 0`), since the core
+learned of an egress reset an egress edge later, and in mode 2 not before the divided clock ran again. The notice
+keeps the specification's two or three edges.
+
+In `pktbuf_regs`, a write and the defaults waited for both copies to be down. In mode 2 the divided clock stops
+during an egress reset, so a copy in flight then held the egress request up until the reset ended. The egress copy
+now takes its fields from a register loaded as the copy starts, and a write waits only for a core copy, which the
+running `clk_in` always finishes.
+
+Sign-off's crossings check (`--only crossings`, on the flow's synthesized netlist of each configuration) needed a
+qualified entry of its own for the egress copy's register, with its target named:
+
+| netlist | entries | result |
+|---|---|---|
+| reduced | as committed before that entry | FAIL, `unlisted/func: 9 crossings with no [[crossing]] entry: u_regs.egress_config_bus[8] (clk_reg) to u_egress_config.config_out[8] (clk_eg)` |
+| reduced | as committed | PASS, 12 of 12 items |
+| drop | as committed | PASS, 12 of 12 items |
+| first start's copy | as committed | PASS, 12 of 12 items |
+
 ## Runs
 
 | run | input | expected |
