@@ -991,15 +991,24 @@ only when the hash changes. The tool is tuned and judged on these starts:
    * - reduced with the reset mends and the corrected mode-2 budgets (superseded)
      - 42c9ebe
      - ``ea38d9d7c2cbb250d567052fa9e3e796fe3b1bab6936ac04949f4329fd9f27dc``
-   * - full, first start with the FIFO flush handshake
+   * - full, first start with the FIFO flush handshake (superseded)
      - 1a3eca5
      - ``48f9629863640ca6e90c13a2e14da9984575aa43de816c09aa8a0ee3a1222175``
-   * - drop with the FIFO flush handshake
+   * - drop with the FIFO flush handshake (superseded)
      - 1a3eca5
      - ``d5339e1bfb3c658d640bac4fe66a7c3aeb085bf8933de63339e047d558732b79``
-   * - reduced with the FIFO flush handshake
+   * - reduced with the FIFO flush handshake (superseded)
      - 1a3eca5
      - ``9f7e16e3d83a16270ff154d7c8e0bf74672ca2a4147069f193a455e8ed4847ff``
+   * - full, first start with the FIFO reset notice and the egress copy's register
+     - 5ee64b6
+     - ``66fd46b81013897d1d5c0d3bdd140d3386aadfce236c1b1bf07624b75b36131a``
+   * - drop with the FIFO reset notice and the egress copy's register
+     - 5ee64b6
+     - ``57041a61cd0c6ebefdf324201eb84c76573ba769b8386a6ae8925b27c02d8359``
+   * - reduced with the FIFO reset notice and the egress copy's register
+     - 5ee64b6
+     - ``b5131236417e141ddb7f4dc3732f0470a28797bd64d7e9082b073685ed00ec43``
 
 The reduced start's hash predates the detailed-routing hooks and the middle-pair option of the macro placement,
 which only the full configuration uses. Each changed the reduced hash without changing what the reduced flow runs,

@@ -286,9 +286,11 @@ trees on the worst paths were refused, as the known issues say.
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
 | imgfilt relies on the SRAMs keeping their read data | the window and output registers take the macros' outputs on every edge with no enable, which holds only because port B reads for valid words alone and the macro keeps its data between reads, as the kit's model does; the kit's datasheet does not say so |
 | The tree builder crashes with one SRAM a cluster | `clock_tree_synthesis -macro_clustering_size 1` stopped with SIGSEGV in `TritonCTS::writeClockNetsToDb` on imgfilt, and `-balance_levels` is obsolete; imgfilt uses `-macro_clustering_max_diameter 100`, which still leaves the SRAMs about 0.5 ns later than the registers that take their data |
-| pktbuf has flops with no reset value | the status synchronizers, the configuration registers, the read indices, the counter data registers and the FIFOs' Gray pointers are set only by the flush and register handshakes or after two edges, so all three resets must be asserted together at power-on, as the benches do; no four-state run was made |
+| pktbuf has flops with no reset value | the status synchronizers, the configuration registers, the egress copy's held register, the read indices, the counter data registers and the FIFOs' Gray pointers are set only by the flush and register handshakes or after two edges, so all three resets must be asserted together at power-on, as the benches do; no four-state run was made |
 | hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
 | imgfilt's bench fails sign-off's design check | the multicycle checker of each lane reads `dut.g_lane[l].u_lane.phase` and the gain stage's launch registers by hierarchical name (`imgfilt_tb.sv`, four places), which sign-off refuses (`bench/inside`) and which a flat netlist lacks, so sign-off's function checks and the power workload cannot run on imgfilt until the checker is bound into the RTL as pktbuf's and hdrparse's monitors are. pktbuf's and hdrparse's benches pass the design check |
+| hdrparse's clock range rests on a hand argument | the specification limits mode 1's `clk_out` period to more than half and less than twice `clk_rx`'s because the FIFO's flush handshake can take a stale acknowledge outside it; the bound comes from counting synchronizer edges (`runs/hdrparse-clock-range.md`), no tool proved it, and `double_reset` sweeps one clock phase at each ratio |
+| Two halves of the new double-reset sweeps are not seen to catch anything | pktbuf's `second_core_reset` with two egress resets passed on the RTL before the mend, and hdrparse's `double_reset` with two output resets passed at every ratio tried, outside the supported range too, so both are kept as checks of the rule only (`runs/pktbuf-second-resets.md`, `runs/hdrparse-clock-range.md`) |
 | `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |
 | DRT-1231 retry never exercised | no ECO route on our blocks has stopped on a pin without access |
 | No non-critical tree rebuild kept at full size | on the full start `isonzo plan` reads 56 trees of 64 leaves or more, and two carry a slew miss; in run L the local upsize of each violating net's driver rerouted 2 nets against 13 and more for the smallest rebuild, so the local fixes won as the specification prices them (`runs/pktbuf-eco-4.md`). The stock trees of non-critical nets lie within a few cells of their bound on all three starts, so the price is left as it is. Critical rebuilds are kept at full size (`runs/third-release-runs.md`) |
