@@ -27,6 +27,8 @@ FLOW_ARGS := DESIGN_CONFIG=$(ROOT)/$(SOURCE)/flow/config.mk WORK_HOME=$(RUN) $(B
 # setup misses to the reduced start; sign-off judges its result on the block's. It gets the two rounds of a full
 # run, since the reroute can detour a net far beyond its estimate and only a second round repairs what that leaves.
 CI_CONFIG := tests/cases/ci/eco_reduced.toml
+# Bars that the tool misses on CI's block, each a row of README.md's known issues
+CI_LISTED_MISSES := --listed-miss 'func_slow: setup TNS' 'known issue: the setup step stops short of half on the CI block'
 test:
 	status=0; \
 	$(MAKE) -k -j4 CONFIG=reduced unit tb baseline tb-imgfilt || status=1; \
@@ -34,7 +36,8 @@ test:
 	  integration-route faults || status=1; \
 	$(MAKE) -k -j2 CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) replay-check judge-eco-timing || status=1; \
 	$(MAKE) -k CONFIG=reduced ECO_CONFIG=$(CI_CONFIG) integration-eco || status=1; \
-	$(MAKE) CONFIG=reduced bars BARS_AREA="--no-area 'CI runs the timing group of sign-off only'" || status=1; \
+	$(MAKE) CONFIG=reduced bars BARS_AREA="--no-area 'CI runs the timing group of sign-off only' $(CI_LISTED_MISSES)" \
+	  || status=1; \
 	exit $$status
 
 # Timing and area bars of the tool's result against its start

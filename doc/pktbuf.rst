@@ -887,11 +887,11 @@ period. The drop's SDC files, testbench runs and sign-off limits set clk_eg to 5
 the full block's periods. The arithmetic and the routed figures are in the drop's baseline record
 (``runs/pktbuf-drop-baseline.md``).
 
-Built from the RTL with the FIFO flush handshake, the first start came to -0.516 ns on the paths from
-``out_ready[3]`` to port 3's egress counters, 9.6% of 5.4 ns and inside the band, and the drop to -0.957 ns, 16.5%
-of 5.8 ns and outside it, on the core counter read's crossing from the register domain's held index to the core's
-data register, which is bounded at one ``clk_in`` period. Neither period was derived again
-(``runs/flush-handshake-starts.md``).
+Built from the RTL with the FIFOs' reset notice and the egress copy's register, the first start came to -0.328 ns
+in func, 6.1% of 5.4 ns, and the drop to -0.468 ns, 8.1% of 5.8 ns, both inside the band and both on the paths
+from port 2's FIFO read pointer to its egress CRC register. In div the first start's worst paths are mode 2's
+output ports (-0.837 ns at ``out_err[1]``) and the drop's the core counter read's crossing (-0.349 ns). Neither
+period was derived again (``runs/reset-notice-starts.md``).
 
 Constraints
 -----------

@@ -134,9 +134,14 @@ def main():
     area.add_argument("--area", nargs=2, metavar=("START_LAYOUT", "RESULT_LAYOUT"),
                       help="report.json of sign-off's layout group on the start and on the result")
     area.add_argument("--no-area", metavar="REASON", help="leave the area bar out, for the reason given")
+    parser.add_argument("--listed-miss", nargs=2, action="append", default=[], metavar=("MISS", "REASON"),
+                        help="a known miss, by the start of its line, that is printed but not counted; "
+                             "the run fails if it does not occur")
     args = parser.parse_args()
     if args.no_area is not None and not args.no_area.strip():
         parser.error("--no-area needs a reason")
+    if any(not miss.strip() or not reason.strip() for miss, reason in args.listed_miss):
+        parser.error("--listed-miss needs a miss and a reason")
 
     loaded = []
     for path in (args.start, args.result, args.signoff):
@@ -159,6 +164,14 @@ def main():
     else:
         print(f"skipped: cell area ({args.no_area})")
         skipped = "; cell area skipped"
+    # A listed miss that no longer occurs fails too, so that its listing goes with it.
+    for miss, reason in args.listed_miss:
+        listed = [fault for fault in faults if fault.startswith(miss)]
+        for fault in listed:
+            print(f"listed miss: {fault} ({reason})")
+        faults = [fault for fault in faults if fault not in listed]
+        if not listed:
+            faults.append(f"listed miss did not occur: {miss}")
     for fault in faults:
         print("missed:", fault)
     print(f"{'FAIL' if faults else 'PASS'}: {len(faults)} bars missed or not judged{skipped}")

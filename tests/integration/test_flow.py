@@ -158,9 +158,6 @@ def test_compare_sees_a_changed_figure(eco, replayed, tmp_path):
     assert "setup_tns" in done.stdout
 
 
-@pytest.mark.xfail(strict=True, reason="the routing session's detailed router lays eg_clock, a dont_touch clock net "
-                   "beside the round's resizes, 0.24 um longer on CI's reduced start built from the mended RTL; the tool "
-                   "neither keeps nor restores the wires of a dont_touch net that the router rips up")
 def test_dont_touch_objects_are_unchanged(block, eco):
     done = subprocess.run([sys.executable, str(ROOT / "scripts" / "dont_touch_check.py"), str(block["config"]),
                            str(block["start"]), str(eco / "final.odb")], cwd=ROOT, capture_output=True, text=True,

@@ -125,3 +125,40 @@ def test_command_passes_a_clean_result(tmp_path):
     run = subprocess.run([sys.executable, str(SCRIPT), CASES / "reduced_start_views.json", tmp_path / "views.json",
                           "--signoff", tmp_path / "report.json", "--no-area", "timing only"], capture_output=True, text=True)
     assert run.returncode == 0, run.stdout
+
+
+def run_listed(tmp_path, views, report, *listed):
+    (tmp_path / "views.json").write_text(json.dumps(views))
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    extra = [word for pair in listed for word in ("--listed-miss", *pair)]
+    return subprocess.run([sys.executable, str(SCRIPT), CASES / "reduced_start_views.json", tmp_path / "views.json",
+                           "--signoff", tmp_path / "report.json", "--no-area", "timing only", *extra],
+                          capture_output=True, text=True)
+
+
+def test_listed_miss_is_printed_and_not_counted(tmp_path):
+    views, report = clean_result()
+    views["func_slow"]["setup_tns"] = START["func_slow"]["setup_tns"] * 0.8
+    run = run_listed(tmp_path, views, report, ("func_slow: setup TNS", "a known miss"))
+    assert run.returncode == 0, run.stdout
+    assert "listed miss: func_slow: setup TNS" in run.stdout and "(a known miss)" in run.stdout
+
+
+def test_listed_miss_leaves_other_misses_counted(tmp_path):
+    views, report = clean_result()
+    views["func_slow"]["setup_tns"] = START["func_slow"]["setup_tns"] * 0.8
+    views["func_fast"]["hold_count"] = 1
+    run = run_listed(tmp_path, views, report, ("func_slow: setup TNS", "a known miss"))
+    assert run.returncode == 1 and "missed: func_fast: hold_count 1" in run.stdout
+
+
+def test_listed_miss_that_does_not_occur_fails(tmp_path):
+    views, report = clean_result()
+    run = run_listed(tmp_path, views, report, ("func_slow: setup TNS", "a known miss"))
+    assert run.returncode == 1 and "listed miss did not occur: func_slow: setup TNS" in run.stdout
+
+
+def test_listed_miss_needs_a_reason(tmp_path):
+    views, report = clean_result()
+    run = run_listed(tmp_path, views, report, ("func_slow: setup TNS", " "))
+    assert run.returncode == 2

@@ -267,7 +267,8 @@ trees on the worst paths were refused, as the known issues say.
 | The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted. The capacity is the global router's, with the flow's layer adjustments taken off, which the start's own routes exceed by up to 9% with no marker; at the default limit of 0.90 run K refused three repairs that run J had routed, so the pktbuf configurations set the limit to 1.0 and the map refused nothing in run L. The limit is set from one start's routes and not measured against the router's markers |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
-| `test_dont_touch_objects_are_unchanged` fails (listed xfail, `tests/integration/test_flow.py`) | on CI's reduced start built from the mended RTL the routing session's detailed router lays `eg_clock`, a dont_touch clock net between the clock mux and the first tree buffer, 0.24 um longer in round 1 (10,570 to 10,810 database units, 3 of its 7 shapes moved), beside resizes one row away. The net is in the session's fixed list, so no retry routes along it, but the detailed router rips up and relays routed nets in its repair passes, and the tool neither keeps nor restores the wires of a dont_touch net. The specification says that no reroute may change them; the full starts' results are checked by `scripts/dont_touch_check.py` in their records |
+| The tool neither keeps nor restores the wires of a dont_touch net | on CI's reduced start built from 1a3eca5 the routing session's detailed router laid `eg_clock`, a dont_touch clock net between the clock mux and the first tree buffer, 0.24 um longer in round 1 (3 of its 7 shapes moved), beside resizes one row away. The net is in the session's fixed list, so no retry routes along it, but the detailed router rips up and relays routed nets in its repair passes. On the reduced start built from 5ee64b6 the net came out unchanged and `test_dont_touch_objects_are_unchanged` passes, which shows only that this run did not move it. The specification says that no reroute may change them; the full starts' results are checked by `scripts/dont_touch_check.py` in their records |
+| The setup step cuts the func TNS of CI's block by less than half | on the reduced start built from 5ee64b6, under CI's constraints, func_slow went from -0.228 to -0.174 ns TNS (24%) and from -0.080 to -0.055 ns WNS, all on port 0's egress CRC register. Four of the ten endpoints left carry `setup repair planned moves on its worst path in round 1; no further move passed acceptance` and five `not reached: setup repair ranks the worst 100 endpoints of each slow view`; why an endpoint of a view with ten misses went unranked was not traced. CI's `make bars` lists this miss (`--listed-miss`), and fails if it no longer occurs |
 | `test_cells_that_a_retry_box_only_touches_keep_their_adjustment` fails (listed xfail, `tests/unit/test_detour_retry.py`) | congestion.adjustments eases every cell that a retry box touches, so a box whose edge lies on a cell edge also frees the next row or column of its region adjustments |
 | `test_tree_with_nothing_to_remove_is_no_candidate` fails (listed xfail, `tests/unit/test_critical_trees.py`) | the setup step plans a tree that removes no cell and writes a critical-tree refusal (no_gain) for it, where such a tree is no candidate at all |
 | A derived dont_touch set may differ from a hand-written one | the configurations now name the clock-select ports and let validation keep the buffer and delay-cell chains between kept objects. On the three starts the derived set equals the old hand-written lists except that the select port's net and its input buffer are kept as well (`input2793`, `input577`, `input3967`), which no run had edited (`runs/pktbuf-dont-touch.md`). On the drop, a new start, it derived 5 cells and 5 nets with no list naming them, and the dont_touch check of release 2.0's result passes; no hand-written list of the drop exists to compare with |
