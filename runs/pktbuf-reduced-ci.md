@@ -207,6 +207,32 @@ or load miss; div has no setup miss before or after. `make bars` gave `PASS: 0 b
 skipped`, the integration tests of the run 9 passed and 1 expected failure, and the three planted faults were
 caught.
 
+## The reduced start from the FIFO reset notice: a setup bar missed
+
+The RTL of 5ee64b6 changes the reduced start again (inputs `b5131236...`). CI at 729128a, from a clean checkout
+with an empty HOME, ended with exit status 2 after 3,110 s at load averages of 20 to 33, beside the tool runs and
+sign-off of the first pktbuf start and the drop; the reduced flow took 18 min 30 s and the tool's two rounds
+1,107 s. The unit tests, both benches (the new pktbuf runs among them),
+the planted faults and the replay check passed, and two steps failed:
+
+    FAILED tests/integration/test_flow.py::test_dont_touch_objects_are_unchanged
+    [XPASS(strict)] the routing session's detailed router lays eg_clock, ...
+    missed: func_slow: setup TNS -0.2277 to -0.1737 ns, not cut by half
+
+On this start the tool's round left `eg_clock` as built, so the strict expected failure passed; the test now runs
+as a plain test. The setup bar is a miss of the tool. Sign-off's timing gives the new start func_slow -0.080 ns of
+WNS and -0.228 ns of TNS over 9 endpoints, and the result -0.055 and -0.174 ns over 10, all on port 0's egress CRC
+register, with no slew, load or hold miss left and div with no setup miss. `make bars` on CI takes it as a listed
+miss (`--listed-miss`, since a179ea8), which fails the run once the bar is met, and the known issues carry it.
+
+`check_bars.py` with the listing, on the outputs of that run:
+
+    listed miss: func_slow: setup TNS -0.2277 to -0.1737 ns, not cut by half (known issue: the setup step stops short of half on the CI block)
+    PASS: 0 bars missed or not judged; cell area skipped
+
+A CI run of the commit with the listing was started and stopped after 4 minutes to free the machine for the drop's
+sign-off, so no clean-checkout run of it has ended here.
+
 ## What was not checked
 
 The slew pins left above CI's 0.38 ns are not a bar, because the block's limit is 1.0 ns, where none is left. DRC,
