@@ -69,8 +69,9 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 On the reduced start built from the FIFO reset notice (5ee64b6), 729128a failed a clean-checkout run with an empty
 HOME after 51 min 50 s at load averages of 20 to 33: the tool cut CI's func TNS by 24% only, and the dont_touch
 integration test, then a strict expected failure, passed. a179ea8 lists that bar as a known miss in CI's `make bars`
-and runs the dont_touch test as a plain test; its own clean-checkout run was stopped after four minutes to free the
-machine, so no CI run of it has ended here (`runs/pktbuf-reduced-ci.md`). On the reduced start built from the flush-handshake RTL, 6aac7ab passed a clean-checkout run with an empty HOME
+and runs the dont_touch test as a plain test; on that run's outputs both steps pass with it. Its own clean-checkout run was
+stopped after four minutes to free the machine, so no whole CI run of it has ended here
+(`runs/pktbuf-reduced-ci.md`). On the reduced start built from the flush-handshake RTL, 6aac7ab passed a clean-checkout run with an empty HOME
 in 34 min 13 s at load averages of 7 to 18 beside the two full-size pktbuf builds, with every bar met on CI's
 block; its reduced flow took 11 min 23 s and the tool's two rounds 1,021 s (`runs/pktbuf-reduced-ci.md`). That is
 over the twenty-minute aim. On the reduced start built from the earlier mended RTL, c897891, where the integration tests of the tool's run judge the
@@ -120,14 +121,17 @@ working tree gives the same logic as at REVISION for one configuration.
 
 ## Status
 
-Since 1a3eca5 the pktbuf RTL, in both copies, waits for a cut packet's error word before the next packet, shows
-STATUS right through a register reset and empties each egress FIFO through a flush handshake
-(`runs/pktbuf-reset-cases.md`). The first pktbuf start and the drop were built again from it, and
-`blocks/frozen.toml` lists them (`runs/flush-handshake-starts.md`). The first start is inside the WNS band
-(-0.516 ns, 9.6% of 5.4 ns) and now passes sign-off's clocks check. The drop is not (-0.957 ns, 16.5% of 5.8 ns),
-on the core counter read's crossing, and nor is hdrparse (-0.787 ns, 13.8% of 5.7 ns), whose start, built at
-2869719 with the earlier reset mends and the corrected mode-2 budgets (`runs/mended-starts.md`), is unchanged. The
-tool's runs on these starts, with the bars that they meet and miss, are in section Mended starts below.
+Since 5ee64b6 the pktbuf RTL, in both copies, tells the other side of each egress FIFO of a reset at once and
+runs the flush request as a four-phase handshake that a reset of one side never cuts short, and the egress
+configuration copy takes its fields from a register of its own, so no register write waits for an egress reset
+(`runs/pktbuf-second-resets.md`). hdrparse keeps its RTL and states the clock range that its FIFO needs: in mode 1
+`clk_out`'s period must be more than half and less than twice `clk_rx`'s (`runs/hdrparse-clock-range.md`). The
+first pktbuf start and the drop were built again from 5ee64b6, and `blocks/frozen.toml` lists them
+(`runs/reset-notice-starts.md`). Both are inside the WNS band (first start -0.328 ns, 6.1% of 5.4 ns; drop
+-0.468 ns, 8.1% of 5.8 ns) and pass sign-off's clocks check. hdrparse is not (-0.787 ns, 13.8% of 5.7 ns); its
+start, built at 2869719 with the earlier reset mends and the corrected mode-2 budgets (`runs/mended-starts.md`), is
+unchanged. The tool's runs on these starts, with the bars that they meet and miss, are in section Mended starts
+below.
 
 Release 3.0 met every bar on its three starts (section Release 3.0 below), which build from e9b70b5
 (`runs/frozen-starts.md`). The tables of releases 1.0 and 2.0 follow first.
@@ -168,28 +172,27 @@ capacity, which the start's own routes exceed, and the pktbuf configurations now
 
 hdrparse's start, built at 2869719, is unchanged, and its figures are from the tool of e9b70b5 (`isonzo/` has not
 changed since), run from the clean clone that built it (`runs/mended-starts.md`). The first pktbuf start and the
-drop were built again from the RTL of 1a3eca5, and the same tool ran on them at 6aac7ab, side by side at load
-averages of 2 to 18 on 15 cores (`runs/flush-handshake-starts.md`). Sign-off's groups judged each result in a fresh
-process.
+drop were built again from the RTL of 5ee64b6, and the same tool ran on them from clones at c704c4d, the first
+start beside the drop's build and rerun and the drop beside the first start's sign-off and CI, at load averages of
+7 to 33 on 15 cores (`runs/reset-notice-starts.md`). Sign-off's groups judged each result in a fresh process.
 
 | bar | hdrparse | pktbuf drop | pktbuf first start |
 |---|---|---|---|
-| zero slew, load and hold violations in every view | met: none before or after | missed: slew 80 to 0 and hold 48 and 54 to 0, but 1 SRAM read output stays over its 64 fF in every view (`u_port[3].u_core.u_data_bank[1].u_sram/A_DOUT[9]`, 102.9 fF at the slow corner), its fix refused because it would take WNS from -0.026 to -0.188 ns | missed: slew 80 to 0 and hold 50 and 90 to 0, but 7 SRAM read outputs stay over their 64 fF at the slow corner and 3 at the fast one (worst `u_port[2].u_core.u_data_bank[1].u_sram/A_DOUT[28]`, 96.93 fF), each fix refused because it would take div_slow's WNS below zero |
-| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -6.67 to -0.032 ns (99.5%), WNS -0.957 to -0.029 ns; div -4.41 to -0.029 ns (99.3%), WNS -0.957 to -0.029 ns | met: func -23.09 to -6.23 ns (73.0%), WNS -0.516 to -0.287 ns; div -1.03 ns to none, WNS -0.411 to +0.012 ns |
-| baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | missed: -0.957 ns, 16.5% of 5.8 ns | met: -0.516 ns, 9.6% of 5.4 ns |
-| cell area growth at most 3% | met: 0.34% | met: 0.51% | met: 0.54% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: sign-off's drc finds 0 markers on the start and the result; the no-edit rerun's drc had not ended at this commit | met: 0 markers on the start and the result; the no-edit rerun gave a database byte for byte the start's (noise zero), and its own drc had not ended at this commit |
-| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (102.95 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (102.80 mW) and ir pass on the result and on the start |
-| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
-| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | met: 128 cells and 69 nets listed, 4 and 4 derived | met: 128 cells and 69 nets listed, 2 and 2 derived |
-| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | met: 2,427 s (routing 747 and 618 s) beside the first start's run | missed: 3,948 s (round 1's setup repair 1,873 s, routing 800 and 585 s) beside the drop's run and its sign-off; not run again alone |
-| replay gives the same result | met: run and replay agree | met: run and replay agree | met: run and replay agree |
+| zero slew, load and hold violations in every view | met: none before or after | missed: slew 121 to 0, load 13 and 5 to 0, hold 94 to 0 at the slow corner, but 147 to 2 at the fast one: `u_port[0].u_core.u_data_bank[0].u_sram/A_DIN[4]` (-0.041 ns), whose fixes round 1's routing step undid, and `A_DIN[2]` (-0.0001 ns), which the last round's estimates met; sign-off's typical corner also shows `A_DIN[4]` (-0.009 ns) | missed: hold 32 to 0 (slow) and 98 to 2 (fast, two SRAM `A_DIN[10]` inputs at -0.032 and -0.001 ns that the last round's estimates met); slew 97 to 8: the divided clock's buffer and the mux input behind it (`u_eg_div_buf/X`, 1.77 ns against 1), which are dont_touch, two SRAM data inputs whose fixes the wire map refused, and four pins behind two of the tool's own hold cells on input-port nets whose drivers cannot meet the bounds; load 11 to 4 (slow) and 4 to 2 (fast), SRAM `A_DOUT` pins whose fixes would take func WNS below -7 ns |
+| slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -16.74 to -5.63 ns (66.3%), WNS -0.468 to -0.389 ns; div -2.49 to -0.05 ns (98.0%), WNS -0.349 to -0.046 ns | met: func -8.32 to -3.24 ns (61.1%), WNS -0.328 to -0.219 ns; div -20.28 to -4.60 ns (77.3%), WNS -0.837 to -0.611 ns |
+| baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.468 ns, 8.1% of 5.8 ns | met: -0.328 ns, 6.1% of 5.4 ns |
+| cell area growth at most 3% | met: 0.34% | met (tool's count): 0.61% | met: 0.82% |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero); sign-off's drc on the start, the rerun and the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | not judged at this commit: the start passes placement, macros, grid, routing, antenna, power (104.94 mW) and ir; the result's layout group had not ended | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
+| logic unchanged | met: equiv, frozen and structure pass | not judged at this commit: the result's logic and structure groups had not ended | met: equiv, frozen and structure pass |
+| dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | missed: of 148 cells and 79 nets listed and 10 and 10 derived, the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and the derived chain net `net24402` (`scripts/dont_touch_check.py` fails) | met: 148 cells and 79 nets listed, 4 and 4 derived |
+| run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 5,822 s (round 1's setup repair 1,488 s, routing 2,212 and 1,242 s) beside the first start's sign-off and CI | missed: 4,702 s (round 1's setup repair 1,809 s, routing 1,359 and 707 s) beside the drop's build, rerun and tool run |
+| replay gives the same result | met: run and replay agree | not judged at this commit: the replay had not ended | met: run and replay agree (3,381 s) |
 
-These runs are not a release. hdrparse and the drop are outside the WNS band. The drop's worst path at its start is
-the core counter read's crossing from the register domain's held index to the core's data register, which the
-flow laid across the die (-0.957 ns against its 6.4 ns bound; +0.12 ns on the drop's start before the flush
-handshake). The load misses on both pktbuf starts are SRAM read outputs whose fixes the tool refused for WNS, and
-the first start's run, beside the drop's, took 3,948 s.
+These runs are not a release. hdrparse is outside the WNS band. Both pktbuf results miss the electrical bar on a
+few SRAM pins and, on the first start, on the divided clock's dont_touch buffer and on slews that the tool's own
+hold cells cause. The drop's result moved the wires of a dont_touch clock net, and both runs took more than an
+hour on a loaded machine.
 
 ### imgfilt
 
@@ -271,7 +274,7 @@ trees on the worst paths were refused, as the known issues say.
 | The wire map counts wire centre lines only | each trial's new wires are judged against the round's measured use per gcell and layer, but vias, pin access and the layers that the routing session closes over macros are not counted. The capacity is the global router's, with the flow's layer adjustments taken off, which the start's own routes exceed by up to 9% with no marker; at the default limit of 0.90 run K refused three repairs that run J had routed, so the pktbuf configurations set the limit to 1.0 and the map refused nothing in run L. The limit is set from one start's routes and not measured against the router's markers |
 | A trial after an undo was timed nanoseconds off in other views | root cause not found; every server's timing is brought up to date after each undo, which costs time |
 | `test_reduced_estimate_matches_the_spef_fragment` fails (listed xfail) | the pi model of an estimated net is 30% off the timer's own reduction on one net of the reduced block |
-| The tool neither keeps nor restores the wires of a dont_touch net | on CI's reduced start built from 1a3eca5 the routing session's detailed router laid `eg_clock`, a dont_touch clock net between the clock mux and the first tree buffer, 0.24 um longer in round 1 (3 of its 7 shapes moved), beside resizes one row away. The net is in the session's fixed list, so no retry routes along it, but the detailed router rips up and relays routed nets in its repair passes. On the reduced start built from 5ee64b6 the net came out unchanged and `test_dont_touch_objects_are_unchanged` passes, which shows only that this run did not move it. The specification says that no reroute may change them; the full starts' results are checked by `scripts/dont_touch_check.py` in their records |
+| The tool neither keeps nor restores the wires of a dont_touch net | on CI's reduced start built from 1a3eca5 the routing session's detailed router laid `eg_clock`, a dont_touch clock net between the clock mux and the first tree buffer, 0.24 um longer in round 1 (3 of its 7 shapes moved), beside resizes one row away. The net is in the session's fixed list, so no retry routes along it, but the detailed router rips up and relays routed nets in its repair passes. On the reduced start built from 5ee64b6 the net came out unchanged and `test_dont_touch_objects_are_unchanged` passes, which shows only that this run did not move it. On the drop built from 5ee64b6 the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and one derived chain net, so that result fails the dont_touch check (`runs/reset-notice-starts.md`). The specification says that no reroute may change them; the full starts' results are checked by `scripts/dont_touch_check.py` in their records |
 | The setup step cuts the func TNS of CI's block by less than half | on the reduced start built from 5ee64b6, under CI's constraints, func_slow went from -0.228 to -0.174 ns TNS (24%) and from -0.080 to -0.055 ns WNS, all on port 0's egress CRC register. Four of the ten endpoints left carry `setup repair planned moves on its worst path in round 1; no further move passed acceptance` and five `not reached: setup repair ranks the worst 100 endpoints of each slow view`; why an endpoint of a view with ten misses went unranked was not traced. CI's `make bars` lists this miss (`--listed-miss`), and fails if it no longer occurs |
 | `test_cells_that_a_retry_box_only_touches_keep_their_adjustment` fails (listed xfail, `tests/unit/test_detour_retry.py`) | congestion.adjustments eases every cell that a retry box touches, so a box whose edge lies on a cell edge also frees the next row or column of its region adjustments |
 | `test_tree_with_nothing_to_remove_is_no_candidate` fails (listed xfail, `tests/unit/test_critical_trees.py`) | the setup step plans a tree that removes no cell and writes a critical-tree refusal (no_gain) for it, where such a tree is no candidate at all |
@@ -282,10 +285,10 @@ trees on the worst paths were refused, as the known issues say.
 | Critical-tree planning costs setup time | the timer queries for each candidate's loads take 20 to 90 s on the full starts (`isonzo::nets`, about 39 s a call on hdrparse). Since 9f4fb72 the planner keeps each net's route by its pins and loads, which took hdrparse's critical step from about 45 to about 8 minutes with the same plans (`runs/critical-planning-time.md`), but round 1's setup step still took 426 to 1,204 s in release 3.0's run at load averages up to 36, against the 10 minutes of the step budget (`runs/release-3.md`) |
 | The planner's parity was wrong once | moving the worst load up a level took it out of an inverter's group, and sign-off's equivalence check failed on two results at 54c8c7a; plans are now refused where any load would see another parity (`tests/unit/test_critical_parity.py`), and sign-off's equiv and frozen groups remain the check of every result |
 | Antenna repair costs about half of a round's route time | each round's final session ends with antenna repair, which on the full starts found 3 to 24 nets and is followed by another pin access and detailed route that take about as long as the first (release 3.0: 772 s for round 1 of the first start, of which about 375 s after the first antenna repair). The reroute fit, 429 s plus 0.35 s a net at load averages up to 36, holds that cost in its fixed part, so `reroute_cap` (200) is set from it but the ten minutes of the route budget were passed in round 1 of the first start and the drop (`runs/release-3.md`) |
-| hdrparse's and the drop's WNS are outside the band | hdrparse, built from the earlier reset mends and the mode-2 budgets, came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`. The drop, built from the flush-handshake RTL, came to -0.957 ns (16.5% of 5.8 ns) on the core counter read's crossing from `u_regs.core_read_index` to `u_core_counters.data`, which the flow laid across the die and which had +0.12 ns on the drop's start before; the mends do not touch that path. The first start, from the same RTL, is inside the band. The periods were not derived again, which takes another build of each start (`runs/mended-starts.md`, `runs/flush-handshake-starts.md`) |
+| hdrparse's WNS is outside the band | hdrparse, built from the earlier reset mends and the mode-2 budgets, came to -0.787 ns (13.8% of 5.7 ns) on the output domain's match path from the FIFO read pointer to `u_output.out_class[1]`. Its period was not derived again, which takes another build of its start (`runs/mended-starts.md`). Both pktbuf starts built from 5ee64b6 are inside the band (`runs/reset-notice-starts.md`) |
 | The tool cuts hdrparse's div TNS by less than half | the start is outside the WNS band; on the endpoints left, no move after round 1's passed acceptance, and round 2 kept nothing (figures in section Mended starts) |
-| SRAM read outputs of both pktbuf starts stay over their load limit | one on the drop in every view and seven on the first start at the slow corner (three at the fast one); each fix was refused because it would take a slow view's WNS below zero, or further below it, which the corrected mode-2 budgets tightened |
-| The tool's run on the first pktbuf start took more than an hour | it took 3,948 s beside the drop's run and its sign-off, at load averages of 3 to 18, with round 1's setup repair at 1,873 s, and was not run again alone; the drop and hdrparse met the hour |
+| The tool leaves electrical and hold misses on both pktbuf starts | on the first start, SRAM read outputs over their load limit (4 at the slow corner, 2 at the fast one), each fix refused because it would take func WNS far below zero; two SRAM data inputs whose slew fixes the wire map refused; four slew misses on input-port nets behind hold cells that the tool itself put in, whose drivers cannot then meet the bounds; two fast-corner hold misses at SRAM data inputs that the last round's estimates met. On the drop, two fast-corner hold misses at SRAM data inputs, one of them left by round 1's routing step undoing its fixes (`runs/reset-notice-starts.md`) |
+| The tool's runs on both pktbuf starts took more than an hour | 4,702 s on the first start and 5,822 s on the drop, at load averages of 7 to 33 beside each other's flow, sign-off and CI; the drop's round 1 routed for 2,212 s. Neither was run again alone; hdrparse met the hour when run alone |
 | imgfilt has no start yet | the full builds at 6.8, 7.0 and 7.3 ns ended at -1.39, -1.30 and -0.99 ns by sign-off (20.5%, 18.6% and 13.5% of the period against the band of 5 to 10%), with 147 to 213 slew misses on long single-load nets and clock-pin slews of 230 to 293 ps at the typical corner, since every lane's cells spread over both bands of a floorplan with a row of tone tables across the middle (`runs/imgfilt-period.md`). With per-lane coefficients alone, a build at 7.0 ns came to -0.576 ns (8.2%, inside the band) but still failed the clocks check on two output registers' clock slew (224 ps). The floorplan and the shared window and row mask are changed at 25cb6a8, which no judged build has tested yet. Until a start is in the band and passes sign-off's clocks check, the block is not frozen and the held-out run has not been made |
 | imgfilt is 2.2 times its estimated size | the plan gave it about 35,000 cells; the datapath as specified (100 multipliers of 8 by 9 bits and eight gain products of 22 by 17 bits) synthesizes to 78,019 cells without buffers, and sign-off's planned size is set to 77,000 (`doc/imgfilt.rst`, Parameters and size). Its full build takes about 1 h 40 min |
 | imgfilt's deepest synthesized stage is 11% beyond the macro floor | the multiply stage takes 6.48 ns on the synthesized netlist, 6.79 ns with setup and uncertainty, against a floor of 6.16 ns from the line-store read at the Liberty table's worst point, where the plan asked for 5 to 10% |
@@ -294,6 +297,7 @@ trees on the worst paths were refused, as the known issues say.
 | pktbuf has flops with no reset value | the status synchronizers, the configuration registers, the egress copy's held register, the read indices, the counter data registers and the FIFOs' Gray pointers are set only by the flush and register handshakes or after two edges, so all three resets must be asserted together at power-on, as the benches do; no four-state run was made |
 | hdrparse's FIFO pointers have no reset value | `write_gray`, `read_gray`, `rx_alive` and `rx_alive_meta` are cleared only by the flush handshake or after two edges, so a four-state simulation shows X on them until then; the held sides mask it, and no gate-level X run was made |
 | imgfilt's bench fails sign-off's design check | the multicycle checker of each lane reads `dut.g_lane[l].u_lane.phase` and the gain stage's launch registers by hierarchical name (`imgfilt_tb.sv`, four places), which sign-off refuses (`bench/inside`) and which a flat netlist lacks, so sign-off's function checks and the power workload cannot run on imgfilt until the checker is bound into the RTL as pktbuf's and hdrparse's monitors are. pktbuf's and hdrparse's benches pass the design check |
+| The first pktbuf start's divided clock has a slew miss that the tool may not touch | the flow placed the divided clock's buffer `u_eg_div_buf` beside its flop at the die's bottom edge, about 1,280 um (x plus y) from the clock mux, so its output and the mux input miss the 1 ns slew limit (1.87 and 1.90 ns at sign-off on the start); both are dont_touch in the run configuration, so the result keeps them, and sign-off's clocks check passes on start and result |
 | hdrparse's clock range rests on a hand argument | the specification limits mode 1's `clk_out` period to more than half and less than twice `clk_rx`'s because the FIFO's flush handshake can take a stale acknowledge outside it; the bound comes from counting synchronizer edges (`runs/hdrparse-clock-range.md`), no tool proved it, and `double_reset` sweeps one clock phase at each ratio |
 | Two halves of the new double-reset sweeps are not seen to catch anything | pktbuf's `second_core_reset` with two egress resets passed on the RTL before the mend, and hdrparse's `double_reset` with two output resets passed at every ratio tried, outside the supported range too, so both are kept as checks of the rule only (`runs/pktbuf-second-resets.md`, `runs/hdrparse-clock-range.md`) |
 | `out_phase` and the divider resets are not watched by the level monitors | hdrparse's and pktbuf's monitors watch the FIFO and status levels only |

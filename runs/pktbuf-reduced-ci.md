@@ -230,8 +230,9 @@ miss (`--listed-miss`, since a179ea8), which fails the run once the bar is met, 
     listed miss: func_slow: setup TNS -0.2277 to -0.1737 ns, not cut by half (known issue: the setup step stops short of half on the CI block)
     PASS: 0 bars missed or not judged; cell area skipped
 
-A CI run of the commit with the listing was started and stopped after 4 minutes to free the machine for the drop's
-sign-off, so no clean-checkout run of it has ended here.
+On the same run's outputs, the tree of fe19fbd's `make bars` (as `make test` calls it) and `make integration-eco`
+pass, the latter with 10 passed. A clean-checkout CI run of a179ea8 was started and stopped after 4 minutes to free
+the machine for the drop's sign-off, so no whole CI run of it has ended here.
 
 ## What was not checked
 
