@@ -184,7 +184,7 @@ start beside the drop's build and rerun and the drop beside the first start's si
 | cell area growth at most 3% | met: 0.34% | met (tool's count): 0.61% | met: 0.82% |
 | DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero); sign-off's drc on the start, the rerun and the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
 | layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | not judged at this commit: the start passes placement, macros, grid, routing, antenna, power (104.94 mW) and ir; the result's layout group had not ended | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
-| logic unchanged | met: equiv, frozen and structure pass | not judged at this commit: the result's logic and structure groups had not ended | met: equiv, frozen and structure pass |
+| logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | missed: of 148 cells and 79 nets listed and 10 and 10 derived, the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and the derived chain net `net24402` (`scripts/dont_touch_check.py` fails) | met: 148 cells and 79 nets listed, 4 and 4 derived |
 | run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 5,822 s (round 1's setup repair 1,488 s, routing 2,212 and 1,242 s) beside the first start's sign-off and CI | missed: 4,702 s (round 1's setup repair 1,809 s, routing 1,359 and 707 s) beside the drop's build, rerun and tool run |
 | replay gives the same result | met: run and replay agree | not judged at this commit: the replay had not ended | met: run and replay agree (3,381 s) |

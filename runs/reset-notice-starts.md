@@ -91,7 +91,8 @@ its result (3,869 s) and its no-edit rerun (2,822 s).
 Both no-edit reruns (`make rerun`, OR_SEED 2) ended with a `6_final.odb` byte for byte the start's (`16e26d68...`
 and `0d72d15d...`), so the DRC noise of both starts is zero and the bar allows no new marker.
 
-The drop's start passes sign-off's layout group (power 104.94 mW).
+The drop's start passes sign-off's layout group (power 104.94 mW) and its structure group, and its result the
+logic group (equiv, frozen) and the structure group.
 
 Sign-off's timing group on the drop's result agrees with the tool's figures (func -0.389/-5.63 ns, div
 -0.046/-0.049 ns, no slew or load miss in any corner, electrical passing) and fails, as a result, on the hold
@@ -114,4 +115,4 @@ keeps nor restores their wires (known issues). The cells themselves are unchange
 ## Not run or not ended
 
 At this commit, sign-off's drc on the drop's start, its rerun and its result, the drop's replay, and its result's
-layout, logic and structure groups had not ended. Neither start was rebuilt a second time to compare bytes.
+layout group had not ended. Neither start was rebuilt a second time to compare bytes.
