@@ -181,9 +181,9 @@ start beside the drop's build and rerun and the drop beside the first start's si
 | zero slew, load and hold violations in every view | met: none before or after | missed: slew 121 to 0, load 13 and 5 to 0, hold 94 to 0 at the slow corner, but 147 to 2 at the fast one: `u_port[0].u_core.u_data_bank[0].u_sram/A_DIN[4]` (-0.041 ns), whose fixes round 1's routing step undid, and `A_DIN[2]` (-0.0001 ns), which the last round's estimates met; sign-off's typical corner also shows `A_DIN[4]` (-0.009 ns) | missed: hold 32 to 0 (slow) and 98 to 2 (fast, two SRAM `A_DIN[10]` inputs at -0.032 and -0.001 ns that the last round's estimates met); slew 97 to 8: the divided clock's buffer and the mux input behind it (`u_eg_div_buf/X`, 1.77 ns against 1), which are dont_touch, two SRAM data inputs whose fixes the wire map refused, and four pins behind two of the tool's own hold cells on input-port nets whose drivers cannot meet the bounds; load 11 to 4 (slow) and 4 to 2 (fast), SRAM `A_DOUT` pins whose fixes would take func WNS below -7 ns |
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -16.74 to -5.63 ns (66.3%), WNS -0.468 to -0.389 ns; div -2.49 to -0.05 ns (98.0%), WNS -0.349 to -0.046 ns | met: func -8.32 to -3.24 ns (61.1%), WNS -0.328 to -0.219 ns; div -20.28 to -4.60 ns (77.3%), WNS -0.837 to -0.611 ns |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.468 ns, 8.1% of 5.8 ns | met: -0.328 ns, 6.1% of 5.4 ns |
-| cell area growth at most 3% | met: 0.34% | met (tool's count): 0.61% | met: 0.82% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero); sign-off's drc on the start, the rerun and the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
-| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | not judged at this commit: the start passes placement, macros, grid, routing, antenna, power (104.94 mW) and ir; the result's layout group had not ended | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
+| cell area growth at most 3% | met: 0.34% | met: 0.61% | met: 0.82% |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero) and sign-off's drc finds 0 markers on it; its drc on the start and on the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
+| layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (105.01 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | missed: of 148 cells and 79 nets listed and 10 and 10 derived, the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and the derived chain net `net24402` (`scripts/dont_touch_check.py` fails) | met: 148 cells and 79 nets listed, 4 and 4 derived |
 | run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 5,822 s (round 1's setup repair 1,488 s, routing 2,212 and 1,242 s) beside the first start's sign-off and CI | missed: 4,702 s (round 1's setup repair 1,809 s, routing 1,359 and 707 s) beside the drop's build, rerun and tool run |

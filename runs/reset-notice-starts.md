@@ -91,8 +91,17 @@ its result (3,869 s) and its no-edit rerun (2,822 s).
 Both no-edit reruns (`make rerun`, OR_SEED 2) ended with a `6_final.odb` byte for byte the start's (`16e26d68...`
 and `0d72d15d...`), so the DRC noise of both starts is zero and the bar allows no new marker.
 
-The drop's start passes sign-off's layout group (power 104.94 mW) and its structure group, and its result the
-logic group (equiv, frozen) and the structure group.
+The drop's result passes sign-off's layout group (placement, macros, grid, routing, antenna, power 105.01 mW
+against 104.94 mW at the start, ir), its logic group (equiv, frozen) and its structure group, and its start the
+layout and structure groups. Sign-off's cell area grows from 736,581 to 741,095 um2 (+0.61%). `make bars` on the
+drop:
+
+    area: 736581.1 um2 to 741095.3 um2 (+0.61%)
+    missed: func_fast: hold_count 2 (start 147)
+    FAIL: 4 bars missed or not judged
+
+The four are the two fast views' hold counts and sign-off's two fast hold items. Sign-off's drc finds 0 markers on
+the drop's no-edit rerun (3,258 s).
 
 Sign-off's timing group on the drop's result agrees with the tool's figures (func -0.389/-5.63 ns, div
 -0.046/-0.049 ns, no slew or load miss in any corner, electrical passing) and fails, as a result, on the hold
@@ -114,5 +123,4 @@ keeps nor restores their wires (known issues). The cells themselves are unchange
 
 ## Not run or not ended
 
-At this commit, sign-off's drc on the drop's start, its rerun and its result, the drop's replay, and its result's
-layout group had not ended. Neither start was rebuilt a second time to compare bytes.
+At this commit, sign-off's drc on the drop's start and on its result, and the drop's replay, had not ended. Neither start was rebuilt a second time to compare bytes.
