@@ -182,12 +182,12 @@ start beside the drop's build and rerun and the drop beside the first start's si
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -16.74 to -5.63 ns (66.3%), WNS -0.468 to -0.389 ns; div -2.49 to -0.05 ns (98.0%), WNS -0.349 to -0.046 ns | met: func -8.32 to -3.24 ns (61.1%), WNS -0.328 to -0.219 ns; div -20.28 to -4.60 ns (77.3%), WNS -0.837 to -0.611 ns |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.468 ns, 8.1% of 5.8 ns | met: -0.328 ns, 6.1% of 5.4 ns |
 | cell area growth at most 3% | met: 0.34% | met: 0.61% | met: 0.82% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero) and sign-off's drc finds 0 markers on it; its drc on the start and on the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero) and sign-off's drc finds 0 markers on it and on the start; its drc on the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
 | layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (105.01 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | missed: of 148 cells and 79 nets listed and 10 and 10 derived, the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and the derived chain net `net24402` (`scripts/dont_touch_check.py` fails) | met: 148 cells and 79 nets listed, 4 and 4 derived |
 | run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 5,822 s (round 1's setup repair 1,488 s, routing 2,212 and 1,242 s) beside the first start's sign-off and CI | missed: 4,702 s (round 1's setup repair 1,809 s, routing 1,359 and 707 s) beside the drop's build, rerun and tool run |
-| replay gives the same result | met: run and replay agree | not judged at this commit: the replay had not ended | met: run and replay agree (3,381 s) |
+| replay gives the same result | met: run and replay agree | met: run and replay agree (2,583 s) | met: run and replay agree (3,381 s) |
 
 These runs are not a release. hdrparse is outside the WNS band. Both pktbuf results miss the electrical bar on a
 few SRAM pins and, on the first start, on the divided clock's dont_touch buffer and on slews that the tool's own
