@@ -182,7 +182,7 @@ start beside the drop's build and rerun and the drop beside the first start's si
 | slow-corner setup TNS halved, WNS no worse | func met: -13.63 to -6.56 ns (51.8%), WNS -0.787 to -0.473 ns; div missed: -7.07 to -4.03 ns (43.1%), WNS -0.408 to -0.306 ns | met: func -16.74 to -5.63 ns (66.3%), WNS -0.468 to -0.389 ns; div -2.49 to -0.05 ns (98.0%), WNS -0.349 to -0.046 ns | met: func -8.32 to -3.24 ns (61.1%), WNS -0.328 to -0.219 ns; div -20.28 to -4.60 ns (77.3%), WNS -0.837 to -0.611 ns |
 | baseline WNS within 5 to 10% of the period | missed: -0.787 ns, 13.8% of 5.7 ns | met: -0.468 ns, 8.1% of 5.8 ns | met: -0.328 ns, 6.1% of 5.4 ns |
 | cell area growth at most 3% | met: 0.34% | met: 0.61% | met: 0.82% |
-| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | the no-edit rerun gave a database byte for byte the start's (noise zero) and sign-off's drc finds 0 markers on it and on the start; its drc on the result had not ended at this commit | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
+| DRC within the noise of a no-edit rerun | met: sign-off's drc finds 0 markers on the start, the rerun and the result | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) | met: sign-off's drc finds 0 markers on the start, the rerun and the result; the no-edit rerun gave a database byte for byte the start's (noise zero) |
 | layout, with power and ir | met: placement, grid, routing, antenna, power (108.5 mW) and ir pass | met: placement, macros, grid, routing, antenna, power (105.01 mW) and ir pass on the result and on the start | met: placement, macros, grid, routing, antenna, power (103.49 mW) and ir pass on the result and on the start |
 | logic unchanged | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass | met: equiv, frozen and structure pass |
 | dont_touch objects unchanged | met: 34 cells and 22 nets listed, 2 and 2 derived | missed: of 148 cells and 79 nets listed and 10 and 10 derived, the routing step rerouted `eg_clock` (7 of its 33 shapes gone, 14 new) and the derived chain net `net24402` (`scripts/dont_touch_check.py` fails) | met: 148 cells and 79 nets listed, 4 and 4 derived |

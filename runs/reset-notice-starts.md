@@ -101,8 +101,9 @@ drop:
     FAIL: 4 bars missed or not judged
 
 The four are the two fast views' hold counts and sign-off's two fast hold items. Sign-off's drc finds 0 markers on
-the drop's no-edit rerun (3,258 s) and on its start (3,264 s). `make replay-check` replayed the drop's change list
-in 2,583 s (routes of 1,404 and 1,064 s, 0 markers), and `isonzo.compare` printed `run and replay agree`.
+the drop's no-edit rerun (3,258 s), on its start (3,264 s) and on its result (2,864 s). `make replay-check`
+replayed the drop's change list in 2,583 s (routes of 1,404 and 1,064 s, 0 markers), and `isonzo.compare` printed
+`run and replay agree`.
 
 Sign-off's timing group on the drop's result agrees with the tool's figures (func -0.389/-5.63 ns, div
 -0.046/-0.049 ns, no slew or load miss in any corner, electrical passing) and fails, as a result, on the hold
@@ -124,4 +125,5 @@ keeps nor restores their wires (known issues). The cells themselves are unchange
 
 ## Not run or not ended
 
-At this commit, sign-off's drc on the drop's result had not ended. Neither start was rebuilt a second time to compare bytes.
+Neither start was rebuilt a second time to compare bytes, and neither tool run was repeated alone, so the run
+times are those of a loaded machine.
