@@ -189,10 +189,10 @@ start beside the drop's build and rerun and the drop beside the first start's si
 | run time under an hour | met when run again alone: 2,496 s (setup repair 1,640 s, routing 641 s) at load averages of 2 to 12, with a change list byte for byte the same; 4,718 s in the first run at load averages near 40 | missed: 5,822 s (round 1's setup repair 1,488 s, routing 2,212 and 1,242 s) beside the first start's sign-off and CI | missed: 4,702 s (round 1's setup repair 1,809 s, routing 1,359 and 707 s) beside the drop's build, rerun and tool run |
 | replay gives the same result | met: run and replay agree | met: run and replay agree (2,583 s) | met: run and replay agree (3,381 s) |
 
-These runs are not a release. hdrparse is outside the WNS band. Both pktbuf results miss the electrical bar on a
-few SRAM pins and, on the first start, on the divided clock's dont_touch buffer and on slews that the tool's own
-hold cells cause. The drop's result moved the wires of a dont_touch clock net, and both runs took more than an
-hour on a loaded machine.
+These runs are not a release. hdrparse is outside the WNS band. Both pktbuf results keep two hold misses at SRAM
+data inputs at the fast corner. The first start's result also keeps slew and load misses, on the divided clock's
+dont_touch buffer, on SRAM pins and behind the tool's own hold cells. The drop's result moved the wires of a
+dont_touch clock net, and both runs took more than an hour on a loaded machine.
 
 ### imgfilt
 
