@@ -69,9 +69,10 @@ CI runs no layout group, so its `make bars` leaves the cell area bar out with `-
 On the reduced start built from the FIFO reset notice (5ee64b6), 729128a failed a clean-checkout run with an empty
 HOME after 51 min 50 s at load averages of 20 to 33: the tool cut CI's func TNS by 24% only, and the dont_touch
 integration test, then a strict expected failure, passed. a179ea8 lists that bar as a known miss in CI's `make bars`
-and runs the dont_touch test as a plain test; on that run's outputs both steps pass with it. Its own clean-checkout run was
-stopped after four minutes to free the machine, so no whole CI run of it has ended here
-(`runs/pktbuf-reduced-ci.md`). On the reduced start built from the flush-handshake RTL, 6aac7ab passed a clean-checkout run with an empty HOME
+and runs the dont_touch test as a plain test; on that run's outputs both steps pass with it. 2521d2b, with the same code and tests, then passed a
+clean-checkout run with an empty HOME in 28 min 41 s at load averages of 1 to 10 beside the last sign-off drc of
+the drop: the reduced flow 10 min 9 s, the tool's two rounds 704 s, the replay 364 s, the integration tests of the
+run 10 passed, and `make bars` with the setup miss listed (`runs/pktbuf-reduced-ci.md`). On the reduced start built from the flush-handshake RTL, 6aac7ab passed a clean-checkout run with an empty HOME
 in 34 min 13 s at load averages of 7 to 18 beside the two full-size pktbuf builds, with every bar met on CI's
 block; its reduced flow took 11 min 23 s and the tool's two rounds 1,021 s (`runs/pktbuf-reduced-ci.md`). That is
 over the twenty-minute aim. On the reduced start built from the earlier mended RTL, c897891, where the integration tests of the tool's run judge the

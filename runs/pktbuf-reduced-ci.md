@@ -232,7 +232,15 @@ miss (`--listed-miss`, since a179ea8), which fails the run once the bar is met, 
 
 On the same run's outputs, the tree of fe19fbd's `make bars` (as `make test` calls it) and `make integration-eco`
 pass, the latter with 10 passed. A clean-checkout CI run of a179ea8 was started and stopped after 4 minutes to free
-the machine for the drop's sign-off, so no whole CI run of it has ended here.
+the machine for the drop's sign-off. CI at 2521d2b (the same code and tests, with later records) then passed from a
+clean checkout with an empty HOME in 1,721 s (28 min 41 s) at load averages of 1 to 10: the reduced flow 10 min
+9 s, the tool's two rounds 704 s with the same figures as above, the replay 364 s (`run and replay agree`), the
+integration tests of the run 10 passed, and
+
+    listed miss: func_slow: setup TNS -0.2277 to -0.1737 ns, not cut by half (known issue: the setup step stops short of half on the CI block)
+    PASS: 0 bars missed or not judged; cell area skipped
+
+That is over the twenty-minute aim.
 
 ## What was not checked
 
